@@ -1,0 +1,125 @@
+Integration notes
+=================
+
+lemongrass-ddp is delivered as one hard block with its GDS, LEF, Liberty views at the slow, typical and fast corners, gate-level netlist, SPEF and SDC. These notes give what the chip needs to place, feed, clock and test it.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2000 x 1333 um (3:2), origin at the south-west corner
+   * - core
+     - 20 um inside the die on every side
+   * - PLL keep-out
+     - x 1750 to 2000, y 1083 to 1333: no cells, no routing and no power of the block
+   * - signal layers
+     - Metal1 to Metal5
+   * - block power
+     - Metal5 and TopMetal1 (ring and straps)
+   * - TopMetal2
+     - free for the chip over the whole block
+
+The outline above is the starting one. It is fixed at RTL freeze from the measured cell area at 46% utilization, and these notes will then give the final one.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - place
+   * - ``rx_*``, ``ti_*``
+     - west
+     - middle of the edge, at the mouth of the datapath band
+   * - ``scan_en``, ``test_mode``, ``scan_in[*]``, ``scan_out[*]``
+     - west
+     - north of the receive pins
+   * - ``axi_aw*``
+     - east
+     - near the east end of the task channel
+   * - ``axi_w*``, ``axi_b*``, ``fwq_*``, ``cpl_*``
+     - east
+     - below the keep-out
+   * - ``core_clk``
+     - east
+     - just below the keep-out, next to the PLL
+   * - ``core_rst_n``
+     - east
+     - next to ``core_clk``
+   * - ``ring_in``, ``ring_frame_in``, ``ring_out``, ``ring_frame_out``, ``ring_clk``, ``ring_rst_n``
+     - north
+     - west of the keep-out
+
+Clocks and timing budgets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (func)
+     - period (shift)
+     - relation
+   * - ``core_clk``
+     - 8.51 ns
+     - 40 ns
+     - from the PLL
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - asynchronous to ``core_clk``
+
+Port budgets count from the mean arrival of the port's clock at the block's registers, so the chip can treat the block's insertion delay as its own clock latency. Every signal of an interface has the budget in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``rx_*``, ``ti_*``
+     - ``core_clk``
+     - 3.8 ns
+     - 3.8 ns
+   * - ``axi_*``
+     - ``core_clk``
+     - 4.25 ns
+     - 4.25 ns
+   * - ``fwq_*``, ``cpl_*``
+     - ``core_clk``
+     - 3.4 ns
+     - 3.4 ns
+   * - ``ring_*``
+     - ``ring_clk``
+     - 16 ns
+     - 16 ns
+
+The block assumes a ``sg13g2_buf_4`` driving every input and 10 fF on every output. Every port is registered next to its pin, and no input reaches an output in the same cycle.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously, each held low for at least 160 ns with both clocks running. The block synchronizes their release. The AXI interconnect must be reset together with ``core_rst_n``, because a reset cuts bursts in flight. The engine is ready 512 ``core_clk`` cycles after ``core_rst_n`` is released (``STATUS`` bit 0).
+
+AXI fields that are not ports
+-----------------------------
+
+The master writes only, with one ID and 16-byte beats. The chip ties AWSIZE to 4, AWBURST to INCR (01), AWID to 0, AWLOCK to 0, AWCACHE to 0011 (normal, non-cacheable, bufferable), AWPROT to 000, AWQOS to 0 and AWREGION to 0, and ignores BID.
+
+Power
+-----
+
+VDD and VSS enter on the block's TopMetal1 straps, which run north to south every 150 um, with a TopMetal1 and Metal5 ring inside the core edge. The chip's TopMetal2 straps run east to west every 200 um across the block, one VDD and one VSS in each pair, and connect to the block's TopMetal1 straps through TopMetal2 vias where they cross. The IR-drop analysis of the block is fed at exactly those crossings, not at every strap. The block takes 3% static drop per rail. In a hierarchy that limit is shared between the levels, so the chip's own grid down to the crossings must fit in what the chip allows on top of it.
+
+Scan
+----
+
+Every flip-flop is on one of 17 chains: ``scan_in[15:0]`` to ``scan_out[15:0]`` on ``core_clk``, and ``scan_in[16]`` to ``scan_out[16]`` on ``ring_clk``. Shift runs both clocks at 25 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` holds every clock gate open and makes the reset synchronizers follow their pins, so the tester drives ``core_rst_n`` and ``ring_rst_n`` directly. In functional mode ``scan_en`` and ``test_mode`` must be tied or driven low.

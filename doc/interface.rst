@@ -1,0 +1,414 @@
+Interface of lemongrass-ddp
+===========================
+
+This note gives what is seen at the ports and in the registers of the engine, fully enough to verify from. Byte lane ``i`` of a 128-bit word is bits ``8*i+7:8*i``, and lane 0 holds the earliest byte of the stream. Multi-byte fields inside iSCSI headers and markers are big-endian, as on the wire. Every interface except the register ring is valid/ready: a transfer happens on a rising edge of ``core_clk`` where both are high, and a valid output stays high with stable data until it is taken.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``core_clk``
+     - in
+     - core clock, 117.5 MHz (8.51 ns)
+   * - ``core_rst_n``
+     - in
+     - core reset, active low, asserted asynchronously
+   * - ``ring_clk``
+     - in
+     - register ring clock, 25 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - ring reset, active low, asserted asynchronously
+   * - ``scan_en``
+     - in
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1 during scan test: reset synchronizers follow their pins and clock gates are forced open
+   * - ``scan_in[16:0]``
+     - in
+     - scan chain inputs, chains 0 to 15 on ``core_clk``, chain 16 on ``ring_clk``
+   * - ``scan_out[16:0]``
+     - out
+     - scan chain outputs (0 before scan insertion)
+
+TCP receive stream
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``rx_valid`` / ``rx_ready``
+     - in / out
+     - handshake
+   * - ``rx_data[127:0]``
+     - in
+     - TCP payload bytes
+   * - ``rx_keep[15:0]``
+     - in
+     - valid lanes, all ones except on the last word of a segment, where they are contiguous from lane 0 and at least one is set
+   * - ``rx_conn[5:0]``
+     - in
+     - offloaded connection
+   * - ``rx_seq[31:0]``
+     - in
+     - TCP sequence number of lane 0 of the first word, sampled only where ``rx_sop`` is high
+   * - ``rx_sop`` / ``rx_eop``
+     - in
+     - first and last word of a segment (both high on a one-word segment)
+
+A segment is the payload of one TCP segment, in order, and starts at lane 0. The words of one segment are contiguous on the stream and carry one connection. Segments of different connections interleave only at segment boundaries. Idle cycles may appear anywhere.
+
+Task install
+~~~~~~~~~~~~
+
+``ti_valid``, ``ti_ready`` and ``ti_data[127:0]`` install or remove one task table entry per transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:0
+     - host buffer address of offset 0
+   * - 55:40
+     - tag, which must equal bits 24:9 of the Target Transfer Tag
+   * - 61:56
+     - connection
+   * - 62
+     - valid (0 removes the entry)
+   * - 63
+     - reserved, 0
+   * - 95:64
+     - desired data transfer length in bytes
+   * - 104:96
+     - task index, which equals bits 8:0 of the Target Transfer Tag
+   * - 127:105
+     - reserved, 0
+
+An install sets the entry's expected offset to 0.
+
+AXI4 write master
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``axi_awaddr[39:0]``, ``axi_awlen[7:0]``, ``axi_awvalid``, ``axi_awready``
+     - out, out, out, in
+     - write address channel
+   * - ``axi_wdata[127:0]``, ``axi_wstrb[15:0]``, ``axi_wlast``, ``axi_wvalid``, ``axi_wready``
+     - out, out, out, out, in
+     - write data channel
+   * - ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``
+     - in, in, out
+     - write response channel
+
+Fields that never change are not ports. The integrator ties them as follows: AWSIZE 4 (16 bytes), AWBURST INCR, AWID and BID 0, AWLOCK 0, AWCACHE 0011, AWPROT 000, AWQOS 0, AWREGION 0. Every burst starts at ``axi_awaddr`` with its low four bits cleared in the beat address sense of AXI (the first beat's strobes select the bytes), has at most 16 beats, and never crosses a 4 KB line. W beats follow AW order. A burst only covers bytes that are already held in the rotation buffer, so W never waits on the receive stream once its AW has been sent. ``axi_bready`` is high whenever the engine is out of reset and initialized.
+
+Firmware queue
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``fwq_valid`` / ``fwq_ready``
+     - out / in
+     - handshake
+   * - ``fwq_data[127:0]``
+     - out
+     - bytes, packed from lane 0
+   * - ``fwq_conn[5:0]``
+     - out
+     - connection of every byte in the word
+   * - ``fwq_count[4:0]``
+     - out
+     - number of bytes in the word, 0 to 16
+   * - ``fwq_start`` / ``fwq_start_lane[3:0]``
+     - out
+     - a record starts at this lane (always below ``fwq_count``)
+   * - ``fwq_end`` / ``fwq_status[3:0]``
+     - out
+     - the open record of this connection ends, with this status
+
+The queue carries one byte stream per connection, cut into records. A record is an iSCSI PDU with its markers, padding and digests removed, or only its header segments where its data was placed, or a run of bytes that could not be delineated. The bytes of a record are sent in order, in words of one connection, and a word may hold the end of one record and the start of the next. Where ``fwq_end`` and ``fwq_start`` are both high, the bytes below ``fwq_start_lane`` close the open record and the rest open the new one. Where ``fwq_end`` is high without ``fwq_start``, every byte of the word belongs to the closing record. A word may have ``fwq_count`` 0 where it only ends a record. Words of different connections interleave freely.
+
+A record of a PDU whose header digest sits in a later segment than its last header byte is closed by the connection's next queue word after the digest has been checked, which may be a word of 0 bytes.
+
+Status codes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - ``ok``
+     - PDU forwarded whole, digests (where enabled) correct, not a Data-Out
+   * - 1
+     - ``placed``
+     - Data-Out accepted, its data was written to host memory, the record holds its header segments only
+   * - 2
+     - ``header_digest``
+     - header digest wrong, the connection then resynchronizes or fails
+   * - 3
+     - ``data_digest``
+     - data digest wrong on a PDU forwarded whole
+   * - 4
+     - ``ttt_miss``
+     - Data-Out whose task is not installed, or whose TTT has bits 31:25 set
+   * - 5
+     - ``stale_tag``
+     - Data-Out whose TTT bits 24:9 differ from the entry's tag
+   * - 6
+     - ``wrong_connection``
+     - Data-Out on another connection than the task's
+   * - 7
+     - ``offset``
+     - Data-Out whose Buffer Offset is not the task's expected offset
+   * - 8
+     - ``bounds``
+     - Data-Out whose Buffer Offset plus DataSegmentLength exceeds the desired length
+   * - 9
+     - ``undelineated``
+     - bytes of a connection that is closed, failed or resynchronizing
+   * - 10
+     - ``placed_data_digest``
+     - a placed Data-Out's data digest was wrong (a record of 0 bytes)
+   * - 11
+     - ``sequence_gap``
+     - the segment's sequence number was not the expected one
+
+For a Data-Out, the checks are made in the order of the codes 2, 9, 4, 5, 6, 7, 8, and the first that fails gives the status. A Data-Out that fails goes whole, data included.
+
+Completions
+~~~~~~~~~~~
+
+``cpl_valid``, ``cpl_ready`` and ``cpl_data[63:0]`` carry one record per event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 8:0
+     - task index
+   * - 15:9
+     - reserved, 0
+   * - 21:16
+     - connection of the task
+   * - 23:22
+     - reserved, 0
+   * - 27:24
+     - kind: 0 task complete, 1 write error
+   * - 31:28
+     - reserved, 0
+   * - 63:32
+     - desired length (task complete) or the burst's first byte offset from the task's buffer (write error)
+
+A task completes when a placed Data-Out ends with a correct data digest (or with data digests off) and its Buffer Offset plus DataSegmentLength equals the desired length. The entry is then removed and its completion record is sent after the B responses of every burst of that task. A B response of SLVERR or DECERR sends a write error record for its burst's task at once, and the task still completes as above.
+
+Register ring
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``ring_in``, ``ring_frame_in``
+     - in
+     - serial frame from the previous node, on ``ring_clk``
+   * - ``ring_out``, ``ring_frame_out``
+     - out
+     - serial frame to the next node, on ``ring_clk``
+
+Frames
+------
+
+A frame is 56 bits, sent most significant bit first, one bit per rising edge of ``ring_clk``. ``ring_frame_in`` is high with the first bit only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 55
+     - write (1) or read (0)
+   * - 54
+     - done, set by the node that carried out the access
+   * - 53:48
+     - hop count
+   * - 47:32
+     - register address
+   * - 31:0
+     - data
+
+The node receives a whole frame before it sends it on. A frame whose hop count is not 0 leaves with the hop count less one, unchanged otherwise, starting in the cycle after its last bit arrived. A frame with hop count 0 and done clear is carried out: a write updates the register, a read replaces the data field, and the frame leaves with done set as soon as the access has finished. A frame with done already set passes with its hop count unchanged. The ring master sends a frame only after the previous one has returned, so the node never receives while it sends. ``ring_out`` and ``ring_frame_out`` are 0 between frames.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x1DD9_0001
+   * - 0x0001
+     - ``STATUS``
+     - RO
+     - bit 0: initialization done
+   * - 0x0002
+     - ``SCRATCH``
+     - RW
+     - 32 bits, reset 0
+   * - 0x0010
+     - ``PDU_COUNT``
+     - RO, write clears
+     - PDUs delineated
+   * - 0x0011
+     - ``PLACED_COUNT``
+     - RO, write clears
+     - Data-Outs placed
+   * - 0x0012
+     - ``HDIGEST_ERRORS``
+     - RO, write clears
+     - header digest errors
+   * - 0x0013
+     - ``DDIGEST_ERRORS``
+     - RO, write clears
+     - data digest errors, placed or not
+   * - 0x0014
+     - ``SEQUENCE_GAPS``
+     - RO, write clears
+     - segments with an unexpected sequence number
+   * - 0x0015
+     - ``RESYNCS``
+     - RO, write clears
+     - delineation restarts at a marker
+   * - 0x0016
+     - ``COMPLETIONS``
+     - RO, write clears
+     - tasks completed
+   * - 0x0017
+     - ``WRITE_ERRORS``
+     - RO, write clears
+     - B responses with an error
+   * - 0x0020
+     - ``MARKER_MISMATCHES``
+     - RO
+     - reserved for revision B, reads 0
+   * - 0x0021
+     - ``MARKER_MISMATCH_FLAG``
+     - RO
+     - reserved for revision B, reads 0
+   * - 0x1000 to 0x5FFF
+     - memory window
+     - RW
+     - indirect access to the context and task memories
+
+Counters are 32 bits, wrap, and reset with ``core_rst_n``. Reads of unlisted addresses return 0 and writes to them are ignored. Every access to this node sets done.
+
+Memory window
+~~~~~~~~~~~~~
+
+Address bits 15:12 select the memory (1 ``u_ctx_stream``, 2 ``u_ctx_pdu``, 3 ``u_hdr``, 4 ``u_task_lo``, 5 ``u_task_hi``), bits 10:1 give the entry (bits 6:1 for the 64-entry memories, where bits 10:7 must be 0), and bit 0 selects the low (0) or high (1) 32 bits of the 64-bit entry. A write of the low half is held in a staging register. A write of the high half writes the entry with the staged low half. A read of the low half reads the entry and holds its high half, which a read of the high half then returns. The access waits for a cycle in which the memory's port is free, so it may take some microseconds under traffic.
+
+Stored formats
+--------------
+
+``u_ctx_stream``, one entry per connection:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 18:0
+     - sequence number bits 18:0 of the next marker's first byte
+   * - 34:19
+     - marker interval in 4-byte units (64 or more where markers are on)
+   * - 38:35
+     - bytes of a marker still to strip at the start of the next segment (0 to 7)
+   * - 39
+     - marker enable
+   * - 40
+     - header digest enable
+   * - 41
+     - data digest enable
+   * - 63:42
+     - sequence number bits 21:0 of the next expected byte
+
+``u_ctx_pdu``, one entry per connection:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - running CRC32C of the current digest span (before the final inversion)
+   * - 34:32
+     - section: 0 basic header, 1 additional header, 2 header digest, 3 data, 4 padding, 5 data digest, 6 resynchronizing, 7 closed or failed
+   * - 58:35
+     - bytes left in the section (for section 6: bytes left to the next PDU, or all ones while no marker pointer has been seen)
+   * - 60:59
+     - padding bytes of the current PDU
+   * - 61
+     - the current PDU is an accepted Data-Out
+   * - 62
+     - the current PDU's header record is still open on the firmware queue
+   * - 63
+     - reserved
+
+Firmware opens a connection by writing its ``u_ctx_stream`` entry and then its ``u_ctx_pdu`` entry with section 0, 48 bytes left, CRC 0xFFFFFFFF and the other fields 0. Writing section 7 closes it. After ``core_rst_n`` every connection is closed.
+
+``u_hdr`` holds, for connection ``c``, entries ``8*c`` to ``8*c+7``. Entry ``8*c`` holds the header fields captured so far (bits 7:0 opcode byte, 15:8 flags byte, 23:16 TotalAHSLength, 47:24 DataSegmentLength), entry ``8*c+1`` the Target Transfer Tag (31:0) and Buffer Offset (63:32), and entry ``8*c+2`` the placement cursor (39:0 next host address, 48:40 task index). The other entries are unused. These are save areas, readable for debug.
+
+``u_task_lo`` bits 39:0 buffer address, 55:40 tag, 61:56 connection, 62 valid. ``u_task_hi`` bits 31:0 desired length, 63:32 expected offset.
+
+Where requests meet
+-------------------
+
+- Task install against traffic on the same task: installs take effect in the order accepted. A Data-Out's checks use the entry as it stood when its header was complete, including every install accepted and every expected-offset update requested before that cycle. If an install to the task is accepted while the Data-Out's data is still arriving, the Data-Out finishes with the old entry and its expected-offset update is dropped.
+- Expected-offset update against a lookup of the same task: the lookup sees the update (bypass), whatever the order of the two in the memory.
+- Ring access against traffic on one connection: a ring write to a context entry of a connection that carries traffic has a free order with that traffic, and either value may stand. Firmware changes a connection's contexts only while it is closed or idle for at least 64 cycles. Ring reads of any memory are always safe and return a value that stood in the memory at some cycle during the access.
+- Context write-back against a read of the same connection: the read always returns the latest state of the connection (bypass), so the order in the memory is free.
+- Completions against B responses: a task's completion record follows the B responses of all its bursts. Write error records leave in B order.
+- Completions and queue records are independent streams with no order between them.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it resets. ``core_rst_n`` and ``ring_rst_n`` must each be held low for at least 160 ns with both clocks running, which is four ``ring_clk`` periods and covers the synchronizer of the slower domain.
+
+``core_rst_n`` alone resets every core register: the pipeline, the buffers, the counters and the core side of the ring handshake. Every in-flight segment, queue word, burst and completion is lost, and the AXI interconnect must be reset with it. After release the engine clears the valid bit of all 512 tasks and closes all 64 connections, which takes 512 cycles. Until that ends ``rx_ready``, ``ti_ready`` and ``axi_bready`` are low, the outputs' valid signals are low, and ring accesses to the core wait. A ring frame in progress during a core reset completes once the initialization has ended.
+
+``ring_rst_n`` alone resets the ring node and the ring side of the handshake. A frame being received or sent is lost, and ``ring_out`` and ``ring_frame_out`` stay 0 until release. A core access that the ring had started completes in the core, but its result is dropped. Traffic is not affected.
+
+While ``test_mode`` is high the reset synchronizers pass their pins straight through, so the tester controls reset during scan.

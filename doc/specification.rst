@@ -1,0 +1,334 @@
+Specification of lemongrass-ddp
+===============================
+
+lemongrass-ddp is the iSCSI receive data placement engine of a single-port 10GbE storage target NIC. It takes in-order TCP payload of up to 64 offloaded connections, interleaved by segment, at one 128-bit word per cycle of ``core_clk`` (117.5 MHz). It strips the fixed-interval markers, delineates the iSCSI PDUs, checks the CRC32C header and data digests, strips padding and digests, and writes the data of each accepted Data-Out into the task's host buffer over an AXI4 write master. Every PDU header and every PDU that is not placed goes to the firmware queue. The block is one flat level in IHP SG13G2, with nine SRAM macros and about 30,000 standard cells.
+
+Ports, records, registers and reset behaviour are in :doc:`interface`. This note gives the design: the pipeline, the per-connection state and its bypasses, the memories and their port schedule, the rules that decide where each byte goes, and the derived sizes and margins. :doc:`integration` covers the outline, pins, clocks and power for the chip, and :doc:`design_review` the review findings.
+
+Data flow
+---------
+
+A word passes seven units in a fixed pipeline with no internal backpressure. Input is admitted only when every buffer behind the pipeline has room for every word that can be in flight, so a word once accepted never waits inside the pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - cycles
+     - memories
+   * - segment intake and marker locator
+     - ``ddp_intake``
+     - 1 to 3
+     - ``u_ctx_stream``
+   * - marker compactor
+     - ``ddp_marker_compactor``
+     - 4
+     -
+   * - PDU delineator
+     - ``ddp_delineator``
+     - 5
+     - ``u_ctx_pdu``, ``u_hdr``
+   * - pad and digest compactor
+     - ``ddp_digest_compactor``
+     - 6 to 9
+     -
+   * - rotation buffer
+     - ``ddp_rotation_buffer``
+     - 10 on
+     - ``u_rot0`` to ``u_rot3``
+   * - task lookup and placement writer
+     - ``ddp_placer``
+     - 6 to 11, and the output side
+     - ``u_task_lo``, ``u_task_hi``
+   * - register ring
+     - ``ddp_ring``
+     - on ``ring_clk``
+     -
+
+Cycle numbering: a word accepted on ``rx_`` at the end of cycle 0 is in the port register during cycle 1. The logic of cycle ``k`` reads the register loaded at the end of cycle ``k-1`` and loads the next one.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - word accepted
+   * - 1
+     - port register, ``u_ctx_stream`` read issued, connection compare
+   * - 2
+     - SRAM access, read data registered at the macro
+   * - 3
+     - context select (live, history or SRAM), marker locate, stream position update
+   * - 4
+     - marker byte removal and pointer extraction
+   * - 5
+     - section tags per lane, PDU position update, header field capture
+   * - 6
+     - task lookup read issued, CRC32C partial trees
+   * - 7
+     - running CRC and digest compare, task entry registered
+   * - 8
+     - task checks and accept decision, removal of pad and digest lanes
+   * - 9
+     - split into queue and placed bytes, pack windows, host address
+   * - 10
+     - write aligner and beat assembly, queue FIFO write, burst sizing from the complete beats
+   * - 11
+     - rotation buffer write, AW output register loaded
+   * - 12
+     - ``axi_awvalid`` high with the address of the first payload byte
+
+The bound of 14 cycles runs from the acceptance of the word that holds a Data-Out's header digest (or its last header byte with header digests off) to the cycle in which ``axi_awvalid`` shows the address of its first payload byte. A burst covers whole 16-byte beats, so the first AW waits until the first beat is complete or the piece pauses. After a stripped marker the first beat can complete up to two words after the digest, which gives 14 cycles, so the bound holds with no margin in that case and with two cycles otherwise. Where the header digest ends a segment, no payload has arrived and a write cannot be requested without risking deadlock. The bound then counts from the word that brings the first payload byte.
+
+Period budget
+~~~~~~~~~~~~~
+
+The period is 8.51 ns. At the slow corner (1.08 V, 125 C) we subtract 0.26 ns of setup uncertainty and 5% of late derate on the data path, which leaves about 7.8 ns of logic and wire per cycle. The SRAM read paths are the tightest: the macros give data 5.2 ns (64x64), 6.4 ns (512x64) and 6.6 ns (two-port 512x32) after the clock, so the read data is registered right at the macro with 1.2 to 2.4 ns for the wire and setup. No logic sits between a macro output and its register. Macro addresses and write data come from registers, and the macros' address setup is below 0.1 ns at the slow corner.
+
+Port budgets count from the mean clock arrival at the registers. An input delay of 3.8 ns leaves 4.7 ns to the port register less uncertainty and derate, so every input goes straight to a register. An output delay of 4.25 ns (AXI) or 3.4 ns (queue, completions) leaves 4.2 to 5.1 ns from the output register. Every ``ready`` output is a register, and no input reaches an output in the same cycle.
+
+Per-connection state
+--------------------
+
+Each unit keeps the state of the connection it is working on in live registers, and a short history of the final state of the connections that left it most recently. When a segment of another connection reaches the unit's consuming cycle, its state comes from:
+
+1. the live registers, where the previous segment at this cycle was of the same connection,
+2. else the newest history entry of that connection,
+3. else the SRAM word read for this segment.
+
+The SRAM read is issued two cycles ahead of the consuming cycle, or earlier where the word is carried down the pipeline. A history entry is kept until every read issued before its write to the SRAM has been consumed. A history entry that is not yet written is never dropped. Writes wait in the history for a cycle in which the port is free, because reads have fixed slots.
+
+Input stalls for one rule that bounds this: a word of another connection than the word before it is admitted at least four cycles after the previous change of connection. Segments of 64 bytes or more (four words) therefore never stall on it, and one-word segments of one connection follow back to back because they never change connection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - memory
+     - owner
+     - final at cycle
+     - consumed at cycle
+     - read issued at cycle
+     - history
+   * - stream context
+     - ``u_ctx_stream``
+     - intake
+     - 3
+     - 3
+     - 1
+     - 2
+   * - section, bytes left, padding
+     - ``u_ctx_pdu`` 63:32
+     - delineator
+     - 5
+     - 5
+     - 3
+     - 2
+   * - running CRC
+     - ``u_ctx_pdu`` 31:0
+     - digest compactor (written through the delineator)
+     - 7
+     - 7
+     - 3 (carried)
+     - 2
+   * - accepted Data-Out, record open
+     - ``u_ctx_pdu`` 62:61
+     - placer (written through the delineator)
+     - 8
+     - 8
+     - 3 (carried)
+     - 2
+   * - header fields
+     - ``u_hdr`` entries 0 and 1
+     - delineator
+     - 5
+     - 5
+     - 1 and 2
+     - 2
+   * - placement cursor
+     - ``u_hdr`` entry 2
+     - placer (written through the delineator)
+     - 9
+     - 9
+     - 5, only where the restored section is data of an accepted Data-Out
+     - 3
+
+The ``u_ctx_pdu`` word of a leaving connection is written once, at cycle 9 of its last word, from the fields of the three owners, so the header digest result and the accept flag are in the same write as the section (see the review table, case B4). A consumer at cycle ``c`` of a segment that starts at word ``s`` sees a state that became final at cycle ``f`` of the last word ``p`` of the same connection's previous segment when ``s + c >= p + f + 1``. With the four-cycle rule ``s >= p + 5``, so every row above with ``f <= c + 4`` is covered by the history alone.
+
+A header digest error is known at the end of cycle 7. The digest compactor then sends the connection to the delineator, which sets its section to resynchronizing (markers on) or closed (markers off) in the live registers and in the history. Words of that connection that were tagged in the two cycles before are marked undelineated by the digest compactor. A marker pointer in those two words is not used, and the connection waits for the next marker.
+
+Header save and restore
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Raw header bytes are never saved. They reach the firmware queue as they arrive. Where a segment ends inside a header, the delineator saves the fields captured so far (``u_hdr`` entries ``8*c`` and ``8*c+1``). Where it ends inside the data of an accepted Data-Out, the placer saves its cursor (entry ``8*c+2``). Each segment start reads entries 0 and 1 of the new connection in cycles 1 and 2, and entry 2 in cycle 5 only where the restored section is data of an accepted Data-Out. A boundary therefore needs at most four ``u_hdr`` accesses: two reads and two writes (inside a header) or three reads and one write (inside data).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - accesses per segment boundary
+     - other users
+   * - ``u_ctx_stream``
+     - 1P 64x64
+     - one read, one write
+     - initialization, ring
+   * - ``u_ctx_pdu``
+     - 1P 64x64
+     - one read, one write
+     - initialization, ring
+   * - ``u_hdr``
+     - 1P 512x64
+     - at most four
+     - ring
+   * - ``u_task_lo``, ``u_task_hi``
+     - 1P 512x64 each
+     - one lookup read per Data-Out header, one write per placed Data-Out end
+     - installs, initialization, ring
+   * - ``u_rot0`` to ``u_rot3``
+     - 2P 512x32 each
+     - port A writes, port B reads
+     -
+
+With a change of connection at most every four cycles, each single-port memory has at least four slots per boundary and needs at most four. Ring accesses take free slots only and never stall traffic. Installs take the task table's free slots, and ``ti_ready`` falls while an install waits. The four two-port macros form one 128-bit FIFO of 512 words (8 KB). The SRAM wrappers tie the BIST pins off and ``A_DLY``/``B_DLY`` to 1.
+
+Task table
+~~~~~~~~~~
+
+The task index is TTT bits 8:0 and the tag is TTT bits 24:9. A TTT with any of bits 31:25 set (0xFFFFFFFF among them) never matches. The lookup read is issued in cycle 6 of the word that completes the header (the digest word, or the last header byte with header digests off), from the captured TTT. The entry is registered in cycle 7 and checked in cycle 8 against the TTT, the connection, the Buffer Offset and the bounds, with the header digest result. Expected-offset updates wait in a register until the port is free, and a lookup of the same index takes the pending value. Of an install and a lookup in one cycle, the install is applied first.
+
+Routing decisions
+-----------------
+
+- Every PDU header goes to the firmware queue. A Data-Out that passes its checks has its header there with status ``placed``, and its data is placed. A Data-Out that fails goes whole.
+- The queue words are packed per connection within a segment, so one word can hold the end of one record and the start of the next. A partial queue word is sent when its segment ends. The queue never gets more words than came in for that segment, except for a zero-byte word that closes a record whose header digest arrived in a later segment.
+- The accept decision is made in cycle 8, before the first payload byte reaches the pack windows in cycle 9, so data never waits for its decision.
+- A placed piece is the run of one Data-Out's data bytes within one segment. The placer's write aligner rotates each piece to its host address as it is written, so the rotation buffer holds host-aligned 16-byte beats. Pieces never share a beat.
+- A beat is written when it is complete, or when its piece pauses (no byte of the piece in the next word of the pipeline) or ends. A beat flushed by a pause is continued by a new beat on the same 16-byte line, with the other strobes.
+- An AW request covers only beats already written, ends at the end of a piece, at a flushed partial beat, at 16 beats and at a 4 KB line, and the placement cursor carries the next address. The W side reads the beats in order and takes each beat's strobes and ``axi_wlast`` from a FIFO of the bursts' start addresses and byte counts.
+- A piece that starts and ends off a 16-byte line costs one beat more than its words. Sustained interleaved 64-byte misaligned pieces need five beats for four input words, which a 128-bit port at the input clock cannot carry. The rotation buffer absorbs this for 8 KB, after which input stalls one cycle in five. The bench measures it in a run of its own.
+- After a header digest error the PDU's length cannot be trusted. Its record closes with status ``header_digest`` right after the digest. With markers on, the connection's bytes then go to the queue as ``undelineated`` records until the byte that the next marker's pointer names, where delineation restarts with a basic header. With markers off the connection is closed, and firmware must reopen it.
+- A segment whose sequence number is not the expected one is forwarded whole as a ``sequence_gap`` record and the connection resynchronizes or closes as after a header digest error. Only the stored low 22 bits are compared, so a gap of a multiple of 4 MB passes.
+- A task's expected offset is written back when a placed Data-Out ends with a good data digest. A data digest failure on placed data cannot be recalled, so the offset is not advanced and the queue gets a ``placed_data_digest`` record of zero bytes.
+- A task completes when its expected offset reaches the desired length. The completion record leaves after the B responses of all the task's bursts, which the AW tracker knows because B returns in AW order with one ID.
+
+Markers
+~~~~~~~
+
+A marker is 8 bytes, the 32-bit next-PDU pointer sent twice. Markers start at every sequence number ``M + k * interval``, where ``M`` is the stored next-marker position and the interval is 256 bytes or more, counted in sequence space with the marker bytes included. A marker can straddle words and segments, and at least one of its two copies then lies whole in one word, from which it is taken. The pointer counts the stream bytes, markers excluded, from the byte after the marker to the first byte of the next PDU, so 0 means that a PDU starts right after it. The base revision uses the pointer only to restart delineation while resynchronizing.
+
+CRC32C
+~~~~~~
+
+Digests are CRC32C (polynomial 0x1EDC6F41, reflected, initial value 0xFFFFFFFF, final inversion), sent least significant byte first, as iSCSI uses them. The header digest covers the basic and additional header segments, and the data digest covers data and padding. A data digest is present only where the data segment length is not 0. One running CRC per connection suffices because a connection is never in its header and its data at once. A word can hold the end of one digest span, a whole short data span and the start of the next header, so the digest compactor has three byte-masked partial trees.
+
+Throughput and stalls
+---------------------
+
+The engine takes one word per cycle for any mix of markers, padding and digests in segments of 64 bytes or more, and for one-word segments of one connection back to back. A 9,000-byte segment enters in 563 cycles. ``rx_ready`` falls only for these reasons:
+
+- reset, and the 512 cycles of initialization after it,
+- a change of connection less than four cycles after the previous one (segments under 64 bytes of changing connections),
+- fewer free words in the rotation buffer or the queue FIFO than words that can be in flight, because AXI or the firmware queue holds back, or because the alignment limit above has used up the rotation buffer.
+
+The queue FIFO holds 16 words in flops. Admission counts every word between the port and the FIFOs, so a word in flight always finds room.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` runs the whole pipeline. ``ring_clk`` runs only the ring's serial side. A ring access crosses into ``core_clk`` by a four-phase request and acknowledge, with each level through a two-stage ``ddp_sync``, and the frame fields held stable while the request is high. The four-phase handshake survives a reset of either side alone, which a toggle handshake would not.
+
+Each reset has a ``ddp_reset_sync`` in each domain. The core logic is reset by the synchronized ``core_rst_n``, the ring node by the synchronized ``ring_rst_n``, and the two handshake halves by their own domain's reset. The minimum assertion of 160 ns is four ``ring_clk`` periods, which lets the slower synchronizer see the reset with both clocks running. Initialization after ``core_rst_n`` writes all 512 task entries invalid and all 64 connections closed, and ends when the last write is done.
+
+Registers are clocked through ``ddp_clock_gate`` (``sg13g2_slgcp_1``) where a group of 32 bits or more loads under one enable: the header fields, the pack windows, the write aligner, the queue FIFO entries and the counters. ``test_mode`` forces every gate open and every reset synchronizer to follow its pin. Scan replaces every flip-flop, with 16 chains on ``core_clk`` and one on ``ring_clk``.
+
+Size and floorplan
+------------------
+
+The size follows the pack windows, which hold ``WINDOW_BYTES`` each: the queue window of the digest compactor and the beat assembler of the write aligner. Both need 31 bytes to pack without gaps. Below 32 they send partial words early, which costs throughput and never correctness. The first synthesis sets ``WINDOW_BYTES`` within 24 to 48 to come nearest 30,000 cells.
+
+The macros cover 1.154 mm2 (2 x 0.0505 + 3 x 0.1501 + 4 x 0.1507). Utilization is standard-cell area over the core less the macros and the keep-out. The die starts at 2000 x 1333 um with the core 20 um inside, which leaves 2.534 - 1.154 - 0.053 = 1.327 mm2, so 46% holds 0.61 mm2 of cells. The outline is fixed at RTL freeze from the measured cell area. Macro positions, channels and pins follow :doc:`integration`.
+
+Revision B
+----------
+
+Both ECOs must fit 300 added cells and 1% of moved instances on the routed base.
+
+- ECO a places any in-bounds offset. It touches the placer's offset compare (``offset_ok`` into the accept decision) and the expected-offset update (``expected_next``), which then adds the placed byte count to the stored count instead of writing offset plus length. The completion compare stays. The same adder serves, so we estimate 30 cells.
+- ECO b compares each stripped marker's pointer with the delineator's next-PDU position. The marker compactor already delivers ``mc_ptr_valid``, ``mc_ptr`` and ``mc_ptr_pos`` to the delineator. The ECO adds the distance to the next PDU at the marker's position (from the live section, bytes left and captured lengths), a 32-bit compare, an 8-bit saturating counter, a sticky flag and their read-back at ring addresses 0x0020 and 0x0021, which the base reserves. We estimate 120 cells where the marker falls after DataSegmentLength is known. A marker inside the first eight bytes of a basic header needs its pointer held until the length arrives, which costs a further 40 flops and is still open (see the review table, case B5).
+- Placement leaves the rows around the delineator and the ring's core registers at 40% local density. The clock leaves that drive the named registers keep at most six sinks.
+
+Unit boundaries
+---------------
+
+These buses are registers at the end of the named cycle. All are on ``core_clk``.
+
+Intake to marker compactor (end of cycle 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``in_valid``, ``in_conn[5:0]``, ``in_data[127:0]``, ``in_keep[15:0]``, ``in_sop``, ``in_eop``
+     - the word as received
+   * - ``in_mark[15:0]``
+     - marker lanes (one contiguous run, at most one marker per word)
+   * - ``in_mark_index[2:0]``
+     - byte index within the marker of the lowest marker lane
+   * - ``in_hdigest_en``, ``in_ddigest_en``, ``in_marker_en``
+     - the connection's enables
+   * - ``in_seq_gap``
+     - the segment's sequence number was not the expected one (on every word of it)
+
+The intake also gives ``early_valid``, ``early_conn[5:0]`` and ``early_first`` from its cycle-2 register, so that the delineator can issue its ``u_ctx_pdu`` read in cycle 3, and ``hdr_early_*`` from cycles 0 and 1 for the ``u_hdr`` reads.
+
+Marker compactor to delineator (end of cycle 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``mc_valid``, ``mc_conn[5:0]``, ``mc_sop``, ``mc_eop``
+     - as received
+   * - ``mc_data[127:0]``, ``mc_count[4:0]``
+     - the word's bytes without marker bytes, packed from lane 0 (0 to 16)
+   * - ``mc_ptr_valid``, ``mc_ptr[31:0]``, ``mc_ptr_pos[4:0]``
+     - a marker's pointer, at the position between byte ``mc_ptr_pos - 1`` and byte ``mc_ptr_pos`` of this word (``mc_count`` means after the last)
+   * - ``mc_hdigest_en``, ``mc_ddigest_en``, ``mc_marker_en``, ``mc_seq_gap``
+     - as received
+
+Delineator to digest compactor (end of cycle 5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``dl_valid``, ``dl_conn``, ``dl_sop``, ``dl_eop``, ``dl_data``, ``dl_count``
+     - as received
+   * - ``dl_section[47:0]``
+     - section of each lane (3 bits per lane, codes of ``u_ctx_pdu``)
+   * - ``dl_start``, ``dl_start_lane[3:0]``
+     - a PDU's first byte is at this lane
+   * - ``dl_header_done``
+     - the header is complete in this word (its last header byte, or its digest's last byte where header digests are on)
+   * - ``dl_opcode[5:0]``, ``dl_dsl[23:0]``, ``dl_ttt[31:0]``, ``dl_offset[31:0]``, ``dl_pad[1:0]``
+     - fields of the PDU whose header is done (valid with ``dl_header_done``)
+   * - ``dl_restore_*``
+     - the CRC, accept and record-open fields restored for this segment (valid on its first word)
+   * - ``dl_seq_gap``, ``dl_hdigest_en``, ``dl_ddigest_en``, ``dl_marker_en``
+     - as received
+
+The delineator drives the task lookup address from ``dl_ttt`` in cycle 6, and the placer registers the entry.
+
+Digest compactor to placer (end of cycle 9): the placed bytes of the word, packed from lane 0 (``pl_valid``, ``pl_conn``, ``pl_data``, ``pl_count``, ``pl_piece_start``, ``pl_piece_end``, ``pl_pdu_end``, ``pl_ddigest_ok``) and the packed queue word (``qw_valid``, ``qw_conn``, ``qw_data``, ``qw_count``, ``qw_start``, ``qw_start_lane``, ``qw_end``, ``qw_status``). The accept decision comes back from the placer at the end of cycle 8 (``accept_valid``, ``accept_conn``, ``accept_status``).
