@@ -1,0 +1,533 @@
+// Segment intake, stream context and marker locator.
+module ddp_intake
+  import ddp_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  // RECEIVE STREAM
+  input  logic         rx_valid,
+  output logic         rx_ready,
+  input  logic [127:0] rx_data,
+  input  logic [15:0]  rx_keep,
+  input  logic [5:0]   rx_conn,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  rx_seq,            // bits 21:0 are compared
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         rx_sop,
+  input  logic         rx_eop,
+
+  // ADMISSION AND INITIALIZATION
+  input  logic         init_done_all,
+  input  logic         admit_ok,
+  output logic         init_done,
+
+  // CYCLE 1 WORD
+  output logic         c1_valid,
+  output logic [5:0]   c1_conn,
+  output logic         c1_change,
+
+  // TO MARKER COMPACTOR
+  output logic         in_valid,
+  output logic [5:0]   in_conn,
+  output logic [127:0] in_data,
+  output logic [15:0]  in_keep,
+  output logic         in_sop,
+  output logic         in_eop,
+  output logic         in_change,
+  output logic [15:0]  in_mark,
+  output logic [2:0]   in_mark_index,
+  output logic         in_hdigest_en,
+  output logic         in_ddigest_en,
+  output logic         in_marker_en,
+  output logic         in_seq_gap,
+
+  // COUNTER EVENT
+  output logic         ev_seq_gap,
+
+  // RING MEMORY BUS
+  input  logic         mem_req,
+  input  logic [2:0]   mem_sel,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [8:0]   mem_index,         // bits 5:0 address the 64 entries
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         mem_we,
+  input  logic [63:0]  mem_wdata,
+  output logic         mem_ack,
+  output logic [63:0]  mem_rdata
+);
+
+  // PORT AND SKID REGISTERS
+  logic         port_valid;
+  logic [127:0] port_data;
+  logic [15:0]  port_keep;
+  logic [5:0]   port_conn;
+  logic [21:0]  port_seq;
+  logic         port_sop;
+  logic         port_eop;
+
+  logic         skid_valid;
+  logic [127:0] skid_data;
+  logic [15:0]  skid_keep;
+  logic [5:0]   skid_conn;
+  logic [21:0]  skid_seq;
+  logic         skid_sop;
+  logic         skid_eop;
+
+  logic         accept;
+  logic         leave;
+  logic         port_load;
+  logic         skid_load;
+  logic         skid_valid_next;
+  logic         port_clk;
+  logic         skid_clk;
+
+  // ADMISSION STATE
+  logic         previous_valid;
+  logic [5:0]   previous_conn;
+  logic [2:0]   change_age;             // cycles since the last admitted change, saturates at 4
+  logic         port_change;
+  logic         spacing_ok;
+
+  // STAGE 2
+  logic         stage2_valid;
+  logic [127:0] stage2_data;
+  logic [15:0]  stage2_keep;
+  logic [5:0]   stage2_conn;
+  logic [21:0]  stage2_seq;
+  logic         stage2_sop;
+  logic         stage2_eop;
+  logic         stage2_change;
+  logic [4:0]   stage2_count;
+  logic         stage2_clk;
+
+  // STAGE 3
+  logic         stage3_valid;
+  logic [127:0] stage3_data;
+  logic [15:0]  stage3_keep;
+  logic [5:0]   stage3_conn;
+  logic [21:0]  stage3_seq;
+  logic         stage3_sop;
+  logic         stage3_eop;
+  logic         stage3_change;
+  logic [4:0]   stage3_count;
+  logic         stage3_clk;
+
+  // LIVE CONTEXT
+  logic         live_valid;
+  logic [5:0]   live_conn;
+  logic [18:0]  live_marker_pos;
+  logic [15:0]  live_interval;
+  logic [3:0]   live_strip;
+  logic         live_marker_en;
+  logic         live_hdigest_en;
+  logic         live_ddigest_en;
+  logic [21:0]  live_expected;
+  logic [18:0]  live_distance;
+  logic         live_gap;
+  logic [63:0]  live_word;
+
+  // CONTEXT MEMORY PORT
+  logic         sram_en;
+  logic         sram_we;
+  logic [5:0]   sram_addr;
+  logic [63:0]  sram_wdata;
+  logic [63:0]  sram_rdata;
+  logic [63:0]  context_read;           // macro output, registered every cycle
+
+  logic         read_issue;
+  logic         writeback_issue;
+  logic         ring_issue;
+  logic         ring_pending;
+  logic         ring_wait;
+  logic         ring_wait_read;
+  logic         ring_ack_read;
+  logic         ring_snoop;
+
+  logic         init_active;
+  logic [5:0]   init_index;
+
+  // CYCLE 3 CONTEXT AND MARKER LOGIC
+  logic [18:0]  ctx_marker_pos;
+  logic [15:0]  ctx_interval;
+  logic [3:0]   ctx_strip;
+  logic         ctx_marker_en;
+  logic         ctx_hdigest_en;
+  logic         ctx_ddigest_en;
+  logic [21:0]  ctx_expected;
+
+  logic [18:0]  interval_bytes;
+  logic [18:0]  distance;
+  logic         stripping;
+  logic         marker_start;
+  logic [18:0]  distance_next;
+  logic [18:0]  marker_pos_next;
+  logic [3:0]   strip_next;
+  logic [4:0]   strip_left;
+  logic [4:0]   marker_tail;
+  logic [21:0]  expected_next;
+  logic         gap;
+  logic [15:0]  mark;
+  logic [2:0]   mark_index;
+  logic [4:0]   marker_end;
+  logic         output_clk;
+
+  // ADMISSION
+  // A change of connection is admitted only four cycles after the previous
+  // one. A word held back by the rule waits in the port register, and the
+  // skid register takes the word that arrives meanwhile.
+  assign accept = rx_valid & rx_ready;
+  assign port_change = ~previous_valid | (port_conn != previous_conn);
+  assign spacing_ok = change_age[2];
+  assign leave = port_valid & init_done_all & admit_ok & (~port_change | spacing_ok);
+
+  assign port_load = ~port_valid | leave;
+  assign skid_load = port_valid & ~leave & ~skid_valid;
+  assign skid_valid_next = port_valid & ~leave & (skid_valid | accept);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      rx_ready <= 1'b0;
+    end else begin
+      if (port_load) begin
+        port_valid <= skid_valid | accept;
+      end
+      skid_valid <= skid_valid_next;
+      rx_ready <= init_done_all & ~skid_valid_next;
+    end
+  end
+
+  ddp_clock_gate u_port_gate (
+    .clk     (clk),
+    .en      (port_load),
+    .test_en (test_mode),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (skid_valid) begin
+      port_data <= skid_data;
+      port_keep <= skid_keep;
+      port_conn <= skid_conn;
+      port_seq <= skid_seq;
+      port_sop <= skid_sop;
+      port_eop <= skid_eop;
+    end else begin
+      port_data <= rx_data;
+      port_keep <= rx_keep;
+      port_conn <= rx_conn;
+      port_seq <= rx_seq[21:0];
+      port_sop <= rx_sop;
+      port_eop <= rx_eop;
+    end
+  end
+
+  ddp_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (skid_load),
+    .test_en (test_mode),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= rx_data;
+    skid_keep <= rx_keep;
+    skid_conn <= rx_conn;
+    skid_seq <= rx_seq[21:0];
+    skid_sop <= rx_sop;
+    skid_eop <= rx_eop;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_valid <= 1'b0;
+      previous_conn <= 6'd0;
+      change_age <= 3'd4;
+    end else begin
+      if (leave) begin
+        previous_valid <= 1'b1;
+        previous_conn <= port_conn;
+      end
+      if (leave && port_change) begin
+        change_age <= 3'd1;
+      end else if (!change_age[2]) begin
+        change_age <= change_age + 3'd1;
+      end
+    end
+  end
+
+  assign c1_valid = leave;
+  assign c1_conn = port_conn;
+  assign c1_change = port_change;
+
+  // STAGE 2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+    end else begin
+      stage2_valid <= leave;
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  ddp_clock_gate u_stage2_gate (
+    .clk     (clk),
+    .en      (leave),
+    .test_en (test_mode),
+    .gclk    (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_data <= port_data;
+    stage2_keep <= port_keep;
+    stage2_conn <= port_conn;
+    stage2_seq <= port_seq;
+    stage2_sop <= port_sop;
+    stage2_eop <= port_eop;
+    stage2_change <= port_change;
+  end
+
+  // Lanes are contiguous from lane 0, so the highest set lane gives the count.
+  always_comb begin
+    stage2_count = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (stage2_keep[i]) begin
+        stage2_count = 5'(i + 1);
+      end
+    end
+  end
+
+  // STAGE 3
+  ddp_clock_gate u_stage3_gate (
+    .clk     (clk),
+    .en      (stage2_valid),
+    .test_en (test_mode),
+    .gclk    (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_data <= stage2_data;
+    stage3_keep <= stage2_keep;
+    stage3_conn <= stage2_conn;
+    stage3_seq <= stage2_seq;
+    stage3_sop <= stage2_sop;
+    stage3_eop <= stage2_eop;
+    stage3_change <= stage2_change;
+    stage3_count <= stage2_count;
+  end
+
+  // CONTEXT MEMORY
+  // The leaving connection is written back in cycle 3 of the change word.
+  // Reads of change words are at least four cycles apart, so that slot is
+  // always free and the write lands before any later read of the connection.
+  assign read_issue = leave & port_change;
+  assign writeback_issue = stage3_valid & stage3_change & live_valid;
+  assign ring_pending = mem_req & (mem_sel == 3'd1) & init_done & ~ring_wait & ~mem_ack;
+  assign ring_issue = ring_pending & ~read_issue & ~writeback_issue;
+
+  assign live_word = {live_expected, live_ddigest_en, live_hdigest_en, live_marker_en,
+                      live_strip, live_interval, live_marker_pos};
+
+  always_comb begin
+    sram_en = read_issue | writeback_issue | ring_issue | init_active;
+    sram_we = writeback_issue | init_active | (ring_issue & mem_we);
+    if (read_issue) begin
+      sram_addr = port_conn;
+    end else if (writeback_issue) begin
+      sram_addr = live_conn;
+    end else if (init_active) begin
+      sram_addr = init_index;
+    end else begin
+      sram_addr = mem_index[5:0];
+    end
+    if (writeback_issue) begin
+      sram_wdata = live_word;
+    end else if (init_active) begin
+      sram_wdata = 64'd0;
+    end else begin
+      sram_wdata = mem_wdata;
+    end
+  end
+
+  ddp_sram_sp64x64 u_ctx_stream (
+    .clk   (clk),
+    .en    (sram_en),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (sram_wdata),
+    .wmask ({64{1'b1}}),
+    .rdata (sram_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    context_read <= sram_rdata;
+  end
+
+  // INITIALIZATION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_active <= 1'b1;
+      init_index <= 6'd0;
+      init_done <= 1'b0;
+    end else if (init_active) begin
+      init_index <= init_index + 6'd1;
+      if (init_index == 6'd63) begin
+        init_active <= 1'b0;
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  // RING ACCESS
+  // A read answers two cycles after it is issued, when the macro output has
+  // passed its register. Writes answer at the same distance.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_wait <= 1'b0;
+      ring_wait_read <= 1'b0;
+      mem_ack <= 1'b0;
+      ring_ack_read <= 1'b0;
+    end else begin
+      ring_wait <= ring_issue;
+      ring_wait_read <= ring_issue & ~mem_we;
+      mem_ack <= ring_wait;
+      ring_ack_read <= ring_wait_read;
+    end
+  end
+
+  assign mem_rdata = {64{ring_ack_read}} & context_read;
+
+  // A ring write to the live connection also updates the live registers,
+  // because the next word of that connection takes its state from them.
+  assign ring_snoop = ring_issue & mem_we & live_valid & (mem_index[5:0] == live_conn);
+
+  // CONTEXT SELECT
+  always_comb begin
+    if (stage3_change) begin
+      ctx_marker_pos = context_read[18:0];
+      ctx_interval = context_read[34:19];
+      ctx_strip = context_read[38:35];
+      ctx_marker_en = context_read[39];
+      ctx_hdigest_en = context_read[40];
+      ctx_ddigest_en = context_read[41];
+      ctx_expected = context_read[63:42];
+    end else begin
+      ctx_marker_pos = live_marker_pos;
+      ctx_interval = live_interval;
+      ctx_strip = live_strip;
+      ctx_marker_en = live_marker_en;
+      ctx_hdigest_en = live_hdigest_en;
+      ctx_ddigest_en = live_ddigest_en;
+      ctx_expected = live_expected;
+    end
+  end
+
+  // MARKER LOCATE
+  assign interval_bytes = {1'b0, ctx_interval, 2'b00};
+  assign distance = stage3_sop ? (ctx_marker_pos - stage3_seq[18:0]) : live_distance;
+  assign stripping = ctx_marker_en & (ctx_strip != 4'd0);
+  assign marker_start = ctx_marker_en & (ctx_strip == 4'd0) & (distance < 19'(stage3_count));
+  assign marker_end = {1'b0, distance[3:0]} + 5'd8;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      mark[i] = stage3_keep[i] & ((stripping & (5'(i) < {1'b0, ctx_strip})) |
+                                  (marker_start & (5'(i) >= {1'b0, distance[3:0]}) & (5'(i) < marker_end)));
+    end
+  end
+
+  assign mark_index = stripping ? 3'(4'd8 - ctx_strip) : 3'd0;
+
+  // STREAM POSITION UPDATE
+  assign distance_next = distance - 19'(stage3_count) + (marker_start ? interval_bytes : 19'd0);
+  assign marker_pos_next = ctx_marker_pos + (marker_start ? interval_bytes : 19'd0);
+  assign strip_left = {1'b0, ctx_strip} - stage3_count;
+  assign marker_tail = marker_end - stage3_count;
+
+  always_comb begin
+    if (stripping) begin
+      strip_next = strip_left[4] ? 4'd0 : strip_left[3:0];
+    end else if (marker_start) begin
+      strip_next = marker_tail[4] ? 4'd0 : marker_tail[3:0];
+    end else begin
+      strip_next = ctx_strip;
+    end
+  end
+
+  assign expected_next = (stage3_sop ? stage3_seq : ctx_expected) + 22'(stage3_count);
+  assign gap = stage3_sop ? (stage3_seq != ctx_expected) : live_gap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_valid <= 1'b0;
+      live_conn <= 6'd0;
+      live_marker_pos <= 19'd0;
+      live_interval <= 16'd0;
+      live_strip <= 4'd0;
+      live_marker_en <= 1'b0;
+      live_hdigest_en <= 1'b0;
+      live_ddigest_en <= 1'b0;
+      live_expected <= 22'd0;
+      live_distance <= 19'd0;
+      live_gap <= 1'b0;
+    end else if (stage3_valid) begin
+      live_valid <= 1'b1;
+      live_conn <= stage3_conn;
+      live_marker_pos <= marker_pos_next;
+      live_interval <= ctx_interval;
+      live_strip <= strip_next;
+      live_marker_en <= ctx_marker_en;
+      live_hdigest_en <= ctx_hdigest_en;
+      live_ddigest_en <= ctx_ddigest_en;
+      live_expected <= expected_next;
+      live_distance <= distance_next;
+      live_gap <= gap;
+    end else if (ring_snoop) begin
+      live_marker_pos <= mem_wdata[18:0];
+      live_interval <= mem_wdata[34:19];
+      live_strip <= mem_wdata[38:35];
+      live_marker_en <= mem_wdata[39];
+      live_hdigest_en <= mem_wdata[40];
+      live_ddigest_en <= mem_wdata[41];
+      live_expected <= mem_wdata[63:42];
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      ev_seq_gap <= 1'b0;
+    end else begin
+      in_valid <= stage3_valid;
+      ev_seq_gap <= stage3_valid & stage3_sop & gap;
+    end
+  end
+
+  ddp_clock_gate u_output_gate (
+    .clk     (clk),
+    .en      (stage3_valid),
+    .test_en (test_mode),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    in_conn <= stage3_conn;
+    in_data <= stage3_data;
+    in_keep <= stage3_keep;
+    in_sop <= stage3_sop;
+    in_eop <= stage3_eop;
+    in_change <= stage3_change;
+    in_mark <= mark;
+    in_mark_index <= mark_index;
+    in_hdigest_en <= ctx_hdigest_en;
+    in_ddigest_en <= ctx_ddigest_en;
+    in_marker_en <= ctx_marker_en;
+    in_seq_gap <= gap;
+  end
+
+endmodule
