@@ -1,0 +1,56 @@
+# ==================================================================== FLOW
+# Synthesis through OpenROAD-flow-scripts, then the block's own Tcl stages.
+
+FLOW_BUILD ?= build/flow
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/lemongrass_ddp/base
+ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/lemongrass_ddp/base
+OPENROAD = openroad -exit -no_init -threads 8
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export FLOW_BUILD
+
+.PHONY: synth floorplan scan pdn place early check-floorplan check-floorplan-bad
+
+synth: $(FLOW_BUILD)/1_synth.odb
+
+$(FLOW_BUILD)/1_synth.odb: $(RTL_FILES) design.json flow/config.mk flow/sdc/func.sdc flow/sdc/common.sdc
+	mkdir -p $(FLOW_BUILD)/reports
+	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_BUILD)/orfs synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	$(OPENROAD) flow/report_synth.tcl | tee $(FLOW_BUILD)/reports/synth_cells.txt
+
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/setup.tcl
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/floorplan.log
+
+scan: $(FLOW_BUILD)/3_scan.odb
+
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_floorplan.odb flow/scan.tcl
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_BUILD)/scan.log
+
+pdn: $(FLOW_BUILD)/4_pdn.odb
+
+$(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_scan.odb flow/pdn.tcl
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/pdn.log
+
+place: $(FLOW_BUILD)/5_place.odb
+
+$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb flow/place.tcl flow/pins.tcl flow/sdc/func.sdc flow/sdc/common.sdc
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/place.log
+
+early: $(FLOW_BUILD)/5_place.odb
+	signoff validate signoff/lemongrass_ddp.toml
+	signoff run signoff/lemongrass_ddp.toml --early $(FLOW_BUILD)/5_place.odb --out $(FLOW_BUILD)/early
+
+check-floorplan: $(FLOW_BUILD)/5_place.odb
+	ODB=$(FLOW_BUILD)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a copy of the placed database with u_hdr moved off the plan.
+check-floorplan-bad: $(FLOW_BUILD)/5_place.odb
+	ODB=$(FLOW_BUILD)/5_place.odb BAD_ODB=$(FLOW_BUILD)/bad_macro.odb $(OPENROAD) tests/cases/move_macro.tcl
+	ODB=$(FLOW_BUILD)/bad_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/bad_macro.log; test $$? -ne 0
+	grep -q '^FAIL macro u_hdr' $(FLOW_BUILD)/bad_macro.log
+	grep -q '^PASS macro u_ctx_pdu' $(FLOW_BUILD)/bad_macro.log
+
+# ================================================================= END FLOW

@@ -1,0 +1,43 @@
+source flow/setup.tcl
+read_db $build_dir/4_pdn.odb
+read_sdc flow/sdc/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal1-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# PORT BUFFERS
+buffer_ports
+
+# GLOBAL PLACEMENT
+# Timing-driven mode is left off, as it is for scan netlists on this kit in the stock flow.
+global_placement -skip_io -density 0.60 -pad_left 1 -pad_right 1
+source flow/pins.tcl
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -routability_driven
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# SCAN PLAN
+source flow/dft.tcl
+report_dft_plan
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+set report $build_dir/reports/place_func_slow.txt
+report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} > $report
+report_checks -scenes slow -path_delay max -group_path_count 20 -format end >> $report
+report_checks -scenes fast -path_delay min -group_path_count 1 >> $report
+report_wns -max >> $report
+report_tns -max >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_wns -max
+report_tns -max
+report_design_area
+
+write_db $build_dir/5_place.odb
