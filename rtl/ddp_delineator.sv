@@ -1,0 +1,1065 @@
+// PDU delineator with the per-connection PDU context and header save memories.
+module ddp_delineator
+  import ddp_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  // CYCLE 1 WORD
+  input  logic         c1_valid,
+  input  logic [5:0]   c1_conn,
+  input  logic         c1_change,
+
+  // MARKER COMPACTOR
+  input  logic         mc_valid,
+  input  logic [5:0]   mc_conn,
+  input  logic         mc_sop,
+  input  logic         mc_eop,
+  input  logic         mc_change,
+  input  logic [127:0] mc_data,
+  input  logic [4:0]   mc_count,
+  input  logic         mc_ptr_valid,
+  input  logic [31:0]  mc_ptr,
+  input  logic [4:0]   mc_ptr_pos,
+  input  logic         mc_hdigest_en,
+  input  logic         mc_ddigest_en,
+  input  logic         mc_marker_en,
+  input  logic         mc_seq_gap,
+
+  // DIGEST COMPACTOR
+  input  logic         hd_error_valid,
+  input  logic [5:0]   hd_error_conn,
+  input  logic         wb_valid,
+  input  logic [5:0]   wb_conn,
+  input  logic [31:0]  wb_crc,
+  input  logic         wb_accepted,
+  input  logic         wb_open,
+
+  // PLACER
+  input  logic         cursor_wb_valid,
+  input  logic [5:0]   cursor_wb_conn,
+  input  logic [48:0]  cursor_wb,
+
+  // DELINEATED WORD
+  output logic         dl_valid,
+  output logic [5:0]   dl_conn,
+  output logic         dl_sop,
+  output logic         dl_eop,
+  output logic         dl_change,
+  output logic [127:0] dl_data,
+  output logic [4:0]   dl_count,
+  output logic [47:0]  dl_section,
+  output logic         dl_start,
+  output logic [3:0]   dl_start_lane,
+  output logic         dl_header_done,
+  output logic [3:0]   dl_header_lane,
+  output logic [5:0]   dl_opcode,
+  output logic [23:0]  dl_dsl,
+  output logic [31:0]  dl_ttt,
+  output logic [31:0]  dl_offset,
+  output logic [1:0]   dl_pad,
+  output logic         dl_seq_gap,
+  output logic         dl_hdigest_en,
+  output logic         dl_ddigest_en,
+  output logic         dl_marker_en,
+  output logic         dl_resync_lane_valid,
+  output logic [3:0]   dl_resync_lane,
+  output logic         dl_restore_valid,
+  output logic [31:0]  dl_restore_crc,
+  output logic         dl_restore_accepted,
+  output logic         dl_restore_open,
+
+  // PLACEMENT CURSOR
+  output logic         dl_cursor_valid,
+  output logic [5:0]   dl_cursor_conn,
+  output logic [48:0]  dl_cursor,
+
+  // INITIALIZATION
+  output logic         init_done,
+
+  // RING MEMORY ACCESS
+  input  logic         mem_req,
+  input  logic [2:0]   mem_sel,
+  input  logic [8:0]   mem_index,
+  input  logic         mem_we,
+  input  logic [63:0]  mem_wdata,
+  output logic         mem_ack_delineator,
+  output logic [63:0]  mem_rdata_delineator,
+
+  // EVENTS
+  output logic         ev_pdu,
+  output logic         ev_resync
+);
+
+  localparam logic [23:0] LEFT_UNKNOWN = 24'hFFFFFF;
+  localparam logic [23:0] LEFT_LARGEST = 24'hFFFFFE;
+  localparam logic [23:0] BHS_BYTES = 24'd48;
+  localparam logic [4:0]  BEYOND = 5'd17;     // any length past the end of a word
+
+  // Basic header bytes that are captured: opcode, flags, TotalAHSLength,
+  // DataSegmentLength, Target Transfer Tag and Buffer Offset.
+  localparam logic [13:0][6:0] FIELD_BYTE = {7'd43, 7'd42, 7'd41, 7'd40, 7'd23, 7'd22, 7'd21,
+                                             7'd20, 7'd7, 7'd6, 7'd5, 7'd4, 7'd1, 7'd0};
+
+  // CHANGE WORD PIPELINE
+  logic         stage2_change;
+  logic [5:0]   stage2_conn;
+  logic         stage3_change;
+  logic [5:0]   stage3_conn;
+  logic         stage3_header_read;
+  logic         stage4_change;
+  logic [5:0]   stage4_conn;
+  logic         stage4_header_read;
+  logic         stage5_hit;
+  logic         stage5_index;
+
+  // HEADER SAVE MEMORY PORT
+  logic         hdr_en;
+  logic         hdr_we;
+  logic [8:0]   hdr_addr;
+  logic [63:0]  hdr_wdata;
+  logic [63:0]  hdr_rdata;
+  logic [63:0]  hdr_read;               // macro output, registered every cycle
+  logic [47:0]  hdr_fields_read;        // entry 8c kept while entry 8c+1 arrives
+  logic         hdr_clk;
+  logic         fields_read_read;
+  logic         tag_read;
+  logic         cursor_read;
+  logic         hdr_traffic;
+  logic         hdr_history_write;
+  logic         hdr_history_entry;
+  logic         hdr_history_half;
+  logic         cursor_write;
+  logic [63:0]  header_saved;           // connection left inside a header
+
+  // PDU CONTEXT MEMORY PORT
+  logic         ctx_en;
+  logic         ctx_we;
+  logic [5:0]   ctx_addr;
+  logic [63:0]  ctx_wdata;
+  logic [63:0]  ctx_rdata;
+  logic [63:0]  ctx_read;               // macro output, registered every cycle
+  logic         ctx_traffic;
+  logic         ctx_history_write;
+  logic         ctx_history_entry;
+
+  // INITIALIZATION
+  logic         init_active;
+  logic [5:0]   init_index;
+
+  // RING
+  logic         ring_pending;
+  logic         ring_issue_ctx;
+  logic         ring_issue_hdr;
+  logic         ring_wait;
+  logic         ring_wait_ctx;
+  logic         ring_wait_hdr;
+  logic         ring_ack_ctx;
+  logic         ring_ack_hdr;
+  logic         ring_ctx_write;
+
+  // HISTORY
+  logic [1:0]         history_valid;
+  logic [1:0][5:0]    history_conn;
+  logic [1:0][2:0]    history_section;
+  logic [1:0][23:0]   history_left;
+  logic [1:0][1:0]    history_pad;
+  logic [1:0]         history_marker_en;
+  logic [1:0][47:0]   history_fields;   // layout of entry 8c
+  logic [1:0][63:0]   history_tag;      // layout of entry 8c+1
+  logic [1:0][1:0]    history_hdr_pending;
+  logic [1:0]         history_wb_done;
+  logic [1:0][31:0]   history_crc;
+  logic [1:0]         history_accepted;
+  logic [1:0]         history_open;
+  logic [1:0]         history_ctx_written;
+  logic               history_newest;
+  logic [1:0]         history_clk;
+  logic [1:0]         history_wb_clk;
+  logic [1:0]         history_done;
+  logic [1:0]         history_lookup;
+  logic [1:0]         history_wb_match;
+  logic [1:0]         history_hd_match;
+  logic [1:0]         history_ring_match;
+  logic               lookup_hit;
+  logic [31:0]        lookup_fields;    // DataSegmentLength and TotalAHSLength
+  logic               lookup_index;
+  logic               push;
+  logic               victim;
+  logic               push_in_header;
+
+  // CURSOR WRITE QUEUE
+  logic [1:0]         cursor_queue_valid;
+  logic [1:0][5:0]    cursor_queue_conn;
+  logic [1:0][48:0]   cursor_queue_value;
+  logic [1:0]         cursor_queue_clk;
+  logic               cursor_queue_head;
+  logic               cursor_queue_tail;
+
+  // LIVE STATE
+  logic         live_valid;
+  logic [5:0]   live_conn;
+  logic         live_marker_en;
+  logic [2:0]   section;
+  logic [23:0]  section_left;
+  logic [1:0]   pad_bytes;
+  logic [7:0]   field_opcode;
+  logic [7:0]   field_flags;
+  logic [7:0]   field_ahs;
+  logic [23:0]  field_dsl;
+  logic [31:0]  field_ttt;
+  logic [31:0]  field_offset;
+  logic [4:0]   length_ahs;             // 4 * TotalAHSLength clamped to BEYOND
+  logic [4:0]   length_dsl;             // DataSegmentLength clamped to BEYOND
+  logic         dsl_nonzero;
+  logic [4:0]   lookup_length_ahs;
+  logic [4:0]   lookup_length_dsl;
+  logic         lookup_dsl_nonzero;
+  logic [4:0]   restore_length_ahs;
+  logic [4:0]   restore_length_dsl;
+  logic         restore_dsl_nonzero;
+
+  // CYCLE 5 START OF WORD
+  logic         restore;
+  logic         hd_live;
+  logic [2:0]   live_section_eff;
+  logic [23:0]  live_left_eff;
+  logic [2:0]   restored_section;
+  logic [23:0]  restored_left;
+  logic [1:0]   restored_pad;
+  logic [47:0]  restored_fields;
+  logic [63:0]  restored_tag;
+  logic         wb_bypass;
+  logic [31:0]  restored_crc;
+  logic         restored_accepted;
+  logic         restored_open;
+  logic [2:0]   start_section;
+  logic [23:0]  start_left;
+  logic [1:0]   start_pad;
+  logic [47:0]  start_fields;
+  logic [63:0]  start_tag;
+  logic [4:0]   start_length_ahs;
+  logic [4:0]   start_length_dsl;
+  logic         start_dsl_nonzero;
+
+  // SECTION CHAIN
+  logic [2:0]   start_slot;
+  logic [2:0]   last_code;
+  logic [32:0]  pointer_target;
+  logic [23:0]  pointer_left;
+  logic         pointer_used;
+  logic [23:0]  effective_left;
+  logic [4:0]   first_end;
+  logic [5:1][4:0] length;
+  logic [5:0][5:0][6:0] distance;       // bytes from the end of slot s to the end of slot k
+  logic [5:0][6:0] slot_end;
+  logic [6:0]   next_start;
+  logic [15:0][2:0] lane_slot;
+  logic [2:0]   next_slot;
+  logic [23:0]  next_base;
+  logic [6:0]   next_offset;
+  logic [2:0]   next_section;
+  logic [23:0]  next_left;
+  logic [2:0]   word_section;
+  logic [23:0]  word_left;
+  logic [47:0]  lane_section;
+  logic         start_at_zero;
+  logic         start_later;
+  logic         pdu_start;
+  logic [3:0]   pdu_start_lane;
+  logic         resync;
+  logic         header_done;
+  logic [6:0]   header_end;
+
+  // FIELD CAPTURE
+  logic [15:0][7:0] word_byte;
+  logic [15:0][7:0] rotate_current;
+  logic [15:0][7:0] rotate_next;
+  logic [13:0]  capture;
+  logic [13:0]  current_hit;
+  logic [13:0]  next_hit;
+  logic [13:0][7:0] capture_byte;
+  logic [6:0]   current_origin;
+  logic [1:0]   pad_next;
+  logic [7:0]   opcode_next;
+  logic [7:0]   flags_next;
+  logic [7:0]   ahs_next;
+  logic [23:0]  dsl_next;
+  logic [31:0]  ttt_next;
+  logic [31:0]  offset_next;
+  logic         word_clk;
+
+  // CURSOR STAGE
+  logic         cursor_stage;
+  logic [5:0]   cursor_stage_conn;
+
+  // CHANGE WORD PIPELINE
+  // Header fields are read in cycles 2 and 3 so that the cursor read of the
+  // previous change word (cycle 5) never meets them on the port.
+  assign fields_read_read = stage2_change & header_saved[stage2_conn];
+  assign tag_read = stage3_header_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_change <= 1'b0;
+      stage2_conn <= 6'd0;
+      stage3_change <= 1'b0;
+      stage3_conn <= 6'd0;
+      stage3_header_read <= 1'b0;
+      stage4_change <= 1'b0;
+      stage4_conn <= 6'd0;
+      stage4_header_read <= 1'b0;
+      stage5_hit <= 1'b0;
+      stage5_index <= 1'b0;
+    end else begin
+      stage2_change <= c1_valid & c1_change;
+      stage2_conn <= c1_conn;
+      stage3_change <= stage2_change;
+      stage3_conn <= stage2_conn;
+      stage3_header_read <= fields_read_read;
+      stage4_change <= stage3_change;
+      stage4_conn <= stage3_conn;
+      stage4_header_read <= stage3_header_read;
+      stage5_hit <= stage4_change & lookup_hit;
+      stage5_index <= lookup_index;
+    end
+  end
+
+  // HISTORY LOOKUP
+  // The entering connection is looked up in cycle 4. Its entry cannot be
+  // replaced before cycle 5 ends, because pushes are four cycles apart.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      history_lookup[e] = history_valid[e] & (history_conn[e] == stage4_conn);
+    end
+  end
+
+  assign lookup_hit = |history_lookup;
+  assign lookup_index = history_lookup[history_newest] ? history_newest : ~history_newest;
+
+  assign lookup_fields = lookup_hit ? history_fields[lookup_index][47:16] : hdr_read[47:16];
+  assign lookup_length_ahs = (lookup_fields[7:0] >= 8'd5) ? BEYOND : {lookup_fields[2:0], 2'b00};
+  assign lookup_length_dsl = (lookup_fields[31:8] >= 24'(BEYOND)) ? BEYOND : lookup_fields[12:8];
+  assign lookup_dsl_nonzero = (lookup_fields[31:8] != 24'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restore_length_ahs <= 5'd0;
+      restore_length_dsl <= 5'd0;
+      restore_dsl_nonzero <= 1'b0;
+    end else begin
+      restore_length_ahs <= lookup_length_ahs;
+      restore_length_dsl <= lookup_length_dsl;
+      restore_dsl_nonzero <= lookup_dsl_nonzero;
+    end
+  end
+
+  ddp_clock_gate u_fields_read_gate (
+    .clk     (clk),
+    .en      (stage4_header_read),
+    .test_en (test_mode),
+    .gclk    (hdr_clk)
+  );
+
+  always_ff @(posedge hdr_clk) begin
+    hdr_fields_read <= hdr_read[47:0];
+  end
+
+  // CYCLE 5 START OF WORD
+  assign restore = mc_valid & mc_change;
+  assign hd_live = hd_error_valid & live_valid & (hd_error_conn == live_conn);
+  assign live_section_eff = hd_live ? (live_marker_en ? SEC_RESYNC : SEC_CLOSED) : section;
+  assign live_left_eff = hd_live ? LEFT_UNKNOWN : section_left;
+
+  assign restored_section = stage5_hit ? history_section[stage5_index] : ctx_read[34:32];
+  assign restored_left = stage5_hit ? history_left[stage5_index] : ctx_read[58:35];
+  assign restored_pad = stage5_hit ? history_pad[stage5_index] : ctx_read[60:59];
+  assign restored_fields = stage5_hit ? history_fields[stage5_index] : hdr_fields_read;
+  assign restored_tag = stage5_hit ? history_tag[stage5_index] : hdr_read;
+
+  // The digest compactor's write-back can arrive in the very cycle that the
+  // connection returns, so it is taken straight from the port.
+  assign wb_bypass = wb_valid & (wb_conn == mc_conn);
+
+  always_comb begin
+    if (wb_bypass) begin
+      restored_crc = wb_crc;
+      restored_accepted = wb_accepted;
+      restored_open = wb_open;
+    end else if (stage5_hit & history_wb_done[stage5_index]) begin
+      restored_crc = history_crc[stage5_index];
+      restored_accepted = history_accepted[stage5_index];
+      restored_open = history_open[stage5_index];
+    end else begin
+      restored_crc = ctx_read[31:0];
+      restored_accepted = ctx_read[61];
+      restored_open = ctx_read[62];
+    end
+  end
+
+  assign start_section = restore ? restored_section : live_section_eff;
+  assign start_left = restore ? restored_left : live_left_eff;
+  assign start_pad = restore ? restored_pad : pad_bytes;
+  assign start_fields = restore ? restored_fields : {field_dsl, field_ahs, field_flags, field_opcode};
+  assign start_tag = restore ? restored_tag : {field_offset, field_ttt};
+  assign start_length_ahs = restore ? restore_length_ahs : length_ahs;
+  assign start_length_dsl = restore ? restore_length_dsl : length_dsl;
+  assign start_dsl_nonzero = restore ? restore_dsl_nonzero : dsl_nonzero;
+
+  // SECTION CHAIN
+  // Slots 0 to 5 follow the PDU order from the basic header to the data
+  // digest, and slot 6 is the next basic header. Resynchronizing and closed
+  // connections enter at slot 5 with their own code.
+  always_comb begin
+    case (start_section)
+      SEC_RESYNC,
+      SEC_CLOSED: start_slot = 3'd5;
+      default: start_slot = start_section;
+    endcase
+  end
+
+  assign last_code = (start_slot == 3'd5) ? start_section : SEC_DDIGEST;
+
+  assign pointer_target = {1'b0, mc_ptr} + 33'(mc_ptr_pos);
+  assign pointer_left = (pointer_target > 33'(LEFT_LARGEST)) ? LEFT_LARGEST : pointer_target[23:0];
+  assign pointer_used = mc_ptr_valid & (start_section == SEC_RESYNC) & (start_left == LEFT_UNKNOWN);
+
+  always_comb begin
+    if (start_section == SEC_CLOSED) begin
+      effective_left = LEFT_UNKNOWN;
+    end else if (pointer_used) begin
+      effective_left = pointer_left;
+    end else begin
+      effective_left = start_left;
+    end
+  end
+
+  assign first_end = (effective_left >= 24'(BEYOND)) ? BEYOND : effective_left[4:0];
+
+  assign length[1] = start_length_ahs;
+  assign length[2] = mc_hdigest_en ? 5'd4 : 5'd0;
+  assign length[3] = start_length_dsl;
+  assign length[4] = {3'd0, start_pad};
+  assign length[5] = (mc_ddigest_en & ((start_slot >= 3'd3) | start_dsl_nonzero)) ? 5'd4 : 5'd0;
+
+  // Lengths clamped to five bits keep every sum below seven bits, so the
+  // distances need no saturation.
+  always_comb begin
+    distance = '0;
+    for (int s = 0; s < 5; s++) begin
+      for (int k = s + 1; k < 6; k++) begin
+        if (k == s + 1) begin
+          distance[s][k] = 7'(length[k]);
+        end else begin
+          distance[s][k] = distance[s][k-1] + 7'(length[k]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      if (3'(k) < start_slot) begin
+        slot_end[k] = 7'd0;
+      end else if (3'(k) == start_slot) begin
+        slot_end[k] = 7'(first_end);
+      end else begin
+        slot_end[k] = 7'(first_end) + distance[start_slot][k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      lane_slot[i] = 3'd6;
+      for (int k = 5; k >= 0; k--) begin
+        if ((3'(k) >= start_slot) && (7'(i) < slot_end[k])) begin
+          lane_slot[i] = 3'(k);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    next_slot = 3'd6;
+    for (int k = 5; k >= 0; k--) begin
+      if ((3'(k) >= start_slot) && (7'(mc_count) < slot_end[k])) begin
+        next_slot = 3'(k);
+      end
+    end
+  end
+
+  // POSITION UPDATE
+  // Only the section reached at the end of the word can be long, so a single
+  // 24-bit subtract gives its bytes left.
+  always_comb begin
+    case (next_slot)
+      3'd2: next_start = slot_end[1];
+      3'd3: next_start = slot_end[2];
+      3'd4: next_start = slot_end[3];
+      3'd5: next_start = slot_end[4];
+      3'd6: next_start = slot_end[5];
+      default: next_start = slot_end[0];
+    endcase
+  end
+
+  always_comb begin
+    if (next_slot == start_slot) begin
+      next_base = effective_left;
+      next_offset = 7'(mc_count);
+    end else begin
+      case (next_slot)
+        3'd1: next_base = {14'd0, start_fields[23:16], 2'b00};
+        3'd2: next_base = 24'd4;
+        3'd3: next_base = start_fields[47:24];
+        3'd4: next_base = {22'd0, start_pad};
+        3'd5: next_base = 24'd4;
+        default: next_base = BHS_BYTES;
+      endcase
+      next_offset = 7'(mc_count) - next_start;
+    end
+  end
+
+  always_comb begin
+    case (next_slot)
+      3'd5: next_section = last_code;
+      3'd6: next_section = SEC_BHS;
+      default: next_section = next_slot;
+    endcase
+    if ((next_slot == start_slot) && (effective_left == LEFT_UNKNOWN)) begin
+      next_left = LEFT_UNKNOWN;
+    end else begin
+      next_left = next_base - 24'(next_offset);
+    end
+  end
+
+  // A word with a sequence gap is undelineated whole.
+  always_comb begin
+    if (mc_seq_gap) begin
+      word_section = mc_marker_en ? SEC_RESYNC : SEC_CLOSED;
+      word_left = LEFT_UNKNOWN;
+    end else begin
+      word_section = next_section;
+      word_left = next_left;
+    end
+  end
+
+  // LANE TAGS
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      if (mc_seq_gap) begin
+        lane_section[3*i +: 3] = mc_marker_en ? SEC_RESYNC : SEC_CLOSED;
+      end else begin
+        case (lane_slot[i])
+          3'd5: lane_section[3*i +: 3] = last_code;
+          3'd6: lane_section[3*i +: 3] = SEC_BHS;
+          default: lane_section[3*i +: 3] = lane_slot[i];
+        endcase
+      end
+    end
+  end
+
+  // PDU START AND HEADER END
+  assign start_at_zero = (start_section == SEC_BHS) & (start_left == BHS_BYTES) & (mc_count != 5'd0);
+  assign start_later = (slot_end[5] < 7'(mc_count));
+  assign pdu_start = ~mc_seq_gap & (start_at_zero | start_later);
+  assign pdu_start_lane = start_at_zero ? 4'd0 : slot_end[5][3:0];
+  assign resync = ~mc_seq_gap & (start_section == SEC_RESYNC) & start_later;
+
+  assign header_end = slot_end[2];
+  assign header_done = ~mc_seq_gap & (start_slot <= 3'd2) & (header_end != 7'd0) & (header_end <= 7'(mc_count));
+
+  // FIELD CAPTURE
+  // The tail of the current basic header and the head of the next one can
+  // share a word (48-byte PDUs), so each has its own rotation. The current
+  // header's byte j sits in rotate_current lane j mod 16, the next one's in
+  // rotate_next.
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      word_byte[i] = mc_data[8*i +: 8];
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 16; t++) begin
+      rotate_current[t] = word_byte[4'(t) + start_left[3:0]];
+      rotate_next[t] = word_byte[4'(t) + slot_end[5][3:0]];
+    end
+  end
+
+  assign current_origin = 7'(start_left[5:0]);
+
+  always_comb begin
+    for (int m = 0; m < 14; m++) begin
+      current_hit[m] = ~mc_seq_gap & (start_section == SEC_BHS) & (start_left <= BHS_BYTES) &
+                       (FIELD_BYTE[m] + current_origin >= 7'd48) &
+                       (FIELD_BYTE[m] + current_origin < 7'd48 + 7'(mc_count));
+      next_hit[m] = ~mc_seq_gap & start_later & (FIELD_BYTE[m] < 7'd16) &
+                    (FIELD_BYTE[m] + slot_end[5] < 7'(mc_count));
+      capture[m] = current_hit[m] | next_hit[m];
+      capture_byte[m] = next_hit[m] ? rotate_next[FIELD_BYTE[m][3:0]] : rotate_current[FIELD_BYTE[m][3:0]];
+    end
+  end
+
+  assign opcode_next = capture[0] ? capture_byte[0] : start_fields[7:0];
+  assign flags_next = capture[1] ? capture_byte[1] : start_fields[15:8];
+  assign ahs_next = capture[2] ? capture_byte[2] : start_fields[23:16];
+  assign dsl_next[23:16] = capture[3] ? capture_byte[3] : start_fields[47:40];
+  assign dsl_next[15:8] = capture[4] ? capture_byte[4] : start_fields[39:32];
+  assign dsl_next[7:0] = capture[5] ? capture_byte[5] : start_fields[31:24];
+  assign ttt_next[31:24] = capture[6] ? capture_byte[6] : start_tag[31:24];
+  assign ttt_next[23:16] = capture[7] ? capture_byte[7] : start_tag[23:16];
+  assign ttt_next[15:8] = capture[8] ? capture_byte[8] : start_tag[15:8];
+  assign ttt_next[7:0] = capture[9] ? capture_byte[9] : start_tag[7:0];
+  assign offset_next[31:24] = capture[10] ? capture_byte[10] : start_tag[63:56];
+  assign offset_next[23:16] = capture[11] ? capture_byte[11] : start_tag[55:48];
+  assign offset_next[15:8] = capture[12] ? capture_byte[12] : start_tag[47:40];
+  assign offset_next[7:0] = capture[13] ? capture_byte[13] : start_tag[39:32];
+  assign pad_next = capture[5] ? 2'(3'd4 - {1'b0, capture_byte[5][1:0]}) : start_pad;
+
+  // LIVE STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_valid <= 1'b0;
+      live_conn <= 6'd0;
+      live_marker_en <= 1'b0;
+      section <= SEC_CLOSED;
+      section_left <= LEFT_UNKNOWN;
+      pad_bytes <= 2'd0;
+    end else if (mc_valid) begin
+      live_valid <= 1'b1;
+      live_conn <= mc_conn;
+      live_marker_en <= mc_marker_en;
+      section <= word_section;
+      section_left <= word_left;
+      pad_bytes <= pad_next;
+    end else if (ring_ctx_write & live_valid & (mem_index[5:0] == live_conn)) begin
+      section <= mem_wdata[34:32];
+      section_left <= mem_wdata[58:35];
+      pad_bytes <= mem_wdata[60:59];
+    end else if (hd_live) begin
+      section <= live_section_eff;
+      section_left <= live_left_eff;
+    end
+  end
+
+  ddp_clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (mc_valid),
+    .test_en (test_mode),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    field_opcode <= opcode_next;
+    field_flags <= flags_next;
+    field_ahs <= ahs_next;
+    field_dsl <= dsl_next;
+    field_ttt <= ttt_next;
+    field_offset <= offset_next;
+  end
+
+  // The lengths trail the fields by one cycle. A basic header ends at least
+  // two words after its bytes 4 to 7, so the chain never sees a stale value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_ahs <= 5'd0;
+      length_dsl <= 5'd0;
+      dsl_nonzero <= 1'b0;
+    end else if (restore) begin
+      length_ahs <= restore_length_ahs;
+      length_dsl <= restore_length_dsl;
+      dsl_nonzero <= restore_dsl_nonzero;
+    end else begin
+      length_ahs <= (field_ahs >= 8'd5) ? BEYOND : {field_ahs[2:0], 2'b00};
+      length_dsl <= (field_dsl >= 24'(BEYOND)) ? BEYOND : field_dsl[4:0];
+      dsl_nonzero <= (field_dsl != 24'd0);
+    end
+  end
+
+  // HISTORY
+  // The leaving connection is pushed in cycle 5 of the change word. An entry
+  // stays until both memories hold it. Its u_ctx_pdu write waits for the
+  // digest compactor's fields, and its u_hdr writes are made only where the
+  // connection left inside a header.
+  assign push = restore & live_valid;
+  assign victim = ~history_newest;
+  assign push_in_header = ((live_section_eff == SEC_BHS) & (live_left_eff != BHS_BYTES)) |
+                          (live_section_eff == SEC_AHS) | (live_section_eff == SEC_HDIGEST);
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      history_done[e] = history_ctx_written[e] & (history_hdr_pending[e] == 2'b00);
+      history_wb_match[e] = wb_valid & history_valid[e] & ~history_wb_done[e] & (history_conn[e] == wb_conn);
+      history_hd_match[e] = hd_error_valid & history_valid[e] & (history_conn[e] == hd_error_conn);
+      history_ring_match[e] = ring_ctx_write & history_valid[e] & history_done[e] &
+                              (history_conn[e] == mem_index[5:0]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_valid <= 2'b00;
+      history_newest <= 1'b0;
+      history_section <= '0;
+      history_left <= '0;
+      history_hdr_pending <= '0;
+      history_wb_done <= 2'b00;
+      history_ctx_written <= 2'b00;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (push && (victim == 1'(e))) begin
+          history_valid[e] <= 1'b1;
+          history_section[e] <= live_section_eff;
+          history_left[e] <= live_left_eff;
+          history_hdr_pending[e] <= push_in_header ? 2'b11 : 2'b00;
+          history_wb_done[e] <= 1'b0;
+          history_ctx_written[e] <= 1'b0;
+        end else begin
+          if (history_ring_match[e]) begin
+            history_valid[e] <= 1'b0;
+          end
+          if (history_hd_match[e]) begin
+            history_section[e] <= history_marker_en[e] ? SEC_RESYNC : SEC_CLOSED;
+            history_left[e] <= LEFT_UNKNOWN;
+          end
+          if (history_wb_match[e]) begin
+            history_wb_done[e] <= 1'b1;
+          end
+          if (ctx_history_write && (ctx_history_entry == 1'(e))) begin
+            history_ctx_written[e] <= 1'b1;
+          end
+          if (hdr_history_write && (hdr_history_entry == 1'(e))) begin
+            history_hdr_pending[e][hdr_history_half] <= 1'b0;
+          end
+        end
+      end
+      if (push) begin
+        history_newest <= victim;
+      end
+    end
+  end
+
+  generate
+    for (genvar e = 0; e < 2; e++) begin : g_history
+      ddp_clock_gate u_history_gate (
+        .clk     (clk),
+        .en      (push & (victim == 1'(e))),
+        .test_en (test_mode),
+        .gclk    (history_clk[e])
+      );
+
+      logic [5:0]  conn;
+      logic [1:0]  pad;
+      logic        marker_en;
+      logic [47:0] fields;
+      logic [63:0] tag;
+      logic [31:0] crc;
+      logic        accepted;
+      logic        open;
+
+      always_ff @(posedge history_clk[e]) begin
+        conn <= live_conn;
+        pad <= pad_bytes;
+        marker_en <= live_marker_en;
+        fields <= {field_dsl, field_ahs, field_flags, field_opcode};
+        tag <= {field_offset, field_ttt};
+      end
+
+      assign history_conn[e] = conn;
+      assign history_pad[e] = pad;
+      assign history_marker_en[e] = marker_en;
+      assign history_fields[e] = fields;
+      assign history_tag[e] = tag;
+
+      ddp_clock_gate u_history_wb_gate (
+        .clk     (clk),
+        .en      (history_wb_match[e]),
+        .test_en (test_mode),
+        .gclk    (history_wb_clk[e])
+      );
+
+      always_ff @(posedge history_wb_clk[e]) begin
+        crc <= wb_crc;
+        accepted <= wb_accepted;
+        open <= wb_open;
+      end
+
+      assign history_crc[e] = crc;
+      assign history_accepted[e] = accepted;
+      assign history_open[e] = open;
+    end
+  endgenerate
+
+  // HEADER SAVED FLAGS
+  // A connection whose last segment ended inside a header has its fields read
+  // back at its next change word. The others skip both reads, which keeps
+  // every boundary within four accesses of u_hdr.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_saved <= 64'd0;
+    end else if (push) begin
+      header_saved[live_conn] <= push_in_header;
+    end
+  end
+
+  // CURSOR WRITE QUEUE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cursor_queue_valid <= 2'b00;
+      cursor_queue_head <= 1'b0;
+      cursor_queue_tail <= 1'b0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (cursor_wb_valid && (cursor_queue_tail == 1'(e))) begin
+          cursor_queue_valid[e] <= 1'b1;
+        end else if (cursor_write && (cursor_queue_head == 1'(e))) begin
+          cursor_queue_valid[e] <= 1'b0;
+        end
+      end
+      if (cursor_wb_valid) begin
+        cursor_queue_tail <= ~cursor_queue_tail;
+      end
+      if (cursor_write) begin
+        cursor_queue_head <= ~cursor_queue_head;
+      end
+    end
+  end
+
+  generate
+    for (genvar e = 0; e < 2; e++) begin : g_cursor_queue
+      ddp_clock_gate u_cursor_queue_gate (
+        .clk     (clk),
+        .en      (cursor_wb_valid & (cursor_queue_tail == 1'(e))),
+        .test_en (test_mode),
+        .gclk    (cursor_queue_clk[e])
+      );
+
+      logic [5:0]  conn;
+      logic [48:0] value;
+
+      always_ff @(posedge cursor_queue_clk[e]) begin
+        conn <= cursor_wb_conn;
+        value <= cursor_wb;
+      end
+
+      assign cursor_queue_conn[e] = conn;
+      assign cursor_queue_value[e] = value;
+    end
+  endgenerate
+
+  // HEADER SAVE MEMORY
+  // Reads take fixed slots (cycles 2, 3 and 5 of a change word). Writes of
+  // the history go first in the free slots, the cursor queue next, the ring
+  // last.
+  assign cursor_read = restore & (restored_section == SEC_DATA) & restored_accepted;
+  assign hdr_traffic = fields_read_read | tag_read | cursor_read;
+
+  always_comb begin
+    hdr_history_entry = victim;
+    if (history_hdr_pending[victim] == 2'b00) begin
+      hdr_history_entry = history_newest;
+    end
+    hdr_history_half = ~history_hdr_pending[hdr_history_entry][0];
+  end
+
+  assign hdr_history_write = ~hdr_traffic & history_valid[hdr_history_entry] &
+                             (history_hdr_pending[hdr_history_entry] != 2'b00);
+  assign cursor_write = ~hdr_traffic & ~hdr_history_write & cursor_queue_valid[cursor_queue_head];
+
+  always_comb begin
+    hdr_en = hdr_traffic | hdr_history_write | cursor_write | ring_issue_hdr;
+    hdr_we = hdr_history_write | cursor_write | (ring_issue_hdr & mem_we);
+    if (cursor_read) begin
+      hdr_addr = {mc_conn, 3'd2};
+    end else if (fields_read_read) begin
+      hdr_addr = {stage2_conn, 3'd0};
+    end else if (tag_read) begin
+      hdr_addr = {stage3_conn, 3'd1};
+    end else if (hdr_history_write) begin
+      hdr_addr = {history_conn[hdr_history_entry], 2'b00, hdr_history_half};
+    end else if (cursor_write) begin
+      hdr_addr = {cursor_queue_conn[cursor_queue_head], 3'd2};
+    end else begin
+      hdr_addr = mem_index;
+    end
+    if (hdr_history_write) begin
+      if (hdr_history_half) begin
+        hdr_wdata = history_tag[hdr_history_entry];
+      end else begin
+        hdr_wdata = {16'd0, history_fields[hdr_history_entry]};
+      end
+    end else if (cursor_write) begin
+      hdr_wdata = {15'd0, cursor_queue_value[cursor_queue_head]};
+    end else begin
+      hdr_wdata = mem_wdata;
+    end
+  end
+
+  ddp_sram_sp512x64 u_hdr (
+    .clk   (clk),
+    .en    (hdr_en),
+    .we    (hdr_we),
+    .addr  (hdr_addr),
+    .wdata (hdr_wdata),
+    .wmask ({64{1'b1}}),
+    .rdata (hdr_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    hdr_read <= hdr_rdata;
+  end
+
+  // PDU CONTEXT MEMORY
+  assign ctx_traffic = stage3_change;
+
+  always_comb begin
+    ctx_history_entry = victim;
+    if (~history_valid[victim] | history_ctx_written[victim] | ~history_wb_done[victim]) begin
+      ctx_history_entry = history_newest;
+    end
+  end
+
+  assign ctx_history_write = ~init_active & ~ctx_traffic & history_valid[ctx_history_entry] &
+                             history_wb_done[ctx_history_entry] & ~history_ctx_written[ctx_history_entry];
+
+  always_comb begin
+    ctx_en = init_active | ctx_traffic | ctx_history_write | ring_issue_ctx;
+    ctx_we = init_active | ctx_history_write | (ring_issue_ctx & mem_we);
+    if (init_active) begin
+      ctx_addr = init_index;
+    end else if (ctx_traffic) begin
+      ctx_addr = stage3_conn;
+    end else if (ctx_history_write) begin
+      ctx_addr = history_conn[ctx_history_entry];
+    end else begin
+      ctx_addr = mem_index[5:0];
+    end
+    if (init_active) begin
+      ctx_wdata = {29'd0, SEC_CLOSED, 32'd0};
+    end else if (ctx_history_write) begin
+      ctx_wdata = {1'b0,
+                   history_open[ctx_history_entry],
+                   history_accepted[ctx_history_entry],
+                   history_pad[ctx_history_entry],
+                   history_left[ctx_history_entry],
+                   history_section[ctx_history_entry],
+                   history_crc[ctx_history_entry]};
+    end else begin
+      ctx_wdata = mem_wdata;
+    end
+  end
+
+  ddp_sram_sp64x64 u_ctx_pdu (
+    .clk   (clk),
+    .en    (ctx_en),
+    .we    (ctx_we),
+    .addr  (ctx_addr),
+    .wdata (ctx_wdata),
+    .wmask ({64{1'b1}}),
+    .rdata (ctx_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    ctx_read <= ctx_rdata;
+  end
+
+  // INITIALIZATION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_active <= 1'b1;
+      init_index <= 6'd0;
+      init_done <= 1'b0;
+    end else if (init_active) begin
+      init_index <= init_index + 6'd1;
+      if (init_index == 6'd63) begin
+        init_active <= 1'b0;
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  // RING ACCESS
+  // Answers come two cycles after the issue, when a read has passed the
+  // register at the macro. Writes answer at the same distance.
+  assign ring_pending = mem_req & init_done & ~ring_wait & ~mem_ack_delineator;
+  assign ring_issue_ctx = ring_pending & (mem_sel == 3'd2) & ~ctx_traffic & ~ctx_history_write;
+  assign ring_issue_hdr = ring_pending & (mem_sel == 3'd3) & ~hdr_traffic & ~hdr_history_write & ~cursor_write;
+  assign ring_ctx_write = ring_issue_ctx & mem_we;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_wait <= 1'b0;
+      ring_wait_ctx <= 1'b0;
+      ring_wait_hdr <= 1'b0;
+      mem_ack_delineator <= 1'b0;
+      ring_ack_ctx <= 1'b0;
+      ring_ack_hdr <= 1'b0;
+    end else begin
+      ring_wait <= ring_issue_ctx | ring_issue_hdr;
+      ring_wait_ctx <= ring_issue_ctx & ~mem_we;
+      ring_wait_hdr <= ring_issue_hdr & ~mem_we;
+      mem_ack_delineator <= ring_wait;
+      ring_ack_ctx <= ring_wait_ctx;
+      ring_ack_hdr <= ring_wait_hdr;
+    end
+  end
+
+  assign mem_rdata_delineator = ({64{ring_ack_ctx}} & ctx_read) | ({64{ring_ack_hdr}} & hdr_read);
+
+  // OUTPUT REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dl_valid <= 1'b0;
+      ev_pdu <= 1'b0;
+      ev_resync <= 1'b0;
+      cursor_stage <= 1'b0;
+      cursor_stage_conn <= 6'd0;
+      dl_cursor_valid <= 1'b0;
+      dl_cursor_conn <= 6'd0;
+    end else begin
+      dl_valid <= mc_valid;
+      ev_pdu <= mc_valid & pdu_start;
+      ev_resync <= mc_valid & resync;
+      cursor_stage <= cursor_read;
+      cursor_stage_conn <= mc_conn;
+      dl_cursor_valid <= cursor_stage;
+      dl_cursor_conn <= cursor_stage_conn;
+    end
+  end
+
+  // The cursor stays in the macro register during cycle 7 because the next
+  // u_hdr read of a change word comes no earlier than cycle 6 + 1.
+  assign dl_cursor = hdr_read[48:0];
+
+  always_ff @(posedge word_clk) begin
+    dl_conn <= mc_conn;
+    dl_sop <= mc_sop;
+    dl_eop <= mc_eop;
+    dl_change <= mc_change;
+    dl_data <= mc_data;
+    dl_count <= mc_count;
+    dl_section <= lane_section;
+    dl_start <= pdu_start;
+    dl_start_lane <= pdu_start_lane;
+    dl_header_done <= header_done;
+    dl_header_lane <= 4'(header_end - 7'd1);
+    dl_opcode <= start_fields[5:0];
+    dl_dsl <= start_fields[47:24];
+    dl_ttt <= start_tag[31:0];
+    dl_offset <= offset_next;
+    dl_pad <= start_pad;
+    dl_seq_gap <= mc_seq_gap;
+    dl_hdigest_en <= mc_hdigest_en;
+    dl_ddigest_en <= mc_ddigest_en;
+    dl_marker_en <= mc_marker_en;
+    dl_resync_lane_valid <= resync;
+    dl_resync_lane <= slot_end[5][3:0];
+    dl_restore_valid <= restore;
+    dl_restore_crc <= restored_crc;
+    dl_restore_accepted <= restored_accepted;
+    dl_restore_open <= restored_open;
+  end
+
+endmodule
