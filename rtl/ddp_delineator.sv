@@ -108,9 +108,11 @@ module ddp_delineator
   logic         stage3_change;
   logic [5:0]   stage3_conn;
   logic         stage3_header_read;
-  logic         stage4_change;
-  logic [5:0]   stage4_conn;
+  logic         stage3_hit;
+  logic         stage3_index;
   logic         stage4_header_read;
+  logic         stage4_hit;
+  logic         stage4_index;
   logic         stage5_hit;
   logic         stage5_index;
 
@@ -259,6 +261,7 @@ module ddp_delineator
   logic [2:0]   next_slot;
   logic [23:0]  next_base;
   logic [6:0]   next_offset;
+  logic         restart_at_end;
   logic [2:0]   next_section;
   logic [23:0]  next_left;
   logic [2:0]   word_section;
@@ -296,8 +299,9 @@ module ddp_delineator
 
   // CHANGE WORD PIPELINE
   // Header fields are read in cycles 2 and 3 so that the cursor read of the
-  // previous change word (cycle 5) never meets them on the port.
-  assign fields_read_read = stage2_change & header_saved[stage2_conn];
+  // previous change word (cycle 5) never meets them on the port. They are not
+  // read where the history holds the connection.
+  assign fields_read_read = stage2_change & header_saved[stage2_conn] & ~lookup_hit;
   assign tag_read = stage3_header_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -307,9 +311,11 @@ module ddp_delineator
       stage3_change <= 1'b0;
       stage3_conn <= 6'd0;
       stage3_header_read <= 1'b0;
-      stage4_change <= 1'b0;
-      stage4_conn <= 6'd0;
+      stage3_hit <= 1'b0;
+      stage3_index <= 1'b0;
       stage4_header_read <= 1'b0;
+      stage4_hit <= 1'b0;
+      stage4_index <= 1'b0;
       stage5_hit <= 1'b0;
       stage5_index <= 1'b0;
     end else begin
@@ -318,27 +324,31 @@ module ddp_delineator
       stage3_change <= stage2_change;
       stage3_conn <= stage2_conn;
       stage3_header_read <= fields_read_read;
-      stage4_change <= stage3_change;
-      stage4_conn <= stage3_conn;
+      stage3_hit <= stage2_change & lookup_hit;
+      stage3_index <= lookup_index;
       stage4_header_read <= stage3_header_read;
-      stage5_hit <= stage4_change & lookup_hit;
-      stage5_index <= lookup_index;
+      stage4_hit <= stage3_hit;
+      stage4_index <= stage3_index;
+      stage5_hit <= stage4_hit;
+      stage5_index <= stage4_index;
     end
   end
 
   // HISTORY LOOKUP
-  // The entering connection is looked up in cycle 4. Its entry cannot be
-  // replaced before cycle 5 ends, because pushes are four cycles apart.
+  // The entering connection is looked up in cycle 2. Pushes are four cycles
+  // apart and come in cycle 5, so its entry stays in place until cycle 5 ends.
+  // The entry is read in cycle 5, where it also shows a header digest error
+  // that arrived in between.
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      history_lookup[e] = history_valid[e] & (history_conn[e] == stage4_conn);
+      history_lookup[e] = history_valid[e] & (history_conn[e] == stage2_conn);
     end
   end
 
   assign lookup_hit = |history_lookup;
   assign lookup_index = history_lookup[history_newest] ? history_newest : ~history_newest;
 
-  assign lookup_fields = lookup_hit ? history_fields[lookup_index][47:16] : hdr_read[47:16];
+  assign lookup_fields = stage4_hit ? history_fields[stage4_index][47:16] : hdr_read[47:16];
   assign lookup_length_ahs = (lookup_fields[7:0] >= 8'd5) ? BEYOND : {lookup_fields[2:0], 2'b00};
   assign lookup_length_dsl = (lookup_fields[31:8] >= 24'(BEYOND)) ? BEYOND : lookup_fields[12:8];
   assign lookup_dsl_nonzero = (lookup_fields[31:8] != 24'd0);
@@ -521,14 +531,20 @@ module ddp_delineator
     end
   end
 
+  // A restart that falls on the word boundary stays in section 6 with no
+  // bytes left, so that the next word still reports the resync lane.
+  assign restart_at_end = (start_section == SEC_RESYNC) & (next_slot == 3'd6) & (next_offset == 7'd0);
+
   always_comb begin
     case (next_slot)
       3'd5: next_section = last_code;
-      3'd6: next_section = SEC_BHS;
+      3'd6: next_section = restart_at_end ? SEC_RESYNC : SEC_BHS;
       default: next_section = next_slot;
     endcase
     if ((next_slot == start_slot) && (effective_left == LEFT_UNKNOWN)) begin
       next_left = LEFT_UNKNOWN;
+    end else if (restart_at_end) begin
+      next_left = 24'd0;
     end else begin
       next_left = next_base - 24'(next_offset);
     end
