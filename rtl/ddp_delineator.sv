@@ -110,6 +110,8 @@ module ddp_delineator
   logic         stage3_header_read;
   logic         stage3_hit;
   logic         stage3_index;
+  logic         stage4_change;
+  logic [5:0]   stage4_conn;
   logic         stage4_header_read;
   logic         stage4_hit;
   logic         stage4_index;
@@ -198,6 +200,8 @@ module ddp_delineator
   logic [1:0]         cursor_queue_clk;
   logic               cursor_queue_head;
   logic               cursor_queue_tail;
+  logic [1:0]         cursor_queue_entering;
+  logic               cursor_urgent;
 
   // LIVE STATE
   logic         live_valid;
@@ -313,6 +317,8 @@ module ddp_delineator
       stage3_header_read <= 1'b0;
       stage3_hit <= 1'b0;
       stage3_index <= 1'b0;
+      stage4_change <= 1'b0;
+      stage4_conn <= 6'd0;
       stage4_header_read <= 1'b0;
       stage4_hit <= 1'b0;
       stage4_index <= 1'b0;
@@ -326,6 +332,8 @@ module ddp_delineator
       stage3_header_read <= fields_read_read;
       stage3_hit <= stage2_change & lookup_hit;
       stage3_index <= lookup_index;
+      stage4_change <= stage3_change;
+      stage4_conn <= stage3_conn;
       stage4_header_read <= stage3_header_read;
       stage4_hit <= stage3_hit;
       stage4_index <= stage3_index;
@@ -880,7 +888,20 @@ module ddp_delineator
     hdr_history_half = ~history_hdr_pending[hdr_history_entry][0];
   end
 
-  assign hdr_history_write = ~hdr_traffic & history_valid[hdr_history_entry] &
+  // A queued cursor of a connection whose change word is in cycles 2 to 4 goes
+  // ahead of the history, so that its cursor read in cycle 5 finds it. Such a
+  // connection left inside data and has no header reads in those cycles.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      cursor_queue_entering[e] = cursor_queue_valid[e] &
+                                 ((stage2_change & (cursor_queue_conn[e] == stage2_conn)) |
+                                  (stage3_change & (cursor_queue_conn[e] == stage3_conn)) |
+                                  (stage4_change & (cursor_queue_conn[e] == stage4_conn)));
+    end
+  end
+
+  assign cursor_urgent = |cursor_queue_entering;
+  assign hdr_history_write = ~hdr_traffic & ~cursor_urgent & history_valid[hdr_history_entry] &
                              (history_hdr_pending[hdr_history_entry] != 2'b00);
   assign cursor_write = ~hdr_traffic & ~hdr_history_write & cursor_queue_valid[cursor_queue_head];
 
