@@ -127,8 +127,8 @@ module ddp_delineator
   logic [63:0]  hdr_read;               // macro output, registered every cycle
   logic [47:0]  hdr_fields_read;        // entry 8c kept while entry 8c+1 arrives
   logic         hdr_clk;
-  logic         fields_read_read;
-  logic         tag_read;
+  logic         fields_issue;
+  logic         tag_issue;
   logic         cursor_read;
   logic         hdr_traffic;
   logic         hdr_history_write;
@@ -305,8 +305,8 @@ module ddp_delineator
   // Header fields are read in cycles 2 and 3 so that the cursor read of the
   // previous change word (cycle 5) never meets them on the port. They are not
   // read where the history holds the connection.
-  assign fields_read_read = stage2_change & header_saved[stage2_conn] & ~lookup_hit;
-  assign tag_read = stage3_header_read;
+  assign fields_issue = stage2_change & header_saved[stage2_conn] & ~lookup_hit;
+  assign tag_issue = stage3_header_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -329,7 +329,7 @@ module ddp_delineator
       stage2_conn <= c1_conn;
       stage3_change <= stage2_change;
       stage3_conn <= stage2_conn;
-      stage3_header_read <= fields_read_read;
+      stage3_header_read <= fields_issue;
       stage3_hit <= stage2_change & lookup_hit;
       stage3_index <= lookup_index;
       stage4_change <= stage3_change;
@@ -878,7 +878,7 @@ module ddp_delineator
   // the history go first in the free slots, the cursor queue next, the ring
   // last.
   assign cursor_read = restore & (restored_section == SEC_DATA) & restored_accepted;
-  assign hdr_traffic = fields_read_read | tag_read | cursor_read;
+  assign hdr_traffic = fields_issue | tag_issue | cursor_read;
 
   always_comb begin
     hdr_history_entry = victim;
@@ -910,9 +910,9 @@ module ddp_delineator
     hdr_we = hdr_history_write | cursor_write | (ring_issue_hdr & mem_we);
     if (cursor_read) begin
       hdr_addr = {mc_conn, 3'd2};
-    end else if (fields_read_read) begin
+    end else if (fields_issue) begin
       hdr_addr = {stage2_conn, 3'd0};
-    end else if (tag_read) begin
+    end else if (tag_issue) begin
       hdr_addr = {stage3_conn, 3'd1};
     end else if (hdr_history_write) begin
       hdr_addr = {history_conn[hdr_history_entry], 2'b00, hdr_history_half};
@@ -1066,8 +1066,9 @@ module ddp_delineator
     end
   end
 
-  // The cursor stays in the macro register during cycle 7 because the next
-  // u_hdr read of a change word comes no earlier than cycle 6 + 1.
+  // The cursor is taken from the macro register, which holds it through
+  // cycle 7. A read issued in cycle 6 reaches that register only at the end
+  // of cycle 7.
   assign dl_cursor = hdr_read[48:0];
 
   always_ff @(posedge word_clk) begin
