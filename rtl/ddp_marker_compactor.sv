@@ -38,51 +38,76 @@ module ddp_marker_compactor
   output logic         mc_seq_gap
 );
 
-  logic [4:0]   lane_count;
-  logic [3:0]   mark_count;
+  logic [15:0]  run_start;
+  logic [15:0]  run_end;
+  logic [15:0]  keep_end;
+  logic [7:0]   run_length;             // one-hot, bit k-1 for a run of k lanes
+  logic [15:0]  after_start;
   logic [3:0]   mark_first;
-  logic         marked;
-  logic [127:0] shifted;
+  logic [3:0]   mark_count;
+  logic [4:0]   lane_count;
+  logic         run_of_four;
   logic [127:0] packed_data;
   logic [4:0]   packed_count;
 
   logic         copy_first;
   logic         copy_second;
-  logic [3:0]   copy_lane;
+  logic [31:0]  pointer_first;
+  logic [1:0]   second_lane;
+  logic [31:0]  pointer_second;
   logic [31:0]  pointer;
   logic         output_clk;
 
-  // LANE COUNTS
+  // RUN EDGES
   // Kept lanes are contiguous from lane 0 and the marker lanes form one run,
-  // so the word keeps lanes below the run and the lanes above it.
+  // so the word keeps the lanes below the run and those above it. One-hot
+  // edges of the run give its start and length in two gate levels.
   always_comb begin
-    lane_count = 5'd0;
-    mark_count = 4'd0;
-    mark_first = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (in_mark[i]) begin
-        mark_first = 4'(i);
-      end
-    end
     for (int i = 0; i < 16; i++) begin
-      mark_count = mark_count + {3'd0, in_mark[i]};
-      if (in_keep[i]) begin
-        lane_count = 5'(i + 1);
+      run_start[i] = in_mark[i] & ((i == 0) || !in_mark[i - 1]);
+      run_end[i] = in_mark[i] & ((i == 15) || !in_mark[i + 1]);
+      keep_end[i] = in_keep[i] & ((i == 15) || !in_keep[i + 1]);
+    end
+  end
+
+  always_comb begin
+    run_length = 8'd0;
+    for (int k = 1; k <= 8; k++) begin
+      for (int i = 0; i + k <= 16; i++) begin
+        run_length[k - 1] = run_length[k - 1] | (run_start[i] & run_end[i + k - 1]);
       end
     end
   end
 
-  assign marked = in_mark != 16'd0;
+  always_comb begin
+    mark_first = 4'd0;
+    lane_count = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (run_start[i]) begin
+        mark_first = mark_first | 4'(i);
+      end
+      if (keep_end[i]) begin
+        lane_count = lane_count | 5'(i + 1);
+      end
+      after_start[i] = (in_mark & 16'((32'd2 << i) - 32'd1)) != 16'd0;
+    end
+  end
+
+  assign mark_count[0] = run_length[0] | run_length[2] | run_length[4] | run_length[6];
+  assign mark_count[1] = run_length[1] | run_length[2] | run_length[5] | run_length[6];
+  assign mark_count[2] = run_length[3] | run_length[4] | run_length[5] | run_length[6];
+  assign mark_count[3] = run_length[7];
 
   // PACK
-  assign shifted = in_data >> {mark_count, 3'b000};
-
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      if (!marked || 4'(i) < mark_first) begin
-        packed_data[8*i +: 8] = in_data[8*i +: 8];
-      end else begin
-        packed_data[8*i +: 8] = shifted[8*i +: 8];
+    for (int j = 0; j < 16; j++) begin
+      packed_data[8*j +: 8] = after_start[j] ? 8'd0 : in_data[8*j +: 8];
+      for (int k = 1; k <= 8; k++) begin
+        if (j + k < 16) begin
+          if (after_start[j] && run_length[k - 1]) begin
+            packed_data[8*j +: 8] = packed_data[8*j +: 8] | in_data[8*(j + k) +: 8];
+          end
+        end
       end
     end
   end
@@ -94,23 +119,46 @@ module ddp_marker_compactor
   // is used only where the first was cut by the word boundary before it, so
   // a marker yields one pointer. A first copy spread over three words (a
   // segment of under four bytes inside it) yields none.
-  assign copy_first = marked & (in_mark_index == 3'd0) & (mark_count >= 4'd4);
-  assign copy_second = marked & (in_mark_index != 3'd0) & (in_mark_index <= 3'd3) &
-                       ({1'b0, in_mark_index} + mark_count >= 4'd8);
-  assign copy_lane = copy_first ? mark_first : 4'(3'd4 - in_mark_index);
-
+  // The run is contiguous, so its length is tested on the mark bits alone.
   always_comb begin
-    pointer = 32'd0;
-    for (int i = 0; i < 16; i++) begin
-      if (copy_lane == 4'(i)) begin
-        for (int k = 0; k < 4; k++) begin
-          if (i + k < 16) begin
-            pointer[31 - 8*k -: 8] = in_data[8*(i + k) +: 8];
-          end
-        end
+    run_of_four = 1'b0;
+    for (int i = 0; i < 13; i++) begin
+      run_of_four = run_of_four | (in_mark[i] & in_mark[i + 3]);
+    end
+  end
+
+  assign copy_first = (in_mark_index == 3'd0) & run_of_four;
+  assign copy_second = ((in_mark_index == 3'd1) & in_mark[6]) |
+                       ((in_mark_index == 3'd2) & in_mark[5]) |
+                       ((in_mark_index == 3'd3) & in_mark[4]);
+  // The first marker lane is one-hot on the edge of the run, which selects
+  // the first copy without an encoder in the path.
+  always_comb begin
+    pointer_first = 32'd0;
+    for (int i = 0; i < 13; i++) begin
+      if (in_mark[i] && (i == 0 || !in_mark[i - 1])) begin
+        pointer_first = pointer_first | {in_data[8*i +: 8], in_data[8*(i + 1) +: 8],
+                                         in_data[8*(i + 2) +: 8], in_data[8*(i + 3) +: 8]};
       end
     end
   end
+
+  always_comb begin
+    case (in_mark_index)
+      3'd1: second_lane = 2'd3;
+      3'd2: second_lane = 2'd2;
+      default: second_lane = 2'd1;
+    endcase
+    pointer_second = 32'd0;
+    for (int i = 1; i < 4; i++) begin
+      if (second_lane == 2'(i)) begin
+        pointer_second = {in_data[8*i +: 8], in_data[8*(i + 1) +: 8],
+                          in_data[8*(i + 2) +: 8], in_data[8*(i + 3) +: 8]};
+      end
+    end
+  end
+
+  assign pointer = (in_mark_index == 3'd0) ? pointer_first : pointer_second;
 
   // OUTPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin

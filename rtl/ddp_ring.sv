@@ -315,7 +315,8 @@ module ddp_ring
   end
 
   // COUNTERS
-  // A write clears the counter, and an event in the same cycle counts from 0.
+  // The gate opens on an event or a clear, so the counter loads either its
+  // increment or the cleared value. An event in the cycle of a clear counts from 0.
   assign events = {ev_write_error, ev_completion, ev_resync, ev_seq_gap,
                    ev_ddigest_error, ev_hdigest_error, ev_placed, ev_pdu};
 
@@ -336,7 +337,7 @@ module ddp_ring
       if (!rst_n) begin
         count <= 32'd0;
       end else begin
-        count <= (counter_clear[i] ? 32'd0 : count) + {31'd0, events[i]};
+        count <= counter_clear[i] ? {31'd0, events[i]} : count + 32'd1;
       end
     end
 
