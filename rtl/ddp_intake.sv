@@ -112,7 +112,11 @@ module ddp_intake
   logic         stage3_eop;
   logic         stage3_change;
   logic [4:0]   stage3_count;
+  logic [13:0]  stage3_seq_high_next;
+  logic [18:0]  stage3_offset;          // minus the sequence number and the byte count
+  logic [18:0]  live_step;              // interval less the byte count
   logic         stage3_clk;
+  logic         from_memory;            // cycle 3 word takes its context from the memory
 
   // LIVE CONTEXT
   logic         live_valid;
@@ -158,10 +162,26 @@ module ddp_intake
   logic [21:0]  ctx_expected;
 
   logic [18:0]  interval_bytes;
-  logic [18:0]  distance;
   logic         stripping;
+  logic [5:0]   memory_low;
+  logic         memory_high_equal;
+  logic         memory_high_next;
+  logic         memory_high_zero;
+  logic         memory_hit;
+  logic [18:0]  memory_minus;
+  logic [18:0]  memory_plus;
+  logic         live_hit;
+  logic [18:0]  live_minus;
+  logic [18:0]  live_plus;
+  logic [3:0]   distance_low;
+  logic [18:0]  marker_pos_plus;
+  logic [18:0]  start_plain;
+  logic [18:0]  start_plus;
   logic         marker_start;
   logic [18:0]  distance_next;
+  logic [18:0]  start_mask;
+  logic [18:0]  memory_next;
+  logic [18:0]  live_next;
   logic [18:0]  marker_pos_next;
   logic [3:0]   strip_next;
   logic [4:0]   strip_left;
@@ -268,9 +288,11 @@ module ddp_intake
     if (!rst_n) begin
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
+      from_memory <= 1'b0;
     end else begin
       stage2_valid <= leave;
       stage3_valid <= stage2_valid;
+      from_memory <= stage2_valid & stage2_change;
     end
   end
 
@@ -318,6 +340,14 @@ module ddp_intake
     stage3_eop <= stage2_eop;
     stage3_change <= stage2_change;
     stage3_count <= stage2_count;
+    stage3_seq_high_next <= stage2_seq[18:5] + 14'd1;
+    stage3_offset <= 19'd0 - stage2_seq[18:0] - 19'(stage2_count);
+  end
+
+  // The interval in the context now selected is the live one next cycle, so
+  // the live step past a marker is prepared here.
+  always_ff @(posedge stage3_clk) begin
+    live_step <= interval_bytes - 19'(stage2_count);
   end
 
   // CONTEXT MEMORY
@@ -402,12 +432,13 @@ module ddp_intake
   assign mem_rdata = {64{ring_ack_read}} & context_read;
 
   // A ring write to the live connection also updates the live registers,
-  // because the next word of that connection takes its state from them.
-  assign ring_snoop = ring_issue & mem_we & live_valid & (mem_index[5:0] == live_conn);
+  // because the next word of that connection takes its state from them. The
+  // update repeats harmlessly while the write waits for its slot.
+  assign ring_snoop = mem_req & (mem_sel == 3'd1) & mem_we & live_valid & (mem_index[5:0] == live_conn);
 
   // CONTEXT SELECT
   always_comb begin
-    if (stage3_change) begin
+    if (from_memory) begin
       ctx_marker_pos = context_read[18:0];
       ctx_interval = context_read[34:19];
       ctx_strip = context_read[38:35];
@@ -427,24 +458,51 @@ module ddp_intake
   end
 
   // MARKER LOCATE
+  // The distance to the next marker is a one-cycle loop on the live
+  // registers. Every candidate next value is computed from registers and the
+  // marker decision only selects among them. A change word takes its distance
+  // from the memory word, where the compare against the byte count uses the
+  // low five bits and an equality test of the high bits instead of a full
+  // subtraction. A new segment of the live connection uses the distance
+  // precomputed in cycle 2 from its sequence number.
   assign interval_bytes = {1'b0, ctx_interval, 2'b00};
-  assign distance = stage3_sop ? (ctx_marker_pos - stage3_seq[18:0]) : live_distance;
   assign stripping = ctx_marker_en & (ctx_strip != 4'd0);
-  assign marker_start = ctx_marker_en & (ctx_strip == 4'd0) & (distance < 19'(stage3_count));
-  assign marker_end = {1'b0, distance[3:0]} + 5'd8;
+
+  assign memory_low = {1'b0, context_read[4:0]} - {1'b0, stage3_seq[4:0]};
+  assign memory_high_equal = context_read[18:5] == stage3_seq[18:5];
+  assign memory_high_next = context_read[18:5] == stage3_seq_high_next;
+  assign memory_high_zero = (memory_high_next & memory_low[5]) | (memory_high_equal & ~memory_low[5]);
+  assign memory_hit = memory_high_zero & (memory_low[4:0] < stage3_count);
+  assign memory_minus = context_read[18:0] + stage3_offset;
+  assign memory_plus = context_read[18:0] + stage3_offset + {1'b0, context_read[34:19], 2'b00};
+
+  assign live_hit = (live_distance[18:5] == 14'd0) & (live_distance[4:0] < stage3_count);
+  assign live_minus = live_distance - 19'(stage3_count);
+  assign live_plus = live_distance + live_step;
+
+  assign distance_low = from_memory ? memory_low[3:0] : live_distance[3:0];
+  assign marker_start = stage3_valid & ctx_marker_en & (ctx_strip == 4'd0) & (from_memory ? memory_hit : live_hit);
+  assign marker_end = {1'b0, distance_low} + 5'd8;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       mark[i] = stage3_keep[i] & ((stripping & (5'(i) < {1'b0, ctx_strip})) |
-                                  (marker_start & (5'(i) >= {1'b0, distance[3:0]}) & (5'(i) < marker_end)));
+                                  (marker_start & (5'(i) >= {1'b0, distance_low}) & (5'(i) < marker_end)));
     end
   end
 
   assign mark_index = stripping ? 3'(4'd8 - ctx_strip) : 3'd0;
 
   // STREAM POSITION UPDATE
-  assign distance_next = distance - 19'(stage3_count) + (marker_start ? interval_bytes : 19'd0);
-  assign marker_pos_next = ctx_marker_pos + (marker_start ? interval_bytes : 19'd0);
+  // Candidates are selected with AND-OR terms, because synthesis shares a
+  // multiplexer between two adders or compares into one behind the late select.
+  assign start_mask = {19{marker_start}};
+  assign memory_next = (memory_plus & start_mask) | (memory_minus & ~start_mask);
+  assign live_next = (live_plus & start_mask) | (live_minus & ~start_mask);
+  assign distance_next = from_memory ? memory_next : live_next;
+
+  assign marker_pos_plus = ctx_marker_pos + interval_bytes;
+  assign marker_pos_next = (marker_pos_plus & start_mask) | (ctx_marker_pos & ~start_mask);
   assign strip_left = {1'b0, ctx_strip} - stage3_count;
   assign marker_tail = marker_end - stage3_count;
 
@@ -455,6 +513,20 @@ module ddp_intake
       strip_next = marker_tail[4] ? 4'd0 : marker_tail[3:0];
     end else begin
       strip_next = ctx_strip;
+    end
+  end
+
+  // A word in cycle 2 that starts a segment loads its own distance, taken
+  // from the marker position that the cycle 3 word leaves. It is used only
+  // where that word continues the live connection.
+  assign start_plain = ctx_marker_pos - stage2_seq[18:0];
+  assign start_plus = ctx_marker_pos + (interval_bytes - stage2_seq[18:0]);
+
+  always_ff @(posedge clk) begin
+    if (stage2_valid && stage2_sop) begin
+      live_distance <= (start_plus & start_mask) | (start_plain & ~start_mask);
+    end else if (stage3_valid) begin
+      live_distance <= distance_next;
     end
   end
 
@@ -472,7 +544,6 @@ module ddp_intake
       live_hdigest_en <= 1'b0;
       live_ddigest_en <= 1'b0;
       live_expected <= 22'd0;
-      live_distance <= 19'd0;
       live_gap <= 1'b0;
     end else if (stage3_valid) begin
       live_valid <= 1'b1;
@@ -484,7 +555,6 @@ module ddp_intake
       live_hdigest_en <= ctx_hdigest_en;
       live_ddigest_en <= ctx_ddigest_en;
       live_expected <= expected_next;
-      live_distance <= distance_next;
       live_gap <= gap;
     end else if (ring_snoop) begin
       live_marker_pos <= mem_wdata[18:0];
