@@ -458,13 +458,10 @@ module ddp_intake
   end
 
   // MARKER LOCATE
-  // The distance to the next marker is a one-cycle loop on the live
-  // registers. Every candidate next value is computed from registers and the
-  // marker decision only selects among them. A change word takes its distance
-  // from the memory word, where the compare against the byte count uses the
-  // low five bits and an equality test of the high bits instead of a full
-  // subtraction. A new segment of the live connection uses the distance
-  // precomputed in cycle 2 from its sequence number.
+  // The marker distance is a one-cycle loop. Every candidate next value is
+  // built from registers, and the marker decision only selects among them.
+  // A change word compares the low five bits of its memory distance and tests
+  // the high bits for equality instead of subtracting in full.
   assign interval_bytes = {1'b0, ctx_interval, 2'b00};
   assign stripping = ctx_marker_en & (ctx_strip != 4'd0);
 

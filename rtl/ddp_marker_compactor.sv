@@ -119,7 +119,6 @@ module ddp_marker_compactor
   // is used only where the first was cut by the word boundary before it, so
   // a marker yields one pointer. A first copy spread over three words (a
   // segment of under four bytes inside it) yields none.
-  // The run is contiguous, so its length is tested on the mark bits alone.
   always_comb begin
     run_of_four = 1'b0;
     for (int i = 0; i < 13; i++) begin

@@ -316,7 +316,7 @@ module ddp_ring
 
   // COUNTERS
   // The gate opens on an event or a clear, so the counter loads either its
-  // increment or the cleared value. An event in the cycle of a clear counts from 0.
+  // increment or the cleared value. An event in the cycle of a clear leaves 1.
   assign events = {ev_write_error, ev_completion, ev_resync, ev_seq_gap,
                    ev_ddigest_error, ev_hdigest_error, ev_placed, ev_pdu};
 
