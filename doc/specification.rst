@@ -121,7 +121,7 @@ Input stalls for one rule that bounds this: a word of another connection than th
      - 3
      - 3
      - 1
-     - 2
+     - none
    * - section, bytes left, padding
      - ``u_ctx_pdu`` 63:32
      - delineator
@@ -158,7 +158,7 @@ Input stalls for one rule that bounds this: a word of another connection than th
      - 5, only where the restored section is data of an accepted Data-Out
      - 3
 
-The ``u_ctx_pdu`` word of a leaving connection is written once, at cycle 9 of its last word, from the fields of the three owners, so the header digest result and the accept flag are in the same write as the section (see the review table, case B4). A consumer at cycle ``c`` of a segment that starts at word ``s`` sees a state that became final at cycle ``f`` of the last word ``p`` of the same connection's previous segment when ``s + c >= p + f + 1``. With the four-cycle rule ``s >= p + 5``, so every row above with ``f <= c + 4`` is covered by the history alone.
+The intake needs no history: it writes the leaving connection back in cycle 3 of the change word, a slot that the four-cycle rule keeps free of reads, and any later read of that connection comes after the write. The ``u_ctx_pdu`` word of a leaving connection is written once, at cycle 9 of its last word, from the fields of the three owners, so the header digest result and the accept flag are in the same write as the section (see the review table, case B4). A consumer at cycle ``c`` of a segment that starts at word ``s`` sees a state that became final at cycle ``f`` of the last word ``p`` of the same connection's previous segment when ``s + c >= p + f + 1``. With the four-cycle rule ``s >= p + 5``, so every row above with ``f <= c + 4`` is covered by the history alone.
 
 A header digest error is known at the end of cycle 7. The digest compactor then sends the connection to the delineator, which sets its section to resynchronizing (markers on) or closed (markers off) in the live registers and in the history. Words of that connection that were tagged in the two cycles before are marked undelineated by the digest compactor. A marker pointer in those two words is not used, and the connection waits for the next marker.
 
@@ -223,7 +223,7 @@ Routing decisions
 Markers
 ~~~~~~~
 
-A marker is 8 bytes, the 32-bit next-PDU pointer sent twice. Markers start at every sequence number ``M + k * interval``, where ``M`` is the stored next-marker position and the interval is 256 bytes or more, counted in sequence space with the marker bytes included. A marker can straddle words and segments, and at least one of its two copies then lies whole in one word, from which it is taken. The pointer counts the stream bytes, markers excluded, from the byte after the marker to the first byte of the next PDU, so 0 means that a PDU starts right after it. The base revision uses the pointer only to restart delineation while resynchronizing.
+A marker is 8 bytes, the 32-bit next-PDU pointer sent twice. Markers start at every sequence number ``M + k * interval``, where ``M`` is the stored next-marker position and the interval is 256 bytes or more, counted in sequence space with the marker bytes included. A marker can straddle words and segments. Where a segment holds at least four of its bytes, one of its two copies lies whole in one word, from which it is taken. A marker split by segments of three bytes or fewer gives no pointer, and a resynchronizing connection then waits for the next marker. The pointer counts the stream bytes, markers excluded, from the byte after the marker to the first byte of the next PDU, so 0 means that a PDU starts right after it. The base revision uses the pointer only to restart delineation while resynchronizing.
 
 CRC32C
 ~~~~~~
@@ -246,7 +246,7 @@ Clocks, resets and test
 
 ``core_clk`` runs the whole pipeline. ``ring_clk`` runs only the ring's serial side. A ring access crosses into ``core_clk`` by a four-phase request and acknowledge, with each level through a two-stage ``ddp_sync``, and the frame fields held stable while the request is high. The four-phase handshake survives a reset of either side alone, which a toggle handshake would not.
 
-Each reset has a ``ddp_reset_sync`` in each domain. The core logic is reset by the synchronized ``core_rst_n``, the ring node by the synchronized ``ring_rst_n``, and the two handshake halves by their own domain's reset. The minimum assertion of 160 ns is four ``ring_clk`` periods, which lets the slower synchronizer see the reset with both clocks running. Initialization after ``core_rst_n`` writes all 512 task entries invalid and all 64 connections closed, and ends when the last write is done.
+Each reset has a ``ddp_reset_sync`` in its own domain. The core logic is reset by the synchronized ``core_rst_n``, the ring node by the synchronized ``ring_rst_n``, and the two handshake halves by their own domain's reset. The minimum assertion of 160 ns is four ``ring_clk`` periods, which lets the slower synchronizer see the reset with both clocks running. Initialization after ``core_rst_n`` writes all 512 task entries invalid and all 64 connections closed, and ends when the last write is done.
 
 Registers are clocked through ``ddp_clock_gate`` (``sg13g2_slgcp_1``) where a group of 32 bits or more loads under one enable: the header fields, the pack windows, the write aligner, the queue FIFO entries and the counters. ``test_mode`` forces every gate open and every reset synchronizer to follow its pin. Scan replaces every flip-flop, with 16 chains on ``core_clk`` and one on ``ring_clk``.
 
@@ -289,7 +289,7 @@ Intake to marker compactor (end of cycle 3):
    * - ``in_seq_gap``
      - the segment's sequence number was not the expected one (on every word of it)
 
-The intake also gives ``early_valid``, ``early_conn[5:0]`` and ``early_first`` from its cycle-2 register, so that the delineator can issue its ``u_ctx_pdu`` read in cycle 3, and ``hdr_early_*`` from cycles 0 and 1 for the ``u_hdr`` reads.
+The intake also gives ``c1_valid``, ``c1_conn[5:0]`` and ``c1_change`` for the word that leaves the port register, from which the delineator times its own ``u_hdr`` and ``u_ctx_pdu`` reads, since the pipeline behind the port register never stalls.
 
 Marker compactor to delineator (end of cycle 4):
 
