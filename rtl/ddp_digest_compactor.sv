@@ -1,0 +1,1182 @@
+// Pad and digest compactor with the CRC32C header and data digest checkers.
+module ddp_digest_compactor
+  import ddp_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // FROM DELINEATOR
+  input  logic         dl_valid,
+  input  logic [5:0]   dl_conn,
+  input  logic         dl_sop,
+  input  logic         dl_eop,
+  input  logic         dl_change,
+  input  logic [127:0] dl_data,
+  input  logic [4:0]   dl_count,
+  input  logic [47:0]  dl_section,
+  input  logic         dl_start,
+  input  logic [3:0]   dl_start_lane,
+  input  logic         dl_header_done,
+  input  logic [3:0]   dl_header_lane,
+  input  logic [5:0]   dl_opcode,
+  input  logic [23:0]  dl_dsl,
+  input  logic [1:0]   dl_pad,
+  input  logic         dl_seq_gap,
+  input  logic         dl_hdigest_en,
+  input  logic         dl_ddigest_en,
+  input  logic         dl_resync_lane_valid,
+  input  logic [3:0]   dl_resync_lane,
+  input  logic         dl_restore_valid,
+  input  logic [31:0]  dl_restore_crc,
+  input  logic         dl_restore_accepted,
+  input  logic         dl_restore_open,
+
+  // TO DELINEATOR
+  output logic         hd_error_valid,
+  output logic [5:0]   hd_error_conn,
+  output logic         wb_valid,
+  output logic [5:0]   wb_conn,
+  output logic [31:0]  wb_crc,
+  output logic         wb_accepted,
+  output logic         wb_open,
+
+  // PLACER
+  input  logic         accept_valid,
+  input  logic [5:0]   accept_conn,
+  input  logic [3:0]   accept_status,
+  output logic         hd_valid,
+  output logic         hd_ok,
+  output logic         pdu_end_valid,
+  output logic [5:0]   pdu_end_conn,
+  output logic         pdu_end_ddigest_ok,
+  output logic         pl_valid,
+  output logic [5:0]   pl_conn,
+  output logic [127:0] pl_data,
+  output logic [4:0]   pl_count,
+  output logic         pl_piece_start,
+  output logic         pl_piece_end,
+
+  // FIRMWARE QUEUE WORDS
+  output logic         qw_valid,
+  output logic [5:0]   qw_conn,
+  output logic [127:0] qw_data,
+  output logic [4:0]   qw_count,
+  output logic         qw_start,
+  output logic [3:0]   qw_start_lane,
+  output logic         qw_end,
+  output logic [3:0]   qw_status,
+
+  // COUNTER EVENTS
+  output logic         ev_hdigest_error,
+  output logic         ev_ddigest_error
+);
+
+  // CRC32C FUNCTIONS
+  localparam logic [31:0] CRC_POLY = 32'h82F63B78;
+  localparam logic [31:0] CRC_RESIDUE = 32'hB798B438;
+
+  localparam logic [1:0] SPAN_NONE = 2'd0;
+  localparam logic [1:0] SPAN_HEADER = 2'd1;
+  localparam logic [1:0] SPAN_DATA = 2'd2;
+
+  function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] value);
+    logic [31:0] next;
+    next = crc ^ {24'd0, value};
+    for (int b = 0; b < 8; b++) begin
+      next = next[0] ? ((next >> 1) ^ CRC_POLY) : (next >> 1);
+    end
+    return next;
+  endfunction
+
+  function automatic logic [31:0] crc_zeros(input logic [31:0] crc, input int bytes);
+    logic [31:0] next;
+    next = crc;
+    for (int b = 0; b < bytes; b++) begin
+      next = crc_byte(next, 8'd0);
+    end
+    return next;
+  endfunction
+
+  // Zero-initialized trees: leading zero lanes cost nothing, so every tree is aligned to lane 15.
+  function automatic logic [31:0] crc_tree16(input logic [127:0] data);
+    logic [31:0] crc;
+    crc = 32'd0;
+    for (int lane = 0; lane < 16; lane++) begin
+      crc = crc_byte(crc, data[8*lane +: 8]);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc_tree20(input logic [159:0] data);
+    logic [31:0] crc;
+    crc = 32'd0;
+    for (int lane = 0; lane < 20; lane++) begin
+      crc = crc_byte(crc, data[8*lane +: 8]);
+    end
+    return crc;
+  endfunction
+
+  // State of a span opened just before rotated lane start, carried to lane 15
+  function automatic logic [31:0] init_const(input logic [4:0] start);
+    logic [31:0] value;
+    value = 32'd0;
+    for (int s = 0; s <= 16; s++) begin
+      if (start == 5'(s)) begin
+        value = crc_zeros(32'hFFFFFFFF, 16 - s);
+      end
+    end
+    return value;
+  endfunction
+
+  // Residue of a correct digest followed by trailing zero lanes
+  function automatic logic [31:0] residue_const(input logic [4:0] trailing);
+    logic [31:0] value;
+    value = 32'd0;
+    for (int t = 0; t <= 16; t++) begin
+      if (trailing == 5'(t)) begin
+        value = crc_zeros(CRC_RESIDUE, t);
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [4:0] popcount16(input logic [15:0] bits);
+    logic [4:0] total;
+    total = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      total = total + {4'd0, bits[i]};
+    end
+    return total;
+  endfunction
+
+  function automatic logic [127:0] mask_lanes(input logic [127:0] data, input logic [15:0] mask);
+    logic [127:0] masked;
+    for (int i = 0; i < 16; i++) begin
+      masked[8*i +: 8] = mask[i] ? data[8*i +: 8] : 8'd0;
+    end
+    return masked;
+  endfunction
+
+  // CYCLE 6 LANE GROUPS
+  logic [15:0] lane_valid6;
+  logic [15:0] lane_und6;
+  logic [15:0] lane_hdr6;
+  logic [15:0] lane_crcdata6;
+  logic [15:0] group0_6;
+  logic [15:0] group1_6;
+  logic [15:0] group2_6;
+  logic        start6;
+  logic [3:0]  start_lane6;
+  logic        done6;
+  logic [4:0]  rotate6;
+  logic [2:0]  section6 [16];
+
+  assign start6 = dl_valid & ~dl_seq_gap & (dl_start | dl_resync_lane_valid);
+  assign start_lane6 = dl_start ? dl_start_lane : dl_resync_lane;
+  assign done6 = dl_valid & ~dl_seq_gap & dl_header_done;
+  assign rotate6 = 5'd16 - dl_count;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      section6[i] = dl_section[3*i +: 3];
+      lane_valid6[i] = 5'(i) < dl_count;
+      lane_und6[i] = dl_seq_gap | (section6[i] >= 3'(SEC_RESYNC));
+      lane_hdr6[i] = section6[i] <= 3'(SEC_HDIGEST);
+      lane_crcdata6[i] = (section6[i] >= 3'(SEC_DATA)) & (section6[i] <= 3'(SEC_DDIGEST));
+      group0_6[i] = lane_valid6[i] & ~lane_und6[i]
+                  & (~done6 | (4'(i) <= dl_header_lane))
+                  & (~start6 | (4'(i) < start_lane6));
+      group1_6[i] = lane_valid6[i] & ~lane_und6[i] & lane_crcdata6[i] & done6
+                  & (4'(i) > dl_header_lane)
+                  & (~start6 | (4'(i) < start_lane6));
+      group2_6[i] = lane_valid6[i] & ~lane_und6[i] & lane_hdr6[i] & start6
+                  & (4'(i) >= start_lane6);
+    end
+  end
+
+  // CYCLE 6 ROTATION TO LANE 15
+  logic [127:0] rotated6;
+  logic [15:0]  rot_group0_6;
+  logic [15:0]  rot_group1_6;
+  logic [15:0]  rot_group2_6;
+
+  assign rotated6 = dl_data << {rotate6, 3'd0};
+  assign rot_group0_6 = group0_6 << rotate6;
+  assign rot_group1_6 = group1_6 << rotate6;
+  assign rot_group2_6 = group2_6 << rotate6;
+
+  // CYCLE 6 PARTIAL TREES
+  logic [31:0] partial1_6;
+  logic [31:0] partial2_6;
+  logic [4:0]  count0_6;
+  logic [4:0]  count1_6;
+  logic [24:0] span1_6;
+  logic        dsl_zero6;
+  logic        end1_6;
+  logic [4:0]  end1_trailing6;
+  logic [4:0]  end1_after6;
+
+  assign partial1_6 = crc_tree16(mask_lanes(rotated6, rot_group1_6))
+                    ^ init_const(5'(dl_header_lane) + 5'd1 + rotate6);
+  assign partial2_6 = crc_tree16(mask_lanes(rotated6, rot_group2_6))
+                    ^ init_const(5'(start_lane6) + rotate6);
+  assign count0_6 = popcount16(group0_6);
+  assign count1_6 = popcount16(group1_6);
+  assign dsl_zero6 = dl_dsl == 24'd0;
+  assign span1_6 = dsl_zero6 ? 25'd0
+                 : {1'b0, dl_dsl} + {23'd0, dl_pad} + (dl_ddigest_en ? 25'd4 : 25'd0);
+
+  // The new data span ends before the next PDU or when its length runs out.
+  always_comb begin
+    end1_6 = done6 & ~dsl_zero6 & (count1_6 != 5'd0)
+           & (start6 | (span1_6 <= {20'd0, count1_6}));
+    end1_after6 = start6 ? 5'(start_lane6) : 5'(dl_header_lane) + 5'd1 + span1_6[4:0];
+    end1_trailing6 = 5'd16 - rotate6 - end1_after6;
+  end
+
+  // CYCLE 7 REGISTERS
+  logic         valid7;
+  logic [5:0]   conn7;
+  logic         change7;
+  logic         sop7;
+  logic         eop7;
+  logic [127:0] data7;
+  logic [47:0]  section7;
+  logic [4:0]   count7;
+  logic [4:0]   rotate7;
+  logic [127:0] group0_data7;
+  logic [4:0]   count0_7;
+  logic [4:0]   count1_7;
+  logic [31:0]  partial1_7;
+  logic [31:0]  partial2_7;
+  logic         start7;
+  logic [3:0]   start_lane7;
+  logic         done7;
+  logic         done_raw7;
+  logic [3:0]   header_lane7;
+  logic         dsl_zero7;
+  logic [24:0]  span1_7;
+  logic         end1_7;
+  logic [4:0]   end1_after7;
+  logic [4:0]   end1_trailing7;
+  logic         lane0_hdr7;
+  logic         lane0_data7;
+  logic         seq_gap7;
+  logic         hdigest_en7;
+  logic         ddigest_en7;
+  logic         data_out7;
+  logic         restore7;
+  logic [31:0]  restore_crc7;
+  logic         restore_accepted7;
+  logic         restore_open7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid7 <= 1'b0;
+    end else begin
+      valid7 <= dl_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    conn7 <= dl_conn;
+    change7 <= dl_change;
+    sop7 <= dl_sop;
+    eop7 <= dl_eop;
+    data7 <= dl_data;
+    section7 <= dl_section;
+    count7 <= dl_count;
+    rotate7 <= rotate6;
+    group0_data7 <= mask_lanes(rotated6, rot_group0_6);
+    count0_7 <= count0_6;
+    count1_7 <= count1_6;
+    partial1_7 <= partial1_6;
+    partial2_7 <= partial2_6;
+    start7 <= start6;
+    start_lane7 <= start_lane6;
+    done7 <= done6;
+    done_raw7 <= dl_valid & dl_header_done;
+    header_lane7 <= dl_header_lane;
+    dsl_zero7 <= dsl_zero6;
+    span1_7 <= span1_6 - {20'd0, count1_6};
+    end1_7 <= end1_6;
+    end1_after7 <= end1_after6;
+    end1_trailing7 <= end1_trailing6;
+    lane0_hdr7 <= lane_hdr6[0] & ~lane_und6[0];
+    lane0_data7 <= lane_crcdata6[0] & ~lane_und6[0];
+    seq_gap7 <= dl_seq_gap;
+    hdigest_en7 <= dl_hdigest_en;
+    ddigest_en7 <= dl_ddigest_en;
+    data_out7 <= dl_opcode == OPCODE_DATA_OUT;
+    restore7 <= dl_restore_valid;
+    restore_crc7 <= dl_restore_crc;
+    restore_accepted7 <= dl_restore_accepted;
+    restore_open7 <= dl_restore_open;
+  end
+
+  // CYCLE 7 CRC CONTEXT
+  logic [31:0] crc_live;
+  logic [1:0]  span_live;
+  logic        known_live;
+  logic [24:0] left_live;
+  logic [5:0]  conn_live7;
+  logic        live_valid7;
+
+  logic        hist_valid7 [2];
+  logic [5:0]  hist_conn7 [2];
+  logic [31:0] hist_crc7 [2];
+  logic [1:0]  hist_span7 [2];
+  logic        hist_known7 [2];
+  logic [24:0] hist_left7 [2];
+  logic [3:0]  hist_age7 [2];
+
+  logic [31:0] crc_src;
+  logic [1:0]  span_src;
+  logic        known_src;
+  logic [24:0] left_src;
+  logic        hit0_7;
+  logic        hit1_7;
+
+  assign hit0_7 = hist_valid7[0] & (hist_conn7[0] == conn7);
+  assign hit1_7 = hist_valid7[1] & (hist_conn7[1] == conn7);
+
+  // A restored span takes its kind from the first lane, and its length is not known.
+  always_comb begin
+    if (!change7) begin
+      crc_src = crc_live;
+      span_src = span_live;
+      known_src = known_live;
+      left_src = left_live;
+    end else if (hit0_7) begin
+      crc_src = hist_crc7[0];
+      span_src = hist_span7[0];
+      known_src = hist_known7[0];
+      left_src = hist_left7[0];
+    end else if (hit1_7) begin
+      crc_src = hist_crc7[1];
+      span_src = hist_span7[1];
+      known_src = hist_known7[1];
+      left_src = hist_left7[1];
+    end else begin
+      crc_src = restore7 ? restore_crc7 : 32'hFFFFFFFF;
+      span_src = lane0_hdr7 ? SPAN_HEADER : (lane0_data7 ? SPAN_DATA : SPAN_NONE);
+      known_src = 1'b0;
+      left_src = 25'd0;
+    end
+  end
+
+  // HEADER DIGEST KILL
+  logic       error_q1;
+  logic       error_q2;
+  logic [5:0] error_conn_q1;
+  logic [5:0] error_conn_q2;
+  logic       kill7;
+
+  assign kill7 = valid7 & ((error_q1 & (error_conn_q1 == conn7))
+                         | (error_q2 & (error_conn_q2 == conn7)));
+
+  // CYCLE 7 RUNNING CRC
+  logic [159:0] crc_placed7;
+  logic [159:0] tree_in7;
+  logic [31:0]  crc_word7;
+
+  assign crc_placed7 = {128'd0, crc_src} << {rotate7, 3'd0};
+  assign tree_in7 = {group0_data7, 32'd0} ^ crc_placed7;
+  assign crc_word7 = crc_tree20(tree_in7);
+
+  // CYCLE 7 DIGEST COMPARE
+  logic       header_match7;
+  logic       header_ok7;
+  logic       header_error7;
+  logic       data0_span7;
+  logic       end0_7;
+  logic [4:0] end0_after7;
+  logic [4:0] end0_trailing7;
+  logic       data0_match7;
+  logic       data1_match7;
+  logic       data_end7;
+  logic       data_end_new7;
+  logic [4:0] data_end_after7;
+  logic       data_end_ok7;
+
+  assign header_match7 = crc_word7 == residue_const(5'd15 - rotate7 - 5'(header_lane7));
+  assign header_ok7 = ~kill7 & ~seq_gap7 & (~hdigest_en7 | header_match7);
+  assign header_error7 = valid7 & done7 & hdigest_en7 & ~header_match7 & ~kill7;
+  assign data0_span7 = (span_src == SPAN_DATA) & ~kill7 & ~seq_gap7;
+
+  // The data span open at the word start ends by its count, or before the next PDU where its count was lost.
+  always_comb begin
+    end0_7 = 1'b0;
+    end0_after7 = 5'd0;
+    if (data0_span7) begin
+      if (known_src & (left_src <= {20'd0, count0_7}) & (count0_7 != 5'd0)) begin
+        end0_7 = 1'b1;
+        end0_after7 = left_src[4:0];
+      end else if (start7) begin
+        end0_7 = 1'b1;
+        end0_after7 = 5'(start_lane7);
+      end
+    end
+    end0_trailing7 = 5'd16 - rotate7 - end0_after7;
+  end
+
+  assign data0_match7 = crc_word7 == residue_const(end0_trailing7);
+  assign data1_match7 = partial1_7 == residue_const(end1_trailing7);
+  assign data_end_new7 = valid7 & ~kill7 & end1_7 & header_ok7;
+  assign data_end7 = valid7 & (end0_7 | data_end_new7);
+  assign data_end_after7 = end0_7 ? end0_after7 : end1_after7;
+  assign data_end_ok7 = ~ddigest_en7 | (end0_7 ? data0_match7 : data1_match7);
+
+  // CYCLE 7 NEXT CONTEXT
+  logic [31:0] crc_next7;
+  logic [1:0]  span_next7;
+  logic        known_next7;
+  logic [24:0] left_next7;
+
+  always_comb begin
+    crc_next7 = crc_src;
+    span_next7 = span_src;
+    known_next7 = known_src;
+    left_next7 = left_src;
+    if (kill7 | seq_gap7) begin
+      crc_next7 = 32'hFFFFFFFF;
+      span_next7 = SPAN_NONE;
+      known_next7 = 1'b0;
+    end else if (start7) begin
+      crc_next7 = partial2_7;
+      span_next7 = SPAN_HEADER;
+      known_next7 = 1'b0;
+    end else if (done7) begin
+      if (dsl_zero7 | end1_7 | ~header_ok7) begin
+        crc_next7 = 32'hFFFFFFFF;
+        span_next7 = SPAN_NONE;
+      end else if (count1_7 != 5'd0) begin
+        crc_next7 = partial1_7;
+        span_next7 = SPAN_DATA;
+      end else begin
+        crc_next7 = 32'hFFFFFFFF;
+        span_next7 = SPAN_DATA;
+      end
+      known_next7 = 1'b1;
+      left_next7 = span1_7;
+    end else if (span_src != SPAN_NONE) begin
+      if (end0_7) begin
+        crc_next7 = 32'hFFFFFFFF;
+        span_next7 = SPAN_NONE;
+      end else begin
+        crc_next7 = crc_word7;
+        left_next7 = left_src - {20'd0, count0_7};
+      end
+    end
+  end
+
+  // History entries age out so that a context written by firmware while idle is read again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_valid7 <= 1'b0;
+      error_q1 <= 1'b0;
+      error_q2 <= 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        hist_valid7[e] <= 1'b0;
+        hist_age7[e] <= 4'd0;
+      end
+    end else begin
+      error_q1 <= header_error7;
+      error_q2 <= error_q1;
+      for (int e = 0; e < 2; e++) begin
+        if (hist_age7[e] == 4'd15) begin
+          hist_valid7[e] <= 1'b0;
+        end else begin
+          hist_age7[e] <= hist_age7[e] + 4'd1;
+        end
+      end
+      if (valid7) begin
+        live_valid7 <= 1'b1;
+        if (change7) begin
+          hist_valid7[0] <= live_valid7;
+          hist_age7[0] <= 4'd0;
+          hist_valid7[1] <= hist_valid7[0] & (hist_age7[0] != 4'd15);
+          hist_age7[1] <= hist_age7[0] + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_conn_q1 <= conn7;
+    error_conn_q2 <= error_conn_q1;
+    if (valid7) begin
+      conn_live7 <= conn7;
+      crc_live <= crc_next7;
+      span_live <= span_next7;
+      known_live <= known_next7;
+      left_live <= left_next7;
+      if (change7) begin
+        hist_conn7[0] <= conn_live7;
+        hist_crc7[0] <= crc_live;
+        hist_span7[0] <= span_live;
+        hist_known7[0] <= known_live;
+        hist_left7[0] <= left_live;
+        hist_conn7[1] <= hist_conn7[0];
+        hist_crc7[1] <= hist_crc7[0];
+        hist_span7[1] <= hist_span7[0];
+        hist_known7[1] <= hist_known7[0];
+        hist_left7[1] <= hist_left7[0];
+      end
+    end
+  end
+
+  // CYCLE 7 OUTPUTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hd_valid <= 1'b0;
+      hd_ok <= 1'b0;
+      hd_error_valid <= 1'b0;
+      ev_hdigest_error <= 1'b0;
+    end else begin
+      hd_valid <= done_raw7;
+      hd_ok <= done7 & header_ok7;
+      hd_error_valid <= header_error7;
+      ev_hdigest_error <= header_error7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hd_error_conn <= conn7;
+  end
+
+  // CYCLE 8 REGISTERS
+  logic         valid8;
+  logic [5:0]   conn8;
+  logic         change8;
+  logic         sop8;
+  logic         eop8;
+  logic [127:0] data8;
+  logic [47:0]  section8;
+  logic [4:0]   count8;
+  logic         start8;
+  logic [3:0]   start_lane8;
+  logic         done8;
+  logic         header_ok8;
+  logic         header_error8;
+  logic [3:0]   header_lane8;
+  logic         dsl_zero8;
+  logic         kill8;
+  logic         seq_gap8;
+  logic         data_out8;
+  logic         data_end8;
+  logic         data_end_new8;
+  logic [4:0]   data_end_after8;
+  logic         data_end_ok8;
+  logic         restore8;
+  logic         restore_accepted8;
+  logic         restore_open8;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid8 <= 1'b0;
+      ev_ddigest_error <= 1'b0;
+    end else begin
+      valid8 <= valid7;
+      ev_ddigest_error <= data_end7 & ~data_end_ok7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    conn8 <= conn7;
+    change8 <= change7;
+    sop8 <= sop7;
+    eop8 <= eop7;
+    data8 <= data7;
+    section8 <= section7;
+    count8 <= count7;
+    start8 <= start7 & ~kill7;
+    start_lane8 <= start_lane7;
+    done8 <= done7 & ~kill7;
+    header_ok8 <= header_ok7;
+    header_error8 <= header_error7;
+    header_lane8 <= header_lane7;
+    dsl_zero8 <= dsl_zero7;
+    kill8 <= kill7;
+    seq_gap8 <= seq_gap7;
+    data_out8 <= data_out7;
+    data_end8 <= data_end7;
+    data_end_new8 <= ~end0_7;
+    data_end_after8 <= data_end_after7;
+    data_end_ok8 <= data_end_ok7;
+    restore8 <= restore7;
+    restore_accepted8 <= restore_accepted7;
+    restore_open8 <= restore_open7;
+  end
+
+  // CYCLE 8 LANE CLASSES
+  logic [15:0] keep8;
+  logic [15:0] und8;
+  logic [15:0] data_lane8;
+  logic [2:0]  section8_lane [16];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      section8_lane[i] = section8[3*i +: 3];
+      und8[i] = seq_gap8 | kill8 | (section8_lane[i] >= 3'(SEC_RESYNC))
+              | (header_error8 & (4'(i) > header_lane8));
+      keep8[i] = (5'(i) < count8)
+               & (und8[i] | (section8_lane[i] == 3'(SEC_BHS))
+                          | (section8_lane[i] == 3'(SEC_AHS))
+                          | (section8_lane[i] == 3'(SEC_DATA)));
+      data_lane8[i] = (5'(i) < count8) & ~und8[i] & (section8_lane[i] == 3'(SEC_DATA));
+    end
+  end
+
+  // CYCLE 8 KEPT POSITIONS
+  logic [4:0] kept_before8 [17];
+  logic [4:0] kept_count8;
+  logic [4:0] data_count8;
+  logic [3:0] data_first8;
+  logic       data_new8;
+  logic       und_any8;
+  logic [3:0] und_first8;
+
+  always_comb begin
+    kept_before8[0] = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      kept_before8[i+1] = kept_before8[i] + {4'd0, keep8[i]};
+    end
+    kept_count8 = kept_before8[16];
+    data_count8 = popcount16(data_lane8);
+    data_first8 = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (data_lane8[i]) begin
+        data_first8 = 4'(i);
+      end
+    end
+    und_any8 = 1'b0;
+    und_first8 = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (und8[i] & (5'(i) < count8)) begin
+        und_any8 = 1'b1;
+        und_first8 = 4'(i);
+      end
+    end
+    data_new8 = done8 & (data_first8 > header_lane8);
+  end
+
+  // CYCLE 8 PAD AND DIGEST REMOVAL
+  // Each kept byte moves down by its count of removed lanes below it, one bit per stage, lowest bit first.
+  logic [7:0] pack_byte [5][16];
+  logic       pack_keep [5][16];
+  logic [3:0] pack_shift [5][16];
+  logic [127:0] packed8;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      pack_byte[0][i] = data8[8*i +: 8];
+      pack_keep[0][i] = keep8[i];
+      pack_shift[0][i] = 4'(5'(i) - kept_before8[i]);
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 16; i++) begin
+        if ((i + (1 << s) < 16) && pack_keep[s][i + (1 << s)] && pack_shift[s][i + (1 << s)][s]) begin
+          pack_byte[s+1][i] = pack_byte[s][i + (1 << s)];
+          pack_keep[s+1][i] = 1'b1;
+          pack_shift[s+1][i] = pack_shift[s][i + (1 << s)];
+        end else begin
+          pack_byte[s+1][i] = pack_byte[s][i];
+          pack_keep[s+1][i] = pack_keep[s][i] & ~pack_shift[s][i][s];
+          pack_shift[s+1][i] = pack_shift[s][i];
+        end
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      packed8[8*i +: 8] = pack_byte[4][i];
+    end
+  end
+
+  // CYCLE 9 RECORD CONTEXT
+  logic       valid9;
+  logic [5:0] conn9;
+  logic       accepted_live;
+  logic       open_live;
+  logic       und_live;
+  logic [3:0] status_live;
+  logic       paused_live;
+  logic [5:0] conn_live9;
+  logic       live_valid9;
+  logic       accepted_next9;
+  logic       open_next9;
+  logic       und_next9;
+  logic [3:0] status_next9;
+  logic       paused_next9;
+
+  logic       hist_valid9 [2];
+  logic [5:0] hist_conn9 [2];
+  logic       hist_accepted9 [2];
+  logic       hist_open9 [2];
+  logic       hist_und9 [2];
+  logic [3:0] hist_status9 [2];
+  logic [3:0] hist_age9 [2];
+
+  // CYCLE 8 DATA-OUT END
+  logic       hit0_8;
+  logic       hit1_8;
+  logic       accepted8;
+  logic       pdu_end8;
+
+  assign hit0_8 = hist_valid9[0] & (hist_conn9[0] == conn8);
+  assign hit1_8 = hist_valid9[1] & (hist_conn9[1] == conn8);
+
+  always_comb begin
+    if (!change8) begin
+      accepted8 = valid9 ? accepted_next9 : accepted_live;
+    end else if (hit0_8) begin
+      accepted8 = hist_accepted9[0];
+    end else if (hit1_8) begin
+      accepted8 = hist_accepted9[1];
+    end else begin
+      accepted8 = restore8 & restore_accepted8;
+    end
+  end
+
+  // A Data-Out whose header completes in this word is reported before its decision, and the placer qualifies it.
+  assign pdu_end8 = valid8 & ((data_end8 & (data_end_new8 ? data_out8 : accepted8))
+                            | (done8 & header_ok8 & dsl_zero8 & data_out8));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pdu_end_valid <= 1'b0;
+    end else begin
+      pdu_end_valid <= pdu_end8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pdu_end_conn <= conn8;
+    pdu_end_ddigest_ok <= ~data_end8 | data_end_ok8;
+  end
+
+  // CYCLE 8 CONTEXT WRITE-BACK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+    end else begin
+      wb_valid <= valid8 & change8 & hist_valid7[0] & live_valid9;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_conn <= hist_conn7[0];
+    wb_crc <= hist_crc7[0];
+    wb_accepted <= valid9 ? accepted_next9 : accepted_live;
+    wb_open <= valid9 ? open_next9 : open_live;
+  end
+
+  // CYCLE 9 REGISTERS
+  logic         change9;
+  logic         sop9;
+  logic         eop9;
+  logic [127:0] packed9;
+  logic [4:0]   kept_count9;
+  logic [4:0]   data_count9;
+  logic [4:0]   data_start9;
+  logic         data_new9;
+  logic         data_tail9;
+  logic         start9;
+  logic [4:0]   start_pos9;
+  logic         done9;
+  logic         header_ok9;
+  logic         header_error9;
+  logic [4:0]   header_end9;
+  logic         dsl_zero9;
+  logic         kill9;
+  logic         seq_gap9;
+  logic         data_end9;
+  logic         data_end_new9;
+  logic [4:0]   data_end_pos9;
+  logic         data_end_ok9;
+  logic         und_any9;
+  logic [4:0]   und_pos9;
+  logic         und_lane0_9;
+  logic         restore9;
+  logic         restore_accepted9;
+  logic         restore_open9;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid9 <= 1'b0;
+    end else begin
+      valid9 <= valid8;
+    end
+  end
+
+  // The data run reaches the last lane when no kept lane follows it.
+  always_ff @(posedge clk) begin
+    conn9 <= conn8;
+    change9 <= change8;
+    sop9 <= sop8;
+    eop9 <= eop8;
+    packed9 <= packed8;
+    kept_count9 <= kept_count8;
+    data_count9 <= data_count8;
+    data_start9 <= kept_before8[{1'b0, data_first8}];
+    data_new9 <= data_new8;
+    data_tail9 <= (kept_before8[{1'b0, data_first8}] + data_count8) == kept_count8;
+    start9 <= start8;
+    start_pos9 <= kept_before8[{1'b0, start_lane8}];
+    done9 <= done8;
+    header_ok9 <= header_ok8;
+    header_error9 <= header_error8;
+    header_end9 <= kept_before8[5'(header_lane8) + 5'd1];
+    dsl_zero9 <= dsl_zero8;
+    kill9 <= kill8;
+    seq_gap9 <= seq_gap8;
+    data_end9 <= data_end8;
+    data_end_new9 <= data_end_new8;
+    data_end_pos9 <= kept_before8[data_end_after8];
+    data_end_ok9 <= data_end_ok8;
+    und_any9 <= und_any8;
+    und_pos9 <= kept_before8[{1'b0, und_first8}];
+    und_lane0_9 <= und_any8 & (und_first8 == 4'd0);
+    restore9 <= restore8;
+    restore_accepted9 <= restore_accepted8;
+    restore_open9 <= restore_open8;
+  end
+
+  // Lookahead on the word then in cycle 8
+  logic next_same_now;
+  logic next_data_now;
+
+  assign next_same_now = valid8 & ~change8;
+  assign next_data_now = next_same_now & data_lane8[0];
+
+  // CYCLE 9 CONTEXT SELECT
+  logic       hit0_9;
+  logic       hit1_9;
+  logic       accepted_src;
+  logic       open_src;
+  logic       und_src;
+  logic [3:0] status_src;
+  logic       paused_src;
+
+  assign hit0_9 = hist_valid9[0] & (hist_conn9[0] == conn9);
+  assign hit1_9 = hist_valid9[1] & (hist_conn9[1] == conn9);
+
+  always_comb begin
+    if (!change9) begin
+      accepted_src = accepted_live;
+      open_src = open_live;
+      und_src = und_live;
+      status_src = status_live;
+      paused_src = paused_live;
+    end else if (hit0_9) begin
+      accepted_src = hist_accepted9[0];
+      open_src = hist_open9[0];
+      und_src = hist_und9[0];
+      status_src = hist_status9[0];
+      paused_src = 1'b1;
+    end else if (hit1_9) begin
+      accepted_src = hist_accepted9[1];
+      open_src = hist_open9[1];
+      und_src = hist_und9[1];
+      status_src = hist_status9[1];
+      paused_src = 1'b1;
+    end else begin
+      accepted_src = restore9 & restore_accepted9;
+      open_src = restore9 & restore_open9;
+      und_src = 1'b0;
+      status_src = ST_OK;
+      paused_src = 1'b1;
+    end
+  end
+
+  // CYCLE 9 PLACEMENT DECISION
+  logic       placed_header9;
+  logic       placed_run9;
+  logic       accepted_word9;
+  logic [3:0] record_status9;
+
+  assign accepted_word9 = accept_valid & (accept_conn == conn9);
+  assign placed_header9 = valid9 & done9 & header_ok9 & accepted_word9 & (accept_status == ST_PLACED);
+  assign placed_run9 = valid9 & (data_count9 != 5'd0) & (data_new9 ? placed_header9 : accepted_src);
+  assign record_status9 = accepted_word9 ? accept_status : ST_OK;
+
+  // CYCLE 9 PLACED BYTES
+  logic [127:0] placed_bytes9;
+  logic         piece_start9;
+  logic         piece_end9;
+
+  assign placed_bytes9 = packed9 >> {data_start9, 3'd0};
+  assign piece_start9 = data_new9 | sop9 | change9 | paused_src;
+  assign piece_end9 = ~data_tail9 | eop9 | ~next_data_now | data_end9;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pl_valid <= 1'b0;
+    end else begin
+      pl_valid <= placed_run9;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pl_conn <= conn9;
+    pl_data <= placed_bytes9;
+    pl_count <= data_count9;
+    pl_piece_start <= piece_start9;
+    pl_piece_end <= piece_end9;
+  end
+
+  // CYCLE 9 QUEUE BYTES
+  // Queue bytes are the kept bytes with the placed run taken out.
+  logic [4:0]   queue_count9;
+  logic [4:0]   cut_len9;
+  logic [127:0] queue_above9;
+  logic [127:0] queue_bytes9;
+
+  assign cut_len9 = placed_run9 ? data_count9 : 5'd0;
+  assign queue_count9 = kept_count9 - cut_len9;
+  assign queue_above9 = packed9 >> {cut_len9, 3'd0};
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      queue_bytes9[8*j +: 8] = (5'(j) < data_start9) ? packed9[8*j +: 8] : queue_above9[8*j +: 8];
+    end
+  end
+
+  function automatic logic [4:0] queue_pos(input logic [4:0] kept_pos, input logic [4:0] run_start,
+                                           input logic [4:0] run_len);
+    logic [4:0] pos;
+    if (kept_pos <= run_start) begin
+      pos = kept_pos;
+    end else if (kept_pos >= run_start + run_len) begin
+      pos = kept_pos - run_len;
+    end else begin
+      pos = run_start;
+    end
+    return pos;
+  endfunction
+
+  // CYCLE 9 RECORD EVENTS
+  // Ends are marked after a byte (or at the head of the unit), starts before a byte.
+  logic        unit_head_end9;
+  logic [3:0]  unit_head_status9;
+  logic        unit_head_extra9;
+  logic [15:0] unit_start9;
+  logic [15:0] unit_end9;
+  logic [3:0]  unit_status9 [16];
+  logic [15:0] unit_extra9;
+  logic        und_open9;
+  logic        rec_open9;
+  logic [3:0]  rec_status9;
+  logic        accepted_run9;
+
+  task automatic mark_end(input logic [4:0] pos, input logic [3:0] status);
+    logic [3:0] slot;
+    slot = 4'(pos - 5'd1);
+    if (pos == 5'd0) begin
+      if (unit_head_end9) begin
+        unit_head_extra9 = 1'b1;
+      end else begin
+        unit_head_end9 = 1'b1;
+        unit_head_status9 = status;
+      end
+    end else if (unit_end9[slot]) begin
+      unit_extra9[slot] = 1'b1;
+    end else begin
+      unit_end9[slot] = 1'b1;
+      unit_status9[slot] = status;
+    end
+  endtask
+
+  task automatic mark_start(input logic [4:0] pos);
+    if (pos < 5'd16) begin
+      unit_start9[pos[3:0]] = 1'b1;
+    end
+  endtask
+
+  always_comb begin
+    unit_head_end9 = 1'b0;
+    unit_head_status9 = ST_OK;
+    unit_head_extra9 = 1'b0;
+    unit_start9 = 16'd0;
+    unit_end9 = 16'd0;
+    unit_extra9 = 16'd0;
+    for (int j = 0; j < 16; j++) begin
+      unit_status9[j] = ST_OK;
+    end
+    rec_open9 = open_src & ~sop9;
+    und_open9 = und_src & rec_open9;
+    rec_status9 = status_src;
+    accepted_run9 = accepted_src;
+
+    if (valid9) begin
+      // Record open at the word start
+      if (sop9 & open_src & ~und_src & ~accepted_src) begin
+        rec_open9 = 1'b1;
+      end
+      if (data_end9 & ~data_end_new9) begin
+        if (accepted_run9) begin
+          if (!data_end_ok9) begin
+            mark_end(data_start9, ST_PLACED_DDIGEST);
+          end
+        end else if (rec_open9) begin
+          mark_end(queue_pos(data_end_pos9, data_start9, cut_len9),
+                   ((rec_status9 == ST_OK) & ~data_end_ok9) ? ST_DDIGEST : rec_status9);
+        end
+        rec_open9 = 1'b0;
+        accepted_run9 = 1'b0;
+      end
+
+      // Undelineated run closed by a restart
+      if (start9 & und_open9) begin
+        mark_end(queue_pos(start_pos9, data_start9, cut_len9), ST_UNDELINEATED);
+        und_open9 = 1'b0;
+        rec_open9 = 1'b0;
+      end
+      if (start9) begin
+        mark_start(queue_pos(start_pos9, data_start9, cut_len9));
+        rec_open9 = 1'b1;
+        accepted_run9 = 1'b0;
+        rec_status9 = ST_OK;
+      end
+
+      // Header complete
+      if (done9) begin
+        if (header_error9) begin
+          mark_end(queue_pos(header_end9, data_start9, cut_len9), ST_HDIGEST);
+          rec_open9 = 1'b0;
+        end else if (placed_header9) begin
+          mark_end(queue_pos(header_end9, data_start9, cut_len9), ST_PLACED);
+          rec_open9 = 1'b0;
+          accepted_run9 = ~dsl_zero9;
+        end else if (dsl_zero9) begin
+          mark_end(queue_pos(header_end9, data_start9, cut_len9), record_status9);
+          rec_open9 = 1'b0;
+        end else begin
+          rec_status9 = record_status9;
+        end
+      end
+
+      // Short PDU whose data ends in the header word
+      if (data_end9 & data_end_new9) begin
+        if (accepted_run9) begin
+          if (!data_end_ok9) begin
+            mark_end(data_start9, ST_PLACED_DDIGEST);
+          end
+        end else if (rec_open9) begin
+          mark_end(queue_pos(data_end_pos9, data_start9, cut_len9),
+                   ((rec_status9 == ST_OK) & ~data_end_ok9) ? ST_DDIGEST : rec_status9);
+        end
+        rec_open9 = 1'b0;
+        accepted_run9 = 1'b0;
+      end
+
+      // Undelineated bytes
+      if (und_any9 & ~(und_open9 & und_lane0_9)) begin
+        if (rec_open9 & und_lane0_9) begin
+          mark_end(5'd0, ST_UNDELINEATED);
+        end
+        mark_start(queue_pos(und_pos9, data_start9, cut_len9));
+        und_open9 = 1'b1;
+        rec_open9 = 1'b1;
+      end
+      if (eop9 & und_open9) begin
+        mark_end(queue_count9, seq_gap9 ? ST_SEQ_GAP : ST_UNDELINEATED);
+        und_open9 = 1'b0;
+        rec_open9 = 1'b0;
+      end
+      if (kill9 | seq_gap9) begin
+        accepted_run9 = 1'b0;
+      end
+    end
+  end
+
+  // CYCLE 9 CONTEXT UPDATE
+  always_comb begin
+    accepted_next9 = valid9 ? accepted_run9 : accepted_live;
+    open_next9 = valid9 ? rec_open9 : open_live;
+    und_next9 = valid9 ? und_open9 : und_live;
+    status_next9 = valid9 ? rec_status9 : status_live;
+    paused_next9 = valid9 ? ((placed_run9 & piece_end9) | placed_header9 | (paused_src & ~placed_run9))
+                          : paused_live;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_valid9 <= 1'b0;
+      accepted_live <= 1'b0;
+      open_live <= 1'b0;
+      und_live <= 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        hist_valid9[e] <= 1'b0;
+        hist_age9[e] <= 4'd0;
+      end
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (hist_age9[e] == 4'd15) begin
+          hist_valid9[e] <= 1'b0;
+        end else begin
+          hist_age9[e] <= hist_age9[e] + 4'd1;
+        end
+      end
+      accepted_live <= accepted_next9;
+      open_live <= open_next9;
+      und_live <= und_next9;
+      if (valid9) begin
+        live_valid9 <= 1'b1;
+        if (change9) begin
+          hist_valid9[0] <= live_valid9;
+          hist_age9[0] <= 4'd0;
+          hist_valid9[1] <= hist_valid9[0] & (hist_age9[0] != 4'd15);
+          hist_age9[1] <= hist_age9[0] + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    status_live <= status_next9;
+    paused_live <= paused_next9;
+    if (valid9) begin
+      conn_live9 <= conn9;
+      if (change9) begin
+        hist_conn9[0] <= conn_live9;
+        hist_accepted9[0] <= accepted_live;
+        hist_open9[0] <= open_live;
+        hist_und9[0] <= und_live;
+        hist_status9[0] <= status_live;
+        hist_conn9[1] <= hist_conn9[0];
+        hist_accepted9[1] <= hist_accepted9[0];
+        hist_open9[1] <= hist_open9[0];
+        hist_und9[1] <= hist_und9[0];
+        hist_status9[1] <= hist_status9[0];
+      end
+    end
+  end
+
+  // PACK WINDOW
+  ddp_digest_window u_window (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .unit_valid      (valid9),
+    .unit_conn       (conn9),
+    .unit_data       (queue_bytes9),
+    .unit_count      (queue_count9),
+    .unit_head_end   (unit_head_end9),
+    .unit_head_status(unit_head_status9),
+    .unit_head_extra (unit_head_extra9),
+    .unit_start      (unit_start9),
+    .unit_end        (unit_end9),
+    .unit_status     (unit_status9),
+    .unit_extra      (unit_extra9),
+    .unit_run_end    (eop9 | ~next_same_now),
+    .next_count      (kept_count8),
+    .qw_valid        (qw_valid),
+    .qw_conn         (qw_conn),
+    .qw_data         (qw_data),
+    .qw_count        (qw_count),
+    .qw_start        (qw_start),
+    .qw_start_lane   (qw_start_lane),
+    .qw_end          (qw_end),
+    .qw_status       (qw_status)
+  );
+
+endmodule
