@@ -11,6 +11,7 @@
     "rtl/ddp_intake.sv",
     "rtl/ddp_marker_compactor.sv",
     "rtl/ddp_delineator.sv",
+    "rtl/ddp_digest_window.sv",
     "rtl/ddp_digest_compactor.sv",
     "rtl/ddp_rotation_buffer.sv",
     "rtl/ddp_placer.sv",
@@ -19,18 +20,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lemongrass_ddp_tb",
-    "files": ["model/ddp_model_pkg.sv", "tb/lemongrass_ddp_tb.sv"],
+    "files": [
+      "model/ddp_model_pkg.sv",
+      "tb/lemongrass_ddp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ddp_model_pkg.sv",
@@ -40,7 +64,18 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
