@@ -83,9 +83,19 @@ module ddp_digest_compactor
     logic [31:0] next;
     next = crc ^ {24'd0, value};
     for (int b = 0; b < 8; b++) begin
-      next = next[0] ? ((next >> 1) ^ CRC_POLY) : (next >> 1);
+      next = (next >> 1) ^ ({32{next[0]}} & CRC_POLY);
     end
     return next;
+  endfunction
+
+  // Inverse of four zero bytes, bit by bit
+  function automatic logic [31:0] crc_unshift4(input logic [31:0] crc);
+    logic [31:0] prev;
+    prev = crc;
+    for (int b = 0; b < 32; b++) begin
+      prev = ((prev ^ ({32{prev[31]}} & CRC_POLY)) << 1) | {31'd0, prev[31]};
+    end
+    return prev;
   endfunction
 
   function automatic logic [31:0] crc_zeros(input logic [31:0] crc, input int bytes);
@@ -341,27 +351,32 @@ module ddp_digest_compactor
   assign hit1_7 = hist_valid7[1] & (hist_conn7[1] == conn7);
 
   // A restored span takes its kind from the first lane, and its length is not known.
+  logic fresh0_7;
+  logic fresh1_7;
+
+  assign fresh0_7 = hist_age7[0] != 4'd15;
+  assign fresh1_7 = hist_age7[1] != 4'd15;
+
   always_comb begin
+    crc_src = restore7 ? restore_crc7 : 32'hFFFFFFFF;
+    span_src = lane0_hdr7 ? SPAN_HEADER : (lane0_data7 ? SPAN_DATA : SPAN_NONE);
+    known_src = 1'b0;
+    left_src = 25'd0;
     if (!change7) begin
       crc_src = crc_live;
       span_src = span_live;
       known_src = known_live;
       left_src = left_live;
     end else if (hit0_7) begin
-      crc_src = hist_crc7[0];
+      crc_src = fresh0_7 ? hist_crc7[0] : crc_src;
       span_src = hist_span7[0];
       known_src = hist_known7[0];
       left_src = hist_left7[0];
     end else if (hit1_7) begin
-      crc_src = hist_crc7[1];
+      crc_src = fresh1_7 ? hist_crc7[1] : crc_src;
       span_src = hist_span7[1];
       known_src = hist_known7[1];
       left_src = hist_left7[1];
-    end else begin
-      crc_src = restore7 ? restore_crc7 : 32'hFFFFFFFF;
-      span_src = lane0_hdr7 ? SPAN_HEADER : (lane0_data7 ? SPAN_DATA : SPAN_NONE);
-      known_src = 1'b0;
-      left_src = 25'd0;
     end
   end
 
@@ -376,11 +391,12 @@ module ddp_digest_compactor
                          | (error_q2 & (error_conn_q2 == conn7)));
 
   // CYCLE 7 RUNNING CRC
+  // Four bytes of zero-initialized tree ahead of the data apply four zero bytes to the running CRC, so the CRC is unshifted by four bytes before it is placed.
   logic [159:0] crc_placed7;
   logic [159:0] tree_in7;
   logic [31:0]  crc_word7;
 
-  assign crc_placed7 = {128'd0, crc_src} << {rotate7, 3'd0};
+  assign crc_placed7 = {128'd0, crc_unshift4(crc_src)} << {rotate7, 3'd0};
   assign tree_in7 = {group0_data7, 32'd0} ^ crc_placed7;
   assign crc_word7 = crc_tree20(tree_in7);
 
@@ -470,7 +486,7 @@ module ddp_digest_compactor
     end
   end
 
-  // History entries age out so that a context written by firmware while idle is read again.
+  // History fields that are also in u_ctx_pdu age out, so that a context written by firmware while idle is read again. The other fields stay until the entry is pushed out.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_valid7 <= 1'b0;
@@ -484,9 +500,7 @@ module ddp_digest_compactor
       error_q1 <= header_error7;
       error_q2 <= error_q1;
       for (int e = 0; e < 2; e++) begin
-        if (hist_age7[e] == 4'd15) begin
-          hist_valid7[e] <= 1'b0;
-        end else begin
+        if (hist_age7[e] != 4'd15) begin
           hist_age7[e] <= hist_age7[e] + 4'd1;
         end
       end
@@ -495,8 +509,8 @@ module ddp_digest_compactor
         if (change7) begin
           hist_valid7[0] <= live_valid7;
           hist_age7[0] <= 4'd0;
-          hist_valid7[1] <= hist_valid7[0] & (hist_age7[0] != 4'd15);
-          hist_age7[1] <= hist_age7[0] + 4'd1;
+          hist_valid7[1] <= hist_valid7[0];
+          hist_age7[1] <= hist_age7[0];
         end
       end
     end
@@ -728,9 +742,9 @@ module ddp_digest_compactor
   always_comb begin
     if (!change8) begin
       accepted8 = valid9 ? accepted_next9 : accepted_live;
-    end else if (hit0_8) begin
+    end else if (hit0_8 & (hist_age9[0] != 4'd15)) begin
       accepted8 = hist_accepted9[0];
-    end else if (hit1_8) begin
+    end else if (hit1_8 & (hist_age9[1] != 4'd15)) begin
       accepted8 = hist_accepted9[1];
     end else begin
       accepted8 = restore8 & restore_accepted8;
@@ -861,6 +875,11 @@ module ddp_digest_compactor
   assign hit1_9 = hist_valid9[1] & (hist_conn9[1] == conn9);
 
   always_comb begin
+    accepted_src = restore9 & restore_accepted9;
+    open_src = restore9 & restore_open9;
+    und_src = 1'b0;
+    status_src = ST_OK;
+    paused_src = 1'b1;
     if (!change9) begin
       accepted_src = accepted_live;
       open_src = open_live;
@@ -868,23 +887,15 @@ module ddp_digest_compactor
       status_src = status_live;
       paused_src = paused_live;
     end else if (hit0_9) begin
-      accepted_src = hist_accepted9[0];
-      open_src = hist_open9[0];
+      accepted_src = (hist_age9[0] != 4'd15) ? hist_accepted9[0] : accepted_src;
+      open_src = (hist_age9[0] != 4'd15) ? hist_open9[0] : open_src;
       und_src = hist_und9[0];
       status_src = hist_status9[0];
-      paused_src = 1'b1;
     end else if (hit1_9) begin
-      accepted_src = hist_accepted9[1];
-      open_src = hist_open9[1];
+      accepted_src = (hist_age9[1] != 4'd15) ? hist_accepted9[1] : accepted_src;
+      open_src = (hist_age9[1] != 4'd15) ? hist_open9[1] : open_src;
       und_src = hist_und9[1];
       status_src = hist_status9[1];
-      paused_src = 1'b1;
-    end else begin
-      accepted_src = restore9 & restore_accepted9;
-      open_src = restore9 & restore_open9;
-      und_src = 1'b0;
-      status_src = ST_OK;
-      paused_src = 1'b1;
     end
   end
 
@@ -1002,16 +1013,13 @@ module ddp_digest_compactor
     for (int j = 0; j < 16; j++) begin
       unit_status9[j] = ST_OK;
     end
-    rec_open9 = open_src & ~sop9;
+    rec_open9 = open_src;
     und_open9 = und_src & rec_open9;
     rec_status9 = status_src;
     accepted_run9 = accepted_src;
 
     if (valid9) begin
       // Record open at the word start
-      if (sop9 & open_src & ~und_src & ~accepted_src) begin
-        rec_open9 = 1'b1;
-      end
       if (data_end9 & ~data_end_new9) begin
         if (accepted_run9) begin
           if (!data_end_ok9) begin
@@ -1023,19 +1031,6 @@ module ddp_digest_compactor
         end
         rec_open9 = 1'b0;
         accepted_run9 = 1'b0;
-      end
-
-      // Undelineated run closed by a restart
-      if (start9 & und_open9) begin
-        mark_end(queue_pos(start_pos9, data_start9, cut_len9), ST_UNDELINEATED);
-        und_open9 = 1'b0;
-        rec_open9 = 1'b0;
-      end
-      if (start9) begin
-        mark_start(queue_pos(start_pos9, data_start9, cut_len9));
-        rec_open9 = 1'b1;
-        accepted_run9 = 1'b0;
-        rec_status9 = ST_OK;
       end
 
       // Header complete
@@ -1067,6 +1062,19 @@ module ddp_digest_compactor
         end
         rec_open9 = 1'b0;
         accepted_run9 = 1'b0;
+      end
+
+      // Undelineated run closed by a restart
+      if (start9 & und_open9) begin
+        mark_end(queue_pos(start_pos9, data_start9, cut_len9), ST_UNDELINEATED);
+        und_open9 = 1'b0;
+        rec_open9 = 1'b0;
+      end
+      if (start9) begin
+        mark_start(queue_pos(start_pos9, data_start9, cut_len9));
+        rec_open9 = 1'b1;
+        accepted_run9 = 1'b0;
+        rec_status9 = ST_OK;
       end
 
       // Undelineated bytes
@@ -1111,9 +1119,7 @@ module ddp_digest_compactor
       end
     end else begin
       for (int e = 0; e < 2; e++) begin
-        if (hist_age9[e] == 4'd15) begin
-          hist_valid9[e] <= 1'b0;
-        end else begin
+        if (hist_age9[e] != 4'd15) begin
           hist_age9[e] <= hist_age9[e] + 4'd1;
         end
       end
@@ -1125,8 +1131,8 @@ module ddp_digest_compactor
         if (change9) begin
           hist_valid9[0] <= live_valid9;
           hist_age9[0] <= 4'd0;
-          hist_valid9[1] <= hist_valid9[0] & (hist_age9[0] != 4'd15);
-          hist_age9[1] <= hist_age9[0] + 4'd1;
+          hist_valid9[1] <= hist_valid9[0];
+          hist_age9[1] <= hist_age9[0];
         end
       end
     end

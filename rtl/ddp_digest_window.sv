@@ -254,6 +254,7 @@ module ddp_digest_window
         head_extra <= 1'b0;
         if (unit_head_apart) begin
           head_end <= 1'b1;
+          head_extra <= unit_head_extra;
         end else if (defer_end) begin
           if ((left == 6'd0) & flush & (~owed_valid | owed_emit | owed_merge)) begin
             owed_valid <= 1'b1;
@@ -291,6 +292,7 @@ module ddp_digest_window
     end
     if (emit) begin
       head_status <= unit_head_apart ? unit_head_status : defer_status;
+      head_extra_status <= ST_PLACED_DDIGEST;
       if (defer_end & (left == 6'd0) & flush & (~owed_valid | owed_emit | owed_merge)) begin
         owed_conn <= ((hold_fill != 6'd0) | boundary) ? hold_conn : unit_conn;
         owed_status <= defer_status;
