@@ -102,6 +102,25 @@ module ddp_delineator
   localparam logic [13:0][6:0] FIELD_BYTE = {7'd43, 7'd42, 7'd41, 7'd40, 7'd23, 7'd22, 7'd21,
                                              7'd20, 7'd7, 7'd6, 7'd5, 7'd4, 7'd1, 7'd0};
 
+  function automatic logic [4:0] clamp_left(input logic [23:0] left);
+    return (left >= 24'(BEYOND)) ? BEYOND : left[4:0];
+  endfunction
+
+  // First section end of a start state without a marker pointer
+  function automatic logic [4:0] entry_end(input logic [2:0] code, input logic [23:0] left);
+    return (code == SEC_CLOSED) ? BEYOND : clamp_left(left);
+  endfunction
+
+  // Carry select: the slot start arrives late, so the upper bits and their
+  // increment are both ready when the low seven bits are added.
+  function automatic logic [23:0] add_start(input logic [23:0] early, input logic [6:0] slot_start);
+    logic [7:0]  low;
+    logic [16:0] high_next;
+    low = {1'b0, early[6:0]} + {1'b0, slot_start};
+    high_next = early[23:7] + 17'd1;
+    return {low[7] ? high_next : early[23:7], low[6:0]};
+  endfunction
+
   // CHANGE WORD PIPELINE
   logic         stage2_change;
   logic [5:0]   stage2_conn;
@@ -117,6 +136,7 @@ module ddp_delineator
   logic         stage4_index;
   logic         stage5_hit;
   logic         stage5_index;
+  logic         restore;
 
   // HEADER SAVE MEMORY PORT
   logic         hdr_en;
@@ -226,8 +246,13 @@ module ddp_delineator
   logic [4:0]   restore_length_dsl;
   logic         restore_dsl_nonzero;
 
+  // HISTORY PICK
+  logic [2:0]   pick_section;
+  logic [23:0]  pick_left;
+  logic         pick_unknown;
+  logic [4:0]   pick_first_end;
+
   // CYCLE 5 START OF WORD
-  logic         restore;
   logic         hd_live;
   logic [2:0]   live_section_eff;
   logic [23:0]  live_left_eff;
@@ -248,23 +273,55 @@ module ddp_delineator
   logic [4:0]   start_length_ahs;
   logic [4:0]   start_length_dsl;
   logic         start_dsl_nonzero;
+  logic         hd_override;
+  logic         live_unknown;
+  logic [4:0]   live_first_end;
+  logic [23:0]  live_countdown;
+  logic [2:0]   ctx_section;
+  logic [23:0]  ctx_left;
+  logic         ctx_unknown;
+  logic [4:0]   ctx_first_end;
+  logic [23:0]  ctx_countdown;
+  logic [23:0]  pick_countdown;
+  logic         restored_unknown;
+  logic [4:0]   restored_first_end;
+  logic [23:0]  restored_countdown;
+  logic         start_unknown;
+  logic [23:0]  start_countdown;
 
   // SECTION CHAIN
+  logic [2:0]   base_section;
+  logic [4:0]   base_first_end;
+  logic [2:0]   base_slot;
+  logic [5:0][6:0] base_slot_end;
+  logic         override;
+  logic [4:0]   override_end;
   logic [2:0]   start_slot;
   logic [2:0]   last_code;
-  logic [32:0]  pointer_target;
-  logic [23:0]  pointer_left;
+  logic [5:0]   pointer_low;
+  logic         pointer_far;
+  logic         pointer_saturated;
+  logic [5:0]   pointer_shift;
+  logic [4:0]   pointer_first_end;
+  logic [23:0]  pointer_countdown;
   logic         pointer_used;
-  logic [23:0]  effective_left;
+  logic         effective_unknown;
   logic [4:0]   first_end;
   logic [5:1][4:0] length;
   logic [5:0][5:0][6:0] distance;       // bytes from the end of slot s to the end of slot k
   logic [5:0][6:0] slot_end;
-  logic [6:0]   next_start;
   logic [15:0][2:0] lane_slot;
-  logic [2:0]   next_slot;
-  logic [23:0]  next_base;
-  logic [6:0]   next_offset;
+  logic [5:0]   before_end;             // the word ends before the end of slot k
+  logic         stay;                   // the word ends inside its start slot
+  logic [6:1]   enter;                  // the word ends inside slot k, which starts in it
+  logic [23:0]  ahs_less_count;
+  logic [23:0]  dsl_less_count;
+  logic [6:0]   hdigest_left;
+  logic [6:0]   pad_left;
+  logic [6:0]   ddigest_left;
+  logic [6:0]   next_header_left;
+  logic [6:1][23:0] arrival_left;
+  logic [23:0]  continue_left;
   logic         restart_at_end;
   logic [2:0]   next_section;
   logic [23:0]  next_left;
@@ -304,7 +361,10 @@ module ddp_delineator
   // CHANGE WORD PIPELINE
   // Header fields are read in cycles 2 and 3 so that the cursor read of the
   // previous change word (cycle 5) never meets them on the port. They are not
-  // read where the history holds the connection.
+  // read where the history holds the connection. The change flag of cycle 5
+  // (restore) comes from this pipeline rather than from mc_valid & mc_change,
+  // which hold the same value, so that its wide fanout starts at a local
+  // register.
   assign fields_issue = stage2_change & header_saved[stage2_conn] & ~lookup_hit;
   assign tag_issue = stage3_header_read;
 
@@ -324,6 +384,7 @@ module ddp_delineator
       stage4_index <= 1'b0;
       stage5_hit <= 1'b0;
       stage5_index <= 1'b0;
+      restore <= 1'b0;
     end else begin
       stage2_change <= c1_valid & c1_change;
       stage2_conn <= c1_conn;
@@ -339,6 +400,7 @@ module ddp_delineator
       stage4_index <= stage3_index;
       stage5_hit <= stage4_hit;
       stage5_index <= stage4_index;
+      restore <= stage4_change;
     end
   end
 
@@ -373,6 +435,24 @@ module ddp_delineator
     end
   end
 
+  // HISTORY PICK
+  // The entry found in cycle 2 is copied in cycle 4, with a header digest
+  // error of this cycle applied as the history applies it, so that cycle 5
+  // chooses only between this copy and the u_ctx_pdu read register.
+  always_ff @(posedge clk) begin
+    if (history_hd_match[stage4_index]) begin
+      pick_section <= history_marker_en[stage4_index] ? SEC_RESYNC : SEC_CLOSED;
+      pick_left <= LEFT_UNKNOWN;
+      pick_unknown <= 1'b1;
+      pick_first_end <= BEYOND;
+    end else begin
+      pick_section <= history_section[stage4_index];
+      pick_left <= history_left[stage4_index];
+      pick_unknown <= (history_left[stage4_index] == LEFT_UNKNOWN);
+      pick_first_end <= entry_end(history_section[stage4_index], history_left[stage4_index]);
+    end
+  end
+
   ddp_clock_gate u_fields_read_gate (
     .clk     (clk),
     .en      (stage4_header_read),
@@ -385,13 +465,34 @@ module ddp_delineator
   end
 
   // CYCLE 5 START OF WORD
-  assign restore = mc_valid & mc_change;
+  // The first section end and the bytes left after the word are formed for
+  // each source of the start state (live, history pick, u_ctx_pdu read)
+  // before the source is chosen, which keeps the choice out of the adders.
   assign hd_live = hd_error_valid & live_valid & (hd_error_conn == live_conn);
+  assign hd_override = hd_live & ~restore;
   assign live_section_eff = hd_live ? (live_marker_en ? SEC_RESYNC : SEC_CLOSED) : section;
   assign live_left_eff = hd_live ? LEFT_UNKNOWN : section_left;
 
-  assign restored_section = stage5_hit ? history_section[stage5_index] : ctx_read[34:32];
-  assign restored_left = stage5_hit ? history_left[stage5_index] : ctx_read[58:35];
+  assign pointer_low = {1'b0, mc_ptr[4:0]} + {1'b0, mc_ptr_pos};
+  assign pointer_far = (mc_ptr[31:5] != 27'd0);
+  assign pointer_first_end = (pointer_far | (pointer_low >= 6'(BEYOND))) ? BEYOND : pointer_low[4:0];
+
+  assign live_unknown = (section_left == LEFT_UNKNOWN);
+  assign live_first_end = entry_end(section, section_left);
+  assign live_countdown = section_left - 24'(mc_count);
+
+  assign ctx_section = ctx_read[34:32];
+  assign ctx_left = ctx_read[58:35];
+  assign ctx_unknown = (ctx_left == LEFT_UNKNOWN);
+  assign ctx_first_end = entry_end(ctx_section, ctx_left);
+  assign ctx_countdown = ctx_left - 24'(mc_count);
+  assign pick_countdown = pick_left - 24'(mc_count);
+
+  assign restored_section = stage5_hit ? pick_section : ctx_section;
+  assign restored_left = stage5_hit ? pick_left : ctx_left;
+  assign restored_unknown = stage5_hit ? pick_unknown : ctx_unknown;
+  assign restored_first_end = stage5_hit ? pick_first_end : ctx_first_end;
+  assign restored_countdown = stage5_hit ? pick_countdown : ctx_countdown;
   assign restored_pad = stage5_hit ? history_pad[stage5_index] : ctx_read[60:59];
   assign restored_fields = stage5_hit ? history_fields[stage5_index] : hdr_fields_read;
   assign restored_tag = stage5_hit ? history_tag[stage5_index] : hdr_read;
@@ -418,6 +519,8 @@ module ddp_delineator
 
   assign start_section = restore ? restored_section : live_section_eff;
   assign start_left = restore ? restored_left : live_left_eff;
+  assign start_unknown = restore ? restored_unknown : (hd_live | live_unknown);
+  assign start_countdown = restore ? restored_countdown : live_countdown;
   assign start_pad = restore ? restored_pad : pad_bytes;
   assign start_fields = restore ? restored_fields : {field_dsl, field_ahs, field_flags, field_opcode};
   assign start_tag = restore ? restored_tag : {field_offset, field_ttt};
@@ -425,41 +528,45 @@ module ddp_delineator
   assign start_length_dsl = restore ? restore_length_dsl : length_dsl;
   assign start_dsl_nonzero = restore ? restore_dsl_nonzero : dsl_nonzero;
 
+  assign base_section = restore ? restored_section : section;
+  assign base_first_end = restore ? restored_first_end : live_first_end;
+
   // SECTION CHAIN
   // Slots 0 to 5 follow the PDU order from the basic header to the data
   // digest, and slot 6 is the next basic header. Resynchronizing and closed
-  // connections enter at slot 5 with their own code.
+  // connections enter at slot 5 with their own code. The chain runs on the
+  // state without a marker pointer or a header digest error of this cycle.
+  // Either one leaves slot 5 as the only slot before the next header, so it
+  // replaces the slot ends at the output of the chain.
   always_comb begin
-    case (start_section)
+    case (base_section)
       SEC_RESYNC,
-      SEC_CLOSED: start_slot = 3'd5;
-      default: start_slot = start_section;
+      SEC_CLOSED: base_slot = 3'd5;
+      default: base_slot = base_section;
     endcase
   end
 
+  assign start_slot = hd_override ? 3'd5 : base_slot;
   assign last_code = (start_slot == 3'd5) ? start_section : SEC_DDIGEST;
 
-  assign pointer_target = {1'b0, mc_ptr} + 33'(mc_ptr_pos);
-  assign pointer_left = (pointer_target > 33'(LEFT_LARGEST)) ? LEFT_LARGEST : pointer_target[23:0];
-  assign pointer_used = mc_ptr_valid & (start_section == SEC_RESYNC) & (start_left == LEFT_UNKNOWN);
+  assign pointer_used = mc_ptr_valid & (start_section == SEC_RESYNC) & start_unknown;
+  assign effective_unknown = (start_section == SEC_CLOSED) | (start_unknown & ~pointer_used);
+  assign override = hd_override | pointer_used;
+  assign override_end = pointer_used ? pointer_first_end : BEYOND;
+  assign first_end = override ? override_end : base_first_end;
 
-  always_comb begin
-    if (start_section == SEC_CLOSED) begin
-      effective_left = LEFT_UNKNOWN;
-    end else if (pointer_used) begin
-      effective_left = pointer_left;
-    end else begin
-      effective_left = start_left;
-    end
-  end
-
-  assign first_end = (effective_left >= 24'(BEYOND)) ? BEYOND : effective_left[4:0];
+  // The pointer target saturates below the unknown value. Its bytes left
+  // are formed from the pointer less the lanes it starts after.
+  assign pointer_saturated = (mc_ptr[31:24] != 8'd0) | ((mc_ptr[23:5] == 19'h7FFFF) & (pointer_low >= 6'd31));
+  assign pointer_shift = {1'b0, mc_ptr_pos} - {1'b0, mc_count};
+  assign pointer_countdown = pointer_saturated ? (LEFT_LARGEST - 24'(mc_count)) :
+                                                 (mc_ptr[23:0] + {{18{pointer_shift[5]}}, pointer_shift});
 
   assign length[1] = start_length_ahs;
   assign length[2] = mc_hdigest_en ? 5'd4 : 5'd0;
   assign length[3] = start_length_dsl;
   assign length[4] = {3'd0, start_pad};
-  assign length[5] = (mc_ddigest_en & ((start_slot >= 3'd3) | start_dsl_nonzero)) ? 5'd4 : 5'd0;
+  assign length[5] = (mc_ddigest_en & ((base_slot >= 3'd3) | start_dsl_nonzero)) ? 5'd4 : 5'd0;
 
   // Lengths clamped to five bits keep every sum below seven bits, so the
   // distances need no saturation.
@@ -478,83 +585,101 @@ module ddp_delineator
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      if (3'(k) < start_slot) begin
-        slot_end[k] = 7'd0;
-      end else if (3'(k) == start_slot) begin
-        slot_end[k] = 7'(first_end);
+      if (3'(k) < base_slot) begin
+        base_slot_end[k] = 7'd0;
+      end else if (3'(k) == base_slot) begin
+        base_slot_end[k] = 7'(base_first_end);
       end else begin
-        slot_end[k] = 7'(first_end) + distance[start_slot][k];
+        base_slot_end[k] = 7'(base_first_end) + distance[base_slot][k];
       end
     end
   end
 
   always_comb begin
+    if (override) begin
+      slot_end = '0;
+      slot_end[5] = 7'(override_end);
+    end else begin
+      slot_end = base_slot_end;
+    end
+  end
+
+  // Slots before the start slot end at 0, so they hold no lane.
+  always_comb begin
     for (int i = 0; i < 16; i++) begin
       lane_slot[i] = 3'd6;
       for (int k = 5; k >= 0; k--) begin
-        if ((3'(k) >= start_slot) && (7'(i) < slot_end[k])) begin
+        if (7'(i) < slot_end[k]) begin
           lane_slot[i] = 3'(k);
         end
       end
     end
   end
 
+  // POSITION UPDATE
+  // Only the section reached at the end of the word can be long. Its bytes
+  // left are formed for every slot at once, from the length less the word's
+  // count, plus the slot's start in the word, and the slot is chosen last.
   always_comb begin
-    next_slot = 3'd6;
-    for (int k = 5; k >= 0; k--) begin
-      if ((3'(k) >= start_slot) && (7'(mc_count) < slot_end[k])) begin
-        next_slot = 3'(k);
-      end
+    for (int k = 0; k < 6; k++) begin
+      before_end[k] = (7'(mc_count) < slot_end[k]);
     end
   end
 
-  // POSITION UPDATE
-  // Only the section reached at the end of the word can be long, so a single
-  // 24-bit subtract gives its bytes left.
-  always_comb begin
-    case (next_slot)
-      3'd2: next_start = slot_end[1];
-      3'd3: next_start = slot_end[2];
-      3'd4: next_start = slot_end[3];
-      3'd5: next_start = slot_end[4];
-      3'd6: next_start = slot_end[5];
-      default: next_start = slot_end[0];
-    endcase
-  end
+  assign stay = (7'(mc_count) < 7'(first_end));
 
   always_comb begin
-    if (next_slot == start_slot) begin
-      next_base = effective_left;
-      next_offset = 7'(mc_count);
+    for (int k = 1; k < 6; k++) begin
+      enter[k] = before_end[k] & ~before_end[k-1] & ~stay;
+    end
+    enter[6] = ~before_end[5];
+  end
+
+  assign ahs_less_count = {14'd0, start_fields[23:16], 2'b00} - 24'(mc_count);
+  assign dsl_less_count = start_fields[47:24] - 24'(mc_count);
+
+  // The short sections leave at most 48 bytes, which seven bits hold.
+  assign hdigest_left = 7'd4 - 7'(mc_count) + slot_end[1];
+  assign pad_left = 7'(start_pad) - 7'(mc_count) + slot_end[3];
+  assign ddigest_left = 7'd4 - 7'(mc_count) + slot_end[4];
+  assign next_header_left = 7'(BHS_BYTES) - 7'(mc_count) + slot_end[5];
+
+  assign arrival_left[1] = add_start(ahs_less_count, slot_end[0]);
+  assign arrival_left[2] = 24'(hdigest_left);
+  assign arrival_left[3] = add_start(dsl_less_count, slot_end[2]);
+  assign arrival_left[4] = 24'(pad_left);
+  assign arrival_left[5] = 24'(ddigest_left);
+  assign arrival_left[6] = 24'(next_header_left);
+
+  always_comb begin
+    if (effective_unknown) begin
+      continue_left = LEFT_UNKNOWN;
+    end else if (pointer_used) begin
+      continue_left = pointer_countdown;
     end else begin
-      case (next_slot)
-        3'd1: next_base = {14'd0, start_fields[23:16], 2'b00};
-        3'd2: next_base = 24'd4;
-        3'd3: next_base = start_fields[47:24];
-        3'd4: next_base = {22'd0, start_pad};
-        3'd5: next_base = 24'd4;
-        default: next_base = BHS_BYTES;
-      endcase
-      next_offset = 7'(mc_count) - next_start;
+      continue_left = start_countdown;
     end
   end
 
   // A restart that falls on the word boundary stays in section 6 with no
   // bytes left, so that the next word still reports the resync lane.
-  assign restart_at_end = (start_section == SEC_RESYNC) & (next_slot == 3'd6) & (next_offset == 7'd0);
+  assign restart_at_end = (start_section == SEC_RESYNC) & enter[6] & (slot_end[5] == 7'(mc_count));
 
   always_comb begin
-    case (next_slot)
-      3'd5: next_section = last_code;
-      3'd6: next_section = restart_at_end ? SEC_RESYNC : SEC_BHS;
-      default: next_section = next_slot;
-    endcase
-    if ((next_slot == start_slot) && (effective_left == LEFT_UNKNOWN)) begin
-      next_left = LEFT_UNKNOWN;
+    next_section = 3'd0;
+    next_left = 24'd0;
+    if (stay) begin
+      next_section = start_section;
+      next_left = continue_left;
     end else if (restart_at_end) begin
-      next_left = 24'd0;
+      next_section = SEC_RESYNC;
     end else begin
-      next_left = next_base - 24'(next_offset);
+      for (int k = 1; k < 7; k++) begin
+        if (enter[k]) begin
+          next_section = next_section | ((k == 5) ? SEC_DDIGEST : (k == 6) ? SEC_BHS : 3'(k));
+          next_left = next_left | arrival_left[k];
+        end
+      end
     end
   end
 
