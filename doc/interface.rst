@@ -148,7 +148,7 @@ Firmware queue
      - out
      - the open record of this connection ends, with this status
 
-The queue carries one byte stream per connection, cut into records. A record is an iSCSI PDU with its markers, padding and digests removed, or only its header segments where its data was placed, or a run of bytes that could not be delineated. The bytes of a record are sent in order, in words of one connection, and a word may hold the end of one record and the start of the next. Where ``fwq_end`` and ``fwq_start`` are both high, the bytes below ``fwq_start_lane`` close the open record and the rest open the new one. Where ``fwq_end`` is high without ``fwq_start``, every byte of the word belongs to the closing record. A word may have ``fwq_count`` 0 where it only ends a record. Words of different connections interleave freely.
+The queue carries one byte stream per connection, cut into records. A record is an iSCSI PDU with its markers, padding and digests removed, or only its header segments where it is a Data-Out, or the data of a Data-Out that failed its checks, or a run of bytes that could not be delineated. The bytes of a record are sent in order, in words of one connection, and a word may hold the end of one record and the start of the next. Where ``fwq_end`` and ``fwq_start`` are both high, the bytes below ``fwq_start_lane`` close the open record and the rest open the new one. Where ``fwq_end`` is high without ``fwq_start``, every byte of the word belongs to the closing record. A word may have ``fwq_count`` 0 where it only ends a record. Words of different connections interleave freely.
 
 A record of a PDU whose header digest sits in a later segment than its last header byte is closed by the connection's next queue word after the digest has been checked, which may be a word of 0 bytes.
 
@@ -196,8 +196,11 @@ Status codes:
    * - 11
      - ``sequence_gap``
      - the segment's sequence number was not the expected one
+   * - 12
+     - ``rejected_data``
+     - the data of a Data-Out whose header record failed a check, digest correct
 
-For a Data-Out, the checks are made in the order of the codes 2, 9, 4, 5, 6, 7, 8, and the first that fails gives the status. A Data-Out that fails goes whole, data included.
+For a Data-Out, the checks are made in the order of the codes 2, 9, 4, 5, 6, 7, 8, and the first that fails gives the status. A Data-Out always has a record of its header segments alone, closed with the check's status. A Data-Out that fails goes whole: its data follows as a second record, closed with ``rejected_data``, or ``data_digest`` where its data digest is wrong. A Data-Out of zero data bytes has no data record.
 
 Completions
 ~~~~~~~~~~~
@@ -222,7 +225,7 @@ Completions
    * - 31:28
      - reserved, 0
    * - 63:32
-     - desired length (task complete) or the burst's first byte offset from the task's buffer (write error)
+     - desired length (task complete), or 0 (write error)
 
 A task completes when a placed Data-Out ends with a correct data digest (or with data digests off) and its Buffer Offset plus DataSegmentLength equals the desired length. The entry is then removed and its completion record is sent after the B responses of every burst of that task. A B response of SLVERR or DECERR sends a write error record for its burst's task at once, and the task still completes as above.
 
@@ -384,7 +387,7 @@ Stored formats
    * - 62
      - the current PDU's header record is still open on the firmware queue
    * - 63
-     - reserved
+     - the current PDU is a Data-Out that failed its checks, so its data forms a record of its own
 
 Firmware opens a connection by writing its ``u_ctx_stream`` entry and then its ``u_ctx_pdu`` entry with section 0, 48 bytes left, CRC 0xFFFFFFFF and the other fields 0. Writing section 7 closes it. After ``core_rst_n`` every connection is closed.
 

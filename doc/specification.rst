@@ -136,9 +136,9 @@ Input stalls for one rule that bounds this: a word of another connection than th
      - 7
      - 3 (carried)
      - 2
-   * - accepted Data-Out, record open
-     - ``u_ctx_pdu`` 62:61
-     - placer (written through the delineator)
+   * - accepted Data-Out, record open, rejected Data-Out
+     - ``u_ctx_pdu`` 63:61
+     - digest compactor, from the placer's decision (written through the delineator)
      - 8
      - 8
      - 3 (carried)
@@ -208,7 +208,7 @@ The task index is TTT bits 8:0 and the tag is TTT bits 24:9. A TTT with any of b
 Routing decisions
 -----------------
 
-- Every PDU header goes to the firmware queue. A Data-Out that passes its checks has its header there with status ``placed``, and its data is placed. A Data-Out that fails goes whole.
+- Every PDU header goes to the firmware queue. A Data-Out's header segments always form a record of their own, closed with its check status. A Data-Out that passes has status ``placed`` there, and its data is placed. A Data-Out that fails goes whole: its data follows as a second record with status ``rejected_data``. The decision is thus needed only at the header, and a connection keeps one bit of it (``u_ctx_pdu`` bit 63) until its data ends.
 - The queue words are packed per connection within a segment, so one word can hold the end of one record and the start of the next. A partial queue word is sent when its segment ends. The queue never gets more words than came in for that segment, except for a zero-byte word that closes a record whose header digest arrived in a later segment.
 - The accept decision is made in cycle 8, before the first payload byte reaches the pack windows in cycle 9, so data never waits for its decision.
 - A placed piece is the run of one Data-Out's data bytes within one segment. The placer's write aligner rotates each piece to its host address as it is written, so the rotation buffer holds host-aligned 16-byte beats. Pieces never share a beat.
@@ -228,7 +228,7 @@ A marker is 8 bytes, the 32-bit next-PDU pointer sent twice. Markers start at ev
 CRC32C
 ~~~~~~
 
-Digests are CRC32C (polynomial 0x1EDC6F41, reflected, initial value 0xFFFFFFFF, final inversion), sent least significant byte first, as iSCSI uses them. The header digest covers the basic and additional header segments, and the data digest covers data and padding. A data digest is present only where the data segment length is not 0. One running CRC per connection suffices because a connection is never in its header and its data at once. A word can hold the end of one digest span, a whole short data span and the start of the next header, so the digest compactor has three byte-masked partial trees.
+Digests are CRC32C (polynomial 0x1EDC6F41, reflected, initial value 0xFFFFFFFF, final inversion), sent least significant byte first, as iSCSI uses them. The header digest covers the basic and additional header segments, and the data digest covers data and padding. A data digest is present only where the data segment length is not 0. The delineator marks the last byte of each PDU (``dl_end``, ``dl_end_lane``), so the digest compactor closes records without counting bytes of its own. One running CRC per connection suffices because a connection is never in its header and its data at once. A word can hold the end of one digest span, a whole short data span and the start of the next header, so the digest compactor has three byte-masked partial trees.
 
 Throughput and stalls
 ---------------------

@@ -2,7 +2,7 @@
 package ddp_pkg;
 
   // SIZING
-  parameter int WINDOW_BYTES = 32;      // pack window of the digest compactor
+  parameter int WINDOW_BYTES = 24;      // pack window of the digest compactor
   parameter int CONNS = 64;
   parameter int TASKS = 512;
   parameter int SCAN_CHAINS = 17;       // 16 on core_clk, 1 on ring_clk
@@ -32,7 +32,8 @@ package ddp_pkg;
     ST_BOUNDS        = 4'd8,
     ST_UNDELINEATED  = 4'd9,
     ST_PLACED_DDIGEST = 4'd10,
-    ST_SEQ_GAP       = 4'd11
+    ST_SEQ_GAP       = 4'd11,
+    ST_REJECTED_DATA = 4'd12
   } status_t;
 
   localparam logic [5:0] OPCODE_DATA_OUT = 6'h05;
