@@ -1,19 +1,32 @@
 # ==================================================================== FLOW
 # Synthesis through OpenROAD-flow-scripts, then the block's own Tcl stages.
 
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
 FLOW_BUILD ?= build/flow
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/lemongrass_ddp/base
 ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/lemongrass_ddp/base
 OPENROAD = openroad -exit -no_init -threads 8
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES = flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/common.sdc
 export FLOW_BUILD
+
+# A stage reruns when the content of its inputs changes, not their dates.
+stamp = $(shell scripts/stamp.sh $(FLOW_BUILD)/stamps/$(1).sha $(2))
+SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) design.json flow/config.mk $(SDC_FILES))
+FLOORPLAN_STAMP := $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/outline.tcl flow/setup.tcl $(SDC_FILES))
+SCAN_STAMP := $(call stamp,scan,flow/scan.tcl flow/dft.tcl flow/setup.tcl)
+PDN_STAMP := $(call stamp,pdn,flow/pdn.tcl)
+PLACE_STAMP := $(call stamp,place,flow/place.tcl flow/pins.tcl flow/outline.tcl flow/dft.tcl flow/setup.tcl $(SDC_FILES))
 
 .PHONY: synth floorplan scan pdn place early check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/1_synth.odb
 
-$(FLOW_BUILD)/1_synth.odb: $(RTL_FILES) design.json flow/config.mk flow/sdc/func.sdc flow/sdc/common.sdc
+$(FLOW_BUILD)/1_synth.odb: $(SYNTH_STAMP)
 	mkdir -p $(FLOW_BUILD)/reports
+	rm -rf $(FLOW_BUILD)/orfs
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_BUILD)/orfs synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
@@ -21,22 +34,22 @@ $(FLOW_BUILD)/1_synth.odb: $(RTL_FILES) design.json flow/config.mk flow/sdc/func
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/setup.tcl
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb $(FLOORPLAN_STAMP)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/floorplan.log
 
 scan: $(FLOW_BUILD)/3_scan.odb
 
-$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_floorplan.odb flow/scan.tcl
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_floorplan.odb $(SCAN_STAMP)
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_BUILD)/scan.log
 
 pdn: $(FLOW_BUILD)/4_pdn.odb
 
-$(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_scan.odb flow/pdn.tcl
+$(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_scan.odb $(PDN_STAMP)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/pdn.log
 
 place: $(FLOW_BUILD)/5_place.odb
 
-$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb flow/place.tcl flow/pins.tcl flow/sdc/func.sdc flow/sdc/common.sdc
+$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb $(PLACE_STAMP)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/place.log
 
 early: $(FLOW_BUILD)/5_place.odb

@@ -12,7 +12,8 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 remove_buffers
 
 # DIE AND CORE
-initialize_floorplan -die_area {0 0 2000 1333} -core_area {20 20 1980 1313} -site CoreSite
+source flow/outline.tcl
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site CoreSite
 
 # TRACKS
 # Tracks on Metal1 to Metal5 follow the cell grid (0.48 um sites, 3.78 um rows).
@@ -24,7 +25,6 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal1-Metal5
 
 # PLL KEEP-OUT
-set keepout {1750 1083 2000 1333}
 lassign [lmap value $keepout {ord::microns_to_dbu $value}] keepout_x1 keepout_y1 keepout_x2 keepout_y2
 odb::dbBlockage_create $block $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
 foreach layer [$tech getLayers] {
@@ -34,19 +34,6 @@ foreach layer [$tech getLayers] {
 }
 
 # SRAM PLACEMENT
-# Pins of every SRAM lie on its south edge in R0, so MX turns them north.
-# Lower-left corners in um.
-set macro_plan {
-  u_ctx_pdu    MX  120.0   20.0
-  u_hdr        R0  120.0  184.4
-  u_ctx_stream MX  120.0  395.7
-  u_task_hi    MX 1175.0   20.0
-  u_task_lo    R0 1175.0  311.3
-  u_rot2       MX  120.0  733.6
-  u_rot3       MX  845.5  733.6
-  u_rot0       R0  120.0 1093.2
-  u_rot1       R0  845.5 1093.2
-}
 foreach {name orient x y} $macro_plan {
   set found {}
   foreach inst [$block getInsts] {

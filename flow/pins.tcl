@@ -1,4 +1,5 @@
 # PIN REGIONS
+source flow/outline.tcl
 # Ranges are in um along each edge, upward on west and east, rightward on north.
 set block [ord::get_db_block]
 proc ports_matching {pattern} {
@@ -12,10 +13,10 @@ proc ports_matching {pattern} {
 }
 
 # west, at the mouth of the datapath band
-set_io_pin_constraint -region left:430-760 -pin_names [ports_matching {^(rx|ti)_}]
+set_io_pin_constraint -region left:[join $rx_region -] -pin_names [ports_matching {^(rx|ti)_}]
 
 # west, north of the receive pins
-set_io_pin_constraint -region left:775-855 -pin_names [ports_matching {^(scan_|test_mode$)}]
+set_io_pin_constraint -region left:[join $scan_region -] -pin_names [ports_matching {^(scan_|test_mode$)}]
 
 # east, AW at the east end of the task channel
 set_io_pin_constraint -region right:236-287 -pin_names [ports_matching {^axi_aw}]
@@ -27,10 +28,10 @@ set_io_pin_constraint -region right:885-990 -pin_names [ports_matching {^cpl_}]
 
 # east, just below the keep-out where the PLL sits
 # The core reset comes from the same corner as the PLL, beside its clock.
-set_io_pin_constraint -region right:1030-1045 -pin_names [ports_matching {^core_rst_n$}]
-set_io_pin_constraint -region right:1060-1075 -pin_names [ports_matching {^core_clk$}]
+set_io_pin_constraint -region right:[join $reset_region -] -pin_names [ports_matching {^core_rst_n$}]
+set_io_pin_constraint -region right:[join $clock_region -] -pin_names [ports_matching {^core_clk$}]
 
 # north, west of the keep-out
-set_io_pin_constraint -region top:1600-1720 -pin_names [ports_matching {^ring_}]
+set_io_pin_constraint -region top:[join $ring_region -] -pin_names [ports_matching {^ring_}]
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks

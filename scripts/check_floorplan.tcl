@@ -32,21 +32,10 @@ proc same_box {box values} {
 }
 
 # TARGETS
-set die_target {0 0 2000 1333}
-set keepout {1750 1083 2000 1333}
+source flow/outline.tcl
+set die_target [list 0 0 $die_width $die_height]
 set utilization_target 46.0
 set utilization_band 5.0
-set macro_plan {
-  u_ctx_pdu    MX  120.0   20.0
-  u_hdr        R0  120.0  184.4
-  u_ctx_stream MX  120.0  395.7
-  u_task_hi    MX 1175.0   20.0
-  u_task_lo    R0 1175.0  311.3
-  u_rot2       MX  120.0  733.6
-  u_rot3       MX  845.5  733.6
-  u_rot0       R0  120.0 1093.2
-  u_rot1       R0  845.5 1093.2
-}
 set package rtl/ddp_pkg.sv
 set scan_chains 0
 if {[file exists $package]} {
