@@ -67,3 +67,29 @@ check-floorplan-bad: $(FLOW_BUILD)/5_place.odb
 	grep -q '^PASS macro u_ctx_pdu' $(FLOW_BUILD)/bad_macro.log
 
 # ================================================================= END FLOW
+
+# ===================================================================== RTL
+.PHONY: lint bench mutants ci signoff-early
+
+VERILATOR_MODELS = +define+FUNCTIONAL \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module lemongrass_ddp $(VERILATOR_MODELS) $(RTL_FILES) 2>&1 \
+	  | grep -v 'sg13g2_stdcell.v\|libs.ref' | tee build/lint.log
+	! grep -q '^%Error' build/lint.log
+
+bench:
+	signoff run signoff/lemongrass_ddp.toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run signoff/lemongrass_ddp.toml --only lock,design,bench,mutants --out build/signoff/mutants
+
+# ====================================================================== CI
+# The test command: bench, the flow through placement, early sign-off and the floorplan check.
+ci: bench place early check-floorplan check-floorplan-bad
