@@ -35,6 +35,7 @@ module ddp_delineator
   input  logic [31:0]  wb_crc,
   input  logic         wb_accepted,
   input  logic         wb_open,
+  input  logic         wb_rejected,
 
   // PLACER
   input  logic         cursor_wb_valid,
@@ -54,6 +55,8 @@ module ddp_delineator
   output logic [3:0]   dl_start_lane,
   output logic         dl_header_done,
   output logic [3:0]   dl_header_lane,
+  output logic         dl_end,
+  output logic [3:0]   dl_end_lane,
   output logic [5:0]   dl_opcode,
   output logic [23:0]  dl_dsl,
   output logic [31:0]  dl_ttt,
@@ -69,6 +72,7 @@ module ddp_delineator
   output logic [31:0]  dl_restore_crc,
   output logic         dl_restore_accepted,
   output logic         dl_restore_open,
+  output logic         dl_restore_rejected,
 
   // PLACEMENT CURSOR
   output logic         dl_cursor_valid,
@@ -197,6 +201,7 @@ module ddp_delineator
   logic [1:0][31:0]   history_crc;
   logic [1:0]         history_accepted;
   logic [1:0]         history_open;
+  logic [1:0]         history_rejected;
   logic [1:0]         history_ctx_written;
   logic               history_newest;
   logic [1:0]         history_clk;
@@ -265,6 +270,7 @@ module ddp_delineator
   logic [31:0]  restored_crc;
   logic         restored_accepted;
   logic         restored_open;
+  logic         restored_rejected;
   logic [2:0]   start_section;
   logic [23:0]  start_left;
   logic [1:0]   start_pad;
@@ -335,6 +341,7 @@ module ddp_delineator
   logic         resync;
   logic         header_done;
   logic [6:0]   header_end;
+  logic         pdu_end;
 
   // FIELD CAPTURE
   logic [15:0][7:0] word_byte;
@@ -506,14 +513,17 @@ module ddp_delineator
       restored_crc = wb_crc;
       restored_accepted = wb_accepted;
       restored_open = wb_open;
+      restored_rejected = wb_rejected;
     end else if (stage5_hit & history_wb_done[stage5_index]) begin
       restored_crc = history_crc[stage5_index];
       restored_accepted = history_accepted[stage5_index];
       restored_open = history_open[stage5_index];
+      restored_rejected = history_rejected[stage5_index];
     end else begin
       restored_crc = ctx_read[31:0];
       restored_accepted = ctx_read[61];
       restored_open = ctx_read[62];
+      restored_rejected = ctx_read[63];
     end
   end
 
@@ -719,6 +729,10 @@ module ddp_delineator
   assign header_end = slot_end[2];
   assign header_done = ~mc_seq_gap & (start_slot <= 3'd2) & (header_end != 7'd0) & (header_end <= 7'(mc_count));
 
+  // The end of slot 5 is the PDU end only where the chain runs on a PDU, so
+  // it is taken beside the position update and adds nothing to its loop.
+  assign pdu_end = ~mc_seq_gap & (last_code == SEC_DDIGEST) & (slot_end[5] != 7'd0) & (slot_end[5] <= 7'(mc_count));
+
   // FIELD CAPTURE
   // The tail of the current basic header and the head of the next one can
   // share a word (48-byte PDUs), so each has its own rotation. The current
@@ -907,6 +921,7 @@ module ddp_delineator
       logic [31:0] crc;
       logic        accepted;
       logic        open;
+      logic        rejected;
 
       always_ff @(posedge history_clk[e]) begin
         conn <= live_conn;
@@ -933,11 +948,13 @@ module ddp_delineator
         crc <= wb_crc;
         accepted <= wb_accepted;
         open <= wb_open;
+        rejected <= wb_rejected;
       end
 
       assign history_crc[e] = crc;
       assign history_accepted[e] = accepted;
       assign history_open[e] = open;
+      assign history_rejected[e] = rejected;
     end
   endgenerate
 
@@ -1101,7 +1118,7 @@ module ddp_delineator
     if (init_active) begin
       ctx_wdata = {29'd0, SEC_CLOSED, 32'd0};
     end else if (ctx_history_write) begin
-      ctx_wdata = {1'b0,
+      ctx_wdata = {history_rejected[ctx_history_entry],
                    history_open[ctx_history_entry],
                    history_accepted[ctx_history_entry],
                    history_pad[ctx_history_entry],
@@ -1208,6 +1225,8 @@ module ddp_delineator
     dl_start_lane <= pdu_start_lane;
     dl_header_done <= header_done;
     dl_header_lane <= 4'(header_end - 7'd1);
+    dl_end <= pdu_end;
+    dl_end_lane <= 4'(slot_end[5] - 7'd1);
     dl_opcode <= start_fields[5:0];
     dl_dsl <= start_fields[47:24];
     dl_ttt <= start_tag[31:0];
@@ -1223,6 +1242,7 @@ module ddp_delineator
     dl_restore_crc <= restored_crc;
     dl_restore_accepted <= restored_accepted;
     dl_restore_open <= restored_open;
+    dl_restore_rejected <= restored_rejected;
   end
 
 endmodule

@@ -142,6 +142,8 @@ module lemongrass_ddp
   logic [3:0]   dl_start_lane;
   logic         dl_header_done;
   logic [3:0]   dl_header_lane;
+  logic         dl_end;
+  logic [3:0]   dl_end_lane;
   logic [5:0]   dl_opcode;
   logic [23:0]  dl_dsl;
   logic [31:0]  dl_ttt;
@@ -157,6 +159,7 @@ module lemongrass_ddp
   logic [31:0]  dl_restore_crc;
   logic         dl_restore_accepted;
   logic         dl_restore_open;
+  logic         dl_restore_rejected;
   logic         dl_cursor_valid;
   logic [5:0]   dl_cursor_conn;
   logic [48:0]  dl_cursor;
@@ -169,6 +172,7 @@ module lemongrass_ddp
   logic [31:0]  wb_crc;
   logic         wb_accepted;
   logic         wb_open;
+  logic         wb_rejected;
   logic         hd_valid;
   logic         hd_ok;
   logic         pdu_end_valid;
@@ -336,6 +340,7 @@ module lemongrass_ddp
     .wb_crc               (wb_crc),
     .wb_accepted          (wb_accepted),
     .wb_open              (wb_open),
+    .wb_rejected          (wb_rejected),
     .cursor_wb_valid      (cursor_wb_valid),
     .cursor_wb_conn       (cursor_wb_conn),
     .cursor_wb            (cursor_wb),
@@ -356,6 +361,8 @@ module lemongrass_ddp
     .dl_start_lane        (dl_start_lane),
     .dl_header_done       (dl_header_done),
     .dl_header_lane       (dl_header_lane),
+    .dl_end               (dl_end),
+    .dl_end_lane          (dl_end_lane),
     .dl_opcode            (dl_opcode),
     .dl_dsl               (dl_dsl),
     .dl_ttt               (dl_ttt),
@@ -371,6 +378,7 @@ module lemongrass_ddp
     .dl_restore_crc       (dl_restore_crc),
     .dl_restore_accepted  (dl_restore_accepted),
     .dl_restore_open      (dl_restore_open),
+    .dl_restore_rejected  (dl_restore_rejected),
     .dl_cursor_valid      (dl_cursor_valid),
     .dl_cursor_conn       (dl_cursor_conn),
     .dl_cursor            (dl_cursor),
@@ -396,6 +404,8 @@ module lemongrass_ddp
     .dl_start_lane        (dl_start_lane),
     .dl_header_done       (dl_header_done),
     .dl_header_lane       (dl_header_lane),
+    .dl_end               (dl_end),
+    .dl_end_lane          (dl_end_lane),
     .dl_opcode            (dl_opcode),
     .dl_dsl               (dl_dsl),
     .dl_pad               (dl_pad),
@@ -408,6 +418,7 @@ module lemongrass_ddp
     .dl_restore_crc       (dl_restore_crc),
     .dl_restore_accepted  (dl_restore_accepted),
     .dl_restore_open      (dl_restore_open),
+    .dl_restore_rejected  (dl_restore_rejected),
     .accept_valid         (accept_valid),
     .accept_conn          (accept_conn),
     .accept_status        (accept_status),
@@ -418,6 +429,7 @@ module lemongrass_ddp
     .wb_crc               (wb_crc),
     .wb_accepted          (wb_accepted),
     .wb_open              (wb_open),
+    .wb_rejected          (wb_rejected),
     .hd_valid             (hd_valid),
     .hd_ok                (hd_ok),
     .pdu_end_valid        (pdu_end_valid),
