@@ -18,6 +18,8 @@ module ddp_digest_compactor
   input  logic [3:0]   dl_start_lane,
   input  logic         dl_header_done,
   input  logic [3:0]   dl_header_lane,
+  input  logic         dl_end,
+  input  logic [3:0]   dl_end_lane,
   input  logic [5:0]   dl_opcode,
   input  logic [23:0]  dl_dsl,
   input  logic [1:0]   dl_pad,
@@ -30,6 +32,7 @@ module ddp_digest_compactor
   input  logic [31:0]  dl_restore_crc,
   input  logic         dl_restore_accepted,
   input  logic         dl_restore_open,
+  input  logic         dl_restore_rejected,
 
   // TO DELINEATOR
   output logic         hd_error_valid,
@@ -39,6 +42,7 @@ module ddp_digest_compactor
   output logic [31:0]  wb_crc,
   output logic         wb_accepted,
   output logic         wb_open,
+  output logic         wb_rejected,
 
   // PLACER
   input  logic         accept_valid,
@@ -218,31 +222,21 @@ module ddp_digest_compactor
   // CYCLE 6 PARTIAL TREES
   logic [31:0] partial1_6;
   logic [31:0] partial2_6;
-  logic [4:0]  count0_6;
   logic [4:0]  count1_6;
-  logic [24:0] span1_6;
   logic        dsl_zero6;
-  logic        end1_6;
-  logic [4:0]  end1_trailing6;
-  logic [4:0]  end1_after6;
+  logic        end6;
+  logic [4:0]  end_after6;
+  logic [4:0]  end_trailing6;
 
   assign partial1_6 = crc_tree16(mask_lanes(rotated6, rot_group1_6))
                     ^ init_const(5'(dl_header_lane) + 5'd1 + rotate6);
   assign partial2_6 = crc_tree16(mask_lanes(rotated6, rot_group2_6))
                     ^ init_const(5'(start_lane6) + rotate6);
-  assign count0_6 = popcount16(group0_6);
   assign count1_6 = popcount16(group1_6);
   assign dsl_zero6 = dl_dsl == 24'd0;
-  assign span1_6 = dsl_zero6 ? 25'd0
-                 : {1'b0, dl_dsl} + {23'd0, dl_pad} + (dl_ddigest_en ? 25'd4 : 25'd0);
-
-  // The new data span ends before the next PDU or when its length runs out.
-  always_comb begin
-    end1_6 = done6 & ~dsl_zero6 & (count1_6 != 5'd0)
-           & (start6 | (span1_6 <= {20'd0, count1_6}));
-    end1_after6 = start6 ? 5'(start_lane6) : 5'(dl_header_lane) + 5'd1 + span1_6[4:0];
-    end1_trailing6 = 5'd16 - rotate6 - end1_after6;
-  end
+  assign end6 = dl_valid & ~dl_seq_gap & dl_end;
+  assign end_after6 = 5'(dl_end_lane) + 5'd1;
+  assign end_trailing6 = dl_count - end_after6;
 
   // CYCLE 7 REGISTERS
   logic         valid7;
@@ -255,7 +249,6 @@ module ddp_digest_compactor
   logic [4:0]   count7;
   logic [4:0]   rotate7;
   logic [127:0] group0_data7;
-  logic [4:0]   count0_7;
   logic [4:0]   count1_7;
   logic [31:0]  partial1_7;
   logic [31:0]  partial2_7;
@@ -265,10 +258,10 @@ module ddp_digest_compactor
   logic         done_raw7;
   logic [3:0]   header_lane7;
   logic         dsl_zero7;
-  logic [24:0]  span1_7;
+  logic         end7;
   logic         end1_7;
-  logic [4:0]   end1_after7;
-  logic [4:0]   end1_trailing7;
+  logic [4:0]   end_after7;
+  logic [4:0]   end_trailing7;
   logic         lane0_hdr7;
   logic         lane0_data7;
   logic         seq_gap7;
@@ -279,6 +272,7 @@ module ddp_digest_compactor
   logic [31:0]  restore_crc7;
   logic         restore_accepted7;
   logic         restore_open7;
+  logic         restore_rejected7;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -298,7 +292,6 @@ module ddp_digest_compactor
     count7 <= dl_count;
     rotate7 <= rotate6;
     group0_data7 <= mask_lanes(rotated6, rot_group0_6);
-    count0_7 <= count0_6;
     count1_7 <= count1_6;
     partial1_7 <= partial1_6;
     partial2_7 <= partial2_6;
@@ -308,10 +301,10 @@ module ddp_digest_compactor
     done_raw7 <= dl_valid & dl_header_done;
     header_lane7 <= dl_header_lane;
     dsl_zero7 <= dsl_zero6;
-    span1_7 <= span1_6 - {20'd0, count1_6};
-    end1_7 <= end1_6;
-    end1_after7 <= end1_after6;
-    end1_trailing7 <= end1_trailing6;
+    end7 <= end6;
+    end1_7 <= end6 & done6 & ~dsl_zero6;
+    end_after7 <= end_after6;
+    end_trailing7 <= end_trailing6;
     lane0_hdr7 <= lane_hdr6[0] & ~lane_und6[0];
     lane0_data7 <= lane_crcdata6[0] & ~lane_und6[0];
     seq_gap7 <= dl_seq_gap;
@@ -322,13 +315,12 @@ module ddp_digest_compactor
     restore_crc7 <= dl_restore_crc;
     restore_accepted7 <= dl_restore_accepted;
     restore_open7 <= dl_restore_open;
+    restore_rejected7 <= dl_restore_rejected;
   end
 
   // CYCLE 7 CRC CONTEXT
   logic [31:0] crc_live;
   logic [1:0]  span_live;
-  logic        known_live;
-  logic [24:0] left_live;
   logic [5:0]  conn_live7;
   logic        live_valid7;
 
@@ -336,14 +328,10 @@ module ddp_digest_compactor
   logic [5:0]  hist_conn7 [2];
   logic [31:0] hist_crc7 [2];
   logic [1:0]  hist_span7 [2];
-  logic        hist_known7 [2];
-  logic [24:0] hist_left7 [2];
   logic [3:0]  hist_age7 [2];
 
   logic [31:0] crc_src;
   logic [1:0]  span_src;
-  logic        known_src;
-  logic [24:0] left_src;
   logic        hit0_7;
   logic        hit1_7;
 
@@ -360,23 +348,15 @@ module ddp_digest_compactor
   always_comb begin
     crc_src = restore7 ? restore_crc7 : 32'hFFFFFFFF;
     span_src = lane0_hdr7 ? SPAN_HEADER : (lane0_data7 ? SPAN_DATA : SPAN_NONE);
-    known_src = 1'b0;
-    left_src = 25'd0;
     if (!change7) begin
       crc_src = crc_live;
       span_src = span_live;
-      known_src = known_live;
-      left_src = left_live;
     end else if (hit0_7) begin
       crc_src = fresh0_7 ? hist_crc7[0] : crc_src;
       span_src = hist_span7[0];
-      known_src = hist_known7[0];
-      left_src = hist_left7[0];
     end else if (hit1_7) begin
       crc_src = fresh1_7 ? hist_crc7[1] : crc_src;
       span_src = hist_span7[1];
-      known_src = hist_known7[1];
-      left_src = hist_left7[1];
     end
   end
 
@@ -406,13 +386,10 @@ module ddp_digest_compactor
   logic       header_error7;
   logic       data0_span7;
   logic       end0_7;
-  logic [4:0] end0_after7;
-  logic [4:0] end0_trailing7;
   logic       data0_match7;
   logic       data1_match7;
   logic       data_end7;
   logic       data_end_new7;
-  logic [4:0] data_end_after7;
   logic       data_end_ok7;
 
   assign header_match7 = crc_word7 == residue_const(5'd15 - rotate7 - 5'(header_lane7));
@@ -420,48 +397,27 @@ module ddp_digest_compactor
   assign header_error7 = valid7 & done7 & hdigest_en7 & ~header_match7 & ~kill7;
   assign data0_span7 = (span_src == SPAN_DATA) & ~kill7 & ~seq_gap7;
 
-  // The data span open at the word start ends by its count, or before the next PDU where its count was lost.
-  always_comb begin
-    end0_7 = 1'b0;
-    end0_after7 = 5'd0;
-    if (data0_span7) begin
-      if (known_src & (left_src <= {20'd0, count0_7}) & (count0_7 != 5'd0)) begin
-        end0_7 = 1'b1;
-        end0_after7 = left_src[4:0];
-      end else if (start7) begin
-        end0_7 = 1'b1;
-        end0_after7 = 5'(start_lane7);
-      end
-    end
-    end0_trailing7 = 5'd16 - rotate7 - end0_after7;
-  end
-
-  assign data0_match7 = crc_word7 == residue_const(end0_trailing7);
-  assign data1_match7 = partial1_7 == residue_const(end1_trailing7);
+  // A PDU end in a word without a header end closes the data span open at the word start.
+  assign end0_7 = data0_span7 & end7 & ~done7;
+  assign data0_match7 = crc_word7 == residue_const(end_trailing7);
+  assign data1_match7 = partial1_7 == residue_const(end_trailing7);
   assign data_end_new7 = valid7 & ~kill7 & end1_7 & header_ok7;
   assign data_end7 = valid7 & (end0_7 | data_end_new7);
-  assign data_end_after7 = end0_7 ? end0_after7 : end1_after7;
   assign data_end_ok7 = ~ddigest_en7 | (end0_7 ? data0_match7 : data1_match7);
 
   // CYCLE 7 NEXT CONTEXT
   logic [31:0] crc_next7;
   logic [1:0]  span_next7;
-  logic        known_next7;
-  logic [24:0] left_next7;
 
   always_comb begin
     crc_next7 = crc_src;
     span_next7 = span_src;
-    known_next7 = known_src;
-    left_next7 = left_src;
     if (kill7 | seq_gap7) begin
       crc_next7 = 32'hFFFFFFFF;
       span_next7 = SPAN_NONE;
-      known_next7 = 1'b0;
     end else if (start7) begin
       crc_next7 = partial2_7;
       span_next7 = SPAN_HEADER;
-      known_next7 = 1'b0;
     end else if (done7) begin
       if (dsl_zero7 | end1_7 | ~header_ok7) begin
         crc_next7 = 32'hFFFFFFFF;
@@ -473,15 +429,12 @@ module ddp_digest_compactor
         crc_next7 = 32'hFFFFFFFF;
         span_next7 = SPAN_DATA;
       end
-      known_next7 = 1'b1;
-      left_next7 = span1_7;
     end else if (span_src != SPAN_NONE) begin
       if (end0_7) begin
         crc_next7 = 32'hFFFFFFFF;
         span_next7 = SPAN_NONE;
       end else begin
         crc_next7 = crc_word7;
-        left_next7 = left_src - {20'd0, count0_7};
       end
     end
   end
@@ -523,19 +476,13 @@ module ddp_digest_compactor
       conn_live7 <= conn7;
       crc_live <= crc_next7;
       span_live <= span_next7;
-      known_live <= known_next7;
-      left_live <= left_next7;
       if (change7) begin
         hist_conn7[0] <= conn_live7;
         hist_crc7[0] <= crc_live;
         hist_span7[0] <= span_live;
-        hist_known7[0] <= known_live;
-        hist_left7[0] <= left_live;
         hist_conn7[1] <= hist_conn7[0];
         hist_crc7[1] <= hist_crc7[0];
         hist_span7[1] <= hist_span7[0];
-        hist_known7[1] <= hist_known7[0];
-        hist_left7[1] <= hist_left7[0];
       end
     end
   end
@@ -585,6 +532,7 @@ module ddp_digest_compactor
   logic         restore8;
   logic         restore_accepted8;
   logic         restore_open8;
+  logic         restore_rejected8;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -616,11 +564,12 @@ module ddp_digest_compactor
     data_out8 <= data_out7;
     data_end8 <= data_end7;
     data_end_new8 <= ~end0_7;
-    data_end_after8 <= data_end_after7;
+    data_end_after8 <= end_after7;
     data_end_ok8 <= data_end_ok7;
     restore8 <= restore7;
     restore_accepted8 <= restore_accepted7;
     restore_open8 <= restore_open7;
+    restore_rejected8 <= restore_rejected7;
   end
 
   // CYCLE 8 LANE CLASSES
@@ -711,23 +660,23 @@ module ddp_digest_compactor
   logic [5:0] conn9;
   logic       accepted_live;
   logic       open_live;
+  logic       rejected_live;
   logic       und_live;
-  logic [3:0] status_live;
   logic       paused_live;
   logic [5:0] conn_live9;
   logic       live_valid9;
   logic       accepted_next9;
   logic       open_next9;
+  logic       rejected_next9;
   logic       und_next9;
-  logic [3:0] status_next9;
   logic       paused_next9;
 
   logic       hist_valid9 [2];
   logic [5:0] hist_conn9 [2];
   logic       hist_accepted9 [2];
   logic       hist_open9 [2];
+  logic       hist_rejected9 [2];
   logic       hist_und9 [2];
-  logic [3:0] hist_status9 [2];
   logic [3:0] hist_age9 [2];
 
   // CYCLE 8 DATA-OUT END
@@ -782,6 +731,7 @@ module ddp_digest_compactor
     wb_crc <= hist_crc7[0];
     wb_accepted <= valid9 ? accepted_next9 : accepted_live;
     wb_open <= valid9 ? open_next9 : open_live;
+    wb_rejected <= valid9 ? rejected_next9 : rejected_live;
   end
 
   // CYCLE 9 REGISTERS
@@ -801,6 +751,7 @@ module ddp_digest_compactor
   logic         header_error9;
   logic [4:0]   header_end9;
   logic         dsl_zero9;
+  logic         data_out9;
   logic         kill9;
   logic         seq_gap9;
   logic         data_end9;
@@ -813,6 +764,7 @@ module ddp_digest_compactor
   logic         restore9;
   logic         restore_accepted9;
   logic         restore_open9;
+  logic         restore_rejected9;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -841,6 +793,7 @@ module ddp_digest_compactor
     header_error9 <= header_error8;
     header_end9 <= kept_before8[5'(header_lane8) + 5'd1];
     dsl_zero9 <= dsl_zero8;
+    data_out9 <= data_out8;
     kill9 <= kill8;
     seq_gap9 <= seq_gap8;
     data_end9 <= data_end8;
@@ -853,6 +806,7 @@ module ddp_digest_compactor
     restore9 <= restore8;
     restore_accepted9 <= restore_accepted8;
     restore_open9 <= restore_open8;
+    restore_rejected9 <= restore_rejected8;
   end
 
   // Lookahead on the word then in cycle 8
@@ -863,52 +817,60 @@ module ddp_digest_compactor
   assign next_data_now = next_same_now & data_lane8[0];
 
   // CYCLE 9 CONTEXT SELECT
-  logic       hit0_9;
-  logic       hit1_9;
-  logic       accepted_src;
-  logic       open_src;
-  logic       und_src;
-  logic [3:0] status_src;
-  logic       paused_src;
+  logic hit0_9;
+  logic hit1_9;
+  logic fresh0_9;
+  logic fresh1_9;
+  logic accepted_src;
+  logic open_src;
+  logic rejected_src;
+  logic und_src;
+  logic paused_src;
 
   assign hit0_9 = hist_valid9[0] & (hist_conn9[0] == conn9);
   assign hit1_9 = hist_valid9[1] & (hist_conn9[1] == conn9);
+  assign fresh0_9 = hist_age9[0] != 4'd15;
+  assign fresh1_9 = hist_age9[1] != 4'd15;
 
   always_comb begin
     accepted_src = restore9 & restore_accepted9;
     open_src = restore9 & restore_open9;
+    rejected_src = restore9 & restore_rejected9;
     und_src = 1'b0;
-    status_src = ST_OK;
     paused_src = 1'b1;
     if (!change9) begin
       accepted_src = accepted_live;
       open_src = open_live;
+      rejected_src = rejected_live;
       und_src = und_live;
-      status_src = status_live;
       paused_src = paused_live;
     end else if (hit0_9) begin
-      accepted_src = (hist_age9[0] != 4'd15) ? hist_accepted9[0] : accepted_src;
-      open_src = (hist_age9[0] != 4'd15) ? hist_open9[0] : open_src;
+      if (fresh0_9) begin
+        accepted_src = hist_accepted9[0];
+        open_src = hist_open9[0];
+        rejected_src = hist_rejected9[0];
+      end
       und_src = hist_und9[0];
-      status_src = hist_status9[0];
     end else if (hit1_9) begin
-      accepted_src = (hist_age9[1] != 4'd15) ? hist_accepted9[1] : accepted_src;
-      open_src = (hist_age9[1] != 4'd15) ? hist_open9[1] : open_src;
+      if (fresh1_9) begin
+        accepted_src = hist_accepted9[1];
+        open_src = hist_open9[1];
+        rejected_src = hist_rejected9[1];
+      end
       und_src = hist_und9[1];
-      status_src = hist_status9[1];
     end
   end
 
   // CYCLE 9 PLACEMENT DECISION
-  logic       placed_header9;
-  logic       placed_run9;
-  logic       accepted_word9;
-  logic [3:0] record_status9;
+  logic placed_header9;
+  logic placed_run9;
+  logic accepted_word9;
+  logic failed_header9;
 
   assign accepted_word9 = accept_valid & (accept_conn == conn9);
   assign placed_header9 = valid9 & done9 & header_ok9 & accepted_word9 & (accept_status == ST_PLACED);
+  assign failed_header9 = done9 & header_ok9 & data_out9 & ~placed_header9;
   assign placed_run9 = valid9 & (data_count9 != 5'd0) & (data_new9 ? placed_header9 : accepted_src);
-  assign record_status9 = accepted_word9 ? accept_status : ST_OK;
 
   // CYCLE 9 PLACED BYTES
   logic [127:0] placed_bytes9;
@@ -976,8 +938,11 @@ module ddp_digest_compactor
   logic [15:0] unit_extra9;
   logic        und_open9;
   logic        rec_open9;
-  logic [3:0]  rec_status9;
   logic        accepted_run9;
+  logic        rejected_run9;
+  logic [4:0]  header_pos9;
+  logic [4:0]  data_end_queue9;
+  logic [3:0]  data_status9;
 
   task automatic mark_end(input logic [4:0] pos, input logic [3:0] status);
     logic [3:0] slot;
@@ -1003,6 +968,9 @@ module ddp_digest_compactor
     end
   endtask
 
+  assign header_pos9 = queue_pos(header_end9, data_start9, cut_len9);
+  assign data_end_queue9 = queue_pos(data_end_pos9, data_start9, cut_len9);
+
   always_comb begin
     unit_head_end9 = 1'b0;
     unit_head_status9 = ST_OK;
@@ -1015,10 +983,22 @@ module ddp_digest_compactor
     end
     rec_open9 = open_src;
     und_open9 = und_src & rec_open9;
-    rec_status9 = status_src;
     accepted_run9 = accepted_src;
+    rejected_run9 = rejected_src;
+    data_status9 = ST_OK;
+    if (!data_end_ok9) begin
+      data_status9 = ST_DDIGEST;
+    end else if (data_end_new9 ? failed_header9 : rejected_src) begin
+      data_status9 = ST_REJECTED_DATA;
+    end
 
     if (valid9) begin
+      // Rejected data opens its own record at its first byte
+      if (rejected_run9 & ~rec_open9 & ~data_new9 & (data_count9 != 5'd0)) begin
+        mark_start(data_start9);
+        rec_open9 = 1'b1;
+      end
+
       // Record open at the word start
       if (data_end9 & ~data_end_new9) begin
         if (accepted_run9) begin
@@ -1026,27 +1006,33 @@ module ddp_digest_compactor
             mark_end(data_start9, ST_PLACED_DDIGEST);
           end
         end else if (rec_open9) begin
-          mark_end(queue_pos(data_end_pos9, data_start9, cut_len9),
-                   ((rec_status9 == ST_OK) & ~data_end_ok9) ? ST_DDIGEST : rec_status9);
+          mark_end(data_end_queue9, data_status9);
         end
         rec_open9 = 1'b0;
         accepted_run9 = 1'b0;
+        rejected_run9 = 1'b0;
       end
 
       // Header complete
       if (done9) begin
         if (header_error9) begin
-          mark_end(queue_pos(header_end9, data_start9, cut_len9), ST_HDIGEST);
+          mark_end(header_pos9, ST_HDIGEST);
           rec_open9 = 1'b0;
         end else if (placed_header9) begin
-          mark_end(queue_pos(header_end9, data_start9, cut_len9), ST_PLACED);
+          mark_end(header_pos9, ST_PLACED);
           rec_open9 = 1'b0;
           accepted_run9 = ~dsl_zero9;
-        end else if (dsl_zero9) begin
-          mark_end(queue_pos(header_end9, data_start9, cut_len9), record_status9);
+        end else if (failed_header9) begin
+          mark_end(header_pos9, accept_status);
           rec_open9 = 1'b0;
-        end else begin
-          rec_status9 = record_status9;
+          rejected_run9 = ~dsl_zero9;
+          if (~dsl_zero9 & (data_count9 != 5'd0)) begin
+            mark_start(header_pos9);
+            rec_open9 = 1'b1;
+          end
+        end else if (dsl_zero9) begin
+          mark_end(header_pos9, ST_OK);
+          rec_open9 = 1'b0;
         end
       end
 
@@ -1057,11 +1043,11 @@ module ddp_digest_compactor
             mark_end(data_start9, ST_PLACED_DDIGEST);
           end
         end else if (rec_open9) begin
-          mark_end(queue_pos(data_end_pos9, data_start9, cut_len9),
-                   ((rec_status9 == ST_OK) & ~data_end_ok9) ? ST_DDIGEST : rec_status9);
+          mark_end(data_end_queue9, data_status9);
         end
         rec_open9 = 1'b0;
         accepted_run9 = 1'b0;
+        rejected_run9 = 1'b0;
       end
 
       // Undelineated run closed by a restart
@@ -1074,7 +1060,7 @@ module ddp_digest_compactor
         mark_start(queue_pos(start_pos9, data_start9, cut_len9));
         rec_open9 = 1'b1;
         accepted_run9 = 1'b0;
-        rec_status9 = ST_OK;
+        rejected_run9 = 1'b0;
       end
 
       // Undelineated bytes
@@ -1093,6 +1079,7 @@ module ddp_digest_compactor
       end
       if (kill9 | seq_gap9) begin
         accepted_run9 = 1'b0;
+        rejected_run9 = 1'b0;
       end
     end
   end
@@ -1101,8 +1088,8 @@ module ddp_digest_compactor
   always_comb begin
     accepted_next9 = valid9 ? accepted_run9 : accepted_live;
     open_next9 = valid9 ? rec_open9 : open_live;
+    rejected_next9 = valid9 ? rejected_run9 : rejected_live;
     und_next9 = valid9 ? und_open9 : und_live;
-    status_next9 = valid9 ? rec_status9 : status_live;
     paused_next9 = valid9 ? ((placed_run9 & piece_end9) | placed_header9 | (paused_src & ~placed_run9))
                           : paused_live;
   end
@@ -1112,6 +1099,7 @@ module ddp_digest_compactor
       live_valid9 <= 1'b0;
       accepted_live <= 1'b0;
       open_live <= 1'b0;
+      rejected_live <= 1'b0;
       und_live <= 1'b0;
       for (int e = 0; e < 2; e++) begin
         hist_valid9[e] <= 1'b0;
@@ -1125,6 +1113,7 @@ module ddp_digest_compactor
       end
       accepted_live <= accepted_next9;
       open_live <= open_next9;
+      rejected_live <= rejected_next9;
       und_live <= und_next9;
       if (valid9) begin
         live_valid9 <= 1'b1;
@@ -1139,7 +1128,6 @@ module ddp_digest_compactor
   end
 
   always_ff @(posedge clk) begin
-    status_live <= status_next9;
     paused_live <= paused_next9;
     if (valid9) begin
       conn_live9 <= conn9;
@@ -1147,13 +1135,13 @@ module ddp_digest_compactor
         hist_conn9[0] <= conn_live9;
         hist_accepted9[0] <= accepted_live;
         hist_open9[0] <= open_live;
+        hist_rejected9[0] <= rejected_live;
         hist_und9[0] <= und_live;
-        hist_status9[0] <= status_live;
         hist_conn9[1] <= hist_conn9[0];
         hist_accepted9[1] <= hist_accepted9[0];
         hist_open9[1] <= hist_open9[0];
+        hist_rejected9[1] <= hist_rejected9[0];
         hist_und9[1] <= hist_und9[0];
-        hist_status9[1] <= hist_status9[0];
       end
     end
   end
