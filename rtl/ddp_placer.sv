@@ -15,6 +15,9 @@ module ddp_placer
   output logic         ti_ready,
   input  logic [127:0] ti_data,
 
+  // FROM INTAKE
+  input  logic         c1_valid,
+
   // FROM DELINEATOR
   input  logic         dl_valid,
   input  logic [5:0]   dl_conn,
@@ -66,11 +69,12 @@ module ddp_placer
   output logic         admit_ok,
 
   // ROTATION BUFFER
-  output logic         rb_wr_en,
+  output logic         rb_wr_en,          // port A, complete beats
   output logic [127:0] rb_wr_data,
+  output logic         rb_flush_en,       // port B, flushed partial beats
+  output logic [127:0] rb_flush_data,
   output logic         rb_rd_en,
-  input  logic         rb_rd_valid,
-  input  logic [127:0] rb_rd_data,
+  output logic         rb_rd_load,        // the read data register takes the macro output
   input  logic [9:0]   rb_free_count,
 
   // AXI4 WRITE MASTER
@@ -78,8 +82,7 @@ module ddp_placer
   output logic [7:0]   axi_awlen,
   output logic         axi_awvalid,
   input  logic         axi_awready,
-  output logic [127:0] axi_wdata,
-  output logic [15:0]  axi_wstrb,
+  output logic [15:0]  axi_wstrb,         // axi_wdata comes from the rotation buffer
   output logic         axi_wlast,
   output logic         axi_wvalid,
   input  logic         axi_wready,
@@ -121,29 +124,23 @@ module ddp_placer
 );
 
   // SIZES
-  localparam int IN_FLIGHT = 12;          // words admitted but not yet at the output buffers
-  localparam int STAGE_DEPTH = 4;
+  localparam int FWQ_DEPTH = 12;
+  localparam int FWQ_CLOSERS = 1;         // zero-byte closing words in flight
+  localparam int FWQ_WINDOW = 8;          // cycles from leaving the port register to the queue write, less one
+  localparam int RB_WINDOW = 10;          // the same to the rotation buffer write
   localparam int BURSTS = 16;
-  localparam int WFIFO_DEPTH = 4;
-  localparam int FWQ_DEPTH = 16;
-  localparam int RB_RESERVE = 2 * IN_FLIGHT + STAGE_DEPTH + 4;
   localparam int BURST_RESERVE = 7;
+  localparam int AWQ_DEPTH = 4;
+  localparam int AWQ_RESERVE = 3;
+  localparam int ERRQ_DEPTH = 2;
+  localparam int ENDQ_DEPTH = 2;
+  localparam int CPLQ_DEPTH = 4;
+  localparam int ENDS_IN_FLIGHT = 4;      // Data-Out ends among the words in flight
 
   typedef struct packed {
-    logic         beat;                   // 0 closes the open burst without data
-    logic         close;
-    logic [3:0]   lo;
-    logic [3:0]   hi;
-    logic [35:0]  line;
-    logic [8:0]   task_index;
-    logic [5:0]   conn;
-    logic [127:0] data;
-  } beat_t;
-
-  typedef struct packed {
-    logic [39:0]  addr;
+    logic [3:0]   lo;                     // first byte lane of the first beat
     logic [3:0]   len;
-    logic [3:0]   hi;
+    logic [3:0]   hi;                     // last byte lane of the last beat
     logic [8:0]   task_index;
     logic [5:0]   conn;
   } burst_t;
@@ -255,7 +252,8 @@ module ddp_placer
   logic         s7_change;
   logic         s7_hdone;
   logic         s7_lookup;
-  logic [31:0]  s7_ttt;
+  logic [24:0]  s7_ttt;
+  logic         s7_ttt_reserved;
   logic [31:0]  s7_offset;
   logic [23:0]  s7_dsl;
   logic         s7_seq_gap;
@@ -266,14 +264,15 @@ module ddp_placer
   logic         s8_change;
   logic         s8_hdone;
   logic         s8_lookup;
-  logic [31:0]  s8_ttt;
+  logic [24:0]  s8_ttt;
+  logic         s8_ttt_reserved;
   logic [31:0]  s8_offset;
-  logic [32:0]  s8_end_offset;
+  logic [23:0]  s8_dsl;
+  logic [32:0]  end_offset;
   logic         s8_seq_gap;
   logic         s8_inst_hit;
   logic         s8_dropped;
   logic         s8_restore_valid;
-  logic [48:0]  s8_restore;
 
   logic         s9_valid;
   logic [5:0]   s9_conn;
@@ -284,19 +283,18 @@ module ddp_placer
   logic [8:0]   s9_task;
   logic         s9_dropped;
   logic         s9_restore_valid;
-  logic [48:0]  s9_restore;
 
   logic         s10_valid;
   logic [5:0]   s10_conn;
-  logic         s10_change;
+  logic         s10_reload;
+  logic         s10_switch;
   logic         s10_hdone;
   logic         s10_accept;
-  logic [39:0]  s10_host;
-  logic [8:0]   s10_task;
-  logic         s10_dropped;
   logic         s10_end;
   logic         s10_end_ok;
-  cursor_t      s10_base;
+
+  // A connection change comes at most every four cycles, so one register holds the restored cursor.
+  logic [48:0]  restore_cursor;
 
   assign lookup = dl_valid && dl_header_done && (dl_opcode == OPCODE_DATA_OUT);
   assign lookup_inst_hit = inst_pending && (inst_index == dl_ttt[8:0]);
@@ -329,14 +327,12 @@ module ddp_placer
       s8_lookup <= s7_lookup;
       s9_accept <= s8_valid && s8_lookup && (accept_status_next == ST_PLACED);
       s10_accept <= s9_accept;
-      s10_end <= pdu_end_valid && s9_valid && (pdu_end_conn == s9_conn);
+      // The digest compactor reports an end in the header word before the decision.
+      s10_end <= pdu_end_valid && s9_valid && (pdu_end_conn == s9_conn) && (!s9_hdone || s9_accept);
     end
   end
 
   // Fields of the pipeline are loaded every cycle, without reset.
-  logic         s8_dropped_next;
-  logic         s9_dropped_next;
-  logic         s10_dropped_next;
   logic         install_hits_s7;
   logic         install_hits_s8;
   logic         install_hits_s9;
@@ -345,15 +341,12 @@ module ddp_placer
   assign install_hits_s7 = inst_fresh && s7_lookup && (s7_ttt[8:0] == inst_index);
   assign install_hits_s8 = inst_fresh && s8_lookup && (s8_ttt[8:0] == inst_index);
   assign install_hits_s9 = inst_fresh && s9_accept && (s9_task == inst_index);
-  assign install_hits_s10 = inst_fresh && s10_accept && (s10_task == inst_index);
-  assign s8_dropped_next = install_hits_s7;
-  assign s9_dropped_next = s8_dropped || install_hits_s8;
-  assign s10_dropped_next = s9_dropped || install_hits_s9;
 
   always_ff @(posedge clk) begin
     s7_conn <= dl_conn;
     s7_change <= dl_change;
-    s7_ttt <= dl_ttt;
+    s7_ttt <= dl_ttt[24:0];
+    s7_ttt_reserved <= (dl_ttt[31:25] != 7'd0);
     s7_offset <= dl_offset;
     s7_dsl <= dl_dsl;
     s7_seq_gap <= dl_seq_gap;
@@ -362,28 +355,36 @@ module ddp_placer
     s8_conn <= s7_conn;
     s8_change <= s7_change;
     s8_ttt <= s7_ttt;
+    s8_ttt_reserved <= s7_ttt_reserved;
     s8_offset <= s7_offset;
-    s8_end_offset <= {1'b0, s7_offset} + {9'd0, s7_dsl};
+    s8_dsl <= s7_dsl;
     s8_seq_gap <= s7_seq_gap;
     s8_inst_hit <= s7_inst_hit;
-    s8_dropped <= s8_dropped_next;
+    s8_dropped <= install_hits_s7;
     s8_restore_valid <= dl_cursor_valid && (dl_cursor_conn == s7_conn);
-    s8_restore <= dl_cursor;
 
     s9_conn <= s8_conn;
     s9_change <= s8_change;
     s9_host <= entry_buffer + {8'd0, s8_offset};
     s9_task <= s8_ttt[8:0];
-    s9_dropped <= s9_dropped_next;
+    s9_dropped <= s8_dropped || install_hits_s8;
     s9_restore_valid <= s8_restore_valid;
-    s9_restore <= s8_restore;
 
     s10_conn <= s9_conn;
-    s10_change <= s9_change;
-    s10_host <= s9_host;
-    s10_task <= s9_task;
-    s10_dropped <= s10_dropped_next;
     s10_end_ok <= pdu_end_ddigest_ok;
+  end
+
+  logic restore_clk;
+
+  ddp_clock_gate u_restore_gate (
+    .clk     (clk),
+    .en      (dl_cursor_valid && (dl_cursor_conn == s7_conn)),
+    .test_en (test_mode),
+    .gclk    (restore_clk)
+  );
+
+  always_ff @(posedge restore_clk) begin
+    restore_cursor <= dl_cursor;
   end
 
   // TASK TABLE PORT
@@ -417,13 +418,10 @@ module ddp_placer
   logic [8:0]   end_write_index;
   logic [31:0]  end_write_expected;
   logic         end_write_clear;
-  logic         error_read_request;
-  logic [8:0]   error_read_index;
   logic         ring_request;
 
   logic         end_read_grant;
   logic         end_write_grant;
-  logic         error_read_grant;
   logic         ring_grant;
 
   always_comb begin
@@ -441,7 +439,6 @@ module ddp_placer
     inst_write = 1'b0;
     end_read_grant = 1'b0;
     end_write_grant = 1'b0;
-    error_read_grant = 1'b0;
     ring_grant = 1'b0;
 
     if (init_busy) begin
@@ -472,12 +469,6 @@ module ddp_placer
       lo_wmask = 64'd1 << 62;
       table_addr = end_write_index;
       end_write_grant = 1'b1;
-    end else if (error_read_request) begin
-      lo_en = 1'b1;
-      hi_en = 1'b1;
-      table_addr = error_read_index;
-      read_issue = 1'b1;
-      error_read_grant = 1'b1;
     end else if (inst_pending) begin
       lo_en = 1'b1;
       lo_we = 1'b1;
@@ -553,24 +544,26 @@ module ddp_placer
 
   // END UPDATE QUEUE
   // A placed Data-Out that ended with a good data digest reads its task entry again, because
-  // only the cursor survives a segment boundary. The new expected offset is the end address
-  // less the buffer address. A lookup read of the same task serves as that read.
-  logic [1:0]   eq_valid;
-  logic [8:0]   eq_task [2];
-  logic [5:0]   eq_conn [2];
-  logic [39:0]  eq_addr [2];
-  logic [1:0]   eq_have;
-  logic [1:0]   eq_read_sent;
-  logic [1:0]   eq_written;
-  logic [1:0]   eq_no_write;
-  logic [1:0]   eq_complete;
-  logic [31:0]  eq_expected [2];
+  // only the cursor survives a segment boundary. The value field holds the low end address
+  // until the read, then the new expected offset. A lookup read of the same task serves too.
+  // An entry leaves one cycle after its write, because a lookup read issued in the cycle
+  // before the write is checked in the cycle after it and takes the value from the queue.
+  logic [ENDQ_DEPTH-1:0] eq_valid;
+  logic [8:0]   eq_task [ENDQ_DEPTH];
+  logic [5:0]   eq_conn [ENDQ_DEPTH];
+  logic [31:0]  eq_value [ENDQ_DEPTH];
+  logic [ENDQ_DEPTH-1:0] eq_have;
+  logic [ENDQ_DEPTH-1:0] eq_read_sent;
+  logic [ENDQ_DEPTH-1:0] eq_written;
+  logic [ENDQ_DEPTH-1:0] eq_no_write;
+  logic [ENDQ_DEPTH-1:0] eq_complete;
+  logic [1:0]   eq_used;
 
   logic         end_push;
   logic [8:0]   end_push_task;
-  logic [39:0]  end_push_addr;
+  logic [31:0]  end_push_addr;
   logic         end_pop;
-  logic [1:0]   snoop_match;
+  logic [ENDQ_DEPTH-1:0] snoop_match;
   logic         snoop_select;
   logic [31:0]  snoop_expected;
   logic         snoop_entry_ok;
@@ -580,13 +573,13 @@ module ddp_placer
   logic         end_drained;
 
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < ENDQ_DEPTH; i++) begin
       snoop_match[i] = eq_valid[i] && !eq_have[i] && entry_valid && (entry_index == eq_task[i]);
     end
   end
 
   assign snoop_select = !snoop_match[0];
-  assign snoop_expected = eq_addr[snoop_select][31:0] - entry_lo[31:0];
+  assign snoop_expected = eq_value[snoop_select] - entry_lo[31:0];
   assign snoop_entry_ok = entry_lo[62] && (entry_lo[61:56] == eq_conn[snoop_select]);
   assign snoop_complete = snoop_entry_ok && (snoop_expected == entry_hi[31:0]);
 
@@ -594,11 +587,12 @@ module ddp_placer
   assign end_read_index = eq_task[0];
   assign end_write_request = eq_valid[0] && eq_have[0] && !eq_no_write[0] && !eq_written[0];
   assign end_write_index = eq_task[0];
-  assign end_write_expected = eq_expected[0];
+  assign end_write_expected = eq_value[0];
   assign end_write_clear = eq_complete[0];
 
-  assign completion_push = eq_valid[0] && eq_have[0] && eq_complete[0] && (eq_no_write[0] || eq_written[0] || end_write_grant) && completion_room && end_drained;
-  assign end_pop = eq_valid[0] && eq_have[0] && (eq_no_write[0] || eq_written[0] || end_write_grant) && (!eq_complete[0] || completion_push);
+  assign completion_push = eq_valid[0] && eq_have[0] && eq_complete[0] && (eq_no_write[0] || eq_written[0]) && completion_room && end_drained;
+  assign end_pop = eq_valid[0] && eq_have[0] && (eq_no_write[0] || eq_written[0]) && (!eq_complete[0] || completion_push);
+  assign eq_used = {1'b0, eq_valid[0]} + {1'b0, eq_valid[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -621,7 +615,7 @@ module ddp_placer
       written_n = eq_written;
       no_write_n = eq_no_write;
       complete_n = eq_complete;
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < ENDQ_DEPTH; i++) begin
         if (snoop_match[i] && (snoop_select == i[0])) begin
           have_n[i] = 1'b1;
           complete_n[i] = snoop_complete;
@@ -672,68 +666,36 @@ module ddp_placer
   end
 
   always_ff @(posedge clk) begin
-    logic [8:0]  task_n [2];
-    logic [5:0]  conn_n [2];
-    logic [39:0] addr_n [2];
-    logic [31:0] expected_n [2];
-    for (int i = 0; i < 2; i++) begin
+    logic [8:0]  task_n [ENDQ_DEPTH];
+    logic [5:0]  conn_n [ENDQ_DEPTH];
+    logic [31:0] value_n [ENDQ_DEPTH];
+    for (int i = 0; i < ENDQ_DEPTH; i++) begin
       task_n[i] = eq_task[i];
       conn_n[i] = eq_conn[i];
-      addr_n[i] = eq_addr[i];
-      expected_n[i] = eq_expected[i];
+      value_n[i] = eq_value[i];
       if (snoop_match[i] && (snoop_select == i[0])) begin
-        expected_n[i] = snoop_expected;
+        value_n[i] = snoop_expected;
       end
     end
     if (end_pop) begin
       task_n[0] = task_n[1];
       conn_n[0] = conn_n[1];
-      addr_n[0] = addr_n[1];
-      expected_n[0] = expected_n[1];
+      value_n[0] = value_n[1];
     end
     if (end_push) begin
       if (!(eq_valid[0] && !end_pop)) begin
         task_n[0] = end_push_task;
         conn_n[0] = s10_conn;
-        addr_n[0] = end_push_addr;
+        value_n[0] = end_push_addr;
       end else begin
         task_n[1] = end_push_task;
         conn_n[1] = s10_conn;
-        addr_n[1] = end_push_addr;
+        value_n[1] = end_push_addr;
       end
     end
     eq_task <= task_n;
     eq_conn <= conn_n;
-    eq_addr <= addr_n;
-    eq_expected <= expected_n;
-  end
-
-  // Written updates stay visible for two cycles to cover lookups that read just before the write.
-  logic         recent_valid;
-  logic [1:0]   recent_age;
-  logic [8:0]   recent_task;
-  logic [31:0]  recent_expected;
-  logic         recent_complete;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      recent_valid <= 1'b0;
-      recent_age <= '0;
-    end else if (end_write_grant) begin
-      recent_valid <= 1'b1;
-      recent_age <= 2'd2;
-    end else if (recent_age != 2'd0) begin
-      recent_age <= recent_age - 2'd1;
-      recent_valid <= (recent_age != 2'd1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (end_write_grant) begin
-      recent_task <= eq_task[0];
-      recent_expected <= eq_expected[0];
-      recent_complete <= eq_complete[0];
-    end
+    eq_value <= value_n;
   end
 
   // TASK CHECKS, CYCLE 8
@@ -751,21 +713,17 @@ module ddp_placer
   logic         undelineated;
 
   assign check_index = s8_ttt[8:0];
+  assign end_offset = {1'b0, s8_offset} + {9'd0, s8_dsl};
 
   always_comb begin
     update_hit = 1'b0;
     update_expected = '0;
     update_complete = 1'b0;
-    if (recent_valid && (recent_task == check_index)) begin
-      update_hit = 1'b1;
-      update_expected = recent_expected;
-      update_complete = recent_complete;
-    end
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < ENDQ_DEPTH; i++) begin
       if (eq_valid[i] && (eq_task[i] == check_index) && !eq_no_write[i]) begin
         if (eq_have[i]) begin
           update_hit = 1'b1;
-          update_expected = eq_expected[i];
+          update_expected = eq_value[i];
           update_complete = eq_complete[i];
         end else if (snoop_match[i] && (snoop_select == i[0]) && snoop_entry_ok) begin
           update_hit = 1'b1;
@@ -803,7 +761,7 @@ module ddp_placer
       accept_status_next = ST_UNDELINEATED;
     end else if (!s8_lookup) begin
       accept_status_next = ST_OK;
-    end else if ((s8_ttt[31:25] != 7'd0) || !entry_ok_valid) begin
+    end else if (s8_ttt_reserved || !entry_ok_valid) begin
       accept_status_next = ST_TTT_MISS;
     end else if (entry_tag != s8_ttt[24:9]) begin
       accept_status_next = ST_STALE_TAG;
@@ -811,7 +769,7 @@ module ddp_placer
       accept_status_next = ST_WRONG_CONN;
     end else if (s8_offset != entry_expected) begin
       accept_status_next = ST_OFFSET;
-    end else if (s8_end_offset > {1'b0, entry_desired}) begin
+    end else if (end_offset > {1'b0, entry_desired}) begin
       accept_status_next = ST_BOUNDS;
     end else begin
       accept_status_next = ST_PLACED;
@@ -851,7 +809,14 @@ module ddp_placer
   logic         hist_hit;
   cursor_t      base;
   cursor_t      next;
+  cursor_t      leaving;
+  cursor_t      load_base;
+  logic         reload;
   logic         placing;
+  logic         hist_push;
+  logic [39:0]  stream_addr;
+  logic [8:0]   stream_task;
+  logic [5:0]   stream_conn;
 
   always_comb begin
     hist_hit = 1'b0;
@@ -868,7 +833,7 @@ module ddp_placer
     if (hist_hit) begin
       restore_pick = hist_pick;
     end else if (s9_restore_valid) begin
-      restore_pick = {1'b1, 1'b0, s9_restore[48:40], s9_restore[39:0]};
+      restore_pick = {1'b1, 1'b0, restore_cursor[48:40], restore_cursor[39:0]};
     end else begin
       restore_pick = '0;
     end
@@ -877,20 +842,22 @@ module ddp_placer
     end
   end
 
-  always_ff @(posedge clk) begin
-    s10_base <= restore_pick;
+  // A change or an accepted header loads the live cursor at the end of cycle 9, when the
+  // word before it has left the live cursor for the history or has no further use for it.
+  assign reload = s9_valid && (s9_change || s9_accept);
+
+  always_comb begin
+    if (s9_accept) begin
+      load_base = {1'b1, s9_dropped || install_hits_s9, s9_task, s9_host};
+    end else begin
+      load_base = restore_pick;
+    end
   end
 
   always_comb begin
-    base = (s10_change || !live_valid) ? s10_base : live;
-    if (s10_hdone) begin
+    base = live;
+    if (s10_hdone && !s10_accept) begin
       base.open = 1'b0;
-    end
-    if (s10_accept) begin
-      base.open = 1'b1;
-      base.dropped = s10_dropped;
-      base.task_index = s10_task;
-      base.addr = s10_host;
     end
     placing = s10_valid && pl_valid && (pl_count != 5'd0) && base.open;
     next = base;
@@ -905,27 +872,50 @@ module ddp_placer
     end
   end
 
-  assign end_push = s10_valid && s10_end && s10_end_ok && base.open && !base.dropped && !(s10_accept && install_hits_s10);
+  assign install_hits_s10 = inst_fresh && s10_accept && (live.task_index == inst_index);
+
+  assign end_push = s10_valid && s10_end && s10_end_ok && base.open && !base.dropped && !install_hits_s10;
   assign end_push_task = base.task_index;
-  assign end_push_addr = next.addr;
+  assign end_push_addr = next.addr[31:0];
+
+  // The leaving connection goes to the history at cycle 9 of the change word, which is also
+  // the cursor write-back, so the write-back fields are the newest history entry.
+  always_comb begin
+    leaving = s10_valid ? next : live;
+    if (!s10_valid && inst_fresh && (live.task_index == inst_index)) begin
+      leaving.dropped = 1'b1;
+    end
+  end
+
+  assign hist_push = s9_valid && s9_change && (s10_valid || live_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_valid <= 1'b0;
+      s10_reload <= 1'b0;
+      s10_switch <= 1'b0;
       live_conn <= '0;
       live <= '0;
       hist_valid <= '0;
+      cursor_wb_valid <= 1'b0;
     end else begin
-      if (s10_valid) begin
+      s10_reload <= reload;
+      s10_switch <= hist_push;
+      if (reload) begin
+        live_valid <= 1'b1;
+        live_conn <= s9_conn;
+        live <= load_base;
+      end else if (s10_valid) begin
         live_valid <= 1'b1;
         live_conn <= s10_conn;
         live <= next;
       end else if (inst_fresh && (live.task_index == inst_index)) begin
         live.dropped <= 1'b1;
       end
-      if (s10_valid && s10_change && live_valid) begin
+      if (hist_push) begin
         hist_valid <= {hist_valid[1:0], 1'b1};
       end
+      cursor_wb_valid <= hist_push && leaving.open;
     end
   end
 
@@ -935,9 +925,9 @@ module ddp_placer
         hist[i].dropped <= 1'b1;
       end
     end
-    if (s10_valid && s10_change && live_valid) begin
-      hist[0] <= live;
-      hist_conn[0] <= live_conn;
+    if (hist_push) begin
+      hist[0] <= leaving;
+      hist_conn[0] <= s10_valid ? s10_conn : live_conn;
       hist[1] <= hist[0];
       hist_conn[1] <= hist_conn[0];
       hist[2] <= hist[1];
@@ -945,42 +935,26 @@ module ddp_placer
     end
   end
 
-  // CURSOR WRITE-BACK, END OF CYCLE 9
-  logic         leaving_open;
-  logic [5:0]   leaving_conn;
-  logic [48:0]  leaving_cursor;
+  assign cursor_wb_conn = hist_conn[0];
+  assign cursor_wb = {hist[0].task_index, hist[0].addr};
 
-  assign leaving_open = s10_valid ? next.open : (live_valid && live.open);
-  assign leaving_conn = s10_valid ? s10_conn : live_conn;
-  assign leaving_cursor = s10_valid ? {next.task_index, next.addr} : {live.task_index, live.addr};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cursor_wb_valid <= 1'b0;
-      cursor_wb_conn <= '0;
-      cursor_wb <= '0;
-    end else begin
-      cursor_wb_valid <= s9_valid && s9_change && leaving_open;
-      cursor_wb_conn <= leaving_conn;
-      cursor_wb <= leaving_cursor;
-    end
-  end
+  // The stream in the aligner is the cursor of the word before. After a change it has just
+  // gone to the history. An accepted header never finds a stream, because the header words
+  // before it carry no placed bytes.
+  assign stream_addr = s10_switch ? hist[0].addr : live.addr;
+  assign stream_task = s10_switch ? hist[0].task_index : live.task_index;
+  assign stream_conn = s10_switch ? hist_conn[0] : live_conn;
 
   // WRITE ALIGNER, CYCLE 10
-  // A beat is held after its last byte until the next word shows whether the same stream
-  // continues at the next address, so back-to-back segments of one Data-Out share beats.
+  // A partial beat is held until the next word shows whether the same stream continues at
+  // the next address, so back-to-back segments of one Data-Out share beats. Complete beats
+  // go to port A through the write register. A held beat that does not continue is written
+  // at once from its own register through port B, and the W side gives up its read slot.
+  // The held beat's line and last lane follow from the stream's next address.
   logic         st_valid;
-  logic [5:0]   st_conn;
-  logic [8:0]   st_task;
-  logic [39:0]  st_next;
-  logic         st_unclosed;
   logic         hb_valid;
   logic         hb_first;
-  logic [127:0] hb_data;
   logic [3:0]   hb_lo;
-  logic [3:0]   hb_hi;
-  logic [4:0]   hb_count;
-  logic [35:0]  hb_line;
   logic         align_clk;
 
   logic [3:0]   lane;
@@ -989,7 +963,6 @@ module ddp_placer
   logic [255:0] rotated;
   logic [4:0]   end_lane;
   logic         continues;
-  logic         overflow;
   logic         flush_old;
   logic         merge;
   logic [127:0] cur_data;
@@ -997,8 +970,6 @@ module ddp_placer
   logic         cur_first;
   logic         cur_complete;
   logic         has_upper;
-  beat_t        emit [2];
-  logic [1:0]   emit_valid;
 
   assign lane = base.addr[3:0];
   assign count_mask = 16'hFFFF >> (5'd16 - pl_count);
@@ -1011,48 +982,19 @@ module ddp_placer
   end
 
   assign rotated = {128'd0, data_masked} << {lane, 3'b000};
-  assign continues = placing && st_valid && (st_conn == s10_conn) && (st_task == base.task_index) && (st_next == base.addr);
-  assign overflow = continues && hb_valid && ({1'b0, hb_count} + {1'b0, pl_count} > 6'(WINDOW_BYTES));
+  assign continues = placing && st_valid && !s10_reload;
   assign flush_old = st_valid && !continues;
-  assign merge = continues && hb_valid && !overflow;
-  assign cur_data = (merge ? hb_data : 128'd0) | rotated[127:0];
+  assign merge = continues && hb_valid;
+  assign cur_data = (merge ? rb_flush_data : 128'd0) | rotated[127:0];
   assign cur_lo = merge ? hb_lo : lane;
   assign cur_first = (merge && hb_first) || pl_piece_start;
   assign cur_complete = placing && (end_lane >= 5'd16);
   assign has_upper = placing && (end_lane > 5'd16);
-
-  always_comb begin
-    emit_valid = '0;
-    emit[0] = '0;
-    emit[1] = '0;
-    if ((flush_old && (hb_valid || st_unclosed)) || overflow) begin
-      emit_valid[0] = 1'b1;
-      emit[0].beat = hb_valid;
-      emit[0].close = 1'b1;
-      emit[0].lo = hb_lo;
-      emit[0].hi = hb_hi;
-      emit[0].line = hb_line;
-      emit[0].task_index = st_task;
-      emit[0].conn = st_conn;
-      emit[0].data = hb_data;
-    end
-    if (cur_complete) begin
-      emit_valid[1] = 1'b1;
-      emit[1].beat = 1'b1;
-      emit[1].close = cur_first;
-      emit[1].lo = cur_lo;
-      emit[1].hi = 4'd15;
-      emit[1].line = base.addr[39:4];
-      emit[1].task_index = base.task_index;
-      emit[1].conn = s10_conn;
-      emit[1].data = cur_data;
-    end
-  end
+  assign rb_flush_en = flush_old && hb_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       st_valid <= 1'b0;
-      st_unclosed <= 1'b0;
       hb_valid <= 1'b0;
     end else begin
       if (placing) begin
@@ -1061,11 +1003,6 @@ module ddp_placer
       end else if (flush_old) begin
         st_valid <= 1'b0;
         hb_valid <= 1'b0;
-      end
-      if (emit_valid[1]) begin
-        st_unclosed <= !emit[1].close;
-      end else if (emit_valid[0]) begin
-        st_unclosed <= 1'b0;
       end
     end
   end
@@ -1078,222 +1015,165 @@ module ddp_placer
   );
 
   always_ff @(posedge align_clk) begin
-    st_conn <= s10_conn;
-    st_task <= base.task_index;
-    st_next <= next.addr;
     if (cur_complete) begin
-      hb_data <= rotated[255:128];
+      rb_flush_data <= rotated[255:128];
       hb_first <= 1'b0;
       hb_lo <= 4'd0;
-      hb_hi <= 4'(end_lane - 5'd17);
-      hb_count <= end_lane - 5'd16;
-      hb_line <= base.addr[39:4] + 36'd1;
     end else begin
-      hb_data <= cur_data;
+      rb_flush_data <= cur_data;
       hb_first <= cur_first;
       hb_lo <= cur_lo;
-      hb_hi <= 4'(end_lane - 5'd1);
-      hb_count <= (merge ? hb_count : 5'd0) + pl_count;
-      hb_line <= base.addr[39:4];
     end
   end
 
-  // BEAT STAGING
-  beat_t        write_beat_next;
-  beat_t        stage_in [2];
-  logic [1:0]   stage_in_valid;
-  beat_t        stage [STAGE_DEPTH];
-  logic [1:0]   stage_rd;
-  logic [1:0]   stage_wr;
-  logic [2:0]   stage_count;
-  beat_t        write_beat;
-  logic         write_valid;
-  logic         write_clk;
+  // WRITE REGISTER
+  logic         wb_valid;
+  logic         wb_close;
+  logic [3:0]   wb_lo;
+  logic         wb_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_rd <= '0;
-      stage_wr <= '0;
-      stage_count <= '0;
-      write_valid <= 1'b0;
+      wb_valid <= 1'b0;
       rb_wr_en <= 1'b0;
     end else begin
-      logic [1:0] wr_n;
-      logic [2:0] count_n;
-      logic       load;
-      wr_n = stage_wr;
-      count_n = stage_count;
-      load = 1'b0;
-      if (stage_count != 3'd0) begin
-        load = 1'b1;
-        stage_rd <= stage_rd + 2'd1;
-        count_n = count_n - 3'd1;
-        for (int i = 0; i < 2; i++) begin
-          if (emit_valid[i]) begin
-            wr_n = wr_n + 2'd1;
-            count_n = count_n + 3'd1;
-          end
-        end
-      end else begin
-        load = emit_valid[0] || emit_valid[1];
-        if (emit_valid[0] && emit_valid[1]) begin
-          wr_n = wr_n + 2'd1;
-          count_n = count_n + 3'd1;
-        end
-      end
-      stage_wr <= wr_n;
-      stage_count <= count_n;
-      write_valid <= load;
-      rb_wr_en <= load && write_beat_next.beat;
+      wb_valid <= cur_complete;
+      rb_wr_en <= cur_complete;
     end
-  end
-
-  always_comb begin
-    stage_in_valid = '0;
-    stage_in[0] = emit[0];
-    stage_in[1] = emit[1];
-    if (stage_count != 3'd0) begin
-      write_beat_next = stage[stage_rd];
-      stage_in_valid = emit_valid;
-      if (!emit_valid[0]) begin
-        stage_in[0] = emit[1];
-        stage_in_valid = {1'b0, emit_valid[1]};
-      end
-    end else begin
-      write_beat_next = emit_valid[0] ? emit[0] : emit[1];
-      stage_in[0] = emit[1];
-      stage_in_valid = {1'b0, emit_valid[0] && emit_valid[1]};
-    end
-  end
-
-  for (genvar e = 0; e < STAGE_DEPTH; e++) begin : g_stage
-    logic load_entry;
-    logic entry_clk;
-    beat_t entry_in;
-    assign load_entry = (stage_in_valid[0] && (stage_wr == 2'(e))) || (stage_in_valid[1] && (stage_wr + 2'd1 == 2'(e)));
-    assign entry_in = (stage_in_valid[0] && (stage_wr == 2'(e))) ? stage_in[0] : stage_in[1];
-
-    ddp_clock_gate u_stage_gate (
-      .clk     (clk),
-      .en      (load_entry),
-      .test_en (test_mode),
-      .gclk    (entry_clk)
-    );
-
-    beat_t entry_q;
-
-    always_ff @(posedge entry_clk) begin
-      entry_q <= entry_in;
-    end
-
-    assign stage[e] = entry_q;
   end
 
   ddp_clock_gate u_write_gate (
     .clk     (clk),
-    .en      ((stage_count != 3'd0) || (emit_valid != 2'b00)),
+    .en      (cur_complete),
     .test_en (test_mode),
-    .gclk    (write_clk)
+    .gclk    (wb_clk)
   );
 
-  always_ff @(posedge write_clk) begin
-    write_beat <= write_beat_next;
+  always_ff @(posedge wb_clk) begin
+    rb_wr_data <= cur_data;
+    wb_close <= cur_first;
+    wb_lo <= cur_lo;
   end
 
-  assign rb_wr_data = write_beat.data;
-
-  // BURST BUILDER, CYCLE 11
+  // BURST BUILDER
+  // Each cycle takes the complete beat written through port A, then the beat flushed through
+  // port B, so two bursts can close at once. Beats of the open burst belong to the stream in
+  // the aligner, and a burst's first line is counted back from the stream's next address.
   logic         ob_valid;
-  logic [39:0]  ob_addr;
+  logic [3:0]   ob_lo;
   logic [4:0]   ob_beats;
-  logic [8:0]   ob_task;
-  logic [5:0]   ob_conn;
-  logic [4:0]   beats_after;
-  logic [4:0]   beats_total;
-  logic         burst_close;
-  logic         burst_push;
-  burst_t       burst_new;
+  logic [35:0]  next_line;
+  logic [4:0]   beats_first;
+  logic         close_first;
+  logic         push_first;
+  logic         open_between;
+  logic [4:0]   beats_between;
+  logic [3:0]   lo_between;
+  logic [4:0]   beats_second;
+  logic         push_second;
+  burst_t       burst_first;
+  burst_t       burst_second;
+  logic [39:0]  addr_first;
+  logic [39:0]  addr_second;
 
-  assign beats_after = ob_valid ? ob_beats + 5'd1 : 5'd1;
-  assign beats_total = write_beat.beat ? beats_after : ob_beats;
+  assign next_line = stream_addr[39:4];
 
   always_comb begin
-    burst_close = 1'b0;
-    if (write_valid && write_beat.beat) begin
-      burst_close = write_beat.close || (beats_after == 5'd16) || (write_beat.line[7:0] == 8'hFF) || (write_beat.hi != 4'd15);
-    end else if (write_valid) begin
-      burst_close = ob_valid;
-    end
-    burst_push = burst_close;
-    burst_new.addr = ob_valid ? ob_addr : {write_beat.line, write_beat.lo};
-    burst_new.len = 4'(beats_total - 5'd1);
-    burst_new.hi = write_beat.beat ? write_beat.hi : 4'd15;
-    burst_new.task_index = ob_valid ? ob_task : write_beat.task_index;
-    burst_new.conn = ob_valid ? ob_conn : write_beat.conn;
+    beats_first = (ob_valid ? ob_beats : 5'd0) + 5'd1;
+    close_first = wb_close || (beats_first == 5'd16) || (stream_addr[11:4] == 8'd0);
+    push_first = wb_valid && close_first;
+    burst_first.lo = ob_valid ? ob_lo : wb_lo;
+    burst_first.len = 4'(beats_first - 5'd1);
+    burst_first.hi = 4'd15;
+    burst_first.task_index = stream_task;
+    burst_first.conn = stream_conn;
+    addr_first = {next_line - {31'd0, beats_first}, burst_first.lo};
+
+    open_between = wb_valid ? !close_first : ob_valid;
+    beats_between = wb_valid ? beats_first : ob_beats;
+    lo_between = (wb_valid && !ob_valid) ? wb_lo : ob_lo;
+
+    beats_second = (open_between ? beats_between : 5'd0) + {4'd0, rb_flush_en};
+    push_second = flush_old && (rb_flush_en || open_between);
+    burst_second.lo = open_between ? lo_between : hb_lo;
+    burst_second.len = 4'(beats_second - 5'd1);
+    burst_second.hi = rb_flush_en ? stream_addr[3:0] - 4'd1 : 4'd15;
+    burst_second.task_index = stream_task;
+    burst_second.conn = stream_conn;
+    addr_second = {next_line - {31'd0, beats_second} + {35'd0, rb_flush_en}, burst_second.lo};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ob_valid <= 1'b0;
       ob_beats <= '0;
-    end else if (write_valid) begin
-      if (burst_close) begin
-        ob_valid <= 1'b0;
-      end else if (write_beat.beat) begin
-        ob_valid <= 1'b1;
-        ob_beats <= beats_after;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_valid && write_beat.beat && !ob_valid) begin
-      ob_addr <= {write_beat.line, write_beat.lo};
-      ob_task <= write_beat.task_index;
-      ob_conn <= write_beat.conn;
+      ob_lo <= '0;
+    end else begin
+      ob_valid <= open_between && !flush_old;
+      ob_beats <= beats_between;
+      ob_lo <= lo_between;
     end
   end
 
   // BURST LIST
-  // One list serves AW, W and B with a pointer each, so an entry lives until its response.
+  // One list serves W and B with a pointer each. Addresses wait in a short queue for AW only.
   burst_t       bursts [BURSTS];
+  logic [35:0]  aw_line [AWQ_DEPTH];
   logic [4:0]   bl_wr;
   logic [4:0]   bl_aw;
   logic [4:0]   bl_w;
   logic [4:0]   bl_b;
   logic [4:0]   bl_used;
+  logic [4:0]   aw_pending;
+  logic [3:0]   bl_second;
+  logic [1:0]   push_count;
   logic         aw_take;
   logic         aw_from_list;
-  logic         aw_from_push;
   logic         b_done;
   logic         b_error;
-  logic         b_q_valid;
-  logic         b_q_error;
 
+  assign push_count = {1'b0, push_first} + {1'b0, push_second};
+  assign bl_second = push_first ? bl_wr[3:0] + 4'd1 : bl_wr[3:0];
   assign bl_used = bl_wr - bl_b;
+  assign aw_pending = bl_wr - bl_aw;
   assign aw_take = !axi_awvalid || axi_awready;
-  assign aw_from_list = aw_take && (bl_aw != bl_wr);
-  assign aw_from_push = aw_take && (bl_aw == bl_wr) && burst_push;
+  assign aw_from_list = aw_take && (aw_pending != 5'd0);
 
   for (genvar e = 0; e < BURSTS; e++) begin : g_burst
+    logic load_first;
+    logic load_second;
     logic burst_clk;
+    burst_t entry_q;
+
+    assign load_first = push_first && (bl_wr[3:0] == 4'(e));
+    assign load_second = push_second && (bl_second == 4'(e));
 
     ddp_clock_gate u_burst_gate (
       .clk     (clk),
-      .en      (burst_push && (bl_wr[3:0] == 4'(e))),
+      .en      (load_first || load_second),
       .test_en (test_mode),
       .gclk    (burst_clk)
     );
 
-    burst_t entry_q;
-
     always_ff @(posedge burst_clk) begin
-      entry_q <= burst_new;
+      entry_q <= load_first ? burst_first : burst_second;
     end
 
     assign bursts[e] = entry_q;
   end
 
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < AWQ_DEPTH; e++) begin
+      if (push_first && (bl_wr[1:0] == 2'(e))) begin
+        aw_line[e] <= addr_first[39:4];
+      end
+      if (push_second && (bl_second[1:0] == 2'(e))) begin
+        aw_line[e] <= addr_second[39:4];
+      end
+    end
+  end
+
+  // The first burst of a piece goes to AW straight from the builder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bl_wr <= '0;
@@ -1303,19 +1183,17 @@ module ddp_placer
       axi_awaddr <= '0;
       axi_awlen <= '0;
     end else begin
-      if (burst_push) begin
-        bl_wr <= bl_wr + 5'd1;
-      end
+      bl_wr <= bl_wr + {3'd0, push_count};
       if (aw_from_list) begin
         bl_aw <= bl_aw + 5'd1;
         axi_awvalid <= 1'b1;
-        axi_awaddr <= bursts[bl_aw[3:0]].addr;
+        axi_awaddr <= {aw_line[bl_aw[1:0]], bursts[bl_aw[3:0]].lo};
         axi_awlen <= {4'd0, bursts[bl_aw[3:0]].len};
-      end else if (aw_from_push) begin
+      end else if (aw_take && (push_count != 2'd0)) begin
         bl_aw <= bl_aw + 5'd1;
         axi_awvalid <= 1'b1;
-        axi_awaddr <= burst_new.addr;
-        axi_awlen <= {4'd0, burst_new.len};
+        axi_awaddr <= push_first ? addr_first : addr_second;
+        axi_awlen <= {4'd0, push_first ? burst_first.len : burst_second.len};
       end else if (aw_take) begin
         axi_awvalid <= 1'b0;
       end
@@ -1326,42 +1204,33 @@ module ddp_placer
   end
 
   // W SIDE
+  // The macro output holds a read until the next one, so it serves as the only buffer: a
+  // read is issued when the beat it replaces moves to the output register in the same cycle.
   logic [3:0]   w_beat;
   logic         w_issue;
-  logic         meta1_valid;
-  logic [15:0]  meta1_strb;
-  logic         meta1_last;
-  logic         meta2_valid;
-  logic [15:0]  meta2_strb;
-  logic         meta2_last;
-  logic [15:0]  issue_strb;
-  logic         issue_last;
-  logic [3:0]   w_start;
-  logic [3:0]   w_len;
-  logic [3:0]   w_hi;
-  logic [127:0] wfifo_data [WFIFO_DEPTH];
-  logic [15:0]  wfifo_strb [WFIFO_DEPTH];
-  logic [WFIFO_DEPTH-1:0] wfifo_last;
-  logic [1:0]   wfifo_wr;
-  logic [1:0]   wfifo_rd;
-  logic [2:0]   wfifo_count;
   logic         w_take;
-  logic         w_pop;
+  logic         held;
+  logic [3:0]   held_burst;
+  logic         held_first;
+  logic         held_last;
+  logic [15:0]  held_strb;
+  logic         issue_last;
 
-  assign w_start = bursts[bl_w[3:0]].addr[3:0];
-  assign w_len = bursts[bl_w[3:0]].len;
-  assign w_hi = bursts[bl_w[3:0]].hi;
-  assign w_issue = (bl_w != bl_aw) && ({1'b0, wfifo_count} + {3'd0, meta1_valid} + {3'd0, meta2_valid} < 4'(WFIFO_DEPTH));
-  assign issue_last = (w_beat == w_len);
-  assign issue_strb = ((w_beat == 4'd0) ? (16'hFFFF << w_start) : 16'hFFFF) & (issue_last ? (16'hFFFF >> (4'd15 - w_hi)) : 16'hFFFF);
+  assign issue_last = (w_beat == bursts[bl_w[3:0]].len);
+  assign w_take = !axi_wvalid || axi_wready;
+  assign rb_rd_load = held && w_take;
+  assign w_issue = (bl_w != bl_aw) && (!held || w_take) && !rb_flush_en;
+  assign held_strb = (held_first ? (16'hFFFF << bursts[held_burst].lo) : 16'hFFFF) & (held_last ? (16'hFFFF >> (4'd15 - bursts[held_burst].hi)) : 16'hFFFF);
   assign rb_rd_en = w_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bl_w <= '0;
       w_beat <= '0;
-      meta1_valid <= 1'b0;
-      meta2_valid <= 1'b0;
+      held <= 1'b0;
+      axi_wvalid <= 1'b0;
+      axi_wstrb <= '0;
+      axi_wlast <= 1'b0;
     end else begin
       if (w_issue) begin
         if (issue_last) begin
@@ -1371,172 +1240,76 @@ module ddp_placer
           w_beat <= w_beat + 4'd1;
         end
       end
-      meta1_valid <= w_issue;
-      meta2_valid <= meta1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    meta1_strb <= issue_strb;
-    meta1_last <= issue_last;
-    meta2_strb <= meta1_strb;
-    meta2_last <= meta1_last;
-  end
-
-  assign w_take = !axi_wvalid || axi_wready;
-  assign w_pop = w_take && (wfifo_count != 3'd0);
-
-  for (genvar e = 0; e < WFIFO_DEPTH; e++) begin : g_wfifo
-    logic wfifo_clk;
-
-    ddp_clock_gate u_wfifo_gate (
-      .clk     (clk),
-      .en      (rb_rd_valid && (wfifo_wr == 2'(e))),
-      .test_en (test_mode),
-      .gclk    (wfifo_clk)
-    );
-
-    logic [127:0] data_q;
-    logic [15:0]  strb_q;
-    logic         last_q;
-
-    always_ff @(posedge wfifo_clk) begin
-      data_q <= rb_rd_data;
-      strb_q <= meta2_strb;
-      last_q <= meta2_last;
-    end
-
-    assign wfifo_data[e] = data_q;
-    assign wfifo_strb[e] = strb_q;
-    assign wfifo_last[e] = last_q;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wfifo_wr <= '0;
-      wfifo_rd <= '0;
-      wfifo_count <= '0;
-      axi_wvalid <= 1'b0;
-      axi_wstrb <= '0;
-      axi_wlast <= 1'b0;
-    end else begin
-      if (rb_rd_valid) begin
-        wfifo_wr <= wfifo_wr + 2'd1;
-      end
-      if (w_pop) begin
-        wfifo_rd <= wfifo_rd + 2'd1;
-      end
-      wfifo_count <= wfifo_count + {2'd0, rb_rd_valid} - {2'd0, w_pop};
-      if (w_pop) begin
+      held <= w_issue || (held && !w_take);
+      if (rb_rd_load) begin
         axi_wvalid <= 1'b1;
-        axi_wstrb <= wfifo_strb[wfifo_rd];
-        axi_wlast <= wfifo_last[wfifo_rd];
+        axi_wstrb <= held_strb;
+        axi_wlast <= held_last;
       end else if (w_take) begin
         axi_wvalid <= 1'b0;
       end
     end
   end
 
-  logic wdata_clk;
-
-  ddp_clock_gate u_wdata_gate (
-    .clk     (clk),
-    .en      (w_pop),
-    .test_en (test_mode),
-    .gclk    (wdata_clk)
-  );
-
-  always_ff @(posedge wdata_clk) begin
-    axi_wdata <= wfifo_data[wfifo_rd];
+  always_ff @(posedge clk) begin
+    if (w_issue) begin
+      held_burst <= bl_w[3:0];
+      held_first <= (w_beat == 4'd0);
+      held_last <= issue_last;
+    end
   end
 
   // B CHANNEL
+  // axi_bready falls while the error queue could not take two more responses.
+  logic         b_q_valid;
+  logic         b_q_error;
+  logic [ERRQ_DEPTH-1:0] err_valid;
+  logic [8:0]   err_task [ERRQ_DEPTH];
+  logic [5:0]   err_conn [ERRQ_DEPTH];
+  logic         err_push;
+  logic         err_pop;
+  logic [1:0]   err_used_next;
+
+  assign b_done = b_q_valid;
+  assign b_error = b_q_error;
+  assign err_push = b_done && b_error;
+  assign err_used_next = {1'b0, err_valid[0]} + {1'b0, err_valid[1]} + {1'b0, err_push} - {1'b0, err_pop};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_bready <= 1'b0;
       b_q_valid <= 1'b0;
       b_q_error <= 1'b0;
       ev_write_error <= 1'b0;
+      err_valid <= '0;
     end else begin
-      axi_bready <= init_done_all;
+      axi_bready <= init_done_all && ({1'b0, err_used_next} + {2'd0, axi_bready} + 3'd1 <= 3'(ERRQ_DEPTH));
       b_q_valid <= axi_bvalid && axi_bready;
       b_q_error <= axi_bresp[1];
-      ev_write_error <= b_done && b_error;
-    end
-  end
-
-  assign b_done = b_q_valid;
-  assign b_error = b_q_error;
-
-  // WRITE ERRORS
-  logic [1:0]   err_valid;
-  logic [8:0]   err_task [2];
-  logic [5:0]   err_conn [2];
-  logic [39:0]  err_addr [2];
-  logic         err_sent;
-  logic         err_have;
-  logic [31:0]  err_offset;
-  logic         err_snoop;
-  logic         err_pop;
-  logic [8:0]   b_task;
-  logic [5:0]   b_conn;
-  logic [39:0]  b_addr;
-
-  assign b_task = bursts[bl_b[3:0]].task_index;
-  assign b_conn = bursts[bl_b[3:0]].conn;
-  assign b_addr = bursts[bl_b[3:0]].addr;
-  assign error_read_request = err_valid[0] && !err_have && !err_sent;
-  assign error_read_index = err_task[0];
-  assign err_snoop = err_valid[0] && !err_have && entry_valid && (entry_index == err_task[0]);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      err_valid <= '0;
-      err_sent <= 1'b0;
-      err_have <= 1'b0;
-    end else begin
-      logic [1:0] valid_n;
-      valid_n = err_valid;
-      if (error_read_grant) begin
-        err_sent <= 1'b1;
-      end
-      if (err_snoop) begin
-        err_have <= 1'b1;
-      end
+      ev_write_error <= err_push;
       if (err_pop) begin
-        valid_n = {1'b0, valid_n[1]};
-        err_sent <= 1'b0;
-        err_have <= 1'b0;
-      end
-      if (b_done && b_error) begin
-        if (!valid_n[0]) begin
-          valid_n[0] = 1'b1;
-        end else begin
-          valid_n[1] = 1'b1;
+        err_valid <= {1'b0, err_valid[1]};
+        if (err_push) begin
+          err_valid[err_valid[1] ? 1 : 0] <= 1'b1;
         end
+      end else if (err_push) begin
+        err_valid[err_valid[0] ? 1 : 0] <= 1'b1;
       end
-      err_valid <= valid_n;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (err_snoop) begin
-      err_offset <= err_addr[0][31:0] - entry_lo[31:0];
-    end
     if (err_pop) begin
       err_task[0] <= err_task[1];
       err_conn[0] <= err_conn[1];
-      err_addr[0] <= err_addr[1];
     end
-    if (b_done && b_error) begin
+    if (err_push) begin
       if (!err_valid[0] || (err_pop && !err_valid[1])) begin
-        err_task[0] <= b_task;
-        err_conn[0] <= b_conn;
-        err_addr[0] <= b_addr;
+        err_task[0] <= bursts[bl_b[3:0]].task_index;
+        err_conn[0] <= bursts[bl_b[3:0]].conn;
       end else begin
-        err_task[1] <= b_task;
-        err_conn[1] <= b_conn;
-        err_addr[1] <= b_addr;
+        err_task[1] <= bursts[bl_b[3:0]].task_index;
+        err_conn[1] <= bursts[bl_b[3:0]].conn;
       end
     end
   end
@@ -1544,27 +1317,17 @@ module ddp_placer
   // COMPLETION WAIT
   // A completion waits for the responses of every burst in the list when it was queued.
   logic [2:0]   cq_used;
-  logic [8:0]   cq_task [4];
-  logic [5:0]   cq_conn [4];
-  logic [31:0]  cq_length [4];
-  logic [4:0]   cq_wait [4];
+  logic [8:0]   cq_task [CPLQ_DEPTH];
+  logic [5:0]   cq_conn [CPLQ_DEPTH];
+  logic [31:0]  cq_length [CPLQ_DEPTH];
+  logic [4:0]   cq_wait [CPLQ_DEPTH];
   logic         cq_pop;
   logic [4:0]   bursts_before;
 
-  assign completion_room = (cq_used != 3'd4);
-  assign bursts_before = bl_used + {4'd0, burst_push} - {4'd0, b_done};
+  assign completion_room = (cq_used != 3'(CPLQ_DEPTH));
+  assign bursts_before = bl_used + {3'd0, push_count} - {4'd0, b_done};
 
-  always_comb begin
-    end_drained = !(hb_valid && (st_task == eq_task[0]));
-    end_drained = end_drained && !(st_unclosed && (st_task == eq_task[0]));
-    end_drained = end_drained && !(write_valid && (write_beat.task_index == eq_task[0]));
-    end_drained = end_drained && !(ob_valid && (ob_task == eq_task[0]));
-    for (int i = 0; i < STAGE_DEPTH; i++) begin
-      if ((3'(i) < stage_count) && (stage[2'(stage_rd + 2'(i))].task_index == eq_task[0])) begin
-        end_drained = 1'b0;
-      end
-    end
-  end
+  assign end_drained = !(st_valid && (stream_task == eq_task[0]) && (hb_valid || wb_valid || ob_valid));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1575,12 +1338,12 @@ module ddp_placer
   end
 
   always_ff @(posedge clk) begin
-    logic [8:0]  task_n [4];
-    logic [5:0]  conn_n [4];
-    logic [31:0] length_n [4];
-    logic [4:0]  wait_n [4];
+    logic [8:0]  task_n [CPLQ_DEPTH];
+    logic [5:0]  conn_n [CPLQ_DEPTH];
+    logic [31:0] length_n [CPLQ_DEPTH];
+    logic [4:0]  wait_n [CPLQ_DEPTH];
     logic [2:0]  slot;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < CPLQ_DEPTH; i++) begin
       task_n[i] = cq_task[i];
       conn_n[i] = cq_conn[i];
       length_n[i] = cq_length[i];
@@ -1591,7 +1354,7 @@ module ddp_placer
     end
     slot = cq_used;
     if (cq_pop) begin
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < CPLQ_DEPTH - 1; i++) begin
         task_n[i] = task_n[i + 1];
         conn_n[i] = conn_n[i + 1];
         length_n[i] = length_n[i + 1];
@@ -1602,7 +1365,7 @@ module ddp_placer
     if (completion_push) begin
       task_n[slot[1:0]] = eq_task[0];
       conn_n[slot[1:0]] = eq_conn[0];
-      length_n[slot[1:0]] = eq_expected[0];
+      length_n[slot[1:0]] = eq_value[0];
       wait_n[slot[1:0]] = bursts_before;
     end
     cq_task <= task_n;
@@ -1612,14 +1375,13 @@ module ddp_placer
   end
 
   // COMPLETION OUTPUT
+  // Write errors go first and never wait.
   logic cpl_take;
-  logic cpl_error;
   logic cpl_done;
 
   assign cpl_take = !cpl_valid || cpl_ready;
-  assign cpl_error = cpl_take && err_valid[0] && err_have;
-  assign cpl_done = cpl_take && !cpl_error && (err_valid == 2'b00) && (cq_used != 3'd0) && (cq_wait[0] == 5'd0);
-  assign err_pop = cpl_error;
+  assign err_pop = cpl_take && err_valid[0];
+  assign cpl_done = cpl_take && !err_valid[0] && (cq_used != 3'd0) && (cq_wait[0] == 5'd0);
   assign cq_pop = cpl_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1629,9 +1391,9 @@ module ddp_placer
       ev_completion <= 1'b0;
     end else begin
       ev_completion <= cpl_done;
-      if (cpl_error) begin
+      if (err_pop) begin
         cpl_valid <= 1'b1;
-        cpl_data <= {err_offset, 4'd0, 4'd1, 2'd0, err_conn[0], 7'd0, err_task[0]};
+        cpl_data <= {32'd0, 4'd0, 4'd1, 2'd0, err_conn[0], 7'd0, err_task[0]};
       end else if (cpl_done) begin
         cpl_valid <= 1'b1;
         cpl_data <= {cq_length[0], 4'd0, 4'd0, 2'd0, cq_conn[0], 7'd0, cq_task[0]};
@@ -1642,35 +1404,45 @@ module ddp_placer
   end
 
   // FIRMWARE QUEUE FIFO, CYCLE 10
+  // Entries move toward the head, and the head entry is the output register.
   queue_word_t  fwq_entry [FWQ_DEPTH];
   queue_word_t  fwq_in;
-  queue_word_t  fwq_head;
-  logic [3:0]   fwq_wr;
-  logic [3:0]   fwq_rd;
-  logic [4:0]   fwq_used;
-  logic         fwq_take;
+  logic [3:0]   fwq_used;
+  logic [3:0]   fwq_used_next;
+  logic [3:0]   fwq_slot;
   logic         fwq_pop;
-  logic         fwq_out_clk;
 
   assign fwq_in = {qw_data, qw_conn, qw_count, qw_start, qw_start_lane, qw_end, qw_status};
-  assign fwq_take = !fwq_valid || fwq_ready;
-  assign fwq_pop = fwq_take && (fwq_used != 5'd0);
-  assign fwq_head = fwq_entry[fwq_rd];
+  assign fwq_pop = fwq_valid && fwq_ready;
+  assign fwq_slot = fwq_used - {3'd0, fwq_pop};
+  assign fwq_used_next = fwq_slot + {3'd0, qw_valid};
 
   for (genvar e = 0; e < FWQ_DEPTH; e++) begin : g_fwq
     logic fwq_clk;
+    logic load_in;
+    logic load_shift;
+    queue_word_t entry_q;
+
+    assign load_in = qw_valid && (fwq_slot == 4'(e));
+    if (e < FWQ_DEPTH - 1) begin : g_shift
+      assign load_shift = fwq_pop && (fwq_used > 4'(e + 1));
+    end else begin : g_last
+      assign load_shift = 1'b0;
+    end
 
     ddp_clock_gate u_fwq_gate (
       .clk     (clk),
-      .en      (qw_valid && (fwq_wr == 4'(e))),
+      .en      (load_in || load_shift),
       .test_en (test_mode),
       .gclk    (fwq_clk)
     );
 
-    queue_word_t entry_q;
-
     always_ff @(posedge fwq_clk) begin
-      entry_q <= fwq_in;
+      if (load_in) begin
+        entry_q <= fwq_in;
+      end else begin
+        entry_q <= fwq_entry[(e + 1) % FWQ_DEPTH];
+      end
     end
 
     assign fwq_entry[e] = entry_q;
@@ -1678,85 +1450,87 @@ module ddp_placer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fwq_wr <= '0;
-      fwq_rd <= '0;
       fwq_used <= '0;
       fwq_valid <= 1'b0;
     end else begin
-      if (qw_valid) begin
-        fwq_wr <= fwq_wr + 4'd1;
-      end
-      if (fwq_pop) begin
-        fwq_rd <= fwq_rd + 4'd1;
-      end
-      fwq_used <= fwq_used + {4'd0, qw_valid} - {4'd0, fwq_pop};
-      if (fwq_pop) begin
-        fwq_valid <= 1'b1;
-      end else if (fwq_take) begin
-        fwq_valid <= 1'b0;
-      end
+      fwq_used <= fwq_used_next;
+      fwq_valid <= (fwq_used_next != 4'd0);
     end
   end
 
-  ddp_clock_gate u_fwq_out_gate (
-    .clk     (clk),
-    .en      (fwq_pop),
-    .test_en (test_mode),
-    .gclk    (fwq_out_clk)
-  );
-
-  always_ff @(posedge fwq_out_clk) begin
-    fwq_data <= fwq_head.data;
-    fwq_conn <= fwq_head.conn;
-    fwq_count <= fwq_head.count;
-    fwq_start <= fwq_head.start;
-    fwq_start_lane <= fwq_head.start_lane;
-    fwq_end <= fwq_head.end_flag;
-    fwq_status <= fwq_head.status;
-  end
+  assign fwq_data = fwq_entry[0].data;
+  assign fwq_conn = fwq_entry[0].conn;
+  assign fwq_count = fwq_entry[0].count;
+  assign fwq_start = fwq_entry[0].start;
+  assign fwq_start_lane = fwq_entry[0].start_lane;
+  assign fwq_end = fwq_entry[0].end_flag;
+  assign fwq_status = fwq_entry[0].status;
 
   // ADMISSION
-  // Every admitted word can still bring two beats and two queue words.
+  // Words that left the port register in the last cycles are counted exactly. Each brings at
+  // most one queue word and two beats, and the word leaving now counts with c1_valid.
+  logic [RB_WINDOW-1:0] left_history;
+  logic [3:0]   left_fwq;
+  logic [3:0]   left_rb;
+  logic [4:0]   fwq_need;
+  logic [5:0]   rb_need;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_history <= '0;
+      left_fwq <= '0;
+      left_rb <= '0;
+    end else begin
+      left_history <= {left_history[RB_WINDOW-2:0], c1_valid};
+      left_fwq <= left_fwq + {3'd0, c1_valid} - {3'd0, left_history[FWQ_WINDOW-1]};
+      left_rb <= left_rb + {3'd0, c1_valid} - {3'd0, left_history[RB_WINDOW-1]};
+    end
+  end
+
+  assign fwq_need = {1'b0, fwq_used_next} + {1'b0, left_fwq} + {4'd0, c1_valid} + 5'd1 + 5'(FWQ_CLOSERS);
+  assign rb_need = {1'b0, left_rb, 1'b0} + {4'd0, c1_valid, 1'b0} + 6'd3;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       admit_ok <= 1'b0;
     end else begin
-      admit_ok <= init_done && (rb_free_count >= 10'(RB_RESERVE)) && (fwq_used <= 5'(FWQ_DEPTH - IN_FLIGHT - 2)) && (stage_count == 3'd0) && (bl_used <= 5'(BURSTS - BURST_RESERVE));
+      admit_ok <= init_done
+        && (fwq_need <= 5'(FWQ_DEPTH))
+        && (rb_free_count >= {4'd0, rb_need})
+        && (bl_used <= 5'(BURSTS - BURST_RESERVE))
+        && (aw_pending <= 5'(AWQ_DEPTH - AWQ_RESERVE))
+        && ({2'd0, eq_used} + {1'b0, cq_used} + 4'(ENDS_IN_FLIGHT) <= 4'(ENDQ_DEPTH + CPLQ_DEPTH));
     end
   end
 
   // RING MEMORY BUS
+  // A read is answered in the cycle its entry is registered, straight from the entry registers.
   logic ring_busy;
   logic ring_read_wait;
   logic ring_select_hi;
+  logic ring_write_ack;
+  logic ring_read_ack;
 
   assign ring_request = mem_req && ((mem_sel == 3'd4) || (mem_sel == 3'd5)) && init_done && !ring_busy;
+  assign ring_read_ack = ring_read_wait && entry_valid && entry_ring;
+  assign mem_ack = ring_write_ack || ring_read_ack;
+  assign mem_rdata = ring_read_ack ? (ring_select_hi ? entry_hi : entry_lo) : 64'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_busy <= 1'b0;
       ring_read_wait <= 1'b0;
       ring_select_hi <= 1'b0;
-      mem_ack <= 1'b0;
-      mem_rdata <= '0;
+      ring_write_ack <= 1'b0;
     end else begin
-      mem_ack <= 1'b0;
-      mem_rdata <= '0;
+      ring_write_ack <= ring_grant && mem_we;
       if (ring_grant) begin
         ring_busy <= 1'b1;
         ring_read_wait <= !mem_we;
         ring_select_hi <= (mem_sel == 3'd5);
-        if (mem_we) begin
-          mem_ack <= 1'b1;
-        end
-      end else if (ring_busy && !ring_read_wait && mem_ack) begin
+      end else if (ring_write_ack || ring_read_ack) begin
         ring_busy <= 1'b0;
-      end
-      if (ring_read_wait && entry_valid && entry_ring) begin
-        mem_ack <= 1'b1;
-        mem_rdata <= ring_select_hi ? entry_hi : entry_lo;
         ring_read_wait <= 1'b0;
-        ring_busy <= 1'b0;
       end
     end
   end

@@ -4,27 +4,33 @@ module ddp_rotation_buffer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // WRITE SIDE
   input  logic         wr_en,             // register in the placer
   input  logic [127:0] wr_data,           // register in the placer
+  input  logic         flush_en,          // never with rd_en
+  input  logic [127:0] flush_data,        // register in the placer
 
   // READ SIDE
   input  logic         rd_en,
-  output logic         rd_valid,          // two cycles after rd_en
-  output logic [127:0] rd_data,
+  input  logic         rd_load,           // the macro output still holds the last read
+  output logic [127:0] rd_data,           // axi_wdata
 
   // FILL LEVEL
   output logic [9:0]   free_count
 );
 
   // POINTERS
+  // A flushed beat follows the port A beat of the same cycle.
   logic [8:0]   wr_ptr;
+  logic [8:0]   wr_ptr_plus;
   logic [8:0]   rd_ptr;
+  logic [8:0]   b_addr;
   logic [9:0]   used;
   logic [9:0]   used_next;
-  logic         rd_issued;
   logic [127:0] macro_rdata;
+  logic         rd_clk;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] write_port_rdata;       // port A only writes
   /* verilator lint_on UNUSEDSIGNAL */
@@ -32,8 +38,13 @@ module ddp_rotation_buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr <= '0;
-    end else if (wr_en) begin
-      wr_ptr <= wr_ptr + 9'd1;
+      wr_ptr_plus <= 9'd1;
+    end else if (wr_en && flush_en) begin
+      wr_ptr <= wr_ptr + 9'd2;
+      wr_ptr_plus <= wr_ptr_plus + 9'd2;
+    end else if (wr_en || flush_en) begin
+      wr_ptr <= wr_ptr_plus;
+      wr_ptr_plus <= wr_ptr_plus + 9'd1;
     end
   end
 
@@ -45,16 +56,10 @@ module ddp_rotation_buffer
     end
   end
 
+  assign b_addr = !flush_en ? rd_ptr : (wr_en ? wr_ptr_plus : wr_ptr);
+
   // FILL COUNT
-  always_comb begin
-    used_next = used;
-    if (wr_en && !rd_en) begin
-      used_next = used + 10'd1;
-    end
-    if (rd_en && !wr_en) begin
-      used_next = used - 10'd1;
-    end
-  end
+  assign used_next = used + {9'd0, wr_en} + {9'd0, flush_en} - {9'd0, rd_en};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,11 +80,11 @@ module ddp_rotation_buffer
     .a_wdata (wr_data[31:0]),
     .a_wmask ({32{1'b1}}),
     .a_rdata (write_port_rdata[31:0]),
-    .b_en    (rd_en),
-    .b_we    (1'b0),
-    .b_addr  (rd_ptr),
-    .b_wdata (32'd0),
-    .b_wmask (32'd0),
+    .b_en    (rd_en || flush_en),
+    .b_we    (flush_en),
+    .b_addr  (b_addr),
+    .b_wdata (flush_data[31:0]),
+    .b_wmask ({32{1'b1}}),
     .b_rdata (macro_rdata[31:0])
   );
 
@@ -91,11 +96,11 @@ module ddp_rotation_buffer
     .a_wdata (wr_data[63:32]),
     .a_wmask ({32{1'b1}}),
     .a_rdata (write_port_rdata[63:32]),
-    .b_en    (rd_en),
-    .b_we    (1'b0),
-    .b_addr  (rd_ptr),
-    .b_wdata (32'd0),
-    .b_wmask (32'd0),
+    .b_en    (rd_en || flush_en),
+    .b_we    (flush_en),
+    .b_addr  (b_addr),
+    .b_wdata (flush_data[63:32]),
+    .b_wmask ({32{1'b1}}),
     .b_rdata (macro_rdata[63:32])
   );
 
@@ -107,11 +112,11 @@ module ddp_rotation_buffer
     .a_wdata (wr_data[95:64]),
     .a_wmask ({32{1'b1}}),
     .a_rdata (write_port_rdata[95:64]),
-    .b_en    (rd_en),
-    .b_we    (1'b0),
-    .b_addr  (rd_ptr),
-    .b_wdata (32'd0),
-    .b_wmask (32'd0),
+    .b_en    (rd_en || flush_en),
+    .b_we    (flush_en),
+    .b_addr  (b_addr),
+    .b_wdata (flush_data[95:64]),
+    .b_wmask ({32{1'b1}}),
     .b_rdata (macro_rdata[95:64])
   );
 
@@ -123,29 +128,26 @@ module ddp_rotation_buffer
     .a_wdata (wr_data[127:96]),
     .a_wmask ({32{1'b1}}),
     .a_rdata (write_port_rdata[127:96]),
-    .b_en    (rd_en),
-    .b_we    (1'b0),
-    .b_addr  (rd_ptr),
-    .b_wdata (32'd0),
-    .b_wmask (32'd0),
+    .b_en    (rd_en || flush_en),
+    .b_we    (flush_en),
+    .b_addr  (b_addr),
+    .b_wdata (flush_data[127:96]),
+    .b_wmask ({32{1'b1}}),
     .b_rdata (macro_rdata[127:96])
   );
 
   // READ DATA AT THE MACROS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_issued <= 1'b0;
-      rd_valid <= 1'b0;
-    end else begin
-      rd_issued <= rd_en;
-      rd_valid <= rd_issued;
-    end
-  end
+  // This register is also the AXI W data register. A port B write leaves the macro output
+  // unchanged, so a read waits there until the W side takes it.
+  ddp_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (rd_load),
+    .test_en (test_mode),
+    .gclk    (rd_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (rd_issued) begin
-      rd_data <= macro_rdata;
-    end
+  always_ff @(posedge rd_clk) begin
+    rd_data <= macro_rdata;
   end
 
 endmodule

@@ -205,9 +205,10 @@ module lemongrass_ddp
   // ROTATION BUFFER
   logic         rb_wr_en;
   logic [127:0] rb_wr_data;
+  logic         rb_flush_en;
+  logic [127:0] rb_flush_data;
   logic         rb_rd_en;
-  logic         rb_rd_valid;
-  logic [127:0] rb_rd_data;
+  logic         rb_rd_load;
   logic [9:0]   rb_free_count;
 
   // RING MEMORY BUS AND EVENTS
@@ -462,6 +463,7 @@ module lemongrass_ddp
     .ti_valid           (ti_valid),
     .ti_ready           (ti_ready),
     .ti_data            (ti_data),
+    .c1_valid           (c1_valid),
     .dl_valid           (dl_valid),
     .dl_conn            (dl_conn),
     .dl_change          (dl_change),
@@ -502,15 +504,15 @@ module lemongrass_ddp
     .admit_ok           (admit_ok),
     .rb_wr_en           (rb_wr_en),
     .rb_wr_data         (rb_wr_data),
+    .rb_flush_en        (rb_flush_en),
+    .rb_flush_data      (rb_flush_data),
     .rb_rd_en           (rb_rd_en),
-    .rb_rd_valid        (rb_rd_valid),
-    .rb_rd_data         (rb_rd_data),
+    .rb_rd_load         (rb_rd_load),
     .rb_free_count      (rb_free_count),
     .axi_awaddr         (axi_awaddr),
     .axi_awlen          (axi_awlen),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
-    .axi_wdata          (axi_wdata),
     .axi_wstrb          (axi_wstrb),
     .axi_wlast          (axi_wlast),
     .axi_wvalid         (axi_wvalid),
@@ -545,11 +547,14 @@ module lemongrass_ddp
   ddp_rotation_buffer u_rotation_buffer (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .test_mode  (test_mode),
     .wr_en      (rb_wr_en),
     .wr_data    (rb_wr_data),
+    .flush_en   (rb_flush_en),
+    .flush_data (rb_flush_data),
     .rd_en      (rb_rd_en),
-    .rd_valid   (rb_rd_valid),
-    .rd_data    (rb_rd_data),
+    .rd_load    (rb_rd_load),
+    .rd_data    (axi_wdata),
     .free_count (rb_free_count)
   );
 
