@@ -162,6 +162,13 @@ module ddp_placer
     logic [3:0]   status;
   } queue_word_t;
 
+  // a + b == c without a carry chain: every carry is known from the bits below it
+  function automatic logic sum_equals(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    logic [31:0] carry;
+    carry = {(a[30:0] & b[30:0]) | ((a[30:0] ^ b[30:0]) & ~c[30:0]), 1'b0};
+    return (a ^ b ^ c) == carry;
+  endfunction
+
   // INITIALIZATION
   logic        init_busy;
   logic [8:0]  init_index;
@@ -244,6 +251,7 @@ module ddp_placer
   // LOOKUP PIPELINE, CYCLES 7 TO 10
   logic [3:0]   accept_status_next;
   logic [39:0]  entry_buffer;
+  logic [39:0]  host_sum;
   logic         lookup;
   logic         lookup_inst_hit;
 
@@ -365,7 +373,7 @@ module ddp_placer
 
     s9_conn <= s8_conn;
     s9_change <= s8_change;
-    s9_host <= entry_buffer + {8'd0, s8_offset};
+    s9_host <= host_sum;
     s9_task <= s8_ttt[8:0];
     s9_dropped <= s8_dropped || install_hits_s8;
     s9_restore_valid <= s8_restore_valid;
@@ -564,10 +572,11 @@ module ddp_placer
   logic [31:0]  end_push_addr;
   logic         end_pop;
   logic [ENDQ_DEPTH-1:0] snoop_match;
+  logic [ENDQ_DEPTH-1:0] snoop_hit;
   logic         snoop_select;
-  logic [31:0]  snoop_expected;
-  logic         snoop_entry_ok;
-  logic         snoop_complete;
+  logic [31:0]  snoop_expected [ENDQ_DEPTH];
+  logic [ENDQ_DEPTH-1:0] snoop_entry_ok;
+  logic [ENDQ_DEPTH-1:0] snoop_complete;
   logic         completion_push;
   logic         completion_room;
   logic         end_drained;
@@ -578,10 +587,17 @@ module ddp_placer
     end
   end
 
+  // Completion is found by comparing end addresses, which keeps the subtraction off the checks.
   assign snoop_select = !snoop_match[0];
-  assign snoop_expected = eq_value[snoop_select] - entry_lo[31:0];
-  assign snoop_entry_ok = entry_lo[62] && (entry_lo[61:56] == eq_conn[snoop_select]);
-  assign snoop_complete = snoop_entry_ok && (snoop_expected == entry_hi[31:0]);
+
+  always_comb begin
+    for (int i = 0; i < ENDQ_DEPTH; i++) begin
+      snoop_hit[i] = snoop_match[i] && (snoop_select == i[0]);
+      snoop_expected[i] = eq_value[i] - entry_lo[31:0];
+      snoop_entry_ok[i] = entry_lo[62] && (entry_lo[61:56] == eq_conn[i]);
+      snoop_complete[i] = snoop_entry_ok[i] && sum_equals(entry_lo[31:0], entry_hi[31:0], eq_value[i]);
+    end
+  end
 
   assign end_read_request = eq_valid[0] && !eq_have[0] && !eq_read_sent[0];
   assign end_read_index = eq_task[0];
@@ -616,10 +632,10 @@ module ddp_placer
       no_write_n = eq_no_write;
       complete_n = eq_complete;
       for (int i = 0; i < ENDQ_DEPTH; i++) begin
-        if (snoop_match[i] && (snoop_select == i[0])) begin
+        if (snoop_hit[i]) begin
           have_n[i] = 1'b1;
-          complete_n[i] = snoop_complete;
-          no_write_n[i] = no_write_n[i] || !snoop_entry_ok;
+          complete_n[i] = snoop_complete[i];
+          no_write_n[i] = no_write_n[i] || !snoop_entry_ok[i];
         end
         if (inst_fresh && eq_valid[i] && (eq_task[i] == inst_index)) begin
           no_write_n[i] = 1'b1;
@@ -673,8 +689,8 @@ module ddp_placer
       task_n[i] = eq_task[i];
       conn_n[i] = eq_conn[i];
       value_n[i] = eq_value[i];
-      if (snoop_match[i] && (snoop_select == i[0])) begin
-        value_n[i] = snoop_expected;
+      if (snoop_hit[i]) begin
+        value_n[i] = snoop_expected[i];
       end
     end
     if (end_pop) begin
@@ -704,9 +720,9 @@ module ddp_placer
   logic [15:0]  entry_tag;
   logic [5:0]   entry_conn;
   logic [31:0]  entry_desired;
-  logic [31:0]  entry_expected;
+  logic         offset_ok;
   logic         update_hit;
-  logic [31:0]  update_expected;
+  logic         update_offset_ok;
   logic         update_complete;
   logic [1:0]   error_conn_valid;
   logic [5:0]   error_conn [2];
@@ -715,20 +731,24 @@ module ddp_placer
   assign check_index = s8_ttt[8:0];
   assign end_offset = {1'b0, s8_offset} + {9'd0, s8_dsl};
 
+  // A pending update is compared as an expected offset once read, else as an end address
+  // against the host address of this header, which the same read gives.
+  assign host_sum = entry_buffer + {8'd0, s8_offset};
+
   always_comb begin
     update_hit = 1'b0;
-    update_expected = '0;
+    update_offset_ok = 1'b0;
     update_complete = 1'b0;
     for (int i = 0; i < ENDQ_DEPTH; i++) begin
       if (eq_valid[i] && (eq_task[i] == check_index) && !eq_no_write[i]) begin
         if (eq_have[i]) begin
           update_hit = 1'b1;
-          update_expected = eq_value[i];
+          update_offset_ok = (s8_offset == eq_value[i]);
           update_complete = eq_complete[i];
-        end else if (snoop_match[i] && (snoop_select == i[0]) && snoop_entry_ok) begin
+        end else if (snoop_hit[i] && snoop_entry_ok[i]) begin
           update_hit = 1'b1;
-          update_expected = snoop_expected;
-          update_complete = snoop_complete;
+          update_offset_ok = sum_equals(entry_lo[31:0], s8_offset, eq_value[i]);
+          update_complete = snoop_complete[i];
         end
       end
     end
@@ -740,13 +760,13 @@ module ddp_placer
       entry_tag = inst_lo[55:40];
       entry_conn = inst_lo[61:56];
       entry_desired = inst_hi[31:0];
-      entry_expected = inst_hi[63:32];
+      offset_ok = (s8_offset == inst_hi[63:32]);
     end else begin
       entry_ok_valid = entry_lo[62] && !(update_hit && update_complete);
       entry_tag = entry_lo[55:40];
       entry_conn = entry_lo[61:56];
       entry_desired = entry_hi[31:0];
-      entry_expected = update_hit ? update_expected : entry_hi[63:32];
+      offset_ok = update_hit ? update_offset_ok : (s8_offset == entry_hi[63:32]);
     end
   end
 
@@ -767,7 +787,7 @@ module ddp_placer
       accept_status_next = ST_STALE_TAG;
     end else if (entry_conn != s8_conn) begin
       accept_status_next = ST_WRONG_CONN;
-    end else if (s8_offset != entry_expected) begin
+    end else if (!offset_ok) begin
       accept_status_next = ST_OFFSET;
     end else if (end_offset > {1'b0, entry_desired}) begin
       accept_status_next = ST_BOUNDS;
@@ -1063,6 +1083,9 @@ module ddp_placer
   logic [3:0]   ob_lo;
   logic [4:0]   ob_beats;
   logic [35:0]  next_line;
+  logic [27:0]  page_before;
+  logic [8:0]   low_first;
+  logic [8:0]   low_second;
   logic [4:0]   beats_first;
   logic         close_first;
   logic         push_first;
@@ -1076,7 +1099,10 @@ module ddp_placer
   logic [39:0]  addr_first;
   logic [39:0]  addr_second;
 
+  // Start lines count back from the next line. A burst stays inside one 4 KB page, so only
+  // the low eight bits are subtracted and the page is taken one lower on a borrow.
   assign next_line = stream_addr[39:4];
+  assign page_before = next_line[35:8] - 28'd1;
 
   always_comb begin
     beats_first = (ob_valid ? ob_beats : 5'd0) + 5'd1;
@@ -1087,7 +1113,8 @@ module ddp_placer
     burst_first.hi = 4'd15;
     burst_first.task_index = stream_task;
     burst_first.conn = stream_conn;
-    addr_first = {next_line - {31'd0, beats_first}, burst_first.lo};
+    low_first = {1'b0, next_line[7:0]} - {4'd0, beats_first};
+    addr_first = {low_first[8] ? page_before : next_line[35:8], low_first[7:0], burst_first.lo};
 
     open_between = wb_valid ? !close_first : ob_valid;
     beats_between = wb_valid ? beats_first : ob_beats;
@@ -1100,7 +1127,8 @@ module ddp_placer
     burst_second.hi = rb_flush_en ? stream_addr[3:0] - 4'd1 : 4'd15;
     burst_second.task_index = stream_task;
     burst_second.conn = stream_conn;
-    addr_second = {next_line - {31'd0, beats_second} + {35'd0, rb_flush_en}, burst_second.lo};
+    low_second = {1'b0, next_line[7:0]} - {4'd0, open_between ? beats_between : 5'd0};
+    addr_second = {low_second[8] ? page_before : next_line[35:8], low_second[7:0], burst_second.lo};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1315,7 +1343,8 @@ module ddp_placer
   end
 
   // COMPLETION WAIT
-  // A completion waits for the responses of every burst in the list when it was queued.
+  // A completion waits for the responses of every burst in the list when it was queued. A
+  // burst of its own task can not close in that cycle, because the task has left the aligner.
   logic [2:0]   cq_used;
   logic [8:0]   cq_task [CPLQ_DEPTH];
   logic [5:0]   cq_conn [CPLQ_DEPTH];
@@ -1325,7 +1354,7 @@ module ddp_placer
   logic [4:0]   bursts_before;
 
   assign completion_room = (cq_used != 3'(CPLQ_DEPTH));
-  assign bursts_before = bl_used + {3'd0, push_count} - {4'd0, b_done};
+  assign bursts_before = bl_used - {4'd0, b_done};
 
   assign end_drained = !(st_valid && (stream_task == eq_task[0]) && (hb_valid || wb_valid || ob_valid));
 
@@ -1437,8 +1466,9 @@ module ddp_placer
       .gclk    (fwq_clk)
     );
 
+    // The data select uses the registered fill only, so fwq_ready reaches just the clock gates.
     always_ff @(posedge fwq_clk) begin
-      if (load_in) begin
+      if ((fwq_used == 4'(e)) || (fwq_used == 4'(e + 1))) begin
         entry_q <= fwq_in;
       end else begin
         entry_q <= fwq_entry[(e + 1) % FWQ_DEPTH];
