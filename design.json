@@ -51,9 +51,18 @@
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=checks",
+      "+test=short_pdus",
+      "+test=interleave",
+      "+test=misaligned",
+      "+test=backpressure",
+      "+test=collide",
+      "+test=resets",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",
