@@ -52,7 +52,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=checks",
