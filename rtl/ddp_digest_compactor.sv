@@ -92,8 +92,17 @@ module ddp_digest_compactor
     return next;
   endfunction
 
-  // Inverse of four zero bytes, bit by bit
-  function automatic logic [31:0] crc_unshift4(input logic [31:0] crc);
+  // Serial forms, used only to build the constant matrices below
+  function automatic logic [31:0] crc_serial(input logic [159:0] data, input int lanes);
+    logic [31:0] crc;
+    crc = 32'd0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      crc = crc_byte(crc, data[8*lane +: 8]);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc_unshift4_serial(input logic [31:0] crc);
     logic [31:0] prev;
     prev = crc;
     for (int b = 0; b < 32; b++) begin
@@ -111,21 +120,63 @@ module ddp_digest_compactor
     return next;
   endfunction
 
+  // CRC MATRICES
+  // Each CRC bit is the parity of the input bits under its mask, so synthesis builds balanced XOR trees.
+  function automatic logic [31:0][159:0] tree_masks(input int lanes);
+    logic [31:0][159:0] masks;
+    logic [159:0] unit;
+    logic [31:0] column;
+    masks = '0;
+    for (int k = 0; k < 8 * lanes; k++) begin
+      unit = 160'd0;
+      unit[k] = 1'b1;
+      column = crc_serial(unit, lanes);
+      for (int j = 0; j < 32; j++) begin
+        masks[j][k] = column[j];
+      end
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [31:0][31:0] unshift4_masks();
+    logic [31:0][31:0] masks;
+    logic [31:0] column;
+    masks = '0;
+    for (int k = 0; k < 32; k++) begin
+      column = crc_unshift4_serial(32'd1 << k);
+      for (int j = 0; j < 32; j++) begin
+        masks[j][k] = column[j];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][159:0] TREE16_MASK = tree_masks(16);
+  localparam logic [31:0][159:0] TREE20_MASK = tree_masks(20);
+  localparam logic [31:0][31:0] UNSHIFT4_MASK = unshift4_masks();
+
+  // Inverse of four zero bytes
+  function automatic logic [31:0] crc_unshift4(input logic [31:0] crc);
+    logic [31:0] prev;
+    for (int j = 0; j < 32; j++) begin
+      prev[j] = ^(crc & UNSHIFT4_MASK[j]);
+    end
+    return prev;
+  endfunction
+
   // Zero-initialized trees: leading zero lanes cost nothing, so every tree is aligned to lane 15.
   function automatic logic [31:0] crc_tree16(input logic [127:0] data);
     logic [31:0] crc;
-    crc = 32'd0;
-    for (int lane = 0; lane < 16; lane++) begin
-      crc = crc_byte(crc, data[8*lane +: 8]);
+    for (int j = 0; j < 32; j++) begin
+      crc[j] = ^(data & TREE16_MASK[j][127:0]);
     end
     return crc;
   endfunction
 
   function automatic logic [31:0] crc_tree20(input logic [159:0] data);
     logic [31:0] crc;
-    crc = 32'd0;
-    for (int lane = 0; lane < 20; lane++) begin
-      crc = crc_byte(crc, data[8*lane +: 8]);
+    for (int j = 0; j < 32; j++) begin
+      crc[j] = ^(data & TREE20_MASK[j]);
     end
     return crc;
   endfunction
