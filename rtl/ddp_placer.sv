@@ -45,7 +45,9 @@ module ddp_placer
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [127:0] pl_data,
   input  logic [4:0]   pl_count,
-  input  logic         pl_piece_start,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         pl_piece_start,    // a new cursor marks the start instead
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         qw_valid,
   input  logic [5:0]   qw_conn,
   input  logic [127:0] qw_data,
@@ -130,8 +132,8 @@ module ddp_placer
   localparam int RB_WINDOW = 10;          // the same to the rotation buffer write
   localparam int BURSTS = 16;
   localparam int BURST_RESERVE = 7;
-  localparam int AWQ_DEPTH = 4;
-  localparam int AWQ_RESERVE = 3;
+  localparam int AWQ_DEPTH = 8;
+  localparam int AWQ_RESERVE = 4;
   localparam int ERRQ_DEPTH = 2;
   localparam int ENDQ_DEPTH = 2;
   localparam int CPLQ_DEPTH = 4;
@@ -974,6 +976,7 @@ module ddp_placer
   logic         st_valid;
   logic         hb_valid;
   logic         hb_first;
+  logic         fresh;
   logic [3:0]   hb_lo;
   logic         align_clk;
 
@@ -1007,16 +1010,24 @@ module ddp_placer
   assign merge = continues && hb_valid;
   assign cur_data = (merge ? rb_flush_data : 128'd0) | rotated[127:0];
   assign cur_lo = merge ? hb_lo : lane;
-  assign cur_first = (merge && hb_first) || pl_piece_start;
+  assign cur_first = (merge && hb_first) || (placing && fresh);
   assign cur_complete = placing && (end_lane >= 5'd16);
   assign has_upper = placing && (end_lane > 5'd16);
   assign rb_flush_en = flush_old && hb_valid;
 
+  // The first beat of a new cursor closes its burst at once, so its AW leaves early. Pieces
+  // that continue the cursor of the word before add to the open burst.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       st_valid <= 1'b0;
       hb_valid <= 1'b0;
+      fresh <= 1'b0;
     end else begin
+      if (reload) begin
+        fresh <= 1'b1;
+      end else if (placing) begin
+        fresh <= 1'b0;
+      end
       if (placing) begin
         st_valid <= 1'b1;
         hb_valid <= !cur_complete || has_upper;
@@ -1192,10 +1203,10 @@ module ddp_placer
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < AWQ_DEPTH; e++) begin
-      if (push_first && (bl_wr[1:0] == 2'(e))) begin
+      if (push_first && (bl_wr[2:0] == 3'(e))) begin
         aw_line[e] <= addr_first[39:4];
       end
-      if (push_second && (bl_second[1:0] == 2'(e))) begin
+      if (push_second && (bl_second[2:0] == 3'(e))) begin
         aw_line[e] <= addr_second[39:4];
       end
     end
@@ -1215,7 +1226,7 @@ module ddp_placer
       if (aw_from_list) begin
         bl_aw <= bl_aw + 5'd1;
         axi_awvalid <= 1'b1;
-        axi_awaddr <= {aw_line[bl_aw[1:0]], bursts[bl_aw[3:0]].lo};
+        axi_awaddr <= {aw_line[bl_aw[2:0]], bursts[bl_aw[3:0]].lo};
         axi_awlen <= {4'd0, bursts[bl_aw[3:0]].len};
       end else if (aw_take && (push_count != 2'd0)) begin
         bl_aw <= bl_aw + 5'd1;
