@@ -118,7 +118,7 @@ AXI4 write master
      - in, in, out
      - write response channel
 
-Fields that never change are not ports. The integrator ties them as follows: AWSIZE 4 (16 bytes), AWBURST INCR, AWID and BID 0, AWLOCK 0, AWCACHE 0011, AWPROT 000, AWQOS 0, AWREGION 0. Every burst starts at ``axi_awaddr`` with its low four bits cleared in the beat address sense of AXI (the first beat's strobes select the bytes), has at most 16 beats, and never crosses a 4 KB line. W beats follow AW order. A burst only covers bytes that are already held in the rotation buffer, so W never waits on the receive stream once its AW has been sent. ``axi_bready`` is high whenever the engine is out of reset and initialized.
+Fields that never change are not ports. The integrator ties them as follows: AWSIZE 4 (16 bytes), AWBURST INCR, AWID and BID 0, AWLOCK 0, AWCACHE 0011, AWPROT 000, AWQOS 0, AWREGION 0. Every burst starts at ``axi_awaddr`` with its low four bits cleared in the beat address sense of AXI (the first beat's strobes select the bytes), has at most 16 beats, and never crosses a 4 KB line. W beats follow AW order. A burst only covers bytes that are already held in the rotation buffer, so W never waits on the receive stream once its AW has been sent. ``axi_bready`` is high whenever the engine is out of reset and initialized, except while a write error record waits for room on the completion stream, so that no error is lost.
 
 Firmware queue
 ~~~~~~~~~~~~~~

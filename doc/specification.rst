@@ -155,7 +155,7 @@ Input stalls for one rule that bounds this: a word of another connection than th
      - placer (written through the delineator)
      - 9
      - 9
-     - 5, only where the restored section is data of an accepted Data-Out
+     - 5, only where the restored section is the data, padding or data digest of an accepted Data-Out
      - 3
 
 The intake needs no history: it writes the leaving connection back in cycle 3 of the change word, a slot that the four-cycle rule keeps free of reads, and any later read of that connection comes after the write. The ``u_ctx_pdu`` word of a leaving connection is written once, at cycle 9 of its last word, from the fields of the three owners, so the header digest result and the accept flag are in the same write as the section (see the review table, case B4). A consumer at cycle ``c`` of a segment that starts at word ``s`` sees a state that became final at cycle ``f`` of the last word ``p`` of the same connection's previous segment when ``s + c >= p + f + 1``. With the four-cycle rule ``s >= p + 5``, so every row above with ``f <= c + 4`` is covered by the history alone.
@@ -165,7 +165,7 @@ A header digest error is known at the end of cycle 7. The digest compactor then 
 Header save and restore
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Raw header bytes are never saved. They reach the firmware queue as they arrive. Where a segment ends inside a header, the delineator saves the fields captured so far (``u_hdr`` entries ``8*c`` and ``8*c+1``). Where it ends inside the data of an accepted Data-Out, the placer saves its cursor (entry ``8*c+2``). Each segment start reads entries 0 and 1 of the new connection in cycles 1 and 2, and entry 2 in cycle 5 only where the restored section is data of an accepted Data-Out. A boundary therefore needs at most four ``u_hdr`` accesses: two reads and two writes (inside a header) or three reads and one write (inside data).
+Raw header bytes are never saved. They reach the firmware queue as they arrive. Where a segment ends inside a header, the delineator saves the fields captured so far (``u_hdr`` entries ``8*c`` and ``8*c+1``). Where it ends inside the data of an accepted Data-Out, the placer saves its cursor (entry ``8*c+2``). Each segment start reads entries 0 and 1 of the new connection in cycles 1 and 2, and entry 2 in cycle 5 only where the restored section is the data, padding or data digest of an accepted Data-Out. A boundary therefore needs at most four ``u_hdr`` accesses: two reads and two writes (inside a header) or three reads and one write (inside data).
 
 Memories
 --------
@@ -195,7 +195,7 @@ Memories
      - installs, initialization, ring
    * - ``u_rot0`` to ``u_rot3``
      - 2P 512x32 each
-     - port A writes, port B reads
+     - port A writes beats, port B reads them and writes a partial beat flushed by a pause
      -
 
 With a change of connection at most every four cycles, each single-port memory has at least four slots per boundary and needs at most four. Ring accesses take free slots only and never stall traffic. Installs take the task table's free slots, and ``ti_ready`` falls while an install waits. The four two-port macros form one 128-bit FIFO of 512 words (8 KB). The SRAM wrappers tie the BIST pins off and ``A_DLY``/``B_DLY`` to 1.
@@ -239,7 +239,7 @@ The engine takes one word per cycle for any mix of markers, padding and digests 
 - a change of connection less than four cycles after the previous one (segments under 64 bytes of changing connections),
 - fewer free words in the rotation buffer or the queue FIFO than words that can be in flight, because AXI or the firmware queue holds back, or because the alignment limit above has used up the rotation buffer.
 
-The queue FIFO holds 16 words in flops. Admission counts every word between the port and the FIFOs, so a word in flight always finds room.
+The queue FIFO holds 12 words in flops, its head being the output register. Admission counts the words that left the port register in the last ten cycles and reserves one zero-byte closing word, so a word in flight always finds room.
 
 Clocks, resets and test
 -----------------------

@@ -1019,7 +1019,10 @@ module ddp_delineator
   // Reads take fixed slots (cycles 2, 3 and 5 of a change word). Writes of
   // the history go first in the free slots, the cursor queue next, the ring
   // last.
-  assign cursor_read = restore & (restored_section == SEC_DATA) & restored_accepted;
+  // A segment that starts in the padding or data digest of a placed Data-Out still needs its
+  // cursor, because the task index for the expected-offset update comes with it.
+  assign cursor_read = restore & restored_accepted &
+                       ((restored_section == SEC_DATA) | (restored_section == SEC_PAD) | (restored_section == SEC_DDIGEST));
   assign hdr_traffic = fields_issue | tag_issue | cursor_read;
 
   always_comb begin
