@@ -603,7 +603,7 @@ module ddp_digest_compactor
     data8 <= data7;
     section8 <= section7;
     count8 <= count7;
-    start8 <= start7 & ~kill7;
+    start8 <= start7 & ~kill7 & ~header_error7;
     start_lane8 <= start_lane7;
     done8 <= done7 & ~kill7;
     header_ok8 <= header_ok7;
@@ -1101,6 +1101,17 @@ module ddp_digest_compactor
         rejected_run9 = 1'b0;
       end
 
+      // Undelineated bytes
+      // A restart leaves undelineated lanes only below its own lane, so they join the open run before the restart closes it.
+      if (und_any9 & ~(und_open9 & und_lane0_9)) begin
+        if (rec_open9 & und_lane0_9) begin
+          mark_end(5'd0, ST_UNDELINEATED);
+        end
+        mark_start(queue_pos(und_pos9, data_start9, cut_len9));
+        und_open9 = 1'b1;
+        rec_open9 = 1'b1;
+      end
+
       // Undelineated run closed by a restart
       if (start9 & und_open9) begin
         mark_end(queue_pos(start_pos9, data_start9, cut_len9), ST_UNDELINEATED);
@@ -1114,15 +1125,6 @@ module ddp_digest_compactor
         rejected_run9 = 1'b0;
       end
 
-      // Undelineated bytes
-      if (und_any9 & ~(und_open9 & und_lane0_9)) begin
-        if (rec_open9 & und_lane0_9) begin
-          mark_end(5'd0, ST_UNDELINEATED);
-        end
-        mark_start(queue_pos(und_pos9, data_start9, cut_len9));
-        und_open9 = 1'b1;
-        rec_open9 = 1'b1;
-      end
       if (eop9 & und_open9) begin
         mark_end(queue_count9, seq_gap9 ? ST_SEQ_GAP : ST_UNDELINEATED);
         und_open9 = 1'b0;
