@@ -1,34 +1,59 @@
-# Renders a DEF with its LEF views to a small PNG (klayout -zz -r scripts/layout_picture.py -rd def=... -rd png=...).
-import os
+# Draws a placement dump as a small PNG, standard cells coloured by unit
+# (klayout -zz -r scripts/layout_picture.py -rd dump=... -rd png=... -rd width=900).
 import pya
 
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
-lefs = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
-for master in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"):
-    lefs.append(os.path.join(sram, master + ".lef"))
+units = [
+    ("u_intake", "#1f77b4"),
+    ("u_marker_compactor", "#17becf"),
+    ("u_delineator", "#2ca02c"),
+    ("u_digest_compactor", "#ff7f0e"),
+    ("u_placer", "#d62728"),
+    ("u_rotation_buffer", "#9467bd"),
+    ("u_ring", "#8c564b"),
+]
+other_colour = "#7f7f7f"
+macro_colour = "#404040"
+keepout_size = 250.0
 
-options = pya.LoadLayoutOptions()
-lefdef = options.lefdef_config
-lefdef.lef_files = lefs
-lefdef.read_lef_with_def = False
-lefdef.produce_cell_outlines = True
-lefdef.cell_outline_layer = "OUTLINE"
+layout = pya.Layout()
+layout.dbu = 0.01
+top = layout.create_cell("placement")
+layers = {}
+for index, (name, colour) in enumerate(units + [("other", other_colour), ("macro", macro_colour), ("keepout", "#000000"), ("die", "#000000")]):
+    layers[name] = (layout.layer(index + 1, 0), colour)
+
+with open(dump) as source:
+    for line in source:
+        fields = line.strip().split(",")
+        if fields[0] == "die":
+            die_x, die_y = float(fields[1]), float(fields[2])
+            continue
+        kind, name = fields[0], fields[1]
+        box = pya.DBox(*[float(value) for value in fields[2:6]])
+        if kind == "macro":
+            key = "macro"
+        else:
+            key = next((unit for unit, _ in units if name.startswith(unit + ".") or name.startswith(unit + "/")), "other")
+        top.shapes(layers[key][0]).insert(box)
+
+top.shapes(layers["die"][0]).insert(pya.DBox(0, 0, die_x, die_y))
+top.shapes(layers["keepout"][0]).insert(pya.DBox(die_x - keepout_size, die_y - keepout_size, die_x, die_y))
 
 view = pya.LayoutView()
-view.load_layout(def_file, options, True)
-view.max_hier()
-
-# Cell outlines, the SRAMs (Metal4) and the TopMetal1 straps only, since the lower metals hide the placement.
-shown = ("OUTLINE", "Metal4", "TopMetal1")
-iterator = view.begin_layers()
-while not iterator.at_end():
-    properties = iterator.current().dup()
-    properties.visible = any(name in properties.source for name in shown)
-    view.set_layer_properties(iterator, properties)
-    iterator.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+index = view.create_layout(True)
+view.cellview(index).layout().assign(layout)
+view.cellview(index).cell_name = "placement"
+for name, (layer, colour) in layers.items():
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{layout.get_info(layer).layer}/0@1"
+    properties.fill_color = int(colour[1:], 16)
+    properties.frame_color = int(colour[1:], 16)
+    properties.dither_pattern = 0 if name not in ("keepout", "die") else (5 if name == "keepout" else 1)
+    properties.width = 1
+    view.insert_layer(view.end_layers(), properties)
+view.max_hier()
 view.zoom_fit()
-view.save_image(png, int(width), int(height))
+view.save_image(png, int(width), int(int(width) * die_y / die_x))
