@@ -1,3 +1,5 @@
 run,commit,stage reached,die (um),WNS func slow (ns),TNS (ns),hold (ns),overflow,DRC,std-cell area (mm2),note
 r01,3ada215,global placement (failed),2000 x 1333,,,,,,1.165 (synthesis without buffers),GPL-0301 utilization 185%; 72540 cells and 12373 flops at WINDOW_BYTES 32
 r02,88edcf3,detailed placement,2595 x 1730,-54.44,-34106,,,,1.49 (placed),serial CRC chain of 62 ns in the digest compactor
+r03,779c5ef,detailed placement and timing repair,2400 x 1600,-10.12,-12315,,,,1.21 (placed),every unit misses; window of the digest compactor worst; utilization 49.2%
+r04,779c5ef,detailed placement (ABC delay script),2400 x 1600,-24.56,-15441,,,,1.18 (placed),ABC_AREA 0: 50618 cells against 62610; taken
