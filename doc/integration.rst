@@ -12,11 +12,11 @@ Outline
    * - item
      - value
    * - die
-     - 2000 x 1333 um (3:2), origin at the south-west corner
+     - 2400 x 1600 um (3:2), origin at the south-west corner
    * - core
      - 20 um inside the die on every side
    * - PLL keep-out
-     - x 1750 to 2000, y 1083 to 1333: no cells, no routing and no power of the block
+     - x 2150 to 2400, y 1350 to 1600: no cells, no routing and no power of the block
    * - signal layers
      - Metal1 to Metal5
    * - block power
