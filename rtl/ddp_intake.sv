@@ -148,6 +148,12 @@ module ddp_intake
   logic         ring_wait_read;
   logic         ring_ack_read;
   logic         ring_snoop;
+  logic         ring_request;           // ring bus registered at the unit
+  logic         ring_write;
+  logic [5:0]   ring_index;
+  logic [63:0]  ring_data;
+  logic         ring_data_clk;
+  logic         ring_ack_seen;
 
   logic         init_active;
   logic [5:0]   init_index;
@@ -356,7 +362,7 @@ module ddp_intake
   // always free and the write lands before any later read of the connection.
   assign read_issue = leave & port_change;
   assign writeback_issue = stage3_valid & stage3_change & live_valid;
-  assign ring_pending = mem_req & (mem_sel == 3'd1) & init_done & ~ring_wait & ~mem_ack;
+  assign ring_pending = ring_request & init_done & ~ring_wait & ~mem_ack & ~ring_ack_seen;
   assign ring_issue = ring_pending & ~read_issue & ~writeback_issue;
 
   assign live_word = {live_expected, live_ddigest_en, live_hdigest_en, live_marker_en,
@@ -364,7 +370,7 @@ module ddp_intake
 
   always_comb begin
     sram_en = read_issue | writeback_issue | ring_issue | init_active;
-    sram_we = writeback_issue | init_active | (ring_issue & mem_we);
+    sram_we = writeback_issue | init_active | (ring_issue & ring_write);
     if (read_issue) begin
       sram_addr = port_conn;
     end else if (writeback_issue) begin
@@ -372,14 +378,14 @@ module ddp_intake
     end else if (init_active) begin
       sram_addr = init_index;
     end else begin
-      sram_addr = mem_index[5:0];
+      sram_addr = ring_index;
     end
     if (writeback_issue) begin
       sram_wdata = live_word;
     end else if (init_active) begin
       sram_wdata = 64'd0;
     end else begin
-      sram_wdata = mem_wdata;
+      sram_wdata = ring_data;
     end
   end
 
@@ -413,20 +419,42 @@ module ddp_intake
   end
 
   // RING ACCESS
-  // A read answers two cycles after it is issued, when the macro output has
-  // passed its register. Writes answer at the same distance.
+  // The ring bus is registered on entry, because the ring's registers can be
+  // placed far from the context memory. The request register still shows the
+  // answered request for one cycle after the acknowledge, so that cycle is
+  // skipped. A read answers two cycles after it is issued, when the macro
+  // output has passed its register. Writes answer at the same distance.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ring_request <= 1'b0;
+      ring_write <= 1'b0;
+      ring_index <= 6'd0;
+      ring_ack_seen <= 1'b0;
       ring_wait <= 1'b0;
       ring_wait_read <= 1'b0;
       mem_ack <= 1'b0;
       ring_ack_read <= 1'b0;
     end else begin
+      ring_request <= mem_req & (mem_sel == 3'd1);
+      ring_write <= mem_we;
+      ring_index <= mem_index[5:0];
+      ring_ack_seen <= mem_ack;
       ring_wait <= ring_issue;
-      ring_wait_read <= ring_issue & ~mem_we;
+      ring_wait_read <= ring_issue & ~ring_write;
       mem_ack <= ring_wait;
       ring_ack_read <= ring_wait_read;
     end
+  end
+
+  ddp_clock_gate u_ring_data_gate (
+    .clk     (clk),
+    .en      (mem_req),
+    .test_en (test_mode),
+    .gclk    (ring_data_clk)
+  );
+
+  always_ff @(posedge ring_data_clk) begin
+    ring_data <= mem_wdata;
   end
 
   assign mem_rdata = {64{ring_ack_read}} & context_read;
@@ -434,7 +462,7 @@ module ddp_intake
   // A ring write to the live connection also updates the live registers,
   // because the next word of that connection takes its state from them. The
   // update repeats harmlessly while the write waits for its slot.
-  assign ring_snoop = mem_req & (mem_sel == 3'd1) & mem_we & live_valid & (mem_index[5:0] == live_conn);
+  assign ring_snoop = ring_request & ring_write & ~ring_ack_seen & live_valid & (ring_index == live_conn);
 
   // CONTEXT SELECT
   always_comb begin
@@ -554,13 +582,13 @@ module ddp_intake
       live_expected <= expected_next;
       live_gap <= gap;
     end else if (ring_snoop) begin
-      live_marker_pos <= mem_wdata[18:0];
-      live_interval <= mem_wdata[34:19];
-      live_strip <= mem_wdata[38:35];
-      live_marker_en <= mem_wdata[39];
-      live_hdigest_en <= mem_wdata[40];
-      live_ddigest_en <= mem_wdata[41];
-      live_expected <= mem_wdata[63:42];
+      live_marker_pos <= ring_data[18:0];
+      live_interval <= ring_data[34:19];
+      live_strip <= ring_data[38:35];
+      live_marker_en <= ring_data[39];
+      live_hdigest_en <= ring_data[40];
+      live_ddigest_en <= ring_data[41];
+      live_expected <= ring_data[63:42];
     end
   end
 
