@@ -280,6 +280,19 @@ module ddp_delineator
   logic [4:0]   start_length_dsl;
   logic         start_dsl_nonzero;
   logic         hd_override;
+  logic [2:0]   error_section;
+  logic         error_pointer;
+  logic [6:0]   error_end;
+  logic         error_stay;
+  logic         error_later;
+  logic [6:0]   error_header_left;
+  logic [2:0]   error_next_section;
+  logic [23:0]  error_next_left;
+  logic [2:0]   chain_section;
+  logic [23:0]  chain_left;
+  logic [2:0]   chain_lane_code [16];
+  logic         tail_later;
+  logic [6:0]   tail_end;
   logic         live_unknown;
   logic [4:0]   live_first_end;
   logic [23:0]  live_countdown;
@@ -320,6 +333,8 @@ module ddp_delineator
   logic [5:0]   before_end;             // the word ends before the end of slot k
   logic         stay;                   // the word ends inside its start slot
   logic [6:1]   enter;                  // the word ends inside slot k, which starts in it
+  logic [7:0]   chain_ahs;
+  logic [23:0]  chain_dsl;
   logic [23:0]  ahs_less_count;
   logic [23:0]  dsl_less_count;
   logic [6:0]   hdigest_left;
@@ -346,10 +361,17 @@ module ddp_delineator
   // FIELD CAPTURE
   logic [15:0][7:0] word_byte;
   logic [15:0][7:0] rotate_current;
-  logic [15:0][7:0] rotate_next;
+  logic [5:0][7:0] next_byte;
+  logic [5:0]   next_pending;           // bytes of a header that started in the previous word
+  logic [3:0]   next_lane;
+  logic         pad_pending;
+  logic [7:0]   opcode_live;
+  logic [7:0]   flags_live;
+  logic [7:0]   ahs_live;
+  logic [23:0]  dsl_live;
+  logic [1:0]   pad_live;
   logic [13:0]  capture;
-  logic [13:0]  current_hit;
-  logic [13:0]  next_hit;
+  logic [5:0]   next_hit;
   logic [13:0][7:0] capture_byte;
   logic [6:0]   current_origin;
   logic [1:0]   pad_next;
@@ -527,12 +549,15 @@ module ddp_delineator
     end
   end
 
-  assign start_section = restore ? restored_section : live_section_eff;
-  assign start_left = restore ? restored_left : live_left_eff;
-  assign start_unknown = restore ? restored_unknown : (hd_live | live_unknown);
+  // The chain below runs as if no header digest error came in this cycle.
+  // The error arrives late from the digest compactor, so its outcome is
+  // formed on its own and selected at the end.
+  assign start_section = restore ? restored_section : section;
+  assign start_left = restore ? restored_left : section_left;
+  assign start_unknown = restore ? restored_unknown : live_unknown;
   assign start_countdown = restore ? restored_countdown : live_countdown;
-  assign start_pad = restore ? restored_pad : pad_bytes;
-  assign start_fields = restore ? restored_fields : {field_dsl, field_ahs, field_flags, field_opcode};
+  assign start_pad = restore ? restored_pad : pad_live;
+  assign start_fields = restore ? restored_fields : {dsl_live, ahs_live, flags_live, opcode_live};
   assign start_tag = restore ? restored_tag : {field_offset, field_ttt};
   assign start_length_ahs = restore ? restore_length_ahs : length_ahs;
   assign start_length_dsl = restore ? restore_length_dsl : length_dsl;
@@ -545,9 +570,9 @@ module ddp_delineator
   // Slots 0 to 5 follow the PDU order from the basic header to the data
   // digest, and slot 6 is the next basic header. Resynchronizing and closed
   // connections enter at slot 5 with their own code. The chain runs on the
-  // state without a marker pointer or a header digest error of this cycle.
-  // Either one leaves slot 5 as the only slot before the next header, so it
-  // replaces the slot ends at the output of the chain.
+  // state without a marker pointer. A pointer leaves slot 5 as the only slot
+  // before the next header, so it replaces the slot ends at the output of the
+  // chain.
   always_comb begin
     case (base_section)
       SEC_RESYNC,
@@ -556,12 +581,12 @@ module ddp_delineator
     endcase
   end
 
-  assign start_slot = hd_override ? 3'd5 : base_slot;
+  assign start_slot = base_slot;
   assign last_code = (start_slot == 3'd5) ? start_section : SEC_DDIGEST;
 
   assign pointer_used = mc_ptr_valid & (start_section == SEC_RESYNC) & start_unknown;
   assign effective_unknown = (start_section == SEC_CLOSED) | (start_unknown & ~pointer_used);
-  assign override = hd_override | pointer_used;
+  assign override = pointer_used;
   assign override_end = pointer_used ? pointer_first_end : BEYOND;
   assign first_end = override ? override_end : base_first_end;
 
@@ -645,8 +670,12 @@ module ddp_delineator
     enter[6] = ~before_end[5];
   end
 
-  assign ahs_less_count = {14'd0, start_fields[23:16], 2'b00} - 24'(mc_count);
-  assign dsl_less_count = start_fields[47:24] - 24'(mc_count);
+  // A header that started in the previous word cannot end in this one, so
+  // these two take the field registers without the bytes still pending.
+  assign chain_ahs = restore ? restored_fields[23:16] : field_ahs;
+  assign chain_dsl = restore ? restored_fields[47:24] : field_dsl;
+  assign ahs_less_count = {14'd0, chain_ahs, 2'b00} - 24'(mc_count);
+  assign dsl_less_count = chain_dsl - 24'(mc_count);
 
   // The short sections leave at most 48 bytes, which seven bits hold.
   assign hdigest_left = 7'd4 - 7'(mc_count) + slot_end[1];
@@ -693,28 +722,63 @@ module ddp_delineator
     end
   end
 
+  // HEADER DIGEST ERROR OUTCOME
+  // The live connection turns resynchronizing or closed at the start of the
+  // word. Only a marker pointer can end that section inside the word.
+  assign error_section = live_marker_en ? SEC_RESYNC : SEC_CLOSED;
+  assign error_pointer = mc_ptr_valid & live_marker_en;
+  assign error_end = error_pointer ? 7'(pointer_first_end) : 7'(BEYOND);
+  assign error_stay = (7'(mc_count) < error_end);
+  assign error_later = (error_end < 7'(mc_count));
+  assign error_header_left = 7'(BHS_BYTES) - 7'(mc_count) + error_end;
+
+  always_comb begin
+    if (error_stay) begin
+      error_next_section = error_section;
+      error_next_left = error_pointer ? pointer_countdown : LEFT_UNKNOWN;
+    end else if (error_end == 7'(mc_count)) begin
+      error_next_section = SEC_RESYNC;
+      error_next_left = 24'd0;
+    end else begin
+      error_next_section = SEC_BHS;
+      error_next_left = 24'(error_header_left);
+    end
+  end
+
+  assign chain_section = hd_override ? error_next_section : next_section;
+  assign chain_left = hd_override ? error_next_left : next_left;
+  assign tail_later = hd_override ? error_later : start_later;
+  assign tail_end = hd_override ? error_end : slot_end[5];
+
   // A word with a sequence gap is undelineated whole.
   always_comb begin
     if (mc_seq_gap) begin
       word_section = mc_marker_en ? SEC_RESYNC : SEC_CLOSED;
       word_left = LEFT_UNKNOWN;
     end else begin
-      word_section = next_section;
-      word_left = next_left;
+      word_section = chain_section;
+      word_left = chain_left;
     end
   end
 
   // LANE TAGS
   always_comb begin
     for (int i = 0; i < 16; i++) begin
+      case (lane_slot[i])
+        3'd5: chain_lane_code[i] = last_code;
+        3'd6: chain_lane_code[i] = SEC_BHS;
+        default: chain_lane_code[i] = lane_slot[i];
+      endcase
       if (mc_seq_gap) begin
         lane_section[3*i +: 3] = mc_marker_en ? SEC_RESYNC : SEC_CLOSED;
       end else begin
-        case (lane_slot[i])
-          3'd5: lane_section[3*i +: 3] = last_code;
-          3'd6: lane_section[3*i +: 3] = SEC_BHS;
-          default: lane_section[3*i +: 3] = lane_slot[i];
-        endcase
+        if (!hd_override) begin
+          lane_section[3*i +: 3] = chain_lane_code[i];
+        end else if (7'(i) < error_end) begin
+          lane_section[3*i +: 3] = error_section;
+        end else begin
+          lane_section[3*i +: 3] = SEC_BHS;
+        end
       end
     end
   end
@@ -722,22 +786,23 @@ module ddp_delineator
   // PDU START AND HEADER END
   assign start_at_zero = (start_section == SEC_BHS) & (start_left == BHS_BYTES) & (mc_count != 5'd0);
   assign start_later = (slot_end[5] < 7'(mc_count));
-  assign pdu_start = ~mc_seq_gap & (start_at_zero | start_later);
-  assign pdu_start_lane = start_at_zero ? 4'd0 : slot_end[5][3:0];
-  assign resync = ~mc_seq_gap & (start_section == SEC_RESYNC) & start_later;
+  assign pdu_start = ~mc_seq_gap & ((start_at_zero & ~hd_override) | tail_later);
+  assign pdu_start_lane = (start_at_zero & ~hd_override) ? 4'd0 : tail_end[3:0];
+  assign resync = ~mc_seq_gap & ((hd_override ? error_section : start_section) == SEC_RESYNC) & tail_later;
 
-  assign header_end = slot_end[2];
-  assign header_done = ~mc_seq_gap & (start_slot <= 3'd2) & (header_end != 7'd0) & (header_end <= 7'(mc_count));
+  assign header_end = hd_override ? 7'd0 : slot_end[2];
+  assign header_done = ~mc_seq_gap & ~hd_override & (start_slot <= 3'd2) & (slot_end[2] != 7'd0) & (slot_end[2] <= 7'(mc_count));
 
   // The end of slot 5 is the PDU end only where the chain runs on a PDU, so
   // it is taken beside the position update and adds nothing to its loop.
-  assign pdu_end = ~mc_seq_gap & (last_code == SEC_DDIGEST) & (slot_end[5] != 7'd0) & (slot_end[5] <= 7'(mc_count));
+  assign pdu_end = ~mc_seq_gap & ~hd_override & (last_code == SEC_DDIGEST) & (slot_end[5] != 7'd0) & (slot_end[5] <= 7'(mc_count));
 
   // FIELD CAPTURE
   // The tail of the current basic header and the head of the next one can
-  // share a word (48-byte PDUs), so each has its own rotation. The current
-  // header's byte j sits in rotate_current lane j mod 16, the next one's in
-  // rotate_next.
+  // share a word (48-byte PDUs). Bytes of the current header are captured
+  // here, with byte j in rotate_current lane j mod 16. Bytes of a header that
+  // starts in this word are taken one cycle later from the output register,
+  // because the start lane comes last out of the section chain.
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       word_byte[i] = mc_data[8*i +: 8];
@@ -747,7 +812,6 @@ module ddp_delineator
   always_comb begin
     for (int t = 0; t < 16; t++) begin
       rotate_current[t] = word_byte[4'(t) + start_left[3:0]];
-      rotate_next[t] = word_byte[4'(t) + slot_end[5][3:0]];
     end
   end
 
@@ -755,13 +819,13 @@ module ddp_delineator
 
   always_comb begin
     for (int m = 0; m < 14; m++) begin
-      current_hit[m] = ~mc_seq_gap & (start_section == SEC_BHS) & (start_left <= BHS_BYTES) &
-                       (FIELD_BYTE[m] + current_origin >= 7'd48) &
-                       (FIELD_BYTE[m] + current_origin < 7'd48 + 7'(mc_count));
-      next_hit[m] = ~mc_seq_gap & start_later & (FIELD_BYTE[m] < 7'd16) &
-                    (FIELD_BYTE[m] + slot_end[5] < 7'(mc_count));
-      capture[m] = current_hit[m] | next_hit[m];
-      capture_byte[m] = next_hit[m] ? rotate_next[FIELD_BYTE[m][3:0]] : rotate_current[FIELD_BYTE[m][3:0]];
+      capture[m] = ~mc_seq_gap & ~hd_override & (start_section == SEC_BHS) & (start_left <= BHS_BYTES) &
+                   (FIELD_BYTE[m] + current_origin >= 7'd48) &
+                   (FIELD_BYTE[m] + current_origin < 7'd48 + 7'(mc_count));
+      capture_byte[m] = rotate_current[FIELD_BYTE[m][3:0]];
+    end
+    for (int m = 0; m < 6; m++) begin
+      next_hit[m] = ~mc_seq_gap & tail_later & (FIELD_BYTE[m] + tail_end < 7'(mc_count));
     end
   end
 
@@ -790,6 +854,7 @@ module ddp_delineator
       section <= SEC_CLOSED;
       section_left <= LEFT_UNKNOWN;
       pad_bytes <= 2'd0;
+      pad_pending <= 1'b0;
     end else if (mc_valid) begin
       live_valid <= 1'b1;
       live_conn <= mc_conn;
@@ -797,10 +862,12 @@ module ddp_delineator
       section <= word_section;
       section_left <= word_left;
       pad_bytes <= pad_next;
+      pad_pending <= next_hit[5];
     end else if (ring_ctx_write & live_valid & (mem_index[5:0] == live_conn)) begin
       section <= mem_wdata[34:32];
       section_left <= mem_wdata[58:35];
       pad_bytes <= mem_wdata[60:59];
+      pad_pending <= 1'b0;
     end else if (hd_live) begin
       section <= live_section_eff;
       section_left <= live_left_eff;
@@ -821,7 +888,31 @@ module ddp_delineator
     field_dsl <= dsl_next;
     field_ttt <= ttt_next;
     field_offset <= offset_next;
+    next_lane <= tail_end[3:0];
   end
+
+  // NEXT HEADER HEAD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_pending <= 6'd0;
+    end else if (mc_valid) begin
+      next_pending <= next_hit[5:0];
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 6; m++) begin
+      next_byte[m] = dl_data[8*(next_lane + FIELD_BYTE[m][3:0]) +: 8];
+    end
+  end
+
+  assign opcode_live = next_pending[0] ? next_byte[0] : field_opcode;
+  assign flags_live = next_pending[1] ? next_byte[1] : field_flags;
+  assign ahs_live = next_pending[2] ? next_byte[2] : field_ahs;
+  assign dsl_live[23:16] = next_pending[3] ? next_byte[3] : field_dsl[23:16];
+  assign dsl_live[15:8] = next_pending[4] ? next_byte[4] : field_dsl[15:8];
+  assign dsl_live[7:0] = next_pending[5] ? next_byte[5] : field_dsl[7:0];
+  assign pad_live = pad_pending ? 2'(3'd4 - {1'b0, next_byte[5][1:0]}) : pad_bytes;
 
   // The lengths trail the fields by one cycle. A basic header ends at least
   // two words after its bytes 4 to 7, so the chain never sees a stale value.
@@ -835,9 +926,9 @@ module ddp_delineator
       length_dsl <= restore_length_dsl;
       dsl_nonzero <= restore_dsl_nonzero;
     end else begin
-      length_ahs <= (field_ahs >= 8'd5) ? BEYOND : {field_ahs[2:0], 2'b00};
-      length_dsl <= (field_dsl >= 24'(BEYOND)) ? BEYOND : field_dsl[4:0];
-      dsl_nonzero <= (field_dsl != 24'd0);
+      length_ahs <= (ahs_live >= 8'd5) ? BEYOND : {ahs_live[2:0], 2'b00};
+      length_dsl <= (dsl_live >= 24'(BEYOND)) ? BEYOND : dsl_live[4:0];
+      dsl_nonzero <= (dsl_live != 24'd0);
     end
   end
 
@@ -925,9 +1016,9 @@ module ddp_delineator
 
       always_ff @(posedge history_clk[e]) begin
         conn <= live_conn;
-        pad <= pad_bytes;
+        pad <= pad_live;
         marker_en <= live_marker_en;
-        fields <= {field_dsl, field_ahs, field_flags, field_opcode};
+        fields <= {dsl_live, ahs_live, flags_live, opcode_live};
         tag <= {field_offset, field_ttt};
       end
 
@@ -1229,7 +1320,7 @@ module ddp_delineator
     dl_header_done <= header_done;
     dl_header_lane <= 4'(header_end - 7'd1);
     dl_end <= pdu_end;
-    dl_end_lane <= 4'(slot_end[5] - 7'd1);
+    dl_end_lane <= 4'(tail_end - 7'd1);
     dl_opcode <= start_fields[5:0];
     dl_dsl <= start_fields[47:24];
     dl_ttt <= start_tag[31:0];
@@ -1240,7 +1331,7 @@ module ddp_delineator
     dl_ddigest_en <= mc_ddigest_en;
     dl_marker_en <= mc_marker_en;
     dl_resync_lane_valid <= resync;
-    dl_resync_lane <= slot_end[5][3:0];
+    dl_resync_lane <= tail_end[3:0];
     dl_restore_valid <= restore;
     dl_restore_crc <= restored_crc;
     dl_restore_accepted <= restored_accepted;
