@@ -62,7 +62,8 @@ check-floorplan: $(FLOW_BUILD)/5_place.odb
 # The check must reject a copy of the placed database with u_hdr moved off the plan.
 check-floorplan-bad: $(FLOW_BUILD)/5_place.odb
 	ODB=$(FLOW_BUILD)/5_place.odb BAD_ODB=$(FLOW_BUILD)/bad_macro.odb $(OPENROAD) tests/cases/move_macro.tcl
-	ODB=$(FLOW_BUILD)/bad_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/bad_macro.log; test $$? -ne 0
+	if ODB=$(FLOW_BUILD)/bad_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/bad_macro.log; then \
+	  echo "the floorplan check passed a moved macro"; exit 1; fi
 	grep -q '^FAIL macro u_hdr' $(FLOW_BUILD)/bad_macro.log
 	grep -q '^PASS macro u_ctx_pdu' $(FLOW_BUILD)/bad_macro.log
 
@@ -82,7 +83,7 @@ VERILATOR_MODELS = +define+FUNCTIONAL \
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module lemongrass_ddp $(VERILATOR_MODELS) $(RTL_FILES) 2>&1 \
 	  | grep -v 'sg13g2_stdcell.v\|libs.ref' | tee build/lint.log
-	! grep -q '^%Error' build/lint.log
+	if grep -q '^%Error' build/lint.log; then exit 1; fi
 
 bench:
 	signoff run signoff/lemongrass_ddp.toml --only lock,design,bench --out build/signoff/bench
