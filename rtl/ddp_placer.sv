@@ -252,7 +252,6 @@ module ddp_placer
 
   // LOOKUP PIPELINE, CYCLES 7 TO 10
   logic [3:0]   accept_status_next;
-  logic [39:0]  entry_buffer;
   logic [39:0]  host_sum;
   logic         lookup;
   logic         lookup_inst_hit;
@@ -277,8 +276,7 @@ module ddp_placer
   logic [24:0]  s8_ttt;
   logic         s8_ttt_reserved;
   logic [31:0]  s8_offset;
-  logic [23:0]  s8_dsl;
-  logic [32:0]  end_offset;
+  logic [32:0]  s8_end_offset;
   logic         s8_seq_gap;
   logic         s8_inst_hit;
   logic         s8_dropped;
@@ -367,7 +365,7 @@ module ddp_placer
     s8_ttt <= s7_ttt;
     s8_ttt_reserved <= s7_ttt_reserved;
     s8_offset <= s7_offset;
-    s8_dsl <= s7_dsl;
+    s8_end_offset <= {1'b0, s7_offset} + {9'd0, s7_dsl};
     s8_seq_gap <= s7_seq_gap;
     s8_inst_hit <= s7_inst_hit;
     s8_dropped <= install_hits_s7;
@@ -543,14 +541,20 @@ module ddp_placer
     entry_index <= read_q_index;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      entry_lo <= lo_rdata;
-      entry_hi <= hi_rdata;
-    end
-  end
+  // The entry registers take the macro outputs with no select in front.
+  logic entry_clk;
 
-  assign entry_buffer = s8_inst_hit ? inst_lo[39:0] : entry_lo[39:0];
+  ddp_clock_gate u_entry_gate (
+    .clk     (clk),
+    .en      (read_q),
+    .test_en (test_mode),
+    .gclk    (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_lo <= lo_rdata;
+    entry_hi <= hi_rdata;
+  end
 
   // END UPDATE QUEUE
   // A placed Data-Out that ended with a good data digest reads its task entry again, because
@@ -719,10 +723,10 @@ module ddp_placer
   // TASK CHECKS, CYCLE 8
   logic [8:0]   check_index;
   logic         entry_ok_valid;
-  logic [15:0]  entry_tag;
-  logic [5:0]   entry_conn;
-  logic [31:0]  entry_desired;
+  logic         tag_ok;
+  logic         conn_ok;
   logic         offset_ok;
+  logic         bounds_ok;
   logic         update_hit;
   logic         update_offset_ok;
   logic         update_complete;
@@ -731,11 +735,16 @@ module ddp_placer
   logic         undelineated;
 
   assign check_index = s8_ttt[8:0];
-  assign end_offset = {1'b0, s8_offset} + {9'd0, s8_dsl};
 
   // A pending update is compared as an expected offset once read, else as an end address
-  // against the host address of this header, which the same read gives.
-  assign host_sum = entry_buffer + {8'd0, s8_offset};
+  // against the host address of this header, which the same read gives. Both buffer
+  // addresses are summed, so the install bypass selects after the adders.
+  logic [39:0]  host_sum_entry;
+  logic [39:0]  host_sum_install;
+
+  assign host_sum_entry = entry_lo[39:0] + {8'd0, s8_offset};
+  assign host_sum_install = inst_lo[39:0] + {8'd0, s8_offset};
+  assign host_sum = s8_inst_hit ? host_sum_install : host_sum_entry;
 
   always_comb begin
     update_hit = 1'b0;
@@ -756,19 +765,20 @@ module ddp_placer
     end
   end
 
+  // The entry and the install bypass are checked side by side and the results selected.
   always_comb begin
     if (s8_inst_hit) begin
       entry_ok_valid = inst_lo[62];
-      entry_tag = inst_lo[55:40];
-      entry_conn = inst_lo[61:56];
-      entry_desired = inst_hi[31:0];
+      tag_ok = (inst_lo[55:40] == s8_ttt[24:9]);
+      conn_ok = (inst_lo[61:56] == s8_conn);
       offset_ok = (s8_offset == inst_hi[63:32]);
+      bounds_ok = (s8_end_offset <= {1'b0, inst_hi[31:0]});
     end else begin
       entry_ok_valid = entry_lo[62] && !(update_hit && update_complete);
-      entry_tag = entry_lo[55:40];
-      entry_conn = entry_lo[61:56];
-      entry_desired = entry_hi[31:0];
+      tag_ok = (entry_lo[55:40] == s8_ttt[24:9]);
+      conn_ok = (entry_lo[61:56] == s8_conn);
       offset_ok = update_hit ? update_offset_ok : (s8_offset == entry_hi[63:32]);
+      bounds_ok = (s8_end_offset <= {1'b0, entry_hi[31:0]});
     end
   end
 
@@ -785,13 +795,13 @@ module ddp_placer
       accept_status_next = ST_OK;
     end else if (s8_ttt_reserved || !entry_ok_valid) begin
       accept_status_next = ST_TTT_MISS;
-    end else if (entry_tag != s8_ttt[24:9]) begin
+    end else if (!tag_ok) begin
       accept_status_next = ST_STALE_TAG;
-    end else if (entry_conn != s8_conn) begin
+    end else if (!conn_ok) begin
       accept_status_next = ST_WRONG_CONN;
     end else if (!offset_ok) begin
       accept_status_next = ST_OFFSET;
-    end else if (end_offset > {1'b0, entry_desired}) begin
+    end else if (!bounds_ok) begin
       accept_status_next = ST_BOUNDS;
     end else begin
       accept_status_next = ST_PLACED;
@@ -836,9 +846,12 @@ module ddp_placer
   logic         reload;
   logic         placing;
   logic         hist_push;
+  logic [35:0]  live_line_next;
   logic [39:0]  stream_addr;
   logic [8:0]   stream_task;
   logic [5:0]   stream_conn;
+  logic [3:0]   lane;
+  logic [4:0]   end_lane;
 
   always_comb begin
     hist_hit = 1'b0;
@@ -876,6 +889,11 @@ module ddp_placer
     end
   end
 
+  // The line after the live cursor is ready before the byte count arrives.
+  assign live_line_next = live.addr[39:4] + 36'd1;
+  assign lane = live.addr[3:0];
+  assign end_lane = {1'b0, lane} + pl_count;
+
   always_comb begin
     base = live;
     if (s10_hdone && !s10_accept) begin
@@ -887,12 +905,13 @@ module ddp_placer
       next.dropped = 1'b1;
     end
     if (placing) begin
-      next.addr = base.addr + {35'd0, pl_count};
+      next.addr = {end_lane[4] ? live_line_next : base.addr[39:4], end_lane[3:0]};
     end
     if (s10_end) begin
       next.open = 1'b0;
     end
   end
+
 
   assign install_hits_s10 = inst_fresh && s10_accept && (live.task_index == inst_index);
 
@@ -970,21 +989,21 @@ module ddp_placer
   // WRITE ALIGNER, CYCLE 10
   // A partial beat is held until the next word shows whether the same stream continues at
   // the next address, so back-to-back segments of one Data-Out share beats. Complete beats
-  // go to port A through the write register. A held beat that does not continue is written
-  // at once from its own register through port B, and the W side gives up its read slot.
-  // The held beat's line and last lane follow from the stream's next address.
+  // go to port A through the write register. A held beat that does not continue moves to
+  // the flush register and is written through port B in the next cycle, ahead of the port A
+  // beat of that cycle, so no placed byte count reaches the macro pins.
   logic         st_valid;
   logic         hb_valid;
   logic         hb_first;
   logic         fresh;
+  logic [127:0] hb_data;
   logic [3:0]   hb_lo;
   logic         align_clk;
 
-  logic [3:0]   lane;
   logic [15:0]  count_mask;
   logic [127:0] data_masked;
   logic [255:0] rotated;
-  logic [4:0]   end_lane;
+  logic [35:0]  base_line;
   logic         continues;
   logic         flush_old;
   logic         merge;
@@ -994,9 +1013,8 @@ module ddp_placer
   logic         cur_complete;
   logic         has_upper;
 
-  assign lane = base.addr[3:0];
   assign count_mask = 16'hFFFF >> (5'd16 - pl_count);
-  assign end_lane = {1'b0, lane} + pl_count;
+  assign base_line = live.addr[39:4];
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -1008,12 +1026,11 @@ module ddp_placer
   assign continues = placing && st_valid && !s10_reload;
   assign flush_old = st_valid && !continues;
   assign merge = continues && hb_valid;
-  assign cur_data = (merge ? rb_flush_data : 128'd0) | rotated[127:0];
+  assign cur_data = (merge ? hb_data : 128'd0) | rotated[127:0];
   assign cur_lo = merge ? hb_lo : lane;
   assign cur_first = (merge && hb_first) || (placing && fresh);
-  assign cur_complete = placing && (end_lane >= 5'd16);
-  assign has_upper = placing && (end_lane > 5'd16);
-  assign rb_flush_en = flush_old && hb_valid;
+  assign cur_complete = placing && end_lane[4];
+  assign has_upper = placing && end_lane[4] && (end_lane[3:0] != 4'd0);
 
   // The first beat of a new cursor closes its burst at once, so its AW leaves early. Pieces
   // that continue the cursor of the word before add to the open burst.
@@ -1047,20 +1064,67 @@ module ddp_placer
 
   always_ff @(posedge align_clk) begin
     if (cur_complete) begin
-      rb_flush_data <= rotated[255:128];
+      hb_data <= rotated[255:128];
       hb_first <= 1'b0;
       hb_lo <= 4'd0;
     end else begin
-      rb_flush_data <= cur_data;
+      hb_data <= cur_data;
       hb_first <= cur_first;
       hb_lo <= cur_lo;
     end
+  end
+
+  // FLUSH REGISTER
+  // A stream that ends closes its open burst one cycle later, with or without a beat. A held
+  // beat lies on the line of the stream's next address and ends just below it.
+  logic         fl_end;
+  logic         fl_beat;
+  logic         fl_flush;
+  logic [3:0]   fl_lo;
+  logic [3:0]   fl_hi;
+  logic [35:0]  fl_line;
+  logic [8:0]   fl_task;
+  logic [5:0]   fl_conn;
+  logic         flush_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fl_end <= 1'b0;
+      rb_flush_en <= 1'b0;
+    end else begin
+      fl_end <= flush_old;
+      rb_flush_en <= flush_old && hb_valid;
+    end
+  end
+
+  ddp_clock_gate u_flush_gate (
+    .clk     (clk),
+    .en      (flush_old),
+    .test_en (test_mode),
+    .gclk    (flush_clk)
+  );
+
+  // The builder keeps its own beat flag, apart from the port B enable at the macros.
+  assign fl_flush = fl_end && fl_beat;
+
+  always_ff @(posedge flush_clk) begin
+    rb_flush_data <= hb_data;
+    fl_beat <= hb_valid;
+    fl_lo <= hb_lo;
+    fl_hi <= stream_addr[3:0] - 4'd1;
+    fl_line <= stream_addr[39:4];
+    fl_task <= stream_task;
+    fl_conn <= stream_conn;
   end
 
   // WRITE REGISTER
   logic         wb_valid;
   logic         wb_close;
   logic [3:0]   wb_lo;
+  logic [35:0]  wb_line;
+  logic         wb_page_end;              // last line of a 4 KB page
+  logic [8:0]   wb_task;
+  logic [5:0]   wb_conn;
   logic         wb_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1084,73 +1148,78 @@ module ddp_placer
     rb_wr_data <= cur_data;
     wb_close <= cur_first;
     wb_lo <= cur_lo;
+    wb_line <= base_line;
+    wb_page_end <= (base_line[7:0] == 8'hFF);
+    wb_task <= base.task_index;
+    wb_conn <= s10_conn;
   end
 
   // BURST BUILDER
-  // Each cycle takes the complete beat written through port A, then the beat flushed through
-  // port B, so two bursts can close at once. Beats of the open burst belong to the stream in
-  // the aligner, and a burst's first line is counted back from the stream's next address.
+  // Each cycle first closes the burst of a stream that ended, with its flushed beat, then
+  // takes the complete beat of the write register, so two bursts can close at once. Every
+  // beat carries its line, so a burst starts at the line of its first beat.
+  // The open burst keeps its length and its beat count, so no adder sits before the list.
   logic         ob_valid;
   logic [3:0]   ob_lo;
-  logic [4:0]   ob_beats;
-  logic [35:0]  next_line;
-  logic [27:0]  page_before;
-  logic [8:0]   low_first;
-  logic [8:0]   low_second;
-  logic [4:0]   beats_first;
-  logic         close_first;
+  logic [3:0]   ob_len;
+  logic [3:0]   ob_beats;
+  logic         ob_full;
+  logic [35:0]  ob_line;
+  logic [8:0]   ob_task;
   logic         push_first;
   logic         open_between;
-  logic [4:0]   beats_between;
-  logic [3:0]   lo_between;
-  logic [4:0]   beats_second;
+  logic         close_second;
   logic         push_second;
   burst_t       burst_first;
   burst_t       burst_second;
+  logic [35:0]  line_first;
+  logic [35:0]  line_second;
   logic [39:0]  addr_first;
   logic [39:0]  addr_second;
 
-  // Start lines count back from the next line. A burst stays inside one 4 KB page, so only
-  // the low eight bits are subtracted and the page is taken one lower on a borrow.
-  assign next_line = stream_addr[39:4];
-  assign page_before = next_line[35:8] - 28'd1;
-
   always_comb begin
-    beats_first = (ob_valid ? ob_beats : 5'd0) + 5'd1;
-    close_first = wb_close || (beats_first == 5'd16) || (stream_addr[11:4] == 8'd0);
-    push_first = wb_valid && close_first;
-    burst_first.lo = ob_valid ? ob_lo : wb_lo;
-    burst_first.len = 4'(beats_first - 5'd1);
-    burst_first.hi = 4'd15;
-    burst_first.task_index = stream_task;
-    burst_first.conn = stream_conn;
-    low_first = {1'b0, next_line[7:0]} - {4'd0, beats_first};
-    addr_first = {low_first[8] ? page_before : next_line[35:8], low_first[7:0], burst_first.lo};
+    push_first = fl_end && (ob_valid || fl_beat);
+    burst_first.lo = ob_valid ? ob_lo : fl_lo;
+    burst_first.len = !ob_valid ? 4'd0 : (fl_beat ? ob_beats : ob_len);
+    burst_first.hi = fl_beat ? fl_hi : 4'd15;
+    burst_first.task_index = fl_task;
+    burst_first.conn = fl_conn;
+    line_first = ob_valid ? ob_line : fl_line;
+    addr_first = {line_first, burst_first.lo};
 
-    open_between = wb_valid ? !close_first : ob_valid;
-    beats_between = wb_valid ? beats_first : ob_beats;
-    lo_between = (wb_valid && !ob_valid) ? wb_lo : ob_lo;
-
-    beats_second = (open_between ? beats_between : 5'd0) + {4'd0, rb_flush_en};
-    push_second = flush_old && (rb_flush_en || open_between);
-    burst_second.lo = open_between ? lo_between : hb_lo;
-    burst_second.len = 4'(beats_second - 5'd1);
-    burst_second.hi = rb_flush_en ? stream_addr[3:0] - 4'd1 : 4'd15;
-    burst_second.task_index = stream_task;
-    burst_second.conn = stream_conn;
-    low_second = {1'b0, next_line[7:0]} - {4'd0, open_between ? beats_between : 5'd0};
-    addr_second = {low_second[8] ? page_before : next_line[35:8], low_second[7:0], burst_second.lo};
+    open_between = ob_valid && !fl_end;
+    close_second = wb_close || (open_between && ob_full) || wb_page_end;
+    push_second = wb_valid && close_second;
+    burst_second.lo = open_between ? ob_lo : wb_lo;
+    burst_second.len = open_between ? ob_beats : 4'd0;
+    burst_second.hi = 4'd15;
+    burst_second.task_index = wb_task;
+    burst_second.conn = wb_conn;
+    line_second = open_between ? ob_line : wb_line;
+    addr_second = {line_second, burst_second.lo};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ob_valid <= 1'b0;
+      ob_len <= '0;
       ob_beats <= '0;
-      ob_lo <= '0;
+      ob_full <= 1'b0;
+    end else if (wb_valid) begin
+      ob_valid <= !close_second;
+      ob_len <= burst_second.len;
+      ob_beats <= burst_second.len + 4'd1;
+      ob_full <= (burst_second.len == 4'd14);
     end else begin
-      ob_valid <= open_between && !flush_old;
-      ob_beats <= beats_between;
-      ob_lo <= lo_between;
+      ob_valid <= open_between;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_valid && !open_between) begin
+      ob_lo <= wb_lo;
+      ob_line <= wb_line;
+      ob_task <= wb_task;
     end
   end
 
@@ -1258,7 +1327,7 @@ module ddp_placer
   assign issue_last = (w_beat == bursts[bl_w[3:0]].len);
   assign w_take = !axi_wvalid || axi_wready;
   assign rb_rd_load = held && w_take;
-  assign w_issue = (bl_w != bl_aw) && (!held || w_take) && !rb_flush_en;
+  assign w_issue = (bl_w != bl_aw) && (!held || w_take) && !fl_flush;
   assign held_strb = (held_first ? (16'hFFFF << bursts[held_burst].lo) : 16'hFFFF) & (held_last ? (16'hFFFF >> (4'd15 - bursts[held_burst].hi)) : 16'hFFFF);
   assign rb_rd_en = w_issue;
 
@@ -1367,13 +1436,42 @@ module ddp_placer
   assign completion_room = (cq_used != 3'(CPLQ_DEPTH));
   assign bursts_before = bl_used - {4'd0, b_done};
 
-  assign end_drained = !(st_valid && (stream_task == eq_task[0]) && (hb_valid || wb_valid || ob_valid));
+  // The drain test is registered. A new head of the end queue waits one cycle for its own test.
+  logic         head_beats;
+  logic         drained_q;
+  logic         head_new;
+
+  assign head_beats = (hb_valid && (stream_task == eq_task[0]))
+    || (fl_end && (fl_task == eq_task[0]))
+    || (wb_valid && (wb_task == eq_task[0]))
+    || (ob_valid && (ob_task == eq_task[0]));
+  assign end_drained = drained_q && !head_new;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drained_q <= 1'b0;
+      head_new <= 1'b0;
+    end else begin
+      drained_q <= !head_beats;
+      head_new <= end_pop || (end_push && !eq_valid[0]);
+    end
+  end
+
+  // The fill is also kept one-hot, so the write position needs no decoder.
+  logic [2:0]   cq_used_next;
+  logic [CPLQ_DEPTH:0] cq_at;
+
+  assign cq_used_next = cq_used + {2'd0, completion_push} - {2'd0, cq_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cq_used <= '0;
+      cq_at <= (CPLQ_DEPTH + 1)'(1);
     end else begin
-      cq_used <= cq_used + {2'd0, completion_push} - {2'd0, cq_pop};
+      cq_used <= cq_used_next;
+      for (int i = 0; i <= CPLQ_DEPTH; i++) begin
+        cq_at[i] <= (cq_used_next == 3'(i));
+      end
     end
   end
 
@@ -1382,7 +1480,6 @@ module ddp_placer
     logic [5:0]  conn_n [CPLQ_DEPTH];
     logic [31:0] length_n [CPLQ_DEPTH];
     logic [4:0]  wait_n [CPLQ_DEPTH];
-    logic [2:0]  slot;
     for (int i = 0; i < CPLQ_DEPTH; i++) begin
       task_n[i] = cq_task[i];
       conn_n[i] = cq_conn[i];
@@ -1392,7 +1489,6 @@ module ddp_placer
         wait_n[i] = wait_n[i] - 5'd1;
       end
     end
-    slot = cq_used;
     if (cq_pop) begin
       for (int i = 0; i < CPLQ_DEPTH - 1; i++) begin
         task_n[i] = task_n[i + 1];
@@ -1400,13 +1496,14 @@ module ddp_placer
         length_n[i] = length_n[i + 1];
         wait_n[i] = wait_n[i + 1];
       end
-      slot = slot - 3'd1;
     end
-    if (completion_push) begin
-      task_n[slot[1:0]] = eq_task[0];
-      conn_n[slot[1:0]] = eq_conn[0];
-      length_n[slot[1:0]] = eq_value[0];
-      wait_n[slot[1:0]] = bursts_before;
+    for (int i = 0; i < CPLQ_DEPTH; i++) begin
+      if (completion_push && (cq_pop ? cq_at[i + 1] : cq_at[i])) begin
+        task_n[i] = eq_task[0];
+        conn_n[i] = eq_conn[0];
+        length_n[i] = eq_value[0];
+        wait_n[i] = bursts_before;
+      end
     end
     cq_task <= task_n;
     cq_conn <= conn_n;
@@ -1451,6 +1548,7 @@ module ddp_placer
   logic [3:0]   fwq_used_next;
   logic [3:0]   fwq_slot;
   logic         fwq_pop;
+  logic [FWQ_DEPTH-1:0] fwq_take_in;      // entry e loads the input word, else its neighbour
 
   assign fwq_in = {qw_data, qw_conn, qw_count, qw_start, qw_start_lane, qw_end, qw_status};
   assign fwq_pop = fwq_valid && fwq_ready;
@@ -1477,9 +1575,9 @@ module ddp_placer
       .gclk    (fwq_clk)
     );
 
-    // The data select uses the registered fill only, so fwq_ready reaches just the clock gates.
+    // The data select is a register of its own, so fwq_ready reaches just the clock gates.
     always_ff @(posedge fwq_clk) begin
-      if ((fwq_used == 4'(e)) || (fwq_used == 4'(e + 1))) begin
+      if (fwq_take_in[e]) begin
         entry_q <= fwq_in;
       end else begin
         entry_q <= fwq_entry[(e + 1) % FWQ_DEPTH];
@@ -1493,9 +1591,13 @@ module ddp_placer
     if (!rst_n) begin
       fwq_used <= '0;
       fwq_valid <= 1'b0;
+      fwq_take_in <= FWQ_DEPTH'(1);
     end else begin
       fwq_used <= fwq_used_next;
       fwq_valid <= (fwq_used_next != 4'd0);
+      for (int e = 0; e < FWQ_DEPTH; e++) begin
+        fwq_take_in[e] <= (fwq_used_next == 4'(e)) || (fwq_used_next == 4'(e + 1));
+      end
     end
   end
 

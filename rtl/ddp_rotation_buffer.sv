@@ -9,7 +9,7 @@ module ddp_rotation_buffer
   // WRITE SIDE
   input  logic         wr_en,             // register in the placer
   input  logic [127:0] wr_data,           // register in the placer
-  input  logic         flush_en,          // never with rd_en
+  input  logic         flush_en,          // register in the placer, never with rd_en
   input  logic [127:0] flush_data,        // register in the placer
 
   // READ SIDE
@@ -22,10 +22,12 @@ module ddp_rotation_buffer
 );
 
   // POINTERS
-  // A flushed beat follows the port A beat of the same cycle.
+  // A flushed beat closes the stream before the one that wrote the port A beat of the same
+  // cycle, so it takes the lower address.
   logic [8:0]   wr_ptr;
   logic [8:0]   wr_ptr_plus;
   logic [8:0]   rd_ptr;
+  logic [8:0]   a_addr;
   logic [8:0]   b_addr;
   logic [9:0]   used;
   logic [9:0]   used_next;
@@ -56,7 +58,8 @@ module ddp_rotation_buffer
     end
   end
 
-  assign b_addr = !flush_en ? rd_ptr : (wr_en ? wr_ptr_plus : wr_ptr);
+  assign a_addr = flush_en ? wr_ptr_plus : wr_ptr;
+  assign b_addr = flush_en ? wr_ptr : rd_ptr;
 
   // FILL COUNT
   assign used_next = used + {9'd0, wr_en} + {9'd0, flush_en} - {9'd0, rd_en};
@@ -76,7 +79,7 @@ module ddp_rotation_buffer
     .clk     (clk),
     .a_en    (wr_en),
     .a_we    (1'b1),
-    .a_addr  (wr_ptr),
+    .a_addr  (a_addr),
     .a_wdata (wr_data[31:0]),
     .a_wmask ({32{1'b1}}),
     .a_rdata (write_port_rdata[31:0]),
@@ -92,7 +95,7 @@ module ddp_rotation_buffer
     .clk     (clk),
     .a_en    (wr_en),
     .a_we    (1'b1),
-    .a_addr  (wr_ptr),
+    .a_addr  (a_addr),
     .a_wdata (wr_data[63:32]),
     .a_wmask ({32{1'b1}}),
     .a_rdata (write_port_rdata[63:32]),
@@ -108,7 +111,7 @@ module ddp_rotation_buffer
     .clk     (clk),
     .a_en    (wr_en),
     .a_we    (1'b1),
-    .a_addr  (wr_ptr),
+    .a_addr  (a_addr),
     .a_wdata (wr_data[95:64]),
     .a_wmask ({32{1'b1}}),
     .a_rdata (write_port_rdata[95:64]),
@@ -124,7 +127,7 @@ module ddp_rotation_buffer
     .clk     (clk),
     .a_en    (wr_en),
     .a_we    (1'b1),
-    .a_addr  (wr_ptr),
+    .a_addr  (a_addr),
     .a_wdata (wr_data[127:96]),
     .a_wmask ({32{1'b1}}),
     .a_rdata (write_port_rdata[127:96]),
