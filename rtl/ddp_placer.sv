@@ -252,7 +252,8 @@ module ddp_placer
 
   // LOOKUP PIPELINE, CYCLES 7 TO 10
   logic [3:0]   accept_status_next;
-  logic [39:0]  host_sum;
+  logic [32:0]  host_low;
+  logic [7:0]   host_buffer_high;
   logic         lookup;
   logic         lookup_inst_hit;
 
@@ -287,6 +288,9 @@ module ddp_placer
   logic         s9_change;
   logic         s9_hdone;
   logic         s9_accept;
+  logic [31:0]  s9_host_low;
+  logic         s9_host_carry;
+  logic [7:0]   s9_host_high;
   logic [39:0]  s9_host;
   logic [8:0]   s9_task;
   logic         s9_dropped;
@@ -373,7 +377,9 @@ module ddp_placer
 
     s9_conn <= s8_conn;
     s9_change <= s8_change;
-    s9_host <= host_sum;
+    s9_host_low <= host_low[31:0];
+    s9_host_carry <= host_low[32];
+    s9_host_high <= host_buffer_high;
     s9_task <= s8_ttt[8:0];
     s9_dropped <= s8_dropped || install_hits_s8;
     s9_restore_valid <= s8_restore_valid;
@@ -737,14 +743,13 @@ module ddp_placer
   assign check_index = s8_ttt[8:0];
 
   // A pending update is compared as an expected offset once read, else as an end address
-  // against the host address of this header, which the same read gives. Both buffer
-  // addresses are summed, so the install bypass selects after the adders.
-  logic [39:0]  host_sum_entry;
-  logic [39:0]  host_sum_install;
+  // against the host address of this header, which the same read gives. The carry into the
+  // upper eight bits of the host address is added in cycle 9.
+  logic [31:0]  host_buffer_low;
 
-  assign host_sum_entry = entry_lo[39:0] + {8'd0, s8_offset};
-  assign host_sum_install = inst_lo[39:0] + {8'd0, s8_offset};
-  assign host_sum = s8_inst_hit ? host_sum_install : host_sum_entry;
+  assign host_buffer_low = s8_inst_hit ? inst_lo[31:0] : entry_lo[31:0];
+  assign host_buffer_high = s8_inst_hit ? inst_lo[39:32] : entry_lo[39:32];
+  assign host_low = {1'b0, host_buffer_low} + {1'b0, s8_offset};
 
   always_comb begin
     update_hit = 1'b0;
@@ -876,6 +881,8 @@ module ddp_placer
       restore_pick.dropped = 1'b1;
     end
   end
+
+  assign s9_host = {s9_host_high + {7'd0, s9_host_carry}, s9_host_low};
 
   // A change or an accepted header loads the live cursor at the end of cycle 9, when the
   // word before it has left the live cursor for the history or has no further use for it.
@@ -1233,7 +1240,6 @@ module ddp_placer
   logic [4:0]   bl_b;
   logic [4:0]   bl_used;
   logic [4:0]   aw_pending;
-  logic [3:0]   bl_second;
   logic [1:0]   push_count;
   logic         aw_take;
   logic         aw_from_list;
@@ -1241,7 +1247,6 @@ module ddp_placer
   logic         b_error;
 
   assign push_count = {1'b0, push_first} + {1'b0, push_second};
-  assign bl_second = push_first ? bl_wr[3:0] + 4'd1 : bl_wr[3:0];
   assign bl_used = bl_wr - bl_b;
   assign aw_pending = bl_wr - bl_aw;
   assign aw_take = !axi_awvalid || axi_awready;
@@ -1254,7 +1259,7 @@ module ddp_placer
     burst_t entry_q;
 
     assign load_first = push_first && (bl_wr[3:0] == 4'(e));
-    assign load_second = push_second && (bl_second == 4'(e));
+    assign load_second = push_second && (bl_wr[3:0] == (push_first ? 4'(e - 1) : 4'(e)));
 
     ddp_clock_gate u_burst_gate (
       .clk     (clk),
@@ -1275,7 +1280,7 @@ module ddp_placer
       if (push_first && (bl_wr[2:0] == 3'(e))) begin
         aw_line[e] <= addr_first[39:4];
       end
-      if (push_second && (bl_second[2:0] == 3'(e))) begin
+      if (push_second && (bl_wr[2:0] == (push_first ? 3'(e - 1) : 3'(e)))) begin
         aw_line[e] <= addr_second[39:4];
       end
     end
