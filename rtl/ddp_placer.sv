@@ -1287,6 +1287,10 @@ module ddp_placer
   end
 
   // The first burst of a piece goes to AW straight from the builder.
+  logic [4:0]   bl_aw_next;
+
+  assign bl_aw_next = bl_aw + {4'd0, aw_take && ((aw_pending != 5'd0) || (push_count != 2'd0))};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bl_wr <= '0;
@@ -1297,13 +1301,12 @@ module ddp_placer
       axi_awlen <= '0;
     end else begin
       bl_wr <= bl_wr + {3'd0, push_count};
+      bl_aw <= bl_aw_next;
       if (aw_from_list) begin
-        bl_aw <= bl_aw + 5'd1;
         axi_awvalid <= 1'b1;
         axi_awaddr <= {aw_line[bl_aw[2:0]], bursts[bl_aw[3:0]].lo};
         axi_awlen <= {4'd0, bursts[bl_aw[3:0]].len};
       end else if (aw_take && (push_count != 2'd0)) begin
-        bl_aw <= bl_aw + 5'd1;
         axi_awvalid <= 1'b1;
         axi_awaddr <= push_first ? addr_first : addr_second;
         axi_awlen <= {4'd0, push_first ? burst_first.len : burst_second.len};
@@ -1328,26 +1331,31 @@ module ddp_placer
   logic         held_last;
   logic [15:0]  held_strb;
   logic         issue_last;
+  logic [4:0]   bl_w_next;
+  logic         w_avail;                  // a burst has been sent on AW and not yet read
 
   assign issue_last = (w_beat == bursts[bl_w[3:0]].len);
   assign w_take = !axi_wvalid || axi_wready;
   assign rb_rd_load = held && w_take;
-  assign w_issue = (bl_w != bl_aw) && (!held || w_take) && !fl_flush;
+  assign w_issue = w_avail && (!held || w_take) && !fl_flush;
+  assign bl_w_next = bl_w + {4'd0, w_issue && issue_last};
   assign held_strb = (held_first ? (16'hFFFF << bursts[held_burst].lo) : 16'hFFFF) & (held_last ? (16'hFFFF >> (4'd15 - bursts[held_burst].hi)) : 16'hFFFF);
   assign rb_rd_en = w_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bl_w <= '0;
+      w_avail <= 1'b0;
       w_beat <= '0;
       held <= 1'b0;
       axi_wvalid <= 1'b0;
       axi_wstrb <= '0;
       axi_wlast <= 1'b0;
     end else begin
+      bl_w <= bl_w_next;
+      w_avail <= (bl_w_next != bl_aw_next);
       if (w_issue) begin
         if (issue_last) begin
-          bl_w <= bl_w + 5'd1;
           w_beat <= '0;
         end else begin
           w_beat <= w_beat + 4'd1;
