@@ -557,6 +557,51 @@ module ddp_digest_compactor
     hd_error_conn <= conn7;
   end
 
+  // CYCLE 7 KEPT POSITIONS
+  // Positions are counted without this word's header digest result, which can only turn the lanes after the digest
+  // into undelineated bytes. Cycle 8 applies it to the few positions it touches.
+  logic [15:0] und7;
+  logic [15:0] keep7;
+  logic [15:0] data_lane7;
+  logic [4:0]  kept_before7 [17];
+  logic [4:0]  data_count7;
+  logic [3:0]  data_first7;
+  logic        und_any7;
+  logic [3:0]  und_first7;
+  logic [4:0]  after_header7;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      und7[i] = seq_gap7 | kill7 | (section7[3*i +: 3] >= 3'(SEC_RESYNC));
+      keep7[i] = (5'(i) < count7)
+               & (und7[i] | (section7[3*i +: 3] == 3'(SEC_BHS))
+                          | (section7[3*i +: 3] == 3'(SEC_AHS))
+                          | (section7[3*i +: 3] == 3'(SEC_DATA)));
+      data_lane7[i] = (5'(i) < count7) & ~und7[i] & (section7[3*i +: 3] == 3'(SEC_DATA));
+    end
+    kept_before7[0] = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      kept_before7[i+1] = kept_before7[i] + {4'd0, keep7[i]};
+    end
+    data_count7 = popcount16(data_lane7);
+    data_first7 = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (data_lane7[i]) begin
+        data_first7 = 4'(i);
+      end
+    end
+    und_any7 = 1'b0;
+    und_first7 = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (und7[i] & (5'(i) < count7)) begin
+        und_any7 = 1'b1;
+        und_first7 = 4'(i);
+      end
+    end
+  end
+
+  assign after_header7 = 5'(header_lane7) + 5'd1;
+
   // CYCLE 8 REGISTERS
   logic         valid8;
   logic [5:0]   conn8;
@@ -567,7 +612,6 @@ module ddp_digest_compactor
   logic [47:0]  section8;
   logic [4:0]   count8;
   logic         start8;
-  logic [3:0]   start_lane8;
   logic         done8;
   logic         header_ok8;
   logic         header_error8;
@@ -578,12 +622,25 @@ module ddp_digest_compactor
   logic         data_out8;
   logic         data_end8;
   logic         data_end_new8;
-  logic [4:0]   data_end_after8;
   logic         data_end_ok8;
   logic         restore8;
   logic         restore_accepted8;
   logic         restore_open8;
   logic         restore_rejected8;
+  logic [4:0]   kept_base8;
+  logic [4:0]   kept_error8;
+  logic [4:0]   header_end8;
+  logic [4:0]   start_pos8;
+  logic [4:0]   data_start8;
+  logic [4:0]   data_base8;
+  logic         data_tail8;
+  logic         data_new_base8;
+  logic         data_lane0_8;
+  logic [4:0]   data_end_pos8;
+  logic         und_base8;
+  logic [4:0]   und_pos_base8;
+  logic         und_lane0_base8;
+  logic         error_und8;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -604,7 +661,6 @@ module ddp_digest_compactor
     section8 <= section7;
     count8 <= count7;
     start8 <= start7 & ~kill7 & ~header_error7;
-    start_lane8 <= start_lane7;
     done8 <= done7 & ~kill7;
     header_ok8 <= header_ok7;
     header_error8 <= header_error7;
@@ -615,74 +671,65 @@ module ddp_digest_compactor
     data_out8 <= data_out7;
     data_end8 <= data_end7;
     data_end_new8 <= ~end0_7;
-    data_end_after8 <= end_after7;
     data_end_ok8 <= data_end_ok7;
     restore8 <= restore7;
     restore_accepted8 <= restore_accepted7;
     restore_open8 <= restore_open7;
     restore_rejected8 <= restore_rejected7;
+    kept_base8 <= kept_before7[16];
+    kept_error8 <= kept_before7[after_header7] + count7 - after_header7;
+    header_end8 <= kept_before7[after_header7];
+    start_pos8 <= kept_before7[{1'b0, start_lane7}];
+    data_start8 <= kept_before7[{1'b0, data_first7}];
+    data_base8 <= data_count7;
+    data_tail8 <= (kept_before7[{1'b0, data_first7}] + data_count7) == kept_before7[16];
+    data_new_base8 <= data_first7 > header_lane7;
+    data_lane0_8 <= data_lane7[0];
+    data_end_pos8 <= kept_before7[end_after7];
+    und_base8 <= und_any7;
+    und_pos_base8 <= kept_before7[{1'b0, und_first7}];
+    und_lane0_base8 <= und_any7 & (und_first7 == 4'd0);
+    error_und8 <= after_header7 < count7;
   end
 
-  // CYCLE 8 LANE CLASSES
-  logic [15:0] keep8;
-  logic [15:0] und8;
-  logic [15:0] data_lane8;
-  logic [2:0]  section8_lane [16];
+  // CYCLE 8 HEADER DIGEST RESULT
+  // A failed header leaves no data lanes, and its lanes after the digest start an undelineated run.
+  logic [4:0] kept_count8;
+  logic [4:0] data_count8;
+  logic       data_new8;
+  logic       und_any8;
+  logic [4:0] und_pos8;
+  logic       und_lane0_8;
+
+  assign kept_count8 = header_error8 ? kept_error8 : kept_base8;
+  assign data_count8 = header_error8 ? 5'd0 : data_base8;
+  assign data_new8 = done8 & ~header_error8 & data_new_base8;
+  assign und_any8 = und_base8 | (header_error8 & error_und8);
+  assign und_pos8 = und_base8 ? und_pos_base8 : header_end8;
+  assign und_lane0_8 = und_lane0_base8;
+
+  // CYCLE 8 PAD AND DIGEST REMOVAL
+  // Each kept byte moves down by its count of removed lanes below it, one bit per stage, lowest bit first.
+  logic [15:0]  keep8;
+  logic [4:0]   kept_before8 [17];
+  logic [7:0]   pack_byte [5][16];
+  logic         pack_keep [5][16];
+  logic [3:0]   pack_shift [5][16];
+  logic [127:0] packed8;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      section8_lane[i] = section8[3*i +: 3];
-      und8[i] = seq_gap8 | kill8 | (section8_lane[i] >= 3'(SEC_RESYNC))
-              | (header_error8 & (4'(i) > header_lane8));
       keep8[i] = (5'(i) < count8)
-               & (und8[i] | (section8_lane[i] == 3'(SEC_BHS))
-                          | (section8_lane[i] == 3'(SEC_AHS))
-                          | (section8_lane[i] == 3'(SEC_DATA)));
-      data_lane8[i] = (5'(i) < count8) & ~und8[i] & (section8_lane[i] == 3'(SEC_DATA));
+               & (seq_gap8 | kill8 | (section8[3*i +: 3] >= 3'(SEC_RESYNC))
+                  | (header_error8 & (4'(i) > header_lane8))
+                  | (section8[3*i +: 3] == 3'(SEC_BHS))
+                  | (section8[3*i +: 3] == 3'(SEC_AHS))
+                  | (section8[3*i +: 3] == 3'(SEC_DATA)));
     end
-  end
-
-  // CYCLE 8 KEPT POSITIONS
-  logic [4:0] kept_before8 [17];
-  logic [4:0] kept_count8;
-  logic [4:0] data_count8;
-  logic [3:0] data_first8;
-  logic       data_new8;
-  logic       und_any8;
-  logic [3:0] und_first8;
-
-  always_comb begin
     kept_before8[0] = 5'd0;
     for (int i = 0; i < 16; i++) begin
       kept_before8[i+1] = kept_before8[i] + {4'd0, keep8[i]};
     end
-    kept_count8 = kept_before8[16];
-    data_count8 = popcount16(data_lane8);
-    data_first8 = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (data_lane8[i]) begin
-        data_first8 = 4'(i);
-      end
-    end
-    und_any8 = 1'b0;
-    und_first8 = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (und8[i] & (5'(i) < count8)) begin
-        und_any8 = 1'b1;
-        und_first8 = 4'(i);
-      end
-    end
-    data_new8 = done8 & (data_first8 > header_lane8);
-  end
-
-  // CYCLE 8 PAD AND DIGEST REMOVAL
-  // Each kept byte moves down by its count of removed lanes below it, one bit per stage, lowest bit first.
-  logic [7:0] pack_byte [5][16];
-  logic       pack_keep [5][16];
-  logic [3:0] pack_shift [5][16];
-  logic [127:0] packed8;
-
-  always_comb begin
     for (int i = 0; i < 16; i++) begin
       pack_byte[0][i] = data8[8*i +: 8];
       pack_keep[0][i] = keep8[i];
@@ -706,7 +753,7 @@ module ddp_digest_compactor
     end
   end
 
-  // CYCLE 9 RECORD CONTEXT
+  // RECORD CONTEXT
   logic       valid9;
   logic [5:0] conn9;
   logic       accepted_live;
@@ -730,29 +777,54 @@ module ddp_digest_compactor
   logic       hist_und9 [2];
   logic [3:0] hist_age9 [2];
 
-  // CYCLE 8 DATA-OUT END
-  logic       hit0_8;
-  logic       hit1_8;
-  logic       accepted8;
-  logic       pdu_end8;
+  // CYCLE 8 CONTEXT SELECT
+  // The word in cycle 9 is the previous word of the same connection unless this one is a change. No history entry is
+  // pushed between cycles 8 and 9 of a change word, and an entry that reaches age 15 by cycle 9 is stale.
+  logic hit0_8;
+  logic hit1_8;
+  logic accepted_src8;
+  logic open_src8;
+  logic rejected_src8;
+  logic und_src8;
+  logic paused_src8;
 
   assign hit0_8 = hist_valid9[0] & (hist_conn9[0] == conn8);
   assign hit1_8 = hist_valid9[1] & (hist_conn9[1] == conn8);
 
   always_comb begin
+    accepted_src8 = restore8 & restore_accepted8;
+    open_src8 = restore8 & restore_open8;
+    rejected_src8 = restore8 & restore_rejected8;
+    und_src8 = 1'b0;
+    paused_src8 = 1'b1;
     if (!change8) begin
-      accepted8 = valid9 ? accepted_next9 : accepted_live;
-    end else if (hit0_8 & (hist_age9[0] != 4'd15)) begin
-      accepted8 = hist_accepted9[0];
-    end else if (hit1_8 & (hist_age9[1] != 4'd15)) begin
-      accepted8 = hist_accepted9[1];
-    end else begin
-      accepted8 = restore8 & restore_accepted8;
+      accepted_src8 = valid9 ? accepted_next9 : accepted_live;
+      open_src8 = valid9 ? open_next9 : open_live;
+      rejected_src8 = valid9 ? rejected_next9 : rejected_live;
+      und_src8 = valid9 ? und_next9 : und_live;
+      paused_src8 = valid9 ? paused_next9 : paused_live;
+    end else if (hit0_8) begin
+      if (hist_age9[0] < 4'd14) begin
+        accepted_src8 = hist_accepted9[0];
+        open_src8 = hist_open9[0];
+        rejected_src8 = hist_rejected9[0];
+      end
+      und_src8 = hist_und9[0];
+    end else if (hit1_8) begin
+      if (hist_age9[1] < 4'd14) begin
+        accepted_src8 = hist_accepted9[1];
+        open_src8 = hist_open9[1];
+        rejected_src8 = hist_rejected9[1];
+      end
+      und_src8 = hist_und9[1];
     end
   end
 
+  // CYCLE 8 DATA-OUT END
   // A Data-Out whose header completes in this word is reported before its decision, and the placer qualifies it.
-  assign pdu_end8 = valid8 & ((data_end8 & (data_end_new8 ? data_out8 : accepted8))
+  logic pdu_end8;
+
+  assign pdu_end8 = valid8 & ((data_end8 & (data_end_new8 ? data_out8 : accepted_src8))
                             | (done8 & header_ok8 & dsl_zero8 & data_out8));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -785,185 +857,58 @@ module ddp_digest_compactor
     wb_rejected <= valid9 ? rejected_next9 : rejected_live;
   end
 
-  // CYCLE 9 REGISTERS
-  logic         change9;
-  logic         sop9;
-  logic         eop9;
-  logic [127:0] packed9;
-  logic [4:0]   kept_count9;
-  logic [4:0]   data_count9;
-  logic [4:0]   data_start9;
-  logic         data_new9;
-  logic         data_tail9;
-  logic         start9;
-  logic [4:0]   start_pos9;
-  logic         done9;
-  logic         header_ok9;
-  logic         header_error9;
-  logic [4:0]   header_end9;
-  logic         dsl_zero9;
-  logic         data_out9;
-  logic         kill9;
-  logic         seq_gap9;
-  logic         data_end9;
-  logic         data_end_new9;
-  logic [4:0]   data_end_pos9;
-  logic         data_end_ok9;
-  logic         und_any9;
-  logic [4:0]   und_pos9;
-  logic         und_lane0_9;
-  logic         restore9;
-  logic         restore_accepted9;
-  logic         restore_open9;
-  logic         restore_rejected9;
+  // CYCLE 8 RECORD EVENTS
+  // The events are formed for both outcomes of a header completed in this word, placed (variant 1) or not (variant 0),
+  // and cycle 9 picks one with the accept decision. A failed Data-Out header takes its status from the decision, so
+  // variant 0 carries ST_FROM_ACCEPT in its place. Ends are marked after a byte (or at the head of the unit), starts
+  // before a byte.
+  localparam logic [3:0] ST_FROM_ACCEPT = 4'd15;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid9 <= 1'b0;
-    end else begin
-      valid9 <= valid8;
-    end
-  end
+  logic        ev_head_end;
+  logic [3:0]  ev_head_status;
+  logic        ev_head_extra;
+  logic [15:0] ev_start;
+  logic [15:0] ev_end;
+  logic [3:0]  ev_status [16];
+  logic [15:0] ev_extra;
 
-  // The data run reaches the last lane when no kept lane follows it.
-  always_ff @(posedge clk) begin
-    conn9 <= conn8;
-    change9 <= change8;
-    sop9 <= sop8;
-    eop9 <= eop8;
-    packed9 <= packed8;
-    kept_count9 <= kept_count8;
-    data_count9 <= data_count8;
-    data_start9 <= kept_before8[{1'b0, data_first8}];
-    data_new9 <= data_new8;
-    data_tail9 <= (kept_before8[{1'b0, data_first8}] + data_count8) == kept_count8;
-    start9 <= start8;
-    start_pos9 <= kept_before8[{1'b0, start_lane8}];
-    done9 <= done8;
-    header_ok9 <= header_ok8;
-    header_error9 <= header_error8;
-    header_end9 <= kept_before8[5'(header_lane8) + 5'd1];
-    dsl_zero9 <= dsl_zero8;
-    data_out9 <= data_out8;
-    kill9 <= kill8;
-    seq_gap9 <= seq_gap8;
-    data_end9 <= data_end8;
-    data_end_new9 <= data_end_new8;
-    data_end_pos9 <= kept_before8[data_end_after8];
-    data_end_ok9 <= data_end_ok8;
-    und_any9 <= und_any8;
-    und_pos9 <= kept_before8[{1'b0, und_first8}];
-    und_lane0_9 <= und_any8 & (und_first8 == 4'd0);
-    restore9 <= restore8;
-    restore_accepted9 <= restore_accepted8;
-    restore_open9 <= restore_open8;
-    restore_rejected9 <= restore_rejected8;
-  end
+  logic        var_head_end8 [2];
+  logic [3:0]  var_head_status8 [2];
+  logic        var_head_extra8 [2];
+  logic [15:0] var_start8 [2];
+  logic [15:0] var_end8 [2];
+  logic [3:0]  var_status8 [2][16];
+  logic [15:0] var_extra8 [2];
+  logic [4:0]  var_count8 [2];
+  logic        var_placed8 [2];
+  logic        var_accepted8 [2];
+  logic        var_open8 [2];
+  logic        var_rejected8 [2];
+  logic        var_und8 [2];
 
-  // Lookahead on the word then in cycle 8
-  logic next_same_now;
-  logic next_data_now;
-
-  assign next_same_now = valid8 & ~change8;
-  assign next_data_now = next_same_now & data_lane8[0];
-
-  // CYCLE 9 CONTEXT SELECT
-  logic hit0_9;
-  logic hit1_9;
-  logic fresh0_9;
-  logic fresh1_9;
-  logic accepted_src;
-  logic open_src;
-  logic rejected_src;
-  logic und_src;
-  logic paused_src;
-
-  assign hit0_9 = hist_valid9[0] & (hist_conn9[0] == conn9);
-  assign hit1_9 = hist_valid9[1] & (hist_conn9[1] == conn9);
-  assign fresh0_9 = hist_age9[0] != 4'd15;
-  assign fresh1_9 = hist_age9[1] != 4'd15;
-
-  always_comb begin
-    accepted_src = restore9 & restore_accepted9;
-    open_src = restore9 & restore_open9;
-    rejected_src = restore9 & restore_rejected9;
-    und_src = 1'b0;
-    paused_src = 1'b1;
-    if (!change9) begin
-      accepted_src = accepted_live;
-      open_src = open_live;
-      rejected_src = rejected_live;
-      und_src = und_live;
-      paused_src = paused_live;
-    end else if (hit0_9) begin
-      if (fresh0_9) begin
-        accepted_src = hist_accepted9[0];
-        open_src = hist_open9[0];
-        rejected_src = hist_rejected9[0];
+  task automatic add_end(input logic [4:0] pos, input logic [3:0] status);
+    logic [3:0] slot;
+    slot = 4'(pos - 5'd1);
+    if (pos == 5'd0) begin
+      if (ev_head_end) begin
+        ev_head_extra = 1'b1;
+      end else begin
+        ev_head_end = 1'b1;
+        ev_head_status = status;
       end
-      und_src = hist_und9[0];
-    end else if (hit1_9) begin
-      if (fresh1_9) begin
-        accepted_src = hist_accepted9[1];
-        open_src = hist_open9[1];
-        rejected_src = hist_rejected9[1];
-      end
-      und_src = hist_und9[1];
-    end
-  end
-
-  // CYCLE 9 PLACEMENT DECISION
-  logic placed_header9;
-  logic placed_run9;
-  logic accepted_word9;
-  logic failed_header9;
-
-  assign accepted_word9 = accept_valid & (accept_conn == conn9);
-  assign placed_header9 = valid9 & done9 & header_ok9 & accepted_word9 & (accept_status == ST_PLACED);
-  assign failed_header9 = done9 & header_ok9 & data_out9 & ~placed_header9;
-  assign placed_run9 = valid9 & (data_count9 != 5'd0) & (data_new9 ? placed_header9 : accepted_src);
-
-  // CYCLE 9 PLACED BYTES
-  logic [127:0] placed_bytes9;
-  logic         piece_start9;
-  logic         piece_end9;
-
-  assign placed_bytes9 = packed9 >> {data_start9, 3'd0};
-  assign piece_start9 = data_new9 | sop9 | change9 | paused_src;
-  assign piece_end9 = ~data_tail9 | eop9 | ~next_data_now | data_end9;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pl_valid <= 1'b0;
+    end else if (ev_end[slot]) begin
+      ev_extra[slot] = 1'b1;
     end else begin
-      pl_valid <= placed_run9;
+      ev_end[slot] = 1'b1;
+      ev_status[slot] = status;
     end
-  end
+  endtask
 
-  always_ff @(posedge clk) begin
-    pl_conn <= conn9;
-    pl_data <= placed_bytes9;
-    pl_count <= data_count9;
-    pl_piece_start <= piece_start9;
-    pl_piece_end <= piece_end9;
-  end
-
-  // CYCLE 9 QUEUE BYTES
-  // Queue bytes are the kept bytes with the placed run taken out.
-  logic [4:0]   queue_count9;
-  logic [4:0]   cut_len9;
-  logic [127:0] queue_above9;
-  logic [127:0] queue_bytes9;
-
-  assign cut_len9 = placed_run9 ? data_count9 : 5'd0;
-  assign queue_count9 = kept_count9 - cut_len9;
-  assign queue_above9 = packed9 >> {cut_len9, 3'd0};
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      queue_bytes9[8*j +: 8] = (5'(j) < data_start9) ? packed9[8*j +: 8] : queue_above9[8*j +: 8];
+  task automatic add_start(input logic [4:0] pos);
+    if (pos < 5'd16) begin
+      ev_start[pos[3:0]] = 1'b1;
     end
-  end
+  endtask
 
   function automatic logic [4:0] queue_pos(input logic [4:0] kept_pos, input logic [4:0] run_start,
                                            input logic [4:0] run_len);
@@ -978,8 +923,286 @@ module ddp_digest_compactor
     return pos;
   endfunction
 
-  // CYCLE 9 RECORD EVENTS
-  // Ends are marked after a byte (or at the head of the unit), starts before a byte.
+  always_comb begin
+    logic       placed_header;
+    logic       failed_header;
+    logic       placed_run;
+    logic [4:0] cut_len;
+    logic       rec_open;
+    logic       und_open;
+    logic       accepted_run;
+    logic       rejected_run;
+    logic [3:0] data_status;
+
+    ev_head_end = 1'b0;
+    ev_head_status = ST_OK;
+    ev_head_extra = 1'b0;
+    ev_start = 16'd0;
+    ev_end = 16'd0;
+    ev_extra = 16'd0;
+    for (int j = 0; j < 16; j++) begin
+      ev_status[j] = ST_OK;
+    end
+    for (int v = 0; v < 2; v++) begin
+      ev_head_end = 1'b0;
+      ev_head_status = ST_OK;
+      ev_head_extra = 1'b0;
+      ev_start = 16'd0;
+      ev_end = 16'd0;
+      ev_extra = 16'd0;
+      for (int j = 0; j < 16; j++) begin
+        ev_status[j] = ST_OK;
+      end
+
+      placed_header = (v == 1) & valid8 & done8 & header_ok8;
+      failed_header = done8 & header_ok8 & data_out8 & ~placed_header;
+      placed_run = valid8 & (data_count8 != 5'd0) & (data_new8 ? placed_header : accepted_src8);
+      cut_len = placed_run ? data_count8 : 5'd0;
+      rec_open = open_src8;
+      und_open = und_src8 & rec_open;
+      accepted_run = accepted_src8;
+      rejected_run = rejected_src8;
+      data_status = ST_OK;
+      if (!data_end_ok8) begin
+        data_status = ST_DDIGEST;
+      end else if (data_end_new8 ? failed_header : rejected_src8) begin
+        data_status = ST_REJECTED_DATA;
+      end
+
+      if (valid8) begin
+        // Rejected data opens its own record at its first byte
+        if (rejected_run & ~rec_open & ~data_new8 & (data_count8 != 5'd0)) begin
+          add_start(data_start8);
+          rec_open = 1'b1;
+        end
+
+        // Record open at the word start
+        if (data_end8 & ~data_end_new8) begin
+          if (accepted_run) begin
+            if (!data_end_ok8) begin
+              add_end(data_start8, ST_PLACED_DDIGEST);
+            end
+          end else if (rec_open) begin
+            add_end(queue_pos(data_end_pos8, data_start8, cut_len), data_status);
+          end
+          rec_open = 1'b0;
+          accepted_run = 1'b0;
+          rejected_run = 1'b0;
+        end
+
+        // Header complete
+        if (done8) begin
+          if (header_error8) begin
+            add_end(header_end8, ST_HDIGEST);
+            rec_open = 1'b0;
+          end else if (placed_header) begin
+            add_end(header_end8, ST_PLACED);
+            rec_open = 1'b0;
+            accepted_run = ~dsl_zero8;
+          end else if (failed_header) begin
+            add_end(header_end8, ST_FROM_ACCEPT);
+            rec_open = 1'b0;
+            rejected_run = ~dsl_zero8;
+            if (~dsl_zero8 & (data_count8 != 5'd0)) begin
+              add_start(header_end8);
+              rec_open = 1'b1;
+            end
+          end else if (dsl_zero8) begin
+            add_end(header_end8, ST_OK);
+            rec_open = 1'b0;
+          end
+        end
+
+        // Short PDU whose data ends in the header word
+        if (data_end8 & data_end_new8) begin
+          if (accepted_run) begin
+            if (!data_end_ok8) begin
+              add_end(data_start8, ST_PLACED_DDIGEST);
+            end
+          end else if (rec_open) begin
+            add_end(queue_pos(data_end_pos8, data_start8, cut_len), data_status);
+          end
+          rec_open = 1'b0;
+          accepted_run = 1'b0;
+          rejected_run = 1'b0;
+        end
+
+        // Undelineated bytes
+        // A restart leaves undelineated lanes only below its own lane, so they join the open run before the restart
+        // closes it.
+        if (und_any8 & ~(und_open & und_lane0_8)) begin
+          if (rec_open & und_lane0_8) begin
+            add_end(5'd0, ST_UNDELINEATED);
+          end
+          add_start(queue_pos(und_pos8, data_start8, cut_len));
+          und_open = 1'b1;
+          rec_open = 1'b1;
+        end
+
+        // Undelineated run closed by a restart
+        if (start8 & und_open) begin
+          add_end(queue_pos(start_pos8, data_start8, cut_len), ST_UNDELINEATED);
+          und_open = 1'b0;
+          rec_open = 1'b0;
+        end
+        if (start8) begin
+          add_start(queue_pos(start_pos8, data_start8, cut_len));
+          rec_open = 1'b1;
+          accepted_run = 1'b0;
+          rejected_run = 1'b0;
+        end
+
+        if (eop8 & und_open) begin
+          add_end(kept_count8 - cut_len, seq_gap8 ? ST_SEQ_GAP : ST_UNDELINEATED);
+          und_open = 1'b0;
+          rec_open = 1'b0;
+        end
+        if (kill8 | seq_gap8) begin
+          accepted_run = 1'b0;
+          rejected_run = 1'b0;
+        end
+      end
+
+      var_head_end8[v] = ev_head_end;
+      var_head_status8[v] = ev_head_status;
+      var_head_extra8[v] = ev_head_extra;
+      var_start8[v] = ev_start;
+      var_end8[v] = ev_end;
+      var_extra8[v] = ev_extra;
+      for (int j = 0; j < 16; j++) begin
+        var_status8[v][j] = ev_status[j];
+      end
+      var_count8[v] = kept_count8 - cut_len;
+      var_placed8[v] = placed_run;
+      var_accepted8[v] = accepted_run;
+      var_open8[v] = rec_open;
+      var_rejected8[v] = rejected_run;
+      var_und8[v] = und_open;
+    end
+  end
+
+  // CYCLE 9 REGISTERS
+  logic         change9;
+  logic         sop9;
+  logic         eop9;
+  logic [127:0] packed9;
+  logic [4:0]   data_count9;
+  logic [4:0]   data_start9;
+  logic         data_new9;
+  logic         data_tail9;
+  logic         data_end9;
+  logic         paused_src9;
+  logic         decide9;
+
+  logic        var_head_end9 [2];
+  logic [3:0]  var_head_status9 [2];
+  logic        var_head_extra9 [2];
+  logic [15:0] var_start9 [2];
+  logic [15:0] var_end9 [2];
+  logic [3:0]  var_status9 [2][16];
+  logic [15:0] var_extra9 [2];
+  logic [4:0]  var_count9 [2];
+  logic        var_placed9 [2];
+  logic        var_accepted9 [2];
+  logic        var_open9 [2];
+  logic        var_rejected9 [2];
+  logic        var_und9 [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid9 <= 1'b0;
+    end else begin
+      valid9 <= valid8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    conn9 <= conn8;
+    change9 <= change8;
+    sop9 <= sop8;
+    eop9 <= eop8;
+    packed9 <= packed8;
+    data_count9 <= data_count8;
+    data_start9 <= data_start8;
+    data_new9 <= data_new8;
+    data_tail9 <= data_tail8;
+    data_end9 <= data_end8;
+    paused_src9 <= paused_src8;
+    decide9 <= valid8 & done8 & header_ok8;
+    for (int v = 0; v < 2; v++) begin
+      var_head_end9[v] <= var_head_end8[v];
+      var_head_status9[v] <= var_head_status8[v];
+      var_head_extra9[v] <= var_head_extra8[v];
+      var_start9[v] <= var_start8[v];
+      var_end9[v] <= var_end8[v];
+      var_extra9[v] <= var_extra8[v];
+      for (int j = 0; j < 16; j++) begin
+        var_status9[v][j] <= var_status8[v][j];
+      end
+      var_count9[v] <= var_count8[v];
+      var_placed9[v] <= var_placed8[v];
+      var_accepted9[v] <= var_accepted8[v];
+      var_open9[v] <= var_open8[v];
+      var_rejected9[v] <= var_rejected8[v];
+      var_und9[v] <= var_und8[v];
+    end
+  end
+
+  // Lookahead on the word then in cycle 8
+  logic next_same_now;
+  logic next_data_now;
+
+  assign next_same_now = valid8 & ~change8;
+  assign next_data_now = next_same_now & data_lane0_8;
+
+  // CYCLE 9 PLACEMENT DECISION
+  logic placed_header9;
+  logic pick9;
+  logic placed_run9;
+
+  assign placed_header9 = decide9 & accept_valid & (accept_conn == conn9) & (accept_status == ST_PLACED);
+  assign pick9 = placed_header9;
+  assign placed_run9 = pick9 ? var_placed9[1] : var_placed9[0];
+
+  // CYCLE 9 PLACED BYTES
+  logic piece_start9;
+  logic piece_end9;
+
+  assign piece_start9 = data_new9 | sop9 | change9 | paused_src9;
+  assign piece_end9 = ~data_tail9 | eop9 | ~next_data_now | data_end9;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pl_valid <= 1'b0;
+    end else begin
+      pl_valid <= valid9 & placed_run9;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pl_conn <= conn9;
+    pl_data <= packed9 >> {data_start9, 3'd0};
+    pl_count <= data_count9;
+    pl_piece_start <= piece_start9;
+    pl_piece_end <= piece_end9;
+  end
+
+  // CYCLE 9 QUEUE BYTES
+  // Queue bytes are the kept bytes with the placed run taken out.
+  logic [127:0] queue_above9;
+  logic [127:0] queue_bytes9;
+  logic [4:0]   queue_count9;
+
+  assign queue_above9 = packed9 >> {data_count9, 3'd0};
+  assign queue_count9 = pick9 ? var_count9[1] : var_count9[0];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      queue_bytes9[8*j +: 8] = (placed_run9 & (5'(j) >= data_start9)) ? queue_above9[8*j +: 8] : packed9[8*j +: 8];
+    end
+  end
+
+  // CYCLE 9 QUEUE MARKS
   logic        unit_head_end9;
   logic [3:0]  unit_head_status9;
   logic        unit_head_extra9;
@@ -987,164 +1210,44 @@ module ddp_digest_compactor
   logic [15:0] unit_end9;
   logic [3:0]  unit_status9 [16];
   logic [15:0] unit_extra9;
-  logic        und_open9;
-  logic        rec_open9;
-  logic        accepted_run9;
-  logic        rejected_run9;
-  logic [4:0]  header_pos9;
-  logic [4:0]  data_end_queue9;
-  logic [3:0]  data_status9;
 
-  task automatic mark_end(input logic [4:0] pos, input logic [3:0] status);
-    logic [3:0] slot;
-    slot = 4'(pos - 5'd1);
-    if (pos == 5'd0) begin
-      if (unit_head_end9) begin
-        unit_head_extra9 = 1'b1;
-      end else begin
-        unit_head_end9 = 1'b1;
-        unit_head_status9 = status;
-      end
-    end else if (unit_end9[slot]) begin
-      unit_extra9[slot] = 1'b1;
-    end else begin
-      unit_end9[slot] = 1'b1;
-      unit_status9[slot] = status;
-    end
-  endtask
-
-  task automatic mark_start(input logic [4:0] pos);
-    if (pos < 5'd16) begin
-      unit_start9[pos[3:0]] = 1'b1;
-    end
-  endtask
-
-  assign header_pos9 = queue_pos(header_end9, data_start9, cut_len9);
-  assign data_end_queue9 = queue_pos(data_end_pos9, data_start9, cut_len9);
+  assign unit_head_end9 = pick9 ? var_head_end9[1] : var_head_end9[0];
+  assign unit_head_extra9 = pick9 ? var_head_extra9[1] : var_head_extra9[0];
+  assign unit_start9 = pick9 ? var_start9[1] : var_start9[0];
+  assign unit_end9 = pick9 ? var_end9[1] : var_end9[0];
+  assign unit_extra9 = pick9 ? var_extra9[1] : var_extra9[0];
 
   always_comb begin
-    unit_head_end9 = 1'b0;
-    unit_head_status9 = ST_OK;
-    unit_head_extra9 = 1'b0;
-    unit_start9 = 16'd0;
-    unit_end9 = 16'd0;
-    unit_extra9 = 16'd0;
+    unit_head_status9 = var_head_status9[0];
+    if (pick9) begin
+      unit_head_status9 = var_head_status9[1];
+    end else if (var_head_status9[0] == ST_FROM_ACCEPT) begin
+      unit_head_status9 = accept_status;
+    end
     for (int j = 0; j < 16; j++) begin
-      unit_status9[j] = ST_OK;
-    end
-    rec_open9 = open_src;
-    und_open9 = und_src & rec_open9;
-    accepted_run9 = accepted_src;
-    rejected_run9 = rejected_src;
-    data_status9 = ST_OK;
-    if (!data_end_ok9) begin
-      data_status9 = ST_DDIGEST;
-    end else if (data_end_new9 ? failed_header9 : rejected_src) begin
-      data_status9 = ST_REJECTED_DATA;
-    end
-
-    if (valid9) begin
-      // Rejected data opens its own record at its first byte
-      if (rejected_run9 & ~rec_open9 & ~data_new9 & (data_count9 != 5'd0)) begin
-        mark_start(data_start9);
-        rec_open9 = 1'b1;
-      end
-
-      // Record open at the word start
-      if (data_end9 & ~data_end_new9) begin
-        if (accepted_run9) begin
-          if (!data_end_ok9) begin
-            mark_end(data_start9, ST_PLACED_DDIGEST);
-          end
-        end else if (rec_open9) begin
-          mark_end(data_end_queue9, data_status9);
-        end
-        rec_open9 = 1'b0;
-        accepted_run9 = 1'b0;
-        rejected_run9 = 1'b0;
-      end
-
-      // Header complete
-      if (done9) begin
-        if (header_error9) begin
-          mark_end(header_pos9, ST_HDIGEST);
-          rec_open9 = 1'b0;
-        end else if (placed_header9) begin
-          mark_end(header_pos9, ST_PLACED);
-          rec_open9 = 1'b0;
-          accepted_run9 = ~dsl_zero9;
-        end else if (failed_header9) begin
-          mark_end(header_pos9, accept_status);
-          rec_open9 = 1'b0;
-          rejected_run9 = ~dsl_zero9;
-          if (~dsl_zero9 & (data_count9 != 5'd0)) begin
-            mark_start(header_pos9);
-            rec_open9 = 1'b1;
-          end
-        end else if (dsl_zero9) begin
-          mark_end(header_pos9, ST_OK);
-          rec_open9 = 1'b0;
-        end
-      end
-
-      // Short PDU whose data ends in the header word
-      if (data_end9 & data_end_new9) begin
-        if (accepted_run9) begin
-          if (!data_end_ok9) begin
-            mark_end(data_start9, ST_PLACED_DDIGEST);
-          end
-        end else if (rec_open9) begin
-          mark_end(data_end_queue9, data_status9);
-        end
-        rec_open9 = 1'b0;
-        accepted_run9 = 1'b0;
-        rejected_run9 = 1'b0;
-      end
-
-      // Undelineated bytes
-      // A restart leaves undelineated lanes only below its own lane, so they join the open run before the restart closes it.
-      if (und_any9 & ~(und_open9 & und_lane0_9)) begin
-        if (rec_open9 & und_lane0_9) begin
-          mark_end(5'd0, ST_UNDELINEATED);
-        end
-        mark_start(queue_pos(und_pos9, data_start9, cut_len9));
-        und_open9 = 1'b1;
-        rec_open9 = 1'b1;
-      end
-
-      // Undelineated run closed by a restart
-      if (start9 & und_open9) begin
-        mark_end(queue_pos(start_pos9, data_start9, cut_len9), ST_UNDELINEATED);
-        und_open9 = 1'b0;
-        rec_open9 = 1'b0;
-      end
-      if (start9) begin
-        mark_start(queue_pos(start_pos9, data_start9, cut_len9));
-        rec_open9 = 1'b1;
-        accepted_run9 = 1'b0;
-        rejected_run9 = 1'b0;
-      end
-
-      if (eop9 & und_open9) begin
-        mark_end(queue_count9, seq_gap9 ? ST_SEQ_GAP : ST_UNDELINEATED);
-        und_open9 = 1'b0;
-        rec_open9 = 1'b0;
-      end
-      if (kill9 | seq_gap9) begin
-        accepted_run9 = 1'b0;
-        rejected_run9 = 1'b0;
+      unit_status9[j] = var_status9[0][j];
+      if (pick9) begin
+        unit_status9[j] = var_status9[1][j];
+      end else if (var_status9[0][j] == ST_FROM_ACCEPT) begin
+        unit_status9[j] = accept_status;
       end
     end
   end
 
   // CYCLE 9 CONTEXT UPDATE
   always_comb begin
-    accepted_next9 = valid9 ? accepted_run9 : accepted_live;
-    open_next9 = valid9 ? rec_open9 : open_live;
-    rejected_next9 = valid9 ? rejected_run9 : rejected_live;
-    und_next9 = valid9 ? und_open9 : und_live;
-    paused_next9 = valid9 ? ((placed_run9 & piece_end9) | placed_header9 | (paused_src & ~placed_run9))
-                          : paused_live;
+    accepted_next9 = accepted_live;
+    open_next9 = open_live;
+    rejected_next9 = rejected_live;
+    und_next9 = und_live;
+    paused_next9 = paused_live;
+    if (valid9) begin
+      accepted_next9 = pick9 ? var_accepted9[1] : var_accepted9[0];
+      open_next9 = pick9 ? var_open9[1] : var_open9[0];
+      rejected_next9 = pick9 ? var_rejected9[1] : var_rejected9[0];
+      und_next9 = pick9 ? var_und9[1] : var_und9[0];
+      paused_next9 = (placed_run9 & piece_end9) | placed_header9 | (paused_src9 & ~placed_run9);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -40,12 +40,13 @@ module ddp_digest_window
 
   // HELD BYTES AND MARKS
   // Ends sit on the boundaries between bytes, so boundary 0 is before the first held byte.
-  logic [7:0] hold_byte [HOLD];
-  logic       hold_start [HOLD];
-  logic       hold_end [HOLD+1];
-  logic [3:0] hold_status [HOLD+1];
-  logic [5:0] hold_fill;
-  logic [5:0] hold_conn;
+  logic [7:0]    hold_byte [HOLD];
+  logic          hold_start [HOLD];
+  logic          hold_end [HOLD+1];
+  logic [3:0]    hold_status [HOLD+1];
+  logic [5:0]    hold_fill;
+  logic [HOLD:0] fill_hot;
+  logic [5:0]    hold_conn;
 
   // The held bytes belong to a run that has ended and go out before the new word is merged
   logic       hold_ended;
@@ -57,6 +58,7 @@ module ddp_digest_window
   logic       owed_emit;
 
   // MERGE
+  // The fill is also kept one-hot, so that every merged position is a plain AND-OR of the held and the new byte.
   logic [7:0] merge_byte [MERGE];
   logic       merge_start [MERGE];
   logic       merge_end [MERGE+1];
@@ -65,24 +67,24 @@ module ddp_digest_window
   logic [5:0] unit_bytes;
   logic [5:0] total;
   logic [5:0] word_total;
+  logic       head_end;
 
   assign unit_bytes = unit_valid ? {1'b0, unit_count} : 6'd0;
   assign total = hold_fill + unit_bytes;
   assign word_total = hold_ended ? hold_fill : total;
+  assign head_end = unit_valid & ~hold_ended & unit_head_end;
 
   always_comb begin
     for (int p = 0; p < MERGE; p++) begin
       merge_byte[p] = 8'd0;
       merge_start[p] = 1'b0;
       for (int h = 0; h <= HOLD; h++) begin
-        if (hold_fill == 6'(h)) begin
-          if (p < h) begin
-            merge_byte[p] = hold_byte[p];
-            merge_start[p] = hold_start[p];
-          end else if (p - h < 16) begin
-            merge_byte[p] = unit_data[8*(p-h) +: 8];
-            merge_start[p] = unit_valid & unit_start[p-h];
-          end
+        if (p < h) begin
+          merge_byte[p] = merge_byte[p] | ({8{fill_hot[h]}} & hold_byte[p]);
+          merge_start[p] = merge_start[p] | (fill_hot[h] & hold_start[p]);
+        end else if (p - h < 16) begin
+          merge_byte[p] = merge_byte[p] | ({8{fill_hot[h]}} & unit_data[8*(p-h) +: 8]);
+          merge_start[p] = merge_start[p] | (fill_hot[h] & unit_valid & unit_start[p-h]);
         end
       end
     end
@@ -90,22 +92,21 @@ module ddp_digest_window
     // A unit head end that meets a held end on the same boundary is the second end there.
     for (int b = 0; b <= MERGE; b++) begin
       merge_end[b] = 1'b0;
-      merge_status[b] = ST_OK;
+      merge_status[b] = 4'd0;
       merge_extra[b] = 1'b0;
       for (int h = 0; h <= HOLD; h++) begin
-        if (hold_fill == 6'(h)) begin
-          if (b < h) begin
-            merge_end[b] = hold_end[b];
-            merge_status[b] = hold_status[b];
-          end else if (b == h) begin
-            merge_end[b] = hold_end[b] | (unit_valid & ~hold_ended & unit_head_end);
-            merge_status[b] = hold_end[b] ? hold_status[b] : unit_head_status;
-            merge_extra[b] = unit_valid & ~hold_ended & ((hold_end[b] & unit_head_end) | unit_head_extra);
-          end else if (b - h <= 16) begin
-            merge_end[b] = unit_valid & unit_end[b-h-1];
-            merge_status[b] = unit_status[b-h-1];
-            merge_extra[b] = unit_valid & unit_extra[b-h-1];
-          end
+        if (b < h) begin
+          merge_end[b] = merge_end[b] | (fill_hot[h] & hold_end[b]);
+          merge_status[b] = merge_status[b] | ({4{fill_hot[h]}} & hold_status[b]);
+        end else if (b == h) begin
+          merge_end[b] = merge_end[b] | (fill_hot[h] & (hold_end[b] | head_end));
+          merge_status[b] = merge_status[b] | ({4{fill_hot[h]}} & (hold_end[b] ? hold_status[b] : unit_head_status));
+          merge_extra[b] = merge_extra[b]
+                         | (fill_hot[h] & unit_valid & ~hold_ended & ((hold_end[b] & unit_head_end) | unit_head_extra));
+        end else if (b - h <= 16) begin
+          merge_end[b] = merge_end[b] | (fill_hot[h] & unit_valid & unit_end[b-h-1]);
+          merge_status[b] = merge_status[b] | ({4{fill_hot[h]}} & unit_status[b-h-1]);
+          merge_extra[b] = merge_extra[b] | (fill_hot[h] & unit_valid & unit_extra[b-h-1]);
         end
       end
     end
@@ -113,55 +114,100 @@ module ddp_digest_window
 
   // WORD SELECTION
   // A word carries at most one end and one start, and a start ends the record before it. A record that starts
-  // and ends in one word therefore has its end sent at the head of the next word.
-  logic [5:0] first_end;
-  logic [5:0] next_end;
-  logic [5:0] first_start;
-  logic [5:0] limit;
-  logic [5:0] take;
-  logic       word_end;
-  logic       word_start;
-  logic [3:0] word_status;
-  logic       defer_extra;
-  logic       defer_end;
+  // and ends in one word therefore has its end sent at the head of the next word. Positions are compared as
+  // thermometer codes (bit b set where the position is at most b), which keeps encoders and comparators off the
+  // path into the hold.
+  logic [16:0] end_ok;
+  logic [16:0] first_end_at;
+  logic [16:0] first_end_hot;
+  logic [16:0] next_end_at;
+  logic [16:0] first_start_at;
+  logic [16:0] first_start_hot;
+  logic [16:0] limit_at;
+  logic [16:0] take_at;
+  logic [16:0] take_hot;
+  logic [16:0] shift_hot;
+  logic        any_end;
+  logic        start_first;
+  logic        start_on_end;
+  logic        extra_on_end;
+  logic        take_next;
+  logic        word_end;
+  logic        word_start;
+  logic [3:0]  word_status;
+  logic [3:0]  start_lane;
+  logic [4:0]  take;
+  logic        defer_extra;
+  logic        defer_end;
+  logic [3:0]  defer_status;
 
   always_comb begin
-    first_end = 6'd63;
-    for (int b = 16; b >= 0; b--) begin
-      if (merge_end[b] && (6'(b) <= word_total)) begin
-        first_end = 6'(b);
+    for (int b = 0; b <= 16; b++) begin
+      end_ok[b] = merge_end[b] & (6'(b) <= word_total);
+      limit_at[b] = (word_total <= 6'(b)) | (b == 16);
+    end
+    for (int b = 0; b <= 16; b++) begin
+      first_end_at[b] = end_ok[b];
+      first_start_at[b] = merge_start[b] & (6'(b) < word_total);
+      next_end_at[b] = 1'b0;
+      for (int k = 0; k < 16; k++) begin
+        if (k < b) begin
+          first_end_at[b] = first_end_at[b] | end_ok[k];
+          first_start_at[b] = first_start_at[b] | (merge_start[k] & (6'(k) < word_total));
+        end
       end
     end
-    next_end = 6'd63;
-    for (int b = MERGE; b >= 1; b--) begin
-      if (merge_end[b] && (6'(b) > first_end)) begin
-        next_end = 6'(b);
+    for (int b = 0; b <= 16; b++) begin
+      for (int k = 1; k <= 16; k++) begin
+        if (k <= b) begin
+          next_end_at[b] = next_end_at[b] | (merge_end[k] & first_end_at[k-1]);
+        end
       end
     end
-    first_start = 6'd63;
-    for (int p = MERGE - 1; p >= 0; p--) begin
-      if (merge_start[p] && (6'(p) < word_total)) begin
-        first_start = 6'(p);
-      end
+    for (int b = 0; b <= 16; b++) begin
+      first_end_hot[b] = first_end_at[b] & ((b == 0) || !first_end_at[b-1]);
+      first_start_hot[b] = first_start_at[b] & ((b == 0) || !first_start_at[b-1]);
     end
-    limit = (word_total < 6'd16) ? word_total : 6'd16;
+    any_end = first_end_at[16];
+    start_first = |(first_start_at & ~first_end_at);
+    start_on_end = |(first_start_hot & first_end_hot);
+    extra_on_end = 1'b0;
+    word_status = 4'd0;
+    for (int b = 0; b <= 16; b++) begin
+      extra_on_end = extra_on_end | (first_end_hot[b] & merge_extra[b]);
+      word_status = word_status | ({4{first_end_hot[b]}} & merge_status[b]);
+    end
 
-    word_end = first_end != 6'd63;
-    word_status = merge_status[first_end];
-    defer_extra = 1'b0;
-    if (!word_end) begin
-      take = limit;
-    end else if (first_start < first_end) begin
-      take = first_end;
-      word_end = 1'b0;
-    end else if ((first_start == first_end) && !merge_extra[first_end]) begin
-      take = (next_end < limit) ? next_end : limit;
+    take_next = any_end & ~start_first & start_on_end & ~extra_on_end;
+    if (!any_end) begin
+      take_at = limit_at;
+    end else if (take_next) begin
+      take_at = next_end_at | limit_at;
     end else begin
-      take = first_end;
-      defer_extra = merge_extra[first_end];
+      take_at = first_end_at;
     end
-    word_start = first_start < take;
-    defer_end = defer_extra | (merge_end[take] & ~(word_end & (take == first_end)));
+    for (int b = 0; b <= 16; b++) begin
+      take_hot[b] = take_at[b] & ((b == 0) || !take_at[b-1]);
+    end
+    word_end = any_end & ~start_first;
+    defer_extra = word_end & ~take_next & extra_on_end;
+    word_start = |(first_start_at & ~take_at);
+
+    take = 5'd0;
+    start_lane = 4'd0;
+    defer_end = defer_extra;
+    defer_status = 4'd0;
+    for (int b = 0; b <= 16; b++) begin
+      take = take | ({5{take_hot[b]}} & 5'(b));
+      defer_end = defer_end | (take_hot[b] & merge_end[b] & ~(word_end & first_end_hot[b]));
+      defer_status = defer_status | ({4{take_hot[b]}} & merge_status[b]);
+    end
+    for (int b = 0; b < 16; b++) begin
+      start_lane = start_lane | ({4{first_start_hot[b]}} & 4'(b));
+    end
+    if (defer_extra) begin
+      defer_status = ST_PLACED_DDIGEST;
+    end
   end
 
   // EMIT OR HOLD
@@ -171,20 +217,53 @@ module ddp_digest_window
   logic       emit;
   logic [5:0] left;
   logic [5:0] word_conn;
-  logic [3:0] defer_status;
 
   assign run_end = unit_valid & unit_run_end;
-  assign emit = hold_ended | (first_end != 6'd63) | (take == 6'd16)
+  assign emit = hold_ended | any_end | take_hot[16]
               | ((total != 6'd0) & (run_end | (total > 6'(PACK)) | ((total + {1'b0, next_count}) > 6'd16)));
-  assign left = emit ? total - take : total;
+  assign left = emit ? total - {1'b0, take} : total;
   assign word_conn = (unit_valid & ~hold_ended) ? unit_conn : hold_conn;
-  assign defer_status = defer_extra ? ST_PLACED_DDIGEST : merge_status[take];
   assign owed_emit = owed_valid & ~emit;
+
+  always_comb begin
+    for (int b = 0; b <= 16; b++) begin
+      shift_hot[b] = emit ? take_hot[b] : (b == 0);
+    end
+  end
+
+  // HOLD SHIFT
+  logic [7:0] shift_byte [HOLD];
+  logic       shift_start [HOLD];
+  logic       shift_end [HOLD+1];
+  logic [3:0] shift_status [HOLD+1];
+
+  always_comb begin
+    for (int j = 0; j < HOLD; j++) begin
+      shift_byte[j] = 8'd0;
+      shift_start[j] = 1'b0;
+      for (int b = 0; b <= 16; b++) begin
+        if (j + b < MERGE) begin
+          shift_byte[j] = shift_byte[j] | ({8{shift_hot[b]}} & merge_byte[j+b]);
+          shift_start[j] = shift_start[j] | (shift_hot[b] & merge_start[j+b]);
+        end
+      end
+    end
+    for (int j = 0; j <= HOLD; j++) begin
+      shift_end[j] = 1'b0;
+      shift_status[j] = 4'd0;
+      for (int b = 0; b <= 16; b++) begin
+        if (j + b <= MERGE) begin
+          shift_end[j] = shift_end[j] | (shift_hot[b] & merge_end[j+b]);
+          shift_status[j] = shift_status[j] | ({4{shift_hot[b]}} & merge_status[j+b]);
+        end
+      end
+    end
+  end
 
   // A run ends in one word, and forced leftovers fit the hold.
   always_ff @(posedge clk) begin
     assert (left <= 6'(HOLD));
-    assert (!hold_ended | (take == hold_fill));
+    assert (!hold_ended | (6'(take) == hold_fill));
     assert (!(hold_ended & defer_end & owed_valid & ~owed_emit));
   end
 
@@ -192,17 +271,35 @@ module ddp_digest_window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_fill <= 6'd0;
+      fill_hot <= {{HOLD{1'b0}}, 1'b1};
       hold_ended <= 1'b0;
       owed_valid <= 1'b0;
       qw_valid <= 1'b0;
+      // Held ends are reset because boundary 0 is read while the hold is empty.
+      for (int j = 0; j <= HOLD; j++) begin
+        hold_end[j] <= 1'b0;
+      end
     end else begin
-      qw_valid <= owed_emit | (emit & ((take != 6'd0) | word_end | ~hold_ended | hold_end[0]));
+      for (int j = 1; j <= HOLD; j++) begin
+        hold_end[j] <= shift_end[j];
+      end
+      if (hold_ended) begin
+        hold_end[0] <= unit_valid & unit_head_end;
+      end else if (emit) begin
+        hold_end[0] <= defer_end;
+      end else begin
+        hold_end[0] <= shift_end[0];
+      end
+      qw_valid <= owed_emit | (emit & ((take != 5'd0) | word_end | ~hold_ended | hold_end[0]));
       if (hold_ended & defer_end) begin
         owed_valid <= 1'b1;
       end else if (owed_emit) begin
         owed_valid <= 1'b0;
       end
       hold_fill <= left;
+      for (int h = 0; h <= HOLD; h++) begin
+        fill_hot[h] <= left == 6'(h);
+      end
       if (hold_ended) begin
         hold_ended <= run_end & ((left != 6'd0) | unit_head_end);
       end else begin
@@ -216,19 +313,18 @@ module ddp_digest_window
       hold_conn <= unit_conn;
     end
     for (int j = 0; j < HOLD; j++) begin
-      hold_byte[j] <= emit ? merge_byte[(j + int'(take)) % MERGE] : merge_byte[j];
-      hold_start[j] <= emit ? ((j + int'(take) < MERGE) && merge_start[j + int'(take)]) : merge_start[j];
+      hold_byte[j] <= shift_byte[j];
+      hold_start[j] <= shift_start[j];
     end
-    for (int b = 0; b <= HOLD; b++) begin
-      hold_end[b] <= emit ? ((b + int'(take) <= MERGE) && merge_end[b + int'(take)]) : merge_end[b];
-      hold_status[b] <= emit ? merge_status[(b + int'(take)) % (MERGE + 1)] : merge_status[b];
+    for (int j = 1; j <= HOLD; j++) begin
+      hold_status[j] <= shift_status[j];
     end
     if (hold_ended) begin
-      hold_end[0] <= unit_valid & unit_head_end;
       hold_status[0] <= unit_head_status;
     end else if (emit) begin
-      hold_end[0] <= defer_end;
       hold_status[0] <= defer_status;
+    end else begin
+      hold_status[0] <= shift_status[0];
     end
 
     if (hold_ended & defer_end) begin
@@ -240,9 +336,9 @@ module ddp_digest_window
     for (int j = 0; j < 16; j++) begin
       qw_data[8*j +: 8] <= merge_byte[j];
     end
-    qw_count <= owed_emit ? 5'd0 : take[4:0];
+    qw_count <= owed_emit ? 5'd0 : take;
     qw_start <= ~owed_emit & word_start;
-    qw_start_lane <= first_start[3:0];
+    qw_start_lane <= start_lane;
     qw_end <= owed_emit | word_end;
     qw_status <= owed_emit ? owed_status : word_status;
   end
