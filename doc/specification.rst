@@ -216,7 +216,7 @@ Routing decisions
 - An AW request covers only beats already written, ends at the end of a piece, at a flushed partial beat, at 16 beats and at a 4 KB line, and the placement cursor carries the next address. The W side reads the beats in order and takes each beat's strobes and ``axi_wlast`` from a FIFO of the bursts' start addresses and byte counts.
 - A piece that starts and ends off a 16-byte line costs one beat more than its words. Sustained interleaved 64-byte misaligned pieces need five beats for four input words, which a 128-bit port at the input clock cannot carry. The rotation buffer absorbs this for 8 KB, after which input stalls one cycle in five. The bench measures it in a run of its own.
 - After a header digest error the PDU's length cannot be trusted. Its record closes with status ``header_digest`` right after the digest. With markers on, the connection's bytes then go to the queue as ``undelineated`` records until the byte that the next marker's pointer names, where delineation restarts with a basic header. With markers off the connection is closed, and firmware must reopen it.
-- A segment whose sequence number is not the expected one is forwarded whole as a ``sequence_gap`` record and the connection resynchronizes or closes as after a header digest error. Only the stored low 22 bits are compared, so a gap of a multiple of 4 MB passes.
+- A segment whose sequence number is not the expected one is forwarded as a ``sequence_gap`` record and the connection resynchronizes or closes as after a header digest error. Its marker bytes are stripped like any other, since markers stand at their sequence positions, but their pointers are not used, so resynchronization starts at the first marker after the segment. A gap that jumps past a marker position leaves the stored marker position behind, and markers are found again only when the 19-bit distance wraps, so firmware must rewrite the stream context after such a gap. Only the stored low 22 bits are compared, so a gap of a multiple of 4 MB passes.
 - A task's expected offset is written back when a placed Data-Out ends with a good data digest. A data digest failure on placed data cannot be recalled, so the offset is not advanced and the queue gets a ``placed_data_digest`` record of zero bytes.
 - A task completes when its expected offset reaches the desired length. The completion record leaves after the B responses of all the task's bursts, which the AW tracker knows because B returns in AW order with one ID.
 
