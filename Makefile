@@ -18,9 +18,10 @@ SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) design.json flow/config.mk $(SDC_
 FLOORPLAN_STAMP := $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/outline.tcl flow/setup.tcl $(SDC_FILES))
 SCAN_STAMP := $(call stamp,scan,flow/scan.tcl flow/dft.tcl flow/setup.tcl)
 PDN_STAMP := $(call stamp,pdn,flow/pdn.tcl)
+RESIZE_STAMP := $(call stamp,resize,flow/resize.tcl flow/setup.tcl $(SDC_FILES))
 PLACE_STAMP := $(call stamp,place,flow/place.tcl flow/pins.tcl flow/outline.tcl flow/dft.tcl flow/setup.tcl $(SDC_FILES))
 
-.PHONY: synth floorplan scan pdn place early check-floorplan check-floorplan-bad
+.PHONY: synth floorplan scan pdn place resize early check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/1_synth.odb
 
@@ -51,6 +52,11 @@ place: $(FLOW_BUILD)/5_place.odb
 
 $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb $(PLACE_STAMP)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/place.log
+
+resize: $(FLOW_BUILD)/5_resize.odb
+
+$(FLOW_BUILD)/5_resize.odb: $(FLOW_BUILD)/5_place.odb $(RESIZE_STAMP)
+	$(OPENROAD) flow/resize.tcl 2>&1 | tee $(FLOW_BUILD)/resize.log
 
 early: $(FLOW_BUILD)/5_place.odb
 	signoff validate signoff/lemongrass_ddp.toml
