@@ -274,6 +274,7 @@ module ddp_delineator
   logic [2:0]   start_section;
   logic [23:0]  start_left;
   logic [1:0]   start_pad;
+  logic [1:0]   chain_pad;
   logic [47:0]  start_fields;
   logic [63:0]  start_tag;
   logic [4:0]   start_length_ahs;
@@ -354,6 +355,7 @@ module ddp_delineator
   logic         pdu_start;
   logic [3:0]   pdu_start_lane;
   logic         resync;
+  logic         resync_later;
   logic         header_done;
   logic [6:0]   header_end;
   logic         pdu_end;
@@ -370,6 +372,8 @@ module ddp_delineator
   logic [7:0]   ahs_live;
   logic [23:0]  dsl_live;
   logic [1:0]   pad_live;
+  logic [1:0]   pad_trail;             // pad_live of the previous cycle
+  logic         live_ctx_write;
   logic [13:0]  capture;
   logic [5:0]   next_hit;
   logic [13:0][7:0] capture_byte;
@@ -557,6 +561,7 @@ module ddp_delineator
   assign start_unknown = restore ? restored_unknown : live_unknown;
   assign start_countdown = restore ? restored_countdown : live_countdown;
   assign start_pad = restore ? restored_pad : pad_live;
+  assign chain_pad = restore ? restored_pad : pad_trail;
   assign start_fields = restore ? restored_fields : {dsl_live, ahs_live, flags_live, opcode_live};
   assign start_tag = restore ? restored_tag : {field_offset, field_ttt};
   assign start_length_ahs = restore ? restore_length_ahs : length_ahs;
@@ -600,7 +605,7 @@ module ddp_delineator
   assign length[1] = start_length_ahs;
   assign length[2] = mc_hdigest_en ? 5'd4 : 5'd0;
   assign length[3] = start_length_dsl;
-  assign length[4] = {3'd0, start_pad};
+  assign length[4] = {3'd0, chain_pad};
   assign length[5] = (mc_ddigest_en & ((base_slot >= 3'd3) | start_dsl_nonzero)) ? 5'd4 : 5'd0;
 
   // Lengths clamped to five bits keep every sum below seven bits, so the
@@ -679,7 +684,7 @@ module ddp_delineator
 
   // The short sections leave at most 48 bytes, which seven bits hold.
   assign hdigest_left = 7'd4 - 7'(mc_count) + slot_end[1];
-  assign pad_left = 7'(start_pad) - 7'(mc_count) + slot_end[3];
+  assign pad_left = 7'(chain_pad) - 7'(mc_count) + slot_end[3];
   assign ddigest_left = 7'd4 - 7'(mc_count) + slot_end[4];
   assign next_header_left = 7'(BHS_BYTES) - 7'(mc_count) + slot_end[5];
 
@@ -788,7 +793,11 @@ module ddp_delineator
   assign start_later = (slot_end[5] < 7'(mc_count));
   assign pdu_start = ~mc_seq_gap & ((start_at_zero & ~hd_override) | tail_later);
   assign pdu_start_lane = (start_at_zero & ~hd_override) ? 4'd0 : tail_end[3:0];
-  assign resync = ~mc_seq_gap & ((hd_override ? error_section : start_section) == SEC_RESYNC) & tail_later;
+
+  // A resynchronizing section sits in slot 5 and ends at the first end, so
+  // the resync flag skips the slot adders.
+  assign resync_later = hd_override ? error_later : (7'(first_end) < 7'(mc_count));
+  assign resync = ~mc_seq_gap & ((hd_override ? error_section : start_section) == SEC_RESYNC) & resync_later;
 
   assign header_end = hd_override ? 7'd0 : slot_end[2];
   assign header_done = ~mc_seq_gap & ~hd_override & (start_slot <= 3'd2) & (slot_end[2] != 7'd0) & (slot_end[2] <= 7'(mc_count));
@@ -846,6 +855,8 @@ module ddp_delineator
   assign pad_next = capture[5] ? 2'(3'd4 - {1'b0, capture_byte[5][1:0]}) : start_pad;
 
   // LIVE STATE
+  assign live_ctx_write = ring_ctx_write & live_valid & (mem_index[5:0] == live_conn);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_valid <= 1'b0;
@@ -863,7 +874,7 @@ module ddp_delineator
       section_left <= word_left;
       pad_bytes <= pad_next;
       pad_pending <= next_hit[5];
-    end else if (ring_ctx_write & live_valid & (mem_index[5:0] == live_conn)) begin
+    end else if (live_ctx_write) begin
       section <= mem_wdata[34:32];
       section_left <= mem_wdata[58:35];
       pad_bytes <= mem_wdata[60:59];
@@ -914,18 +925,22 @@ module ddp_delineator
   assign dsl_live[7:0] = next_pending[5] ? next_byte[5] : field_dsl[7:0];
   assign pad_live = pad_pending ? 2'(3'd4 - {1'b0, next_byte[5][1:0]}) : pad_bytes;
 
-  // The lengths trail the fields by one cycle. A basic header ends at least
-  // two words after its bytes 4 to 7, so the chain never sees a stale value.
+  // The lengths and the pad trail the fields by one cycle. A basic header
+  // ends at least two words after its bytes 4 to 7, so the chain never sees a
+  // stale value, and the output register stays out of the chain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       length_ahs <= 5'd0;
       length_dsl <= 5'd0;
       dsl_nonzero <= 1'b0;
+      pad_trail <= 2'd0;
     end else if (restore) begin
       length_ahs <= restore_length_ahs;
       length_dsl <= restore_length_dsl;
       dsl_nonzero <= restore_dsl_nonzero;
+      pad_trail <= restored_pad;
     end else begin
+      pad_trail <= (live_ctx_write & ~mc_valid) ? mem_wdata[60:59] : pad_live;
       length_ahs <= (ahs_live >= 8'd5) ? BEYOND : {ahs_live[2:0], 2'b00};
       length_dsl <= (dsl_live >= 24'(BEYOND)) ? BEYOND : dsl_live[4:0];
       dsl_nonzero <= (dsl_live != 24'd0);
