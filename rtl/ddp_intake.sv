@@ -165,9 +165,11 @@ module ddp_intake
   logic         ctx_marker_en;
   logic         ctx_hdigest_en;
   logic         ctx_ddigest_en;
-  logic [21:0]  ctx_expected;
 
-  logic [18:0]  interval_bytes;
+  logic [18:0]  memory_mask;
+  logic [21:0]  memory_wide_mask;
+  logic [18:0]  memory_interval_bytes;
+  logic [18:0]  live_interval_bytes;
   logic         stripping;
   logic [5:0]   memory_low;
   logic         memory_high_equal;
@@ -180,7 +182,13 @@ module ddp_intake
   logic [18:0]  live_minus;
   logic [18:0]  live_plus;
   logic [3:0]   distance_low;
+  logic [18:0]  memory_pos_plus;
+  logic [18:0]  live_pos_plus;
   logic [18:0]  marker_pos_plus;
+  logic [18:0]  memory_start_plain;
+  logic [18:0]  memory_start_plus;
+  logic [18:0]  live_start_plain;
+  logic [18:0]  live_start_plus;
   logic [18:0]  start_plain;
   logic [18:0]  start_plus;
   logic         marker_start;
@@ -192,7 +200,11 @@ module ddp_intake
   logic [3:0]   strip_next;
   logic [4:0]   strip_left;
   logic [4:0]   marker_tail;
+  logic [21:0]  memory_expected_next;
+  logic [21:0]  live_expected_next;
   logic [21:0]  expected_next;
+  logic         memory_mismatch;
+  logic         live_mismatch;
   logic         gap;
   logic [15:0]  mark;
   logic [2:0]   mark_index;
@@ -353,7 +365,7 @@ module ddp_intake
   // The interval in the context now selected is the live one next cycle, so
   // the live step past a marker is prepared here.
   always_ff @(posedge stage3_clk) begin
-    live_step <= interval_bytes - 19'(stage2_count);
+    live_step <= ((memory_interval_bytes - 19'(stage2_count)) & memory_mask) | ((live_interval_bytes - 19'(stage2_count)) & ~memory_mask);
   end
 
   // CONTEXT MEMORY
@@ -473,7 +485,6 @@ module ddp_intake
       ctx_marker_en = context_read[39];
       ctx_hdigest_en = context_read[40];
       ctx_ddigest_en = context_read[41];
-      ctx_expected = context_read[63:42];
     end else begin
       ctx_marker_pos = live_marker_pos;
       ctx_interval = live_interval;
@@ -481,7 +492,6 @@ module ddp_intake
       ctx_marker_en = live_marker_en;
       ctx_hdigest_en = live_hdigest_en;
       ctx_ddigest_en = live_ddigest_en;
-      ctx_expected = live_expected;
     end
   end
 
@@ -490,7 +500,14 @@ module ddp_intake
   // built from registers, and the marker decision only selects among them.
   // A change word compares the low five bits of its memory distance and tests
   // the high bits for equality instead of subtracting in full.
-  assign interval_bytes = {1'b0, ctx_interval, 2'b00};
+  // The sums on the marker position, the interval and the expected sequence
+  // number are likewise formed for the memory and the live context apart and
+  // chosen last, so the wide context select stays out of the adders.
+  assign memory_mask = {19{from_memory}};
+  assign memory_wide_mask = {22{from_memory}};
+
+  assign memory_interval_bytes = {1'b0, context_read[34:19], 2'b00};
+  assign live_interval_bytes = {1'b0, live_interval, 2'b00};
   assign stripping = ctx_marker_en & (ctx_strip != 4'd0);
 
   assign memory_low = {1'b0, context_read[4:0]} - {1'b0, stage3_seq[4:0]};
@@ -526,7 +543,9 @@ module ddp_intake
   assign live_next = (live_plus & start_mask) | (live_minus & ~start_mask);
   assign distance_next = from_memory ? memory_next : live_next;
 
-  assign marker_pos_plus = ctx_marker_pos + interval_bytes;
+  assign memory_pos_plus = context_read[18:0] + memory_interval_bytes;
+  assign live_pos_plus = live_marker_pos + live_interval_bytes;
+  assign marker_pos_plus = (memory_pos_plus & memory_mask) | (live_pos_plus & ~memory_mask);
   assign marker_pos_next = (marker_pos_plus & start_mask) | (ctx_marker_pos & ~start_mask);
   assign strip_left = {1'b0, ctx_strip} - stage3_count;
   assign marker_tail = marker_end - stage3_count;
@@ -544,8 +563,12 @@ module ddp_intake
   // A word in cycle 2 that starts a segment loads its own distance, taken
   // from the marker position that the cycle 3 word leaves. It is used only
   // where that word continues the live connection.
-  assign start_plain = ctx_marker_pos - stage2_seq[18:0];
-  assign start_plus = ctx_marker_pos + (interval_bytes - stage2_seq[18:0]);
+  assign memory_start_plain = context_read[18:0] - stage2_seq[18:0];
+  assign memory_start_plus = context_read[18:0] + (memory_interval_bytes - stage2_seq[18:0]);
+  assign live_start_plain = live_marker_pos - stage2_seq[18:0];
+  assign live_start_plus = live_marker_pos + (live_interval_bytes - stage2_seq[18:0]);
+  assign start_plain = (memory_start_plain & memory_mask) | (live_start_plain & ~memory_mask);
+  assign start_plus = (memory_start_plus & memory_mask) | (live_start_plus & ~memory_mask);
 
   always_ff @(posedge clk) begin
     if (stage2_valid && stage2_sop) begin
@@ -555,8 +578,12 @@ module ddp_intake
     end
   end
 
-  assign expected_next = (stage3_sop ? stage3_seq : ctx_expected) + 22'(stage3_count);
-  assign gap = stage3_sop ? (stage3_seq != ctx_expected) : live_gap;
+  assign memory_expected_next = (stage3_sop ? stage3_seq : context_read[63:42]) + 22'(stage3_count);
+  assign live_expected_next = (stage3_sop ? stage3_seq : live_expected) + 22'(stage3_count);
+  assign expected_next = (memory_expected_next & memory_wide_mask) | (live_expected_next & ~memory_wide_mask);
+  assign memory_mismatch = (stage3_seq != context_read[63:42]);
+  assign live_mismatch = (stage3_seq != live_expected);
+  assign gap = stage3_sop ? ((from_memory & memory_mismatch) | (~from_memory & live_mismatch)) : live_gap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
