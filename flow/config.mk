@@ -28,7 +28,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 0
+# Units stay apart in synthesis, because flat synthesis merged equal pipeline registers of
+# different units into one flop that then had to reach across the die.
+export SYNTH_HIERARCHICAL = 1
 # ABC's delay script gave fewer cells (50,618 against 62,610) and a better placed worst path here.
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 8510

@@ -3,3 +3,5 @@ r01,3ada215,global placement (failed),2000 x 1333,,,,,,1.165 (synthesis without 
 r02,88edcf3,detailed placement,2595 x 1730,-54.44,-34106,,,,1.49 (placed),serial CRC chain of 62 ns in the digest compactor
 r03,779c5ef,detailed placement and timing repair,2400 x 1600,-10.12,-12315,,,,1.21 (placed),every unit misses; window of the digest compactor worst; utilization 49.2%
 r04,779c5ef,detailed placement (ABC delay script),2400 x 1600,-24.56,-15441,,,,1.18 (placed),ABC_AREA 0: 50618 cells against 62610; taken
+r05,2eb96ee,placed setup repair (flat synthesis),2400 x 1600,-6.17,-5512,,,,1.28 (placed),repair_timing stage: 5.4 minutes
+r06,2eb96ee,placed setup repair (hierarchical synthesis),2400 x 1600,-4.76,-3865,,,,1.31 (placed),no registers merged across units; taken
