@@ -122,6 +122,7 @@ module ddp_digest_compactor
 
   // CRC MATRICES
   // Each CRC bit is the parity of the input bits under its mask, so synthesis builds balanced XOR trees.
+  // The running CRC is held unshifted by four zero bytes, and the trees fold the unshift into their masks.
   function automatic logic [31:0][159:0] tree_masks(input int lanes);
     logic [31:0][159:0] masks;
     logic [159:0] unit;
@@ -130,7 +131,7 @@ module ddp_digest_compactor
     for (int k = 0; k < 8 * lanes; k++) begin
       unit = 160'd0;
       unit[k] = 1'b1;
-      column = crc_serial(unit, lanes);
+      column = crc_unshift4_serial(crc_serial(unit, lanes));
       for (int j = 0; j < 32; j++) begin
         masks[j][k] = column[j];
       end
@@ -138,12 +139,12 @@ module ddp_digest_compactor
     return masks;
   endfunction
 
-  function automatic logic [31:0][31:0] unshift4_masks();
+  function automatic logic [31:0][31:0] square_masks(input logic forward);
     logic [31:0][31:0] masks;
     logic [31:0] column;
     masks = '0;
     for (int k = 0; k < 32; k++) begin
-      column = crc_unshift4_serial(32'd1 << k);
+      column = forward ? crc_zeros(32'd1 << k, 4) : crc_unshift4_serial(32'd1 << k);
       for (int j = 0; j < 32; j++) begin
         masks[j][k] = column[j];
       end
@@ -153,15 +154,24 @@ module ddp_digest_compactor
 
   localparam logic [31:0][159:0] TREE16_MASK = tree_masks(16);
   localparam logic [31:0][159:0] TREE20_MASK = tree_masks(20);
-  localparam logic [31:0][31:0] UNSHIFT4_MASK = unshift4_masks();
+  localparam logic [31:0][31:0] UNSHIFT4_MASK = square_masks(1'b0);
+  localparam logic [31:0][31:0] SHIFT4_MASK = square_masks(1'b1);
+  localparam logic [31:0] CRC_INIT_UNSHIFTED = crc_unshift4_serial(32'hFFFFFFFF);
 
-  // Inverse of four zero bytes
   function automatic logic [31:0] crc_unshift4(input logic [31:0] crc);
     logic [31:0] prev;
     for (int j = 0; j < 32; j++) begin
       prev[j] = ^(crc & UNSHIFT4_MASK[j]);
     end
     return prev;
+  endfunction
+
+  function automatic logic [31:0] crc_shift4(input logic [31:0] crc);
+    logic [31:0] next;
+    for (int j = 0; j < 32; j++) begin
+      next[j] = ^(crc & SHIFT4_MASK[j]);
+    end
+    return next;
   endfunction
 
   // Zero-initialized trees: leading zero lanes cost nothing, so every tree is aligned to lane 15.
@@ -187,7 +197,7 @@ module ddp_digest_compactor
     value = 32'd0;
     for (int s = 0; s <= 16; s++) begin
       if (start == 5'(s)) begin
-        value = crc_zeros(32'hFFFFFFFF, 16 - s);
+        value = crc_unshift4_serial(crc_zeros(32'hFFFFFFFF, 16 - s));
       end
     end
     return value;
@@ -199,7 +209,7 @@ module ddp_digest_compactor
     value = 32'd0;
     for (int t = 0; t <= 16; t++) begin
       if (trailing == 5'(t)) begin
-        value = crc_zeros(CRC_RESIDUE, t);
+        value = crc_unshift4_serial(crc_zeros(CRC_RESIDUE, t));
       end
     end
     return value;
@@ -271,6 +281,7 @@ module ddp_digest_compactor
   assign rot_group2_6 = group2_6 << rotate6;
 
   // CYCLE 6 PARTIAL TREES
+  logic [31:0] partial0_6;
   logic [31:0] partial1_6;
   logic [31:0] partial2_6;
   logic [4:0]  count1_6;
@@ -279,6 +290,7 @@ module ddp_digest_compactor
   logic [4:0]  end_after6;
   logic [4:0]  end_trailing6;
 
+  assign partial0_6 = crc_tree16(mask_lanes(rotated6, rot_group0_6));
   assign partial1_6 = crc_tree16(mask_lanes(rotated6, rot_group1_6))
                     ^ init_const(5'(dl_header_lane) + 5'd1 + rotate6);
   assign partial2_6 = crc_tree16(mask_lanes(rotated6, rot_group2_6))
@@ -299,7 +311,7 @@ module ddp_digest_compactor
   logic [47:0]  section7;
   logic [4:0]   count7;
   logic [4:0]   rotate7;
-  logic [127:0] group0_data7;
+  logic [31:0]  partial0_7;
   logic [4:0]   count1_7;
   logic [31:0]  partial1_7;
   logic [31:0]  partial2_7;
@@ -313,14 +325,11 @@ module ddp_digest_compactor
   logic         end1_7;
   logic [4:0]   end_after7;
   logic [4:0]   end_trailing7;
-  logic         lane0_hdr7;
-  logic         lane0_data7;
   logic         seq_gap7;
   logic         hdigest_en7;
   logic         ddigest_en7;
   logic         data_out7;
   logic         restore7;
-  logic [31:0]  restore_crc7;
   logic         restore_accepted7;
   logic         restore_open7;
   logic         restore_rejected7;
@@ -342,7 +351,7 @@ module ddp_digest_compactor
     section7 <= dl_section;
     count7 <= dl_count;
     rotate7 <= rotate6;
-    group0_data7 <= mask_lanes(rotated6, rot_group0_6);
+    partial0_7 <= partial0_6;
     count1_7 <= count1_6;
     partial1_7 <= partial1_6;
     partial2_7 <= partial2_6;
@@ -356,14 +365,11 @@ module ddp_digest_compactor
     end1_7 <= end6 & done6 & ~dsl_zero6;
     end_after7 <= end_after6;
     end_trailing7 <= end_trailing6;
-    lane0_hdr7 <= lane_hdr6[0] & ~lane_und6[0];
-    lane0_data7 <= lane_crcdata6[0] & ~lane_und6[0];
     seq_gap7 <= dl_seq_gap;
     hdigest_en7 <= dl_hdigest_en;
     ddigest_en7 <= dl_ddigest_en;
     data_out7 <= dl_opcode == OPCODE_DATA_OUT;
     restore7 <= dl_restore_valid;
-    restore_crc7 <= dl_restore_crc;
     restore_accepted7 <= dl_restore_accepted;
     restore_open7 <= dl_restore_open;
     restore_rejected7 <= dl_restore_rejected;
@@ -381,55 +387,106 @@ module ddp_digest_compactor
   logic [1:0]  hist_span7 [2];
   logic [3:0]  hist_age7 [2];
 
-  logic [31:0] crc_src;
-  logic [1:0]  span_src;
-  logic        hit0_7;
-  logic        hit1_7;
+  // CYCLE 6 SOURCE SELECT
+  // The history is looked up one cycle early, as it will stand once the word in cycle 7 has pushed its leaving
+  // connection. The cycle 7 loop then only chooses between the live CRC and the registered choice.
+  logic        push7;
+  logic        next_valid6 [2];
+  logic [5:0]  next_conn6 [2];
+  logic [31:0] next_crc6 [2];
+  logic [1:0]  next_span6 [2];
+  logic        next_fresh6 [2];
+  logic        hit0_6;
+  logic        hit1_6;
+  logic [31:0] restore_crc6;
+  logic [31:0] chosen_crc6;
+  logic [1:0]  chosen_span6;
 
-  assign hit0_7 = hist_valid7[0] & (hist_conn7[0] == conn7);
-  assign hit1_7 = hist_valid7[1] & (hist_conn7[1] == conn7);
-
-  // A restored span takes its kind from the first lane, and its length is not known.
-  logic fresh0_7;
-  logic fresh1_7;
-
-  assign fresh0_7 = hist_age7[0] != 4'd15;
-  assign fresh1_7 = hist_age7[1] != 4'd15;
+  assign push7 = valid7 & change7;
 
   always_comb begin
-    crc_src = restore7 ? restore_crc7 : 32'hFFFFFFFF;
-    span_src = lane0_hdr7 ? SPAN_HEADER : (lane0_data7 ? SPAN_DATA : SPAN_NONE);
-    if (!change7) begin
-      crc_src = crc_live;
-      span_src = span_live;
-    end else if (hit0_7) begin
-      crc_src = fresh0_7 ? hist_crc7[0] : crc_src;
-      span_src = hist_span7[0];
-    end else if (hit1_7) begin
-      crc_src = fresh1_7 ? hist_crc7[1] : crc_src;
-      span_src = hist_span7[1];
+    next_valid6[0] = push7 ? live_valid7 : hist_valid7[0];
+    next_conn6[0] = push7 ? conn_live7 : hist_conn7[0];
+    next_crc6[0] = push7 ? crc_live : hist_crc7[0];
+    next_span6[0] = push7 ? span_live : hist_span7[0];
+    next_fresh6[0] = push7 | (hist_age7[0] < 4'd14);
+    next_valid6[1] = push7 ? hist_valid7[0] : hist_valid7[1];
+    next_conn6[1] = push7 ? hist_conn7[0] : hist_conn7[1];
+    next_crc6[1] = push7 ? hist_crc7[0] : hist_crc7[1];
+    next_span6[1] = push7 ? hist_span7[0] : hist_span7[1];
+    next_fresh6[1] = push7 ? (hist_age7[0] != 4'd15) : (hist_age7[1] < 4'd14);
+  end
+
+  assign hit0_6 = next_valid6[0] & (next_conn6[0] == dl_conn);
+  assign hit1_6 = next_valid6[1] & (next_conn6[1] == dl_conn);
+  assign restore_crc6 = dl_restore_valid ? crc_unshift4(dl_restore_crc) : CRC_INIT_UNSHIFTED;
+
+  // A restored span takes its kind from the first lane, and its length is not known.
+  always_comb begin
+    chosen_crc6 = restore_crc6;
+    chosen_span6 = lane_hdr6[0] & ~lane_und6[0] ? SPAN_HEADER
+                 : (lane_crcdata6[0] & ~lane_und6[0] ? SPAN_DATA : SPAN_NONE);
+    if (hit0_6) begin
+      chosen_crc6 = next_fresh6[0] ? next_crc6[0] : restore_crc6;
+      chosen_span6 = next_span6[0];
+    end else if (hit1_6) begin
+      chosen_crc6 = next_fresh6[1] ? next_crc6[1] : restore_crc6;
+      chosen_span6 = next_span6[1];
     end
   end
 
+  logic        use_live7;
+  logic [16:0] live_at7;
+  logic [16:0] chosen_at7;
+  logic [31:0] chosen_crc7;
+  logic [1:0]  chosen_span7;
+
+  always_ff @(posedge clk) begin
+    use_live7 <= ~dl_change;
+    for (int r = 0; r <= 16; r++) begin
+      live_at7[r] <= ~dl_change & (rotate6 == 5'(r));
+      chosen_at7[r] <= dl_change & (rotate6 == 5'(r));
+    end
+    chosen_crc7 <= chosen_crc6;
+    chosen_span7 <= chosen_span6;
+  end
+
+  logic [31:0] crc_src;
+  logic [1:0]  span_src;
+
+  assign crc_src = use_live7 ? crc_live : chosen_crc7;
+  assign span_src = use_live7 ? span_live : chosen_span7;
+
   // HEADER DIGEST KILL
+  // The connection compares are made a cycle early to keep the kill two gates from registers.
   logic       error_q1;
-  logic       error_q2;
   logic [5:0] error_conn_q1;
-  logic [5:0] error_conn_q2;
+  logic       same_prev7;
+  logic       kill_old7;
   logic       kill7;
 
-  assign kill7 = valid7 & ((error_q1 & (error_conn_q1 == conn7))
-                         | (error_q2 & (error_conn_q2 == conn7)));
+  assign kill7 = valid7 & ((error_q1 & same_prev7) | kill_old7);
 
   // CYCLE 7 RUNNING CRC
-  // Four bytes of zero-initialized tree ahead of the data apply four zero bytes to the running CRC, so the CRC is unshifted by four bytes before it is placed.
+  // Four bytes of zero-initialized tree ahead of the word apply four zero bytes to the running CRC, which is why it is kept unshifted.
+  // One-hot selects place the CRC at its rotated lane and choose its source in a single AND-OR.
   logic [159:0] crc_placed7;
-  logic [159:0] tree_in7;
   logic [31:0]  crc_word7;
 
-  assign crc_placed7 = {128'd0, crc_unshift4(crc_src)} << {rotate7, 3'd0};
-  assign tree_in7 = {group0_data7, 32'd0} ^ crc_placed7;
-  assign crc_word7 = crc_tree20(tree_in7);
+  always_comb begin
+    crc_placed7 = 160'd0;
+    for (int lane = 0; lane < 20; lane++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (lane - k >= 0 && lane - k <= 16) begin
+          crc_placed7[8*lane +: 8] = crc_placed7[8*lane +: 8]
+                                   | ({8{live_at7[lane-k]}} & crc_live[8*k +: 8])
+                                   | ({8{chosen_at7[lane-k]}} & chosen_crc7[8*k +: 8]);
+        end
+      end
+    end
+  end
+
+  assign crc_word7 = crc_tree20(crc_placed7) ^ partial0_7;
 
   // CYCLE 7 DIGEST COMPARE
   logic       header_match7;
@@ -464,25 +521,25 @@ module ddp_digest_compactor
     crc_next7 = crc_src;
     span_next7 = span_src;
     if (kill7 | seq_gap7) begin
-      crc_next7 = 32'hFFFFFFFF;
+      crc_next7 = CRC_INIT_UNSHIFTED;
       span_next7 = SPAN_NONE;
     end else if (start7) begin
       crc_next7 = partial2_7;
       span_next7 = SPAN_HEADER;
     end else if (done7) begin
       if (dsl_zero7 | end1_7 | ~header_ok7) begin
-        crc_next7 = 32'hFFFFFFFF;
+        crc_next7 = CRC_INIT_UNSHIFTED;
         span_next7 = SPAN_NONE;
       end else if (count1_7 != 5'd0) begin
         crc_next7 = partial1_7;
         span_next7 = SPAN_DATA;
       end else begin
-        crc_next7 = 32'hFFFFFFFF;
+        crc_next7 = CRC_INIT_UNSHIFTED;
         span_next7 = SPAN_DATA;
       end
     end else if (span_src != SPAN_NONE) begin
       if (end0_7) begin
-        crc_next7 = 32'hFFFFFFFF;
+        crc_next7 = CRC_INIT_UNSHIFTED;
         span_next7 = SPAN_NONE;
       end else begin
         crc_next7 = crc_word7;
@@ -495,14 +552,12 @@ module ddp_digest_compactor
     if (!rst_n) begin
       live_valid7 <= 1'b0;
       error_q1 <= 1'b0;
-      error_q2 <= 1'b0;
       for (int e = 0; e < 2; e++) begin
         hist_valid7[e] <= 1'b0;
         hist_age7[e] <= 4'd0;
       end
     end else begin
       error_q1 <= header_error7;
-      error_q2 <= error_q1;
       for (int e = 0; e < 2; e++) begin
         if (hist_age7[e] != 4'd15) begin
           hist_age7[e] <= hist_age7[e] + 4'd1;
@@ -522,7 +577,8 @@ module ddp_digest_compactor
 
   always_ff @(posedge clk) begin
     error_conn_q1 <= conn7;
-    error_conn_q2 <= error_conn_q1;
+    same_prev7 <= dl_conn == conn7;
+    kill_old7 <= error_q1 & (error_conn_q1 == dl_conn);
     if (valid7) begin
       conn_live7 <= conn7;
       crc_live <= crc_next7;
@@ -559,8 +615,10 @@ module ddp_digest_compactor
 
   // CYCLE 7 KEPT POSITIONS
   // Positions are counted without this word's header digest result, which can only turn the lanes after the digest
-  // into undelineated bytes. Cycle 8 applies it to the few positions it touches.
+  // into undelineated bytes. Cycle 8 applies it to the few positions it touches. A killed word keeps every lane
+  // as undelineated. Its positions are then plain lane numbers, and the late kill is applied after the count.
   logic [15:0] und7;
+  logic [4:0]  kept_live7 [17];
   logic [15:0] keep7;
   logic [15:0] data_lane7;
   logic [4:0]  kept_before7 [17];
@@ -572,28 +630,34 @@ module ddp_digest_compactor
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      und7[i] = seq_gap7 | kill7 | (section7[3*i +: 3] >= 3'(SEC_RESYNC));
+      und7[i] = seq_gap7 | (section7[3*i +: 3] >= 3'(SEC_RESYNC));
       keep7[i] = (5'(i) < count7)
                & (und7[i] | (section7[3*i +: 3] == 3'(SEC_BHS))
                           | (section7[3*i +: 3] == 3'(SEC_AHS))
                           | (section7[3*i +: 3] == 3'(SEC_DATA)));
       data_lane7[i] = (5'(i) < count7) & ~und7[i] & (section7[3*i +: 3] == 3'(SEC_DATA));
     end
-    kept_before7[0] = 5'd0;
+    kept_live7[0] = 5'd0;
     for (int i = 0; i < 16; i++) begin
-      kept_before7[i+1] = kept_before7[i] + {4'd0, keep7[i]};
+      kept_live7[i+1] = kept_live7[i] + {4'd0, keep7[i]};
     end
-    data_count7 = popcount16(data_lane7);
+    for (int i = 0; i <= 16; i++) begin
+      kept_before7[i] = kept_live7[i];
+      if (kill7) begin
+        kept_before7[i] = (5'(i) < count7) ? 5'(i) : count7;
+      end
+    end
+    data_count7 = kill7 ? 5'd0 : popcount16(data_lane7);
     data_first7 = 4'd0;
     for (int i = 15; i >= 0; i--) begin
-      if (data_lane7[i]) begin
+      if (data_lane7[i] & ~kill7) begin
         data_first7 = 4'(i);
       end
     end
     und_any7 = 1'b0;
     und_first7 = 4'd0;
     for (int i = 15; i >= 0; i--) begin
-      if (und7[i] & (5'(i) < count7)) begin
+      if ((und7[i] | kill7) & (5'(i) < count7)) begin
         und_any7 = 1'b1;
         und_first7 = 4'(i);
       end
@@ -684,7 +748,7 @@ module ddp_digest_compactor
     data_base8 <= data_count7;
     data_tail8 <= (kept_before7[{1'b0, data_first7}] + data_count7) == kept_before7[16];
     data_new_base8 <= data_first7 > header_lane7;
-    data_lane0_8 <= data_lane7[0];
+    data_lane0_8 <= data_lane7[0] & ~kill7;
     data_end_pos8 <= kept_before7[end_after7];
     und_base8 <= und_any7;
     und_pos_base8 <= kept_before7[{1'b0, und_first7}];
@@ -851,7 +915,7 @@ module ddp_digest_compactor
 
   always_ff @(posedge clk) begin
     wb_conn <= hist_conn7[0];
-    wb_crc <= hist_crc7[0];
+    wb_crc <= crc_shift4(hist_crc7[0]);
     wb_accepted <= valid9 ? accepted_next9 : accepted_live;
     wb_open <= valid9 ? open_next9 : open_live;
     wb_rejected <= valid9 ? rejected_next9 : rejected_live;
@@ -1191,10 +1255,8 @@ module ddp_digest_compactor
   // Queue bytes are the kept bytes with the placed run taken out.
   logic [127:0] queue_above9;
   logic [127:0] queue_bytes9;
-  logic [4:0]   queue_count9;
 
   assign queue_above9 = packed9 >> {data_count9, 3'd0};
-  assign queue_count9 = pick9 ? var_count9[1] : var_count9[0];
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -1309,7 +1371,8 @@ module ddp_digest_compactor
     .unit_valid      (valid9),
     .unit_conn       (conn9),
     .unit_data       (queue_bytes9),
-    .unit_count      (queue_count9),
+    .unit_count      (var_count9),
+    .unit_pick       (pick9),
     .unit_head_end   (unit_head_end9),
     .unit_head_status(unit_head_status9),
     .unit_head_extra (unit_head_extra9),

@@ -9,7 +9,8 @@ module ddp_digest_window
   input  logic         unit_valid,
   input  logic [5:0]   unit_conn,
   input  logic [127:0] unit_data,
-  input  logic [4:0]   unit_count,
+  input  logic [4:0]   unit_count [2],
+  input  logic         unit_pick,
   input  logic         unit_head_end,
   input  logic [3:0]   unit_head_status,
   input  logic         unit_head_extra,
@@ -66,12 +67,35 @@ module ddp_digest_window
   logic       merge_extra [MERGE+1];
   logic [5:0] unit_bytes;
   logic [5:0] total;
-  logic [5:0] word_total;
+  logic [16:0] below;
   logic       head_end;
 
-  assign unit_bytes = unit_valid ? {1'b0, unit_count} : 6'd0;
-  assign total = hold_fill + unit_bytes;
-  assign word_total = hold_ended ? hold_fill : total;
+  // Both unit counts are added to the fill and compared ahead of the pick, which arrives late.
+  logic [5:0]  choice_bytes [2];
+  logic [5:0]  choice_total [2];
+  logic [5:0]  choice_word [2];
+  logic [16:0] choice_below [2];
+  logic        choice_due [2];
+  logic        run_end;
+
+  assign run_end = unit_valid & unit_run_end;
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      choice_bytes[v] = unit_valid ? {1'b0, unit_count[v]} : 6'd0;
+      choice_total[v] = hold_fill + choice_bytes[v];
+      choice_word[v] = hold_ended ? hold_fill : choice_total[v];
+      for (int b = 0; b <= 16; b++) begin
+        choice_below[v][b] = choice_word[v] <= 6'(b);
+      end
+      choice_due[v] = (choice_total[v] != 6'd0)
+                    & (run_end | (choice_total[v] > 6'(PACK)) | ((choice_total[v] + {1'b0, next_count}) > 6'd16));
+    end
+  end
+
+  assign unit_bytes = unit_pick ? choice_bytes[1] : choice_bytes[0];
+  assign total = unit_pick ? choice_total[1] : choice_total[0];
+  assign below = unit_pick ? choice_below[1] : choice_below[0];
   assign head_end = unit_valid & ~hold_ended & unit_head_end;
 
   always_comb begin
@@ -143,17 +167,17 @@ module ddp_digest_window
 
   always_comb begin
     for (int b = 0; b <= 16; b++) begin
-      end_ok[b] = merge_end[b] & (6'(b) <= word_total);
-      limit_at[b] = (word_total <= 6'(b)) | (b == 16);
+      end_ok[b] = merge_end[b] & ((b == 0) || !below[b-1]);
+      limit_at[b] = below[b] | (b == 16);
     end
     for (int b = 0; b <= 16; b++) begin
       first_end_at[b] = end_ok[b];
-      first_start_at[b] = merge_start[b] & (6'(b) < word_total);
+      first_start_at[b] = merge_start[b] & ~below[b];
       next_end_at[b] = 1'b0;
       for (int k = 0; k < 16; k++) begin
         if (k < b) begin
           first_end_at[b] = first_end_at[b] | end_ok[k];
-          first_start_at[b] = first_start_at[b] | (merge_start[k] & (6'(k) < word_total));
+          first_start_at[b] = first_start_at[b] | (merge_start[k] & ~below[k]);
         end
       end
     end
@@ -213,21 +237,43 @@ module ddp_digest_window
   // EMIT OR HOLD
   // Bytes are held only while the next word of the run fits beside them, so a run mostly ends in one word.
   // Where it needs two, the rest waits in the hold and the next run's first word is held behind it.
-  logic       run_end;
   logic       emit;
   logic [5:0] left;
+  logic [HOLD:0] left_hot;
+  logic [MERGE:0] total_hot;
   logic [5:0] word_conn;
 
-  assign run_end = unit_valid & unit_run_end;
-  assign emit = hold_ended | any_end | take_hot[16]
-              | ((total != 6'd0) & (run_end | (total > 6'(PACK)) | ((total + {1'b0, next_count}) > 6'd16)));
-  assign left = emit ? total - {1'b0, take} : total;
+  assign emit = hold_ended | any_end | take_hot[16] | (unit_pick ? choice_due[1] : choice_due[0]);
   assign word_conn = (unit_valid & ~hold_ended) ? unit_conn : hold_conn;
   assign owed_emit = owed_valid & ~emit;
 
   always_comb begin
     for (int b = 0; b <= 16; b++) begin
       shift_hot[b] = emit ? take_hot[b] : (b == 0);
+    end
+  end
+
+  // FILL UPDATE
+  // The new fill is picked by the one-hot take from values formed beside the word selection. No subtractor or
+  // decoder follows the take.
+  always_comb begin
+    for (int t = 0; t <= MERGE; t++) begin
+      total_hot[t] = 1'b0;
+      for (int h = 0; h <= HOLD; h++) begin
+        if (t - h >= 0 && t - h <= 16) begin
+          total_hot[t] = total_hot[t] | (fill_hot[h] & (unit_bytes == 6'(t - h)));
+        end
+      end
+    end
+    left = 6'd0;
+    for (int l = 0; l <= HOLD; l++) begin
+      left_hot[l] = 1'b0;
+      for (int b = 0; b <= 16; b++) begin
+        left_hot[l] = left_hot[l] | (shift_hot[b] & total_hot[l+b]);
+      end
+    end
+    for (int b = 0; b <= 16; b++) begin
+      left = left | ({6{shift_hot[b]}} & (total - 6'(b)));
     end
   end
 
@@ -297,9 +343,7 @@ module ddp_digest_window
         owed_valid <= 1'b0;
       end
       hold_fill <= left;
-      for (int h = 0; h <= HOLD; h++) begin
-        fill_hot[h] <= left == 6'(h);
-      end
+      fill_hot <= left_hot;
       if (hold_ended) begin
         hold_ended <= run_end & ((left != 6'd0) | unit_head_end);
       end else begin
