@@ -62,7 +62,8 @@
       "+test=backpressure",
       "+test=collide",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",
