@@ -98,5 +98,5 @@ mutants:
 	signoff run signoff/lemongrass_ddp.toml --only lock,design,bench,mutants --out build/signoff/mutants
 
 # ====================================================================== CI
-# The test command: bench, the flow through placement, early sign-off and the floorplan check.
-ci: bench place early check-floorplan check-floorplan-bad
+# The test command: bench and mutants, the flow through placement, early sign-off and the floorplan check.
+ci: mutants place early check-floorplan check-floorplan-bad

@@ -63,7 +63,8 @@
       "+test=collide",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=corners"
+      "+test=corners",
+      "+test=corners +short_outcomes"
     ]
   },
   "spec": "doc/specification.rst",

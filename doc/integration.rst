@@ -12,11 +12,11 @@ Outline
    * - item
      - value
    * - die
-     - 2400 x 1600 um (3:2), origin at the south-west corner
+     - 2520 x 1680 um (3:2), origin at the south-west corner
    * - core
      - 20 um inside the die on every side
    * - PLL keep-out
-     - x 2150 to 2400, y 1350 to 1600: no cells, no routing and no power of the block
+     - x 2270 to 2520, y 1430 to 1680: no cells, no routing and no power of the block
    * - signal layers
      - Metal1 to Metal5
    * - block power

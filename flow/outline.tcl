@@ -1,6 +1,6 @@
 # OUTLINE
 # The die is a 3:2 rectangle sized for 46% utilization at the measured cell area.
-set die_height 1600.0
+set die_height 1680.0
 if {[info exists ::env(DIE_HEIGHT)]} {
   set die_height $::env(DIE_HEIGHT)
 }
