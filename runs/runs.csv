@@ -5,3 +5,5 @@ r03,779c5ef,detailed placement and timing repair,2400 x 1600,-10.12,-12315,,,,1.
 r04,779c5ef,detailed placement (ABC delay script),2400 x 1600,-24.56,-15441,,,,1.18 (placed),ABC_AREA 0: 50618 cells against 62610; taken
 r05,2eb96ee,placed setup repair (flat synthesis),2400 x 1600,-6.17,-5512,,,,1.28 (placed),repair_timing stage: 5.4 minutes
 r06,2eb96ee,placed setup repair (hierarchical synthesis),2400 x 1600,-4.76,-3865,,,,1.31 (placed),no registers merged across units; taken
+r07,59c59c9,placed setup repair,2400 x 1600,-3.14,-3033,,,,1.32 (placed),utilization 53.1% at placement: outside the 41-51% band
+r08,1636fc7,placed setup repair,2520 x 1680,-3.54,-3467,-0.28 (fast; ideal clocks; no hold repair),,,1.31 (placed),utilization 45.9%; floorplan check 23 of 23
