@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later by a second reading of the plan against the requirements. Each finding below gives its failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs.
 
-The first review did not reach resets of one domain in mid-traffic, the change between ``func`` and ``shift``, or the crossings between ``core_clk`` and ``ring_clk``. The testbench covers these (run ``+test=resets``), and the ``shift`` mode has its own constraints and sign-off timing.
+The first review did not reach resets of one domain in mid-traffic, the change between ``func`` and ``shift``, or the crossings between ``core_clk`` and ``ring_clk``. The testbench covers these (run ``+test=resets`` and ``+test=reset_sweep``), and the ``shift`` mode has its own constraints and sign-off timing.
 
 First review
 ------------
@@ -26,17 +26,17 @@ First review
      - With 64-byte segments A1, B, A2 and A1 ending inside a basic header, A2's restore reads ``u_hdr`` before A1's save lands.
      - serious
      - Live registers, a history of leaving connections and a four-cycle spacing of connection changes give every restore the latest state.
-     - ``+test=straddle``
+     - ``+test=interleave``
    * - R3
      - Interleaved 64-byte pieces starting 12 bytes into a line need five beats for four input words, so input stalls one cycle in five once the buffer is full.
      - moderate
      - No fix. The alignment limit of a 128-bit port is stated in the specification and measured.
-     - ``+test=misaligned`` (figure ``misaligned_stall_cycles``)
+     - ``+test=misaligned`` (figure ``misaligned_stall_cycles``, 5,755 in 10,406 words)
    * - R4
      - A word holding a header end, a header digest, four data bytes, a data digest and the next header's first byte has three CRC spans.
      - moderate
      - Three byte-masked partial trees in the digest compactor.
-     - ``+test=small_pdus``
+     - ``+test=short_pdus``
    * - R5
      - Small Data-Outs took three header words and a status word on the queue for 3.25 input words.
      - serious
@@ -46,7 +46,7 @@ First review
      - Without the marker pointer reaching the delineator, ECO b cannot fit 300 cells.
      - serious
      - The base uses the pointer to resynchronize after a header digest error.
-     - ``+test=errors`` (resynchronization, markers on and off)
+     - ``+test=checks`` (resynchronization, markers on and off)
    * - R7
      - Clock leaves full at the fanout limit leave no room for revision B's flops.
      - serious for revision B
@@ -61,7 +61,7 @@ First review
      - The stream context had no room for the in-order check, so a gap passed unseen.
      - moderate
      - The expected sequence bits 21:0 share the stream context word.
-     - ``+test=errors`` (sequence gaps)
+     - ``+test=checks`` (sequence gaps)
    * - R10
      - The task-table macros reached x 1980.48 against a core edge at 1980.
      - serious
@@ -89,12 +89,12 @@ Second reading
      - A header's last byte ends a segment and its digest opens the connection's next segment. With the status required on the header's last word, the word cannot leave and another connection's 9,000 bytes fill the buffer behind it.
      - serious
      - The record stays open and the connection's next queue word closes it, with zero bytes if needed.
-     - ``+test=straddle``
+     - ``+test=interleave``
    * - B2
      - With A (64 bytes: header, digest, 12 data bytes), B (64 bytes), A continuing, A's cursor was restored before it had been computed.
      - serious
      - The placer keeps the cursor at its own cycle with its own history, and restores from ``u_hdr`` only what is older.
-     - ``+test=straddle``
+     - ``+test=interleave``
    * - B3
      - A core reset left old task entries valid, so a Data-Out with an old TTT could write into freed host memory.
      - serious
@@ -104,7 +104,7 @@ Second reading
      - A header digest error was found after the connection's context had been written back as normal.
      - serious
      - The connection state is the section field of ``u_ctx_pdu``, written once after the digest result, and the error also updates the live registers and the history.
-     - ``+test=errors``
+     - ``+test=checks``
    * - B5
      - ECO b needs a next-PDU position and a held pointer for a marker inside the first bytes of a basic header, which the base does not keep.
      - moderate
