@@ -15,7 +15,7 @@ The design is **not signed off**. The full-size RTL is placed on the designed fl
 | throughput | no stall for segments of 64 bytes and more | `rx_stall_cycles` 0 over 15,408 words | bench `+test=workload`, 1636fc7 |
 | latency | at most 14 cycles, digest word to AW | 14 cycles | bench `+test=workload`, 1636fc7 |
 | alignment limit (R3) | measured, no bound | 5,755 stall cycles in 10,406 words | bench `+test=misaligned`, 1636fc7 |
-| function | every bench run passes | 14 of 15 (`+test=corners +short_outcomes` fails on a pack window assertion, listed) | `signoff run --only lock,design,bench`, 1636fc7 |
+| function | every bench run passes | 14 of 15 (`+test=corners +short_outcomes` overflows the pack window's hold, listed) | `signoff run --only lock,design,bench`, 1636fc7 |
 | mutants | 26 of 30 and 14 of 20 caught | **not drawn** while a run fails; last draw 23 of 30 and 17 of 20 | `signoff run --only ...,mutants`, 2eb96ee working tree |
 | core clock 117.5 MHz, slow corner with OCV | WNS 0 (placement: within 0.43 ns) | **-3.54 ns**, TNS -3,467 ns, after placed setup repair | r08, 1636fc7 |
 | ring clock 25 MHz | WNS 0 | +1.05 ns placed | r08, 1636fc7 |
@@ -30,6 +30,8 @@ The design is **not signed off**. The full-size RTL is placed on the designed fl
 The outline is larger than the plan's 2000 x 1333 um because the measured cell area is about twice the planned one (runs/r01_first_synthesis.rst, runs/r07_r08_outline.rst). It is fixed at RTL freeze, which has not been declared.
 
 Known weaknesses beyond the table:
+
+- A queue word can close only one record, and the specification also promises no more queue words than input words per segment. Short records that start and end inside one word (the data of a failed short Data-Out, for example) break the two together, so the pack window's hold overflows in the short-outcome run. The record format or the window's end-of-run flush must change.
 
 - Two input ports (`axi_wready`, `cpl_ready`) still reach logic before their first register.
 - Two deliberately broken versions of the digest compactor's CRC source selection and header-error kill passed the bench. They were caught only by a cycle-for-cycle comparison against the previous RTL, so the bench is weak there.
