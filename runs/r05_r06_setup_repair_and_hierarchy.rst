@@ -34,4 +34,4 @@ Worst endpoints per unit in r06 after repair:
    u_rotation_buffer   -4.71    36 failing  axi_wready -> u_rot1/u_sram/B_MEN
    u_ring              +1.43     0 failing
 
-Hierarchical synthesis is taken. Every unit still misses, so placed timing is not within the 0.43 ns of the milestone. The rotation buffer's path shows that ``axi_wready`` still reaches an SRAM enable through logic, against the rule that every port is registered next to its pin; it needs a registered ready and a skid on the W side. Hierarchical names carry a ``/`` separator, which the power analysis will need to handle later.
+Hierarchical synthesis is taken. Every unit still misses, so placed timing is not within 0.43 ns (5% of the period). The rotation buffer's path shows that ``axi_wready`` still reaches an SRAM enable through logic, against the rule that every port is registered next to its pin; it needs a registered ready and a skid on the W side. Hierarchical names carry a ``/`` separator, which the power analysis will need to handle later.

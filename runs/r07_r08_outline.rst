@@ -52,6 +52,6 @@ The outline was derived again for 46% at the placed area of 1.31 mm2, which give
      - +1.05
      - 0
 
-The slightly worse WNS of r08 against r07 comes from the longer wires of the larger outline. Placed timing is still 3.1 ns outside the 0.43 ns that the milestone allows. Two of the remaining paths start at input ports (``axi_wready`` into the rotation buffer's read pointer, ``cpl_ready`` into the completion queue), which breaks the rule that every port is registered next to its pin. Fast-corner hold with ideal clocks shows -0.28 ns before any hold repair, which the clock tree stage will redo.
+The slightly worse WNS of r08 against r07 comes from the longer wires of the larger outline. Placed timing is still 3.1 ns outside the 0.43 ns (5% of the period) that placement is held to. Two of the remaining paths start at input ports (``axi_wready`` into the rotation buffer's read pointer, ``cpl_ready`` into the completion queue), which breaks the rule that every port is registered next to its pin. Fast-corner hold with ideal clocks shows -0.28 ns before any hold repair, which the clock tree stage will redo.
 
 Not run: clock tree, routing, hold repair, IR drop, DRC, LVS.

@@ -17,7 +17,7 @@ The design is **not signed off**. The full-size RTL is placed on the designed fl
 | alignment limit (R3) | measured, no bound | 5,755 stall cycles in 10,406 words | bench `+test=misaligned`, 1636fc7 |
 | function | every bench run passes | 14 of 15 (`+test=corners +short_outcomes` overflows the pack window's hold, listed) | `signoff run --only lock,design,bench`, 1636fc7 |
 | mutants | 26 of 30 and 14 of 20 caught | **not drawn** while a run fails; last draw 23 of 30 and 17 of 20 | `signoff run --only ...,mutants`, 2eb96ee working tree |
-| core clock 117.5 MHz, slow corner with OCV | WNS 0 (placement: within 0.43 ns) | **-3.54 ns**, TNS -3,467 ns, after placed setup repair | r08, 1636fc7 |
+| core clock 117.5 MHz, slow corner with OCV | WNS 0 (placement: within 0.43 ns, 5% of the period) | **-3.54 ns**, TNS -3,467 ns, after placed setup repair | r08, 1636fc7 |
 | ring clock 25 MHz | WNS 0 | +1.05 ns placed | r08, 1636fc7 |
 | hold, fast corner | 0 | -0.28 ns with ideal clocks, no hold repair yet | r08, 1636fc7 |
 | size | about 30,000 cells | **57,361 cells**, 1.013 mm2, 9,735 flip-flops (synthesis, without buffers and ties, `WINDOW_BYTES` 24) | r08, 1636fc7 |
