@@ -141,14 +141,25 @@ Firmware queue
    * - ``fwq_count[4:0]``
      - out
      - number of bytes in the word, 0 to 16
-   * - ``fwq_start`` / ``fwq_start_lane[3:0]``
-     - out
-     - a record starts at this lane (always below ``fwq_count``)
    * - ``fwq_end`` / ``fwq_status[3:0]``
      - out
-     - the open record of this connection ends, with this status
+     - the record that was open before this word ends in it, with this status
+   * - ``fwq_inner`` / ``fwq_inner_lane[4:0]`` / ``fwq_inner_status[3:0]``
+     - out
+     - a record starts at this lane and ends in this word, with this status (it may hold 0 bytes)
+   * - ``fwq_start`` / ``fwq_start_lane[3:0]``
+     - out
+     - a record starts at this lane and stays open (always below ``fwq_count``)
 
-The queue carries one byte stream per connection, cut into records. A record is an iSCSI PDU with its markers, padding and digests removed, or only its header segments where it is a Data-Out, or the data of a Data-Out that failed its checks, or a run of bytes that could not be delineated. The bytes of a record are sent in order, in words of one connection, and a word may hold the end of one record and the start of the next. Where ``fwq_end`` and ``fwq_start`` are both high, the bytes below ``fwq_start_lane`` close the open record and the rest open the new one. Where ``fwq_end`` is high without ``fwq_start``, every byte of the word belongs to the closing record. A word may have ``fwq_count`` 0 where it only ends a record. Words of different connections interleave freely.
+The queue carries one byte stream per connection, cut into records. A record is an iSCSI PDU with its markers, padding and digests removed, or only its header segments where it is a Data-Out, or the data of a Data-Out that failed its checks, or a run of bytes that could not be delineated. The bytes of a record are sent in order, in words of one connection. Words of different connections interleave freely.
+
+A word holds up to three parts, in lane order:
+
+- lanes 0 up to the first mark (``fwq_inner_lane`` where ``fwq_inner`` is high, else ``fwq_start_lane`` where ``fwq_start`` is high, else ``fwq_count``) belong to the record that was open before the word, which ends here where ``fwq_end`` is high,
+- where ``fwq_inner`` is high, lanes ``fwq_inner_lane`` up to ``fwq_start_lane`` (or ``fwq_count`` without ``fwq_start``) form a whole record, which may be empty,
+- where ``fwq_start`` is high, lanes ``fwq_start_lane`` up to ``fwq_count`` open a new record.
+
+The first part is empty where no record was open, and ``fwq_end`` is then low. A word may have ``fwq_count`` 0 where it only ends a record. ``fwq_inner_lane`` never exceeds ``fwq_start_lane`` or ``fwq_count``. A word closes at most two records, which is enough because every record except the data record of a rejected Data-Out, an undelineated run and the zero-byte ``placed_data_digest`` record holds a whole header of 48 bytes or more, and no two of those short records follow each other on one connection.
 
 A record of a PDU whose header digest sits in a later segment than its last header byte is closed by the connection's next queue word after the digest has been checked, which may be a word of 0 bytes.
 

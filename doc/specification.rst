@@ -209,7 +209,7 @@ Routing decisions
 -----------------
 
 - Every PDU header goes to the firmware queue. A Data-Out's header segments always form a record of their own, closed with its check status. A Data-Out that passes has status ``placed`` there, and its data is placed. A Data-Out that fails goes whole: its data follows as a second record with status ``rejected_data``. The decision is thus needed only at the header, and a connection keeps one bit of it (``u_ctx_pdu`` bit 63) until its data ends.
-- The queue words are packed per connection within a segment, so one word can hold the end of one record and the start of the next. A partial queue word is sent when its segment ends. The queue never gets more words than came in for that segment, except for a zero-byte word that closes a record whose header digest arrived in a later segment.
+- The queue words are packed per connection within a segment, so one word can hold the end of one record, a whole short record and the start of the next. The short record is the data of a rejected Data-Out, an undelineated run or the zero-byte ``placed_data_digest`` record, which the word carries as its inner record. A partial queue word is sent when its segment ends. The queue never gets more words than came in for that segment, except for a zero-byte word that closes a record whose header digest arrived in a later segment.
 - The accept decision is made in cycle 8, before the first payload byte reaches the pack windows in cycle 9, so data never waits for its decision.
 - A placed piece is the run of one Data-Out's data bytes within one segment. The placer's write aligner rotates each piece to its host address as it is written, so the rotation buffer holds host-aligned 16-byte beats. Pieces never share a beat.
 - A beat is written when it is complete, or when its piece pauses (no byte of the piece in the next word of the pipeline) or ends. A beat flushed by a pause is continued by a new beat on the same 16-byte line, with the other strobes.
