@@ -69,6 +69,9 @@ module ddp_digest_compactor
   output logic [3:0]   qw_start_lane,
   output logic         qw_end,
   output logic [3:0]   qw_status,
+  output logic         qw_inner,
+  output logic [4:0]   qw_inner_lane,
+  output logic [3:0]   qw_inner_status,
 
   // COUNTER EVENTS
   output logic         ev_hdigest_error,
@@ -1389,7 +1392,10 @@ module ddp_digest_compactor
     .qw_start        (qw_start),
     .qw_start_lane   (qw_start_lane),
     .qw_end          (qw_end),
-    .qw_status       (qw_status)
+    .qw_status       (qw_status),
+    .qw_inner        (qw_inner),
+    .qw_inner_lane   (qw_inner_lane),
+    .qw_inner_status (qw_inner_status)
   );
 
 endmodule

@@ -29,7 +29,10 @@ module ddp_digest_window
   output logic         qw_start,
   output logic [3:0]   qw_start_lane,
   output logic         qw_end,
-  output logic [3:0]   qw_status
+  output logic [3:0]   qw_status,
+  output logic         qw_inner,
+  output logic [4:0]   qw_inner_lane,
+  output logic [3:0]   qw_inner_status
 );
 
   // SIZES
@@ -385,6 +388,9 @@ module ddp_digest_window
     qw_start_lane <= start_lane;
     qw_end <= owed_emit | word_end;
     qw_status <= owed_emit ? owed_status : word_status;
+    qw_inner <= 1'b0;
+    qw_inner_lane <= 5'd0;
+    qw_inner_status <= 4'd0;
   end
 
 endmodule

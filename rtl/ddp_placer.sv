@@ -56,6 +56,9 @@ module ddp_placer
   input  logic [3:0]   qw_start_lane,
   input  logic         qw_end,
   input  logic [3:0]   qw_status,
+  input  logic         qw_inner,
+  input  logic [4:0]   qw_inner_lane,
+  input  logic [3:0]   qw_inner_status,
 
   // TO DIGEST COMPACTOR
   output logic         accept_valid,
@@ -104,6 +107,9 @@ module ddp_placer
   output logic [3:0]   fwq_start_lane,
   output logic         fwq_end,
   output logic [3:0]   fwq_status,
+  output logic         fwq_inner,
+  output logic [4:0]   fwq_inner_lane,
+  output logic [3:0]   fwq_inner_status,
 
   // COMPLETIONS
   output logic         cpl_valid,
@@ -162,6 +168,9 @@ module ddp_placer
     logic [3:0]   start_lane;
     logic         end_flag;
     logic [3:0]   status;
+    logic         inner;
+    logic [4:0]   inner_lane;
+    logic [3:0]   inner_status;
   } queue_word_t;
 
   // a + b == c without a carry chain: every carry is known from the bits below it
@@ -1563,7 +1572,7 @@ module ddp_placer
   logic         fwq_pop;
   logic [FWQ_DEPTH-1:0] fwq_take_in;      // entry e loads the input word, else its neighbour
 
-  assign fwq_in = {qw_data, qw_conn, qw_count, qw_start, qw_start_lane, qw_end, qw_status};
+  assign fwq_in = {qw_data, qw_conn, qw_count, qw_start, qw_start_lane, qw_end, qw_status, qw_inner, qw_inner_lane, qw_inner_status};
   assign fwq_pop = fwq_valid && fwq_ready;
   assign fwq_slot = fwq_used - {3'd0, fwq_pop};
   assign fwq_used_next = fwq_slot + {3'd0, qw_valid};
@@ -1621,6 +1630,9 @@ module ddp_placer
   assign fwq_start_lane = fwq_entry[0].start_lane;
   assign fwq_end = fwq_entry[0].end_flag;
   assign fwq_status = fwq_entry[0].status;
+  assign fwq_inner = fwq_entry[0].inner;
+  assign fwq_inner_lane = fwq_entry[0].inner_lane;
+  assign fwq_inner_status = fwq_entry[0].inner_status;
 
   // ADMISSION
   // Words that left the port register in the last cycles are counted exactly. Each brings at

@@ -47,6 +47,9 @@ module lemongrass_ddp
   output logic [3:0]   fwq_start_lane,
   output logic         fwq_end,
   output logic [3:0]   fwq_status,
+  output logic         fwq_inner,
+  output logic [4:0]   fwq_inner_lane,
+  output logic [3:0]   fwq_inner_status,
 
   // COMPLETIONS
   output logic         cpl_valid,
@@ -192,6 +195,9 @@ module lemongrass_ddp
   logic [3:0]   qw_start_lane;
   logic         qw_end;
   logic [3:0]   qw_status;
+  logic         qw_inner;
+  logic [4:0]   qw_inner_lane;
+  logic [3:0]   qw_inner_status;
 
   // PLACER OUTPUTS
   logic         accept_valid;
@@ -450,6 +456,9 @@ module lemongrass_ddp
     .qw_start_lane        (qw_start_lane),
     .qw_end               (qw_end),
     .qw_status            (qw_status),
+    .qw_inner             (qw_inner),
+    .qw_inner_lane        (qw_inner_lane),
+    .qw_inner_status      (qw_inner_status),
     .ev_hdigest_error     (ev_hdigest_error),
     .ev_ddigest_error     (ev_ddigest_error)
   );
@@ -495,6 +504,9 @@ module lemongrass_ddp
     .qw_start_lane      (qw_start_lane),
     .qw_end             (qw_end),
     .qw_status          (qw_status),
+    .qw_inner           (qw_inner),
+    .qw_inner_lane      (qw_inner_lane),
+    .qw_inner_status    (qw_inner_status),
     .accept_valid       (accept_valid),
     .accept_conn        (accept_conn),
     .accept_status      (accept_status),
@@ -529,6 +541,9 @@ module lemongrass_ddp
     .fwq_start_lane     (fwq_start_lane),
     .fwq_end            (fwq_end),
     .fwq_status         (fwq_status),
+    .fwq_inner          (fwq_inner),
+    .fwq_inner_lane     (fwq_inner_lane),
+    .fwq_inner_status   (fwq_inner_status),
     .cpl_valid          (cpl_valid),
     .cpl_ready          (cpl_ready),
     .cpl_data           (cpl_data),
