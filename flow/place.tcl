@@ -9,10 +9,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 buffer_ports
 
 # GLOBAL PLACEMENT
-# Timing-driven mode is left off, as it is for scan netlists on this kit in the stock flow.
+# Timing-driven placement keeps the sizing and fanout trees of its trial repairs. Without it the
+# repair left chains of sg13g2_buf_1 fanout trees on every long path.
 global_placement -skip_io -density 0.60 -pad_left 1 -pad_right 1
 source flow/pins.tcl
-global_placement -density 0.60 -pad_left 1 -pad_right 1 -routability_driven
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -routability_driven -timing_driven \
+  -keep_resize_below_overflow 0.3
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

@@ -8,7 +8,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # SETUP REPAIR
 # Placed setup repair, so the placed figures carry the sizing that the tree stage would add anyway.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,clone,split" -max_passes 1000
+repair_timing -setup -setup_margin 0.1 -max_passes 1000 -repair_tns 100
 
 # DETAILED PLACEMENT
 detailed_placement
