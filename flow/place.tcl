@@ -8,6 +8,24 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # PORT BUFFERS
 buffer_ports
 
+# ROOM FOR THE REVISION B ECOS
+# The registers that the offset ECO and the marker-pointer ECO change get padding, so that
+# their rows stay near 40% density and the ECO cells find room beside them.
+set eco_patterns {
+  u_placer/s8_offset* u_placer/s8_end_offset* u_placer/end_write_expected*
+  u_delineator/section_left* u_delineator/dl_section* u_ring/result*
+}
+set eco_registers {}
+foreach pattern $eco_patterns {
+  set found [get_cells -quiet $pattern]
+  if {![llength $found]} {
+    error "no ECO target register matches $pattern"
+  }
+  lappend eco_registers {*}$found
+}
+set_placement_padding -instances $eco_registers -left 12 -right 12
+puts "ECO target registers padded: [llength $eco_registers]"
+
 # GLOBAL PLACEMENT
 # Timing-driven placement keeps the sizing and fanout trees of its trial repairs. Without it the
 # repair left chains of sg13g2_buf_1 fanout trees on every long path.
