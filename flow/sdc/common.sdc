@@ -50,8 +50,15 @@ set_port_budget {ring_in ring_out ring_frame_in ring_frame_out} $ring_outside 16
 # The last chain holds the ring_clk flops, so its ports are timed on that clock.
 set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set_port_budget [list test_mode scan_en] $core_outside $scan_budget
-set_port_budget [lsearch -all -inline -not [get_ports -quiet {scan_in* scan_out*}] *\[$ring_chain\]] $core_outside $scan_budget
-set_port_budget [list scan_in\[$ring_chain\] scan_out\[$ring_chain\]] $ring_outside $scan_budget
+set ring_scan_ports [list "scan_in\[$ring_chain\]" "scan_out\[$ring_chain\]"]
+set core_scan_ports {}
+foreach port [get_ports -quiet {scan_in* scan_out*}] {
+  if {[get_full_name $port] ni $ring_scan_ports} {
+    lappend core_scan_ports [get_full_name $port]
+  }
+}
+set_port_budget $core_scan_ports $core_outside $scan_budget
+set_port_budget $ring_scan_ports $ring_outside $scan_budget
 
 # RESETS
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
