@@ -1159,6 +1159,7 @@ module ddp_digest_compactor
   logic         data_tail9;
   logic         data_end9;
   logic         paused_src9;
+  logic         open_src9;
   logic         decide9;
 
   logic        var_head_end9 [2];
@@ -1195,6 +1196,7 @@ module ddp_digest_compactor
     data_tail9 <= data_tail8;
     data_end9 <= data_end8;
     paused_src9 <= paused_src8;
+    open_src9 <= open_src8;
     decide9 <= valid8 & done8 & header_ok8;
     for (int v = 0; v < 2; v++) begin
       var_head_end9[v] <= var_head_end8[v];
@@ -1376,6 +1378,7 @@ module ddp_digest_compactor
     .unit_data       (queue_bytes9),
     .unit_count      (var_count9),
     .unit_pick       (pick9),
+    .unit_open       (open_src9),
     .unit_head_end   (unit_head_end9),
     .unit_head_status(unit_head_status9),
     .unit_head_extra (unit_head_extra9),
