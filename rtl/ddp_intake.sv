@@ -58,7 +58,18 @@ module ddp_intake
   output logic [63:0]  mem_rdata
 );
 
-  // PORT AND SKID REGISTERS
+  // PORT REGISTERS
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0]  keep;
+    logic [5:0]   conn;
+    logic [21:0]  seq;
+    logic         sop;
+    logic         eop;
+  } rx_word_t;
+
+  rx_word_t     slot [2];
+  rx_word_t     port;
   logic         port_valid;
   logic [127:0] port_data;
   logic [15:0]  port_keep;
@@ -67,21 +78,16 @@ module ddp_intake
   logic         port_sop;
   logic         port_eop;
 
-  logic         skid_valid;
-  logic [127:0] skid_data;
-  logic [15:0]  skid_keep;
-  logic [5:0]   skid_conn;
-  logic [21:0]  skid_seq;
-  logic         skid_sop;
-  logic         skid_eop;
-
-  logic         accept;
+  logic         rx_valid_q;
+  logic         ready_was;
+  logic         arrived;
+  logic [1:0]   held;                   // words in the slots, without one that arrived at the last edge
+  logic [1:0]   count;
+  logic [1:0]   held_next;
+  logic         head;                   // slot of the oldest word
+  logic         fill;                   // slot written next, without one that arrived at the last edge
+  logic         fill_now;
   logic         leave;
-  logic         port_load;
-  logic         skid_load;
-  logic         skid_valid_next;
-  logic         port_clk;
-  logic         skid_clk;
 
   // ADMISSION STATE
   logic         previous_valid;
@@ -211,73 +217,66 @@ module ddp_intake
   logic [4:0]   marker_end;
   logic         output_clk;
 
-  // ADMISSION
-  // A change of connection is admitted only four cycles after the previous
-  // one. A word held back by the rule waits in the port register, and the
-  // skid register takes the word that arrives meanwhile.
-  assign accept = rx_valid & rx_ready;
-  assign port_change = ~previous_valid | (port_conn != previous_conn);
-  assign spacing_ok = change_age[2];
-  assign leave = port_valid & init_done_all & admit_ok & (~port_change | spacing_ok);
-
-  assign port_load = ~port_valid | leave;
-  assign skid_load = port_valid & ~leave & ~skid_valid;
-  assign skid_valid_next = port_valid & ~leave & (skid_valid | accept);
+  // PORT SLOTS
+  // rx_valid and the word go straight into registers, and the registered rx_valid tells one
+  // cycle later whether the slot took a transfer. rx_ready assumes a transfer in every cycle
+  // in which it was high, so the second slot is needed for one word per cycle.
+  assign arrived = rx_valid_q & ready_was;
+  assign count = held + {1'b0, arrived};
+  assign fill_now = fill ^ arrived;
+  assign port_valid = (count != 2'd0);
+  assign held_next = count - {1'b0, leave};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      rx_valid_q <= 1'b0;
+      ready_was <= 1'b0;
       rx_ready <= 1'b0;
+      held <= '0;
+      head <= 1'b0;
+      fill <= 1'b0;
     end else begin
-      if (port_load) begin
-        port_valid <= skid_valid | accept;
-      end
-      skid_valid <= skid_valid_next;
-      rx_ready <= init_done_all & ~skid_valid_next;
+      rx_valid_q <= rx_valid;
+      ready_was <= rx_ready;
+      rx_ready <= init_done_all & (held_next + {1'b0, rx_ready} <= 2'd1);
+      held <= held_next;
+      head <= head ^ leave;
+      fill <= fill_now;
     end
   end
 
-  ddp_clock_gate u_port_gate (
-    .clk     (clk),
-    .en      (port_load),
-    .test_en (test_mode),
-    .gclk    (port_clk)
-  );
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic slot_clk;
+    rx_word_t word_q;
 
-  always_ff @(posedge port_clk) begin
-    if (skid_valid) begin
-      port_data <= skid_data;
-      port_keep <= skid_keep;
-      port_conn <= skid_conn;
-      port_seq <= skid_seq;
-      port_sop <= skid_sop;
-      port_eop <= skid_eop;
-    end else begin
-      port_data <= rx_data;
-      port_keep <= rx_keep;
-      port_conn <= rx_conn;
-      port_seq <= rx_seq[21:0];
-      port_sop <= rx_sop;
-      port_eop <= rx_eop;
+    ddp_clock_gate u_slot_gate (
+      .clk     (clk),
+      .en      (rx_ready & (fill_now == 1'(i))),
+      .test_en (test_mode),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      word_q <= {rx_data, rx_keep, rx_conn, rx_seq[21:0], rx_sop, rx_eop};
     end
+
+    assign slot[i] = word_q;
   end
 
-  ddp_clock_gate u_skid_gate (
-    .clk     (clk),
-    .en      (skid_load),
-    .test_en (test_mode),
-    .gclk    (skid_clk)
-  );
+  assign port = slot[head];
+  assign port_data = port.data;
+  assign port_keep = port.keep;
+  assign port_conn = port.conn;
+  assign port_seq = port.seq;
+  assign port_sop = port.sop;
+  assign port_eop = port.eop;
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= rx_data;
-    skid_keep <= rx_keep;
-    skid_conn <= rx_conn;
-    skid_seq <= rx_seq[21:0];
-    skid_sop <= rx_sop;
-    skid_eop <= rx_eop;
-  end
+  // ADMISSION
+  // A change of connection is admitted only four cycles after the previous
+  // one. A word held back by the rule waits in its slot.
+  assign port_change = ~previous_valid | (port_conn != previous_conn);
+  assign spacing_ok = change_age[2];
+  assign leave = port_valid & init_done_all & admit_ok & (~port_change | spacing_ok);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -140,7 +140,7 @@ module ddp_placer
   localparam int BURST_RESERVE = 7;
   localparam int AWQ_DEPTH = 8;
   localparam int AWQ_RESERVE = 4;
-  localparam int ERRQ_DEPTH = 2;
+  localparam int ERRQ_DEPTH = 3;           // two responses and an error on offer
   localparam int ENDQ_DEPTH = 2;
   localparam int CPLQ_DEPTH = 4;
   localparam int ENDS_IN_FLIGHT = 4;      // Data-Out ends among the words in flight
@@ -201,6 +201,11 @@ module ddp_placer
   // TASK INSTALL PORT
   // The port register doubles as the install register. After its write it is held two
   // more cycles, because a lookup issued before the write still takes the entry from it.
+  // ti_valid is registered alone and ti_ready falls after every cycle in which it was high,
+  // because the transfer is known only in the next cycle.
+  logic         ti_valid_q;
+  logic         ti_ready_was;
+  logic         inst_wait;              // an install waits beyond its first cycle
   logic         inst_pending;
   logic         inst_fresh;
   logic [1:0]   inst_hold;
@@ -209,7 +214,7 @@ module ddp_placer
   /* verilator lint_on UNUSEDSIGNAL */
   logic         inst_clk;
   logic         inst_write;
-  logic         inst_pending_next;
+  logic         inst_wait_next;
   logic [1:0]   inst_hold_next;
   logic [8:0]   inst_index;
   logic [63:0]  inst_lo;
@@ -229,33 +234,24 @@ module ddp_placer
   assign inst_index = inst_data[104:96];
   assign inst_lo = {1'b0, inst_data[62:0]};
   assign inst_hi = {32'd0, inst_data[95:64]};
-
-  always_comb begin
-    inst_pending_next = inst_pending;
-    inst_hold_next = inst_hold;
-    if (inst_hold != 2'd0) begin
-      inst_hold_next = inst_hold - 2'd1;
-    end
-    if (inst_write) begin
-      inst_pending_next = 1'b0;
-      inst_hold_next = 2'd2;
-    end
-    if (ti_ready && ti_valid) begin
-      inst_pending_next = 1'b1;
-    end
-  end
+  assign inst_fresh = ti_valid_q && ti_ready_was;
+  assign inst_pending = inst_wait || inst_fresh;
+  assign inst_wait_next = inst_pending && !inst_write;
+  assign inst_hold_next = inst_write ? 2'd2 : inst_hold - {1'b0, inst_hold != 2'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      inst_pending <= 1'b0;
-      inst_fresh <= 1'b0;
+      ti_valid_q <= 1'b0;
+      ti_ready_was <= 1'b0;
+      inst_wait <= 1'b0;
       inst_hold <= '0;
       ti_ready <= 1'b0;
     end else begin
-      inst_pending <= inst_pending_next;
-      inst_fresh <= ti_ready && ti_valid;
+      ti_valid_q <= ti_valid;
+      ti_ready_was <= ti_ready;
+      inst_wait <= inst_wait_next;
       inst_hold <= inst_hold_next;
-      ti_ready <= init_done_all && !inst_pending_next && (inst_hold_next == 2'd0);
+      ti_ready <= init_done_all && !ti_ready && !inst_wait_next && (inst_hold_next == 2'd0);
     end
   end
 
@@ -1244,22 +1240,18 @@ module ddp_placer
   burst_t       bursts [BURSTS];
   logic [35:0]  aw_line [AWQ_DEPTH];
   logic [4:0]   bl_wr;
-  logic [4:0]   bl_aw;
+  logic [4:0]   bl_aw;                    // without a burst loaded at the last edge
+  logic [4:0]   bl_aw_now;
   logic [4:0]   bl_w;
   logic [4:0]   bl_b;
   logic [4:0]   bl_used;
   logic [4:0]   aw_pending;
   logic [1:0]   push_count;
-  logic         aw_take;
-  logic         aw_from_list;
   logic         b_done;
   logic         b_error;
 
   assign push_count = {1'b0, push_first} + {1'b0, push_second};
   assign bl_used = bl_wr - bl_b;
-  assign aw_pending = bl_wr - bl_aw;
-  assign aw_take = !axi_awvalid || axi_awready;
-  assign aw_from_list = aw_take && (aw_pending != 5'd0);
 
   for (genvar e = 0; e < BURSTS; e++) begin : g_burst
     logic load_first;
@@ -1295,151 +1287,245 @@ module ddp_placer
     end
   end
 
-  // The first burst of a piece goes to AW straight from the builder.
-  logic [4:0]   bl_aw_next;
+  // AW OUTPUT
+  // axi_awready only opens the clock gate of the output register and is registered, so the
+  // list learns one cycle later whether the burst on offer was loaded and offers the next
+  // one meanwhile. The gate's test enable also opens it while the register is empty, so a
+  // request never waits for axi_awready.
+  logic         awready_q;
+  logic         aw_offer;
+  logic [39:0]  aw_offer_addr;
+  logic [3:0]   aw_offer_len;
+  logic         aw_offer_empty;           // offered to an empty register, so loaded
+  logic         aw_offer_full;            // offered behind a request, loaded with axi_awready
+  logic         aw_loaded;
+  logic         aw_clk;
 
-  assign bl_aw_next = bl_aw + {4'd0, aw_take && ((aw_pending != 5'd0) || (push_count != 2'd0))};
+  assign aw_loaded = aw_offer_empty || (aw_offer_full && awready_q);
+  assign bl_aw_now = bl_aw + {4'd0, aw_loaded};
+  assign aw_pending = bl_wr - bl_aw_now;
+
+  // The first burst of a piece goes to AW straight from the builder.
+  always_comb begin
+    if (aw_pending != 5'd0) begin
+      aw_offer = 1'b1;
+      aw_offer_addr = {aw_line[bl_aw_now[2:0]], bursts[bl_aw_now[3:0]].lo};
+      aw_offer_len = bursts[bl_aw_now[3:0]].len;
+    end else begin
+      aw_offer = (push_count != 2'd0);
+      aw_offer_addr = push_first ? addr_first : addr_second;
+      aw_offer_len = push_first ? burst_first.len : burst_second.len;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bl_wr <= '0;
       bl_aw <= '0;
       bl_b <= '0;
-      axi_awvalid <= 1'b0;
-      axi_awaddr <= '0;
-      axi_awlen <= '0;
+      awready_q <= 1'b0;
+      aw_offer_empty <= 1'b0;
+      aw_offer_full <= 1'b0;
     end else begin
       bl_wr <= bl_wr + {3'd0, push_count};
-      bl_aw <= bl_aw_next;
-      if (aw_from_list) begin
-        axi_awvalid <= 1'b1;
-        axi_awaddr <= {aw_line[bl_aw[2:0]], bursts[bl_aw[3:0]].lo};
-        axi_awlen <= {4'd0, bursts[bl_aw[3:0]].len};
-      end else if (aw_take && (push_count != 2'd0)) begin
-        axi_awvalid <= 1'b1;
-        axi_awaddr <= push_first ? addr_first : addr_second;
-        axi_awlen <= {4'd0, push_first ? burst_first.len : burst_second.len};
-      end else if (aw_take) begin
-        axi_awvalid <= 1'b0;
-      end
+      bl_aw <= bl_aw_now;
+      awready_q <= axi_awready;
+      aw_offer_empty <= aw_offer && !axi_awvalid;
+      aw_offer_full <= aw_offer && axi_awvalid;
       if (b_done) begin
         bl_b <= bl_b + 5'd1;
       end
     end
   end
 
+  ddp_clock_gate u_aw_gate (
+    .clk     (clk),
+    .en      (axi_awready),
+    .test_en (test_mode || !axi_awvalid),
+    .gclk    (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_awvalid <= 1'b0;
+      axi_awaddr <= '0;
+      axi_awlen <= '0;
+    end else begin
+      axi_awvalid <= aw_offer;
+      axi_awaddr <= aw_offer_addr;
+      axi_awlen <= {4'd0, aw_offer_len};
+    end
+  end
+
   // W SIDE
-  // The macro output holds a read until the next one, so it serves as the only buffer: a
-  // read is issued when the beat it replaces moves to the output register in the same cycle.
+  // A read beat waits at the macro output until one of two capture registers in the rotation
+  // buffer takes it, and the output register loads from those. axi_wready is seen a cycle
+  // late, so the two registers hold the beat on offer and the beat captured behind it. The
+  // rotation buffer keeps the same counts from rb_rd_en and axi_wready to pick its registers.
   logic [3:0]   w_beat;
   logic         w_issue;
-  logic         w_take;
-  logic         held;
-  logic [3:0]   held_burst;
-  logic         held_first;
-  logic         held_last;
-  logic [15:0]  held_strb;
   logic         issue_last;
-  logic [4:0]   bl_w_next;
   logic         w_avail;                  // a burst has been sent on AW and not yet read
+  logic         wready_q;
+  logic         m_full;                   // a beat waits at the macro output
+  logic         capture;
+  logic [1:0]   slot_used;                // captured beats, with one loaded at the last edge
+  logic [1:0]   slot_used_now;
+  logic         slot_fill;
+  logic         slot_head;
+  logic         slot_head_now;
+  logic         w_offer;
+  logic         w_offer_empty;
+  logic         w_offer_full;
+  logic         w_loaded;
+  logic [3:0]   m_burst;
+  logic         m_first;
+  logic         m_last;
+  logic [15:0]  m_strb;
+  logic [15:0]  slot_strb [2];
+  logic         slot_last [2];
+  logic         w_clk;
 
+  assign w_avail = (bl_w != bl_aw_now);
   assign issue_last = (w_beat == bursts[bl_w[3:0]].len);
-  assign w_take = !axi_wvalid || axi_wready;
-  assign rb_rd_load = held && w_take;
-  assign w_issue = w_avail && (!held || w_take) && !fl_flush;
-  assign bl_w_next = bl_w + {4'd0, w_issue && issue_last};
-  assign held_strb = (held_first ? (16'hFFFF << bursts[held_burst].lo) : 16'hFFFF) & (held_last ? (16'hFFFF >> (4'd15 - bursts[held_burst].hi)) : 16'hFFFF);
+  assign w_loaded = w_offer_empty || (w_offer_full && wready_q);
+  assign slot_used_now = slot_used - {1'b0, w_loaded};
+  assign slot_head_now = slot_head ^ w_loaded;
+  assign w_offer = (slot_used_now != 2'd0);
+  assign capture = m_full && (slot_used_now != 2'd2);
+  assign w_issue = w_avail && (!m_full || capture) && !fl_flush;
   assign rb_rd_en = w_issue;
+  assign rb_rd_load = axi_wready;
+  assign m_strb = (m_first ? (16'hFFFF << bursts[m_burst].lo) : 16'hFFFF) & (m_last ? (16'hFFFF >> (4'd15 - bursts[m_burst].hi)) : 16'hFFFF);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bl_w <= '0;
-      w_avail <= 1'b0;
       w_beat <= '0;
-      held <= 1'b0;
-      axi_wvalid <= 1'b0;
-      axi_wstrb <= '0;
-      axi_wlast <= 1'b0;
+      wready_q <= 1'b0;
+      m_full <= 1'b0;
+      slot_used <= '0;
+      slot_fill <= 1'b0;
+      slot_head <= 1'b0;
+      w_offer_empty <= 1'b0;
+      w_offer_full <= 1'b0;
     end else begin
-      bl_w <= bl_w_next;
-      w_avail <= (bl_w_next != bl_aw_next);
       if (w_issue) begin
-        if (issue_last) begin
-          w_beat <= '0;
-        end else begin
-          w_beat <= w_beat + 4'd1;
-        end
+        bl_w <= bl_w + {4'd0, issue_last};
+        w_beat <= issue_last ? 4'd0 : w_beat + 4'd1;
       end
-      held <= w_issue || (held && !w_take);
-      if (rb_rd_load) begin
-        axi_wvalid <= 1'b1;
-        axi_wstrb <= held_strb;
-        axi_wlast <= held_last;
-      end else if (w_take) begin
-        axi_wvalid <= 1'b0;
-      end
+      wready_q <= axi_wready;
+      m_full <= (m_full && !capture) || w_issue;
+      slot_used <= slot_used_now + {1'b0, capture};
+      slot_fill <= slot_fill ^ capture;
+      slot_head <= slot_head_now;
+      w_offer_empty <= w_offer && !axi_wvalid;
+      w_offer_full <= w_offer && axi_wvalid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (w_issue) begin
-      held_burst <= bl_w[3:0];
-      held_first <= (w_beat == 4'd0);
-      held_last <= issue_last;
+      m_burst <= bl_w[3:0];
+      m_first <= (w_beat == 4'd0);
+      m_last <= issue_last;
+    end
+    if (capture) begin
+      slot_strb[slot_fill] <= m_strb;
+      slot_last[slot_fill] <= m_last;
+    end
+  end
+
+  // The same gate as AW: axi_wready opens it, and so does an empty register.
+  ddp_clock_gate u_w_gate (
+    .clk     (clk),
+    .en      (axi_wready),
+    .test_en (test_mode || !axi_wvalid),
+    .gclk    (w_clk)
+  );
+
+  always_ff @(posedge w_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_wvalid <= 1'b0;
+      axi_wstrb <= '0;
+      axi_wlast <= 1'b0;
+    end else begin
+      axi_wvalid <= w_offer;
+      axi_wstrb <= slot_strb[slot_head_now];
+      axi_wlast <= slot_last[slot_head_now];
     end
   end
 
   // B CHANNEL
-  // axi_bready falls while the error queue could not take two more responses.
-  logic         b_q_valid;
-  logic         b_q_error;
+  // axi_bvalid and axi_bresp are registered alone and qualified by the registered axi_bready.
+  // axi_bready falls while the error queue could not take two more responses. An error on
+  // offer to the completion output still counts as queued, so the queue has one entry more
+  // than the two responses need.
+  logic         bvalid_q;
+  logic         bready_was;
+  logic         bresp_error_q;
   logic [ERRQ_DEPTH-1:0] err_valid;
   logic [8:0]   err_task [ERRQ_DEPTH];
   logic [5:0]   err_conn [ERRQ_DEPTH];
   logic         err_push;
-  logic         err_pop;
-  logic [1:0]   err_used_next;
+  logic         err_pop;                  // the head was loaded at the last edge
+  logic [1:0]   err_used_now;
+  logic [2:0]   err_used_next;
+  logic         err_head_valid;
+  logic [8:0]   err_head_task;
+  logic [5:0]   err_head_conn;
+  logic         cpl_offer;
+  logic         cpl_offer_error;
 
-  assign b_done = b_q_valid;
-  assign b_error = b_q_error;
+  assign b_done = bvalid_q && bready_was;
+  assign b_error = bresp_error_q;
   assign err_push = b_done && b_error;
-  assign err_used_next = {1'b0, err_valid[0]} + {1'b0, err_valid[1]} + {1'b0, err_push} - {1'b0, err_pop};
+
+  always_comb begin
+    err_used_now = 2'd0;
+    for (int i = 0; i < ERRQ_DEPTH; i++) begin
+      err_used_now = err_used_now + {1'b0, err_valid[i]};
+    end
+    err_used_now = err_used_now - {1'b0, err_pop};
+  end
+
+  assign err_head_valid = err_pop ? err_valid[1] : err_valid[0];
+  assign err_head_task = err_pop ? err_task[1] : err_task[0];
+  assign err_head_conn = err_pop ? err_conn[1] : err_conn[0];
+  assign err_used_next = {1'b0, err_used_now} + {2'd0, err_push} - {2'd0, cpl_offer_error && !cpl_valid};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_bready <= 1'b0;
-      b_q_valid <= 1'b0;
-      b_q_error <= 1'b0;
+      bvalid_q <= 1'b0;
+      bready_was <= 1'b0;
+      bresp_error_q <= 1'b0;
       ev_write_error <= 1'b0;
       err_valid <= '0;
     end else begin
-      axi_bready <= init_done_all && ({1'b0, err_used_next} + {2'd0, axi_bready} + 3'd1 <= 3'(ERRQ_DEPTH));
-      b_q_valid <= axi_bvalid && axi_bready;
-      b_q_error <= axi_bresp[1];
+      axi_bready <= init_done_all && (err_used_next + {1'b0, axi_bready} + 3'd1 <= 3'(ERRQ_DEPTH));
+      bvalid_q <= axi_bvalid;
+      bready_was <= axi_bready;
+      bresp_error_q <= axi_bresp[1];
       ev_write_error <= err_push;
-      if (err_pop) begin
-        err_valid <= {1'b0, err_valid[1]};
-        if (err_push) begin
-          err_valid[err_valid[1] ? 1 : 0] <= 1'b1;
+      for (int i = 0; i < ERRQ_DEPTH; i++) begin
+        if (err_push && (err_used_now == 2'(i))) begin
+          err_valid[i] <= 1'b1;
+        end else if (err_pop) begin
+          err_valid[i] <= (i < ERRQ_DEPTH - 1) ? err_valid[(i + 1) % ERRQ_DEPTH] : 1'b0;
         end
-      end else if (err_push) begin
-        err_valid[err_valid[0] ? 1 : 0] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (err_pop) begin
-      err_task[0] <= err_task[1];
-      err_conn[0] <= err_conn[1];
-    end
-    if (err_push) begin
-      if (!err_valid[0] || (err_pop && !err_valid[1])) begin
-        err_task[0] <= bursts[bl_b[3:0]].task_index;
-        err_conn[0] <= bursts[bl_b[3:0]].conn;
-      end else begin
-        err_task[1] <= bursts[bl_b[3:0]].task_index;
-        err_conn[1] <= bursts[bl_b[3:0]].conn;
+    for (int i = 0; i < ERRQ_DEPTH; i++) begin
+      if (err_push && (err_used_now == 2'(i))) begin
+        err_task[i] <= bursts[bl_b[3:0]].task_index;
+        err_conn[i] <= bursts[bl_b[3:0]].conn;
+      end else if (err_pop && (i < ERRQ_DEPTH - 1)) begin
+        err_task[i] <= err_task[(i + 1) % ERRQ_DEPTH];
+        err_conn[i] <= err_conn[(i + 1) % ERRQ_DEPTH];
       end
     end
   end
@@ -1447,16 +1533,26 @@ module ddp_placer
   // COMPLETION WAIT
   // A completion waits for the responses of every burst in the list when it was queued. A
   // burst of its own task can not close in that cycle, because the task has left the aligner.
-  logic [2:0]   cq_used;
+  logic [2:0]   cq_used;                  // with a record loaded at the last edge
+  logic [2:0]   cq_used_now;
   logic [8:0]   cq_task [CPLQ_DEPTH];
   logic [5:0]   cq_conn [CPLQ_DEPTH];
   logic [31:0]  cq_length [CPLQ_DEPTH];
   logic [4:0]   cq_wait [CPLQ_DEPTH];
-  logic         cq_pop;
+  logic         cq_pop;                   // the head was loaded at the last edge
   logic [4:0]   bursts_before;
+  logic         cq_head_ready;
+  logic [8:0]   cq_head_task;
+  logic [5:0]   cq_head_conn;
+  logic [31:0]  cq_head_length;
 
-  assign completion_room = (cq_used != 3'(CPLQ_DEPTH));
+  assign cq_used_now = cq_used - {2'd0, cq_pop};
+  assign completion_room = (cq_used_now != 3'(CPLQ_DEPTH));
   assign bursts_before = bl_used - {4'd0, b_done};
+  assign cq_head_ready = (cq_used_now != 3'd0) && ((cq_pop ? cq_wait[1] : cq_wait[0]) == 5'd0);
+  assign cq_head_task = cq_pop ? cq_task[1] : cq_task[0];
+  assign cq_head_conn = cq_pop ? cq_conn[1] : cq_conn[0];
+  assign cq_head_length = cq_pop ? cq_length[1] : cq_length[0];
 
   // The drain test is registered. A new head of the end queue waits one cycle for its own test.
   logic         head_beats;
@@ -1483,7 +1579,7 @@ module ddp_placer
   logic [2:0]   cq_used_next;
   logic [CPLQ_DEPTH:0] cq_at;
 
-  assign cq_used_next = cq_used + {2'd0, completion_push} - {2'd0, cq_pop};
+  assign cq_used_next = cq_used_now + {2'd0, completion_push};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1534,58 +1630,111 @@ module ddp_placer
   end
 
   // COMPLETION OUTPUT
-  // Write errors go first and never wait.
-  logic cpl_take;
-  logic cpl_done;
+  // Write errors go first and never wait. The output register loads like the AW one, and
+  // the queue that offered the record learns in the next cycle whether it was taken.
+  logic         cpl_ready_q;
+  logic         cpl_offer_empty;
+  logic         cpl_offer_full;
+  logic         cpl_offer_was_error;
+  logic         cpl_loaded;
+  logic [63:0]  cpl_offer_data;
+  logic         cpl_clk;
 
-  assign cpl_take = !cpl_valid || cpl_ready;
-  assign err_pop = cpl_take && err_valid[0];
-  assign cpl_done = cpl_take && !err_valid[0] && (cq_used != 3'd0) && (cq_wait[0] == 5'd0);
-  assign cq_pop = cpl_done;
+  assign cpl_loaded = cpl_offer_empty || (cpl_offer_full && cpl_ready_q);
+  assign err_pop = cpl_loaded && cpl_offer_was_error;
+  assign cq_pop = cpl_loaded && !cpl_offer_was_error;
+  assign cpl_offer_error = err_head_valid;
+  assign cpl_offer = err_head_valid || cq_head_ready;
+
+  always_comb begin
+    if (err_head_valid) begin
+      cpl_offer_data = {32'd0, 4'd0, 4'd1, 2'd0, err_head_conn, 7'd0, err_head_task};
+    end else begin
+      cpl_offer_data = {cq_head_length, 4'd0, 4'd0, 2'd0, cq_head_conn, 7'd0, cq_head_task};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cpl_valid <= 1'b0;
-      cpl_data <= '0;
+      cpl_ready_q <= 1'b0;
+      cpl_offer_empty <= 1'b0;
+      cpl_offer_full <= 1'b0;
+      cpl_offer_was_error <= 1'b0;
       ev_completion <= 1'b0;
     end else begin
-      ev_completion <= cpl_done;
-      if (err_pop) begin
-        cpl_valid <= 1'b1;
-        cpl_data <= {32'd0, 4'd0, 4'd1, 2'd0, err_conn[0], 7'd0, err_task[0]};
-      end else if (cpl_done) begin
-        cpl_valid <= 1'b1;
-        cpl_data <= {cq_length[0], 4'd0, 4'd0, 2'd0, cq_conn[0], 7'd0, cq_task[0]};
-      end else if (cpl_take) begin
-        cpl_valid <= 1'b0;
-      end
+      cpl_ready_q <= cpl_ready;
+      cpl_offer_empty <= cpl_offer && !cpl_valid;
+      cpl_offer_full <= cpl_offer && cpl_valid;
+      cpl_offer_was_error <= cpl_offer_error;
+      ev_completion <= cq_pop;
+    end
+  end
+
+  ddp_clock_gate u_cpl_gate (
+    .clk     (clk),
+    .en      (cpl_ready),
+    .test_en (test_mode || !cpl_valid),
+    .gclk    (cpl_clk)
+  );
+
+  always_ff @(posedge cpl_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cpl_valid <= 1'b0;
+      cpl_data <= '0;
+    end else begin
+      cpl_valid <= cpl_offer;
+      cpl_data <= cpl_offer_data;
     end
   end
 
   // FIRMWARE QUEUE FIFO, CYCLE 10
-  // Entries move toward the head, and the head entry is the output register.
-  queue_word_t  fwq_entry [FWQ_DEPTH];
+  // The output register loads like the AW one. Words wait in a shift register behind it,
+  // which moves one cycle after its head was loaded, so the word behind the head is offered
+  // meanwhile. A word that arrives is always written, and offered at once to an empty queue.
+  localparam int FWQ_SLOTS = FWQ_DEPTH - 1;
+
+  queue_word_t  fwq_entry [FWQ_SLOTS];
   queue_word_t  fwq_in;
-  logic [3:0]   fwq_used;
-  logic [3:0]   fwq_used_next;
-  logic [3:0]   fwq_slot;
-  logic         fwq_pop;
-  logic [FWQ_DEPTH-1:0] fwq_take_in;      // entry e loads the input word, else its neighbour
+  queue_word_t  fwq_offer_word;
+  logic [3:0]   fwq_used;                 // words behind the output register, with one loaded at the last edge
+  logic [3:0]   fwq_used_now;
+  logic [3:0]   fwq_total;                // words held after this edge if none leaves
+  logic         fwq_ready_q;
+  logic         fwq_valid_was;
+  logic         fwq_sent;                 // a word left at the last edge
+  logic         fwq_offer;
+  logic         fwq_offer_empty;
+  logic         fwq_offer_full;
+  logic         fwq_loaded;
+  logic [FWQ_SLOTS-1:0] fwq_take_in;      // entry e loads the input word, else its neighbour
+  logic         fwq_clk;
 
   assign fwq_in = {qw_data, qw_conn, qw_count, qw_start, qw_start_lane, qw_end, qw_status, qw_inner, qw_inner_lane, qw_inner_status};
-  assign fwq_pop = fwq_valid && fwq_ready;
-  assign fwq_slot = fwq_used - {3'd0, fwq_pop};
-  assign fwq_used_next = fwq_slot + {3'd0, qw_valid};
+  assign fwq_loaded = fwq_offer_empty || (fwq_offer_full && fwq_ready_q);
+  assign fwq_sent = fwq_valid_was && fwq_ready_q;
+  assign fwq_used_now = fwq_used - {3'd0, fwq_loaded};
+  assign fwq_offer = (fwq_used_now != 4'd0) || qw_valid;
+  assign fwq_total = {3'd0, fwq_valid} + fwq_used_now + {3'd0, qw_valid};
 
-  for (genvar e = 0; e < FWQ_DEPTH; e++) begin : g_fwq
-    logic fwq_clk;
+  always_comb begin
+    if (fwq_used_now == 4'd0) begin
+      fwq_offer_word = fwq_in;
+    end else if (fwq_loaded) begin
+      fwq_offer_word = fwq_entry[1];
+    end else begin
+      fwq_offer_word = fwq_entry[0];
+    end
+  end
+
+  for (genvar e = 0; e < FWQ_SLOTS; e++) begin : g_fwq
+    logic slot_clk;
     logic load_in;
     logic load_shift;
     queue_word_t entry_q;
 
-    assign load_in = qw_valid && (fwq_slot == 4'(e));
-    if (e < FWQ_DEPTH - 1) begin : g_shift
-      assign load_shift = fwq_pop && (fwq_used > 4'(e + 1));
+    assign load_in = qw_valid && (fwq_used_now == 4'(e));
+    if (e < FWQ_SLOTS - 1) begin : g_shift
+      assign load_shift = fwq_loaded && (fwq_used > 4'(e + 1));
     end else begin : g_last
       assign load_shift = 1'b0;
     end
@@ -1594,15 +1743,14 @@ module ddp_placer
       .clk     (clk),
       .en      (load_in || load_shift),
       .test_en (test_mode),
-      .gclk    (fwq_clk)
+      .gclk    (slot_clk)
     );
 
-    // The data select is a register of its own, so fwq_ready reaches just the clock gates.
-    always_ff @(posedge fwq_clk) begin
+    always_ff @(posedge slot_clk) begin
       if (fwq_take_in[e]) begin
         entry_q <= fwq_in;
       end else begin
-        entry_q <= fwq_entry[(e + 1) % FWQ_DEPTH];
+        entry_q <= fwq_entry[(e + 1) % FWQ_SLOTS];
       end
     end
 
@@ -1612,36 +1760,55 @@ module ddp_placer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fwq_used <= '0;
-      fwq_valid <= 1'b0;
-      fwq_take_in <= FWQ_DEPTH'(1);
+      fwq_take_in <= FWQ_SLOTS'(1);
+      fwq_ready_q <= 1'b0;
+      fwq_valid_was <= 1'b0;
+      fwq_offer_empty <= 1'b0;
+      fwq_offer_full <= 1'b0;
     end else begin
-      fwq_used <= fwq_used_next;
-      fwq_valid <= (fwq_used_next != 4'd0);
-      for (int e = 0; e < FWQ_DEPTH; e++) begin
-        fwq_take_in[e] <= (fwq_used_next == 4'(e)) || (fwq_used_next == 4'(e + 1));
+      fwq_used <= fwq_used_now + {3'd0, qw_valid};
+      for (int e = 0; e < FWQ_SLOTS; e++) begin
+        fwq_take_in[e] <= (fwq_used_now + {3'd0, qw_valid} == 4'(e)) || (fwq_used_now + {3'd0, qw_valid} == 4'(e + 1));
       end
+      fwq_ready_q <= fwq_ready;
+      fwq_valid_was <= fwq_valid;
+      fwq_offer_empty <= fwq_offer && !fwq_valid;
+      fwq_offer_full <= fwq_offer && fwq_valid;
     end
   end
 
-  assign fwq_data = fwq_entry[0].data;
-  assign fwq_conn = fwq_entry[0].conn;
-  assign fwq_count = fwq_entry[0].count;
-  assign fwq_start = fwq_entry[0].start;
-  assign fwq_start_lane = fwq_entry[0].start_lane;
-  assign fwq_end = fwq_entry[0].end_flag;
-  assign fwq_status = fwq_entry[0].status;
-  assign fwq_inner = fwq_entry[0].inner;
-  assign fwq_inner_lane = fwq_entry[0].inner_lane;
-  assign fwq_inner_status = fwq_entry[0].inner_status;
+  ddp_clock_gate u_fwq_out_gate (
+    .clk     (clk),
+    .en      (fwq_ready),
+    .test_en (test_mode || !fwq_valid),
+    .gclk    (fwq_clk)
+  );
+
+  always_ff @(posedge fwq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fwq_valid <= 1'b0;
+    end else begin
+      fwq_valid <= fwq_offer;
+    end
+  end
+
+  always_ff @(posedge fwq_clk) begin
+    {fwq_data, fwq_conn, fwq_count, fwq_start, fwq_start_lane, fwq_end, fwq_status, fwq_inner, fwq_inner_lane, fwq_inner_status} <= fwq_offer_word;
+  end
 
   // ADMISSION
   // Words that left the port register in the last cycles are counted exactly. Each brings at
-  // most one queue word and two beats, and the word leaving now counts with c1_valid.
+  // most one queue word and two beats, and the word leaving now counts with c1_valid. Whether
+  // a queue word leaves at this edge is known next cycle, so the queue test is registered
+  // both ways and picked then.
   logic [RB_WINDOW-1:0] left_history;
   logic [3:0]   left_fwq;
   logic [3:0]   left_rb;
   logic [4:0]   fwq_need;
   logic [5:0]   rb_need;
+  logic         admit_rest;
+  logic         admit_fwq_held;
+  logic         admit_fwq_sent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1655,21 +1822,26 @@ module ddp_placer
     end
   end
 
-  assign fwq_need = {1'b0, fwq_used_next} + {1'b0, left_fwq} + {4'd0, c1_valid} + 5'd1 + 5'(FWQ_CLOSERS);
+  assign fwq_need = {1'b0, fwq_total} + {1'b0, left_fwq} + {4'd0, c1_valid} + 5'd1 + 5'(FWQ_CLOSERS);
   assign rb_need = {1'b0, left_rb, 1'b0} + {4'd0, c1_valid, 1'b0} + 6'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      admit_ok <= 1'b0;
+      admit_rest <= 1'b0;
+      admit_fwq_held <= 1'b0;
+      admit_fwq_sent <= 1'b0;
     end else begin
-      admit_ok <= init_done
-        && (fwq_need <= 5'(FWQ_DEPTH))
+      admit_rest <= init_done
         && (rb_free_count >= {4'd0, rb_need})
         && (bl_used <= 5'(BURSTS - BURST_RESERVE))
         && (aw_pending <= 5'(AWQ_DEPTH - AWQ_RESERVE))
-        && ({2'd0, eq_used} + {1'b0, cq_used} + 4'(ENDS_IN_FLIGHT) <= 4'(ENDQ_DEPTH + CPLQ_DEPTH));
+        && ({2'd0, eq_used} + {1'b0, cq_used_now} + 4'(ENDS_IN_FLIGHT) <= 4'(ENDQ_DEPTH + CPLQ_DEPTH));
+      admit_fwq_held <= (fwq_need <= 5'(FWQ_DEPTH));
+      admit_fwq_sent <= (fwq_need <= 5'(FWQ_DEPTH + 1));
     end
   end
+
+  assign admit_ok = admit_rest && (fwq_sent ? admit_fwq_sent : admit_fwq_held);
 
   // RING MEMORY BUS
   // A read is answered in the cycle its entry is registered, straight from the entry registers.

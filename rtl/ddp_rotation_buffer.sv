@@ -14,7 +14,7 @@ module ddp_rotation_buffer
 
   // READ SIDE
   input  logic         rd_en,
-  input  logic         rd_load,           // the macro output still holds the last read
+  input  logic         rd_load,           // axi_wready, only to the output register's gate and a flop
   output logic [127:0] rd_data,           // axi_wdata
 
   // FILL LEVEL
@@ -32,7 +32,6 @@ module ddp_rotation_buffer
   logic [9:0]   used;
   logic [9:0]   used_next;
   logic [127:0] macro_rdata;
-  logic         rd_clk;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] write_port_rdata;       // port A only writes
   /* verilator lint_on UNUSEDSIGNAL */
@@ -140,17 +139,88 @@ module ddp_rotation_buffer
   );
 
   // READ DATA AT THE MACROS
-  // This register is also the AXI W data register. A port B write leaves the macro output
-  // unchanged, so a read waits there until the W side takes it.
-  ddp_clock_gate u_read_gate (
+  // A read waits at the macro output, which a port B write leaves unchanged, until one of two
+  // capture registers next to the macros takes it. The output register, which is also the
+  // AXI W data register, loads from them while axi_wready is high or while it is empty. The
+  // placer keeps the same counts for the strobes and the W valid.
+  logic         ready_q;
+  logic         m_full;
+  logic         capture;
+  logic [1:0]   slot_used;              // with one loaded at the last edge
+  logic [1:0]   slot_used_now;
+  logic         slot_fill;
+  logic         slot_head;
+  logic         slot_head_now;
+  logic         offer;
+  logic         offer_empty;
+  logic         offer_full;
+  logic         loaded;
+  logic         out_valid;
+  logic [127:0] slot_data [2];
+  logic         out_clk;
+
+  assign loaded = offer_empty || (offer_full && ready_q);
+  assign slot_used_now = slot_used - {1'b0, loaded};
+  assign slot_head_now = slot_head ^ loaded;
+  assign offer = (slot_used_now != 2'd0);
+  assign capture = m_full && (slot_used_now != 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      m_full <= 1'b0;
+      slot_used <= '0;
+      slot_fill <= 1'b0;
+      slot_head <= 1'b0;
+      offer_empty <= 1'b0;
+      offer_full <= 1'b0;
+    end else begin
+      ready_q <= rd_load;
+      m_full <= (m_full && !capture) || rd_en;
+      slot_used <= slot_used_now + {1'b0, capture};
+      slot_fill <= slot_fill ^ capture;
+      slot_head <= slot_head_now;
+      offer_empty <= offer && !out_valid;
+      offer_full <= offer && out_valid;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_capture
+    logic capture_clk;
+    logic [127:0] data_q;
+
+    ddp_clock_gate u_capture_gate (
+      .clk     (clk),
+      .en      (capture && (slot_fill == 1'(i))),
+      .test_en (test_mode),
+      .gclk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      data_q <= macro_rdata;
+    end
+
+    assign slot_data[i] = data_q;
+  end
+
+  // The test enable also opens the gate while the register is empty.
+  ddp_clock_gate u_out_gate (
     .clk     (clk),
     .en      (rd_load),
-    .test_en (test_mode),
-    .gclk    (rd_clk)
+    .test_en (test_mode || !out_valid),
+    .gclk    (out_clk)
   );
 
-  always_ff @(posedge rd_clk) begin
-    rd_data <= macro_rdata;
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= offer;
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    rd_data <= slot_data[slot_head_now];
   end
 
 endmodule
