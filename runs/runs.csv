@@ -7,3 +7,5 @@ r05,2eb96ee,placed setup repair (flat synthesis),2400 x 1600,-6.17,-5512,,,,1.28
 r06,2eb96ee,placed setup repair (hierarchical synthesis),2400 x 1600,-4.76,-3865,,,,1.31 (placed),no registers merged across units; taken
 r07,59c59c9,placed setup repair,2400 x 1600,-3.14,-3033,,,,1.32 (placed),utilization 53.1% at placement: outside the 41-51% band
 r08,1636fc7,placed setup repair,2520 x 1680,-3.54,-3467,-0.28 (fast; ideal clocks; no hold repair),,,1.31 (placed),utilization 45.9%; floorplan check 23 of 23
+e1,1636fc7,placed setup repair (timing-driven placement trial),2520 x 1680,-1.00,-256,,,,1.31 (synthesis),timing-driven global placement on the r08 netlist
+r09,3987356,placed setup repair,2520 x 1680,-0.81,-255,,,,1.44 (placed),timing-driven placement and ECO padding; utilization 50.3%
