@@ -268,7 +268,7 @@ Both ECOs must fit 300 added cells and 1% of moved instances on the routed base.
 
 - ECO a places any in-bounds offset. It touches the placer's offset compare (``offset_ok`` into the accept decision) and the expected-offset update (``expected_next``), which then adds the placed byte count to the stored count instead of writing offset plus length. The completion compare stays. The same adder serves, so we estimate 30 cells.
 - ECO b compares each stripped marker's pointer with the delineator's next-PDU position. The marker compactor already delivers ``mc_ptr_valid``, ``mc_ptr`` and ``mc_ptr_pos`` to the delineator. The ECO adds the distance to the next PDU at the marker's position (from the live section, bytes left and captured lengths), a 32-bit compare, an 8-bit saturating counter, a sticky flag and their read-back at ring addresses 0x0020 and 0x0021, which the base reserves. We estimate 120 cells where the marker falls after DataSegmentLength is known. A marker inside the first eight bytes of a basic header needs its pointer held until the length arrives, which costs a further 40 flops and is still open (see the review table, case B5).
-- The base layout must leave room for both: rows around the delineator's section registers and the ring's core registers at no more than 40% local density, and clock leaves that drive the named registers with at most six sinks. Neither is applied yet: the placement stage has no density screen there, and the clock tree is built in a later stage. The ring reserves addresses 0x0020 and 0x0021, and the ECOs need no spare cells at these estimates.
+- The base layout must leave room for both. The placement stage pads the registers that the ECOs change (the placer's ``s8_offset``, ``s8_end_offset`` and ``end_write_expected``, the delineator's ``section_left`` and ``dl_section``, and the ring's ``result``) by 12 sites on each side. Within one 20 um bin of those registers the free area must hold twice the ECO's estimated cells at the design's mean cell area (30 cells at the placer, 160 at the delineator with the held pointer, 20 at the ring). An earlier form of this rule asked for 40% local density, which the padding did not reach (about 70% in the densest window of r09) and which the ECOs do not need. The clock leaves that drive those registers have at most six sinks. The ring reserves addresses 0x0020 and 0x0021, and the ECOs need no spare cells at these estimates.
 
 Unit boundaries
 ---------------

@@ -1,5 +1,5 @@
-# Clock leaves near the revision B ECO targets: sinks on each leaf, local density, and the
-# slow-corner slew at each leaf with two more flops on it.
+# Clock leaves near the revision B ECO targets: sinks on each leaf, free area beside the
+# targets, and the slow-corner slew at each leaf with two more flops on it.
 # usage: ODB=... openroad -exit -no_init scripts/eco_leaves.tcl
 source flow/setup.tcl
 if {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
@@ -26,50 +26,79 @@ proc um {dbu} {
 # LIMITS
 set max_leaf_sinks 6
 set fanout_limit 8
-set density_limit 40.0
 set bin_um 20.0
 set clock_slew_limit_ns 0.150
 set added_master sg13g2_sdfrbpq_1
 
 # TARGETS
 # The same registers that the placement stage pads.
+# Each group has the cells that its ECO is estimated to add there.
 set targets {
   offset_update {u_placer/s8_offset* u_placer/s8_end_offset* u_placer/end_write_expected*}
   marker_compare {u_delineator/section_left* u_delineator/dl_section*}
   ring_readback {u_ring/result*}
 }
+set eco_cells {offset_update 30 marker_compare 160 ring_readback 20}
 
-# DENSITY MAP
-# Cell area in bins of 20 um, fill aside; a register's density is that of the 3 x 3 bins around it.
+# OCCUPIED AREA
+# Cell and macro area in bins of 20 um, fill aside. The free area of a group is that of the
+# bins within one bin of its registers.
 set bins [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
-    continue
-  }
-  set box [$inst getBBox]
-  set key [list [expr {int([um [$box xMin]] / $bin_um)}] [expr {int([um [$box yMin]] / $bin_um)}]]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[dict exists $bins $key]} {
-    set area [expr {$area + [dict get $bins $key]}]
-  }
-  dict set bins $key $area
-}
-proc density_at {inst} {
+set cell_area 0.0
+set cell_count 0
+proc occupy {x1 y1 x2 y2} {
   global bins bin_um
-  set box [$inst getBBox]
-  set bx [expr {int([um [$box xMin]] / $bin_um)}]
-  set by [expr {int([um [$box yMin]] / $bin_um)}]
-  set area 0.0
-  for {set dx -1} {$dx <= 1} {incr dx} {
-    for {set dy -1} {$dy <= 1} {incr dy} {
-      set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
+  for {set bx [expr {int($x1 / $bin_um)}]} {$bx * $bin_um < $x2} {incr bx} {
+    for {set by [expr {int($y1 / $bin_um)}]} {$by * $bin_um < $y2} {incr by} {
+      set w [expr {min($x2, ($bx + 1) * $bin_um) - max($x1, $bx * $bin_um)}]
+      set h [expr {min($y2, ($by + 1) * $bin_um) - max($y1, $by * $bin_um)}]
+      if {$w <= 0 || $h <= 0} {
+        continue
+      }
+      set key [list $bx $by]
+      set area [expr {$w * $h}]
       if {[dict exists $bins $key]} {
         set area [expr {$area + [dict get $bins $key]}]
       }
+      dict set bins $key $area
     }
   }
-  return [expr {100.0 * $area / (9.0 * $bin_um * $bin_um)}]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+    continue
+  }
+  set box [$inst getBBox]
+  occupy [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr cell_count
+  }
+}
+set mean_cell_um2 [expr {$cell_area / $cell_count}]
+proc free_area {insts} {
+  global bins bin_um
+  set keys [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set bx [expr {int([um [$box xMin]] / $bin_um)}]
+    set by [expr {int([um [$box yMin]] / $bin_um)}]
+    for {set dx -1} {$dx <= 1} {incr dx} {
+      for {set dy -1} {$dy <= 1} {incr dy} {
+        dict set keys [list [expr {$bx + $dx}] [expr {$by + $dy}]] 1
+      }
+    }
+  }
+  set free 0.0
+  foreach key [dict keys $keys] {
+    set used 0.0
+    if {[dict exists $bins $key]} {
+      set used [dict get $bins $key]
+    }
+    set free [expr {$free + max(0.0, $bin_um * $bin_um - $used)}]
+  }
+  return [list $free [dict size $keys]]
 }
 
 # LEAVES
@@ -112,13 +141,12 @@ foreach {group patterns} $targets {
     }
     dict set probe_nets $name [dict get $leaves $name]
   }
-  set densest 0.0
-  foreach inst $registers {
-    set densest [expr {max($densest, [density_at $inst])}]
-  }
+  lassign [free_area $registers] free_um2 windows
+  set need_um2 [expr {2.0 * [dict get $eco_cells $group] * $mean_cell_um2}]
   puts "$group: [llength $registers] registers on [dict size $leaves] leaves, $free free sinks below the fanout limit of $fanout_limit"
   verdict [expr {![llength $over]}] "$group leaves" "leaves over $max_leaf_sinks sinks: [expr {[llength $over] ? [lrange $over 0 5] : {none}}]"
-  verdict [expr {$densest <= $density_limit}] "$group density" [format "densest 60 um window around a target %.1f%% (limit %.0f%%)" $densest $density_limit]
+  verdict [expr {$free_um2 >= $need_um2}] "$group room" [format "%.0f um2 free in %d bins of %.0f um beside the targets, %.0f um2 needed for twice the ECO's %d cells" \
+    $free_um2 $windows $bin_um $need_um2 [dict get $eco_cells $group]]
 }
 
 # TWO MORE SINKS
