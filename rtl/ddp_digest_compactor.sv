@@ -227,6 +227,27 @@ module ddp_digest_compactor
     return total;
   endfunction
 
+  // Kept lanes below each lane, as a four-level prefix of counts
+  function automatic logic [16:0][4:0] count_below(input logic [15:0] bits);
+    logic [4:0]       count [16];
+    logic [16:0][4:0] below;
+    for (int i = 0; i < 16; i++) begin
+      count[i] = {4'd0, bits[i]};
+    end
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < 16; i++) begin
+        if ((i >> level) % 2 == 1) begin
+          count[i] = count[i] + count[((i >> level) << level) - 1];
+        end
+      end
+    end
+    below[0] = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      below[i+1] = count[i];
+    end
+    return below;
+  endfunction
+
   function automatic logic [127:0] mask_lanes(input logic [127:0] data, input logic [15:0] mask);
     logic [127:0] masked;
     for (int i = 0; i < 16; i++) begin
@@ -278,10 +299,20 @@ module ddp_digest_compactor
   logic [15:0]  rot_group1_6;
   logic [15:0]  rot_group2_6;
 
-  assign rotated6 = dl_data << {rotate6, 3'd0};
-  assign rot_group0_6 = group0_6 << rotate6;
-  assign rot_group1_6 = group1_6 << rotate6;
-  assign rot_group2_6 = group2_6 << rotate6;
+  // Shifting down by the count from above the word needs no subtraction ahead of the shifter.
+  logic [255:0] lowered6;
+  logic [31:0]  lowered_group0_6;
+  logic [31:0]  lowered_group1_6;
+  logic [31:0]  lowered_group2_6;
+
+  assign lowered6 = {dl_data, 128'd0} >> {dl_count, 3'd0};
+  assign lowered_group0_6 = {group0_6, 16'd0} >> dl_count;
+  assign lowered_group1_6 = {group1_6, 16'd0} >> dl_count;
+  assign lowered_group2_6 = {group2_6, 16'd0} >> dl_count;
+  assign rotated6 = lowered6[127:0];
+  assign rot_group0_6 = lowered_group0_6[15:0];
+  assign rot_group1_6 = lowered_group1_6[15:0];
+  assign rot_group2_6 = lowered_group2_6[15:0];
 
   // CYCLE 6 PARTIAL TREES
   logic [31:0] partial0_6;
@@ -293,16 +324,53 @@ module ddp_digest_compactor
   logic [4:0]  end_after6;
   logic [4:0]  end_trailing6;
 
+  // The initial values of the spans that open in this word are added in cycle 7, off the trees.
   assign partial0_6 = crc_tree16(mask_lanes(rotated6, rot_group0_6));
-  assign partial1_6 = crc_tree16(mask_lanes(rotated6, rot_group1_6))
-                    ^ init_const(5'(dl_header_lane) + 5'd1 + rotate6);
-  assign partial2_6 = crc_tree16(mask_lanes(rotated6, rot_group2_6))
-                    ^ init_const(5'(start_lane6) + rotate6);
+  assign partial1_6 = crc_tree16(mask_lanes(rotated6, rot_group1_6));
+  assign partial2_6 = crc_tree16(mask_lanes(rotated6, rot_group2_6));
   assign count1_6 = popcount16(group1_6);
   assign dsl_zero6 = dl_dsl == 24'd0;
   assign end6 = dl_valid & ~dl_seq_gap & dl_end;
   assign end_after6 = 5'(dl_end_lane) + 5'd1;
   assign end_trailing6 = dl_count - end_after6;
+
+  // CYCLE 6 KEPT POSITIONS
+  // Lanes are counted before the kill and the header digest result are known. Cycle 7 applies the kill, and
+  // cycle 8 the header digest result.
+  logic [15:0]      keep6;
+  logic [15:0]      data_lane6;
+  logic [15:0]      und_lane6;
+  logic [16:0][4:0] kept_live6;
+  logic [15:0]      data_from6;
+  logic             data_tail6;
+  logic [3:0]       data_first6;
+  logic [3:0]       und_first6;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      keep6[i] = lane_valid6[i] & (lane_und6[i] | (section6[i] == 3'(SEC_BHS)) | (section6[i] == 3'(SEC_AHS))
+                                   | (section6[i] == 3'(SEC_DATA)));
+      data_lane6[i] = lane_valid6[i] & ~lane_und6[i] & (section6[i] == 3'(SEC_DATA));
+      und_lane6[i] = lane_valid6[i] & lane_und6[i];
+    end
+    // A word without data lanes is a data tail only where it keeps nothing
+    data_from6[0] = data_lane6[0] | ~|data_lane6;
+    for (int i = 1; i < 16; i++) begin
+      data_from6[i] = data_from6[i-1] | data_lane6[i];
+    end
+    kept_live6 = count_below(keep6);
+    data_tail6 = ~|(keep6 & ~data_lane6 & data_from6);
+    data_first6 = 4'd0;
+    und_first6 = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (data_lane6[i]) begin
+        data_first6 = 4'(i);
+      end
+      if (und_lane6[i]) begin
+        und_first6 = 4'(i);
+      end
+    end
+  end
 
   // CYCLE 7 REGISTERS
   logic         valid7;
@@ -313,11 +381,13 @@ module ddp_digest_compactor
   logic [127:0] data7;
   logic [47:0]  section7;
   logic [4:0]   count7;
-  logic [4:0]   rotate7;
   logic [31:0]  partial0_7;
   logic [4:0]   count1_7;
   logic [31:0]  partial1_7;
   logic [31:0]  partial2_7;
+  logic [4:0]   init1_at7;
+  logic [4:0]   header_trailing7;
+  logic [4:0]   init2_at7;
   logic         start7;
   logic [3:0]   start_lane7;
   logic         done7;
@@ -353,11 +423,13 @@ module ddp_digest_compactor
     data7 <= dl_data;
     section7 <= dl_section;
     count7 <= dl_count;
-    rotate7 <= rotate6;
     partial0_7 <= partial0_6;
     count1_7 <= count1_6;
     partial1_7 <= partial1_6;
     partial2_7 <= partial2_6;
+    init1_at7 <= 5'(dl_header_lane) + 5'd1 + rotate6;
+    header_trailing7 <= 5'd15 - rotate6 - 5'(dl_header_lane);
+    init2_at7 <= 5'(start_lane6) + rotate6;
     start7 <= start6;
     start_lane7 <= start_lane6;
     done7 <= done6;
@@ -439,19 +511,27 @@ module ddp_digest_compactor
   end
 
   logic        use_live7;
-  logic [16:0] live_at7;
-  logic [16:0] chosen_at7;
+  logic [16:0] live_at7 [2];
+  logic [16:0] chosen_at7 [2];
   logic [31:0] chosen_crc7;
   logic [1:0]  chosen_span7;
 
   always_ff @(posedge clk) begin
     use_live7 <= ~dl_change;
-    for (int r = 0; r <= 16; r++) begin
-      live_at7[r] <= ~dl_change & (rotate6 == 5'(r));
-      chosen_at7[r] <= dl_change & (rotate6 == 5'(r));
-    end
     chosen_crc7 <= chosen_crc6;
     chosen_span7 <= chosen_span6;
+  end
+
+  // Each half of the CRC has its own copy of the lane selects, kept apart in synthesis, so that no select drives
+  // more than 16 gates of the running CRC loop.
+  for (genvar half = 0; half < 2; half++) begin : g_at
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int r = 0; r <= 16; r++) begin
+        live_at7[half][r] <= ~dl_change & (dl_count == 5'(16 - r));
+        chosen_at7[half][r] <= dl_change & (dl_count == 5'(16 - r));
+      end
+    end
   end
 
   logic [31:0] crc_src;
@@ -471,10 +551,13 @@ module ddp_digest_compactor
   assign kill7 = valid7 & ((error_q1 & same_prev7) | kill_old7);
 
   // CYCLE 7 RUNNING CRC
-  // Four bytes of zero-initialized tree ahead of the word apply four zero bytes to the running CRC, which is why it is kept unshifted.
-  // One-hot selects place the CRC at its rotated lane and choose its source in a single AND-OR.
+  // Four bytes of zero-initialized tree ahead of the word apply four zero bytes to the running CRC, which is why it
+  // is kept unshifted. One-hot selects place the CRC at its rotated lane and choose its source in a single AND-OR.
   logic [159:0] crc_placed7;
+  logic [31:0]  crc_moved7;
   logic [31:0]  crc_word7;
+  logic [31:0]  init1_7;
+  logic [31:0]  init2_7;
 
   always_comb begin
     crc_placed7 = 160'd0;
@@ -482,71 +565,90 @@ module ddp_digest_compactor
       for (int k = 0; k < 4; k++) begin
         if (lane - k >= 0 && lane - k <= 16) begin
           crc_placed7[8*lane +: 8] = crc_placed7[8*lane +: 8]
-                                   | ({8{live_at7[lane-k]}} & crc_live[8*k +: 8])
-                                   | ({8{chosen_at7[lane-k]}} & chosen_crc7[8*k +: 8]);
+                                   | ({8{live_at7[k/2][lane-k]}} & crc_live[8*k +: 8])
+                                   | ({8{chosen_at7[k/2][lane-k]}} & chosen_crc7[8*k +: 8]);
         end
       end
     end
   end
 
-  assign crc_word7 = crc_tree20(crc_placed7) ^ partial0_7;
+  assign crc_moved7 = crc_tree20(crc_placed7);
+  assign crc_word7 = crc_moved7 ^ partial0_7;
+  assign init1_7 = partial1_7 ^ init_const(init1_at7);
+  assign init2_7 = partial2_7 ^ init_const(init2_at7);
 
   // CYCLE 7 DIGEST COMPARE
-  logic       header_match7;
-  logic       header_ok7;
-  logic       header_error7;
-  logic       data0_span7;
-  logic       end0_7;
-  logic       data0_match7;
-  logic       data1_match7;
-  logic       data_end7;
-  logic       data_end_new7;
-  logic       data_end_ok7;
+  // The residues are folded into the partial tree of the word, so the moved CRC is compared directly.
+  logic [31:0] header_target7;
+  logic [31:0] data_target7;
+  logic        header_match7;
+  logic        header_pass7;
+  logic        header_ok7;
+  logic        header_error7;
+  logic        data0_span7;
+  logic        end0_7;
+  logic        data0_match7;
+  logic        data1_match7;
+  logic        data_end7;
+  logic        data_end_new7;
+  logic        data_end_ok7;
 
-  assign header_match7 = crc_word7 == residue_const(5'd15 - rotate7 - 5'(header_lane7));
-  assign header_ok7 = ~kill7 & ~seq_gap7 & (~hdigest_en7 | header_match7);
+  assign header_target7 = partial0_7 ^ residue_const(header_trailing7);
+  assign data_target7 = partial0_7 ^ residue_const(end_trailing7);
+  assign header_match7 = crc_moved7 == header_target7;
+  assign header_pass7 = ~hdigest_en7 | header_match7;
+  assign header_ok7 = ~kill7 & ~seq_gap7 & header_pass7;
   assign header_error7 = valid7 & done7 & hdigest_en7 & ~header_match7 & ~kill7;
   assign data0_span7 = (span_src == SPAN_DATA) & ~kill7 & ~seq_gap7;
 
   // A PDU end in a word without a header end closes the data span open at the word start.
   assign end0_7 = data0_span7 & end7 & ~done7;
-  assign data0_match7 = crc_word7 == residue_const(end_trailing7);
-  assign data1_match7 = partial1_7 == residue_const(end_trailing7);
+  assign data0_match7 = crc_moved7 == data_target7;
+  assign data1_match7 = init1_7 == residue_const(end_trailing7);
   assign data_end_new7 = valid7 & ~kill7 & end1_7 & header_ok7;
   assign data_end7 = valid7 & (end0_7 | data_end_new7);
   assign data_end_ok7 = ~ddigest_en7 | (end0_7 ? data0_match7 : data1_match7);
 
   // CYCLE 7 NEXT CONTEXT
+  // The cases are decoded from registers, so the header digest result and the moved CRC enter last.
+  logic        clear7;
+  logic        open_header7;
+  logic        header_done7;
+  logic        open_data7;
+  logic        carry7;
+  logic        keep_src7;
   logic [31:0] crc_next7;
   logic [1:0]  span_next7;
 
+  assign clear7 = kill7 | seq_gap7;
+  assign open_header7 = ~clear7 & start7;
+  assign header_done7 = ~clear7 & ~start7 & done7 & ~dsl_zero7 & ~end1_7;
+  assign open_data7 = header_done7 & (count1_7 != 5'd0);
+  assign carry7 = ~clear7 & ~start7 & ~done7 & (span_src != SPAN_NONE) & ~end0_7;
+  assign keep_src7 = ~clear7 & ~start7 & ~done7 & (span_src == SPAN_NONE);
+
   always_comb begin
-    crc_next7 = crc_src;
-    span_next7 = span_src;
-    if (kill7 | seq_gap7) begin
-      crc_next7 = CRC_INIT_UNSHIFTED;
-      span_next7 = SPAN_NONE;
-    end else if (start7) begin
-      crc_next7 = partial2_7;
+    crc_next7 = CRC_INIT_UNSHIFTED;
+    if (open_header7) begin
+      crc_next7 = init2_7;
+    end else if (keep_src7) begin
+      crc_next7 = crc_src;
+    end
+    if (open_data7) begin
+      crc_next7 = header_pass7 ? init1_7 : CRC_INIT_UNSHIFTED;
+    end
+    if (carry7) begin
+      crc_next7 = crc_word7;
+    end
+
+    span_next7 = SPAN_NONE;
+    if (open_header7) begin
       span_next7 = SPAN_HEADER;
-    end else if (done7) begin
-      if (dsl_zero7 | end1_7 | ~header_ok7) begin
-        crc_next7 = CRC_INIT_UNSHIFTED;
-        span_next7 = SPAN_NONE;
-      end else if (count1_7 != 5'd0) begin
-        crc_next7 = partial1_7;
-        span_next7 = SPAN_DATA;
-      end else begin
-        crc_next7 = CRC_INIT_UNSHIFTED;
-        span_next7 = SPAN_DATA;
-      end
-    end else if (span_src != SPAN_NONE) begin
-      if (end0_7) begin
-        crc_next7 = CRC_INIT_UNSHIFTED;
-        span_next7 = SPAN_NONE;
-      end else begin
-        crc_next7 = crc_word7;
-      end
+    end else if (keep_src7 | carry7) begin
+      span_next7 = span_src;
+    end
+    if (header_done7 & header_pass7) begin
+      span_next7 = SPAN_DATA;
     end
   end
 
@@ -617,57 +719,52 @@ module ddp_digest_compactor
   end
 
   // CYCLE 7 KEPT POSITIONS
-  // Positions are counted without this word's header digest result, which can only turn the lanes after the digest
-  // into undelineated bytes. Cycle 8 applies it to the few positions it touches. A killed word keeps every lane
-  // as undelineated. Its positions are then plain lane numbers, and the late kill is applied after the count.
+  // The counts of cycle 6 hold without this word's header digest result, which can only turn the lanes after the
+  // digest into undelineated bytes. Cycle 8 applies it to the few positions it touches. A killed word keeps every
+  // lane as undelineated, so its positions are plain lane numbers.
+  logic [16:0][4:0] kept_live7;
+  logic             data_tail7;
+  logic [3:0]       data_first_live7;
+  logic [3:0]       und_first_live7;
+  logic             und_lane0_live7;
+  logic             und_none7;
+  logic [4:0]       error_tail7;
+  logic             error_und7;
+
+  always_ff @(posedge clk) begin
+    kept_live7 <= kept_live6;
+    data_tail7 <= data_tail6;
+    data_first_live7 <= data_first6;
+    und_first_live7 <= und_first6;
+    und_lane0_live7 <= und_lane6[0];
+    und_none7 <= ~|und_lane6;
+    error_tail7 <= dl_count - 5'(dl_header_lane) - 5'd1;
+    error_und7 <= 5'(dl_header_lane) + 5'd1 < dl_count;
+  end
+
   logic [15:0] und7;
-  logic [4:0]  kept_live7 [17];
   logic [15:0] keep7;
   logic [15:0] data_lane7;
-  logic [4:0]  kept_before7 [17];
   logic [4:0]  data_count7;
   logic [3:0]  data_first7;
-  logic        und_any7;
-  logic [3:0]  und_first7;
   logic [4:0]  after_header7;
+  logic [4:0]  kept_header7;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       und7[i] = seq_gap7 | (section7[3*i +: 3] >= 3'(SEC_RESYNC));
       keep7[i] = (5'(i) < count7)
-               & (und7[i] | (section7[3*i +: 3] == 3'(SEC_BHS))
-                          | (section7[3*i +: 3] == 3'(SEC_AHS))
-                          | (section7[3*i +: 3] == 3'(SEC_DATA)));
+               & (kill7 | und7[i] | (section7[3*i +: 3] == 3'(SEC_BHS))
+                                  | (section7[3*i +: 3] == 3'(SEC_AHS))
+                                  | (section7[3*i +: 3] == 3'(SEC_DATA)));
       data_lane7[i] = (5'(i) < count7) & ~und7[i] & (section7[3*i +: 3] == 3'(SEC_DATA));
     end
-    kept_live7[0] = 5'd0;
-    for (int i = 0; i < 16; i++) begin
-      kept_live7[i+1] = kept_live7[i] + {4'd0, keep7[i]};
-    end
-    for (int i = 0; i <= 16; i++) begin
-      kept_before7[i] = kept_live7[i];
-      if (kill7) begin
-        kept_before7[i] = (5'(i) < count7) ? 5'(i) : count7;
-      end
-    end
     data_count7 = kill7 ? 5'd0 : popcount16(data_lane7);
-    data_first7 = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (data_lane7[i] & ~kill7) begin
-        data_first7 = 4'(i);
-      end
-    end
-    und_any7 = 1'b0;
-    und_first7 = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if ((und7[i] | kill7) & (5'(i) < count7)) begin
-        und_any7 = 1'b1;
-        und_first7 = 4'(i);
-      end
-    end
+    data_first7 = kill7 ? 4'd0 : data_first_live7;
   end
 
   assign after_header7 = 5'(header_lane7) + 5'd1;
+  assign kept_header7 = kept_live7[after_header7];
 
   // CYCLE 8 REGISTERS
   logic         valid8;
@@ -676,7 +773,6 @@ module ddp_digest_compactor
   logic         sop8;
   logic         eop8;
   logic [127:0] data8;
-  logic [47:0]  section8;
   logic [4:0]   count8;
   logic         start8;
   logic         done8;
@@ -708,6 +804,10 @@ module ddp_digest_compactor
   logic [4:0]   und_pos_base8;
   logic         und_lane0_base8;
   logic         error_und8;
+  logic [15:0]  keep_base8;
+  logic [3:0]   shift_base8 [16];
+  logic [15:0]  error_lane8;
+  logic [3:0]   error_shift8;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -725,7 +825,6 @@ module ddp_digest_compactor
     sop8 <= sop7;
     eop8 <= eop7;
     data8 <= data7;
-    section8 <= section7;
     count8 <= count7;
     start8 <= start7 & ~kill7 & ~header_error7;
     done8 <= done7 & ~kill7;
@@ -743,20 +842,27 @@ module ddp_digest_compactor
     restore_accepted8 <= restore_accepted7;
     restore_open8 <= restore_open7;
     restore_rejected8 <= restore_rejected7;
-    kept_base8 <= kept_before7[16];
-    kept_error8 <= kept_before7[after_header7] + count7 - after_header7;
-    header_end8 <= kept_before7[after_header7];
-    start_pos8 <= kept_before7[{1'b0, start_lane7}];
-    data_start8 <= kept_before7[{1'b0, data_first7}];
+    // Header, start and end positions are used only where the word is not killed.
+    kept_base8 <= kill7 ? count7 : kept_live7[16];
+    kept_error8 <= kept_header7 + error_tail7;
+    header_end8 <= kept_header7;
+    start_pos8 <= kept_live7[{1'b0, start_lane7}];
+    data_start8 <= kill7 ? 5'd0 : kept_live7[{1'b0, data_first_live7}];
     data_base8 <= data_count7;
-    data_tail8 <= (kept_before7[{1'b0, data_first7}] + data_count7) == kept_before7[16];
+    data_tail8 <= kill7 ? (count7 == 5'd0) : data_tail7;
     data_new_base8 <= data_first7 > header_lane7;
     data_lane0_8 <= data_lane7[0] & ~kill7;
-    data_end_pos8 <= kept_before7[end_after7];
-    und_base8 <= und_any7;
-    und_pos_base8 <= kept_before7[{1'b0, und_first7}];
-    und_lane0_base8 <= und_any7 & (und_first7 == 4'd0);
-    error_und8 <= after_header7 < count7;
+    data_end_pos8 <= kept_live7[end_after7];
+    und_base8 <= kill7 ? (count7 != 5'd0) : ~und_none7;
+    und_pos_base8 <= kill7 ? 5'd0 : kept_live7[{1'b0, und_first_live7}];
+    und_lane0_base8 <= kill7 ? (count7 != 5'd0) : und_lane0_live7;
+    error_und8 <= error_und7;
+    for (int i = 0; i < 16; i++) begin
+      keep_base8[i] <= keep7[i];
+      shift_base8[i] <= kill7 ? 4'd0 : 4'(5'(i) - kept_live7[i]);
+      error_lane8[i] <= (4'(i) > header_lane7) & (5'(i) < count7);
+    end
+    error_shift8 <= 4'(after_header7 - kept_header7);
   end
 
   // CYCLE 8 HEADER DIGEST RESULT
@@ -776,9 +882,8 @@ module ddp_digest_compactor
   assign und_lane0_8 = und_lane0_base8;
 
   // CYCLE 8 PAD AND DIGEST REMOVAL
-  // Each kept byte moves down by its count of removed lanes below it, one bit per stage, lowest bit first.
-  logic [15:0]  keep8;
-  logic [4:0]   kept_before8 [17];
+  // Each kept byte moves down by its count of removed lanes below it, one bit per stage, lowest bit first. After a
+  // header digest error every lane behind the digest is kept and moves down as far as the lane after the digest.
   logic [7:0]   pack_byte [5][16];
   logic         pack_keep [5][16];
   logic [3:0]   pack_shift [5][16];
@@ -786,21 +891,9 @@ module ddp_digest_compactor
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      keep8[i] = (5'(i) < count8)
-               & (seq_gap8 | kill8 | (section8[3*i +: 3] >= 3'(SEC_RESYNC))
-                  | (header_error8 & (4'(i) > header_lane8))
-                  | (section8[3*i +: 3] == 3'(SEC_BHS))
-                  | (section8[3*i +: 3] == 3'(SEC_AHS))
-                  | (section8[3*i +: 3] == 3'(SEC_DATA)));
-    end
-    kept_before8[0] = 5'd0;
-    for (int i = 0; i < 16; i++) begin
-      kept_before8[i+1] = kept_before8[i] + {4'd0, keep8[i]};
-    end
-    for (int i = 0; i < 16; i++) begin
       pack_byte[0][i] = data8[8*i +: 8];
-      pack_keep[0][i] = keep8[i];
-      pack_shift[0][i] = 4'(5'(i) - kept_before8[i]);
+      pack_keep[0][i] = keep_base8[i] | (header_error8 & error_lane8[i]);
+      pack_shift[0][i] = (header_error8 & error_lane8[i]) ? error_shift8 : shift_base8[i];
     end
     for (int s = 0; s < 4; s++) begin
       for (int i = 0; i < 16; i++) begin
@@ -836,6 +929,14 @@ module ddp_digest_compactor
   logic       und_next9;
   logic       paused_next9;
 
+  logic       decide9;
+  logic       follow9;
+  logic       pick_prev9;
+  logic       var_accepted9 [2];
+  logic       var_open9 [2];
+  logic       var_rejected9 [2];
+  logic       var_und9 [2];
+
   logic       hist_valid9 [2];
   logic [5:0] hist_conn9 [2];
   logic       hist_accepted9 [2];
@@ -847,51 +948,70 @@ module ddp_digest_compactor
   // CYCLE 8 CONTEXT SELECT
   // The word in cycle 9 is the previous word of the same connection unless this one is a change. No history entry is
   // pushed between cycles 8 and 9 of a change word, and an entry that reaches age 15 by cycle 9 is stale.
+  // Where the word in cycle 9 still waits for its accept decision, this word cannot complete a header of its own,
+  // so its two variants follow that decision instead, and the decision never reaches the cycle 8 events.
   logic hit0_8;
   logic hit1_8;
-  logic accepted_src8;
-  logic open_src8;
-  logic rejected_src8;
-  logic und_src8;
+  logic follow8;
+  logic pick9;
+  logic pick_early9;
+  logic accepted_src8 [2];
+  logic open_src8 [2];
+  logic rejected_src8 [2];
+  logic und_src8 [2];
   logic paused_src8;
 
   assign hit0_8 = hist_valid9[0] & (hist_conn9[0] == conn8);
   assign hit1_8 = hist_valid9[1] & (hist_conn9[1] == conn8);
+  assign follow8 = valid9 & ~change8 & decide9;
 
   always_comb begin
-    accepted_src8 = restore8 & restore_accepted8;
-    open_src8 = restore8 & restore_open8;
-    rejected_src8 = restore8 & restore_rejected8;
-    und_src8 = 1'b0;
     paused_src8 = 1'b1;
     if (!change8) begin
-      accepted_src8 = valid9 ? accepted_next9 : accepted_live;
-      open_src8 = valid9 ? open_next9 : open_live;
-      rejected_src8 = valid9 ? rejected_next9 : rejected_live;
-      und_src8 = valid9 ? und_next9 : und_live;
       paused_src8 = valid9 ? paused_next9 : paused_live;
-    end else if (hit0_8) begin
-      if (hist_age9[0] < 4'd14) begin
-        accepted_src8 = hist_accepted9[0];
-        open_src8 = hist_open9[0];
-        rejected_src8 = hist_rejected9[0];
-      end
-      und_src8 = hist_und9[0];
-    end else if (hit1_8) begin
-      if (hist_age9[1] < 4'd14) begin
-        accepted_src8 = hist_accepted9[1];
-        open_src8 = hist_open9[1];
-        rejected_src8 = hist_rejected9[1];
-      end
-      und_src8 = hist_und9[1];
     end
+    for (int v = 0; v < 2; v++) begin
+      accepted_src8[v] = restore8 & restore_accepted8;
+      open_src8[v] = restore8 & restore_open8;
+      rejected_src8[v] = restore8 & restore_rejected8;
+      und_src8[v] = 1'b0;
+      if (!change8 && valid9) begin
+        accepted_src8[v] = var_accepted9[decide9 ? v : int'(pick_early9)];
+        open_src8[v] = var_open9[decide9 ? v : int'(pick_early9)];
+        rejected_src8[v] = var_rejected9[decide9 ? v : int'(pick_early9)];
+        und_src8[v] = var_und9[decide9 ? v : int'(pick_early9)];
+      end else if (!change8) begin
+        accepted_src8[v] = accepted_live;
+        open_src8[v] = open_live;
+        rejected_src8[v] = rejected_live;
+        und_src8[v] = und_live;
+      end else if (hit0_8) begin
+        if (hist_age9[0] < 4'd14) begin
+          accepted_src8[v] = hist_accepted9[0];
+          open_src8[v] = hist_open9[0];
+          rejected_src8[v] = hist_rejected9[0];
+        end
+        und_src8[v] = hist_und9[0];
+      end else if (hit1_8) begin
+        if (hist_age9[1] < 4'd14) begin
+          accepted_src8[v] = hist_accepted9[1];
+          open_src8[v] = hist_open9[1];
+          rejected_src8[v] = hist_rejected9[1];
+        end
+        und_src8[v] = hist_und9[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(valid8 & follow8 & done8));
   end
 
   // CYCLE 8 DATA-OUT END
   // A Data-Out whose header completes in this word is reported before its decision, and the placer qualifies it.
   logic pdu_end8;
 
-  assign pdu_end8 = valid8 & ((data_end8 & (data_end_new8 ? data_out8 : accepted_src8))
+  assign pdu_end8 = valid8 & ((data_end8 & (data_end_new8 ? data_out8 : accepted_src8[int'(pick9)]))
                             | (done8 & header_ok8 & dsl_zero8 & data_out8));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1021,18 +1141,18 @@ module ddp_digest_compactor
         ev_status[j] = ST_OK;
       end
 
-      placed_header = (v == 1) & valid8 & done8 & header_ok8;
+      placed_header = (v == 1) & valid8 & done8 & header_ok8 & data_out8;
       failed_header = done8 & header_ok8 & data_out8 & ~placed_header;
-      placed_run = valid8 & (data_count8 != 5'd0) & (data_new8 ? placed_header : accepted_src8);
+      placed_run = valid8 & (data_count8 != 5'd0) & (data_new8 ? placed_header : accepted_src8[v]);
       cut_len = placed_run ? data_count8 : 5'd0;
-      rec_open = open_src8;
-      und_open = und_src8 & rec_open;
-      accepted_run = accepted_src8;
-      rejected_run = rejected_src8;
+      rec_open = open_src8[v];
+      und_open = und_src8[v] & rec_open;
+      accepted_run = accepted_src8[v];
+      rejected_run = rejected_src8[v];
       data_status = ST_OK;
       if (!data_end_ok8) begin
         data_status = ST_DDIGEST;
-      end else if (data_end_new8 ? failed_header : rejected_src8) begin
+      end else if (data_end_new8 ? failed_header : rejected_src8[v]) begin
         data_status = ST_REJECTED_DATA;
       end
 
@@ -1159,8 +1279,8 @@ module ddp_digest_compactor
   logic         data_tail9;
   logic         data_end9;
   logic         paused_src9;
-  logic         open_src9;
-  logic         decide9;
+  logic         open_src9 [2];
+  logic         cut_pending9;
 
   logic        var_head_end9 [2];
   logic [3:0]  var_head_status9 [2];
@@ -1171,10 +1291,6 @@ module ddp_digest_compactor
   logic [15:0] var_extra9 [2];
   logic [4:0]  var_count9 [2];
   logic        var_placed9 [2];
-  logic        var_accepted9 [2];
-  logic        var_open9 [2];
-  logic        var_rejected9 [2];
-  logic        var_und9 [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1197,7 +1313,10 @@ module ddp_digest_compactor
     data_end9 <= data_end8;
     paused_src9 <= paused_src8;
     open_src9 <= open_src8;
-    decide9 <= valid8 & done8 & header_ok8;
+    decide9 <= valid8 & done8 & header_ok8 & data_out8;
+    cut_pending9 <= data_new8 & (data_count8 != 5'd0);
+    follow9 <= follow8;
+    pick_prev9 <= pick9;
     for (int v = 0; v < 2; v++) begin
       var_head_end9[v] <= var_head_end8[v];
       var_head_status9[v] <= var_head_status8[v];
@@ -1226,11 +1345,11 @@ module ddp_digest_compactor
 
   // CYCLE 9 PLACEMENT DECISION
   logic placed_header9;
-  logic pick9;
   logic placed_run9;
 
   assign placed_header9 = decide9 & accept_valid & (accept_conn == conn9) & (accept_status == ST_PLACED);
-  assign pick9 = placed_header9;
+  assign pick_early9 = follow9 & pick_prev9;
+  assign pick9 = follow9 ? pick_prev9 : placed_header9;
   assign placed_run9 = pick9 ? var_placed9[1] : var_placed9[0];
 
   // CYCLE 9 PLACED BYTES
@@ -1270,34 +1389,17 @@ module ddp_digest_compactor
   end
 
   // CYCLE 9 QUEUE MARKS
-  logic        unit_head_end9;
-  logic [3:0]  unit_head_status9;
-  logic        unit_head_extra9;
-  logic [15:0] unit_start9;
-  logic [15:0] unit_end9;
-  logic [3:0]  unit_status9 [16];
-  logic [15:0] unit_extra9;
-
-  assign unit_head_end9 = pick9 ? var_head_end9[1] : var_head_end9[0];
-  assign unit_head_extra9 = pick9 ? var_head_extra9[1] : var_head_extra9[0];
-  assign unit_start9 = pick9 ? var_start9[1] : var_start9[0];
-  assign unit_end9 = pick9 ? var_end9[1] : var_end9[0];
-  assign unit_extra9 = pick9 ? var_extra9[1] : var_extra9[0];
+  // A failed Data-Out header takes its status from the decision, which the not-placed variant carries. That
+  // variant is then right for both outcomes, unless the decision also cuts data out of the word.
+  logic [3:0] unit_head_status9 [2];
+  logic [3:0] unit_status9 [2][16];
 
   always_comb begin
-    unit_head_status9 = var_head_status9[0];
-    if (pick9) begin
-      unit_head_status9 = var_head_status9[1];
-    end else if (var_head_status9[0] == ST_FROM_ACCEPT) begin
-      unit_head_status9 = accept_status;
-    end
+    unit_head_status9[1] = var_head_status9[1];
+    unit_head_status9[0] = (var_head_status9[0] == ST_FROM_ACCEPT) ? accept_status : var_head_status9[0];
     for (int j = 0; j < 16; j++) begin
-      unit_status9[j] = var_status9[0][j];
-      if (pick9) begin
-        unit_status9[j] = var_status9[1][j];
-      end else if (var_status9[0][j] == ST_FROM_ACCEPT) begin
-        unit_status9[j] = accept_status;
-      end
+      unit_status9[1][j] = var_status9[1][j];
+      unit_status9[0][j] = (var_status9[0][j] == ST_FROM_ACCEPT) ? accept_status : var_status9[0][j];
     end
   end
 
@@ -1378,14 +1480,16 @@ module ddp_digest_compactor
     .unit_data       (queue_bytes9),
     .unit_count      (var_count9),
     .unit_pick       (pick9),
+    .unit_pick_early (pick_early9),
+    .unit_pending    (decide9 & cut_pending9),
     .unit_open       (open_src9),
-    .unit_head_end   (unit_head_end9),
+    .unit_head_end   (var_head_end9),
     .unit_head_status(unit_head_status9),
-    .unit_head_extra (unit_head_extra9),
-    .unit_start      (unit_start9),
-    .unit_end        (unit_end9),
+    .unit_head_extra (var_head_extra9),
+    .unit_start      (var_start9),
+    .unit_end        (var_end9),
     .unit_status     (unit_status9),
-    .unit_extra      (unit_extra9),
+    .unit_extra      (var_extra9),
     .unit_run_end    (eop9 | ~next_same_now),
     .next_count      (kept_count8),
     .qw_valid        (qw_valid),

@@ -6,19 +6,23 @@ module ddp_digest_window
   input  logic         rst_n,
 
   // QUEUE UNIT OF ONE WORD
+  // Marks and counts come for both outcomes of an accept decision. The pick arrives late and chooses only the
+  // registered word. The early pick is the same choice where no decision is pending.
   input  logic         unit_valid,
   input  logic [5:0]   unit_conn,
   input  logic [127:0] unit_data,
   input  logic [4:0]   unit_count [2],
   input  logic         unit_pick,
-  input  logic         unit_open,          // a record is open before the unit
-  input  logic         unit_head_end,
-  input  logic [3:0]   unit_head_status,
-  input  logic         unit_head_extra,
-  input  logic [15:0]  unit_start,
-  input  logic [15:0]  unit_end,
-  input  logic [3:0]   unit_status [16],
-  input  logic [15:0]  unit_extra,
+  input  logic         unit_pick_early,
+  input  logic         unit_pending,       // the pick is a decision of this word that changes its bytes
+  input  logic         unit_open [2],      // a record is open before the unit
+  input  logic         unit_head_end [2],
+  input  logic [3:0]   unit_head_status [2],
+  input  logic         unit_head_extra [2],
+  input  logic [15:0]  unit_start [2],
+  input  logic [15:0]  unit_end [2],
+  input  logic [3:0]   unit_status [2][16],
+  input  logic [15:0]  unit_extra [2],
   input  logic         unit_run_end,
   input  logic [4:0]   next_count,
 
@@ -80,59 +84,61 @@ module ddp_digest_window
     end
   end
 
-  logic [5:0]    total;
-  logic          keep;
-  logic [HOLD:0] keep_hot;
-
-  assign total = unit_pick ? choice_total[1] : choice_total[0];
-  assign keep = unit_pick ? choice_keep[1] : choice_keep[0];
-  assign keep_hot = unit_pick ? choice_hot[1] : choice_hot[0];
-
   // MERGE
   // The fill is kept one-hot, so that every merged position is a plain AND-OR of the held and the new byte.
   logic [7:0] merge_byte [16];
-  logic       merge_start [16];
-  logic       merge_end [17];
-  logic       merge_extra [17];
-  logic [3:0] merge_status [17];
-  logic       word_open;
-
-  assign word_open = held ? held_open : unit_open;
+  logic       merge_start [2][16];
+  logic       merge_end [2][17];
+  logic       merge_extra [2][17];
+  logic [3:0] merge_status [2][17];
+  logic       word_open [2];
 
   always_comb begin
     for (int p = 0; p < 16; p++) begin
       merge_byte[p] = 8'd0;
-      merge_start[p] = 1'b0;
       for (int h = 0; h <= HOLD; h++) begin
         if (p < h) begin
           merge_byte[p] = merge_byte[p] | ({8{fill_hot[h]}} & hold_byte[p]);
-          merge_start[p] = merge_start[p] | (fill_hot[h] & hold_start[p]);
         end else begin
           merge_byte[p] = merge_byte[p] | ({8{fill_hot[h]}} & unit_data[8*(p-h) +: 8]);
-          merge_start[p] = merge_start[p] | (fill_hot[h] & unit_start[p-h]);
         end
       end
     end
 
-    // A unit head end that meets a held end on the same boundary is the zero-byte record there.
-    for (int b = 0; b <= 16; b++) begin
-      merge_end[b] = 1'b0;
-      merge_extra[b] = 1'b0;
-      merge_status[b] = 4'd0;
-      for (int h = 0; h <= HOLD; h++) begin
-        if (b < h) begin
-          merge_end[b] = merge_end[b] | (fill_hot[h] & hold_end[b]);
-          merge_extra[b] = merge_extra[b] | (fill_hot[h] & hold_extra[b]);
-          merge_status[b] = merge_status[b] | ({4{fill_hot[h]}} & hold_status[b]);
-        end else if (b == h) begin
-          merge_end[b] = merge_end[b] | (fill_hot[h] & (hold_end[b] | unit_head_end));
-          merge_extra[b] = merge_extra[b]
-                         | (fill_hot[h] & (hold_extra[b] | unit_head_extra | (hold_end[b] & unit_head_end)));
-          merge_status[b] = merge_status[b] | ({4{fill_hot[h]}} & (hold_end[b] ? hold_status[b] : unit_head_status));
-        end else begin
-          merge_end[b] = merge_end[b] | (fill_hot[h] & unit_end[b-h-1]);
-          merge_extra[b] = merge_extra[b] | (fill_hot[h] & unit_extra[b-h-1]);
-          merge_status[b] = merge_status[b] | ({4{fill_hot[h]}} & unit_status[b-h-1]);
+    for (int v = 0; v < 2; v++) begin
+      word_open[v] = held ? held_open : unit_open[v];
+      for (int p = 0; p < 16; p++) begin
+        merge_start[v][p] = 1'b0;
+        for (int h = 0; h <= HOLD; h++) begin
+          if (p < h) begin
+            merge_start[v][p] = merge_start[v][p] | (fill_hot[h] & hold_start[p]);
+          end else begin
+            merge_start[v][p] = merge_start[v][p] | (fill_hot[h] & unit_start[v][p-h]);
+          end
+        end
+      end
+
+      // A unit head end that meets a held end on the same boundary is the zero-byte record there.
+      for (int b = 0; b <= 16; b++) begin
+        merge_end[v][b] = 1'b0;
+        merge_extra[v][b] = 1'b0;
+        merge_status[v][b] = 4'd0;
+        for (int h = 0; h <= HOLD; h++) begin
+          if (b < h) begin
+            merge_end[v][b] = merge_end[v][b] | (fill_hot[h] & hold_end[b]);
+            merge_extra[v][b] = merge_extra[v][b] | (fill_hot[h] & hold_extra[b]);
+            merge_status[v][b] = merge_status[v][b] | ({4{fill_hot[h]}} & hold_status[b]);
+          end else if (b == h) begin
+            merge_end[v][b] = merge_end[v][b] | (fill_hot[h] & (hold_end[b] | unit_head_end[v]));
+            merge_extra[v][b] = merge_extra[v][b]
+                              | (fill_hot[h] & (hold_extra[b] | unit_head_extra[v] | (hold_end[b] & unit_head_end[v])));
+            merge_status[v][b] = merge_status[v][b]
+                               | ({4{fill_hot[h]}} & (hold_end[b] ? hold_status[b] : unit_head_status[v]));
+          end else begin
+            merge_end[v][b] = merge_end[v][b] | (fill_hot[h] & unit_end[v][b-h-1]);
+            merge_extra[v][b] = merge_extra[v][b] | (fill_hot[h] & unit_extra[v][b-h-1]);
+            merge_status[v][b] = merge_status[v][b] | ({4{fill_hot[h]}} & unit_status[v][b-h-1]);
+          end
         end
       end
     end
@@ -142,66 +148,76 @@ module ddp_digest_window
   // Ends are counted along the boundaries, an extra end counting as a second end on its boundary. The first end
   // closes the record open before the word. Where none was open, it closes the inner record, which then starts
   // at lane 0.
-  logic [16:0] one_by;
-  logic [16:0] two_by;
-  logic [16:0] three_by;
-  logic [16:0] first_hot;
-  logic [16:0] second_hot;
-  logic [15:0] last_start;
-  logic        any_end;
-  logic        two_ends;
-  logic [4:0]  first_lane;
-  logic [3:0]  first_status;
-  logic [3:0]  second_status;
-  logic [3:0]  start_lane;
-  logic        word_start;
-  logic        open_after;
+  logic [16:0] one_by [2];
+  logic [16:0] two_by [2];
+  logic [16:0] three_by [2];
+  logic [16:0] first_hot [2];
+  logic [16:0] second_hot [2];
+  logic [15:0] last_start [2];
+  logic        any_end [2];
+  logic        two_ends [2];
+  logic [4:0]  first_lane [2];
+  logic [3:0]  first_status [2];
+  logic [3:0]  second_status [2];
+  logic [3:0]  start_lane [2];
+  logic        word_start [2];
+  logic        open_after [2];
 
   always_comb begin
-    for (int b = 0; b <= 16; b++) begin
-      if (b == 0) begin
-        one_by[b] = merge_end[b];
-        two_by[b] = merge_extra[b];
-        three_by[b] = 1'b0;
-        first_hot[b] = merge_end[b];
-        second_hot[b] = merge_extra[b];
-      end else begin
-        one_by[b] = one_by[b-1] | merge_end[b];
-        two_by[b] = two_by[b-1] | (one_by[b-1] & merge_end[b]) | merge_extra[b];
-        three_by[b] = three_by[b-1] | (two_by[b-1] & merge_end[b]) | (one_by[b-1] & merge_extra[b]);
-        first_hot[b] = merge_end[b] & ~one_by[b-1];
-        second_hot[b] = (merge_end[b] & one_by[b-1] & ~two_by[b-1]) | (merge_extra[b] & ~one_by[b-1]);
+    for (int v = 0; v < 2; v++) begin
+      for (int b = 0; b <= 16; b++) begin
+        if (b == 0) begin
+          one_by[v][b] = merge_end[v][b];
+          two_by[v][b] = merge_extra[v][b];
+          three_by[v][b] = 1'b0;
+          first_hot[v][b] = merge_end[v][b];
+          second_hot[v][b] = merge_extra[v][b];
+        end else begin
+          one_by[v][b] = one_by[v][b-1] | merge_end[v][b];
+          two_by[v][b] = two_by[v][b-1] | (one_by[v][b-1] & merge_end[v][b]) | merge_extra[v][b];
+          three_by[v][b] = three_by[v][b-1] | (two_by[v][b-1] & merge_end[v][b]) | (one_by[v][b-1] & merge_extra[v][b]);
+          first_hot[v][b] = merge_end[v][b] & ~one_by[v][b-1];
+          second_hot[v][b] = (merge_end[v][b] & one_by[v][b-1] & ~two_by[v][b-1]) | (merge_extra[v][b] & ~one_by[v][b-1]);
+        end
       end
-    end
-    any_end = one_by[16];
-    for (int p = 0; p < 16; p++) begin
-      last_start[p] = merge_start[p];
-      for (int b = p + 1; b <= 16; b++) begin
-        last_start[p] = last_start[p] & ~merge_end[b];
+      any_end[v] = one_by[v][16];
+      two_ends[v] = two_by[v][16];
+      for (int p = 0; p < 16; p++) begin
+        last_start[v][p] = merge_start[v][p];
+        for (int b = p + 1; b <= 16; b++) begin
+          last_start[v][p] = last_start[v][p] & ~merge_end[v][b];
+        end
       end
-    end
-    two_ends = two_by[16];
 
-    first_lane = 5'd0;
-    first_status = 4'd0;
-    second_status = 4'd0;
-    for (int b = 0; b <= 16; b++) begin
-      first_lane = first_lane | ({5{first_hot[b]}} & 5'(b));
-      first_status = first_status | ({4{first_hot[b]}} & merge_status[b]);
-      second_status = second_status | ({4{second_hot[b] & ~merge_extra[b]}} & merge_status[b])
-                    | ({4{second_hot[b] & merge_extra[b]}} & ST_PLACED_DDIGEST);
+      first_lane[v] = 5'd0;
+      first_status[v] = 4'd0;
+      second_status[v] = 4'd0;
+      for (int b = 0; b <= 16; b++) begin
+        first_lane[v] = first_lane[v] | ({5{first_hot[v][b]}} & 5'(b));
+        first_status[v] = first_status[v] | ({4{first_hot[v][b]}} & merge_status[v][b]);
+        second_status[v] = second_status[v] | ({4{second_hot[v][b] & ~merge_extra[v][b]}} & merge_status[v][b])
+                         | ({4{second_hot[v][b] & merge_extra[v][b]}} & ST_PLACED_DDIGEST);
+      end
+      start_lane[v] = 4'd0;
+      for (int p = 0; p < 16; p++) begin
+        start_lane[v] = start_lane[v] | ({4{last_start[v][p]}} & 4'(p));
+      end
+      word_start[v] = |last_start[v];
+      open_after[v] = word_start[v] | (word_open[v] & ~any_end[v]);
     end
-    start_lane = 4'd0;
-    for (int p = 0; p < 16; p++) begin
-      start_lane = start_lane | ({4{last_start[p]}} & 4'(p));
-    end
-    word_start = |last_start;
-    open_after = word_start | (word_open & ~any_end);
   end
 
-  logic emit;
+  // PICK
+  // A word is not held where its pending decision changes its bytes, so the hold takes the early pick.
+  logic [5:0]    total;
+  logic          keep;
+  logic [HOLD:0] keep_hot;
+  logic          emit;
 
-  assign emit = unit_valid & ~keep & ((total != 6'd0) | any_end);
+  assign total = unit_pick ? choice_total[1] : choice_total[0];
+  assign keep = ~unit_pending & (unit_pick_early ? choice_keep[1] : choice_keep[0]);
+  assign keep_hot = unit_pick_early ? choice_hot[1] : choice_hot[0];
+  assign emit = unit_valid & ~keep & ((total != 6'd0) | any_end[int'(unit_pick)]);
 
   // CHECKS
   // A run's units fit one word, a word never needs a third end, and the open record seen by the compactor
@@ -213,7 +229,7 @@ module ddp_digest_window
   always_comb begin
     starts = 5'd0;
     for (int p = 0; p < 16; p++) begin
-      starts = starts + {4'd0, last_start[p]};
+      starts = starts + {4'd0, last_start[int'(unit_pick)][p]};
     end
   end
 
@@ -223,7 +239,7 @@ module ddp_digest_window
       run_open <= 1'b0;
     end else begin
       run_live <= unit_valid & ~unit_run_end;
-      run_open <= open_after;
+      run_open <= open_after[int'(unit_pick)];
     end
   end
 
@@ -231,11 +247,24 @@ module ddp_digest_window
     assert (!held | unit_valid);
     if (unit_valid) begin
       assert (total <= 6'd16);
-      assert (!three_by[16]);
-      assert (word_open | !two_ends);
-      assert (word_open | (total == 6'd0) | merge_start[0]);
+      assert (!three_by[int'(unit_pick)][16]);
+      assert (word_open[int'(unit_pick)] | !two_ends[int'(unit_pick)]);
+      assert (word_open[int'(unit_pick)] | (total == 6'd0) | merge_start[int'(unit_pick)][0]);
       assert (starts <= 5'd1);
-      assert (!run_live | (unit_open == run_open));
+      assert (!run_live | (unit_open[int'(unit_pick)] == run_open));
+      if (keep) begin
+        assert (choice_total[int'(unit_pick)] == choice_total[int'(unit_pick_early)]);
+        assert (word_open[int'(unit_pick)] == word_open[int'(unit_pick_early)]);
+        for (int b = 0; b <= HOLD; b++) begin
+          assert (merge_end[int'(unit_pick)][b] == merge_end[int'(unit_pick_early)][b]);
+          assert (merge_extra[int'(unit_pick)][b] == merge_extra[int'(unit_pick_early)][b]);
+          assert (!merge_end[int'(unit_pick)][b]
+                  | (merge_status[int'(unit_pick)][b] == merge_status[int'(unit_pick_early)][b]));
+        end
+        for (int b = 0; b < HOLD; b++) begin
+          assert (merge_start[int'(unit_pick)][b] == merge_start[int'(unit_pick_early)][b]);
+        end
+      end
     end
   end
 
@@ -253,24 +282,24 @@ module ddp_digest_window
       end
     end else begin
       held <= keep;
-      hold_fill <= keep ? total : 6'd0;
+      hold_fill <= keep ? (unit_pick_early ? choice_total[1] : choice_total[0]) : 6'd0;
       fill_hot <= keep ? keep_hot : {{HOLD{1'b0}}, 1'b1};
       for (int j = 0; j <= HOLD; j++) begin
-        hold_end[j] <= keep & merge_end[j];
-        hold_extra[j] <= keep & merge_extra[j];
+        hold_end[j] <= keep & merge_end[int'(unit_pick_early)][j];
+        hold_extra[j] <= keep & merge_extra[int'(unit_pick_early)][j];
       end
       qw_valid <= emit;
     end
   end
 
   always_ff @(posedge clk) begin
-    held_open <= word_open;
+    held_open <= word_open[int'(unit_pick_early)];
     for (int j = 0; j < HOLD; j++) begin
       hold_byte[j] <= merge_byte[j];
-      hold_start[j] <= merge_start[j];
+      hold_start[j] <= merge_start[int'(unit_pick_early)][j];
     end
     for (int j = 0; j <= HOLD; j++) begin
-      hold_status[j] <= merge_status[j];
+      hold_status[j] <= merge_status[int'(unit_pick_early)][j];
     end
 
     qw_conn <= unit_conn;
@@ -278,13 +307,17 @@ module ddp_digest_window
       qw_data[8*j +: 8] <= merge_byte[j];
     end
     qw_count <= total[4:0];
-    qw_end <= word_open & any_end;
-    qw_status <= first_status;
-    qw_inner <= word_open ? two_ends : any_end;
-    qw_inner_lane <= word_open ? first_lane : 5'd0;
-    qw_inner_status <= word_open ? second_status : first_status;
-    qw_start <= word_start;
-    qw_start_lane <= start_lane;
+    for (int v = 0; v < 2; v++) begin
+      if (unit_pick == (v == 1)) begin
+        qw_end <= word_open[v] & any_end[v];
+        qw_status <= first_status[v];
+        qw_inner <= word_open[v] ? two_ends[v] : any_end[v];
+        qw_inner_lane <= word_open[v] ? first_lane[v] : 5'd0;
+        qw_inner_status <= word_open[v] ? second_status[v] : first_status[v];
+        qw_start <= word_start[v];
+        qw_start_lane <= start_lane[v];
+      end
+    end
   end
 
 endmodule
