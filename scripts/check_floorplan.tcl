@@ -96,7 +96,10 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     incr unplaced
   }
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  # Fill cells take no part in utilization.
+  if {[$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
   set box [$inst getBBox]
   if {[um [$box xMax]] > $keepout_x1 && [um [$box yMax]] > $keepout_y1} {
     incr inside
