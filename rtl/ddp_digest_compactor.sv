@@ -452,6 +452,8 @@ module ddp_digest_compactor
 
   // CYCLE 7 CRC CONTEXT
   logic [31:0] crc_live;
+  logic [31:0] crc_kept;
+  logic        crc_cleared;
   logic [1:0]  span_live;
   logic [5:0]  conn_live7;
   logic        live_valid7;
@@ -610,7 +612,8 @@ module ddp_digest_compactor
   assign data_end_ok7 = ~ddigest_en7 | (end0_7 ? data0_match7 : data1_match7);
 
   // CYCLE 7 NEXT CONTEXT
-  // The cases are decoded from registers, so the header digest result and the moved CRC enter last.
+  // The cases are decoded from registers, so the moved CRC enters last. A header that fails its digest clears the
+  // CRC through a flag beside it, which keeps the digest result off the 32 CRC bits.
   logic        clear7;
   logic        open_header7;
   logic        header_done7;
@@ -620,6 +623,7 @@ module ddp_digest_compactor
   logic [31:0] crc_next7;
   logic [1:0]  span_next7;
 
+  assign crc_live = crc_cleared ? CRC_INIT_UNSHIFTED : crc_kept;
   assign clear7 = kill7 | seq_gap7;
   assign open_header7 = ~clear7 & start7;
   assign header_done7 = ~clear7 & ~start7 & done7 & ~dsl_zero7 & ~end1_7;
@@ -635,7 +639,7 @@ module ddp_digest_compactor
       crc_next7 = crc_src;
     end
     if (open_data7) begin
-      crc_next7 = header_pass7 ? init1_7 : CRC_INIT_UNSHIFTED;
+      crc_next7 = init1_7;
     end
     if (carry7) begin
       crc_next7 = crc_word7;
@@ -686,7 +690,8 @@ module ddp_digest_compactor
     kill_old7 <= error_q1 & (error_conn_q1 == dl_conn);
     if (valid7) begin
       conn_live7 <= conn7;
-      crc_live <= crc_next7;
+      crc_kept <= crc_next7;
+      crc_cleared <= open_data7 & ~header_pass7;
       span_live <= span_next7;
       if (change7) begin
         hist_conn7[0] <= conn_live7;
@@ -929,6 +934,7 @@ module ddp_digest_compactor
   logic       und_next9;
   logic       paused_next9;
 
+  logic       change9;
   logic       decide9;
   logic       follow9;
   logic       pick_prev9;
@@ -961,8 +967,19 @@ module ddp_digest_compactor
   logic und_src8 [2];
   logic paused_src8;
 
-  assign hit0_8 = hist_valid9[0] & (hist_conn9[0] == conn8);
-  assign hit1_8 = hist_valid9[1] & (hist_conn9[1] == conn8);
+  // The history is compared in cycle 7 as it will stand after this cycle's push.
+  logic push9;
+  logic fresh0_8;
+  logic fresh1_8;
+
+  assign push9 = valid9 & change9;
+
+  always_ff @(posedge clk) begin
+    hit0_8 <= (push9 ? live_valid9 : hist_valid9[0]) & ((push9 ? conn_live9 : hist_conn9[0]) == conn7);
+    hit1_8 <= (push9 ? hist_valid9[0] : hist_valid9[1]) & ((push9 ? hist_conn9[0] : hist_conn9[1]) == conn7);
+    fresh0_8 <= push9 | (hist_age9[0] < 4'd13);
+    fresh1_8 <= push9 ? (hist_age9[0] < 4'd14) : (hist_age9[1] < 4'd13);
+  end
   assign follow8 = valid9 & ~change8 & decide9;
 
   always_comb begin
@@ -986,14 +1003,14 @@ module ddp_digest_compactor
         rejected_src8[v] = rejected_live;
         und_src8[v] = und_live;
       end else if (hit0_8) begin
-        if (hist_age9[0] < 4'd14) begin
+        if (fresh0_8) begin
           accepted_src8[v] = hist_accepted9[0];
           open_src8[v] = hist_open9[0];
           rejected_src8[v] = hist_rejected9[0];
         end
         und_src8[v] = hist_und9[0];
       end else if (hit1_8) begin
-        if (hist_age9[1] < 4'd14) begin
+        if (fresh1_8) begin
           accepted_src8[v] = hist_accepted9[1];
           open_src8[v] = hist_open9[1];
           rejected_src8[v] = hist_rejected9[1];
@@ -1269,7 +1286,6 @@ module ddp_digest_compactor
   end
 
   // CYCLE 9 REGISTERS
-  logic         change9;
   logic         sop9;
   logic         eop9;
   logic [127:0] packed9;
