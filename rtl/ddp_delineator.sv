@@ -101,6 +101,11 @@ module ddp_delineator
   localparam logic [23:0] BHS_BYTES = 24'd48;
   localparam logic [4:0]  BEYOND = 5'd17;     // any length past the end of a word
 
+  // Start state sources
+  localparam int LIVE = 0;
+  localparam int HISTORY = 1;
+  localparam int MEMORY = 2;
+
   // Basic header bytes that are captured: opcode, flags, TotalAHSLength,
   // DataSegmentLength, Target Transfer Tag and Buffer Offset.
   localparam logic [13:0][6:0] FIELD_BYTE = {7'd43, 7'd42, 7'd41, 7'd40, 7'd23, 7'd22, 7'd21,
@@ -125,6 +130,19 @@ module ddp_delineator
     return {low[7] ? high_next : early[23:7], low[6:0]};
   endfunction
 
+  // One-hot selects of the start state, one AND-OR each
+  function automatic logic [63:0] choose(input logic [2:0] source, input logic [63:0] live,
+                                         input logic [63:0] history, input logic [63:0] memory);
+    return ({64{source[LIVE]}} & live) | ({64{source[HISTORY]}} & history) | ({64{source[MEMORY]}} & memory);
+  endfunction
+
+  function automatic logic [63:0] choose_field(input logic [3:0] source, input logic [63:0] live,
+                                               input logic [63:0] entry0, input logic [63:0] entry1,
+                                               input logic [63:0] memory);
+    return ({64{source[0]}} & live) | ({64{source[1]}} & entry0) | ({64{source[2]}} & entry1) |
+           ({64{source[3]}} & memory);
+  endfunction
+
   // CHANGE WORD PIPELINE
   logic         stage2_change;
   logic [5:0]   stage2_conn;
@@ -142,6 +160,11 @@ module ddp_delineator
   logic         stage5_index;
   logic         restore;
 
+  // START STATE SOURCES
+  logic [2:0]   chain_source;           // one-hot: live, history pick, u_ctx_pdu read
+  logic [2:0]   left_source;
+  logic [3:0]   field_source;           // one-hot: live, history entry 0, entry 1, u_hdr read
+
   // HEADER SAVE MEMORY PORT
   logic         hdr_en;
   logic         hdr_we;
@@ -155,6 +178,10 @@ module ddp_delineator
   logic         tag_issue;
   logic         cursor_read;
   logic         hdr_traffic;
+  logic         header_reads;
+  logic         history_write_ready;
+  logic         cursor_write_ready;
+  logic         ring_candidate_hdr;
   logic         hdr_history_write;
   logic         hdr_history_entry;
   logic         hdr_history_half;
@@ -254,6 +281,7 @@ module ddp_delineator
   // HISTORY PICK
   logic [2:0]   pick_section;
   logic [23:0]  pick_left;
+  logic [1:0]   pick_pad;
   logic         pick_unknown;
   logic [4:0]   pick_first_end;
 
@@ -262,10 +290,7 @@ module ddp_delineator
   logic [2:0]   live_section_eff;
   logic [23:0]  live_left_eff;
   logic [2:0]   restored_section;
-  logic [23:0]  restored_left;
   logic [1:0]   restored_pad;
-  logic [47:0]  restored_fields;
-  logic [63:0]  restored_tag;
   logic         wb_bypass;
   logic [31:0]  restored_crc;
   logic         restored_accepted;
@@ -303,14 +328,10 @@ module ddp_delineator
   logic [4:0]   ctx_first_end;
   logic [23:0]  ctx_countdown;
   logic [23:0]  pick_countdown;
-  logic         restored_unknown;
-  logic [4:0]   restored_first_end;
-  logic [23:0]  restored_countdown;
   logic         start_unknown;
   logic [23:0]  start_countdown;
 
   // SECTION CHAIN
-  logic [2:0]   base_section;
   logic [4:0]   base_first_end;
   logic [2:0]   base_slot;
   logic [5:0][6:0] base_slot_end;
@@ -437,6 +458,39 @@ module ddp_delineator
     end
   end
 
+  // START STATE SOURCES
+  // The choice between the live registers, the history and the memory reads
+  // is known in cycle 4. Each group of cycle 5 consumers has its own one-hot
+  // copy of it, kept apart in synthesis, because a single restore flop drove
+  // several hundred select inputs and set the unit's worst paths.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_source <= 3'b001;
+    end else begin
+      chain_source <= {stage4_change & ~stage4_hit, stage4_hit, ~stage4_change};
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_source <= 3'b001;
+    end else begin
+      left_source <= {stage4_change & ~stage4_hit, stage4_hit, ~stage4_change};
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_source <= 4'b0001;
+    end else begin
+      field_source <= {stage4_change & ~stage4_hit, stage4_hit & stage4_index, stage4_hit & ~stage4_index,
+                       ~stage4_change};
+    end
+  end
+
   // HISTORY LOOKUP
   // The entering connection is looked up in cycle 2. Pushes are four cycles
   // apart and come in cycle 5, so its entry stays in place until cycle 5 ends.
@@ -473,6 +527,7 @@ module ddp_delineator
   // error of this cycle applied as the history applies it, so that cycle 5
   // chooses only between this copy and the u_ctx_pdu read register.
   always_ff @(posedge clk) begin
+    pick_pad <= history_pad[stage4_index];
     if (history_hd_match[stage4_index]) begin
       pick_section <= history_marker_en[stage4_index] ? SEC_RESYNC : SEC_CLOSED;
       pick_left <= LEFT_UNKNOWN;
@@ -522,13 +577,7 @@ module ddp_delineator
   assign pick_countdown = pick_left - 24'(mc_count);
 
   assign restored_section = stage5_hit ? pick_section : ctx_section;
-  assign restored_left = stage5_hit ? pick_left : ctx_left;
-  assign restored_unknown = stage5_hit ? pick_unknown : ctx_unknown;
-  assign restored_first_end = stage5_hit ? pick_first_end : ctx_first_end;
-  assign restored_countdown = stage5_hit ? pick_countdown : ctx_countdown;
-  assign restored_pad = stage5_hit ? history_pad[stage5_index] : ctx_read[60:59];
-  assign restored_fields = stage5_hit ? history_fields[stage5_index] : hdr_fields_read;
-  assign restored_tag = stage5_hit ? history_tag[stage5_index] : hdr_read;
+  assign restored_pad = stage5_hit ? pick_pad : ctx_read[60:59];
 
   // The digest compactor's write-back can arrive in the very cycle that the
   // connection returns, so it is taken straight from the port.
@@ -556,20 +605,22 @@ module ddp_delineator
   // The chain below runs as if no header digest error came in this cycle.
   // The error arrives late from the digest compactor, so its outcome is
   // formed on its own and selected at the end.
-  assign start_section = restore ? restored_section : section;
-  assign start_left = restore ? restored_left : section_left;
-  assign start_unknown = restore ? restored_unknown : live_unknown;
-  assign start_countdown = restore ? restored_countdown : live_countdown;
-  assign start_pad = restore ? restored_pad : pad_live;
-  assign chain_pad = restore ? restored_pad : pad_trail;
-  assign start_fields = restore ? restored_fields : {dsl_live, ahs_live, flags_live, opcode_live};
-  assign start_tag = restore ? restored_tag : {field_offset, field_ttt};
-  assign start_length_ahs = restore ? restore_length_ahs : length_ahs;
-  assign start_length_dsl = restore ? restore_length_dsl : length_dsl;
-  assign start_dsl_nonzero = restore ? restore_dsl_nonzero : dsl_nonzero;
+  assign start_section = 3'(choose(chain_source, 64'(section), 64'(pick_section), 64'(ctx_section)));
+  assign start_unknown = 1'(choose(chain_source, 64'(live_unknown), 64'(pick_unknown), 64'(ctx_unknown)));
+  assign base_first_end = 5'(choose(chain_source, 64'(live_first_end), 64'(pick_first_end), 64'(ctx_first_end)));
+  assign chain_pad = 2'(choose(chain_source, 64'(pad_trail), 64'(pick_pad), 64'(ctx_read[60:59])));
+  assign start_length_ahs = chain_source[LIVE] ? length_ahs : restore_length_ahs;
+  assign start_length_dsl = chain_source[LIVE] ? length_dsl : restore_length_dsl;
+  assign start_dsl_nonzero = chain_source[LIVE] ? dsl_nonzero : restore_dsl_nonzero;
 
-  assign base_section = restore ? restored_section : section;
-  assign base_first_end = restore ? restored_first_end : live_first_end;
+  assign start_left = 24'(choose(left_source, 64'(section_left), 64'(pick_left), 64'(ctx_left)));
+  assign start_countdown = 24'(choose(left_source, 64'(live_countdown), 64'(pick_countdown), 64'(ctx_countdown)));
+
+  assign start_pad = 2'(choose_field(field_source, 64'(pad_live), 64'(history_pad[0]), 64'(history_pad[1]),
+                                     64'(ctx_read[60:59])));
+  assign start_fields = 48'(choose_field(field_source, 64'({dsl_live, ahs_live, flags_live, opcode_live}),
+                                         64'(history_fields[0]), 64'(history_fields[1]), 64'(hdr_fields_read)));
+  assign start_tag = choose_field(field_source, {field_offset, field_ttt}, history_tag[0], history_tag[1], hdr_read);
 
   // SECTION CHAIN
   // Slots 0 to 5 follow the PDU order from the basic header to the data
@@ -579,10 +630,10 @@ module ddp_delineator
   // before the next header, so it replaces the slot ends at the output of the
   // chain.
   always_comb begin
-    case (base_section)
+    case (start_section)
       SEC_RESYNC,
       SEC_CLOSED: base_slot = 3'd5;
-      default: base_slot = base_section;
+      default: base_slot = start_section;
     endcase
   end
 
@@ -677,8 +728,10 @@ module ddp_delineator
 
   // A header that started in the previous word cannot end in this one, so
   // these two take the field registers without the bytes still pending.
-  assign chain_ahs = restore ? restored_fields[23:16] : field_ahs;
-  assign chain_dsl = restore ? restored_fields[47:24] : field_dsl;
+  assign chain_ahs = 8'(choose_field(field_source, 64'(field_ahs), 64'(history_fields[0][23:16]),
+                                     64'(history_fields[1][23:16]), 64'(hdr_fields_read[23:16])));
+  assign chain_dsl = 24'(choose_field(field_source, 64'(field_dsl), 64'(history_fields[0][47:24]),
+                                      64'(history_fields[1][47:24]), 64'(hdr_fields_read[47:24])));
   assign ahs_less_count = {14'd0, chain_ahs, 2'b00} - 24'(mc_count);
   assign dsl_less_count = chain_dsl - 24'(mc_count);
 
@@ -1129,7 +1182,8 @@ module ddp_delineator
   // cursor, because the task index for the expected-offset update comes with it.
   assign cursor_read = restore & restored_accepted &
                        ((restored_section == SEC_DATA) | (restored_section == SEC_PAD) | (restored_section == SEC_DDIGEST));
-  assign hdr_traffic = fields_issue | tag_issue | cursor_read;
+  assign header_reads = fields_issue | tag_issue;
+  assign hdr_traffic = header_reads | cursor_read;
 
   always_comb begin
     hdr_history_entry = victim;
@@ -1152,33 +1206,43 @@ module ddp_delineator
   end
 
   assign cursor_urgent = |cursor_queue_entering;
-  assign hdr_history_write = ~hdr_traffic & ~cursor_urgent & history_valid[hdr_history_entry] &
-                             (history_hdr_pending[hdr_history_entry] != 2'b00);
-  assign cursor_write = ~hdr_traffic & ~hdr_history_write & cursor_queue_valid[cursor_queue_head];
+  assign history_write_ready = ~cursor_urgent & history_valid[hdr_history_entry] &
+                               (history_hdr_pending[hdr_history_entry] != 2'b00);
+  assign cursor_write_ready = cursor_queue_valid[cursor_queue_head];
+  assign hdr_history_write = ~hdr_traffic & history_write_ready;
+  assign cursor_write = ~hdr_traffic & ~history_write_ready & cursor_write_ready;
+
+  // The cursor read hangs on the digest compactor's write-back of this cycle,
+  // so it is applied after every other choice of the port. The write data
+  // is chosen as if no read were issued, which a read ignores.
+  assign ring_candidate_hdr = ring_pending & (mem_sel == 3'd3) & ~header_reads & ~history_write_ready &
+                              ~cursor_write_ready;
 
   always_comb begin
-    hdr_en = hdr_traffic | hdr_history_write | cursor_write | ring_issue_hdr;
-    hdr_we = hdr_history_write | cursor_write | (ring_issue_hdr & mem_we);
-    if (cursor_read) begin
-      hdr_addr = {mc_conn, 3'd2};
-    end else if (fields_issue) begin
+    hdr_en = cursor_read | header_reads | history_write_ready | cursor_write_ready | ring_candidate_hdr;
+    hdr_we = ~cursor_read & ~header_reads & (history_write_ready | cursor_write_ready |
+                                             (ring_pending & (mem_sel == 3'd3) & mem_we));
+    if (fields_issue) begin
       hdr_addr = {stage2_conn, 3'd0};
     end else if (tag_issue) begin
       hdr_addr = {stage3_conn, 3'd1};
-    end else if (hdr_history_write) begin
+    end else if (history_write_ready) begin
       hdr_addr = {history_conn[hdr_history_entry], 2'b00, hdr_history_half};
-    end else if (cursor_write) begin
+    end else if (cursor_write_ready) begin
       hdr_addr = {cursor_queue_conn[cursor_queue_head], 3'd2};
     end else begin
       hdr_addr = mem_index;
     end
-    if (hdr_history_write) begin
+    if (cursor_read) begin
+      hdr_addr = {mc_conn, 3'd2};
+    end
+    if (history_write_ready) begin
       if (hdr_history_half) begin
         hdr_wdata = history_tag[hdr_history_entry];
       end else begin
         hdr_wdata = {16'd0, history_fields[hdr_history_entry]};
       end
-    end else if (cursor_write) begin
+    end else if (cursor_write_ready) begin
       hdr_wdata = {15'd0, cursor_queue_value[cursor_queue_head]};
     end else begin
       hdr_wdata = mem_wdata;
@@ -1273,7 +1337,7 @@ module ddp_delineator
   // register at the macro. Writes answer at the same distance.
   assign ring_pending = mem_req & init_done & ~ring_wait & ~mem_ack_delineator;
   assign ring_issue_ctx = ring_pending & (mem_sel == 3'd2) & ~ctx_traffic & ~ctx_history_write;
-  assign ring_issue_hdr = ring_pending & (mem_sel == 3'd3) & ~hdr_traffic & ~hdr_history_write & ~cursor_write;
+  assign ring_issue_hdr = ring_candidate_hdr & ~cursor_read;
   assign ring_ctx_write = ring_issue_ctx & mem_we;
 
   always_ff @(posedge clk or negedge rst_n) begin
