@@ -74,3 +74,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties the scan outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge", "u_ring.request"]
+reason = "levels of the four-phase ring handshake, each through a two-stage ddp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.frame"]
+to = ["u_ring.command_address", "u_ring.command_data", "u_ring.mem_we"]
+reason = "the frame is held while the request is high, and the core loads it under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.result"]
+to = ["u_ring.transmit"]
+reason = "the result is held while the acknowledge is high, and the ring side loads it under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
+reason = "asserted asynchronously, released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first", "u_ring_reset_sync.second"]
+reason = "asserted asynchronously, released through the ring reset synchronizer"
