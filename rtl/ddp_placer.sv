@@ -552,17 +552,9 @@ module ddp_placer
     entry_index <= read_q_index;
   end
 
-  // The entry registers take the macro outputs with no select in front.
-  logic entry_clk;
-
-  ddp_clock_gate u_entry_gate (
-    .clk     (clk),
-    .en      (read_q),
-    .test_en (test_mode),
-    .gclk    (entry_clk)
-  );
-
-  always_ff @(posedge entry_clk) begin
+  // The entry registers take the macro outputs in every cycle, with no gate or select in
+  // front, so they can sit at the macros. They are read only in the cycle after a read.
+  always_ff @(posedge clk) begin
     entry_lo <= lo_rdata;
     entry_hi <= hi_rdata;
   end
@@ -1012,9 +1004,9 @@ module ddp_placer
   logic [3:0]   hb_lo;
   logic         align_clk;
 
-  logic [15:0]  count_mask;
-  logic [127:0] data_masked;
   logic [255:0] rotated;
+  logic [31:0]  lane_mask;
+  logic [255:0] placed;
   logic [35:0]  base_line;
   logic         continues;
   logic         flush_old;
@@ -1025,24 +1017,29 @@ module ddp_placer
   logic         cur_complete;
   logic         has_upper;
 
-  assign count_mask = 16'hFFFF >> (5'd16 - pl_count);
   assign base_line = live.addr[39:4];
 
+  // The word is rotated before the byte count is known, and the count only masks the result,
+  // since it arrives with the word and the lane comes from a register.
+  assign rotated = {128'd0, pl_data} << {lane, 3'b000};
+
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      data_masked[8*i +: 8] = count_mask[i] ? pl_data[8*i +: 8] : 8'd0;
+    for (int j = 0; j < 32; j++) begin
+      lane_mask[j] = (5'(j) >= {1'b0, lane}) && (5'(j) < end_lane);
+      placed[8*j +: 8] = lane_mask[j] ? rotated[8*j +: 8] : 8'd0;
     end
   end
 
-  assign rotated = {128'd0, data_masked} << {lane, 3'b000};
+  // Every register that takes the beat is clocked only while placing, so its data selects
+  // leave placing out.
   assign continues = placing && st_valid && !s10_reload;
   assign flush_old = st_valid && !continues;
-  assign merge = continues && hb_valid;
-  assign cur_data = (merge ? hb_data : 128'd0) | rotated[127:0];
+  assign merge = st_valid && !s10_reload && hb_valid;
+  assign cur_data = (merge ? hb_data : 128'd0) | placed[127:0];
   assign cur_lo = merge ? hb_lo : lane;
-  assign cur_first = (merge && hb_first) || (placing && fresh);
+  assign cur_first = (merge && hb_first) || fresh;
   assign cur_complete = placing && end_lane[4];
-  assign has_upper = placing && end_lane[4] && (end_lane[3:0] != 4'd0);
+  assign has_upper = end_lane[4] && (end_lane[3:0] != 4'd0);
 
   // The first beat of a new cursor closes its burst at once, so its AW leaves early. Pieces
   // that continue the cursor of the word before add to the open burst.
@@ -1075,8 +1072,8 @@ module ddp_placer
   );
 
   always_ff @(posedge align_clk) begin
-    if (cur_complete) begin
-      hb_data <= rotated[255:128];
+    if (end_lane[4]) begin
+      hb_data <= placed[255:128];
       hb_first <= 1'b0;
       hb_lo <= 4'd0;
     end else begin
@@ -1358,18 +1355,20 @@ module ddp_placer
   end
 
   // W SIDE
-  // A read beat waits at the macro output until one of two capture registers in the rotation
-  // buffer takes it, and the output register loads from those. axi_wready is seen a cycle
-  // late, so the two registers hold the beat on offer and the beat captured behind it. The
-  // rotation buffer keeps the same counts from rb_rd_en and axi_wready to pick its registers.
+  // The rotation buffer holds read beats in a read register and two slots, and the counts
+  // here are its own, kept from rb_rd_en and axi_wready. A read is issued only where the beat
+  // that the read register holds next cycle will find a free slot, since the new beat
+  // replaces it one cycle later.
   logic [3:0]   w_beat;
   logic         w_issue;
   logic         issue_last;
   logic         w_avail;                  // a burst has been sent on AW and not yet read
   logic         wready_q;
-  logic         m_full;                   // a beat waits at the macro output
+  logic         read_new;                 // a beat reaches the read register at the next edge
+  logic         read_full;                // the read register holds a beat not yet in a slot
+  logic         read_next;                // the read register holds such a beat next cycle
   logic         capture;
-  logic [1:0]   slot_used;                // captured beats, with one loaded at the last edge
+  logic [1:0]   slot_used;                // with one loaded at the last edge
   logic [1:0]   slot_used_now;
   logic         slot_fill;
   logic         slot_head;
@@ -1381,7 +1380,8 @@ module ddp_placer
   logic [3:0]   m_burst;
   logic         m_first;
   logic         m_last;
-  logic [15:0]  m_strb;
+  logic [15:0]  read_strb;
+  logic         read_last;
   logic [15:0]  slot_strb [2];
   logic         slot_last [2];
   logic         w_clk;
@@ -1391,19 +1391,20 @@ module ddp_placer
   assign w_loaded = w_offer_empty || (w_offer_full && wready_q);
   assign slot_used_now = slot_used - {1'b0, w_loaded};
   assign slot_head_now = slot_head ^ w_loaded;
-  assign w_offer = (slot_used_now != 2'd0);
-  assign capture = m_full && (slot_used_now != 2'd2);
-  assign w_issue = w_avail && (!m_full || capture) && !fl_flush;
+  assign capture = read_full && (slot_used_now != 2'd2);
+  assign read_next = read_new || (read_full && !capture);
+  assign w_offer = (slot_used_now != 2'd0) || read_full;
+  assign w_issue = w_avail && !fl_flush && (!read_next || (slot_used_now + {1'b0, capture} != 2'd2));
   assign rb_rd_en = w_issue;
   assign rb_rd_load = axi_wready;
-  assign m_strb = (m_first ? (16'hFFFF << bursts[m_burst].lo) : 16'hFFFF) & (m_last ? (16'hFFFF >> (4'd15 - bursts[m_burst].hi)) : 16'hFFFF);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bl_w <= '0;
       w_beat <= '0;
       wready_q <= 1'b0;
-      m_full <= 1'b0;
+      read_new <= 1'b0;
+      read_full <= 1'b0;
       slot_used <= '0;
       slot_fill <= 1'b0;
       slot_head <= 1'b0;
@@ -1415,7 +1416,8 @@ module ddp_placer
         w_beat <= issue_last ? 4'd0 : w_beat + 4'd1;
       end
       wready_q <= axi_wready;
-      m_full <= (m_full && !capture) || w_issue;
+      read_new <= w_issue;
+      read_full <= read_next;
       slot_used <= slot_used_now + {1'b0, capture};
       slot_fill <= slot_fill ^ capture;
       slot_head <= slot_head_now;
@@ -1424,15 +1426,21 @@ module ddp_placer
     end
   end
 
+  // Strobes follow their beat: issued, at the macro output, in the read register, in a slot.
   always_ff @(posedge clk) begin
     if (w_issue) begin
       m_burst <= bl_w[3:0];
       m_first <= (w_beat == 4'd0);
       m_last <= issue_last;
     end
+    if (read_new) begin
+      read_strb <= (m_first ? (16'hFFFF << bursts[m_burst].lo) : 16'hFFFF)
+        & (m_last ? (16'hFFFF >> (4'd15 - bursts[m_burst].hi)) : 16'hFFFF);
+      read_last <= m_last;
+    end
     if (capture) begin
-      slot_strb[slot_fill] <= m_strb;
-      slot_last[slot_fill] <= m_last;
+      slot_strb[slot_fill] <= read_strb;
+      slot_last[slot_fill] <= read_last;
     end
   end
 
@@ -1451,8 +1459,8 @@ module ddp_placer
       axi_wlast <= 1'b0;
     end else begin
       axi_wvalid <= w_offer;
-      axi_wstrb <= slot_strb[slot_head_now];
-      axi_wlast <= slot_last[slot_head_now];
+      axi_wstrb <= (slot_used_now != 2'd0) ? slot_strb[slot_head_now] : read_strb;
+      axi_wlast <= (slot_used_now != 2'd0) ? slot_last[slot_head_now] : read_last;
     end
   end
 

@@ -139,12 +139,14 @@ module ddp_rotation_buffer
   );
 
   // READ DATA AT THE MACROS
-  // A read waits at the macro output, which a port B write leaves unchanged, until one of two
-  // capture registers next to the macros takes it. The output register, which is also the
-  // AXI W data register, loads from them while axi_wready is high or while it is empty. The
-  // placer keeps the same counts for the strobes and the W valid.
+  // The read register takes the macro output in every cycle, with no gate or select in front,
+  // so it can sit at the macros. A port B write leaves the macro output unchanged, so a beat
+  // stays there until the next read, and it moves to one of two slots once one is free. The
+  // placer keeps the same counts and issues a read only where the beat ahead will find a slot.
+  logic [127:0] read_q;
   logic         ready_q;
-  logic         m_full;
+  logic         read_new;               // a beat reaches the read register at the next edge
+  logic         read_full;              // the read register holds a beat not yet in a slot
   logic         capture;
   logic [1:0]   slot_used;              // with one loaded at the last edge
   logic [1:0]   slot_used_now;
@@ -159,16 +161,21 @@ module ddp_rotation_buffer
   logic [127:0] slot_data [2];
   logic         out_clk;
 
+  always_ff @(posedge clk) begin
+    read_q <= macro_rdata;
+  end
+
   assign loaded = offer_empty || (offer_full && ready_q);
   assign slot_used_now = slot_used - {1'b0, loaded};
   assign slot_head_now = slot_head ^ loaded;
-  assign offer = (slot_used_now != 2'd0);
-  assign capture = m_full && (slot_used_now != 2'd2);
+  assign capture = read_full && (slot_used_now != 2'd2);
+  assign offer = (slot_used_now != 2'd0) || read_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-      m_full <= 1'b0;
+      read_new <= 1'b0;
+      read_full <= 1'b0;
       slot_used <= '0;
       slot_fill <= 1'b0;
       slot_head <= 1'b0;
@@ -176,7 +183,8 @@ module ddp_rotation_buffer
       offer_full <= 1'b0;
     end else begin
       ready_q <= rd_load;
-      m_full <= (m_full && !capture) || rd_en;
+      read_new <= rd_en;
+      read_full <= (read_full && !capture) || read_new;
       slot_used <= slot_used_now + {1'b0, capture};
       slot_fill <= slot_fill ^ capture;
       slot_head <= slot_head_now;
@@ -185,25 +193,26 @@ module ddp_rotation_buffer
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_capture
-    logic capture_clk;
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic slot_clk;
     logic [127:0] data_q;
 
-    ddp_clock_gate u_capture_gate (
+    ddp_clock_gate u_slot_gate (
       .clk     (clk),
       .en      (capture && (slot_fill == 1'(i))),
       .test_en (test_mode),
-      .gclk    (capture_clk)
+      .gclk    (slot_clk)
     );
 
-    always_ff @(posedge capture_clk) begin
-      data_q <= macro_rdata;
+    always_ff @(posedge slot_clk) begin
+      data_q <= read_q;
     end
 
     assign slot_data[i] = data_q;
   end
 
-  // The test enable also opens the gate while the register is empty.
+  // The output register is also the AXI W data register. The test enable opens its gate
+  // while it is empty, so axi_wready alone drives the gate enable.
   ddp_clock_gate u_out_gate (
     .clk     (clk),
     .en      (rd_load),
@@ -220,7 +229,7 @@ module ddp_rotation_buffer
   end
 
   always_ff @(posedge out_clk) begin
-    rd_data <= slot_data[slot_head_now];
+    rd_data <= (slot_used_now != 2'd0) ? slot_data[slot_head_now] : read_q;
   end
 
 endmodule
