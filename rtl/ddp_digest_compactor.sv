@@ -555,6 +555,8 @@ module ddp_digest_compactor
   // CYCLE 7 RUNNING CRC
   // Four bytes of zero-initialized tree ahead of the word apply four zero bytes to the running CRC, which is why it
   // is kept unshifted. One-hot selects place the CRC at its rotated lane and choose its source in a single AND-OR.
+  // The tree takes the live CRC without its clear flag. A cleared CRC has no span, so the moved CRC and the digest
+  // compares are not used until a new header has replaced it.
   logic [159:0] crc_placed7;
   logic [31:0]  crc_moved7;
   logic [31:0]  crc_word7;
@@ -567,7 +569,7 @@ module ddp_digest_compactor
       for (int k = 0; k < 4; k++) begin
         if (lane - k >= 0 && lane - k <= 16) begin
           crc_placed7[8*lane +: 8] = crc_placed7[8*lane +: 8]
-                                   | ({8{live_at7[k/2][lane-k]}} & crc_live[8*k +: 8])
+                                   | ({8{live_at7[k/2][lane-k]}} & crc_kept[8*k +: 8])
                                    | ({8{chosen_at7[k/2][lane-k]}} & chosen_crc7[8*k +: 8]);
         end
       end
@@ -656,7 +658,8 @@ module ddp_digest_compactor
     end
   end
 
-  // History fields that are also in u_ctx_pdu age out, so that a context written by firmware while idle is read again. The other fields stay until the entry is pushed out.
+  // History fields that are also in u_ctx_pdu age out, so that a context written by firmware while idle is read
+  // again. The other fields stay until the entry is pushed out.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_valid7 <= 1'b0;

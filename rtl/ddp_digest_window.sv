@@ -131,7 +131,8 @@ module ddp_digest_window
           end else if (b == h) begin
             merge_end[v][b] = merge_end[v][b] | (fill_hot[h] & (hold_end[b] | unit_head_end[v]));
             merge_extra[v][b] = merge_extra[v][b]
-                              | (fill_hot[h] & (hold_extra[b] | unit_head_extra[v] | (hold_end[b] & unit_head_end[v])));
+                              | (fill_hot[h] & (hold_extra[b] | unit_head_extra[v]
+                                                | (hold_end[b] & unit_head_end[v])));
             merge_status[v][b] = merge_status[v][b]
                                | ({4{fill_hot[h]}} & (hold_end[b] ? hold_status[b] : unit_head_status[v]));
           end else begin
@@ -175,9 +176,11 @@ module ddp_digest_window
         end else begin
           one_by[v][b] = one_by[v][b-1] | merge_end[v][b];
           two_by[v][b] = two_by[v][b-1] | (one_by[v][b-1] & merge_end[v][b]) | merge_extra[v][b];
-          three_by[v][b] = three_by[v][b-1] | (two_by[v][b-1] & merge_end[v][b]) | (one_by[v][b-1] & merge_extra[v][b]);
+          three_by[v][b] = three_by[v][b-1] | (two_by[v][b-1] & merge_end[v][b])
+                         | (one_by[v][b-1] & merge_extra[v][b]);
           first_hot[v][b] = merge_end[v][b] & ~one_by[v][b-1];
-          second_hot[v][b] = (merge_end[v][b] & one_by[v][b-1] & ~two_by[v][b-1]) | (merge_extra[v][b] & ~one_by[v][b-1]);
+          second_hot[v][b] = (merge_end[v][b] & one_by[v][b-1] & ~two_by[v][b-1])
+                           | (merge_extra[v][b] & ~one_by[v][b-1]);
         end
       end
       any_end[v] = one_by[v][16];
@@ -307,17 +310,13 @@ module ddp_digest_window
       qw_data[8*j +: 8] <= merge_byte[j];
     end
     qw_count <= total[4:0];
-    for (int v = 0; v < 2; v++) begin
-      if (unit_pick == (v == 1)) begin
-        qw_end <= word_open[v] & any_end[v];
-        qw_status <= first_status[v];
-        qw_inner <= word_open[v] ? two_ends[v] : any_end[v];
-        qw_inner_lane <= word_open[v] ? first_lane[v] : 5'd0;
-        qw_inner_status <= word_open[v] ? second_status[v] : first_status[v];
-        qw_start <= word_start[v];
-        qw_start_lane <= start_lane[v];
-      end
-    end
+    qw_end <= word_open[int'(unit_pick)] & any_end[int'(unit_pick)];
+    qw_status <= first_status[int'(unit_pick)];
+    qw_inner <= word_open[int'(unit_pick)] ? two_ends[int'(unit_pick)] : any_end[int'(unit_pick)];
+    qw_inner_lane <= word_open[int'(unit_pick)] ? first_lane[int'(unit_pick)] : 5'd0;
+    qw_inner_status <= word_open[int'(unit_pick)] ? second_status[int'(unit_pick)] : first_status[int'(unit_pick)];
+    qw_start <= word_start[int'(unit_pick)];
+    qw_start_lane <= start_lane[int'(unit_pick)];
   end
 
 endmodule
