@@ -9,3 +9,4 @@ r07,59c59c9,placed setup repair,2400 x 1600,-3.14,-3033,,,,1.32 (placed),utiliza
 r08,1636fc7,placed setup repair,2520 x 1680,-3.54,-3467,-0.28 (fast; ideal clocks; no hold repair),,,1.31 (placed),utilization 45.9%; floorplan check 23 of 23
 e1,1636fc7,placed setup repair (timing-driven placement trial),2520 x 1680,-1.00,-256,,,,1.31 (synthesis),timing-driven global placement on the r08 netlist
 r09,3987356,placed setup repair,2520 x 1680,-0.81,-255,,,,1.44 (placed),timing-driven placement and ECO padding; utilization 50.3%
+r10,aabc956,placed setup repair,2520 x 1680,0.00,0.00,,,,1.35 (placed),placement -0.25 ns before setup repair; utilization 47.1%; 52826 cells without buffers
