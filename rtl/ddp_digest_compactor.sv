@@ -300,19 +300,10 @@ module ddp_digest_compactor
   logic [15:0]  rot_group2_6;
 
   // Shifting down by the count from above the word needs no subtraction ahead of the shifter.
-  logic [255:0] lowered6;
-  logic [31:0]  lowered_group0_6;
-  logic [31:0]  lowered_group1_6;
-  logic [31:0]  lowered_group2_6;
-
-  assign lowered6 = {dl_data, 128'd0} >> {dl_count, 3'd0};
-  assign lowered_group0_6 = {group0_6, 16'd0} >> dl_count;
-  assign lowered_group1_6 = {group1_6, 16'd0} >> dl_count;
-  assign lowered_group2_6 = {group2_6, 16'd0} >> dl_count;
-  assign rotated6 = lowered6[127:0];
-  assign rot_group0_6 = lowered_group0_6[15:0];
-  assign rot_group1_6 = lowered_group1_6[15:0];
-  assign rot_group2_6 = lowered_group2_6[15:0];
+  assign rotated6 = 128'({dl_data, 128'd0} >> {dl_count, 3'd0});
+  assign rot_group0_6 = 16'({group0_6, 16'd0} >> dl_count);
+  assign rot_group1_6 = 16'({group1_6, 16'd0} >> dl_count);
+  assign rot_group2_6 = 16'({group2_6, 16'd0} >> dl_count);
 
   // CYCLE 6 PARTIAL TREES
   logic [31:0] partial0_6;
@@ -342,6 +333,7 @@ module ddp_digest_compactor
   logic [15:0]      und_lane6;
   logic [16:0][4:0] kept_live6;
   logic [15:0]      data_from6;
+  logic             data_seen6;
   logic             data_tail6;
   logic [3:0]       data_first6;
   logic [3:0]       und_first6;
@@ -354,9 +346,10 @@ module ddp_digest_compactor
       und_lane6[i] = lane_valid6[i] & lane_und6[i];
     end
     // A word without data lanes is a data tail only where it keeps nothing
-    data_from6[0] = data_lane6[0] | ~|data_lane6;
-    for (int i = 1; i < 16; i++) begin
-      data_from6[i] = data_from6[i-1] | data_lane6[i];
+    data_seen6 = ~|data_lane6;
+    for (int i = 0; i < 16; i++) begin
+      data_seen6 = data_seen6 | data_lane6[i];
+      data_from6[i] = data_seen6;
     end
     kept_live6 = count_below(keep6);
     data_tail6 = ~|(keep6 & ~data_lane6 & data_from6);
@@ -781,12 +774,10 @@ module ddp_digest_compactor
   logic         sop8;
   logic         eop8;
   logic [127:0] data8;
-  logic [4:0]   count8;
   logic         start8;
   logic         done8;
   logic         header_ok8;
   logic         header_error8;
-  logic [3:0]   header_lane8;
   logic         dsl_zero8;
   logic         kill8;
   logic         seq_gap8;
@@ -833,12 +824,10 @@ module ddp_digest_compactor
     sop8 <= sop7;
     eop8 <= eop7;
     data8 <= data7;
-    count8 <= count7;
     start8 <= start7 & ~kill7 & ~header_error7;
     done8 <= done7 & ~kill7;
     header_ok8 <= header_ok7;
     header_error8 <= header_error7;
-    header_lane8 <= header_lane7;
     dsl_zero8 <= dsl_zero7;
     kill8 <= kill7;
     seq_gap8 <= seq_gap7;
