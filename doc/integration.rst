@@ -102,7 +102,7 @@ Port budgets count from the mean arrival of the port's clock at the block's regi
      - 16 ns
      - 16 ns
 
-The block assumes a ``sg13g2_buf_4`` driving every input and 10 fF on every output. Every port is registered next to its pin, and no input reaches an output in the same cycle.
+The block assumes a ``sg13g2_buf_4`` driving every input and 10 fF on every output. Every core_clk input goes straight into a register and every output comes straight from one, and no input reaches an output in the same cycle. The ring's serial inputs ``ring_in`` and ``ring_frame_in`` pass at most two gates before their first ``ring_clk`` register, within their 16 ns budget.
 
 Resets
 ------

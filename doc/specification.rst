@@ -198,7 +198,7 @@ Memories
      - port A writes beats, port B reads them and writes a partial beat flushed by a pause
      -
 
-With a change of connection at most every four cycles, each single-port memory has at least four slots per boundary and needs at most four. Ring accesses take free slots only and never stall traffic. Installs take the task table's free slots, and ``ti_ready`` falls while an install waits. The four two-port macros form one 128-bit FIFO of 512 words (8 KB). The SRAM wrappers tie the BIST pins off and ``A_DLY``/``B_DLY`` to 1.
+With a change of connection at most every four cycles, each single-port memory has at least four slots per boundary and needs at most four. Ring accesses take free slots only and never stall traffic. Installs take the task table's free slots, and ``ti_ready`` falls while an install waits, and for one cycle after every cycle in which it was high, because ``ti_valid`` is registered before it is used. The four two-port macros form one 128-bit FIFO of 512 words (8 KB). The SRAM wrappers tie the BIST pins off and ``A_DLY``/``B_DLY`` to 1.
 
 Task table
 ~~~~~~~~~~
@@ -248,7 +248,7 @@ Clocks, resets and test
 
 Each reset has a ``ddp_reset_sync`` in its own domain. The core logic is reset by the synchronized ``core_rst_n``, the ring node by the synchronized ``ring_rst_n``, and the two handshake halves by their own domain's reset. The minimum assertion of 160 ns is four ``ring_clk`` periods, which lets the slower synchronizer see the reset with both clocks running. Initialization after ``core_rst_n`` writes all 512 task entries invalid and all 64 connections closed, and ends when the last write is done.
 
-Registers are clocked through ``ddp_clock_gate`` (``sg13g2_slgcp_1``) where a group of 32 bits or more loads under one enable: the header fields, the pack windows, the write aligner, the queue FIFO entries and the counters. ``test_mode`` forces every gate open and every reset synchronizer to follow its pin. Scan replaces every flip-flop, with 16 chains on ``core_clk`` and one on ``ring_clk``.
+Registers are clocked through ``ddp_clock_gate`` (``sg13g2_slgcp_1``) where a group of 32 bits or more loads under one enable: the header fields, the pack windows, the write aligner, the queue FIFO entries and the counters. The clock gates of the AXI, queue and completion output registers open while their input ready is high or while the register is empty. ``test_mode`` forces every gate open and every reset synchronizer to follow its pin. Scan replaces every flip-flop, with 16 chains on ``core_clk`` and one on ``ring_clk``.
 
 Size and floorplan
 ------------------
