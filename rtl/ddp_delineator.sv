@@ -307,36 +307,38 @@ module ddp_delineator
   logic         start_dsl_nonzero;
   logic         hd_override;
   logic [2:0]   error_section;
-  logic         error_pointer;
-  logic [6:0]   error_end;
-  logic         error_stay;
-  logic         error_later;
-  logic [6:0]   error_header_left;
-  logic [2:0]   error_next_section;
-  logic [23:0]  error_next_left;
+  logic         late;
+  logic [2:0]   late_section;
+  logic         late_pointer;
+  logic [6:0]   late_end;
+  logic         late_stay;
+  logic         late_later;
+  logic [6:0]   late_header_left;
+  logic [2:0]   late_next_section;
+  logic [23:0]  late_next_left;
   logic [2:0]   chain_section;
   logic [23:0]  chain_left;
   logic [2:0]   chain_lane_code [16];
   logic         tail_later;
-  logic [6:0]   tail_end;
+  logic [3:0]   tail_lane;              // first lane after the slot 5 end
+  logic [3:0]   tail_last_lane;
   logic         live_unknown;
-  logic [4:0]   live_first_end;
+  logic         live_far;
   logic [23:0]  live_countdown;
   logic [2:0]   ctx_section;
   logic [23:0]  ctx_left;
   logic         ctx_unknown;
-  logic [4:0]   ctx_first_end;
+  logic         ctx_far;
   logic [23:0]  ctx_countdown;
+  logic         pick_far;
   logic [23:0]  pick_countdown;
   logic         start_unknown;
+  logic         start_far;              // the start section runs past the word
   logic [23:0]  start_countdown;
 
   // SECTION CHAIN
-  logic [4:0]   base_first_end;
+  logic [4:0]   base_first_end;         // exact unless start_far
   logic [2:0]   base_slot;
-  logic [5:0][6:0] base_slot_end;
-  logic         override;
-  logic [4:0]   override_end;
   logic [2:0]   start_slot;
   logic [2:0]   last_code;
   logic [5:0]   pointer_low;
@@ -347,13 +349,15 @@ module ddp_delineator
   logic [23:0]  pointer_countdown;
   logic         pointer_used;
   logic         effective_unknown;
-  logic [4:0]   first_end;
   logic [5:1][4:0] length;
   logic [5:0][5:0][6:0] distance;       // bytes from the end of slot s to the end of slot k
   logic [5:0][6:0] slot_end;
+  logic [6:0]   far_tail_end;
+  logic [6:0]   far_header_end;
   logic [15:0][2:0] lane_slot;
   logic [5:0]   before_end;             // the word ends before the end of slot k
   logic         stay;                   // the word ends inside its start slot
+  logic         hold;
   logic [6:1]   enter;                  // the word ends inside slot k, which starts in it
   logic [7:0]   chain_ahs;
   logic [23:0]  chain_dsl;
@@ -378,7 +382,7 @@ module ddp_delineator
   logic         resync;
   logic         resync_later;
   logic         header_done;
-  logic [6:0]   header_end;
+  logic [3:0]   header_last_lane;
   logic         pdu_end;
 
   // FIELD CAPTURE
@@ -397,6 +401,8 @@ module ddp_delineator
   logic         live_ctx_write;
   logic [13:0]  capture;
   logic [5:0]   next_hit;
+  logic [5:0]   late_hit;
+  logic [5:0]   chain_hit;
   logic [13:0][7:0] capture_byte;
   logic [6:0]   current_origin;
   logic [1:0]   pad_next;
@@ -565,15 +571,19 @@ module ddp_delineator
   assign pointer_far = (mc_ptr[31:5] != 27'd0);
   assign pointer_first_end = (pointer_far | (pointer_low >= 6'(BEYOND))) ? BEYOND : pointer_low[4:0];
 
+  // The chain takes the low bits of the bytes left as its first section end.
+  // They are exact unless the section is closed or runs past the word, which
+  // a wide compare finds (the far flags) beside the chain.
   assign live_unknown = (section_left == LEFT_UNKNOWN);
-  assign live_first_end = entry_end(section, section_left);
+  assign live_far = (entry_end(section, section_left) == BEYOND);
   assign live_countdown = section_left - 24'(mc_count);
 
   assign ctx_section = ctx_read[34:32];
   assign ctx_left = ctx_read[58:35];
   assign ctx_unknown = (ctx_left == LEFT_UNKNOWN);
-  assign ctx_first_end = entry_end(ctx_section, ctx_left);
+  assign ctx_far = (entry_end(ctx_section, ctx_left) == BEYOND);
   assign ctx_countdown = ctx_left - 24'(mc_count);
+  assign pick_far = (pick_first_end == BEYOND);
   assign pick_countdown = pick_left - 24'(mc_count);
 
   assign restored_section = stage5_hit ? pick_section : ctx_section;
@@ -607,7 +617,8 @@ module ddp_delineator
   // formed on its own and selected at the end.
   assign start_section = 3'(choose(chain_source, 64'(section), 64'(pick_section), 64'(ctx_section)));
   assign start_unknown = 1'(choose(chain_source, 64'(live_unknown), 64'(pick_unknown), 64'(ctx_unknown)));
-  assign base_first_end = 5'(choose(chain_source, 64'(live_first_end), 64'(pick_first_end), 64'(ctx_first_end)));
+  assign start_far = 1'(choose(chain_source, 64'(live_far), 64'(pick_far), 64'(ctx_far)));
+  assign base_first_end = 5'(choose(chain_source, 64'(section_left[4:0]), 64'(pick_first_end), 64'(ctx_left[4:0])));
   assign chain_pad = 2'(choose(chain_source, 64'(pad_trail), 64'(pick_pad), 64'(ctx_read[60:59])));
   assign start_length_ahs = chain_source[LIVE] ? length_ahs : restore_length_ahs;
   assign start_length_dsl = chain_source[LIVE] ? length_dsl : restore_length_dsl;
@@ -626,9 +637,8 @@ module ddp_delineator
   // Slots 0 to 5 follow the PDU order from the basic header to the data
   // digest, and slot 6 is the next basic header. Resynchronizing and closed
   // connections enter at slot 5 with their own code. The chain runs on the
-  // state without a marker pointer. A pointer leaves slot 5 as the only slot
-  // before the next header, so it replaces the slot ends at the output of the
-  // chain.
+  // state without a marker pointer and with a start section that ends in
+  // the word. The other cases are selected at its output (LATE OUTCOMES).
   always_comb begin
     case (start_section)
       SEC_RESYNC,
@@ -641,10 +651,7 @@ module ddp_delineator
   assign last_code = (start_slot == 3'd5) ? start_section : SEC_DDIGEST;
 
   assign pointer_used = mc_ptr_valid & (start_section == SEC_RESYNC) & start_unknown;
-  assign effective_unknown = (start_section == SEC_CLOSED) | (start_unknown & ~pointer_used);
-  assign override = pointer_used;
-  assign override_end = pointer_used ? pointer_first_end : BEYOND;
-  assign first_end = override ? override_end : base_first_end;
+  assign effective_unknown = (start_section == SEC_CLOSED) | start_unknown;
 
   // The pointer target saturates below the unknown value. Its bytes left
   // are formed from the pointer less the lanes it starts after.
@@ -677,23 +684,18 @@ module ddp_delineator
   always_comb begin
     for (int k = 0; k < 6; k++) begin
       if (3'(k) < base_slot) begin
-        base_slot_end[k] = 7'd0;
+        slot_end[k] = 7'd0;
       end else if (3'(k) == base_slot) begin
-        base_slot_end[k] = 7'(base_first_end);
+        slot_end[k] = 7'(base_first_end);
       end else begin
-        base_slot_end[k] = 7'(base_first_end) + distance[base_slot][k];
+        slot_end[k] = 7'(base_first_end) + distance[base_slot][k];
       end
     end
   end
 
-  always_comb begin
-    if (override) begin
-      slot_end = '0;
-      slot_end[5] = 7'(override_end);
-    end else begin
-      slot_end = base_slot_end;
-    end
-  end
+  // Slot ends of a far start section, which the lane outputs still report
+  assign far_tail_end = 7'(BEYOND) + distance[base_slot][5];
+  assign far_header_end = (base_slot > 3'd2) ? 7'd0 : 7'(BEYOND) + distance[base_slot][2];
 
   // Slots before the start slot end at 0, so they hold no lane.
   always_comb begin
@@ -717,7 +719,8 @@ module ddp_delineator
     end
   end
 
-  assign stay = (7'(mc_count) < 7'(first_end));
+  assign stay = (7'(mc_count) < 7'(base_first_end));
+  assign hold = start_far | stay;
 
   always_comb begin
     for (int k = 1; k < 6; k++) begin
@@ -748,15 +751,7 @@ module ddp_delineator
   assign arrival_left[5] = 24'(ddigest_left);
   assign arrival_left[6] = 24'(next_header_left);
 
-  always_comb begin
-    if (effective_unknown) begin
-      continue_left = LEFT_UNKNOWN;
-    end else if (pointer_used) begin
-      continue_left = pointer_countdown;
-    end else begin
-      continue_left = start_countdown;
-    end
-  end
+  assign continue_left = effective_unknown ? LEFT_UNKNOWN : start_countdown;
 
   // A restart that falls on the word boundary stays in section 6 with no
   // bytes left, so that the next word still reports the resync lane.
@@ -765,7 +760,7 @@ module ddp_delineator
   always_comb begin
     next_section = 3'd0;
     next_left = 24'd0;
-    if (stay) begin
+    if (hold) begin
       next_section = start_section;
       next_left = continue_left;
     end else if (restart_at_end) begin
@@ -780,33 +775,56 @@ module ddp_delineator
     end
   end
 
-  // HEADER DIGEST ERROR OUTCOME
-  // The live connection turns resynchronizing or closed at the start of the
-  // word. Only a marker pointer can end that section inside the word.
+  // LATE OUTCOMES
+  // A header digest error turns the live connection resynchronizing or
+  // closed at the start of the word, and a marker pointer restarts a
+  // resynchronizing connection. In both only the pointer can end the section
+  // inside the word, so they share one outcome. The error arrives late from
+  // the digest compactor, and the pointer and the far start hang on wide
+  // compares of the start state, so all three are selected after the chain.
   assign error_section = live_marker_en ? SEC_RESYNC : SEC_CLOSED;
-  assign error_pointer = mc_ptr_valid & live_marker_en;
-  assign error_end = error_pointer ? 7'(pointer_first_end) : 7'(BEYOND);
-  assign error_stay = (7'(mc_count) < error_end);
-  assign error_later = (error_end < 7'(mc_count));
-  assign error_header_left = 7'(BHS_BYTES) - 7'(mc_count) + error_end;
+  assign late = hd_override | pointer_used;
+  assign late_section = hd_override ? error_section : SEC_RESYNC;
+  assign late_pointer = hd_override ? (mc_ptr_valid & live_marker_en) : 1'b1;
+  assign late_end = late_pointer ? 7'(pointer_first_end) : 7'(BEYOND);
+  assign late_stay = (7'(mc_count) < late_end);
+  assign late_later = (late_end < 7'(mc_count));
+  assign late_header_left = 7'(BHS_BYTES) - 7'(mc_count) + late_end;
 
   always_comb begin
-    if (error_stay) begin
-      error_next_section = error_section;
-      error_next_left = error_pointer ? pointer_countdown : LEFT_UNKNOWN;
-    end else if (error_end == 7'(mc_count)) begin
-      error_next_section = SEC_RESYNC;
-      error_next_left = 24'd0;
+    if (late_stay) begin
+      late_next_section = late_section;
+      late_next_left = late_pointer ? pointer_countdown : LEFT_UNKNOWN;
+    end else if (late_end == 7'(mc_count)) begin
+      late_next_section = SEC_RESYNC;
+      late_next_left = 24'd0;
     end else begin
-      error_next_section = SEC_BHS;
-      error_next_left = 24'(error_header_left);
+      late_next_section = SEC_BHS;
+      late_next_left = 24'(late_header_left);
     end
   end
 
-  assign chain_section = hd_override ? error_next_section : next_section;
-  assign chain_left = hd_override ? error_next_left : next_left;
-  assign tail_later = hd_override ? error_later : start_later;
-  assign tail_end = hd_override ? error_end : slot_end[5];
+  assign chain_section = late ? late_next_section : next_section;
+  assign chain_left = late ? late_next_left : next_left;
+  assign tail_later = late ? late_later : (~start_far & start_later);
+
+  // LANE OUTPUTS
+  // Each case forms its own lanes, so the late flags only choose.
+  always_comb begin
+    if (late) begin
+      tail_lane = late_end[3:0];
+      tail_last_lane = 4'(late_end - 7'd1);
+      header_last_lane = 4'd15;
+    end else if (start_far) begin
+      tail_lane = far_tail_end[3:0];
+      tail_last_lane = 4'(far_tail_end - 7'd1);
+      header_last_lane = 4'(far_header_end - 7'd1);
+    end else begin
+      tail_lane = slot_end[5][3:0];
+      tail_last_lane = 4'(slot_end[5] - 7'd1);
+      header_last_lane = 4'(slot_end[2] - 7'd1);
+    end
+  end
 
   // A word with a sequence gap is undelineated whole.
   always_comb begin
@@ -829,14 +847,12 @@ module ddp_delineator
       endcase
       if (mc_seq_gap) begin
         lane_section[3*i +: 3] = mc_marker_en ? SEC_RESYNC : SEC_CLOSED;
+      end else if (late) begin
+        lane_section[3*i +: 3] = (7'(i) < late_end) ? late_section : SEC_BHS;
+      end else if (start_far) begin
+        lane_section[3*i +: 3] = start_section;
       end else begin
-        if (!hd_override) begin
-          lane_section[3*i +: 3] = chain_lane_code[i];
-        end else if (7'(i) < error_end) begin
-          lane_section[3*i +: 3] = error_section;
-        end else begin
-          lane_section[3*i +: 3] = SEC_BHS;
-        end
+        lane_section[3*i +: 3] = chain_lane_code[i];
       end
     end
   end
@@ -845,19 +861,20 @@ module ddp_delineator
   assign start_at_zero = (start_section == SEC_BHS) & (start_left == BHS_BYTES) & (mc_count != 5'd0);
   assign start_later = (slot_end[5] < 7'(mc_count));
   assign pdu_start = ~mc_seq_gap & ((start_at_zero & ~hd_override) | tail_later);
-  assign pdu_start_lane = (start_at_zero & ~hd_override) ? 4'd0 : tail_end[3:0];
+  assign pdu_start_lane = (start_at_zero & ~hd_override) ? 4'd0 : tail_lane;
 
   // A resynchronizing section sits in slot 5 and ends at the first end, so
   // the resync flag skips the slot adders.
-  assign resync_later = hd_override ? error_later : (7'(first_end) < 7'(mc_count));
-  assign resync = ~mc_seq_gap & ((hd_override ? error_section : start_section) == SEC_RESYNC) & resync_later;
+  assign resync_later = late ? late_later : (~start_far & (7'(base_first_end) < 7'(mc_count)));
+  assign resync = ~mc_seq_gap & ((late ? late_section : start_section) == SEC_RESYNC) & resync_later;
 
-  assign header_end = hd_override ? 7'd0 : slot_end[2];
-  assign header_done = ~mc_seq_gap & ~hd_override & (start_slot <= 3'd2) & (slot_end[2] != 7'd0) & (slot_end[2] <= 7'(mc_count));
+  assign header_done = ~mc_seq_gap & ~late & ~start_far & (start_slot <= 3'd2) & (slot_end[2] != 7'd0) &
+                       (slot_end[2] <= 7'(mc_count));
 
   // The end of slot 5 is the PDU end only where the chain runs on a PDU, so
   // it is taken beside the position update and adds nothing to its loop.
-  assign pdu_end = ~mc_seq_gap & ~hd_override & (last_code == SEC_DDIGEST) & (slot_end[5] != 7'd0) & (slot_end[5] <= 7'(mc_count));
+  assign pdu_end = ~mc_seq_gap & ~late & ~start_far & (last_code == SEC_DDIGEST) & (slot_end[5] != 7'd0) &
+                   (slot_end[5] <= 7'(mc_count));
 
   // FIELD CAPTURE
   // The tail of the current basic header and the head of the next one can
@@ -887,7 +904,9 @@ module ddp_delineator
       capture_byte[m] = rotate_current[FIELD_BYTE[m][3:0]];
     end
     for (int m = 0; m < 6; m++) begin
-      next_hit[m] = ~mc_seq_gap & tail_later & (FIELD_BYTE[m] + tail_end < 7'(mc_count));
+      late_hit[m] = late_later & (FIELD_BYTE[m] + late_end < 7'(mc_count));
+      chain_hit[m] = start_later & (FIELD_BYTE[m] + slot_end[5] < 7'(mc_count));
+      next_hit[m] = ~mc_seq_gap & (late ? late_hit[m] : (~start_far & chain_hit[m]));
     end
   end
 
@@ -952,7 +971,7 @@ module ddp_delineator
     field_dsl <= dsl_next;
     field_ttt <= ttt_next;
     field_offset <= offset_next;
-    next_lane <= tail_end[3:0];
+    next_lane <= tail_lane;
   end
 
   // NEXT HEADER HEAD
@@ -1397,9 +1416,9 @@ module ddp_delineator
     dl_start <= pdu_start;
     dl_start_lane <= pdu_start_lane;
     dl_header_done <= header_done;
-    dl_header_lane <= 4'(header_end - 7'd1);
+    dl_header_lane <= header_last_lane;
     dl_end <= pdu_end;
-    dl_end_lane <= 4'(tail_end - 7'd1);
+    dl_end_lane <= tail_last_lane;
     dl_opcode <= start_fields[5:0];
     dl_dsl <= start_fields[47:24];
     dl_ttt <= start_tag[31:0];
@@ -1410,7 +1429,7 @@ module ddp_delineator
     dl_ddigest_en <= mc_ddigest_en;
     dl_marker_en <= mc_marker_en;
     dl_resync_lane_valid <= resync;
-    dl_resync_lane <= tail_end[3:0];
+    dl_resync_lane <= tail_lane;
     dl_restore_valid <= restore;
     dl_restore_crc <= restored_crc;
     dl_restore_accepted <= restored_accepted;
