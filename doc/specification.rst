@@ -214,7 +214,7 @@ Routing decisions
 - A placed piece is the run of one Data-Out's data bytes within one segment. The placer's write aligner rotates each piece to its host address as it is written, so the rotation buffer holds host-aligned 16-byte beats. Pieces never share a beat.
 - A beat is written when it is complete, or when its piece pauses (no byte of the piece in the next word of the pipeline) or ends. A beat flushed by a pause is continued by a new beat on the same 16-byte line, with the other strobes.
 - An AW request covers only beats already written, ends at the end of a piece, at a flushed partial beat, at 16 beats and at a 4 KB line, and the placement cursor carries the next address. The W side reads the beats in order and takes each beat's strobes and ``axi_wlast`` from a FIFO of the bursts' start addresses and byte counts.
-- A piece that starts and ends off a 16-byte line costs one beat more than its words. Sustained interleaved 64-byte misaligned pieces need five beats for four input words, which a 128-bit port at the input clock cannot carry. The rotation buffer absorbs this for 8 KB, after which input stalls one cycle in five. The bench measures it in a run of its own.
+- A piece that starts and ends off a 16-byte line costs one beat more than its words. Sustained interleaved 64-byte misaligned pieces need five beats for four input words, which a 128-bit port at the input clock cannot carry. Each such piece also flushes its last partial beat through the rotation buffer's read port, so it takes six read-port cycles for four input words. The burst list admits nine bursts in flight (16 entries less the seven reserved for words in the pipeline), and a 64-byte piece makes two bursts, so the backlog stays near 22 beats and the rotation buffer never absorbs more. The bench run ``+test=misaligned`` measures 5,757 stall cycles in 10,406 input words (0.55 per word, input at 64% of the clock), with every stall from the burst list. Moving the flush write off the read port would bring this to about 0.32 per word, and a burst list of about 210 entries would let the buffer absorb 8 KB before the one-beat-per-piece limit sets in.
 - After a header digest error the PDU's length cannot be trusted. Its record closes with status ``header_digest`` right after the digest. With markers on, the connection's bytes then go to the queue as ``undelineated`` records until the byte that the next marker's pointer names, where delineation restarts with a basic header. With markers off the connection is closed, and firmware must reopen it.
 - A segment whose sequence number is not the expected one is forwarded as a ``sequence_gap`` record and the connection resynchronizes or closes as after a header digest error. Its marker bytes are stripped like any other, since markers stand at their sequence positions, but their pointers are not used, so resynchronization starts at the first marker after the segment. A gap that jumps past a marker position leaves the stored marker position behind, and markers are found again only when the 19-bit distance wraps, so firmware must rewrite the stream context after such a gap. Only the stored low 22 bits are compared, so a gap of a multiple of 4 MB passes.
 - A task's expected offset is written back when a placed Data-Out ends with a good data digest. A data digest failure on placed data cannot be recalled, so the offset is not advanced and the queue gets a ``placed_data_digest`` record of zero bytes.
@@ -237,7 +237,7 @@ The engine takes one word per cycle for any mix of markers, padding and digests 
 
 - reset, and the 512 cycles of initialization after it,
 - a change of connection less than four cycles after the previous one (segments under 64 bytes of changing connections),
-- fewer free words in the rotation buffer or the queue FIFO than words that can be in flight, because AXI or the firmware queue holds back, or because the alignment limit above has used up the rotation buffer.
+- fewer free words in the rotation buffer or the queue FIFO, or fewer free burst-list entries, than words that can be in flight, because AXI or the firmware queue holds back, or because of the alignment limit above, which fills the burst list.
 
 The queue FIFO holds 12 words in flops, its head being the output register. Admission counts the words that left the port register in the last ten cycles and reserves one zero-byte closing word, so a word in flight always finds room.
 
