@@ -58,6 +58,67 @@ resize: $(FLOW_BUILD)/5_resize.odb
 $(FLOW_BUILD)/5_resize.odb: $(FLOW_BUILD)/5_place.odb $(RESIZE_STAMP)
 	$(OPENROAD) flow/resize.tcl 2>&1 | tee $(FLOW_BUILD)/resize.log
 
+# BACK END
+# Scan stitching, clock tree, routing and the hand-off views, each stage from the one before.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+CORNER_VIEWS = $(foreach corner,slow typ fast,$(FLOW_BUILD)/lemongrass_ddp_$(corner).lib)
+STITCH_STAMP := $(call stamp,stitch,flow/stitch.tcl flow/setup.tcl $(SDC_FILES))
+CTS_STAMP := $(call stamp,cts,flow/cts.tcl flow/clock_report.tcl flow/setup.tcl $(SDC_FILES))
+GROUTE_STAMP := $(call stamp,groute,flow/groute.tcl flow/setup.tcl $(SDC_FILES))
+ROUTE_STAMP := $(call stamp,route,flow/route.tcl flow/setup.tcl)
+FINAL_STAMP := $(call stamp,final,flow/finish.tcl flow/clock_report.tcl flow/setup.tcl $(SDC_FILES))
+VIEWS_STAMP := $(call stamp,views,flow/views.tcl $(SDC_FILES))
+
+.PHONY: stitch cts groute route final gds views
+
+stitch: $(FLOW_BUILD)/5_stitch.odb
+
+$(FLOW_BUILD)/5_stitch.odb: $(FLOW_BUILD)/5_resize.odb $(STITCH_STAMP)
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(FLOW_BUILD)/stitch.log
+
+cts: $(FLOW_BUILD)/6_cts.odb
+
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/5_stitch.odb $(CTS_STAMP)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/cts.log
+
+groute: $(FLOW_BUILD)/7_groute.odb
+
+$(FLOW_BUILD)/7_groute.odb: $(FLOW_BUILD)/6_cts.odb $(GROUTE_STAMP)
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(FLOW_BUILD)/groute.log
+
+route: $(FLOW_BUILD)/7_route.odb
+
+$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_groute.odb $(ROUTE_STAMP)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/route.log
+
+final: $(FLOW_BUILD)/8_final.odb
+
+$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_route.odb $(FINAL_STAMP)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/final.log
+
+# The technology file lists the LEFs relative to the DEF's folder, where KLayout looks for them.
+gds: $(FLOW_BUILD)/8_final.gds
+
+$(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=lemongrass_ddp -rd in_def=$(FLOW_BUILD)/8_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/gds.log
+
+$(FLOW_BUILD)/lemongrass_ddp_%.lib: $(FLOW_BUILD)/8_final.odb $(VIEWS_STAMP)
+	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/views_$*.log
+
+# Every hand-off view: database, DEF, netlist, SDC, SPEF and LEF from the final stage, the
+# GDS, and a Liberty model for each corner.
+views: $(FLOW_BUILD)/8_final.gds $(CORNER_VIEWS)
+
 early: $(FLOW_BUILD)/5_place.odb
 	signoff validate signoff/lemongrass_ddp.toml
 	signoff run signoff/lemongrass_ddp.toml --early $(FLOW_BUILD)/5_place.odb --out $(FLOW_BUILD)/early
