@@ -134,6 +134,45 @@ check-floorplan-bad: $(FLOW_BUILD)/5_place.odb
 	grep -q '^FAIL macro u_hdr' $(FLOW_BUILD)/bad_macro.log
 	grep -q '^PASS macro u_ctx_pdu' $(FLOW_BUILD)/bad_macro.log
 
+# ================================================================ SIGN-OFF
+# The full sign-off run on the final layout, and the project's own checks, each with the bad
+# input that it must reject.
+.PHONY: signoff checks reset-x scan-shift check-keepout eco-leaves check-final
+
+CHECKS = $(FLOW_BUILD)/checks
+DIE_SIZE = $(shell tclsh <<< 'source flow/outline.tcl; puts "$$die_width $$die_height"')
+
+check-final: $(FLOW_BUILD)/8_final.odb
+	ODB=$(FLOW_BUILD)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(FLOW_BUILD)/reports/check_final.txt
+
+reset-x: $(FLOW_BUILD)/8_final.odb
+	scripts/reset_x.sh $(FLOW_BUILD)/8_final.v $(CHECKS)/reset_x
+	if scripts/reset_x.sh $(FLOW_BUILD)/8_final.v $(CHECKS)/reset_x_bad +no_reset > /dev/null; then \
+	  echo "the reset check passed a run without reset"; exit 1; fi
+
+scan-shift: $(FLOW_BUILD)/8_final.odb
+	scripts/scan_shift.sh $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.v $(CHECKS)/scan_shift
+	if scripts/scan_shift.sh $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.v $(CHECKS)/scan_shift_bad +length_offset=1 > /dev/null; then \
+	  echo "the shift check passed chains one flop longer than traced"; exit 1; fi
+
+check-keepout: $(FLOW_BUILD)/8_final.gds
+	$(PYTHON_EXE) scripts/check_keepout.py $(FLOW_BUILD)/8_final.gds lemongrass_ddp $(DIE_SIZE)
+	$(PYTHON_EXE) tests/cases/keepout_gds.py $(CHECKS)/keepout
+	$(PYTHON_EXE) scripts/check_keepout.py $(CHECKS)/keepout/clean.gds lemongrass_ddp $(DIE_SIZE) > /dev/null
+	if $(PYTHON_EXE) scripts/check_keepout.py $(CHECKS)/keepout/bad.gds lemongrass_ddp $(DIE_SIZE) > /dev/null; then \
+	  echo "the keep-out check passed a TopMetal2 strap and a shape in the keep-out"; exit 1; fi
+
+# Before the clock tree every target register hangs on the root net, which the check must reject.
+eco-leaves: $(FLOW_BUILD)/8_final.odb
+	ODB=$(FLOW_BUILD)/8_final.odb $(OPENROAD) scripts/eco_leaves.tcl | tee $(FLOW_BUILD)/reports/eco_leaves.txt
+	if ODB=$(FLOW_BUILD)/5_stitch.odb $(OPENROAD) scripts/eco_leaves.tcl > /dev/null; then \
+	  echo "the ECO leaf check passed a database without a clock tree"; exit 1; fi
+
+checks: check-final reset-x scan-shift check-keepout eco-leaves
+
+signoff: views checks
+	signoff run signoff/lemongrass_ddp.toml --out build/signoff/lemongrass_ddp
+
 # ================================================================= END FLOW
 
 # ===================================================================== RTL
