@@ -117,7 +117,7 @@ The master writes only, with one ID and 16-byte beats. The chip ties AWSIZE to 4
 Power
 -----
 
-VDD and VSS enter on the block's TopMetal1 straps, which run north to south every 150 um, with a TopMetal1 and Metal5 ring inside the core edge. The chip's TopMetal2 straps run east to west every 200 um across the block, one VDD and one VSS in each pair, and connect to the block's TopMetal1 straps through TopMetal2 vias where they cross. The IR-drop analysis of the block is fed at exactly those crossings, not at every strap. The block takes 3% static drop per rail. In a hierarchy that limit is shared between the levels, so the chip's own grid down to the crossings must fit in what the chip allows on top of it.
+VDD and VSS enter on the block's TopMetal1 straps, which run north to south every 150 um, with a TopMetal1 and Metal5 ring inside the core edge. The chip's TopMetal2 straps run east to west every 200 um across the block, one VDD and one VSS in each pair, and connect to the block's TopMetal1 straps through TopMetal2 vias where they cross. For the analysis the pairs are taken centred at y = 100 + 200k um, VDD 10 um below the centre and VSS 10 um above, and the IR-drop analysis of the block is fed at exactly those crossings (signoff/power_sources.toml), not at every strap. The block takes 3% static drop per rail. In a hierarchy that limit is shared between the levels, so the chip's own grid down to the crossings must fit in what the chip allows on top of it.
 
 Scan
 ----

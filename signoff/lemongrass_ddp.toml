@@ -1,9 +1,10 @@
-include = "signoff/lemongrass_ddp.limits.toml"
+include = ["signoff/lemongrass_ddp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/5_place.odb"
+odb = "build/flow/8_final.odb"
+gds = "build/flow/8_final.gds"
 
 # MODES
 [[mode]]
