@@ -107,3 +107,29 @@ modes = ["func"]
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.first", "u_ring_reset_sync.second"]
 reason = "asserted asynchronously, released through the ring reset synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "a burst has at most 16 beats, so the upper bits of the AXI4 length are 0"
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[9]", "cpl_data[10]", "cpl_data[11]", "cpl_data[12]", "cpl_data[13]", "cpl_data[14]", "cpl_data[15]", "cpl_data[22]", "cpl_data[23]", "cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[28]", "cpl_data[29]", "cpl_data[30]", "cpl_data[31]"]
+reason = "reserved fields of the completion record, and the upper bits of its two-value kind"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]"]
+reason = "SLVERR and DECERR both set bit 1, and OKAY and EXOKAY are both success"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_seq[22]", "rx_seq[23]", "rx_seq[24]", "rx_seq[25]", "rx_seq[26]", "rx_seq[27]", "rx_seq[28]", "rx_seq[29]", "rx_seq[30]", "rx_seq[31]"]
+reason = "the stream context keeps and compares the low 22 bits of the sequence number"
+
+[[allow]]
+what = "unread_input"
+names = ["ti_data[63]", "ti_data[105]", "ti_data[106]", "ti_data[107]", "ti_data[108]", "ti_data[109]", "ti_data[110]", "ti_data[111]", "ti_data[112]", "ti_data[113]", "ti_data[114]", "ti_data[115]", "ti_data[116]", "ti_data[117]", "ti_data[118]", "ti_data[119]", "ti_data[120]", "ti_data[121]", "ti_data[122]", "ti_data[123]", "ti_data[124]", "ti_data[125]", "ti_data[126]", "ti_data[127]"]
+reason = "reserved bits of the task install entry"
