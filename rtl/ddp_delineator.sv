@@ -390,7 +390,7 @@ module ddp_delineator
   logic [15:0][7:0] rotate_current;
   logic [5:0][7:0] next_byte;
   logic [5:0]   next_pending;           // bytes of a header that started in the previous word
-  logic [15:0]  next_lane;              // one-hot
+  logic [3:0]   next_lane;
   logic         pad_pending;
   logic [7:0]   opcode_live;
   logic [7:0]   flags_live;
@@ -971,7 +971,7 @@ module ddp_delineator
     field_dsl <= dsl_next;
     field_ttt <= ttt_next;
     field_offset <= offset_next;
-    next_lane <= 16'd1 << tail_lane;
+    next_lane <= tail_lane;
   end
 
   // NEXT HEADER HEAD
@@ -983,15 +983,9 @@ module ddp_delineator
     end
   end
 
-  // The lane is one-hot so that each of its bits drives 48 gates. As a binary
-  // select it fed every stage of 48 byte multiplexers through a long tree of
-  // small buffers.
   always_comb begin
     for (int m = 0; m < 6; m++) begin
-      next_byte[m] = 8'd0;
-      for (int j = 0; j < 16; j++) begin
-        next_byte[m] = next_byte[m] | ({8{next_lane[j]}} & dl_data[8*((j + int'(FIELD_BYTE[m][3:0])) % 16) +: 8]);
-      end
+      next_byte[m] = dl_data[8*(next_lane + FIELD_BYTE[m][3:0]) +: 8];
     end
   end
 
