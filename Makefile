@@ -202,8 +202,8 @@ bench:
 	signoff run signoff/lemongrass_ddp.toml --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run signoff/lemongrass_ddp.toml --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run signoff/lemongrass_ddp.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 # ====================================================================== CI
-# The test command: bench and mutants, the flow through placement, early sign-off and the floorplan check.
+# The test command: bench, coverage and mutants, the flow through placement, early sign-off and the floorplan check.
 ci: mutants place early check-floorplan check-floorplan-bad
