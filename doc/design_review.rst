@@ -51,7 +51,7 @@ First review
      - Clock leaves full at the fanout limit leave no room for revision B's flops.
      - serious for revision B
      - Leaves driving the ECO target registers keep at most six sinks.
-     - routed-base leaf script (not built yet)
+     - scripts/eco_leaves.tcl on the routed base (``make eco-leaves``): sinks per leaf, free area beside the targets, and leaf slew with two more sinks
    * - R8
      - ``u_ctx_stream`` turned R90 had its supply stripes parallel to the Metal5 straps.
      - moderate
