@@ -143,7 +143,7 @@ CHECKS = $(FLOW_BUILD)/checks
 DIE_SIZE = $(shell tclsh <<< 'source flow/outline.tcl; puts "$$die_width $$die_height"')
 
 check-final: $(FLOW_BUILD)/8_final.odb
-	ODB=$(FLOW_BUILD)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(FLOW_BUILD)/reports/check_final.txt
+	STAGE=final ODB=$(FLOW_BUILD)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(FLOW_BUILD)/reports/check_final.txt
 
 reset-x: $(FLOW_BUILD)/8_final.odb
 	scripts/reset_x.sh $(FLOW_BUILD)/8_final.v $(CHECKS)/reset_x

@@ -150,9 +150,15 @@ set keepout_width [expr {min($keepout_x2, [um [$core xMax]]) - max($keepout_x1, 
 set keepout_height [expr {min($keepout_y2, [um [$core yMax]]) - max($keepout_y1, [um [$core yMin]])}]
 set free_area [expr {$core_area - $macro_area - max(0.0, $keepout_width) * max(0.0, $keepout_height)}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-verdict [expr {abs($utilization - $utilization_target) <= $utilization_band}] utilization \
-  [format "%.1f%% (%.0f um2 of %.0f um2), band %.0f%% to %.0f%%" $utilization $cell_area $free_area \
+# The band is the starting utilization, so it is judged on the placed database only. Later
+# stages add the tree, repair and antenna cells, and their figure is printed.
+set utilization_text [format "%.1f%% (%.0f um2 of %.0f um2), band %.0f%% to %.0f%%" $utilization $cell_area $free_area \
   [expr {$utilization_target - $utilization_band}] [expr {$utilization_target + $utilization_band}]]
+if {[info exists ::env(STAGE)] && $::env(STAGE) eq "final"} {
+  puts "INFO utilization: $utilization_text, judged at placement"
+} else {
+  verdict [expr {abs($utilization - $utilization_target) <= $utilization_band}] utilization $utilization_text
+}
 
 # PIN SIDES
 set sides {
@@ -218,22 +224,26 @@ verdict $ok "scan pins" "scan pins lie north of the receive pins"
 # ROUTING LAYERS
 set low [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
 set high [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-verdict [expr {$low eq "Metal1" && $high eq "Metal5"}] "routing layers" "$low to $high"
+# Signals may use Metal1 to Metal5, so any range inside that passes.
+verdict [expr {[[$tech findLayer $low] getRoutingLevel] >= 1 && $high eq "Metal5"}] "routing layers" "$low to $high"
 
+# The database's wires are read back from a DEF, whose NETS section names each segment's layer.
 set above 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5} {
-        incr above
-      }
-    }
+set def_file [file join [file dirname $::env(ODB)] check_floorplan_nets.def]
+write_def $def_file
+set file [open $def_file]
+set in_nets 0
+while {[gets $file line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets && [regexp {(ROUTED|NEW) (TopMetal1|TopMetal2)\M} $line]} {
+    incr above
   }
 }
+close $file
+file delete $def_file
 verdict [expr {$above == 0}] "signal layers" "$above signal shapes above Metal5"
 
 # SCAN
