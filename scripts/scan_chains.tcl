@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 
 # NEXT STAGE
 # From a net, the chain goes on at the scan data pin or scan output port that it reaches,
-# through the buffers that placement put into the functional fanout.
+# through the buffers of placement and the delay cells of hold repair.
 proc next_stage {net} {
   set found {}
   set nets [list $net]
@@ -35,7 +35,7 @@ proc next_stage {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
