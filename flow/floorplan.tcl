@@ -55,15 +55,17 @@ foreach {name orient x y} $macro_plan {
 # Rows stop 20 um short of every SRAM, which gives each its halo, and clear the keep-out.
 cut_rows -halo_width_x 20 -halo_width_y 20
 
-# Rows that reach into the keep-out end at its west edge.
+# Rows that reach into the keep-out end 1 um short of it, because the cells' wells and implants
+# stand up to 0.16 um beyond their outlines.
+set row_margin [ord::microns_to_dbu 1.0]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y1 || [$box xMax] <= $keepout_x1} {
+  if {[$box yMax] <= $keepout_y1 - $row_margin || [$box xMax] <= $keepout_x1 - $row_margin} {
     continue
   }
   set site [$row getSite]
   lassign [$row getOrigin] row_x row_y
-  set sites [expr {($keepout_x1 - $row_x) / [$site getWidth]}]
+  set sites [expr {($keepout_x1 - $row_margin - $row_x) / [$site getWidth]}]
   set row_name [$row getName]
   set orient [$row getOrient]
   odb::dbRow_destroy $row

@@ -43,15 +43,23 @@ for name, layers in (("TopMetal2", TOPMETAL2), ("TopVia2", TOPVIA2)):
     verdict(count == 0, f"{name} shapes", f"{count} shapes")
 
 # KEEP-OUT
-# Every drawn layer counts, except the die boundary marker that spans the whole die.
+# Every drawn layer counts, except shapes that span the whole die, such as its boundary marker.
 keepout = kdb.Box(int(round((die_width - KEEPOUT_SIZE) / dbu)), int(round((die_height - KEEPOUT_SIZE) / dbu)),
                   int(round(die_width / dbu)), int(round(die_height / dbu)))
 inside = []
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    region = kdb.Region(top.begin_shapes_rec(index))
-    region = region.select_not_covering(kdb.Region(kdb.Box(0, 0, keepout.left, keepout.bottom)))
-    count = (region & kdb.Region(keepout)).count()
+    count = 0
+    shapes = top.begin_shapes_rec_touching(index, keepout)
+    while not shapes.at_end():
+        shape = shapes.shape()
+        box = shape.bbox().transformed(shapes.trans())
+        spans_die = box.contains(kdb.Point(0, 0)) and box.contains(keepout.p2)
+        if not spans_die and shape.polygon is not None:
+            overlap = kdb.Region(shape.polygon.transformed(shapes.trans())) & kdb.Region(keepout)
+            if overlap.area() > 0:
+                count += 1
+        shapes.next()
     if count:
         inside.append(f"{info.layer}/{info.datatype}:{count}")
 verdict(not inside, "keep-out", "shapes by layer " + (", ".join(inside) if inside else "none"))
