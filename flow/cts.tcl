@@ -22,11 +22,14 @@ estimate_parasitics -placement
 report_clock_arrivals $build_dir/reports/cts_clock_built.txt
 
 # SRAM CLOCK PINS
-# The tree builder balances the SRAM clock pins to the registers. The read paths bind, and
-# addresses and write data leave registers with nanoseconds to spare, so each SRAM clock pin is
-# moved up its branch, one buffer at a time and never past a clock gate, until it is clocked at
-# least 0.5 ns before the registers' mean at the slow corner. A buffer left without loads is removed.
+# The tree builder balances the SRAM clock pins to the registers. Where a port's read paths have
+# less slack than the paths into it, its clock pin is moved up its branch, one buffer at a time
+# and never past a clock gate, which lends the read paths time from the inputs. It stops once
+# the input paths keep no more than 0.5 ns over the read paths, or the SRAM is clocked 0.5 ns
+# ahead of the registers' mean at the slow corner. A buffer left without loads is removed.
+# Inputs are not lent more, because their wires into the SRAM channels grow in routing.
 set sram_lead 0.5e-9
+set slack_margin 0.5
 set register_mean [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -46,6 +49,20 @@ proc slow_latency {iterm} {
   return [dict get [::clock_arrival::at_vertex $vertex rise] core_clk slow]
 }
 
+proc port_slacks {iterm} {
+  set instance [[$iterm getInst] getName]
+  set port [string index [[$iterm getMTerm] getName] 0]
+  set slacks {}
+  foreach direction {-to -from} pins [list [get_pins $instance/${port}_*] [get_pins $instance/${port}_CLK]] {
+    set slack 1000.0
+    foreach path [find_timing_paths -path_delay max $direction $pins -group_path_count 1] {
+      set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    lappend slacks $slack
+  }
+  return $slacks
+}
+
 proc driving_buffer {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -63,7 +80,8 @@ set moves 0
 while {[llength $pending]} {
   set next {}
   foreach iterm $pending {
-    if {[slow_latency $iterm] <= $register_mean - $sram_lead} {
+    lassign [port_slacks $iterm] input_slack read_slack
+    if {[slow_latency $iterm] <= $register_mean - $sram_lead || $input_slack - $read_slack < $slack_margin} {
       continue
     }
     set net [$iterm getNet]
