@@ -1,57 +1,61 @@
 # lemongrass-ddp
 
-lemongrass-ddp is the iSCSI receive data placement engine of a single-port 10GbE storage target NIC, in IHP SG13G2 at 117.5 MHz. It takes in-order TCP payload of up to 64 offloaded connections, one 128-bit word per cycle, strips the fixed-interval markers, delineates iSCSI PDUs, checks the CRC32C header and data digests, and writes the data of accepted Data-Outs into host memory over an AXI4 write master. Headers and everything not placed go to a firmware queue, and completed tasks to a completion stream. The block is one flat level with nine SRAM macros.
+lemongrass-ddp is the iSCSI receive data placement engine of a single-port 10GbE storage target NIC, in IHP SG13G2 at 117.5 MHz. It takes in-order TCP payload of up to 64 offloaded connections, one 128-bit word per cycle, strips the fixed-interval markers, delineates iSCSI PDUs, checks the CRC32C header and data digests, and writes the data of accepted Data-Outs into host memory over an AXI4 write master. Headers and everything not placed go to a firmware queue, and completed tasks to a completion stream. The block is one flat level with nine SRAM macros, so sign-off's timing is the flat timing of the whole block.
 
-![Placed design, standard cells coloured by unit, SRAMs dark grey, PLL keep-out hatched](doc/img/placement.png)
+![Routed layout of run r11: Metal2 blue, Metal3 green, Metal4 red, Metal5 orange, TopMetal1 brown; the PLL keep-out is the empty north-east corner](doc/img/routed.png)
 
-The picture is the placed and repaired database of run r08 (commit 1636fc7): intake blue, marker compactor cyan, delineator green, digest compactor orange, placer red, rotation buffer purple, ring brown.
+The picture is the routed GDS of run r11 (RTL of bb38e30, flow of 35f2e42). doc/img/placement.png shows the placed units of run r10 in colour.
 
 ## Status
 
-The design is **not signed off**. The full-size RTL is placed on the designed floorplan and repaired for setup, but placed timing misses the core clock by 3.5 ns, and the flow stops at placement (clock tree, routing and every later check are not built yet). The bench passes 14 of its 15 runs; the one failing run is a listed design fault. Figures below come from the commits named; the README itself is at the latest commit.
+The design is **not signed off**. The full-size RTL runs through the whole flow to a routed GDS with hand-off views, and `signoff run` has run in every group on that layout (run r11). RTL freeze is declared at **bb38e30**: later RTL changes need a reason from a report, a review or a failing test. The misses of r11 are listed in `signoff/pending` with their figures and causes, and the table below gives each figure with the run and commit behind it.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| throughput | no stall for segments of 64 bytes and more | `rx_stall_cycles` 0 over 15,408 words | bench `+test=workload`, 1636fc7 |
-| latency | at most 14 cycles, digest word to AW | 14 cycles | bench `+test=workload`, 1636fc7 |
-| alignment limit (R3) | measured, no bound | 5,755 stall cycles in 10,406 words | bench `+test=misaligned`, 1636fc7 |
-| function | every bench run passes | 14 of 15 (`+test=corners +short_outcomes` overflows the pack window's hold, listed) | `signoff run --only lock,design,bench`, 1636fc7 |
-| mutants | 26 of 30 and 14 of 20 caught | **not drawn** while a run fails; last draw 23 of 30 and 17 of 20 | `signoff run --only ...,mutants`, 2eb96ee working tree |
-| core clock 117.5 MHz, slow corner with OCV | WNS 0 (placement: within 0.43 ns, 5% of the period) | **-3.54 ns**, TNS -3,467 ns, after placed setup repair | r08, 1636fc7 |
-| ring clock 25 MHz | WNS 0 | +1.05 ns placed | r08, 1636fc7 |
-| hold, fast corner | 0 | -0.28 ns with ideal clocks, no hold repair yet | r08, 1636fc7 |
-| size | about 30,000 cells | **57,361 cells**, 1.013 mm2, 9,735 flip-flops (synthesis, without buffers and ties, `WINDOW_BYTES` 24) | r08, 1636fc7 |
-| outline | 3:2 with a 250 x 250 um keep-out at the north-east corner | 2520 x 1680 um, keep-out clear of cells, routing and supply | floorplan check, r08 |
-| utilization | 46% at the start | 45.9% placed (cells over the core less macros and keep-out) | floorplan check, r08 |
-| constraints | `signoff run --early` in both modes | PARTIAL, lock, sdc, constrained and exceptions pass | CI, 1636fc7 |
-| signal layers | Metal1 to Metal5 | set, not routed yet | r08 |
-| IR drop, DRC, LVS | | not run | |
+| throughput | no stall for segments of 64 bytes and more | `rx_stall_cycles` 0 over 15,408 words | bench `+test=workload`, bb38e30 |
+| latency | at most 14 cycles, digest word to AW | 14 cycles | bench `+test=workload`, bb38e30 |
+| alignment limit (R3) | measured, no bound | 5,757 stall cycles in 10,406 words (0.55 per word), every stall from the burst list | bench `+test=misaligned`, bb38e30 |
+| function | every bench run passes | 11 of 11 runs | `signoff run --only ...,bench`, r11 |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | `signoff run --only ...,coverage`, bb38e30 |
+| mutants | 26 of 30, and 14 of 20 in control logic | **25 of 30**, 19 of 20 in control logic (listed) | `signoff run --only ...,mutants`, bb38e30 |
+| placed timing (milestone bound) | WNS within 0.43 ns | -0.47 ns after placement, 0.00 after setup repair | r11, bb38e30 |
+| core clock 117.5 MHz, slow corner with OCV | WNS 0 in every mode and corner | see signoff timing below; flow's own extracted figure -1.09 ns setup, -0.07 ns hold | r11 |
+| size | about 30,000 cells | **53,163 cells** without buffers and ties (61,945 in all), 0.995 mm2, 10,286 flip-flops, `WINDOW_BYTES` 24 | r11 synthesis |
+| outline | 3:2 with a 250 x 250 um keep-out at the north-east corner | 2520 x 1680 um, nothing on TopMetal2 or in the keep-out | `make check-keepout`, r11 |
+| utilization | 46% at the start | 47.1% placed (cells over the core less macros and keep-out), 53.6% routed | floorplan check, r11 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no signal above | floorplan check, r11 |
+| routing | no DRC marker | 0 router violations, 0 global-route overflow; 58 antenna nets (listed) | r11 |
+| clock tree | leaves of at most 8, 6 at the ECO targets | 6 sinks at most; core_clk insertion 2.67 ns mean, 0.82 ns spread at slow | r11 final clock report |
+| ECO room (R7) | free sinks and leaf slew at the ECO targets | 123, 66 and 32 free sinks; slow leaf slew 0.129 ns with two more sinks on every probed leaf | `make eco-leaves`, r11 tree |
+| grid and macros (R8) | signoff grid and macros checks | pass | r11 |
+| IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | see signoff layout below | r11 |
+| DRC, LVS | no marker | see signoff decks below | r11 |
 
-The outline is larger than the plan's 2000 x 1333 um because the measured cell area is about twice the planned one (runs/r01_first_synthesis.rst, runs/r07_r08_outline.rst). It is fixed at RTL freeze, which has not been declared.
+The outline is larger than the plan's 2000 x 1333 um because the measured cell area is about twice the planned one. At the placed standard-cell area of r11 (1.345 mm2), 46% gives a 3:2 die of 2540 x 1693 um (4.30 mm2) with the keep-out; the block runs on 2520 x 1680 um (4.23 mm2) at 47.1%, inside the starting band.
 
 Known weaknesses beyond the table:
 
-- A queue word can close only one record, and the specification also promises no more queue words than input words per segment. Short records that start and end inside one word (the data of a failed short Data-Out, for example) break the two together, so the pack window's hold overflows in the short-outcome run. The record format or the window's end-of-run flush must change.
-
-- Two input ports (`axi_wready`, `cpl_ready`) still reach logic before their first register.
-- Two deliberately broken versions of the digest compactor's CRC source selection and header-error kill passed the bench. They were caught only by a cycle-for-cycle comparison against the previous RTL, so the bench is weak there.
-- The pack windows hold 16 bytes behind each word whatever `WINDOW_BYTES` says. The parameter sets how many bytes are held by choice, so it moves the size little.
+- The alignment limit: each misaligned 64-byte piece flushes its last partial beat through the rotation buffer's read port, and the burst list admits nine bursts in flight, so the buffer never absorbs its 8 KB (doc/specification.rst, Routing decisions). A fix moves the flush write off the read port and enlarges the burst list.
 - A sequence gap that jumps past a marker position leaves the stored marker position behind (doc/specification.rst, Routing decisions).
+- Revision B's held marker pointer (review case B5) is estimated and not built.
+- The one-hot next-header lane of the delineator (506325e, +0.26 ns of placed slack) was taken out again at RTL freeze, because the routed run predates it.
 
 ## Layout
 
 - `rtl/`: SystemVerilog, one module per file, package `ddp_pkg` (`WINDOW_BYTES`).
-- `model/`, `tb/`: the reference model and the self-checking testbench.
-- `flow/`: constraints by mode (`flow/sdc/`), ORFS synthesis settings and the block's own Tcl stages (floorplan, scan, power grid, placement).
-- `signoff/`: the sign-off configuration, the locked limits and the open items (`signoff/pending`).
+- `model/`, `tb/`: the reference model and the self-checking testbench, and the gate-level benches for the reset and scan checks.
+- `flow/`: constraints by mode (`flow/sdc/`), ORFS synthesis settings and the block's own Tcl stages: floorplan, scan replacement, power grid, placement, setup repair, scan stitching, clock tree, global and detailed routing, final database and views.
+- `scripts/`: the project's own checks and pictures.
+- `signoff/`: the sign-off configuration, the locked limits, the IR-drop feed points and the open items (`signoff/pending`).
 - `doc/`: specification, interface, integration notes and the design review table.
 - `runs/`: the run table and a record of each run that decided something.
 
 ## Tools and commands
 
-The project needs the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform and the kit's SRAM views, Yosys with read_slang, Verilator and KLayout.
+The project needs the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform and the kit's SRAM views, Yosys with read_slang, Verilator, Icarus Verilog and KLayout with its Python module.
 
-- Test command (CI): `make ci`, which runs `signoff run signoff/lemongrass_ddp.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check with its bad-input test.
-- `make bench`, `make mutants`, `make lint`, `make synth`, `make floorplan`, `make scan`, `make pdn`, `make place`, `make resize` (placed setup repair, outside CI), `make early`, `make check-floorplan`.
+- Test command (CI): `make ci`, which runs `signoff run signoff/lemongrass_ddp.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check with its bad-input test.
+- `make signoff` rebuilds everything from a clean checkout to the GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC), runs the project's own checks (`make checks`: feed points, final floorplan check, four-state reset simulation, scan shift through every chain, keep-out and TopMetal2 on the GDS, ECO clock leaves, each with the bad input it must reject) and then `signoff run` in full. It takes about two hours on 8 threads.
+- Stages: `make synth floorplan scan pdn place resize stitch cts groute route final gds views`. Each reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
 
-Flow stages rerun when the content of their inputs changes. `build/` may be a link to a cache folder.
+The clock report (flow/clock_report.tcl, in the tree and final stages) prints insertion delay and spread of both trees with the SRAM clock pins; it has no bar of its own, since signoff's clocks check judges skew.
