@@ -82,6 +82,25 @@ foreach net [$block getNets] {
 # Overflow stops the stage here, ahead of detailed routing.
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/groute_congestion.rpt -verbose
 
+# REPAIR ON GLOBAL ROUTES
+# Nets into the SRAM channels come out far longer than placement estimated them, so slew,
+# capacitance, setup and hold are repaired again on the global routes, and the nets that
+# changed or moved are routed again. Scan enable is freed as in the tree stage.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 500
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+read_sdc flow/sdc/func.sdc
+
 # ANTENNA REPAIR
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_antennas -report_file $build_dir/reports/groute_antenna.txt
