@@ -57,6 +57,8 @@ Sign-off ran group by group on the final database and GDS (``signoff run --only 
    FAIL  slack        setup/func/slow -1.09 ns (204 endpoints); hold -0.075 ns (4 to 18 endpoints at each corner)
    FAIL  clocks       slew at typical 366 ps on 18 of 10,286 clock pins
    FAIL  electrical   138 slew and 68 capacitance pins over at the slow corner
+   PASS  drc          3 of 3 items, the kit's main and extra rules (54 minutes)
+   PASS  lvs          12 of 12 items
 
 Setup at the typical and fast corners passes (+2.79 and +3.32 ns), and so does shift at every corner (+0.72 ns at slow). The setup miss is at the slow corner only: the worst path, ``u_delineator/stage5_index`` to ``dl_restore_crc[1]``, has its capture clock 0.40 ns earlier than its launch. No repair ran between the clock tree and sign-off, so global routing's longer nets kept the slew and capacitance misses that placement did not see, and the hold misses are on scan data pins that the tree's own hold repair left within a few tens of picoseconds. The next run repairs design, setup and hold on the global routes and repeats antenna repair after detailed routing (flow/groute.tcl and flow/route.tcl as changed after this run).
 

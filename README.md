@@ -19,7 +19,6 @@ The design is **not signed off**. The full-size RTL runs through the whole flow 
 | coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | `signoff run --only ...,coverage`, bb38e30 |
 | mutants | 26 of 30, and 14 of 20 in control logic | **25 of 30**, 19 of 20 in control logic (listed) | `signoff run --only ...,mutants`, bb38e30 |
 | placed timing (milestone bound) | WNS within 0.43 ns | -0.47 ns after placement, 0.00 after setup repair | r11, bb38e30 |
-| core clock 117.5 MHz, slow corner with OCV | WNS 0 in every mode and corner | see signoff timing below; flow's own extracted figure -1.09 ns setup, -0.07 ns hold | r11 |
 | size | about 30,000 cells | **53,163 cells** without buffers and ties (61,945 in all), 0.995 mm2, 10,286 flip-flops, `WINDOW_BYTES` 24 | r11 synthesis |
 | outline | 3:2 with a 250 x 250 um keep-out at the north-east corner | 2520 x 1680 um, nothing on TopMetal2 or in the keep-out | `make check-keepout`, r11 |
 | utilization | 46% at the start | 47.1% placed (cells over the core less macros and keep-out), 53.6% routed | floorplan check, r11 |
@@ -28,8 +27,9 @@ The design is **not signed off**. The full-size RTL runs through the whole flow 
 | clock tree | leaves of at most 8, 6 at the ECO targets | 6 sinks at most; core_clk insertion 2.67 ns mean, 0.82 ns spread at slow | r11 final clock report |
 | ECO room (R7) | free sinks and leaf slew at the ECO targets | 123, 66 and 32 free sinks; slow leaf slew 0.129 ns with two more sinks on every probed leaf | `make eco-leaves`, r11 tree |
 | grid and macros (R8) | signoff grid and macros checks | pass | r11 |
-| IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | see signoff layout below | r11 |
-| DRC, LVS | no marker | see signoff decks below | r11 |
+| IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.16% (1.9 mV) at 77.9 mW, 142 VDD and 149 VSS feed points | signoff ir, r11 |
+| DRC, LVS | no marker | DRC pass (main and extra rules), LVS pass | signoff drc and lvs, r11 |
+| signoff timing | setup and hold 0 in func and shift at every corner | **setup -1.09 ns** at slow func (typ +2.79, fast +3.32, shift +0.72 at slow); **hold -0.075 ns**; clock-pin slew 366 ps at 18 pins; slew and capacitance misses (listed) | signoff timing, r11 |
 
 The outline is larger than the plan's 2000 x 1333 um because the measured cell area is about twice the planned one. At the placed standard-cell area of r11 (1.345 mm2), 46% gives a 3:2 die of 2540 x 1693 um (4.30 mm2) with the keep-out; the block runs on 2520 x 1680 um (4.23 mm2) at 47.1%, inside the starting band.
 
