@@ -90,8 +90,14 @@ while {[llength $pending]} {
       puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] reached the top of its branch"
       continue
     }
+    # The net above must stay within the fanout limit of 8 with the SRAM pin on it.
+    set upstream [[$buffer findITerm A] getNet]
+    set loads [expr {[llength [$upstream getITerms]] - 1 + ([llength [$net getITerms]] > 2)}]
+    if {$loads > 8} {
+      continue
+    }
     $iterm disconnect
-    $iterm connect [[$buffer findITerm A] getNet]
+    $iterm connect $upstream
     if {[llength [$net getITerms]] == 1} {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
