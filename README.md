@@ -33,6 +33,8 @@ The design is **not signed off**. The full-size RTL runs through the whole flow 
 
 The outline is larger than the plan's 2000 x 1333 um because the measured cell area is about twice the planned one. At the placed standard-cell area of r11 (1.345 mm2), 46% gives a 3:2 die of 2540 x 1693 um (4.30 mm2) with the keep-out; the block runs on 2520 x 1680 um (4.23 mm2) at 47.1%, inside the starting band.
 
+Run r12 (the r11 clock tree with repair on the global routes and antenna rounds, flow of 60d8c92) clears the antennas and hold at the slow and typical corners, and brings setup to -0.92 ns, hold at fast to -0.025 ns and the slew misses to 93 pins (runs/r12_repair_on_global_routes.rst). Its GDS and decks were not run, so the table keeps r11.
+
 Known weaknesses beyond the table:
 
 - The alignment limit: each misaligned 64-byte piece flushes its last partial beat through the rotation buffer's read port, and the burst list admits nine bursts in flight, so the buffer never absorbs its 8 KB (doc/specification.rst, Routing decisions). A fix moves the flush write off the read port and enlarges the burst list.
