@@ -42,7 +42,7 @@ r11 takes the RTL of 35f2e42 (RTL freeze at bb38e30 holds the same RTL) through 
      - -0.07
      - 0 router violations, 58 antenna nets
 
-Sign-off ran group by group on the final database and GDS (``signoff run --only GROUP`` for function, logic, timing, layout, decks and project). A whole run with ``--record`` was started after them and had not ended when this record was written, so ``goals`` and ``record``, which need the figures of a whole run, have no verdict yet, and runs/signoff.csv is not written.
+Sign-off ran group by group on the final database and GDS (``signoff run --only GROUP`` for function, logic, timing, layout, decks and project). A whole run with ``--record`` was started after them and stopped before it ended, so ``goals`` and ``record``, which need the figures of a whole run, have no verdict yet, and runs/signoff.csv is not written.
 
 .. code-block:: text
 
