@@ -63,6 +63,7 @@
       "+test=collide",
       "+test=resets",
       "+test=reset_sweep",
+      "+test=digests",
       "+test=corners",
       "+test=corners +short_outcomes"
     ]
