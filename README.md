@@ -15,9 +15,9 @@ The design is **not signed off**. The full-size RTL runs through the whole flow 
 | throughput | no stall for segments of 64 bytes and more | `rx_stall_cycles` 0 over 15,408 words | bench `+test=workload`, bb38e30 |
 | latency | at most 14 cycles, digest word to AW | 14 cycles | bench `+test=workload`, bb38e30 |
 | alignment limit (R3) | measured, no bound | 5,757 stall cycles in 10,406 words (0.55 per word), every stall from the burst list | bench `+test=misaligned`, bb38e30 |
-| function | every bench run passes | 11 of 11 runs | `signoff run --only ...,bench`, r11 |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | `signoff run --only ...,coverage`, bb38e30 |
-| mutants | 26 of 30, and 14 of 20 in control logic | **25 of 30**, 19 of 20 in control logic (listed) | `signoff run --only ...,mutants`, bb38e30 |
+| function | every bench run passes | **11 of 12 runs**: `+test=digests` (added after freeze) finds two RTL faults, listed | `signoff run --only ...,bench`, 61c9edf |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches at bb38e30; cannot run at 61c9edf while `digests` fails | `signoff run --only ...,coverage` |
+| mutants | 26 of 30, and 14 of 20 in control logic | **25 of 30**, 19 of 20 in control logic at bb38e30; no draw at 61c9edf while `digests` fails (listed) | `signoff run --only ...,mutants` |
 | placed timing (milestone bound) | WNS within 0.43 ns | -0.47 ns after placement, 0.00 after setup repair | r11, bb38e30 |
 | size | about 30,000 cells | **53,163 cells** without buffers and ties (61,945 in all), 0.995 mm2, 10,286 flip-flops, `WINDOW_BYTES` 24 | r11 synthesis |
 | outline | 3:2 with a 250 x 250 um keep-out at the north-east corner | 2520 x 1680 um, nothing on TopMetal2 or in the keep-out | `make check-keepout`, r11 |
@@ -36,6 +36,8 @@ The outline is larger than the plan's 2000 x 1333 um because the measured cell a
 Run r12 (the r11 clock tree with repair on the global routes and antenna rounds, flow of 60d8c92) clears the antennas and hold at the slow and typical corners, and brings setup to -0.92 ns, hold at fast to -0.025 ns and the slew misses to 93 pins (runs/r12_repair_on_global_routes.rst). Its GDS and decks were not run, so the table keeps r11.
 
 Known weaknesses beyond the table:
+
+- Two RTL faults found by the bench run `+test=digests` after RTL freeze: the marker compactor takes no pointer from a marker whose second copy starts a segment, so a resynchronizing connection misses its restart, and `PDU_COUNT` counts PDU starts in the words that are discarded after a header digest error. Both are listed in `signoff/pending` and are the first RTL changes that the freeze admits.
 
 - The alignment limit: each misaligned 64-byte piece flushes its last partial beat through the rotation buffer's read port, and the burst list admits nine bursts in flight, so the buffer never absorbs its 8 KB (doc/specification.rst, Routing decisions). A fix moves the flush write off the read port and enlarges the burst list.
 - A sequence gap that jumps past a marker position leaves the stored marker position behind (doc/specification.rst, Routing decisions).
