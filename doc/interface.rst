@@ -304,7 +304,7 @@ Register map
    * - 0x0010
      - ``PDU_COUNT``
      - RO, write clears
-     - PDUs delineated
+     - PDUs delineated, counted once the header digest is checked (a start in a word discarded after a header digest error is not counted)
    * - 0x0011
      - ``PLACED_COUNT``
      - RO, write clears

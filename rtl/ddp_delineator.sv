@@ -92,7 +92,6 @@ module ddp_delineator
   output logic [63:0]  mem_rdata_delineator,
 
   // EVENTS
-  output logic         ev_pdu,
   output logic         ev_resync
 );
 
@@ -1383,7 +1382,6 @@ module ddp_delineator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dl_valid <= 1'b0;
-      ev_pdu <= 1'b0;
       ev_resync <= 1'b0;
       cursor_stage <= 1'b0;
       cursor_stage_conn <= 6'd0;
@@ -1391,7 +1389,6 @@ module ddp_delineator
       dl_cursor_conn <= 6'd0;
     end else begin
       dl_valid <= mc_valid;
-      ev_pdu <= mc_valid & pdu_start;
       ev_resync <= mc_valid & resync;
       cursor_stage <= cursor_read;
       cursor_stage_conn <= mc_conn;

@@ -74,6 +74,7 @@ module ddp_digest_compactor
   output logic [3:0]   qw_inner_status,
 
   // COUNTER EVENTS
+  output logic         ev_pdu,
   output logic         ev_hdigest_error,
   output logic         ev_ddigest_error
 );
@@ -811,9 +812,11 @@ module ddp_digest_compactor
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid8 <= 1'b0;
+      ev_pdu <= 1'b0;
       ev_ddigest_error <= 1'b0;
     end else begin
       valid8 <= valid7;
+      ev_pdu <= valid7 & start7 & ~kill7 & ~header_error7;
       ev_ddigest_error <= data_end7 & ~data_end_ok7;
     end
   end

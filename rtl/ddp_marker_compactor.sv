@@ -129,7 +129,8 @@ module ddp_marker_compactor
   assign copy_first = (in_mark_index == 3'd0) & run_of_four;
   assign copy_second = ((in_mark_index == 3'd1) & in_mark[6]) |
                        ((in_mark_index == 3'd2) & in_mark[5]) |
-                       ((in_mark_index == 3'd3) & in_mark[4]);
+                       ((in_mark_index == 3'd3) & in_mark[4]) |
+                       ((in_mark_index == 3'd4) & in_mark[3]);
   // The first marker lane is one-hot on the edge of the run, which selects
   // the first copy without an encoder in the path.
   always_comb begin
@@ -146,10 +147,11 @@ module ddp_marker_compactor
     case (in_mark_index)
       3'd1: second_lane = 2'd3;
       3'd2: second_lane = 2'd2;
+      3'd4: second_lane = 2'd0;
       default: second_lane = 2'd1;
     endcase
     pointer_second = 32'd0;
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 0; i < 4; i++) begin
       if (second_lane == 2'(i)) begin
         pointer_second = {in_data[8*i +: 8], in_data[8*(i + 1) +: 8],
                           in_data[8*(i + 2) +: 8], in_data[8*(i + 3) +: 8]};

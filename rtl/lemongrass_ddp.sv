@@ -392,7 +392,6 @@ module lemongrass_ddp
     .init_done            (init_done_delineator),
     .mem_ack_delineator   (mem_ack_delineator),
     .mem_rdata_delineator (mem_rdata_delineator),
-    .ev_pdu               (ev_pdu),
     .ev_resync            (ev_resync)
   );
 
@@ -459,6 +458,7 @@ module lemongrass_ddp
     .qw_inner             (qw_inner),
     .qw_inner_lane        (qw_inner_lane),
     .qw_inner_status      (qw_inner_status),
+    .ev_pdu               (ev_pdu),
     .ev_hdigest_error     (ev_hdigest_error),
     .ev_ddigest_error     (ev_ddigest_error)
   );
