@@ -15,11 +15,11 @@ export FLOW_BUILD
 # A stage reruns when the content of its inputs changes, not their dates.
 stamp = $(shell scripts/stamp.sh $(FLOW_BUILD)/stamps/$(1).sha $(2))
 SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) design.json flow/config.mk $(SDC_FILES))
-FLOORPLAN_STAMP := $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/outline.tcl flow/setup.tcl $(SDC_FILES))
+FLOORPLAN_STAMP := $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/outline.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 SCAN_STAMP := $(call stamp,scan,flow/scan.tcl flow/dft.tcl flow/setup.tcl)
 PDN_STAMP := $(call stamp,pdn,flow/pdn.tcl)
-RESIZE_STAMP := $(call stamp,resize,flow/resize.tcl flow/setup.tcl $(SDC_FILES))
-PLACE_STAMP := $(call stamp,place,flow/place.tcl flow/pins.tcl flow/outline.tcl flow/dft.tcl flow/setup.tcl $(SDC_FILES))
+RESIZE_STAMP := $(call stamp,resize,flow/resize.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
+PLACE_STAMP := $(call stamp,place,flow/place.tcl flow/pins.tcl flow/outline.tcl flow/dft.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 
 .PHONY: synth floorplan scan pdn place resize early check-floorplan check-floorplan-bad
 
@@ -64,11 +64,11 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 CORNER_VIEWS = $(foreach corner,slow typ fast,$(FLOW_BUILD)/lemongrass_ddp_$(corner).lib)
-STITCH_STAMP := $(call stamp,stitch,flow/stitch.tcl flow/setup.tcl $(SDC_FILES))
-CTS_STAMP := $(call stamp,cts,flow/cts.tcl flow/clock_report.tcl flow/setup.tcl $(SDC_FILES))
-GROUTE_STAMP := $(call stamp,groute,flow/groute.tcl flow/setup.tcl $(SDC_FILES))
+STITCH_STAMP := $(call stamp,stitch,flow/stitch.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
+CTS_STAMP := $(call stamp,cts,flow/cts.tcl flow/clock_report.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
+GROUTE_STAMP := $(call stamp,groute,flow/groute.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 ROUTE_STAMP := $(call stamp,route,flow/route.tcl flow/setup.tcl)
-FINAL_STAMP := $(call stamp,final,flow/finish.tcl flow/clock_report.tcl flow/setup.tcl $(SDC_FILES))
+FINAL_STAMP := $(call stamp,final,flow/finish.tcl flow/clock_report.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 VIEWS_STAMP := $(call stamp,views,flow/views.tcl $(SDC_FILES))
 
 .PHONY: stitch cts groute route final gds views
@@ -177,8 +177,9 @@ feeds: $(FLOW_BUILD)/4_pdn.odb
 
 checks: feeds check-final reset-x scan-shift check-keepout eco-leaves
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 signoff: views checks
-	signoff run signoff/lemongrass_ddp.toml --out build/signoff/lemongrass_ddp
+	signoff run signoff/lemongrass_ddp.toml $(SIGNOFF_FLAGS) --out build/signoff/lemongrass_ddp
 
 # ================================================================= END FLOW
 

@@ -2,7 +2,7 @@ source flow/setup.tcl
 read_db $build_dir/7_route.odb
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 
 # SUPPLY AND PLACEMENT
 global_connect

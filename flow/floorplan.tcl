@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_db $build_dir/1_synth.odb
 read_sdc flow/sdc/func.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 

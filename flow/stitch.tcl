@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_db $build_dir/5_resize.odb
 read_sdc flow/sdc/func.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal Metal1-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]

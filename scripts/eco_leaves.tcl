@@ -9,7 +9,7 @@ if {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
 read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 set failed 0
 proc verdict {ok name detail} {
