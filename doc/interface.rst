@@ -324,7 +324,7 @@ Register map
    * - 0x0015
      - ``RESYNCS``
      - RO, write clears
-     - delineation restarts at a marker
+     - delineation restarts at a marker, counted when the first byte of the restarted PDU arrives
    * - 0x0016
      - ``COMPLETIONS``
      - RO, write clears
@@ -390,13 +390,13 @@ Stored formats
    * - 34:32
      - section: 0 basic header, 1 additional header, 2 header digest, 3 data, 4 padding, 5 data digest, 6 resynchronizing, 7 closed or failed
    * - 58:35
-     - bytes left in the section (for section 6: bytes left to the next PDU, or all ones while no marker pointer has been seen)
+     - bytes left in the section (for section 6: bytes left to the next PDU, or all ones while no marker pointer has been seen; a pointer that names the byte right after a segment's end is saved as section 6 with 0 bytes left)
    * - 60:59
      - padding bytes of the current PDU
    * - 61
      - the current PDU is an accepted Data-Out
    * - 62
-     - the current PDU's header record is still open on the firmware queue
+     - a firmware queue record of the current PDU is still open
    * - 63
      - the current PDU is a Data-Out that failed its checks, so its data forms a record of its own
 
