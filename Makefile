@@ -14,7 +14,7 @@ export FLOW_BUILD
 
 # A stage reruns when the content of its inputs changes, not their dates.
 stamp = $(shell scripts/stamp.sh $(FLOW_BUILD)/stamps/$(1).sha $(2))
-SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) design.json flow/config.mk $(SDC_FILES))
+SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) design.json flow/config.mk flow/synth_arrays.tcl $(SDC_FILES))
 FLOORPLAN_STAMP := $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/outline.tcl flow/setup.tcl $(SDC_FILES))
 SCAN_STAMP := $(call stamp,scan,flow/scan.tcl flow/dft.tcl flow/setup.tcl)
 PDN_STAMP := $(call stamp,pdn,flow/pdn.tcl)

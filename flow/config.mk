@@ -35,5 +35,7 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 export REMOVE_ABC_BUFFERS = 1
+# Arrays keep one register per element, named as in the RTL.
+export SYNTH_CANONICALIZE_TCL = flow/synth_arrays.tcl
 
 export NUM_CORES = 8
