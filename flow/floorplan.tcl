@@ -55,6 +55,23 @@ foreach {name orient x y} $macro_plan {
 # Rows stop 20 um short of every SRAM, which gives each its halo, and clear the keep-out.
 cut_rows -halo_width_x 20 -halo_width_y 20
 
+# No rows between the west stacks and the core edge. Cells there reach the logic only round
+# the macros, and their clock leaves too.
+set strip_east [ord::microns_to_dbu 120.0]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $strip_east} {
+    continue
+  }
+  foreach stack $west_stacks {
+    lassign [lmap value $stack {ord::microns_to_dbu $value}] stack_low stack_high
+    if {[$box yMin] < $stack_high && [$box yMax] > $stack_low} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+
 # Rows that reach into the keep-out end 1 um short of it, because the cells' wells and implants
 # stand up to 0.16 um beyond their outlines.
 set row_margin [ord::microns_to_dbu 1.0]

@@ -19,12 +19,12 @@ set_io_pin_constraint -region left:[join $rx_region -] -pin_names [ports_matchin
 set_io_pin_constraint -region left:[join $scan_region -] -pin_names [ports_matching {^(scan_|test_mode$)}]
 
 # east, AW at the east end of the task channel
-set_io_pin_constraint -region right:236-287 -pin_names [ports_matching {^axi_aw}]
+set_io_pin_constraint -region right:[join $aw_region -] -pin_names [ports_matching {^axi_aw}]
 
 # east, between the task table and the keep-out
-set_io_pin_constraint -region right:530-700 -pin_names [ports_matching {^axi_[wb]}]
-set_io_pin_constraint -region right:705-880 -pin_names [ports_matching {^fwq_}]
-set_io_pin_constraint -region right:885-990 -pin_names [ports_matching {^cpl_}]
+set_io_pin_constraint -region right:[join $wb_region -] -pin_names [ports_matching {^axi_[wb]}]
+set_io_pin_constraint -region right:[join $fwq_region -] -pin_names [ports_matching {^fwq_}]
+set_io_pin_constraint -region right:[join $cpl_region -] -pin_names [ports_matching {^cpl_}]
 
 # east, just below the keep-out where the PLL sits
 # The core reset comes from the same corner as the PLL, beside its clock.
