@@ -115,3 +115,26 @@ Second reading
      - moderate
      - The marker compactor passes all bytes every cycle, packing is done after digest removal, and a beat waits at most until its piece pauses.
      - ``+test=workload`` (``placement_latency_cycles``)
+
+Changes to the plan from runs
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan's 2000 x 1333 um outline at 46% assumed 0.55 to 0.62 mm2 of cells. The measured placed area is 1.35 mm2, which would run at about 100%.
+     - serious
+     - The 3:2 outline is 2520 x 1680 um, fixed at RTL freeze from the measured area.
+     - floorplan check (utilization), run r11
+   * - P2
+     - Each channel carries the pins of the two SRAM rows that face it, about 400 nets in the context and task channels and 500 in the rotation channel, and they leave only through the channel ends. At 100 and 140 um, global routing in run r12 sent channel nets round the stacks through the die margin (0.32 pF on a read-data net whose ends lie 700 um apart), and cells placed between the west stacks and the core edge hung on clock wires round the macros (331 ps of clock slew at the typical corner).
+     - serious
+     - The context and task channels are 160 um and the rotation channel 200 um, and no rows lie between the west stacks and the core edge.
+     - run r15 against r13 (routed wire, clock slew, setup after extraction)

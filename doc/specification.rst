@@ -259,7 +259,7 @@ The macros cover 1.154 mm2 (2 x 0.0505 + 3 x 0.1501 + 4 x 0.1507). Utilization i
 
 The first synthesis, with ``WINDOW_BYTES`` at 32, gave 72,540 cells and 1.165 mm2 without ABC's buffers and tie cells, with 12,373 flip-flops against the 3,700 of the estimate. A pipeline of twelve 128-bit stages needs about 1,500 data flip-flops by itself, and the placer held queues in flops that it did not need. ``WINDOW_BYTES`` was then set to 24, the end of the range nearest 30,000 cells, and the placer was reduced to about 4,500 flip-flops. Hierarchical synthesis with ABC's delay script now gives 57,361 cells, 1.013 mm2 and 9,735 flip-flops. Scan flip-flops and the buffers of electrical repair bring the placed area to 1.31 mm2.
 
-At 46% that area needs 2.85 mm2 of free core, so the core is 2.85 + 1.154 + 0.053 = 4.06 mm2, and the 3:2 die with a 20 um margin is 2520 x 1680 um (core 2480 x 1640 um). The plan's 2000 x 1333 um outline would have run at about 100%. The SRAM topology is kept: the context and header stack at x 120 from the south edge, the task table 20.5 um inside the east core edge, and the rotation buffer pair of rows against the north core edge with its 140 um channel. The datapath band between them grows with the die. The outline is fixed at RTL freeze.
+At 46% that area needs 2.85 mm2 of free core, so the core is 2.85 + 1.154 + 0.053 = 4.06 mm2, and the 3:2 die with a 20 um margin is 2520 x 1680 um (core 2480 x 1640 um). The plan's 2000 x 1333 um outline would have run at about 100%. The SRAM topology is kept: the context and header stack at x 120 from the south edge, the task table 20.5 um inside the east core edge, and the rotation buffer pair of rows against the north core edge. The channels are wider than the plan's, 160 um between the context and header macros and between the task macros and 200 um in the rotation buffer, because each carries about 400 to 500 SRAM nets out through its ends (review table, case P2). No rows lie between the west stacks and the core edge. The datapath band between them grows with the die. The outline is fixed at RTL freeze.
 
 Revision B
 ----------
