@@ -17,23 +17,8 @@ write_sdc -no_timestamp $build_dir/8_final.sdc
 write_abstract_lef -bloat_occupied_layers $build_dir/8_final.lef
 
 # PARASITICS
-# The kit's rules give nominal parasitics. The slow and fast files scale capacitance by 1.12 and
-# 0.88, the spread that the sign-off timing applies to these rules.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/8_final_typ.spef
-set source [open $build_dir/8_final_typ.spef]
-set text [read $source]
-close $source
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set count [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]
-  if {$count != 1} {
-    error "no capacitance unit in the extracted SPEF"
-  }
-  set target [open $build_dir/8_final_$corner.spef w]
-  puts -nonewline $target $scaled
-  close $target
-}
+set spef_prefix $build_dir/8_final
+source flow/extract.tcl
 
 # TIMING ON EXTRACTED PARASITICS
 read_spef -corner slow $build_dir/8_final_slow.spef
