@@ -1,0 +1,398 @@
+source flow/setup.tcl
+
+# ROUND
+# The Makefile runs two rounds, each in a session of its own (ECO_ROUND): the second repairs
+# on the extracted parasitics of the nets that the first added. Run in one session, the
+# second round's global_route -end_incremental stopped with a segmentation fault.
+set round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set round $::env(ECO_ROUND)
+}
+set input [expr {$round == 1 ? "7_route.odb" : "7_eco.odb"}]
+read_db $build_dir/$input
+set ::clock_tree_built 1
+read_sdc flow/sdc/func.sdc
+source $platform_dir/setRC.tcl
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $dont_use
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ROUTING LAYERS
+# As in the global route stage, so the incremental routes see the same capacity.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+# EXTRACTED PARASITICS
+# Only extracted parasitics are trusted here: the estimates read setup about 1 ns better than
+# extraction on this layout. The extraction runs in a session of its own (flow/extract.tcl).
+proc read_extraction {odb} {
+  set prefix [file rootname $odb]
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_PREFIX) $prefix
+  exec openroad -exit -no_init -threads [ord::thread_count] flow/extract.tcl >@ stdout 2>@ stderr
+  read_spef -corner slow ${prefix}_slow.spef
+  read_spef -corner fast ${prefix}_fast.spef
+}
+
+# MISSES
+# Sign-off holds the registers' clock pins to 150 ps of slew at the typical corner. Only the
+# slow and fast corners are loaded, and on the long clock nets here the slow corner reads 1.17
+# times the typical slew, so 0.16 ns at slow leaves about 15 ps of margin.
+set clock_slew_limit 0.16
+
+proc slow_clock_nets {} {
+  global clock_slew_limit
+  set nets {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc electrical_violators {} {
+  global build_dir
+  set checks $build_dir/reports/eco_checks.txt
+  report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators > $checks
+  set pins [dict create slew {} capacitance {} fanout {}]
+  set source [open $checks]
+  foreach line [split [read $source] \n] {
+    regexp {^max (slew|capacitance|fanout)} $line -> check
+    if {[string match *VIOLATED* $line]} {
+      dict lappend pins $check [lindex $line 0]
+    }
+  }
+  close $source
+  return $pins
+}
+
+proc report_misses {title} {
+  global build_dir
+  set report $build_dir/reports/eco_timing.txt
+  set counts [dict create]
+  dict for {check pins} [electrical_violators] {
+    dict set counts $check [llength $pins]
+  }
+  set clock_nets [llength [slow_clock_nets]]
+
+  set out [open $report a]
+  puts $out $title
+  foreach {label scene min_max} {setup slow max hold fast min hold slow min} {
+    set endpoints [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max -1e-6]
+    puts $out [format "  %-5s %-4s  WNS %7.3f ns  TNS %8.3f ns  %4d endpoints" $label $scene \
+      [sta::worst_slack -scene $scene -$min_max] [sta::total_negative_slack -scene $scene -$min_max] \
+      [llength $endpoints]]
+  }
+  puts $out [format "  pins over at slow: slew %d, capacitance %d, fanout %d (antenna diodes count)" \
+    {*}[dict values $counts]]
+  puts $out "  clock nets with a register pin over $::clock_slew_limit ns at slow: $clock_nets"
+  close $out
+
+  set setup_miss [expr {[sta::worst_slack -max] < 0}]
+  set hold_miss [expr {[sta::worst_slack -min] < 0}]
+  return [expr {$setup_miss + $hold_miss + [dict get $counts slew] + [dict get $counts capacitance] + $clock_nets}]
+}
+
+# CHANGES
+# Snapshots of every cell's master and place and of every signal net's pins, to find what the
+# repairs changed.
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# CLOCK NET SPLIT
+# The clock nets over the limit are upper nets of the tree whose sinks lie several hundred um
+# from their sg13g2_buf_16 driver, so a larger driver cannot help. The slow sinks get a buffer
+# of their own at their centre, which leaves one load at the end of the long wire.
+proc split_clock_nets {} {
+  global clock_slew_limit
+  set count 0
+  foreach net [slow_clock_nets] {
+    set loads {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max] > $clock_slew_limit} {
+          lappend loads $pin
+          set box [[$iterm getInst] getBBox]
+          set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {double($x) / [llength $loads] / $micron}]
+    set y [expr {double($y) / [llength $loads] / $micron}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list $x $y] \
+      -buffer_name ${::eco_prefix}_clock_buffer_$count -net_name ${::eco_prefix}_clock_net_$count
+    puts "[$net getName]: [llength $loads] sinks to ${::eco_prefix}_clock_buffer_$count at $x $y"
+    incr count
+  }
+}
+
+# SRAM ANTENNA CELLS
+# The repairs can part an SRAM input from the diode that the global route stage placed beside
+# it, and r12 already had 16 SRAM inputs without one. Each SRAM input whose net has no diode
+# gets one again. Gates that an SRAM drives are left as they are, since a diode there adds
+# load to an SRAM output, which Liberty limits to 64 fF.
+proc sram_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set protected 0
+      foreach other [$net getITerms] {
+        set cell [[[$other getInst] getMaster] getName]
+        if {$cell eq "sg13g2_antennanp" || ([$other isOutputSignal] && [string match sg13g2_tie* $cell])} {
+          set protected 1
+        }
+      }
+      if {!$protected} {
+        set box [$iterm getBBox]
+        set diode [odb::dbInst_create $block $master ${::eco_prefix}_sram_diode_$count]
+        [$diode findITerm A] connect $net
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        incr count
+      }
+    }
+  }
+  puts "placed $count antenna cells at the SRAM inputs"
+}
+
+# ELECTRICAL MISSES ON EXTRACTED NETS
+# repair_design judges a net by its own estimate of the wire, which on these nets reads well
+# below the extracted load, and then leaves the net as it is. The driver of each net still
+# over its slew or capacitance limit is therefore sized up one step in its family, which
+# doubles its capacitance limit. An SRAM output, or a cell with no larger size, gets a
+# sg13g2_buf_4 beside it to drive the net.
+proc size_up_drivers {} {
+  global dont_use
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set instances [dict create]
+  foreach inst [$block getInsts] {
+    dict set instances [string map {\\ {}} [$inst getName]] $inst
+  }
+  set drivers [dict create]
+  dict for {check pins} [electrical_violators] {
+    if {$check eq "fanout"} {
+      continue
+    }
+    foreach pin $pins {
+      if {![dict exists $instances [file dirname $pin]]} {
+        continue
+      }
+      set inst [dict get $instances [file dirname $pin]]
+      set net [[$inst findITerm [file tail $pin]] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] $iterm
+        }
+      }
+    }
+  }
+
+  set resized 0
+  set buffered 0
+  dict for {name iterm} $drivers {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set larger ""
+    if {![[$inst getMaster] isBlock] && [regexp {^(.*_)(\d+)$} $master -> family size]} {
+      foreach step {2 4 8 16} {
+        set candidate $family[expr {$size * $step}]
+        if {[$db findMaster $candidate] ne "NULL" && $candidate ni $dont_use} {
+          set larger $candidate
+          break
+        }
+      }
+    }
+    if {$larger ne ""} {
+      replace_cell [get_cells $name] $larger
+      incr resized
+    } else {
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+      }
+      set box [$iterm getBBox]
+      set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name ${::eco_prefix}_drive_buffer_$buffered \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+      incr buffered
+    }
+  }
+  puts "sized up $resized drivers and buffered $buffered nets over their slew or capacitance limit"
+}
+
+# REPAIR AND ROUTE
+# A round repairs on the extracted parasitics of the database given, places only the new and
+# resized cells, and routes again what changed. It returns 0 without a change when nothing
+# misses. New cells and nets take the round's number in their names (eco1_, eco2_).
+proc eco_round {number odb title} {
+  global build_dir fill_cells
+  set block [ord::get_db_block]
+  set ::eco_prefix eco$number
+
+  # parasitics
+  # The fill goes first, since removing cells afterwards leaves the estimator in a state that
+  # stops the resizer (EST-0104). Nets that the repairs change are estimated from placement.
+  remove_fillers
+  estimate_parasitics -placement
+  read_extraction $odb
+  if {![report_misses $title]} {
+    filler_placement $fill_cells
+    global_connect
+    return 0
+  }
+  set cells [cell_state]
+  set nets [dict create]
+  foreach net [signal_nets] {
+    dict set nets [$net getName] [net_pins $net]
+  }
+  global_route -start_incremental
+
+  # clock nets
+  split_clock_nets
+
+  # slew, capacitance and timing
+  # The margins leave room for the new nets, which are timed on estimates until they are
+  # routed. Setup repair can load nets past their limits again, so the electrical repair runs
+  # once more ahead of hold. Scan enable is freed as in the tree stage.
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 500
+  repair_design -slew_margin 10 -cap_margin 10
+  size_up_drivers
+  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
+  read_sdc flow/sdc/func.sdc
+  sram_diodes
+
+  # placement
+  # Cells that kept their master are locked, so legalizing moves only new and resized cells.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # changed nets
+  # Every net with a pin on a new, resized or moved cell, or with other pins than before, loses
+  # its wires, so the router builds it again rather than mending a route to pins that moved.
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq
+        [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  set wires 0
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
+  }
+  puts "$title: [dict size $changed] nets changed, $wires of them routed before"
+  global_route -end_incremental
+
+  # detailed route
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+
+  # antenna repair
+  # As in the route stage: the rerouted nets can break the antenna rule again.
+  for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+  }
+  check_antennas -report_file $build_dir/reports/eco_antenna.txt
+  return 1
+}
+
+# RUN
+set start [clock seconds]
+if {$round == 1} {
+  file delete $build_dir/reports/eco_timing.txt
+}
+set changed [eco_round $round $build_dir/$input "before round $round ($input)"]
+if {$changed || $round == 1} {
+  write_db $build_dir/7_eco.odb
+}
+if {$changed && $round > 1} {
+  read_extraction $build_dir/7_eco.odb
+  report_misses "after round $round"
+}
+set out [open $build_dir/reports/eco_timing.txt a]
+puts $out "round $round: [expr {([clock seconds] - $start) / 60}] min"
+close $out

@@ -48,7 +48,7 @@ Known weaknesses beyond the table:
 
 - `rtl/`: SystemVerilog, one module per file, package `ddp_pkg` (`WINDOW_BYTES`).
 - `model/`, `tb/`: the reference model and the self-checking testbench, and the gate-level benches for the reset and scan checks.
-- `flow/`: constraints by mode (`flow/sdc/`), ORFS synthesis settings and the block's own Tcl stages: floorplan, scan replacement, power grid, placement, setup repair, scan stitching, clock tree, global and detailed routing, final database and views.
+- `flow/`: constraints by mode (`flow/sdc/`), ORFS synthesis settings and the block's own Tcl stages: floorplan, scan replacement, power grid, placement, setup repair, scan stitching, clock tree, global and detailed routing, repair on extracted parasitics, final database and views.
 - `scripts/`: the project's own checks and pictures.
 - `signoff/`: the sign-off configuration, the locked limits, the IR-drop feed points and the open items (`signoff/pending`).
 - `doc/`: specification, interface, integration notes and the design review table.
@@ -60,6 +60,6 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 - Test command (CI): `make ci`, which runs `signoff run signoff/lemongrass_ddp.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check with its bad-input test.
 - `make signoff` rebuilds everything from a clean checkout to the GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC), runs the project's own checks (`make checks`: feed points, final floorplan check, four-state reset simulation, scan shift through every chain, keep-out and TopMetal2 on the GDS, ECO clock leaves, each with the bad input it must reject) and then `signoff run` in full. It takes about two hours on 8 threads.
-- Stages: `make synth floorplan scan pdn place resize stitch cts groute route final gds views`. Each reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
+- Stages: `make synth floorplan scan pdn place resize stitch cts groute route eco final gds views`. Each reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
 
 The clock report (flow/clock_report.tcl, in the tree and final stages) prints insertion delay and spread of both trees with the SRAM clock pins; it has no bar of its own, since signoff's clocks check judges skew.
