@@ -12,4 +12,6 @@ r09,3987356,placed setup repair,2520 x 1680,-0.81,-255,,,,1.44 (placed),timing-d
 r10,aabc956,placed setup repair,2520 x 1680,0.00,0.00,,,,1.35 (placed),placement -0.25 ns before setup repair; utilization 47.1%; 52826 cells without buffers
 r11,bb38e30,routed and signed off (full run),2520 x 1680,-1.09,-53.4,-0.075,0,0 router (58 antenna nets),1.53 (routed),first pass to GDS; signoff fails slack clocks electrical antenna rtl; IR 0.16%
 r12,bb38e30 (flow 60d8c92),routed (r11 tree; repair on global routes; antenna rounds),2520 x 1680,-0.92,-41.4,-0.02,0,0 router (0 antenna nets),,extracted figures from the flow; sign-off not run in full
-r12e,bb38e30 (flow of branch eco),routed and repaired on extracted parasitics (r12 route; two ECO rounds),2520 x 1680,-0.136,-0.44,0.014,0,0 router (0 antenna nets),,sign-off slack electrical clocks antenna routing only; 3 SRAM output capacitance pins over
+r12e,bb38e30 (flow 0612560),routed and repaired on extracted parasitics (r12 route; two ECO rounds),2520 x 1680,-0.136,-0.44,0.014,0,0 router (0 antenna nets),,sign-off slack electrical clocks antenna routing only; 3 SRAM output capacitance pins over
+r13,72eeb8d,make signoff from a clean checkout (full sign-off with --record),2520 x 1680,-0.841,-16.4,-0.057,0,0 (DRC and LVS pass),1.575 (final),estimates follow sign-off's extraction; no repair on extracted parasitics; signoff misses slack electrical clocks rtl
+r14,a60782e,global route (stopped in hold repair),2520 x 1680,-0.235 (global route),-2.9 (global route),,0,,1.36 (placed),channels 160 and 200 um and no west-strip rows; placement -0.72 against -1.38 in r13; stopped for r15
