@@ -84,8 +84,11 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 
 # REPAIR ON GLOBAL ROUTES
 # Nets into the SRAM channels come out far longer than placement estimated them, so slew,
-# capacitance, setup and hold are repaired again on the global routes, and the nets that
-# changed or moved are routed again. Scan enable is freed as in the tree stage.
+# capacitance and setup are repaired again on the global routes, and the nets that changed or
+# moved are routed again. Scan enable is freed as in the tree stage. Hold waits for the
+# extracted parasitics of the eco stage: the global routes move the clock arrivals by up to
+# 0.4 ns against the tree stage's estimate, and hold repair here, rerouting after each change,
+# had not finished 881 endpoints after 40 minutes.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -95,7 +98,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 500
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
