@@ -301,11 +301,13 @@ proc eco_round {number odb title} {
   # slew, capacitance and timing
   # The margins leave room for the new nets, which are timed on estimates until they are
   # routed. Setup repair can load nets past their limits again, so the electrical repair runs
-  # once more ahead of hold. Scan enable is freed as in the tree stage.
+  # once more ahead of hold. Scan enable is freed as in the tree stage. Setup repair neither
+  # swaps pins nor removes buffers: on r13's routed database one of those moves left a net
+  # whose global route no longer reached its pin, and the incremental router stopped (GRT-0703).
   repair_design -slew_margin 10 -cap_margin 10
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 500
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 500 -skip_pin_swap -skip_buffer_removal
   repair_design -slew_margin 10 -cap_margin 10
   size_up_drivers
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
