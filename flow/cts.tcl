@@ -14,6 +14,406 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 6 -sink_clust
   -distance_between_buffers 200 -repair_clock_nets \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
 
+# TREE HELPERS
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_input {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm A]
+  }
+  return $iterm
+}
+
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc fanout {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Move a clock pin onto the input net of the buffer that drives it. The net above must stay
+# within the fanout limit of 8, and a buffer left without loads is removed.
+proc move_up {inst} {
+  set pin [clock_input $inst]
+  set net [$pin getNet]
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  set upstream [[clock_input $buffer] getNet]
+  if {[fanout $upstream] + ([fanout $net] > 1) > 8} {
+    return 0
+  }
+  $pin disconnect
+  $pin connect $upstream
+  if {[fanout $net] == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
+# Put a buffer of its own in front of a clock pin, placed on the instance.
+set added_buffers 0
+proc move_down {inst} {
+  global added_buffers
+  set block [ord::get_db_block]
+  set pin [clock_input $inst]
+  set net [$pin getNet]
+  set name "skewbuf_$added_buffers"
+  incr added_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $pin connect $output
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+# REGISTERS ON BRANCH NETS
+# Sink clustering leaves some registers alone on the branch nets beside the leaf buffers, where
+# they run a buffer early. Each gets a buffer of its own.
+set single_registers 0
+foreach net [$block getNets] {
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $inst
+    } elseif {$iterm ne $driver && [string match clkbuf_* [$inst getName]]} {
+      incr buffers
+    }
+  }
+  if {$buffers} {
+    foreach register $registers {
+      move_down $register
+      incr single_registers
+    }
+  }
+}
+puts "gave $single_registers registers on branch nets a buffer of their own"
+
+# LAST BRANCH LEVEL
+# The H-tree splits its loads in equal halves at every level, so a last branch buffer beside an
+# SRAM stack can collect loads from both sides of it. The macros block Metal1 to Metal4 and
+# leave Metal5 east-west only, so such a wire runs round the end of the stack, which the
+# placement estimate does not see: on r15's global routes these wires reached 0.58 ns. Loads
+# are moved between the last branch buffers of the same tree, at most 8 a buffer (6 where the
+# loads are registers), while the longest route from a buffer to a load gets shorter. Route
+# lengths include the detour round the stacks.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc route_length {x1 y1 x2 y2} {
+  global macro_boxes
+  set low_x [expr {min($x1, $x2)}]
+  set high_x [expr {max($x1, $x2)}]
+  set low_y [expr {min($y1, $y2)}]
+  set high_y [expr {max($y1, $y2)}]
+  set spans {}
+  foreach box $macro_boxes {
+    lassign $box box_x1 box_y1 box_x2 box_y2
+    if {$box_y1 < $high_y && $box_y2 > $low_y} {
+      lappend spans [list $box_x1 $box_x2]
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $span 1], [lindex $merged end 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  set detour 0
+  foreach span $merged {
+    lassign $span low high
+    if {$low <= $low_x && $high_x <= $high} {
+      set detour [expr {2 * min($low_x - $low, $high - $high_x)}]
+    }
+  }
+  return [expr {$high_x - $low_x + $high_y - $low_y + $detour}]
+}
+
+proc load_cost {load driver} {
+  global load_xy driver_xy
+  return [route_length {*}$load_xy($load) {*}$driver_xy($driver)]
+}
+
+set trees [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_\d+_\d+__f_(.+)$} [$inst getName] -> tree]} {
+    dict lappend trees $tree $inst
+  }
+}
+
+set reassigned 0
+set shortest_worth [ord::microns_to_dbu 150]
+dict for {tree drivers} $trees {
+  if {[llength $drivers] < 2} {
+    continue
+  }
+  foreach table {load_pin load_xy is_register owner count register_count driver_xy members candidates came} {
+    array unset $table
+  }
+  set loads 0
+  for {set driver 0} {$driver < [llength $drivers]} {incr driver} {
+    set driver_xy($driver) [center [lindex $drivers $driver]]
+    set count($driver) 0
+    set register_count($driver) 0
+    set members($driver) {}
+    foreach iterm [[[[lindex $drivers $driver] findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load_pin($loads) $iterm
+      set load_xy($loads) [center [$iterm getInst]]
+      set is_register($loads) [[[$iterm getInst] getMaster] isSequential]
+      set owner($loads) $driver
+      lappend members($driver) $loads
+      incr count($driver)
+      incr register_count($driver) $is_register($loads)
+      incr loads
+    }
+  }
+  set longest_before 0
+  for {set load 0} {$load < $loads} {incr load} {
+    set longest_before [expr {max($longest_before, [load_cost $load $owner($load)])}]
+    set ranked {}
+    for {set driver 0} {$driver < [llength $drivers]} {incr driver} {
+      lappend ranked [list [load_cost $load $driver] $driver]
+    }
+    set candidates($load) [lrange [lsort -real -index 0 $ranked] 0 11]
+  }
+
+  # The longest load not yet settled looks for a chain of moves, each shorter than 0.9 of its
+  # route, that ends at a buffer with room. A load without such a chain is settled.
+  set settled {}
+  for {set pass 0} {$pass < 4 * $loads} {incr pass} {
+    set worst -1
+    set worst_cost 0
+    for {set load 0} {$load < $loads} {incr load} {
+      set cost [load_cost $load $owner($load)]
+      if {$cost > $worst_cost && ![dict exists $settled $load]} {
+        set worst $load
+        set worst_cost $cost
+      }
+    }
+    set bound [expr {0.9 * $worst_cost}]
+    if {$bound < $shortest_worth} {
+      break
+    }
+    array unset came
+    set queue {}
+    foreach entry $candidates($worst) {
+      lassign $entry cost driver
+      if {$cost < $bound && $driver != $owner($worst) && ![info exists came($driver)]} {
+        set came($driver) [list -1 $worst]
+        lappend queue $driver
+      }
+    }
+    set found -1
+    while {[llength $queue]} {
+      set queue [lassign $queue driver]
+      set incoming $is_register([lindex $came($driver) 1])
+      if {$count($driver) < 8 && $register_count($driver) + $incoming <= 6} {
+        set found $driver
+        break
+      }
+      foreach load $members($driver) {
+        if {$register_count($driver) + $incoming - $is_register($load) > 6} {
+          continue
+        }
+        foreach entry $candidates($load) {
+          lassign $entry cost next
+          if {$cost < $bound && ![info exists came($next)]} {
+            set came($next) [list $driver $load]
+            lappend queue $next
+          }
+        }
+      }
+    }
+    if {$found < 0} {
+      dict set settled $worst 1
+      continue
+    }
+    set driver $found
+    while {$driver >= 0} {
+      lassign $came($driver) previous load
+      set old $owner($load)
+      incr count($old) -1
+      incr register_count($old) [expr {-$is_register($load)}]
+      set members($old) [lsearch -all -inline -not -exact $members($old) $load]
+      set owner($load) $driver
+      incr count($driver)
+      incr register_count($driver) $is_register($load)
+      lappend members($driver) $load
+      set driver $previous
+    }
+  }
+
+  set longest_after 0
+  for {set load 0} {$load < $loads} {incr load} {
+    set longest_after [expr {max($longest_after, [load_cost $load $owner($load)])}]
+    set net [[[lindex $drivers $owner($load)] findITerm X] getNet]
+    if {[$load_pin($load) getNet] ne $net} {
+      $load_pin($load) disconnect
+      $load_pin($load) connect $net
+      incr reassigned
+    }
+  }
+  for {set driver 0} {$driver < [llength $drivers]} {incr driver} {
+    if {$count($driver) == 0} {
+      set net [[[lindex $drivers $driver] findITerm X] getNet]
+      odb::dbInst_destroy [lindex $drivers $driver]
+      odb::dbNet_destroy $net
+    }
+  }
+  if {$longest_after < $longest_before} {
+    puts [format "%s: %d last branch buffers, %d loads, longest route %.0f um, was %.0f um" $tree \
+      [llength $drivers] $loads [ord::dbu_to_microns $longest_after] [ord::dbu_to_microns $longest_before]]
+  }
+}
+puts "moved $reassigned loads between last branch buffers"
+
+# BALANCE ON GLOBAL ROUTES
+# The tree builder balances the branches behind the clock gates on its own delay model, and the
+# placement estimate misses the detours of the clock wires. On r15's global routes the gated
+# groups' means lay from 0.3 ns below to 0.2 ns above the ungated registers' mean. The tree is
+# routed here with the global-route stage's layers, and in each round every gate whose
+# registers' mean is more than 0.7 of a buffer delay from the ungated mean moves up its branch
+# or gets buffers added in front, one for each buffer delay of the offset. Single leaves are not
+# moved: buffers added in front of early leaves left the earliest register where it was and
+# made the latest 0.07 ns later (r15 trial).
+set buffer_delay 0.11
+
+proc clock_group {iterm} {
+  global group_of_net
+  set visited {}
+  set group main
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set name [$net getName]
+    if {[info exists group_of_net($name)]} {
+      set group $group_of_net($name)
+      break
+    }
+    lappend visited $name
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      set group [$inst getName]
+      break
+    }
+    set iterm [clock_input $inst]
+  }
+  foreach name $visited {
+    set group_of_net($name) $group
+  }
+  return $group
+}
+
+proc measure_groups {} {
+  global group_of_net group_times
+  foreach table {group_of_net group_times} {
+    array unset $table
+  }
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set group [clock_group $iterm]
+    set time [expr {[dict get $corners slow] * 1e9}]
+    lappend group_times($group) $time
+  }
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+detailed_placement
+# Congestion is allowed here, since only the clock wires are read from this route.
+global_route -congestion_iterations 100 -allow_congestion
+
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -global_routing
+  measure_groups
+  set target [mean $group_times(main)]
+  set moves 0
+  global_route -start_incremental
+  foreach group [array names group_times] {
+    if {$group eq "main"} {
+      continue
+    }
+    set offset [expr {($target - [mean $group_times($group)]) / $buffer_delay}]
+    set steps [expr {int($offset + ($offset < 0 ? -0.3 : 0.3))}]
+    set gate [$block findInst $group]
+    for {set step 0} {$step < abs($steps)} {incr step} {
+      if {!($steps < 0 ? [move_up $gate] : [move_down $gate])} {
+        break
+      }
+      incr moves
+    }
+  }
+  global_route -end_incremental
+  set all {}
+  foreach group [array names group_times] {
+    lappend all {*}$group_times($group)
+  }
+  puts [format "round %d: registers %.3f to %.3f ns at slow, ungated mean %.3f, %d gate moves" \
+    $round [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $target $moves]
+  if {$moves == 0} {
+    break
+  }
+}
+estimate_parasitics -global_routing
+report_clock_arrivals $build_dir/reports/cts_clock_routed.txt
+set_routing_layers -signal Metal1-Metal5
+
 # PORT BUDGETS
 # The budgets count from the registers' mean arrival, so the SDC is read again on the built tree.
 set ::clock_tree_built 1
