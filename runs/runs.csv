@@ -15,3 +15,5 @@ r12,bb38e30 (flow 60d8c92),routed (r11 tree; repair on global routes; antenna ro
 r12e,bb38e30 (flow 0612560),routed and repaired on extracted parasitics (r12 route; two ECO rounds),2520 x 1680,-0.136,-0.44,0.014,0,0 router (0 antenna nets),,sign-off slack electrical clocks antenna routing only; 3 SRAM output capacitance pins over
 r13,72eeb8d,make signoff from a clean checkout (full sign-off with --record),2520 x 1680,-0.841,-16.4,-0.057,0,0 (DRC and LVS pass),1.575 (final),estimates follow sign-off's extraction; no repair on extracted parasitics; signoff misses slack electrical clocks rtl
 r14,a60782e,global route (stopped in hold repair),2520 x 1680,-0.235 (global route),-2.9 (global route),,0,,1.36 (placed),channels 160 and 200 um and no west-strip rows; placement -0.72 against -1.38 in r13; stopped for r15
+r13e,dfaee55 (flow abfe037 on r13's route),eco stage on r13 (two rounds),2520 x 1680,-1.187,-54.6,0.023,0,0 router (0 antenna nets),,narrow channels: setup worse after each round's reroutes; hold slew and clock slew cleared
+r15,dfaee55 (flow 56da761 with abfe037's eco stage),routed with eco stage; sign-off without DRC and LVS,2520 x 1680,0.050,0.00,0.004,0,0 router (0 antenna nets),1.568 (final),setup and hold met in both modes at every corner; 1 clock fanout pin (32 loads); rtl passes
