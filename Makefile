@@ -189,6 +189,16 @@ checks: feeds check-final reset-x scan-shift check-keepout eco-leaves
 signoff: views checks
 	signoff run signoff/lemongrass_ddp.toml $(SIGNOFF_FLAGS) --out build/signoff/lemongrass_ddp
 
+# ===================================================================== ECO
+# Revision sources: the frozen RTL, model and testbench with the ECO patches of eco/ applied to
+# a copy, one folder for each ECO alone and one for revision B with both in order.
+.PHONY: eco-src
+
+eco-src:
+	scripts/eco_apply.sh build/eco/src_a a
+	scripts/eco_apply.sh build/eco/src_b b
+	scripts/eco_apply.sh build/eco/src_revb a b
+
 # ================================================================= END FLOW
 
 # ===================================================================== RTL
