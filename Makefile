@@ -68,11 +68,11 @@ STITCH_STAMP := $(call stamp,stitch,flow/stitch.tcl flow/setup.tcl flow/rc.tcl $
 CTS_STAMP := $(call stamp,cts,flow/cts.tcl flow/clock_report.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 GROUTE_STAMP := $(call stamp,groute,flow/groute.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 ROUTE_STAMP := $(call stamp,route,flow/route.tcl flow/setup.tcl)
-ECO_STAMP := $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
+POSTROUTE_STAMP := $(call stamp,postroute,flow/postroute.tcl flow/extract.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 FINAL_STAMP := $(call stamp,final,flow/finish.tcl flow/extract.tcl flow/clock_report.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 VIEWS_STAMP := $(call stamp,views,flow/views.tcl $(SDC_FILES))
 
-.PHONY: stitch cts groute route eco final gds views
+.PHONY: stitch cts groute route postroute final gds views
 
 stitch: $(FLOW_BUILD)/5_stitch.odb
 
@@ -95,15 +95,15 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_groute.odb $(ROUTE_STAMP)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/route.log
 
 # Repair on extracted parasitics, with the changed nets routed again.
-eco: $(FLOW_BUILD)/7_eco.odb
+postroute: $(FLOW_BUILD)/7_postroute.odb
 
-$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_route.odb $(ECO_STAMP)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/eco.log
-	ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_BUILD)/eco.log
+$(FLOW_BUILD)/7_postroute.odb: $(FLOW_BUILD)/7_route.odb $(POSTROUTE_STAMP)
+	$(OPENROAD) flow/postroute.tcl 2>&1 | tee $(FLOW_BUILD)/postroute.log
+	POSTROUTE_ROUND=2 $(OPENROAD) flow/postroute.tcl 2>&1 | tee -a $(FLOW_BUILD)/postroute.log
 
 final: $(FLOW_BUILD)/8_final.odb
 
-$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_eco.odb $(FINAL_STAMP)
+$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_postroute.odb $(FINAL_STAMP)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/final.log
 
 # The technology file lists the LEFs relative to the DEF's folder, where KLayout looks for them.

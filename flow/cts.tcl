@@ -89,6 +89,89 @@ proc move_down {inst} {
   return 1
 }
 
+# FANOUT OF BRANCH NETS
+# The tree builder puts a buffer on a branch of its H-tree only every 200 um, so a tree whose
+# sinks lie in a smaller region gets no buffer between the root and its leaves. On r15's
+# placement the 129 registers behind u_rotation_buffer's clock gate lay in 141 x 186 um, and the
+# root buffer drove all 32 leaf buffers on one net against the fanout limit of 8. Every clock
+# net above 8 loads is split here: its loads are halved by place along the longer side until
+# each group has 8 at most, and each group gets a buffer at its centre, driven by the net.
+set split_buffers 0
+proc split_groups {loads groups} {
+  if {$groups <= 1} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [center [$load getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach load $loads {
+    lappend keyed [list [lindex [center [$load getInst]] $axis] $load]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set first_groups [expr {$groups / 2}]
+  set first [expr {int(round(double([llength $sorted]) * $first_groups / $groups))}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $first_groups] \
+                 [split_groups [lrange $sorted $first end] [expr {$groups - $first_groups}]]]
+}
+
+proc split_clock_net {net} {
+  global split_buffers
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set groups [expr {([llength $loads] + 7) / 8}]
+  foreach group [split_groups $loads $groups] {
+    set name "clkbuf_split_$split_buffers"
+    incr split_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign [center [$load getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  return $groups
+}
+
+set split_nets 1
+while {$split_nets} {
+  set split_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [clock_driver $net] eq "" || [fanout $net] <= 8} {
+      continue
+    }
+    set loads [fanout $net]
+    set groups [split_clock_net $net]
+    puts "[$net getName]: $loads loads split under $groups buffers"
+    incr split_nets
+  }
+}
+puts "added $split_buffers buffers to keep clock nets within a fanout of 8"
+
 # REGISTERS ON BRANCH NETS
 # Sink clustering leaves some registers alone on the branch nets beside the leaf buffers, where
 # they run a buffer early. Each gets a buffer of its own.

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build_dir/7_eco.odb
+read_db $build_dir/7_postroute.odb
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 source flow/rc.tcl

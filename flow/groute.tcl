@@ -86,7 +86,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 # Nets into the SRAM channels come out far longer than placement estimated them, so slew,
 # capacitance and setup are repaired again on the global routes, and the nets that changed or
 # moved are routed again. Scan enable is freed as in the tree stage. Hold waits for the
-# extracted parasitics of the eco stage: the global routes move the clock arrivals by up to
+# extracted parasitics of the post-route stage: the global routes move the clock arrivals by up to
 # 0.4 ns against the tree stage's estimate, and hold repair here, rerouting after each change,
 # had not finished 881 endpoints after 40 minutes.
 estimate_parasitics -global_routing

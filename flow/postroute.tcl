@@ -1,14 +1,14 @@
 source flow/setup.tcl
 
 # ROUND
-# The Makefile runs two rounds, each in a session of its own (ECO_ROUND): the second repairs
+# The Makefile runs two rounds, each in a session of its own (POSTROUTE_ROUND): the second repairs
 # on the extracted parasitics of the nets that the first added. Run in one session, the
 # second round's global_route -end_incremental stopped with a segmentation fault.
 set round 1
-if {[info exists ::env(ECO_ROUND)]} {
-  set round $::env(ECO_ROUND)
+if {[info exists ::env(POSTROUTE_ROUND)]} {
+  set round $::env(POSTROUTE_ROUND)
 }
-set input [expr {$round == 1 ? "7_route.odb" : "7_eco.odb"}]
+set input [expr {$round == 1 ? "7_route.odb" : "7_postroute.odb"}]
 read_db $build_dir/$input
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
@@ -59,7 +59,7 @@ proc slow_clock_nets {} {
 
 proc electrical_violators {} {
   global build_dir
-  set checks $build_dir/reports/eco_checks.txt
+  set checks $build_dir/reports/postroute_checks.txt
   report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators > $checks
   set pins [dict create slew {} capacitance {} fanout {}]
   set source [open $checks]
@@ -75,7 +75,7 @@ proc electrical_violators {} {
 
 proc report_misses {title} {
   global build_dir
-  set report $build_dir/reports/eco_timing.txt
+  set report $build_dir/reports/postroute_timing.txt
   set counts [dict create]
   dict for {check pins} [electrical_violators] {
     dict set counts $check [llength $pins]
@@ -139,26 +139,41 @@ proc split_clock_nets {} {
   set count 0
   foreach net [slow_clock_nets] {
     set loads {}
-    set x 0
-    set y 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         if {[get_property $pin slew_max] > $clock_slew_limit} {
           lappend loads $pin
-          set box [[$iterm getInst] getBBox]
-          set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-          set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
         }
       }
     }
+    # A new buffer takes 8 sinks at most, the fanout limit.
     set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-    set x [expr {double($x) / [llength $loads] / $micron}]
-    set y [expr {double($y) / [llength $loads] / $micron}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list $x $y] \
-      -buffer_name ${::eco_prefix}_clock_buffer_$count -net_name ${::eco_prefix}_clock_net_$count
-    puts "[$net getName]: [llength $loads] sinks to ${::eco_prefix}_clock_buffer_$count at $x $y"
-    incr count
+    set keyed {}
+    foreach pin $loads {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      lappend keyed [list [expr {[$box xMin] + [$box yMin]}] $pin [$box xMin] [$box yMin]]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set groups [expr {([llength $keyed] + 7) / 8}]
+    set size [expr {([llength $keyed] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $keyed]} {incr first $size} {
+      set group [lrange $keyed $first [expr {$first + $size - 1}]]
+      set pins {}
+      set x 0
+      set y 0
+      foreach entry $group {
+        lappend pins [lindex $entry 1]
+        set x [expr {$x + [lindex $entry 2]}]
+        set y [expr {$y + [lindex $entry 3]}]
+      }
+      set x [expr {double($x) / [llength $pins] / $micron}]
+      set y [expr {double($y) / [llength $pins] / $micron}]
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
+        -buffer_name ${::postroute_prefix}_clock_buffer_$count -net_name ${::postroute_prefix}_clock_net_$count
+      puts "[$net getName]: [llength $pins] sinks to ${::postroute_prefix}_clock_buffer_$count at $x $y"
+      incr count
+    }
   }
 }
 
@@ -189,7 +204,7 @@ proc sram_diodes {} {
       }
       if {!$protected} {
         set box [$iterm getBBox]
-        set diode [odb::dbInst_create $block $master ${::eco_prefix}_sram_diode_$count]
+        set diode [odb::dbInst_create $block $master ${::postroute_prefix}_sram_diode_$count]
         [$diode findITerm A] connect $net
         $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $diode setPlacementStatus PLACED
@@ -260,7 +275,7 @@ proc size_up_drivers {} {
       }
       set box [$iterm getBBox]
       set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name ${::eco_prefix}_drive_buffer_$buffered \
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name ${::postroute_prefix}_drive_buffer_$buffered \
         -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
       incr buffered
     }
@@ -271,11 +286,11 @@ proc size_up_drivers {} {
 # REPAIR AND ROUTE
 # A round repairs on the extracted parasitics of the database given, places only the new and
 # resized cells, and routes again what changed. It returns 0 without a change when nothing
-# misses. New cells and nets take the round's number in their names (eco1_, eco2_).
-proc eco_round {number odb title} {
+# misses. New cells and nets take the round's number in their names (postroute1_, postroute2_).
+proc postroute_round {number odb title} {
   global build_dir fill_cells
   set block [ord::get_db_block]
-  set ::eco_prefix eco$number
+  set ::postroute_prefix postroute$number
 
   # parasitics
   # The fill goes first, since removing cells afterwards leaves the estimator in a state that
@@ -367,7 +382,7 @@ proc eco_round {number odb title} {
   # detailed route
   filler_placement $fill_cells
   global_connect
-  detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+  detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/postroute_drc.rpt -verbose 1
 
   # antenna repair
   # As in the route stage: the rerouted nets can break the antenna rule again.
@@ -376,25 +391,25 @@ proc eco_round {number odb title} {
     repair_antennas sg13g2_antennanp
     filler_placement $fill_cells
     global_connect
-    detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+    detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/postroute_drc.rpt -verbose 1
   }
-  check_antennas -report_file $build_dir/reports/eco_antenna.txt
+  check_antennas -report_file $build_dir/reports/postroute_antenna.txt
   return 1
 }
 
 # RUN
 set start [clock seconds]
 if {$round == 1} {
-  file delete $build_dir/reports/eco_timing.txt
+  file delete $build_dir/reports/postroute_timing.txt
 }
-set changed [eco_round $round $build_dir/$input "before round $round ($input)"]
+set changed [postroute_round $round $build_dir/$input "before round $round ($input)"]
 if {$changed || $round == 1} {
-  write_db $build_dir/7_eco.odb
+  write_db $build_dir/7_postroute.odb
 }
 if {$changed && $round > 1} {
-  read_extraction $build_dir/7_eco.odb
+  read_extraction $build_dir/7_postroute.odb
   report_misses "after round $round"
 }
-set out [open $build_dir/reports/eco_timing.txt a]
+set out [open $build_dir/reports/postroute_timing.txt a]
 puts $out "round $round: [expr {([clock seconds] - $start) / 60}] min"
 close $out
