@@ -189,6 +189,12 @@ checks: feeds check-final reset-x scan-shift check-keepout eco-leaves
 signoff: views checks
 	signoff run signoff/lemongrass_ddp.toml $(SIGNOFF_FLAGS) --out build/signoff/lemongrass_ddp
 
+# The README's picture of the routed block.
+.PHONY: picture
+
+picture: $(FLOW_BUILD)/8_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py $(FLOW_BUILD)/8_final.gds doc/img/routed.png 900
+
 # ===================================================================== ECO
 # Revision sources: the frozen RTL, model and testbench with the ECO patches of eco/ applied to
 # a copy, one folder for each ECO alone and one for revision B with both in order.
