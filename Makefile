@@ -189,6 +189,14 @@ checks: feeds check-final reset-x scan-shift check-keepout eco-leaves
 signoff: views checks
 	signoff run signoff/lemongrass_ddp.toml $(SIGNOFF_FLAGS) --out build/signoff/lemongrass_ddp
 
+# Insertion and spread of each clock tree in both modes, one corner a session.
+.PHONY: clock-figures
+
+clock-figures: $(FLOW_BUILD)/8_final.odb
+	for corner in slow typ fast; do \
+	  CORNER=$$corner $(OPENROAD) scripts/clock_figures.tcl | grep '^clock_figures'; \
+	done | tee $(FLOW_BUILD)/reports/clock_figures.txt
+
 # The README's picture of the routed block.
 .PHONY: picture
 
