@@ -108,8 +108,8 @@ Second reading
    * - B5
      - ECO b needs a next-PDU position and a held pointer for a marker inside the first bytes of a basic header, which the base does not keep.
      - moderate
-     - Still open: the specification estimates the ECO with and without the held pointer.
-     - ECO trial synthesis (not built yet)
+     - Revision B compares no marker inside header segments, so no pointer is held, and the check runs in cycle 6 on registered values. Markers from the end of a header to the end of its PDU are compared.
+     - run t02 (trial synthesis and cone timing), ``+test=reset_sweep +marker`` on revision B
    * - B6
      - With a marker interval of 260, a compactor that waits for full words delays the first payload beat to cycle 15.
      - moderate

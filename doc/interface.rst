@@ -336,17 +336,43 @@ Register map
    * - 0x0020
      - ``MARKER_MISMATCHES``
      - RO
-     - reserved for revision B, reads 0
+     - reserved for revision B, reads 0 (revision B below)
    * - 0x0021
      - ``MARKER_MISMATCH_FLAG``
      - RO
-     - reserved for revision B, reads 0
+     - reserved for revision B, reads 0 (revision B below)
    * - 0x1000 to 0x5FFF
      - memory window
      - RW
      - indirect access to the context and task memories
 
 Counters are 32 bits, wrap, and reset with ``core_rst_n``. Reads of unlisted addresses return 0 and writes to them are ignored. Every access to this node sets done.
+
+Revision B
+~~~~~~~~~~
+
+Revision B fills the two reserved addresses with the result of the marker pointer check (see the specification, "ECO b: marker pointer check"). A marker is compared where it stands between the end of a PDU's header segments and the end of the PDU, both included, while the connection delineates. Its pointer must equal the stream bytes from the byte after the marker to the first byte of the next PDU. Markers inside header segments, during resynchronization, in the word where delineation restarts and in a segment with a sequence gap are not compared. A marker whose two copies lie whole in two words is compared once for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x0020
+     - ``MARKER_MISMATCHES``
+     - RO, write clears
+     - 0
+     - bits 7:0: compared markers whose pointer differed, stopping at 255; bits 31:8 read 0
+   * - 0x0021
+     - ``MARKER_MISMATCH_FLAG``
+     - RO, write clears
+     - 0
+     - bit 0: set by every mismatch and held until written; bits 31:1 read 0
+
+A write of any value clears the addressed register only, so the flag stays set when the count is cleared. A mismatch in the cycle of a clear leaves the count at 1 or the flag set, as in the counters above. A mismatch is counted three cycles after its word leaves the marker compactor, and a read returns a value that stood during the access. Both registers reset with ``core_rst_n``, and ``ring_rst_n`` leaves them as they are. Traffic without marker errors never sets the flag.
 
 Memory window
 ~~~~~~~~~~~~~

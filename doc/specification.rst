@@ -267,8 +267,37 @@ Revision B
 Both ECOs must fit 300 added cells and 1% of moved instances on the routed base.
 
 - ECO a places any in-bounds offset. It touches the placer's offset compare (``offset_ok`` into the accept decision) and the expected-offset update (``expected_next``), which then adds the placed byte count to the stored count instead of writing offset plus length. The completion compare stays. The same adder serves, so we estimate 30 cells.
-- ECO b compares each stripped marker's pointer with the delineator's next-PDU position. The marker compactor already delivers ``mc_ptr_valid``, ``mc_ptr`` and ``mc_ptr_pos`` to the delineator. The ECO adds the distance to the next PDU at the marker's position (from the live section, bytes left and captured lengths), a 32-bit compare, an 8-bit saturating counter, a sticky flag and their read-back at ring addresses 0x0020 and 0x0021, which the base reserves. We estimate 120 cells where the marker falls after DataSegmentLength is known. A marker inside the first eight bytes of a basic header needs its pointer held until the length arrives, which costs a further 40 flops and is still open (see the review table, case B5).
+- ECO b compares each stripped marker's pointer with the delineator's next-PDU position. The marker compactor already delivers ``mc_ptr_valid``, ``mc_ptr`` and ``mc_ptr_pos`` to the delineator. The ECO adds the distance to the next PDU at the marker's position (from the live section, bytes left and captured lengths), a 32-bit compare, an 8-bit saturating counter, a sticky flag and their read-back at ring addresses 0x0020 and 0x0021, which the base reserves. We estimated 120 cells where the marker falls after DataSegmentLength is known, and a further 40 flops to hold the pointer of a marker inside the first eight bytes of a basic header (see the review table, case B5). The design below settles B5 and replaces both figures with those of the trial synthesis.
 - The base layout must leave room for both. The placement stage pads the registers that the ECOs change (the placer's ``s8_offset``, ``s8_end_offset`` and ``end_write_expected``, the delineator's ``section_left`` and ``dl_section``, and the ring's ``result``) by 12 sites on each side. Within one 20 um bin of those registers the free area must hold twice the ECO's estimated cells at the design's mean cell area (30 cells at the placer, 160 at the delineator with the held pointer, 20 at the ring). An earlier form of this rule asked for 40% local density, which the padding did not reach (about 70% in the densest window of r09) and which the ECOs do not need. The clock leaves that drive those registers have at most six sinks. The ring reserves addresses 0x0020 and 0x0021, and the ECOs need no spare cells at these estimates.
+
+ECO b: marker pointer check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B the delineator checks every marker whose pointer the marker compactor extracts, where the marker stands between the end of a PDU's header segments (the header digest included) and the end of the PDU, both ends included. The expected pointer is the number of stream bytes from the byte after the marker to the first byte of the next PDU: the data bytes left, the padding and the data digest, or 0 for a marker right before a PDU. A pointer that differs is a mismatch. It increments ``MARKER_MISMATCHES``, which stops at 255, and sets ``MARKER_MISMATCH_FLAG``. Both are in the ring node (:doc:`interface`, "Revision B").
+
+The check runs one cycle after the word leaves the delineator, so that it reads registers only:
+
+- In cycle 5 the word's pointer countdown (``pointer_countdown``, the pointer less the bytes from the marker to the end of the word) and the marker's position are registered with the word (30 flops).
+- In cycle 6 the word's own outputs place the marker: ``dl_header_lane`` gives the end of a header in the word, ``dl_end_lane`` the end of a PDU, ``dl_start_lane`` a PDU start, and lane 0 of ``dl_section`` whether the word starts in the data, padding or data digest. Where the PDU ends in the word at or after the marker, the pointer must reach that end. Where it runs past the word, the countdown must equal ``section_left`` plus the padding and data digest still to come, which the live registers hold for the end of the word.
+- The mismatch is registered at the end of cycle 6 and counted in the ring node at the end of cycle 7.
+
+A check in cycle 5 against the start state and the section chain took as many cells and ended 0.34 ns after ``section_left`` in the unplaced netlist, about 0.4 ns short of setup on the routed base (run t02). In cycle 6 the check has an estimated 2.5 ns of slack.
+
+Markers elsewhere are not compared:
+
+- Inside the header segments (basic header, additional header segments, header digest), including the first eight bytes of a basic header. This settles case B5. The distance there is DataSegmentLength plus the header bytes left, which needs a second 24-bit addition, and in the first eight bytes of a basic header DataSegmentLength has not arrived, so the pointer would have to be held until it does. The check without these markers already takes about 260 to 375 cells (run t02). Markers stand at least every 256 bytes, so a sender whose pointers are wrong still shows in the markers that fall in data, in front of a PDU or at its end, and only markers that fall in headers go unchecked.
+- While the connection resynchronizes or is closed, in the word in which delineation restarts at a pointer, and in every word of a segment with a sequence gap. Compares resume with the first marker after the restarted PDU's first byte.
+- Where no copy of the pointer lies whole in one word (a marker split by segments of three bytes or fewer), since no pointer is extracted.
+
+Each pointer that the marker compactor delivers is compared: the first copy's where it lies whole in one word, and the second copy's where it lies whole in a later word than the marker's first byte. A marker whose copies fall on either side of a word boundary is therefore compared twice, and a wrong pointer there counts twice.
+
+The delineator learns of a header digest error three cycles after it tags the word that holds the digest (see "Per-connection state"). Markers after the digest in that word and in the connection's words tagged in between are compared against the PDU as its header stated. A damaged DataSegmentLength can therefore add a count beside ``HDIGEST_ERRORS``. From the error on nothing is compared until delineation restarts.
+
+PDUs and markers start on multiples of four bytes in the stream, so a marker never falls inside padding or a digest. The check would compare one there, with the rest of the field in the expected pointer. The countdown is 24 bits wide, and the base saturates it at 2^24 - 2 less the word's count for a pointer of 2^24 - 1 or more bytes from the start of the word. Such a pointer is a mismatch unless the PDU really ends there, which needs a DataSegmentLength above 2^24 - 32.
+
+Normal traffic never sets the flag, which the bench checks after every run that reads the counters.
+
+The trial synthesis of run t02 (the flow's synthesis, base and patched RTL) gives 321 cells in the delineator that only the check uses (31 flops, 43 buffers) and 54 in the ring node (9 flops), or +256 cells over the whole design, where ABC's mapping of unchanged logic moves by up to 70 cells. Against the 300 cells of the ECO limit, ECO b alone takes most of it. The padding at the delineator was sized for 160 cells with twice that in free area, about what the check takes, so its placement has no margin there.
 
 Unit boundaries
 ---------------

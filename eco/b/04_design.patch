@@ -1,0 +1,11 @@
+--- a/design.json
++++ b/design.json
+@@ -62,7 +62,7 @@
+       "+test=backpressure",
+       "+test=collide",
+       "+test=resets",
+-      "+test=reset_sweep",
++      "+test=reset_sweep +marker",
+       "+test=digests",
+       "+test=corners",
+       "+test=corners +short_outcomes"
