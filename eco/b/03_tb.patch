@@ -181,17 +181,16 @@
    // CORNER CASES
    // Moves a task to another 4 GB region by flipping its top address byte
    function automatic ddp_install high_task(int conn, int desired, logic [7:0] top, int alignment = -1);
-@@ -2873,6 +3040,13 @@
-       "digests": run_digests();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
-+    // The marker tests follow another run, from both resets
+@@ -2859,6 +3026,12 @@
+     ring_expect(REG_STATUS, 1, "STATUS");
+     ring_expect(REG_SCRATCH, 0, "SCRATCH");
+ 
++    // The marker tests go ahead of the named run
 +    if ($test$plusargs("marker")) begin
-+      pulse_resets(1, 1, 160.0);
-+      core_reset_cleanup();
 +      run_marker_check();
 +      run_marker_resets();
 +    end
-     finish_run();
-   end
- 
++
+     case (test_name)
+       "workload": run_workload();
+       "checks": run_checks();
