@@ -240,6 +240,37 @@ Completions
 
 A task completes when a placed Data-Out ends with a correct data digest (or with data digests off) and its Buffer Offset plus DataSegmentLength equals the desired length. The entry is then removed and its completion record is sent after the B responses of every burst of that task. A B response of SLVERR or DECERR sends a write error record for its burst's task at once, and the task still completes as above.
 
+Revision B: out-of-order Data-Outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B places a Data-Out at any Buffer Offset that passes the checks below, and keeps a byte count where the base keeps the expected offset (``u_task_hi`` bits 63:32). The specification ("ECO a: out-of-order Data-Outs") gives the design and the outcome of holes, repeats and overlaps. Everything above that this subsection does not change holds.
+
+The checks keep their order (codes 2, 9, 4, 5, 6, 7, 8), and two of them change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - revision B condition
+   * - 7
+     - the task's count plus DataSegmentLength exceeds the desired length (``offset`` in the base)
+   * - 8
+     - the Buffer Offset plus DataSegmentLength exceeds the desired length, as in the base
+
+The count follows these rules:
+
+- An install sets it to 0.
+- A placed Data-Out whose count plus DataSegmentLength is below the desired length adds its DataSegmentLength when its header is checked, whatever its data digest turns out to be.
+- The placed Data-Out whose count plus DataSegmentLength equals the desired length is the task's completing Data-Out. It adds nothing at its header. When it ends with a correct data digest (or with data digests off), the entry is removed, its count reads the desired length, and the completion record is sent after the B responses of every burst of that task. Where its data digest is wrong, the task stays installed with the count unchanged.
+- A Data-Out of zero bytes never changes the count. It is the completing Data-Out only of a task whose desired length is 0.
+
+The completion record carries the desired length as in the base. The saved placement cursor (``u_hdr`` entry ``8*c+2``) gains bit 49, set while the cursor belongs to a completing Data-Out.
+
+Where requests meet, revision B replaces the rules for the expected offset:
+
+- Count update against a lookup of the same task: a Data-Out's checks see the count of every Data-Out of the task checked before it, whatever the order of the writes in the memory.
+- Install against a Data-Out of the same task: an install accepted after a Data-Out's header was checked sets the count to 0 whether or not the header's count was written first. A completing Data-Out whose task is installed again before it ends sends no completion. For an install accepted after it ends and before its completion record is sent, either outcome may stand, and the new entry stays installed in both.
+
 Register ring
 ~~~~~~~~~~~~~
 

@@ -266,9 +266,64 @@ Revision B
 
 Both ECOs must fit 300 added cells and 1% of moved instances on the routed base.
 
-- ECO a places any in-bounds offset. It touches the placer's offset compare (``offset_ok`` into the accept decision) and the expected-offset update (``expected_next``), which then adds the placed byte count to the stored count instead of writing offset plus length. The completion compare stays. The same adder serves, so we estimate 30 cells.
+- ECO a places any in-bounds offset. It touches the placer's offset compare (``offset_ok`` into the accept decision) and the expected-offset update, which then adds the placed byte count to the stored count instead of writing offset plus length. We estimated 30 cells on the assumption that the end update still knows the placed byte count. It does not, and the design below counts at the header instead, with the figures of its trial synthesis.
 - ECO b compares each stripped marker's pointer with the delineator's next-PDU position. The marker compactor already delivers ``mc_ptr_valid``, ``mc_ptr`` and ``mc_ptr_pos`` to the delineator. The ECO adds the distance to the next PDU at the marker's position (from the live section, bytes left and captured lengths), a 32-bit compare, an 8-bit saturating counter, a sticky flag and their read-back at ring addresses 0x0020 and 0x0021, which the base reserves. We estimate 120 cells where the marker falls after DataSegmentLength is known. A marker inside the first eight bytes of a basic header needs its pointer held until the length arrives, which costs a further 40 flops and is still open (see the review table, case B5).
 - The base layout must leave room for both. The placement stage pads the registers that the ECOs change (the placer's ``s8_offset``, ``s8_end_offset`` and ``end_write_expected``, the delineator's ``section_left`` and ``dl_section``, and the ring's ``result``) by 12 sites on each side. Within one 20 um bin of those registers the free area must hold twice the ECO's estimated cells at the design's mean cell area (30 cells at the placer, 160 at the delineator with the held pointer, 20 at the ring). An earlier form of this rule asked for 40% local density, which the padding did not reach (about 70% in the densest window of r09) and which the ECOs do not need. The clock leaves that drive those registers have at most six sinks. The ring reserves addresses 0x0020 and 0x0021, and the ECOs need no spare cells at these estimates.
+
+ECO a: out-of-order Data-Outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B a Data-Out no longer has to carry the task's next expected offset. The expected-offset field of the task entry (``u_task_hi`` bits 63:32) holds a count instead: the bytes of the Data-Outs accepted for the task, which an install sets to 0. The checks of cycle 8 keep their order, and the offset check becomes a count check:
+
+- code 7 (``offset``, read as "count" in revision B) where the count plus DataSegmentLength would pass the desired length,
+- code 8 (``bounds``) where the Buffer Offset plus DataSegmentLength passes the desired length, as before.
+
+A Data-Out that passes every check is placed at its Buffer Offset, in any order and with any gap to the Data-Out before it.
+
+The base updates the expected offset when a placed Data-Out ends. At that point only the cursor has crossed the segment boundaries, and the cursor holds the end address, so neither the length nor the start is known there. The saved cursor in ``u_hdr`` has 15 free bits, and the length needs 24. The count is therefore advanced at the header:
+
+- A placed Data-Out whose count plus length stays below the desired length adds its length when its header is accepted. The new count (``s9_count``) enters the end update queue in cycle 9 and is written in the next free slot of the task table's port.
+- The Data-Out whose count plus length equals the desired length completes the task. It adds nothing at the header. Its cursor carries a ``completes`` bit (bit 49 of the saved cursor), and when it ends with a good data digest, or with data digests off, its end update reads the entry, writes the desired length into the count, clears the valid bit and queues the completion record behind the task's B responses, as in the base.
+- A lookup of the same task takes a count that still waits in the queue. The queue entry is picked in cycle 7 (``s8_pick``), which is safe because a connection's headers lie at least three words apart, so the count of the previous header has entered the queue before the next lookup's cycle 7 and stays there until after the write that the lookup read missed.
+
+Both tests avoid forming the sum in cycle 8. Count plus length plus the inverted desired length goes through one carry-save level and one carry chain, and the completion test is the carry-free sum compare that the base used for end addresses. The sum itself is formed into ``s9_count`` beside the decision.
+
+The hardware cannot track holes. The count is a byte count, and a completion says that the count has reached the desired length, not that every byte of the buffer was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result
+     - firmware queue
+   * - offsets out of order, each byte once
+     - placed, completes with the Data-Out that reaches the desired length
+     - header records (``placed``)
+   * - a hole that never arrives
+     - placed, the count stays short and the task stays installed
+     - header records
+   * - a repeated Data-Out, or one that overlaps an earlier one
+     - placed and counted again, so the task completes early. The task's later Data-Outs then miss (code 4).
+     - header records, then the missed Data-Outs whole
+   * - a Data-Out whose count would pass the desired length
+     - rejected with code 7, count unchanged
+     - the Data-Out whole (header record, then ``rejected_data``)
+   * - offset plus length past the desired length (out of bounds)
+     - rejected with code 8, count unchanged, unless code 7 applies first
+     - the Data-Out whole
+   * - zero-length Data-Out
+     - accepted where its offset is within the desired length, places nothing and leaves the count. It completes a task of desired length 0.
+     - its header record
+   * - data digest error, Data-Out short of the desired length
+     - its length stays counted and its bytes are written
+     - header record, then ``placed_data_digest``
+   * - data digest error, Data-Out that reaches the desired length
+     - not counted and no completion, so a repeat of it completes the task
+     - header record, then ``placed_data_digest``
+
+Every placed Data-Out still leaves its header record on the queue, with its Buffer Offset and DataSegmentLength, so firmware can tell which ranges were written. A completion is final where those ranges cover the desired length once. After a ``placed_data_digest`` record, a repeated or overlapping range, or a Data-Out of the task rejected with code 4 or 7, firmware must compare the ranges and place the missing data itself. A task with a hole never completes and has to be removed by an install with the valid bit clear.
+
+Revision B changes the placer, the cursor width between placer and delineator (``cursor_wb`` and ``dl_cursor``, 50 bits) and the delineator's two cursor queue entries. The trial synthesis of run t01 gives about 500 cells of new logic and 66 flops, against the estimate of 30 cells, while the changed cone of the placer shrinks from 2,561 to 1,955 cells because the base's offset compares and end-address subtractors go. Its count path is estimated at 0.0 to +0.6 ns of slack at the slow corner on the routed base, where it now has +2.1 ns.
 
 Unit boundaries
 ---------------

@@ -168,14 +168,15 @@
    logic         completion_push;
    logic         completion_room;
    logic         end_drained;
-@@ -596,15 +607,14 @@
+@@ -596,15 +607,15 @@
      end
    end
  
 -  // Completion is found by comparing end addresses, which keeps the subtraction off the checks.
    assign snoop_select = !snoop_match[0];
  
-+  // Only the Data-Out that completes its task reads, so a read that finds the task completes it.
++  // Only the Data-Out that completes its task reads, so a read that finds the task completes it,
++  // unless the task was installed again before the read.
    always_comb begin
      for (int i = 0; i < ENDQ_DEPTH; i++) begin
        snoop_hit[i] = snoop_match[i] && (snoop_select == i[0]);
@@ -186,7 +187,7 @@
      end
    end
  
-@@ -617,7 +627,13 @@
+@@ -617,7 +628,13 @@
  
    assign completion_push = eq_valid[0] && eq_have[0] && eq_complete[0] && (eq_no_write[0] || eq_written[0]) && completion_room && end_drained;
    assign end_pop = eq_valid[0] && eq_have[0] && (eq_no_write[0] || eq_written[0]) && (!eq_complete[0] || completion_push);
@@ -201,16 +202,16 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -643,7 +659,7 @@
+@@ -643,7 +660,7 @@
        for (int i = 0; i < ENDQ_DEPTH; i++) begin
          if (snoop_hit[i]) begin
            have_n[i] = 1'b1;
 -          complete_n[i] = snoop_complete[i];
-+          complete_n[i] = snoop_entry_ok[i];
++          complete_n[i] = snoop_entry_ok[i] && !eq_no_write[i];
            no_write_n[i] = no_write_n[i] || !snoop_entry_ok[i];
          end
          if (inst_fresh && eq_valid[i] && (eq_task[i] == inst_index)) begin
-@@ -665,21 +681,20 @@
+@@ -665,21 +682,20 @@
          complete_n = {1'b0, complete_n[1]};
        end
        if (end_push) begin
@@ -246,7 +247,7 @@
        end
        eq_valid <= valid_n;
        eq_have <= have_n;
-@@ -708,15 +723,13 @@
+@@ -708,15 +724,13 @@
        value_n[0] = value_n[1];
      end
      if (end_push) begin
@@ -269,7 +270,7 @@
      end
      eq_task <= task_n;
      eq_conn <= conn_n;
-@@ -728,20 +741,31 @@
+@@ -728,20 +742,31 @@
    logic         entry_ok_valid;
    logic         tag_ok;
    logic         conn_ok;
@@ -306,7 +307,7 @@
    logic [31:0]  host_buffer_low;
  
    assign host_buffer_low = s8_inst_hit ? inst_lo[31:0] : entry_lo[31:0];
-@@ -750,36 +774,72 @@
+@@ -750,36 +775,72 @@
  
    always_comb begin
      update_hit = 1'b0;
@@ -385,7 +386,7 @@
        bounds_ok = (s8_end_offset <= {1'b0, entry_hi[31:0]});
      end
    end
-@@ -801,7 +861,7 @@
+@@ -801,7 +862,7 @@
        accept_status_next = ST_STALE_TAG;
      end else if (!conn_ok) begin
        accept_status_next = ST_WRONG_CONN;
@@ -394,7 +395,7 @@
        accept_status_next = ST_OFFSET;
      end else if (!bounds_ok) begin
        accept_status_next = ST_BOUNDS;
-@@ -870,7 +930,7 @@
+@@ -870,7 +931,7 @@
      if (hist_hit) begin
        restore_pick = hist_pick;
      end else if (s9_restore_valid) begin
@@ -403,7 +404,7 @@
      end else begin
        restore_pick = '0;
      end
-@@ -881,13 +941,17 @@
+@@ -881,13 +942,17 @@
  
    assign s9_host = {s9_host_high + {7'd0, s9_host_carry}, s9_host_low};
  
@@ -422,7 +423,7 @@
      end else begin
        load_base = restore_pick;
      end
-@@ -919,9 +983,8 @@
+@@ -919,9 +984,8 @@
  
    assign install_hits_s10 = inst_fresh && s10_accept && (live.task_index == inst_index);
  
@@ -433,7 +434,7 @@
  
    // The leaving connection goes to the history at cycle 9 of the change word, which is also
    // the cursor write-back, so the write-back fields are the newest history entry.
-@@ -981,7 +1044,7 @@
+@@ -981,7 +1045,7 @@
    end
  
    assign cursor_wb_conn = hist_conn[0];
