@@ -89,4 +89,5 @@ Not checked
 
 - The ECO was not placed or routed, and hold was not estimated. The estimates above rest on stage counts and on unplaced delays, not on a timed ECO netlist.
 - Which base cells a netlist ECO can reuse was not studied, so the added-cell figure is a bound from the new logic alone.
-- The bench runs on these sources pass (12 of 12, with ``+out_of_order`` in the checks run), the workload with 0 stall cycles and 14 cycles of placement latency. Coverage and mutants were not run.
+- The bench runs on these sources pass (12 of 12, with ``+out_of_order`` in the checks run), the workload with 0 stall cycles and 14 cycles of placement latency, and coverage passes. Mutants were not run.
+- No run reaches an end update queue that is full when an entry arrives. The queue keeps two entries, and a count and an end can now arrive in one cycle (``+out_of_order`` makes this happen eight times), so the room rests on the queue draining between pushes, as it did in the base.
