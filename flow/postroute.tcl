@@ -1,9 +1,10 @@
 source flow/setup.tcl
 
 # ROUND
-# The Makefile runs two rounds, each in a session of its own (POSTROUTE_ROUND): the second repairs
-# on the extracted parasitics of the nets that the first added. Run in one session, the
-# second round's global_route -end_incremental stopped with a segmentation fault.
+# The Makefile runs three rounds, each in a session of its own (POSTROUTE_ROUND): each later
+# round repairs on the extracted parasitics of the nets that the one before changed. Run in
+# one session, the second round's global_route -end_incremental stopped with a segmentation
+# fault.
 set round 1
 if {[info exists ::env(POSTROUTE_ROUND)]} {
   set round $::env(POSTROUTE_ROUND)
