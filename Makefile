@@ -199,6 +199,12 @@ clock-figures: $(FLOW_BUILD)/8_final.odb
 	  CORNER=$$corner $(OPENROAD) scripts/clock_figures.tcl | grep '^clock_figures'; \
 	done | tee $(FLOW_BUILD)/reports/clock_figures.txt
 
+# Worst setup slack through the cones that the revision B ECOs change.
+.PHONY: eco-cones
+
+eco-cones: $(FLOW_BUILD)/8_final.odb
+	$(OPENROAD) scripts/eco_cones.tcl | grep '^eco_cone' | tee $(FLOW_BUILD)/reports/eco_cones.txt
+
 # The README's picture of the routed block.
 .PHONY: picture
 
