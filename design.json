@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload",
       "+test=checks",
-      "+test=short_pdus",
+      "+test=short_pdus +end_burst",
       "+test=interleave",
       "+test=misaligned",
       "+test=backpressure",

@@ -36,7 +36,7 @@ First review
      - A word holding a header end, a header digest, four data bytes, a data digest and the next header's first byte has three CRC spans.
      - moderate
      - Three byte-masked partial trees in the digest compactor.
-     - ``+test=short_pdus``
+     - ``+test=short_pdus +end_burst``
    * - R5
      - Small Data-Outs took three header words and a status word on the queue for 3.25 input words.
      - serious
