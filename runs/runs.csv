@@ -17,3 +17,6 @@ r13,72eeb8d,make signoff from a clean checkout (full sign-off with --record),252
 r14,a60782e,global route (stopped in hold repair),2520 x 1680,-0.235 (global route),-2.9 (global route),,0,,1.36 (placed),channels 160 and 200 um and no west-strip rows; placement -0.72 against -1.38 in r13; stopped for r15
 r13e,dfaee55 (flow abfe037 on r13's route),eco stage on r13 (two rounds),2520 x 1680,-1.187,-54.6,0.023,0,0 router (0 antenna nets),,narrow channels: setup worse after each round's reroutes; hold slew and clock slew cleared
 r15,dfaee55 (flow 56da761 with abfe037's eco stage),routed with eco stage; sign-off without DRC and LVS,2520 x 1680,0.050,0.00,0.004,0,0 router (0 antenna nets),1.568 (final),setup and hold met in both modes at every corner; 1 clock fanout pin (32 loads); rtl passes
+c2-c4,869241c / a011e93 (trials on r15's stitched database),tree stage and a fresh global route,2520 x 1680,,,,,,,fanout split (no clock net above 8 loads); branch-group pass: spread on the stage's route 0.499 to 0.345 ns at slow; repeated passes diverged
+r16,7e71638 (clean clone; RTL dfaee55),make signoff --record,2520 x 1680,0.053,0.00,0.021,0,0 (DRC pass; LVS pass),1.569 (final),SIGNOFF FAIL: 27 passed; failed electrical (1 capacitance pin 302.2 fF against 300 at slow); core_clk spread 0.411 ns at slow after extraction
+r17,a011e93 (clean clone; RTL dfaee55),make signoff --record,2520 x 1680,-1.051,,0.021,0,0 (DRC pass; LVS pass),1.572 (final),SIGNOFF FAIL: 27 passed; failed slack; a buf_1 from the second post-route round on dl_data[88]; spread 0.525 ns

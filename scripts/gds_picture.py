@@ -96,7 +96,8 @@ def main():
         alpha = alpha[::-1, :, None]
         image = image * (1.0 - alpha) + alpha * numpy.array(color) / 255.0
 
-    pixels = (image * 255.0).round().astype(numpy.uint8)
+    # Colours in steps of 24 keep the file small.
+    pixels = (numpy.round(image * 255.0 / 24.0) * 24.0).clip(0, 255).astype(numpy.uint8)
     macros = 0
     for instance in top.each_inst():
         if instance.cell.name.startswith("RM_IHPSG13"):
