@@ -493,49 +493,6 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
-# BRANCH GROUPS
-# After the gates, registers are grouped by the branch buffer above their leaf buffer, and each
-# group more than 0.7 of a buffer delay off the ungated mean has that branch buffer moved up or
-# given buffers in front, once. A second pass undid the first: moving a branch buffer up also
-# lengthens its input wire and loads the net above, so on r15's placement the spread on the
-# stage's global route went from 0.499 to 0.345 ns after one pass and to 0.59 ns after two.
-proc branch_of {iterm} {
-  set leaf_driver [clock_driver [$iterm getNet]]
-  if {$leaf_driver eq "" || ![is_buffer [$leaf_driver getInst]]} {
-    return ""
-  }
-  set branch_driver [clock_driver [[clock_input [$leaf_driver getInst]] getNet]]
-  if {$branch_driver eq "" || ![is_buffer [$branch_driver getInst]]} {
-    return ""
-  }
-  return [$branch_driver getInst]
-}
-
-estimate_parasitics -global_routing
-measure_groups
-set target [mean $group_times(main)]
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-  set branch [branch_of [sta::sta_to_db_pin $pin]]
-  if {$branch ne ""} {
-    lappend branch_times([$branch getName]) [expr {[dict get $corners slow] * 1e9}]
-    set branch_inst([$branch getName]) $branch
-  }
-}
-set moves 0
-global_route -start_incremental
-foreach name [array names branch_times] {
-  set offset [expr {($target - [mean $branch_times($name)]) / $buffer_delay}]
-  set steps [expr {int($offset + ($offset < 0 ? -0.3 : 0.3))}]
-  for {set step 0} {$step < abs($steps)} {incr step} {
-    if {!($steps < 0 ? [move_up $branch_inst($name)] : [move_down $branch_inst($name)])} {
-      break
-    }
-    incr moves
-  }
-}
-global_route -end_incremental
-puts "$moves branch buffer moves in [array size branch_times] branch groups"
-
 estimate_parasitics -global_routing
 report_clock_arrivals $build_dir/reports/cts_clock_routed.txt
 set_routing_layers -signal Metal1-Metal5
