@@ -141,9 +141,12 @@ module ddp_placer
   localparam int AWQ_DEPTH = 8;
   localparam int AWQ_RESERVE = 4;
   localparam int ERRQ_DEPTH = 3;           // two responses and an error on offer
-  localparam int ENDQ_DEPTH = 2;
   localparam int CPLQ_DEPTH = 4;
-  localparam int ENDS_IN_FLIGHT = 4;      // Data-Out ends among the words in flight
+  // Ends of one connection lie at least three words apart, and a connection stays at least four
+  // cycles, so any four consecutive words hold two ends at most.
+  localparam int END_WINDOW = 11;         // words whose ends admission must leave room for
+  localparam int ENDS_IN_FLIGHT = END_WINDOW / 4 * 2 + ((END_WINDOW % 4 > 2) ? 2 : END_WINDOW % 4);
+  localparam int ENDQ_DEPTH = ENDS_IN_FLIGHT + 2;
 
   typedef struct packed {
     logic [3:0]   lo;                     // first byte lane of the first beat
@@ -565,6 +568,7 @@ module ddp_placer
   // until the read, then the new expected offset. A lookup read of the same task serves too.
   // An entry leaves one cycle after its write, because a lookup read issued in the cycle
   // before the write is checked in the cycle after it and takes the value from the queue.
+  // Admission keeps room for every end in flight, so a push always finds a free slot.
   logic [ENDQ_DEPTH-1:0] eq_valid;
   logic [8:0]   eq_task [ENDQ_DEPTH];
   logic [5:0]   eq_conn [ENDQ_DEPTH];
@@ -574,7 +578,8 @@ module ddp_placer
   logic [ENDQ_DEPTH-1:0] eq_written;
   logic [ENDQ_DEPTH-1:0] eq_no_write;
   logic [ENDQ_DEPTH-1:0] eq_complete;
-  logic [1:0]   eq_used;
+  logic [ENDQ_DEPTH-1:0] eq_kept;
+  logic [ENDQ_DEPTH-1:0] eq_push_at;
 
   logic         end_push;
   logic [8:0]   end_push_task;
@@ -582,7 +587,6 @@ module ddp_placer
   logic         end_pop;
   logic [ENDQ_DEPTH-1:0] snoop_match;
   logic [ENDQ_DEPTH-1:0] snoop_hit;
-  logic         snoop_select;
   logic [31:0]  snoop_expected [ENDQ_DEPTH];
   logic [ENDQ_DEPTH-1:0] snoop_entry_ok;
   logic [ENDQ_DEPTH-1:0] snoop_complete;
@@ -596,12 +600,11 @@ module ddp_placer
     end
   end
 
+  // Every waiting entry of the task takes the read, so the newest one is ready for the checks.
   // Completion is found by comparing end addresses, which keeps the subtraction off the checks.
-  assign snoop_select = !snoop_match[0];
-
   always_comb begin
     for (int i = 0; i < ENDQ_DEPTH; i++) begin
-      snoop_hit[i] = snoop_match[i] && (snoop_select == i[0]);
+      snoop_hit[i] = snoop_match[i];
       snoop_expected[i] = eq_value[i] - entry_lo[31:0];
       snoop_entry_ok[i] = entry_lo[62] && (entry_lo[61:56] == eq_conn[i]);
       snoop_complete[i] = snoop_entry_ok[i] && sum_equals(entry_lo[31:0], entry_hi[31:0], eq_value[i]);
@@ -617,7 +620,15 @@ module ddp_placer
 
   assign completion_push = eq_valid[0] && eq_have[0] && eq_complete[0] && (eq_no_write[0] || eq_written[0]) && completion_room && end_drained;
   assign end_pop = eq_valid[0] && eq_have[0] && (eq_no_write[0] || eq_written[0]) && (!eq_complete[0] || completion_push);
-  assign eq_used = {1'b0, eq_valid[0]} + {1'b0, eq_valid[1]};
+
+  // Flags and fields take a push at the same slot: the first one free after the pop.
+  assign eq_kept = end_pop ? {1'b0, eq_valid[ENDQ_DEPTH-1:1]} : eq_valid;
+
+  always_comb begin
+    for (int i = 0; i < ENDQ_DEPTH; i++) begin
+      eq_push_at[i] = end_push && !eq_kept[i] && ((i == 0) || eq_kept[(i + ENDQ_DEPTH - 1) % ENDQ_DEPTH]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -628,12 +639,12 @@ module ddp_placer
       eq_no_write <= '0;
       eq_complete <= '0;
     end else begin
-      logic [1:0] valid_n;
-      logic [1:0] have_n;
-      logic [1:0] sent_n;
-      logic [1:0] written_n;
-      logic [1:0] no_write_n;
-      logic [1:0] complete_n;
+      logic [ENDQ_DEPTH-1:0] valid_n;
+      logic [ENDQ_DEPTH-1:0] have_n;
+      logic [ENDQ_DEPTH-1:0] sent_n;
+      logic [ENDQ_DEPTH-1:0] written_n;
+      logic [ENDQ_DEPTH-1:0] no_write_n;
+      logic [ENDQ_DEPTH-1:0] complete_n;
       valid_n = eq_valid;
       have_n = eq_have;
       sent_n = eq_read_sent;
@@ -657,30 +668,24 @@ module ddp_placer
         written_n[0] = 1'b1;
       end
       if (end_pop) begin
-        valid_n = {1'b0, valid_n[1]};
-        have_n = {1'b0, have_n[1]};
-        sent_n = {1'b0, sent_n[1]};
-        written_n = {1'b0, written_n[1]};
-        no_write_n = {1'b0, no_write_n[1]};
-        complete_n = {1'b0, complete_n[1]};
+        valid_n = valid_n >> 1;
+        have_n = have_n >> 1;
+        sent_n = sent_n >> 1;
+        written_n = written_n >> 1;
+        no_write_n = no_write_n >> 1;
+        complete_n = complete_n >> 1;
       end
-      if (end_push) begin
-        if (!valid_n[0]) begin
-          valid_n[0] = 1'b1;
-          have_n[0] = 1'b0;
-          sent_n[0] = 1'b0;
-          written_n[0] = 1'b0;
-          no_write_n[0] = inst_fresh && (inst_index == end_push_task);
-          complete_n[0] = 1'b0;
-        end else begin
-          valid_n[1] = 1'b1;
-          have_n[1] = 1'b0;
-          sent_n[1] = 1'b0;
-          written_n[1] = 1'b0;
-          no_write_n[1] = inst_fresh && (inst_index == end_push_task);
-          complete_n[1] = 1'b0;
+      for (int i = 0; i < ENDQ_DEPTH; i++) begin
+        if (eq_push_at[i]) begin
+          valid_n[i] = 1'b1;
+          have_n[i] = 1'b0;
+          sent_n[i] = 1'b0;
+          written_n[i] = 1'b0;
+          no_write_n[i] = inst_fresh && (inst_index == end_push_task);
+          complete_n[i] = 1'b0;
         end
       end
+      assert (!end_push || !eq_kept[ENDQ_DEPTH-1]);
       eq_valid <= valid_n;
       eq_have <= have_n;
       eq_read_sent <= sent_n;
@@ -703,19 +708,17 @@ module ddp_placer
       end
     end
     if (end_pop) begin
-      task_n[0] = task_n[1];
-      conn_n[0] = conn_n[1];
-      value_n[0] = value_n[1];
+      for (int i = 0; i < ENDQ_DEPTH - 1; i++) begin
+        task_n[i] = task_n[i + 1];
+        conn_n[i] = conn_n[i + 1];
+        value_n[i] = value_n[i + 1];
+      end
     end
-    if (end_push) begin
-      if (!(eq_valid[0] && !end_pop)) begin
-        task_n[0] = end_push_task;
-        conn_n[0] = s10_conn;
-        value_n[0] = end_push_addr;
-      end else begin
-        task_n[1] = end_push_task;
-        conn_n[1] = s10_conn;
-        value_n[1] = end_push_addr;
+    for (int i = 0; i < ENDQ_DEPTH; i++) begin
+      if (eq_push_at[i]) begin
+        task_n[i] = end_push_task;
+        conn_n[i] = s10_conn;
+        value_n[i] = end_push_addr;
       end
     end
     eq_task <= task_n;
@@ -1808,7 +1811,8 @@ module ddp_placer
   // Words that left the port register in the last cycles are counted exactly. Each brings at
   // most one queue word and two beats, and the word leaving now counts with c1_valid. Whether
   // a queue word leaves at this edge is known next cycle, so the queue test is registered
-  // both ways and picked then.
+  // both ways and picked then. The end update queue fills from slot 0, so one empty slot
+  // leaves room for the ends of the word now leaving and of the ten before it.
   logic [RB_WINDOW-1:0] left_history;
   logic [3:0]   left_fwq;
   logic [3:0]   left_rb;
@@ -1843,7 +1847,7 @@ module ddp_placer
         && (rb_free_count >= {4'd0, rb_need})
         && (bl_used <= 5'(BURSTS - BURST_RESERVE))
         && (aw_pending <= 5'(AWQ_DEPTH - AWQ_RESERVE))
-        && ({2'd0, eq_used} + {1'b0, cq_used_now} + 4'(ENDS_IN_FLIGHT) <= 4'(ENDQ_DEPTH + CPLQ_DEPTH));
+        && !eq_valid[ENDQ_DEPTH - ENDS_IN_FLIGHT];
       admit_fwq_held <= (fwq_need <= 5'(FWQ_DEPTH));
       admit_fwq_sent <= (fwq_need <= 5'(FWQ_DEPTH + 1));
     end
