@@ -601,10 +601,11 @@ module ddp_placer
   end
 
   // Every waiting entry of the task takes the read, so the newest one is ready for the checks.
+  // A ring read is left out, because it enables one half only and the other shows stale data.
   // Completion is found by comparing end addresses, which keeps the subtraction off the checks.
   always_comb begin
     for (int i = 0; i < ENDQ_DEPTH; i++) begin
-      snoop_hit[i] = snoop_match[i];
+      snoop_hit[i] = snoop_match[i] && !entry_ring;
       snoop_expected[i] = eq_value[i] - entry_lo[31:0];
       snoop_entry_ok[i] = entry_lo[62] && (entry_lo[61:56] == eq_conn[i]);
       snoop_complete[i] = snoop_entry_ok[i] && sum_equals(entry_lo[31:0], entry_hi[31:0], eq_value[i]);
