@@ -74,7 +74,21 @@
  
    // TO INTAKE
    output logic         admit_ok,
-@@ -156,6 +156,7 @@
+@@ -142,9 +142,10 @@
+   localparam int AWQ_RESERVE = 4;
+   localparam int ERRQ_DEPTH = 3;           // two responses and an error on offer
+   localparam int CPLQ_DEPTH = 4;
+-  // Ends of one connection lie at least three words apart, and a connection stays at least four
+-  // cycles, so any four consecutive words hold two ends at most.
+-  localparam int END_WINDOW = 11;         // words whose ends admission must leave room for
++  // A Data-Out pushes its count at the header or its end update at the end. The words that push
++  // lie at least three words apart in one connection, and a connection stays at least four
++  // cycles, so any four consecutive words push twice at most.
++  localparam int END_WINDOW = 11;         // words whose pushes admission must leave room for
+   localparam int ENDS_IN_FLIGHT = END_WINDOW / 4 * 2 + ((END_WINDOW % 4 > 2) ? 2 : END_WINDOW % 4);
+   localparam int ENDQ_DEPTH = ENDS_IN_FLIGHT + 2;
+ 
+@@ -159,6 +160,7 @@
    typedef struct packed {
      logic         open;                   // inside the data of an accepted Data-Out
      logic         dropped;                // its task was installed again meanwhile
@@ -82,7 +96,7 @@
      logic [8:0]   task_index;
      logic [39:0]  addr;
    } cursor_t;
-@@ -257,6 +258,7 @@
+@@ -260,6 +262,7 @@
  
    // LOOKUP PIPELINE, CYCLES 7 TO 10
    logic [3:0]   accept_status_next;
@@ -90,7 +104,7 @@
    logic [32:0]  host_low;
    logic [7:0]   host_buffer_high;
    logic         lookup;
-@@ -283,6 +285,7 @@
+@@ -286,6 +289,7 @@
    logic         s8_ttt_reserved;
    logic [31:0]  s8_offset;
    logic [32:0]  s8_end_offset;
@@ -98,7 +112,7 @@
    logic         s8_seq_gap;
    logic         s8_inst_hit;
    logic         s8_dropped;
-@@ -298,6 +301,8 @@
+@@ -301,6 +305,8 @@
    logic [7:0]   s9_host_high;
    logic [39:0]  s9_host;
    logic [8:0]   s9_task;
@@ -107,7 +121,7 @@
    logic         s9_dropped;
    logic         s9_restore_valid;
  
-@@ -311,7 +316,7 @@
+@@ -314,7 +320,7 @@
    logic         s10_end_ok;
  
    // A connection change comes at most every four cycles, so one register holds the restored cursor.
@@ -116,7 +130,7 @@
  
    assign lookup = dl_valid && dl_header_done && (dl_opcode == OPCODE_DATA_OUT);
    assign lookup_inst_hit = inst_pending && (inst_index == dl_ttt[8:0]);
-@@ -375,6 +380,7 @@
+@@ -378,6 +384,7 @@
      s8_ttt_reserved <= s7_ttt_reserved;
      s8_offset <= s7_offset;
      s8_end_offset <= {1'b0, s7_offset} + {9'd0, s7_dsl};
@@ -124,7 +138,7 @@
      s8_seq_gap <= s7_seq_gap;
      s8_inst_hit <= s7_inst_hit;
      s8_dropped <= install_hits_s7;
-@@ -386,6 +392,8 @@
+@@ -389,6 +396,8 @@
      s9_host_carry <= host_low[32];
      s9_host_high <= host_buffer_high;
      s9_task <= s8_ttt[8:0];
@@ -133,7 +147,7 @@
      s9_dropped <= s8_dropped || install_hits_s8;
      s9_restore_valid <= s8_restore_valid;
  
-@@ -560,10 +568,11 @@
+@@ -563,12 +572,13 @@
    end
  
    // END UPDATE QUEUE
@@ -147,9 +161,12 @@
 +  // because only the cursor survives a segment boundary. A lookup read of the same task serves
 +  // too. An entry leaves one cycle after its write, because a lookup read issued in the cycle
    // before the write is checked in the cycle after it and takes the value from the queue.
+-  // Admission keeps room for every end in flight, so a push always finds a free slot.
++  // Admission keeps room for every count and end in flight, so a push always finds a free slot.
    logic [ENDQ_DEPTH-1:0] eq_valid;
    logic [8:0]   eq_task [ENDQ_DEPTH];
-@@ -578,14 +587,16 @@
+   logic [5:0]   eq_conn [ENDQ_DEPTH];
+@@ -583,13 +593,16 @@
  
    logic         end_push;
    logic [8:0]   end_push_task;
@@ -157,29 +174,30 @@
 +  logic         count_push;
 +  logic         count_push_dropped;
    logic         end_pop;
-+  logic         end_slot;
-+  logic         count_slot;
++  logic [ENDQ_DEPTH-1:0] eq_first_free;
++  logic [ENDQ_DEPTH-1:0] eq_second_free;
++  logic [ENDQ_DEPTH-1:0] count_push_at;
    logic [ENDQ_DEPTH-1:0] snoop_match;
    logic [ENDQ_DEPTH-1:0] snoop_hit;
-   logic         snoop_select;
    logic [31:0]  snoop_expected [ENDQ_DEPTH];
    logic [ENDQ_DEPTH-1:0] snoop_entry_ok;
 -  logic [ENDQ_DEPTH-1:0] snoop_complete;
    logic         completion_push;
    logic         completion_room;
    logic         end_drained;
-@@ -596,15 +607,15 @@
+@@ -600,15 +613,14 @@
      end
    end
  
+-  // Every waiting entry of the task takes the read, so the newest one is ready for the checks.
+-  // A ring read is left out, because it enables one half only and the other shows stale data.
 -  // Completion is found by comparing end addresses, which keeps the subtraction off the checks.
-   assign snoop_select = !snoop_match[0];
- 
 +  // Only the Data-Out that completes its task reads, so a read that finds the task completes it,
-+  // unless the task was installed again before the read.
++  // unless the task was installed again before the read. A ring read is left out, because it
++  // enables one half only and the other shows stale data.
    always_comb begin
      for (int i = 0; i < ENDQ_DEPTH; i++) begin
-       snoop_hit[i] = snoop_match[i] && (snoop_select == i[0]);
+       snoop_hit[i] = snoop_match[i] && !entry_ring;
 -      snoop_expected[i] = eq_value[i] - entry_lo[31:0];
 +      snoop_expected[i] = entry_hi[31:0];
        snoop_entry_ok[i] = entry_lo[62] && (entry_lo[61:56] == eq_conn[i]);
@@ -187,22 +205,26 @@
      end
    end
  
-@@ -617,7 +628,13 @@
- 
+@@ -622,12 +634,16 @@
    assign completion_push = eq_valid[0] && eq_have[0] && eq_complete[0] && (eq_no_write[0] || eq_written[0]) && completion_room && end_drained;
    assign end_pop = eq_valid[0] && eq_have[0] && (eq_no_write[0] || eq_written[0]) && (!eq_complete[0] || completion_push);
--  assign eq_used = {1'b0, eq_valid[0]} + {1'b0, eq_valid[1]};
-+  // A count never completes, so only the other entries hold room in the completion queue.
-+  assign eq_used = {1'b0, eq_valid[0] && !(eq_have[0] && !eq_complete[0])} + {1'b0, eq_valid[1] && !(eq_have[1] && !eq_complete[1])};
-+
-+  // An end and a count from another connection can arrive in one cycle. The end takes the
-+  // first free slot after the pop.
-+  assign end_slot = end_pop ? eq_valid[1] : eq_valid[0];
-+  assign count_slot = end_slot || end_push;
  
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-@@ -643,7 +660,7 @@
+-  // Flags and fields take a push at the same slot: the first one free after the pop.
++  // An end and a count from another connection can arrive in one cycle. The end takes the
++  // first slot free after the pop and the count the next one, in flags and fields alike.
+   assign eq_kept = end_pop ? {1'b0, eq_valid[ENDQ_DEPTH-1:1]} : eq_valid;
+ 
+   always_comb begin
+     for (int i = 0; i < ENDQ_DEPTH; i++) begin
+-      eq_push_at[i] = end_push && !eq_kept[i] && ((i == 0) || eq_kept[(i + ENDQ_DEPTH - 1) % ENDQ_DEPTH]);
++      eq_first_free[i] = !eq_kept[i] && ((i == 0) || eq_kept[(i + ENDQ_DEPTH - 1) % ENDQ_DEPTH]);
++      eq_second_free[i] = (i != 0) && eq_first_free[(i + ENDQ_DEPTH - 1) % ENDQ_DEPTH];
++      eq_push_at[i] = end_push && eq_first_free[i];
++      count_push_at[i] = count_push && (end_push ? eq_second_free[i] : eq_first_free[i]);
+     end
+   end
+ 
+@@ -655,7 +671,7 @@
        for (int i = 0; i < ENDQ_DEPTH; i++) begin
          if (snoop_hit[i]) begin
            have_n[i] = 1'b1;
@@ -211,66 +233,39 @@
            no_write_n[i] = no_write_n[i] || !snoop_entry_ok[i];
          end
          if (inst_fresh && eq_valid[i] && (eq_task[i] == inst_index)) begin
-@@ -665,21 +682,20 @@
-         complete_n = {1'b0, complete_n[1]};
+@@ -685,8 +701,17 @@
+           no_write_n[i] = inst_fresh && (inst_index == end_push_task);
+           complete_n[i] = 1'b0;
+         end
++        if (count_push_at[i]) begin
++          valid_n[i] = 1'b1;
++          have_n[i] = 1'b1;
++          sent_n[i] = 1'b0;
++          written_n[i] = 1'b0;
++          no_write_n[i] = count_push_dropped;
++          complete_n[i] = 1'b0;
++        end
        end
-       if (end_push) begin
--        if (!valid_n[0]) begin
--          valid_n[0] = 1'b1;
--          have_n[0] = 1'b0;
--          sent_n[0] = 1'b0;
--          written_n[0] = 1'b0;
--          no_write_n[0] = inst_fresh && (inst_index == end_push_task);
--          complete_n[0] = 1'b0;
--        end else begin
--          valid_n[1] = 1'b1;
--          have_n[1] = 1'b0;
--          sent_n[1] = 1'b0;
--          written_n[1] = 1'b0;
--          no_write_n[1] = inst_fresh && (inst_index == end_push_task);
--          complete_n[1] = 1'b0;
--        end
-+        valid_n[end_slot] = 1'b1;
-+        have_n[end_slot] = 1'b0;
-+        sent_n[end_slot] = 1'b0;
-+        written_n[end_slot] = 1'b0;
-+        no_write_n[end_slot] = inst_fresh && (inst_index == end_push_task);
-+        complete_n[end_slot] = 1'b0;
-+      end
-+      if (count_push) begin
-+        valid_n[count_slot] = 1'b1;
-+        have_n[count_slot] = 1'b1;
-+        sent_n[count_slot] = 1'b0;
-+        written_n[count_slot] = 1'b0;
-+        no_write_n[count_slot] = count_push_dropped;
-+        complete_n[count_slot] = 1'b0;
-       end
+-      assert (!end_push || !eq_kept[ENDQ_DEPTH-1]);
++      assert (!(end_push || count_push) || !eq_kept[ENDQ_DEPTH-1]);
++      assert (!(end_push && count_push) || !eq_kept[ENDQ_DEPTH-2]);
        eq_valid <= valid_n;
        eq_have <= have_n;
-@@ -708,15 +724,13 @@
-       value_n[0] = value_n[1];
-     end
-     if (end_push) begin
--      if (!(eq_valid[0] && !end_pop)) begin
--        task_n[0] = end_push_task;
--        conn_n[0] = s10_conn;
--        value_n[0] = end_push_addr;
--      end else begin
--        task_n[1] = end_push_task;
--        conn_n[1] = s10_conn;
--        value_n[1] = end_push_addr;
--      end
-+      task_n[end_slot] = end_push_task;
-+      conn_n[end_slot] = s10_conn;
-+    end
-+    if (count_push) begin
-+      task_n[count_slot] = s9_task;
-+      conn_n[count_slot] = s9_conn;
-+      value_n[count_slot] = s9_count;
+       eq_read_sent <= sent_n;
+@@ -719,7 +744,11 @@
+       if (eq_push_at[i]) begin
+         task_n[i] = end_push_task;
+         conn_n[i] = s10_conn;
+-        value_n[i] = end_push_addr;
++      end
++      if (count_push_at[i]) begin
++        task_n[i] = s9_task;
++        conn_n[i] = s9_conn;
++        value_n[i] = s9_count;
+       end
      end
      eq_task <= task_n;
-     eq_conn <= conn_n;
-@@ -728,20 +742,31 @@
+@@ -732,20 +761,31 @@
    logic         entry_ok_valid;
    logic         tag_ok;
    logic         conn_ok;
@@ -307,7 +302,7 @@
    logic [31:0]  host_buffer_low;
  
    assign host_buffer_low = s8_inst_hit ? inst_lo[31:0] : entry_lo[31:0];
-@@ -750,36 +775,72 @@
+@@ -754,36 +794,73 @@
  
    always_comb begin
      update_hit = 1'b0;
@@ -340,7 +335,7 @@
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    s8_pick <= end_pop ? {1'b0, count_match[1]} : count_match;
++    s8_pick <= end_pop ? (count_match >> 1) : count_match;
 +  end
 +
 +  // COUNT
@@ -348,15 +343,16 @@
 +  // the Data-Out that reaches it completes the task. Neither test forms the sum: count plus
 +  // length plus the inverted desired length goes through one carry-save level, and the count
 +  // fits where that total stays below 2^33.
++  // The newest count of the task is the one furthest from the head.
 +  always_comb begin
++    count_before = entry_hi[63:32];
++    for (int i = 0; i < ENDQ_DEPTH; i++) begin
++      if (s8_pick[i]) begin
++        count_before = eq_value[i];
++      end
++    end
 +    if (s8_inst_hit) begin
 +      count_before = inst_hi[63:32];
-+    end else if (s8_pick[1]) begin
-+      count_before = eq_value[1];
-+    end else if (s8_pick[0]) begin
-+      count_before = eq_value[0];
-+    end else begin
-+      count_before = entry_hi[63:32];
 +    end
 +  end
 +  assign desired = s8_inst_hit ? inst_hi[31:0] : entry_hi[31:0];
@@ -386,7 +382,7 @@
        bounds_ok = (s8_end_offset <= {1'b0, entry_hi[31:0]});
      end
    end
-@@ -801,7 +862,7 @@
+@@ -805,7 +882,7 @@
        accept_status_next = ST_STALE_TAG;
      end else if (!conn_ok) begin
        accept_status_next = ST_WRONG_CONN;
@@ -395,7 +391,7 @@
        accept_status_next = ST_OFFSET;
      end else if (!bounds_ok) begin
        accept_status_next = ST_BOUNDS;
-@@ -870,7 +931,7 @@
+@@ -874,7 +951,7 @@
      if (hist_hit) begin
        restore_pick = hist_pick;
      end else if (s9_restore_valid) begin
@@ -404,7 +400,7 @@
      end else begin
        restore_pick = '0;
      end
-@@ -881,13 +942,17 @@
+@@ -885,13 +962,17 @@
  
    assign s9_host = {s9_host_high + {7'd0, s9_host_carry}, s9_host_low};
  
@@ -423,7 +419,7 @@
      end else begin
        load_base = restore_pick;
      end
-@@ -919,9 +984,8 @@
+@@ -923,9 +1004,8 @@
  
    assign install_hits_s10 = inst_fresh && s10_accept && (live.task_index == inst_index);
  
@@ -434,7 +430,7 @@
  
    // The leaving connection goes to the history at cycle 9 of the change word, which is also
    // the cursor write-back, so the write-back fields are the newest history entry.
-@@ -981,7 +1045,7 @@
+@@ -985,7 +1065,7 @@
    end
  
    assign cursor_wb_conn = hist_conn[0];
@@ -443,6 +439,15 @@
  
    // The stream in the aligner is the cursor of the word before. After a change it has just
    // gone to the history. An accepted header never finds a stream, because the header words
+@@ -1813,7 +1893,7 @@
+   // most one queue word and two beats, and the word leaving now counts with c1_valid. Whether
+   // a queue word leaves at this edge is known next cycle, so the queue test is registered
+   // both ways and picked then. The end update queue fills from slot 0, so one empty slot
+-  // leaves room for the ends of the word now leaving and of the ten before it.
++  // leaves room for the counts and ends of the word now leaving and of the ten before it.
+   logic [RB_WINDOW-1:0] left_history;
+   logic [3:0]   left_fwq;
+   logic [3:0]   left_rb;
 --- a/rtl/lemongrass_ddp.sv
 +++ b/rtl/lemongrass_ddp.sv
 @@ -165,7 +165,7 @@

@@ -6,6 +6,6 @@
        "+test=workload",
 -      "+test=checks",
 +      "+test=checks +out_of_order",
-       "+test=short_pdus",
+       "+test=short_pdus +end_burst",
        "+test=interleave",
        "+test=misaligned",
