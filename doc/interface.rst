@@ -68,7 +68,7 @@ TCP receive stream
      - in
      - first and last word of a segment (both high on a one-word segment)
 
-A segment is the payload of one TCP segment, in order, and starts at lane 0. The words of one segment are contiguous on the stream and carry one connection. Segments of different connections interleave only at segment boundaries. Idle cycles may appear anywhere.
+A segment is the payload of one TCP segment, in order, and starts at lane 0. The words of one segment are contiguous on the stream and carry one connection. Segments of different connections interleave only at segment boundaries. Idle cycles may appear anywhere. ``rx_ready`` falls only for the reasons listed in the specification ("Throughput and stalls"). Besides full output buffers, the one that traffic alone can cause is a sustained run of placed Data-Outs shorter than about five words each, whose end updates the task table takes one every five cycles at best.
 
 Task install
 ~~~~~~~~~~~~
@@ -468,6 +468,7 @@ Where requests meet
 
 - Task install against traffic on the same task: installs take effect in the order accepted. A Data-Out's checks use the entry as it stood when its header was complete, including every install accepted and every expected-offset update requested before that cycle. If an install to the task is accepted while the Data-Out's data is still arriving, the Data-Out finishes with the old entry and its expected-offset update is dropped.
 - Expected-offset update against a lookup of the same task: the lookup sees the update (bypass), whatever the order of the two in the memory.
+- Ring read of a task entry against an expected-offset update of the same task: the read returns a value that stood in the entry, and the update is made as without it.
 - Ring access against traffic on one connection: a ring write to a context entry of a connection that carries traffic has a free order with that traffic, and either value may stand. Firmware changes a connection's contexts only while it is closed or idle for at least 64 cycles. Ring reads of any memory are always safe and return a value that stood in the memory at some cycle during the access.
 - Context write-back against a read of the same connection: the read always returns the latest state of the connection (bypass), so the order in the memory is free.
 - Completions against B responses: a task's completion record follows the B responses of all its bursts. Write error records leave in B order.

@@ -191,19 +191,55 @@ Memories
      - ring
    * - ``u_task_lo``, ``u_task_hi``
      - 1P 512x64 each
-     - one lookup read per Data-Out header, one write per placed Data-Out end
+     - one lookup read per Data-Out header, one read and one write per placed Data-Out end
      - installs, initialization, ring
    * - ``u_rot0`` to ``u_rot3``
      - 2P 512x32 each
      - port A writes beats, port B reads them and writes a partial beat flushed by a pause
      -
 
-With a change of connection at most every four cycles, each single-port memory has at least four slots per boundary and needs at most four. Ring accesses take free slots only and never stall traffic. Installs take the task table's free slots, and ``ti_ready`` falls while an install waits, and for one cycle after every cycle in which it was high, because ``ti_valid`` is registered before it is used. The four two-port macros form one 128-bit FIFO of 512 words (8 KB). The SRAM wrappers tie the BIST pins off and ``A_DLY``/``B_DLY`` to 1.
+With a change of connection at most every four cycles, each single-port memory has at least four slots per boundary and needs at most four. The task table is the exception, since its accesses follow Data-Outs rather than boundaries, and its end updates wait in a queue (see "End update queue"). Ring accesses take free slots only and never stall traffic. Installs take the task table's free slots, and ``ti_ready`` falls while an install waits, and for one cycle after every cycle in which it was high, because ``ti_valid`` is registered before it is used. The four two-port macros form one 128-bit FIFO of 512 words (8 KB). The SRAM wrappers tie the BIST pins off and ``A_DLY``/``B_DLY`` to 1.
 
 Task table
 ~~~~~~~~~~
 
-The task index is TTT bits 8:0 and the tag is TTT bits 24:9. A TTT with any of bits 31:25 set (0xFFFFFFFF among them) never matches. The lookup read is issued in cycle 6 of the word that completes the header (the digest word, or the last header byte with header digests off), from the captured TTT. The entry is registered in cycle 7 and checked in cycle 8 against the TTT, the connection, the Buffer Offset and the bounds, with the header digest result. Expected-offset updates wait in a register until the port is free, and a lookup of the same index takes the pending value. Of an install and a lookup in one cycle, the install is applied first.
+The task index is TTT bits 8:0 and the tag is TTT bits 24:9. A TTT with any of bits 31:25 set (0xFFFFFFFF among them) never matches. The lookup read is issued in cycle 6 of the word that completes the header (the digest word, or the last header byte with header digests off), from the captured TTT. The entry is registered in cycle 7 and checked in cycle 8 against the TTT, the connection, the Buffer Offset and the bounds, with the header digest result. Expected-offset updates wait in the end update queue until the port is free, and a lookup of the same index takes the pending value. Of an install and a lookup in one cycle, the install is applied first.
+
+The port serves one access a cycle, in this order of priority:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - when
+     - per placed Data-Out
+   * - initialization write
+     - the 512 cycles after reset
+     -
+   * - lookup read
+     - cycle 6 of the word that completes a Data-Out header, a fixed slot
+     - one
+   * - end update read
+     - the queue's head has not read its entry yet, and no lookup read of the same task has served it
+     - one at most
+   * - end update write
+     - the queue's head has its entry
+     - one
+   * - install
+     - free slot
+     -
+   * - ring access
+     - free slot
+     -
+
+End update queue
+~~~~~~~~~~~~~~~~
+
+A placed Data-Out that ends with a good data digest, or with data digests off, pushes its task index and end address into the end update queue in cycle 10, because only the cursor has crossed the segment boundaries. The queue is a shift register of ``ENDQ_DEPTH`` = 8 entries, and a push takes the first entry free after the head has left. The head reads its task entry, subtracts the buffer address from the end address to get the new expected offset, and compares the end address with the buffer address plus the desired length to find whether the task completes. It then writes the expected offset, clears the valid bit where the task completes, and leaves one cycle after the write. A completing head also waits for room in the completion queue and for the task's beats to leave the aligner. A lookup read of a task serves every entry of that task that has not read yet. A ring read does not, because it enables one half of the entry only and the other half shows stale data.
+
+The head thus takes at least five cycles: the read, two cycles to the entry registers, the write and the cycle after it. Lookups go first, so the queue drains one end every five cycles at best.
+
+Admission holds input while the third entry of the queue is valid. The test is registered, so it governs the word that leaves the port register one cycle later, whose end is pushed nine cycles after that. The queue that the test reads therefore lacks the ends of 11 words: the word it admits and the ten that left before it. The ends of one connection lie at least 48 bytes, and so three words, apart, and a connection keeps the port for at least four cycles. Four consecutive words therefore hold at most two ends, and 11 words hold at most ``ENDS_IN_FLIGHT`` = 6 (for example words 3, 4, 7, 8, 11 and 12 of runs of four words). Input is admitted with at most two entries waiting, so the six fit in the eight entries and a push never meets a full queue. The two entries beyond the six keep the bench run ``+test=workload`` free of stalls. The completion queue needs no place in the test, because a completing head waits for it.
 
 Routing decisions
 -----------------
@@ -233,11 +269,12 @@ Digests are CRC32C (polynomial 0x1EDC6F41, reflected, initial value 0xFFFFFFFF, 
 Throughput and stalls
 ---------------------
 
-The engine takes one word per cycle for any mix of markers, padding and digests in segments of 64 bytes or more, and for one-word segments of one connection back to back. A 9,000-byte segment enters in 563 cycles. ``rx_ready`` falls only for these reasons:
+The engine takes one word per cycle for any mix of markers, padding and digests in segments of 64 bytes or more, unless placed Data-Outs of under about five words follow each other (last reason below), and for one-word segments of one connection back to back. A 9,000-byte segment enters in 563 cycles. ``rx_ready`` falls only for these reasons:
 
 - reset, and the 512 cycles of initialization after it,
 - a change of connection less than four cycles after the previous one (segments under 64 bytes of changing connections),
-- fewer free words in the rotation buffer or the queue FIFO, or fewer free burst-list entries, than words that can be in flight, because AXI or the firmware queue holds back, or because of the alignment limit above, which fills the burst list.
+- fewer free words in the rotation buffer or the queue FIFO, or fewer free burst-list entries, than words that can be in flight, because AXI or the firmware queue holds back, or because of the alignment limit above, which fills the burst list,
+- three or more waiting end updates (see "End update queue"). The queue drains one end every five cycles at best, so only placed Data-Outs of fewer than about five words each in a sustained run fill it. The bench run ``+test=short_pdus +end_burst`` sends 191 Data-Outs of 4 to 16 data bytes back to back on four connections and stalls 221 cycles in 846 words there. In the same run, ``tb/endq_monitor.sv`` (``scripts/endq_probe.sh``) saw at most four entries in use and at most five ends pushed within 11 cycles.
 
 The queue FIFO holds 12 words in flops, its head being the output register. Admission counts the words that left the port register in the last ten cycles and reserves one zero-byte closing word, so a word in flight always finds room.
 
@@ -282,7 +319,7 @@ A Data-Out that passes every check is placed at its Buffer Offset, in any order 
 
 The base updates the expected offset when a placed Data-Out ends. At that point only the cursor has crossed the segment boundaries, and the cursor holds the end address, so neither the length nor the start is known there. The saved cursor in ``u_hdr`` has 15 free bits, and the length needs 24. The count is therefore advanced at the header:
 
-- A placed Data-Out whose count plus length stays below the desired length adds its length when its header is accepted. The new count (``s9_count``) enters the end update queue in cycle 9 and is written in the next free slot of the task table's port.
+- A placed Data-Out whose count plus length stays below the desired length adds its length when its header is accepted. The new count (``s9_count``) enters the end update queue in cycle 9 and is written in the next free slot of the task table's port. It needs no read. A count and an end of another connection can enter in one cycle, and the end then takes the first free entry. Each Data-Out pushes once, at its header or at its end, and the words that push lie three words apart in one connection, so admission's bound of six pushes in flight holds as in the base. The bench run ``+test=short_pdus +end_burst`` on revision B sources stalls 25 cycles in 846 words, since only completing Data-Outs read.
 - The Data-Out whose count plus length equals the desired length completes the task. It adds nothing at the header. Its cursor carries a ``completes`` bit (bit 49 of the saved cursor), and when it ends with a good data digest, or with data digests off, its end update reads the entry, writes the desired length into the count, clears the valid bit and queues the completion record behind the task's B responses, as in the base.
 - A lookup of the same task takes a count that still waits in the queue. The queue entry is picked in cycle 7 (``s8_pick``), which is safe because a connection's headers lie at least three words apart, so the count of the previous header has entered the queue before the next lookup's cycle 7 and stays there until after the write that the lookup read missed.
 

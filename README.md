@@ -13,7 +13,7 @@ The design is **not signed off**. Two runs stand behind the figures:
 - Run r13 is the whole flow and the whole sign-off. `make signoff` rebuilt everything from a clean checkout of 72eeb8d to the GDS and the hand-off views, ran the project's own checks and then `signoff run` in full with `--record` (runs/r13_clean_checkout_signoff.rst; its figures are in runs/signoff.csv). 23 of the 29 groups that apply passed, DRC, LVS and IR drop among them, and every project check passed. Its misses were setup (-0.841 ns), hold (-0.057 ns), slew and capacitance, clock-pin slew and the rtl check. With the pending list of that run (ed2eb0d), its failing groups read OPEN.
 - Run r15 is the best layout so far (runs/r15_wide_channels_eco.rst). It adds the synthesis that keeps array element names, wider SRAM channels, hold repair after extraction only, and the eco stage that repairs on extracted parasitics. Sign-off ran on it group by group, without DRC and LVS. Setup and hold meet in both modes at every corner (+0.050 ns setup at slow, +0.004 ns hold at fast), and slew, capacitance, clock-pin slew and the rtl check pass. The one miss is a clock root buffer that drives 32 loads against the fanout limit of 8, which is the only row in `signoff/pending`.
 
-RTL freeze is declared at **bb38e30**. Since then the RTL changed once, at dfaee55, for the two faults that the bench run `+test=digests` found (a marker whose second copy starts a word gave no pointer, and `PDU_COUNT` counted starts in words discarded after a header digest error). Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze is declared at **bb38e30**. Since then the RTL changed at dfaee55, for the two faults that the bench run `+test=digests` found (a marker whose second copy starts a word gave no pointer, and `PDU_COUNT` counted starts in words discarded after a header digest error), and in the placer's end update queue, for the two faults that the bench run `+test=short_pdus +end_burst` found (pushes into a full queue of two entries, and a ring read of a task that stood in for an end update's read). The queue now has eight entries and admission of its own (doc/specification.rst, "End update queue"). No synthesis or layout has run on that RTL yet. Later RTL changes need a reason from a report, a review or a failing test.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
