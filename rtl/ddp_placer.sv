@@ -565,10 +565,11 @@ module ddp_placer
   // END UPDATE QUEUE
   // A placed Data-Out that ended with a good data digest reads its task entry again, because
   // only the cursor survives a segment boundary. The value field holds the low end address
-  // until the read, then the new expected offset. A lookup read of the same task serves too.
-  // An entry leaves one cycle after its write, because a lookup read issued in the cycle
-  // before the write is checked in the cycle after it and takes the value from the queue.
-  // Admission keeps room for every end in flight, so a push always finds a free slot.
+  // until the head's read, then the new expected offset. A lookup read of the head's task
+  // serves the head too. An entry leaves one cycle after its write, because a lookup read
+  // issued in the cycle before the write is checked in the cycle after it and takes the value
+  // from the queue. Admission keeps room for every end in flight, so a push always finds a
+  // free slot.
   logic [ENDQ_DEPTH-1:0] eq_valid;
   logic [8:0]   eq_task [ENDQ_DEPTH];
   logic [5:0]   eq_conn [ENDQ_DEPTH];
@@ -587,30 +588,29 @@ module ddp_placer
   logic         end_pop;
   logic [ENDQ_DEPTH-1:0] snoop_match;
   logic [ENDQ_DEPTH-1:0] snoop_hit;
-  logic [31:0]  snoop_expected [ENDQ_DEPTH];
   logic [ENDQ_DEPTH-1:0] snoop_entry_ok;
-  logic [ENDQ_DEPTH-1:0] snoop_complete;
+  logic         head_served;
+  logic [31:0]  head_expected;
+  logic         head_complete;
   logic         completion_push;
   logic         completion_room;
   logic         end_drained;
 
+  // A ring read is left out, because it enables one half only and the other shows stale data.
   always_comb begin
     for (int i = 0; i < ENDQ_DEPTH; i++) begin
       snoop_match[i] = eq_valid[i] && !eq_have[i] && entry_valid && (entry_index == eq_task[i]);
+      snoop_hit[i] = snoop_match[i] && !entry_ring;
+      snoop_entry_ok[i] = entry_lo[62] && (entry_lo[61:56] == eq_conn[i]);
     end
   end
 
-  // Every waiting entry of the task takes the read, so the newest one is ready for the checks.
-  // A ring read is left out, because it enables one half only and the other shows stale data.
+  // Only the head takes a read. The entries behind it keep their end address, which a lookup
+  // of the same task compares against its own buffer address in cycle 8.
   // Completion is found by comparing end addresses, which keeps the subtraction off the checks.
-  always_comb begin
-    for (int i = 0; i < ENDQ_DEPTH; i++) begin
-      snoop_hit[i] = snoop_match[i] && !entry_ring;
-      snoop_expected[i] = eq_value[i] - entry_lo[31:0];
-      snoop_entry_ok[i] = entry_lo[62] && (entry_lo[61:56] == eq_conn[i]);
-      snoop_complete[i] = snoop_entry_ok[i] && sum_equals(entry_lo[31:0], entry_hi[31:0], eq_value[i]);
-    end
-  end
+  assign head_served = snoop_hit[0];
+  assign head_expected = eq_value[0] - entry_lo[31:0];
+  assign head_complete = snoop_entry_ok[0] && sum_equals(entry_lo[31:0], entry_hi[31:0], eq_value[0]);
 
   assign end_read_request = eq_valid[0] && !eq_have[0] && !eq_read_sent[0];
   assign end_read_index = eq_task[0];
@@ -652,12 +652,12 @@ module ddp_placer
       written_n = eq_written;
       no_write_n = eq_no_write;
       complete_n = eq_complete;
+      if (head_served) begin
+        have_n[0] = 1'b1;
+        complete_n[0] = head_complete;
+        no_write_n[0] = no_write_n[0] || !snoop_entry_ok[0];
+      end
       for (int i = 0; i < ENDQ_DEPTH; i++) begin
-        if (snoop_hit[i]) begin
-          have_n[i] = 1'b1;
-          complete_n[i] = snoop_complete[i];
-          no_write_n[i] = no_write_n[i] || !snoop_entry_ok[i];
-        end
         if (inst_fresh && eq_valid[i] && (eq_task[i] == inst_index)) begin
           no_write_n[i] = 1'b1;
         end
@@ -696,35 +696,40 @@ module ddp_placer
     end
   end
 
-  always_ff @(posedge clk) begin
-    logic [8:0]  task_n [ENDQ_DEPTH];
-    logic [5:0]  conn_n [ENDQ_DEPTH];
-    logic [31:0] value_n [ENDQ_DEPTH];
-    for (int i = 0; i < ENDQ_DEPTH; i++) begin
-      task_n[i] = eq_task[i];
-      conn_n[i] = eq_conn[i];
-      value_n[i] = eq_value[i];
-      if (snoop_hit[i]) begin
-        value_n[i] = snoop_expected[i];
+  // Every slot takes the one behind it at a pop. Slot 0 also loads when the head is served.
+  for (genvar e = 0; e < ENDQ_DEPTH; e++) begin : g_endq
+    logic         slot_load;
+    logic         slot_clk;
+    logic [8:0]   task_q;
+    logic [5:0]   conn_q;
+    logic [31:0]  value_q;
+
+    assign slot_load = eq_push_at[e] || (end_pop && (e < ENDQ_DEPTH - 1)) || ((e == 0) && head_served);
+
+    ddp_clock_gate u_slot_gate (
+      .clk     (clk),
+      .en      (slot_load),
+      .test_en (test_mode),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (eq_push_at[e]) begin
+        task_q <= end_push_task;
+        conn_q <= s10_conn;
+        value_q <= end_push_addr;
+      end else if (end_pop || (e != 0)) begin
+        task_q <= eq_task[(e + 1) % ENDQ_DEPTH];
+        conn_q <= eq_conn[(e + 1) % ENDQ_DEPTH];
+        value_q <= eq_value[(e + 1) % ENDQ_DEPTH];
+      end else begin
+        value_q <= head_expected;
       end
     end
-    if (end_pop) begin
-      for (int i = 0; i < ENDQ_DEPTH - 1; i++) begin
-        task_n[i] = task_n[i + 1];
-        conn_n[i] = conn_n[i + 1];
-        value_n[i] = value_n[i + 1];
-      end
-    end
-    for (int i = 0; i < ENDQ_DEPTH; i++) begin
-      if (eq_push_at[i]) begin
-        task_n[i] = end_push_task;
-        conn_n[i] = s10_conn;
-        value_n[i] = end_push_addr;
-      end
-    end
-    eq_task <= task_n;
-    eq_conn <= conn_n;
-    eq_value <= value_n;
+
+    assign eq_task[e] = task_q;
+    assign eq_conn[e] = conn_q;
+    assign eq_value[e] = value_q;
   end
 
   // TASK CHECKS, CYCLE 8
@@ -752,24 +757,41 @@ module ddp_placer
   assign host_buffer_high = s8_inst_hit ? inst_lo[39:32] : entry_lo[39:32];
   assign host_low = {1'b0, host_buffer_low} + {1'b0, s8_offset};
 
+  // The newest entry of the task that counts is picked first, and then compared once: as an
+  // expected offset where the head has read, else as an end address against this read.
+  logic         update_read;
+  logic [31:0]  update_value;
+  logic         update_held_complete;
+
+  // An entry of the checked task that waits matches this read exactly where the read is of
+  // the checked task, so one index compare stands in for the compare of every entry.
+  logic         lookup_read;
+
+  assign lookup_read = entry_valid && !entry_ring && (entry_index == check_index);
+
   always_comb begin
     update_hit = 1'b0;
-    update_offset_ok = 1'b0;
-    update_complete = 1'b0;
+    update_read = 1'b0;
+    update_value = eq_value[0];
+    update_held_complete = 1'b0;
     for (int i = 0; i < ENDQ_DEPTH; i++) begin
       if (eq_valid[i] && (eq_task[i] == check_index) && !eq_no_write[i]) begin
         if (eq_have[i]) begin
           update_hit = 1'b1;
-          update_offset_ok = (s8_offset == eq_value[i]);
-          update_complete = eq_complete[i];
-        end else if (snoop_hit[i] && snoop_entry_ok[i]) begin
+          update_read = 1'b1;
+          update_value = eq_value[i];
+          update_held_complete = eq_complete[i];
+        end else if (lookup_read && snoop_entry_ok[i]) begin
           update_hit = 1'b1;
-          update_offset_ok = sum_equals(entry_lo[31:0], s8_offset, eq_value[i]);
-          update_complete = snoop_complete[i];
+          update_read = 1'b0;
+          update_value = eq_value[i];
         end
       end
     end
   end
+
+  assign update_offset_ok = update_read ? (s8_offset == update_value) : sum_equals(entry_lo[31:0], s8_offset, update_value);
+  assign update_complete = update_read ? update_held_complete : sum_equals(entry_lo[31:0], entry_hi[31:0], update_value);
 
   // The entry and the install bypass are checked side by side and the results selected.
   always_comb begin
