@@ -147,26 +147,27 @@
      s9_dropped <= s8_dropped || install_hits_s8;
      s9_restore_valid <= s8_restore_valid;
  
-@@ -563,12 +572,13 @@
+@@ -563,13 +572,14 @@
    end
  
    // END UPDATE QUEUE
 -  // A placed Data-Out that ended with a good data digest reads its task entry again, because
 -  // only the cursor survives a segment boundary. The value field holds the low end address
--  // until the read, then the new expected offset. A lookup read of the same task serves too.
--  // An entry leaves one cycle after its write, because a lookup read issued in the cycle
+-  // until the head's read, then the new expected offset. A lookup read of the head's task
 +  // An accepted Data-Out that leaves its task short of the desired length writes the new count
 +  // at once, so its entry comes with its value. The Data-Out that reaches the desired length
 +  // waits for its end with a good data digest, then reads its task entry again for the length,
-+  // because only the cursor survives a segment boundary. A lookup read of the same task serves
-+  // too. An entry leaves one cycle after its write, because a lookup read issued in the cycle
-   // before the write is checked in the cycle after it and takes the value from the queue.
--  // Admission keeps room for every end in flight, so a push always finds a free slot.
-+  // Admission keeps room for every count and end in flight, so a push always finds a free slot.
++  // because only the cursor survives a segment boundary. A lookup read of the head's task
+   // serves the head too. An entry leaves one cycle after its write, because a lookup read
+   // issued in the cycle before the write is checked in the cycle after it and takes the value
+-  // from the queue. Admission keeps room for every end in flight, so a push always finds a
+-  // free slot.
++  // from the queue. Admission keeps room for every count and end in flight, so a push always
++  // finds a free slot.
    logic [ENDQ_DEPTH-1:0] eq_valid;
    logic [8:0]   eq_task [ENDQ_DEPTH];
    logic [5:0]   eq_conn [ENDQ_DEPTH];
-@@ -583,13 +593,16 @@
+@@ -584,14 +594,16 @@
  
    logic         end_push;
    logic [8:0]   end_push_task;
@@ -179,33 +180,29 @@
 +  logic [ENDQ_DEPTH-1:0] count_push_at;
    logic [ENDQ_DEPTH-1:0] snoop_match;
    logic [ENDQ_DEPTH-1:0] snoop_hit;
-   logic [31:0]  snoop_expected [ENDQ_DEPTH];
    logic [ENDQ_DEPTH-1:0] snoop_entry_ok;
--  logic [ENDQ_DEPTH-1:0] snoop_complete;
+   logic         head_served;
+-  logic [31:0]  head_expected;
+-  logic         head_complete;
    logic         completion_push;
    logic         completion_room;
    logic         end_drained;
-@@ -600,15 +613,14 @@
+@@ -605,12 +617,9 @@
      end
    end
  
--  // Every waiting entry of the task takes the read, so the newest one is ready for the checks.
--  // A ring read is left out, because it enables one half only and the other shows stale data.
+-  // Only the head takes a read. The entries behind it keep their end address, which a lookup
+-  // of the same task compares against its own buffer address in cycle 8.
 -  // Completion is found by comparing end addresses, which keeps the subtraction off the checks.
-+  // Only the Data-Out that completes its task reads, so a read that finds the task completes it,
-+  // unless the task was installed again before the read. A ring read is left out, because it
-+  // enables one half only and the other shows stale data.
-   always_comb begin
-     for (int i = 0; i < ENDQ_DEPTH; i++) begin
-       snoop_hit[i] = snoop_match[i] && !entry_ring;
--      snoop_expected[i] = eq_value[i] - entry_lo[31:0];
-+      snoop_expected[i] = entry_hi[31:0];
-       snoop_entry_ok[i] = entry_lo[62] && (entry_lo[61:56] == eq_conn[i]);
--      snoop_complete[i] = snoop_entry_ok[i] && sum_equals(entry_lo[31:0], entry_hi[31:0], eq_value[i]);
-     end
-   end
++  // Only the Data-Out that completes its task reads, and only at the head, so a read that
++  // finds the task completes it, unless the task was installed again before the read.
+   assign head_served = snoop_hit[0];
+-  assign head_expected = eq_value[0] - entry_lo[31:0];
+-  assign head_complete = snoop_entry_ok[0] && sum_equals(entry_lo[31:0], entry_hi[31:0], eq_value[0]);
  
-@@ -622,12 +634,16 @@
+   assign end_read_request = eq_valid[0] && !eq_have[0] && !eq_read_sent[0];
+   assign end_read_index = eq_task[0];
+@@ -622,12 +631,16 @@
    assign completion_push = eq_valid[0] && eq_have[0] && eq_complete[0] && (eq_no_write[0] || eq_written[0]) && completion_room && end_drained;
    assign end_pop = eq_valid[0] && eq_have[0] && (eq_no_write[0] || eq_written[0]) && (!eq_complete[0] || completion_push);
  
@@ -224,16 +221,16 @@
      end
    end
  
-@@ -655,7 +671,7 @@
+@@ -654,7 +667,7 @@
+       complete_n = eq_complete;
+       if (head_served) begin
+         have_n[0] = 1'b1;
+-        complete_n[0] = head_complete;
++        complete_n[0] = snoop_entry_ok[0] && !eq_no_write[0];
+         no_write_n[0] = no_write_n[0] || !snoop_entry_ok[0];
+       end
        for (int i = 0; i < ENDQ_DEPTH; i++) begin
-         if (snoop_hit[i]) begin
-           have_n[i] = 1'b1;
--          complete_n[i] = snoop_complete[i];
-+          complete_n[i] = snoop_entry_ok[i] && !eq_no_write[i];
-           no_write_n[i] = no_write_n[i] || !snoop_entry_ok[i];
-         end
-         if (inst_fresh && eq_valid[i] && (eq_task[i] == inst_index)) begin
-@@ -685,8 +701,17 @@
+@@ -685,8 +698,17 @@
            no_write_n[i] = inst_fresh && (inst_index == end_push_task);
            complete_n[i] = 1'b0;
          end
@@ -252,20 +249,35 @@
        eq_valid <= valid_n;
        eq_have <= have_n;
        eq_read_sent <= sent_n;
-@@ -719,7 +744,11 @@
-       if (eq_push_at[i]) begin
-         task_n[i] = end_push_task;
-         conn_n[i] = s10_conn;
--        value_n[i] = end_push_addr;
-+      end
-+      if (count_push_at[i]) begin
-+        task_n[i] = s9_task;
-+        conn_n[i] = s9_conn;
-+        value_n[i] = s9_count;
+@@ -704,7 +726,7 @@
+     logic [5:0]   conn_q;
+     logic [31:0]  value_q;
+ 
+-    assign slot_load = eq_push_at[e] || (end_pop && (e < ENDQ_DEPTH - 1)) || ((e == 0) && head_served);
++    assign slot_load = eq_push_at[e] || count_push_at[e] || (end_pop && (e < ENDQ_DEPTH - 1)) || ((e == 0) && head_served);
+ 
+     ddp_clock_gate u_slot_gate (
+       .clk     (clk),
+@@ -717,13 +739,16 @@
+       if (eq_push_at[e]) begin
+         task_q <= end_push_task;
+         conn_q <= s10_conn;
+-        value_q <= end_push_addr;
++      end else if (count_push_at[e]) begin
++        task_q <= s9_task;
++        conn_q <= s9_conn;
++        value_q <= s9_count;
+       end else if (end_pop || (e != 0)) begin
+         task_q <= eq_task[(e + 1) % ENDQ_DEPTH];
+         conn_q <= eq_conn[(e + 1) % ENDQ_DEPTH];
+         value_q <= eq_value[(e + 1) % ENDQ_DEPTH];
+       end else begin
+-        value_q <= head_expected;
++        value_q <= entry_hi[31:0];
        end
      end
-     eq_task <= task_n;
-@@ -732,20 +761,31 @@
+ 
+@@ -737,32 +762,37 @@
    logic         entry_ok_valid;
    logic         tag_ok;
    logic         conn_ok;
@@ -302,28 +314,46 @@
    logic [31:0]  host_buffer_low;
  
    assign host_buffer_low = s8_inst_hit ? inst_lo[31:0] : entry_lo[31:0];
-@@ -754,36 +794,73 @@
+   assign host_buffer_high = s8_inst_hit ? inst_lo[39:32] : entry_lo[39:32];
+   assign host_low = {1'b0, host_buffer_low} + {1'b0, s8_offset};
+ 
+-  // The newest entry of the task that counts is picked first, and then compared once: as an
+-  // expected offset where the head has read, else as an end address against this read.
+-  logic         update_read;
+-  logic [31:0]  update_value;
+-  logic         update_held_complete;
+-
+   // An entry of the checked task that waits matches this read exactly where the read is of
+   // the checked task, so one index compare stands in for the compare of every entry.
+   logic         lookup_read;
+@@ -771,27 +801,61 @@
  
    always_comb begin
      update_hit = 1'b0;
--    update_offset_ok = 1'b0;
-     update_complete = 1'b0;
+-    update_read = 1'b0;
+-    update_value = eq_value[0];
+-    update_held_complete = 1'b0;
++    update_complete = 1'b0;
      for (int i = 0; i < ENDQ_DEPTH; i++) begin
        if (eq_valid[i] && (eq_task[i] == check_index) && !eq_no_write[i]) begin
          if (eq_have[i]) begin
            update_hit = 1'b1;
--          update_offset_ok = (s8_offset == eq_value[i]);
-           update_complete = eq_complete[i];
-         end else if (snoop_hit[i] && snoop_entry_ok[i]) begin
+-          update_read = 1'b1;
+-          update_value = eq_value[i];
+-          update_held_complete = eq_complete[i];
++          update_complete = eq_complete[i];
+         end else if (lookup_read && snoop_entry_ok[i]) begin
            update_hit = 1'b1;
--          update_offset_ok = sum_equals(entry_lo[31:0], s8_offset, eq_value[i]);
--          update_complete = snoop_complete[i];
+-          update_read = 1'b0;
+-          update_value = eq_value[i];
 +          update_complete = 1'b1;
          end
        end
      end
    end
  
+-  assign update_offset_ok = update_read ? (s8_offset == update_value) : sum_equals(entry_lo[31:0], s8_offset, update_value);
+-  assign update_complete = update_read ? update_held_complete : sum_equals(entry_lo[31:0], entry_hi[31:0], update_value);
 +  // A count that waits in the queue stands for the stored one. It is picked in cycle 7, so the
 +  // select is a register when the entry arrives. The count of the task's last header entered
 +  // the queue by then, because a connection's headers lie at least three words apart, and it
@@ -365,10 +395,10 @@
 +  assign count_ok = (fit_total[34:33] == 2'b00);
 +  assign completes = sum_equals(count_before, {8'd0, s8_length}, desired);
 +
-+
+ 
    // The entry and the install bypass are checked side by side and the results selected.
    always_comb begin
-     if (s8_inst_hit) begin
+@@ -799,13 +863,11 @@
        entry_ok_valid = inst_lo[62];
        tag_ok = (inst_lo[55:40] == s8_ttt[24:9]);
        conn_ok = (inst_lo[61:56] == s8_conn);
@@ -382,7 +412,7 @@
        bounds_ok = (s8_end_offset <= {1'b0, entry_hi[31:0]});
      end
    end
-@@ -805,7 +882,7 @@
+@@ -827,7 +889,7 @@
        accept_status_next = ST_STALE_TAG;
      end else if (!conn_ok) begin
        accept_status_next = ST_WRONG_CONN;
@@ -391,7 +421,7 @@
        accept_status_next = ST_OFFSET;
      end else if (!bounds_ok) begin
        accept_status_next = ST_BOUNDS;
-@@ -874,7 +951,7 @@
+@@ -896,7 +958,7 @@
      if (hist_hit) begin
        restore_pick = hist_pick;
      end else if (s9_restore_valid) begin
@@ -400,7 +430,7 @@
      end else begin
        restore_pick = '0;
      end
-@@ -885,13 +962,17 @@
+@@ -907,13 +969,17 @@
  
    assign s9_host = {s9_host_high + {7'd0, s9_host_carry}, s9_host_low};
  
@@ -419,7 +449,7 @@
      end else begin
        load_base = restore_pick;
      end
-@@ -923,9 +1004,8 @@
+@@ -945,9 +1011,8 @@
  
    assign install_hits_s10 = inst_fresh && s10_accept && (live.task_index == inst_index);
  
@@ -430,7 +460,7 @@
  
    // The leaving connection goes to the history at cycle 9 of the change word, which is also
    // the cursor write-back, so the write-back fields are the newest history entry.
-@@ -985,7 +1065,7 @@
+@@ -1007,7 +1072,7 @@
    end
  
    assign cursor_wb_conn = hist_conn[0];
@@ -439,7 +469,7 @@
  
    // The stream in the aligner is the cursor of the word before. After a change it has just
    // gone to the history. An accepted header never finds a stream, because the header words
-@@ -1813,7 +1893,7 @@
+@@ -1835,7 +1900,7 @@
    // most one queue word and two beats, and the word leaving now counts with c1_valid. Whether
    // a queue word leaves at this edge is known next cycle, so the queue test is registered
    // both ways and picked then. The end update queue fills from slot 0, so one empty slot
