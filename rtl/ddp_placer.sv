@@ -686,6 +686,11 @@ module ddp_placer
           complete_n[i] = 1'b0;
         end
       end
+      // Only the head reads and writes, so the entries behind it keep these flags clear.
+      have_n[ENDQ_DEPTH-1:1] = '0;
+      sent_n[ENDQ_DEPTH-1:1] = '0;
+      written_n[ENDQ_DEPTH-1:1] = '0;
+      complete_n[ENDQ_DEPTH-1:1] = '0;
       assert (!end_push || !eq_kept[ENDQ_DEPTH-1]);
       eq_valid <= valid_n;
       eq_have <= have_n;
