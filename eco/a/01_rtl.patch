@@ -230,7 +230,7 @@
          no_write_n[0] = no_write_n[0] || !snoop_entry_ok[0];
        end
        for (int i = 0; i < ENDQ_DEPTH; i++) begin
-@@ -685,8 +698,17 @@
+@@ -685,13 +698,20 @@
            no_write_n[i] = inst_fresh && (inst_index == end_push_task);
            complete_n[i] = 1'b0;
          end
@@ -243,13 +243,18 @@
 +          complete_n[i] = 1'b0;
 +        end
        end
+       // Only the head reads and writes, so the entries behind it keep these flags clear.
+-      have_n[ENDQ_DEPTH-1:1] = '0;
+       sent_n[ENDQ_DEPTH-1:1] = '0;
+       written_n[ENDQ_DEPTH-1:1] = '0;
+-      complete_n[ENDQ_DEPTH-1:1] = '0;
 -      assert (!end_push || !eq_kept[ENDQ_DEPTH-1]);
 +      assert (!(end_push || count_push) || !eq_kept[ENDQ_DEPTH-1]);
 +      assert (!(end_push && count_push) || !eq_kept[ENDQ_DEPTH-2]);
        eq_valid <= valid_n;
        eq_have <= have_n;
        eq_read_sent <= sent_n;
-@@ -704,7 +726,7 @@
+@@ -709,7 +729,7 @@
      logic [5:0]   conn_q;
      logic [31:0]  value_q;
  
@@ -258,7 +263,7 @@
  
      ddp_clock_gate u_slot_gate (
        .clk     (clk),
-@@ -717,13 +739,16 @@
+@@ -722,13 +742,16 @@
        if (eq_push_at[e]) begin
          task_q <= end_push_task;
          conn_q <= s10_conn;
@@ -277,7 +282,7 @@
        end
      end
  
-@@ -737,32 +762,37 @@
+@@ -742,32 +765,37 @@
    logic         entry_ok_valid;
    logic         tag_ok;
    logic         conn_ok;
@@ -326,7 +331,7 @@
    // An entry of the checked task that waits matches this read exactly where the read is of
    // the checked task, so one index compare stands in for the compare of every entry.
    logic         lookup_read;
-@@ -771,27 +801,61 @@
+@@ -776,27 +804,61 @@
  
    always_comb begin
      update_hit = 1'b0;
@@ -398,7 +403,7 @@
  
    // The entry and the install bypass are checked side by side and the results selected.
    always_comb begin
-@@ -799,13 +863,11 @@
+@@ -804,13 +866,11 @@
        entry_ok_valid = inst_lo[62];
        tag_ok = (inst_lo[55:40] == s8_ttt[24:9]);
        conn_ok = (inst_lo[61:56] == s8_conn);
@@ -412,7 +417,7 @@
        bounds_ok = (s8_end_offset <= {1'b0, entry_hi[31:0]});
      end
    end
-@@ -827,7 +889,7 @@
+@@ -832,7 +892,7 @@
        accept_status_next = ST_STALE_TAG;
      end else if (!conn_ok) begin
        accept_status_next = ST_WRONG_CONN;
@@ -421,7 +426,7 @@
        accept_status_next = ST_OFFSET;
      end else if (!bounds_ok) begin
        accept_status_next = ST_BOUNDS;
-@@ -896,7 +958,7 @@
+@@ -901,7 +961,7 @@
      if (hist_hit) begin
        restore_pick = hist_pick;
      end else if (s9_restore_valid) begin
@@ -430,7 +435,7 @@
      end else begin
        restore_pick = '0;
      end
-@@ -907,13 +969,17 @@
+@@ -912,13 +972,17 @@
  
    assign s9_host = {s9_host_high + {7'd0, s9_host_carry}, s9_host_low};
  
@@ -449,7 +454,7 @@
      end else begin
        load_base = restore_pick;
      end
-@@ -945,9 +1011,8 @@
+@@ -950,9 +1014,8 @@
  
    assign install_hits_s10 = inst_fresh && s10_accept && (live.task_index == inst_index);
  
@@ -460,7 +465,7 @@
  
    // The leaving connection goes to the history at cycle 9 of the change word, which is also
    // the cursor write-back, so the write-back fields are the newest history entry.
-@@ -1007,7 +1072,7 @@
+@@ -1012,7 +1075,7 @@
    end
  
    assign cursor_wb_conn = hist_conn[0];
@@ -469,7 +474,7 @@
  
    // The stream in the aligner is the cursor of the word before. After a change it has just
    // gone to the history. An accepted header never finds a stream, because the header words
-@@ -1835,7 +1900,7 @@
+@@ -1840,7 +1903,7 @@
    // most one queue word and two beats, and the word leaving now counts with c1_valid. Whether
    // a queue word leaves at this edge is known next cycle, so the queue test is registered
    // both ways and picked then. The end update queue fills from slot 0, so one empty slot
