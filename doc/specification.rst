@@ -220,7 +220,7 @@ The port serves one access a cycle, in this order of priority:
      - cycle 6 of the word that completes a Data-Out header, a fixed slot
      - one
    * - end update read
-     - the queue's head has not read its entry yet, and no lookup read of the same task has served it
+     - the queue's head has not read its entry yet, and no lookup read of its task has served it
      - one at most
    * - end update write
      - the queue's head has its entry
@@ -235,7 +235,11 @@ The port serves one access a cycle, in this order of priority:
 End update queue
 ~~~~~~~~~~~~~~~~
 
-A placed Data-Out that ends with a good data digest, or with data digests off, pushes its task index and end address into the end update queue in cycle 10, because only the cursor has crossed the segment boundaries. The queue is a shift register of ``ENDQ_DEPTH`` = 8 entries, and a push takes the first entry free after the head has left. The head reads its task entry, subtracts the buffer address from the end address to get the new expected offset, and compares the end address with the buffer address plus the desired length to find whether the task completes. It then writes the expected offset, clears the valid bit where the task completes, and leaves one cycle after the write. A completing head also waits for room in the completion queue and for the task's beats to leave the aligner. A lookup read of a task serves every entry of that task that has not read yet. A ring read does not, because it enables one half of the entry only and the other half shows stale data.
+A placed Data-Out that ends with a good data digest, or with data digests off, pushes its task index and end address into the end update queue in cycle 10, because only the cursor has crossed the segment boundaries. The queue is a shift register of ``ENDQ_DEPTH`` = 8 entries, and a push takes the first entry free after the head has left. The head reads its task entry, subtracts the buffer address from the end address to get the new expected offset, and compares the end address with the buffer address plus the desired length to find whether the task completes. It then writes the expected offset, clears the valid bit where the task completes, and leaves one cycle after the write. A completing head also waits for room in the completion queue and for the task's beats to leave the aligner. A lookup read of the head's task serves the head as its own read would. A ring read does not, because it enables one half of the entry only and the other half shows stale data.
+
+Only the head has the subtractor and the completion compare. The entries behind it keep their end address until they reach the head and read. A lookup therefore needs no value from them, only their end address: in cycle 8 it picks the newest entry of its task whose write an install has not cancelled and compares that entry alone. For a head that has read, the Buffer Offset must equal the expected offset, and the completion bit is the one the head found. For any other entry, the lookup's own buffer address plus the Buffer Offset must equal the end address, and the task completes where the buffer address plus the desired length equals it. An entry behind the head counts only where the lookup's read shows the task valid on the entry's connection. Both compares stand for the entry's own read, because the buffer address and the desired length change only by an install, which also cancels the entry's write.
+
+An entry that a lookup read passed while it waited behind the head still reads once it is the head. In the bench run ``+test=short_pdus +end_burst`` this adds 10 stall cycles to a queue that took its value from such a read (231 against 221), and every other bench run prints the same figures as before.
 
 The head thus takes at least five cycles: the read, two cycles to the entry registers, the write and the cycle after it. Lookups go first, so the queue drains one end every five cycles at best.
 
@@ -274,7 +278,7 @@ The engine takes one word per cycle for any mix of markers, padding and digests 
 - reset, and the 512 cycles of initialization after it,
 - a change of connection less than four cycles after the previous one (segments under 64 bytes of changing connections),
 - fewer free words in the rotation buffer or the queue FIFO, or fewer free burst-list entries, than words that can be in flight, because AXI or the firmware queue holds back, or because of the alignment limit above, which fills the burst list,
-- three or more waiting end updates (see "End update queue"). The queue drains one end every five cycles at best, so only placed Data-Outs of fewer than about five words each in a sustained run fill it. The bench run ``+test=short_pdus +end_burst`` sends 191 Data-Outs of 4 to 16 data bytes back to back on four connections and stalls 221 cycles in 846 words there. In the same run, ``tb/endq_monitor.sv`` (``scripts/endq_probe.sh``) saw at most four entries in use and at most five ends pushed within 11 cycles.
+- three or more waiting end updates (see "End update queue"). The queue drains one end every five cycles at best, so only placed Data-Outs of fewer than about five words each in a sustained run fill it. The bench run ``+test=short_pdus +end_burst`` sends 191 Data-Outs of 4 to 16 data bytes back to back on four connections and stalls 231 cycles in 846 words there. In the same run, ``tb/endq_monitor.sv`` (``scripts/endq_probe.sh``) saw at most four entries in use and at most five ends pushed within 11 cycles.
 
 The queue FIFO holds 12 words in flops, its head being the output register. Admission counts the words that left the port register in the last ten cycles and reserves one zero-byte closing word, so a word in flight always finds room.
 
@@ -285,7 +289,7 @@ Clocks, resets and test
 
 Each reset has a ``ddp_reset_sync`` in its own domain. The core logic is reset by the synchronized ``core_rst_n``, the ring node by the synchronized ``ring_rst_n``, and the two handshake halves by their own domain's reset. The minimum assertion of 160 ns is four ``ring_clk`` periods, which lets the slower synchronizer see the reset with both clocks running. Initialization after ``core_rst_n`` writes all 512 task entries invalid and all 64 connections closed, and ends when the last write is done.
 
-Registers are clocked through ``ddp_clock_gate`` (``sg13g2_slgcp_1``) where a group of 32 bits or more loads under one enable: the header fields, the pack windows, the write aligner, the queue FIFO entries and the counters. The clock gates of the AXI, queue and completion output registers open while their input ready is high or while the register is empty. ``test_mode`` forces every gate open and every reset synchronizer to follow its pin. Scan replaces every flip-flop, with 16 chains on ``core_clk`` and one on ``ring_clk``.
+Registers are clocked through ``ddp_clock_gate`` (``sg13g2_slgcp_1``) where a group of 32 bits or more loads under one enable: the header fields, the pack windows, the write aligner, the queue FIFO entries, the end update queue's entries and the counters. The clock gates of the AXI, queue and completion output registers open while their input ready is high or while the register is empty. ``test_mode`` forces every gate open and every reset synchronizer to follow its pin. Scan replaces every flip-flop, with 16 chains on ``core_clk`` and one on ``ring_clk``.
 
 Size and floorplan
 ------------------
