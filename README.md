@@ -11,20 +11,20 @@ The picture is the routed GDS of run r16 (7e71638), drawn by `make picture` (scr
 The design is **not signed off**.
 
 - Run r16 is the best whole run (runs/r16_r17_closing_attempts.rst). `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 7e71638 rebuilt everything in 2 h 24 min and gave `SIGNOFF FAIL ... 27 passed; failed: electrical`. Setup, hold, clocks, DRC, LVS, IR drop, rtl and every project check pass. The one miss is a flip-flop output 2.2 fF over its 300 fF limit at the slow corner, which the post-route stage left after its second round. efbaaa1 adds a third round. runs/signoff.csv holds r16's figures.
-- Run r17 (a011e93, a branch-balancing pass in the tree stage) failed setup by 1.05 ns, after a post-route repair put a one-drive buffer on a long net. Its tree spread 0.525 ns after extraction against r16's 0.411, so the pass is not kept as it stands.
-- Run r18 (efbaaa1, three post-route rounds on r17's tree) was running when this README was written.
-- **The RTL changed after these runs.** The bench option `+test=short_pdus +end_burst` (back-to-back short Data-Outs) overran the placer's end update queue on the frozen RTL: a push into a full queue overwrote an entry, and 10 tasks lost their expected offset. A second fault showed in the same run: an end update could take its task entry from a ring read, which enables only one half of the entry. Both are fixed at 6a7aadb (queue depth 8, admission bounded by the 6 ends that 11 words in flight can hold, no end update from a ring read). The run then passes with 24 of 24 completions and 221 stall cycles in 846 words, the workload keeps 0 stall cycles and 14 cycles of latency, and coverage and mutants pass. The deeper queue makes the placer larger. No flow run has taken the fixed RTL yet, so every layout figure below comes from the RTL before the fix.
+- Run r17 (a011e93, a branch-balancing pass in the tree stage) failed setup by 1.05 ns, after a post-route repair put a one-drive buffer on a long net. Its tree spread 0.525 ns after extraction against r16's 0.411, so the pass was taken out again.
+- Run r18 (efbaaa1, a third post-route round on r17's tree) was stopped after that round had made setup worse (-1.79 ns). The post-route rounds split nets for a fanout count that includes antenna diodes, with buffers sized before their nets are routed, and do not converge (runs/r16_r17_closing_attempts.rst). The branch-balancing pass was taken out again at bbe64c1.
+- **The RTL changed after these runs.** The bench option `+test=short_pdus +end_burst` (back-to-back short Data-Outs) overran the placer's end update queue on the frozen RTL: a push into a full queue overwrote an entry, and 10 tasks lost their expected offset. A second fault showed in the same run: an end update could take its task entry from a ring read, which enables only one half of the entry. Both are fixed (6a7aadb, made smaller at b129a35): the queue holds 8 entries with the subtraction and completion compare at its head only, admission is bounded by the 6 ends that 11 words in flight can hold, and no end update takes a ring read. The run then passes with 24 of 24 completions and 231 stall cycles in 846 words, the workload keeps 0 stall cycles and 14 cycles of latency, and coverage and mutants pass. The flow's synthesis gives 62,708 cells (53,896 without buffers and ties), 823 more than before. No flow run has taken the fixed RTL yet, so every layout figure below comes from the RTL before the fix.
 
-RTL freeze was declared at **bb38e30**. The RTL changed after it at dfaee55, for two faults that `+test=digests` found, and at 6a7aadb, for the two faults that `+test=short_pdus +end_burst` found.
+RTL freeze was declared at **bb38e30**. The RTL changed after it at dfaee55, for two faults that `+test=digests` found, and at 6a7aadb and b129a35, for the two faults that `+test=short_pdus +end_burst` found.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | throughput | no stall for segments of 64 bytes and more | `rx_stall_cycles` 0 over 15,408 words | bench `+test=workload`, r16 |
 | latency | at most 14 cycles, digest word to AW | 14 cycles | bench `+test=workload`, r16 |
 | alignment limit (R3) | measured, no bound | 5,757 stall cycles in 10,406 words (0.55 per word) | bench `+test=misaligned`, r16 |
-| function | every bench run passes | 12 of 12 runs in r16; on the fixed RTL 12 of 12 with `+end_burst` added to the short_pdus run; gatesim 24 of 24 in r16 | signoff bench (r16, and 6a7aadb) and gatesim (r16) |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | signoff coverage, 6a7aadb |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 in control logic | signoff mutants, 6a7aadb |
+| function | every bench run passes | 12 of 12 runs in r16; on the fixed RTL 12 of 12 with `+end_burst` added to the short_pdus run; gatesim 24 of 24 in r16 | signoff bench (r16, and b129a35) and gatesim (r16) |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | signoff coverage, b129a35 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 in control logic | signoff mutants, b129a35 |
 | size | about 30,000 cells | **61,885 cells** (53,048 without buffers and ties), 10,286 flip-flops, `WINDOW_BYTES` 24; 88,180 placed instances with the tree, repair buffers and antenna cells | signoff size, r16 |
 | outline | 3:2 with a 250 x 250 um keep-out at the north-east corner; die at most 4,300,220 um2 | 2520 x 1680 um (4,233,600 um2), nothing on TopMetal2 or in the keep-out | signoff goals, `make check-keepout`, r16 |
 | utilization | 46% at the start | 47.6% placed, 67.1% routed as sign-off counts it (cells over the core less macros) | floorplan check and signoff placement, r16 |
@@ -50,9 +50,9 @@ Revision B (runs/t01_eco_a_trial.rst, runs/t02_eco_b_trial.rst):
 
 Known weaknesses beyond the table:
 
-- The deeper end update queue costs area in the placer, since each entry has its own subtractor and end-address compares; a form with one subtractor at the head is open.
+- The fixed end update queue has no timing figure yet: its cycle 8 pick of 8 entries and its 8 new clock gates were synthesized but not placed.
 - The tree stage's hold repair reads the placement estimate, which spreads the clock 0.62 ns at slow against 0.41 ns after extraction, so about 1,900 hold buffers go in for skews that routing does not show.
-- The post-route stage can still place an sg13g2_buf_1 whose routed load it cannot judge (r17).
+- The post-route stage does not converge over its rounds (r17, r18): it splits nets for a fanout that counts antenna diodes, with small buffers sized before routing, and its third round (efbaaa1) can make setup worse.
 - The alignment limit: each misaligned 64-byte piece flushes its last partial beat through the rotation buffer's read port, and the burst list admits nine bursts in flight, so the buffer never absorbs its 8 KB (doc/specification.rst, Routing decisions).
 - A sequence gap that jumps past a marker position leaves the stored marker position behind (doc/specification.rst, Routing decisions).
 - ECO b compares no marker inside header segments, which settles review case B5 without the held pointer (doc/specification.rst, "ECO b").
