@@ -1,5 +1,5 @@
-r16 and r17: clean-checkout sign-off runs after the fanout split
-================================================================
+r16 to r18: clean-checkout sign-off runs after the fanout split
+===============================================================
 
 Both runs are ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone with an empty build folder, 8 threads, on the same RTL as r15 (dfaee55). r16 ran 7e71638, which has the fanout split of the tree stage and the post-route stage under its new name. r17 ran a011e93, which adds the branch-group pass of the tree stage (runs/c2_clock_fanout_and_branches.rst). The two runs are equal up to the tree stage. r16 took 2 h 24 min, of which sign-off's DRC took 48 min, and r17 2 h 47 min beside other runs.
 
@@ -87,10 +87,46 @@ Insertion and spread come from ``make clock-figures`` (scripts/clock_figures.tcl
 
 The branch-group pass did not pay off after extraction. r17's spread at slow is 0.525 ns against r16's 0.411 ns, although its latest register is earlier (3.056 against 3.155 ns). The earliest registers of r17 are 23 registers under ``clkbuf_4_0__f_u_delineator/word_clk``, at 2.531 ns. That group was 0.30 ns late on the global route of the stage, and the pass moved its branch buffer up three levels, which cut its insertion by about 0.6 ns, twice the estimate. Between the first and the 99th percentile r17 spreads 0.26 ns, and r16 0.32 ns.
 
+r18 and p1: the post-route rounds
+---------------------------------
+
+r18 ran efbaaa1 from a clean clone: r17's tree with a third post-route round. It is equal to r17 up to the end of the second round, and the third round made setup worse. The run was stopped there, before its final stage and sign-off.
+
+p1 reruns the post-route stage on r17's routed database with sg13g2_buf_1 kept out of its repairs (4 threads, an uncommitted change of flow/postroute.tcl).
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup WNS at slow, post-route stage's own extraction (ns)
+     - r17 / r18
+     - p1
+   * - before round 1
+     - -0.459 (28 endpoints)
+     - -0.459
+   * - after round 1
+     - -0.101 (6)
+     - -0.020 (1)
+   * - after round 2
+     - -1.051 (87)
+     - -0.291 (4)
+   * - after round 3 (r18, p1)
+     - -1.794 (96)
+     - -0.549 (21)
+
+The rounds do not converge. In each round repair_design counts the antenna diodes as loads and finds a few nets over the fanout limit of 8 (five in r17's second round). It splits each with a new buffer, sized on the placement estimate of the new net. r18's third round sized the ``dl_data[88]`` flop up and then put a second sg13g2_buf_1 (``fanout56639``) behind the first, which drove 0.287 pF at 1.80 ns of slew::
+
+  0.229    0.737    0.843    3.854 ^ u_delineator/dl_data[88]$_DFF_P_/Q (sg13g2_sdfrbpq_2)
+  0.218    1.373    1.231    5.096 ^ fanout56631/X (sg13g2_buf_1)
+  0.287    1.801    1.636    6.737 ^ fanout56639/X (sg13g2_buf_1)
+                                    -1.794   slack (VIOLATED)
+
+Sign-off does not count the diodes: r17's nets that the stage still counted over the limit pass its electrical check. Without sg13g2_buf_1 (p1) each round's damage is smaller, but the rounds still diverge, since the rerouted nets come back longer than their estimate. Only r16's second round improved on its first.
+
 The README's picture, doc/img/routed.png, is r16's GDS drawn by ``make picture``.
 
 What remains
 ------------
 
 - The branch-group pass needs a limit of one level a group, or an estimate of the move from the global route, before it helps after extraction.
-- The post-route stage's repairs can still place an sg13g2_buf_1 whose routed load it cannot judge. A trial of the stage with sg13g2_buf_1 kept out of its repairs runs on r17's routed database (record to follow).
+- The post-route stage must stop splitting nets for a fanout that counts antenna diodes, and must not leave its last round's reroutes unjudged: for example repair_design with the fanout limit raised to what sign-off counts, new buffers no smaller than sg13g2_buf_2, and a last round that only sizes, without new nets.
+- r16's tree (7e71638, and again at bbe64c1) with those post-route changes is the next closing run, on the RTL with the end update queue fix.
