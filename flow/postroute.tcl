@@ -14,7 +14,9 @@ read_db $build_dir/$input
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 source flow/rc.tcl
-set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# A new buffer here drives a net whose route is not yet known, so sg13g2_buf_1 is left out: in
+# r17 and r18 such buffers drove up to 0.29 pF at 1.8 ns of slew once routed.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set_dont_use $dont_use
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -320,10 +322,15 @@ proc postroute_round {number odb title} {
   # once more ahead of hold. Scan enable is freed as in the tree stage. Setup repair neither
   # swaps pins nor removes buffers: on r13's routed database one of those moves left a net
   # whose global route no longer reached its pin, and the incremental router stopped (GRT-0703).
+  # OpenROAD counts the antenna diodes of the route stages as loads and sign-off does not, so
+  # the fanout limit is raised for these repairs. Nets over 8 real loads were split before
+  # routing.
+  set_max_fanout 16 [current_design]
   repair_design -slew_margin 10 -cap_margin 10
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 500 -skip_pin_swap -skip_buffer_removal
+  set_max_fanout 16 [current_design]
   repair_design -slew_margin 10 -cap_margin 10
   size_up_drivers
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
