@@ -52,7 +52,7 @@ Known weaknesses beyond the table:
 
 - The fixed end update queue has no timing figure yet: its cycle 8 pick of 8 entries and its 8 new clock gates were synthesized but not placed.
 - The tree stage's hold repair reads the placement estimate, which spreads the clock 0.62 ns at slow against 0.41 ns after extraction, so about 1,900 hold buffers go in for skews that routing does not show.
-- The post-route stage does not converge over its rounds (r17, r18): it splits nets for a fanout that counts antenna diodes, with small buffers sized before routing, and its third round (efbaaa1) can make setup worse.
+- The post-route stage did not converge over its rounds in r17 and r18: it split nets for a fanout that counts antenna diodes, with sg13g2_buf_1 cells sized before routing, and its third round made setup worse. 70cbaf9 keeps buf_1 out and raises the fanout limit for its repairs; on r16's route its first round then read +0.034 ns (trial p2), and its later rounds have not been seen.
 - The alignment limit: each misaligned 64-byte piece flushes its last partial beat through the rotation buffer's read port, and the burst list admits nine bursts in flight, so the buffer never absorbs its 8 KB (doc/specification.rst, Routing decisions).
 - A sequence gap that jumps past a marker position leaves the stored marker position behind (doc/specification.rst, Routing decisions).
 - ECO b compares no marker inside header segments, which settles review case B5 without the held pointer (doc/specification.rst, "ECO b").
