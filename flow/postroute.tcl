@@ -1,8 +1,8 @@
 source flow/setup.tcl
 
 # ROUND
-# The Makefile runs three rounds, each in a session of its own (POSTROUTE_ROUND): each later
-# round repairs on the extracted parasitics of the nets that the one before changed. Run in
+# The Makefile runs two rounds, each in a session of its own (POSTROUTE_ROUND): the second
+# round repairs on the extracted parasitics of the nets that the first changed. Run in
 # one session, the second round's global_route -end_incremental stopped with a segmentation
 # fault.
 set round 1

@@ -122,7 +122,7 @@ The rounds do not converge. In each round repair_design counts the antenna diode
 
 Sign-off does not count the diodes: r17's nets that the stage still counted over the limit pass its electrical check. Without sg13g2_buf_1 (p1) each round's damage is smaller, but the rounds still diverge, since the rerouted nets come back longer than their estimate. Only r16's second round improved on its first.
 
-p2 reruns the post-route stage on r16's routed database with the change of 70cbaf9: no sg13g2_buf_1 and a fanout limit of 16 for its repairs (4 threads). After its first round, setup read +0.034 ns at slow with no failing endpoint, against -0.006 ns after r16's first round. Hold read -0.014 ns at fast on 4 endpoints, with one capacitance pin over. Its later rounds had not ended when this record was written.
+p2 reruns the post-route stage on r16's routed database with the change of 70cbaf9: no sg13g2_buf_1 and a fanout limit of 16 for its repairs (4 threads). After its first round, setup read +0.034 ns at slow with no failing endpoint, against -0.006 ns after r16's first round. Hold read -0.014 ns at fast on 4 endpoints, with one capacitance pin over. After its second round it read +0.054 ns setup, +0.021 ns hold at fast and +0.113 ns at slow, with one slew pin over at slow in the stage's own check, where r16's second round had left one capacitance pin. Its third round stopped in repair_design with ``RSZ-0074 Failed to build tree from global routes for pin 'u_digest_compactor/_32176_/X'``, which in ``make`` would stop the flow. The Makefile therefore runs two rounds again.
 
 The README's picture, doc/img/routed.png, is r16's GDS drawn by ``make picture``.
 
@@ -130,5 +130,5 @@ What remains
 ------------
 
 - The branch-group pass needs a limit of one level a group, or an estimate of the move from the global route, before it helps after extraction.
-- 70cbaf9 stops the post-route stage from splitting nets for a fanout that counts antenna diodes and keeps sg13g2_buf_1 out of its repairs. Whether its rounds now converge is not yet shown, and a last round that only sizes, without new nets, is the next step if they do not.
+- 70cbaf9 stops the post-route stage from splitting nets for a fanout that counts antenna diodes and keeps sg13g2_buf_1 out of its repairs. With it, p2's second round improved on its first. The slew pin that p2's second round left, and a last round that only sizes without new nets, are open.
 - r16's tree (7e71638, and again at bbe64c1) with those post-route changes is the next closing run, on the RTL with the end update queue fix.

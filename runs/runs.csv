@@ -22,4 +22,4 @@ r16,7e71638 (clean clone; RTL dfaee55),make signoff --record,2520 x 1680,0.053,0
 r17,a011e93 (clean clone; RTL dfaee55),make signoff --record,2520 x 1680,-1.051,,0.021,0,0 (DRC pass; LVS pass),1.572 (final),SIGNOFF FAIL: 27 passed; failed slack; a buf_1 from the second post-route round on dl_data[88]; spread 0.525 ns
 r18,efbaaa1 (clean clone; RTL dfaee55),post-route round 3 (stopped before final),2520 x 1680,-1.794 (post-route extraction),-100.2,0.021,0,,,third post-route round made setup worse: a second buf_1 fanout buffer behind the first on dl_data[88]
 p1,efbaaa1 with sg13g2_buf_1 kept out of post-route repairs (trial on r17's route),post-route rounds 1 to 3,2520 x 1680,-0.549 (post-route extraction),-2.98,0.020,0,,,setup -0.020 after round 1; -0.291 after round 2; -0.549 after round 3
-p2,70cbaf9 post-route stage (trial on r16's route),post-route round 1,2520 x 1680,0.034 (post-route extraction),0.00,-0.014,0,,,no buf_1 and a fanout limit of 16 in the post-route repairs; r16's own round 1 read -0.006
+p2,70cbaf9 post-route stage (trial on r16's route),post-route rounds 1 to 3 (round 3 stopped with RSZ-0074),2520 x 1680,0.054 (post-route extraction after round 2),0.00,0.021,0,,,no buf_1 and a fanout limit of 16 in the post-route repairs; +0.034 after round 1 (r16: -0.006); one slew pin after round 2

@@ -10,7 +10,7 @@ The picture is the routed GDS of run r16 (7e71638), drawn by `make picture` (scr
 
 The design is **not signed off**.
 
-- Run r16 is the best whole run (runs/r16_r17_closing_attempts.rst). `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 7e71638 rebuilt everything in 2 h 24 min and gave `SIGNOFF FAIL ... 27 passed; failed: electrical`. Setup, hold, clocks, DRC, LVS, IR drop, rtl and every project check pass. The one miss is a flip-flop output 2.2 fF over its 300 fF limit at the slow corner, which the post-route stage left after its second round. efbaaa1 adds a third round. runs/signoff.csv holds r16's figures.
+- Run r16 is the best whole run (runs/r16_r17_closing_attempts.rst). `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 7e71638 rebuilt everything in 2 h 24 min and gave `SIGNOFF FAIL ... 27 passed; failed: electrical`. Setup, hold, clocks, DRC, LVS, IR drop, rtl and every project check pass. The one miss is a flip-flop output 2.2 fF over its 300 fF limit at the slow corner, which the post-route stage left after its second round. A third round (efbaaa1) was tried and taken out again. runs/signoff.csv holds r16's figures.
 - Run r17 (a011e93, a branch-balancing pass in the tree stage) failed setup by 1.05 ns, after a post-route repair put an sg13g2_buf_1 on a long net. Its tree spread 0.525 ns after extraction against r16's 0.411, so the pass was taken out again.
 - Run r18 (efbaaa1, a third post-route round on r17's tree) was stopped after that round had made setup worse (-1.79 ns). The post-route rounds split nets for a fanout count that includes antenna diodes, with buffers sized before their nets are routed, and do not converge (runs/r16_r17_closing_attempts.rst). The branch-balancing pass was taken out again at bbe64c1.
 - **The RTL changed after these runs.** The bench option `+test=short_pdus +end_burst` (back-to-back short Data-Outs) overran the placer's end update queue on the frozen RTL: a push into a full queue overwrote an entry, and 10 tasks lost their expected offset. A second fault showed in the same run: an end update could take its task entry from a ring read, which enables only one half of the entry. Both are fixed (6a7aadb, made smaller at b129a35): the queue holds 8 entries with the subtraction and completion compare at its head only, admission is bounded by the 6 ends that 11 words in flight can hold, and no end update takes a ring read. The run then passes with 24 of 24 completions and 231 stall cycles in 846 words, the workload keeps 0 stall cycles and 14 cycles of latency, and coverage and mutants pass. The flow's synthesis gives 62,708 cells (53,896 without buffers and ties), 823 more than before. Through placement (the CI rehearsal at 443c05a) the fixed RTL places at 48.9% utilization with WNS -2.76 ns on a delineator path, and 0.00 after the placed setup repair. No routed run has taken the fixed RTL yet, so every layout figure below comes from the RTL before the fix.
@@ -52,7 +52,7 @@ Known weaknesses beyond the table:
 
 - The fixed end update queue has no timing figure yet: its cycle 8 pick of 8 entries and its 8 new clock gates were synthesized but not placed.
 - The tree stage's hold repair reads the placement estimate, which spreads the clock 0.62 ns at slow against 0.41 ns after extraction, so about 1,900 hold buffers go in for skews that routing does not show.
-- The post-route stage did not converge over its rounds in r17 and r18: it split nets for a fanout that counts antenna diodes, with sg13g2_buf_1 cells sized before routing, and its third round made setup worse. 70cbaf9 keeps buf_1 out and raises the fanout limit for its repairs; on r16's route its first round then read +0.034 ns (trial p2), and its later rounds have not been seen.
+- The post-route stage did not converge over its rounds in r17 and r18: it split nets for a fanout that counts antenna diodes, with sg13g2_buf_1 cells sized before routing, and its third round made setup worse. 70cbaf9 keeps buf_1 out and raises the fanout limit for its repairs; on r16's route its rounds then read +0.034 and +0.054 ns with one slew pin left (trial p2). A third round stopped with RSZ-0074 there, so the Makefile runs two rounds.
 - The alignment limit: each misaligned 64-byte piece flushes its last partial beat through the rotation buffer's read port, and the burst list admits nine bursts in flight, so the buffer never absorbs its 8 KB (doc/specification.rst, Routing decisions).
 - A sequence gap that jumps past a marker position leaves the stored marker position behind (doc/specification.rst, Routing decisions).
 - ECO b compares no marker inside header segments, which settles review case B5 without the held pointer (doc/specification.rst, "ECO b").
