@@ -107,18 +107,23 @@ $(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_postroute.odb $(FINAL_STAMP)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/final.log
 
 # The technology file lists the LEFs relative to the DEF's folder, where KLayout looks for them.
-gds: $(FLOW_BUILD)/8_final.gds
-
-$(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb
+# The recipe takes the folder of the final database, so that the revisions use it too.
+define write_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --output $(1)/klayout.lyt --reference-dir $(1) --map-files $(PLATFORM_DIR)/sg13g2.map \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=lemongrass_ddp -rd in_def=$(FLOW_BUILD)/8_final.def \
+	  klayout -zz -rd design_name=lemongrass_ddp -rd in_def=$(1)/8_final.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)" \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/gds.log
+	  -rd seal_file= -rd out_file=$(1)/8_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/gds.log
+endef
+
+gds: $(FLOW_BUILD)/8_final.gds
+
+$(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb
+	$(call write_gds,$(FLOW_BUILD))
 
 $(FLOW_BUILD)/lemongrass_ddp_%.lib: $(FLOW_BUILD)/8_final.odb $(VIEWS_STAMP)
 	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/views_$*.log
