@@ -1,0 +1,5 @@
+&get -n
+&st
+&dch
+&nf -R 1000
+&put

@@ -1,0 +1,190 @@
+// Marker pointer check of ECO b, built on nets that the base delineator already has.
+module eco_b_marker_check #(
+  // The tap search gives the base nets found for the countdown and the decodes, and which of
+  // them hold the inverted value. Where a net is missing, the logic here computes the value.
+  parameter logic [4:0]  COUNTDOWN_FOUND = '0,
+  parameter logic [4:0]  COUNTDOWN_INVERTED = '0,
+  parameter logic [4:0]  LOW_SUM_FOUND = '0,
+  parameter logic [23:0] SUM_INVERTED = '0,
+  parameter logic        SATURATED_INVERTED = 1'b0,
+  parameter logic [12:0] DECODE_FOUND = '0,
+  parameter logic [12:0] DECODE_INVERTED = '0
+) (
+  input  logic         clk,
+  input  logic         word_clk,
+  input  logic         rst_n,
+
+  // MARKER COMPACTOR OUTPUTS
+  input  logic         mc_valid,
+  input  logic         mc_ptr_valid,
+  input  logic         mc_seq_gap,
+  input  logic [4:0]   mc_ptr,               // low bits only
+  input  logic [3:0]   mc_ptr_pos,           // bit 4 is always 0
+  input  logic [4:0]   mc_count,
+
+  // POINTER COUNTDOWN TAPS
+  input  logic [4:0]   countdown_tap,        // pointer_countdown[4:0]
+  input  logic [23:0]  sum_tap,              // mc_ptr + mc_ptr_pos - mc_count before saturation
+  input  logic [23:0]  saturated_tap,        // pointer_saturated, a copy for each bit
+
+  // DELINEATOR OUTPUT REGISTERS
+  input  logic [4:0]   dl_count,
+  input  logic [2:0]   dl_section,           // lane 0
+  input  logic         dl_header_done,
+  input  logic [3:0]   dl_header_lane,
+  input  logic         dl_end,
+  input  logic [3:0]   dl_end_lane,
+  input  logic         dl_start,
+  input  logic [3:0]   dl_start_lane,
+  input  logic         dl_resync_lane_valid,
+  input  logic         dl_ddigest_en,
+
+  // LIVE STATE
+  // Both reset to all ones, so the base holds them inverted.
+  input  logic [2:0]   section_n,
+  input  logic [23:0]  section_left_n,
+  input  logic [1:0]   pad_bytes,
+
+  // DECODE TAPS
+  input  logic [12:0]  decode_tap,
+
+  output logic         ev_marker_mismatch
+);
+
+  localparam logic [2:0] SEC_DATA = 3'd3;
+  localparam logic [2:0] SEC_DDIGEST = 3'd5;
+
+  // Decode taps
+  localparam int COUNT_ZERO = 0;           // dl_count == 0
+  localparam int LANE_DATA = 1;            // lane 0 in the data, padding or data digest
+  localparam int END_AFTER = 2;            // dl_end_lane + 1, five bits
+  localparam int LEFT_SMALL = 7;           // section_left below 64
+  localparam int TRAILING = 8;             // dl_count - dl_end_lane - 1, five bits
+
+  logic [2:0]   section;
+  logic [23:0]  section_left;
+  logic [23:0]  pointer_saturated;
+  logic [4:0]   low_sum;
+  logic [4:0]   low_saturated;
+  logic [23:0]  pointer_countdown;
+
+  logic         marker_valid;
+  logic [3:0]   marker_pos;
+  logic [23:0]  marker_countdown;
+  logic         count_zero;
+  logic [4:0]   end_after_own;
+  logic [4:0]   end_after;
+  logic         at_end;
+  logic         beyond;
+  logic [4:0]   trailing_own;
+  logic [4:0]   trailing;
+  logic [5:0]   after_end;                // bytes of the word after the PDU end, signed
+  logic         end_differs;
+  logic [2:0]   tail;
+  logic         live_differs;
+
+  function automatic logic decoded(input int index, input logic own);
+    return DECODE_FOUND[index] ? (decode_tap[index] ^ DECODE_INVERTED[index]) : own;
+  endfunction
+
+  function automatic logic in_data(input logic [2:0] code);
+    return (code >= SEC_DATA) & (code <= SEC_DDIGEST);
+  endfunction
+
+  assign section = ~section_n;
+  assign section_left = ~section_left_n;
+
+  // POINTER COUNTDOWN
+  // A saturated countdown is 2^24 - 2 less the count, whose bits 23 to 6 are all ones. Each bit
+  // reads its own copy of the saturation, so that no base net gets more loads than it has room.
+  assign pointer_saturated = saturated_tap ^ {24{SATURATED_INVERTED}};
+  assign low_sum = mc_ptr + 5'(mc_ptr_pos) - mc_count;
+  assign low_saturated = 5'd30 - mc_count;
+
+  for (genvar i = 0; i < 5; i++) begin : g_low
+    if (COUNTDOWN_FOUND[i]) begin : g_tap
+      assign pointer_countdown[i] = countdown_tap[i] ^ COUNTDOWN_INVERTED[i];
+    end else if (LOW_SUM_FOUND[i]) begin : g_sum
+      assign pointer_countdown[i] = pointer_saturated[i] ? low_saturated[i] : (sum_tap[i] ^ SUM_INVERTED[i]);
+    end else begin : g_own
+      assign pointer_countdown[i] = pointer_saturated[i] ? low_saturated[i] : low_sum[i];
+    end
+  end
+
+  // Bit 5 of the saturated value clears for a count of 31, which the marker compactor never
+  // gives but the register allows.
+  assign pointer_countdown[5] = pointer_saturated[5] ? (mc_count != 5'd31) : (sum_tap[5] ^ SUM_INVERTED[5]);
+  assign pointer_countdown[23:6] = (sum_tap[23:6] ^ SUM_INVERTED[23:6]) | pointer_saturated[23:6];
+
+  // MARKER PLACE IN THE WORD
+  assign count_zero = decoded(COUNT_ZERO, dl_count == 5'd0);
+  assign end_after_own = 5'(dl_end_lane) + 5'd1;
+
+  for (genvar i = 0; i < 5; i++) begin : g_end
+    assign end_after[i] = decoded(END_AFTER + i, end_after_own[i]);
+  end
+
+  eco_b_marker_place u_place (
+    .marker_pos           (marker_pos),
+    .count_nonzero        (~count_zero),
+    .lane_other           (~decoded(LANE_DATA, in_data(dl_section))),
+    .section_n            (section_n),
+    .section_left_n       (section_left_n[5:0]),
+    .left_small           (decoded(LEFT_SMALL, section_left[23:6] == 18'd0)),
+    .dl_header_done       (dl_header_done),
+    .dl_header_lane       (dl_header_lane),
+    .dl_end               (dl_end),
+    .end_after            (end_after),
+    .dl_start             (dl_start),
+    .dl_start_lane        (dl_start_lane),
+    .dl_resync_lane_valid (dl_resync_lane_valid),
+    .at_end               (at_end),
+    .beyond               (beyond)
+  );
+
+  // POINTER AT THE PDU END
+  // The countdown must equal the PDU end less the count. The bytes of the word after the end are
+  // the count less end_after where the PDU ends in the word, or the whole count.
+  assign trailing_own = dl_count - end_after;
+
+  for (genvar i = 0; i < 5; i++) begin : g_trailing
+    assign trailing[i] = decoded(TRAILING + i, trailing_own[i]);
+  end
+
+  // The difference lies between -16 and 30, and is negative only below a count of 16.
+  assign after_end = dl_end ? {trailing[4] & ~dl_count[4], trailing} : {1'b0, dl_count};
+
+  eco_b_end_check u_end_check (
+    .marker_countdown (marker_countdown),
+    .after_end        (after_end),
+    .end_differs      (end_differs)
+  );
+
+  // POINTER PAST THE WORD
+  // The countdown must equal the bytes left plus the padding and data digest to come.
+  assign tail = {dl_ddigest_en & (section != SEC_DDIGEST), (section == SEC_DATA) ? pad_bytes : 2'd0};
+
+  eco_b_live_check u_live_check (
+    .marker_countdown (marker_countdown),
+    .section_left_n   (section_left_n),
+    .tail             (tail),
+    .live_differs     (live_differs)
+  );
+
+  // REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_valid <= 1'b0;
+      ev_marker_mismatch <= 1'b0;
+    end else begin
+      marker_valid <= mc_valid & mc_ptr_valid & ~mc_seq_gap;
+      ev_marker_mismatch <= marker_valid & ((at_end & end_differs) | (beyond & live_differs));
+    end
+  end
+
+  always_ff @(posedge word_clk) begin
+    marker_pos <= mc_ptr_pos;
+    marker_countdown <= pointer_countdown;
+  end
+
+endmodule
