@@ -218,6 +218,48 @@ eco-src:
 	scripts/eco_apply.sh build/eco/src_b b
 	scripts/eco_apply.sh build/eco/src_revb a b
 
+# ECO b on the base's final database. The tap search finds the base nets that the added logic
+# reuses, Yosys maps the added logic with those taps, and eco/b.tcl places and routes it on the
+# base. The base's final stage and views then run in the revision's folder.
+ECO_BASE ?= $(FLOW_BUILD)/8_final.odb
+ECO_B = build/eco/b
+ECO_B_CHECK = eco/b/marker_check.sv eco/b/marker_place.sv eco/b/greater.sv eco/b/end_check.sv \
+  eco/b/live_check.sv eco/b/sum_bit.sv
+ECO_B_COUNTER = eco/b/mismatch_counter.sv eco/b/address_pair.sv
+FINAL_SCRIPTS = flow/finish.tcl flow/extract.tcl flow/clock_report.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
+.PHONY: eco-b
+
+$(ECO_B)/taps.tcl: $(ECO_BASE) eco/b/taps.tcl eco/common.tcl
+	mkdir -p $(ECO_B)/reports
+	ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_B) $(OPENROAD) eco/b/taps.tcl 2>&1 | tee $(ECO_B)/taps.log
+
+$(ECO_B)/marker_check.v: $(ECO_B)/taps.tcl $(ECO_B_CHECK) eco/synth.tcl eco/abc.script
+	ECO_TOP=eco_b_marker_check ECO_SOURCES="$(ECO_B_CHECK)" ECO_PARAMETERS=$(ECO_B)/taps.tcl ECO_NETLIST=$@ \
+	  yosys -q -c eco/synth.tcl -l $(ECO_B)/marker_check.log
+
+$(ECO_B)/mismatch_counter.v: $(ECO_B_COUNTER) eco/synth.tcl eco/abc.script
+	mkdir -p $(ECO_B)/reports
+	ECO_TOP=eco_b_mismatch_counter ECO_SOURCES="$(ECO_B_COUNTER)" ECO_NETLIST=$@ \
+	  yosys -q -c eco/synth.tcl -l $(ECO_B)/mismatch_counter.log
+
+$(ECO_B)/7_postroute.odb: $(ECO_BASE) $(ECO_B)/taps.tcl $(ECO_B)/marker_check.v $(ECO_B)/mismatch_counter.v \
+    eco/b.tcl eco/common.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
+	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_B) $(OPENROAD) eco/b.tcl 2>&1 | tee $(ECO_B)/eco.log
+
+$(ECO_B)/8_final.odb: $(ECO_B)/7_postroute.odb $(FINAL_SCRIPTS)
+	FLOW_BUILD=$(ECO_B) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_B)/final.log
+
+$(ECO_B)/reports/eco_timing.txt: $(ECO_B)/8_final.odb eco/timing.tcl
+	FLOW_BUILD=$(ECO_B) $(OPENROAD) eco/timing.tcl 2>&1 | tee $(ECO_B)/timing.log
+
+$(ECO_B)/8_final.gds: $(ECO_B)/8_final.odb
+	$(call write_gds,$(ECO_B))
+
+$(ECO_B)/lemongrass_ddp_%.lib: $(ECO_B)/8_final.odb flow/views.tcl $(SDC_FILES)
+	CORNER=$* FLOW_BUILD=$(ECO_B) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_B)/views_$*.log
+
+eco-b: $(ECO_B)/reports/eco_timing.txt $(ECO_B)/8_final.gds $(foreach corner,slow typ fast,$(ECO_B)/lemongrass_ddp_$(corner).lib)
+
 # ================================================================= END FLOW
 
 # ===================================================================== RTL

@@ -1,0 +1,194 @@
+source flow/setup.tcl
+source eco/common.tcl
+set base $::env(ECO_BASE)
+read_db $base
+set ::clock_tree_built 1
+read_sdc flow/sdc/func.sdc
+source flow/rc.tcl
+read_spef -corner slow [file rootname $base]_slow.spef
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set block [ord::get_db_block]
+index_registers
+source $build_dir/taps.tcl
+
+# ROUTING LAYERS
+# As in the base's global route and post-route stages.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+# BASE STATE
+set base_cells [snapshot_cells]
+set base_nets [snapshot_nets]
+remove_fillers
+global_route -start_incremental
+
+# PORTS OF THE MARKER CHECK
+# Only the ports that the mapped logic uses are tapped. Each register port takes the copy of
+# the register output with the most slack, and must have the polarity that the logic expects.
+proc q_ports {ports used port register width inverted} {
+  for {set i 0} {$i < $width} {incr i} {
+    set name [expr {$width == 1 ? $register : "$register\[$i\]"}]
+    set bit [expr {$width == 1 ? $port : "$port\[$i\]"}]
+    if {![dict exists $used $bit]} {
+      continue
+    }
+    if {[register_inverted $name] != $inverted} {
+      error "$name does not hold the polarity that the ECO logic expects"
+    }
+    dict set ports $bit [register_tap $name [dict get $used $bit]]
+  }
+  return $ports
+}
+
+set check [read_gate_netlist $build_dir/marker_check.v]
+set used [used_ports $check]
+set ports [dict create clk {} word_clk {} rst_n {}]
+foreach {port register width inverted} {
+  mc_valid             u_marker_compactor/mc_valid         1  0
+  mc_ptr_valid         u_marker_compactor/mc_ptr_valid     1  0
+  mc_seq_gap           u_marker_compactor/mc_seq_gap       1  0
+  mc_ptr               u_marker_compactor/mc_ptr           5  0
+  mc_ptr_pos           u_marker_compactor/mc_ptr_pos       4  0
+  mc_count             u_marker_compactor/mc_count         5  0
+  dl_count             u_delineator/dl_count               5  0
+  dl_section           u_delineator/dl_section             3  0
+  dl_header_done       u_delineator/dl_header_done         1  0
+  dl_header_lane       u_delineator/dl_header_lane         4  0
+  dl_end               u_delineator/dl_end                 1  0
+  dl_end_lane          u_delineator/dl_end_lane            4  0
+  dl_start             u_delineator/dl_start               1  0
+  dl_start_lane        u_delineator/dl_start_lane          4  0
+  dl_resync_lane_valid u_delineator/dl_resync_lane_valid   1  0
+  dl_ddigest_en        u_delineator/dl_ddigest_en          1  0
+  section_n            u_delineator/section                3  1
+  section_left_n       u_delineator/section_left          24  1
+  pad_bytes            u_delineator/pad_bytes              2  0
+} {
+  set ports [q_ports $ports $used $port $register $width $inverted]
+}
+foreach {port net} $taps {
+  dict set ports $port [$block findNet $net]
+}
+
+lassign [create_gate_netlist $check u_delineator eco_b_ $ports {ev_marker_mismatch ev_marker_mismatch}] \
+  check_cells check_flops check_open check_ties
+
+# PORTS OF THE MISMATCH COUNTER
+# The ring's command_write register is named mem_we, after the port it drives.
+set counter [read_gate_netlist $build_dir/mismatch_counter.v]
+set used [used_ports $counter]
+set ports [dict create clk {} rst_n {} ev_marker_mismatch [$block findNet ev_marker_mismatch]]
+foreach {port register width} {
+  command_valid   u_ring/command_valid    1
+  command_write   u_ring/mem_we           1
+  command_address u_ring/command_address 16
+  memory_wait     u_ring/memory_wait      1
+} {
+  set ports [q_ports $ports $used $port $register $width 0]
+}
+set result_next {}
+for {set i 0} {$i < 8} {incr i} {
+  dict set ports "result_next_base\[$i\]" [register_net "u_ring/result\[$i\]" D]
+  dict set result_next "result_next\[$i\]" "u_ring/eco_b_result_next\[$i\]"
+}
+
+lassign [create_gate_netlist $counter u_ring eco_b_ $ports $result_next] \
+  counter_cells counter_flops counter_open counter_ties
+
+# The base's next result of bits 7 to 0 now passes through the read-back.
+for {set i 0} {$i < 8} {incr i} {
+  set data [[register "u_ring/result\[$i\]"] findITerm D]
+  $data disconnect
+  $data connect [$block findNet "u_ring/eco_b_result_next\[$i\]"]
+}
+
+# PLACES, CLOCKS, RESETS AND SCAN
+spread_new_cells [concat $check_cells $counter_cells]
+
+attach_to_tree [dict get $check_open word_clk] [register_net u_delineator/dl_count\[0\] CLK] CLK
+attach_to_tree [dict get $check_open clk] [register_net u_delineator/dl_valid CLK] CLK
+attach_to_tree [dict get $check_open rst_n] [register_net u_delineator/dl_valid RESET_B] RESET_B
+attach_to_tree [dict get $counter_open clk] [register_net u_ring/memory_wait CLK] CLK
+attach_to_tree [dict get $counter_open rst_n] [register_net u_ring/memory_wait RESET_B] RESET_B
+attach_to_ties [concat $check_ties $counter_ties]
+
+set scan_enable {}
+foreach inst [concat $check_flops $counter_flops] {
+  lappend scan_enable [$inst findITerm SCE]
+}
+attach_to_tree $scan_enable [register_net u_delineator/dl_valid SCE] SCE
+stitch_scan $check_flops core_clk
+stitch_scan $counter_flops core_clk
+
+# LEGALIZATION AND REPAIR
+# Base cells that keep their master are locked, so only new and resized cells move. The mapped
+# logic comes without buffers, so repair_design buffers the new and changed nets where their
+# fanout or wire needs it, while the other nets are held, since on the placement estimate it
+# also buffered base nets that the ECO does not touch. Setup repair then only sizes cells up.
+proc legalize_new {base_cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+legalize_new $base_cells
+estimate_parasitics -placement
+set touched [changed_nets $base_cells $base_nets]
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_design -slew_margin 10 -cap_margin 10
+foreach net $held {
+  $net setDoNotTouch 0
+}
+repair_timing -setup -setup_margin 0.3 -sequence sizeup -max_passes 50
+legalize_new $base_cells
+check_placement -verbose
+
+# ROUTING
+# Every net with a new or changed pin loses its wires, so the router builds it again.
+set changed [changed_nets $base_cells $base_nets]
+set rerouted 0
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+
+# Rerouted nets can break the antenna rule again. The first pass tries layer jumpers alone,
+# which add no cells, and later passes place diodes where those do not suffice.
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp {*}[expr {$pass == 0 ? "-jumper_only" : ""}]
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $build_dir/reports/eco_antenna.txt
+
+# RESULT
+write_db $build_dir/7_postroute.odb
+report_changes "ECO b" $base_cells $rerouted 300 1 $build_dir/reports/eco_changes.txt
