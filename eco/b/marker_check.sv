@@ -2,8 +2,8 @@
 module eco_b_marker_check #(
   // The tap search gives the base nets found for the countdown and the decodes, and which of
   // them hold the inverted value. Where a net is missing, the logic here computes the value.
-  parameter logic [4:0]  COUNTDOWN_FOUND = '0,
-  parameter logic [4:0]  COUNTDOWN_INVERTED = '0,
+  parameter logic [5:0]  COUNTDOWN_FOUND = '0,
+  parameter logic [5:0]  COUNTDOWN_INVERTED = '0,
   parameter logic [4:0]  LOW_SUM_FOUND = '0,
   parameter logic [23:0] SUM_INVERTED = '0,
   parameter logic        SATURATED_INVERTED = 1'b0,
@@ -23,7 +23,7 @@ module eco_b_marker_check #(
   input  logic [4:0]   mc_count,
 
   // POINTER COUNTDOWN TAPS
-  input  logic [4:0]   countdown_tap,        // pointer_countdown[4:0]
+  input  logic [5:0]   countdown_tap,        // pointer_countdown[5:0]
   input  logic [23:0]  sum_tap,              // mc_ptr + mc_ptr_pos - mc_count before saturation
   input  logic [23:0]  saturated_tap,        // pointer_saturated, a copy for each bit
 
@@ -113,7 +113,11 @@ module eco_b_marker_check #(
 
   // Bit 5 of the saturated value clears for a count of 31, which the marker compactor never
   // gives but the register allows.
-  assign pointer_countdown[5] = pointer_saturated[5] ? (mc_count != 5'd31) : (sum_tap[5] ^ SUM_INVERTED[5]);
+  if (COUNTDOWN_FOUND[5]) begin : g_tap5
+    assign pointer_countdown[5] = countdown_tap[5] ^ COUNTDOWN_INVERTED[5];
+  end else begin : g_own5
+    assign pointer_countdown[5] = pointer_saturated[5] ? (mc_count != 5'd31) : (sum_tap[5] ^ SUM_INVERTED[5]);
+  end
   assign pointer_countdown[23:6] = (sum_tap[23:6] ^ SUM_INVERTED[23:6]) | pointer_saturated[23:6];
 
   // MARKER PLACE IN THE WORD
