@@ -17,3 +17,4 @@ r13,72eeb8d,make signoff from a clean checkout (full sign-off with --record),252
 r14,a60782e,global route (stopped in hold repair),2520 x 1680,-0.235 (global route),-2.9 (global route),,0,,1.36 (placed),channels 160 and 200 um and no west-strip rows; placement -0.72 against -1.38 in r13; stopped for r15
 r13e,dfaee55 (flow abfe037 on r13's route),eco stage on r13 (two rounds),2520 x 1680,-1.187,-54.6,0.023,0,0 router (0 antenna nets),,narrow channels: setup worse after each round's reroutes; hold slew and clock slew cleared
 r15,dfaee55 (flow 56da761 with abfe037's eco stage),routed with eco stage; sign-off without DRC and LVS,2520 x 1680,0.050,0.00,0.004,0,0 router (0 antenna nets),1.568 (final),setup and hold met in both modes at every corner; 1 clock fanout pin (32 loads); rtl passes
+e01,f3fd305 (ECO b on r15's final database),ECO b routed and extracted,2520 x 1680,-0.859,-5.12,0.002,,0 router (0 antenna nets),,317 cells added (293 logic 10 buffers 14 diodes) against 300; 0 moved; 43 resized
