@@ -46,7 +46,7 @@ Revision B (runs/t01_eco_a_trial.rst, runs/t02_eco_b_trial.rst):
 - Both ECOs are specified (doc/specification.rst and doc/interface.rst, "Revision B"), and each is a set of patches in eco/ with its own bench runs. 12 of 12 runs pass on each ECO's sources and on revision B, on the RTL before the end update queue fix.
 - The trial syntheses exceed the estimates. ECO b adds about 260 to 375 cells against 120 estimated. ECO a adds about 500 cells of new logic and 66 flops against 30 estimated, while it takes out more than it adds (the base's offset compares and end-address subtractors), so the whole design shrinks by 533 cells. The limit is 300 added cells, so both ECOs as written break it.
 - Through each ECO's cone on r16, the worst setup slack at slow is +0.784 ns for ECO a (task entry to the accept decision) and +0.081 ns for ECO b (into `section_left`; +0.263 ns from the marker pointer), from `make eco-cones`.
-- The ECO scripts on the routed base are being written and have not landed.
+- The first ECO script, `make eco-b` (eco/b.tcl with eco/common.tcl, the added logic in eco/b/*.sv mapped by eco/synth.tcl), ran on r15's final database (runs/e01_eco_b_script.rst): 317 cells added (293 logic, 10 repair buffers, 14 antenna diodes) against the limit of 300, no base cell moved, 43 resized, router clean, hold met, setup -0.859 ns at slow on 34 endpoints. It reuses base nets that a constant-propagation search matched to the wanted functions, which only signoff's equiv can confirm. Sign-off has not run on it, and ECO a's script is not written.
 
 Known weaknesses beyond the table:
 
