@@ -151,7 +151,7 @@ check-floorplan-bad: $(FLOW_BUILD)/5_place.odb
 # ================================================================ SIGN-OFF
 # The full sign-off run on the final layout, and the project's own checks, each with the bad
 # input that it must reject.
-.PHONY: signoff checks feeds reset-x scan-shift check-keepout eco-leaves check-final
+.PHONY: signoff checks feeds reset-x scan-shift check-keepout eco-leaves eco-frozen-bad check-final
 
 CHECKS = $(FLOW_BUILD)/checks
 DIE_SIZE = $(shell tclsh <<< 'source flow/outline.tcl; puts "$$die_width $$die_height"')
@@ -189,7 +189,15 @@ feeds: $(FLOW_BUILD)/4_pdn.odb
 	  ODB=$(FLOW_BUILD)/4_pdn.odb $(OPENROAD) flow/feeds.tcl | sed -n '/^\[power\]/,$$p'; } > $(FLOW_BUILD)/power_sources.toml
 	diff $(FLOW_BUILD)/power_sources.toml signoff/power_sources.toml
 
-checks: feeds check-final reset-x scan-shift check-keepout eco-leaves
+# The revisions' comparison of SRAM places and grid shapes must reject the base with u_hdr moved.
+eco-frozen-bad: $(FLOW_BUILD)/8_final.odb
+	mkdir -p $(CHECKS)
+	ODB=$(FLOW_BUILD)/8_final.odb BAD_ODB=$(CHECKS)/moved_sram.odb $(OPENROAD) tests/cases/move_macro.tcl > /dev/null
+	if BASE_ODB=$(FLOW_BUILD)/8_final.odb ODB=$(CHECKS)/moved_sram.odb $(OPENROAD) scripts/eco_frozen.tcl \
+	  > $(CHECKS)/moved_sram.log; then echo "the frozen comparison passed a moved SRAM"; exit 1; fi
+	grep -q '^revision only: macro u_delineator/u_hdr/u_sram ' $(CHECKS)/moved_sram.log
+
+checks: feeds check-final reset-x scan-shift check-keepout eco-leaves eco-frozen-bad
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 signoff: views checks
@@ -218,12 +226,32 @@ picture: $(FLOW_BUILD)/8_final.gds
 # ===================================================================== ECO
 # Revision sources: the frozen RTL, model and testbench with the ECO patches of eco/ applied to
 # a copy, one folder for each ECO alone and one for revision B with both in order.
-.PHONY: eco-src
+.PHONY: eco-src eco-synth
 
-eco-src:
-	scripts/eco_apply.sh build/eco/src_a a
-	scripts/eco_apply.sh build/eco/src_b b
-	scripts/eco_apply.sh build/eco/src_revb a b
+ECO_PATCHES_a = $(wildcard eco/a/*.patch)
+ECO_PATCHES_b = $(wildcard eco/b/*.patch)
+ECO_PATCHES_revb = $(ECO_PATCHES_a) $(ECO_PATCHES_b)
+ECO_NAMES_a = a
+ECO_NAMES_b = b
+ECO_NAMES_revb = a b
+FROZEN_SOURCES = $(wildcard rtl/*.sv model/*.sv tb/*.sv) design.json scripts/eco_apply.sh
+
+eco-src: build/eco/src_a/design.json build/eco/src_b/design.json build/eco/src_revb/design.json
+
+.SECONDEXPANSION:
+build/eco/src_%/design.json: $(FROZEN_SOURCES) $$(ECO_PATCHES_$$*)
+	scripts/eco_apply.sh build/eco/src_$* $(ECO_NAMES_$*)
+
+# The patched RTL through the base's synthesis, for the revisions' equivalence check.
+eco-synth: build/eco/synth_a/1_synth.v build/eco/synth_b/1_synth.v build/eco/synth_revb/1_synth.v
+
+build/eco/synth_%/1_synth.v: build/eco/src_%/design.json flow/config.mk flow/synth_arrays.tcl $(SDC_FILES)
+	rm -rf build/eco/synth_$*
+	mkdir -p build/eco/synth_$*
+	VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')" TMPDIR=/tmp \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/eco/synth_$*/orfs synth \
+	  > build/eco/synth_$*/synth.log 2>&1
+	cp build/eco/synth_$*/orfs/results/ihp-sg13g2/lemongrass_ddp/base/1_2_yosys.v $@
 
 # ECO b on the base's final database. The tap search finds the base nets that the added logic
 # reuses, Yosys maps the added logic with those taps, and eco/b.tcl places and routes it on the
