@@ -71,6 +71,8 @@ ROUTE_STAMP := $(call stamp,route,flow/route.tcl flow/setup.tcl)
 POSTROUTE_STAMP := $(call stamp,postroute,flow/postroute.tcl flow/extract.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 FINAL_STAMP := $(call stamp,final,flow/finish.tcl flow/extract.tcl flow/clock_report.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 VIEWS_STAMP := $(call stamp,views,flow/views.tcl $(SDC_FILES))
+SDC_VIEWS_STAMP := $(call stamp,sdc_views,flow/sdc_views.tcl flow/setup.tcl $(SDC_FILES))
+MODE_VIEWS = $(foreach mode,func shift,$(FLOW_BUILD)/lemongrass_ddp_$(mode).sdc)
 
 .PHONY: stitch cts groute route postroute final gds views
 
@@ -129,9 +131,12 @@ $(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb
 $(FLOW_BUILD)/lemongrass_ddp_%.lib: $(FLOW_BUILD)/8_final.odb $(VIEWS_STAMP)
 	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/views_$*.log
 
-# Every hand-off view: database, DEF, netlist, SDC, SPEF and LEF from the final stage, the
-# GDS, and a Liberty model for each corner.
-views: $(FLOW_BUILD)/8_final.gds $(CORNER_VIEWS)
+$(FLOW_BUILD)/lemongrass_ddp_%.sdc: $(FLOW_BUILD)/8_final.odb $(SDC_VIEWS_STAMP)
+	MODE=$* $(OPENROAD) flow/sdc_views.tcl > $(FLOW_BUILD)/views_$*.log 2>&1
+
+# Every hand-off view: database, DEF, netlist, SPEF and LEF from the final stage, the GDS, a
+# Liberty model for each corner and the constraints of each mode.
+views: $(FLOW_BUILD)/8_final.gds $(CORNER_VIEWS) $(MODE_VIEWS)
 
 early: $(FLOW_BUILD)/5_place.odb
 	signoff validate signoff/lemongrass_ddp.toml
