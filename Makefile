@@ -96,13 +96,14 @@ route: $(FLOW_BUILD)/7_route.odb
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_groute.odb $(ROUTE_STAMP)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/route.log
 
-# Repair on extracted parasitics, with the changed nets routed again, in two rounds. A third
-# round made setup worse in r18 and stopped with RSZ-0074 in trial p2.
+# Repair on extracted parasitics, with the changed nets routed again, in two rounds of full
+# repairs and a third that only sizes up drivers near their slew or capacitance limits.
 postroute: $(FLOW_BUILD)/7_postroute.odb
 
 $(FLOW_BUILD)/7_postroute.odb: $(FLOW_BUILD)/7_route.odb $(POSTROUTE_STAMP)
 	$(OPENROAD) flow/postroute.tcl 2>&1 | tee $(FLOW_BUILD)/postroute.log
 	POSTROUTE_ROUND=2 $(OPENROAD) flow/postroute.tcl 2>&1 | tee -a $(FLOW_BUILD)/postroute.log
+	POSTROUTE_ROUND=3 $(OPENROAD) flow/postroute.tcl 2>&1 | tee -a $(FLOW_BUILD)/postroute.log
 
 final: $(FLOW_BUILD)/8_final.odb
 

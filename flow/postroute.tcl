@@ -41,6 +41,8 @@ proc read_extraction {odb} {
 }
 
 # MISSES
+# Pins within 5% of their slew or capacitance limit are sized up as if they missed.
+set electrical_margin 0.05
 # Sign-off holds the registers' clock pins to 150 ps of slew at the typical corner. Only the
 # slow and fast corners are loaded, and on the long clock nets here the slow corner reads 1.17
 # times the typical slew, so 0.16 ns at slow leaves about 15 ps of margin.
@@ -60,15 +62,24 @@ proc slow_clock_nets {} {
   return $nets
 }
 
-proc electrical_violators {} {
+# With a margin, a pin also counts when its slack is less than that share of its limit.
+# Sign-off's extraction read 302.2 fF on a pin that the flow's read at 300 (r16).
+proc electrical_violators {{margin 0.0}} {
   global build_dir
   set checks $build_dir/reports/postroute_checks.txt
-  report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators > $checks
+  if {$margin > 0} {
+    report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -max_count 5000 -digits 4 > $checks
+  } else {
+    report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators > $checks
+  }
   set pins [dict create slew {} capacitance {} fanout {}]
   set source [open $checks]
   foreach line [split [read $source] \n] {
     regexp {^max (slew|capacitance|fanout)} $line -> check
     if {[string match *VIOLATED* $line]} {
+      dict lappend pins $check [lindex $line 0]
+    } elseif {[string match *MET* $line] && [llength $line] >= 4
+              && [lindex $line 3] < $margin * [lindex $line 1]} {
       dict lappend pins $check [lindex $line 0]
     }
   }
@@ -224,7 +235,7 @@ proc sram_diodes {} {
 # over its slew or capacitance limit is therefore sized up one step in its family, which
 # doubles its capacitance limit. An SRAM output, or a cell with no larger size, gets a
 # sg13g2_buf_4 beside it to drive the net.
-proc size_up_drivers {} {
+proc size_up_drivers {{margin 0.0}} {
   global dont_use
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -233,7 +244,7 @@ proc size_up_drivers {} {
     dict set instances [string map {\\ {}} [$inst getName]] $inst
   }
   set drivers [dict create]
-  dict for {check pins} [electrical_violators] {
+  dict for {check pins} [electrical_violators $margin] {
     if {$check eq "fanout"} {
       continue
     }
@@ -286,33 +297,9 @@ proc size_up_drivers {} {
   puts "sized up $resized drivers and buffered $buffered nets over their slew or capacitance limit"
 }
 
-# REPAIR AND ROUTE
-# A round repairs on the extracted parasitics of the database given, places only the new and
-# resized cells, and routes again what changed. It returns 0 without a change when nothing
-# misses. New cells and nets take the round's number in their names (postroute1_, postroute2_).
-proc postroute_round {number odb title} {
-  global build_dir fill_cells
-  set block [ord::get_db_block]
-  set ::postroute_prefix postroute$number
-
-  # parasitics
-  # The fill goes first, since removing cells afterwards leaves the estimator in a state that
-  # stops the resizer (EST-0104). Nets that the repairs change are estimated from placement.
-  remove_fillers
-  estimate_parasitics -placement
-  read_extraction $odb
-  if {![report_misses $title]} {
-    filler_placement $fill_cells
-    global_connect
-    return 0
-  }
-  set cells [cell_state]
-  set nets [dict create]
-  foreach net [signal_nets] {
-    dict set nets [$net getName] [net_pins $net]
-  }
-  global_route -start_incremental
-
+# REPAIRS
+# Rounds 1 and 2 split slow clock nets, then repair electrical misses, setup and hold.
+proc postroute_repairs {} {
   # clock nets
   split_clock_nets
 
@@ -332,10 +319,57 @@ proc postroute_round {number odb title} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 500 -skip_pin_swap -skip_buffer_removal
   set_max_fanout 16 [current_design]
   repair_design -slew_margin 10 -cap_margin 10
-  size_up_drivers
+  size_up_drivers $::electrical_margin
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
   read_sdc flow/sdc/func.sdc
   sram_diodes
+}
+
+# REPAIR AND ROUTE
+# A round repairs on the extracted parasitics of the database given, places only the new and
+# resized cells, and routes again what changed. It returns 0 without a change when nothing
+# misses. New cells and nets take the round's number in their names (postroute1_, postroute2_).
+proc postroute_round {number odb title} {
+  global build_dir fill_cells
+  set block [ord::get_db_block]
+  set ::postroute_prefix postroute$number
+
+  # parasitics
+  # The fill goes first, since removing cells afterwards leaves the estimator in a state that
+  # stops the resizer (EST-0104). Nets that the repairs change are estimated from placement.
+  remove_fillers
+  estimate_parasitics -placement
+  read_extraction $odb
+  set misses [report_misses $title]
+  set close 0
+  if {$number >= 3} {
+    dict for {check pins} [electrical_violators $::electrical_margin] {
+      if {$check ne "fanout"} {
+        incr close [llength $pins]
+      }
+    }
+  }
+  if {!$misses && !$close} {
+    filler_placement $fill_cells
+    global_connect
+    return 0
+  }
+  set cells [cell_state]
+  set nets [dict create]
+  foreach net [signal_nets] {
+    dict set nets [$net getName] [net_pins $net]
+  }
+  global_route -start_incremental
+
+  # FINAL ROUND
+  # The third round only sizes up the drivers of pins over or near their limits, and buffers
+  # only a driver with no larger size, so that it cannot start another round of misses. A third round of full repairs made
+  # setup worse in r18 and stopped with RSZ-0074 in trial p2.
+  if {$number >= 3} {
+    size_up_drivers $::electrical_margin
+  } else {
+    postroute_repairs
+  }
 
   # placement
   # Cells that kept their master are locked, so legalizing moves only new and resized cells.
