@@ -1,7 +1,32 @@
 Integration notes
 =================
 
-lemongrass-ddp is delivered as one hard block with its GDS, LEF, Liberty views at the slow, typical and fast corners, gate-level netlist, SPEF and SDC. These notes give what the chip needs to place, feed, clock and test it.
+lemongrass-ddp is delivered as one hard block with its GDS, LEF, Liberty views at the slow, typical and fast corners, gate-level netlist, SPEF and SDC, in two revisions: the base and revision B, which is the base with two functional ECOs. These notes give what the chip needs to place, feed, clock and test it.
+
+Views
+-----
+
+``make views`` writes the base's views to ``build/flow``. The same files of each revision stand in ``build/eco/a``, ``build/eco/b`` and ``build/eco/revb`` (revision B).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``8_final.gds``
+     - layout with the standard cells and SRAMs merged
+   * - ``8_final.lef``
+     - abstract: outline, pins, and obstructions on Metal1 to TopMetal1
+   * - ``lemongrass_ddp_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C, each written in a session of its own
+   * - ``8_final.v``
+     - gate-level netlist without fill cells
+   * - ``8_final_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics with maximum, nominal and minimum RC
+   * - ``lemongrass_ddp_func.sdc``, ``lemongrass_ddp_shift.sdc``
+     - constraints of each mode, as the block was timed
+
+The timing models carry the clock tree's insertion delay in their arcs, and their clock has no source latency.
 
 Outline
 -------
@@ -24,7 +49,7 @@ Outline
    * - TopMetal2
      - free for the chip over the whole block
 
-The outline above is the starting one. It is fixed at RTL freeze from the measured cell area at 46% utilization, and these notes will then give the final one.
+The outline was fixed at RTL freeze from the measured cell area at 46% utilization, and revision B keeps it.
 
 Pins
 ----
