@@ -230,8 +230,8 @@ eco-src:
 # base. The base's final stage and views then run in the revision's folder.
 ECO_BASE ?= $(FLOW_BUILD)/8_final.odb
 ECO_B = build/eco/b
-ECO_B_CHECK = eco/b/marker_check.sv eco/b/marker_place.sv eco/b/greater.sv eco/b/end_check.sv \
-  eco/b/live_check.sv eco/b/sum_bit.sv
+ECO_B_CHECK = eco/b/marker_check.sv eco/b/marker_place.sv eco/b/section_decode.sv eco/b/event.sv eco/b/greater.sv \
+  eco/b/end_check.sv eco/b/end_bit.sv eco/b/live_check.sv eco/b/live_bit.sv eco/b/sum_bit.sv
 ECO_B_COUNTER = eco/b/mismatch_counter.sv eco/b/address_pair.sv
 FINAL_SCRIPTS = flow/finish.tcl flow/extract.tcl flow/clock_report.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
 .PHONY: eco-b

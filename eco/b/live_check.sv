@@ -6,25 +6,27 @@ module eco_b_live_check (
   output logic         live_differs
 );
 
-  logic [23:0]  section_left;
-  logic [3:0]   term;
+  logic [3:0]   carry_n;
   logic [23:0]  live_error;
   logic [23:3]  differ;
 
-  assign section_left = ~section_left_n;
-  assign term = {1'b0, tail};
-
   // Each bit is checked against the carry that it would have if the sum held, so no carry
   // chain is built. Above bit 3 the tail adds nothing and a slice of three gates does it.
-  always_comb begin
-    live_error[0] = marker_countdown[0] ^ section_left[0] ^ term[0];
-    for (int i = 1; i < 4; i++) begin
-      live_error[i] = marker_countdown[i] ^ section_left[i] ^ term[i] ^
-                      ((section_left[i - 1] & term[i - 1]) | ((section_left[i - 1] | term[i - 1]) & ~marker_countdown[i - 1]));
-    end
+  assign carry_n[0] = 1'b1;
+
+  for (genvar i = 0; i < 3; i++) begin : g_low
+    eco_b_live_bit #(.FIRST(i == 0)) u_bit (
+      .x           (marker_countdown[i]),
+      .y_n         (section_left_n[i]),
+      .t           (tail[i]),
+      .carry_n_in  (carry_n[i]),
+      .error       (live_error[i]),
+      .carry_n_out (carry_n[i + 1])
+    );
   end
 
-  assign differ[3] = marker_countdown[3] ^ section_left[3];
+  assign differ[3] = ~(marker_countdown[3] ^ section_left_n[3]);
+  assign live_error[3] = ~(differ[3] ^ carry_n[3]);
 
   for (genvar i = 4; i < 24; i++) begin : g_bit
     eco_b_sum_bit u_bit (

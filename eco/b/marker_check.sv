@@ -7,8 +7,8 @@ module eco_b_marker_check #(
   parameter logic [4:0]  LOW_SUM_FOUND = '0,
   parameter logic [23:0] SUM_INVERTED = '0,
   parameter logic        SATURATED_INVERTED = 1'b0,
-  parameter logic [12:0] DECODE_FOUND = '0,
-  parameter logic [12:0] DECODE_INVERTED = '0
+  parameter logic [7:0]  DECODE_FOUND = '0,
+  parameter logic [7:0]  DECODE_INVERTED = '0
 ) (
   input  logic         clk,
   input  logic         word_clk,
@@ -46,7 +46,7 @@ module eco_b_marker_check #(
   input  logic [1:0]   pad_bytes,
 
   // DECODE TAPS
-  input  logic [12:0]  decode_tap,
+  input  logic [7:0]   decode_tap,
 
   output logic         ev_marker_mismatch
 );
@@ -59,9 +59,7 @@ module eco_b_marker_check #(
   localparam int LANE_DATA = 1;            // lane 0 in the data, padding or data digest
   localparam int END_AFTER = 2;            // dl_end_lane + 1, five bits
   localparam int LEFT_SMALL = 7;           // section_left below 64
-  localparam int TRAILING = 8;             // dl_count - dl_end_lane - 1, five bits
 
-  logic [2:0]   section;
   logic [23:0]  section_left;
   logic [23:0]  pointer_saturated;
   logic [4:0]   low_sum;
@@ -74,14 +72,18 @@ module eco_b_marker_check #(
   logic         count_zero;
   logic [4:0]   end_after_own;
   logic [4:0]   end_after;
-  logic         at_end;
-  logic         beyond;
-  logic [4:0]   trailing_own;
-  logic [4:0]   trailing;
-  logic [5:0]   after_end;                // bytes of the word after the PDU end, signed
+  logic         fresh;
+  logic         data_ok;
+  logic         up_to_end;
+  logic [4:0]   pdu_end_n;
   logic         end_differs;
   logic [2:0]   tail;
   logic         live_differs;
+  logic         live_data;
+  logic         live_bhs_n;
+  logic         live_data_only;
+  logic         live_ddigest_n;
+  logic         mismatch;
 
   function automatic logic decoded(input int index, input logic own);
     return DECODE_FOUND[index] ? (decode_tap[index] ^ DECODE_INVERTED[index]) : own;
@@ -91,8 +93,15 @@ module eco_b_marker_check #(
     return (code >= SEC_DATA) & (code <= SEC_DDIGEST);
   endfunction
 
-  assign section = ~section_n;
   assign section_left = ~section_left_n;
+
+  eco_b_section_decode u_section (
+    .section_n      (section_n),
+    .live_data      (live_data),
+    .live_bhs_n     (live_bhs_n),
+    .live_data_only (live_data_only),
+    .live_ddigest_n (live_ddigest_n)
+  );
 
   // POINTER COUNTDOWN
   // A saturated countdown is 2^24 - 2 less the count, whose bits 23 to 6 are all ones. Each bit
@@ -132,47 +141,51 @@ module eco_b_marker_check #(
     .marker_pos           (marker_pos),
     .count_nonzero        (~count_zero),
     .lane_other           (~decoded(LANE_DATA, in_data(dl_section))),
-    .section_n            (section_n),
-    .section_left_n       (section_left_n[5:0]),
-    .left_small           (decoded(LEFT_SMALL, section_left[23:6] == 18'd0)),
+    .live_data            (live_data),
+    .live_bhs_n           (live_bhs_n),
+    .left_bhs             (decoded(LEFT_SMALL, section_left[23:6] == 18'd0) & (section_left[5:0] == 6'd48)),
     .dl_header_done       (dl_header_done),
     .dl_header_lane       (dl_header_lane),
-    .dl_end               (dl_end),
     .end_after            (end_after),
-    .dl_start             (dl_start),
-    .dl_start_lane        (dl_start_lane),
-    .dl_resync_lane_valid (dl_resync_lane_valid),
-    .at_end               (at_end),
-    .beyond               (beyond)
+    .start_zero           (dl_start & (dl_start_lane == 4'd0) & ~dl_resync_lane_valid),
+    .fresh                (fresh),
+    .data_ok              (data_ok),
+    .up_to_end            (up_to_end)
   );
 
   // POINTER AT THE PDU END
-  // The countdown must equal the PDU end less the count. The bytes of the word after the end are
-  // the count less end_after where the PDU ends in the word, or the whole count.
-  assign trailing_own = dl_count - end_after;
-
-  for (genvar i = 0; i < 5; i++) begin : g_trailing
-    assign trailing[i] = decoded(TRAILING + i, trailing_own[i]);
-  end
-
-  // The difference lies between -16 and 30, and is negative only below a count of 16.
-  assign after_end = dl_end ? {trailing[4] & ~dl_count[4], trailing} : {1'b0, dl_count};
+  // The countdown must equal the PDU end less the count, so the countdown plus the count must
+  // equal the PDU end, which is 0 where the PDU does not end in the word.
+  assign pdu_end_n = ~({5{dl_end}} & end_after);
 
   eco_b_end_check u_end_check (
     .marker_countdown (marker_countdown),
-    .after_end        (after_end),
+    .count            (dl_count),
+    .pdu_end_n        (pdu_end_n),
     .end_differs      (end_differs)
   );
 
   // POINTER PAST THE WORD
   // The countdown must equal the bytes left plus the padding and data digest to come.
-  assign tail = {dl_ddigest_en & (section != SEC_DDIGEST), (section == SEC_DATA) ? pad_bytes : 2'd0};
+  assign tail = {dl_ddigest_en & live_ddigest_n, live_data_only ? pad_bytes : 2'd0};
 
   eco_b_live_check u_live_check (
     .marker_countdown (marker_countdown),
     .section_left_n   (section_left_n),
     .tail             (tail),
     .live_differs     (live_differs)
+  );
+
+  // MISMATCH EVENT
+  eco_b_event u_event (
+    .marker_valid (marker_valid),
+    .fresh        (fresh),
+    .data_ok      (data_ok),
+    .dl_end       (dl_end),
+    .up_to_end    (up_to_end),
+    .end_differs  (end_differs),
+    .live_differs (live_differs),
+    .mismatch     (mismatch)
   );
 
   // REGISTERS
@@ -182,7 +195,7 @@ module eco_b_marker_check #(
       ev_marker_mismatch <= 1'b0;
     end else begin
       marker_valid <= mc_valid & mc_ptr_valid & ~mc_seq_gap;
-      ev_marker_mismatch <= marker_valid & ((at_end & end_differs) | (beyond & live_differs));
+      ev_marker_mismatch <= mismatch;
     end
   end
 

@@ -75,12 +75,11 @@ set found [search_taps $pointer_bits pointer_values $vectors 40]
 
 # DECODES
 # The digest compactor already decodes the delineator's output word (an empty word, lane 0 in
-# the data side, the end lane plus one, the bytes after the end lane), and the delineator has
-# section_left below 64.
+# the data side, the end lane plus one), and the delineator has section_left below 64.
 set decode_bits [concat [register_bits u_delineator/dl_count 5] [register_bits u_delineator/dl_section 3] \
   [register_bits u_delineator/dl_end_lane 4] [register_bits u_delineator/section_left 24]]
 set decode_names {count_zero lane_data {end_after[0]} {end_after[1]} {end_after[2]} {end_after[3]} {end_after[4]}
-  left_small {trailing[0]} {trailing[1]} {trailing[2]} {trailing[3]} {trailing[4]}}
+  left_small}
 
 proc decode_values {vector} {
   set count [field $vector u_delineator/dl_count 5]
@@ -89,10 +88,8 @@ proc decode_values {vector} {
   set left [field $vector u_delineator/section_left 24]
   set values [dict create count_zero [expr {$count == 0}] lane_data [expr {$lane >= 3 && $lane <= 5}] \
     left_small [expr {$left < 64}]]
-  set trailing [expr {($count - $end_after) & 31}]
   for {set i 0} {$i < 5} {incr i} {
     dict set values "end_after\[$i\]" [expr {($end_after >> $i) & 1}]
-    dict set values "trailing\[$i\]" [expr {($trailing >> $i) & 1}]
   }
   return $values
 }
@@ -198,7 +195,7 @@ foreach name $decode_names {
 set out [open $out_dir/taps.tcl w]
 puts $out "set parameters {COUNTDOWN_FOUND 6'b$countdown_found COUNTDOWN_INVERTED 6'b$countdown_inverted\
   LOW_SUM_FOUND 5'b$low_sum_found SUM_INVERTED 24'b$sum_inverted SATURATED_INVERTED 1'b$saturated_inverted\
-  DECODE_FOUND 13'b$decode_found DECODE_INVERTED 13'b$decode_inverted}"
+  DECODE_FOUND [llength $decode_names]'b$decode_found DECODE_INVERTED [llength $decode_names]'b$decode_inverted}"
 puts $out "set taps {"
 foreach {port net} $taps {
   puts $out "  [list $port $net]"
