@@ -123,6 +123,7 @@ foreach inst [concat $check_flops $counter_flops] {
 attach_to_tree $scan_enable [register_net u_delineator/dl_valid SCE] SCE
 stitch_scan $check_flops core_clk
 stitch_scan $counter_flops core_clk
+split_fanout $base_nets [concat $check_cells $counter_cells] eco_
 
 # LEGALIZATION AND REPAIR
 # Base cells that keep their master are locked, so only new and resized cells move. The mapped
@@ -164,8 +165,18 @@ legalize_new $base_cells
 check_placement -verbose
 
 # ROUTING
-# Every net with a new or changed pin loses its wires, so the router builds it again.
+# Every net with a new or changed pin loses its wires, so the router builds it again. The
+# router's incremental passes leave a net that still has wires as it is, and would leave a new
+# pin on it open.
 set changed [changed_nets $base_cells $base_nets]
+set grown [grown_nets $base_cells $base_nets $changed]
+set base_guides [snapshot_guides $grown]
+set base_length 0
+dict for {name net} $grown {
+  if {[$net getWire] ne "NULL"} {
+    incr base_length [[$net getWire] length]
+  }
+}
 set rerouted 0
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
@@ -174,20 +185,77 @@ dict for {name net} $changed {
   incr rerouted
 }
 global_route -end_incremental
+set grid_x [[$block getGCellGrid] getGridX]
+set pitch [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set joined 0
+set kept [dict create]
+dict for {name net} $grown {
+  if {![dict exists $base_guides $name]} {
+    continue
+  }
+  set old_pins [dict get $base_nets $name]
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact -sorted $old_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] < 0} {
+      lappend new_loads $iterm
+    }
+  }
+  if {[restore_guides $net [dict get $base_guides $name] $new_loads $pitch]} {
+    incr joined
+    dict set kept $name 1
+  }
+}
+puts "guides: [dict size $grown] nets only gain loads, $joined of them routed in their base guides and a branch"
+
+# The other rerouted nets take their long runs on Metal4 and Metal5, since no layer jumper can go
+# in once the block is detail routed (see lift_guides).
+set lifted 0
+dict for {name net} $changed {
+  if {![dict exists $kept $name] && [lift_guides $net $pitch [expr {5 * $pitch}]]} {
+    incr lifted
+  }
+}
+puts "guides: $lifted of the other rerouted nets take their long runs two layers up"
 filler_placement $fill_cells
 global_connect
-detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 
-# Rerouted nets can break the antenna rule again. The first pass tries layer jumpers alone,
-# which add no cells, and later passes place diodes where those do not suffice.
+# The router checks that each net's guides join its pins by rules of its own. Where it finds a
+# net whose chosen guides do not, every rerouted net goes back to the guides of the global route,
+# with the base guides added, and the route starts again.
+if {[catch {detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]} {
+  puts "guides: the router stopped ($message), so every rerouted net keeps all its guides"
+  dict for {name net} $grown {
+    if {[dict exists $base_guides $name]} {
+      union_guides $net [dict get $base_guides $name]
+    }
+  }
+  if {[info exists ::eco_unlifted_guides]} {
+    dict for {name entries} $::eco_unlifted_guides {
+      create_guides [$block findNet $name] $entries
+    }
+  }
+  detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+}
+
+# Rerouted nets can break the antenna rule again. Layer jumpers go in only where no net has
+# detailed routes yet, so each pass places diodes.
+check_antennas -report_violating_nets -report_file $build_dir/reports/eco_antenna_routed.txt
 for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
   remove_fillers
-  repair_antennas sg13g2_antennanp {*}[expr {$pass == 0 ? "-jumper_only" : ""}]
+  repair_antennas sg13g2_antennanp
   filler_placement $fill_cells
   global_connect
   detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $build_dir/reports/eco_antenna.txt
+set grown_length 0
+dict for {name net} $grown {
+  if {[$net getWire] ne "NULL"} {
+    incr grown_length [[$net getWire] length]
+  }
+}
+puts "guides: wire of the nets that only gain loads $base_length um in the base,\
+ $grown_length um now"
 
 # RESULT
 write_db $build_dir/7_postroute.odb

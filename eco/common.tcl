@@ -506,11 +506,120 @@ proc spread_new_cells {created} {
       }
     }
   }
+  # A flop goes next to the new gate that drives its data input. A long connection is then its
+  # output net, whose loads give the antenna rule more gate area than the one data input.
+  foreach inst $created {
+    set data [$inst findITerm D]
+    if {![[$inst getMaster] isSequential] || $data eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_of [$data getNet]]
+    if {$driver ne "NULL" && [dict exists $place [[$driver getInst] getName]]} {
+      dict set place [$inst getName] [dict get $place [[$driver getInst] getName]]
+    }
+  }
   foreach inst $created {
     lassign [dict get $place [$inst getName]] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
+}
+
+# FANOUT
+# A base net that the new loads take past the fanout limit hands some of them to copies in its
+# buffer tree that have room, nearest first. The rest go to the least number of buffers that the
+# limit allows: the base net keeps the loads nearest its driver in its free slots, or the first
+# buffers, and each further buffer hangs on a free slot of an earlier one. Each buffer takes the
+# loads nearest to the one farthest from the driver and is placed at their centre.
+proc split_fanout {base_nets new_cells prefix {limit 8}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set new [dict create]
+  foreach inst $new_cells {
+    dict set new [$inst getName] 1
+  }
+  set buffers {}
+  foreach net [$block getNets] {
+    if {![dict exists $base_nets [$net getName]] || [$net getSigType] ne "SIGNAL" || [load_count $net] <= $limit} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $new [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+
+    # copies
+    set tree [buffer_tree $net]
+    set parity [lindex [dict get $tree [$net getName]] 1]
+    dict for {name entry} $tree {
+      lassign $entry copy copy_parity
+      if {$name eq [$net getName] || $copy_parity != $parity} {
+        continue
+      }
+      set centre [net_center $copy]
+      set loads [lsort -command [list compare_distance $centre] $loads]
+      while {[load_count $net] > $limit && [load_count $copy] < $limit && [llength $loads]} {
+        set loads [lassign $loads iterm]
+        $iterm disconnect
+        $iterm connect $copy
+      }
+    }
+    if {[load_count $net] <= $limit} {
+      continue
+    }
+
+    # buffers
+    # The first buffers take the free slots of the base net, and any further buffer takes a slot
+    # of an earlier one, so that the limit holds with the fewest buffers.
+    set room [expr {max(1, $limit - ([load_count $net] - [llength $loads]))}]
+    set count [expr {int(ceil(double([llength $loads] - $room) / ($limit - 1)))}]
+    set driver [driver_of $net]
+    set origin [expr {$driver eq "NULL" ? [net_center $net] : [inst_center [$driver getInst]]}]
+    set loads [lsort -command [list compare_distance $origin] $loads]
+    set loads [lrange $loads [expr {max(0, $room - $count)}] end]
+    set outputs {}
+    for {set b 0} {$b < $count && [llength $loads]} {incr b} {
+      set parent [expr {$b < $room ? $net : [lindex $outputs [expr {$b - $room}]]}]
+      set children [expr {$b + $room < $count ? 1 : 0}]
+      set loads [lsort -command [list compare_distance $origin] $loads]
+      set seed [inst_center [[lindex $loads end] getInst]]
+      set loads [lsort -command [list compare_distance $seed] $loads]
+      set group [lrange $loads 0 [expr {$limit - $children - 1}]]
+      set loads [lrange $loads [llength $group] end]
+      set index [llength $buffers]
+      set buffer [odb::dbInst_create $block $master ${prefix}fanout_$index]
+      set output [odb::dbNet_create $block ${prefix}fanout_net_$index]
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $output
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [inst_center [$iterm getInst]] ix iy
+        incr x $ix
+        incr y $iy
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend outputs $output
+      lappend buffers $buffer
+    }
+    if {[llength $loads] || [load_count $net] > $limit} {
+      puts "fanout: [$net getName] keeps [load_count $net] loads, [llength $loads] new loads left"
+    }
+  }
+  puts "fanout: [llength $buffers] buffers added"
+  return $buffers
+}
+
+proc compare_distance {point a b} {
+  return [expr {[distance [inst_center [$a getInst]] $point] - [distance [inst_center [$b getInst]] $point]}]
 }
 
 # CLOCKS, RESETS, SCAN ENABLE AND TIES
@@ -642,6 +751,268 @@ proc stitch_scan {flops port} {
   $scan_in disconnect
   $scan_in connect $previous
   puts "scan: [llength $flops] flops between [[[driver_of $link] getInst] getName] and [$best getName]"
+}
+
+# GUIDES
+# The base keeps the guides that its nets were detail routed in, with the layer changes that the
+# global route stage's antenna repair put in. A net that only gains loads is routed again in its
+# base guides, and of the guides that the incremental global route gives it only those near the
+# new loads are kept: those that meet the box from each new load to the nearest base guide, one
+# cell of the global route grid wider. The router then builds the base's route again with the
+# same layer changes and adds a short branch. Where the kept guides would not join every pin,
+# the net keeps all of its new guides as well.
+proc snapshot_guides {nets} {
+  set guides [dict create]
+  dict for {name net} $nets {
+    set list {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend list [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $list]} {
+      dict set guides $name $list
+    }
+  }
+  return $guides
+}
+
+proc box_gap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {max(0, $bx1 - $ax2, $ax1 - $bx2) + max(0, $by1 - $ay2, $ay1 - $by2)}]
+}
+
+proc boxes_overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc boxes_meet {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+
+# The guides, each a list of routing level and box, that reach a pin box, and whether every pin
+# is reached, by the detailed router's rules: guides join where they share a cell of the grid on
+# one level above Metal1 or on adjacent levels, and a pin joins the guides on Metal1 and Metal2
+# that share a cell with it.
+proc joined_guides {guides pins} {
+  set nodes [concat [lmap pin $pins {list pin {*}$pin}] $guides]
+  set count [llength $nodes]
+  set reached [lrepeat $count 0]
+  lset reached 0 1
+  set pending {0}
+  while {[llength $pending]} {
+    set pending [lassign $pending i]
+    lassign [lindex $nodes $i] level_i
+    set box_i [lrange [lindex $nodes $i] 1 4]
+    for {set j 0} {$j < $count} {incr j} {
+      if {[lindex $reached $j]} {
+        continue
+      }
+      lassign [lindex $nodes $j] level_j
+      if {$level_i eq "pin" && $level_j eq "pin"} {
+        continue
+      }
+      if {$level_i eq "pin" || $level_j eq "pin"} {
+        if {[expr {$level_i eq "pin" ? $level_j : $level_i}] > 2} {
+          continue
+        }
+      } elseif {abs($level_i - $level_j) > 1 || ($level_i == 1 && $level_j == 1)} {
+        continue
+      }
+      if {![boxes_overlap $box_i [lrange [lindex $nodes $j] 1 4]]} {
+        continue
+      }
+      lset reached $j 1
+      lappend pending $j
+    }
+  }
+  set pin_count [llength $pins]
+  set all [expr {[lsearch -exact [lrange $reached 0 [expr {$pin_count - 1}]] 0] < 0}]
+  return [list $all [lrange $reached $pin_count end]]
+}
+
+proc restore_guides {net saved new_loads pitch} {
+  set base_boxes [lmap entry $saved {lrange $entry 2 5}]
+  set windows {}
+  foreach iterm $new_loads {
+    set box [[$iterm getInst] getBBox]
+    set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set nearest {}
+    foreach base $base_boxes {
+      if {$nearest eq "" || [box_gap $pin $base] < [box_gap $pin $nearest]} {
+        set nearest $base
+      }
+    }
+    lassign $pin px1 py1 px2 py2
+    lassign $nearest nx1 ny1 nx2 ny2
+    lappend windows [list [expr {min($px1, $nx2) - $pitch}] [expr {min($py1, $ny2) - $pitch}] \
+      [expr {max($px2, $nx1) + $pitch}] [expr {max($py2, $ny1) + $pitch}]]
+  }
+
+  # kept and dropped guides of the global route
+  set kept {}
+  set dropped {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set rect [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    set near 0
+    foreach window $windows {
+      if {[boxes_meet [lrange $rect 2 5] $window]} {
+        set near 1
+        break
+      }
+    }
+    lappend [expr {$near ? "kept" : "dropped"}] $rect
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set candidate [concat $saved $kept]
+  set levels [lmap entry $candidate {list [[lindex $entry 0] getRoutingLevel] {*}[lrange $entry 2 5]}]
+  lassign [joined_guides $levels $pins] joined reached
+  dict set ::eco_global_guides [$net getName] [concat $kept $dropped]
+  if {!$joined} {
+    union_guides $net $saved
+    return 0
+  }
+
+  # The router takes no guide that does not join the rest.
+  set joined_entries {}
+  foreach entry $candidate flag $reached {
+    if {$flag} {
+      lappend joined_entries $entry
+    }
+  }
+  create_guides $net $joined_entries
+  return 1
+}
+
+# Gives a net its base guides and every guide of the incremental global route.
+proc union_guides {net saved} {
+  create_guides $net [concat $saved [dict get $::eco_global_guides [$net getName]]]
+}
+
+proc create_guides {net entries} {
+  $net clearGuides
+  set present [dict create]
+  foreach entry $entries {
+    lassign $entry layer via_layer x1 y1 x2 y2 congested jumper term
+    set key [list [$layer getName] $x1 $y1 $x2 $y2]
+    if {[dict exists $present $key]} {
+      continue
+    }
+    dict set present $key 1
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+}
+
+# Guides of a net on Metal2 and Metal3 that run for at least a given length go up two levels, to
+# the layer of the same direction, so that the long wire is built above the gate and the antenna
+# rule holds without a diode. Each cell of the grid where such a guide meets another guide or a
+# pin keeps the old level and gets the one between, so the router can still change layers there.
+# The route stage's antenna repair does this with its jumpers, which it places only where no net
+# is detail routed yet. Returns whether any guide went up.
+proc lift_guides {net pitch length} {
+  set tech [ord::get_db_tech]
+  set entries {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend entries [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set lifted {}
+  set changed 0
+  foreach entry $entries {
+    lassign $entry layer via_layer x1 y1 x2 y2 congested jumper term
+    set level [$layer getRoutingLevel]
+    if {$level < 2 || $level > 3 || max($x2 - $x1, $y2 - $y1) < $length} {
+      lappend lifted $entry
+      continue
+    }
+    set upper [$tech findRoutingLayer [expr {$level + 2}]]
+    set middle [$tech findRoutingLayer [expr {$level + 1}]]
+    lappend lifted [list $upper $upper $x1 $y1 $x2 $y2 $congested 0 0]
+    set changed 1
+
+    # joints with the other guides and the pins
+    set vertical [expr {$y2 - $y1 > $x2 - $x1}]
+    set others [concat [lmap other $entries {lrange $other 2 5}] $pins]
+    for {set position [expr {$vertical ? $y1 : $x1}]} {$position < ($vertical ? $y2 : $x2)} {incr position $pitch} {
+      set cell [expr {$vertical ? [list $x1 $position $x2 [expr {$position + $pitch}]] :
+        [list $position $y1 [expr {$position + $pitch}] $y2]}]
+      set joint 0
+      foreach other $others {
+        if {$other ne [list $x1 $y1 $x2 $y2] && [boxes_overlap $cell $other]} {
+          set joint 1
+          break
+        }
+      }
+      if {$joint} {
+        lappend lifted [list $layer $middle {*}$cell $congested 0 0]
+        lappend lifted [list $middle $upper {*}$cell $congested 0 0]
+      }
+    }
+  }
+  if {!$changed} {
+    return 0
+  }
+  set levels [lmap entry $lifted {list [[lindex $entry 0] getRoutingLevel] {*}[lrange $entry 2 5]}]
+  if {![lindex [joined_guides $levels $pins] 0]} {
+    return 0
+  }
+  dict set ::eco_unlifted_guides [$net getName] $entries
+  create_guides $net $lifted
+  return 1
+}
+
+# The changed base nets that only gain loads: no pin left the net, and no cell on it has another
+# master or place.
+proc grown_nets {cells nets changed} {
+  set grown [dict create]
+  dict for {name net} $changed {
+    if {![dict exists $nets $name]} {
+      continue
+    }
+    set old [dict get $nets $name]
+    set now [net_pins $net]
+    if {$now eq $old} {
+      continue
+    }
+    set kept 1
+    foreach pin $old {
+      if {[lsearch -exact -sorted $now $pin] < 0} {
+        set kept 0
+        break
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {[dict exists $cells $inst_name] && [dict get $cells $inst_name] ne
+          [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        set kept 0
+      }
+    }
+    if {$kept} {
+      dict set grown $name $net
+    }
+  }
+  return $grown
 }
 
 # CHANGES

@@ -117,6 +117,8 @@ for {set v 0} {$v < 96} {incr v} {
 set decodes [search_taps $decode_bits decode_values $vectors 12]
 
 # TAPS AND PARAMETERS
+# A countdown tap feeds its flop directly, so a net of the inverse value costs an inverter. A
+# net of the true value is taken where one has at least 0.5 ns of setup slack.
 set taps {}
 set countdown_found {}
 set countdown_inverted {}
@@ -124,6 +126,12 @@ for {set i 5} {$i >= 0} {incr i -1} {
   set name "countdown\[$i\]"
   if {[dict exists $found $name]} {
     lassign [lindex [dict get $found $name] 0] net inverted
+    foreach entry [dict get $found $name] {
+      if {![lindex $entry 1] && [net_slack [lindex $entry 0]] >= 0.5} {
+        lassign $entry net inverted
+        break
+      }
+    }
     lappend taps "countdown_tap\[$i\]" [$net getName]
     append countdown_found 1
     append countdown_inverted $inverted
