@@ -143,7 +143,8 @@ module eco_b_marker_check #(
     .lane_other           (~decoded(LANE_DATA, in_data(dl_section))),
     .live_data            (live_data),
     .live_bhs_n           (live_bhs_n),
-    .left_bhs             (decoded(LEFT_SMALL, section_left[23:6] == 18'd0) & (section_left[5:0] == 6'd48)),
+    .left_small           (decoded(LEFT_SMALL, section_left[23:6] == 18'd0)),
+    .low_bhs              (section_left[5:0] == 6'd48),
     .dl_header_done       (dl_header_done),
     .dl_header_lane       (dl_header_lane),
     .end_after            (end_after),

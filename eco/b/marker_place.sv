@@ -6,7 +6,8 @@ module eco_b_marker_place (
   input  logic         lane_other,           // lane 0 of dl_section outside the data side
   input  logic         live_data,            // section in the data side
   input  logic         live_bhs_n,           // section is not the basic header
-  input  logic         left_bhs,             // section_left is 48
+  input  logic         left_small,           // section_left below 64
+  input  logic         low_bhs,              // section_left[5:0] is 48
   input  logic         dl_header_done,
   input  logic [3:0]   dl_header_lane,
   input  logic [4:0]   end_after,            // dl_end_lane + 1
@@ -19,6 +20,9 @@ module eco_b_marker_place (
   logic         data_start;
   logic         header_before;            // the header ends before the marker
   logic         end_before;               // the PDU ends before the marker
+  logic         first;                    // the marker stands at lane 0
+  logic         empty_bhs;                // an empty word before a basic header of 48 bytes
+  logic         start_first;              // a PDU starts at lane 0 after the marker
 
   // An empty word starts where the live state stands, any other where its lane 0 does.
   assign data_start = count_nonzero ? ~lane_other : live_data;
@@ -31,8 +35,13 @@ module eco_b_marker_place (
 
   assign data_ok = data_start | (dl_header_done & header_before);
 
-  // A marker right before a PDU, which starts at lane 0 or is still to come in full.
-  assign fresh = (marker_pos == 4'd0) & (start_zero | (~count_nonzero & ~live_bhs_n & left_bhs));
+  // A marker right before a PDU, which starts at lane 0 or is still to come in full. The decode
+  // of the bytes left arrives late from the base, so it enters at the last gate.
+  assign first = marker_pos == 4'd0;
+  assign empty_bhs = first & ~count_nonzero & ~live_bhs_n & low_bhs;
+  assign start_first = first & start_zero;
+
+  sg13g2_a21o_1 u_fresh (.A1(empty_bhs), .A2(left_small), .B1(start_first), .X(fresh));
 
   eco_b_greater u_end_before (
     .a       (marker_pos),
