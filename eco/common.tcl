@@ -353,7 +353,9 @@ proc resolve_alias {alias net} {
 # and resets that go to the nearest net of their tree once the cells are placed. Buffers
 # become plain connections, since repair places its own. Tie cells are left out and their loads
 # returned, for the caller to tie to base nets. Flops become the base's scan flop and keep their
-# names below the unit prefix. Returns the new instances, the flops, the open pins by port and
+# names below the unit prefix. The other cells and the new nets lose the dots and brackets of
+# the hand-mapped modules' names, since STA found those names in no SPEF (STA-1648), which left
+# their nets without parasitics. Returns the new instances, the flops, the open pins by port and
 # the tie loads.
 proc create_gate_netlist {netlist unit prefix ports new_ports} {
   set block [ord::get_db_block]
@@ -401,7 +403,7 @@ proc create_gate_netlist {netlist unit prefix ports new_ports} {
       set inst [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] $inst_name]
       lappend flops $inst
     } else {
-      set inst [odb::dbInst_create $block [$db findMaster $master] $unit/${prefix}[string trim $name _]]
+      set inst [odb::dbInst_create $block [$db findMaster $master] $unit/${prefix}[string map {\[ _ \] _ . _} [string trim $name _]]]
     }
     lappend created $inst
     foreach {pin net_name} $pins {
@@ -418,7 +420,7 @@ proc create_gate_netlist {netlist unit prefix ports new_ports} {
         if {[dict exists [dict get $netlist ports] $net_name]} {
           error "port $net_name of [file tail $unit] has no base net"
         }
-        dict set nets $net_name [odb::dbNet_create $block $unit/${prefix}[string map {\[ _ \] {}} [string trim $net_name _]]]
+        dict set nets $net_name [odb::dbNet_create $block $unit/${prefix}[string map {\[ _ \] {} . _} [string trim $net_name _]]]
       }
       [$inst findITerm $pin] connect [dict get $nets $net_name]
     }
