@@ -188,7 +188,6 @@ global_route -end_incremental
 set grid_x [[$block getGCellGrid] getGridX]
 set pitch [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 set joined 0
-set kept [dict create]
 dict for {name net} $grown {
   if {![dict exists $base_guides $name]} {
     continue
@@ -200,22 +199,21 @@ dict for {name net} $grown {
       lappend new_loads $iterm
     }
   }
-  if {[restore_guides $net [dict get $base_guides $name] $new_loads $pitch]} {
-    incr joined
-    dict set kept $name 1
-  }
+  incr joined [restore_guides $net [dict get $base_guides $name] $new_loads $pitch]
 }
 puts "guides: [dict size $grown] nets only gain loads, $joined of them routed in their base guides and a branch"
 
-# The other rerouted nets take their long runs on Metal4 and Metal5, since no layer jumper can go
-# in once the block is detail routed (see lift_guides).
+# Every rerouted net takes its long runs on Metal4 and Metal5, since no layer jumper can go in
+# once the block is detail routed (see lift_guides). The base guides of a net that only gains
+# loads are taken up too: on r16 the net of section_left[19], rebuilt in them with its 1 mm
+# branch on Metal3, broke the antenna rule at the scan input at its far end.
 set lifted 0
 dict for {name net} $changed {
-  if {![dict exists $kept $name] && [lift_guides $net $pitch [expr {5 * $pitch}]]} {
+  if {[lift_guides $net $pitch [expr {5 * $pitch}]]} {
     incr lifted
   }
 }
-puts "guides: $lifted of the other rerouted nets take their long runs two layers up"
+puts "guides: $lifted of the rerouted nets take their long runs two layers up"
 filler_placement $fill_cells
 global_connect
 
@@ -224,14 +222,14 @@ global_connect
 # with the base guides added, and the route starts again.
 if {[catch {detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]} {
   puts "guides: the router stopped ($message), so every rerouted net keeps all its guides"
-  dict for {name net} $grown {
-    if {[dict exists $base_guides $name]} {
-      union_guides $net [dict get $base_guides $name]
-    }
-  }
   if {[info exists ::eco_unlifted_guides]} {
     dict for {name entries} $::eco_unlifted_guides {
       create_guides [$block findNet $name] $entries
+    }
+  }
+  dict for {name net} $grown {
+    if {[dict exists $base_guides $name]} {
+      union_guides $net [dict get $base_guides $name]
     }
   }
   detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
