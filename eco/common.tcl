@@ -508,29 +508,6 @@ proc spread_new_cells {created} {
       }
     }
   }
-  # A flop whose output goes to another unit is placed at the new gate that drives its data
-  # input. The long connection between the units is then its output net, whose loads give the
-  # antenna rule more gate area than the one data input, and whose driver is strong enough.
-  foreach inst $created {
-    set data [$inst findITerm D]
-    if {![[$inst getMaster] isSequential] || $data eq "NULL" || [$data getNet] eq "NULL"} {
-      continue
-    }
-    set unit [lindex [split [$inst getName] /] 0]
-    set crosses 0
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [lindex [split [[$iterm getInst] getName] /] 0] ne $unit} {
-        set crosses 1
-      }
-    }
-    if {!$crosses} {
-      continue
-    }
-    set driver [driver_of [$data getNet]]
-    if {$driver ne "NULL" && [dict exists $place [[$driver getInst] getName]]} {
-      dict set place [$inst getName] [dict get $place [[$driver getInst] getName]]
-    }
-  }
   foreach inst $created {
     lassign [dict get $place [$inst getName]] x y
     $inst setLocation $x $y
