@@ -28,7 +28,7 @@ Each form was proved equal to the patch's logic before it ran. The proof used Yo
 Fanout
 ------
 
-The saturation of the pointer countdown is one base net on r16 with six loads, and 20 bits of the countdown need it. In e01 repair_design met this net and four others over the fanout limit of 8 and inserted 10 buffers (e02.0 on r16: 10 buffers in 5 nets). ``split_fanout`` now moves new loads to copies in the net's buffer tree first and then adds the least number of buffers that the limit allows, the later ones hanging on free slots of the earlier ones. On r16 that is 3 buffers on the saturation and none elsewhere, since the hand-mapped section decode and event keep ``dl_end`` and the section bits within their room.
+The saturation of the pointer countdown is one base net on r16 with six loads, and 20 bits of the countdown need it. In e01 repair_design met this net and four others over the fanout limit of 8 and inserted 10 buffers (e02.0 on r16: 10 buffers in 5 nets). ``split_fanout`` now moves new loads to copies in the net's buffer tree first and then adds the least number of buffers that the limit allows, the later ones hanging on free slots of the earlier ones. On r16 that is 3 buffers on the saturation and none elsewhere, since the hand-mapped section decode and event keep ``dl_end`` and the section bits within their room. repair_design adds one buffer for capacitance on the long net from the mismatch flop to the ring wherever the flop stays in the delineator (e02.3, e02.8).
 
 Routing
 -------
@@ -97,36 +97,49 @@ Figures from ``build/eco/b/reports`` (``eco_changes.txt``, ``eco_timing.txt``, `
    * - measure
      - e01 (r15)
      - e02.5 (r16)
+     - e02.8 (r16)
    * - cells added (limit 300)
      - 317
      - 300
+     - 304
    * - logic, flops included
      - 293
+     - 288
      - 288
    * - repair buffers
      - 10
      - 3
+     - 4
    * - antenna diodes
      - 14
      - 9
+     - 12
    * - cells removed, resized, moved
      - 0, 43, 0
      - 0, 36, 0
+     - 0, 35, 0
    * - nets routed again
      - 569
      - 555
+     - 550
    * - router violations, nets over the antenna rule at the end
+     - 0, 0
      - 0, 0
      - 0, 0
    * - setup WNS slow / fast (ns)
      - -0.859 / +3.415
      - -0.493 / +3.400
+     - -0.077 / +3.400
    * - hold WNS slow / fast (ns)
      - +0.063 / +0.002
      - +0.113 / +0.015
+     - +0.112 / +0.015
    * - pins over slew, capacitance or fanout
      - 7
      - 2
+     - 2
+
+e02.8 lifts the base guides of the nets that only gain loads too and leaves the mismatch flop where the spreading puts it. The flop's clock came back (2.77 ns of latency) and setup improved to -0.077 ns, but the route broke the antenna rule on five nets and took 12 diodes. The lift left ``section_left[19]``'s net over the rule at Metal3 as before (cumulative ratio 245.6 against 200), which we did not trace further, and four other nets broke it at Metal3 and Metal4, three of them base nets.
 
 e02.5's report::
 
@@ -146,7 +159,7 @@ Of e02.5's two pins over a limit, one is the base's own (``u_delineator/dl_data[
 Open
 ----
 
-- Setup: ``ev_marker_mismatch`` misses by 0.493 ns at slow in e02.5, behind a clock leaf 0.48 ns earlier than e02.3's and a long wire out of the live check's last gate. e02.8, with the flop left where the spreading puts it, was still routing when this record was written.
+- No run met both goals. e02.5 (bc86f17) adds 300 cells and misses setup by 0.493 ns. e02.8 (8b3c83f, the script at the head of the branch) misses setup by 0.077 ns and adds 304 cells. Both miss on ``ev_marker_mismatch`` alone, through the live check, whose last gate (``eco_b_141``, a nand4) drives 0.08 pF of wire to the event logic in 1.28 ns. The next step is e02.8 with the base guides of the nets that only gain loads kept as they are (e02.5's route, 2 antenna nets), and the live check's last gates placed beside the event.
 - r19 was not run, since its build wrote no final database. The tap search, the fanout split and the guides are found by query, and eco/b.tcl takes its base from ``ECO_BASE`` only, but no second base has shown that.
 - The antenna rule still takes diodes where a rerouted net's long run ends at a gate from a layer below the one that reaches its driver. A resized base cell reroutes its nets as well, and holding base cells out of setup repair cost 0.8 ns on the estimate (e02.6).
 - The wire of the base nets that only gain loads grew by 60% (21,984 to 35,630 um in e02.5), since each new cell sits at the mean of the base pins that it reads and its branches run to the others.

@@ -25,3 +25,4 @@ p1,efbaaa1 with sg13g2_buf_1 kept out of post-route repairs (trial on r17's rout
 p2,70cbaf9 post-route stage (trial on r16's route),post-route rounds 1 to 3 (round 3 stopped with RSZ-0074),2520 x 1680,0.054 (post-route extraction after round 2),0.00,0.021,0,,,no buf_1 and a fanout limit of 16 in the post-route repairs; +0.034 after round 1 (r16: -0.006); one slew pin after round 2
 e01,f3fd305 (ECO b on r15's final database),ECO b routed and extracted,2520 x 1680,-0.859,-5.12,0.002,,0 router (0 antenna nets),,317 cells added (293 logic 10 buffers 14 diodes) against 300; 0 moved; 43 resized
 e02.5,bc86f17 (ECO b on r16's final database),ECO b routed and extracted,2520 x 1680,-0.493,-0.493,0.015,,0 router (0 antenna nets),,300 cells added (288 logic 3 buffers 9 diodes) against 300; 0 moved; 36 resized
+e02.8,8b3c83f (ECO b on r16's final database),ECO b routed and extracted,2520 x 1680,-0.077,-0.077,0.015,,0 router (0 antenna nets),,304 cells added (288 logic 4 buffers 12 diodes) against 300; 0 moved; 35 resized

@@ -47,7 +47,7 @@ Revision B (runs/t01_eco_a_trial.rst, runs/t02_eco_b_trial.rst):
 - The trial syntheses exceed the estimates. ECO b adds about 260 to 375 cells against 120 estimated. ECO a adds about 500 cells of new logic and 66 flops against 30 estimated, while it takes out more than it adds (the base's offset compares and end-address subtractors), so the whole design shrinks by 533 cells. The limit is 300 added cells, so both ECOs as written break it.
 - Through each ECO's cone on r16, the worst setup slack at slow is +0.784 ns for ECO a (task entry to the accept decision) and +0.081 ns for ECO b (into `section_left`; +0.263 ns from the marker pointer), from `make eco-cones`.
 - The first ECO script, `make eco-b` (eco/b.tcl with eco/common.tcl, the added logic in eco/b/*.sv mapped by eco/synth.tcl), ran on r15's final database (runs/e01_eco_b_script.rst): 317 cells added (293 logic, 10 repair buffers, 14 antenna diodes) against the limit of 300, no base cell moved, 43 resized, router clean, hold met, setup -0.859 ns at slow on 34 endpoints. It reuses base nets that a constant-propagation search matched to the wanted functions, which only signoff's equiv can confirm. Sign-off has not run on it, and ECO a's script is not written.
-- On r16's final database the reworked script (runs/e02_eco_b_budget.rst) adds 300 cells in e02.5 (288 logic, 3 repair buffers, 9 antenna diodes), moves none, routes clean with no net over the antenna rule, meets hold, and misses setup at slow by 0.493 ns on `ev_marker_mismatch` alone. The end check no longer taps the digest compactor's late subtraction. The incremental router does not keep a base net's wires when it gains a load, so such nets are routed again in their base guides.
+- On r16's final database the reworked script (runs/e02_eco_b_budget.rst) adds 300 cells in e02.5 (288 logic, 3 repair buffers, 9 antenna diodes), moves none, routes clean with no net over the antenna rule, meets hold, and misses setup at slow by 0.493 ns on `ev_marker_mismatch` alone. The end check no longer taps the digest compactor's late subtraction. The incremental router does not keep a base net's wires when it gains a load, so such nets are routed again in their base guides. The script at the head (e02.8) misses setup by 0.077 ns instead but adds 304 cells, 12 of them diodes, so no run has yet met both the cell limit and setup.
 
 Known weaknesses beyond the table:
 
