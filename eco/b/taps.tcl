@@ -75,12 +75,11 @@ set found [search_taps $pointer_bits pointer_values $vectors 40]
 
 # DECODES
 # The digest compactor already decodes the delineator's output word (an empty word, lane 0 in
-# the data side, the end lane plus one, the bytes after the end lane), and the delineator has
-# section_left below 64.
+# the data side, the end lane plus one), and the delineator has section_left below 64.
 set decode_bits [concat [register_bits u_delineator/dl_count 5] [register_bits u_delineator/dl_section 3] \
   [register_bits u_delineator/dl_end_lane 4] [register_bits u_delineator/section_left 24]]
 set decode_names {count_zero lane_data {end_after[0]} {end_after[1]} {end_after[2]} {end_after[3]} {end_after[4]}
-  left_small {trailing[0]} {trailing[1]} {trailing[2]} {trailing[3]} {trailing[4]}}
+  left_small}
 
 proc decode_values {vector} {
   set count [field $vector u_delineator/dl_count 5]
@@ -89,10 +88,8 @@ proc decode_values {vector} {
   set left [field $vector u_delineator/section_left 24]
   set values [dict create count_zero [expr {$count == 0}] lane_data [expr {$lane >= 3 && $lane <= 5}] \
     left_small [expr {$left < 64}]]
-  set trailing [expr {($count - $end_after) & 31}]
   for {set i 0} {$i < 5} {incr i} {
     dict set values "end_after\[$i\]" [expr {($end_after >> $i) & 1}]
-    dict set values "trailing\[$i\]" [expr {($trailing >> $i) & 1}]
   }
   return $values
 }
@@ -120,6 +117,8 @@ for {set v 0} {$v < 96} {incr v} {
 set decodes [search_taps $decode_bits decode_values $vectors 12]
 
 # TAPS AND PARAMETERS
+# A countdown tap feeds its flop directly, so a net of the inverse value costs an inverter. A
+# net of the true value is taken where one has at least 0.5 ns of setup slack.
 set taps {}
 set countdown_found {}
 set countdown_inverted {}
@@ -127,6 +126,12 @@ for {set i 5} {$i >= 0} {incr i -1} {
   set name "countdown\[$i\]"
   if {[dict exists $found $name]} {
     lassign [lindex [dict get $found $name] 0] net inverted
+    foreach entry [dict get $found $name] {
+      if {![lindex $entry 1] && [net_slack [lindex $entry 0]] >= 0.5} {
+        lassign $entry net inverted
+        break
+      }
+    }
     lappend taps "countdown_tap\[$i\]" [$net getName]
     append countdown_found 1
     append countdown_inverted $inverted
@@ -198,7 +203,7 @@ foreach name $decode_names {
 set out [open $out_dir/taps.tcl w]
 puts $out "set parameters {COUNTDOWN_FOUND 6'b$countdown_found COUNTDOWN_INVERTED 6'b$countdown_inverted\
   LOW_SUM_FOUND 5'b$low_sum_found SUM_INVERTED 24'b$sum_inverted SATURATED_INVERTED 1'b$saturated_inverted\
-  DECODE_FOUND 13'b$decode_found DECODE_INVERTED 13'b$decode_inverted}"
+  DECODE_FOUND [llength $decode_names]'b$decode_found DECODE_INVERTED [llength $decode_names]'b$decode_inverted}"
 puts $out "set taps {"
 foreach {port net} $taps {
   puts $out "  [list $port $net]"
