@@ -26,3 +26,6 @@ p2,70cbaf9 post-route stage (trial on r16's route),post-route rounds 1 to 3 (rou
 e01,f3fd305 (ECO b on r15's final database),ECO b routed and extracted,2520 x 1680,-0.859,-5.12,0.002,,0 router (0 antenna nets),,317 cells added (293 logic 10 buffers 14 diodes) against 300; 0 moved; 43 resized
 e02.5,bc86f17 (ECO b on r16's final database),ECO b routed and extracted,2520 x 1680,-0.493,-0.493,0.015,,0 router (0 antenna nets),,300 cells added (288 logic 3 buffers 9 diodes) against 300; 0 moved; 36 resized
 e02.8,8b3c83f (ECO b on r16's final database),ECO b routed and extracted,2520 x 1680,-0.077,-0.077,0.015,,0 router (0 antenna nets),,304 cells added (288 logic 4 buffers 12 diodes) against 300; 0 moved; 35 resized
+p3,4980a0d post-route third round (trial on p2's database),post-route round 3 (size-up only),2520 x 1680,0.054 (post-route extraction after round 3),0.00,0.021,0,,,13 drivers sized up and 1 net buffered for pins over or within 5% of their limit; slew and capacitance misses 1 to 0; 38 min
+r19,76bce5b (clean clone; RTL b129a35),post-route round 1 (stopped),2520 x 1680,-0.811 (extraction of the routed database),-13.96,-0.140,0,0 router,,first route of the fixed RTL; stopped during post-route round 1 to free the cores for r20; its route equals r20's
+r20,4980a0d (clean clone; RTL b129a35),post-route round 3 (in progress when recorded),2520 x 1680,-0.511 (post-route extraction before round 3),-3.95,0.016,0,0 router,,round 2 made setup worse (-0.419 to -0.511): changed nets are estimated from placement at a third of their extracted load; fix under trial p4 (branch postroute-grt)
