@@ -8,12 +8,13 @@ The picture is the routed GDS of run r16 (7e71638), drawn by `make picture` (scr
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**. The figures in the table come from run r16 (7e71638), the last whole run, made on the RTL before the end update queue fix, unless a row names another run.
 
-- Run r16 is the best whole run (runs/r16_r17_closing_attempts.rst). `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 7e71638 rebuilt everything in 2 h 24 min and gave `SIGNOFF FAIL ... 27 passed; failed: electrical`. Setup, hold, clocks, DRC, LVS, IR drop, rtl and every project check pass. The one miss is a flip-flop output 2.2 fF over its 300 fF limit at the slow corner, which the post-route stage left after its second round. A third round (efbaaa1) was tried and taken out again. runs/signoff.csv holds r16's figures.
-- Run r17 (a011e93, a branch-balancing pass in the tree stage) failed setup by 1.05 ns, after a post-route repair put an sg13g2_buf_1 on a long net. Its tree spread 0.525 ns after extraction against r16's 0.411, so the pass was taken out again.
-- Run r18 (efbaaa1, a third post-route round on r17's tree) was stopped after that round had made setup worse (-1.79 ns). The post-route rounds split nets for a fanout count that includes antenna diodes, with buffers sized before their nets are routed, and do not converge (runs/r16_r17_closing_attempts.rst). The branch-balancing pass was taken out again at bbe64c1.
-- **The RTL changed after these runs.** The bench option `+test=short_pdus +end_burst` (back-to-back short Data-Outs) overran the placer's end update queue on the frozen RTL: a push into a full queue overwrote an entry, and 10 tasks lost their expected offset. A second fault showed in the same run: an end update could take its task entry from a ring read, which enables only one half of the entry. Both are fixed (6a7aadb, made smaller at b129a35): the queue holds 8 entries with the subtraction and completion compare at its head only, admission is bounded by the 6 ends that 11 words in flight can hold, and no end update takes a ring read. The run then passes with 24 of 24 completions and 231 stall cycles in 846 words, the workload keeps 0 stall cycles and 14 cycles of latency, and coverage and mutants pass. The flow's synthesis gives 62,708 cells (53,896 without buffers and ties), 823 more than before. Through placement (the CI rehearsal at 443c05a) the fixed RTL places at 48.9% utilization with WNS -2.76 ns on a delineator path, and 0.00 after the placed setup repair. No routed run has taken the fixed RTL yet, so every layout figure below comes from the RTL before the fix.
+- Run r16 (runs/r16_r17_closing_attempts.rst): `make signoff SIGNOFF_FLAGS=--record` on a clean clone gave `SIGNOFF FAIL ... 27 passed; failed: electrical`. Setup, hold, clocks, DRC, LVS, IR drop, rtl and every project check pass. The one miss is a flip-flop output 2.2 fF over its 300 fF limit at the slow corner. runs/signoff.csv holds r16's figures.
+- The RTL changed after r16. The bench option `+test=short_pdus +end_burst` (back-to-back short Data-Outs) overran the placer's end update queue on the frozen RTL, and an end update could take its task entry from a ring read. Both are fixed (6a7aadb, made smaller at b129a35): the queue holds 8 entries with the subtraction and completion compare at its head only, admission is bounded by the 6 ends that 11 words in flight can hold, and no end update takes a ring read. The run then passes with 24 of 24 completions and 231 stall cycles in 846 words, the workload keeps 0 stall cycles and 14 cycles of latency, and coverage and mutants pass. The flow's synthesis gives 62,708 cells (53,896 without buffers and ties), 823 more than before.
+- Runs r19 (76bce5b) and r20 (4980a0d) are the first routes of the fixed RTL (runs/r19_r20_closing_attempts.rst). Both route with 0 router violations and read -0.811 ns setup and -0.140 ns hold at fast after the route. r20's post-route rounds reached -0.419 ns, then -0.511 ns: every failing path runs from a `dl_data` register of the delineator to the CRC partial sums of the digest compactor, and the rounds estimate the nets that they change from placement, which reads a third of the extracted load on those nets. r20's third round only sizes up drivers, so it will not meet setup, and its sign-off had not finished at this commit.
+- The post-route stage now has a third round that sizes up drivers of pins over or within 5% of their slew or capacitance limit. On trial p3 it took the slew and capacitance misses from 1 to 0 and left timing as it was.
+- Trial p4 (branch `postroute-grt`) estimates the changed nets from their global routes, which read three quarters of the extracted load on the failing path. It runs on r20's route and had not finished at this commit.
 
 RTL freeze was declared at **bb38e30**. The RTL changed after it at dfaee55, for two faults that `+test=digests` found, and at 6a7aadb and b129a35, for the two faults that `+test=short_pdus +end_burst` found.
 
@@ -48,12 +49,14 @@ Revision B (runs/t01_eco_a_trial.rst, runs/t02_eco_b_trial.rst):
 - Through each ECO's cone on r16, the worst setup slack at slow is +0.784 ns for ECO a (task entry to the accept decision) and +0.081 ns for ECO b (into `section_left`; +0.263 ns from the marker pointer), from `make eco-cones`.
 - The first ECO script, `make eco-b` (eco/b.tcl with eco/common.tcl, the added logic in eco/b/*.sv mapped by eco/synth.tcl), ran on r15's final database (runs/e01_eco_b_script.rst): 317 cells added (293 logic, 10 repair buffers, 14 antenna diodes) against the limit of 300, no base cell moved, 43 resized, router clean, hold met, setup -0.859 ns at slow on 34 endpoints. It reuses base nets that a constant-propagation search matched to the wanted functions, which only signoff's equiv can confirm. Sign-off has not run on it, and ECO a's script is not written.
 - On r16's final database the reworked script (runs/e02_eco_b_budget.rst) adds 300 cells in e02.5 (288 logic, 3 repair buffers, 9 antenna diodes), moves none, routes clean with no net over the antenna rule, meets hold, and misses setup at slow by 0.493 ns on `ev_marker_mismatch` alone. The end check no longer taps the digest compactor's late subtraction. The incremental router does not keep a base net's wires when it gains a load, so such nets are routed again in their base guides. The script at the head (e02.8) misses setup by 0.077 ns instead but adds 304 cells, 12 of them diodes, so no run has yet met both the cell limit and setup.
+- Sign-off's frozen check counts differently from the scripts. On e01's database (signoff/lemongrass_ddp_eco_b.toml, `--only frozen,goals`) it counted 303 cells added, which is the script's 317 less its 14 antenna diodes, and 22 cells moved, which are base cells that the ECO resized and legalization shifted. By that count e02.8 adds 292 cells, within the limit. Sign-off has not run on e02.
+- The revisions' sign-off configurations share signoff/lemongrass_ddp.common.toml with the base and take their [frozen] table and budget goals from signoff/lemongrass_ddp.eco.toml (at most 300 cells added and 1% of the base's instances moved, against the base's final database). `make eco-synth` synthesizes each revision's patched RTL for equiv, and scripts/eco_frozen.tcl compares SRAM places and grid shapes with the base (`make eco-frozen-bad` shows it rejecting a moved SRAM).
 
 Known weaknesses beyond the table:
 
-- The fixed end update queue has no timing figure yet: its cycle 8 pick of 8 entries and its 8 new clock gates were synthesized but not placed.
+- The fixed end update queue has been routed only in r19 and r20, whose failing paths lie elsewhere. Its figures after sign-off are still to come.
 - The tree stage's hold repair reads the placement estimate, which spreads the clock 0.62 ns at slow against 0.41 ns after extraction, so about 1,900 hold buffers go in for skews that routing does not show.
-- The post-route stage did not converge over its rounds in r17 and r18: it split nets for a fanout that counts antenna diodes, with sg13g2_buf_1 cells sized before routing, and its third round made setup worse. 70cbaf9 keeps buf_1 out and raises the fanout limit for its repairs; on r16's route its rounds then read +0.034 and +0.054 ns with one slew pin left (trial p2). A third round stopped with RSZ-0074 there, so the Makefile runs two rounds.
+- The post-route stage does not converge yet. In r17 and r18 it split nets for a fanout that counts antenna diodes, with sg13g2_buf_1 cells sized before routing (fixed at 70cbaf9). In r20 its repairs judged the nets they changed by the placement estimate, which reads a third of the extracted load on long nets, so the second round made setup worse (trial p4 tests the fix).
 - The alignment limit: each misaligned 64-byte piece flushes its last partial beat through the rotation buffer's read port, and the burst list admits nine bursts in flight, so the buffer never absorbs its 8 KB (doc/specification.rst, Routing decisions).
 - A sequence gap that jumps past a marker position leaves the stored marker position behind (doc/specification.rst, Routing decisions).
 - ECO b compares no marker inside header segments, which settles review case B5 without the held pointer (doc/specification.rst, "ECO b").
@@ -64,9 +67,9 @@ Known weaknesses beyond the table:
 - `model/`, `tb/`: the reference model and the self-checking testbench, and the gate-level benches for the reset and scan checks.
 - `flow/`: constraints by mode (`flow/sdc/`), ORFS synthesis settings and the block's own Tcl stages: floorplan, scan replacement, power grid, placement, setup repair, scan stitching, clock tree, global and detailed routing, repair on extracted parasitics, final database and views.
 - `scripts/`: the project's own checks and pictures.
-- `signoff/`: the sign-off configuration, the locked limits, the IR-drop feed points and the open items (`signoff/pending`).
+- `signoff/`: the sign-off configurations of the base and of the revisions, the locked limits, the IR-drop feed points and the open items (`signoff/pending`).
 - `doc/`: specification, interface, integration notes and the design review table.
-- `eco/`: the revision B patches of RTL, model, testbench and bench list, one folder an ECO, applied to a copy by scripts/eco_apply.sh.
+- `eco/`: revision B: the patches of RTL, model, testbench and bench list, one folder an ECO, applied to a copy by scripts/eco_apply.sh, and the ECO scripts on the base's final database with the added logic as SystemVerilog modules.
 - `runs/`: the run table and a record of each run that decided something.
 
 ## Tools and commands
@@ -74,7 +77,7 @@ Known weaknesses beyond the table:
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform and the kit's SRAM views, Yosys with read_slang, Verilator, Icarus Verilog and KLayout with its Python module.
 
 - Test command (CI): `make ci`, which runs `signoff run signoff/lemongrass_ddp.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check with its bad-input test.
-- `make signoff` rebuilds everything from a clean checkout to the GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC), runs the project's own checks (`make checks`: feed points, final floorplan check, four-state reset simulation, scan shift through every chain, keep-out and TopMetal2 on the GDS, ECO clock leaves, each with the bad input it must reject) and then `signoff run` in full (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Run r16 took 2 h 24 min on 8 threads, 48 minutes of it in sign-off's DRC.
+- `make signoff` rebuilds everything from a clean checkout to the GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode), runs the project's own checks (`make checks`: feed points, final floorplan check, four-state reset simulation, scan shift through every chain, keep-out and TopMetal2 on the GDS, ECO clock leaves, the comparison of SRAM places and grid shapes that the revisions use, each with the bad input it must reject) and then `signoff run` in full (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Run r16 took 2 h 24 min on 8 threads, 48 minutes of it in sign-off's DRC.
 - Stages: `make synth floorplan scan pdn place resize stitch cts groute route postroute final gds views`. `make clock-figures` prints insertion and spread of both trees per mode and corner from the extracted parasitics, `make eco-cones` the worst setup slack through the revision B cones, `make picture` draws doc/img/routed.png, and `make eco-src` writes the patched sources of each ECO and of revision B to build/eco/. Each reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
 
 The clock report (flow/clock_report.tcl, in the tree and final stages) prints insertion delay and spread of both trees with the SRAM clock pins; it has no bar of its own, since signoff's clocks check judges skew.
