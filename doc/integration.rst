@@ -101,6 +101,49 @@ Clocks and timing budgets
      - 40 ns
      - asynchronous to ``core_clk``
 
+The chip balances its clock to the block's mean insertion delay, from the clock pin to the registers' clock pins. Run r16 (7e71638) gave these figures after extraction (``make clock-figures``), and both modes read the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - mean insertion (ns)
+     - earliest to latest (ns)
+   * - ``core_clk``
+     - slow
+     - 10,160
+     - 2.904
+     - 2.744 to 3.155
+   * - ``core_clk``
+     - typical
+     - 10,160
+     - 1.857
+     - 1.739 to 2.037
+   * - ``core_clk``
+     - fast
+     - 10,160
+     - 1.276
+     - 1.191 to 1.425
+   * - ``ring_clk``
+     - slow
+     - 126
+     - 1.401
+     - 1.379 to 1.426
+   * - ``ring_clk``
+     - typical
+     - 126
+     - 0.900
+     - 0.878 to 0.924
+   * - ``ring_clk``
+     - fast
+     - 126
+     - 0.614
+     - 0.596 to 0.630
+
+The SRAM clock pins are not counted among the registers. The figures move with each routed run, so the chip takes them from the Liberty views of the delivered revision.
+
 Port budgets count from the mean arrival of the port's clock at the block's registers, so the chip can treat the block's insertion delay as its own clock latency. Every signal of an interface has the budget in both directions.
 
 .. list-table::
@@ -142,9 +185,19 @@ The master writes only, with one ID and 16-byte beats. The chip ties AWSIZE to 4
 Power
 -----
 
-VDD and VSS enter on the block's TopMetal1 straps, which run north to south every 150 um, with a TopMetal1 and Metal5 ring inside the core edge. The chip's TopMetal2 straps run east to west every 200 um across the block, one VDD and one VSS in each pair, and connect to the block's TopMetal1 straps through TopMetal2 vias where they cross. For the analysis the pairs are taken centred at y = 100 + 200k um, VDD 10 um below the centre and VSS 10 um above, and the IR-drop analysis of the block is fed at exactly those crossings (signoff/power_sources.toml), not at every strap. The block takes 3% static drop per rail. In a hierarchy that limit is shared between the levels, so the chip's own grid down to the crossings must fit in what the chip allows on top of it.
+VDD and VSS enter on the block's TopMetal1 straps, which run north to south every 150 um, with a TopMetal1 and Metal5 ring inside the core edge. The chip's TopMetal2 straps run east to west every 200 um across the block, one VDD and one VSS in each pair, and connect to the block's TopMetal1 straps through TopMetal2 vias where they cross. For the analysis the pairs are taken centred at y = 100 + 200k um, VDD 10 um below the centre and VSS 10 um above, and the IR-drop analysis of the block is fed at exactly those crossings (signoff/power_sources.toml), not at every strap. The block takes 3% static drop per rail, and run r16 used 0.157% of it (1.9 mV at 79.7 mW on the workload, sign-off's ir and power checks). In a hierarchy that limit is shared between the levels, so the chip's own grid down to the crossings must fit in what the chip allows on top of it.
 
 Scan
 ----
 
 Every flip-flop is on one of 17 chains: ``scan_in[15:0]`` to ``scan_out[15:0]`` on ``core_clk``, and ``scan_in[16]`` to ``scan_out[16]`` on ``ring_clk``. Shift runs both clocks at 25 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` holds every clock gate open and makes the reset synchronizers follow their pins, so the tester drives ``core_rst_n`` and ``ring_rst_n`` directly. In functional mode ``scan_en`` and ``test_mode`` must be tied or driven low.
+
+Revision B
+----------
+
+Revision B keeps the base's outline, pins, clock tree, SRAM places and power grid, so the notes above hold for it unchanged except for its own timing views. The ECOs change function only:
+
+- ECO a places a Data-Out at any in-bounds Buffer Offset and completes a task when its byte count reaches the desired length (doc/interface.rst, "Revision B: out-of-order Data-Outs"). Firmware that expects out-of-order Data-Outs in its queue must follow the new outcomes.
+- ECO b fills ring addresses 0x0020 (``MARKER_MISMATCHES``) and 0x0021 (``MARKER_MISMATCH_FLAG``), which read 0 in the base (doc/interface.rst, register ring, "Revision B").
+
+The new flops of both ECOs join existing scan chains, so the chain count and the scan ports stay as in the base, and only the chains' lengths change.
