@@ -24,7 +24,13 @@ hierarchy -check -top $::env(ECO_TOP)
 
 # GENERIC SYNTHESIS
 # Hierarchy is kept until after mapping, so each bit slice is mapped alone and stays three gates.
-synth -top $::env(ECO_TOP)
+# ECO_KEEP_STRUCTURE=1 leaves out synth's own ABC pass, which turned ECO a's prefix adders back
+# into ripple carries (6.0 ns where the written form maps to 2.8 ns).
+set synth_flags {}
+if {[info exists ::env(ECO_KEEP_STRUCTURE)] && $::env(ECO_KEEP_STRUCTURE)} {
+  lappend synth_flags -noabc
+}
+synth {*}$synth_flags -top $::env(ECO_TOP)
 renames -wire
 opt -purge
 dfflibmap -liberty $liberty {*}$dont_use

@@ -201,15 +201,18 @@ module eco_a_placer_update
   logic         completes;
   logic [31:0]  count_after;
 
+  // The priority of the pick is resolved on the selects, so the data goes through one AND-OR level.
+  logic [7:0]   count_select;
+  logic         entry_select;
+
   always_comb begin
-    count_before = entry_hi[63:32];
     for (int i = 0; i < 8; i++) begin
-      if (s8_pick[i]) begin
-        count_before = eq_value[32 * i +: 32];
-      end
+      count_select[i] = s8_pick[i] && !s8_inst_hit && ((s8_pick >> (i + 1)) == 8'd0);
     end
-    if (s8_inst_hit) begin
-      count_before = '0;
+    entry_select = (s8_pick == 8'd0) && !s8_inst_hit;
+    count_before = entry_select ? entry_hi[63:32] : 32'd0;
+    for (int i = 0; i < 8; i++) begin
+      count_before = count_before | (count_select[i] ? eq_value[32 * i +: 32] : 32'd0);
     end
   end
 
