@@ -267,6 +267,42 @@ $(ECO_B)/lemongrass_ddp_%.lib: $(ECO_B)/8_final.odb flow/views.tcl $(SDC_FILES)
 
 eco-b: $(ECO_B)/reports/eco_timing.txt $(ECO_B)/8_final.gds $(foreach corner,slow typ fast,$(ECO_B)/lemongrass_ddp_$(corner).lib)
 
+# ECO a on the base's final database, in the same steps as ECO b. eco/a.tcl also frees the base
+# logic that the change leaves without loads and hands it to new cells of the same master.
+ECO_A = build/eco/a
+ECO_A_UPDATE = rtl/ddp_pkg.sv eco/a/placer_update.sv eco/a/count_check.sv eco/a/slot_bit.sv
+.PHONY: eco-a
+
+$(ECO_A)/taps.tcl: $(ECO_BASE) eco/a/taps.tcl eco/common.tcl
+	mkdir -p $(ECO_A)/reports
+	ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_A) $(OPENROAD) eco/a/taps.tcl 2>&1 | tee $(ECO_A)/taps.log
+
+$(ECO_A)/placer_update.v: $(ECO_A)/taps.tcl $(ECO_A_UPDATE) eco/synth.tcl eco/abc.script
+	ECO_TOP=eco_a_placer_update ECO_SOURCES="$(ECO_A_UPDATE)" ECO_PARAMETERS=$(ECO_A)/taps.tcl ECO_NETLIST=$@ ECO_KEEP_STRUCTURE=1 \
+	  yosys -q -c eco/synth.tcl -l $(ECO_A)/placer_update.log
+
+$(ECO_A)/cursor_queue.v: $(ECO_A)/taps.tcl eco/a/cursor_queue.sv eco/synth.tcl eco/abc.script
+	ECO_TOP=eco_a_cursor_queue ECO_SOURCES=eco/a/cursor_queue.sv ECO_PARAMETERS=$(ECO_A)/select.tcl ECO_NETLIST=$@ \
+	  yosys -q -c eco/synth.tcl -l $(ECO_A)/cursor_queue.log
+
+$(ECO_A)/7_postroute.odb: $(ECO_BASE) $(ECO_A)/taps.tcl $(ECO_A)/placer_update.v $(ECO_A)/cursor_queue.v \
+    eco/a.tcl eco/common.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
+	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(OPENROAD) eco/a.tcl 2>&1 | tee $(ECO_A)/eco.log
+
+$(ECO_A)/8_final.odb: $(ECO_A)/7_postroute.odb $(FINAL_SCRIPTS)
+	FLOW_BUILD=$(ECO_A) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_A)/final.log
+
+$(ECO_A)/reports/eco_timing.txt: $(ECO_A)/8_final.odb eco/timing.tcl
+	FLOW_BUILD=$(ECO_A) $(OPENROAD) eco/timing.tcl 2>&1 | tee $(ECO_A)/timing.log
+
+$(ECO_A)/8_final.gds: $(ECO_A)/8_final.odb
+	$(call write_gds,$(ECO_A))
+
+$(ECO_A)/lemongrass_ddp_%.lib: $(ECO_A)/8_final.odb flow/views.tcl $(SDC_FILES)
+	CORNER=$* FLOW_BUILD=$(ECO_A) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_A)/views_$*.log
+
+eco-a: $(ECO_A)/reports/eco_timing.txt $(ECO_A)/8_final.gds $(foreach corner,slow typ fast,$(ECO_A)/lemongrass_ddp_$(corner).lib)
+
 # ================================================================= END FLOW
 
 # ===================================================================== RTL

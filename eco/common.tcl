@@ -302,8 +302,19 @@ proc read_gate_netlist {file} {
       }
     }
   }
+  # A bus assignment from a concatenation is split into its bits, most significant first.
   foreach {all target source} [regexp -all -inline {\n\s*assign\s+(\S+)\s*=\s*([^;]+);} $text] {
-    dict lappend netlist assigns [string trim $target] [string trim $source]
+    set target [string trim $target]
+    set source [string trim $source]
+    if {[regexp {^(\S+)\[(\d+):(\d+)\]$} $target -> name high low] && [regexp {^\{(.*)\}$} $source -> items]} {
+      set bit $high
+      foreach item [split $items ,] {
+        dict lappend netlist assigns "$name\[$bit\]" [string trim $item]
+        incr bit -1
+      }
+      continue
+    }
+    dict lappend netlist assigns $target $source
   }
   foreach {all master name body} [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
     set pins {}
@@ -377,6 +388,13 @@ proc create_gate_netlist {netlist unit prefix ports new_ports} {
   }
   dict for {port name} $new_ports {
     dict set nets $port [odb::dbNet_create $block $name]
+  }
+  # An output that Yosys writes as an assignment or buffer of an inner net names that net too.
+  dict for {port name} $new_ports {
+    set source [resolve_alias $alias $port]
+    if {$source ne $port && ![dict exists $nets $source]} {
+      dict set nets $source [dict get $nets $port]
+    }
   }
   set ties [dict create]
   foreach cell [dict get $netlist cells] {
@@ -713,7 +731,7 @@ proc changed_nets {cells nets} {
 # Cells added, removed, resized and moved against the base, and nets routed again, into a
 # report and the log. Added cells are split into the ECO's logic, repair buffers and antenna
 # diodes, and every added and moved cell is listed.
-proc report_changes {title cells rerouted limit_cells limit_moved file} {
+proc report_changes {title cells rerouted limit_cells limit_moved file {reused 0}} {
   set now [snapshot_cells]
   set added [dict create logic {} buffers {} diodes {}]
   set resized {}
@@ -723,7 +741,7 @@ proc report_changes {title cells rerouted limit_cells limit_moved file} {
       set master [lindex $state 0]
       if {$master eq "sg13g2_antennanp"} {
         dict lappend added diodes $name
-      } elseif {[string match sg13g2_buf_* $master] && ![string match *eco_b_* $name]} {
+      } elseif {[string match sg13g2_buf_* $master] && ![string match *eco_?_* $name]} {
         dict lappend added buffers $name
       } else {
         dict lappend added logic $name
@@ -745,7 +763,7 @@ proc report_changes {title cells rerouted limit_cells limit_moved file} {
   set lines [list \
     "$title: cells added $total (limit $limit_cells): logic [llength [dict get $added logic]],\
  repair buffers [llength [dict get $added buffers]], antenna diodes [llength [dict get $added diodes]]" \
-    "$title: cells removed [llength $removed], resized [llength $resized], moved [llength $moved] of $base_count\
+    "$title: base cells reused $reused, cells removed [llength $removed], resized [llength $resized], moved [llength $moved] of $base_count\
  ([format %.3f [expr {100.0 * [llength $moved] / $base_count}]]%, limit $limit_moved%)" \
     "$title: nets routed again $rerouted"]
   set out [open $file w]
