@@ -6,7 +6,8 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 source flow/rc.tcl
 read_spef -corner slow [file rootname $base]_slow.spef
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# As in the post-route stage, repair places no sg13g2_buf_1 on nets whose route is not known.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set block [ord::get_db_block]
 index_registers
@@ -330,7 +331,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# PLACES, CLOCKS, RESETS AND SCAN
+# FIRST PLACES AND TIES
 set created [concat $update_cells $queue_cells]
 spread_new_cells $created
 
@@ -349,9 +350,8 @@ foreach {iterm value} [concat $update_ties $queue_ties] {
 attach_to_ties $ties
 
 # FREED CELLS REUSED
-# A new cell takes over a freed cell of its master where one lies within 100 um of its place,
+# A new cell takes over a freed cell of its master where one lies within 20 um of its place,
 # nearest pairs first. The freed cell keeps its place, so it counts neither as added nor moved.
-# The freed cells stay placed and unconnected until the repair buffers have had their turn.
 proc reuse_freed {candidates pool_name limit} {
   upvar $pool_name pool
   set by_master [dict create]
@@ -402,10 +402,50 @@ proc reuse_freed {candidates pool_name limit} {
   return $reused
 }
 
-set reuse_limit [expr {100 * [$block getDbUnitsPerMicron]}]
+set reuse_limit [expr {20 * [$block getDbUnitsPerMicron]}]
 set pool $freed
 set reused [reuse_freed $created pool $reuse_limit]
 
+# The freed cells left over are removed before legalization, so that their sites are free.
+set out [open $build_dir/reports/eco_reuse.txt w]
+set counts [dict create]
+foreach inst $freed {
+  dict incr counts [[$inst getMaster] getName]
+}
+foreach inst $reused {
+  dict incr counts "[[$inst getMaster] getName] reused"
+}
+foreach master [lsort [lsearch -all -inline -not [dict keys $counts] {* reused}]] {
+  set count_reused [expr {[dict exists $counts "$master reused"] ? [dict get $counts "$master reused"] : 0}]
+  puts $out [format "%-22s freed %4d  reused %4d" $master [dict get $counts $master] $count_reused]
+}
+close $out
+puts "ECO a: [llength $freed] base cells freed, [llength $reused] of them reused, [llength $diodes] diodes on dead nets"
+foreach inst [concat $pool $diodes] {
+  odb::dbInst_destroy $inst
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# PLACES OF THE NEW CELLS
+# The global placer places the new cells that remain, with every base and reused cell fixed,
+# from their first places beside their base pins. The freed sites are open to them by now.
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend fixed $inst
+  }
+}
+global_placement -skip_initial_place -skip_io -density 0.75 -pad_left 1 -pad_right 1
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+
+# CLOCKS, RESETS AND SCAN
 attach_to_tree [dict get $update_open clk] [register_net u_placer/s8_offset\[0\] CLK] CLK
 attach_to_tree [dict get $update_open restore_clk] [register_net u_placer/restore_cursor\[0\] CLK] CLK
 attach_to_tree [dict get $update_open rst_n] [register_net u_placer/eq_valid\[0\] RESET_B] RESET_B
@@ -459,36 +499,6 @@ foreach net $held {
 }
 repair_timing -setup -setup_margin 0.3 -sequence sizeup -max_passes 50
 
-# Repair buffers take freed buffers in the same way, and the freed cells left over are removed.
-set repaired {}
-foreach inst [$block getInsts] {
-  if {![dict exists $base_cells [$inst getName]] && ![[$inst getMaster] isSequential]} {
-    lappend repaired $inst
-  }
-}
-set reused [concat $reused [reuse_freed $repaired pool $reuse_limit]]
-set out [open $build_dir/reports/eco_reuse.txt w]
-set counts [dict create]
-foreach inst $freed {
-  dict incr counts [[$inst getMaster] getName]
-}
-foreach inst $reused {
-  dict incr counts "[[$inst getMaster] getName] reused"
-}
-foreach master [lsort [lsearch -all -inline -not [dict keys $counts] {* reused}]] {
-  set count_reused [expr {[dict exists $counts "$master reused"] ? [dict get $counts "$master reused"] : 0}]
-  puts $out [format "%-22s freed %4d  reused %4d" $master [dict get $counts $master] $count_reused]
-}
-close $out
-puts "ECO a: [llength $freed] base cells freed, [llength $reused] of them reused, [llength $diodes] diodes on dead nets"
-foreach inst [concat $pool $diodes] {
-  odb::dbInst_destroy $inst
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-    odb::dbNet_destroy $net
-  }
-}
 legalize_new $base_cells
 check_placement -verbose
 

@@ -4,8 +4,8 @@ module eco_a_placer_update
 #(
   // The tap search gives the base nets found for the values below, and which of them hold the
   // inverted value. Where a net is missing, the logic here computes the value from registers.
-  parameter logic [72:0] TAP_FOUND = '0,
-  parameter logic [72:0] TAP_INVERTED = '0
+  parameter logic [40:0] TAP_FOUND = '0,
+  parameter logic [40:0] TAP_INVERTED = '0
 ) (
   input  logic         clk,
   input  logic         restore_clk,
@@ -16,8 +16,8 @@ module eco_a_placer_update
   // 6 end_push of the base, 7 end_pop, 8 install_hits_s9, 9 the no-write of an end push,
   // 10 end_read_grant, 11 end_write_grant, 12 to 19 task match against s8_ttt,
   // 20 to 27 snoop_entry_ok, 28 to 35 install hits on queue entries, 36 to 38 history
-  // matches, 39 to 70 the desired length, 71 the table port free for the queue, 72 lookup
-  input  logic [72:0]  tap,
+  // matches, 39 the table port free for the queue, 40 lookup
+  input  logic [40:0]  tap,
 
   // LOOKUP PIPELINE
   input  logic [23:0]  s7_dsl,
@@ -95,8 +95,8 @@ module eco_a_placer_update
   output logic         cursor_wb_completes
 );
 
-  logic [72:0]  tapped;
-  logic [72:0]  value;
+  logic [40:0]  tapped;
+  logic [40:0]  value;
 
   // TAPS OR OWN LOGIC
   logic         inst_fresh;
@@ -124,21 +124,20 @@ module eco_a_placer_update
     for (int i = 0; i < 3; i++) begin
       value[36 + i] = hist_valid[i] & (hist_conn[6 * i +: 6] == s9_conn);
     end
-    value[70:39] = s8_inst_hit ? inst_data[95:64] : entry_hi[31:0];
-    value[72] = dl_valid & dl_header_done & (dl_opcode == OPCODE_DATA_OUT);
-    for (int i = 0; i < 73; i++) begin
+    value[40] = dl_valid & dl_header_done & (dl_opcode == OPCODE_DATA_OUT);
+    for (int i = 0; i < 41; i++) begin
       if (TAP_FOUND[i]) begin
         value[i] = tapped[i];
       end
     end
-    if (!TAP_FOUND[71]) begin
-      value[71] = init_idle & ~value[72];
+    if (!TAP_FOUND[39]) begin
+      value[39] = init_idle & ~value[40];
     end
     if (!TAP_FOUND[10]) begin
-      value[10] = value[71] & eq_valid[0] & ~eq_have_head & ~eq_read_sent_head;
+      value[10] = value[39] & eq_valid[0] & ~eq_have_head & ~eq_read_sent_head;
     end
     if (!TAP_FOUND[11]) begin
-      value[11] = value[71] & ~(eq_valid[0] & ~eq_have_head & ~eq_read_sent_head) &
+      value[11] = value[39] & ~(eq_valid[0] & ~eq_have_head & ~eq_read_sent_head) &
                   eq_valid[0] & eq_have_head & ~eq_no_write[0] & ~eq_written_head;
     end
   end
@@ -159,7 +158,6 @@ module eco_a_placer_update
   logic [7:0]   snoop_entry_ok;
   logic [7:0]   install_hits_entry;
   logic [2:0]   hist_match;
-  logic [31:0]  desired;
 
   assign undelineated = value[0];
   assign tag_ok = value[1];
@@ -177,7 +175,6 @@ module eco_a_placer_update
   assign snoop_entry_ok = value[27:20];
   assign install_hits_entry = value[35:28];
   assign hist_match = value[38:36];
-  assign desired = value[70:39];
 
   // NEW REGISTERS
   logic [23:0]  s8_length;
@@ -195,8 +192,12 @@ module eco_a_placer_update
 
   // COUNT, CYCLE 8
   // The newest count of the task in the queue stands for the stored one, and an install
-  // in flight counts from zero.
+  // in flight counts from zero. The install is tested on its own and selected at the end,
+  // so the late install hit stays off the head of the count path.
   logic [31:0]  count_before;
+  logic         entry_count_ok;
+  logic         entry_completes;
+  logic [31:0]  entry_count_after;
   logic         count_ok;
   logic         completes;
   logic [31:0]  count_after;
@@ -207,9 +208,9 @@ module eco_a_placer_update
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      count_select[i] = s8_pick[i] && !s8_inst_hit && ((s8_pick >> (i + 1)) == 8'd0);
+      count_select[i] = s8_pick[i] && ((s8_pick >> (i + 1)) == 8'd0);
     end
-    entry_select = (s8_pick == 8'd0) && !s8_inst_hit;
+    entry_select = (s8_pick == 8'd0);
     count_before = entry_select ? entry_hi[63:32] : 32'd0;
     for (int i = 0; i < 8; i++) begin
       count_before = count_before | (count_select[i] ? eq_value[32 * i +: 32] : 32'd0);
@@ -219,11 +220,15 @@ module eco_a_placer_update
   eco_a_count_check u_count_check (
     .count_before (count_before),
     .length       (s8_length),
-    .desired      (desired),
-    .count_ok     (count_ok),
-    .completes    (completes),
-    .count_after  (count_after)
+    .desired      (entry_hi[31:0]),
+    .count_ok     (entry_count_ok),
+    .completes    (entry_completes),
+    .count_after  (entry_count_after)
   );
+
+  assign count_ok = s8_inst_hit ? ({8'd0, s8_length} <= inst_data[95:64]) : entry_count_ok;
+  assign completes = s8_inst_hit ? ({8'd0, s8_length} == inst_data[95:64]) : entry_completes;
+  assign count_after = s8_inst_hit ? {8'd0, s8_length} : entry_count_after;
 
   // DECISION, CYCLE 8
   logic         update_hit;
@@ -248,32 +253,35 @@ module eco_a_placer_update
 
   assign entry_ok_valid = s8_inst_hit ? inst_data[62] : (entry_lo[62] && !(update_hit && update_complete));
 
+  // The checks before the count are settled first, so the count test and the bounds come last.
+  logic         checks_stop;
+  logic [3:0]   checks_status;
+
   always_comb begin
+    checks_stop = 1'b1;
     if (s8_seq_gap) begin
-      accept_status_next = ST_SEQ_GAP;
+      checks_status = ST_SEQ_GAP;
     end else if (hd_valid && !hd_ok) begin
-      accept_status_next = ST_HDIGEST;
+      checks_status = ST_HDIGEST;
     end else if (undelineated) begin
-      accept_status_next = ST_UNDELINEATED;
+      checks_status = ST_UNDELINEATED;
     end else if (!s8_lookup) begin
-      accept_status_next = ST_OK;
+      checks_status = ST_OK;
     end else if (s8_ttt_reserved || !entry_ok_valid) begin
-      accept_status_next = ST_TTT_MISS;
+      checks_status = ST_TTT_MISS;
     end else if (!tag_ok) begin
-      accept_status_next = ST_STALE_TAG;
+      checks_status = ST_STALE_TAG;
     end else if (!conn_ok) begin
-      accept_status_next = ST_WRONG_CONN;
-    end else if (!count_ok) begin
-      accept_status_next = ST_OFFSET;
-    end else if (!bounds_ok) begin
-      accept_status_next = ST_BOUNDS;
+      checks_status = ST_WRONG_CONN;
     end else begin
-      accept_status_next = ST_PLACED;
+      checks_stop = 1'b0;
+      checks_status = bounds_ok ? ST_PLACED : ST_BOUNDS;
     end
   end
 
-  assign ev_placed_next = s8_valid && s8_hdone && (accept_status_next == ST_PLACED);
-  assign s9_accept_next = s8_valid && s8_lookup && (accept_status_next == ST_PLACED);
+  assign accept_status_next = (checks_stop || count_ok) ? checks_status : ST_OFFSET;
+  assign ev_placed_next = s8_valid && s8_hdone && !checks_stop && bounds_ok && count_ok;
+  assign s9_accept_next = s8_valid && s8_lookup && !checks_stop && bounds_ok && count_ok;
 
   // PENDING COUNT PICK, CYCLE 7
   logic [7:0]   count_match;

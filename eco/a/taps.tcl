@@ -57,9 +57,9 @@ proc slot_task {slot} {
 expr {srand(2031)}
 
 # CYCLE 8 CHECKS
-# Compares against the checked task, the install and the entry, the install bypass of the
-# desired length, and the snoop of each queue entry. Compared fields are made equal in about
-# half of the vectors, since random values would never match.
+# Compares against the checked task, the install and the entry, and the snoop of each queue
+# entry. Compared fields are made equal or one bit off in most vectors, since random values
+# would seldom match.
 set fields {
   u_placer/s8_inst_hit 1 u_placer/inst_data 105 u_placer/entry_lo 63 u_placer/entry_hi 32
   u_placer/s8_ttt 25 u_placer/s8_conn 6 u_placer/s8_end_offset 33 u_placer/error_conn_valid 2
@@ -128,9 +128,6 @@ proc check_values {vector} {
       (($entry_lo >> 56) & 63) == [field $vector "u_placer/g_endq\[$slot\].conn_q" 6]}]
     dict set values "install_hits_entry\[$slot\]" [expr {$inst_fresh && [bit $vector "u_placer/eq_valid\[$slot\]"] &&
       $task == $inst_index}]
-  }
-  for {set i 0} {$i < 32} {incr i} {
-    dict set values "desired\[$i\]" [expr {(($inst_hit ? $inst_desired : $entry_desired) >> $i) & 1}]
   }
   return $values
 }
@@ -327,9 +324,6 @@ for {set i 0} {$i < 8} {incr i} {
 for {set i 0} {$i < 3} {incr i} {
   lappend names "hist_match\[$i\]"
 }
-for {set i 0} {$i < 32} {incr i} {
-  lappend names "desired\[$i\]"
-}
 lappend names table_free lookup
 set found_taps [dict merge $check_taps $control_taps]
 
@@ -354,7 +348,7 @@ foreach name $names {
 }
 
 set out [open $out_dir/taps.tcl w]
-puts $out "set parameters {TAP_FOUND 73'b$found TAP_INVERTED 73'b$inverted}"
+puts $out "set parameters {TAP_FOUND 41'b$found TAP_INVERTED 41'b$inverted}"
 puts $out "set taps {"
 foreach {port net} $taps {
   puts $out "  [list $port $net]"
