@@ -424,11 +424,6 @@ puts "ECO a: [llength $freed] base cells freed, [llength $reused] of them reused
 foreach inst [concat $pool $diodes] {
   odb::dbInst_destroy $inst
 }
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-    odb::dbNet_destroy $net
-  }
-}
 
 # PLACES OF THE NEW CELLS
 # The global placer places the new cells that remain, with every base and reused cell fixed,
@@ -466,7 +461,9 @@ stitch_scan $queue_flops core_clk
 # LEGALIZATION AND REPAIR
 # Base cells that keep their master are locked, so only new and resized cells move. The mapped
 # logic comes without buffers, so repair_design buffers the new and changed nets where their
-# fanout or wire needs it, while the other nets are held. Setup repair then only sizes cells up.
+# fanout or wire needs it, while the other nets are held. Wires over 400 um are split too,
+# because in run e03.1 a base buffer copy of end_write_expected[27] took 0.47 pF of new routed
+# wire and 2.2 ns. Setup repair then only sizes cells up.
 proc legalize_new {base_cells} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -493,7 +490,7 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 400
 foreach net $held {
   $net setDoNotTouch 0
 }
@@ -529,5 +526,12 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
 check_antennas -report_file $build_dir/reports/eco_antenna.txt
 
 # RESULT
+# Nets left without pins go only now, because the incremental global router crashed in
+# updateDirtyRoutes (signal 11) when they were destroyed before its end.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
 write_db $build_dir/7_postroute.odb
 report_changes "ECO a" $base_cells $rerouted 300 1 $build_dir/reports/eco_changes.txt [llength $reused]

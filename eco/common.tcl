@@ -419,7 +419,9 @@ proc create_gate_netlist {netlist unit prefix ports new_ports} {
       set inst [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] $inst_name]
       lappend flops $inst
     } else {
-      set inst [odb::dbInst_create $block [$db findMaster $master] $unit/${prefix}[string trim $name _]]
+      # Brackets and dots of kept submodule paths would need escapes in SPEF, so they become _.
+      set inst [odb::dbInst_create $block [$db findMaster $master] \
+        $unit/${prefix}[string map {\[ _ \] {} . _} [string trim $name _]]]
     }
     lappend created $inst
     foreach {pin net_name} $pins {
@@ -436,7 +438,7 @@ proc create_gate_netlist {netlist unit prefix ports new_ports} {
         if {[dict exists [dict get $netlist ports] $net_name]} {
           error "port $net_name of [file tail $unit] has no base net"
         }
-        dict set nets $net_name [odb::dbNet_create $block $unit/${prefix}[string map {\[ _ \] {}} [string trim $net_name _]]]
+        dict set nets $net_name [odb::dbNet_create $block $unit/${prefix}[string map {\[ _ \] {} . _} [string trim $net_name _]]]
       }
       [$inst findITerm $pin] connect [dict get $nets $net_name]
     }
