@@ -24,3 +24,4 @@ r18,efbaaa1 (clean clone; RTL dfaee55),post-route round 3 (stopped before final)
 p1,efbaaa1 with sg13g2_buf_1 kept out of post-route repairs (trial on r17's route),post-route rounds 1 to 3,2520 x 1680,-0.549 (post-route extraction),-2.98,0.020,0,,,setup -0.020 after round 1; -0.291 after round 2; -0.549 after round 3
 p2,70cbaf9 post-route stage (trial on r16's route),post-route rounds 1 to 3 (round 3 stopped with RSZ-0074),2520 x 1680,0.054 (post-route extraction after round 2),0.00,0.021,0,,,no buf_1 and a fanout limit of 16 in the post-route repairs; +0.034 after round 1 (r16: -0.006); one slew pin after round 2
 e01,f3fd305 (ECO b on r15's final database),ECO b routed and extracted,2520 x 1680,-0.859,-5.12,0.002,,0 router (0 antenna nets),,317 cells added (293 logic 10 buffers 14 diodes) against 300; 0 moved; 43 resized
+e03,3e08355 and the net removal after routing (ECO a on r19's 7_route.odb),ECO a routed and extracted,2520 x 1680,-2.433,-43.869,-0.139,,0 router (0 antenna nets),,2191 cells added (1765 logic 400 buffers 26 diodes) against 300; 394 freed cells reused; 2655 removed; 0 moved; 43 resized
