@@ -32,6 +32,7 @@ Checks of the logic:
 
 - ``count_check`` and ``slot_bit`` are proved equal to the patch's expressions (count plus length against the desired length, ``sum_equals``, the 32-bit sum, the slot priority) with Yosys ``sat``.
 - After the edits on r19's ``6_cts.odb``, ``signoff run --only equiv`` against the flow's synthesis of the patched RTL finds no register whose next state differs. It leaves 145 registers of ``u_digest_compactor`` undecided. The same 145 are undecided when the unchanged base netlist is compared with that synthesis, and the base passes against its own synthesis in 37 s, so they come from two syntheses of the unchanged digest compactor (18,875 and 18,919 cells), not from the ECO.
+- On e03.1's routed netlist (below) equiv again finds no register that differs. It leaves 148 digest compactor registers and six of the count's fan-out (``accept_status[0..2]``, ``s9_accept``, ``s9_completes``, ``s9_count[21]``) undecided, so sign-off's equiv does not pass yet. The count test behind those six is the module proved above.
 - The mapped count test, unplaced at the slow corner: fit 1.80 ns and new count 2.82 ns, against 2.29 and 6.68 ns with ripple carries. Synth's generic ABC pass turned the prefix trees back into ripple carries, so ``ECO_KEEP_STRUCTURE=1`` leaves it out for this module.
 
 Placement
@@ -131,4 +132,5 @@ Open
 - Setup at slow on the decision (-2.43 ns) and hold at fast on the slot fields: the script has no repair after routing and no hold repair. A run with wires over 400 um split by ``repair_design`` was started after e03.1 and is not part of these figures.
 - The run on r19's ``8_final.odb`` was not made.
 - Cells: 2,191 against 300, see above.
-- Not run: sign-off of the revision (its configuration does not exist yet), equiv on the routed revision, the bench on its netlist, ``scripts/eco_leaves.tcl``, the GDS and views of the revision, and ECO b on top of ECO a.
+- Equiv on the routed revision leaves six count registers and 148 digest compactor registers undecided.
+- Not run: sign-off of the revision (its configuration does not exist yet), the bench on its netlist, ``scripts/eco_leaves.tcl``, the GDS and views of the revision, and ECO b on top of ECO a.
