@@ -129,7 +129,8 @@ The ECO cannot meet 300 added cells as the patch is written. Every slot bit of t
 Open
 ----
 
-- Setup at slow on the decision (-2.43 ns) and hold at fast on the slot fields: the script has no repair after routing and no hold repair. A run with wires over 400 um split by ``repair_design`` was started after e03.1 and is not part of these figures.
+- Setup at slow on the decision (-2.43 ns) and hold at fast on the slot fields: the script has no repair after routing and no hold repair.
+- Run e03.2, with wires over 400 um split by ``repair_design`` and the new cell names, was stopped unfinished in its third antenna pass (7 nets left after 26 diodes) at the end of this work. It had inserted 677 repair buffers in 298 nets (400 in e03.1) and read -0.001 ns on placement parasitics after sizing (-0.310 ns in e03.1). Its routed timing is not known.
 - The run on r19's ``8_final.odb`` was not made.
 - Cells: 2,191 against 300, see above.
 - Equiv on the routed revision leaves six count registers and 148 digest compactor registers undecided.
