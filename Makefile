@@ -337,6 +337,46 @@ $(ECO_A)/lemongrass_ddp_%.lib: $(ECO_A)/8_final.odb flow/views.tcl $(SDC_FILES)
 
 eco-a: $(ECO_A)/reports/eco_timing.txt $(ECO_A)/8_final.gds $(foreach corner,slow typ fast,$(ECO_A)/lemongrass_ddp_$(corner).lib)
 
+# Revision B: ECO b on ECO a's final database, in a folder of its own.
+REVB = build/eco/revb
+.PHONY: revb revisions revision-checks
+
+revb: eco-a
+	$(MAKE) eco-b ECO_BASE=$(ECO_A)/8_final.odb ECO_B=$(REVB)
+
+# Constraints of each mode for a revision folder.
+build/eco/%/lemongrass_ddp_func.sdc build/eco/%/lemongrass_ddp_shift.sdc: build/eco/%/8_final.odb flow/sdc_views.tcl $(SDC_FILES)
+	for mode in func shift; do MODE=$$mode FLOW_BUILD=build/eco/$* $(OPENROAD) flow/sdc_views.tcl > build/eco/$*/views_$$mode.log 2>&1; done
+
+# The project's own checks on a revision, as on the base. Each was seen to reject its bad
+# input on the base (make checks).
+define revision_checks
+	mkdir -p $(1)/checks $(1)/reports
+	STAGE=final ODB=$(1)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(1)/reports/check_final.txt
+	scripts/reset_x.sh $(1)/8_final.v $(1)/checks/reset_x
+	scripts/scan_shift.sh $(1)/8_final.odb $(1)/8_final.v $(1)/checks/scan_shift
+	$(PYTHON_EXE) scripts/check_keepout.py $(1)/8_final.gds lemongrass_ddp $(DIE_SIZE)
+	BASE_ODB=$(FLOW_BUILD)/8_final.odb ODB=$(1)/8_final.odb $(OPENROAD) scripts/eco_frozen.tcl | tee $(1)/reports/eco_frozen.txt
+endef
+
+revisions: eco-a eco-b revb eco-synth $(foreach folder,a b revb,build/eco/$(folder)/lemongrass_ddp_func.sdc)
+
+revision-checks: revisions
+	$(call revision_checks,$(ECO_A))
+	$(call revision_checks,$(ECO_B))
+	$(call revision_checks,$(REVB))
+
+# Sign-off of revision B in full, and the frozen comparison and budget of each ECO alone.
+.PHONY: signoff-revisions
+
+signoff-revisions: revision-checks
+	status=0; \
+	for eco in a b; do \
+	  signoff run signoff/lemongrass_ddp_eco_$$eco.toml --only frozen,goals --out build/signoff/lemongrass_ddp_eco_$$eco || status=1; \
+	done; \
+	signoff run signoff/lemongrass_ddp_revb.toml $(SIGNOFF_FLAGS) --out build/signoff/lemongrass_ddp_revb || status=1; \
+	exit $$status
+
 # ================================================================= END FLOW
 
 # ===================================================================== RTL

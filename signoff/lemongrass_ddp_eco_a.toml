@@ -1,0 +1,13 @@
+include = ["signoff/lemongrass_ddp.limits.toml", "signoff/power_sources.toml", "signoff/lemongrass_ddp.common.toml", "signoff/lemongrass_ddp.eco.toml"]
+design = "build/eco/src_a/design.json"
+
+[files]
+synth = "build/eco/synth_a/1_synth.v"
+odb = "build/eco/a/8_final.odb"
+gds = "build/eco/a/8_final.gds"
+
+# The cursor history, base and live registers are renamed to the revision's bit names.
+[frozen]
+except = ["u_placer.s8_length*", "u_placer.s8_pick*", "u_placer.s9_count*", "u_placer.s9_completes*",
+  "u_placer.eq_have*", "u_placer.restore_cursor*", "u_placer.hist*", "u_placer.base*", "u_placer.live*",
+  "u_delineator.g_cursor_queue*"]
