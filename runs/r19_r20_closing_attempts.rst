@@ -3,7 +3,7 @@ r19 and r20: first routes of the fixed RTL, and the post-route estimate
 
 Runs r19 (76bce5b) and r20 (4980a0d) are ``make signoff SIGNOFF_FLAGS=--record`` on fresh clones with empty build folders, 8 threads, on the RTL with the end update queue fix (b129a35). They differ only in the post-route stage: r20 adds a third round that sizes up the drivers of pins over or within 5% of their slew or capacitance limit (trial p3 below). Their databases up to ``7_route.odb`` are byte for byte the same.
 
-r19 was stopped in its first post-route round, so that r20 had the cores. r20 had not finished when this record was written. Its figures below stop at the start of its third round.
+r19 was stopped in its first post-route round, so that r20 had the cores. r20's sign-off had not finished when this record was written.
 
 The fixed RTL through the route
 -------------------------------
@@ -48,7 +48,15 @@ Post-route rounds in r20
      hold  fast  WNS   0.016 ns  TNS    0.000 ns     0 endpoints
      pins over at slow: slew 0, capacitance 1, fanout 5 (antenna diodes count)
 
-Round 1 took 57 minutes, 35 of them in three antenna passes of the detailed router. The third round only sizes up drivers, so r20 will not meet setup.
+   after round 3
+     setup slow  WNS  -0.511 ns  TNS   -3.956 ns    20 endpoints
+     hold  fast  WNS   0.016 ns  TNS    0.000 ns     0 endpoints
+     pins over at slow: slew 0, capacitance 0, fanout 5 (antenna diodes count)
+     clock nets with a register pin over 0.16 ns at slow: 1
+
+Round 1 took 57 minutes, 35 of them in three antenna passes of the detailed router, round 2 25 minutes and round 3 13 minutes. The third round took the last capacitance pin to 0 and left timing as it was, so r20 does not meet setup.
+
+On r20's final database with its extraction, ``make clock-figures`` reads core_clk at 3.018 / 1.926 / 1.322 ns mean insertion and 0.382 / 0.294 / 0.223 ns spread at slow / typical / fast (r16: 2.904 and 0.411 at slow). ring_clk spreads 0.484 ns at slow against 0.047 in r16: one of its 126 registers arrives at 2.074 ns against a mean of 1.633, which points at a post-route clock split on that tree and is not yet traced. ``make eco-cones`` printed only two of its cones (task entry to the accept decision +0.372 ns, offset registers to it +2.196 ns): its queries of the end update queue still use the names from before the fix.
 
 Cause
 -----
