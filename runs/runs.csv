@@ -28,5 +28,5 @@ e02.5,bc86f17 (ECO b on r16's final database),ECO b routed and extracted,2520 x 
 e02.8,8b3c83f (ECO b on r16's final database),ECO b routed and extracted,2520 x 1680,-0.077,-0.077,0.015,,0 router (0 antenna nets),,304 cells added (288 logic 4 buffers 12 diodes) against 300; 0 moved; 35 resized
 p3,4980a0d post-route third round (trial on p2's database),post-route round 3 (size-up only),2520 x 1680,0.054 (post-route extraction after round 3),0.00,0.021,0,,,13 drivers sized up and 1 net buffered for pins over or within 5% of their limit; slew and capacitance misses 1 to 0; 38 min
 r19,76bce5b (clean clone; RTL b129a35),post-route round 1 (stopped),2520 x 1680,-0.811 (extraction of the routed database),-13.96,-0.140,0,0 router,,first route of the fixed RTL; stopped during post-route round 1 to free the cores for r20; its route equals r20's
-r20,4980a0d (clean clone; RTL b129a35),post-route round 3 (in progress when recorded),2520 x 1680,-0.511 (post-route extraction before round 3),-3.95,0.016,0,0 router,,round 2 made setup worse (-0.419 to -0.511): changed nets are estimated from placement at a third of their extracted load; fix under trial p4 (branch postroute-grt)
+r20,4980a0d (clean clone; RTL b129a35),make signoff --record (rtl drc lvs still running when recorded),2520 x 1680,-0.511,-3.96,0.016,0,0 router,,sign-off fails slack (20 endpoints dl_data to CRC partial sums); electrical clocks equiv routing ir pass; post-route round 2 made setup worse: changed nets estimated from placement at a third of their extracted load; fix under trial p4 (branch postroute-grt)
 e03,3e08355 and the net removal after routing (ECO a on r19's 7_route.odb),ECO a routed and extracted,2520 x 1680,-2.433,-43.869,-0.139,,0 router (0 antenna nets),,2191 cells added (1765 logic 400 buffers 26 diodes) against 300; 394 freed cells reused; 2655 removed; 0 moved; 43 resized
