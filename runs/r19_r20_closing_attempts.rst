@@ -61,7 +61,7 @@ On r20's final database with its extraction, ``make clock-figures`` reads core_c
 r20's sign-off
 --------------
 
-Sign-off had passed every check it had finished when this record was written but one. rtl, drc, lvs, goals and record were still running.
+Sign-off had passed every check it had finished when this record was written but one, lvs and rtl included. drc, goals and record were still running.
 
 .. code-block:: text
 
@@ -73,6 +73,8 @@ Sign-off had passed every check it had finished when this record was written but
    PASS  gatesim      24 of 24 items passed, 550 s
    PASS  routing      6 of 6 items passed, 644 s
    PASS  ir           2 of 2 items passed, 780 s
+   PASS  lvs          12 of 12 items passed, 986 s
+   PASS  rtl          7 of 7 items passed, 1132 s
 
 The electrical check passes, so the third post-route round did what it was for: r16's one miss was a capacitance pin. bench, coverage, mutants, structure, crossings, grid, antenna, power and the project's own checks (reset, scan shift through 10,576 flops on 17 chains, keep-out, floorplan, ECO leaves) pass as well.
 
