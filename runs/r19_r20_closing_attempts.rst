@@ -3,7 +3,7 @@ r19 and r20: first routes of the fixed RTL, and the post-route estimate
 
 Runs r19 (76bce5b) and r20 (4980a0d) are ``make signoff SIGNOFF_FLAGS=--record`` on fresh clones with empty build folders, 8 threads, on the RTL with the end update queue fix (b129a35). They differ only in the post-route stage: r20 adds a third round that sizes up the drivers of pins over or within 5% of their slew or capacitance limit (trial p3 below). Their databases up to ``7_route.odb`` are byte for byte the same.
 
-r19 was stopped in its first post-route round, so that r20 had the cores. r20's sign-off fails setup by 0.511 ns and had passed every other check that it had finished when this record was written.
+r19 was stopped in its first post-route round, so that r20 had the cores. r20's sign-off fails setup by 0.511 ns and passes every other check.
 
 The fixed RTL through the route
 -------------------------------
@@ -61,7 +61,7 @@ On r20's final database with its extraction, ``make clock-figures`` reads core_c
 r20's sign-off
 --------------
 
-Sign-off had passed every check it had finished when this record was written but one, lvs and rtl included. drc, goals and record were still running.
+The verdict is ``SIGNOFF FAIL lemongrass_ddp (not signed off): 27 passed; failed: slack``, in 1 h 52 min of the run's 5 h 54 min on a loaded machine. runs/signoff.csv now holds r20's figures.
 
 .. code-block:: text
 
@@ -75,6 +75,9 @@ Sign-off had passed every check it had finished when this record was written but
    PASS  ir           2 of 2 items passed, 780 s
    PASS  lvs          12 of 12 items passed, 986 s
    PASS  rtl          7 of 7 items passed, 1132 s
+   PASS  drc          3 of 3 items passed, 3117 s
+
+Other figures: setup +2.97 ns at typical and +3.33 at fast (func), +0.987 at slow in shift; hold +0.016 ns at fast, +0.044 typical, +0.023 slow; clock-pin slew 117.5 ps; port skew 0.162 ns; IR drop 0.141% at 79.7 mW; 90,536 placed instances; 0 DRC markers.
 
 The electrical check passes, so the third post-route round did what it was for: r16's one miss was a capacitance pin. bench, coverage, mutants, structure, crossings, grid, antenna, power and the project's own checks (reset, scan shift through 10,576 flops on 17 chains, keep-out, floorplan, ECO leaves) pass as well.
 
