@@ -61,7 +61,7 @@ On r20's final database with its extraction, ``make clock-figures`` reads core_c
 r20's sign-off
 --------------
 
-The verdict is ``SIGNOFF FAIL lemongrass_ddp (not signed off): 27 passed; failed: slack``, in 1 h 52 min of the run's 5 h 54 min on a loaded machine. runs/signoff.csv now holds r20's figures.
+The verdict is ``SIGNOFF FAIL lemongrass_ddp (not signed off): 27 passed; failed: slack``. The whole run took 4 h 59 min on a machine shared with other runs. runs/signoff.csv now holds r20's figures.
 
 .. code-block:: text
 

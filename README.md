@@ -10,7 +10,7 @@ The picture is the routed GDS of run r16 (7e71638), drawn by `make picture` (scr
 
 The design is **not signed off**. The figures in the table come from run r16 (7e71638), the last whole run that met setup, made on the RTL before the end update queue fix, unless a row names another run. Run r20 (4980a0d) is the latest whole run, on the fixed RTL.
 
-- Run r16 (runs/r16_r17_closing_attempts.rst): `make signoff SIGNOFF_FLAGS=--record` on a clean clone gave `SIGNOFF FAIL ... 27 passed; failed: electrical`. Setup, hold, clocks, DRC, LVS, IR drop, rtl and every project check pass. The one miss is a flip-flop output 2.2 fF over its 300 fF limit at the slow corner. runs/signoff.csv holds r16's figures.
+- Run r16 (runs/r16_r17_closing_attempts.rst): `make signoff SIGNOFF_FLAGS=--record` on a clean clone gave `SIGNOFF FAIL ... 27 passed; failed: electrical`. Setup, hold, clocks, DRC, LVS, IR drop, rtl and every project check pass. The one miss is a flip-flop output 2.2 fF over its 300 fF limit at the slow corner.
 - The RTL changed after r16. The bench option `+test=short_pdus +end_burst` (back-to-back short Data-Outs) overran the placer's end update queue on the frozen RTL, and an end update could take its task entry from a ring read. Both are fixed (6a7aadb, made smaller at b129a35): the queue holds 8 entries with the subtraction and completion compare at its head only, admission is bounded by the 6 ends that 11 words in flight can hold, and no end update takes a ring read. The run then passes with 24 of 24 completions and 231 stall cycles in 846 words, the workload keeps 0 stall cycles and 14 cycles of latency, and coverage and mutants pass. The flow's synthesis gives 62,708 cells (53,896 without buffers and ties), 823 more than before.
 - Runs r19 (76bce5b) and r20 (4980a0d) are the first routes of the fixed RTL (runs/r19_r20_closing_attempts.rst). Both route with 0 router violations and read -0.811 ns setup and -0.140 ns hold at fast after the route. r20's post-route rounds reached -0.419 ns, then -0.511 ns: every failing path runs from a `dl_data` register of the delineator to the CRC partial sums of the digest compactor, and the rounds estimate the nets that they change from placement, which reads a third of the extracted load on those nets. r20's third round took the last capacitance pin away. Its sign-off gave `SIGNOFF FAIL ... 27 passed; failed: slack`: setup misses by 0.511 ns on 20 endpoints (`setup/func/slow_1p08V_125C`), and every other check passes, electrical, clocks, equiv, rtl, DRC, LVS, routing, gatesim and IR drop (0.141%) among them. runs/signoff.csv now holds r20's figures.
 - The post-route stage now has a third round that sizes up drivers of pins over or within 5% of their slew or capacitance limit. On trial p3 it took the slew and capacitance misses from 1 to 0 and left timing as it was.
