@@ -336,7 +336,7 @@ proc postroute_round {number odb title} {
 
   # parasitics
   # The fill goes first, since removing cells afterwards leaves the estimator in a state that
-  # stops the resizer (EST-0104). Nets that the repairs change are estimated from placement.
+  # stops the resizer (EST-0104).
   remove_fillers
   estimate_parasitics -placement
   read_extraction $odb
@@ -360,6 +360,15 @@ proc postroute_round {number odb title} {
     dict set nets [$net getName] [net_pins $net]
   }
   global_route -start_incremental
+
+  # Nets that the repairs change are estimated from their global routes. The placement
+  # estimate read the load of dl_data[93] and its two buffers in r20 at 0.09, 0.10 and 0.16 pF
+  # against 0.26, 0.22 and 0.23 extracted, the global routes at 0.19, 0.19 and 0.25, so setup
+  # repair left its paths 0.5 ns short. The extraction is read again over the estimate.
+  estimate_parasitics -global_routing
+  set prefix [file rootname $odb]
+  read_spef -corner slow ${prefix}_slow.spef
+  read_spef -corner fast ${prefix}_fast.spef
 
   # FINAL ROUND
   # The third round only sizes up the drivers of pins over or near their limits, and buffers
