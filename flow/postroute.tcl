@@ -365,6 +365,20 @@ proc postroute_round {number odb title} {
   # estimate read the load of dl_data[93] and its two buffers in r20 at 0.09, 0.10 and 0.16 pF
   # against 0.26, 0.22 and 0.23 extracted, the global routes at 0.19, 0.19 and 0.25, so setup
   # repair left its paths 0.5 ns short. The extraction is read again over the estimate.
+  # While it estimates from global routes, the resizer legalizes each buffer that it inserts,
+  # which needs the detailed placer's grid (trial p4 stopped with SIGFPE in pointOffMacro
+  # without it). A pass with every cell locked builds the grid and moves nothing.
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
   estimate_parasitics -global_routing
   set prefix [file rootname $odb]
   read_spef -corner slow ${prefix}_slow.spef
