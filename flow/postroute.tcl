@@ -43,6 +43,8 @@ proc read_extraction {odb} {
 # MISSES
 # Pins within 5% of their slew or capacitance limit are sized up as if they missed.
 set electrical_margin 0.05
+# Setup repair aims 0.15 ns above zero (see postroute_repairs).
+set postroute_setup_margin 0.15
 # Sign-off holds the registers' clock pins to 150 ps of slew at the typical corner. Only the
 # slow and fast corners are loaded, and on the long clock nets here the slow corner reads 1.17
 # times the typical slew, so 0.16 ns at slow leaves about 15 ps of margin.
@@ -309,6 +311,8 @@ proc postroute_repairs {} {
   # once more ahead of hold. Scan enable is freed as in the tree stage. Setup repair neither
   # swaps pins nor removes buffers: on r13's routed database one of those moves left a net
   # whose global route no longer reached its pin, and the incremental router stopped (GRT-0703).
+  # The setup margin of 0.15 ns covers the gap between a changed net's global route and its
+  # extraction: on r20's failing path the global routes read 0.74 to 1.09 of the extracted loads.
   # OpenROAD counts the antenna diodes of the route stages as loads and sign-off does not, so
   # the fanout limit is raised for these repairs. Nets over 8 real loads were split before
   # routing.
@@ -316,7 +320,7 @@ proc postroute_repairs {} {
   repair_design -slew_margin 10 -cap_margin 10
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 500 -skip_pin_swap -skip_buffer_removal
+  repair_timing -setup -setup_margin $::postroute_setup_margin -repair_tns 100 -max_passes 500 -skip_pin_swap -skip_buffer_removal
   set_max_fanout 16 [current_design]
   repair_design -slew_margin 10 -cap_margin 10
   size_up_drivers $::electrical_margin
@@ -442,7 +446,12 @@ proc postroute_round {number odb title} {
     }
   }
   puts "$title: [dict size $changed] nets changed, $wires of them routed before"
-  global_route -end_incremental
+  # The incremental router counts the restored routes of the whole block, and trial p4's
+  # first round stopped on its overflow (GRT-0116) after the repairs had been routed globally
+  # one by one. The detailed router resolves the overflow on the real tracks, and the route's
+  # violations and sign-off's DRC judge the result. The overflow is reported.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/reports/postroute${number}_congestion.rpt
 
   # detailed route
   filler_placement $fill_cells
