@@ -221,7 +221,8 @@ clock-figures: $(FLOW_BUILD)/8_final.odb
 .PHONY: eco-cones
 
 eco-cones: $(FLOW_BUILD)/8_final.odb
-	$(OPENROAD) scripts/eco_cones.tcl | grep '^eco_cone' | tee $(FLOW_BUILD)/reports/eco_cones.txt
+	$(OPENROAD) scripts/eco_cones.tcl > $(FLOW_BUILD)/reports/eco_cones.log 2>&1 || { tail -5 $(FLOW_BUILD)/reports/eco_cones.log; exit 1; }
+	grep '^eco_cone' $(FLOW_BUILD)/reports/eco_cones.log | tee $(FLOW_BUILD)/reports/eco_cones.txt
 
 # The README's picture of the routed block.
 .PHONY: picture

@@ -41,9 +41,9 @@ set cones {
   a "offset registers to accept decision"
     {u_placer/s8_offset* u_placer/s8_end_offset*} {u_placer/ev_placed* u_placer/accept_status*}
   a "end update queue to accept decision"
-    {u_placer/eq_valid* u_placer/eq_task* u_placer/eq_value*} {u_placer/ev_placed* u_placer/accept_status*}
+    {u_placer/eq_valid* u_placer/g_endq*task_q* u_placer/g_endq*value_q*} {u_placer/ev_placed* u_placer/accept_status*}
   a "task entry to expected-offset update"
-    {u_placer/entry_hi* u_placer/entry_lo*} {u_placer/eq_value*}
+    {u_placer/entry_hi* u_placer/entry_lo*} {u_placer/g_endq*value_q*}
   a "task entry to AW address"
     {u_placer/entry_hi* u_placer/entry_lo*} {u_placer/s9_host_low*}
   a "AW address to port"
