@@ -14,23 +14,6 @@ read_db $build_dir/$input
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 source flow/rc.tcl
-
-# CHANGED NETS
-# The repairs estimate each net that they change from its Steiner tree, with the signal wire
-# values doubled. On r20's failing path the estimate read the loads of dl_data[93] and its two
-# buffers at 0.36, 0.44 and 0.67 of their extracted values, because the routes run well past
-# the trees, and setup repair left the path 0.5 ns short. Estimating from global routes
-# instead read 0.74 to 1.09, but the resizer then routes every change globally, and trials p4
-# and p5 stopped on the overflow (GRT-0116, then DRT-0352 after antenna repair).
-set changed_wire_scale 2.0
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  foreach line $rc_lines {
-    if {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> resistance capacitance]} {
-      set_wire_rc -corner $corner -signal -resistance [expr {$resistance * $changed_wire_scale}] \
-        -capacitance [expr {$capacitance * $scale * $changed_wire_scale}]
-    }
-  }
-}
 # A new buffer here drives a net whose route is not yet known, so sg13g2_buf_1 is left out: in
 # r17 and r18 such buffers drove up to 0.29 pF at 1.8 ns of slew once routed.
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
@@ -38,12 +21,15 @@ set_dont_use $dont_use
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ROUTING LAYERS
-# As in the global route stage, so the incremental routes see the same capacity.
+# The capacity reserves are half those of the global route stage. The incremental routes of
+# a round join a block whose other nets are already routed in detail, and with the full
+# reserves the restored routes overflowed (GRT-0116 in trial p4, DRT-0352 after antenna repair
+# in trial p5), while the detailed router routed p5's changes without a violation.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.35
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment Metal2 0.18
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 
 # EXTRACTED PARASITICS
 # Only extracted parasitics are trusted here: the estimates read setup about 1 ns better than
@@ -60,8 +46,8 @@ proc read_extraction {odb} {
 # MISSES
 # Pins within 5% of their slew or capacitance limit are sized up as if they missed.
 set electrical_margin 0.05
-# Setup repair aims 0.1 ns above zero, hold repair 0.04 ns (see postroute_repairs).
-set postroute_setup_margin 0.1
+# Setup repair aims 0.15 ns above zero (see postroute_repairs).
+set postroute_setup_margin 0.15
 # Sign-off holds the registers' clock pins to 150 ps of slew at the typical corner. Only the
 # slow and fast corners are loaded, and on the long clock nets here the slow corner reads 1.17
 # times the typical slew, so 0.16 ns at slow leaves about 15 ps of margin.
@@ -328,8 +314,8 @@ proc postroute_repairs {} {
   # once more ahead of hold. Scan enable is freed as in the tree stage. Setup repair neither
   # swaps pins nor removes buffers: on r13's routed database one of those moves left a net
   # whose global route no longer reached its pin, and the incremental router stopped (GRT-0703).
-  # The doubled wire values make a new net read long, which hides part of a hold miss, so hold
-  # repair aims 0.04 ns above zero rather than the 0.02 ns of r20.
+  # The setup margin of 0.15 ns covers the gap between a changed net's global route and its
+  # extraction: on r20's failing path the global routes read 0.74 to 1.09 of the extracted loads.
   # OpenROAD counts the antenna diodes of the route stages as loads and sign-off does not, so
   # the fanout limit is raised for these repairs. Nets over 8 real loads were split before
   # routing.
@@ -341,7 +327,7 @@ proc postroute_repairs {} {
   set_max_fanout 16 [current_design]
   repair_design -slew_margin 10 -cap_margin 10
   size_up_drivers $::electrical_margin
-  repair_timing -hold -hold_margin 0.04 -max_buffer_percent 2
+  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
   read_sdc flow/sdc/func.sdc
   sram_diodes
 }
@@ -357,8 +343,7 @@ proc postroute_round {number odb title} {
 
   # parasitics
   # The fill goes first, since removing cells afterwards leaves the estimator in a state that
-  # stops the resizer (EST-0104). Nets that the repairs change are estimated from placement
-  # with the doubled wire values (CHANGED NETS).
+  # stops the resizer (EST-0104).
   remove_fillers
   estimate_parasitics -placement
   read_extraction $odb
@@ -382,6 +367,29 @@ proc postroute_round {number odb title} {
     dict set nets [$net getName] [net_pins $net]
   }
   global_route -start_incremental
+
+  # Nets that the repairs change are estimated from their global routes. The placement
+  # estimate read the load of dl_data[93] and its two buffers in r20 at 0.09, 0.10 and 0.16 pF
+  # against 0.26, 0.22 and 0.23 extracted, the global routes at 0.19, 0.19 and 0.25, so setup
+  # repair left its paths 0.5 ns short. The extraction is read again over the estimate.
+  # While it estimates from global routes, the resizer legalizes each buffer that it inserts,
+  # which needs the detailed placer's grid (trial p4 stopped with SIGFPE in pointOffMacro
+  # without it). A pass with every cell locked builds the grid and moves nothing.
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  estimate_parasitics -global_routing
+  set prefix [file rootname $odb]
+  read_spef -corner slow ${prefix}_slow.spef
+  read_spef -corner fast ${prefix}_fast.spef
 
   # FINAL ROUND
   # The third round only sizes up the drivers of pins over or near their limits, and buffers
@@ -441,7 +449,10 @@ proc postroute_round {number odb title} {
     }
   }
   puts "$title: [dict size $changed] nets changed, $wires of them routed before"
-  global_route -end_incremental
+  # Any overflow that remains is left to the detailed router, whose violations and sign-off's
+  # DRC judge the result.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/reports/postroute${number}_congestion.rpt
 
   # detailed route
   filler_placement $fill_cells
