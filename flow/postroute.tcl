@@ -332,6 +332,28 @@ proc postroute_repairs {} {
   sram_diodes
 }
 
+# CONGESTED GUIDES
+# repair_antennas routes the nets of its diodes globally without -allow_congestion and marks
+# their guides congested where the restored routes of the block overflow, and the detailed
+# router then refuses every guide (DRT-0352 in trials p5 and p7, whose rounds had routed
+# without a violation). The marks are taken off, as -allow_congestion does for the round's own
+# routes, and the router's violations and sign-off's DRC judge the result.
+proc unmark_congested_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+        $copy setIsJumper [$guide isJumper]
+        odb::dbGuide_destroy $guide
+        incr count
+      }
+    }
+  }
+  puts "antenna repair: $count congested guides unmarked"
+}
+
 # REPAIR AND ROUTE
 # A round repairs on the extracted parasitics of the database given, places only the new and
 # resized cells, and routes again what changed. It returns 0 without a change when nothing
@@ -464,6 +486,7 @@ proc postroute_round {number odb title} {
   for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
     remove_fillers
     repair_antennas sg13g2_antennanp
+    unmark_congested_guides
     filler_placement $fill_cells
     global_connect
     detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/postroute_drc.rpt -verbose 1
