@@ -21,15 +21,12 @@ set_dont_use $dont_use
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ROUTING LAYERS
-# The capacity reserves are half those of the global route stage. The incremental routes of
-# a round join a block whose other nets are already routed in detail, and with the full
-# reserves the restored routes overflowed (GRT-0116 in trial p4, DRT-0352 after antenna repair
-# in trial p5), while the detailed router routed p5's changes without a violation.
+# As in the global route stage, so the incremental routes see the same capacity.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.18
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # EXTRACTED PARASITICS
 # Only extracted parasitics are trusted here: the estimates read setup about 1 ns better than
@@ -471,8 +468,10 @@ proc postroute_round {number odb title} {
     }
   }
   puts "$title: [dict size $changed] nets changed, $wires of them routed before"
-  # Any overflow that remains is left to the detailed router, whose violations and sign-off's
-  # DRC judge the result.
+  # The restored routes of the block overflow once the repairs have been routed one by one
+  # (GRT-0116 in trial p4, and with the reserves halved in trial p7). The overflow is left to
+  # the detailed router, which routed the changes of p5 and p7 without a violation, and the
+  # router's violations and sign-off's DRC judge the result.
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build_dir/reports/postroute${number}_congestion.rpt
 
