@@ -6,8 +6,8 @@ synth = "build/eco/synth_a/1_synth.v"
 odb = "build/eco/a/8_final.odb"
 gds = "build/eco/a/8_final.gds"
 
-# The cursor history, base and live registers are renamed to the revision's bit names.
+# ECO a's new flops, and the cursor's task bits, which the revision's synthesis names base[48:40].
 [frozen]
-except = ["u_placer.s8_length*", "u_placer.s8_pick*", "u_placer.s9_count*", "u_placer.s9_completes*",
-  "u_placer.eq_have*", "u_placer.restore_cursor*", "u_placer.hist*", "u_placer.base*", "u_placer.live*",
+except = ["u_placer.s8_length*", "u_placer.s8_newest*", "u_placer.s9_count*", "u_placer.s9_completes*",
+  "u_placer.eq_have*", "u_placer.restore_cursor*", "u_placer.hist*", "u_placer.base*", "u_placer.live*", "u_placer.end_push_task*",
   "u_delineator.g_cursor_queue*"]

@@ -74,45 +74,62 @@
  
    // TO INTAKE
    output logic         admit_ok,
-@@ -142,9 +142,10 @@
+@@ -142,9 +142,11 @@
    localparam int AWQ_RESERVE = 4;
    localparam int ERRQ_DEPTH = 3;           // two responses and an error on offer
    localparam int CPLQ_DEPTH = 4;
 -  // Ends of one connection lie at least three words apart, and a connection stays at least four
 -  // cycles, so any four consecutive words hold two ends at most.
 -  localparam int END_WINDOW = 11;         // words whose ends admission must leave room for
-+  // A Data-Out pushes its count at the header or its end update at the end. The words that push
-+  // lie at least three words apart in one connection, and a connection stays at least four
-+  // cycles, so any four consecutive words push twice at most.
-+  localparam int END_WINDOW = 11;         // words whose pushes admission must leave room for
++  // A placed Data-Out enters the end update queue once, with its count at the header or, where
++  // it completes its task, at its end. The words that enter lie at least three words apart in
++  // one connection, and a connection stays at least four cycles, so any four consecutive words
++  // enter twice at most.
++  localparam int END_WINDOW = 11;         // words whose entries admission must leave room for
    localparam int ENDS_IN_FLIGHT = END_WINDOW / 4 * 2 + ((END_WINDOW % 4 > 2) ? 2 : END_WINDOW % 4);
    localparam int ENDQ_DEPTH = ENDS_IN_FLIGHT + 2;
  
-@@ -159,6 +160,7 @@
+@@ -157,6 +159,7 @@
+   } burst_t;
+ 
    typedef struct packed {
++    logic         completes;              // the count reaches the desired length with this Data-Out
      logic         open;                   // inside the data of an accepted Data-Out
      logic         dropped;                // its task was installed again meanwhile
-+    logic         completes;              // the count reaches the desired length with this Data-Out
      logic [8:0]   task_index;
-     logic [39:0]  addr;
-   } cursor_t;
-@@ -260,6 +262,7 @@
+@@ -176,13 +179,6 @@
+     logic [3:0]   inner_status;
+   } queue_word_t;
+ 
+-  // a + b == c without a carry chain: every carry is known from the bits below it
+-  function automatic logic sum_equals(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+-    logic [31:0] carry;
+-    carry = {(a[30:0] & b[30:0]) | ((a[30:0] ^ b[30:0]) & ~c[30:0]), 1'b0};
+-    return (a ^ b ^ c) == carry;
+-  endfunction
+-
+   // INITIALIZATION
+   logic        init_busy;
+   logic [8:0]  init_index;
+@@ -260,6 +256,8 @@
  
    // LOOKUP PIPELINE, CYCLES 7 TO 10
    logic [3:0]   accept_status_next;
 +  logic         completes;
++  logic [31:0]  count_next;
    logic [32:0]  host_low;
    logic [7:0]   host_buffer_high;
    logic         lookup;
-@@ -286,6 +289,7 @@
+@@ -285,7 +283,7 @@
+   logic [24:0]  s8_ttt;
    logic         s8_ttt_reserved;
    logic [31:0]  s8_offset;
-   logic [32:0]  s8_end_offset;
+-  logic [32:0]  s8_end_offset;
 +  logic [23:0]  s8_length;
    logic         s8_seq_gap;
    logic         s8_inst_hit;
    logic         s8_dropped;
-@@ -301,6 +305,8 @@
+@@ -301,6 +299,8 @@
    logic [7:0]   s9_host_high;
    logic [39:0]  s9_host;
    logic [8:0]   s9_task;
@@ -121,8 +138,12 @@
    logic         s9_dropped;
    logic         s9_restore_valid;
  
-@@ -314,7 +320,7 @@
-   logic         s10_end_ok;
+@@ -311,14 +311,17 @@
+   logic         s10_hdone;
+   logic         s10_accept;
+   logic         s10_end;
+-  logic         s10_end_ok;
++  logic         pdu_end;
  
    // A connection change comes at most every four cycles, so one register holds the restored cursor.
 -  logic [48:0]  restore_cursor;
@@ -130,54 +151,87 @@
  
    assign lookup = dl_valid && dl_header_done && (dl_opcode == OPCODE_DATA_OUT);
    assign lookup_inst_hit = inst_pending && (inst_index == dl_ttt[8:0]);
-@@ -378,6 +384,7 @@
+ 
++  // The digest compactor reports an end in the header word before the decision.
++  assign pdu_end = pdu_end_valid && s9_valid && (pdu_end_conn == s9_conn) && (!s9_hdone || s9_accept);
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       s7_valid <= 1'b0;
+@@ -347,8 +350,7 @@
+       s8_lookup <= s7_lookup;
+       s9_accept <= s8_valid && s8_lookup && (accept_status_next == ST_PLACED);
+       s10_accept <= s9_accept;
+-      // The digest compactor reports an end in the header word before the decision.
+-      s10_end <= pdu_end_valid && s9_valid && (pdu_end_conn == s9_conn) && (!s9_hdone || s9_accept);
++      s10_end <= pdu_end;
+     end
+   end
+ 
+@@ -356,7 +358,6 @@
+   logic         install_hits_s7;
+   logic         install_hits_s8;
+   logic         install_hits_s9;
+-  logic         install_hits_s10;
+ 
+   assign install_hits_s7 = inst_fresh && s7_lookup && (s7_ttt[8:0] == inst_index);
+   assign install_hits_s8 = inst_fresh && s8_lookup && (s8_ttt[8:0] == inst_index);
+@@ -377,7 +378,7 @@
+     s8_ttt <= s7_ttt;
      s8_ttt_reserved <= s7_ttt_reserved;
      s8_offset <= s7_offset;
-     s8_end_offset <= {1'b0, s7_offset} + {9'd0, s7_dsl};
+-    s8_end_offset <= {1'b0, s7_offset} + {9'd0, s7_dsl};
 +    s8_length <= s7_dsl;
      s8_seq_gap <= s7_seq_gap;
      s8_inst_hit <= s7_inst_hit;
      s8_dropped <= install_hits_s7;
-@@ -389,6 +396,8 @@
+@@ -389,11 +390,12 @@
      s9_host_carry <= host_low[32];
      s9_host_high <= host_buffer_high;
      s9_task <= s8_ttt[8:0];
 +    s9_completes <= completes;
-+    s9_count <= count_before + {8'd0, s8_length};
++    s9_count <= count_next;
      s9_dropped <= s8_dropped || install_hits_s8;
      s9_restore_valid <= s8_restore_valid;
  
-@@ -563,13 +572,14 @@
+     s10_conn <= s9_conn;
+-    s10_end_ok <= pdu_end_ddigest_ok;
+   end
+ 
+   logic restore_clk;
+@@ -563,13 +565,14 @@
    end
  
    // END UPDATE QUEUE
 -  // A placed Data-Out that ended with a good data digest reads its task entry again, because
 -  // only the cursor survives a segment boundary. The value field holds the low end address
 -  // until the head's read, then the new expected offset. A lookup read of the head's task
-+  // An accepted Data-Out that leaves its task short of the desired length writes the new count
-+  // at once, so its entry comes with its value. The Data-Out that reaches the desired length
-+  // waits for its end with a good data digest, then reads its task entry again for the length,
-+  // because only the cursor survives a segment boundary. A lookup read of the head's task
-   // serves the head too. An entry leaves one cycle after its write, because a lookup read
-   // issued in the cycle before the write is checked in the cycle after it and takes the value
+-  // serves the head too. An entry leaves one cycle after its write, because a lookup read
+-  // issued in the cycle before the write is checked in the cycle after it and takes the value
 -  // from the queue. Admission keeps room for every end in flight, so a push always finds a
 -  // free slot.
-+  // from the queue. Admission keeps room for every count and end in flight, so a push always
-+  // finds a free slot.
++  // A count enters in cycle 9 with its value, so it only writes. The Data-Out that completes
++  // its task enters in cycle 9 of its last word, with a good data digest, and reads its task
++  // entry first, because only the cursor survives a segment boundary. The read gives the
++  // desired length, which the write puts in the count field and the completion record
++  // carries. A lookup read of the head's task serves the head too. An entry leaves one cycle
++  // after its write, because a lookup read issued in the cycle before the write is checked in
++  // the cycle after it and takes the value from the queue. Admission keeps room for every
++  // entry in flight, so a push always finds a free slot.
    logic [ENDQ_DEPTH-1:0] eq_valid;
    logic [8:0]   eq_task [ENDQ_DEPTH];
    logic [5:0]   eq_conn [ENDQ_DEPTH];
-@@ -584,14 +594,16 @@
+@@ -582,16 +585,15 @@
+   logic [ENDQ_DEPTH-1:0] eq_kept;
+   logic [ENDQ_DEPTH-1:0] eq_push_at;
  
-   logic         end_push;
-   logic [8:0]   end_push_task;
--  logic [31:0]  end_push_addr;
 +  logic         count_push;
-+  logic         count_push_dropped;
+   logic         end_push;
+-  logic [8:0]   end_push_task;
+-  logic [31:0]  end_push_addr;
++  logic         push;
++  logic [8:0]   push_task;
    logic         end_pop;
-+  logic [ENDQ_DEPTH-1:0] eq_first_free;
-+  logic [ENDQ_DEPTH-1:0] eq_second_free;
-+  logic [ENDQ_DEPTH-1:0] count_push_at;
    logic [ENDQ_DEPTH-1:0] snoop_match;
    logic [ENDQ_DEPTH-1:0] snoop_hit;
    logic [ENDQ_DEPTH-1:0] snoop_entry_ok;
@@ -187,41 +241,31 @@
    logic         completion_push;
    logic         completion_room;
    logic         end_drained;
-@@ -605,12 +617,9 @@
+@@ -605,12 +607,9 @@
      end
    end
  
 -  // Only the head takes a read. The entries behind it keep their end address, which a lookup
 -  // of the same task compares against its own buffer address in cycle 8.
 -  // Completion is found by comparing end addresses, which keeps the subtraction off the checks.
-+  // Only the Data-Out that completes its task reads, and only at the head, so a read that
-+  // finds the task completes it, unless the task was installed again before the read.
++  // Only an end reads, and only at the head. Its read completes the task where the task is
++  // still valid on the entry's connection and no install has cancelled the entry.
    assign head_served = snoop_hit[0];
 -  assign head_expected = eq_value[0] - entry_lo[31:0];
 -  assign head_complete = snoop_entry_ok[0] && sum_equals(entry_lo[31:0], entry_hi[31:0], eq_value[0]);
  
    assign end_read_request = eq_valid[0] && !eq_have[0] && !eq_read_sent[0];
    assign end_read_index = eq_task[0];
-@@ -622,12 +631,16 @@
-   assign completion_push = eq_valid[0] && eq_have[0] && eq_complete[0] && (eq_no_write[0] || eq_written[0]) && completion_room && end_drained;
-   assign end_pop = eq_valid[0] && eq_have[0] && (eq_no_write[0] || eq_written[0]) && (!eq_complete[0] || completion_push);
- 
--  // Flags and fields take a push at the same slot: the first one free after the pop.
-+  // An end and a count from another connection can arrive in one cycle. The end takes the
-+  // first slot free after the pop and the count the next one, in flags and fields alike.
-   assign eq_kept = end_pop ? {1'b0, eq_valid[ENDQ_DEPTH-1:1]} : eq_valid;
+@@ -627,7 +626,7 @@
  
    always_comb begin
      for (int i = 0; i < ENDQ_DEPTH; i++) begin
 -      eq_push_at[i] = end_push && !eq_kept[i] && ((i == 0) || eq_kept[(i + ENDQ_DEPTH - 1) % ENDQ_DEPTH]);
-+      eq_first_free[i] = !eq_kept[i] && ((i == 0) || eq_kept[(i + ENDQ_DEPTH - 1) % ENDQ_DEPTH]);
-+      eq_second_free[i] = (i != 0) && eq_first_free[(i + ENDQ_DEPTH - 1) % ENDQ_DEPTH];
-+      eq_push_at[i] = end_push && eq_first_free[i];
-+      count_push_at[i] = count_push && (end_push ? eq_second_free[i] : eq_first_free[i]);
++      eq_push_at[i] = push && !eq_kept[i] && ((i == 0) || eq_kept[(i + ENDQ_DEPTH - 1) % ENDQ_DEPTH]);
      end
    end
  
-@@ -654,7 +667,7 @@
+@@ -654,7 +653,7 @@
        complete_n = eq_complete;
        if (head_served) begin
          have_n[0] = 1'b1;
@@ -230,46 +274,38 @@
          no_write_n[0] = no_write_n[0] || !snoop_entry_ok[0];
        end
        for (int i = 0; i < ENDQ_DEPTH; i++) begin
-@@ -685,13 +698,20 @@
-           no_write_n[i] = inst_fresh && (inst_index == end_push_task);
+@@ -679,19 +678,19 @@
+       for (int i = 0; i < ENDQ_DEPTH; i++) begin
+         if (eq_push_at[i]) begin
+           valid_n[i] = 1'b1;
+-          have_n[i] = 1'b0;
++          have_n[i] = count_push;
+           sent_n[i] = 1'b0;
+           written_n[i] = 1'b0;
+-          no_write_n[i] = inst_fresh && (inst_index == end_push_task);
++          no_write_n[i] = ahead.dropped;
            complete_n[i] = 1'b0;
          end
-+        if (count_push_at[i]) begin
-+          valid_n[i] = 1'b1;
-+          have_n[i] = 1'b1;
-+          sent_n[i] = 1'b0;
-+          written_n[i] = 1'b0;
-+          no_write_n[i] = count_push_dropped;
-+          complete_n[i] = 1'b0;
-+        end
        end
        // Only the head reads and writes, so the entries behind it keep these flags clear.
 -      have_n[ENDQ_DEPTH-1:1] = '0;
        sent_n[ENDQ_DEPTH-1:1] = '0;
        written_n[ENDQ_DEPTH-1:1] = '0;
--      complete_n[ENDQ_DEPTH-1:1] = '0;
+       complete_n[ENDQ_DEPTH-1:1] = '0;
 -      assert (!end_push || !eq_kept[ENDQ_DEPTH-1]);
-+      assert (!(end_push || count_push) || !eq_kept[ENDQ_DEPTH-1]);
-+      assert (!(end_push && count_push) || !eq_kept[ENDQ_DEPTH-2]);
++      assert (!push || !eq_kept[ENDQ_DEPTH-1]);
++      assert (!(count_push && end_push));
        eq_valid <= valid_n;
        eq_have <= have_n;
        eq_read_sent <= sent_n;
-@@ -709,7 +729,7 @@
-     logic [5:0]   conn_q;
-     logic [31:0]  value_q;
+@@ -720,15 +719,15 @@
  
--    assign slot_load = eq_push_at[e] || (end_pop && (e < ENDQ_DEPTH - 1)) || ((e == 0) && head_served);
-+    assign slot_load = eq_push_at[e] || count_push_at[e] || (end_pop && (e < ENDQ_DEPTH - 1)) || ((e == 0) && head_served);
- 
-     ddp_clock_gate u_slot_gate (
-       .clk     (clk),
-@@ -722,13 +742,16 @@
+     always_ff @(posedge slot_clk) begin
        if (eq_push_at[e]) begin
-         task_q <= end_push_task;
-         conn_q <= s10_conn;
+-        task_q <= end_push_task;
+-        conn_q <= s10_conn;
 -        value_q <= end_push_addr;
-+      end else if (count_push_at[e]) begin
-+        task_q <= s9_task;
++        task_q <= push_task;
 +        conn_q <= s9_conn;
 +        value_q <= s9_count;
        end else if (end_pop || (e != 0)) begin
@@ -282,28 +318,16 @@
        end
      end
  
-@@ -742,32 +765,37 @@
+@@ -742,61 +741,110 @@
    logic         entry_ok_valid;
    logic         tag_ok;
    logic         conn_ok;
 -  logic         offset_ok;
-   logic         bounds_ok;
-   logic         update_hit;
--  logic         update_offset_ok;
-   logic         update_complete;
-+  logic [ENDQ_DEPTH-1:0] count_match;
-+  logic [ENDQ_DEPTH-1:0] s8_pick;
-+  logic [31:0]  count_before;
-+  logic [31:0]  desired;
-+  logic [32:0]  fit_a;
-+  logic [32:0]  fit_b;
-+  logic [32:0]  fit_c;
-+  logic [32:0]  fit_sum;
-+  logic [32:0]  fit_carry;
-+  /* verilator lint_off UNUSEDSIGNAL */
-+  logic [34:0]  fit_total;              // only the bits from 2^33 up are read
-+  /* verilator lint_on UNUSEDSIGNAL */
 +  logic         count_ok;
+   logic         bounds_ok;
+-  logic         update_hit;
+-  logic         update_offset_ok;
+-  logic         update_complete;
    logic [1:0]   error_conn_valid;
    logic [5:0]   error_conn [2];
    logic         undelineated;
@@ -313,9 +337,7 @@
 -  // A pending update is compared as an expected offset once read, else as an end address
 -  // against the host address of this header, which the same read gives. The carry into the
 -  // upper eight bits of the host address is added in cycle 9.
-+  // A pending update that completes the task, or an end of the same task that waits for its
-+  // read, makes the task a miss, as the read for this header shows. The carry into the upper
-+  // eight bits of the host address is added in cycle 9.
++  // The carry into the upper eight bits of the host address is added in cycle 9.
    logic [31:0]  host_buffer_low;
  
    assign host_buffer_low = s8_inst_hit ? inst_lo[31:0] : entry_lo[31:0];
@@ -327,97 +349,133 @@
 -  logic         update_read;
 -  logic [31:0]  update_value;
 -  logic         update_held_complete;
--
-   // An entry of the checked task that waits matches this read exactly where the read is of
-   // the checked task, so one index compare stands in for the compare of every entry.
++  // The newest waiting entry of the task decides, because a count includes every count before
++  // it and an end that completes the task is the last entry of the task. That entry is found
++  // in cycle 7, in the slot that it holds in cycle 8, so the checks start from a register.
++  // Every entry of the task has entered by then: a count enters in cycle 9 of its header word,
++  // an end in cycle 9 of its last word, and a connection's next header word lies at least
++  // three words after either.
++  logic [ENDQ_DEPTH-1:0] task_match;
++  logic [ENDQ_DEPTH-1:0] task_newest;
++  logic [ENDQ_DEPTH-1:0] s8_newest;
++
++  always_comb begin
++    for (int i = 0; i < ENDQ_DEPTH; i++) begin
++      if (eq_push_at[i]) begin
++        task_match[i] = (push_task == s7_ttt[8:0]);
++      end else if (end_pop) begin
++        task_match[i] = eq_kept[i] && (eq_task[(i + 1) % ENDQ_DEPTH] == s7_ttt[8:0]);
++      end else begin
++        task_match[i] = eq_valid[i] && (eq_task[i] == s7_ttt[8:0]);
++      end
++    end
++    for (int i = 0; i < ENDQ_DEPTH; i++) begin
++      task_newest[i] = task_match[i] && ((task_match >> (i + 1)) == '0);
++    end
++  end
+ 
+-  // An entry of the checked task that waits matches this read exactly where the read is of
+-  // the checked task, so one index compare stands in for the compare of every entry.
++  always_ff @(posedge clk) begin
++    s8_newest <= task_newest;
++  end
++
++  // An end that has not read completes the task where this read shows the task valid on the
++  // end's connection. It matches this read exactly where the read is of the checked task, so
++  // one index compare stands in for the compare of every entry.
    logic         lookup_read;
-@@ -776,27 +804,61 @@
++  logic         update_miss;
++  logic         count_hit;
++  logic [31:0]  count_pending;
+ 
+   assign lookup_read = entry_valid && !entry_ring && (entry_index == check_index);
  
    always_comb begin
-     update_hit = 1'b0;
+-    update_hit = 1'b0;
 -    update_read = 1'b0;
 -    update_value = eq_value[0];
 -    update_held_complete = 1'b0;
-+    update_complete = 1'b0;
++    update_miss = 1'b0;
++    count_hit = 1'b0;
++    count_pending = '0;
      for (int i = 0; i < ENDQ_DEPTH; i++) begin
-       if (eq_valid[i] && (eq_task[i] == check_index) && !eq_no_write[i]) begin
-         if (eq_have[i]) begin
-           update_hit = 1'b1;
+-      if (eq_valid[i] && (eq_task[i] == check_index) && !eq_no_write[i]) begin
+-        if (eq_have[i]) begin
+-          update_hit = 1'b1;
 -          update_read = 1'b1;
 -          update_value = eq_value[i];
 -          update_held_complete = eq_complete[i];
-+          update_complete = eq_complete[i];
-         end else if (lookup_read && snoop_entry_ok[i]) begin
-           update_hit = 1'b1;
+-        end else if (lookup_read && snoop_entry_ok[i]) begin
+-          update_hit = 1'b1;
 -          update_read = 1'b0;
 -          update_value = eq_value[i];
-+          update_complete = 1'b1;
++      if (s8_newest[i] && !eq_no_write[i]) begin
++        if (eq_have[i] && !eq_complete[i]) begin
++          count_hit = 1'b1;
++        end
++        if (eq_have[i] ? eq_complete[i] : (lookup_read && snoop_entry_ok[i])) begin
++          update_miss = 1'b1;
          end
        end
++      count_pending = count_pending | ({32{s8_newest[i]}} & eq_value[i]);
      end
    end
  
 -  assign update_offset_ok = update_read ? (s8_offset == update_value) : sum_equals(entry_lo[31:0], s8_offset, update_value);
 -  assign update_complete = update_read ? update_held_complete : sum_equals(entry_lo[31:0], entry_hi[31:0], update_value);
-+  // A count that waits in the queue stands for the stored one. It is picked in cycle 7, so the
-+  // select is a register when the entry arrives. The count of the task's last header entered
-+  // the queue by then, because a connection's headers lie at least three words apart, and it
-+  // stays there until after the write that the lookup read missed.
-+  always_comb begin
-+    for (int i = 0; i < ENDQ_DEPTH; i++) begin
-+      count_match[i] = eq_valid[i] && eq_have[i] && !eq_complete[i] && !eq_no_write[i] && (eq_task[i] == s7_ttt[8:0]);
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    s8_pick <= end_pop ? (count_match >> 1) : count_match;
-+  end
-+
 +  // COUNT
-+  // The count is the bytes of the accepted Data-Outs. It must not pass the desired length, and
-+  // the Data-Out that reaches it completes the task. Neither test forms the sum: count plus
-+  // length plus the inverted desired length goes through one carry-save level, and the count
-+  // fits where that total stays below 2^33.
-+  // The newest count of the task is the one furthest from the head.
-+  always_comb begin
-+    count_before = entry_hi[63:32];
-+    for (int i = 0; i < ENDQ_DEPTH; i++) begin
-+      if (s8_pick[i]) begin
-+        count_before = eq_value[i];
-+      end
-+    end
-+    if (s8_inst_hit) begin
-+      count_before = inst_hi[63:32];
-+    end
-+  end
-+  assign desired = s8_inst_hit ? inst_hi[31:0] : entry_hi[31:0];
-+  assign fit_a = {1'b0, count_before};
-+  assign fit_b = {9'd0, s8_length};
-+  assign fit_c = ~{1'b0, desired};
-+  assign fit_sum = fit_a ^ fit_b ^ fit_c;
-+  assign fit_carry = (fit_a & fit_b) | (fit_a & fit_c) | (fit_b & fit_c);
-+  assign fit_total = {2'b00, fit_sum} + {1'b0, fit_carry, 1'b0};
-+  assign count_ok = (fit_total[34:33] == 2'b00);
-+  assign completes = sum_equals(count_before, {8'd0, s8_length}, desired);
++  // The count of the accepted Data-Outs must not pass the desired length, and the Data-Out
++  // that reaches it completes the task. Count plus length plus the inverted desired length
++  // goes through one carry-save level, and the count fits where that total stays below 2^33.
++  // The total is exactly 2^33 - 1 where the sum equals the desired length, which the
++  // carry-save bits show without a carry chain. The bounds test is made the same way.
++  logic [31:0]  count_before;
++  logic [31:0]  desired;
++  logic [32:0]  desired_inverted;
++  logic [32:0]  count_sum;
++  logic [32:0]  count_carry;
++  logic [32:0]  bounds_sum;
++  logic [32:0]  bounds_carry;
++  /* verilator lint_off UNUSEDSIGNAL */
++  logic [34:0]  count_total;              // only the bits from 2^33 up are read
++  logic [34:0]  bounds_total;
++  /* verilator lint_on UNUSEDSIGNAL */
 +
++  assign count_before = s8_inst_hit ? 32'd0 : (count_hit ? count_pending : entry_hi[63:32]);
++  assign desired = s8_inst_hit ? inst_hi[31:0] : entry_hi[31:0];
++  assign desired_inverted = ~{1'b0, desired};
++
++  assign count_sum = {1'b0, count_before} ^ {9'd0, s8_length} ^ desired_inverted;
++  assign count_carry = ({1'b0, count_before} & {9'd0, s8_length}) | (({1'b0, count_before} ^ {9'd0, s8_length}) & desired_inverted);
++  assign count_total = {2'b00, count_sum} + {1'b0, count_carry, 1'b0};
++  assign count_ok = (count_total[34:33] == 2'b00);
++  assign completes = ((count_sum ^ {count_carry[31:0], 1'b0}) == '1);
++  assign count_next = count_before + {8'd0, s8_length};
++
++  assign bounds_sum = {1'b0, s8_offset} ^ {9'd0, s8_length} ^ desired_inverted;
++  assign bounds_carry = ({1'b0, s8_offset} & {9'd0, s8_length}) | (({1'b0, s8_offset} ^ {9'd0, s8_length}) & desired_inverted);
++  assign bounds_total = {2'b00, bounds_sum} + {1'b0, bounds_carry, 1'b0};
++  assign bounds_ok = (bounds_total[34:33] == 2'b00);
  
    // The entry and the install bypass are checked side by side and the results selected.
    always_comb begin
-@@ -804,13 +866,11 @@
+@@ -804,14 +852,10 @@
        entry_ok_valid = inst_lo[62];
        tag_ok = (inst_lo[55:40] == s8_ttt[24:9]);
        conn_ok = (inst_lo[61:56] == s8_conn);
 -      offset_ok = (s8_offset == inst_hi[63:32]);
-       bounds_ok = (s8_end_offset <= {1'b0, inst_hi[31:0]});
+-      bounds_ok = (s8_end_offset <= {1'b0, inst_hi[31:0]});
      end else begin
-       entry_ok_valid = entry_lo[62] && !(update_hit && update_complete);
+-      entry_ok_valid = entry_lo[62] && !(update_hit && update_complete);
++      entry_ok_valid = entry_lo[62] && !update_miss;
        tag_ok = (entry_lo[55:40] == s8_ttt[24:9]);
        conn_ok = (entry_lo[61:56] == s8_conn);
 -      offset_ok = update_hit ? update_offset_ok : (s8_offset == entry_hi[63:32]);
-       bounds_ok = (s8_end_offset <= {1'b0, entry_hi[31:0]});
+-      bounds_ok = (s8_end_offset <= {1'b0, entry_hi[31:0]});
      end
    end
-@@ -832,7 +892,7 @@
+ 
+@@ -832,7 +876,7 @@
        accept_status_next = ST_STALE_TAG;
      end else if (!conn_ok) begin
        accept_status_next = ST_WRONG_CONN;
@@ -426,46 +484,85 @@
        accept_status_next = ST_OFFSET;
      end else if (!bounds_ok) begin
        accept_status_next = ST_BOUNDS;
-@@ -901,7 +961,7 @@
+@@ -874,6 +918,7 @@
+   logic         hist_hit;
+   cursor_t      base;
+   cursor_t      next;
++  cursor_t      ahead;
+   cursor_t      leaving;
+   cursor_t      load_base;
+   logic         reload;
+@@ -901,7 +946,7 @@
      if (hist_hit) begin
        restore_pick = hist_pick;
      end else if (s9_restore_valid) begin
 -      restore_pick = {1'b1, 1'b0, restore_cursor[48:40], restore_cursor[39:0]};
-+      restore_pick = {1'b1, 1'b0, restore_cursor[49], restore_cursor[48:40], restore_cursor[39:0]};
++      restore_pick = {restore_cursor[49], 1'b1, 1'b0, restore_cursor[48:40], restore_cursor[39:0]};
      end else begin
        restore_pick = '0;
      end
-@@ -912,13 +972,17 @@
- 
-   assign s9_host = {s9_host_high + {7'd0, s9_host_carry}, s9_host_low};
- 
-+  // The new count joins the end update queue a cycle after the decision, off the decision's path.
-+  assign count_push = s9_valid && s9_accept && !s9_completes;
-+  assign count_push_dropped = s9_dropped || install_hits_s9;
-+
-   // A change or an accepted header loads the live cursor at the end of cycle 9, when the
-   // word before it has left the live cursor for the history or has no further use for it.
-   assign reload = s9_valid && (s9_change || s9_accept);
+@@ -918,7 +963,7 @@
  
    always_comb begin
      if (s9_accept) begin
 -      load_base = {1'b1, s9_dropped || install_hits_s9, s9_task, s9_host};
-+      load_base = {1'b1, s9_dropped || install_hits_s9, s9_completes, s9_task, s9_host};
++      load_base = {s9_completes, 1'b1, s9_dropped || install_hits_s9, s9_task, s9_host};
      end else begin
        load_base = restore_pick;
      end
-@@ -950,9 +1014,8 @@
+@@ -947,12 +992,28 @@
+     end
+   end
  
-   assign install_hits_s10 = inst_fresh && s10_accept && (live.task_index == inst_index);
++  // The cursor that the word in cycle 9 finds in cycle 10
++  always_comb begin
++    if (reload) begin
++      ahead = load_base;
++    end else if (s10_valid) begin
++      ahead = next;
++    end else begin
++      ahead = live;
++      if (inst_fresh && (live.task_index == inst_index)) begin
++        ahead.dropped = 1'b1;
++      end
++    end
++  end
  
+-  assign install_hits_s10 = inst_fresh && s10_accept && (live.task_index == inst_index);
+-
 -  assign end_push = s10_valid && s10_end && s10_end_ok && base.open && !base.dropped && !install_hits_s10;
-+  assign end_push = s10_valid && s10_end && s10_end_ok && base.open && base.completes && !base.dropped && !install_hits_s10;
-   assign end_push_task = base.task_index;
+-  assign end_push_task = base.task_index;
 -  assign end_push_addr = next.addr[31:0];
++  // A placed Data-Out enters the end update queue once, in cycle 9: its count at the header
++  // where the count stays short of the desired length, else its end. One that an install
++  // cancelled enters marked as not to write, which keeps the install compare off the slot
++  // clock gates.
++  assign count_push = s9_accept && !s9_completes;
++  assign end_push = pdu_end && pdu_end_ddigest_ok && ahead.open && ahead.completes;
++  assign push = count_push || end_push;
++  assign push_task = ahead.task_index;
  
    // The leaving connection goes to the history at cycle 9 of the change word, which is also
    // the cursor write-back, so the write-back fields are the newest history entry.
-@@ -1012,7 +1075,7 @@
+@@ -977,16 +1038,13 @@
+     end else begin
+       s10_reload <= reload;
+       s10_switch <= hist_push;
++      live <= ahead;
+       if (reload) begin
+         live_valid <= 1'b1;
+         live_conn <= s9_conn;
+-        live <= load_base;
+       end else if (s10_valid) begin
+         live_valid <= 1'b1;
+         live_conn <= s10_conn;
+-        live <= next;
+-      end else if (inst_fresh && (live.task_index == inst_index)) begin
+-        live.dropped <= 1'b1;
+       end
+       if (hist_push) begin
+         hist_valid <= {hist_valid[1:0], 1'b1};
+@@ -1012,7 +1070,7 @@
    end
  
    assign cursor_wb_conn = hist_conn[0];
@@ -474,12 +571,21 @@
  
    // The stream in the aligner is the cursor of the word before. After a change it has just
    // gone to the history. An accepted header never finds a stream, because the header words
-@@ -1840,7 +1903,7 @@
+@@ -1610,7 +1668,7 @@
+       head_new <= 1'b0;
+     end else begin
+       drained_q <= !head_beats;
+-      head_new <= end_pop || (end_push && !eq_valid[0]);
++      head_new <= end_pop || (push && !eq_valid[0]);
+     end
+   end
+ 
+@@ -1840,7 +1898,7 @@
    // most one queue word and two beats, and the word leaving now counts with c1_valid. Whether
    // a queue word leaves at this edge is known next cycle, so the queue test is registered
    // both ways and picked then. The end update queue fills from slot 0, so one empty slot
 -  // leaves room for the ends of the word now leaving and of the ten before it.
-+  // leaves room for the counts and ends of the word now leaving and of the ten before it.
++  // leaves room for the entries of the word now leaving and of the ten before it.
    logic [RB_WINDOW-1:0] left_history;
    logic [3:0]   left_fwq;
    logic [3:0]   left_rb;
