@@ -154,7 +154,7 @@
 +    wait_rx_drained();
 +
 +    // The end of a completing Data-Out on one connection and the count of a header that the next
-+    // segment, of another connection, completes in its first word reach the update queue together.
++    // segment, of another connection, completes in its first word enter the update queue back to back.
 +    for (int k = 0; k < 8; k++) begin
 +      ddp_install closing = new_task(44, 64 + 16 * k);
 +      ddp_install counted = new_task(45, 3000);
@@ -174,7 +174,7 @@
 +    drain();
 +    check_all(0);
 +    check_counters();
-+    foreach (end_and_count[i]) check_task(end_and_count[i], "end and count together");
++    foreach (end_and_count[i]) check_task(end_and_count[i], "end and count back to back");
 +    for (int c = 0; c < 4; c++) begin
 +      check_task(shuffled[c], "shuffled");
 +      check_task(holes[c], "hole");
