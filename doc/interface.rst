@@ -266,6 +266,8 @@ The count follows these rules:
 
 The completion record carries the desired length as in the base. The saved placement cursor (``u_hdr`` entry ``8*c+2``) gains bit 49, set while the cursor belongs to a completing Data-Out.
 
+A count takes the task table's port for one write, and only the completing Data-Out reads the entry again at its end, so the end update queue holds input back far less often than in the base: the bench run ``+test=short_pdus +end_burst`` stalls 18 cycles in 846 words against 231 (run t03). The other reasons for ``rx_ready`` to fall are unchanged.
+
 Where requests meet, revision B replaces the rules for the expected offset:
 
 - Count update against a lookup of the same task: a Data-Out's checks see the count of every Data-Out of the task checked before it, whatever the order of the writes in the memory.

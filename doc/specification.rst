@@ -307,27 +307,53 @@ Revision B
 
 Both ECOs must fit 300 added cells and 1% of moved instances on the routed base.
 
-- ECO a places any in-bounds offset. It touches the placer's offset compare (``offset_ok`` into the accept decision) and the expected-offset update, which then adds the placed byte count to the stored count instead of writing offset plus length. We estimated 30 cells on the assumption that the end update still knows the placed byte count. It does not, and the design below counts at the header instead, with the figures of its trial synthesis.
+- ECO a places any in-bounds offset. It turns the placer's offset compare (``offset_ok`` into the accept decision) into a count test and the end update queue's entries into counts written at the header, with one end entry for the Data-Out that completes its task. We estimated 30 cells on the assumption that the end update still knows the placed byte count. It does not, and the design below counts at the header, with the figures of run t03.
 - ECO b compares each stripped marker's pointer with the delineator's next-PDU position. The marker compactor already delivers ``mc_ptr_valid``, ``mc_ptr`` and ``mc_ptr_pos`` to the delineator. The ECO adds the distance to the next PDU at the marker's position (from the live section, bytes left and captured lengths), a 32-bit compare, an 8-bit saturating counter, a sticky flag and their read-back at ring addresses 0x0020 and 0x0021, which the base reserves. We estimated 120 cells where the marker falls after DataSegmentLength is known, and a further 40 flops to hold the pointer of a marker inside the first eight bytes of a basic header (see the review table, case B5). The design below settles B5 and replaces both figures with those of the trial synthesis.
 - The base layout must leave room for both. The placement stage pads the registers that the ECOs change (the placer's ``s8_offset``, ``s8_end_offset`` and ``end_write_expected``, the delineator's ``section_left`` and ``dl_section``, and the ring's ``result``) by 12 sites on each side. Within one 20 um bin of those registers the free area must hold twice the ECO's estimated cells at the design's mean cell area (30 cells at the placer, 160 at the delineator with the held pointer, 20 at the ring). An earlier form of this rule asked for 40% local density, which the padding did not reach (about 70% in the densest window of r09) and which the ECOs do not need. The clock leaves that drive those registers have at most six sinks. The ring reserves addresses 0x0020 and 0x0021, and the ECOs need no spare cells at these estimates.
 
 ECO a: out-of-order Data-Outs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In revision B a Data-Out no longer has to carry the task's next expected offset. The expected-offset field of the task entry (``u_task_hi`` bits 63:32) holds a count instead: the bytes of the Data-Outs accepted for the task, which an install sets to 0. The checks of cycle 8 keep their order, and the offset check becomes a count check:
+In revision B a Data-Out no longer has to carry the task's next expected offset. The expected-offset field of the task entry (``u_task_hi`` bits 63:32) holds a count instead: the bytes of the Data-Outs accepted for the task, which an install sets to 0. A Data-Out that passes every check is placed at its Buffer Offset, in any order and with any gap to the Data-Out before it. The checks of cycle 8 keep their order, and the offset check becomes a count check:
 
 - code 7 (``offset``, read as "count" in revision B) where the count plus DataSegmentLength would pass the desired length,
 - code 8 (``bounds``) where the Buffer Offset plus DataSegmentLength passes the desired length, as before.
 
-A Data-Out that passes every check is placed at its Buffer Offset, in any order and with any gap to the Data-Out before it.
+The count has to advance at the header. When a placed Data-Out ends, only its cursor has crossed the segment boundaries, and the cursor holds the end address, so neither the length nor the start is known there. The saved cursor in ``u_hdr`` has 15 free bits, and a length needs 24.
 
-The base updates the expected offset when a placed Data-Out ends. At that point only the cursor has crossed the segment boundaries, and the cursor holds the end address, so neither the length nor the start is known there. The saved cursor in ``u_hdr`` has 15 free bits, and the length needs 24. The count is therefore advanced at the header:
+One entry per Data-Out
+^^^^^^^^^^^^^^^^^^^^^^
 
-- A placed Data-Out whose count plus length stays below the desired length adds its length when its header is accepted. The new count (``s9_count``) enters the end update queue in cycle 9 and is written in the next free slot of the task table's port. It needs no read. A count and an end of another connection can enter in one cycle, and the end then takes the first free entry. Each Data-Out pushes once, at its header or at its end, and the words that push lie three words apart in one connection, so admission's bound of six pushes in flight holds as in the base. The bench run ``+test=short_pdus +end_burst`` on revision B sources stalls 25 cycles in 846 words, since only completing Data-Outs read.
-- The Data-Out whose count plus length equals the desired length completes the task. It adds nothing at the header. Its cursor carries a ``completes`` bit (bit 49 of the saved cursor), and when it ends with a good data digest, or with data digests off, its end update reads the entry, writes the desired length into the count, clears the valid bit and queues the completion record behind the task's B responses, as in the base.
-- A lookup of the same task takes a count that still waits in the queue. The queue entry is picked in cycle 7 (``s8_pick``), which is safe because a connection's headers lie at least three words apart, so the count of the previous header has entered the queue before the next lookup's cycle 7 and stays there until after the write that the lookup read missed.
+Every placed Data-Out enters the end update queue once, in cycle 9 of the word that causes the entry:
 
-Both tests avoid forming the sum in cycle 8. Count plus length plus the inverted desired length goes through one carry-save level and one carry chain, and the completion test is the carry-free sum compare that the base used for end addresses. The sum itself is formed into ``s9_count`` beside the decision.
+- A Data-Out whose count plus length stays below the desired length enters with its new count (``s9_count``) in cycle 9 of its header word. The count needs no read, so the entry enters with its read flag (``eq_have``) set, and the head writes it in the next free slot of the port and leaves one cycle later.
+- The Data-Out whose count plus length equals the desired length adds nothing at its header. Its cursor carries a ``completes`` bit (bit 49 of the saved cursor), and it enters in cycle 9 of its last word where the data digest is good or data digests are off. Its head reads the task entry as in the base, puts the desired length into the count and the completion record, clears the valid bit and queues the record behind the task's B responses. It does so only where the read shows the task valid on the entry's connection and no install has cancelled the entry.
+
+The two kinds never enter in one cycle. One word belongs to one connection, and a connection's header word lies at least three words after the end of its previous Data-Out, so a word causes one entry at most. Both kinds therefore use the base's push as it is: one push signal, the first free slot after the pop, and the slot fields loaded from ``s9_count``, from the task of the cursor that the word finds in cycle 10, and from ``s9_conn``. The slots' own logic does not change. Only the read flag, which the base kept at the head alone, now lives in every slot.
+
+The entries of one connection lie at least three words apart, as the base's ends did, so admission's bound of six entries in flight holds unchanged. An end now enters one cycle earlier than in the base (cycle 9 against 10). The earliest completing head decides in cycle 12 of the last word, on the drain test of cycle 11, when the word's beats already stand in the aligner registers that the test watches, so the completion still waits for every burst of the task. A Data-Out whose task an install took over still enters, marked as not to write, which keeps the install compare off the slot clock gates.
+
+A count only writes, so the queue takes one count every two cycles and reads only for completing Data-Outs. The bench run ``+test=short_pdus +end_burst`` on revision B sources stalls 18 cycles in 846 words (231 in the base), and ``+test=workload`` keeps 0 stall cycles and 14 cycles of latency (run t03).
+
+Waiting counts
+^^^^^^^^^^^^^^
+
+A lookup has to see every count of its task that still waits for the port. The newest waiting entry of the task decides, because a count includes every count before it and an end that completes the task is the task's last entry. That entry is found in cycle 7, against the lookup's TTT and in the slot that it will hold in cycle 8 (``s8_newest``), so the checks of cycle 8 start from a register. Every entry of the task is in the queue by then, because a connection's next header word lies at least three words after its last count or end. In cycle 8:
+
+- a count stands in for the count that the read shows,
+- an end that has read and completes the task, or an end that has not read where this lookup's read shows the task valid on the end's connection, makes the task a miss (code 4),
+- an entry that an install cancelled is passed over,
+- the install bypass gives a count of 0 and the install's desired length.
+
+Tests
+^^^^^
+
+Neither test of cycle 8 forms a sum. Count plus length plus the inverted desired length goes through one carry-save level and a carry tree, and the count fits where the total stays below 2^33. The total is exactly 2^33 - 1 where the sum equals the desired length, which the carry-save bits show without a carry chain, so the same level finds the completing Data-Out. The bounds test is made the same way from the Buffer Offset. Both take the length from ``s8_length``, which replaces the base's ``s8_end_offset`` (offset plus length, added in cycle 7), so cycle 8 keeps one set of registers and the cycle 7 adder goes. The new count is added into ``s9_count`` beside the decision, off its path.
+
+The ECO frees the base's offset compares, the compares of waiting end addresses, the head's end-address subtractor and completion compare, the cycle 7 adder, the two bounds comparators and the cycle 8 task compares of the queue.
+
+Special cases
+^^^^^^^^^^^^^
 
 The hardware cannot track holes. The count is a byte count, and a completion says that the count has reached the desired length, not that every byte of the buffer was written.
 
@@ -362,9 +388,41 @@ The hardware cannot track holes. The count is a byte count, and a completion say
      - not counted and no completion, so a repeat of it completes the task
      - header record, then ``placed_data_digest``
 
-Every placed Data-Out still leaves its header record on the queue, with its Buffer Offset and DataSegmentLength, so firmware can tell which ranges were written. A completion is final where those ranges cover the desired length once. After a ``placed_data_digest`` record, a repeated or overlapping range, or a Data-Out of the task rejected with code 4 or 7, firmware must compare the ranges and place the missing data itself. A task with a hole never completes and has to be removed by an install with the valid bit clear.
+No write leaves the buffer, because the bounds test stays, and no completion comes with a count past the desired length, because code 7 keeps the count at or below it. Every placed Data-Out still leaves its header record on the queue, with its Buffer Offset and DataSegmentLength, so firmware can tell which ranges were written. A completion is final where those ranges cover the desired length once. After a ``placed_data_digest`` record, a repeated or overlapping range, or a Data-Out of the task rejected with code 4 or 7, firmware must compare the ranges and place the missing data itself. A task with a hole never completes and has to be removed by an install with the valid bit clear.
 
-Revision B changes the placer, the cursor width between placer and delineator (``cursor_wb`` and ``dl_cursor``, 50 bits) and the delineator's two cursor queue entries. The trial synthesis of run t01 gives about 500 cells of new logic and 66 flops, against the estimate of 30 cells, while the changed cone of the placer shrinks from 2,561 to 1,955 cells because the base's offset compares and end-address subtractors go. Its count path is estimated at 0.0 to +0.6 ns of slack at the slow corner on the routed base, where it now has +2.1 ns.
+Revision B changes the placer, the cursor width between placer and delineator (``cursor_wb`` and ``dl_cursor``, 50 bits) and the delineator's two cursor queue entries.
+
+Size and timing
+^^^^^^^^^^^^^^^
+
+We estimated 30 cells on the assumption that the end update still knew the placed byte count. It does not, and the function needs three 33-bit operations in cycle 8 (the count test, the bounds test and the new count), a pick of the waiting count and one more cursor bit. The trial synthesis of run t03 gives these figures against the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - base
+     - revision B
+   * - whole design, flow synthesis
+     - 62,717 cells
+     - 61,325 cells
+   * - flops
+     - 10,576
+     - 10,621 (+45)
+   * - fan-in cones of the decision, cycle 8 and 9, and end update queue registers
+     - 3,857 cells
+     - 3,038 cells
+   * - new logic mapped alone as the ECO maps it, flops included
+     -
+     - 1,132 cells (79 flops)
+   * - base logic that the ECO frees, same mapping
+     - 1,806 cells (34 flops)
+     -
+   * - new cells of a master that no freed cell of r20 covers
+     -
+     - 110 (45 flops, 65 logic)
+
+A script therefore adds about 110 to 150 cells, with repair buffers and antenna diodes on top, against the limit of 300, where every freed cell of the same master can stand in for a new one. That holds only where the script reuses freed cells across the placer's logic, about 600 by 500 um on r20. With the reuse radius of 20 um of run e03 and the new cells placed among the freed ones at random, about 610 new cells find no freed cell (run t03). Stage counts on the unplaced netlists put the new cone at about +1.4 ns of slack at the slow corner on r20, against +0.37 ns for the base's cone today.
 
 ECO b: marker pointer check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
