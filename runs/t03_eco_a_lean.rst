@@ -1,0 +1,178 @@
+t03: trial synthesis of ECO a in its lean form
+==============================================
+
+Run e03.1 made ECO a as a script on the routed base and added 2,191 cells against the limit of 300. Most of them came from the form of the patch, not from the function. The count push (cycle 9) and the end push (cycle 10) were separate ports that could fire together, so each of the 376 slot bits gained a third source (329 ``sg13g2_mux4``), and the count path brought 66 flops and a long select in front of the slots, which the router then had to repair (400 buffers).
+
+The patch is now written so that its netlist change stays where the function needs it:
+
+- Every placed Data-Out enters the end update queue once, in cycle 9 of the word that causes the entry: a count at the header, or the end of the Data-Out that completes its task. One word causes one entry at most, so both use the base's push, first-free slot and slot logic. The slot fields take ``s9_count``, the task of the cursor that the word finds in cycle 10 and ``s9_conn``.
+- A count enters with ``eq_have`` set and only writes. Only the completing end reads, and its read gives the desired length for the count field and the completion record, so the head's end-address subtractor and completion compare go.
+- The newest waiting entry of the lookup's task is found in cycle 7 (``s8_newest``, one-hot) and decides in cycle 8: a count stands in for the stored one, a completing end makes the task a miss. The base's cycle 8 task compares, its priority select and its compares of waiting end addresses go.
+- The count and bounds tests are carry-save levels with a carry tree, and the completion test uses the same carry-save bits. ``s8_length`` takes the place of ``s8_end_offset``, so the cycle 7 adder and the two bounds comparators go.
+
+Synthesis
+---------
+
+Both builds went through the flow's synthesis (``flow/config.mk``, Yosys with read_slang, hierarchical, ABC's delay script at 8.51 ns, the slow Liberty, two threads) from ``scripts/eco_apply.sh`` folders of the frozen sources and of the patched ones. The cones are the fan-in of the named registers in ``u_placer``, up to registers, clock gates and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - base
+     - ECO a
+   * - whole design
+     - 62,717
+     - 61,325
+   * - ``u_placer``
+     - 19,570
+     - 18,432
+   * - flops
+     - 10,576
+     - 10,621 (+45)
+   * - cone of the decision (``accept_status``, ``ev_placed``, ``s9_accept``)
+     - 1,830 (340 buffers)
+     - 1,367 (271 buffers)
+   * - cone of the cycle 8 and 9 registers that change (``s8_end_offset`` or ``s8_length``, ``s8_newest``, ``s9_count``, ``s9_completes``)
+     - 236
+     - 1,479
+   * - cone of the end update queue (flags, slots, slot clock gates)
+     - 1,986
+     - 1,375
+   * - all three together
+     - 3,857 (662 buffers)
+     - 3,038 (584 buffers)
+
+``u_delineator`` moved from 8,514 to 8,272 cells for one more bit in two queue entries, so differences of a few percent between the builds are ABC's.
+
+The flops added are ``s8_newest`` (8), ``s9_count`` (32), ``s9_completes`` (1), ``eq_have[7:1]`` (7), the ``completes`` bit of the live cursor, its three history entries and ``restore_cursor`` (5) and of the delineator's two cursor queue entries (2), 55 in all. ``s8_length`` takes 24 of the 33 flops of ``s8_end_offset``, and the other 9 and ``s10_end_ok`` go. The revision's synthesis keeps the base's names for the cursor bits except the task index, which the base called ``end_push_task[8:0]`` and the revision ``base[48:40]``. The sign-off configurations of ECO a and revision B list the new names and that one in their ``[frozen]`` exceptions.
+
+New logic alone
+---------------
+
+The new logic and the base logic that it frees were written as two modules with the base's registers and nets as ports and mapped as the ECO maps its modules (``eco/synth.tcl`` with ``ECO_KEEP_STRUCTURE=1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+   * - pick of the newest waiting entry in cycle 7, with ``s8_newest``
+     - 166 (8 flops)
+   * - count select and miss in cycle 8 (8-to-1 of 32 bits, stored count, install bypass)
+     - 317
+   * - count test and completion test
+     - 248
+   * - bounds test
+     - 233
+   * - new count adder
+     - 150
+   * - desired length select of the install bypass
+     - 32
+   * - all of the above, mapped together with ``s8_length``, ``s9_count`` and ``s9_completes``
+     - 1,080 (65 flops)
+   * - read flags behind the head and the ``completes`` bit copies
+     - 52 (15 flops, one of them the base's ``eq_have[0]``)
+   * - freed: offset compares, priority select and compares of waiting updates, head subtractor and completion compare, cycle 7 adder, bounds comparators, the cycle 10 end push
+     - 1,806 (34 flops)
+
+A second count of the freed cells comes from r20's routed netlist. Cutting the D pins of the decision registers, ``s8_end_offset`` and ``s10_end_ok``, and the head's input to slot 0, leaves 2,019 and 238 cells with no load (2,257, 382 of them buffers). This count is high by the tag, connection and header digest checks that a script would tap rather than rebuild. The freed cells lie in a box of about 600 by 500 um (x 1132 to 1734, y 155 to 654), the placer's logic between the task macros, the queue and the cycle 8 registers.
+
+Script estimate
+---------------
+
+A script adds the new cells that no freed base cell of the same master can stand in for:
+
+.. code-block:: text
+
+   against the freed logic mapped alone:   151 (45 flops, 106 logic: a22oi 52, mux2 46, or2 7, nand3 1)
+   against r20's freed cells, any place:    110 (45 flops, 65 logic: a22oi 63, nand3b 2)
+   new cells at random freed places, nearest freed cell of their master
+     within  20 um:  585 to 639 over 20 draws, mean 610
+     within  60 um:  311 to 358, mean 336
+
+So the patch fits the limit of 300 with about 110 to 150 cells, plus repair buffers and antenna diodes, where the script reuses freed cells across the placer's logic, and not with the 20 um radius of e03. The count select and the desired length select make most of the logic that has no stand-in, and both can be written in masters that the freed pool holds (``a21oi``, ``nand2``). The 45 flops are added whatever the reuse.
+
+Keeping ``s8_end_offset`` and the base's bounds comparators as they are would take the bounds test (233 cells) out of the new logic and add ``s8_length`` as 24 new flops. That is the better choice if the script's reuse stays local.
+
+Timing
+------
+
+Unplaced slack at the slow corner, ideal clocks, no wires, on both netlists, and the routed slack of the same cone on r20's final database with its slow extraction. The estimate adds the unplaced difference, times 1.5 (the ratio of routed to unplaced delay on the base's task entry and queue paths to the decision), to r20's figure of the matching path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - stages base / ECO
+     - unplaced base / ECO (ns)
+     - r20 (ns)
+     - estimate (ns)
+   * - task entry (connection) to decision
+     - 22 / 13
+     - 3.44 / 5.54
+     - +0.37
+     - +3.5
+   * - task entry (desired length, count) to decision
+     - 18 / 16
+     - 4.77 / 4.80
+     - +2.00
+     - +1.95
+   * - end update queue to decision
+     - 22 / 21
+     - 3.51 / 4.08
+     - +0.59
+     - +1.46
+   * - offset and length to decision
+     - 18 / 16
+     - 4.87 / 4.84
+     - +2.20
+     - +2.14
+   * - install bypass to decision
+     - 15 / 18
+     - 4.50 / 4.35
+     - +2.15
+     - +1.92
+   * - task entry to ``s9_count``
+     - / 17
+     - / 4.75
+     -
+     - +1.97
+   * - end update queue to ``s9_count``
+     - / 21
+     - / 4.03
+     -
+     - +1.38
+   * - cursor to slot clock gates (the cycle 9 push)
+     - / 18
+     - / 4.81
+     - +2.76 to the cursor
+     - +1.7
+   * - cursor to the not-to-write flags
+     - / 20
+     - / 4.59
+     - +2.43 to the cursor
+     - +1.9
+
+The base's worst path through the cone (``entry_lo[61]`` to ``ev_placed``, +0.372 ns on r20) ran from the connection compare of the waiting entries through their priority select, and the select is gone. The new cone's worst is the queue to the count, at about +1.4 ns. The base's path into slot 0 through the head subtractor (+0.456 ns on r20) is gone too. The push paths start at ``s9_conn`` and run through the cursor's restore compare, whose routed slack on r20 is +2.76 ns at the live cursor; scaling the base's own push path instead gives +0.4 ns for the slot clock gates.
+
+Bench
+-----
+
+``signoff run signoff/lemongrass_ddp_eco_a.toml --only lock,design,bench`` after ``make eco-src``:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 100 s
+   figures: bench_rx_stall_cycles=0 bench_rx_words=15408 bench_placement_latency_cycles=14 bench_short_pdu_stall_cycles=0 ...
+
+The run ``+test=short_pdus +end_burst`` stalls 18 cycles in 846 words, against 231 in the base and 25 with the patch of t01. ``+test=checks +out_of_order`` covers offsets out of order, holes, repeats, overlaps past the desired length, out of bounds, completion at exactly the desired length, zero-length Data-Outs, data digest errors in the middle and on the completing Data-Out, 40 short Data-Outs of one task back to back, and a completing end followed by a count from the next segment's first word.
+
+Not checked
+-----------
+
+- No script was written, so nothing was placed, routed or compared for equivalence. The figures above rest on two syntheses, a mapping of the new logic alone and a model of reuse.
+- ``eco/a/placer_update.sv``, ``count_check.sv`` and ``slot_bit.sv`` build the form of e03 (count push in cycle 9 beside the end push in cycle 10, a third source for every slot bit) and no longer match this patch. ``cursor_queue.sv`` (bit 49 of the delineator's queue) still does. ``eco/a.tcl`` and ``eco/a/taps.tcl`` were left as they were.
+- Hold was not estimated. The slot fields keep the base's sources apart from the push data, so the hold paths between slots stay the base's.
+- Coverage, mutants and the revision B bench with ECO b on top were not run for this record.
