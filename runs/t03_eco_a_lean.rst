@@ -93,7 +93,7 @@ A script adds the new cells that no freed base cell of the same master can stand
 
 So the patch fits the limit of 300 with about 110 to 150 cells, plus repair buffers and antenna diodes, where the script reuses freed cells across the placer's logic, and not with the 20 um radius of e03. The count select and the desired length select make most of the logic that has no stand-in, and both can be written in masters that the freed pool holds (``a21oi``, ``nand2``). The 45 flops are added whatever the reuse.
 
-Keeping ``s8_end_offset`` and the base's bounds comparators as they are would take the bounds test (233 cells) out of the new logic and add ``s8_length`` as 24 new flops. That is the better choice if the script's reuse stays local.
+Keeping ``s8_end_offset``, its cycle 7 adder and the base's bounds comparators as they are would take the bounds test (233 cells) out of the new logic and add ``s8_length`` as 24 new flops. By the same model that form leaves 147 cells without a stand-in at any distance, 330 within 60 um and 535 within 20 um (freed cells fed by ``s8_end_offset`` left out of the pool), so it is the better choice only where the script's reuse stays local.
 
 Timing
 ------
@@ -175,4 +175,5 @@ Not checked
 - No script was written, so nothing was placed, routed or compared for equivalence. The figures above rest on two syntheses, a mapping of the new logic alone and a model of reuse.
 - ``eco/a/placer_update.sv``, ``count_check.sv`` and ``slot_bit.sv`` build the form of e03 (count push in cycle 9 beside the end push in cycle 10, a third source for every slot bit) and no longer match this patch. ``cursor_queue.sv`` (bit 49 of the delineator's queue) still does. ``eco/a.tcl`` and ``eco/a/taps.tcl`` were left as they were.
 - Hold was not estimated. The slot fields keep the base's sources apart from the push data, so the hold paths between slots stay the base's.
-- Coverage, mutants and the revision B bench with ECO b on top were not run for this record.
+- Coverage passes on ECO a's sources (99.6% of lines, 98.9% of branches). The install compare that cancels a waiting entry (``ddp_placer.sv`` line 660 of the patched file) is not reached by any run, although counts now wait in the queue more often than ends did. Mutants were not run.
+- ``signoff run signoff/lemongrass_ddp_revb.toml --only design,bench`` passes on revision B (ECO a with ECO b on top), 16 of 16 items, with the same workload figures.
