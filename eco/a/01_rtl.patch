@@ -358,7 +358,9 @@
 +  logic [ENDQ_DEPTH-1:0] task_match;
 +  logic [ENDQ_DEPTH-1:0] task_newest;
 +  logic [ENDQ_DEPTH-1:0] s8_newest;
-+
+ 
+-  // An entry of the checked task that waits matches this read exactly where the read is of
+-  // the checked task, so one index compare stands in for the compare of every entry.
 +  always_comb begin
 +    for (int i = 0; i < ENDQ_DEPTH; i++) begin
 +      if (eq_push_at[i]) begin
@@ -373,9 +375,7 @@
 +      task_newest[i] = task_match[i] && ((task_match >> (i + 1)) == '0);
 +    end
 +  end
- 
--  // An entry of the checked task that waits matches this read exactly where the read is of
--  // the checked task, so one index compare stands in for the compare of every entry.
++
 +  always_ff @(posedge clk) begin
 +    s8_newest <= task_newest;
 +  end
@@ -492,7 +492,41 @@
    cursor_t      leaving;
    cursor_t      load_base;
    logic         reload;
-@@ -901,7 +946,7 @@
+@@ -886,14 +931,27 @@
+   logic [3:0]   lane;
+   logic [4:0]   end_lane;
+ 
++  // The history entry of the word's connection is found in cycle 8, because the end update
++  // queue's push hangs on the restored cursor in cycle 9. Only a change word restores, and
++  // its history stands unchanged from cycle 8, since changes lie at least four cycles apart.
++  logic [2:0]   hist_match;
++  logic [2:0]   s9_hist_pick;
++
+   always_comb begin
+-    hist_hit = 1'b0;
++    for (int i = 0; i < 3; i++) begin
++      hist_match[i] = hist_valid[i] && (hist_conn[i] == s8_conn);
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    s9_hist_pick <= {hist_match[2] && !hist_match[1] && !hist_match[0], hist_match[1] && !hist_match[0], hist_match[0]};
++  end
++
++  always_comb begin
++    hist_hit = (s9_hist_pick != 3'd0);
+     hist_pick = '0;
+-    for (int i = 2; i >= 0; i--) begin
+-      if (hist_valid[i] && (hist_conn[i] == s9_conn)) begin
+-        hist_hit = 1'b1;
+-        hist_pick = hist[i];
+-      end
++    for (int i = 0; i < 3; i++) begin
++      hist_pick = hist_pick | ({$bits(cursor_t){s9_hist_pick[i]}} & hist[i]);
+     end
+   end
+ 
+@@ -901,7 +959,7 @@
      if (hist_hit) begin
        restore_pick = hist_pick;
      end else if (s9_restore_valid) begin
@@ -501,7 +535,7 @@
      end else begin
        restore_pick = '0;
      end
-@@ -918,7 +963,7 @@
+@@ -918,7 +976,7 @@
  
    always_comb begin
      if (s9_accept) begin
@@ -510,7 +544,7 @@
      end else begin
        load_base = restore_pick;
      end
-@@ -947,12 +992,28 @@
+@@ -947,12 +1005,28 @@
      end
    end
  
@@ -544,7 +578,7 @@
  
    // The leaving connection goes to the history at cycle 9 of the change word, which is also
    // the cursor write-back, so the write-back fields are the newest history entry.
-@@ -977,16 +1038,13 @@
+@@ -977,16 +1051,13 @@
      end else begin
        s10_reload <= reload;
        s10_switch <= hist_push;
@@ -562,7 +596,7 @@
        end
        if (hist_push) begin
          hist_valid <= {hist_valid[1:0], 1'b1};
-@@ -1012,7 +1070,7 @@
+@@ -1012,7 +1083,7 @@
    end
  
    assign cursor_wb_conn = hist_conn[0];
@@ -571,7 +605,7 @@
  
    // The stream in the aligner is the cursor of the word before. After a change it has just
    // gone to the history. An accepted header never finds a stream, because the header words
-@@ -1610,7 +1668,7 @@
+@@ -1610,7 +1681,7 @@
        head_new <= 1'b0;
      end else begin
        drained_q <= !head_beats;
@@ -580,7 +614,7 @@
      end
    end
  
-@@ -1840,7 +1898,7 @@
+@@ -1840,7 +1911,7 @@
    // most one queue word and two beats, and the word leaving now counts with c1_valid. Whether
    // a queue word leaves at this edge is known next cycle, so the queue test is registered
    // both ways and picked then. The end update queue fills from slot 0, so one empty slot
