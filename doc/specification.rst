@@ -331,7 +331,7 @@ Every placed Data-Out enters the end update queue once, in cycle 9 of the word t
 
 The two kinds never enter in one cycle. One word belongs to one connection, and a connection's header word lies at least three words after the end of its previous Data-Out, so a word causes one entry at most. Both kinds therefore use the base's push as it is: one push signal, the first free slot after the pop, and the slot fields loaded from ``s9_count``, from the task of the cursor that the word finds in cycle 10, and from ``s9_conn``. The slots' own logic does not change. Only the read flag, which the base kept at the head alone, now lives in every slot.
 
-The entries of one connection lie at least three words apart, as the base's ends did, so admission's bound of six entries in flight holds unchanged. An end now enters one cycle earlier than in the base (cycle 9 against 10). The earliest completing head decides in cycle 12 of the last word, on the drain test of cycle 11, when the word's beats already stand in the aligner registers that the test watches, so the completion still waits for every burst of the task. A Data-Out whose task an install took over still enters, marked as not to write, which keeps the install compare off the slot clock gates.
+The entries of one connection lie at least three words apart, as the base's ends did, so admission's bound of six entries in flight holds unchanged. An end now enters one cycle earlier than in the base (cycle 9 against 10). The earliest completing head decides in cycle 12 of the last word, on the drain test of cycle 11, when the word's beats already stand in the aligner registers that the test watches, so the completion still waits for every burst of the task. A Data-Out whose task an install took over still enters, marked as not to write, which keeps the install compare off the slot clock gates. The push also hangs on the cursor that a change word restores from the placer's history, so the history entry of the word's connection is now found in cycle 8 (``s9_hist_pick``). A change word's history stands unchanged from cycle 8, because two changes lie at least four cycles apart.
 
 A count only writes, so the queue takes one count every two cycles and reads only for completing Data-Outs. The bench run ``+test=short_pdus +end_burst`` on revision B sources stalls 18 cycles in 846 words (231 in the base), and ``+test=workload`` keeps 0 stall cycles and 14 cycles of latency (run t03).
 
@@ -405,24 +405,24 @@ We estimated 30 cells on the assumption that the end update still knew the place
      - revision B
    * - whole design, flow synthesis
      - 62,717 cells
-     - 61,325 cells
+     - 61,467 cells
    * - flops
      - 10,576
-     - 10,621 (+45)
+     - 10,624 (+48)
    * - fan-in cones of the decision, cycle 8 and 9, and end update queue registers
      - 3,857 cells
-     - 3,038 cells
+     - 2,989 cells
    * - new logic mapped alone as the ECO maps it, flops included
      -
-     - 1,132 cells (79 flops)
+     - 1,134 cells (82 flops)
    * - base logic that the ECO frees, same mapping
      - 1,806 cells (34 flops)
      -
    * - new cells of a master that no freed cell of r20 covers
      -
-     - 110 (45 flops, 65 logic)
+     - 113 (48 flops, 65 logic)
 
-A script therefore adds about 110 to 150 cells, with repair buffers and antenna diodes on top, against the limit of 300, where every freed cell of the same master can stand in for a new one. That holds only where the script reuses freed cells across the placer's logic, about 600 by 500 um on r20. With the reuse radius of 20 um of run e03 and the new cells placed among the freed ones at random, about 610 new cells find no freed cell (run t03). Stage counts on the unplaced netlists put the new cone at about +1.4 ns of slack at the slow corner on r20, against +0.37 ns for the base's cone today.
+A script therefore adds about 115 to 155 cells, with repair buffers and antenna diodes on top, against the limit of 300, where every freed cell of the same master can stand in for a new one. That holds only where the script reuses freed cells across the placer's logic, about 600 by 500 um on r20. With the reuse radius of 20 um of run e03 and the new cells placed among the freed ones at random, about 610 new cells find no freed cell (run t03). Stage counts on the unplaced netlists put the new cone at about +1.3 ns of slack at the slow corner on r20, against +0.37 ns for the base's cone today.
 
 ECO b: marker pointer check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,6 +9,7 @@ The patch is now written so that its netlist change stays where the function nee
 - A count enters with ``eq_have`` set and only writes. Only the completing end reads, and its read gives the desired length for the count field and the completion record, so the head's end-address subtractor and completion compare go.
 - The newest waiting entry of the lookup's task is found in cycle 7 (``s8_newest``, one-hot) and decides in cycle 8: a count stands in for the stored one, a completing end makes the task a miss. The base's cycle 8 task compares, its priority select and its compares of waiting end addresses go.
 - The count and bounds tests are carry-save levels with a carry tree, and the completion test uses the same carry-save bits. ``s8_length`` takes the place of ``s8_end_offset``, so the cycle 7 adder and the two bounds comparators go.
+- The push hangs on the cursor that a change word restores from the placer's history, so the history entry of the word's connection is found in cycle 8 and registered (``s9_hist_pick``). A first form compared the history with ``s9_conn`` in cycle 9, and its push to the slot clock gates ran 0.66 ns longer in the unplaced netlist than with the register.
 
 Synthesis
 ---------
@@ -23,29 +24,29 @@ Both builds went through the flow's synthesis (``flow/config.mk``, Yosys with re
      - ECO a
    * - whole design
      - 62,717
-     - 61,325
+     - 61,467
    * - ``u_placer``
      - 19,570
-     - 18,432
+     - 18,509
    * - flops
      - 10,576
-     - 10,621 (+45)
+     - 10,624 (+48)
    * - cone of the decision (``accept_status``, ``ev_placed``, ``s9_accept``)
      - 1,830 (340 buffers)
-     - 1,367 (271 buffers)
+     - 1,486 (314 buffers)
    * - cone of the cycle 8 and 9 registers that change (``s8_end_offset`` or ``s8_length``, ``s8_newest``, ``s9_count``, ``s9_completes``)
      - 236
-     - 1,479
+     - 1,491
    * - cone of the end update queue (flags, slots, slot clock gates)
      - 1,986
-     - 1,375
+     - 1,194
    * - all three together
      - 3,857 (662 buffers)
-     - 3,038 (584 buffers)
+     - 2,989 (610 buffers)
 
 ``u_delineator`` moved from 8,514 to 8,272 cells for one more bit in two queue entries, so differences of a few percent between the builds are ABC's.
 
-The flops added are ``s8_newest`` (8), ``s9_count`` (32), ``s9_completes`` (1), ``eq_have[7:1]`` (7), the ``completes`` bit of the live cursor, its three history entries and ``restore_cursor`` (5) and of the delineator's two cursor queue entries (2), 55 in all. ``s8_length`` takes 24 of the 33 flops of ``s8_end_offset``, and the other 9 and ``s10_end_ok`` go. The revision's synthesis keeps the base's names for the cursor bits except the task index, which the base called ``end_push_task[8:0]`` and the revision ``base[48:40]``. The sign-off configurations of ECO a and revision B list the new names and that one in their ``[frozen]`` exceptions.
+The flops added are ``s8_newest`` (8), ``s9_count`` (32), ``s9_completes`` (1), ``s9_hist_pick`` (3), ``eq_have[7:1]`` (7), the ``completes`` bit of the live cursor, its three history entries and ``restore_cursor`` (5) and of the delineator's two cursor queue entries (2), 58 in all. ``s8_length`` takes 24 of the 33 flops of ``s8_end_offset``, and the other 9 and ``s10_end_ok`` go. The revision's synthesis keeps the base's names for the cursor bits except the task index, which the base called ``end_push_task[8:0]`` and the revision ``base[48:40]``. The sign-off configurations of ECO a and revision B list the new names and that one in their ``[frozen]`` exceptions.
 
 New logic alone
 ---------------
@@ -73,6 +74,8 @@ The new logic and the base logic that it frees were written as two modules with 
      - 1,080 (65 flops)
    * - read flags behind the head and the ``completes`` bit copies
      - 52 (15 flops, one of them the base's ``eq_have[0]``)
+   * - history pick, whose three connection compares move from cycle 9 to cycle 8
+     - 3 flops
    * - freed: offset compares, priority select and compares of waiting updates, head subtractor and completion compare, cycle 7 adder, bounds comparators, the cycle 10 end push
      - 1,806 (34 flops)
 
@@ -85,15 +88,15 @@ A script adds the new cells that no freed base cell of the same master can stand
 
 .. code-block:: text
 
-   against the freed logic mapped alone:   151 (45 flops, 106 logic: a22oi 52, mux2 46, or2 7, nand3 1)
-   against r20's freed cells, any place:    110 (45 flops, 65 logic: a22oi 63, nand3b 2)
+   against the freed logic mapped alone:   154 (48 flops, 106 logic: a22oi 52, mux2 46, or2 7, nand3 1)
+   against r20's freed cells, any place:    113 (48 flops, 65 logic: a22oi 63, nand3b 2)
    new cells at random freed places, nearest freed cell of their master
-     within  20 um:  585 to 639 over 20 draws, mean 610
-     within  60 um:  311 to 358, mean 336
+     within  20 um:  588 to 631 over 20 draws, mean 609
+     within  60 um:  300 to 353, mean 334
 
-So the patch fits the limit of 300 with about 110 to 150 cells, plus repair buffers and antenna diodes, where the script reuses freed cells across the placer's logic, and not with the 20 um radius of e03. The count select and the desired length select make most of the logic that has no stand-in, and both can be written in masters that the freed pool holds (``a21oi``, ``nand2``). The 45 flops are added whatever the reuse.
+So the patch fits the limit of 300 with about 115 to 155 cells, plus repair buffers and antenna diodes, where the script reuses freed cells across the placer's logic, and not with the 20 um radius of e03. The count select and the desired length select make most of the logic that has no stand-in, and both can be written in masters that the freed pool holds (``a21oi``, ``nand2``). The 48 flops are added whatever the reuse.
 
-Keeping ``s8_end_offset``, its cycle 7 adder and the base's bounds comparators as they are would take the bounds test (233 cells) out of the new logic and add ``s8_length`` as 24 new flops. By the same model that form leaves 147 cells without a stand-in at any distance, 330 within 60 um and 535 within 20 um (freed cells fed by ``s8_end_offset`` left out of the pool), so it is the better choice only where the script's reuse stays local.
+Keeping ``s8_end_offset``, its cycle 7 adder and the base's bounds comparators as they are would take the bounds test (233 cells) out of the new logic and add ``s8_length`` as 24 new flops. By the same model that form leaves 149 cells without a stand-in at any distance, 338 within 60 um and 536 within 20 um (freed cells fed by ``s8_end_offset`` left out of the pool), so it is the better choice only where the script's reuse stays local.
 
 Timing
 ------
@@ -109,52 +112,52 @@ Unplaced slack at the slow corner, ideal clocks, no wires, on both netlists, and
      - r20 (ns)
      - estimate (ns)
    * - task entry (connection) to decision
-     - 22 / 13
-     - 3.44 / 5.54
+     - 22 / 16
+     - 3.44 / 5.21
      - +0.37
-     - +3.5
+     - +3.0
    * - task entry (desired length, count) to decision
-     - 18 / 16
-     - 4.77 / 4.80
+     - 18 / 15
+     - 4.77 / 5.14
      - +2.00
-     - +1.95
+     - +2.5
    * - end update queue to decision
      - 22 / 21
-     - 3.51 / 4.08
+     - 3.51 / 4.14
      - +0.59
-     - +1.46
+     - +1.55
    * - offset and length to decision
      - 18 / 16
-     - 4.87 / 4.84
+     - 4.87 / 5.24
      - +2.20
-     - +2.14
+     - +2.7
    * - install bypass to decision
-     - 15 / 18
-     - 4.50 / 4.35
+     - 15 / 19
+     - 4.50 / 4.41
      - +2.15
-     - +1.92
+     - +2.0
    * - task entry to ``s9_count``
-     - / 17
-     - / 4.75
-     -
-     - +1.97
-   * - end update queue to ``s9_count``
-     - / 21
-     - / 4.03
-     -
-     - +1.38
-   * - cursor to slot clock gates (the cycle 9 push)
-     - / 18
-     - / 4.81
-     - +2.76 to the cursor
-     - +1.7
-   * - cursor to the not-to-write flags
      - / 20
-     - / 4.59
-     - +2.43 to the cursor
-     - +1.9
+     - / 4.57
+     -
+     - +1.7
+   * - end update queue to ``s9_count``
+     - / 22
+     - / 3.95
+     -
+     - +1.26
+   * - end push to slot clock gates
+     - 15 / 14
+     - 5.33 / 5.47
+     - +2.31
+     - +2.5
+   * - end push to the not-to-write flags
+     - 19 / 18
+     - 5.17 / 5.14
+     - +1.47
+     - +1.4
 
-The base's worst path through the cone (``entry_lo[61]`` to ``ev_placed``, +0.372 ns on r20) ran from the connection compare of the waiting entries through their priority select, and the select is gone. The new cone's worst is the queue to the count, at about +1.4 ns. The base's path into slot 0 through the head subtractor (+0.456 ns on r20) is gone too. The push paths start at ``s9_conn`` and run through the cursor's restore compare, whose routed slack on r20 is +2.76 ns at the live cursor; scaling the base's own push path instead gives +0.4 ns for the slot clock gates.
+The base's worst path through the cone (``entry_lo[61]`` to ``ev_placed``, +0.372 ns on r20) ran from the connection compare of the waiting entries through their priority select, and the select is gone. The new cone's worst is the queue to the count, at about +1.3 ns. The base's path into slot 0 through the head subtractor (+0.456 ns on r20) is gone too. The push now starts at ``s9_accept`` and the history registers and ends at the same slot gates and flags as the base's end push, within 0.14 ns of it in the unplaced netlists. Before ``s9_hist_pick`` it started at ``s9_conn`` through the history compare and would have had about +0.4 ns at the slot gates.
 
 Bench
 -----
@@ -164,7 +167,7 @@ Bench
 .. code-block:: text
 
    PASS  design       14 of 14 items passed, 3 s
-   PASS  bench        16 of 16 items passed, 100 s
+   PASS  bench        16 of 16 items passed, 105 s
    figures: bench_rx_stall_cycles=0 bench_rx_words=15408 bench_placement_latency_cycles=14 bench_short_pdu_stall_cycles=0 ...
 
 The run ``+test=short_pdus +end_burst`` stalls 18 cycles in 846 words, against 231 in the base and 25 with the patch of t01. ``+test=checks +out_of_order`` covers offsets out of order, holes, repeats, overlaps past the desired length, out of bounds, completion at exactly the desired length, zero-length Data-Outs, data digest errors in the middle and on the completing Data-Out, 40 short Data-Outs of one task back to back, and a completing end followed by a count from the next segment's first word.
