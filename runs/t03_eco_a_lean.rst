@@ -167,10 +167,10 @@ Bench
 .. code-block:: text
 
    PASS  design       14 of 14 items passed, 3 s
-   PASS  bench        16 of 16 items passed, 105 s
+   PASS  bench        16 of 16 items passed, 98 s
    figures: bench_rx_stall_cycles=0 bench_rx_words=15408 bench_placement_latency_cycles=14 bench_short_pdu_stall_cycles=0 ...
 
-The run ``+test=short_pdus +end_burst`` stalls 18 cycles in 846 words, against 231 in the base and 25 with the patch of t01. ``+test=checks +out_of_order`` covers offsets out of order, holes, repeats, overlaps past the desired length, out of bounds, completion at exactly the desired length, zero-length Data-Outs, data digest errors in the middle and on the completing Data-Out, 40 short Data-Outs of one task back to back, and a completing end followed by a count from the next segment's first word.
+The run ``+test=short_pdus +end_burst`` stalls 18 cycles in 846 words, against 231 in the base and 25 with the patch of t01. ``+test=checks +out_of_order`` covers offsets out of order, holes, repeats, overlaps past the desired length, out of bounds, completion at exactly the desired length, zero-length Data-Outs, data digest errors in the middle and on the completing Data-Out, 40 short Data-Outs of one task back to back, and a completing end followed by a count from the next segment's first word. Its last case holds the completion output, so that the sixth completing end stays at the head of the queue with a count of another task behind it, and installs that task again: the new entry must keep a count of 0. With the queue's install cancel switched off in a copy of the RTL, that case fails (``installed over a waiting count task 227 count 304, expected 0``).
 
 Not checked
 -----------
@@ -178,5 +178,5 @@ Not checked
 - No script was written, so nothing was placed, routed or compared for equivalence. The figures above rest on two syntheses, a mapping of the new logic alone and a model of reuse.
 - ``eco/a/placer_update.sv``, ``count_check.sv`` and ``slot_bit.sv`` build the form of e03 (count push in cycle 9 beside the end push in cycle 10, a third source for every slot bit) and no longer match this patch. ``cursor_queue.sv`` (bit 49 of the delineator's queue) still does. ``eco/a.tcl`` and ``eco/a/taps.tcl`` were left as they were.
 - Hold was not estimated. The slot fields keep the base's sources apart from the push data, so the hold paths between slots stay the base's.
-- Coverage passes on ECO a's sources (99.6% of lines, 98.9% of branches). The install compare that cancels a waiting entry (``ddp_placer.sv`` line 660 of the patched file) is not reached by any run, although counts now wait in the queue more often than ends did. Mutants were not run.
+- Coverage passes on ECO a's sources (99.8% of lines, 99.1% of branches), with every line and branch of the placer reached. Mutants were not run.
 - ``signoff run signoff/lemongrass_ddp_revb.toml --only design,bench`` passes on revision B (ECO a with ECO b on top), 16 of 16 items, with the same workload figures.

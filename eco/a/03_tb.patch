@@ -17,7 +17,7 @@
      end
    endtask
  
-@@ -2129,6 +2130,173 @@
+@@ -2222,6 +2223,203 @@
      check_all(0);
    endtask
  
@@ -49,6 +49,8 @@
 +    ddp_install bad_last[4];
 +    ddp_install end_and_count[$];
 +    ddp_install tiny[4];
++    ddp_install waiting;
++    ddp_install replaced;
 +    ddp_pdu pdu;
 +
 +    // The checks run cleared PDU_COUNT, so the count starts again here.
@@ -171,10 +173,38 @@
 +      end_and_count.push_back(counted);
 +    end
 +
++    // With the completion output held, the sixth completing end stays at the head of the update
++    // queue, and a count of another task waits behind it. An install of that task cancels the
++    // count, so the new entry keeps a count of 0.
++    drain();
++    waiting = new_task(44, 1000);
++    install(waiting);
++    streams[44].add_pdu(data_out(waiting, 0, 300));
++    send(streams[44].cut(streams[44].pending_count()));
++    wait_rx_drained();
++    cpl_hold = 1;
++    for (int k = 0; k < 6; k++) begin
++      ddp_install closing = new_task(45, 16);
++      install(closing);
++      streams[45].add_pdu(data_out(closing, 0, 16));
++    end
++    send(streams[45].cut(streams[45].pending_count()));
++    wait_rx_drained();
++    streams[44].add_pdu(data_out(waiting, 300, 4));
++    send(streams[44].cut(streams[44].pending_count()));
++    wait_rx_drained(8);
++    replaced = new_task(44, 500);
++    index_used[replaced.index] = 0;
++    replaced.index = waiting.index;
++    install(replaced);
++    repeat (20) @(negedge core_clk);
++    cpl_hold = 0;
++
 +    drain();
 +    check_all(0);
 +    check_counters();
 +    foreach (end_and_count[i]) check_task(end_and_count[i], "end and count back to back");
++    check_task(replaced, "installed over a waiting count");
 +    for (int c = 0; c < 4; c++) begin
 +      check_task(shuffled[c], "shuffled");
 +      check_task(holes[c], "hole");
@@ -191,7 +221,7 @@
    // RESETS
    task automatic run_resets();
      ddp_conn_params list[$];
-@@ -2873,6 +3041,7 @@
+@@ -2966,6 +3164,7 @@
        "digests": run_digests();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
