@@ -385,6 +385,12 @@ proc postroute_round {number odb title} {
   foreach net [signal_nets] {
     dict set nets [$net getName] [net_pins $net]
   }
+  # After the first round the database's guides no longer join every pin of some nets, and the
+  # global-route estimate stopped on one of them (RSZ-0074 in trial p8's second round), so later
+  # rounds route every net globally again first. The wires of unchanged nets stay as they are.
+  if {$number > 1} {
+    global_route -allow_congestion
+  }
   global_route -start_incremental
 
   # Nets that the repairs change are estimated from their global routes. The placement
