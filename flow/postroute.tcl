@@ -385,12 +385,6 @@ proc postroute_round {number odb title} {
   foreach net [signal_nets] {
     dict set nets [$net getName] [net_pins $net]
   }
-  # After the first round the database's guides no longer join every pin of some nets, and the
-  # global-route estimate stopped on one of them (RSZ-0074 in trial p8's second round), so later
-  # rounds route every net globally again first. The wires of unchanged nets stay as they are.
-  if {$number > 1} {
-    global_route -allow_congestion
-  }
   global_route -start_incremental
 
   # Nets that the repairs change are estimated from their global routes. The placement
@@ -411,7 +405,26 @@ proc postroute_round {number odb title} {
   foreach inst $placed {
     $inst setPlacementStatus PLACED
   }
+  # The global routes miss a pin of a few nets (EST-0026), and the resizer stops when it
+  # buffers such a net from its route (RSZ-0074 in trial p8's second round, again after a full
+  # global route in trial p9). Those nets are kept out of the repairs.
+  utl::teeStringBegin
   estimate_parasitics -global_routing
+  set messages [utl::teeStringEnd]
+  set ::unrouted_nets {}
+  foreach {match name} [regexp -all -inline {Missing route to pin \S+ in net (\S+)\.} $messages] {
+    if {[lsearch -exact $::unrouted_nets $name] < 0} {
+      lappend ::unrouted_nets $name
+    }
+  }
+  set kept 0
+  foreach name $::unrouted_nets {
+    foreach net [get_nets -quiet $name] {
+      set_dont_touch $net
+      incr kept
+    }
+  }
+  puts "$title: [llength $::unrouted_nets] nets with a pin that their global route misses, $kept of them found and left as they are"
   set prefix [file rootname $odb]
   read_spef -corner slow ${prefix}_slow.spef
   read_spef -corner fast ${prefix}_fast.spef
@@ -424,6 +437,11 @@ proc postroute_round {number odb title} {
     size_up_drivers $::electrical_margin
   } else {
     postroute_repairs
+  }
+  foreach name $::unrouted_nets {
+    foreach net [get_nets -quiet $name] {
+      unset_dont_touch $net
+    }
   }
 
   # placement
