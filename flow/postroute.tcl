@@ -301,7 +301,7 @@ proc size_up_drivers {{margin 0.0}} {
 
 # REPAIRS
 # Rounds 1 and 2 split slow clock nets, then repair electrical misses, setup and hold.
-proc postroute_repairs {} {
+proc postroute_repairs {number} {
   # clock nets
   split_clock_nets
 
@@ -320,7 +320,11 @@ proc postroute_repairs {} {
   repair_design -slew_margin 10 -cap_margin 10
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
-  repair_timing -setup -setup_margin $::postroute_setup_margin -repair_tns 100 -max_passes 500 -skip_pin_swap -skip_buffer_removal
+  set sizing {}
+  if {$number > 1} {
+    set sizing {-skip_buffering -skip_gate_cloning}
+  }
+  repair_timing -setup -setup_margin $::postroute_setup_margin -repair_tns 100 -max_passes 500 -skip_pin_swap -skip_buffer_removal {*}$sizing
   set_max_fanout 16 [current_design]
   repair_design -slew_margin 10 -cap_margin 10
   size_up_drivers $::electrical_margin
@@ -387,47 +391,57 @@ proc postroute_round {number odb title} {
   }
   global_route -start_incremental
 
-  # Nets that the repairs change are estimated from their global routes. The placement
-  # estimate read the load of dl_data[93] and its two buffers in r20 at 0.09, 0.10 and 0.16 pF
-  # against 0.26, 0.22 and 0.23 extracted, the global routes at 0.19, 0.19 and 0.25, so setup
-  # repair left its paths 0.5 ns short. The extraction is read again over the estimate.
-  # While it estimates from global routes, the resizer legalizes each buffer that it inserts,
-  # which needs the detailed placer's grid (trial p4 stopped with SIGFPE in pointOffMacro
-  # without it). A pass with every cell locked builds the grid and moves nothing.
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend placed $inst
+  # Nets that the first round's repairs change are estimated from their global routes, and those
+  # of later rounds from placement. After a round the global routes of some nets that it changed
+  # no longer reach every pin, even when every net is routed globally again, and the resizer
+  # stopped on such nets (RSZ-0074 in trials p8 to p11). Later rounds therefore size cells for
+  # setup and do not buffer, since a buffered net read a third of its extracted load from
+  # placement in r20, whose second round made setup worse.
+  if {$number == 1} {
+    # The placement estimate read the load of dl_data[93] and its two buffers in r20 at 0.09,
+    # 0.10 and 0.16 pF against 0.26, 0.22 and 0.23 extracted, the global routes at 0.19, 0.19
+    # and 0.25, so setup repair left its paths 0.5 ns short. The extraction is read again over
+    # the estimate.
+    # While it estimates from global routes, the resizer legalizes each buffer that it inserts,
+    # which needs the detailed placer's grid (trial p4 stopped with SIGFPE in pointOffMacro
+    # without it). A pass with every cell locked builds the grid and moves nothing.
+    set placed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend placed $inst
+      }
     }
-  }
-  detailed_placement
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
-  }
-  # The global routes miss a pin of a few nets (EST-0026), and the resizer stops when it
-  # buffers such a net from its route (RSZ-0074 in trial p8's second round, again after a full
-  # global route in trial p9). Those nets are kept out of the repairs.
-  utl::teeStringBegin
-  estimate_parasitics -global_routing
-  set messages [utl::teeStringEnd]
-  set ::unrouted_nets {}
-  foreach {match name} [regexp -all -inline {Missing route to pin \S+ in net (\S+)\.} $messages] {
-    if {[lsearch -exact $::unrouted_nets $name] < 0} {
-      lappend ::unrouted_nets $name
+    detailed_placement
+    foreach inst $placed {
+      $inst setPlacementStatus PLACED
     }
-  }
-  set kept 0
-  foreach name $::unrouted_nets {
-    foreach net [get_nets -quiet $name] {
-      set_dont_touch $net
-      incr kept
+    # The global routes miss a pin of a few nets (EST-0026), and the resizer stops when it
+    # buffers such a net from its route (RSZ-0074, seen in trial p8's second round). Those nets
+    # are kept out of the repairs.
+    utl::teeStringBegin
+    estimate_parasitics -global_routing
+    set messages [utl::teeStringEnd]
+    set ::unrouted_nets {}
+    foreach {match name} [regexp -all -inline {Missing route to pin \S+ in net (\S+)\.} $messages] {
+      if {[lsearch -exact $::unrouted_nets $name] < 0} {
+        lappend ::unrouted_nets $name
+      }
     }
+    set kept 0
+    foreach name $::unrouted_nets {
+      foreach net [get_nets -quiet $name] {
+        set_dont_touch $net
+        incr kept
+      }
+    }
+    puts "$title: [llength $::unrouted_nets] nets with a pin that their global route misses, $kept of them found and left as they are"
+    set prefix [file rootname $odb]
+    read_spef -corner slow ${prefix}_slow.spef
+    read_spef -corner fast ${prefix}_fast.spef
+  } else {
+    set ::unrouted_nets {}
   }
-  puts "$title: [llength $::unrouted_nets] nets with a pin that their global route misses, $kept of them found and left as they are"
-  set prefix [file rootname $odb]
-  read_spef -corner slow ${prefix}_slow.spef
-  read_spef -corner fast ${prefix}_fast.spef
 
   # FINAL ROUND
   # The third round only sizes up the drivers of pins over or near their limits, and buffers
@@ -436,7 +450,7 @@ proc postroute_round {number odb title} {
   if {$number >= 3} {
     size_up_drivers $::electrical_margin
   } else {
-    postroute_repairs
+    postroute_repairs $number
   }
   foreach name $::unrouted_nets {
     foreach net [get_nets -quiet $name] {
