@@ -333,6 +333,86 @@ proc postroute_repairs {number} {
   sram_diodes
 }
 
+# SETUP SIZING
+# The last round sizes up cells on the worst paths with the extraction in place. replace_cell
+# keeps each net's extracted parasitics, whereas the resizer estimates every net that it
+# touches from placement: on trial p12's worst path one sg13g2_or2_1 to or2_2 swap read
+# -0.192 to -0.020 ns this way. Each step keeps the swap that gains most on the worst path, and
+# only if it loses no total negative slack and makes no new hold miss.
+proc size_up_paths {margin} {
+  global dont_use
+  set db [ord::get_db]
+  set swaps 0
+  set settled {}
+  for {set step 0} {$step < 80} {incr step} {
+    set path ""
+    foreach candidate [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+      if {[get_full_name [get_property $candidate endpoint]] ni $settled} {
+        set path $candidate
+        break
+      }
+    }
+    if {$path eq ""} {
+      break
+    }
+    # A path object is stale after any timing update, so it is read out first.
+    set endpoint [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set cells [get_cells -quiet -of_objects $pin]
+        if {[llength $cells] == 1} {
+          lappend stages [list [expr {$arrival - $previous}] $cells]
+        }
+      }
+      set previous $arrival
+    }
+    set tns [sta::total_negative_slack_cmd max]
+    set hold_floor [expr {min([sta::worst_slack_cmd min], 5e-12)}]
+
+    # stages with the longest delays first
+    set best ""
+    set best_slack [expr {$slack + 0.001}]
+    foreach stage [lrange [lsort -real -decreasing -index 0 $stages] 0 5] {
+      set cell [lindex $stage 1]
+      set master [get_property $cell ref_name]
+      set larger ""
+      if {[regexp {^(.*_)(\d+)$} $master -> family size]} {
+        foreach factor {2 4 8} {
+          set name $family[expr {$size * $factor}]
+          if {[$db findMaster $name] ne "NULL" && $name ni $dont_use} {
+            set larger $name
+            break
+          }
+        }
+      }
+      if {$larger eq ""} {
+        continue
+      }
+      replace_cell $cell $larger
+      set new_slack [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
+      if {$new_slack > $best_slack && [sta::total_negative_slack_cmd max] >= $tns - 1e-13
+          && [sta::worst_slack_cmd min] >= $hold_floor} {
+        set best [list $cell $larger]
+        set best_slack $new_slack
+      }
+      replace_cell $cell $master
+    }
+    if {$best eq ""} {
+      lappend settled [get_full_name $endpoint]
+      continue
+    }
+    replace_cell {*}$best
+    incr swaps
+  }
+  puts [format "setup sizing: %d cells sized up, worst slack %.3f ns, %d endpoints left as they were" \
+    $swaps [expr {[sta::worst_slack_cmd max] * 1e9}] [llength $settled]]
+}
+
 # CONGESTED GUIDES
 # repair_antennas routes the nets of its diodes globally without -allow_congestion and marks
 # their guides congested where the restored routes of the block overflow, and the detailed
@@ -444,10 +524,12 @@ proc postroute_round {number odb title} {
   }
 
   # FINAL ROUND
-  # The third round only sizes up the drivers of pins over or near their limits, and buffers
-  # only a driver with no larger size, so that it cannot start another round of misses. A third round of full repairs made
+  # The third round only sizes up cells on the worst setup paths and the drivers of pins over
+  # or near their limits, and buffers only a driver with no larger size, so that it cannot
+  # start another round of misses. A third round of full repairs made
   # setup worse in r18 and stopped with RSZ-0074 in trial p2.
   if {$number >= 3} {
+    size_up_paths $::postroute_setup_margin
     size_up_drivers $::electrical_margin
   } else {
     postroute_repairs $number
