@@ -8,37 +8,36 @@ The picture is the routed GDS of run r16 (7e71638), drawn by `make picture` (scr
 
 ## Status
 
-The design is **not signed off**. The figures in the table come from run r16 (7e71638), the last whole run that met setup, made on the RTL before the end update queue fix, unless a row names another run. Run r20 (4980a0d) is the latest whole run, on the fixed RTL.
+The design is **not signed off**. The table gives the figures of run r20 (4980a0d, RTL b129a35), the latest whole `make signoff` on a clean clone, unless a row names another run. Run r16 (7e71638) is the last whole run that met setup, on the RTL before the end update queue fix.
 
-- Run r16 (runs/r16_r17_closing_attempts.rst): `make signoff SIGNOFF_FLAGS=--record` on a clean clone gave `SIGNOFF FAIL ... 27 passed; failed: electrical`. Setup, hold, clocks, DRC, LVS, IR drop, rtl and every project check pass. The one miss is a flip-flop output 2.2 fF over its 300 fF limit at the slow corner.
-- The RTL changed after r16. The bench option `+test=short_pdus +end_burst` (back-to-back short Data-Outs) overran the placer's end update queue on the frozen RTL, and an end update could take its task entry from a ring read. Both are fixed (6a7aadb, made smaller at b129a35): the queue holds 8 entries with the subtraction and completion compare at its head only, admission is bounded by the 6 ends that 11 words in flight can hold, and no end update takes a ring read. The run then passes with 24 of 24 completions and 231 stall cycles in 846 words, the workload keeps 0 stall cycles and 14 cycles of latency, and coverage and mutants pass. The flow's synthesis gives 62,708 cells (53,896 without buffers and ties), 823 more than before.
-- Runs r19 (76bce5b) and r20 (4980a0d) are the first routes of the fixed RTL (runs/r19_r20_closing_attempts.rst). Both route with 0 router violations and read -0.811 ns setup and -0.140 ns hold at fast after the route. r20's post-route rounds reached -0.419 ns, then -0.511 ns: every failing path runs from a `dl_data` register of the delineator to the CRC partial sums of the digest compactor, and the rounds estimate the nets that they change from placement, which reads a third of the extracted load on those nets. r20's third round took the last capacitance pin away. Its sign-off gave `SIGNOFF FAIL ... 27 passed; failed: slack`: setup misses by 0.511 ns on 20 endpoints (`setup/func/slow_1p08V_125C`), and every other check passes, electrical, clocks, equiv, rtl, DRC, LVS, routing, gatesim and IR drop (0.141%) among them. runs/signoff.csv now holds r20's figures.
-- The post-route stage now has a third round that sizes up drivers of pins over or within 5% of their slew or capacitance limit. On trial p3 it took the slew and capacitance misses from 1 to 0 and left timing as it was.
-- Trial p4 (branch `postroute-grt`) estimates the changed nets from their global routes, which read three quarters of the extracted load on the failing path. It runs on r20's route and had not finished at this commit.
+- r20 (runs/r19_r20_closing_attempts.rst) gave `SIGNOFF FAIL ... 27 passed; failed: slack`. Setup misses by 0.511 ns at slow in func on 20 endpoints, all from the delineator's `dl_data` registers to the digest compactor's CRC partial sums. Every other check passes, among them electrical, clocks, equiv, rtl, DRC, LVS, routing, antenna, gatesim and IR drop (0.141%). runs/signoff.csv holds r20's figures.
+- Cause: the post-route rounds estimated each net that they changed from placement, which read a third to two thirds of the extracted load on those long nets, so they sized and buffered too weakly. The post-route stage now estimates the first round's changes from their global routes (runs/r21_postroute_estimate.rst, trials p4 to p12 on r20's route). On r20's route its first round reaches -0.364 ns setup and -0.039 ns hold at fast on the extraction (r20's first round: -0.419 and -0.002), with the router clean. Later rounds estimate from placement and size cells for setup without buffering, since after a round the global routes of some changed nets no longer reach every pin and the resizer stops on them (RSZ-0074).
+- On r20's route the stage reads, after extraction: -0.811 ns setup before round 1, -0.364 ns after it, -0.192 ns on 5 endpoints after round 2 (trial p12, hold +0.016 ns at fast, no slew or capacitance miss). The third round now sizes up cells on the worst setup paths with replace_cell on the extraction, which keeps each net's extracted parasitics (trial p13).
+- The closing run r21 (`make signoff SIGNOFF_FLAGS=--record` at d3f685b on a clean clone) was started at 09:25 UTC and was still routing when this commit was written, so it has no verdict here.
 
 RTL freeze was declared at **bb38e30**. The RTL changed after it at dfaee55, for two faults that `+test=digests` found, and at 6a7aadb and b129a35, for the two faults that `+test=short_pdus +end_burst` found.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| throughput | no stall for segments of 64 bytes and more | `rx_stall_cycles` 0 over 15,408 words | bench `+test=workload`, r16 |
-| latency | at most 14 cycles, digest word to AW | 14 cycles | bench `+test=workload`, r16 |
-| alignment limit (R3) | measured, no bound | 5,757 stall cycles in 10,406 words (0.55 per word) | bench `+test=misaligned`, r16 |
-| function | every bench run passes | 12 of 12 runs in r16; on the fixed RTL 12 of 12 with `+end_burst` added to the short_pdus run; gatesim 24 of 24 in r16 | signoff bench (r16, and b129a35) and gatesim (r16) |
+| throughput | no stall for segments of 64 bytes and more | `rx_stall_cycles` 0 over 15,408 words | bench `+test=workload`, r20 |
+| latency | at most 14 cycles, digest word to AW | 14 cycles | bench `+test=workload`, r20 |
+| alignment limit (R3) | measured, no bound | 5,757 stall cycles in 10,406 words (0.55 per word) | bench `+test=misaligned`, r20 |
+| function | every bench run passes | 16 of 16 bench items, with `+end_burst` in the short_pdus run; gatesim 24 of 24 on the final netlist | signoff bench and gatesim, r20 |
 | coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | signoff coverage, b129a35 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 in control logic | signoff mutants, b129a35 |
-| size | about 30,000 cells | **61,885 cells** (53,048 without buffers and ties), 10,286 flip-flops, `WINDOW_BYTES` 24; 88,180 placed instances with the tree, repair buffers and antenna cells | signoff size, r16 |
-| outline | 3:2 with a 250 x 250 um keep-out at the north-east corner; die at most 4,300,220 um2 | 2520 x 1680 um (4,233,600 um2), nothing on TopMetal2 or in the keep-out | signoff goals, `make check-keepout`, r16 |
+| size | about 30,000 cells | **62,708 cells** (53,896 without buffers and ties), `WINDOW_BYTES` 24; 90,536 placed instances with the tree, repair buffers and antenna cells | signoff size, r20 |
+| outline | 3:2 with a 250 x 250 um keep-out at the north-east corner; die at most 4,300,220 um2 | 2520 x 1680 um (4,233,600 um2), nothing on TopMetal2 or in the keep-out | signoff goals, `make check-keepout`, r20 |
 | utilization | 46% at the start | 47.6% placed, 67.1% routed as sign-off counts it (cells over the core less macros) | floorplan check and signoff placement, r16 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5, no signal above | floorplan check, r16 |
-| routing | no DRC marker | 0 router violations, 0 antenna nets | signoff routing and antenna, r16 |
-| clock tree | fanout 8, leaves of 6 at the ECO targets | no clock net above 8 loads; core_clk insertion 2.904 / 1.857 / 1.276 ns mean, spread 0.411 / 0.298 / 0.233 ns at slow / typ / fast (r15: 0.755 / 0.517 / 0.402); clock-pin slew 123 ps; port skew 0.135 ns | `make clock-figures` and signoff clocks, r16 |
-| ECO room (R7) | free sinks and leaf slew at the ECO targets | leaves of at most 6 sinks at every target; slow leaf slew 0.043 ns with two more sinks on every probed leaf | `make eco-leaves`, r16 |
-| grid and macros (R8) | signoff grid and macros checks | pass | r16 |
-| IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.157% (1.9 mV) at 79.7 mW, 142 VDD and 149 VSS feed points | signoff ir and power, r16 |
-| DRC, LVS | no marker | DRC pass (main and extra rules, 48 min), LVS pass | signoff drc and lvs, r16 |
-| signoff timing | setup and hold 0 in func and shift at every corner | **met** in r16: setup +0.053 ns at slow func (typ +2.86, fast +3.38; shift +0.77 at slow), hold +0.021 ns at fast (+0.074 typ, +0.112 slow) | signoff slack, r16 |
-| electrical | slew, capacitance, fanout | **1 pin over**: `u_delineator/dl_data[80]` Q, 302.2 fF against 300 at slow, in both modes | signoff electrical, r16 |
-| rtl check | final netlist equal to the RTL | pass (147 CRC points over 20,000 random cycles, the rest proved) | signoff rtl, r16 |
+| routing | no DRC marker | 0 router violations, 0 antenna nets | signoff routing and antenna, r20 |
+| clock tree | fanout 8, leaves of 6 at the ECO targets | no clock net above 8 loads; core_clk insertion 3.018 / 1.926 / 1.322 ns mean, spread 0.382 / 0.294 / 0.223 ns at slow / typ / fast (r15: 0.755 / 0.517 / 0.402); ring_clk spread 0.484 ns at slow behind one post-route clock split; clock-pin slew 117.5 ps; port skew 0.162 ns | `make clock-figures` and signoff clocks, r20 |
+| ECO room (R7) | free sinks and leaf slew at the ECO targets | leaves of at most 6 sinks at every target; slow leaf slew 0.055 ns with two more sinks on every probed leaf | `make eco-leaves`, r20 |
+| grid and macros (R8) | signoff grid and macros checks | pass | r20 |
+| IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.141% (1.7 mV) on VSS and 0.117% on VDD at 79.7 mW | signoff ir and power, r20 |
+| DRC, LVS | no marker | DRC pass (main and extra rules, 0 markers, 52 min), LVS pass | signoff drc and lvs, r20 |
+| signoff timing | setup and hold 0 in func and shift at every corner | **missed**: setup -0.511 ns at slow func on 20 endpoints (typ +2.97, fast +3.33; shift +0.987 at slow), hold +0.016 ns at fast (+0.044 typ, +0.023 slow). r16 met setup at +0.053 ns on the RTL before the fix | signoff slack, r20 |
+| electrical | slew, capacitance, fanout | pass | signoff electrical, r20 |
+| rtl check | final netlist equal to the RTL | pass | signoff rtl, r20 |
 
 The outline is larger than the plan's 2000 x 1333 um because the measured cell area is about twice the planned one (review table, case P1). The die limit of 4,300,220 um2 is the 3:2 outline at 46% of r11's placed standard-cell area with the keep-out, and the block runs on 2520 x 1680 um inside it.
 
@@ -57,9 +56,10 @@ Revision B (runs/t01_eco_a_trial.rst, runs/t02_eco_b_trial.rst, runs/t03_eco_a_l
 
 Known weaknesses beyond the table:
 
-- The fixed end update queue has been routed only in r19 and r20, whose failing paths lie elsewhere. Its figures after sign-off are still to come.
+- The fixed end update queue was signed off in r20 with every check but slack passing, and none of r20's failing paths runs through it.
 - The tree stage's hold repair reads the placement estimate, which spreads the clock 0.62 ns at slow against 0.41 ns after extraction, so about 1,900 hold buffers go in for skews that routing does not show.
-- The post-route stage does not converge yet. In r17 and r18 it split nets for a fanout that counts antenna diodes, with sg13g2_buf_1 cells sized before routing (fixed at 70cbaf9). In r20 its repairs judged the nets they changed by the placement estimate, which reads a third of the extracted load on long nets, so the second round made setup worse (trial p4 tests the fix).
+- The post-route stage has not yet closed a whole run. In r17 and r18 it split nets for a fanout that counts antenna diodes, with sg13g2_buf_1 cells sized before routing (fixed at 70cbaf9). In r20 its repairs judged the nets they changed by the placement estimate, so the second round made setup worse. Its first round now estimates from global routes, but later rounds cannot, because some changed nets' global routes then miss a pin (RSZ-0074), and each antenna pass of a round reruns the detailed router's first passes (runs/r21_postroute_estimate.rst).
+- Antenna repair marks guides congested where the block's restored global routes overflow, and the post-route stage takes those marks off so that the detailed router runs (887 guides in trial p8). The router's violations and sign-off's DRC judge the result.
 - The alignment limit: each misaligned 64-byte piece flushes its last partial beat through the rotation buffer's read port, and the burst list admits nine bursts in flight, so the buffer never absorbs its 8 KB (doc/specification.rst, Routing decisions).
 - A sequence gap that jumps past a marker position leaves the stored marker position behind (doc/specification.rst, Routing decisions).
 - ECO b compares no marker inside header segments, which settles review case B5 without the held pointer (doc/specification.rst, "ECO b").
@@ -80,7 +80,7 @@ Known weaknesses beyond the table:
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform and the kit's SRAM views, Yosys with read_slang, Verilator, Icarus Verilog and KLayout with its Python module.
 
 - Test command (CI): `make ci`, which runs `signoff run signoff/lemongrass_ddp.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check with its bad-input test.
-- `make signoff` rebuilds everything from a clean checkout to the GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode), runs the project's own checks (`make checks`: feed points, final floorplan check, four-state reset simulation, scan shift through every chain, keep-out and TopMetal2 on the GDS, ECO clock leaves, the comparison of SRAM places and grid shapes that the revisions use, each with the bad input it must reject) and then `signoff run` in full (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Run r16 took 2 h 24 min on 8 threads, 48 minutes of it in sign-off's DRC.
+- `make signoff` rebuilds everything from a clean checkout to the GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode), runs the project's own checks (`make checks`: feed points, final floorplan check, four-state reset simulation, scan shift through every chain, keep-out and TopMetal2 on the GDS, ECO clock leaves, the comparison of SRAM places and grid shapes that the revisions use, each with the bad input it must reject) and then `signoff run` in full (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Run r16 took 2 h 24 min on 8 threads, 48 minutes of it in sign-off's DRC, and r20 4 h 59 min on a machine shared with other runs (1 h 47 min in the route, 1 h 36 min in the post-route rounds, 52 minutes in DRC).
 - Stages: `make synth floorplan scan pdn place resize stitch cts groute route postroute final gds views`. `make clock-figures` prints insertion and spread of both trees per mode and corner from the extracted parasitics, `make eco-cones` the worst setup slack through the revision B cones, `make picture` draws doc/img/routed.png, and `make eco-src` writes the patched sources of each ECO and of revision B to build/eco/. Each reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
 
 The clock report (flow/clock_report.tcl, in the tree and final stages) prints insertion delay and spread of both trees with the SRAM clock pins; it has no bar of its own, since signoff's clocks check judges skew.
