@@ -263,6 +263,7 @@ build/eco/synth_%/1_synth.v: build/eco/src_%/design.json flow/config.mk flow/syn
 # reuses, Yosys maps the added logic with those taps, and eco/b.tcl places and routes it on the
 # base. The base's final stage and views then run in the revision's folder.
 ECO_BASE ?= $(FLOW_BUILD)/8_final.odb
+ECO_OPENROAD = openroad -exit -no_init -threads 4
 ECO_B = build/eco/b
 ECO_B_CHECK = eco/b/marker_check.sv eco/b/marker_place.sv eco/b/section_decode.sv eco/b/event.sv eco/b/greater.sv \
   eco/b/end_check.sv eco/b/end_bit.sv eco/b/live_check.sv eco/b/live_bit.sv eco/b/sum_bit.sv
@@ -272,7 +273,7 @@ FINAL_SCRIPTS = flow/finish.tcl flow/extract.tcl flow/clock_report.tcl flow/setu
 
 $(ECO_B)/taps.tcl: $(ECO_BASE) eco/b/taps.tcl eco/common.tcl
 	mkdir -p $(ECO_B)/reports
-	ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_B) $(OPENROAD) eco/b/taps.tcl 2>&1 | tee $(ECO_B)/taps.log
+	ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/b/taps.tcl 2>&1 | tee $(ECO_B)/taps.log
 
 $(ECO_B)/marker_check.v: $(ECO_B)/taps.tcl $(ECO_B_CHECK) eco/synth.tcl eco/abc.script
 	ECO_TOP=eco_b_marker_check ECO_SOURCES="$(ECO_B_CHECK)" ECO_PARAMETERS=$(ECO_B)/taps.tcl ECO_NETLIST=$@ \
@@ -285,19 +286,19 @@ $(ECO_B)/mismatch_counter.v: $(ECO_B_COUNTER) eco/synth.tcl eco/abc.script
 
 $(ECO_B)/7_postroute.odb: $(ECO_BASE) $(ECO_B)/taps.tcl $(ECO_B)/marker_check.v $(ECO_B)/mismatch_counter.v \
     eco/b.tcl eco/common.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
-	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_B) $(OPENROAD) eco/b.tcl 2>&1 | tee $(ECO_B)/eco.log
+	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/b.tcl 2>&1 | tee $(ECO_B)/eco.log
 
 $(ECO_B)/8_final.odb: $(ECO_B)/7_postroute.odb $(FINAL_SCRIPTS)
-	FLOW_BUILD=$(ECO_B) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_B)/final.log
+	FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_B)/final.log
 
 $(ECO_B)/reports/eco_timing.txt: $(ECO_B)/8_final.odb eco/timing.tcl
-	FLOW_BUILD=$(ECO_B) $(OPENROAD) eco/timing.tcl 2>&1 | tee $(ECO_B)/timing.log
+	FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/timing.tcl 2>&1 | tee $(ECO_B)/timing.log
 
 $(ECO_B)/8_final.gds: $(ECO_B)/8_final.odb
 	$(call write_gds,$(ECO_B))
 
 $(ECO_B)/lemongrass_ddp_%.lib: $(ECO_B)/8_final.odb flow/views.tcl $(SDC_FILES)
-	CORNER=$* FLOW_BUILD=$(ECO_B) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_B)/views_$*.log
+	CORNER=$* FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_B)/views_$*.log
 
 eco-b: $(ECO_B)/reports/eco_timing.txt $(ECO_B)/8_final.gds $(foreach corner,slow typ fast,$(ECO_B)/lemongrass_ddp_$(corner).lib)
 
@@ -309,7 +310,7 @@ ECO_A_UPDATE = rtl/ddp_pkg.sv eco/a/placer_update.sv eco/a/count_check.sv eco/a/
 
 $(ECO_A)/taps.tcl: $(ECO_BASE) eco/a/taps.tcl eco/common.tcl
 	mkdir -p $(ECO_A)/reports
-	ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_A) $(OPENROAD) eco/a/taps.tcl 2>&1 | tee $(ECO_A)/taps.log
+	ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_A) $(ECO_OPENROAD) eco/a/taps.tcl 2>&1 | tee $(ECO_A)/taps.log
 
 $(ECO_A)/placer_update.v: $(ECO_A)/taps.tcl $(ECO_A_UPDATE) eco/synth.tcl eco/abc.script
 	ECO_TOP=eco_a_placer_update ECO_SOURCES="$(ECO_A_UPDATE)" ECO_PARAMETERS=$(ECO_A)/taps.tcl ECO_NETLIST=$@ ECO_KEEP_STRUCTURE=1 \
@@ -321,19 +322,19 @@ $(ECO_A)/cursor_queue.v: $(ECO_A)/taps.tcl eco/a/cursor_queue.sv eco/synth.tcl e
 
 $(ECO_A)/7_postroute.odb: $(ECO_BASE) $(ECO_A)/taps.tcl $(ECO_A)/placer_update.v $(ECO_A)/cursor_queue.v \
     eco/a.tcl eco/common.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
-	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(OPENROAD) eco/a.tcl 2>&1 | tee $(ECO_A)/eco.log
+	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) eco/a.tcl 2>&1 | tee $(ECO_A)/eco.log
 
 $(ECO_A)/8_final.odb: $(ECO_A)/7_postroute.odb $(FINAL_SCRIPTS)
-	FLOW_BUILD=$(ECO_A) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_A)/final.log
+	FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_A)/final.log
 
 $(ECO_A)/reports/eco_timing.txt: $(ECO_A)/8_final.odb eco/timing.tcl
-	FLOW_BUILD=$(ECO_A) $(OPENROAD) eco/timing.tcl 2>&1 | tee $(ECO_A)/timing.log
+	FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) eco/timing.tcl 2>&1 | tee $(ECO_A)/timing.log
 
 $(ECO_A)/8_final.gds: $(ECO_A)/8_final.odb
 	$(call write_gds,$(ECO_A))
 
 $(ECO_A)/lemongrass_ddp_%.lib: $(ECO_A)/8_final.odb flow/views.tcl $(SDC_FILES)
-	CORNER=$* FLOW_BUILD=$(ECO_A) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_A)/views_$*.log
+	CORNER=$* FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_A)/views_$*.log
 
 eco-a: $(ECO_A)/reports/eco_timing.txt $(ECO_A)/8_final.gds $(foreach corner,slow typ fast,$(ECO_A)/lemongrass_ddp_$(corner).lib)
 
@@ -346,7 +347,7 @@ revb: eco-a
 
 # Constraints of each mode for a revision folder.
 build/eco/%/lemongrass_ddp_func.sdc build/eco/%/lemongrass_ddp_shift.sdc: build/eco/%/8_final.odb flow/sdc_views.tcl $(SDC_FILES)
-	for mode in func shift; do MODE=$$mode FLOW_BUILD=build/eco/$* $(OPENROAD) flow/sdc_views.tcl > build/eco/$*/views_$$mode.log 2>&1; done
+	for mode in func shift; do MODE=$$mode FLOW_BUILD=build/eco/$* $(ECO_OPENROAD) flow/sdc_views.tcl > build/eco/$*/views_$$mode.log 2>&1; done
 
 # The project's own checks on a revision, as on the base. Each was seen to reject its bad
 # input on the base (make checks).
