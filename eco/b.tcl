@@ -29,6 +29,7 @@ global_route -start_incremental
 # PORTS OF THE MARKER CHECK
 # Only the ports that the mapped logic uses are tapped. Each register port takes the copy of
 # the register output with the most slack, and must have the polarity that the logic expects.
+# Where every such copy is full, the port gets a net of its own from one new cell.
 proc q_ports {ports used port register width inverted} {
   for {set i 0} {$i < $width} {incr i} {
     set name [expr {$width == 1 ? $register : "$register\[$i\]"}]
@@ -39,7 +40,10 @@ proc q_ports {ports used port register width inverted} {
     if {[register_inverted $name] != $inverted} {
       error "$name does not hold the polarity that the ECO logic expects"
     }
-    dict set ports $bit [register_tap $name [dict get $used $bit]]
+    if {[catch {register_tap $name [dict get $used $bit]} net]} {
+      set net [full_tap $name]
+    }
+    dict set ports $bit $net
   }
   return $ports
 }

@@ -195,6 +195,55 @@ proc register_tap {name {loads 1}} {
   return $best
 }
 
+# Where every copy of a register's output is at the fanout limit, one new cell gives a net for
+# the new loads. An inverter goes on the inverted copy with the most slack and room. Without
+# such a copy, a buffer goes on the true copy that feeds a scan input, and takes over that scan
+# input, whose timing only the shift mode sees. The cell is placed at the copy's driver.
+# Returns the new net.
+proc full_tap {name} {
+  set block [ord::get_db_block]
+  set tree [buffer_tree [register_net $name Q]]
+  set best NULL
+  dict for {net_name entry} $tree {
+    lassign $entry net parity
+    if {$parity && [load_count $net] < 8 && ($best eq "NULL" || [net_slack $net] > [net_slack $best])} {
+      set best $net
+    }
+  }
+  set moved NULL
+  set master sg13g2_inv_1
+  set output_pin Y
+  if {$best eq "NULL"} {
+    dict for {net_name entry} $tree {
+      lassign $entry net parity
+      foreach iterm [$net getITerms] {
+        if {!$parity && $moved eq "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
+          set best $net
+          set moved $iterm
+        }
+      }
+    }
+    set master sg13g2_buf_1
+    set output_pin X
+  }
+  if {$best eq "NULL"} {
+    error "every copy of $name is at the fanout limit and none feeds a scan input"
+  }
+  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_tap_*]]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_tap_$index]
+  set output [odb::dbNet_create $block eco_tap_net_$index]
+  [$cell findITerm A] connect $best
+  [$cell findITerm $output_pin] connect $output
+  if {$moved ne "NULL"} {
+    $moved disconnect
+    $moved connect $output
+  }
+  $cell setLocation {*}[[[driver_of $best] getInst] getLocation]
+  $cell setPlacementStatus PLACED
+  puts "taps: $name from $master eco_tap_$index on [$best getName]"
+  return $output
+}
+
 # TAP SEARCH
 # Finds base nets that compute given functions of given registers. Every register bit gets a
 # random value by case analysis, OpenSTA propagates the constants, and a net whose value follows
