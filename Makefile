@@ -230,6 +230,12 @@ picture: $(FLOW_BUILD)/8_final.gds
 	$(PYTHON_EXE) scripts/gds_picture.py $(FLOW_BUILD)/8_final.gds doc/img/routed.png 900
 
 # ===================================================================== ECO
+# ECO_BASE is the routed database that the ECOs start from, and BASE_SYNTH its synthesized
+# netlist, which is read from the same folder.
+ECO_BASE ?= $(FLOW_BUILD)/8_final.odb
+BASE_SYNTH ?= $(dir $(ECO_BASE))1_synth.v
+ECO_OPENROAD = openroad -exit -no_init -threads 4
+
 # Revision sources: the frozen RTL, model and testbench with the ECO patches of eco/ applied to
 # a copy, one folder for each ECO alone and one for revision B with both in order.
 .PHONY: eco-src eco-synth
@@ -248,22 +254,25 @@ eco-src: build/eco/src_a/design.json build/eco/src_b/design.json build/eco/src_r
 build/eco/src_%/design.json: $(FROZEN_SOURCES) $$(ECO_PATCHES_$$*)
 	scripts/eco_apply.sh build/eco/src_$* $(ECO_NAMES_$*)
 
-# The patched RTL through the base's synthesis, for the revisions' equivalence check.
+# The patched RTL through the base's synthesis, for the revisions' equivalence check. Units that
+# no patch touches keep their modules from the base's own synthesis. Synthesized again, the
+# unchanged digest compactor came out with 18,933 cells against 18,875, and equiv left 148 of
+# its registers undecided against the layout.
 eco-synth: build/eco/synth_a/1_synth.v build/eco/synth_b/1_synth.v build/eco/synth_revb/1_synth.v
 
-build/eco/synth_%/1_synth.v: build/eco/src_%/design.json flow/config.mk flow/synth_arrays.tcl $(SDC_FILES)
+build/eco/synth_%/1_synth.v: build/eco/src_%/design.json flow/config.mk flow/synth_arrays.tcl $(SDC_FILES) \
+    $(BASE_SYNTH) scripts/eco_splice.py
 	rm -rf build/eco/synth_$*
 	mkdir -p build/eco/synth_$*
 	VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')" TMPDIR=/tmp \
 	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/eco/synth_$*/orfs synth \
 	  > build/eco/synth_$*/synth.log 2>&1
-	cp build/eco/synth_$*/orfs/results/ihp-sg13g2/lemongrass_ddp/base/1_2_yosys.v $@
+	python3 scripts/eco_splice.py build/eco/synth_$*/orfs/results/ihp-sg13g2/lemongrass_ddp/base/1_2_yosys.v \
+	  $(BASE_SYNTH) $@ $(ECO_PATCHES_$*)
 
 # ECO b on the base's final database. The tap search finds the base nets that the added logic
 # reuses, Yosys maps the added logic with those taps, and eco/b.tcl places and routes it on the
 # base. The base's final stage and views then run in the revision's folder.
-ECO_BASE ?= $(FLOW_BUILD)/8_final.odb
-ECO_OPENROAD = openroad -exit -no_init -threads 4
 ECO_B = build/eco/b
 ECO_B_CHECK = eco/b/marker_check.sv eco/b/marker_place.sv eco/b/section_decode.sv eco/b/event.sv eco/b/greater.sv \
   eco/b/end_check.sv eco/b/end_bit.sv eco/b/live_check.sv eco/b/live_bit.sv eco/b/sum_bit.sv
