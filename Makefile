@@ -288,9 +288,8 @@ $(ECO_B)/marker_check.v: $(ECO_B)/taps.tcl $(ECO_B_CHECK) eco/synth.tcl eco/abc.
 	ECO_TOP=eco_b_marker_check ECO_SOURCES="$(ECO_B_CHECK)" ECO_PARAMETERS=$(ECO_B)/taps.tcl ECO_NETLIST=$@ \
 	  yosys -q -c eco/synth.tcl -l $(ECO_B)/marker_check.log
 
-$(ECO_B)/mismatch_counter.v: $(ECO_B_COUNTER) eco/synth.tcl eco/abc.script
-	mkdir -p $(ECO_B)/reports
-	ECO_TOP=eco_b_mismatch_counter ECO_SOURCES="$(ECO_B_COUNTER)" ECO_NETLIST=$@ \
+$(ECO_B)/mismatch_counter.v: $(ECO_B)/taps.tcl $(ECO_B_COUNTER) eco/synth.tcl eco/abc.script
+	ECO_TOP=eco_b_mismatch_counter ECO_SOURCES="$(ECO_B_COUNTER)" ECO_PARAMETERS=$(ECO_B)/ring_taps.tcl ECO_NETLIST=$@ \
 	  yosys -q -c eco/synth.tcl -l $(ECO_B)/mismatch_counter.log
 
 $(ECO_B)/7_postroute.odb: $(ECO_BASE) $(ECO_B)/taps.tcl $(ECO_B)/marker_check.v $(ECO_B)/mismatch_counter.v \

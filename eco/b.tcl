@@ -30,9 +30,9 @@ global_route -start_incremental
 # Only the ports that the mapped logic uses are tapped. Each register port takes the copy of
 # the register output with the most slack, and must have the polarity that the logic expects.
 # Where every such copy is full, the port gets a net of its own from one new cell.
-proc q_ports {ports used port register width inverted} {
+proc q_ports {ports used port register width inverted {first 0}} {
   for {set i 0} {$i < $width} {incr i} {
-    set name [expr {$width == 1 ? $register : "$register\[$i\]"}]
+    set name [expr {$width == 1 ? $register : "$register\[[expr {$first + $i}]\]"}]
     set bit [expr {$width == 1 ? $port : "$port\[$i\]"}]
     if {![dict exists $used $bit]} {
       continue
@@ -74,6 +74,7 @@ foreach {port register width inverted} {
 } {
   set ports [q_ports $ports $used $port $register $width $inverted]
 }
+set ports [q_ports $ports $used mc_ptr_top u_marker_compactor/mc_ptr 2 0 22]
 foreach {port net} $taps {
   dict set ports $port [$block findNet $net]
 }
@@ -86,6 +87,10 @@ lassign [create_gate_netlist $check u_delineator eco_b_ $ports {ev_marker_mismat
 set counter [read_gate_netlist $build_dir/mismatch_counter.v]
 set used [used_ports $counter]
 set ports [dict create clk {} rst_n {} ev_marker_mismatch [$block findNet ev_marker_mismatch]]
+source $build_dir/ring_taps.tcl
+foreach {port net} $ring_taps {
+  dict set ports $port [$block findNet $net]
+}
 foreach {port register width} {
   command_valid   u_ring/command_valid    1
   command_write   u_ring/mem_we           1

@@ -1,5 +1,10 @@
 // Marker mismatch counter and flag of ECO b, with their read-back into the ring's result.
-module eco_b_mismatch_counter (
+module eco_b_mismatch_counter #(
+  // The tap search gives the ring's own decodes of the pair (bit 1) and of bits 15 to 6 at zero
+  // (bit 0), and which of them hold the inverted value.
+  parameter logic [1:0]  RING_FOUND = '0,
+  parameter logic [1:0]  RING_INVERTED = '0
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -10,6 +15,8 @@ module eco_b_mismatch_counter (
   input  logic         command_write,
   input  logic [15:0]  command_address,
   input  logic         memory_wait,
+  input  logic         pair_tap,
+  input  logic         high_zero_tap,
   input  logic [7:0]   result_next_base,     // the base's next result, bits 7 to 0
   output logic [7:0]   result_next
 );
@@ -25,10 +32,16 @@ module eco_b_mismatch_counter (
   logic         flag_read;
 
   // The decode is a module of its own, so that the mapping shares it between the four uses.
-  eco_b_address_pair u_address_pair (
-    .command_address (command_address),
-    .address_pair    (address_pair)
-  );
+  if (RING_FOUND[1]) begin : g_pair_tap
+    assign address_pair = pair_tap ^ RING_INVERTED[1];
+  end else if (RING_FOUND[0]) begin : g_high_tap
+    assign address_pair = (high_zero_tap ^ RING_INVERTED[0]) & command_address[5] & (command_address[4:1] == 4'd0);
+  end else begin : g_own
+    eco_b_address_pair u_address_pair (
+      .command_address (command_address),
+      .address_pair    (address_pair)
+    );
+  end
   assign write_valid = command_valid & command_write;
 
   // READ-BACK
