@@ -30,7 +30,7 @@ global_route -start_incremental
 # Only the ports that the mapped logic uses are tapped. Each register port takes the copy of
 # the register output with the most slack, and must have the polarity that the logic expects.
 # Where every such copy is full, the port gets a net of its own from one new cell.
-proc q_ports {ports used port register width inverted {first 0}} {
+proc q_ports {ports used port register width inverted {point {}} {first 0}} {
   for {set i 0} {$i < $width} {incr i} {
     set name [expr {$width == 1 ? $register : "$register\[[expr {$first + $i}]\]"}]
     set bit [expr {$width == 1 ? $port : "$port\[$i\]"}]
@@ -40,13 +40,23 @@ proc q_ports {ports used port register width inverted {first 0}} {
     if {[register_inverted $name] != $inverted} {
       error "$name does not hold the polarity that the ECO logic expects"
     }
-    if {[catch {register_tap $name [dict get $used $bit]} net]} {
+    if {[catch {register_tap $name [dict get $used $bit] $point} net]} {
       set net [full_tap $name]
     }
     dict set ports $bit $net
   }
   return $ports
 }
+
+# Copies of a register nearest to the live state are tapped, where the check's late inputs are.
+set live_x 0
+set live_y 0
+foreach name [register_bits u_delineator/section_left 24] {
+  lassign [inst_center [register $name]] x y
+  incr live_x $x
+  incr live_y $y
+}
+set live_state [list [expr {$live_x / 24}] [expr {$live_y / 24}]]
 
 set check [read_gate_netlist $build_dir/marker_check.v]
 set used [used_ports $check]
@@ -72,9 +82,9 @@ foreach {port register width inverted} {
   section_left_n       u_delineator/section_left          24  1
   pad_bytes            u_delineator/pad_bytes              2  0
 } {
-  set ports [q_ports $ports $used $port $register $width $inverted]
+  set ports [q_ports $ports $used $port $register $width $inverted $live_state]
 }
-set ports [q_ports $ports $used mc_ptr_top u_marker_compactor/mc_ptr 2 0 22]
+set ports [q_ports $ports $used mc_ptr_top u_marker_compactor/mc_ptr 2 0 $live_state 22]
 foreach {port net} $taps {
   dict set ports $port [$block findNet $net]
 }
@@ -116,12 +126,21 @@ for {set i 0} {$i < 8} {incr i} {
 }
 
 # PLACES, CLOCKS, RESETS AND SCAN
-spread_new_cells [concat $check_cells $counter_cells]
+# The check's inputs come from three places, the marker compactor, the live state and the
+# delineator's output registers, up to 0.7 mm apart on r20. Registers and taps with 1.5 ns of
+# setup slack carry the long wires, so the check gathers at the inputs that arrive late, and
+# the mismatch flop stands at its event logic.
+set event_flops [lsearch -all -inline -glob [lmap inst $check_flops {$inst getName}] *ev_marker_mismatch*]
+spread_new_cells [concat $check_cells $counter_cells] 1.5 [lmap name $event_flops {$block findInst $name}]
 
-attach_to_tree [dict get $check_open word_clk] [register_net u_delineator/dl_count\[0\] CLK] CLK
-attach_to_tree [dict get $check_open clk] [register_net u_delineator/dl_valid CLK] CLK
+# The core clock tree also has a few nets near its root that clock registers directly, up to
+# 1.4 ns earlier than the leaves. On r20 the mismatch flag's valid bit took one of them and
+# missed hold by 0.3 ns, so the new flops only take leaves within 0.1 ns of the reference
+# register's latency.
+attach_to_tree [dict get $check_open word_clk] [register_net u_delineator/dl_count\[0\] CLK] CLK 0.1
+attach_to_tree [dict get $check_open clk] [register_net u_delineator/dl_valid CLK] CLK 0.1
 attach_to_tree [dict get $check_open rst_n] [register_net u_delineator/dl_valid RESET_B] RESET_B
-attach_to_tree [dict get $counter_open clk] [register_net u_ring/memory_wait CLK] CLK
+attach_to_tree [dict get $counter_open clk] [register_net u_ring/memory_wait CLK] CLK 0.1
 attach_to_tree [dict get $counter_open rst_n] [register_net u_ring/memory_wait RESET_B] RESET_B
 attach_to_ties [concat $check_ties $counter_ties]
 
@@ -138,13 +157,16 @@ split_fanout $base_nets [concat $check_cells $counter_cells] eco_
 # Base cells that keep their master are locked, so only new and resized cells move. The mapped
 # logic comes without buffers, so repair_design buffers the new and changed nets where their
 # fanout or wire needs it, while the other nets are held, since on the placement estimate it
-# also buffered base nets that the ECO does not touch. Setup repair then only sizes cells up.
-proc legalize_new {base_cells} {
+# also buffered base nets that the ECO does not touch. Setup repair then only sizes cells up,
+# and of the base cells only those that drive a changed net. On r20 it also sized 38 cells of
+# the base's own failing paths in the digest compactor and the placer, and legalization moved
+# 25 of them.
+proc legalize_new {base_cells {all_base 0}} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $base_cells $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]} {
+        && ($all_base || [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName])} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -169,8 +191,47 @@ repair_design -slew_margin 10 -cap_margin 10
 foreach net $held {
   $net setDoNotTouch 0
 }
+set touched [changed_nets $base_cells $base_nets]
+set drivers [dict create]
+dict for {name net} $touched {
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    dict set drivers [[$driver getInst] getName] 1
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]] && ![dict exists $drivers [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
 repair_timing -setup -setup_margin 0.3 -sequence sizeup -max_passes 50
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 legalize_new $base_cells
+
+# A resized base cell that legalization had to move goes back to its master and place, so that
+# no base cell moves.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    continue
+  }
+  lassign [dict get $base_cells $name] master x y orient
+  if {[[$inst getMaster] getName] ne $master && [$inst getLocation] ne [list $x $y]} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr restored
+  }
+}
+if {$restored} {
+  puts "repair: $restored resized base cells that had to move keep their master"
+  legalize_new $base_cells 1
+}
 check_placement -verbose
 
 # ROUTING

@@ -126,14 +126,22 @@ proc buffer_tree {net} {
 
 # The net of a tree that reaches the pins of the same kind as the reference net, with the same
 # polarity, that lies nearest to a point and has room for one more load under the fanout limit.
-proc nearest_tree_net {reference pin_name point {limit 8}} {
+# Where a window is given, the net's loads must have a mean arrival within that window of the
+# reference net's, as a clock leaf must.
+proc nearest_tree_net {reference pin_name point {limit 8} {window {}}} {
   set tree [buffer_tree $reference]
   set parity [lindex [dict get $tree [$reference getName]] 1]
+  if {$window ne ""} {
+    set target [pin_arrival $reference $pin_name]
+  }
   set best NULL
   set best_distance 0
   dict for {name entry} $tree {
     lassign $entry net net_parity
     if {$net_parity != $parity || [load_count $net] >= $limit} {
+      continue
+    }
+    if {$window ne "" && abs([pin_arrival $net $pin_name] - $target) > $window} {
       continue
     }
     set kind 0
@@ -158,6 +166,30 @@ proc nearest_tree_net {reference pin_name point {limit 8}} {
   return $best
 }
 
+# Mean latest arrival at the pins of one kind on a net, from the timing of the base, kept for
+# each net. A net without such a pin reads far off any clock arrival.
+proc pin_arrival {net pin_name} {
+  set key "[$net getName] $pin_name"
+  if {[info exists ::eco_arrivals] && [dict exists $::eco_arrivals $key]} {
+    return [dict get $::eco_arrivals $key]
+  }
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne $pin_name} {
+      continue
+    }
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/$pin_name] arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  set mean [expr {$count ? $total / $count : 1e9}]
+  dict set ::eco_arrivals $key $mean
+  return $mean
+}
+
 # TAPS OF REGISTERS
 # Worst setup slack through the driver of a net, from the base's extracted parasitics where
 # they are loaded. A tap takes a copy of a register's output, the output itself or a buffered
@@ -171,7 +203,9 @@ proc net_slack {net} {
   return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
 }
 
-proc register_tap {name {loads 1}} {
+# Given a point, the copy nearest to it is taken among those with room and at least 0.3 ns of
+# slack, since a register's copies can lie a millimetre apart.
+proc register_tap {name {loads 1} {point {}}} {
   set output [register_net $name Q]
   set best NULL
   set best_room 0
@@ -183,10 +217,14 @@ proc register_tap {name {loads 1}} {
     }
     # A copy with room for every new load comes first, then the one with the most slack.
     set fits [expr {$room >= $loads}]
-    if {$best eq "NULL" || $fits > $best_fits || ($fits == $best_fits && [net_slack $net] > $best_slack)} {
+    set slack [net_slack $net]
+    if {$point ne "" && $slack >= 0.3} {
+      set slack [expr {1e6 - [distance [net_center $net] $point] / 1000.0}]
+    }
+    if {$best eq "NULL" || $fits > $best_fits || ($fits == $best_fits && $slack > $best_slack)} {
       set best $net
       set best_fits $fits
-      set best_slack [net_slack $net]
+      set best_slack $slack
     }
   }
   if {$best eq "NULL"} {
@@ -500,11 +538,15 @@ proc create_gate_netlist {netlist unit prefix ports new_ports} {
 # the mean of its base pins. Base pins count sixteen times, so that a cell that taps a base net
 # stays beside its driver and the long wire is on the new net, which repair can buffer. On the
 # r15 base a weight of four left 0.27 pF of new wire on section_left[19], a path of 0.76 ns slack.
-proc spread_new_cells {created} {
+# A base net with at least light_slack of setup slack can carry a long branch, and its pins
+# count once in all, so the new logic gathers where its late inputs are. Each cell in followers
+# (a flop) goes where the driver of its D input is.
+proc spread_new_cells {created {light_slack {}} {followers {}}} {
   set new [dict create]
   foreach inst $created {
     dict set new [$inst getName] 1
   }
+  set light [dict create]
   set place [dict create]
   foreach inst $created {
     set x 0
@@ -514,6 +556,9 @@ proc spread_new_cells {created} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
+      }
+      if {$light_slack ne "" && ![dict exists $light [$net getName]]} {
+        dict set light [$net getName] [expr {[net_slack $net] >= $light_slack}]
       }
       foreach other [$net getITerms] {
         if {![dict exists $new [[$other getInst] getName]]} {
@@ -543,35 +588,61 @@ proc spread_new_cells {created} {
       dict set place $name $start
     }
   }
+  set leads [dict create]
+  foreach inst $followers {
+    set driver [driver_of [[$inst findITerm D] getNet]]
+    if {$driver ne "NULL"} {
+      dict set leads [$inst getName] [$driver getInst]
+    }
+  }
   for {set round 0} {$round < 30} {incr round} {
     foreach inst $created {
-      set x 0
-      set y 0
-      set count 0
+      if {[dict exists $leads [$inst getName]]} {
+        set lead [dict get $leads [$inst getName]]
+        if {[dict exists $new [$lead getName]]} {
+          dict set place [$inst getName] [dict get $place [$lead getName]]
+        } else {
+          dict set place [$inst getName] [inst_center $lead]
+        }
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      set count 0.0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
           continue
+        }
+        set base_weight 16.0
+        if {[dict exists $light [$net getName]] && [dict get $light [$net getName]]} {
+          set base_count 0
+          foreach other [$net getITerms] {
+            if {![dict exists $new [[$other getInst] getName]]} {
+              incr base_count
+            }
+          }
+          set base_weight [expr {1.0 / max(1, $base_count)}]
         }
         foreach other [$net getITerms] {
           set other_inst [$other getInst]
           if {$other_inst eq $inst} {
             continue
           }
-          set weight 1
+          set weight 1.0
           if {[dict exists $new [$other_inst getName]]} {
             lassign [dict get $place [$other_inst getName]] ox oy
           } else {
             lassign [inst_center $other_inst] ox oy
-            set weight 16
+            set weight $base_weight
           }
-          incr x [expr {$weight * $ox}]
-          incr y [expr {$weight * $oy}]
-          incr count $weight
+          set x [expr {$x + $weight * $ox}]
+          set y [expr {$y + $weight * $oy}]
+          set count [expr {$count + $weight}]
         }
       }
-      if {$count} {
-        dict set place [$inst getName] [list [expr {$x / $count}] [expr {$y / $count}]]
+      if {$count > 0} {
+        dict set place [$inst getName] [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
       }
     }
   }
@@ -681,10 +752,11 @@ proc compare_distance {point a b} {
 
 # CLOCKS, RESETS, SCAN ENABLE AND TIES
 # Each pin goes to the nearest net of the tree that serves the same pin of a reference register,
-# with room under the fanout limit, so the trees gain loads but no cells.
-proc attach_to_tree {iterms reference pin_name} {
+# with room under the fanout limit, so the trees gain loads but no cells. With a window, a clock
+# pin only takes a leaf whose latency lies that near the reference register's.
+proc attach_to_tree {iterms reference pin_name {window {}}} {
   foreach iterm $iterms {
-    set net [nearest_tree_net $reference $pin_name [inst_center [$iterm getInst]]]
+    set net [nearest_tree_net $reference $pin_name [inst_center [$iterm getInst]] 8 $window]
     if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
     }
