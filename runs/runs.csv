@@ -30,3 +30,6 @@ p3,4980a0d post-route third round (trial on p2's database),post-route round 3 (s
 r19,76bce5b (clean clone; RTL b129a35),post-route round 1 (stopped),2520 x 1680,-0.811 (extraction of the routed database),-13.96,-0.140,0,0 router,,first route of the fixed RTL; stopped during post-route round 1 to free the cores for r20; its route equals r20's
 r20,4980a0d (clean clone; RTL b129a35),make signoff --record (rtl drc lvs still running when recorded),2520 x 1680,-0.511,-3.96,0.016,0,0 router,,sign-off fails slack (20 endpoints dl_data to CRC partial sums); electrical clocks equiv routing ir pass; post-route round 2 made setup worse: changed nets estimated from placement at a third of their extracted load; fix under trial p4 (branch postroute-grt)
 e03,3e08355 and the net removal after routing (ECO a on r19's 7_route.odb),ECO a routed and extracted,2520 x 1680,-2.433,-43.869,-0.139,,0 router (0 antenna nets),,2191 cells added (1765 logic 400 buffers 26 diodes) against 300; 394 freed cells reused; 2655 removed; 0 moved; 43 resized
+e04.1,85fbfd1 (ECO b on r20's final database),ECO b routed and extracted,2520 x 1680,-1.096,-4.861,-0.616,,0 router (0 antenna nets),,305 cells added (290 logic 12 buffers 3 diodes); sign-off 302 against 300 and 25 moved; 38 resized; equiv: 6 countdown registers differ
+e04.3,17cda77 (ECO b on r20's final database),ECO b routed and extracted,2520 x 1680,-0.530,-4.669,0.013,,0 router (0 antenna nets),,297 cells added (287 logic 8 buffers 2 diodes); sign-off 295 against 300 and 0 moved; ev_marker_mismatch -0.042 ns; other misses are the base's digest compactor
+e04.4,17cda77 with the copy choice by slack less distance and setup repair aiming 0.5 ns (ECO b on r20's final database; not kept),ECO b routed and extracted,2520 x 1680,-0.522,-4.114,0.015,,0 router (0 antenna nets),,296 cells added (287 logic 8 buffers 1 diode); sign-off 295 against 300 and 0 moved; ev_marker_mismatch -0.085 ns

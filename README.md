@@ -49,6 +49,7 @@ Revision B (runs/t01_eco_a_trial.rst, runs/t02_eco_b_trial.rst):
 - Through each ECO's cone on r16, the worst setup slack at slow is +0.784 ns for ECO a (task entry to the accept decision) and +0.081 ns for ECO b (into `section_left`; +0.263 ns from the marker pointer), from `make eco-cones`.
 - The first ECO script, `make eco-b` (eco/b.tcl with eco/common.tcl, the added logic in eco/b/*.sv mapped by eco/synth.tcl), ran on r15's final database (runs/e01_eco_b_script.rst): 317 cells added (293 logic, 10 repair buffers, 14 antenna diodes) against the limit of 300, no base cell moved, 43 resized, router clean, hold met, setup -0.859 ns at slow on 34 endpoints. It reuses base nets that a constant-propagation search matched to the wanted functions, which only signoff's equiv can confirm. Sign-off has not run on it.
 - On r16's final database the reworked script (runs/e02_eco_b_budget.rst) adds 300 cells in e02.5 (288 logic, 3 repair buffers, 9 antenna diodes), moves none, routes clean with no net over the antenna rule, meets hold, and misses setup at slow by 0.493 ns on `ev_marker_mismatch` alone. The end check no longer taps the digest compactor's late subtraction. The incremental router does not keep a base net's wires when it gains a load, so such nets are routed again in their base guides. The script at the head (e02.8) misses setup by 0.077 ns instead but adds 304 cells, 12 of them diodes, so no run has yet met both the cell limit and setup.
+- On r20's final database (runs/e04_eco_b_r20.rst) ECO b adds 295 cells by sign-off's count (297 by the script's, 2 of them antenna diodes), removes, resizes and moves none, routes clean and meets hold. Sign-off's frozen, equiv, rtl, bench, placement, goals and electrical checks pass on it. Setup misses at slow by 0.042 ns on `ev_marker_mismatch` and by 0.530 ns on the base's own CRC paths in the digest compactor (0.511 ns on r20). The tap search now runs carry chains, after equiv showed six sum taps of r20 that dropped a carry, and the revision's reference netlist for equiv keeps the base's synthesized modules of the units that no patch touches (`scripts/eco_splice.py`).
 - ECO a runs as a script too (`make eco-a`, eco/a.tcl, runs/e03_eco_a_script.rst). Its only finished run, e03.1, took r19's routed database before the post-route stage, since no final database of the fixed RTL existed yet. It added 2,191 cells (79 flops, 329 slot multiplexers, 1,357 other logic, 400 repair buffers, 26 antenna diodes) against the limit of 300, reused 394 freed base cells in place, removed 2,655, moved none and routed clean, and missed setup by 2.43 ns at slow and hold by 0.14 ns at fast. As patched, every bit of the end update queue's slots gains a third source (the count push) and must hold on an end push, which alone costs 329 cells, so the patch cannot meet the limit as written: ECO a's RTL patch needs a form that leaves the queue's slots alone. After the logic edits sign-off's equiv (from a configuration outside the repository) found no register that differs from the synthesized patched RTL, with 145 digest compactor registers undecided, as they are between the base and its own second synthesis.
 - `make revb` (ECO b on ECO a's final database), `make revision-checks` (the project's checks on each revision folder) and `make signoff-revisions` (sign-off of revision B, and the frozen check and budget of each ECO alone) are written but have not run. `make signoff` does not build the revisions yet.
 - Sign-off's frozen check counts differently from the scripts. On e01's database (signoff/lemongrass_ddp_eco_b.toml, `--only frozen,goals`) it counted 303 cells added, which is the script's 317 less its 14 antenna diodes, and 22 cells moved, which are base cells that the ECO resized and legalization shifted. By that count e02.8 adds 292 cells, within the limit. Sign-off has not run on e02.
