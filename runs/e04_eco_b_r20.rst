@@ -24,7 +24,7 @@ Taps
 
 The six differing registers took sum taps that match the pointer sum on the 96 random vectors of the tap search but drop a carry from below, which random pointers rarely send past a few bits. The search now adds 76 vectors that run a carry or a borrow from bit 5 up to each bit from 5 to 23. With them, no net of r20 matches bit 23 of the sum or of the saturated countdown. The ECO forms that bit from the pointer's bits 22 and 23, the sign of the shift (a base net) and bit 22 of the countdown, in about four cells. A countdown bit that the base holds whole is now tapped at any position, not only below bit 6.
 
-Sign-off's equiv then found no differing register, but left 148 registers of the digest compactor undecided, as it did for ECO a in e03. The revision's reference netlist came from a second synthesis of the whole patched RTL, and the unchanged digest compactor came out in 18,933 cells against the base's 18,875. ``scripts/eco_splice.py`` now keeps the base's synthesized module of every unit that no patch touches, and of the units below it, where the module's ports read the same. For ECO b that is 69 of 98 modules. Equiv then passes in 38 s. The ``rtl`` check compares the layout with the patched RTL itself and passed on e04.2 (145 digest compactor points rest on random cycles, as on the base).
+Sign-off's equiv then found no differing register, but left 148 registers of the digest compactor undecided, as it did for ECO a in e03. The revision's reference netlist came from a second synthesis of the whole patched RTL, and the unchanged digest compactor came out in 18,933 cells against the base's 18,875. ``scripts/eco_splice.py`` now keeps the base's synthesized module of every unit that no patch touches, and of the units below it, where the module's ports read the same. For ECO b that is 69 of 98 modules. Equiv then passes in 38 s on e04.2 and in 44 s on e04.3, the latter against the reference that ``make build/eco/synth_b/1_synth.v`` builds. The ``rtl`` check compares the layout with the patched RTL itself and passed on e04.2 (145 digest compactor points rest on random cycles, as on the base).
 
 Cells
 -----
@@ -150,7 +150,7 @@ Sign-off on e04.3, the script at the head of the branch (``--only frozen,goals,e
   FAIL  slack        38 of 39 items passed, 193 s
           fail setup/func/slow_1p08V_125C: -0.52986 ns (at least 0), u_delineator/dl_data[93]$_DFF_P_/Q to u_digest_compactor/partial2_7[11]$_DFF_P_/D; 24 of 22155 endpoints miss, by 4.669 ns in all
 
-Its figures are 295 cells added, 0 removed, 0 resized, 0 moved (0% against 1%) and 806 nets rerouted. ``rtl`` passed on e04.2 in 715 s (145 digest compactor points over 20,000 random cycles). e04.4 gave the same verdicts, with 295 cells added, one base cell resized and the slack line at -0.52223 ns on 22 endpoints.
+Its figures are 295 cells added, 0 removed, 0 resized, 0 moved (0% against 1%) and 806 nets rerouted. The project's scan shift simulation (``scripts/scan_shift.sh``) passes on it: all 10,615 scan flops on 17 chains, with 30 new flops in chain 5 and 9 in chain 1, shift through in 939 cycles. ``rtl`` passed on e04.2 in 715 s (145 digest compactor points over 20,000 random cycles). e04.4 gave the same verdicts, with 295 cells added, one base cell resized and the slack line at -0.52223 ns on 22 endpoints.
 
 Open
 ----
@@ -159,4 +159,4 @@ Open
 - Setup at slow: the base's digest compactor misses by 0.511 ns on r20 and by up to 0.530 ns on the revision. It belongs to the base's closure.
 - The six full register ports cost six cells on r20, and the saturation's three fanout buffers three more. A base whose post-route repair leaves room on those nets gives the margin back.
 - r21 was not run. The script takes its base, the SPEF and the base's synthesis from ``ECO_BASE``'s folder only and finds every net by query, but the tap search has to find the countdown bits, the sign of the shift and the decodes again on that base, and stops where a sum bit above 4 is missing other than bit 23.
-- Not run: the full sign-off of the revision (DRC, LVS, antennas, IR drop, clocks and the rest), the gate-level bench on its netlist, the scan shift simulation through the two chains that gained flops, ``scripts/eco_leaves.tcl`` and revision B (ECO b on ECO a).
+- Not run: the full sign-off of the revision (DRC, LVS, antennas, IR drop, clocks and the rest), the gate-level bench on its netlist, the other project checks of ``make revision-checks`` and revision B (ECO b on ECO a).
