@@ -33,3 +33,6 @@ e03,3e08355 and the net removal after routing (ECO a on r19's 7_route.odb),ECO a
 e04.1,85fbfd1 (ECO b on r20's final database),ECO b routed and extracted,2520 x 1680,-1.096,-4.861,-0.616,,0 router (0 antenna nets),,305 cells added (290 logic 12 buffers 3 diodes); sign-off 302 against 300 and 25 moved; 38 resized; equiv: 6 countdown registers differ
 e04.3,17cda77 (ECO b on r20's final database),ECO b routed and extracted,2520 x 1680,-0.530,-4.669,0.013,,0 router (0 antenna nets),,297 cells added (287 logic 8 buffers 2 diodes); sign-off 295 against 300 and 0 moved; ev_marker_mismatch -0.042 ns; other misses are the base's digest compactor
 e04.4,17cda77 with the copy choice by slack less distance and setup repair aiming 0.5 ns (ECO b on r20's final database; not kept),ECO b routed and extracted,2520 x 1680,-0.522,-4.114,0.015,,0 router (0 antenna nets),,296 cells added (287 logic 8 buffers 1 diode); sign-off 295 against 300 and 0 moved; ev_marker_mismatch -0.085 ns
+p8,4e3e269 post-route round 1 (trial on r20's 7_route.odb),post-route round 1,2520 x 1680,-0.364 (extraction after round 1),-1.859,-0.039,allowed (GRT-0115),0 router,,changed nets estimated from global routes; 887 congested guide marks taken off after antenna repair (55 diodes); round 2 stopped with RSZ-0074
+p12,d3f685b post-route rounds 2 and 3 (trial on p8's database),post-route round 3,2520 x 1680,-0.192 (extraction after round 2),-0.462,0.016,,0 router,,round 2 on placement estimates with setup sizing only; 14 antenna diodes in three passes; round 3 (drivers near limits) changed nothing
+p13,ad63502 post-route round 3 (trial on p12's database after round 2),post-route round 3,2520 x 1680,0.166 (extraction after round 3),0.00,0.016,,0 router,,2 cells sized up on the worst paths with replace_cell on the extraction; 6 nets rerouted

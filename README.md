@@ -11,7 +11,7 @@ The picture is the routed GDS of run r16 (7e71638), drawn by `make picture` (scr
 The design is **not signed off**. The table gives the figures of run r20 (4980a0d, RTL b129a35), the latest whole `make signoff` on a clean clone, unless a row names another run. Run r16 (7e71638) is the last whole run that met setup, on the RTL before the end update queue fix.
 
 - r20 (runs/r19_r20_closing_attempts.rst) gave `SIGNOFF FAIL ... 27 passed; failed: slack`. Setup misses by 0.511 ns at slow in func on 20 endpoints, all from the delineator's `dl_data` registers to the digest compactor's CRC partial sums. Every other check passes, among them electrical, clocks, equiv, rtl, DRC, LVS, routing, antenna, gatesim and IR drop (0.141%). runs/signoff.csv holds r20's figures.
-- Cause: the post-route rounds estimated each net that they changed from placement, which read a third to two thirds of the extracted load on those long nets, so they sized and buffered too weakly. The post-route stage now estimates the first round's changes from their global routes (runs/r21_postroute_estimate.rst, trials p4 to p12 on r20's route). On r20's route its first round reaches -0.364 ns setup and -0.039 ns hold at fast on the extraction (r20's first round: -0.419 and -0.002), with the router clean. Later rounds estimate from placement and size cells for setup without buffering, since after a round the global routes of some changed nets no longer reach every pin and the resizer stops on them (RSZ-0074).
+- Cause: the post-route rounds estimated each net that they changed from placement, which read a third to two thirds of the extracted load on those long nets, so they sized and buffered too weakly. The post-route stage now estimates the first round's changes from their global routes (runs/p04_p13_postroute_estimate.rst, trials p4 to p12 on r20's route). On r20's route its first round reaches -0.364 ns setup and -0.039 ns hold at fast on the extraction (r20's first round: -0.419 and -0.002), with the router clean. Later rounds estimate from placement and size cells for setup without buffering, since after a round the global routes of some changed nets no longer reach every pin and the resizer stops on them (RSZ-0074).
 - On r20's route the stage reads, after extraction: -0.811 ns setup before round 1, -0.364 ns after it, -0.192 ns on 5 endpoints after round 2 (trial p12, hold +0.016 ns at fast, no slew or capacitance miss). The third round now sizes up cells on the worst setup paths with replace_cell on the extraction, which keeps each net's extracted parasitics (trial p13).
 - The closing run r21 (`make signoff SIGNOFF_FLAGS=--record` at d3f685b on a clean clone) was started at 09:25 UTC and was still routing when this commit was written, so it has no verdict here.
 
@@ -59,7 +59,7 @@ Known weaknesses beyond the table:
 
 - The fixed end update queue was signed off in r20 with every check but slack passing, and none of r20's failing paths runs through it.
 - The tree stage's hold repair reads the placement estimate, which spreads the clock 0.62 ns at slow against 0.41 ns after extraction, so about 1,900 hold buffers go in for skews that routing does not show.
-- The post-route stage has not yet closed a whole run. In r17 and r18 it split nets for a fanout that counts antenna diodes, with sg13g2_buf_1 cells sized before routing (fixed at 70cbaf9). In r20 its repairs judged the nets they changed by the placement estimate, so the second round made setup worse. Its first round now estimates from global routes, but later rounds cannot, because some changed nets' global routes then miss a pin (RSZ-0074), and each antenna pass of a round reruns the detailed router's first passes (runs/r21_postroute_estimate.rst).
+- The post-route stage has not yet closed a whole run. In r17 and r18 it split nets for a fanout that counts antenna diodes, with sg13g2_buf_1 cells sized before routing (fixed at 70cbaf9). In r20 its repairs judged the nets they changed by the placement estimate, so the second round made setup worse. Its first round now estimates from global routes, but later rounds cannot, because some changed nets' global routes then miss a pin (RSZ-0074), and each antenna pass of a round reruns the detailed router's first passes (runs/p04_p13_postroute_estimate.rst).
 - Antenna repair marks guides congested where the block's restored global routes overflow, and the post-route stage takes those marks off so that the detailed router runs (887 guides in trial p8). The router's violations and sign-off's DRC judge the result.
 - The alignment limit: each misaligned 64-byte piece flushes its last partial beat through the rotation buffer's read port, and the burst list admits nine bursts in flight, so the buffer never absorbs its 8 KB (doc/specification.rst, Routing decisions).
 - A sequence gap that jumps past a marker position leaves the stored marker position behind (doc/specification.rst, Routing decisions).
