@@ -358,9 +358,7 @@
 +  logic [ENDQ_DEPTH-1:0] task_match;
 +  logic [ENDQ_DEPTH-1:0] task_newest;
 +  logic [ENDQ_DEPTH-1:0] s8_newest;
- 
--  // An entry of the checked task that waits matches this read exactly where the read is of
--  // the checked task, so one index compare stands in for the compare of every entry.
++
 +  always_comb begin
 +    for (int i = 0; i < ENDQ_DEPTH; i++) begin
 +      if (eq_push_at[i]) begin
@@ -379,7 +377,9 @@
 +  always_ff @(posedge clk) begin
 +    s8_newest <= task_newest;
 +  end
-+
+ 
+-  // An entry of the checked task that waits matches this read exactly where the read is of
+-  // the checked task, so one index compare stands in for the compare of every entry.
 +  // An end that has not read completes the task where this read shows the task valid on the
 +  // end's connection. It matches this read exactly where the read is of the checked task, so
 +  // one index compare stands in for the compare of every entry.
@@ -492,7 +492,7 @@
    cursor_t      leaving;
    cursor_t      load_base;
    logic         reload;
-@@ -886,14 +931,27 @@
+@@ -886,11 +931,29 @@
    logic [3:0]   lane;
    logic [4:0]   end_lane;
  
@@ -502,8 +502,7 @@
 +  logic [2:0]   hist_match;
 +  logic [2:0]   s9_hist_pick;
 +
-   always_comb begin
--    hist_hit = 1'b0;
++  always_comb begin
 +    for (int i = 0; i < 3; i++) begin
 +      hist_match[i] = hist_valid[i] && (hist_conn[i] == s8_conn);
 +    end
@@ -513,20 +512,18 @@
 +    s9_hist_pick <= {hist_match[2] && !hist_match[1] && !hist_match[0], hist_match[1] && !hist_match[0], hist_match[0]};
 +  end
 +
-+  always_comb begin
-+    hist_hit = (s9_hist_pick != 3'd0);
++  // The pick is one-hot. It drives the base's priority select as the match did, so that the
++  // revision keeps the base's select logic.
+   always_comb begin
+     hist_hit = 1'b0;
      hist_pick = '0;
--    for (int i = 2; i >= 0; i--) begin
+     for (int i = 2; i >= 0; i--) begin
 -      if (hist_valid[i] && (hist_conn[i] == s9_conn)) begin
--        hist_hit = 1'b1;
--        hist_pick = hist[i];
--      end
-+    for (int i = 0; i < 3; i++) begin
-+      hist_pick = hist_pick | ({$bits(cursor_t){s9_hist_pick[i]}} & hist[i]);
-     end
-   end
- 
-@@ -901,7 +959,7 @@
++      if (s9_hist_pick[i]) begin
+         hist_hit = 1'b1;
+         hist_pick = hist[i];
+       end
+@@ -901,7 +964,7 @@
      if (hist_hit) begin
        restore_pick = hist_pick;
      end else if (s9_restore_valid) begin
@@ -535,7 +532,7 @@
      end else begin
        restore_pick = '0;
      end
-@@ -918,7 +976,7 @@
+@@ -918,7 +981,7 @@
  
    always_comb begin
      if (s9_accept) begin
@@ -544,7 +541,7 @@
      end else begin
        load_base = restore_pick;
      end
-@@ -947,12 +1005,28 @@
+@@ -947,12 +1010,28 @@
      end
    end
  
@@ -578,7 +575,7 @@
  
    // The leaving connection goes to the history at cycle 9 of the change word, which is also
    // the cursor write-back, so the write-back fields are the newest history entry.
-@@ -977,16 +1051,13 @@
+@@ -977,16 +1056,13 @@
      end else begin
        s10_reload <= reload;
        s10_switch <= hist_push;
@@ -596,7 +593,7 @@
        end
        if (hist_push) begin
          hist_valid <= {hist_valid[1:0], 1'b1};
-@@ -1012,7 +1083,7 @@
+@@ -1012,7 +1088,7 @@
    end
  
    assign cursor_wb_conn = hist_conn[0];
@@ -605,7 +602,7 @@
  
    // The stream in the aligner is the cursor of the word before. After a change it has just
    // gone to the history. An accepted header never finds a stream, because the header words
-@@ -1610,7 +1681,7 @@
+@@ -1610,7 +1686,7 @@
        head_new <= 1'b0;
      end else begin
        drained_q <= !head_beats;
@@ -614,7 +611,7 @@
      end
    end
  
-@@ -1840,7 +1911,7 @@
+@@ -1840,7 +1916,7 @@
    // most one queue word and two beats, and the word leaving now counts with c1_valid. Whether
    // a queue word leaves at this edge is known next cycle, so the queue test is registered
    // both ways and picked then. The end update queue fills from slot 0, so one empty slot
