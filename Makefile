@@ -252,13 +252,19 @@ build/eco/src_%/design.json: $(FROZEN_SOURCES) $$(ECO_PATCHES_$$*)
 # The patched RTL through the base's synthesis, for the revisions' equivalence check.
 eco-synth: build/eco/synth_a/1_synth.v build/eco/synth_b/1_synth.v build/eco/synth_revb/1_synth.v
 
-build/eco/synth_%/1_synth.v: build/eco/src_%/design.json flow/config.mk flow/synth_arrays.tcl $(SDC_FILES)
+# The modules whose sources no patch touches keep the base's synthesis (ECO_SYNTH_FROZEN), so
+# that equivalence does not compare two syntheses of the same source: on r19 and r20 those of
+# the digest compactor left about 146 registers undecided.
+ECO_SYNTH_FROZEN ?= $(FLOW_BUILD)/1_synth.v
+
+build/eco/synth_%/1_synth.v: build/eco/src_%/design.json flow/config.mk flow/synth_arrays.tcl $(SDC_FILES) scripts/eco_synth_merge.py
 	rm -rf build/eco/synth_$*
 	mkdir -p build/eco/synth_$*
 	VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')" TMPDIR=/tmp \
 	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/eco/synth_$*/orfs synth \
 	  > build/eco/synth_$*/synth.log 2>&1
 	cp build/eco/synth_$*/orfs/results/ihp-sg13g2/lemongrass_ddp/base/1_2_yosys.v $@
+	python3 scripts/eco_synth_merge.py $@ $(ECO_SYNTH_FROZEN) $(ECO_PATCHES_$*)
 
 # ECO b on the base's final database. The tap search finds the base nets that the added logic
 # reuses, Yosys maps the added logic with those taps, and eco/b.tcl places and routes it on the
@@ -304,13 +310,15 @@ eco-b: $(ECO_B)/reports/eco_timing.txt $(ECO_B)/8_final.gds $(foreach corner,slo
 
 # ECO a on the base's final database, in the same steps as ECO b. eco/a.tcl also frees the base
 # logic that the change leaves without loads and hands it to new cells of the same master.
+# Its OpenROAD runs take four threads, since they share the machine with full flow runs.
 ECO_A = build/eco/a
-ECO_A_UPDATE = rtl/ddp_pkg.sv eco/a/placer_update.sv eco/a/count_check.sv eco/a/slot_bit.sv
+ECO_A_OPENROAD = openroad -exit -no_init -threads 4
+ECO_A_UPDATE = rtl/ddp_pkg.sv eco/a/placer_update.sv
 .PHONY: eco-a
 
 $(ECO_A)/taps.tcl: $(ECO_BASE) eco/a/taps.tcl eco/common.tcl
 	mkdir -p $(ECO_A)/reports
-	ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_A) $(OPENROAD) eco/a/taps.tcl 2>&1 | tee $(ECO_A)/taps.log
+	ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_A) $(ECO_A_OPENROAD) eco/a/taps.tcl 2>&1 | tee $(ECO_A)/taps.log
 
 $(ECO_A)/placer_update.v: $(ECO_A)/taps.tcl $(ECO_A_UPDATE) eco/synth.tcl eco/abc.script
 	ECO_TOP=eco_a_placer_update ECO_SOURCES="$(ECO_A_UPDATE)" ECO_PARAMETERS=$(ECO_A)/taps.tcl ECO_NETLIST=$@ ECO_KEEP_STRUCTURE=1 \
@@ -322,19 +330,19 @@ $(ECO_A)/cursor_queue.v: $(ECO_A)/taps.tcl eco/a/cursor_queue.sv eco/synth.tcl e
 
 $(ECO_A)/7_postroute.odb: $(ECO_BASE) $(ECO_A)/taps.tcl $(ECO_A)/placer_update.v $(ECO_A)/cursor_queue.v \
     eco/a.tcl eco/common.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
-	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(OPENROAD) eco/a.tcl 2>&1 | tee $(ECO_A)/eco.log
+	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(ECO_A_OPENROAD) eco/a.tcl 2>&1 | tee $(ECO_A)/eco.log
 
 $(ECO_A)/8_final.odb: $(ECO_A)/7_postroute.odb $(FINAL_SCRIPTS)
-	FLOW_BUILD=$(ECO_A) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_A)/final.log
+	FLOW_BUILD=$(ECO_A) $(ECO_A_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_A)/final.log
 
 $(ECO_A)/reports/eco_timing.txt: $(ECO_A)/8_final.odb eco/timing.tcl
-	FLOW_BUILD=$(ECO_A) $(OPENROAD) eco/timing.tcl 2>&1 | tee $(ECO_A)/timing.log
+	FLOW_BUILD=$(ECO_A) $(ECO_A_OPENROAD) eco/timing.tcl 2>&1 | tee $(ECO_A)/timing.log
 
 $(ECO_A)/8_final.gds: $(ECO_A)/8_final.odb
 	$(call write_gds,$(ECO_A))
 
 $(ECO_A)/lemongrass_ddp_%.lib: $(ECO_A)/8_final.odb flow/views.tcl $(SDC_FILES)
-	CORNER=$* FLOW_BUILD=$(ECO_A) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_A)/views_$*.log
+	CORNER=$* FLOW_BUILD=$(ECO_A) $(ECO_A_OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_A)/views_$*.log
 
 eco-a: $(ECO_A)/reports/eco_timing.txt $(ECO_A)/8_final.gds $(foreach corner,slow typ fast,$(ECO_A)/lemongrass_ddp_$(corner).lib)
 

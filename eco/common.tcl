@@ -92,6 +92,20 @@ proc is_buffer {inst} {
   return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
 
+# The root of the buffer and inverter tree that holds a net, and whether the net is its inverse.
+proc tree_root {net} {
+  set parity 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set parity [expr {$parity ^ [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]}]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list $net $parity]
+}
+
 # Every net of the buffer and inverter tree that holds a net, with the number of inverters
 # between the root and that net. The tree ends at a driver that is neither.
 proc buffer_tree {net} {
@@ -364,11 +378,12 @@ proc resolve_alias {alias net} {
 # and resets that go to the nearest net of their tree once the cells are placed. Buffers
 # become plain connections, since repair places its own. Tie cells are left out and their loads
 # returned, for the caller to tie to base nets. Flops become the base's scan flop and keep their
-# names below the unit prefix. The other cells and the new nets lose the dots and brackets of
+# names below the unit prefix. A flop whose name matches a pattern of flop_masters takes that
+# master instead, one with an inverted output say. The other cells and the new nets lose the dots and brackets of
 # the hand-mapped modules' names, since STA found those names in no SPEF (STA-1648), which left
 # their nets without parasitics. Returns the new instances, the flops, the open pins by port and
 # the tie loads.
-proc create_gate_netlist {netlist unit prefix ports new_ports} {
+proc create_gate_netlist {netlist unit prefix ports new_ports {flop_masters {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -418,7 +433,13 @@ proc create_gate_netlist {netlist unit prefix ports new_ports} {
     }
     if {[string match sg13g2_dfrbpq_* $master]} {
       set inst_name [string map {\[ \\\[ \] \\\]} "$unit/$name"]
-      set inst [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] $inst_name]
+      set flop_master sg13g2_sdfrbpq_1
+      foreach {pattern other} $flop_masters {
+        if {[string match $pattern $name]} {
+          set flop_master $other
+        }
+      }
+      set inst [odb::dbInst_create $block [$db findMaster $flop_master] $inst_name]
       lappend flops $inst
     } else {
       set inst [odb::dbInst_create $block [$db findMaster $master] $unit/${prefix}[string map {\[ _ \] _ . _} [string trim $name _]]]

@@ -6,8 +6,14 @@ yosys -import
 # (the tap search of the ECO writes it).
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# ECO_DONT_USE adds masters that the mapping leaves out, those that the base frees too few of
+# for the new logic, say.
 set dont_use {}
-foreach cell {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2} {
+set excluded {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+if {[info exists ::env(ECO_DONT_USE)]} {
+  lappend excluded {*}$::env(ECO_DONT_USE)
+}
+foreach cell $excluded {
   lappend dont_use -dont_use $cell
 }
 

@@ -1,26 +1,24 @@
-// Placer logic of ECO a on the base's own registers and nets: count, decision and end update queue.
+// Placer logic of ECO a on the base's own registers and nets: newest entry, count, decision, queue flags and completing bit.
 module eco_a_placer_update
   import ddp_pkg::*;
 #(
   // The tap search gives the base nets found for the values below, and which of them hold the
   // inverted value. Where a net is missing, the logic here computes the value from registers.
-  parameter logic [40:0] TAP_FOUND = '0,
-  parameter logic [40:0] TAP_INVERTED = '0
+  parameter logic [13:0] TAP_FOUND = '0,
+  parameter logic [13:0] TAP_INVERTED = '0,
+  // The polarity of the base's history match nets that the logic reads.
+  parameter logic [2:0]  MATCH_INVERTED = '0
 ) (
   input  logic         clk,
   input  logic         restore_clk,
   input  logic         rst_n,
 
   // TAPS
-  // 0 undelineated, 1 tag_ok, 2 conn_ok, 3 bounds_ok, 4 lookup_read, 5 head_served,
-  // 6 end_push of the base, 7 end_pop, 8 install_hits_s9, 9 the no-write of an end push,
-  // 10 end_read_grant, 11 end_write_grant, 12 to 19 task match against s8_ttt,
-  // 20 to 27 snoop_entry_ok, 28 to 35 install hits on queue entries, 36 to 38 history
-  // matches, 39 the table port free for the queue, 40 lookup
-  input  logic [40:0]  tap,
+  // 0 undelineated, 1 tag_ok, 2 conn_ok, 3 lookup_read, 4 head_served, 5 end_pop,
+  // 6 to 13 snoop_entry_ok
+  input  logic [13:0]  tap,
 
   // LOOKUP PIPELINE
-  input  logic [23:0]  s7_dsl,
   input  logic [8:0]   s7_ttt,               // bits 8 to 0
   input  logic         s8_valid,
   input  logic         s8_hdone,
@@ -30,16 +28,13 @@ module eco_a_placer_update
   input  logic         s8_inst_hit,
   input  logic [24:0]  s8_ttt,
   input  logic [5:0]   s8_conn,
-  input  logic [32:0]  s8_end_offset,
+  input  logic [31:0]  s8_offset,
+  input  logic [23:0]  s8_length,
   input  logic         s9_valid,
   input  logic         s9_accept,
   input  logic         s9_change,
-  input  logic         s9_dropped,
   input  logic         s9_restore_valid,
-  input  logic [8:0]   s9_task,
-  input  logic [5:0]   s9_conn,
   input  logic         s10_valid,
-  input  logic [5:0]   s10_conn,
   input  logic         hd_valid,
   input  logic         hd_ok,
   input  logic [1:0]   error_conn_valid,
@@ -51,442 +46,332 @@ module eco_a_placer_update
   input  logic         entry_valid,
   input  logic         entry_ring,
   input  logic [8:0]   entry_index,
-  input  logic [104:40] inst_data,
-  input  logic         ti_valid_q,
-  input  logic         ti_ready_was,
-  input  logic         init_idle,            // init_busy inverted
-  input  logic         dl_valid,
-  input  logic         dl_header_done,
-  input  logic [5:0]   dl_opcode,
+  input  logic [95:40] inst_data,
 
   // END UPDATE QUEUE
   input  logic [7:0]   eq_valid,
   input  logic         eq_have_head,
   input  logic         eq_complete_head,
   input  logic [7:0]   eq_no_write,
-  input  logic         eq_read_sent_head,
-  input  logic         eq_written_head,
   input  logic [71:0]  eq_task,
   input  logic [47:0]  eq_conn,
   input  logic [255:0] eq_value,
 
   // PLACEMENT CURSOR
   input  logic         live_valid,
-  input  logic [8:0]   live_task,
-  input  logic [2:0]   hist_valid,
-  input  logic [17:0]  hist_conn,
+  input  logic [8:0]   ahead_task,           // next state of the live cursor's task
+  input  logic         ahead_open,
+  input  logic         pdu_end,              // next state of s10_end
+  input  logic         pdu_end_ddigest_ok,
+  input  logic [2:0]   hist_match,           // history matches against the connection in cycle 8
   input  logic         dl_cursor_completes,
 
-  // NEXT STATE OF BASE REGISTERS
+  // NEXT STATE OF BASE REGISTERS AND NETS
   output logic [3:0]   accept_status_next,
   output logic         ev_placed_next,
   output logic         s9_accept_next,
-  output logic [7:0]   eq_valid_next,
   output logic         eq_have_head_next,
   output logic         eq_complete_head_next,
-  output logic [7:0]   eq_no_write_next,
-  output logic         eq_read_sent_head_next,
-  output logic         eq_written_head_next,
-  output logic         head_new_next,
-  output logic [7:0]   slot_load,
-  output logic [71:0]  eq_task_next,
-  output logic [47:0]  eq_conn_next,
-  output logic [255:0] eq_value_next,
+  output logic [31:0]  head_value_next,
+  output logic         push,
+  output logic [2:0]   hist_select,          // s9_hist_pick
+  output logic [31:0]  count,                // s9_count
   output logic         cursor_wb_completes
 );
 
-  logic [40:0]  tapped;
-  logic [40:0]  value;
+  logic [13:0]  value;
+  logic         inst_fresh;
 
   // TAPS OR OWN LOGIC
-  logic         inst_fresh;
-  logic [8:0]   inst_index;
-
-  assign inst_fresh = ti_valid_q & ti_ready_was;
-  assign inst_index = inst_data[104:96];
-  assign tapped = tap ^ TAP_INVERTED;
-
   always_comb begin
     value = '0;
     value[0] = (error_conn_valid[0] & (error_conn[5:0] == s8_conn)) | (error_conn_valid[1] & (error_conn[11:6] == s8_conn));
     value[1] = s8_inst_hit ? (inst_data[55:40] == s8_ttt[24:9]) : (entry_lo[55:40] == s8_ttt[24:9]);
     value[2] = s8_inst_hit ? (inst_data[61:56] == s8_conn) : (entry_lo[61:56] == s8_conn);
-    value[3] = s8_inst_hit ? (s8_end_offset <= {1'b0, inst_data[95:64]}) : (s8_end_offset <= {1'b0, entry_hi[31:0]});
-    value[4] = entry_valid & ~entry_ring & (entry_index == s8_ttt[8:0]);
-    value[5] = eq_valid[0] & ~eq_have_head & entry_valid & ~entry_ring & (entry_index == eq_task[8:0]);
-    value[8] = inst_fresh & s9_accept & (s9_task == inst_index);
-    value[9] = inst_fresh & (inst_index == live_task);
+    value[3] = entry_valid & ~entry_ring & (entry_index == s8_ttt[8:0]);
     for (int i = 0; i < 8; i++) begin
-      value[12 + i] = (eq_task[9 * i +: 9] == s8_ttt[8:0]);
-      value[20 + i] = entry_lo[62] & (entry_lo[61:56] == eq_conn[6 * i +: 6]);
-      value[28 + i] = inst_fresh & eq_valid[i] & (eq_task[9 * i +: 9] == inst_index);
+      value[6 + i] = entry_lo[62] & (entry_lo[61:56] == eq_conn[6 * i +: 6]);
     end
-    for (int i = 0; i < 3; i++) begin
-      value[36 + i] = hist_valid[i] & (hist_conn[6 * i +: 6] == s9_conn);
-    end
-    value[40] = dl_valid & dl_header_done & (dl_opcode == OPCODE_DATA_OUT);
-    for (int i = 0; i < 41; i++) begin
+    for (int i = 0; i < 14; i++) begin
       if (TAP_FOUND[i]) begin
-        value[i] = tapped[i];
+        value[i] = tap[i] ^ TAP_INVERTED[i];
       end
-    end
-    if (!TAP_FOUND[39]) begin
-      value[39] = init_idle & ~value[40];
-    end
-    if (!TAP_FOUND[10]) begin
-      value[10] = value[39] & eq_valid[0] & ~eq_have_head & ~eq_read_sent_head;
-    end
-    if (!TAP_FOUND[11]) begin
-      value[11] = value[39] & ~(eq_valid[0] & ~eq_have_head & ~eq_read_sent_head) &
-                  eq_valid[0] & eq_have_head & ~eq_no_write[0] & ~eq_written_head;
     end
   end
 
   logic         undelineated;
   logic         tag_ok;
   logic         conn_ok;
-  logic         bounds_ok;
   logic         lookup_read;
   logic         head_served;
-  logic         end_push_base;
   logic         end_pop;
-  logic         install_hits_s9;
-  logic         push_no_write;
-  logic         end_read_grant;
-  logic         end_write_grant;
-  logic [7:0]   task_match;
   logic [7:0]   snoop_entry_ok;
-  logic [7:0]   install_hits_entry;
-  logic [2:0]   hist_match;
 
   assign undelineated = value[0];
   assign tag_ok = value[1];
   assign conn_ok = value[2];
-  assign bounds_ok = value[3];
-  assign lookup_read = value[4];
-  assign head_served = value[5];
-  assign end_push_base = value[6];
-  assign end_pop = value[7];
-  assign install_hits_s9 = value[8];
-  assign push_no_write = value[9];
-  assign end_read_grant = value[10];
-  assign end_write_grant = value[11];
-  assign task_match = value[19:12];
-  assign snoop_entry_ok = value[27:20];
-  assign install_hits_entry = value[35:28];
-  assign hist_match = value[38:36];
+  assign lookup_read = value[3];
+  assign head_served = value[4];
+  assign end_pop = value[5];
+  assign snoop_entry_ok = value[13:6];
 
   // NEW REGISTERS
-  logic [23:0]  s8_length;
-  logic [7:0]   s8_pick;
+  logic [7:0]   s8_newest;
   logic         s9_completes;
   logic [31:0]  s9_count;
+  logic [2:0]   s9_hist_pick;
   logic [7:1]   eq_have_rest;
-  logic [7:1]   eq_have_next_rest;
+  logic [7:0]   eq_have;
   logic         live_completes;
   logic [2:0]   hist_completes;
   logic         restore_completes;
-  logic [7:0]   eq_have;
 
   assign eq_have = {eq_have_rest, eq_have_head};
+  assign count = s9_count;
 
-  // COUNT, CYCLE 8
-  // The newest count of the task in the queue stands for the stored one, and an install
-  // in flight counts from zero. The install is tested on its own and selected at the end,
-  // so the late install hit stays off the head of the count path.
-  logic [31:0]  count_before;
-  logic         entry_count_ok;
-  logic         entry_completes;
-  logic [31:0]  entry_count_after;
-  logic         count_ok;
-  logic         completes;
-  logic [31:0]  count_after;
-
-  // The priority of the pick is resolved on the selects, so the data goes through one AND-OR level.
-  logic [7:0]   count_select;
-  logic         entry_select;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      count_select[i] = s8_pick[i] && ((s8_pick >> (i + 1)) == 8'd0);
-    end
-    entry_select = (s8_pick == 8'd0);
-    count_before = entry_select ? entry_hi[63:32] : 32'd0;
-    for (int i = 0; i < 8; i++) begin
-      count_before = count_before | (count_select[i] ? eq_value[32 * i +: 32] : 32'd0);
-    end
-  end
-
-  eco_a_count_check u_count_check (
-    .count_before (count_before),
-    .length       (s8_length),
-    .desired      (entry_hi[31:0]),
-    .count_ok     (entry_count_ok),
-    .completes    (entry_completes),
-    .count_after  (entry_count_after)
-  );
-
-  assign count_ok = s8_inst_hit ? ({8'd0, s8_length} <= inst_data[95:64]) : entry_count_ok;
-  assign completes = s8_inst_hit ? ({8'd0, s8_length} == inst_data[95:64]) : entry_completes;
-  assign count_after = s8_inst_hit ? {8'd0, s8_length} : entry_count_after;
-
-  // DECISION, CYCLE 8
-  logic         update_hit;
-  logic         update_complete;
-  logic         entry_ok_valid;
-
-  always_comb begin
-    update_hit = 1'b0;
-    update_complete = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      if (eq_valid[i] && task_match[i] && !eq_no_write[i]) begin
-        if (eq_have[i]) begin
-          update_hit = 1'b1;
-          update_complete = (i == 0) ? eq_complete_head : 1'b0;
-        end else if (lookup_read && snoop_entry_ok[i]) begin
-          update_hit = 1'b1;
-          update_complete = 1'b1;
-        end
-      end
-    end
-  end
-
-  assign entry_ok_valid = s8_inst_hit ? inst_data[62] : (entry_lo[62] && !(update_hit && update_complete));
-
-  // The checks before the count are settled first, so the count test and the bounds come last.
-  logic         checks_stop;
-  logic [3:0]   checks_status;
-
-  always_comb begin
-    checks_stop = 1'b1;
-    if (s8_seq_gap) begin
-      checks_status = ST_SEQ_GAP;
-    end else if (hd_valid && !hd_ok) begin
-      checks_status = ST_HDIGEST;
-    end else if (undelineated) begin
-      checks_status = ST_UNDELINEATED;
-    end else if (!s8_lookup) begin
-      checks_status = ST_OK;
-    end else if (s8_ttt_reserved || !entry_ok_valid) begin
-      checks_status = ST_TTT_MISS;
-    end else if (!tag_ok) begin
-      checks_status = ST_STALE_TAG;
-    end else if (!conn_ok) begin
-      checks_status = ST_WRONG_CONN;
-    end else begin
-      checks_stop = 1'b0;
-      checks_status = bounds_ok ? ST_PLACED : ST_BOUNDS;
-    end
-  end
-
-  assign accept_status_next = (checks_stop || count_ok) ? checks_status : ST_OFFSET;
-  assign ev_placed_next = s8_valid && s8_hdone && !checks_stop && bounds_ok && count_ok;
-  assign s9_accept_next = s8_valid && s8_lookup && !checks_stop && bounds_ok && count_ok;
-
-  // PENDING COUNT PICK, CYCLE 7
-  logic [7:0]   count_match;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      count_match[i] = eq_valid[i] && eq_have[i] && !((i == 0) && eq_complete_head) && !eq_no_write[i] &&
-                       (eq_task[9 * i +: 9] == s7_ttt);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s8_length <= s7_dsl;
-    s8_pick <= end_pop ? (count_match >> 1) : count_match;
-    s9_completes <= completes;
-    s9_count <= count_after;
-  end
-
-  // END UPDATE QUEUE
-  // An end push now needs the completing cursor, and a count push from cycle 9 takes the
-  // next free slot when an end arrives in the same cycle.
-  logic         end_push;
+  // PUSH POSITION
   logic         count_push;
-  logic         count_push_dropped;
+  logic         end_push;
+  logic         ahead_completes;
   logic [7:0]   eq_kept;
-  logic [7:0]   first_free;
-  logic [7:0]   second_free;
-  logic [7:0]   push_at;
-  logic [7:0]   count_push_at;
+  logic [7:0]   eq_push_at;
 
-  assign end_push = end_push_base && live_completes;
-  assign count_push = s9_valid && s9_accept && !s9_completes;
-  assign count_push_dropped = s9_dropped || install_hits_s9;
+  assign count_push = s9_accept && !s9_completes;
+  assign end_push = pdu_end && pdu_end_ddigest_ok && ahead_open && ahead_completes;
+  assign push = count_push || end_push;
   assign eq_kept = end_pop ? {1'b0, eq_valid[7:1]} : eq_valid;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      first_free[i] = !eq_kept[i] && ((i == 0) || eq_kept[(i + 7) % 8]);
-      second_free[i] = (i != 0) && first_free[(i + 7) % 8];
-      push_at[i] = end_push && first_free[i];
-      count_push_at[i] = count_push && (end_push ? second_free[i] : first_free[i]);
+      eq_push_at[i] = push && !eq_kept[i] && ((i == 0) || eq_kept[(i + 7) % 8]);
     end
   end
 
+  // NEWEST WAITING ENTRY, CYCLE 7
+  logic [7:0]   task_match;
+  logic [7:0]   task_newest;
+
   always_comb begin
-    logic [7:0] valid_n;
-    logic [7:0] have_n;
-    logic [7:0] no_write_n;
-    logic [7:0] complete_n;
-    logic       sent_n;
-    logic       written_n;
-    valid_n = eq_valid;
-    have_n = eq_have;
-    no_write_n = eq_no_write;
-    complete_n = {7'd0, eq_complete_head};
-    sent_n = eq_read_sent_head;
-    written_n = eq_written_head;
-    if (head_served) begin
-      have_n[0] = 1'b1;
-      complete_n[0] = snoop_entry_ok[0] && !eq_no_write[0];
-      no_write_n[0] = no_write_n[0] || !snoop_entry_ok[0];
-    end
-    no_write_n = no_write_n | install_hits_entry;
-    if (end_read_grant) begin
-      sent_n = 1'b1;
-    end
-    if (end_write_grant) begin
-      written_n = 1'b1;
-    end
-    if (end_pop) begin
-      valid_n = valid_n >> 1;
-      have_n = have_n >> 1;
-      no_write_n = no_write_n >> 1;
-      complete_n = complete_n >> 1;
-      sent_n = 1'b0;
-      written_n = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (eq_push_at[i]) begin
+        task_match[i] = (ahead_task == s7_ttt);
+      end else if (end_pop) begin
+        task_match[i] = eq_kept[i] && (eq_task[9 * ((i + 1) % 8) +: 9] == s7_ttt);
+      end else begin
+        task_match[i] = eq_valid[i] && (eq_task[9 * i +: 9] == s7_ttt);
+      end
     end
     for (int i = 0; i < 8; i++) begin
-      if (push_at[i]) begin
-        valid_n[i] = 1'b1;
-        have_n[i] = 1'b0;
-        no_write_n[i] = push_no_write;
-        complete_n[i] = 1'b0;
+      task_newest[i] = task_match[i] && ((task_match >> (i + 1)) == 8'd0);
+    end
+  end
+
+  // COUNT SELECT AND MISS, CYCLE 8
+  logic         update_miss;
+  logic         count_hit;
+  logic [31:0]  count_pending;
+
+  always_comb begin
+    update_miss = 1'b0;
+    count_hit = 1'b0;
+    count_pending = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (s8_newest[i] && !eq_no_write[i]) begin
+        if (eq_have[i] && !((i == 0) && eq_complete_head)) begin
+          count_hit = 1'b1;
+        end
+        if (eq_have[i] ? ((i == 0) && eq_complete_head) : (lookup_read && snoop_entry_ok[i])) begin
+          update_miss = 1'b1;
+        end
       end
-      if (count_push_at[i]) begin
-        valid_n[i] = 1'b1;
-        have_n[i] = 1'b1;
-        no_write_n[i] = count_push_dropped;
-        complete_n[i] = 1'b0;
+      count_pending = count_pending | ({32{s8_newest[i]}} & eq_value[32 * i +: 32]);
+    end
+  end
+
+  // COUNT AND BOUNDS TESTS
+  // Count (or offset) plus length plus the inverted desired length goes through one
+  // carry-save level, and the count fits where that total has no carry out of bit 32. The
+  // carry comes from a tree of generate and propagate pairs, six levels deep, because the
+  // count arrives late from the queue. The total is exactly 2^33 - 1 where the sum equals the
+  // desired length, which the carry-save bits show without a carry chain.
+  logic [31:0]  count_before;
+  logic [31:0]  desired;
+  logic [32:0]  desired_inverted;
+  logic [32:0]  count_sum;
+  logic [32:0]  count_carry;
+  logic [32:0]  bounds_sum;
+  logic [32:0]  bounds_carry;
+  logic         count_ok;
+  logic         bounds_ok;
+  logic         completes;
+  logic [31:0]  count_next;
+
+  assign count_before = s8_inst_hit ? 32'd0 : (count_hit ? count_pending : entry_hi[63:32]);
+  assign desired = s8_inst_hit ? inst_data[95:64] : entry_hi[31:0];
+  assign desired_inverted = ~{1'b0, desired};
+
+  assign count_sum = {1'b0, count_before} ^ {9'd0, s8_length} ^ desired_inverted;
+  assign count_carry = ({1'b0, count_before} & {9'd0, s8_length}) | (({1'b0, count_before} ^ {9'd0, s8_length}) & desired_inverted);
+  assign completes = ((count_sum ^ {count_carry[31:0], 1'b0}) == '1);
+
+  assign bounds_sum = {1'b0, s8_offset} ^ {9'd0, s8_length} ^ desired_inverted;
+  assign bounds_carry = ({1'b0, s8_offset} & {9'd0, s8_length}) | (({1'b0, s8_offset} ^ {9'd0, s8_length}) & desired_inverted);
+
+  eco_a_carry_out u_count_fit (
+    .sum   (count_sum),
+    .carry ({count_carry[31:0], 1'b0}),
+    .out   (count_ok)
+  );
+
+  eco_a_carry_out u_bounds_fit (
+    .sum   (bounds_sum),
+    .carry ({bounds_carry[31:0], 1'b0}),
+    .out   (bounds_ok)
+  );
+
+  // NEW COUNT
+  // The low 24 bits add in a prefix tree of five levels, and the upper byte only increments,
+  // selected by the carry out of the low bits.
+  logic [4:0][23:0] low_generate;
+  logic [4:0][23:0] low_propagate;
+  logic [23:0]  low_carry;
+  logic [7:0]   high_next;
+
+  assign low_generate[0] = count_before[23:0] & s8_length;
+  assign low_propagate[0] = count_before[23:0] ^ s8_length;
+
+  always_comb begin
+    for (int level = 1; level < 5; level++) begin
+      for (int i = 0; i < 24; i++) begin
+        low_generate[level][i] = low_generate[level - 1][i];
+        low_propagate[level][i] = low_propagate[level - 1][i];
+        if ((i >> (level - 1)) % 2 == 1) begin
+          low_generate[level][i] = low_generate[level - 1][i] |
+                                   (low_propagate[level - 1][i] & low_generate[level - 1][((i >> (level - 1)) << (level - 1)) - 1]);
+          low_propagate[level][i] = low_propagate[level - 1][i] & low_propagate[level - 1][((i >> (level - 1)) << (level - 1)) - 1];
+        end
       end
     end
-    if (push_at[0] || count_push_at[0]) begin
-      sent_n = 1'b0;
-      written_n = 1'b0;
+    for (int i = 0; i < 24; i++) begin
+      low_carry[i] = (i >= 16) ? (low_generate[4][i] | (low_propagate[4][i] & low_generate[4][15])) : low_generate[4][i];
     end
-    eq_valid_next = valid_n;
-    eq_have_head_next = have_n[0];
-    eq_have_next_rest = have_n[7:1];
-    eq_no_write_next = no_write_n;
-    eq_complete_head_next = complete_n[0];
-    eq_read_sent_head_next = sent_n;
-    eq_written_head_next = written_n;
+  end
+
+  assign high_next = count_before[31:24] + 8'd1;
+  assign count_next[0] = low_propagate[0][0];
+  assign count_next[23:1] = low_propagate[0][23:1] ^ low_carry[22:0];
+  assign count_next[31:24] = low_carry[23] ? high_next : count_before[31:24];
+
+  // DECISION, CYCLE 8
+  logic         entry_ok_valid;
+
+  assign entry_ok_valid = s8_inst_hit ? inst_data[62] : (entry_lo[62] && !update_miss);
+
+  always_comb begin
+    if (s8_seq_gap) begin
+      accept_status_next = ST_SEQ_GAP;
+    end else if (hd_valid && !hd_ok) begin
+      accept_status_next = ST_HDIGEST;
+    end else if (undelineated) begin
+      accept_status_next = ST_UNDELINEATED;
+    end else if (!s8_lookup) begin
+      accept_status_next = ST_OK;
+    end else if (s8_ttt_reserved || !entry_ok_valid) begin
+      accept_status_next = ST_TTT_MISS;
+    end else if (!tag_ok) begin
+      accept_status_next = ST_STALE_TAG;
+    end else if (!conn_ok) begin
+      accept_status_next = ST_WRONG_CONN;
+    end else if (!count_ok) begin
+      accept_status_next = ST_OFFSET;
+    end else if (!bounds_ok) begin
+      accept_status_next = ST_BOUNDS;
+    end else begin
+      accept_status_next = ST_PLACED;
+    end
+  end
+
+  assign ev_placed_next = s8_valid && s8_hdone && (accept_status_next == ST_PLACED);
+  assign s9_accept_next = s8_valid && s8_lookup && (accept_status_next == ST_PLACED);
+
+  always_ff @(posedge clk) begin
+    s8_newest <= task_newest;
+    s9_completes <= completes;
+    s9_count <= count_next;
+  end
+
+  // QUEUE FLAGS
+  // Entries behind the head now keep their have flag, which a count sets at its push.
+  logic [7:0]   have_next;
+
+  always_comb begin
+    have_next = eq_have;
+    if (head_served) begin
+      have_next[0] = 1'b1;
+    end
+    if (end_pop) begin
+      have_next = have_next >> 1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (eq_push_at[i]) begin
+        have_next[i] = count_push;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eq_have_rest <= '0;
     end else begin
-      eq_have_rest <= eq_have_next_rest;
+      eq_have_rest <= have_next[7:1];
     end
   end
 
-  assign head_new_next = end_pop || (end_push && !eq_valid[0]);
+  assign eq_have_head_next = have_next[0];
+  assign eq_complete_head_next = !eq_push_at[0] && !end_pop &&
+                                 (head_served ? (snoop_entry_ok[0] && !eq_no_write[0]) : eq_complete_head);
+  assign head_value_next = eq_push_at[0] ? s9_count : (end_pop ? eq_value[63:32] : entry_hi[31:0]);
 
-  // SLOTS
-  // Every slot takes the one behind it at a pop, slot 0 also the entry when the head is served.
-  // The value stays where an end is pushed.
-  for (genvar e = 0; e < 8; e++) begin : g_slot
-    localparam int NEXT = (e + 1) % 8;
+  // HISTORY PICK
+  logic [2:0]   match;
 
-    assign slot_load[e] = push_at[e] || count_push_at[e] || (end_pop && (e < 7)) || ((e == 0) && head_served);
+  assign match = hist_match ^ MATCH_INVERTED;
 
-    if (e == 0) begin : g_head
-      // Without a pop, the head keeps its task and connection and takes the entry's count.
-      always_comb begin
-        if (push_at[0]) begin
-          eq_task_next[8:0] = live_task;
-          eq_conn_next[5:0] = s10_conn;
-          eq_value_next[31:0] = eq_value[31:0];
-        end else if (count_push_at[0]) begin
-          eq_task_next[8:0] = s9_task;
-          eq_conn_next[5:0] = s9_conn;
-          eq_value_next[31:0] = s9_count;
-        end else if (end_pop) begin
-          eq_task_next[8:0] = eq_task[17:9];
-          eq_conn_next[5:0] = eq_conn[11:6];
-          eq_value_next[31:0] = eq_value[63:32];
-        end else begin
-          eq_task_next[8:0] = eq_task[8:0];
-          eq_conn_next[5:0] = eq_conn[5:0];
-          eq_value_next[31:0] = entry_hi[31:0];
-        end
-      end
-    end else begin : g_rest
-      for (genvar b = 0; b < 9; b++) begin : g_task
-        eco_a_slot_bit u_bit (
-          .push       (push_at[e]),
-          .count_push (count_push_at[e]),
-          .pushed     (live_task[b]),
-          .counted    (s9_task[b]),
-          .shifted    (eq_task[9 * NEXT + b]),
-          .next       (eq_task_next[9 * e + b])
-        );
-      end
-      for (genvar b = 0; b < 6; b++) begin : g_conn
-        eco_a_slot_bit u_bit (
-          .push       (push_at[e]),
-          .count_push (count_push_at[e]),
-          .pushed     (s10_conn[b]),
-          .counted    (s9_conn[b]),
-          .shifted    (eq_conn[6 * NEXT + b]),
-          .next       (eq_conn_next[6 * e + b])
-        );
-      end
-      for (genvar b = 0; b < 32; b++) begin : g_value
-        eco_a_slot_bit u_bit (
-          .push       (push_at[e]),
-          .count_push (count_push_at[e]),
-          .pushed     (eq_value[32 * e + b]),
-          .counted    (s9_count[b]),
-          .shifted    (eq_value[32 * NEXT + b]),
-          .next       (eq_value_next[32 * e + b])
-        );
-      end
-    end
+  always_ff @(posedge clk) begin
+    s9_hist_pick <= {match[2] && !match[1] && !match[0], match[1] && !match[0], match[0]};
   end
+
+  assign hist_select = s9_hist_pick;
 
   // COMPLETING CURSOR BIT
   // The live cursor, its three history entries and the restored cursor carry whether the
-  // Data-Out reaches the desired length. The newest history entry matches first.
-  logic         hist_completes_pick;
+  // Data-Out reaches the desired length.
+  logic         hist_pick_completes;
   logic         restore_pick_completes;
   logic         load_completes;
   logic         reload;
   logic         hist_push;
 
   always_comb begin
-    hist_completes_pick = 1'b0;
+    hist_pick_completes = 1'b0;
     for (int i = 2; i >= 0; i--) begin
-      if (hist_match[i]) begin
-        hist_completes_pick = hist_completes[i];
+      if (s9_hist_pick[i]) begin
+        hist_pick_completes = hist_completes[i];
       end
     end
   end
 
-  assign restore_pick_completes = (|hist_match) ? hist_completes_pick : (s9_restore_valid && restore_completes);
+  assign restore_pick_completes = (s9_hist_pick != 3'd0) ? hist_pick_completes : (s9_restore_valid && restore_completes);
   assign load_completes = s9_accept ? s9_completes : restore_pick_completes;
   assign reload = s9_valid && (s9_change || s9_accept);
+  assign ahead_completes = reload ? load_completes : live_completes;
   assign hist_push = s9_valid && s9_change && (s10_valid || live_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_completes <= 1'b0;
-    end else if (reload) begin
-      live_completes <= load_completes;
+    end else begin
+      live_completes <= ahead_completes;
     end
   end
 
@@ -501,5 +386,42 @@ module eco_a_placer_update
   end
 
   assign cursor_wb_completes = hist_completes[0];
+
+endmodule
+
+// Carry out of bit 32 of a 33-bit sum of two words, from a tree of generate and propagate pairs.
+module eco_a_carry_out (
+  input  logic [32:0]  sum,
+  input  logic [32:0]  carry,
+  output logic         out
+);
+
+  logic [6:0][32:0] generate_level;
+  logic [6:0][32:0] propagate_level;
+
+  assign generate_level[0] = sum & carry;
+  assign propagate_level[0] = sum | carry;
+
+  always_comb begin
+    int width;
+    width = 33;
+    for (int level = 1; level < 7; level++) begin
+      generate_level[level] = '0;
+      propagate_level[level] = '0;
+      for (int i = 0; i < 33; i++) begin
+        if (2 * i + 1 < width) begin
+          generate_level[level][i] = generate_level[level - 1][2 * i + 1] |
+                                     (propagate_level[level - 1][2 * i + 1] & generate_level[level - 1][2 * i]);
+          propagate_level[level][i] = propagate_level[level - 1][2 * i + 1] & propagate_level[level - 1][2 * i];
+        end else if (2 * i < width) begin
+          generate_level[level][i] = generate_level[level - 1][2 * i];
+          propagate_level[level][i] = propagate_level[level - 1][2 * i];
+        end
+      end
+      width = (width + 1) / 2;
+    end
+  end
+
+  assign out = !generate_level[6][0];
 
 endmodule

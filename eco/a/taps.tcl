@@ -61,11 +61,11 @@ expr {srand(2031)}
 # entry. Compared fields are made equal or one bit off in most vectors, since random values
 # would seldom match.
 set fields {
-  u_placer/s8_inst_hit 1 u_placer/inst_data 105 u_placer/entry_lo 63 u_placer/entry_hi 32
-  u_placer/s8_ttt 25 u_placer/s8_conn 6 u_placer/s8_end_offset 33 u_placer/error_conn_valid 2
+  u_placer/s8_inst_hit 1 u_placer/inst_data 105 u_placer/entry_lo 63
+  u_placer/s8_ttt 25 u_placer/s8_conn 6 u_placer/error_conn_valid 2
   {u_placer/error_conn[0]} 6 {u_placer/error_conn[1]} 6 u_placer/entry_valid 1 u_placer/entry_ring 1
   u_placer/entry_index 9 u_placer/eq_valid 8 {u_placer/eq_have[0]} 1 u_placer/ti_valid_q 1
-  u_placer/ti_ready_was 1 u_placer/s9_accept 1 u_placer/s9_task 9 u_placer/end_push_task 9
+  u_placer/ti_ready_was 1 u_placer/end_push_task 9
 }
 for {set slot 0} {$slot < 8} {incr slot} {
   lappend fields [slot_task $slot] 9 "u_placer/g_endq\[$slot\].conn_q" 6
@@ -94,8 +94,6 @@ proc check_values {vector} {
   set inst_fresh [expr {[bit $vector u_placer/ti_valid_q] && [bit $vector u_placer/ti_ready_was]}]
   set entry_lo [field $vector u_placer/entry_lo 63]
   set inst_lo [field $vector u_placer/inst_data 63]
-  set inst_desired [expr {([field $vector u_placer/inst_data 96] >> 64) & 0xFFFFFFFF}]
-  set entry_desired [field $vector u_placer/entry_hi 32]
   set ttt [field $vector u_placer/s8_ttt 25]
   set conn [field $vector u_placer/s8_conn 6]
   set check_index [expr {$ttt & 511}]
@@ -113,21 +111,14 @@ proc check_values {vector} {
   dict set values undelineated $undelineated
   dict set values tag_ok [expr {(($lo >> 40) & 0xFFFF) == ($ttt >> 9)}]
   dict set values conn_ok [expr {(($lo >> 56) & 63) == $conn}]
-  dict set values bounds_ok [expr {[field $vector u_placer/s8_end_offset 33] <= ($inst_hit ? $inst_desired : $entry_desired)}]
   dict set values lookup_read [expr {$entry_valid && !$entry_ring && $entry_index == $check_index}]
   set task0 [field $vector [slot_task 0] 9]
   dict set values head_served [expr {[bit $vector {u_placer/eq_valid[0]}] && ![bit $vector {u_placer/eq_have[0]}] &&
     $entry_valid && !$entry_ring && $entry_index == $task0}]
-  dict set values install_hits_s9 [expr {$inst_fresh && [bit $vector u_placer/s9_accept] &&
-    [field $vector u_placer/s9_task 9] == $inst_index}]
   dict set values push_no_write [expr {$inst_fresh && [field $vector u_placer/end_push_task 9] == $inst_index}]
   for {set slot 0} {$slot < 8} {incr slot} {
-    set task [field $vector [slot_task $slot] 9]
-    dict set values "task_match\[$slot\]" [expr {$task == $check_index}]
     dict set values "snoop_entry_ok\[$slot\]" [expr {(($entry_lo >> 62) & 1) &&
       (($entry_lo >> 56) & 63) == [field $vector "u_placer/g_endq\[$slot\].conn_q" 6]}]
-    dict set values "install_hits_entry\[$slot\]" [expr {$inst_fresh && [bit $vector "u_placer/eq_valid\[$slot\]"] &&
-      $task == $inst_index}]
   }
   return $values
 }
@@ -157,7 +148,6 @@ for {set v 0} {$v < 192} {incr v} {
     set_field vector "u_placer/g_endq\[$slot\].conn_q" 6 [near [expr {([field $vector u_placer/entry_lo 63] >> 56) & 63}] 6]
   }
   set_field vector u_placer/entry_index 9 [near [expr {rand() < 0.5 ? $index : [field $vector [slot_task 0] 9]}] 9]
-  set_field vector u_placer/s9_task 9 [near $inst_index 9]
   set_field vector u_placer/end_push_task 9 [near $inst_index 9]
   set tag [expr {$ttt >> 9}]
   set inst [expr {($inst & ~(0xFFFF << 40)) | ([near $tag 16] << 40)}]
@@ -169,26 +159,22 @@ for {set v 0} {$v < 192} {incr v} {
   foreach i {0 1} {
     set_field vector "u_placer/error_conn\[$i\]" 6 [near [field $vector u_placer/s8_conn 6] 6]
   }
-  set desired [expr {[bit $vector u_placer/s8_inst_hit] ? ($inst >> 64) & 0xFFFFFFFF : [field $vector u_placer/entry_hi 32]}]
-  set_field vector u_placer/s8_end_offset 33 [near [expr {$desired + int(rand() * 3) - 1}] 33]
   lappend vectors $vector
 }
 
 set check_taps [search_taps [field_bits $fields] check_values $vectors 14]
 
 # QUEUE CONTROL
-# The base's end push and pop, the table port's grants to the end update queue, and the
-# history matches of the cursor restore. The base's synthesis merged s9_conn with
+# The base's end push and pop, and the history matches of the cursor restore. The base's synthesis merged s9_conn with
 # error_conn[0], which also takes s8_conn every cycle.
 set fields {
   u_placer/s10_valid 1 u_placer/s10_end 1 u_placer/s10_end_ok 1 {u_placer/live[50]} 1
   {u_placer/base[49]} 1 u_placer/s10_hdone 1 u_placer/s10_accept 1 u_placer/ti_valid_q 1
   u_placer/ti_ready_was 1 u_placer/end_push_task 9 u_placer/inst_data 105
   {u_placer/eq_valid[0]} 1 {u_placer/eq_have[0]} 1 {u_placer/eq_no_write[0]} 1
-  {u_placer/eq_written[0]} 1 {u_placer/eq_complete[0]} 1 {u_placer/eq_read_sent[0]} 1
+  {u_placer/eq_written[0]} 1 {u_placer/eq_complete[0]} 1
   u_placer/cq_used 3 u_placer/cpl_offer_empty 1 u_placer/cpl_offer_full 1 u_placer/cpl_ready_q 1
-  u_placer/cpl_offer_was_error 1 u_placer/drained_q 1 u_placer/head_new 1 u_placer/init_busy 1
-  u_delineator/dl_valid 1 u_delineator/dl_header_done 1 u_delineator/dl_opcode 6
+  u_placer/cpl_offer_was_error 1 u_placer/drained_q 1 u_placer/head_new 1
   {u_placer/hist_valid[0]} 1 {u_placer/hist_valid[1]} 1 {u_placer/hist_valid[2]} 1
   {u_placer/hist_conn[0]} 6 {u_placer/hist_conn[1]} 6 {u_placer/hist_conn[2]} 6 {u_placer/error_conn[0]} 6
 }
@@ -206,22 +192,12 @@ proc control_values {vector} {
   set no_write [bit $vector {u_placer/eq_no_write[0]}]
   set written [bit $vector {u_placer/eq_written[0]}]
   set complete [bit $vector {u_placer/eq_complete[0]}]
-  set sent [bit $vector {u_placer/eq_read_sent[0]}]
   set loaded [expr {[bit $vector u_placer/cpl_offer_empty] || ([bit $vector u_placer/cpl_offer_full] && [bit $vector u_placer/cpl_ready_q])}]
   set pop [expr {$loaded && ![bit $vector u_placer/cpl_offer_was_error]}]
   set room [expr {([field $vector u_placer/cq_used 3] - $pop) != 4}]
   set drained [expr {[bit $vector u_placer/drained_q] && ![bit $vector u_placer/head_new]}]
   set completion [expr {$valid && $have && $complete && ($no_write || $written) && $room && $drained}]
   dict set values end_pop [expr {$valid && $have && ($no_write || $written) && (!$complete || $completion)}]
-  set lookup [expr {[bit $vector u_delineator/dl_valid] && [bit $vector u_delineator/dl_header_done] &&
-    [field $vector u_delineator/dl_opcode 6] == 5}]
-  set read_request [expr {$valid && !$have && !$sent}]
-  set write_request [expr {$valid && $have && !$no_write && !$written}]
-  set free [expr {![bit $vector u_placer/init_busy] && !$lookup}]
-  dict set values end_read_grant [expr {$free && $read_request}]
-  dict set values end_write_grant [expr {$free && !$read_request && $write_request}]
-  dict set values table_free $free
-  dict set values lookup $lookup
   for {set i 0} {$i < 3} {incr i} {
     dict set values "hist_match\[$i\]" [expr {[bit $vector "u_placer/hist_valid\[$i\]"] &&
       [field $vector "u_placer/hist_conn\[$i\]" 6] == [field $vector {u_placer/error_conn[0]} 6]}]
@@ -239,12 +215,11 @@ for {set v 0} {$v < 192} {incr v} {
       set_field vector $name $width [random_bits $width]
     }
   }
-  # End pushes and pops in most vectors, a Data-Out opcode in half of them.
+  # End pushes and pops in most vectors.
   foreach name {u_placer/s10_valid u_placer/s10_end u_placer/s10_end_ok {u_placer/live[50]} {u_placer/eq_valid[0]}
       {u_placer/eq_have[0]} u_placer/ti_valid_q u_placer/ti_ready_was} {
     dict set vector $name [expr {rand() < 0.8}]
   }
-  set_field vector u_delineator/dl_opcode 6 [near 5 6]
   set inst [field $vector u_placer/inst_data 105]
   set_field vector u_placer/inst_data 105 [expr {($inst & ((1 << 96) - 1)) | ([near [field $vector u_placer/end_push_task 9] 9] << 96)}]
   for {set i 0} {$i < 3} {incr i} {
@@ -308,37 +283,42 @@ for {set v 0} {$v < 192} {incr v} {
 set select_taps [search_taps [field_bits $fields] select_values $vectors 12]
 
 # TAPS AND PARAMETERS
-# The required taps stand for logic whose registers the ECO does not read. The others fall
-# back on own logic where the base has no net for them.
-set names {undelineated tag_ok conn_ok bounds_ok lookup_read head_served end_push end_pop install_hits_s9
-  push_no_write end_read_grant end_write_grant}
-for {set i 0} {$i < 8} {incr i} {
-  lappend names "task_match\[$i\]"
+# The taps of the new logic may fall back on own logic where the base has no net for them.
+# The base's end push, the no-write flag of a push and the history matches must be found,
+# because the script moves their loads.
+set found_taps [dict merge $check_taps $control_taps]
+puts "taps found: [lsort [dict keys $found_taps]]"
+
+proc tap_net {found_taps name} {
+  if {![dict exists $found_taps $name]} {
+    error "no base net holds $name"
+  }
+  lassign [lindex [dict get $found_taps $name] 0] net polarity
+  return [list [$net getName] $polarity]
 }
+
+# The root of the buffer tree of a tap, with the polarity of the value that it holds.
+proc tap_root {found_taps name} {
+  lassign [lindex [dict get $found_taps $name] 0] net polarity
+  lassign [tree_root $net] root parity
+  return [list [$root getName] [expr {$polarity ^ $parity}]]
+}
+
+set names {undelineated tag_ok conn_ok lookup_read head_served end_pop}
 for {set i 0} {$i < 8} {incr i} {
   lappend names "snoop_entry_ok\[$i\]"
 }
-for {set i 0} {$i < 8} {incr i} {
-  lappend names "install_hits_entry\[$i\]"
-}
-for {set i 0} {$i < 3} {incr i} {
-  lappend names "hist_match\[$i\]"
-}
-lappend names table_free lookup
-set found_taps [dict merge $check_taps $control_taps]
-
-puts "taps found: [lsort [dict keys $found_taps]]"
 set taps {}
 set found {}
 set inverted {}
 set index 0
 foreach name $names {
   if {[dict exists $found_taps $name]} {
-    lassign [lindex [dict get $found_taps $name] 0] net polarity
-    lappend taps "tap\[$index\]" [$net getName]
+    lassign [tap_net $found_taps $name] net polarity
+    lappend taps "tap\[$index\]" $net
     set found 1$found
     set inverted $polarity$inverted
-  } elseif {$name in {end_push end_pop}} {
+  } elseif {$name in {head_served end_pop}} {
     error "no base net holds $name"
   } else {
     set found 0$found
@@ -347,13 +327,33 @@ foreach name $names {
   incr index
 }
 
+# Every tree that holds a history match, in either polarity, moves its loads to the pick.
+set match_inverted {}
+set matches {}
+for {set i 0} {$i < 3} {incr i} {
+  tap_net $found_taps "hist_match\[$i\]"
+  set roots [dict create]
+  foreach entry [dict get $found_taps "hist_match\[$i\]"] {
+    lassign $entry net polarity
+    lassign [tree_root $net] root parity
+    dict set roots [$root getName] [expr {$polarity ^ $parity}]
+  }
+  lappend matches $roots
+  set match_inverted [lindex [dict values $roots] 0]$match_inverted
+}
+
 set out [open $out_dir/taps.tcl w]
-puts $out "set parameters {TAP_FOUND 41'b$found TAP_INVERTED 41'b$inverted}"
+puts $out "set parameters {TAP_FOUND 14'b$found TAP_INVERTED 14'b$inverted MATCH_INVERTED 3'b$match_inverted}"
 puts $out "set taps {"
 foreach {port net} $taps {
   puts $out "  [list $port $net]"
 }
 puts $out "}"
+puts $out [list set hist_matches $matches]
+tap_net $found_taps end_push
+tap_net $found_taps push_no_write
+puts $out [list set end_push_tap [tap_root $found_taps end_push]]
+puts $out [list set push_no_write_tap [tap_root $found_taps push_no_write]]
 close $out
 
 set out [open $out_dir/select.tcl w]
