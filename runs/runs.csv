@@ -30,3 +30,4 @@ p3,4980a0d post-route third round (trial on p2's database),post-route round 3 (s
 r19,76bce5b (clean clone; RTL b129a35),post-route round 1 (stopped),2520 x 1680,-0.811 (extraction of the routed database),-13.96,-0.140,0,0 router,,first route of the fixed RTL; stopped during post-route round 1 to free the cores for r20; its route equals r20's
 r20,4980a0d (clean clone; RTL b129a35),make signoff --record (rtl drc lvs still running when recorded),2520 x 1680,-0.511,-3.96,0.016,0,0 router,,sign-off fails slack (20 endpoints dl_data to CRC partial sums); electrical clocks equiv routing ir pass; post-route round 2 made setup worse: changed nets estimated from placement at a third of their extracted load; fix under trial p4 (branch postroute-grt)
 e03,3e08355 and the net removal after routing (ECO a on r19's 7_route.odb),ECO a routed and extracted,2520 x 1680,-2.433,-43.869,-0.139,,0 router (0 antenna nets),,2191 cells added (1765 logic 400 buffers 26 diodes) against 300; 394 freed cells reused; 2655 removed; 0 moved; 43 resized
+e05.2,b35e668 (ECO a lean script on r20's 8_final.odb),ECO a routed and extracted,2520 x 1680,-10.176,-732.006,-0.153,,0 router (0 antenna nets),,650 cells added (239 logic 48 flops 305 buffers 10 hold cells 48 diodes; sign-off 636) against 300; 1246 freed cells reused; 0 moved; 113 resized; equiv and frozen pass

@@ -50,7 +50,8 @@ Revision B (runs/t01_eco_a_trial.rst, runs/t02_eco_b_trial.rst, runs/t03_eco_a_l
 - The first ECO script, `make eco-b` (eco/b.tcl with eco/common.tcl, the added logic in eco/b/*.sv mapped by eco/synth.tcl), ran on r15's final database (runs/e01_eco_b_script.rst): 317 cells added (293 logic, 10 repair buffers, 14 antenna diodes) against the limit of 300, no base cell moved, 43 resized, router clean, hold met, setup -0.859 ns at slow on 34 endpoints. It reuses base nets that a constant-propagation search matched to the wanted functions, which only signoff's equiv can confirm. Sign-off has not run on it.
 - On r16's final database the reworked script (runs/e02_eco_b_budget.rst) adds 300 cells in e02.5 (288 logic, 3 repair buffers, 9 antenna diodes), moves none, routes clean with no net over the antenna rule, meets hold, and misses setup at slow by 0.493 ns on `ev_marker_mismatch` alone. The end check no longer taps the digest compactor's late subtraction. The incremental router does not keep a base net's wires when it gains a load, so such nets are routed again in their base guides. The script at the head (e02.8) misses setup by 0.077 ns instead but adds 304 cells, 12 of them diodes, so no run has yet met both the cell limit and setup.
 - ECO a runs as a script too (`make eco-a`, eco/a.tcl, runs/e03_eco_a_script.rst). Its only finished run, e03.1, took r19's routed database before the post-route stage, since no final database of the fixed RTL existed yet. It added 2,191 cells (79 flops, 329 slot multiplexers, 1,357 other logic, 400 repair buffers, 26 antenna diodes) against the limit of 300, reused 394 freed base cells in place, removed 2,655, moved none and routed clean, and missed setup by 2.43 ns at slow and hold by 0.14 ns at fast. As patched, every bit of the end update queue's slots gains a third source (the count push) and must hold on an end push, which alone costs 329 cells, so the patch cannot meet the limit as written: ECO a's RTL patch needs a form that leaves the queue's slots alone. After the logic edits sign-off's equiv (from a configuration outside the repository) found no register that differs from the synthesized patched RTL, with 145 digest compactor registers undecided, as they are between the base and its own second synthesis.
-- ECO a's patch now leaves the queue's slots alone (runs/t03_eco_a_lean.rst). Every placed Data-Out enters the queue once, in cycle 9, through the base's push: a count that only writes, or the end of the Data-Out that completes its task. The trial synthesis adds 48 flops and shrinks the design by 1,250 cells. About 115 to 155 new cells have no freed base cell of their master to stand in, against the limit of 300, where the script reuses freed cells across the placer's logic (about 610 with e03's reuse radius of 20 um). The new cone has an estimated +1.3 ns of slack at slow on r20. The bench passes on its sources, and eco/a.tcl and the modules of eco/a/ still build e03's form.
+- ECO a's patch now leaves the queue's slots alone (runs/t03_eco_a_lean.rst). Every placed Data-Out enters the queue once, in cycle 9, through the base's push: a count that only writes, or the end of the Data-Out that completes its task. The trial synthesis adds 48 flops and shrinks the design by 1,250 cells. About 115 to 155 new cells have no freed base cell of their master to stand in, against the limit of 300, where the script reuses freed cells across the placer's logic (about 610 with e03's reuse radius of 20 um). The new cone has an estimated +1.3 ns of slack at slow on r20. The bench passes on its sources.
+- `make eco-a` builds the lean form (runs/e05_eco_a_lean_script.rst). It keeps the base's push, slot and select logic and moves their sources, adds one module for the count, the decision and the queue flags, and hands the new logic to freed base cells of the same master. On r20 sign-off's equiv passes on the revision (against the base's synthesis of the modules that no patch touches) and so does the frozen check, but the revision adds 650 cells against the limit of 300 (636 by sign-off's count, which leaves out diodes and counts 34 renamed flops), routes clean and misses setup at slow by 10.18 ns on the new count path and hold at fast by 0.15 ns. The new logic alone leaves 287 cells without a stand-in within 200 um, repair adds about 400 buffers for the new fanouts and long wires, and a stand-in up to 200 um away lengthens the count path.
 - `make revb` (ECO b on ECO a's final database), `make revision-checks` (the project's checks on each revision folder) and `make signoff-revisions` (sign-off of revision B, and the frozen check and budget of each ECO alone) are written but have not run. `make signoff` does not build the revisions yet.
 - Sign-off's frozen check counts differently from the scripts. On e01's database (signoff/lemongrass_ddp_eco_b.toml, `--only frozen,goals`) it counted 303 cells added, which is the script's 317 less its 14 antenna diodes, and 22 cells moved, which are base cells that the ECO resized and legalization shifted. By that count e02.8 adds 292 cells, within the limit. Sign-off has not run on e02.
 - The revisions' sign-off configurations share signoff/lemongrass_ddp.common.toml with the base and take their [frozen] table and budget goals from signoff/lemongrass_ddp.eco.toml (at most 300 cells added and 1% of the base's instances moved, against the base's final database). `make eco-synth` synthesizes each revision's patched RTL for equiv, and scripts/eco_frozen.tcl compares SRAM places and grid shapes with the base (`make eco-frozen-bad` shows it rejecting a moved SRAM).
