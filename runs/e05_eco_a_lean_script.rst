@@ -40,7 +40,7 @@ A buffer of an old tree whose loads all move goes with them, so the base's buffe
 
 The patch picked the history entry from ``s9_hist_pick`` with an AND-OR. It now drives the base's priority select, as the matches did, so that the select logic stays. The two forms give the same cursor for every one-hot pick, and the pick is one-hot by construction. Sign-off's equiv compares next states from any register values, where only the priority form matches the base's gates. The revision bench passes on the changed patch (16 of 16 items).
 
-The rest is new logic in ``eco_a_placer_update``: the newest waiting entry (cycle 7), the count select and miss, the count and bounds tests from carry-save levels and a six-level carry tree, a prefix adder for the new count, the decision, ``eq_have``, ``eq_complete[0]``, slot 0's value, the history pick and the completing bit of the cursor copies. The tap search found 7 of its 14 inputs (``undelineated``, ``tag_ok``, ``conn_ok``, ``lookup_read``, ``head_served``, ``end_pop``, ``snoop_entry_ok[0]``), and the module builds the other seven snoops. Mapped on r20's taps it has 1,378 cells, 56 of them flops. ``placer_update.sv`` replaces e03's module, and ``count_check.sv`` and ``slot_bit.sv`` are gone.
+The rest is new logic in ``eco_a_placer_update``: the newest waiting entry (cycle 7), the count select and miss, the count and bounds tests from carry-save levels and a six-level carry tree, a prefix adder for the new count, the decision, ``eq_have``, ``eq_complete[0]``, slot 0's value, the history pick and the completing bit of the cursor copies. The tap search found 7 of its 14 inputs (``undelineated``, ``tag_ok``, ``conn_ok``, ``lookup_read``, ``head_served``, ``end_pop``, ``snoop_entry_ok[0]``), and the module builds the other seven snoops. Mapped on r20's taps it has 1,414 cells, 56 of them flops and one tie cell. ``placer_update.sv`` replaces e03's module, and ``count_check.sv`` and ``slot_bit.sv`` are gone.
 
 The tap search took 30 minutes on r20, most of it in the cycle 8 search (5,206 nets in the cone, 1.5 s a vector).
 
@@ -71,7 +71,7 @@ Run e05.2 (``eco_reuse.txt``), new logic cells that found a stand-in by radius:
      - 1,044
      - 1,123
 
-At 20 um far fewer cells find a stand-in than in t03's model of random places (1,043 without one here, about 610 there), because the placer puts the new cells beside their base pins and not on the freed cells. At 200 um the count comes close to t03's figure at any distance: 239 logic cells are left, 84 of them ``a22oi`` (56 freed). Mapping without ``a22oi`` would leave about 95 at any distance, for 47 more cells in all.
+At 20 um far fewer cells find a stand-in than in t03's model of random places (1,043 without one here, about 610 there), because the placer puts the new cells beside their base pins and not on the freed cells. At 200 um 239 logic cells are left, 84 of them ``a22oi`` (56 freed). At any distance the pool would leave about 119, against t03's 65 to 106, because this module also builds slot 0's value, the queue flags and seven snoops. Mapping without ``a22oi`` would leave about 95 at any distance, for 47 more cells in all.
 
 The radius decides the timing. On the placement estimate after repair:
 
