@@ -168,6 +168,19 @@ Sign-off
            error cells_moved_pct: this run measured no figure placed_cells; it has cells_added, cells_moved, cells_removed, cells_resized, nets_rerouted
    SIGNOFF FAIL lemongrass_ddp_eco_a (not signed off): 2 passed; failed: goals
 
+``--only slack,electrical --out build/signoff/eco_a_timing``, on sign-off's own extraction:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 152 s
+           fail slew/func/slow_1p08V_125C: 10 pins over; worst u_placer/_18940_/B 2.943 ns (at most 2.507)
+   FAIL  slack        31 of 39 items passed, 152 s
+           fail setup/func/slow_1p08V_125C: -10.176 ns (at least 0), u_placer/s8_newest[1]$_DFF_P_/Q to u_placer/ev_placed$_DFF_PN0_/D; 476 of 22173 endpoints miss, by 732 ns in all
+           fail setup/func/typ_1p20V_25C: -2.3949 ns (at least 0), u_placer/s8_newest[1]$_DFF_P_/Q to u_placer/ev_placed$_DFF_PN0_/D; 23 of 22173 endpoints miss, by 31.67 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.1526 ns (at least 0), u_placer/s9_count[8]$_DFF_P_/Q_N to u_placer/g_endq[4].value_q[8]$_DFF_P_/D; 38 of 22119 endpoints miss, by 1.856 ns in all
+
+Hold also misses at slow (-0.242 ns) and typical on the same slot path, in both modes.
+
 Equiv compares the revision with ``make eco-synth``'s netlist, which now keeps the base's synthesis of every module that no patch touches (``scripts/eco_synth_merge.py``). Against a whole second synthesis, the same check on e05.1's placed netlist left 146 digest compactor registers undecided (690 s), as e03 found on r19, and proved every other register. The frozen check needed the revision's own exceptions for ``s8_end_offset`` and ``s10_end_ok``. The goals that rest on other checks (bench figures, die area, placed cells) report no figure in this partial run.
 
 Open
@@ -177,4 +190,4 @@ Open
 - Setup. The count path (``s8_newest`` through the count select, carry-save level and adder to ``s9_count`` and the decision) is 6.5 ns unplaced with ideal clocks, and the stand-ins spread it over up to 200 um (-10.18 ns on e05.2's extraction). With local stand-ins only (e05.3) the estimate is -2.62 ns, so the path needs a faster form or a stage of its own, which is an RTL change.
 - Hold. Repair on the placement estimate added 10 delay cells, and the extraction still misses by 0.15 ns at fast on the slots, where ``s9_count`` reaches them through one gate. The base's end address came through the live cursor's adder instead.
 - Sign-off counts a renamed flop as added, so the 34 renamed flops cost 34 of the limit. Keeping their base names would avoid that, at the price of names that differ from the revision's synthesis.
-- Not run on the revision: GDS, views, the bench on its netlist, the project's revision checks, slack and electrical sign-off, and ECO b on top of it. The script takes its base from ``ECO_BASE`` only but has not run on r21, whose final database did not exist yet. The tap search takes 30 minutes.
+- Not run on the revision: GDS, views, the bench on its netlist, the project's revision checks, and ECO b on top of it. The script takes its base from ``ECO_BASE`` only but has not run on r21, whose final database did not exist yet. The tap search takes 30 minutes.
