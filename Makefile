@@ -314,7 +314,7 @@ eco-b: $(ECO_B)/reports/eco_timing.txt $(ECO_B)/8_final.gds $(foreach corner,slo
 # ECO a on the base's final database, in the same steps as ECO b. eco/a.tcl also frees the base
 # logic that the change leaves without loads and hands it to new cells of the same master.
 ECO_A = build/eco/a
-ECO_A_UPDATE = rtl/ddp_pkg.sv eco/a/placer_update.sv eco/a/count_check.sv eco/a/slot_bit.sv
+ECO_A_UPDATE = rtl/ddp_pkg.sv eco/a/placer_update.sv
 .PHONY: eco-a
 
 $(ECO_A)/taps.tcl: $(ECO_BASE) eco/a/taps.tcl eco/common.tcl
