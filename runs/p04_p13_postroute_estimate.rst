@@ -95,6 +95,25 @@ Trial p13, round 3 on p12's database after round 2:
 
 The chain p8, p12, p13 is not one commit's run: p8's first round kept no nets out of the repairs, which the stage now does for the nets whose global route misses a pin (36 to 39 nets).
 
+Trial sign-off t13
+------------------
+
+Trial t13 took p13's database through the final stage (``flow/finish.tcl``), the GDS and a whole ``signoff run signoff/lemongrass_ddp.toml`` at ad63502, in a copy of r20's build folder:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 200 s
+   PASS  electrical   19 of 19 items passed, 179 s
+   PASS  clocks       16 of 16 items passed, 493 s
+   PASS  lvs          12 of 12 items passed, 1145 s
+   PASS  rtl          7 of 7 items passed, 1337 s
+   PASS  drc          3 of 3 items passed, 3326 s
+   FAIL  record       20 of 21 items passed, 0 s
+           fail setup_slack_ns: 0.16595, recorded as -0.5109 (within 0.17)
+   SIGNOFF FAIL lemongrass_ddp (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check compares the figures with runs/signoff.csv, which holds r20's, and a trial does not renew it. From sign-off's timing: setup +0.166 / +2.969 / +3.335 ns at slow / typical / fast in func, hold +0.016 / +0.050 / +0.032 ns at fast / typical / slow. Clock-pin slew 121 ps, port skew 0.123 ns on core_clk and 0.155 ns on ring_clk, IR drop 0.142% on VSS and 0.116% on VDD at 79.7 mW, 0 DRC markers. The lock check is not applicable in a folder outside the project's tree.
+
 Clean runs
 ----------
 

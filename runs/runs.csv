@@ -37,3 +37,4 @@ p8,4e3e269 post-route round 1 (trial on r20's 7_route.odb),post-route round 1,25
 p12,d3f685b post-route rounds 2 and 3 (trial on p8's database),post-route round 3,2520 x 1680,-0.192 (extraction after round 2),-0.462,0.016,,0 router,,round 2 on placement estimates with setup sizing only; 14 antenna diodes in three passes; round 3 (drivers near limits) changed nothing
 p13,ad63502 post-route round 3 (trial on p12's database after round 2),post-route round 3,2520 x 1680,0.166 (extraction after round 3),0.00,0.016,,0 router,,2 cells sized up on the worst paths with replace_cell on the extraction; 6 nets rerouted
 e05.2,b35e668 (ECO a lean script on r20's 8_final.odb),ECO a routed and extracted,2520 x 1680,-10.176,-732.006,-0.153,,0 router (0 antenna nets),,650 cells added (239 logic 48 flops 305 buffers 10 hold cells 48 diodes; sign-off 636) against 300; 1246 freed cells reused; 0 moved; 113 resized; equiv and frozen pass
+t13,ad63502 final stage and sign-off on p13's database (trial; r20's route with rounds p8 p12 p13),signoff run (whole),2520 x 1680,0.166,0.00,0.016,,0 (DRC 0 markers),1.617 (sign-off cell area),SIGNOFF FAIL 28 passed; failed: record only (runs/signoff.csv holds r20's setup slack); slack electrical clocks equiv rtl drc lvs ir gatesim pass

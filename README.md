@@ -2,18 +2,19 @@
 
 lemongrass-ddp is the iSCSI receive data placement engine of a single-port 10GbE storage target NIC, in IHP SG13G2 at 117.5 MHz. It takes in-order TCP payload of up to 64 offloaded connections, one 128-bit word per cycle, strips the fixed-interval markers, delineates iSCSI PDUs, checks the CRC32C header and data digests, and writes the data of accepted Data-Outs into host memory over an AXI4 write master. Headers and everything not placed go to a firmware queue, and completed tasks to a completion stream. The block is one flat level with nine SRAM macros, so sign-off's timing is the flat timing of the whole block.
 
-![Routed layout of run r16: signal wires of Metal2 (blue), Metal3 (green), Metal4 (red) and Metal5 (orange), SRAM outlines in black; power straps are left out, and the PLL keep-out is the empty north-east corner](doc/img/routed.png)
+![Routed layout of run r20: signal wires of Metal2 (blue), Metal3 (green), Metal4 (red) and Metal5 (orange), SRAM outlines in black; power straps are left out, and the PLL keep-out is the empty north-east corner](doc/img/routed.png)
 
-The picture is the routed GDS of run r16 (7e71638), drawn by `make picture` (scripts/gds_picture.py). doc/img/placement.png shows the placed units of run r14 in colour, on the same floorplan.
+The picture is the routed GDS of run r20 (4980a0d), drawn by `make picture` (scripts/gds_picture.py). doc/img/placement.png shows the placed units of run r14 in colour, on the same floorplan.
 
 ## Status
 
 The design is **not signed off**. The table gives the figures of run r20 (4980a0d, RTL b129a35), the latest whole `make signoff` on a clean clone, unless a row names another run. Run r16 (7e71638) is the last whole run that met setup, on the RTL before the end update queue fix.
 
 - r20 (runs/r19_r20_closing_attempts.rst) gave `SIGNOFF FAIL ... 27 passed; failed: slack`. Setup misses by 0.511 ns at slow in func on 20 endpoints, all from the delineator's `dl_data` registers to the digest compactor's CRC partial sums. Every other check passes, among them electrical, clocks, equiv, rtl, DRC, LVS, routing, antenna, gatesim and IR drop (0.141%). runs/signoff.csv holds r20's figures.
-- Cause: the post-route rounds estimated each net that they changed from placement, which read a third to two thirds of the extracted load on those long nets, so they sized and buffered too weakly. The post-route stage now estimates the first round's changes from their global routes (runs/p04_p13_postroute_estimate.rst, trials p4 to p12 on r20's route). On r20's route its first round reaches -0.364 ns setup and -0.039 ns hold at fast on the extraction (r20's first round: -0.419 and -0.002), with the router clean. Later rounds estimate from placement and size cells for setup without buffering, since after a round the global routes of some changed nets no longer reach every pin and the resizer stops on them (RSZ-0074).
-- On r20's route the stage reads, after extraction: -0.811 ns setup before round 1, -0.364 ns after it, -0.192 ns on 5 endpoints after round 2 (trial p12, hold +0.016 ns at fast, no slew or capacitance miss). The third round now sizes up cells on the worst setup paths with replace_cell on the extraction, which keeps each net's extracted parasitics (trial p13).
-- The closing run r21 (`make signoff SIGNOFF_FLAGS=--record` at d3f685b on a clean clone) was started at 09:25 UTC and was still routing when this commit was written, so it has no verdict here.
+- Cause: the post-route rounds estimated each net that they changed from placement, which read a third to two thirds of the extracted load on those long nets, so they sized and buffered too weakly. The post-route stage was reworked on r20's route in trials p4 to p13 (runs/p04_p13_postroute_estimate.rst). Its first round now estimates its changes from their global routes. Later rounds estimate from placement, because after a round some changed nets' global routes no longer reach every pin and the resizer stops on them (RSZ-0074). The third round sizes cells on the worst setup paths with `replace_cell` on the extraction, which keeps each net's extracted parasitics.
+- On r20's route the reworked stage reads, after extraction, -0.811 ns setup before round 1, -0.364 ns after it, -0.192 ns after round 2 and +0.166 ns after round 3, with hold +0.016 ns at fast and no slew or capacitance miss (trials p8, p12 and p13).
+- Trial t13 (ad63502) ran the final stage, the GDS and a whole `signoff run` on that database: `SIGNOFF FAIL lemongrass_ddp (not signed off): 28 passed; failed: record`. Every check of the design passes, slack included: setup +0.166 ns at slow func (typ +2.969, fast +3.335), hold +0.016 ns at fast (typ +0.050, slow +0.032), electrical, clocks (clock-pin slew 121 ps, port skew 0.155 ns), equiv, rtl, DRC (0 markers, 55 min), LVS, routing, antenna, gatesim and IR drop (0.142%). The record check fails only because runs/signoff.csv holds r20's setup slack, which a trial does not renew. t13 is not a clean run: it joins the rounds of trials p8, p12 and p13, and p8's first round did not yet keep the nets with an incomplete global route out of the repairs.
+- No clean-checkout run of the reworked stage exists yet. Clean runs of each step were started and stopped while the trials went on, since none could finish within the working session. The closing `make signoff SIGNOFF_FLAGS=--record` is the next run.
 
 RTL freeze was declared at **bb38e30**. The RTL changed after it at dfaee55, for two faults that `+test=digests` found, and at 6a7aadb and b129a35, for the two faults that `+test=short_pdus +end_burst` found.
 
@@ -41,29 +42,25 @@ RTL freeze was declared at **bb38e30**. The RTL changed after it at dfaee55, for
 
 The outline is larger than the plan's 2000 x 1333 um because the measured cell area is about twice the planned one (review table, case P1). The die limit of 4,300,220 um2 is the 3:2 outline at 46% of r11's placed standard-cell area with the keep-out, and the block runs on 2520 x 1680 um inside it.
 
-Revision B (runs/t01_eco_a_trial.rst, runs/t02_eco_b_trial.rst, runs/t03_eco_a_lean.rst):
+Revision B is not signed off. Its records are runs/t01 to t03 (trial syntheses) and runs/e01 to e05 (ECO scripts).
 
-- Both ECOs are specified (doc/specification.rst and doc/interface.rst, "Revision B"), and each is a set of patches in eco/ with its own bench runs. 12 of 12 runs pass on each ECO's sources and on revision B, on the RTL before the end update queue fix.
-- The trial syntheses exceed the estimates. ECO b adds about 260 to 375 cells against 120 estimated. ECO a's first patch added about 500 cells of new logic and 66 flops against 30 estimated, while it took out more than it added (the base's offset compares and end-address subtractors), so the whole design shrank by 533 cells. The limit is 300 added cells, so both ECOs as written break it.
-- Through each ECO's cone on r16, the worst setup slack at slow is +0.784 ns for ECO a (task entry to the accept decision) and +0.081 ns for ECO b (into `section_left`; +0.263 ns from the marker pointer), from `make eco-cones`.
-- The first ECO script, `make eco-b` (eco/b.tcl with eco/common.tcl, the added logic in eco/b/*.sv mapped by eco/synth.tcl), ran on r15's final database (runs/e01_eco_b_script.rst): 317 cells added (293 logic, 10 repair buffers, 14 antenna diodes) against the limit of 300, no base cell moved, 43 resized, router clean, hold met, setup -0.859 ns at slow on 34 endpoints. It reuses base nets that a constant-propagation search matched to the wanted functions, which only signoff's equiv can confirm. Sign-off has not run on it.
-- On r16's final database the reworked script (runs/e02_eco_b_budget.rst) adds 300 cells in e02.5 (288 logic, 3 repair buffers, 9 antenna diodes), moves none, routes clean with no net over the antenna rule, meets hold, and misses setup at slow by 0.493 ns on `ev_marker_mismatch` alone. The end check no longer taps the digest compactor's late subtraction. The incremental router does not keep a base net's wires when it gains a load, so such nets are routed again in their base guides. The script at the head (e02.8) misses setup by 0.077 ns instead but adds 304 cells, 12 of them diodes, so no run has yet met both the cell limit and setup.
-- On r20's final database (runs/e04_eco_b_r20.rst) ECO b adds 295 cells by sign-off's count (297 by the script's, 2 of them antenna diodes), removes, resizes and moves none, routes clean and meets hold. Sign-off's frozen, equiv, rtl, bench, placement, goals and electrical checks pass on it. Setup misses at slow by 0.042 ns on `ev_marker_mismatch` and by 0.530 ns on the base's own CRC paths in the digest compactor (0.511 ns on r20). The tap search now runs carry chains, after equiv showed six sum taps of r20 that dropped a carry, and the revision's reference netlist for equiv keeps the base's synthesized modules of the units that no patch touches (`scripts/eco_splice.py`).
-- ECO a runs as a script too (`make eco-a`, eco/a.tcl, runs/e03_eco_a_script.rst). Its only finished run, e03.1, took r19's routed database before the post-route stage, since no final database of the fixed RTL existed yet. It added 2,191 cells (79 flops, 329 slot multiplexers, 1,357 other logic, 400 repair buffers, 26 antenna diodes) against the limit of 300, reused 394 freed base cells in place, removed 2,655, moved none and routed clean, and missed setup by 2.43 ns at slow and hold by 0.14 ns at fast. As patched, every bit of the end update queue's slots gains a third source (the count push) and must hold on an end push, which alone costs 329 cells, so the patch cannot meet the limit as written: ECO a's RTL patch needs a form that leaves the queue's slots alone. After the logic edits sign-off's equiv (from a configuration outside the repository) found no register that differs from the synthesized patched RTL, with 145 digest compactor registers undecided, as they are between the base and its own second synthesis.
-- ECO a's patch now leaves the queue's slots alone (runs/t03_eco_a_lean.rst). Every placed Data-Out enters the queue once, in cycle 9, through the base's push: a count that only writes, or the end of the Data-Out that completes its task. The trial synthesis adds 48 flops and shrinks the design by 1,250 cells. About 115 to 155 new cells have no freed base cell of their master to stand in, against the limit of 300, where the script reuses freed cells across the placer's logic (about 610 with e03's reuse radius of 20 um). The new cone has an estimated +1.3 ns of slack at slow on r20. The bench passes on its sources.
-- `make eco-a` builds the lean form (runs/e05_eco_a_lean_script.rst). It keeps the base's push, slot and select logic and moves their sources, adds one module for the count, the decision and the queue flags, and hands the new logic to freed base cells of the same master. On r20 sign-off's equiv passes on the revision (against the base's synthesis of the modules that no patch touches) and so does the frozen check, but the revision adds 650 cells against the limit of 300 (636 by sign-off's count, which leaves out diodes and counts 34 renamed flops), routes clean and misses setup at slow by 10.18 ns on the new count path and hold at fast by 0.15 ns. The new logic alone leaves 287 cells without a stand-in within 200 um, repair adds about 400 buffers for the new fanouts and long wires, and a stand-in up to 200 um away lengthens the count path.
-- `make revb` (ECO b on ECO a's final database), `make revision-checks` (the project's checks on each revision folder) and `make signoff-revisions` (sign-off of revision B, and the frozen check and budget of each ECO alone) are written but have not run. `make signoff` does not build the revisions yet.
-- Sign-off's frozen check counts differently from the scripts. On e01's database (signoff/lemongrass_ddp_eco_b.toml, `--only frozen,goals`) it counted 303 cells added, which is the script's 317 less its 14 antenna diodes, and 22 cells moved, which are base cells that the ECO resized and legalization shifted. By that count e02.8 adds 292 cells, within the limit. Sign-off has not run on e02.
-- The revisions' sign-off configurations share signoff/lemongrass_ddp.common.toml with the base and take their [frozen] table and budget goals from signoff/lemongrass_ddp.eco.toml (at most 300 cells added and 1% of the base's instances moved, against the base's final database). `make eco-synth` synthesizes each revision's patched RTL for equiv, and scripts/eco_frozen.tcl compares SRAM places and grid shapes with the base (`make eco-frozen-bad` shows it rejecting a moved SRAM).
+- Both ECOs are specified (doc/specification.rst and doc/interface.rst, "Revision B"). Each is a set of patches in eco/ with its own bench runs, and 16 of 16 bench items pass on each ECO's sources and on revision B's.
+- Worst setup slack at slow through each ECO's cone on r20 (`make eco-cones`): ECO a +0.372 ns (task entry to the accept decision), ECO b +0.055 ns (into the delineator's section registers).
+- ECO b (`make eco-b`, eco/b.tcl, runs/e04_eco_b_r20.rst) on r20's final database adds 295 cells by sign-off's count (297 by the script's, 2 of them antenna diodes) and moves, removes and resizes none. It routes clean and meets hold. Sign-off's frozen, equiv, rtl, bench, placement, goals and electrical checks pass on it. Setup misses at slow by 0.042 ns on `ev_marker_mismatch`, besides the base's own 0.511 ns (0.530 ns on the revision).
+- ECO a has missed the budget in two attempts. The first patch gave 2,191 added cells as a script (e03.1 on r19's route), because every end update queue slot gained a third source. The lean patch (runs/t03_eco_a_lean.rst) keeps one push port, but as a script on r20 (`make eco-a`, runs/e05_eco_a_lean_script.rst) it adds 650 cells (636 by sign-off's count), misses setup at slow by 10.18 ns on the new count path and hold at fast by 0.15 ns, while equiv and frozen pass. About 1,360 cells of new logic need stand-ins among the freed base cells, which lie up to 200 um away, and repair adds about 400 buffers. A third attempt needs a shorter count path in the RTL.
+- `make revb`, `make revision-checks` and `make signoff-revisions` are written but have not run, and `make signoff` does not build the revisions yet.
+- Sign-off's frozen check counts added cells without antenna diodes, counts a renamed flop as added and removed, and counts as moved any base cell that an ECO resized and legalization shifted. The revision configurations share signoff/lemongrass_ddp.common.toml with the base and take their [frozen] table and goals from signoff/lemongrass_ddp.eco.toml (at most 300 cells added and 1% of the base's instances moved). Requirement 10 allows 300 added cells for each ECO. Revision B, which applies both, is held to 300 in all, as its goal states.
+- `make eco-synth` synthesizes each revision's patched RTL for equiv and keeps the base's synthesis of every module that no patch touches (scripts/eco_splice.py). scripts/eco_frozen.tcl compares SRAM places and grid shapes with the base, and `make eco-frozen-bad` shows it rejecting a moved SRAM.
 
 Known weaknesses beyond the table:
 
-- The fixed end update queue was signed off in r20 with every check but slack passing, and none of r20's failing paths runs through it.
+- The fixed end update queue passed every check of r20, and none of r20's failing paths runs through it.
 - The tree stage's hold repair reads the placement estimate, which spreads the clock 0.62 ns at slow against 0.41 ns after extraction, so about 1,900 hold buffers go in for skews that routing does not show.
-- The post-route stage has not yet closed a whole run. In r17 and r18 it split nets for a fanout that counts antenna diodes, with sg13g2_buf_1 cells sized before routing (fixed at 70cbaf9). In r20 its repairs judged the nets they changed by the placement estimate, so the second round made setup worse. Its first round now estimates from global routes, but later rounds cannot, because some changed nets' global routes then miss a pin (RSZ-0074), and each antenna pass of a round reruns the detailed router's first passes (runs/p04_p13_postroute_estimate.rst).
+- The reworked post-route stage has closed only a trial (t13), not yet a clean run. Its later rounds cannot estimate from global routes, because some changed nets' global routes then miss a pin (RSZ-0074), and each antenna pass of a round reruns the detailed router's first passes (about 12 minutes a pass on a loaded machine).
 - Antenna repair marks guides congested where the block's restored global routes overflow, and the post-route stage takes those marks off so that the detailed router runs (887 guides in trial p8). The router's violations and sign-off's DRC judge the result.
 - The alignment limit: each misaligned 64-byte piece flushes its last partial beat through the rotation buffer's read port, and the burst list admits nine bursts in flight, so the buffer never absorbs its 8 KB (doc/specification.rst, Routing decisions).
 - A sequence gap that jumps past a marker position leaves the stored marker position behind (doc/specification.rst, Routing decisions).
+- On ECO a's lean sources one mutant of the new logic survives (the push held at 1 in one term of `eq_push_at`), and no test has been added for it yet (runs/t03_eco_a_lean.rst).
 - ECO b compares no marker inside header segments, which settles review case B5 without the held pointer (doc/specification.rst, "ECO b").
 
 ## Layout
