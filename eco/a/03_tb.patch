@@ -17,7 +17,7 @@
      end
    endtask
  
-@@ -2222,6 +2223,203 @@
+@@ -2222,6 +2223,288 @@
      check_all(0);
    endtask
  
@@ -218,14 +218,102 @@
 +    end
 +  endtask
 +
++  // UPDATE QUEUE DEPTH
++  // A Data-Out that completes its task reads the task entry at the head of the end update
++  // queue, so a run of them fills the queue faster than it drains.
++  task automatic run_update_queue_depth();
++    ddp_conn_params list[$];
++    ddp_install entries[$];
++
++    for (int c = 0; c < 5; c++) list.push_back(make_params(46 + c, 0, 0, 0));
++    open_connections(list);
++
++    // Sustained run, each Data-Out a whole task
++    begin
++      ddp_segment lists[$][$];
++      ddp_segment segments[$];
++      for (int c = 0; c < 4; c++) begin
++        ddp_segment own[$];
++        for (int k = 0; k < 20; k++) begin
++          ddp_install entry = new_task(46 + c, random.chance(25) ? 0 : random.range(1, 16));
++          install(entry);
++          entries.push_back(entry);
++          streams[46 + c].add_pdu(data_out(entry, 0, entry.desired));
++        end
++        cut_all(46 + c, 64, 96, own);
++        lists.push_back(own);
++      end
++      interleave(lists, segments);
++      send_all(segments);
++      wait_rx_drained();
++    end
++
++    // Admission's worst case
++    // With the completion output held, the ends of connection 50 wait behind the first one that
++    // finds no room for its completion. Where two of them wait, admission stays open while four
++    // segments bring ends in their words 3, 4, 7, 8, 11 and 12, and those six take the last
++    // entries. The depth of the completion queue is not specified, so the number of ends is swept.
++    for (int ends = 3; ends <= 9; ends++) begin
++      ddp_segment window[4];
++
++      // Each window segment starts 64 bytes into a pair of PDUs, so the end of a 32-byte
++      // Data-Out falls in its first word and the next header ends in its last word.
++      for (int c = 0; c < 4; c++) begin
++        int conn = 46 + c;
++        if (c == 0) begin
++          streams[conn].add_pdu(other_pdu(32));
++        end else begin
++          ddp_install whole = new_task(conn, 32);
++          install(whole);
++          entries.push_back(whole);
++          streams[conn].add_pdu(data_out(whole, 0, 32));
++        end
++        if (c == 3) begin
++          streams[conn].add_pdu(other_pdu(0));
++        end else begin
++          ddp_install empty = new_task(conn, 0);
++          install(empty);
++          entries.push_back(empty);
++          streams[conn].add_pdu(data_out(empty, 0, 0));
++        end
++        send(streams[conn].cut(64));
++        window[c] = streams[conn].cut(64);
++      end
++      for (int k = 0; k < ends; k++) begin
++        ddp_install entry = new_task(50, 16);
++        install(entry);
++        entries.push_back(entry);
++        streams[50].add_pdu(data_out(entry, 0, 16));
++      end
++      wait_rx_drained();
++
++      cpl_hold = 1;
++      for (int k = 0; k < ends; k++) send(streams[50].cut(64));
++      repeat (20 * ends) @(negedge core_clk);
++      foreach (window[c]) send(window[c]);
++      repeat (200) @(negedge core_clk);
++      cpl_hold = 0;
++      wait_rx_drained();
++    end
++
++    drain();
++    if (rx_ready !== 1'b1) fail("rx_ready low with the update queue drained");
++    check_all(0);
++    check_counters();
++    foreach (entries[i]) if (i % 4 == 0) check_task(entries[i], "completed back to back");
++  endtask
++
    // RESETS
    task automatic run_resets();
      ddp_conn_params list[$];
-@@ -2966,6 +3164,7 @@
+@@ -2966,6 +3249,10 @@
        "digests": run_digests();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
-+    if ($test$plusargs("out_of_order")) run_out_of_order();
++    if ($test$plusargs("out_of_order")) begin
++      run_out_of_order();
++      run_update_queue_depth();
++    end
      finish_run();
    end
  
