@@ -94,6 +94,12 @@ The mutated copy, through a sign-off configuration that differs from ECO a's onl
      - 0 stall cycles, 14 cycles of latency
      - unchanged
 
+Revision B's sources (ECO a with ECO b on top) pass with the new test too, with the same figures:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 134 s
+
 Every other figure of the bench is unchanged. The run ``+test=checks +out_of_order`` took 6.1 s here against 2.5 s in t03, on a machine shared with routing runs, and all twelve runs took 24.6 s together.
 
 Not checked

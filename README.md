@@ -42,9 +42,9 @@ RTL freeze was declared at **bb38e30**. The RTL changed after it at dfaee55, for
 
 The outline is larger than the plan's 2000 x 1333 um because the measured cell area is about twice the planned one (review table, case P1). The die limit of 4,300,220 um2 is the 3:2 outline at 46% of r11's placed standard-cell area with the keep-out, and the block runs on 2520 x 1680 um inside it.
 
-Revision B is not signed off. Its records are runs/t01 to t03 (trial syntheses) and runs/e01 to e05 (ECO scripts).
+Revision B is not signed off. Its records are runs/t01 to t03 (trial syntheses), runs/t05 (a bench test for ECO a's end update queue) and runs/e01 to e05 (ECO scripts).
 
-- Both ECOs are specified (doc/specification.rst and doc/interface.rst, "Revision B"). Each is a set of patches in eco/ with its own bench runs, and 16 of 16 bench items pass on each ECO's sources and on revision B's.
+- Both ECOs are specified (doc/specification.rst and doc/interface.rst, "Revision B"). Each is a set of patches in eco/ with its own bench runs, and 16 of 16 bench items pass on each ECO's sources and on revision B's. The mutant of ECO a's end update queue that survived t03 (the push held at 1 in one term of `eq_push_at`) is caught since t05, whose test fills the queue to all eight entries.
 - Worst setup slack at slow through each ECO's cone on r20 (`make eco-cones`): ECO a +0.372 ns (task entry to the accept decision), ECO b +0.055 ns (into the delineator's section registers).
 - ECO b (`make eco-b`, eco/b.tcl, runs/e04_eco_b_r20.rst) on r20's final database adds 295 cells by sign-off's count (297 by the script's, 2 of them antenna diodes) and moves, removes and resizes none. It routes clean and meets hold. Sign-off's frozen, equiv, rtl, bench, placement, goals and electrical checks pass on it. Setup misses at slow by 0.042 ns on `ev_marker_mismatch`, besides the base's own 0.511 ns (0.530 ns on the revision).
 - ECO a has missed the budget in two attempts. The first patch gave 2,191 added cells as a script (e03.1 on r19's route), because every end update queue slot gained a third source. The lean patch (runs/t03_eco_a_lean.rst) keeps one push port, but as a script on r20 (`make eco-a`, runs/e05_eco_a_lean_script.rst) it adds 650 cells (636 by sign-off's count), misses setup at slow by 10.18 ns on the new count path and hold at fast by 0.15 ns, while equiv and frozen pass. About 1,360 cells of new logic need stand-ins among the freed base cells, which lie up to 200 um away, and repair adds about 400 buffers. A third attempt needs a shorter count path in the RTL.
@@ -60,7 +60,6 @@ Known weaknesses beyond the table:
 - Antenna repair marks guides congested where the block's restored global routes overflow, and the post-route stage takes those marks off so that the detailed router runs (887 guides in trial p8). The router's violations and sign-off's DRC judge the result.
 - The alignment limit: each misaligned 64-byte piece flushes its last partial beat through the rotation buffer's read port, and the burst list admits nine bursts in flight, so the buffer never absorbs its 8 KB (doc/specification.rst, Routing decisions).
 - A sequence gap that jumps past a marker position leaves the stored marker position behind (doc/specification.rst, Routing decisions).
-- On ECO a's lean sources one mutant of the new logic survives (the push held at 1 in one term of `eq_push_at`), and no test has been added for it yet (runs/t03_eco_a_lean.rst).
 - ECO b compares no marker inside header segments, which settles review case B5 without the held pointer (doc/specification.rst, "ECO b").
 
 ## Layout
