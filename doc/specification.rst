@@ -338,19 +338,30 @@ A count only writes, so the queue takes one count every two cycles and reads onl
 Waiting counts
 ^^^^^^^^^^^^^^
 
-A lookup has to see every count of its task that still waits for the port. The newest waiting entry of the task decides, because a count includes every count before it and an end that completes the task is the task's last entry. That entry is found in cycle 7, against the lookup's TTT and in the slot that it will hold in cycle 8 (``s8_newest``), so the checks of cycle 8 start from a register. Every entry of the task is in the queue by then, because a connection's next header word lies at least three words after its last count or end. In cycle 8:
+A lookup has to see every count of its task that still waits for the port. The newest waiting entry of the task decides, because a count includes every count before it and an end that completes the task is the task's last entry. The count path has a register stage of its own for this. The entry is picked in cycle 7 against the lookup's TTT, and three registers take the outcome: the entry's count where it is a count (``s8_pending_count``, 0 otherwise), whether the count comes from the task entry instead (``s8_entry_count``, clear also for the install bypass), and whether an end waits (``s8_end_waiting``). The count of cycle 8 is then one AND-OR of registers, the entry's count field under ``s8_entry_count`` or'ed with ``s8_pending_count``, and the count test starts from it.
+
+The queue that cycle 7 sees is the one that the check needs:
+
+- Every entry of the task is in the queue by cycle 7. A count enters in cycle 9 of its header word and an end in cycle 9 of its last word, and a connection's next header word lies at least three words after either.
+- An entry that the port wrote before the lookup read of cycle 6 has left by cycle 7, because an entry leaves one cycle after its write and the read took the port in cycle 6.
+- An entry that the port writes in cycle 7 or later has not been seen by that read, and its registered value stands in for it.
+- An install accepted in cycle 7 cancels the task's entries only after the pick. The Data-Out is then checked against the entry and the counts as they stood before that install, and its own count is not written, as for any install that comes after its header.
+
+In cycle 8:
 
 - a count stands in for the count that the read shows,
-- an end that has read and completes the task, or an end that has not read where this lookup's read shows the task valid on the end's connection, makes the task a miss (code 4),
-- an entry that an install cancelled is passed over,
+- an end, whether or not it has read, makes the task a miss (code 4),
+- an entry that an install cancelled was passed over in cycle 7,
 - the install bypass gives a count of 0 and the install's desired length.
+
+An end that no install has cancelled completes its task, because only an install changes the task's valid bit and connection before that end writes. The miss therefore needs no compare of the end's connection with this lookup's read. A ring write to the task table while an end waits may give either outcome, as for any ring write to an entry in use.
 
 Tests
 ^^^^^
 
-Neither test of cycle 8 forms a sum. Count plus length plus the inverted desired length goes through one carry-save level and a carry tree, and the count fits where the total stays below 2^33. The total is exactly 2^33 - 1 where the sum equals the desired length, which the carry-save bits show without a carry chain, so the same level finds the completing Data-Out. The bounds test is made the same way from the Buffer Offset. Both take the length from ``s8_length``, which replaces the base's ``s8_end_offset`` (offset plus length, added in cycle 7), so cycle 8 keeps one set of registers and the cycle 7 adder goes. The new count is added into ``s9_count`` beside the decision, off its path.
+The count test forms no sum. Count plus length plus the inverted desired length goes through one carry-save level and a carry tree, and the count fits where the total stays below 2^33. The total is exactly 2^33 - 1 where the sum equals the desired length, which the carry-save bits show without a carry chain, so the same level finds the completing Data-Out. The count test takes the length from ``s8_length``, a copy of ``s7_dsl``. The bounds test is the base's own: the cycle 7 adder forms offset plus length into ``s8_end_offset``, and the comparators of cycle 8 check it against the desired length of the entry or of the install. The new count is added into ``s9_count`` beside the decision, off its path.
 
-The ECO frees the base's offset compares, the compares of waiting end addresses, the head's end-address subtractor and completion compare, the cycle 7 adder, the two bounds comparators and the cycle 8 task compares of the queue.
+The ECO frees the base's offset compares, its cycle 8 pick of waiting end addresses and their compares, and the head's end-address subtractor and completion compare.
 
 Special cases
 ^^^^^^^^^^^^^

@@ -316,7 +316,7 @@
        end
      end
  
-@@ -738,65 +739,88 @@
+@@ -738,65 +739,82 @@
    end
  
    // TASK CHECKS, CYCLE 8
@@ -359,16 +359,17 @@
 -  assign lookup_read = entry_valid && !entry_ring && (entry_index == check_index);
 +  // The newest waiting entry of the task decides, because a count includes every count before
 +  // it and an end that completes the task is the last entry of the task. It is picked in
-+  // cycle 7 and registered with its value, so the count test of cycle 8 starts from
-+  // registers. Every entry of the task has entered by cycle 7: a count enters in cycle 9 of
-+  // its header word, an end in cycle 9 of its last word, and a connection's next header word
-+  // lies at least three words after either. An entry that the port writes in cycle 7 leaves
-+  // after cycle 8, and the read of cycle 6 did not see its write.
++  // cycle 7 and registered, so the count test of cycle 8 starts from registers: the count of
++  // a waiting count entry (0 otherwise), whether the count comes from the task entry instead,
++  // and whether an end waits. Every entry of the task has entered by cycle 7: a count enters
++  // in cycle 9 of its header word, an end in cycle 9 of its last word, and a connection's next
++  // header word lies at least three words after either. An entry that the port writes in
++  // cycle 7 leaves after cycle 8, and the read of cycle 6 did not see its write.
 +  logic         pending_hit;
 +  logic         pending_end;
 +  logic [31:0]  pending_count;
-+  logic         s8_pending_hit;
-+  logic         s8_pending_end;
++  logic         s8_entry_count;
++  logic         s8_end_waiting;
 +  logic [31:0]  s8_pending_count;
  
    always_comb begin
@@ -402,17 +403,10 @@
 -  assign update_offset_ok = update_read ? (s8_offset == update_value) : sum_equals(entry_lo[31:0], s8_offset, update_value);
 -  assign update_complete = update_read ? update_held_complete : sum_equals(entry_lo[31:0], entry_hi[31:0], update_value);
 +  always_ff @(posedge clk) begin
-+    s8_pending_hit <= pending_hit;
-+    s8_pending_end <= pending_end;
-+    s8_pending_count <= pending_count;
++    s8_entry_count <= !s7_inst_hit && !(pending_hit && !pending_end);
++    s8_end_waiting <= pending_hit && pending_end;
++    s8_pending_count <= (s7_inst_hit || !pending_hit || pending_end) ? 32'd0 : pending_count;
 +  end
-+
-+  // A waiting end of the task makes it a miss, since the task is removed when that end writes.
-+  logic         update_miss;
-+  logic         count_hit;
-+
-+  assign update_miss = s8_pending_hit && s8_pending_end;
-+  assign count_hit = s8_pending_hit && !s8_pending_end;
 +
 +  // COUNT
 +  // The count of the accepted Data-Outs must not pass the desired length, and the Data-Out
@@ -429,7 +423,7 @@
 +  logic [34:0]  count_total;              // only the bits from 2^33 up are read
 +  /* verilator lint_on UNUSEDSIGNAL */
 +
-+  assign count_before = s8_inst_hit ? 32'd0 : (count_hit ? s8_pending_count : entry_hi[63:32]);
++  assign count_before = ({32{s8_entry_count}} & entry_hi[63:32]) | s8_pending_count;
 +  assign desired = s8_inst_hit ? inst_hi[31:0] : entry_hi[31:0];
 +  assign desired_inverted = ~{1'b0, desired};
 +
@@ -443,7 +437,7 @@
  
    // The entry and the install bypass are checked side by side and the results selected.
    always_comb begin
-@@ -804,13 +828,11 @@
+@@ -804,13 +822,11 @@
        entry_ok_valid = inst_lo[62];
        tag_ok = (inst_lo[55:40] == s8_ttt[24:9]);
        conn_ok = (inst_lo[61:56] == s8_conn);
@@ -451,14 +445,14 @@
        bounds_ok = (s8_end_offset <= {1'b0, inst_hi[31:0]});
      end else begin
 -      entry_ok_valid = entry_lo[62] && !(update_hit && update_complete);
-+      entry_ok_valid = entry_lo[62] && !update_miss;
++      entry_ok_valid = entry_lo[62] && !s8_end_waiting;
        tag_ok = (entry_lo[55:40] == s8_ttt[24:9]);
        conn_ok = (entry_lo[61:56] == s8_conn);
 -      offset_ok = update_hit ? update_offset_ok : (s8_offset == entry_hi[63:32]);
        bounds_ok = (s8_end_offset <= {1'b0, entry_hi[31:0]});
      end
    end
-@@ -832,7 +854,7 @@
+@@ -832,7 +848,7 @@
        accept_status_next = ST_STALE_TAG;
      end else if (!conn_ok) begin
        accept_status_next = ST_WRONG_CONN;
@@ -467,7 +461,7 @@
        accept_status_next = ST_OFFSET;
      end else if (!bounds_ok) begin
        accept_status_next = ST_BOUNDS;
-@@ -874,6 +896,7 @@
+@@ -874,6 +890,7 @@
    logic         hist_hit;
    cursor_t      base;
    cursor_t      next;
@@ -475,7 +469,7 @@
    cursor_t      leaving;
    cursor_t      load_base;
    logic         reload;
-@@ -886,11 +909,29 @@
+@@ -886,11 +903,29 @@
    logic [3:0]   lane;
    logic [4:0]   end_lane;
  
@@ -506,7 +500,7 @@
          hist_hit = 1'b1;
          hist_pick = hist[i];
        end
-@@ -901,7 +942,7 @@
+@@ -901,7 +936,7 @@
      if (hist_hit) begin
        restore_pick = hist_pick;
      end else if (s9_restore_valid) begin
@@ -515,7 +509,7 @@
      end else begin
        restore_pick = '0;
      end
-@@ -918,7 +959,7 @@
+@@ -918,7 +953,7 @@
  
    always_comb begin
      if (s9_accept) begin
@@ -524,7 +518,7 @@
      end else begin
        load_base = restore_pick;
      end
-@@ -947,12 +988,28 @@
+@@ -947,12 +982,28 @@
      end
    end
  
@@ -558,7 +552,7 @@
  
    // The leaving connection goes to the history at cycle 9 of the change word, which is also
    // the cursor write-back, so the write-back fields are the newest history entry.
-@@ -977,16 +1034,13 @@
+@@ -977,16 +1028,13 @@
      end else begin
        s10_reload <= reload;
        s10_switch <= hist_push;
@@ -576,7 +570,7 @@
        end
        if (hist_push) begin
          hist_valid <= {hist_valid[1:0], 1'b1};
-@@ -1012,7 +1066,7 @@
+@@ -1012,7 +1060,7 @@
    end
  
    assign cursor_wb_conn = hist_conn[0];
@@ -585,7 +579,7 @@
  
    // The stream in the aligner is the cursor of the word before. After a change it has just
    // gone to the history. An accepted header never finds a stream, because the header words
-@@ -1610,7 +1664,7 @@
+@@ -1610,7 +1658,7 @@
        head_new <= 1'b0;
      end else begin
        drained_q <= !head_beats;
@@ -594,7 +588,7 @@
      end
    end
  
-@@ -1840,7 +1894,7 @@
+@@ -1840,7 +1888,7 @@
    // most one queue word and two beats, and the word leaving now counts with c1_valid. Whether
    // a queue word leaves at this edge is known next cycle, so the queue test is registered
    // both ways and picked then. The end update queue fills from slot 0, so one empty slot
