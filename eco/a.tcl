@@ -178,28 +178,9 @@ proc d_net {name} {
 # The nets that lose loads here are searched for dead logic later.
 set old_nets {}
 
-# S8_LENGTH
-# The length takes 24 flops of s8_end_offset, which drop the cycle 7 adder. The other nine
-# flops and s10_end_ok are freed and stand in for new flops.
-proc rename_register {from to} {
-  set inst [register $from]
-  set name [$inst getName]
-  set tail [string range $name [string first \$ $name] end]
-  $inst rename "[string map {\[ \\\[ \] \\\]} $to]$tail"
-}
-
-for {set i 0} {$i < 24} {incr i} {
-  set data [[register "u_placer/s8_end_offset\[$i\]"] findITerm D]
-  lappend old_nets [$data getNet]
-  $data disconnect
-  $data connect [port_tap "u_placer/s7_dsl\[$i\]" 1]
-  rename_register "u_placer/s8_end_offset\[$i\]" "u_placer/s8_length\[$i\]"
-}
-
-set freed_flops {}
-foreach name [concat [lrange [register_bits u_placer/s8_end_offset 33] 24 end] u_placer/s10_end_ok] {
-  lappend freed_flops [register $name]
-}
+# FREED FLOPS
+# s10_end_ok has no load left in revision B and stands in for a new flop.
+set freed_flops [list [register u_placer/s10_end_ok]]
 
 # NEXT STATE OF THE LIVE CURSOR AND OF S10_END
 # Taken before any edit, from the D pins, which the new logic reads as nets.
@@ -325,12 +306,12 @@ for {set i 40} {$i <= 95} {incr i} {
 set error_conn [concat [register_bits {u_placer/error_conn[0]} 6] [register_bits {u_placer/error_conn[1]} 6]]
 foreach {port registers} [list \
   s7_ttt [register_bits u_placer/s7_ttt 9] \
+  s7_dsl [register_bits u_placer/s7_dsl 24] s7_inst_hit u_placer/s7_inst_hit \
   s8_valid u_placer/s8_valid s8_hdone u_placer/s8_hdone s8_lookup u_placer/s8_lookup \
   s8_seq_gap u_placer/s8_seq_gap s8_ttt_reserved u_placer/s8_ttt_reserved s8_inst_hit u_placer/s8_inst_hit \
   s8_ttt [register_bits u_placer/s8_ttt 25] \
   s8_conn [register_bits u_placer/s8_conn 6] \
-  s8_offset [register_bits u_placer/s8_offset 32] \
-  s8_length [register_bits u_placer/s8_length 24] \
+  s8_end_offset [register_bits u_placer/s8_end_offset 33] \
   s9_valid u_placer/s9_valid s9_accept u_placer/s9_accept s9_change u_placer/s9_change \
   s9_restore_valid u_placer/s9_restore_valid s10_valid u_placer/s10_valid \
   hd_valid u_digest_compactor/hd_valid hd_ok u_digest_compactor/hd_ok \
@@ -338,13 +319,11 @@ foreach {port registers} [list \
   error_conn $error_conn \
   entry_lo [register_bits u_placer/entry_lo 64] \
   entry_hi [register_bits u_placer/entry_hi 64] \
-  entry_valid u_placer/entry_valid entry_ring u_placer/entry_ring \
-  entry_index [register_bits u_placer/entry_index 9] \
   eq_valid [register_bits u_placer/eq_valid 8] \
   eq_have_head {u_placer/eq_have[0]} eq_complete_head {u_placer/eq_complete[0]} \
   eq_no_write [register_bits u_placer/eq_no_write 8] \
   eq_task [slot_fields task_q 9] \
-  eq_conn [slot_fields conn_q 6] \
+  eq_conn_head [register_bits {u_placer/g_endq[0].conn_q} 6] \
   eq_value [slot_fields value_q 32] \
   live_valid u_placer/live_valid \
   dl_cursor_completes {u_delineator/hdr_read[49]}] {
@@ -360,9 +339,6 @@ foreach register $inst_data {
 }
 foreach {port net} $taps {
   dict set ports $port [$block findNet $net]
-}
-for {set i 0} {$i < 9} {incr i} {
-  dict set ports "ahead_task\[$i\]" [lindex $ahead_task $i]
 }
 dict set ports ahead_open $ahead_open
 dict set ports pdu_end $pdu_end

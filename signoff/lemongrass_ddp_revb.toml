@@ -8,7 +8,7 @@ gds = "build/eco/revb/8_final.gds"
 
 # ECO a's and ECO b's new flops, and ECO a's renamed cursor registers.
 [frozen]
-except = ["u_placer.s8_length*", "u_placer.s8_newest*", "u_placer.s9_count*", "u_placer.s9_completes*", "u_placer.s9_hist_pick*",
+except = ["u_placer.s8_length*", "u_placer.s8_pending*", "u_placer.s8_entry_count*", "u_placer.s8_end_waiting*", "u_placer.s9_count*", "u_placer.s9_completes*", "u_placer.s9_hist_pick*",
   "u_placer.eq_have*", "u_placer.restore_cursor*", "u_placer.hist*", "u_placer.base*", "u_placer.live*", "u_placer.end_push_task*",
   "u_delineator.g_cursor_queue*", "u_delineator.marker_countdown*", "u_delineator.marker_pos*",
   "u_delineator.marker_valid*", "u_delineator.ev_marker_mismatch*", "u_ring.mismatch_count*", "u_ring.mismatch_flag*"]
