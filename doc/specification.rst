@@ -307,7 +307,7 @@ Revision B
 
 Both ECOs must fit 300 added cells and 1% of moved instances on the routed base.
 
-- ECO a places any in-bounds offset. It turns the placer's offset compare (``offset_ok`` into the accept decision) into a count test and the end update queue's entries into counts written at the header, with one end entry for the Data-Out that completes its task. We estimated 30 cells on the assumption that the end update still knows the placed byte count. It does not, and the design below counts at the header, with the figures of run t03.
+- ECO a places any in-bounds offset. It turns the placer's offset compare (``offset_ok`` into the accept decision) into a count test and the end update queue's entries into counts written at the header, with one end entry for the Data-Out that completes its task. We estimated 30 cells on the assumption that the end update still knows the placed byte count. It does not, and the design below counts at the header, with the figures of run t04.
 - ECO b compares each stripped marker's pointer with the delineator's next-PDU position. The marker compactor already delivers ``mc_ptr_valid``, ``mc_ptr`` and ``mc_ptr_pos`` to the delineator. The ECO adds the distance to the next PDU at the marker's position (from the live section, bytes left and captured lengths), a 32-bit compare, an 8-bit saturating counter, a sticky flag and their read-back at ring addresses 0x0020 and 0x0021, which the base reserves. We estimated 120 cells where the marker falls after DataSegmentLength is known, and a further 40 flops to hold the pointer of a marker inside the first eight bytes of a basic header (see the review table, case B5). The design below settles B5 and replaces both figures with those of the trial synthesis.
 - The base layout must leave room for both. The placement stage pads the registers that the ECOs change (the placer's ``s8_offset``, ``s8_end_offset`` and ``end_write_expected``, the delineator's ``section_left`` and ``dl_section``, and the ring's ``result``) by 12 sites on each side. Within one 20 um bin of those registers the free area must hold twice the ECO's estimated cells at the design's mean cell area (30 cells at the placer, 160 at the delineator with the held pointer, 20 at the ring). An earlier form of this rule asked for 40% local density, which the padding did not reach (about 70% in the densest window of r09) and which the ECOs do not need. The clock leaves that drive those registers have at most six sinks. The ring reserves addresses 0x0020 and 0x0021, and the ECOs need no spare cells at these estimates.
 
@@ -333,7 +333,7 @@ The two kinds never enter in one cycle. One word belongs to one connection, and 
 
 The entries of one connection lie at least three words apart, as the base's ends did, so admission's bound of six entries in flight holds unchanged. An end now enters one cycle earlier than in the base (cycle 9 against 10). The earliest completing head decides in cycle 12 of the last word, on the drain test of cycle 11, when the word's beats already stand in the aligner registers that the test watches, so the completion still waits for every burst of the task. A Data-Out whose task an install took over still enters, marked as not to write, which keeps the install compare off the slot clock gates. The push also hangs on the cursor that a change word restores from the placer's history, so the history entry of the word's connection is now found in cycle 8 (``s9_hist_pick``). A change word's history stands unchanged from cycle 8, because two changes lie at least four cycles apart.
 
-A count only writes, so the queue takes one count every two cycles and reads only for completing Data-Outs. The bench run ``+test=short_pdus +end_burst`` on revision B sources stalls 18 cycles in 846 words (231 in the base), and ``+test=workload`` keeps 0 stall cycles and 14 cycles of latency (run t03).
+A count only writes, so the queue takes one count every two cycles and reads only for completing Data-Outs. The bench run ``+test=short_pdus +end_burst`` on revision B sources stalls 18 cycles in 846 words (231 in the base), and ``+test=workload`` keeps 0 stall cycles and 14 cycles of latency (runs t03 and t04).
 
 Waiting counts
 ^^^^^^^^^^^^^^
@@ -406,7 +406,7 @@ Revision B changes the placer, the cursor width between placer and delineator (`
 Size and timing
 ^^^^^^^^^^^^^^^
 
-We estimated 30 cells on the assumption that the end update still knew the placed byte count. It does not, and the function needs three 33-bit operations in cycle 8 (the count test, the bounds test and the new count), a pick of the waiting count and one more cursor bit. The trial synthesis of run t03 gives these figures against the base:
+We estimated 30 cells on the assumption that the end update still knew the placed byte count. It does not, and the function needs a count test, a completion test and a new count in cycle 8, a pick of the waiting count in cycle 7 and one more cursor bit. The bounds test is the base's. The trial synthesis and the placement estimate of run t04, on trial t13's final database, give these figures:
 
 .. list-table::
    :header-rows: 1
@@ -415,25 +415,31 @@ We estimated 30 cells on the assumption that the end update still knew the place
      - base
      - revision B
    * - whole design, flow synthesis
-     - 62,717 cells
-     - 61,467 cells
+     - 62,708 cells
+     - 61,994 cells
    * - flops
      - 10,576
-     - 10,624 (+48)
+     - 10,683 (+107)
    * - fan-in cones of the decision, cycle 8 and 9, and end update queue registers
      - 3,857 cells
-     - 2,989 cells
-   * - new logic mapped alone as the ECO maps it, flops included
+     - 3,222 cells
+   * - new logic mapped alone as the ECO maps it
      -
-     - 1,134 cells (82 flops)
-   * - base logic that the ECO frees, same mapping
-     - 1,806 cells (34 flops)
+     - 1,114 logic cells and 108 flops
+   * - base logic that the ECO frees
+     - 2,079 cells and 1 flop
      -
-   * - new cells of a master that no freed cell of r20 covers
+   * - cells added by the script's placement, reuse within 200 um
      -
-     - 113 (48 flops, 65 logic)
+     - 625 (235 logic, 107 flops, 272 repair buffers, 11 hold cells)
+   * - the same, reuse within 20 um
+     -
+     - 1,161 (785 logic, 107 flops, 258 repair buffers, 11 hold cells)
+   * - setup slack at slow on the count path, placement estimate, 200 um and 20 um
+     -
+     - -2.79 ns and -0.39 ns
 
-A script therefore adds about 115 to 155 cells, with repair buffers and antenna diodes on top, against the limit of 300, where every freed cell of the same master can stand in for a new one. That holds only where the script reuses freed cells across the placer's logic, about 600 by 500 um on r20. With the reuse radius of 20 um of run e03 and the new cells placed among the freed ones at random, about 610 new cells find no freed cell (run t03). Stage counts on the unplaced netlists put the new cone at about +1.3 ns of slack at the slow corner on r20, against +0.37 ns for the base's cone today.
+The limit of 300 added cells is not met at any reuse radius. The 107 flops, the hold cells and the repair buffers on the task entry registers and the queue's values, which any form that counts at the header reads from new places, come to about 280 cells before any new logic cell that finds no freed cell. Counting at the end of the Data-Out instead needs its length there, which the saved cursor cannot hold. Runs e03, e05 and t04 hold the three attempts.
 
 ECO b: marker pointer check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
