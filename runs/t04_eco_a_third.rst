@@ -6,14 +6,14 @@ Run e05 made the lean form of ECO a as a script on r20 and added 650 cells again
 Where the lean form goes
 ------------------------
 
-The lean module mapped alone has 1,414 cells, 56 of them flops (e05). By t03's parts, 483 of them are the pick of the newest waiting entry and its 32-bit select in cycle 8, 233 the rebuilt bounds test, 248 the count and completion tests, 150 the new count adder, and the rest the decision, slot 0's value and the queue flags. Its count path runs from ``s8_newest`` through the 8-to-1 select, the count select, the carry-save level and the carry tree to the decision, all in cycle 8. The register after the pick holds only the slot, so the whole select is on the path.
+The lean module mapped alone has 1,414 cells, 56 of them flops (e05). In t03's mapping of the same logic by parts, 483 cells are the pick of the newest waiting entry and its 32-bit select in cycle 8, 233 the rebuilt bounds test, 248 the count and completion tests, 150 the new count adder, and the rest the decision, slot 0's value and the queue flags. Its count path runs from ``s8_newest`` through the 8-to-1 select, the count select, the carry-save level and the carry tree to the decision, all in cycle 8. The register after the pick holds only the slot, so the whole select is on the path.
 
 The third form
 --------------
 
 - The bounds test is the base's own. ``s8_end_offset`` and the cycle 7 adder stay, and the base's two comparators are tapped (``bounds_ok``, found on t13). ``s8_length`` is added beside ``s8_end_offset``.
 - The newest waiting entry of the task is picked in cycle 7 and registered with its count (``s8_pending_count``, 0 unless a count waits), with ``s8_entry_count`` (the count comes from the task entry) and ``s8_end_waiting`` (an end waits, which makes the task a miss). The count of cycle 8 is one AND-OR of registers.
-- Any waiting end of the task makes it a miss, without the compare of its connection with this lookup's read, and an install accepted in cycle 7 no longer drops the waiting counts from the check (doc/specification.rst, "Waiting counts").
+- Any waiting end of the task makes it a miss, without the compare of its connection with this lookup's read, and an install accepted in cycle 7 no longer drops the waiting counts from the check (the specification, "Waiting counts").
 - The queue rules, the push in cycle 9, the completing cursor bit and ``s9_hist_pick`` are the lean form's.
 
 The revision B bench passes on the patched sources, 16 of 16 items:
@@ -23,6 +23,8 @@ The revision B bench passes on the patched sources, 16 of 16 items:
    PASS  bench        16 of 16 items passed, 68 s
    figures: bench_rx_stall_cycles=0 bench_rx_words=15408 bench_placement_latency_cycles=14 ...
    end burst: 191 Data-Outs in 144 segments, 846 words, 18 stall cycles
+
+Revision B's sources, with ECO b's patches on top, pass the same 16 items (``signoff/lemongrass_ddp_revb.toml --only design,bench``).
 
 Synthesis
 ---------
