@@ -6,7 +6,7 @@ Run e05 made the lean form of ECO a as a script on r20 and added 650 cells again
 Where the lean form goes
 ------------------------
 
-The lean module mapped alone has 1,414 cells, 56 of them flops (e05). In t03's mapping of the same logic by parts, 483 cells are the pick of the newest waiting entry and its 32-bit select in cycle 8, 233 the rebuilt bounds test, 248 the count and completion tests, 150 the new count adder, and the rest the decision, slot 0's value and the queue flags. Its count path runs from ``s8_newest`` through the 8-to-1 select, the count select, the carry-save level and the carry tree to the decision, all in cycle 8. The register after the pick holds only the slot, so the whole select is on the path.
+The lean module mapped alone has 1,414 cells, 56 of them flops (e05). Mapped again with the seven taps that e05 found, it has 1,418 cells: 170 in the pick of cycle 7, 467 shared by the 32-bit select of cycle 8, the count select and the carry-save levels, 408 that only the decision reads (the rebuilt bounds test, the count test's carry tree, seven snoops and the priority), 103 in the new count adder, 42 in the completion test, 128 in slot 0's value and the rest in the queue flags. Its count path runs from ``s8_newest`` through the 8-to-1 select, the count select, the carry-save level and the carry tree to the decision, all in cycle 8. The register after the pick holds only the slot, so the whole select is on the path.
 
 The third form
 --------------
