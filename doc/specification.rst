@@ -439,7 +439,7 @@ We estimated 30 cells on the assumption that the end update still knew the place
      -
      - -2.79 ns and -0.39 ns
 
-The limit of 300 added cells is not met at any reuse radius. The 107 flops, the hold cells and the repair buffers on the task entry registers and the queue's values, which any form that counts at the header reads from new places, come to about 280 cells before any new logic cell that finds no freed cell. Counting at the end of the Data-Out instead needs its length there, which the saved cursor cannot hold. Runs e03, e05 and t04 hold the three attempts.
+The limit of 300 added cells is not met at any reuse radius. The 107 flops, the hold cells and the repair buffers on the task entry registers and the queue's values, which any form that counts at the header reads from new places, come to 276 to 300 cells before any new logic cell that finds no freed cell. Counting at the end of the Data-Out instead needs its length there, which the saved cursor cannot hold. Runs e03, e05 and t04 hold the three attempts.
 
 ECO b: marker pointer check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
