@@ -24,7 +24,7 @@ The revision B bench passes on the patched sources, 16 of 16 items:
    figures: bench_rx_stall_cycles=0 bench_rx_words=15408 bench_placement_latency_cycles=14 ...
    end burst: 191 Data-Outs in 144 segments, 846 words, 18 stall cycles
 
-Revision B's sources, with ECO b's patches on top, pass the same 16 items (``signoff/lemongrass_ddp_revb.toml --only design,bench``).
+Revision B's sources, with ECO b's patches on top, pass the same 16 items (``signoff/lemongrass_ddp_revb.toml --only design,bench``). On ECO a's sources coverage passes (99.8% of lines, 99.1% of branches) and so do mutants (45 of 50 caught). One of the 14 placer mutants survives, the push held at 1 in one term of ``eq_push_at``, as on the lean sources in t03.
 
 Synthesis
 ---------
@@ -260,4 +260,3 @@ Not run
 - No routed run was made, and sign-off did not run on any of these databases. The figures are the script's placement estimate.
 - Hold was repaired on the placement estimate only. Antenna diodes come with routing and are not counted.
 - ``make build/eco/synth_a/1_synth.v`` built the reference netlist of the third form, but equiv was not run against it.
-- Coverage and mutants were not run on the third form's sources.
