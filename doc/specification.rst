@@ -343,7 +343,7 @@ A lookup has to see every count of its task that still waits for the port. The n
 The queue that cycle 7 sees is the one that the check needs:
 
 - Every entry of the task is in the queue by cycle 7. A count enters in cycle 9 of its header word and an end in cycle 9 of its last word, and a connection's next header word lies at least three words after either.
-- An entry that the port wrote before the lookup read of cycle 6 has left by cycle 7, because an entry leaves one cycle after its write and the read took the port in cycle 6.
+- A count that the port wrote before the lookup read of cycle 6 has left by cycle 7, because a count leaves one cycle after its write and the read took the port in cycle 6. An end that wrote before the read may still wait for room for its completion record. It makes the task a miss, which the read, showing the task removed, gives too.
 - An entry that the port writes in cycle 7 or later has not been seen by that read, and its registered value stands in for it.
 - An install accepted in cycle 7 cancels the task's entries only after the pick. The Data-Out is then checked against the entry and the counts as they stood before that install, and its own count is not written, as for any install that comes after its header.
 
