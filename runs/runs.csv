@@ -38,3 +38,5 @@ p12,d3f685b post-route rounds 2 and 3 (trial on p8's database),post-route round 
 p13,ad63502 post-route round 3 (trial on p12's database after round 2),post-route round 3,2520 x 1680,0.166 (extraction after round 3),0.00,0.016,,0 router,,2 cells sized up on the worst paths with replace_cell on the extraction; 6 nets rerouted
 e05.2,b35e668 (ECO a lean script on r20's 8_final.odb),ECO a routed and extracted,2520 x 1680,-10.176,-732.006,-0.153,,0 router (0 antenna nets),,650 cells added (239 logic 48 flops 305 buffers 10 hold cells 48 diodes; sign-off 636) against 300; 1246 freed cells reused; 0 moved; 113 resized; equiv and frozen pass
 t13,ad63502 final stage and sign-off on p13's database (trial; r20's route with rounds p8 p12 p13),signoff run (whole),2520 x 1680,0.166,0.00,0.016,,0 (DRC 0 markers),1.617 (sign-off cell area),SIGNOFF FAIL 28 passed; failed: record only (runs/signoff.csv holds r20's setup slack); slack electrical clocks equiv rtl drc lvs ir gatesim pass
+t04.4,11a0937 (ECO a third form on t13's 8_final.odb; stopped before routing),ECO a placed and repaired (placement estimate),2520 x 1680,-2.79,-13.93,-0.21,,,,625 cells added (235 logic 107 flops 272 repair buffers 11 hold cells; diodes not placed) against 300 at 200 um reuse; count path -2.79 ns
+t04.3,11a0937 (ECO a third form on t13's 8_final.odb; stopped before routing),ECO a placed and repaired (placement estimate),2520 x 1680,-0.59,-0.61,-0.17,,,,1161 cells added (785 logic 107 flops 258 repair buffers 11 hold cells) against 300 at 20 um reuse; count path -0.39 ns
