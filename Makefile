@@ -205,8 +205,14 @@ eco-frozen-bad: $(FLOW_BUILD)/8_final.odb
 
 checks: feeds check-final reset-x scan-shift check-keepout eco-leaves eco-frozen-bad
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
-signoff: views checks
+# Both revisions: the base's sign-off runs beside the build of revision B, and the target fails
+# when either sign-off fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+.PHONY: signoff-base
+
+signoff:
+	$(MAKE) -k -j2 signoff-base signoff-revisions
+
+signoff-base: views checks
 	signoff run signoff/lemongrass_ddp.toml $(SIGNOFF_FLAGS) --out build/signoff/lemongrass_ddp
 
 # Insertion and spread of each clock tree in both modes, one corner a session.
@@ -275,15 +281,16 @@ build/eco/synth_%/1_synth.v: build/eco/src_%/design.json flow/config.mk flow/syn
 # reuses, Yosys maps the added logic with those taps, and eco/b.tcl places and routes it on the
 # base. The base's final stage and views then run in the revision's folder.
 ECO_B = build/eco/b
+ECO_B_BASE ?= $(ECO_BASE)
 ECO_B_CHECK = eco/b/marker_check.sv eco/b/marker_place.sv eco/b/section_decode.sv eco/b/event.sv eco/b/greater.sv \
   eco/b/end_check.sv eco/b/end_bit.sv eco/b/live_check.sv eco/b/live_bit.sv eco/b/sum_bit.sv
 ECO_B_COUNTER = eco/b/mismatch_counter.sv eco/b/address_pair.sv
 FINAL_SCRIPTS = flow/finish.tcl flow/extract.tcl flow/clock_report.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
 .PHONY: eco-b
 
-$(ECO_B)/taps.tcl: $(ECO_BASE) eco/b/taps.tcl eco/common.tcl
+$(ECO_B)/taps.tcl: $(ECO_B_BASE) eco/b/taps.tcl eco/common.tcl
 	mkdir -p $(ECO_B)/reports
-	ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/b/taps.tcl 2>&1 | tee $(ECO_B)/taps.log
+	ECO_BASE=$(ECO_B_BASE) ECO_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/b/taps.tcl 2>&1 | tee $(ECO_B)/taps.log
 
 $(ECO_B)/marker_check.v: $(ECO_B)/taps.tcl $(ECO_B_CHECK) eco/synth.tcl eco/abc.script
 	ECO_TOP=eco_b_marker_check ECO_SOURCES="$(ECO_B_CHECK)" ECO_PARAMETERS=$(ECO_B)/taps.tcl ECO_NETLIST=$@ \
@@ -293,9 +300,9 @@ $(ECO_B)/mismatch_counter.v: $(ECO_B)/taps.tcl $(ECO_B_COUNTER) eco/synth.tcl ec
 	ECO_TOP=eco_b_mismatch_counter ECO_SOURCES="$(ECO_B_COUNTER)" ECO_PARAMETERS=$(ECO_B)/ring_taps.tcl ECO_NETLIST=$@ \
 	  yosys -q -c eco/synth.tcl -l $(ECO_B)/mismatch_counter.log
 
-$(ECO_B)/7_postroute.odb: $(ECO_BASE) $(ECO_B)/taps.tcl $(ECO_B)/marker_check.v $(ECO_B)/mismatch_counter.v \
+$(ECO_B)/7_postroute.odb: $(ECO_B_BASE) $(ECO_B)/taps.tcl $(ECO_B)/marker_check.v $(ECO_B)/mismatch_counter.v \
     eco/b.tcl eco/common.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
-	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/b.tcl 2>&1 | tee $(ECO_B)/eco.log
+	ECO_BASE=$(ECO_B_BASE) FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/b.tcl 2>&1 | tee $(ECO_B)/eco.log
 
 $(ECO_B)/8_final.odb: $(ECO_B)/7_postroute.odb $(FINAL_SCRIPTS)
 	FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_B)/final.log
@@ -347,12 +354,18 @@ $(ECO_A)/lemongrass_ddp_%.lib: $(ECO_A)/8_final.odb flow/views.tcl $(SDC_FILES)
 
 eco-a: $(ECO_A)/reports/eco_timing.txt $(ECO_A)/8_final.gds $(foreach corner,slow typ fast,$(ECO_A)/lemongrass_ddp_$(corner).lib)
 
-# Revision B: ECO b on ECO a's final database, in a folder of its own.
+# Revision B: ECO b on ECO a's final database, in a folder of its own. ECO b's base is a variable of
+# its own, so that ECO a's rules keep the base's database in the sub-make.
 REVB = build/eco/revb
 .PHONY: revb revisions revision-checks
 
 revb: eco-a
-	$(MAKE) eco-b ECO_BASE=$(ECO_A)/8_final.odb ECO_B=$(REVB)
+	$(MAKE) eco-b ECO_B_BASE=$(ECO_A)/8_final.odb ECO_B=$(REVB)
+
+# Revision B's database comes from the sub-make, so the rules below that read it wait for revb.
+ifneq ($(ECO_B),$(REVB))
+$(REVB)/8_final.odb $(REVB)/8_final.gds $(REVB)/8_final.v: revb ;
+endif
 
 # Constraints of each mode for a revision folder.
 build/eco/%/lemongrass_ddp_func.sdc build/eco/%/lemongrass_ddp_shift.sdc: build/eco/%/8_final.odb flow/sdc_views.tcl $(SDC_FILES)
