@@ -153,6 +153,11 @@ stitch_scan $check_flops core_clk
 stitch_scan $counter_flops core_clk
 split_fanout $base_nets [concat $check_cells $counter_cells] eco_
 
+# The spread lets base nets with slack carry the long wires, but the sum taps and the digest
+# compactor's decodes come from gates without a larger size. On r20 their branches reached up
+# to 210 um from the sum taps, which cost little, and 380 to 440 um from the decodes.
+buffer_far_branches $base_cells $base_nets 250 eco_
+
 # LEGALIZATION AND REPAIR
 # Base cells that keep their master are locked, so only new and resized cells move. The mapped
 # logic comes without buffers, so repair_design buffers the new and changed nets where their

@@ -771,6 +771,72 @@ proc compare_distance {point a b} {
   return [expr {[distance [inst_center [$a getInst]] $point] - [distance [inst_center [$b getInst]] $point]}]
 }
 
+# BRANCHES ON WEAK DRIVERS
+# A base net whose driver the library has in no larger size, an xnor2_1 say, cannot be sized up
+# by repair, so a long branch to new loads stays on that weak driver. Where the new loads of
+# such a net lie farther than a given length from its driver, a buffer at the driver takes them,
+# and repair can size the buffer. On r20 the digest compactor's end-lane decode, an xnor2_1 with
+# 6.6 ns of slack, took 1.05 ns to drive a 0.1 pF branch to the end check.
+proc has_larger_size {master} {
+  if {![regexp {^(.*)_(\d+)$} [$master getName] -> family size]} {
+    return 0
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp "^${family}_(\\d+)\$" [$other getName] -> other_size] && $other_size > $size} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc buffer_far_branches {base_cells base_nets length prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set reach [expr {int($length * [$block getDbUnitsPerMicron])}]
+  set buffers {}
+  foreach net [$block getNets] {
+    if {![dict exists $base_nets [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![dict exists $base_cells [[$driver getInst] getName]]} {
+      continue
+    }
+    set origin [inst_center [$driver getInst]]
+    set loads {}
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $base_cells [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+        set farthest [expr {max($farthest, [distance [inst_center [$iterm getInst]] $origin])}]
+      }
+    }
+    set driver_master [[$driver getInst] getMaster]
+    if {![llength $loads] || $farthest <= $reach || [string match sg13g2_tie* [$driver_master getName]]
+        || [has_larger_size $driver_master]} {
+      continue
+    }
+    set index [llength $buffers]
+    set buffer [odb::dbInst_create $block $master ${prefix}branch_$index]
+    set output [odb::dbNet_create $block ${prefix}branch_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    puts "branches: [$net getName] ([$driver_master getName]) hands [llength $loads] new loads up to\
+ [format %.0f [expr {$farthest / double([$block getDbUnitsPerMicron])}]] um away to ${prefix}branch_$index"
+  }
+  puts "branches: [llength $buffers] buffers added"
+  return $buffers
+}
+
 # CLOCKS, RESETS, SCAN ENABLE AND TIES
 # Each pin goes to the nearest net of the tree that serves the same pin of a reference register,
 # with room under the fanout limit, so the trees gain loads but no cells. With a window, a clock
