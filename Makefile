@@ -273,7 +273,8 @@ build/eco/synth_%/1_synth.v: build/eco/src_%/design.json flow/config.mk flow/syn
 
 # ECO b on the base's final database. The tap search finds the base nets that the added logic
 # reuses, Yosys maps the added logic with those taps, and eco/b.tcl places and routes it on the
-# base. The base's final stage and views then run in the revision's folder.
+# base. eco/b/postroute.tcl then sizes up cells on the extraction in a session of its own, and
+# the base's final stage and views run in the revision's folder.
 ECO_B = build/eco/b
 ECO_B_CHECK = eco/b/marker_check.sv eco/b/marker_place.sv eco/b/section_decode.sv eco/b/event.sv eco/b/greater.sv \
   eco/b/end_check.sv eco/b/end_bit.sv eco/b/live_check.sv eco/b/live_bit.sv eco/b/sum_bit.sv
@@ -293,9 +294,12 @@ $(ECO_B)/mismatch_counter.v: $(ECO_B)/taps.tcl $(ECO_B_COUNTER) eco/synth.tcl ec
 	ECO_TOP=eco_b_mismatch_counter ECO_SOURCES="$(ECO_B_COUNTER)" ECO_PARAMETERS=$(ECO_B)/ring_taps.tcl ECO_NETLIST=$@ \
 	  yosys -q -c eco/synth.tcl -l $(ECO_B)/mismatch_counter.log
 
-$(ECO_B)/7_postroute.odb: $(ECO_BASE) $(ECO_B)/taps.tcl $(ECO_B)/marker_check.v $(ECO_B)/mismatch_counter.v \
+$(ECO_B)/7_route.odb: $(ECO_BASE) $(ECO_B)/taps.tcl $(ECO_B)/marker_check.v $(ECO_B)/mismatch_counter.v \
     eco/b.tcl eco/common.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
 	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/b.tcl 2>&1 | tee $(ECO_B)/eco.log
+
+$(ECO_B)/7_postroute.odb: $(ECO_B)/7_route.odb eco/b/postroute.tcl eco/common.tcl flow/extract.tcl
+	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/b/postroute.tcl 2>&1 | tee $(ECO_B)/postroute.log
 
 $(ECO_B)/8_final.odb: $(ECO_B)/7_postroute.odb $(FINAL_SCRIPTS)
 	FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_B)/final.log

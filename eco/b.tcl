@@ -159,29 +159,12 @@ split_fanout $base_nets [concat $check_cells $counter_cells] eco_
 buffer_far_branches $base_cells $base_nets 250 eco_
 
 # LEGALIZATION AND REPAIR
-# Base cells that keep their master are locked, so only new and resized cells move. The mapped
-# logic comes without buffers, so repair_design buffers the new and changed nets where their
-# fanout or wire needs it, while the other nets are held, since on the placement estimate it
-# also buffered base nets that the ECO does not touch. Setup repair then only sizes cells up,
-# and of the base cells only those that drive a changed net. On r20 it also sized 38 cells of
-# the base's own failing paths in the digest compactor and the placer, and legalization moved
-# 25 of them.
-proc legalize_new {base_cells {all_base 0}} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $base_cells $name] && [$inst getPlacementStatus] eq "PLACED"
-        && ($all_base || [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName])} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
+# The mapped logic comes without buffers, so repair_design buffers the new and changed nets
+# where their fanout or wire needs it, while the other nets are held, since on the placement
+# estimate it also buffered base nets that the ECO does not touch. Setup repair then only
+# sizes cells up, and of the base cells only those that drive a changed net. On r20 it also
+# sized 38 cells of the base's own failing paths in the digest compactor and the placer, and
+# legalization moved 25 of them.
 legalize_new $base_cells
 estimate_parasitics -placement
 set touched [changed_nets $base_cells $base_nets]
@@ -217,26 +200,7 @@ foreach inst $held {
 }
 legalize_new $base_cells
 
-# A resized base cell that legalization had to move goes back to its master and place, so that
-# no base cell moves.
-set restored 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $base_cells $name]} {
-    continue
-  }
-  lassign [dict get $base_cells $name] master x y orient
-  if {[[$inst getMaster] getName] ne $master && [$inst getLocation] ne [list $x $y]} {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    incr restored
-  }
-}
-if {$restored} {
-  puts "repair: $restored resized base cells that had to move keep their master"
-  legalize_new $base_cells 1
-}
+restore_moved_base $base_cells
 check_placement -verbose
 
 # ROUTING
@@ -331,5 +295,5 @@ puts "guides: wire of the nets that only gain loads $base_length um in the base,
  $grown_length um now"
 
 # RESULT
-write_db $build_dir/7_postroute.odb
+write_db $build_dir/7_route.odb
 report_changes "ECO b" $base_cells $rerouted 300 1 $build_dir/reports/eco_changes.txt

@@ -837,6 +837,50 @@ proc buffer_far_branches {base_cells base_nets length prefix} {
   return $buffers
 }
 
+# LEGALIZATION
+# Base cells that keep their master are locked, so only new and resized cells move. With
+# all_base, every base cell is locked.
+proc legalize_new {base_cells {all_base 0}} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+        && ($all_base || [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName])} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# A resized base cell that legalization had to move goes back to its master and place, so that
+# no base cell moves. Returns the names of such cells.
+proc restore_moved_base {base_cells} {
+  set restored {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+      continue
+    }
+    lassign [dict get $base_cells $name] master x y orient
+    if {[[$inst getMaster] getName] ne $master && [$inst getLocation] ne [list $x $y]} {
+      puts "repair: $name keeps $master, since [[$inst getMaster] getName] had to move"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      lappend restored $name
+    }
+  }
+  if {[llength $restored]} {
+    puts "repair: [llength $restored] resized base cells that had to move keep their master"
+    legalize_new $base_cells 1
+  }
+  return $restored
+}
+
 # CLOCKS, RESETS, SCAN ENABLE AND TIES
 # Each pin goes to the nearest net of the tree that serves the same pin of a reference register,
 # with room under the fanout limit, so the trees gain loads but no cells. With a window, a clock

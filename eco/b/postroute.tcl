@@ -1,0 +1,235 @@
+source flow/setup.tcl
+source eco/common.tcl
+
+# BASE STATE
+# The base is read into a database of its own for its cells, so that new cells are told apart
+# and no base cell moves.
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE)
+set base_block [[$base_db getChip] getBlock]
+set base_cells [dict create]
+foreach inst [$base_block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+set base_nets [dict create]
+foreach net [$base_block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    dict set base_nets [$net getName] [net_pins $net]
+  }
+}
+odb::dbDatabase_destroy $base_db
+
+read_db $build_dir/7_route.odb
+set ::clock_tree_built 1
+read_sdc flow/sdc/func.sdc
+source flow/rc.tcl
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $dont_use
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+# EXTRACTION
+# The fill goes first, since removing cells after the estimate stops the resizer (EST-0104).
+# The extraction runs in a session of its own on the routed database, as in the post-route
+# stage, since it drops the router's patches.
+remove_fillers
+estimate_parasitics -placement
+set ::env(EXTRACT_ODB) $build_dir/7_route.odb
+set ::env(EXTRACT_PREFIX) $build_dir/7_route
+exec openroad -exit -no_init -threads [ord::thread_count] flow/extract.tcl >@ stdout 2>@ stderr
+read_spef -corner slow $build_dir/7_route_slow.spef
+read_spef -corner fast $build_dir/7_route_fast.spef
+set before_setup [sta::worst_slack -scene slow -max]
+set before_hold [sta::worst_slack -scene fast -min]
+
+set routed_cells [snapshot_cells]
+set routed_nets [snapshot_nets]
+global_route -start_incremental
+
+# Base cells that drive a net that the ECO changed may be sized, as in the repair before routing.
+set drivers [dict create]
+dict for {name net} [changed_nets $base_cells $base_nets] {
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [dict exists $base_cells [[$driver getInst] getName]]} {
+    dict set drivers [[$driver getInst] getName] 1
+  }
+}
+
+proc larger_master {inst} {
+  global dont_use
+  if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} {
+    return ""
+  }
+  foreach factor {2 4 8} {
+    set name $family[expr {$size * $factor}]
+    if {[[ord::get_db] findMaster $name] ne "NULL" && $name ni $dont_use} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# ELECTRICAL MISSES
+# The new wires add coupling to the base nets beside them. On t13 a base net at 283 fF of the
+# 300 fF that its sg13g2_buf_1 may drive read 303 fF next to the new wires. A driver over its
+# slew or capacitance limit at slow, or within 3% of it, is sized up, since sign-off's
+# extraction read up to 1% above this one (r16). Without a larger size the driver is left for
+# sign-off to report, since a buffer would count against the cell limit.
+report_check_types -scenes slow -max_slew -max_capacitance -max_count 5000 -digits 4 > $build_dir/reports/eco_electrical.txt
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [string map {\\ {}} [$inst getName]] $inst
+}
+set source [open $build_dir/reports/eco_electrical.txt]
+set near [dict create]
+foreach line [split [read $source] \n] {
+  if {[llength $line] < 4 || ![string is double -strict [lindex $line 3]]
+      || [lindex $line 3] >= 0.03 * [lindex $line 1]} {
+    continue
+  }
+  set pin [lindex $line 0]
+  if {![dict exists $instances [file dirname $pin]]} {
+    continue
+  }
+  set iterm [[dict get $instances [file dirname $pin]] findITerm [file tail $pin]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [driver_of [$iterm getNet]] eq "NULL"} {
+    continue
+  }
+  set driver [[driver_of [$iterm getNet]] getInst]
+  dict set near [$driver getName] $driver
+}
+close $source
+set sized 0
+dict for {name inst} $near {
+  set larger [larger_master $inst]
+  if {$larger eq ""} {
+    puts "electrical: $name ([[$inst getMaster] getName]) has no larger size"
+    continue
+  }
+  puts "electrical: $name from [[$inst getMaster] getName] to $larger"
+  replace_cell [get_cells $name] $larger
+  incr sized
+}
+
+# SETUP SIZING
+# Repair sized the new cells on placement estimates. Here the new cells and the drivers of
+# changed nets on the worst paths are sized up on the extraction, where replace_cell keeps each
+# net's extracted parasitics. Each step keeps the swap that gains most on the worst path, and
+# only if it loses no total negative slack and makes no new hold miss. A base cell that cannot
+# grow where it stands keeps its master, and the sizing runs again without it.
+set margin 0.15
+set swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set settled {}
+  for {set step 0} {$step < 60} {incr step} {
+    set path ""
+    foreach candidate [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+      if {[get_full_name [get_property $candidate endpoint]] ni $settled} {
+        set path $candidate
+        break
+      }
+    }
+    if {$path eq ""} {
+      break
+    }
+
+    # A path object is stale after any timing update, so it is read out first.
+    set endpoint [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] == 1} {
+          set name [[sta::sta_to_db_inst $cell] getName]
+          if {![dict exists $base_cells $name] || [dict exists $drivers $name]} {
+            lappend stages [list [expr {$arrival - $previous}] $cell]
+          }
+        }
+      }
+      set previous $arrival
+    }
+    set tns [sta::total_negative_slack_cmd max]
+    set hold_floor [expr {min([sta::worst_slack_cmd min], 5e-12)}]
+
+    set best ""
+    set best_slack [expr {$slack + 0.001}]
+    foreach stage [lrange [lsort -real -decreasing -index 0 $stages] 0 5] {
+      set cell [lindex $stage 1]
+      set inst [sta::sta_to_db_inst $cell]
+      set larger [larger_master $inst]
+      if {$larger eq ""} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      replace_cell $cell $larger
+      set new_slack [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
+      if {$new_slack > $best_slack && [sta::total_negative_slack_cmd max] >= $tns - 1e-13
+          && [sta::worst_slack_cmd min] >= $hold_floor} {
+        set best [list $cell $larger]
+        set best_slack $new_slack
+      }
+      replace_cell $cell $master
+    }
+    if {$best eq ""} {
+      lappend settled [get_full_name $endpoint]
+      continue
+    }
+    replace_cell {*}$best
+    incr swaps
+  }
+  puts [format "setup sizing: %d cells sized up, worst slack %.3f to %.3f ns, hold %.3f to %.3f ns" $swaps \
+    $before_setup [sta::worst_slack -scene slow -max] $before_hold [sta::worst_slack -scene fast -min]]
+
+  legalize_new $base_cells
+  set restored [restore_moved_base $base_cells]
+  if {![llength $restored]} {
+    break
+  }
+  foreach name $restored {
+    dict unset drivers $name
+  }
+}
+check_placement -verbose
+
+# ROUTING
+# Every net on a resized or moved cell loses its wires, so the router builds it again.
+set changed [changed_nets $routed_cells $routed_nets]
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "routing: [dict size $changed] nets on $sized drivers sized for their limits and $swaps cells sized for setup routed again"
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $build_dir/reports/eco_antenna.txt
+
+# RESULT
+# The nets of the first routing add to those routed again here.
+set source [open $build_dir/reports/eco_changes.txt]
+regexp {nets routed again (\d+)} [read $source] -> rerouted
+close $source
+write_db $build_dir/7_postroute.odb
+report_changes "ECO b" $base_cells [expr {$rerouted + [dict size $changed]}] 300 1 $build_dir/reports/eco_changes.txt
