@@ -776,7 +776,7 @@ proc compare_distance {point a b} {
 # by repair, so a long branch to new loads stays on that weak driver. Where the new loads of
 # such a net lie farther than a given length from its driver, a buffer at the driver takes them,
 # and repair can size the buffer. On r20 the digest compactor's end-lane decode, an xnor2_1 with
-# 6.6 ns of slack, took 1.05 ns to drive a 0.1 pF branch to the end check.
+# 6.6 ns of slack, took 1.05 ns to drive a 0.1 pF branch to the PDU-end gate of the check.
 proc has_larger_size {master} {
   if {![regexp {^(.*)_(\d+)$} [$master getName] -> family size]} {
     return 0
