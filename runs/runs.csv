@@ -38,3 +38,5 @@ p12,d3f685b post-route rounds 2 and 3 (trial on p8's database),post-route round 
 p13,ad63502 post-route round 3 (trial on p12's database after round 2),post-route round 3,2520 x 1680,0.166 (extraction after round 3),0.00,0.016,,0 router,,2 cells sized up on the worst paths with replace_cell on the extraction; 6 nets rerouted
 e05.2,b35e668 (ECO a lean script on r20's 8_final.odb),ECO a routed and extracted,2520 x 1680,-10.176,-732.006,-0.153,,0 router (0 antenna nets),,650 cells added (239 logic 48 flops 305 buffers 10 hold cells 48 diodes; sign-off 636) against 300; 1246 freed cells reused; 0 moved; 113 resized; equiv and frozen pass
 t13,ad63502 final stage and sign-off on p13's database (trial; r20's route with rounds p8 p12 p13),signoff run (whole),2520 x 1680,0.166,0.00,0.016,,0 (DRC 0 markers),1.617 (sign-off cell area),SIGNOFF FAIL 28 passed; failed: record only (runs/signoff.csv holds r20's setup slack); slack electrical clocks equiv rtl drc lvs ir gatesim pass
+e06.1,9e843b0 (ECO b on t13's final database),ECO b routed and extracted,2520 x 1680,-0.004,-0.004,0.015,,0 router (0 antenna nets),,312 cells added (287 logic 11 buffers 14 diodes); sign-off 298 against 300 and 0 moved; branch buffers on the three end-lane decodes; ev_marker_mismatch -0.004 ns from a dl_count copy; electrical fails on place45533 (303.1 fF against 300)
+e06.2,7ca3814 (post-route round on e06.1's routed database),ECO b post-route round routed and extracted,2520 x 1680,0.009,0.00,0.015,,0 router (0 antenna nets); sign-off DRC pass,1.622 (sign-off cell area),298 cells added by sign-off (312 with 14 diodes) against 300; 1 resized (place45533 to buf_2); 0 moved; eco_b_123 to nor4_2; whole signoff run 29 passed and failed record only (no row for the revision in runs/signoff.csv; recorded since)

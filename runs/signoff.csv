@@ -18,3 +18,26 @@ lemongrass_ddp,setup_slack_ns,-0.510904
 lemongrass_ddp,synth_cells,62708
 lemongrass_ddp,timed_endpoints,47597
 lemongrass_ddp,wire_length_um,6.72682e+06
+lemongrass_ddp_eco_b,bench_marker_compares_before_pdu,170
+lemongrass_ddp_eco_b,bench_marker_compares_data,372
+lemongrass_ddp_eco_b,bench_marker_compares_digest,35
+lemongrass_ddp_eco_b,bench_marker_mismatches,178
+lemongrass_ddp_eco_b,bench_misaligned_rx_words,10406
+lemongrass_ddp_eco_b,bench_misaligned_stall_cycles,5757
+lemongrass_ddp_eco_b,bench_placement_latency_cycles,14
+lemongrass_ddp_eco_b,bench_rx_stall_cycles,0
+lemongrass_ddp_eco_b,bench_rx_words,15408
+lemongrass_ddp_eco_b,bench_short_pdu_stall_cycles,0
+lemongrass_ddp_eco_b,cell_area_um2,1.62248e+06
+lemongrass_ddp_eco_b,core_area_um2,4.05859e+06
+lemongrass_ddp_eco_b,die_area_um2,4.2336e+06
+lemongrass_ddp_eco_b,excepted_endpoints,2976
+lemongrass_ddp_eco_b,exceptions,10
+lemongrass_ddp_eco_b,hold_slack_ns,0.014934
+lemongrass_ddp_eco_b,max_delays_ns,8.51
+lemongrass_ddp_eco_b,period_ns,8.51
+lemongrass_ddp_eco_b,power_mw,79.4625
+lemongrass_ddp_eco_b,setup_slack_ns,0.009083
+lemongrass_ddp_eco_b,synth_cells,63137
+lemongrass_ddp_eco_b,timed_endpoints,47775
+lemongrass_ddp_eco_b,wire_length_um,6.77783e+06
