@@ -160,10 +160,18 @@ A run of the checks that measure the main figures, with ``--record``, then wrote
   N/A   record       23 figures were written to runs/signoff.csv, not compared
   SIGNOFF PARTIAL lemongrass_ddp_eco_b (not signed off): 8 passed; not applicable: record; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, ir, drc, lvs, corners, parasitics, clocks, electrical, sdc, rebuilt, levels, goals, faults
 
+A second whole run, to see the record check pass with the rest, was stopped by the kernel's out-of-memory killer while rtl, lvs and drc ran, with most of the machine's memory held by other runs. Its first 24 checks had passed, with the same figures. The same selection of checks without ``--record`` then passed the record check::
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PARTIAL lemongrass_ddp_eco_b (not signed off): 9 passed; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, ir, drc, lvs, corners, parasitics, clocks, electrical, sdc, rebuilt, levels, goals, faults
+
+So every check has passed on e06.2, but no single whole run has yet printed SIGNOFF PASS for it.
+
 Open
 ----
 
 - Setup at slow on ``ev_marker_mismatch`` holds by 0.009 ns only. Its worst paths start at ``dl_count[0]`` and ``dl_count[4]``, whose ports take copies five buffers down the registers' trees, about 2 ns after the registers, since the root copies carry the digest compactor's paths and have less than the 0.3 ns of slack that a tap needs. An earlier copy, or a register output with room, would give most of that back. A new base, r22 among them, can come out below zero, since the margin is about the size of the change that routing alone makes between runs.
 - The round sizes only the six slowest stages of a path, and on these paths most of them (xor2_1, xnor2_1, nand3b_1, o21ai_1) have no larger size, so cells further down the path (``u_placed``, ``u_mismatch``) were never tried.
+- A whole sign-off run that prints SIGNOFF PASS for ECO b is still to be run.
 - DRC left density unchecked, as sign-off notes on every run.
 - 298 of the 300 cells are used. A base whose post-route repair leaves room on the six full register ports and on the saturation net gives up to nine cells back.

@@ -46,7 +46,7 @@ Revision B is not signed off. Its records are runs/t01 to t03 (trial syntheses) 
 
 - Both ECOs are specified (doc/specification.rst and doc/interface.rst, "Revision B"). Each is a set of patches in eco/ with its own bench runs, and 16 of 16 bench items pass on each ECO's sources and on revision B's.
 - Worst setup slack at slow through each ECO's cone on r20 (`make eco-cones`): ECO a +0.372 ns (task entry to the accept decision), ECO b +0.055 ns (into the delineator's section registers).
-- ECO b (`make eco-b`, eco/b.tcl and eco/b/postroute.tcl, runs/e06_eco_b_t13.rst) on trial t13's final database adds 298 cells by sign-off's count (312 by the script's, 14 of them antenna diodes), resizes one base cell and moves and removes none. It routes clean. Sign-off's frozen, equiv, bench, placement, goals, electrical and slack checks pass on it, with setup +0.009 ns at slow on `ev_marker_mismatch` and hold +0.015 ns at fast. A whole `signoff run` on it gave `SIGNOFF FAIL lemongrass_ddp_eco_b (not signed off): 29 passed; failed: record`. DRC, LVS, rtl, gatesim, mutants and IR drop (0.142%) passed, and the record check failed only because runs/signoff.csv had no row for the revision, which a run with `--record` has since written. The margin of 0.009 ns is small, so a new base can miss again.
+- ECO b (`make eco-b`, eco/b.tcl and eco/b/postroute.tcl, runs/e06_eco_b_t13.rst) on trial t13's final database adds 298 cells by sign-off's count (312 by the script's, 14 of them antenna diodes), resizes one base cell and moves and removes none. It routes clean. Sign-off's frozen, equiv, bench, placement, goals, electrical and slack checks pass on it, with setup +0.009 ns at slow on `ev_marker_mismatch` and hold +0.015 ns at fast. A whole `signoff run` on it gave `SIGNOFF FAIL lemongrass_ddp_eco_b (not signed off): 29 passed; failed: record`. DRC, LVS, rtl, gatesim, mutants and IR drop (0.142%) passed, and the record check failed only because runs/signoff.csv had no row for the revision. A run with `--record` has since written those rows, and record passes against them, but no single whole run has yet printed SIGNOFF PASS for ECO b. The margin of 0.009 ns is small, so a new base can miss again.
 - ECO a has missed the budget in two attempts. The first patch gave 2,191 added cells as a script (e03.1 on r19's route), because every end update queue slot gained a third source. The lean patch (runs/t03_eco_a_lean.rst) keeps one push port, but as a script on r20 (`make eco-a`, runs/e05_eco_a_lean_script.rst) it adds 650 cells (636 by sign-off's count), misses setup at slow by 10.18 ns on the new count path and hold at fast by 0.15 ns, while equiv and frozen pass. About 1,360 cells of new logic need stand-ins among the freed base cells, which lie up to 200 um away, and repair adds about 400 buffers. A third attempt needs a shorter count path in the RTL.
 - `make revb`, `make revision-checks` and `make signoff-revisions` are written but have not run, and `make signoff` does not build the revisions yet.
 - Sign-off's frozen check counts added cells without antenna diodes, counts a renamed flop as added and removed, and counts as moved any base cell that an ECO resized and legalization shifted. The revision configurations share signoff/lemongrass_ddp.common.toml with the base and take their [frozen] table and goals from signoff/lemongrass_ddp.eco.toml (at most 300 cells added and 1% of the base's instances moved). Requirement 10 allows 300 added cells for each ECO. Revision B, which applies both, is held to 300 in all, as its goal states.
