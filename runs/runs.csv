@@ -40,3 +40,5 @@ e05.2,b35e668 (ECO a lean script on r20's 8_final.odb),ECO a routed and extracte
 t13,ad63502 final stage and sign-off on p13's database (trial; r20's route with rounds p8 p12 p13),signoff run (whole),2520 x 1680,0.166,0.00,0.016,,0 (DRC 0 markers),1.617 (sign-off cell area),SIGNOFF FAIL 28 passed; failed: record only (runs/signoff.csv holds r20's setup slack); slack electrical clocks equiv rtl drc lvs ir gatesim pass
 t04.4,11a0937 (ECO a third form on t13's 8_final.odb; stopped before routing),ECO a placed and repaired (placement estimate),2520 x 1680,-2.79,-13.93,-0.21,,,,625 cells added (235 logic 107 flops 272 repair buffers 11 hold cells; diodes not placed) against 300 at 200 um reuse; count path -2.79 ns
 t04.3,11a0937 (ECO a third form on t13's 8_final.odb; stopped before routing),ECO a placed and repaired (placement estimate),2520 x 1680,-0.59,-0.61,-0.17,,,,1161 cells added (785 logic 107 flops 258 repair buffers 11 hold cells) against 300 at 20 um reuse; count path -0.39 ns
+e06.1,9e843b0 (ECO b on t13's final database),ECO b routed and extracted,2520 x 1680,-0.004,-0.004,0.015,,0 router (0 antenna nets),,312 cells added (287 logic 11 buffers 14 diodes); sign-off 298 against 300 and 0 moved; branch buffers on the three end-lane decodes; ev_marker_mismatch -0.004 ns from a dl_count copy; electrical fails on place45533 (303.1 fF against 300)
+e06.2,7ca3814 (post-route round on e06.1's routed database),ECO b post-route round routed and extracted,2520 x 1680,0.009,0.00,0.015,,0 router (0 antenna nets); sign-off DRC pass,1.622 (sign-off cell area),298 cells added by sign-off (312 with 14 diodes) against 300; 1 resized (place45533 to buf_2); 0 moved; eco_b_123 to nor4_2; whole signoff run 29 passed and failed record only (no row for the revision in runs/signoff.csv; recorded since)
