@@ -101,7 +101,7 @@ Clocks and timing budgets
      - 40 ns
      - asynchronous to ``core_clk``
 
-The chip balances its clock to the block's mean insertion delay, from the clock pin to the registers' clock pins. Run r20 (4980a0d) gave these figures after extraction (``make clock-figures``), and both modes read the same:
+The chip balances its clock to the block's mean insertion delay, from the clock pin to the registers' clock pins. Run r22 (4ea5997), the signed-off base, gave these figures after extraction (``make clock-figures``), and both modes read the same:
 
 .. list-table::
    :header-rows: 1
@@ -114,35 +114,35 @@ The chip balances its clock to the block's mean insertion delay, from the clock 
    * - ``core_clk``
      - slow
      - 10,450
-     - 3.018
-     - 2.869 to 3.251
+     - 3.015
+     - 2.873 to 3.244
    * - ``core_clk``
      - typical
      - 10,450
-     - 1.926
-     - 1.822 to 2.116
+     - 1.925
+     - 1.823 to 2.114
    * - ``core_clk``
      - fast
      - 10,450
      - 1.322
-     - 1.251 to 1.475
+     - 1.252 to 1.473
    * - ``ring_clk``
      - slow
      - 126
-     - 1.633
-     - 1.590 to 2.074
+     - 1.630
+     - 1.589 to 2.048
    * - ``ring_clk``
      - typical
      - 126
-     - 1.049
-     - 1.016 to 1.354
+     - 1.047
+     - 1.015 to 1.332
    * - ``ring_clk``
      - fast
      - 126
-     - 0.719
-     - 0.696 to 0.949
+     - 0.718
+     - 0.696 to 0.929
 
-One ``ring_clk`` register arrives 0.44 ns after the others at slow, behind a clock buffer that r20's post-route stage split off a long leaf net. The figures of r16 (RTL dfaee55) were 2.904 ns mean for ``core_clk`` and 1.401 ns for ``ring_clk`` at slow.
+One ``ring_clk`` register arrives 0.42 ns after the others at slow, behind a clock buffer that the post-route stage split off a long leaf net. The figures of r16 (RTL dfaee55) were 2.904 ns mean for ``core_clk`` and 1.401 ns for ``ring_clk`` at slow.
 
 The SRAM clock pins are not counted among the registers. The figures move with each routed run, so the chip takes them from the Liberty views of the delivered revision.
 
@@ -187,7 +187,7 @@ The master writes only, with one ID and 16-byte beats. The chip ties AWSIZE to 4
 Power
 -----
 
-VDD and VSS enter on the block's TopMetal1 straps, which run north to south every 150 um, with a TopMetal1 and Metal5 ring inside the core edge. The chip's TopMetal2 straps run east to west every 200 um across the block, one VDD and one VSS in each pair, and connect to the block's TopMetal1 straps through TopMetal2 vias where they cross. For the analysis the pairs are taken centred at y = 100 + 200k um, VDD 10 um below the centre and VSS 10 um above, and the IR-drop analysis of the block is fed at exactly those crossings (signoff/power_sources.toml), not at every strap. The block takes 3% static drop per rail, and run r20 used 0.141% of it (1.7 mV on VSS and 0.117% on VDD at 79.7 mW on the workload, sign-off's ir and power checks). In a hierarchy that limit is shared between the levels, so the chip's own grid down to the crossings must fit in what the chip allows on top of it.
+VDD and VSS enter on the block's TopMetal1 straps, which run north to south every 150 um, with a TopMetal1 and Metal5 ring inside the core edge. The chip's TopMetal2 straps run east to west every 200 um across the block, one VDD and one VSS in each pair, and connect to the block's TopMetal1 straps through TopMetal2 vias where they cross. For the analysis the pairs are taken centred at y = 100 + 200k um, VDD 10 um below the centre and VSS 10 um above, and the IR-drop analysis of the block is fed at exactly those crossings (signoff/power_sources.toml), not at every strap. The block takes 3% static drop per rail, and run r22 used 0.142% of it (1.71 mV on VSS, and 0.116% on VDD, at 79.7 mW on the workload, sign-off's ir and power checks). In a hierarchy that limit is shared between the levels, so the chip's own grid down to the crossings must fit in what the chip allows on top of it.
 
 Scan
 ----
@@ -203,3 +203,5 @@ Revision B keeps the base's outline, pins, clock tree, SRAM places and power gri
 - ECO b fills ring addresses 0x0020 (``MARKER_MISMATCHES``) and 0x0021 (``MARKER_MISMATCH_FLAG``), which read 0 in the base (doc/interface.rst, register ring, "Revision B").
 
 The new flops of both ECOs join existing scan chains, so the chain count and the scan ports stay as in the base, and only the chains' lengths change.
+
+Revision B is not signed off: ECO a misses its cell budget and setup (README, Status). Its views stand in ``build/eco/revb`` after ``make revb`` and carry the timing of that revision as built.

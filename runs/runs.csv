@@ -42,3 +42,4 @@ t04.4,11a0937 (ECO a third form on t13's 8_final.odb; stopped before routing),EC
 t04.3,11a0937 (ECO a third form on t13's 8_final.odb; stopped before routing),ECO a placed and repaired (placement estimate),2520 x 1680,-0.59,-0.61,-0.17,,,,1161 cells added (785 logic 107 flops 258 repair buffers 11 hold cells) against 300 at 20 um reuse; count path -0.39 ns
 e06.1,9e843b0 (ECO b on t13's final database),ECO b routed and extracted,2520 x 1680,-0.004,-0.004,0.015,,0 router (0 antenna nets),,312 cells added (287 logic 11 buffers 14 diodes); sign-off 298 against 300 and 0 moved; branch buffers on the three end-lane decodes; ev_marker_mismatch -0.004 ns from a dl_count copy; electrical fails on place45533 (303.1 fF against 300)
 e06.2,7ca3814 (post-route round on e06.1's routed database),ECO b post-route round routed and extracted,2520 x 1680,0.009,0.00,0.015,,0 router (0 antenna nets); sign-off DRC pass,1.622 (sign-off cell area),298 cells added by sign-off (312 with 14 diodes) against 300; 1 resized (place45533 to buf_2); 0 moved; eco_b_123 to nor4_2; whole signoff run 29 passed and failed record only (no row for the revision in runs/signoff.csv; recorded since)
+r22,4ea5997 (make signoff SIGNOFF_FLAGS=--record on a fresh clone),signoff run (whole),2520 x 1680,0.166,0.00,0.016,,0 (DRC 0 markers),1.617 (sign-off cell area),SIGNOFF PASS lemongrass_ddp: 28 passed; not applicable: lock frozen rebuilt levels faults record; 4 h 25 min; 7_route.odb equal to r20's and 8_final.odb equal to t13's byte for byte
