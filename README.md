@@ -46,7 +46,7 @@ Revision B is **not signed off**. ECO a has missed the 300-cell budget in three 
 - Worst setup slack at slow through each ECO's cone on r22's final database (`scripts/eco_cones.tcl`): ECO a +0.479 ns (task entry to the accept decision), ECO b +0.253 ns (into the delineator's section registers).
 - ECO b (`make eco-b`, eco/b.tcl and eco/b/postroute.tcl, runs/e06_eco_b_t13.rst, run e06.2 on t13's final database, which r22's equals) adds 298 cells by sign-off's count (312 by the script's, 14 of them antenna diodes), resizes one base cell and moves and removes none. It routes clean and meets setup (+0.009 ns at slow on `ev_marker_mismatch`) and hold (+0.015 ns at fast). A whole `signoff run` gave `SIGNOFF FAIL lemongrass_ddp_eco_b (not signed off): 29 passed; failed: record`, because runs/signoff.csv had no row for the revision yet. The rows were then recorded and the record check passes against them, but no single whole run has printed SIGNOFF PASS for ECO b. Its margin of 0.009 ns is small.
 - ECO a missed the budget three times, each in a different form: 2,191 cells added by the first patch (e03.1 on r19's route), 650 by the lean patch with one push port (e05.2 on r20, 636 by sign-off's count, setup -10.18 ns on the count path), and 625 by the third form with a registered count pick, by the placement estimate on t13 (runs/t04_eco_a_third.rst, not routed, whose sources stand at 0e2aaf2). Any form that counts at the header reads the task entry's count and desired length and the queue's values from new places, and repair then puts 160 to 180 buffers on those nets, which with the new flops fills the budget before any new logic cell. eco/ keeps the lean form, whose routed run is the best figure. On t13's database it gave 657 cells added by the script's count (18 diodes), setup -10.23 ns and hold -0.24 ns (the revb pipeline's run below).
-- `make revb` built revision B (the lean ECO a, then ECO b in its e04.3 form) on t13's database in a trial worktree (runs/e07_revb_t13.rst). By sign-off's count it adds 934 cells (ECO a alone 639, ECO b alone 298 in e06.2), removes 1,327, resizes 117 and moves 56 (0.062% of 90,605), and reroutes 7,529 nets. The project's revision checks pass on it: final floorplan, four-state reset, scan shift through every chain with the new flops, keep-out and TopMetal2, and the comparison of SRAM places and grid shapes. Sign-off's frozen, equiv, bench (16 of 16) and placement pass, and a whole run also passed gatesim (24 of 24), routing, antenna, clocks and 14 more checks. It fails cells_added, slack (-10.248 ns at slow, hold -0.235 ns at fast) and electrical (two pins in the placer), all from ECO a, and signoff/pending lists them. That whole run was stopped by the machine running out of memory during DRC, so DRC, LVS, IR and rtl have not run on revision B.
+- `make revb` built revision B (the lean ECO a, then ECO b in its e04.3 form) on t13's database in a trial worktree (runs/e07_revb_t13.rst). By sign-off's count it adds 934 cells (639 from ECO a and 295 from ECO b on top of it), removes 1,327, resizes 117 and moves 56 (0.062% of 90,605), and reroutes 7,529 nets. The project's revision checks pass on it: final floorplan, four-state reset, scan shift through every chain with the new flops, keep-out and TopMetal2, and the comparison of SRAM places and grid shapes. Sign-off's frozen, equiv, bench (16 of 16) and placement pass, and a whole run also passed gatesim (24 of 24), routing, antenna, clocks and 14 more checks. It fails cells_added, slack (-10.248 ns at slow, hold -0.235 ns at fast) and electrical (two pins in the placer), all from ECO a, and signoff/pending lists them. That whole run was stopped by the machine running out of memory during DRC, so DRC, LVS, IR and rtl have not run on revision B.
 - `make signoff` now runs the base's sign-off beside the build and sign-off of the revisions. No clean `make signoff` has yet built them.
 - Sign-off's frozen check counts added cells without antenna diodes, counts a renamed flop as added and removed, and counts as moved any base cell that an ECO resized and legalization shifted. The revision configurations share signoff/lemongrass_ddp.common.toml with the base and take their [frozen] table and goals from signoff/lemongrass_ddp.eco.toml (at most 300 cells added and 1% of the base's instances moved). Requirement 10 allows 300 added cells for each ECO. Revision B, which applies both, is held to 300 in all, as its goal states.
 - `make eco-synth` synthesizes each revision's patched RTL for equiv and keeps the base's synthesis of every module that no patch touches (scripts/eco_splice.py). scripts/eco_frozen.tcl compares SRAM places and grid shapes with the base, and `make eco-frozen-bad` shows it rejecting a moved SRAM.
