@@ -307,7 +307,7 @@ Revision B
 
 Both ECOs must fit 300 added cells and 1% of moved instances on the routed base.
 
-- ECO a places any in-bounds offset. It turns the placer's offset compare (``offset_ok`` into the accept decision) into a count test and the end update queue's entries into counts written at the header, with one end entry for the Data-Out that completes its task. We estimated 30 cells on the assumption that the end update still knows the placed byte count. It does not, and the design below counts at the header, with the figures of run t03.
+- ECO a places any in-bounds offset. It turns the placer's offset compare (``offset_ok`` into the accept decision) into a count test and the end update queue's entries into counts written at the header, with one end entry for the Data-Out that completes its task. We estimated 30 cells on the assumption that the end update still knows the placed byte count. It does not, and the design below counts at the header, with the figures of run t04.
 - ECO b compares each stripped marker's pointer with the delineator's next-PDU position. The marker compactor already delivers ``mc_ptr_valid``, ``mc_ptr`` and ``mc_ptr_pos`` to the delineator. The ECO adds the distance to the next PDU at the marker's position (from the live section, bytes left and captured lengths), a 32-bit compare, an 8-bit saturating counter, a sticky flag and their read-back at ring addresses 0x0020 and 0x0021, which the base reserves. We estimated 120 cells where the marker falls after DataSegmentLength is known, and a further 40 flops to hold the pointer of a marker inside the first eight bytes of a basic header (see the review table, case B5). The design below settles B5 and replaces both figures with those of the trial synthesis.
 - The base layout must leave room for both. The placement stage pads the registers that the ECOs change (the placer's ``s8_offset``, ``s8_end_offset`` and ``end_write_expected``, the delineator's ``section_left`` and ``dl_section``, and the ring's ``result``) by 12 sites on each side. Within one 20 um bin of those registers the free area must hold twice the ECO's estimated cells at the design's mean cell area (30 cells at the placer, 160 at the delineator with the held pointer, 20 at the ring). An earlier form of this rule asked for 40% local density, which the padding did not reach (about 70% in the densest window of r09) and which the ECOs do not need. The clock leaves that drive those registers have at most six sinks. The ring reserves addresses 0x0020 and 0x0021, and the ECOs need no spare cells at these estimates.
 
@@ -333,24 +333,35 @@ The two kinds never enter in one cycle. One word belongs to one connection, and 
 
 The entries of one connection lie at least three words apart, as the base's ends did, so admission's bound of six entries in flight holds unchanged. An end now enters one cycle earlier than in the base (cycle 9 against 10). The earliest completing head decides in cycle 12 of the last word, on the drain test of cycle 11, when the word's beats already stand in the aligner registers that the test watches, so the completion still waits for every burst of the task. A Data-Out whose task an install took over still enters, marked as not to write, which keeps the install compare off the slot clock gates. The push also hangs on the cursor that a change word restores from the placer's history, so the history entry of the word's connection is now found in cycle 8 (``s9_hist_pick``). A change word's history stands unchanged from cycle 8, because two changes lie at least four cycles apart.
 
-A count only writes, so the queue takes one count every two cycles and reads only for completing Data-Outs. The bench run ``+test=short_pdus +end_burst`` on revision B sources stalls 18 cycles in 846 words (231 in the base), and ``+test=workload`` keeps 0 stall cycles and 14 cycles of latency (run t03).
+A count only writes, so the queue takes one count every two cycles and reads only for completing Data-Outs. The bench run ``+test=short_pdus +end_burst`` on revision B sources stalls 18 cycles in 846 words (231 in the base), and ``+test=workload`` keeps 0 stall cycles and 14 cycles of latency (runs t03 and t04).
 
 Waiting counts
 ^^^^^^^^^^^^^^
 
-A lookup has to see every count of its task that still waits for the port. The newest waiting entry of the task decides, because a count includes every count before it and an end that completes the task is the task's last entry. That entry is found in cycle 7, against the lookup's TTT and in the slot that it will hold in cycle 8 (``s8_newest``), so the checks of cycle 8 start from a register. Every entry of the task is in the queue by then, because a connection's next header word lies at least three words after its last count or end. In cycle 8:
+A lookup has to see every count of its task that still waits for the port. The newest waiting entry of the task decides, because a count includes every count before it and an end that completes the task is the task's last entry. The count path has a register stage of its own for this. The entry is picked in cycle 7 against the lookup's TTT, and three registers take the outcome: the entry's count where it is a count (``s8_pending_count``, 0 otherwise), whether the count comes from the task entry instead (``s8_entry_count``, clear also for the install bypass), and whether an end waits (``s8_end_waiting``). The count of cycle 8 is then one AND-OR of registers, the entry's count field under ``s8_entry_count`` or'ed with ``s8_pending_count``, and the count test starts from it.
+
+The queue that cycle 7 sees is the one that the check needs:
+
+- Every entry of the task is in the queue by cycle 7. A count enters in cycle 9 of its header word and an end in cycle 9 of its last word, and a connection's next header word lies at least three words after either.
+- A count that the port wrote before the lookup read of cycle 6 has left by cycle 7, because a count leaves one cycle after its write and the read took the port in cycle 6. An end that wrote before the read may still wait for room for its completion record. It makes the task a miss, which the read, showing the task removed, gives too.
+- An entry that the port writes in cycle 7 or later has not been seen by that read, and its registered value stands in for it.
+- An install accepted in cycle 7 cancels the task's entries only after the pick. The Data-Out is then checked against the entry and the counts as they stood before that install, and its own count is not written, as for any install that comes after its header.
+
+In cycle 8:
 
 - a count stands in for the count that the read shows,
-- an end that has read and completes the task, or an end that has not read where this lookup's read shows the task valid on the end's connection, makes the task a miss (code 4),
-- an entry that an install cancelled is passed over,
+- an end, whether or not it has read, makes the task a miss (code 4),
+- an entry that an install cancelled was passed over in cycle 7,
 - the install bypass gives a count of 0 and the install's desired length.
+
+An end that no install has cancelled completes its task, because only an install changes the task's valid bit and connection before that end writes. The miss therefore needs no compare of the end's connection with this lookup's read. A ring write to the task table while an end waits may give either outcome, as for any ring write to an entry in use.
 
 Tests
 ^^^^^
 
-Neither test of cycle 8 forms a sum. Count plus length plus the inverted desired length goes through one carry-save level and a carry tree, and the count fits where the total stays below 2^33. The total is exactly 2^33 - 1 where the sum equals the desired length, which the carry-save bits show without a carry chain, so the same level finds the completing Data-Out. The bounds test is made the same way from the Buffer Offset. Both take the length from ``s8_length``, which replaces the base's ``s8_end_offset`` (offset plus length, added in cycle 7), so cycle 8 keeps one set of registers and the cycle 7 adder goes. The new count is added into ``s9_count`` beside the decision, off its path.
+The count test forms no sum. Count plus length plus the inverted desired length goes through one carry-save level and a carry tree, and the count fits where the total stays below 2^33. The total is exactly 2^33 - 1 where the sum equals the desired length, which the carry-save bits show without a carry chain, so the same level finds the completing Data-Out. The count test takes the length from ``s8_length``, a copy of ``s7_dsl``. The bounds test is the base's own: the cycle 7 adder forms offset plus length into ``s8_end_offset``, and the comparators of cycle 8 check it against the desired length of the entry or of the install. The new count is added into ``s9_count`` beside the decision, off its path.
 
-The ECO frees the base's offset compares, the compares of waiting end addresses, the head's end-address subtractor and completion compare, the cycle 7 adder, the two bounds comparators and the cycle 8 task compares of the queue.
+The ECO frees the base's offset compares, its cycle 8 pick of waiting end addresses and their compares, and the head's end-address subtractor and completion compare.
 
 Special cases
 ^^^^^^^^^^^^^
@@ -395,7 +406,7 @@ Revision B changes the placer, the cursor width between placer and delineator (`
 Size and timing
 ^^^^^^^^^^^^^^^
 
-We estimated 30 cells on the assumption that the end update still knew the placed byte count. It does not, and the function needs three 33-bit operations in cycle 8 (the count test, the bounds test and the new count), a pick of the waiting count and one more cursor bit. The trial synthesis of run t03 gives these figures against the base:
+We estimated 30 cells on the assumption that the end update still knew the placed byte count. It does not, and the function needs a count test, a completion test and a new count in cycle 8, a pick of the waiting count in cycle 7 and one more cursor bit. The bounds test is the base's. The trial synthesis and the placement estimate of run t04, on trial t13's final database, give these figures:
 
 .. list-table::
    :header-rows: 1
@@ -404,25 +415,31 @@ We estimated 30 cells on the assumption that the end update still knew the place
      - base
      - revision B
    * - whole design, flow synthesis
-     - 62,717 cells
-     - 61,467 cells
+     - 62,708 cells
+     - 61,994 cells
    * - flops
      - 10,576
-     - 10,624 (+48)
+     - 10,683 (+107)
    * - fan-in cones of the decision, cycle 8 and 9, and end update queue registers
      - 3,857 cells
-     - 2,989 cells
-   * - new logic mapped alone as the ECO maps it, flops included
+     - 3,222 cells
+   * - new logic mapped alone as the ECO maps it
      -
-     - 1,134 cells (82 flops)
-   * - base logic that the ECO frees, same mapping
-     - 1,806 cells (34 flops)
+     - 1,114 logic cells and 108 flops
+   * - base logic that the ECO frees
+     - 2,079 cells and 1 flop
      -
-   * - new cells of a master that no freed cell of r20 covers
+   * - cells added by the script's placement, reuse within 200 um
      -
-     - 113 (48 flops, 65 logic)
+     - 625 (235 logic, 107 flops, 272 repair buffers, 11 hold cells)
+   * - the same, reuse within 20 um
+     -
+     - 1,161 (785 logic, 107 flops, 258 repair buffers, 11 hold cells)
+   * - setup slack at slow on the count path, placement estimate, 200 um and 20 um
+     -
+     - -2.79 ns and -0.39 ns
 
-A script therefore adds about 115 to 155 cells, with repair buffers and antenna diodes on top, against the limit of 300, where every freed cell of the same master can stand in for a new one. That holds only where the script reuses freed cells across the placer's logic, about 600 by 500 um on r20. With the reuse radius of 20 um of run e03 and the new cells placed among the freed ones at random, about 610 new cells find no freed cell (run t03). Stage counts on the unplaced netlists put the new cone at about +1.3 ns of slack at the slow corner on r20, against +0.37 ns for the base's cone today.
+The limit of 300 added cells is not met at any reuse radius. The 107 flops, the hold cells and the repair buffers on the task entry registers and the queue's values, which any form that counts at the header reads from new places, come to 276 to 300 cells before any new logic cell that finds no freed cell. Counting at the end of the Data-Out instead needs its length there, which the saved cursor cannot hold. Runs e03, e05 and t04 hold the three attempts.
 
 ECO b: marker pointer check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,9 +6,9 @@ synth = "build/eco/synth_a/1_synth.v"
 odb = "build/eco/a/8_final.odb"
 gds = "build/eco/a/8_final.gds"
 
-# ECO a's new flops, s8_end_offset, whose low 24 flops become s8_length, and s8_end_offset's other
-# nine flops and s10_end_ok, which eco/a.tcl frees and hands to new flops of the core clock.
+# ECO a's new flops, and s10_end_ok, which eco/a.tcl frees and hands to a new flop of the core
+# clock.
 [frozen]
-except = ["u_placer.s8_length*", "u_placer.s8_end_offset*", "u_placer.s10_end_ok*", "u_placer.s8_newest*", "u_placer.s9_count*",
+except = ["u_placer.s8_length*", "u_placer.s10_end_ok*", "u_placer.s8_pending*", "u_placer.s8_entry_count*", "u_placer.s8_end_waiting*", "u_placer.s9_count*",
   "u_placer.s9_completes*", "u_placer.s9_hist_pick*", "u_placer.eq_have*", "u_placer.restore_cursor*", "u_placer.hist*", "u_placer.base*",
   "u_delineator.g_cursor_queue*"]

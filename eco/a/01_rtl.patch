@@ -120,16 +120,15 @@
    logic [32:0]  host_low;
    logic [7:0]   host_buffer_high;
    logic         lookup;
-@@ -285,7 +283,7 @@
-   logic [24:0]  s8_ttt;
+@@ -286,6 +284,7 @@
    logic         s8_ttt_reserved;
    logic [31:0]  s8_offset;
--  logic [32:0]  s8_end_offset;
+   logic [32:0]  s8_end_offset;
 +  logic [23:0]  s8_length;
    logic         s8_seq_gap;
    logic         s8_inst_hit;
    logic         s8_dropped;
-@@ -301,6 +299,8 @@
+@@ -301,6 +300,8 @@
    logic [7:0]   s9_host_high;
    logic [39:0]  s9_host;
    logic [8:0]   s9_task;
@@ -138,7 +137,7 @@
    logic         s9_dropped;
    logic         s9_restore_valid;
  
-@@ -311,14 +311,17 @@
+@@ -311,14 +312,17 @@
    logic         s10_hdone;
    logic         s10_accept;
    logic         s10_end;
@@ -158,7 +157,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        s7_valid <= 1'b0;
-@@ -347,8 +350,7 @@
+@@ -347,8 +351,7 @@
        s8_lookup <= s7_lookup;
        s9_accept <= s8_valid && s8_lookup && (accept_status_next == ST_PLACED);
        s10_accept <= s9_accept;
@@ -168,7 +167,7 @@
      end
    end
  
-@@ -356,7 +358,6 @@
+@@ -356,7 +359,6 @@
    logic         install_hits_s7;
    logic         install_hits_s8;
    logic         install_hits_s9;
@@ -176,16 +175,15 @@
  
    assign install_hits_s7 = inst_fresh && s7_lookup && (s7_ttt[8:0] == inst_index);
    assign install_hits_s8 = inst_fresh && s8_lookup && (s8_ttt[8:0] == inst_index);
-@@ -377,7 +378,7 @@
-     s8_ttt <= s7_ttt;
+@@ -378,6 +380,7 @@
      s8_ttt_reserved <= s7_ttt_reserved;
      s8_offset <= s7_offset;
--    s8_end_offset <= {1'b0, s7_offset} + {9'd0, s7_dsl};
+     s8_end_offset <= {1'b0, s7_offset} + {9'd0, s7_dsl};
 +    s8_length <= s7_dsl;
      s8_seq_gap <= s7_seq_gap;
      s8_inst_hit <= s7_inst_hit;
      s8_dropped <= install_hits_s7;
-@@ -389,11 +390,12 @@
+@@ -389,11 +392,12 @@
      s9_host_carry <= host_low[32];
      s9_host_high <= host_buffer_high;
      s9_task <= s8_ttt[8:0];
@@ -199,7 +197,7 @@
    end
  
    logic restore_clk;
-@@ -563,13 +565,14 @@
+@@ -563,13 +567,14 @@
    end
  
    // END UPDATE QUEUE
@@ -221,7 +219,7 @@
    logic [ENDQ_DEPTH-1:0] eq_valid;
    logic [8:0]   eq_task [ENDQ_DEPTH];
    logic [5:0]   eq_conn [ENDQ_DEPTH];
-@@ -582,16 +585,15 @@
+@@ -582,16 +587,15 @@
    logic [ENDQ_DEPTH-1:0] eq_kept;
    logic [ENDQ_DEPTH-1:0] eq_push_at;
  
@@ -241,7 +239,7 @@
    logic         completion_push;
    logic         completion_room;
    logic         end_drained;
-@@ -605,12 +607,9 @@
+@@ -605,12 +609,9 @@
      end
    end
  
@@ -256,7 +254,7 @@
  
    assign end_read_request = eq_valid[0] && !eq_have[0] && !eq_read_sent[0];
    assign end_read_index = eq_task[0];
-@@ -627,7 +626,7 @@
+@@ -627,7 +628,7 @@
  
    always_comb begin
      for (int i = 0; i < ENDQ_DEPTH; i++) begin
@@ -265,7 +263,7 @@
      end
    end
  
-@@ -654,7 +653,7 @@
+@@ -654,7 +655,7 @@
        complete_n = eq_complete;
        if (head_served) begin
          have_n[0] = 1'b1;
@@ -274,7 +272,7 @@
          no_write_n[0] = no_write_n[0] || !snoop_entry_ok[0];
        end
        for (int i = 0; i < ENDQ_DEPTH; i++) begin
-@@ -679,19 +678,19 @@
+@@ -679,19 +680,19 @@
        for (int i = 0; i < ENDQ_DEPTH; i++) begin
          if (eq_push_at[i]) begin
            valid_n[i] = 1'b1;
@@ -298,7 +296,7 @@
        eq_valid <= valid_n;
        eq_have <= have_n;
        eq_read_sent <= sent_n;
-@@ -720,15 +719,15 @@
+@@ -720,15 +721,15 @@
  
      always_ff @(posedge slot_clk) begin
        if (eq_push_at[e]) begin
@@ -318,7 +316,11 @@
        end
      end
  
-@@ -742,61 +741,110 @@
+@@ -738,65 +739,82 @@
+   end
+ 
+   // TASK CHECKS, CYCLE 8
+-  logic [8:0]   check_index;
    logic         entry_ok_valid;
    logic         tag_ok;
    logic         conn_ok;
@@ -332,8 +334,8 @@
    logic [5:0]   error_conn [2];
    logic         undelineated;
  
-   assign check_index = s8_ttt[8:0];
- 
+-  assign check_index = s8_ttt[8:0];
+-
 -  // A pending update is compared as an expected offset once read, else as an end address
 -  // against the host address of this header, which the same read gives. The carry into the
 -  // upper eight bits of the host address is added in cycle 9.
@@ -349,55 +351,35 @@
 -  logic         update_read;
 -  logic [31:0]  update_value;
 -  logic         update_held_complete;
-+  // The newest waiting entry of the task decides, because a count includes every count before
-+  // it and an end that completes the task is the last entry of the task. That entry is found
-+  // in cycle 7, in the slot that it holds in cycle 8, so the checks start from a register.
-+  // Every entry of the task has entered by then: a count enters in cycle 9 of its header word,
-+  // an end in cycle 9 of its last word, and a connection's next header word lies at least
-+  // three words after either.
-+  logic [ENDQ_DEPTH-1:0] task_match;
-+  logic [ENDQ_DEPTH-1:0] task_newest;
-+  logic [ENDQ_DEPTH-1:0] s8_newest;
-+
-+  always_comb begin
-+    for (int i = 0; i < ENDQ_DEPTH; i++) begin
-+      if (eq_push_at[i]) begin
-+        task_match[i] = (push_task == s7_ttt[8:0]);
-+      end else if (end_pop) begin
-+        task_match[i] = eq_kept[i] && (eq_task[(i + 1) % ENDQ_DEPTH] == s7_ttt[8:0]);
-+      end else begin
-+        task_match[i] = eq_valid[i] && (eq_task[i] == s7_ttt[8:0]);
-+      end
-+    end
-+    for (int i = 0; i < ENDQ_DEPTH; i++) begin
-+      task_newest[i] = task_match[i] && ((task_match >> (i + 1)) == '0);
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    s8_newest <= task_newest;
-+  end
- 
+-
 -  // An entry of the checked task that waits matches this read exactly where the read is of
 -  // the checked task, so one index compare stands in for the compare of every entry.
-+  // An end that has not read completes the task where this read shows the task valid on the
-+  // end's connection. It matches this read exactly where the read is of the checked task, so
-+  // one index compare stands in for the compare of every entry.
-   logic         lookup_read;
-+  logic         update_miss;
-+  logic         count_hit;
-+  logic [31:0]  count_pending;
- 
-   assign lookup_read = entry_valid && !entry_ring && (entry_index == check_index);
+-  logic         lookup_read;
+-
+-  assign lookup_read = entry_valid && !entry_ring && (entry_index == check_index);
++  // The newest waiting entry of the task decides, because a count includes every count before
++  // it and an end that completes the task is the last entry of the task. It is picked in
++  // cycle 7 and registered, so the count test of cycle 8 starts from registers: the count of
++  // a waiting count entry (0 otherwise), whether the count comes from the task entry instead,
++  // and whether an end waits. Every entry of the task has entered by cycle 7: a count enters
++  // in cycle 9 of its header word, an end in cycle 9 of its last word, and a connection's next
++  // header word lies at least three words after either. An entry that the port writes in
++  // cycle 7 leaves after cycle 8, and the read of cycle 6 did not see its write.
++  logic         pending_hit;
++  logic         pending_end;
++  logic [31:0]  pending_count;
++  logic         s8_entry_count;
++  logic         s8_end_waiting;
++  logic [31:0]  s8_pending_count;
  
    always_comb begin
 -    update_hit = 1'b0;
 -    update_read = 1'b0;
 -    update_value = eq_value[0];
 -    update_held_complete = 1'b0;
-+    update_miss = 1'b0;
-+    count_hit = 1'b0;
-+    count_pending = '0;
++    pending_hit = 1'b0;
++    pending_end = 1'b0;
++    pending_count = '0;
      for (int i = 0; i < ENDQ_DEPTH; i++) begin
 -      if (eq_valid[i] && (eq_task[i] == check_index) && !eq_no_write[i]) begin
 -        if (eq_have[i]) begin
@@ -409,39 +391,39 @@
 -          update_hit = 1'b1;
 -          update_read = 1'b0;
 -          update_value = eq_value[i];
-+      if (s8_newest[i] && !eq_no_write[i]) begin
-+        if (eq_have[i] && !eq_complete[i]) begin
-+          count_hit = 1'b1;
-+        end
-+        if (eq_have[i] ? eq_complete[i] : (lookup_read && snoop_entry_ok[i])) begin
-+          update_miss = 1'b1;
-         end
+-        end
++      if (eq_valid[i] && !eq_no_write[i] && (eq_task[i] == s7_ttt[8:0])) begin
++        pending_hit = 1'b1;
++        pending_end = !eq_have[i] || eq_complete[i];
++        pending_count = eq_value[i];
        end
-+      count_pending = count_pending | ({32{s8_newest[i]}} & eq_value[i]);
      end
    end
  
 -  assign update_offset_ok = update_read ? (s8_offset == update_value) : sum_equals(entry_lo[31:0], s8_offset, update_value);
 -  assign update_complete = update_read ? update_held_complete : sum_equals(entry_lo[31:0], entry_hi[31:0], update_value);
++  always_ff @(posedge clk) begin
++    s8_entry_count <= !s7_inst_hit && !(pending_hit && !pending_end);
++    s8_end_waiting <= pending_hit && pending_end;
++    s8_pending_count <= (s7_inst_hit || !pending_hit || pending_end) ? 32'd0 : pending_count;
++  end
++
 +  // COUNT
 +  // The count of the accepted Data-Outs must not pass the desired length, and the Data-Out
 +  // that reaches it completes the task. Count plus length plus the inverted desired length
 +  // goes through one carry-save level, and the count fits where that total stays below 2^33.
 +  // The total is exactly 2^33 - 1 where the sum equals the desired length, which the
-+  // carry-save bits show without a carry chain. The bounds test is made the same way.
++  // carry-save bits show without a carry chain.
 +  logic [31:0]  count_before;
 +  logic [31:0]  desired;
 +  logic [32:0]  desired_inverted;
 +  logic [32:0]  count_sum;
 +  logic [32:0]  count_carry;
-+  logic [32:0]  bounds_sum;
-+  logic [32:0]  bounds_carry;
 +  /* verilator lint_off UNUSEDSIGNAL */
 +  logic [34:0]  count_total;              // only the bits from 2^33 up are read
-+  logic [34:0]  bounds_total;
 +  /* verilator lint_on UNUSEDSIGNAL */
 +
-+  assign count_before = s8_inst_hit ? 32'd0 : (count_hit ? count_pending : entry_hi[63:32]);
++  assign count_before = ({32{s8_entry_count}} & entry_hi[63:32]) | s8_pending_count;
 +  assign desired = s8_inst_hit ? inst_hi[31:0] : entry_hi[31:0];
 +  assign desired_inverted = ~{1'b0, desired};
 +
@@ -452,30 +434,25 @@
 +  assign completes = ((count_sum ^ {count_carry[31:0], 1'b0}) == '1);
 +  assign count_next = count_before + {8'd0, s8_length};
 +
-+  assign bounds_sum = {1'b0, s8_offset} ^ {9'd0, s8_length} ^ desired_inverted;
-+  assign bounds_carry = ({1'b0, s8_offset} & {9'd0, s8_length}) | (({1'b0, s8_offset} ^ {9'd0, s8_length}) & desired_inverted);
-+  assign bounds_total = {2'b00, bounds_sum} + {1'b0, bounds_carry, 1'b0};
-+  assign bounds_ok = (bounds_total[34:33] == 2'b00);
  
    // The entry and the install bypass are checked side by side and the results selected.
    always_comb begin
-@@ -804,14 +852,10 @@
+@@ -804,13 +822,11 @@
        entry_ok_valid = inst_lo[62];
        tag_ok = (inst_lo[55:40] == s8_ttt[24:9]);
        conn_ok = (inst_lo[61:56] == s8_conn);
 -      offset_ok = (s8_offset == inst_hi[63:32]);
--      bounds_ok = (s8_end_offset <= {1'b0, inst_hi[31:0]});
+       bounds_ok = (s8_end_offset <= {1'b0, inst_hi[31:0]});
      end else begin
 -      entry_ok_valid = entry_lo[62] && !(update_hit && update_complete);
-+      entry_ok_valid = entry_lo[62] && !update_miss;
++      entry_ok_valid = entry_lo[62] && !s8_end_waiting;
        tag_ok = (entry_lo[55:40] == s8_ttt[24:9]);
        conn_ok = (entry_lo[61:56] == s8_conn);
 -      offset_ok = update_hit ? update_offset_ok : (s8_offset == entry_hi[63:32]);
--      bounds_ok = (s8_end_offset <= {1'b0, entry_hi[31:0]});
+       bounds_ok = (s8_end_offset <= {1'b0, entry_hi[31:0]});
      end
    end
- 
-@@ -832,7 +876,7 @@
+@@ -832,7 +848,7 @@
        accept_status_next = ST_STALE_TAG;
      end else if (!conn_ok) begin
        accept_status_next = ST_WRONG_CONN;
@@ -484,7 +461,7 @@
        accept_status_next = ST_OFFSET;
      end else if (!bounds_ok) begin
        accept_status_next = ST_BOUNDS;
-@@ -874,6 +918,7 @@
+@@ -874,6 +890,7 @@
    logic         hist_hit;
    cursor_t      base;
    cursor_t      next;
@@ -492,7 +469,7 @@
    cursor_t      leaving;
    cursor_t      load_base;
    logic         reload;
-@@ -886,11 +931,29 @@
+@@ -886,11 +903,29 @@
    logic [3:0]   lane;
    logic [4:0]   end_lane;
  
@@ -523,7 +500,7 @@
          hist_hit = 1'b1;
          hist_pick = hist[i];
        end
-@@ -901,7 +964,7 @@
+@@ -901,7 +936,7 @@
      if (hist_hit) begin
        restore_pick = hist_pick;
      end else if (s9_restore_valid) begin
@@ -532,7 +509,7 @@
      end else begin
        restore_pick = '0;
      end
-@@ -918,7 +981,7 @@
+@@ -918,7 +953,7 @@
  
    always_comb begin
      if (s9_accept) begin
@@ -541,7 +518,7 @@
      end else begin
        load_base = restore_pick;
      end
-@@ -947,12 +1010,28 @@
+@@ -947,12 +982,28 @@
      end
    end
  
@@ -575,7 +552,7 @@
  
    // The leaving connection goes to the history at cycle 9 of the change word, which is also
    // the cursor write-back, so the write-back fields are the newest history entry.
-@@ -977,16 +1056,13 @@
+@@ -977,16 +1028,13 @@
      end else begin
        s10_reload <= reload;
        s10_switch <= hist_push;
@@ -593,7 +570,7 @@
        end
        if (hist_push) begin
          hist_valid <= {hist_valid[1:0], 1'b1};
-@@ -1012,7 +1088,7 @@
+@@ -1012,7 +1060,7 @@
    end
  
    assign cursor_wb_conn = hist_conn[0];
@@ -602,7 +579,7 @@
  
    // The stream in the aligner is the cursor of the word before. After a change it has just
    // gone to the history. An accepted header never finds a stream, because the header words
-@@ -1610,7 +1686,7 @@
+@@ -1610,7 +1658,7 @@
        head_new <= 1'b0;
      end else begin
        drained_q <= !head_beats;
@@ -611,7 +588,7 @@
      end
    end
  
-@@ -1840,7 +1916,7 @@
+@@ -1840,7 +1888,7 @@
    // most one queue word and two beats, and the word leaving now counts with c1_valid. Whether
    // a queue word leaves at this edge is known next cycle, so the queue test is registered
    // both ways and picked then. The end update queue fills from slot 0, so one empty slot

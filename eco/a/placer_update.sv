@@ -1,11 +1,11 @@
-// Placer logic of ECO a on the base's own registers and nets: newest entry, count, decision, queue flags and completing bit.
+// Placer logic of ECO a on the base's own registers and nets: waiting count, count test, decision, queue flags and completing bit.
 module eco_a_placer_update
   import ddp_pkg::*;
 #(
   // The tap search gives the base nets found for the values below, and which of them hold the
   // inverted value. Where a net is missing, the logic here computes the value from registers.
-  parameter logic [13:0] TAP_FOUND = '0,
-  parameter logic [13:0] TAP_INVERTED = '0,
+  parameter logic [6:0]  TAP_FOUND = '0,
+  parameter logic [6:0]  TAP_INVERTED = '0,
   // The polarity of the base's history match nets that the logic reads.
   parameter logic [2:0]  MATCH_INVERTED = '0
 ) (
@@ -14,12 +14,14 @@ module eco_a_placer_update
   input  logic         rst_n,
 
   // TAPS
-  // 0 undelineated, 1 tag_ok, 2 conn_ok, 3 lookup_read, 4 head_served, 5 end_pop,
-  // 6 to 13 snoop_entry_ok
-  input  logic [13:0]  tap,
+  // 0 undelineated, 1 tag_ok, 2 conn_ok, 3 bounds_ok, 4 head_served, 5 end_pop,
+  // 6 snoop_entry_ok of the head
+  input  logic [6:0]   tap,
 
   // LOOKUP PIPELINE
   input  logic [8:0]   s7_ttt,               // bits 8 to 0
+  input  logic [23:0]  s7_dsl,
+  input  logic         s7_inst_hit,
   input  logic         s8_valid,
   input  logic         s8_hdone,
   input  logic         s8_lookup,
@@ -28,8 +30,7 @@ module eco_a_placer_update
   input  logic         s8_inst_hit,
   input  logic [24:0]  s8_ttt,
   input  logic [5:0]   s8_conn,
-  input  logic [31:0]  s8_offset,
-  input  logic [23:0]  s8_length,
+  input  logic [32:0]  s8_end_offset,
   input  logic         s9_valid,
   input  logic         s9_accept,
   input  logic         s9_change,
@@ -43,9 +44,6 @@ module eco_a_placer_update
   // TASK TABLE AND INSTALL
   input  logic [63:0]  entry_lo,
   input  logic [63:0]  entry_hi,
-  input  logic         entry_valid,
-  input  logic         entry_ring,
-  input  logic [8:0]   entry_index,
   input  logic [95:40] inst_data,
 
   // END UPDATE QUEUE
@@ -54,12 +52,11 @@ module eco_a_placer_update
   input  logic         eq_complete_head,
   input  logic [7:0]   eq_no_write,
   input  logic [71:0]  eq_task,
-  input  logic [47:0]  eq_conn,
+  input  logic [5:0]   eq_conn_head,
   input  logic [255:0] eq_value,
 
   // PLACEMENT CURSOR
   input  logic         live_valid,
-  input  logic [8:0]   ahead_task,           // next state of the live cursor's task
   input  logic         ahead_open,
   input  logic         pdu_end,              // next state of s10_end
   input  logic         pdu_end_ddigest_ok,
@@ -79,8 +76,7 @@ module eco_a_placer_update
   output logic         cursor_wb_completes
 );
 
-  logic [13:0]  value;
-  logic         inst_fresh;
+  logic [6:0]   value;
 
   // TAPS OR OWN LOGIC
   always_comb begin
@@ -88,11 +84,9 @@ module eco_a_placer_update
     value[0] = (error_conn_valid[0] & (error_conn[5:0] == s8_conn)) | (error_conn_valid[1] & (error_conn[11:6] == s8_conn));
     value[1] = s8_inst_hit ? (inst_data[55:40] == s8_ttt[24:9]) : (entry_lo[55:40] == s8_ttt[24:9]);
     value[2] = s8_inst_hit ? (inst_data[61:56] == s8_conn) : (entry_lo[61:56] == s8_conn);
-    value[3] = entry_valid & ~entry_ring & (entry_index == s8_ttt[8:0]);
-    for (int i = 0; i < 8; i++) begin
-      value[6 + i] = entry_lo[62] & (entry_lo[61:56] == eq_conn[6 * i +: 6]);
-    end
-    for (int i = 0; i < 14; i++) begin
+    value[3] = s8_end_offset <= {1'b0, s8_inst_hit ? inst_data[95:64] : entry_hi[31:0]};
+    value[6] = entry_lo[62] & (entry_lo[61:56] == eq_conn_head);
+    for (int i = 0; i < 7; i++) begin
       if (TAP_FOUND[i]) begin
         value[i] = tap[i] ^ TAP_INVERTED[i];
       end
@@ -102,21 +96,24 @@ module eco_a_placer_update
   logic         undelineated;
   logic         tag_ok;
   logic         conn_ok;
-  logic         lookup_read;
+  logic         bounds_ok;
   logic         head_served;
   logic         end_pop;
-  logic [7:0]   snoop_entry_ok;
+  logic         head_entry_ok;
 
   assign undelineated = value[0];
   assign tag_ok = value[1];
   assign conn_ok = value[2];
-  assign lookup_read = value[3];
+  assign bounds_ok = value[3];
   assign head_served = value[4];
   assign end_pop = value[5];
-  assign snoop_entry_ok = value[13:6];
+  assign head_entry_ok = value[6];
 
   // NEW REGISTERS
-  logic [7:0]   s8_newest;
+  logic [23:0]  s8_length;
+  logic         s8_entry_count;
+  logic         s8_end_waiting;
+  logic [31:0]  s8_pending_count;
   logic         s9_completes;
   logic [31:0]  s9_count;
   logic [2:0]   s9_hist_pick;
@@ -147,66 +144,52 @@ module eco_a_placer_update
     end
   end
 
-  // NEWEST WAITING ENTRY, CYCLE 7
+  // WAITING COUNT, CYCLE 7
+  // The newest entry of the task that no install has cancelled. Its count is registered only
+  // where it is a count and the install bypass does not apply, so that cycle 8 selects the
+  // count by one AND-OR.
   logic [7:0]   task_match;
   logic [7:0]   task_newest;
+  logic [7:0]   entry_end;
+  logic [7:0]   count_newest;
+  logic         pending_hit;
+  logic         pending_end;
+  logic [31:0]  pending_count;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      if (eq_push_at[i]) begin
-        task_match[i] = (ahead_task == s7_ttt);
-      end else if (end_pop) begin
-        task_match[i] = eq_kept[i] && (eq_task[9 * ((i + 1) % 8) +: 9] == s7_ttt);
-      end else begin
-        task_match[i] = eq_valid[i] && (eq_task[9 * i +: 9] == s7_ttt);
-      end
+      task_match[i] = eq_valid[i] && !eq_no_write[i] && (eq_task[9 * i +: 9] == s7_ttt);
+      entry_end[i] = !eq_have[i] || ((i == 0) && eq_complete_head);
     end
     for (int i = 0; i < 8; i++) begin
       task_newest[i] = task_match[i] && ((task_match >> (i + 1)) == 8'd0);
+      count_newest[i] = task_newest[i] && !entry_end[i] && !s7_inst_hit;
     end
-  end
-
-  // COUNT SELECT AND MISS, CYCLE 8
-  logic         update_miss;
-  logic         count_hit;
-  logic [31:0]  count_pending;
-
-  always_comb begin
-    update_miss = 1'b0;
-    count_hit = 1'b0;
-    count_pending = '0;
+    pending_count = '0;
     for (int i = 0; i < 8; i++) begin
-      if (s8_newest[i] && !eq_no_write[i]) begin
-        if (eq_have[i] && !((i == 0) && eq_complete_head)) begin
-          count_hit = 1'b1;
-        end
-        if (eq_have[i] ? ((i == 0) && eq_complete_head) : (lookup_read && snoop_entry_ok[i])) begin
-          update_miss = 1'b1;
-        end
-      end
-      count_pending = count_pending | ({32{s8_newest[i]}} & eq_value[32 * i +: 32]);
+      pending_count = pending_count | ({32{count_newest[i]}} & eq_value[32 * i +: 32]);
     end
   end
 
-  // COUNT AND BOUNDS TESTS
-  // Count (or offset) plus length plus the inverted desired length goes through one
-  // carry-save level, and the count fits where that total has no carry out of bit 32. The
-  // carry comes from a tree of generate and propagate pairs, six levels deep, because the
-  // count arrives late from the queue. The total is exactly 2^33 - 1 where the sum equals the
-  // desired length, which the carry-save bits show without a carry chain.
+  assign pending_hit = (task_match != 8'd0);
+  assign pending_end = ((task_newest & entry_end) != 8'd0);
+
+  // COUNT TEST
+  // Count plus length plus the inverted desired length goes through one carry-save level,
+  // and the count fits where that total has no carry out of bit 32. The carry comes from a
+  // tree of generate and propagate pairs, six levels deep. The total is exactly 2^33 - 1
+  // where the sum equals the desired length, which the carry-save bits show without a carry
+  // chain.
   logic [31:0]  count_before;
   logic [31:0]  desired;
   logic [32:0]  desired_inverted;
   logic [32:0]  count_sum;
   logic [32:0]  count_carry;
-  logic [32:0]  bounds_sum;
-  logic [32:0]  bounds_carry;
   logic         count_ok;
-  logic         bounds_ok;
   logic         completes;
   logic [31:0]  count_next;
 
-  assign count_before = s8_inst_hit ? 32'd0 : (count_hit ? count_pending : entry_hi[63:32]);
+  assign count_before = ({32{s8_entry_count}} & entry_hi[63:32]) | s8_pending_count;
   assign desired = s8_inst_hit ? inst_data[95:64] : entry_hi[31:0];
   assign desired_inverted = ~{1'b0, desired};
 
@@ -214,19 +197,10 @@ module eco_a_placer_update
   assign count_carry = ({1'b0, count_before} & {9'd0, s8_length}) | (({1'b0, count_before} ^ {9'd0, s8_length}) & desired_inverted);
   assign completes = ((count_sum ^ {count_carry[31:0], 1'b0}) == '1);
 
-  assign bounds_sum = {1'b0, s8_offset} ^ {9'd0, s8_length} ^ desired_inverted;
-  assign bounds_carry = ({1'b0, s8_offset} & {9'd0, s8_length}) | (({1'b0, s8_offset} ^ {9'd0, s8_length}) & desired_inverted);
-
   eco_a_carry_out u_count_fit (
     .sum   (count_sum),
     .carry ({count_carry[31:0], 1'b0}),
     .out   (count_ok)
-  );
-
-  eco_a_carry_out u_bounds_fit (
-    .sum   (bounds_sum),
-    .carry ({bounds_carry[31:0], 1'b0}),
-    .out   (bounds_ok)
   );
 
   // NEW COUNT
@@ -265,7 +239,7 @@ module eco_a_placer_update
   // DECISION, CYCLE 8
   logic         entry_ok_valid;
 
-  assign entry_ok_valid = s8_inst_hit ? inst_data[62] : (entry_lo[62] && !update_miss);
+  assign entry_ok_valid = s8_inst_hit ? inst_data[62] : (entry_lo[62] && !s8_end_waiting);
 
   always_comb begin
     if (s8_seq_gap) begin
@@ -295,7 +269,10 @@ module eco_a_placer_update
   assign s9_accept_next = s8_valid && s8_lookup && (accept_status_next == ST_PLACED);
 
   always_ff @(posedge clk) begin
-    s8_newest <= task_newest;
+    s8_length <= s7_dsl;
+    s8_entry_count <= !s7_inst_hit && !(pending_hit && !pending_end);
+    s8_end_waiting <= pending_hit && pending_end;
+    s8_pending_count <= pending_count;
     s9_completes <= completes;
     s9_count <= count_next;
   end
@@ -329,7 +306,7 @@ module eco_a_placer_update
 
   assign eq_have_head_next = have_next[0];
   assign eq_complete_head_next = !eq_push_at[0] && !end_pop &&
-                                 (head_served ? (snoop_entry_ok[0] && !eq_no_write[0]) : eq_complete_head);
+                                 (head_served ? (head_entry_ok && !eq_no_write[0]) : eq_complete_head);
   assign head_value_next = eq_push_at[0] ? s9_count : (end_pop ? eq_value[63:32] : entry_hi[31:0]);
 
   // HISTORY PICK

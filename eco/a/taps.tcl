@@ -57,9 +57,9 @@ proc slot_task {slot} {
 expr {srand(2031)}
 
 # CYCLE 8 CHECKS
-# Compares against the checked task, the install and the entry, and the snoop of each queue
-# entry. Compared fields are made equal or one bit off in most vectors, since random values
-# would seldom match.
+# Compares against the checked task, the install and the entry, and the snoop of the head.
+# Compared fields are made equal or one bit off in most vectors, since random values would
+# seldom match.
 set fields {
   u_placer/s8_inst_hit 1 u_placer/inst_data 105 u_placer/entry_lo 63
   u_placer/s8_ttt 25 u_placer/s8_conn 6 u_placer/error_conn_valid 2
@@ -67,9 +67,7 @@ set fields {
   u_placer/entry_index 9 u_placer/eq_valid 8 {u_placer/eq_have[0]} 1 u_placer/ti_valid_q 1
   u_placer/ti_ready_was 1 u_placer/end_push_task 9
 }
-for {set slot 0} {$slot < 8} {incr slot} {
-  lappend fields [slot_task $slot] 9 "u_placer/g_endq\[$slot\].conn_q" 6
-}
+lappend fields [slot_task 0] 9 {u_placer/g_endq[0].conn_q} 6
 
 proc field_bits {fields} {
   set bits {}
@@ -111,15 +109,12 @@ proc check_values {vector} {
   dict set values undelineated $undelineated
   dict set values tag_ok [expr {(($lo >> 40) & 0xFFFF) == ($ttt >> 9)}]
   dict set values conn_ok [expr {(($lo >> 56) & 63) == $conn}]
-  dict set values lookup_read [expr {$entry_valid && !$entry_ring && $entry_index == $check_index}]
   set task0 [field $vector [slot_task 0] 9]
   dict set values head_served [expr {[bit $vector {u_placer/eq_valid[0]}] && ![bit $vector {u_placer/eq_have[0]}] &&
     $entry_valid && !$entry_ring && $entry_index == $task0}]
   dict set values push_no_write [expr {$inst_fresh && [field $vector u_placer/end_push_task 9] == $inst_index}]
-  for {set slot 0} {$slot < 8} {incr slot} {
-    dict set values "snoop_entry_ok\[$slot\]" [expr {(($entry_lo >> 62) & 1) &&
-      (($entry_lo >> 56) & 63) == [field $vector "u_placer/g_endq\[$slot\].conn_q" 6]}]
-  }
+  dict set values head_entry_ok [expr {(($entry_lo >> 62) & 1) &&
+    (($entry_lo >> 56) & 63) == [field $vector {u_placer/g_endq[0].conn_q} 6]}]
   return $values
 }
 
@@ -136,17 +131,12 @@ for {set v 0} {$v < 192} {incr v} {
   foreach name {u_placer/ti_valid_q u_placer/ti_ready_was u_placer/eq_valid[0] u_placer/entry_valid} {
     dict set vector $name [expr {rand() < 0.8}]
   }
-  for {set slot 1} {$slot < 8} {incr slot} {
-    dict set vector "u_placer/eq_valid\[$slot\]" [expr {rand() < 0.8}]
-  }
   set ttt [field $vector u_placer/s8_ttt 25]
   set index [expr {$ttt & 511}]
   set inst [field $vector u_placer/inst_data 105]
   set inst_index [expr {$inst >> 96}]
-  for {set slot 0} {$slot < 8} {incr slot} {
-    set_field vector [slot_task $slot] 9 [near [expr {rand() < 0.5 ? $index : $inst_index}] 9]
-    set_field vector "u_placer/g_endq\[$slot\].conn_q" 6 [near [expr {([field $vector u_placer/entry_lo 63] >> 56) & 63}] 6]
-  }
+  set_field vector [slot_task 0] 9 [near [expr {rand() < 0.5 ? $index : $inst_index}] 9]
+  set_field vector {u_placer/g_endq[0].conn_q} 6 [near [expr {([field $vector u_placer/entry_lo 63] >> 56) & 63}] 6]
   set_field vector u_placer/entry_index 9 [near [expr {rand() < 0.5 ? $index : [field $vector [slot_task 0] 9]}] 9]
   set_field vector u_placer/end_push_task 9 [near $inst_index 9]
   set tag [expr {$ttt >> 9}]
@@ -163,6 +153,36 @@ for {set v 0} {$v < 192} {incr v} {
 }
 
 set check_taps [search_taps [field_bits $fields] check_values $vectors 14]
+
+# BOUNDS TEST
+# The base's offset plus length against the desired length of the entry or the install,
+# which revision B keeps. The end offset is made equal to the desired length or one bit off
+# it in most vectors.
+set fields {u_placer/s8_inst_hit 1 u_placer/s8_end_offset 33 u_placer/entry_hi 32 u_placer/inst_data 96}
+
+proc bounds_values {vector} {
+  set desired [expr {[bit $vector u_placer/s8_inst_hit] ? [field $vector u_placer/inst_data 96] >> 64 : [field $vector u_placer/entry_hi 32]}]
+  return [dict create bounds_ok [expr {[field $vector u_placer/s8_end_offset 33] <= $desired}]]
+}
+
+set vectors {}
+for {set v 0} {$v < 128} {incr v} {
+  set vector [dict create]
+  foreach {name width} $fields {
+    if {$width == 1} {
+      dict set vector $name [expr {rand() < 0.5}]
+    } else {
+      set_field vector $name $width [random_bits $width]
+    }
+  }
+  set desired [expr {[bit $vector u_placer/s8_inst_hit] ? [field $vector u_placer/inst_data 96] >> 64 : [field $vector u_placer/entry_hi 32]}]
+  set_field vector u_placer/s8_end_offset 33 [near $desired 33]
+  lappend vectors $vector
+}
+
+set bits [concat u_placer/s8_inst_hit [register_bits u_placer/s8_end_offset 33] [register_bits u_placer/entry_hi 32] \
+  [lrange [register_bits u_placer/inst_data 96] 64 end]]
+set bounds_taps [search_taps $bits bounds_values $vectors 16]
 
 # QUEUE CONTROL
 # The base's end push and pop, and the history matches of the cursor restore. The base's synthesis merged s9_conn with
@@ -286,7 +306,7 @@ set select_taps [search_taps [field_bits $fields] select_values $vectors 12]
 # The taps of the new logic may fall back on own logic where the base has no net for them.
 # The base's end push, the no-write flag of a push and the history matches must be found,
 # because the script moves their loads.
-set found_taps [dict merge $check_taps $control_taps]
+set found_taps [dict merge $check_taps $bounds_taps $control_taps]
 puts "taps found: [lsort [dict keys $found_taps]]"
 
 proc tap_net {found_taps name} {
@@ -304,10 +324,7 @@ proc tap_root {found_taps name} {
   return [list [$root getName] [expr {$polarity ^ $parity}]]
 }
 
-set names {undelineated tag_ok conn_ok lookup_read head_served end_pop}
-for {set i 0} {$i < 8} {incr i} {
-  lappend names "snoop_entry_ok\[$i\]"
-}
+set names {undelineated tag_ok conn_ok bounds_ok head_served end_pop head_entry_ok}
 set taps {}
 set found {}
 set inverted {}
@@ -343,7 +360,7 @@ for {set i 0} {$i < 3} {incr i} {
 }
 
 set out [open $out_dir/taps.tcl w]
-puts $out "set parameters {TAP_FOUND 14'b$found TAP_INVERTED 14'b$inverted MATCH_INVERTED 3'b$match_inverted}"
+puts $out "set parameters {TAP_FOUND 7'b$found TAP_INVERTED 7'b$inverted MATCH_INVERTED 3'b$match_inverted}"
 puts $out "set taps {"
 foreach {port net} $taps {
   puts $out "  [list $port $net]"
