@@ -74,7 +74,7 @@ VIEWS_STAMP := $(call stamp,views,flow/views.tcl $(SDC_FILES))
 SDC_VIEWS_STAMP := $(call stamp,sdc_views,flow/sdc_views.tcl flow/setup.tcl $(SDC_FILES))
 MODE_VIEWS = $(foreach mode,func shift,$(FLOW_BUILD)/lemongrass_ddp_$(mode).sdc)
 
-.PHONY: stitch cts groute route postroute final gds views
+.PHONY: stitch cts groute route postroute final gds views picture-revb
 
 stitch: $(FLOW_BUILD)/5_stitch.odb
 
@@ -236,6 +236,10 @@ eco-cones: $(FLOW_BUILD)/8_final.odb
 picture: $(FLOW_BUILD)/8_final.gds
 	$(PYTHON_EXE) scripts/gds_picture.py $(FLOW_BUILD)/8_final.gds doc/img/routed.png 900
 
+# The same picture of revision B's GDS.
+picture-revb:
+	$(PYTHON_EXE) scripts/gds_picture.py build/eco/revb/8_final.gds doc/img/revb_routed.png 900
+
 # ===================================================================== ECO
 # ECO_BASE is the routed database that the ECOs start from, and BASE_SYNTH its synthesized
 # netlist, which is read from the same folder.
@@ -279,7 +283,7 @@ build/eco/synth_%/1_synth.v: build/eco/src_%/design.json flow/config.mk flow/syn
 
 # ECO b on the base's final database. The tap search finds the base nets that the added logic
 # reuses, Yosys maps the added logic with those taps, and eco/b.tcl places and routes it on the
-# base. eco/b/postroute.tcl then sizes up cells on the extraction in a session of its own, and
+# base. eco/postroute.tcl then sizes up cells on the extraction in a session of its own, and
 # the base's final stage and views run in the revision's folder.
 ECO_B = build/eco/b
 ECO_B_BASE ?= $(ECO_BASE)
@@ -305,8 +309,8 @@ $(ECO_B)/7_route.odb: $(ECO_B_BASE) $(ECO_B)/taps.tcl $(ECO_B)/marker_check.v $(
     eco/b.tcl eco/common.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
 	ECO_BASE=$(ECO_B_BASE) FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/b.tcl 2>&1 | tee $(ECO_B)/eco.log
 
-$(ECO_B)/7_postroute.odb: $(ECO_B)/7_route.odb eco/b/postroute.tcl eco/common.tcl flow/extract.tcl
-	ECO_BASE=$(ECO_B_BASE) FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/b/postroute.tcl 2>&1 | tee $(ECO_B)/postroute.log
+$(ECO_B)/7_postroute.odb: $(ECO_B)/7_route.odb eco/postroute.tcl eco/common.tcl flow/extract.tcl
+	ECO_NAME=b ECO_BASE=$(ECO_B_BASE) FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/postroute.tcl 2>&1 | tee $(ECO_B)/postroute.log
 
 $(ECO_B)/8_final.odb: $(ECO_B)/7_postroute.odb $(FINAL_SCRIPTS)
 	FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_B)/final.log
@@ -322,8 +326,9 @@ $(ECO_B)/lemongrass_ddp_%.lib: $(ECO_B)/8_final.odb flow/views.tcl $(SDC_FILES)
 
 eco-b: $(ECO_B)/reports/eco_timing.txt $(ECO_B)/8_final.gds $(foreach corner,slow typ fast,$(ECO_B)/lemongrass_ddp_$(corner).lib)
 
-# ECO a on the base's final database, in the same steps as ECO b. eco/a.tcl also frees the base
-# logic that the change leaves without loads and hands it to new cells of the same master.
+# ECO a on the base's final database, in the same steps as ECO b, with the same post-route round.
+# eco/a.tcl also frees the base logic that the change leaves without loads and hands it to new
+# cells of the same master.
 ECO_A = build/eco/a
 ECO_A_UPDATE = rtl/ddp_pkg.sv eco/a/placer_update.sv
 .PHONY: eco-a
@@ -340,9 +345,12 @@ $(ECO_A)/cursor_queue.v: $(ECO_A)/taps.tcl eco/a/cursor_queue.sv eco/synth.tcl e
 	ECO_TOP=eco_a_cursor_queue ECO_SOURCES=eco/a/cursor_queue.sv ECO_PARAMETERS=$(ECO_A)/select.tcl ECO_NETLIST=$@ \
 	  yosys -q -c eco/synth.tcl -l $(ECO_A)/cursor_queue.log
 
-$(ECO_A)/7_postroute.odb: $(ECO_BASE) $(ECO_A)/taps.tcl $(ECO_A)/placer_update.v $(ECO_A)/cursor_queue.v \
+$(ECO_A)/7_route.odb: $(ECO_BASE) $(ECO_A)/taps.tcl $(ECO_A)/placer_update.v $(ECO_A)/cursor_queue.v \
     eco/a.tcl eco/common.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
 	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) eco/a.tcl 2>&1 | tee $(ECO_A)/eco.log
+
+$(ECO_A)/7_postroute.odb: $(ECO_A)/7_route.odb eco/postroute.tcl eco/common.tcl flow/extract.tcl
+	ECO_NAME=a ECO_POSTROUTE_BUFFERING=1 ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) eco/postroute.tcl 2>&1 | tee $(ECO_A)/postroute.log
 
 $(ECO_A)/8_final.odb: $(ECO_A)/7_postroute.odb $(FINAL_SCRIPTS)
 	FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_A)/final.log
@@ -392,6 +400,10 @@ revision-checks: revisions
 	$(call revision_checks,$(ECO_A))
 	$(call revision_checks,$(ECO_B))
 	$(call revision_checks,$(REVB))
+
+# The same checks on one revision folder that is already built (make revision-check-revb).
+revision-check-%:
+	$(call revision_checks,build/eco/$*)
 
 # Sign-off of revision B in full, and the frozen comparison and budget of each ECO alone.
 .PHONY: signoff-revisions

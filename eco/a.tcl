@@ -178,28 +178,9 @@ proc d_net {name} {
 # The nets that lose loads here are searched for dead logic later.
 set old_nets {}
 
-# S8_LENGTH
-# The length takes 24 flops of s8_end_offset, which drop the cycle 7 adder. The other nine
-# flops and s10_end_ok are freed and stand in for new flops.
-proc rename_register {from to} {
-  set inst [register $from]
-  set name [$inst getName]
-  set tail [string range $name [string first \$ $name] end]
-  $inst rename "[string map {\[ \\\[ \] \\\]} $to]$tail"
-}
-
-for {set i 0} {$i < 24} {incr i} {
-  set data [[register "u_placer/s8_end_offset\[$i\]"] findITerm D]
-  lappend old_nets [$data getNet]
-  $data disconnect
-  $data connect [port_tap "u_placer/s7_dsl\[$i\]" 1]
-  rename_register "u_placer/s8_end_offset\[$i\]" "u_placer/s8_length\[$i\]"
-}
-
-set freed_flops {}
-foreach name [concat [lrange [register_bits u_placer/s8_end_offset 33] 24 end] u_placer/s10_end_ok] {
-  lappend freed_flops [register $name]
-}
+# FREED FLOPS
+# s10_end_ok has no load left in revision B and stands in for a new flop.
+set freed_flops [list [register u_placer/s10_end_ok]]
 
 # NEXT STATE OF THE LIVE CURSOR AND OF S10_END
 # Taken before any edit, from the D pins, which the new logic reads as nets.
@@ -325,12 +306,12 @@ for {set i 40} {$i <= 95} {incr i} {
 set error_conn [concat [register_bits {u_placer/error_conn[0]} 6] [register_bits {u_placer/error_conn[1]} 6]]
 foreach {port registers} [list \
   s7_ttt [register_bits u_placer/s7_ttt 9] \
+  s7_dsl [register_bits u_placer/s7_dsl 24] s7_inst_hit u_placer/s7_inst_hit \
   s8_valid u_placer/s8_valid s8_hdone u_placer/s8_hdone s8_lookup u_placer/s8_lookup \
   s8_seq_gap u_placer/s8_seq_gap s8_ttt_reserved u_placer/s8_ttt_reserved s8_inst_hit u_placer/s8_inst_hit \
   s8_ttt [register_bits u_placer/s8_ttt 25] \
   s8_conn [register_bits u_placer/s8_conn 6] \
-  s8_offset [register_bits u_placer/s8_offset 32] \
-  s8_length [register_bits u_placer/s8_length 24] \
+  s8_end_offset [register_bits u_placer/s8_end_offset 33] \
   s9_valid u_placer/s9_valid s9_accept u_placer/s9_accept s9_change u_placer/s9_change \
   s9_restore_valid u_placer/s9_restore_valid s10_valid u_placer/s10_valid \
   hd_valid u_digest_compactor/hd_valid hd_ok u_digest_compactor/hd_ok \
@@ -338,13 +319,11 @@ foreach {port registers} [list \
   error_conn $error_conn \
   entry_lo [register_bits u_placer/entry_lo 64] \
   entry_hi [register_bits u_placer/entry_hi 64] \
-  entry_valid u_placer/entry_valid entry_ring u_placer/entry_ring \
-  entry_index [register_bits u_placer/entry_index 9] \
   eq_valid [register_bits u_placer/eq_valid 8] \
   eq_have_head {u_placer/eq_have[0]} eq_complete_head {u_placer/eq_complete[0]} \
   eq_no_write [register_bits u_placer/eq_no_write 8] \
   eq_task [slot_fields task_q 9] \
-  eq_conn [slot_fields conn_q 6] \
+  eq_conn_head [register_bits {u_placer/g_endq[0].conn_q} 6] \
   eq_value [slot_fields value_q 32] \
   live_valid u_placer/live_valid \
   dl_cursor_completes {u_delineator/hdr_read[49]}] {
@@ -360,9 +339,6 @@ foreach register $inst_data {
 }
 foreach {port net} $taps {
   dict set ports $port [$block findNet $net]
-}
-for {set i 0} {$i < 9} {incr i} {
-  dict set ports "ahead_task\[$i\]" [lindex $ahead_task $i]
 }
 dict set ports ahead_open $ahead_open
 dict set ports pdu_end $pdu_end
@@ -795,7 +771,10 @@ foreach inst $fixed {
 # or their last aim, and takes the nearest free freed cell of its master within the radius,
 # nearest pairs first. A cell that finds one pulls its neighbours after it, so the new cone
 # gathers on the freed cells instead of spreading over the base's pins. The radius ends at
-# ECO_REUSE_RADIUS (200 um by default), since a far stand-in lengthens the wires of its cone.
+# ECO_REUSE_RADIUS, since a far stand-in lengthens the wires of its cone. The default is 20 um:
+# no radius brings the added cells within the limit (run t04: 625 cells at 200 um, 1,161 at
+# 20 um), and at 20 um the count path comes nearest to timing (-0.39 ns against -2.79 ns on the
+# placement estimate), so the radius is set for timing.
 # A freed flop keeps its clock leaf and scan link, so it stands in only for a new flop on the
 # core clock, at any distance.
 proc aim_point {inst places} {
@@ -870,9 +849,33 @@ foreach inst $created {
     lappend core_flops $inst
   }
 }
-set limit 200
+set limit 20
 if {[info exists ::env(ECO_REUSE_RADIUS)]} {
   set limit $::env(ECO_REUSE_RADIUS)
+}
+# CHANNEL OF THE TASK SRAMS
+# The channel between the two task SRAMs holds the task entry registers, and its west end is
+# full. New cells placed there on t13 gave nets that the incremental global router took round
+# u_task_hi, up to 925 um outside their pins' box, and a 4 ns stage (run e08). No new cell aims
+# inside the channel and no freed cell inside it stands in: an aim in the channel moves 10 um
+# west of the SRAMs' west edge, and so does a new flop that the global placer put there.
+set hi [[$block findInst u_placer/u_task_hi/u_sram] getBBox]
+set lo [[$block findInst u_placer/u_task_lo/u_sram] getBBox]
+set channel [list [expr {max([$hi xMin], [$lo xMin])}] [expr {min([$hi yMax], [$lo yMax])}] \
+  [expr {max([$hi xMax], [$lo xMax])}] [expr {max([$hi yMin], [$lo yMin])}]]
+puts "channel: [lmap v $channel {expr {$v / $units}}] um"
+proc in_channel {point} {
+  global channel
+  lassign $point x y
+  lassign $channel x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+proc clamp_aim {point} {
+  global channel units
+  if {![in_channel $point]} {
+    return $point
+  }
+  return [list [expr {[lindex $channel 0] - 10 * $units}] [lindex $point 1]]
 }
 set out [open $build_dir/reports/eco_reuse.txt w]
 set places [dict create]
@@ -881,7 +884,7 @@ foreach inst $created {
 }
 set pairs {}
 set left $logic
-set pool $freed
+set pool [lmap inst $freed {expr {[in_channel [inst_center $inst]] ? [continue] : $inst}}]
 foreach radius {5 10 20 30 40 60 80 100 150 200 300 400 600 1000} {
   if {$radius > $limit} {
     break
@@ -889,7 +892,7 @@ foreach radius {5 10 20 30 40 60 80 100 150 200 300 400 600 1000} {
   for {set round 0} {$round < 2} {incr round} {
     set aims [dict create]
     foreach inst $left {
-      dict set aims $inst [aim_point $inst $places]
+      dict set aims $inst [clamp_aim [aim_point $inst $places]]
     }
     set chosen [reuse_pairs $left $pool [expr {$radius * $units}] $aims]
     set taken [dict create]
@@ -915,6 +918,13 @@ foreach radius {5 10 20 30 40 60 80 100 150 200 300 400 600 1000} {
 foreach inst $left {
   lassign [dict get $places $inst] x y
   $inst setLocation $x $y
+}
+# New flops keep the global placer's place, out of the channel.
+foreach inst $created {
+  if {[[$inst getMaster] isSequential] && [in_channel [inst_center $inst]]} {
+    lassign [clamp_aim [inst_center $inst]] x y
+    $inst setLocation $x $y
+  }
 }
 set pairs [concat $pairs [reuse_pairs $core_flops $freed_flops [expr {100000 * $units}]]]
 
@@ -1198,5 +1208,5 @@ foreach net [$block getNets] {
     odb::dbNet_destroy $net
   }
 }
-write_db $build_dir/7_postroute.odb
+write_db $build_dir/7_route.odb
 report_changes "ECO a" $base_cells $rerouted 300 1 $build_dir/reports/eco_changes.txt [llength $reused]

@@ -1,3 +1,5 @@
+# Post-route round of an ECO (ECO_NAME a or b) on its routed database, 7_route.odb in FLOW_BUILD,
+# against the base's final database in ECO_BASE.
 source flow/setup.tcl
 source eco/common.tcl
 
@@ -119,6 +121,71 @@ dict for {name inst} $near {
   incr sized
 }
 
+# SETUP BUFFERING
+# With ECO_POSTROUTE_BUFFERING set (ECO a, whose cell budget no form meets), setup repair may
+# also buffer, on the extraction, the nets that the ECO changed. Every other net is held. A
+# new buffer's net is estimated from placement until it is routed, so the sizing below reads
+# it that way too. As before routing, no sg13g2_buf_1 goes on a net whose route is not known.
+set buffered 0
+if {[info exists ::env(ECO_POSTROUTE_BUFFERING)] && $::env(ECO_POSTROUTE_BUFFERING)} {
+  set touched [changed_nets $base_cells $base_nets]
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  # As in the base's post-route stage, a pass of the detailed placer with every cell locked
+  # builds the grid on which the resizer legalizes its buffers, and the estimate from placement
+  # is made again under the extraction, since the resizer stopped on the first estimate, and on
+  # one from global routes, with EST-0104.
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  # The resizer builds a buffered net's tree from its global route, and stops where that route
+  # misses a pin (RSZ-0074), as in the base's post-route stage. The estimate from global routes
+  # names those nets, which are held.
+  utl::teeStringBegin
+  estimate_parasitics -global_routing
+  set messages [utl::teeStringEnd]
+  set unrouted {}
+  foreach {match name} [regexp -all -inline {Missing route to pin \S+ in net (\S+)\.} $messages] {
+    if {[lsearch -exact $unrouted $name] < 0} {
+      lappend unrouted $name
+    }
+  }
+  foreach name $unrouted {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "setup buffering: [llength $unrouted] nets whose global route misses a pin are held"
+  estimate_parasitics -placement
+  read_spef -corner slow $build_dir/7_route_slow.spef
+  read_spef -corner fast $build_dir/7_route_fast.spef
+  set before_count [llength [$block getInsts]]
+  set_dont_use [concat $dont_use sg13g2_buf_1]
+  repair_timing -setup -setup_margin 0.1 -sequence sizeup,buffer -max_passes 100 -skip_pin_swap -skip_buffer_removal
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  set buffered [expr {[llength [$block getInsts]] - $before_count}]
+  puts [format "setup buffering: %d cells added, worst slack %.3f ns, hold %.3f ns" $buffered \
+    [sta::worst_slack -scene slow -max] [sta::worst_slack -scene fast -min]]
+  legalize_new $base_cells
+}
+
 # SETUP SIZING
 # Repair sized the new cells on placement estimates. Here the new cells and the drivers of
 # changed nets on the worst paths are sized up on the extraction, where replace_cell keeps each
@@ -193,6 +260,12 @@ for {set round 0} {$round < 3} {incr round} {
     $before_setup [sta::worst_slack -scene slow -max] $before_hold [sta::worst_slack -scene fast -min]]
 
   legalize_new $base_cells
+  # With ECO_POSTROUTE_BUFFERING set, a resized base cell that legalization shifts keeps its new
+  # size and counts as moved (1% of the base's instances may move). Otherwise it keeps its
+  # master and place, and the sizing runs again without it.
+  if {[info exists ::env(ECO_POSTROUTE_BUFFERING)] && $::env(ECO_POSTROUTE_BUFFERING)} {
+    break
+  }
   set restored [restore_moved_base $base_cells]
   if {![llength $restored]} {
     break
@@ -231,4 +304,4 @@ set source [open $build_dir/reports/eco_changes.txt]
 regexp {nets routed again (\d+)} [read $source] -> rerouted
 close $source
 write_db $build_dir/7_postroute.odb
-report_changes "ECO b" $base_cells [expr {$rerouted + [dict size $changed]}] 300 1 $build_dir/reports/eco_changes.txt
+report_changes "ECO $::env(ECO_NAME)" $base_cells [expr {$rerouted + [dict size $changed]}] 300 1 $build_dir/reports/eco_changes.txt
