@@ -43,3 +43,11 @@ t04.3,11a0937 (ECO a third form on t13's 8_final.odb; stopped before routing),EC
 e06.1,9e843b0 (ECO b on t13's final database),ECO b routed and extracted,2520 x 1680,-0.004,-0.004,0.015,,0 router (0 antenna nets),,312 cells added (287 logic 11 buffers 14 diodes); sign-off 298 against 300 and 0 moved; branch buffers on the three end-lane decodes; ev_marker_mismatch -0.004 ns from a dl_count copy; electrical fails on place45533 (303.1 fF against 300)
 e06.2,7ca3814 (post-route round on e06.1's routed database),ECO b post-route round routed and extracted,2520 x 1680,0.009,0.00,0.015,,0 router (0 antenna nets); sign-off DRC pass,1.622 (sign-off cell area),298 cells added by sign-off (312 with 14 diodes) against 300; 1 resized (place45533 to buf_2); 0 moved; eco_b_123 to nor4_2; whole signoff run 29 passed and failed record only (no row for the revision in runs/signoff.csv; recorded since)
 r22,4ea5997 (make signoff SIGNOFF_FLAGS=--record on a fresh clone),signoff run (whole),2520 x 1680,0.166,0.00,0.016,,0 (DRC 0 markers),1.617 (sign-off cell area),SIGNOFF PASS lemongrass_ddp: 28 passed; not applicable: lock frozen rebuilt levels faults record; 4 h 25 min; 7_route.odb equal to r20's and 8_final.odb equal to t13's byte for byte
+e06.2s,f7b0a05 (whole sign-off on e06.2's files),signoff run (whole),2520 x 1680,0.009,0.00,0.015,,0 (DRC pass),1.622 (sign-off cell area),SIGNOFF PASS lemongrass_ddp_eco_b: 30 passed; not applicable: lock rebuilt levels faults; cells_moved_pct recorded before it
+rel-base,f7b0a05 (signoff run --release on r22's files),signoff run --release (whole),2520 x 1680,0.166,0.00,0.016,,0 (DRC pass),1.617 (sign-off cell area),SIGNOFF PASS lemongrass_ddp: 30 passed; not applicable: frozen rebuilt levels faults; lock compared
+e08.1,ECO a third form on t13's 8_final.odb (reuse within 20 um),ECO a routed and extracted,2520 x 1680,-5.337,,,,0 router,,1166 cells added by the script (914 logic 248 buffers 4 diodes); estimate -0.15 ns; a21oi_1 drives 0.429 pF through a route round u_task_hi; -3.853 ns after the sizing round
+e08.2,ECO a third form with setup repair by sizing pin swaps and buffers,ECO a placed and repaired (global route stopped),2520 x 1680,0.245 (estimate),,,,GRT-0232 congestion,,402 new buffers (108 on freed buffers); incremental global route stopped with GRT-0232
+e08.3,ECO a third form with the task SRAM channel kept free of new cells,ECO a routed,2520 x 1680,-1.268,,,,0 router,,1184 cells added by the script (930 logic 251 buffers 3 diodes); estimate -0.17 ns; 559 nets leave their pins' box by over 50 um (e08.1 602; base 412)
+e08.4,ECO a third form with global-route adjustments 0.15 0.15 0.05 0.05,ECO a routed,2520 x 1680,-1.480,,,,0 router,,1168 cells added by the script; estimate -0.15 ns; 571 detoured nets
+e08.3r,post-route round with setup buffering on e08.3,ECO a final (eco/timing.tcl),2520 x 1680,-0.136,-0.136,-0.150,,0 router,,1198 cells added by the script (930 logic 264 buffers 4 diodes); 55 resized; 0 moved; 5040 nets; hold -0.248 ns at slow on scan links of new flops
+e08.4r,post-route round with setup buffering on e08.4,ECO a final (eco/timing.tcl),2520 x 1680,-0.242,-0.242,-0.153,,0 router,,1186 cells added by the script; hold -0.263 ns at slow
