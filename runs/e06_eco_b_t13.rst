@@ -167,11 +167,26 @@ A second whole run, to see the record check pass with the rest, was stopped by t
 
 So every check has passed on e06.2, but no single whole run has yet printed SIGNOFF PASS for it.
 
+Since then the ECO's goals give one more figure, ``cells_moved_pct`` (revision B's move limit as a share of the base's instances), which the record check missed in a third whole run (29 passed, failed record: ``cells_moved_pct`` not in ``runs/signoff.csv``). ``--only size,placement,frozen,goals,record --record`` wrote it (``cells_moved_pct=0``), and a fourth whole run, on the same files of e06.2, at commit f7b0a05, from 19:12 to 20:18 on a machine shared with two ECO a runs, passed every check::
+
+  PASS  slack        39 of 39 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  frozen       7 of 7 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed, 3896 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       26 of 26 items passed, 0 s
+  figures: ... setup_slack_ns=0.009083 hold_slack_ns=0.014934 ... cells_moved_pct=0
+  SIGNOFF PASS lemongrass_ddp_eco_b: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Lock is not applicable only because the run's worktree stands outside the folder that holds the locked files.
+
+The post-route round has since moved to ``eco/postroute.tcl``, which ECO a shares (run e08). ECO b's steps in it are those above, and its run of e09 on ECO a's database took them unchanged.
+
 Open
 ----
 
 - Setup at slow on ``ev_marker_mismatch`` holds by 0.009 ns only. Its worst paths start at ``dl_count[0]`` and ``dl_count[4]``, whose ports take copies five buffers down the registers' trees, about 2 ns after the registers, since the root copies carry the digest compactor's paths and have less than the 0.3 ns of slack that a tap needs. An earlier copy, or a register output with room, would give most of that back. A new base, r22 among them, can come out below zero, since the margin is about the size of the change that routing alone makes between runs.
 - The round sizes only the six slowest stages of a path, and on these paths most of them (xor2_1, xnor2_1, nand3b_1, o21ai_1) have no larger size, so cells further down the path (``u_placed``, ``u_mismatch``) were never tried.
-- A whole sign-off run that prints SIGNOFF PASS for ECO b is still to be run.
 - DRC left density unchecked, as sign-off notes on every run.
 - 298 of the 300 cells are used. A base whose post-route repair leaves room on the six full register ports and on the saturation net gives up to nine cells back.

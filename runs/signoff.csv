@@ -29,6 +29,7 @@ lemongrass_ddp_eco_b,bench_rx_stall_cycles,0
 lemongrass_ddp_eco_b,bench_rx_words,15408
 lemongrass_ddp_eco_b,bench_short_pdu_stall_cycles,0
 lemongrass_ddp_eco_b,cell_area_um2,1.62248e+06
+lemongrass_ddp_eco_b,cells_moved_pct,0
 lemongrass_ddp_eco_b,core_area_um2,4.05859e+06
 lemongrass_ddp_eco_b,die_area_um2,4.2336e+06
 lemongrass_ddp_eco_b,excepted_endpoints,2976
