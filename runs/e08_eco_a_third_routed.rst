@@ -112,7 +112,7 @@ e08.3 with its post-route round, e08.3r, is ECO a as eco/ now builds it: the cha
 - Setup misses by 0.136 ns at slow on one endpoint, ``ev_placed``, from ``s8_inst_hit``, whose load reaches the decision through five levels of the base's fanout buffers (2.0 ns before the first new cell). The lean form missed by 10.2 ns.
 - The clock report of the final stage (``reports/final_clock.txt``) shows the cause of the hold misses: ECO a's new flops bring core_clk's spread at slow from 0.371 ns in the base to 0.784 ns, its earliest sink from 2.873 to 2.466 ns, since ``eco/a.tcl`` hangs a new flop on a leaf with a free sink without regard to that leaf's latency. ECO b picks leaves within 0.1 ns of a reference register's latency and keeps the spread at 0.375 ns (e06.2). ECO a does not yet do so.
 - Hold misses at every corner: at slow on scan links between ECO a's new flops, such as ``s9_count[7]`` into ``s9_count[15]``'s scan input, whose clock leaves differ by 0.35 ns, and at fast from ``s9_count`` into the end update queue's slots (-0.150 ns). Hold is repaired only before routing, on the placement estimate, and the post-route round does not repair it.
-- The pin that ``eco/timing.tcl`` reports is the clock leaf ``clkbuf_5_28_0_u_placer/wb_clk`` with a fanout of 12 against OpenROAD's limit of 8. Sign-off's electrical and clocks checks pass on the same database (run e08s below), so the count there takes in loads that sign-off does not count as fanout; the leaf was not examined further.
+- The pin that ``eco/timing.tcl`` reports is the clock leaf ``clkbuf_5_28_0_u_placer/wb_clk`` with a fanout of 12 against OpenROAD's limit of 8. Sign-off's electrical check passes, and on revision B it counts a fanout of 6 on that leaf (run e09), so OpenROAD's 12 takes in loads that sign-off does not count as fanout, such as antenna diodes.
 
 Sign-off of ECO a alone (e08s)
 ------------------------------

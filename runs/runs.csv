@@ -51,3 +51,6 @@ e08.3,ECO a third form with the task SRAM channel kept free of new cells,ECO a r
 e08.4,ECO a third form with global-route adjustments 0.15 0.15 0.05 0.05,ECO a routed,2520 x 1680,-1.480,,,,0 router,,1168 cells added by the script; estimate -0.15 ns; 571 detoured nets
 e08.3r,post-route round with setup buffering on e08.3,ECO a final (eco/timing.tcl),2520 x 1680,-0.136,-0.136,-0.150,,0 router,,1198 cells added by the script (930 logic 264 buffers 4 diodes); 55 resized; 0 moved; 5040 nets; hold -0.248 ns at slow on scan links of new flops
 e08.4r,post-route round with setup buffering on e08.4,ECO a final (eco/timing.tcl),2520 x 1680,-0.242,-0.242,-0.153,,0 router,,1186 cells added by the script; hold -0.263 ns at slow
+e08s,b398b49 files (whole sign-off of ECO a on e08.3r),signoff run (whole),2520 x 1680,-0.136,-0.136,-0.248,,0 (DRC pass),1.620 (sign-off cell area),SIGNOFF FAIL lemongrass_ddp_eco_a: 26 passed; failed electrical (stale pending row) and record (no rows); open slack and goals; 1194 cells added; 30 moved
+e09,ECO b on e08.3r's 8_final.odb (revision B),signoff run --record (whole),2520 x 1680,-0.135,-0.246,-0.262,,0 (DRC pass),,SIGNOFF OPEN lemongrass_ddp_revb: 27 passed; open slack and goals; 1493 cells added (300); 30 moved (0.033%); 6270 nets rerouted; project revision checks pass
+rel-revb,b398b49 (signoff run --release on e09's files),signoff run --release (whole),2520 x 1680,-0.135,-0.246,-0.262,,0 (DRC pass),,SIGNOFF FAIL lemongrass_ddp_revb: 28 passed; failed slack goals record; lock passed

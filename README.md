@@ -4,11 +4,11 @@ lemongrass-ddp is the iSCSI receive data placement engine of a single-port 10GbE
 
 ![Routed layout of run r22: signal wires of Metal2 (blue), Metal3 (green), Metal4 (red) and Metal5 (orange), SRAM outlines in black; power straps are left out, and the PLL keep-out is the empty north-east corner](doc/img/routed.png)
 
-The picture is the routed GDS of run r22 (4ea5997), drawn by `make picture` (scripts/gds_picture.py). doc/img/placement.png shows the placed units of run r14 in colour, on the same floorplan.
+The picture is the routed GDS of run r22 (4ea5997), drawn by `make picture` (scripts/gds_picture.py); doc/img/revb_routed.png is revision B's (run e09, `make picture-revb`). doc/img/placement.png shows the placed units of run r14 in colour, on the same floorplan.
 
 ## Status
 
-The base is **signed off** at commit 4ea5997 by run r22 (runs/r22_closing_run.rst), a `make signoff SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder: `SIGNOFF PASS lemongrass_ddp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. The table gives r22's figures unless a row names another run, and runs/signoff.csv holds them. Revision B is **not signed off** (below).
+The base is **signed off** at commit 4ea5997 by run r22 (runs/r22_closing_run.rst), a `make signoff SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder: `SIGNOFF PASS lemongrass_ddp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. The table gives r22's figures unless a row names another run, and runs/signoff.csv holds them. A release run (`--release`) on r22's files passed too (Release 1.0, below). Revision B is **not signed off** (below).
 
 - r22 meets setup by +0.166 ns at slow in func (typ +2.969, fast +3.335) and hold by +0.016 ns at fast (typ +0.050, slow +0.032), with no slew, capacitance or fanout miss, DRC (main and extra rules) with no marker and LVS clean.
 - The post-route stage that closed it was reworked on r20's route in trials p4 to p13 (runs/p04_p13_postroute_estimate.rst). Its first round estimates the nets that it changes from their global routes, its later rounds from placement, and its third round sizes cells on the worst setup paths with `replace_cell` on the extraction. r20 had missed setup by 0.511 ns because its rounds estimated every changed net from placement.
@@ -40,14 +40,15 @@ RTL freeze was declared at **bb38e30**. The RTL changed after it at dfaee55, for
 
 The outline is larger than the plan's 2000 x 1333 um because the measured cell area is about twice the planned one (review table, case P1). The die limit of 4,300,220 um2 is the 3:2 outline at 46% of r11's placed standard-cell area with the keep-out, and the block runs on 2520 x 1680 um inside it.
 
-Revision B is **not signed off**. ECO a has missed the 300-cell budget in three attempts, and revision B carries it. Its records are runs/t01 to t05 (trial syntheses and bench tests) and runs/e01 to e07 (ECO scripts and revision B).
+Revision B is **not signed off**. ECO a has missed the 300-cell budget in four forms, and revision B carries it. Revision B is released from its best routed database, marked not signed off (Release 1.0 below). Its records are runs/t01 to t05 (trial syntheses and bench tests) and runs/e01 to e09 (ECO scripts and revision B).
 
-- Both ECOs are specified (doc/specification.rst and doc/interface.rst, "Revision B"). Each is a set of patches in eco/ with its own bench runs, and 16 of 16 bench items pass on each ECO's sources and on revision B's. The mutant of ECO a's end update queue that survived t03 (the push held at 1 in one term of `eq_push_at`) is caught since t05, whose test fills the queue to all eight entries.
+- Both ECOs are specified (doc/specification.rst and doc/interface.rst, "Revision B"). Each is a set of patches in eco/ with its own bench runs, and 16 of 16 bench items pass on each ECO's sources and on revision B's. The end update queue test of t05, which fills the queue to all eight entries, is part of ECO a's bench.
 - Worst setup slack at slow through each ECO's cone on r22's final database (`scripts/eco_cones.tcl`): ECO a +0.479 ns (task entry to the accept decision), ECO b +0.253 ns (into the delineator's section registers).
-- ECO b (`make eco-b`, eco/b.tcl and eco/b/postroute.tcl, runs/e06_eco_b_t13.rst, run e06.2 on t13's final database, which r22's equals) adds 298 cells by sign-off's count (312 by the script's, 14 of them antenna diodes), resizes one base cell and moves and removes none. It routes clean and meets setup (+0.009 ns at slow on `ev_marker_mismatch`) and hold (+0.015 ns at fast). A whole `signoff run` gave `SIGNOFF FAIL lemongrass_ddp_eco_b (not signed off): 29 passed; failed: record`, because runs/signoff.csv had no row for the revision yet. The rows were then recorded and the record check passes against them, but no single whole run has printed SIGNOFF PASS for ECO b. Its margin of 0.009 ns is small.
-- ECO a missed the budget three times, each in a different form: 2,191 cells added by the first patch (e03.1 on r19's route), 650 by the lean patch with one push port (e05.2 on r20, 636 by sign-off's count, setup -10.18 ns on the count path), and 625 by the third form with a registered count pick, by the placement estimate on t13 (runs/t04_eco_a_third.rst, not routed, whose sources stand at 0e2aaf2). Any form that counts at the header reads the task entry's count and desired length and the queue's values from new places, and repair then puts 160 to 180 buffers on those nets, which with the new flops fills the budget before any new logic cell. eco/ keeps the lean form, whose routed run is the best figure. On t13's database it gave 657 cells added by the script's count (18 diodes), setup -10.23 ns and hold -0.24 ns (the revb pipeline's run below).
-- `make revb` built revision B (the lean ECO a, then ECO b in its e04.3 form) on t13's database in a trial worktree (runs/e07_revb_t13.rst). By sign-off's count it adds 934 cells (639 from ECO a and 295 from ECO b on top of it), removes 1,327, resizes 117 and moves 56 (0.062% of 90,605), and reroutes 7,529 nets. The project's revision checks pass on it: final floorplan, four-state reset, scan shift through every chain with the new flops, keep-out and TopMetal2, and the comparison of SRAM places and grid shapes. Sign-off's frozen, equiv, bench (16 of 16) and placement pass, and a whole run also passed gatesim (24 of 24), routing, antenna, clocks and 14 more checks. It fails cells_added, slack (-10.248 ns at slow, hold -0.235 ns at fast) and electrical (two pins in the placer), all from ECO a, and signoff/pending lists them. That whole run was stopped by the machine running out of memory during DRC, so DRC, LVS, IR and rtl have not run on revision B.
-- `make signoff` now runs the base's sign-off beside the build and sign-off of the revisions. No clean `make signoff` has yet built them.
+- **ECO b alone is signed off** on t13's database, which r22's equals (runs/e06_eco_b_t13.rst, run e06.2): `SIGNOFF PASS lemongrass_ddp_eco_b: 30 passed; not applicable: lock, rebuilt, levels, faults` at f7b0a05, on a worktree outside the folder of the locked files. It adds 298 cells by sign-off's count (312 by the script's, 14 of them antenna diodes), resizes one base cell and moves and removes none, and meets setup by +0.009 ns at slow on `ev_marker_mismatch` and hold by +0.015 ns at fast.
+- **ECO a** (runs/e08_eco_a_third_routed.rst) now builds the third form, whose count pick is registered in cycle 7, with its cell reuse set for timing: stand-ins within 20 um, no new cell in the channel between the task SRAMs, and a post-route round that may buffer the nets that the ECO changed. Run e08.3r on t13's database adds 1,194 cells by sign-off's count (1,198 by the script's), removes 1,656, resizes 55, moves 30 (0.033%) and reroutes 5,410 nets. A whole sign-off of it (run e08s) gave `SIGNOFF FAIL lemongrass_ddp_eco_a (not signed off): 26 passed; failed: electrical, record; open: slack, goals`. Setup misses by 0.136 ns at slow on one endpoint (`ev_placed`), and hold by 0.248 ns at slow and 0.150 ns at fast on paths from the new flops. Electrical failed only on a pending row whose miss is gone (the row is now removed), and record because runs/signoff.csv has no row for ECO a alone. DRC, LVS, IR, equiv, gatesim, clocks and rtl pass. The lean form that eco/ kept before missed setup by 10.2 ns with 636 cells.
+- ECO a's four forms and their cell counts: 2,191 (e03.1, first patch), 650 (e05.2, lean patch, 636 by sign-off's count), 625 to 1,161 (t04, third form by the placement estimate) and 1,198 (e08.3r, third form routed for timing). Any form that counts at the header reads the task entry's count and desired length and the queue's values from new places, and repair then puts 160 to 180 buffers on those nets, which with about 107 new flops fills the budget before any new logic cell.
+- **Revision B** (runs/e09_revb_e08.rst, run e09) is ECO b on e08.3r's final database, built by the Makefile's steps in a trial worktree. By sign-off's count it adds 1,493 cells (1,194 from ECO a and 299 from ECO b), removes 1,656, resizes 57, moves 30 (0.033% of 90,605) and reroutes 6,270 nets. The project's revision checks pass on it: final floorplan, four-state reset, scan shift through all 17 chains in 1,014 cycles, keep-out and TopMetal2, SRAM places and grid shapes. A whole sign-off with `--record` gave `SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 27 passed; open: slack, goals`: setup -0.135 ns at slow (two endpoints, ECO a's `ev_placed`), hold -0.262 ns at slow and -0.157 ns at fast (paths from ECO a's new flops), and cells_added 1,493 against 300, each on a row of signoff/pending. Bench (16 of 16, 0 stall cycles, 14 cycles), coverage (99.77% of lines, 99.13% of branches), mutants (27 of 30, 19 of 20 in control), equiv, gatesim, frozen, electrical, clocks, IR (0.142%), DRC, LVS and rtl pass. The hold misses come from ECO a's clock leaves: its new flops take core_clk's spread at slow from 0.371 to 0.797 ns, where ECO b picks leaves within 0.1 ns of a reference register.
+- `make signoff` runs the base's sign-off beside the build and sign-off of the revisions. No clean `make signoff` has yet built them: by the stage times of r22, e08 and e09 it takes about 7 h, longer than a working session.
 - Sign-off's frozen check counts added cells without antenna diodes, counts a renamed flop as added and removed, and counts as moved any base cell that an ECO resized and legalization shifted. The revision configurations share signoff/lemongrass_ddp.common.toml with the base and take their [frozen] table and goals from signoff/lemongrass_ddp.eco.toml (at most 300 cells added and 1% of the base's instances moved). Requirement 10 allows 300 added cells for each ECO. Revision B, which applies both, is held to 300 in all, as its goal states.
 - `make eco-synth` synthesizes each revision's patched RTL for equiv and keeps the base's synthesis of every module that no patch touches (scripts/eco_splice.py). scripts/eco_frozen.tcl compares SRAM places and grid shapes with the base, and `make eco-frozen-bad` shows it rejecting a moved SRAM.
 
@@ -77,6 +78,6 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 - Test command (CI): `make ci`, which runs `signoff run signoff/lemongrass_ddp.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check with its bad-input test.
 - `make signoff` rebuilds everything from a clean checkout to the GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode), runs the project's own checks (`make checks`: feed points, final floorplan check, four-state reset simulation, scan shift through every chain, keep-out and TopMetal2 on the GDS, ECO clock leaves, the comparison of SRAM places and grid shapes that the revisions use, each with the bad input it must reject) and then `signoff run` in full (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). It also builds ECO a, ECO b and revision B on the final database (`make revisions`: each revision's GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/eco/a, b and revb), runs the project's checks on each (`make revision-checks`) and signs off revision B in full and each ECO alone for its frozen table and budget (`make signoff-revisions`), beside the base's sign-off. Run r22 (base only, at 4ea5997) took 4 h 25 min on 8 threads on a machine shared with ECO runs: 1 h 28 min in the route, 1 h 20 min in the post-route rounds and 61 minutes in sign-off, most of it DRC.
-- Stages: `make synth floorplan scan pdn place resize stitch cts groute route postroute final gds views`. `make clock-figures` prints insertion and spread of both trees per mode and corner from the extracted parasitics, `make eco-cones` the worst setup slack through the revision B cones, `make picture` draws doc/img/routed.png, and `make eco-src` writes the patched sources of each ECO and of revision B to build/eco/. Each reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
+- Stages: `make synth floorplan scan pdn place resize stitch cts groute route postroute final gds views`. `make clock-figures` prints insertion and spread of both trees per mode and corner from the extracted parasitics, `make eco-cones` the worst setup slack through the revision B cones, `make picture` draws doc/img/routed.png, and `make eco-src` writes the patched sources of each ECO and of revision B to build/eco/. `make revision-check-revb` (or `-a`, `-b`) runs the project's revision checks on one revision folder that is already built, and `make picture-revb` draws revision B's GDS. Each reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
 
 The clock report (flow/clock_report.tcl, in the tree and final stages) prints insertion delay and spread of both trees with the SRAM clock pins; it has no bar of its own, since signoff's clocks check judges skew.
