@@ -6,6 +6,34 @@ lemongrass-ddp is the iSCSI receive data placement engine of a single-port 10GbE
 
 The picture is the routed GDS of run r22 (4ea5997), drawn by `make picture` (scripts/gds_picture.py); doc/img/revb_routed.png is revision B's (run e09, `make picture-revb`). doc/img/placement.png shows the placed units of run r14 in colour, on the same floorplan.
 
+## Release 1.0
+
+Release 1.0 is commit 0763684: its files are the release, and this README's section, added on top of it, declares it. It holds the base, **signed off**, and revision B, released from its best routed database and **not signed off**, because ECO a's 300-cell budget has been missed in four forms (signoff/pending). No clean `make signoff` has built and signed off both revisions in one run: the base's was r22 (4ea5997, whose base inputs the release keeps unchanged), and revision B's steps ran in a trial worktree on t13's database, which equals r22's (runs e08 and e09).
+
+- Base: `signoff run signoff/lemongrass_ddp.toml --release` on r22's files, in a worktree of f7b0a05 beside the locked files, from 20:27 to 20:50 UTC on 26 December: `SIGNOFF PASS lemongrass_ddp: 30 passed; not applicable: frozen, rebuilt, levels, faults` (lock passed).
+- Revision B: `signoff run signoff/lemongrass_ddp_revb.toml --release` on run e09's files, in a worktree of b398b49 beside the locked files, from 23:18 to 23:41 UTC: `SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 28 passed; failed: slack, goals, record` (lock passed). A release admits no open item; slack and goals are revision B's rows in signoff/pending, and record failed because that worktree's runs/signoff.csv did not yet hold the rows that the whole run with `--record` wrote (`SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 27 passed; open: slack, goals`), which the release commit holds.
+- ECO b alone: `SIGNOFF PASS lemongrass_ddp_eco_b: 30 passed` (run e06.2). ECO a alone: `SIGNOFF FAIL lemongrass_ddp_eco_a (not signed off): 26 passed; failed: electrical, record; open: slack, goals` (run e08s; its electrical row has since been removed, since the miss is gone).
+
+| target | limit | base (r22) | revision B (e09) |
+|---|---|---|---|
+| function | every bench run passes | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16 bench items, gatesim 24 of 24 |
+| throughput, latency | 0 stall cycles, at most 14 cycles | 0, 14 | 0, 14 |
+| coverage | 90% of lines and branches | 99.6%, 98.9% | 99.77%, 99.13% |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| cells added by the ECOs | at most 300 | - | **1,493** (open) |
+| cells moved by the ECOs | at most 1% of 90,605 | - | 30 (0.033%) |
+| setup, func, slow | 0 | +0.166 ns | **-0.135 ns** (open) |
+| hold, fast / slow | 0 | +0.016 / +0.032 ns | **-0.157 / -0.262 ns** (open) |
+| electrical | slew, capacitance, fanout | pass | pass |
+| frozen (ports, pins, outline, clock tree, TopMetal1) | as the base | - | pass, SRAMs and grid as the base |
+| equiv, rtl | pass | pass | pass |
+| IR drop | 3% per rail | 0.142% | 0.142% |
+| DRC, LVS | no marker | pass, pass | pass, pass |
+| clock, core_clk mean insertion at slow / fast | for the chip's balancing | 3.015 / 1.322 ns | 3.032 / 1.330 ns |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 passed, release run) | SIGNOFF OPEN (not signed off) |
+
+Closed: the base at every target, and ECO b alone. Open: revision B's cell budget, setup and hold, all from ECO a (signoff/pending); a clean `make signoff` that builds and signs off both revisions in one run (about 7 h by the stage times of r22, e08 and e09); a check of the revision views, which are written per corner and per mode but compared with nothing.
+
 ## Status
 
 The base is **signed off** at commit 4ea5997 by run r22 (runs/r22_closing_run.rst), a `make signoff SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder: `SIGNOFF PASS lemongrass_ddp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. The table gives r22's figures unless a row names another run, and runs/signoff.csv holds them. A release run (`--release`) on r22's files passed too (Release 1.0, below). Revision B is **not signed off** (below).
