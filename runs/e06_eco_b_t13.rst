@@ -167,7 +167,7 @@ A second whole run, to see the record check pass with the rest, was stopped by t
 
 So every check has passed on e06.2, but no single whole run has yet printed SIGNOFF PASS for it.
 
-Since then the ECO's goals give one more figure, ``cells_moved_pct`` (revision B's move limit as a share of the base's instances), which the record check missed in a third whole run (29 passed, failed record: ``cells_moved_pct`` not in ``runs/signoff.csv``). ``--only size,placement,frozen,goals,record --record`` wrote it (``cells_moved_pct=0``), and a fourth whole run, on the same files of e06.2, at commit f7b0a05, from 19:12 to 20:18 on a machine shared with two ECO a runs, passed every check::
+Since then the ECO's goals give one more figure, ``cells_moved_pct`` (revision B's move limit as a share of the base's instances), which the record check missed in a third whole run (29 passed, failed record: ``cells_moved_pct`` not in ``runs/signoff.csv``). ``--only size,placement,frozen,goals,record --record`` wrote it (``cells_moved_pct=0``), and a fourth whole run, on the same files of e06.2, at commit f7b0a05, from 19:13 to 20:18 on a machine shared with two ECO a runs, passed every check::
 
   PASS  slack        39 of 39 items passed
   PASS  electrical   19 of 19 items passed

@@ -117,7 +117,7 @@ e08.3 with its post-route round, e08.3r, is ECO a as eco/ now builds it: the cha
 Sign-off of ECO a alone (e08s)
 ------------------------------
 
-A whole ``signoff run signoff/lemongrass_ddp_eco_a.toml`` on e08.3r's files, from 21:39 to 22:48 UTC:
+A whole ``signoff run signoff/lemongrass_ddp_eco_a.toml`` on e08.3r's files, from 21:38 to 22:36 UTC:
 
 .. code-block:: text
 

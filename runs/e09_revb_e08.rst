@@ -31,7 +31,7 @@ The project's checks on revision B
 Sign-off
 --------
 
-``signoff run signoff/lemongrass_ddp_revb.toml --record``, from 22:49 to 23:42 UTC, beside the release run below:
+``signoff run signoff/lemongrass_ddp_revb.toml --record``, from 22:47 to 23:42 UTC, beside the release run below:
 
 .. code-block:: text
 
@@ -54,7 +54,7 @@ Sign-off
 
 Every check that fails stands on a row of signoff/pending, whose cause is ECO a (runs/e08_eco_a_third_routed.rst). Lock is not applicable only because the trial worktree stands outside the folder that holds the locked files.
 
-The release run, ``signoff run signoff/lemongrass_ddp_revb.toml --release``, ran on the same files in a worktree of b398b49 beside the locked files, from 23:18 to 23:41 UTC. Lock passed, and it ended ``SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 28 passed; failed: slack, goals, record; not applicable: rebuilt, levels, faults``: a release admits no open item, and its worktree's runs/signoff.csv did not yet hold the rows that the run above wrote.
+The release run, ``signoff run signoff/lemongrass_ddp_revb.toml --release``, ran on the same files in a worktree of b398b49 beside the locked files, from 23:17 to 23:39 UTC. Lock passed, and it ended ``SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 28 passed; failed: slack, goals, record; not applicable: rebuilt, levels, faults``: a release admits no open item, and its worktree's runs/signoff.csv did not yet hold the rows that the run above wrote.
 
 Figures
 -------

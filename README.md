@@ -8,10 +8,10 @@ The picture is the routed GDS of run r22 (4ea5997), drawn by `make picture` (scr
 
 ## Release 1.0
 
-Release 1.0 is commit 0763684: its files are the release, and this README's section, added on top of it, declares it. It holds the base, **signed off**, and revision B, released from its best routed database and **not signed off**, because ECO a's 300-cell budget has been missed in four forms (signoff/pending). No clean `make signoff` has built and signed off both revisions in one run: the base's was r22 (4ea5997, whose base inputs the release keeps unchanged), and revision B's steps ran in a trial worktree on t13's database, which equals r22's (runs e08 and e09).
+Release 1.0 is commit 0763684: its files are the release, and this README section, added on top of it, declares it; the commits after it change only the README and run records. It holds the base, **signed off**, and revision B, released from its best routed database and **not signed off**, because ECO a's 300-cell budget has been missed in four forms (signoff/pending). No clean `make signoff` has built and signed off both revisions in one run: the base's was r22 (4ea5997, whose base inputs the release keeps unchanged), and revision B's steps ran in a trial worktree on t13's database, which equals r22's (runs e08 and e09).
 
 - Base: `signoff run signoff/lemongrass_ddp.toml --release` on r22's files, in a worktree of f7b0a05 beside the locked files, from 20:27 to 20:50 UTC on 26 December: `SIGNOFF PASS lemongrass_ddp: 30 passed; not applicable: frozen, rebuilt, levels, faults` (lock passed).
-- Revision B: `signoff run signoff/lemongrass_ddp_revb.toml --release` on run e09's files, in a worktree of b398b49 beside the locked files, from 23:18 to 23:41 UTC: `SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 28 passed; failed: slack, goals, record` (lock passed). A release admits no open item; slack and goals are revision B's rows in signoff/pending, and record failed because that worktree's runs/signoff.csv did not yet hold the rows that the whole run with `--record` wrote (`SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 27 passed; open: slack, goals`), which the release commit holds.
+- Revision B: `signoff run signoff/lemongrass_ddp_revb.toml --release` on run e09's files, in a worktree of b398b49 beside the locked files, from 23:17 to 23:39 UTC: `SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 28 passed; failed: slack, goals, record` (lock passed). A release admits no open item; slack and goals are revision B's rows in signoff/pending, and record failed because that worktree's runs/signoff.csv did not yet hold the rows that the whole run with `--record` wrote (`SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 27 passed; open: slack, goals`), which the release commit holds.
 - ECO b alone: `SIGNOFF PASS lemongrass_ddp_eco_b: 30 passed` (run e06.2). ECO a alone: `SIGNOFF FAIL lemongrass_ddp_eco_a (not signed off): 26 passed; failed: electrical, record; open: slack, goals` (run e08s; its electrical row has since been removed, since the miss is gone).
 
 | target | limit | base (r22) | revision B (e09) |
