@@ -350,7 +350,7 @@ $(ECO_A)/7_route.odb: $(ECO_BASE) $(ECO_A)/taps.tcl $(ECO_A)/placer_update.v $(E
 	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) eco/a.tcl 2>&1 | tee $(ECO_A)/eco.log
 
 $(ECO_A)/7_postroute.odb: $(ECO_A)/7_route.odb eco/postroute.tcl eco/common.tcl flow/extract.tcl
-	ECO_NAME=a ECO_POSTROUTE_BUFFERING=1 ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) eco/postroute.tcl 2>&1 | tee $(ECO_A)/postroute.log
+	ECO_NAME=a ECO_POSTROUTE_BUFFERING=1 ECO_POSTROUTE_HOLD=1 ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) eco/postroute.tcl 2>&1 | tee $(ECO_A)/postroute.log
 
 $(ECO_A)/8_final.odb: $(ECO_A)/7_postroute.odb $(FINAL_SCRIPTS)
 	FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_A)/final.log

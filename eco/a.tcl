@@ -1041,11 +1041,15 @@ foreach inst $created {
     lappend chain_flops $inst
   }
 }
-attach_to_tree [dict get $open clk] [register_net u_placer/s8_offset\[0\] CLK] CLK
-attach_to_tree [dict get $open restore_clk] [register_net u_placer/restore_cursor\[0\] CLK] CLK
+# As in ECO b, a new flop only takes a clock leaf whose latency lies within 0.1 ns of its
+# reference register's. Leaves taken without that regard (run e08) included nets near the
+# core tree's root, which took core_clk's spread at slow from 0.371 to 0.784 ns and gave hold
+# misses of -0.248 ns between new flops and from them into the end update queue.
+attach_to_tree [dict get $open clk] [register_net u_placer/s8_offset\[0\] CLK] CLK 0.1
+attach_to_tree [dict get $open restore_clk] [register_net u_placer/restore_cursor\[0\] CLK] CLK 0.1
 attach_to_tree $resets [register_net u_placer/eq_valid\[0\] RESET_B] RESET_B
 for {set e 0} {$e < 2} {incr e} {
-  attach_to_tree [dict get $open queue_clk_$e] [register_net "u_delineator/g_cursor_queue\[$e\].value\[0\]" CLK] CLK
+  attach_to_tree [dict get $open queue_clk_$e] [register_net "u_delineator/g_cursor_queue\[$e\].value\[0\]" CLK] CLK 0.1
 }
 
 set scan_enable {}
