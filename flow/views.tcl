@@ -16,7 +16,35 @@ foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist R
 # DESIGN
 read_db $build_dir/8_final.odb
 set ::clock_tree_built 1
-read_sdc flow/sdc/func.sdc
+
+# CONSTRAINTS WITHOUT A CLOCK DRIVER
+# write_timing_model counts the driving cell of a clock port into every arc, and the top times
+# its own driver into the block's clock pin as well. OpenSTA keeps a driving cell through a later
+# set_drive or set_input_transition, so the model reads a run-time copy of the SDC whose driving
+# cell skips the clock ports. Sign-off reads the SDC as it stands.
+set channel [open flow/sdc/common.sdc]
+set common [read $channel]
+close $channel
+if {[regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $common {\1[all_inputs -no_clocks]} common] != 1} {
+  error "views: flow/sdc/common.sdc must set the driving cell on \[all_inputs\] in exactly one line"
+}
+set common_copy $build_dir/views_common_$corner.sdc
+set channel [open $common_copy w]
+puts -nonewline $channel $common
+close $channel
+
+set channel [open flow/sdc/func.sdc]
+set func [read $channel]
+close $channel
+if {[regsub -all -line {^source flow/sdc/common\.sdc$} $func "source $common_copy" func] != 1} {
+  error "views: flow/sdc/func.sdc must source flow/sdc/common.sdc in exactly one line"
+}
+set func_copy $build_dir/views_func_$corner.sdc
+set channel [open $func_copy w]
+puts -nonewline $channel $func
+close $channel
+
+read_sdc $func_copy
 read_spef $build_dir/8_final_$corner.spef
 
 # TIMING MODEL
