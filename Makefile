@@ -157,7 +157,7 @@ check-floorplan-bad: $(FLOW_BUILD)/5_place.odb
 # ================================================================ SIGN-OFF
 # The full sign-off run on the final layout, and the project's own checks, each with the bad
 # input that it must reject.
-.PHONY: signoff checks feeds reset-x scan-shift check-keepout eco-leaves eco-frozen-bad check-final
+.PHONY: signoff checks feeds reset-x scan-shift check-keepout eco-leaves eco-frozen-bad check-final check-views check-views-bad
 
 CHECKS = $(FLOW_BUILD)/checks
 DIE_SIZE = $(shell tclsh <<< 'source flow/outline.tcl; puts "$$die_width $$die_height"')
@@ -203,7 +203,23 @@ eco-frozen-bad: $(FLOW_BUILD)/8_final.odb
 	  > $(CHECKS)/moved_sram.log; then echo "the frozen comparison passed a moved SRAM"; exit 1; fi
 	grep -q '^revision only: macro u_delineator/u_hdr/u_sram ' $(CHECKS)/moved_sram.log
 
-checks: feeds check-final reset-x scan-shift check-keepout eco-leaves eco-frozen-bad
+# The Liberty views against each other, the LEF and the netlist. A revision is held to the base's pins.
+check-views: $(CORNER_VIEWS) $(FLOW_BUILD)/8_final.odb
+	mkdir -p $(FLOW_BUILD)/reports
+	python3 scripts/check_views.py $(FLOW_BUILD) $(FLOW_BUILD) | tee $(FLOW_BUILD)/reports/check_views.txt
+
+# The check must reject a fast view with the slow tables, a view without a pin and a cut line.
+check-views-bad: $(CORNER_VIEWS) $(FLOW_BUILD)/8_final.odb
+	python3 tests/cases/bad_views.py $(FLOW_BUILD) $(CHECKS)/bad_views
+	for case in slow_tables dropped_pin cut_line; do \
+	  if python3 scripts/check_views.py $(FLOW_BUILD) $(CHECKS)/bad_views/$$case > $(CHECKS)/bad_views/$$case.log; then \
+	    echo "the view check passed $$case"; exit 1; fi; \
+	done
+	grep -q '^FAIL order: clock to output ' $(CHECKS)/bad_views/slow_tables.log
+	grep -q '^FAIL pins: cpl_ready in 8_final.lef, not in typ' $(CHECKS)/bad_views/dropped_pin.log
+	grep -q '^FAIL .*lemongrass_ddp_slow.lib:[0-9]*: unparsed line' $(CHECKS)/bad_views/cut_line.log
+
+checks: feeds check-final reset-x scan-shift check-keepout eco-leaves eco-frozen-bad check-views check-views-bad
 
 # Both revisions: the base's sign-off runs beside the build of revision B, and the target fails
 # when either sign-off fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
@@ -392,6 +408,7 @@ define revision_checks
 	scripts/scan_shift.sh $(1)/8_final.odb $(1)/8_final.v $(1)/checks/scan_shift
 	$(PYTHON_EXE) scripts/check_keepout.py $(1)/8_final.gds lemongrass_ddp $(DIE_SIZE)
 	BASE_ODB=$(FLOW_BUILD)/8_final.odb ODB=$(1)/8_final.odb $(OPENROAD) scripts/eco_frozen.tcl | tee $(1)/reports/eco_frozen.txt
+	python3 scripts/check_views.py $(FLOW_BUILD) $(1) | tee $(1)/reports/check_views.txt
 endef
 
 revisions: eco-a eco-b revb eco-synth $(foreach folder,a b revb,build/eco/$(folder)/lemongrass_ddp_func.sdc)
