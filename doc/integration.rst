@@ -28,6 +28,63 @@ Views
 
 The timing models carry the clock tree's insertion delay in their arcs, and their clock has no source latency.
 
+Timing models
+~~~~~~~~~~~~~
+
+Each model holds the one cell ``lemongrass_ddp`` with its 788 signal pins (20 buses and the single pins) and VDD and VSS as pins without arcs. Every output that a register drives has a clock-to-output arc, tabled over 1 fF to 300 fF of load, and every input that reaches a register has a setup value against its clock and, except the resets, a hold value. ``core_clk`` and ``ring_clk`` have their earliest and latest insertion as clock tree arcs. Outputs tied to a constant (``axi_awlen[7:4]`` and 16 bits of ``cpl_data``), inputs that no register reads (``axi_bresp[0]``, 10 bits of ``rx_seq`` and 24 of ``ti_data``) and ``scan_en`` and ``test_mode``, which the functional SDC holds low, have no arcs.
+
+The data inputs are timed behind a ``sg13g2_buf_4``, as in sign-off, but the clock pins are not. ``flow/views.tcl`` reads a copy of the functional SDC, written at run time, whose driving cell covers only the data inputs. With the driver on the clock pins, write_timing_model added the driver's delay into the pin's own wire (0.160 pF on ``core_clk`` and 0.234 pF on ``ring_clk`` at slow) to every arc, and the chip counts its own driver into the same pin again. A later ``set_drive`` or ``set_input_transition`` does not replace a driving cell in OpenSTA, so the copy is needed. The views of r22's final database, as r22 wrote them and written again with the copy, read as follows (ns, the first table entry for clock-to-output):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - slow, before
+     - slow, after
+     - fast, before
+     - fast, after
+   * - ``core_clk`` latest insertion
+     - 3.387
+     - 3.128
+     - 1.534
+     - 1.465
+   * - ``ring_clk`` latest insertion
+     - 2.048
+     - 1.700
+     - 0.929
+     - 0.836
+   * - ``cpl_valid`` clock to output, rise
+     - 4.103
+     - 3.844
+     - 1.722
+     - 1.652
+   * - ``cpl_ready`` setup, rise
+     - -1.777
+     - -1.518
+     - -0.866
+     - -0.796
+   * - ``cpl_ready`` hold, rise
+     - 2.105
+     - 1.843
+     - 0.997
+     - 0.927
+   * - ``ring_in`` hold, rise
+     - 0.635
+     - 0.287
+     - 0.304
+     - 0.211
+
+Every arc of a clock moves by close to the same amount, which is 0.259, 0.135 and 0.069 ns on ``core_clk`` and 0.349, 0.179 and 0.092 ns on ``ring_clk`` at slow, typical and fast. The models assume a sharp edge at the clock pin, so the chip's driver must carry the pin's capacitance with a clean slew. Note that the insertion figures under "Clocks and timing budgets" come from sign-off's SDC and so include the same driver delay, which the views leave out.
+
+``make check-views`` checks the base's views and writes ``reports/check_views.txt``, and the revision checks run the same on each revision folder against the base. The check fails unless:
+
+- the three Liberty files parse to the last line
+- their pins, directions and buses equal each other's, those of ``8_final.lef`` (without its supply pins), those of the top module of ``8_final.v`` and those of the base's typical view
+- every arc is present at all three corners
+- the corners are ordered, fast below typical below slow, by the mean of each table, for every clock-to-output table, every clock tree arc and every setup table
+
+A setup value is the port's data time less the register's clock insertion. It is negative here and grows in size towards slow, so the check adds the latest insertion of the same clock edge before it compares the corners. ``make check-views-bad`` builds three faulty copies of the base's views (the fast view with the slow tables, the typical view without ``cpl_ready``, and a table line cut short) and expects the check to reject each.
+
 Outline
 -------
 
