@@ -285,6 +285,104 @@ for {set round 0} {$round < 3} {incr round} {
     dict unset drivers $name
   }
 }
+# LONG WIRES OF WEAK DRIVERS
+# repair_timing does not buffer a net with a single load, so with ECO_POSTROUTE_BUFFERING set,
+# a failing path that still runs through a changed net whose driver has no larger size gets a
+# sg13g2_buf_4 beside that driver, on the stage that takes longest. The buffer stays only if
+# the endpoint gains and total slack and hold lose nothing. On e10's extraction, eco_a_1129 (a
+# nand4_1) drove 250 um into ev_placed's cone in 0.98 ns, and such a buffer took the endpoint
+# from -0.083 to +0.466 ns.
+proc wire_buffer {net inst name} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set units [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name $name \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  foreach iterm [$net getITerms] {
+    if {[string match ${name}* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "wire buffer: no buffer $name on [$net getName]"
+}
+
+proc remove_wire_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set wire_buffers 0
+if {[info exists ::env(ECO_POSTROUTE_BUFFERING)] && $::env(ECO_POSTROUTE_BUFFERING)} {
+  set touched [changed_nets $base_cells $base_nets]
+  set settled {}
+  for {set step 0} {$step < 20} {incr step} {
+    set path ""
+    foreach candidate [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+      if {[get_full_name [get_property $candidate endpoint]] ni $settled} {
+        set path $candidate
+        break
+      }
+    }
+    if {$path eq ""} {
+      break
+    }
+    set endpoint [get_property $path endpoint]
+    set endpoint_name [get_full_name $endpoint]
+    set slack [get_property $path slack]
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] == 1} {
+          set inst [sta::sta_to_db_inst $cell]
+          set iterm [$inst findITerm [file tail [get_full_name $pin]]]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $touched [[$iterm getNet] getName]]
+              && [larger_master $inst] eq ""} {
+            lappend stages [list [expr {$arrival - $previous}] $inst [$iterm getNet]]
+          }
+        }
+      }
+      set previous $arrival
+    }
+    lappend settled $endpoint_name
+    set stages [lsort -real -decreasing -index 0 $stages]
+    if {![llength $stages] || [lindex $stages 0 0] < 0.3} {
+      continue
+    }
+    lassign [lindex $stages 0] delay inst net
+    set tns [sta::total_negative_slack_cmd max]
+    set hold_floor [expr {min([sta::worst_slack_cmd min], 5e-12)}]
+    if {[catch {wire_buffer $net $inst eco_$::env(ECO_NAME)_wire_$wire_buffers} buffer]} {
+      puts "wire buffer: none on [$net getName], $buffer"
+      continue
+    }
+    set new_slack [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
+    if {$new_slack > $slack + 0.001 && [sta::total_negative_slack_cmd max] >= $tns - 1e-13
+        && [sta::worst_slack_cmd min] >= $hold_floor} {
+      puts [format "wire buffer: %s on %s (%.3f ns stage), %s from %.3f to %.3f ns" [$buffer getName] \
+        [$net getName] $delay $endpoint_name $slack $new_slack]
+      incr wire_buffers
+      set settled [lrange $settled 0 end-1]
+    } else {
+      puts [format "wire buffer: none on %s, %s stays at %.3f ns" [$net getName] $endpoint_name $slack]
+      remove_wire_buffer $buffer
+    }
+  }
+  puts [format "wire buffers: %d added, worst slack %.3f ns, hold %.3f ns" $wire_buffers \
+    [sta::worst_slack -scene slow -max] [sta::worst_slack -scene fast -min]]
+  legalize_new $base_cells
+}
 check_placement -verbose
 
 # ROUTING
