@@ -25,6 +25,9 @@ PLACE_STAMP := $(call stamp,place,flow/place.tcl flow/pins.tcl flow/outline.tcl 
 
 synth: $(FLOW_BUILD)/1_synth.odb
 
+# The netlist comes with the database, and the revisions' synthesis names it as a prerequisite.
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.odb ;
+
 $(FLOW_BUILD)/1_synth.odb: $(SYNTH_STAMP)
 	mkdir -p $(FLOW_BUILD)/reports
 	rm -rf $(FLOW_BUILD)/orfs
