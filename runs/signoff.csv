@@ -18,6 +18,26 @@ lemongrass_ddp,setup_slack_ns,0.165945
 lemongrass_ddp,synth_cells,62708
 lemongrass_ddp,timed_endpoints,47597
 lemongrass_ddp,wire_length_um,6.72162e+06
+lemongrass_ddp_eco_a,bench_misaligned_rx_words,10406
+lemongrass_ddp_eco_a,bench_misaligned_stall_cycles,5757
+lemongrass_ddp_eco_a,bench_placement_latency_cycles,14
+lemongrass_ddp_eco_a,bench_rx_stall_cycles,0
+lemongrass_ddp_eco_a,bench_rx_words,15408
+lemongrass_ddp_eco_a,bench_short_pdu_stall_cycles,0
+lemongrass_ddp_eco_a,cell_area_um2,1.6199e+06
+lemongrass_ddp_eco_a,cells_moved_pct,0.0364214
+lemongrass_ddp_eco_a,core_area_um2,4.05859e+06
+lemongrass_ddp_eco_a,die_area_um2,4.2336e+06
+lemongrass_ddp_eco_a,excepted_endpoints,2970
+lemongrass_ddp_eco_a,exceptions,10
+lemongrass_ddp_eco_a,hold_slack_ns,0.016203
+lemongrass_ddp_eco_a,max_delays_ns,8.51
+lemongrass_ddp_eco_a,period_ns,8.51
+lemongrass_ddp_eco_a,power_mw,80.3801
+lemongrass_ddp_eco_a,setup_slack_ns,0.043995
+lemongrass_ddp_eco_a,synth_cells,61978
+lemongrass_ddp_eco_a,timed_endpoints,48041
+lemongrass_ddp_eco_a,wire_length_um,6.8498e+06
 lemongrass_ddp_eco_b,bench_marker_compares_before_pdu,170
 lemongrass_ddp_eco_b,bench_marker_compares_data,372
 lemongrass_ddp_eco_b,bench_marker_compares_digest,35
