@@ -261,9 +261,9 @@ Revision B keeps the base's outline, pins, clock tree, SRAM places and power gri
 
 The new flops of both ECOs join existing scan chains, so the chain count and the scan ports stay as in the base, and only the chains' lengths change.
 
-Revision B is not signed off: ECO a misses its cell budget, setup by 0.135 ns at slow and hold by up to 0.262 ns (README, Status; runs/e09_revb_e08.rst). Its views stand in ``build/eco/revb`` after ``make revb`` and carry the timing of that revision as built. What differs for the chip, from run e09's final stage (``reports/final_clock.txt``):
+Revision B is not signed off, because ECO a misses its cell budget (README, Status). Its timing, electrical, DRC and LVS checks pass (runs/e11_revb_e10.rst). Its views stand in ``build/eco/revb`` after ``make revb`` and carry the timing of that revision as built. For the chip, it differs from the base as follows (run e11's final stage, ``reports/final_clock.txt``):
 
-- core_clk has 10,596 sinks (base 10,450), with a mean insertion of 3.032 ns at slow and 1.330 ns at fast (base 3.015 and 1.322), so the chip's balancing stays as for the base within 0.02 ns. The spread at slow is 0.797 ns (base 0.371), since some of ECO a's new flops hang on early leaves; it is internal to the block.
-- ring_clk keeps its 126 sinks, with a mean of 1.651 ns at slow (base 1.630).
+- core_clk has 10,596 sinks (base 10,450). Its mean insertion is 3.029 ns at slow and 1.329 ns at fast (base 3.015 and 1.322), so the chip can balance it as for the base, within 0.02 ns. The spread at slow is 0.383 ns (base 0.371), because the new flops of both ECOs take leaves within 0.1 ns of a reference register's latency.
+- ring_clk keeps its 126 sinks, with a mean of 1.654 ns at slow (base 1.630).
 - Its IR share is the base's: sign-off reads 0.142% on VSS and 0.116% on VDD at 80.1 mW.
 - Pins, outline, keep-out, power hookup and test mode are the base's. The scan chains are longer: 1,014 shift cycles flush every chain (``make revision-check-revb``).

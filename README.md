@@ -4,39 +4,46 @@ lemongrass-ddp is the iSCSI receive data placement engine of a single-port 10GbE
 
 ![Routed layout of run r22: signal wires of Metal2 (blue), Metal3 (green), Metal4 (red) and Metal5 (orange), SRAM outlines in black; power straps are left out, and the PLL keep-out is the empty north-east corner](doc/img/routed.png)
 
-The picture is the routed GDS of run r22 (4ea5997), drawn by `make picture` (scripts/gds_picture.py); doc/img/revb_routed.png is revision B's (run e09, `make picture-revb`). doc/img/placement.png shows the placed units of run r14 in colour, on the same floorplan.
+The picture is the routed GDS of run r22 (4ea5997), drawn by `make picture` (scripts/gds_picture.py); doc/img/revb_routed.png is revision B's (run e11, `make picture-revb`). doc/img/placement.png shows the placed units of run r14 in colour, on the same floorplan.
 
 ## Release 1.0
 
-Release 1.0 is commit 0763684: its files are the release, and this README section, added on top of it, declares it; the commits after it change only the README and run records. It holds the base, **signed off**, and revision B, released from its best routed database and **not signed off**, because ECO a's 300-cell budget has been missed in four forms (signoff/pending). No clean `make signoff` has built and signed off both revisions in one run: the base's was r22 (4ea5997, whose base inputs the release keeps unchanged), and revision B's steps ran in a trial worktree on t13's database, which equals r22's (runs e08 and e09).
+Release 1.0 is commit 0763684: its files are the release, and this README section, added on top of it, declares it; the commits after it up to 22f60a3 change only the README and run records, and the later ones are summed up below the table. It holds the base, **signed off**, and revision B, released from its best routed database and **not signed off**, because ECO a's 300-cell budget has been missed in four forms (signoff/pending). No clean `make signoff` has built and signed off both revisions in one run: the base's was r22 (4ea5997, whose base inputs the release keeps unchanged), and revision B's steps ran in a trial worktree on t13's database, which equals r22's (runs e08 and e09).
 
 - Base: `signoff run signoff/lemongrass_ddp.toml --release` on r22's files, in a worktree of f7b0a05 beside the locked files, from 20:27 to 20:50 UTC on 26 December: `SIGNOFF PASS lemongrass_ddp: 30 passed; not applicable: frozen, rebuilt, levels, faults` (lock passed).
 - Revision B: `signoff run signoff/lemongrass_ddp_revb.toml --release` on run e09's files, in a worktree of b398b49 beside the locked files, from 23:17 to 23:39 UTC: `SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 28 passed; failed: slack, goals, record` (lock passed). A release admits no open item; slack and goals are revision B's rows in signoff/pending, and record failed because that worktree's runs/signoff.csv did not yet hold the rows that the whole run with `--record` wrote (`SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 27 passed; open: slack, goals`), which the release commit holds.
 - ECO b alone: `SIGNOFF PASS lemongrass_ddp_eco_b: 30 passed` (run e06.2). ECO a alone: `SIGNOFF FAIL lemongrass_ddp_eco_a (not signed off): 26 passed; failed: electrical, record; open: slack, goals` (run e08s; its electrical row has since been removed, since the miss is gone).
 
-| target | limit | base (r22) | revision B (e09) |
-|---|---|---|---|
-| function | every bench run passes | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16 bench items, gatesim 24 of 24 |
-| throughput, latency | 0 stall cycles, at most 14 cycles | 0, 14 | 0, 14 |
-| coverage | 90% of lines and branches | 99.6%, 98.9% | 99.77%, 99.13% |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| cells added by the ECOs | at most 300 | - | **1,493** (open) |
-| cells moved by the ECOs | at most 1% of 90,605 | - | 30 (0.033%) |
-| setup, func, slow | 0 | +0.166 ns | **-0.135 ns** (open) |
-| hold, fast / slow | 0 | +0.016 / +0.032 ns | **-0.157 / -0.262 ns** (open) |
-| electrical | slew, capacitance, fanout | pass | pass |
-| frozen (ports, pins, outline, clock tree, TopMetal1) | as the base | - | pass, SRAMs and grid as the base |
-| equiv, rtl | pass | pass | pass |
-| IR drop | 3% per rail | 0.142% | 0.142% |
-| DRC, LVS | no marker | pass, pass | pass, pass |
-| clock, core_clk mean insertion at slow / fast | for the chip's balancing | 3.015 / 1.322 ns | 3.032 / 1.330 ns |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 passed, release run) | SIGNOFF OPEN (not signed off) |
+| target | limit | base (r22) | revision B (e09, release 1.0) | revision B (e11, after 1.0) |
+|---|---|---|---|---|
+| function | every bench run passes | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16 bench items, gatesim 24 of 24 |
+| throughput, latency | 0 stall cycles, at most 14 cycles | 0, 14 | 0, 14 | 0, 14 |
+| coverage | 90% of lines and branches | 99.6%, 98.9% | 99.77%, 99.13% | 99.77%, 99.13% |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| cells added by the ECOs | at most 300 | - | **1,493** (open) | **1,510** (open) |
+| cells moved by the ECOs | at most 1% of 90,605 | - | 30 (0.033%) | 33 (0.036%) |
+| setup, func, slow | 0 | +0.166 ns | **-0.135 ns** (open) | +0.035 ns |
+| hold, fast / slow | 0 | +0.016 / +0.032 ns | **-0.157 / -0.262 ns** (open) | +0.019 / +0.037 ns |
+| electrical | slew, capacitance, fanout | pass | pass | pass |
+| frozen (ports, pins, outline, clock tree, TopMetal1) | as the base | - | pass, SRAMs and grid as the base | pass, SRAMs and grid as the base |
+| equiv, rtl | pass | pass | pass | pass |
+| IR drop | 3% per rail | 0.142% | 0.142% | 0.142% |
+| DRC, LVS | no marker | pass, pass | pass, pass | pass, pass |
+| clock, core_clk mean insertion at slow / fast | for the chip's balancing | 3.015 / 1.322 ns | 3.032 / 1.330 ns | 3.029 / 1.329 ns |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 passed, release run) | SIGNOFF OPEN (not signed off) | SIGNOFF OPEN (goals only, not signed off) |
 
-Closed: the base at every target, and ECO b alone. Open: revision B's cell budget, setup and hold, all from ECO a (signoff/pending); a clean `make signoff` that builds and signs off both revisions in one run (about 7 h by the stage times of r22, e08 and e09); a check of the revision views, which are written per corner and per mode but compared with nothing.
+After release 1.0, ECO a's scripts as of commit 53eeef7 close its timing (runs/e10_eco_a_leaves.rst). Its new flops now take clock leaves within 0.1 ns of their reference register's latency, as ECO b's do, which brings core_clk's spread at slow back from 0.784 ns to 0.377 ns. Its post-route round also repairs hold on the extraction and buffers the long wires of drivers that have no larger size. ECO a alone and revision B each had a whole sign-off run on the files built with them, in a trial worktree on t13's database:
+
+- ECO a alone (run e10s): `SIGNOFF OPEN lemongrass_ddp_eco_a (not signed off): 28 passed; open: goals`, with setup +0.044 ns at slow and hold +0.016 ns at fast, and 1,211 cells added.
+- Revision B (run e11): `SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 28 passed; open: goals`.
+
+The figures of the last column come from run e11.
+
+Closed: the base at every target, and ECO b alone. ECO a and revision B pass every sign-off check except goals, including slack, electrical, DRC and LVS. Open: the 300-cell budget of ECO a (1,211 cells) and of revision B (1,510), in signoff/pending. Also open is a clean `make signoff` that builds and signs off both revisions in one run, which takes about 7 h. Run c9 was started from an empty build folder at 6c83402 and moved to 0fa37eb before its ECO stages, and it had not finished when this README was written.
 
 ## Status
 
-The base is **signed off** at commit 4ea5997 by run r22 (runs/r22_closing_run.rst), a `make signoff SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder: `SIGNOFF PASS lemongrass_ddp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. The table gives r22's figures unless a row names another run, and runs/signoff.csv holds them. A release run (`--release`) on r22's files passed too (Release 1.0, below). Revision B is **not signed off** (below).
+The base is **signed off** at commit 4ea5997 by run r22 (runs/r22_closing_run.rst), a `make signoff SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder: `SIGNOFF PASS lemongrass_ddp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. The table gives r22's figures unless a row names another run, and runs/signoff.csv holds them. A release run (`--release`) on r22's files passed too (Release 1.0, above). Revision B is **not signed off** (below).
 
 - r22 meets setup by +0.166 ns at slow in func (typ +2.969, fast +3.335) and hold by +0.016 ns at fast (typ +0.050, slow +0.032), with no slew, capacitance or fanout miss, DRC (main and extra rules) with no marker and LVS clean.
 - The post-route stage that closed it was reworked on r20's route in trials p4 to p13 (runs/p04_p13_postroute_estimate.rst). Its first round estimates the nets that it changes from their global routes, its later rounds from placement, and its third round sizes cells on the worst setup paths with `replace_cell` on the extraction. r20 had missed setup by 0.511 ns because its rounds estimated every changed net from placement.
@@ -68,15 +75,21 @@ RTL freeze was declared at **bb38e30**. The RTL changed after it at dfaee55, for
 
 The outline is larger than the plan's 2000 x 1333 um because the measured cell area is about twice the planned one (review table, case P1). The die limit of 4,300,220 um2 is the 3:2 outline at 46% of r11's placed standard-cell area with the keep-out, and the block runs on 2520 x 1680 um inside it.
 
-Revision B is **not signed off**. ECO a has missed the 300-cell budget in four forms, and revision B carries it. Revision B is released from its best routed database, marked not signed off (Release 1.0 below). Its records are runs/t01 to t05 (trial syntheses and bench tests) and runs/e01 to e09 (ECO scripts and revision B).
+Revision B is **not signed off**. ECO a has missed the 300-cell budget in four forms, and revision B carries it. Revision B is released from its best routed database, marked not signed off (Release 1.0, above). Its records are runs/t01 to t05 (trial syntheses and bench tests) and runs/e01 to e11 (ECO scripts and revision B).
 
 - Both ECOs are specified (doc/specification.rst and doc/interface.rst, "Revision B"). Each is a set of patches in eco/ with its own bench runs, and 16 of 16 bench items pass on each ECO's sources and on revision B's. The end update queue test of t05, which fills the queue to all eight entries, is part of ECO a's bench.
 - Worst setup slack at slow through each ECO's cone on r22's final database (`scripts/eco_cones.tcl`): ECO a +0.479 ns (task entry to the accept decision), ECO b +0.253 ns (into the delineator's section registers).
 - **ECO b alone is signed off** on t13's database, which r22's equals (runs/e06_eco_b_t13.rst, run e06.2): `SIGNOFF PASS lemongrass_ddp_eco_b: 30 passed; not applicable: lock, rebuilt, levels, faults` at f7b0a05, on a worktree outside the folder of the locked files. It adds 298 cells by sign-off's count (312 by the script's, 14 of them antenna diodes), resizes one base cell and moves and removes none, and meets setup by +0.009 ns at slow on `ev_marker_mismatch` and hold by +0.015 ns at fast.
-- **ECO a** (runs/e08_eco_a_third_routed.rst) now builds the third form, whose count pick is registered in cycle 7, with its cell reuse set for timing: stand-ins within 20 um, no new cell in the channel between the task SRAMs, and a post-route round that may buffer the nets that the ECO changed. Run e08.3r on t13's database adds 1,194 cells by sign-off's count (1,198 by the script's), removes 1,656, resizes 55, moves 30 (0.033%) and reroutes 5,410 nets. A whole sign-off of it (run e08s) gave `SIGNOFF FAIL lemongrass_ddp_eco_a (not signed off): 26 passed; failed: electrical, record; open: slack, goals`. Setup misses by 0.136 ns at slow on one endpoint (`ev_placed`), and hold by 0.248 ns at slow and 0.150 ns at fast on paths from the new flops. Electrical failed only on a pending row whose miss is gone (the row is now removed), and record because runs/signoff.csv has no row for ECO a alone. DRC, LVS, IR, equiv, gatesim, clocks and rtl pass. The lean form that eco/ kept before missed setup by 10.2 ns with 636 cells.
-- ECO a's four forms and their cell counts: 2,191 (e03.1, first patch), 650 (e05.2, lean patch, 636 by sign-off's count), 625 to 1,161 (t04, third form by the placement estimate) and 1,198 (e08.3r, third form routed for timing). Any form that counts at the header reads the task entry's count and desired length and the queue's values from new places, and repair then puts 160 to 180 buffers on those nets, which with about 107 new flops fills the budget before any new logic cell.
-- **Revision B** (runs/e09_revb_e08.rst, run e09) is ECO b on e08.3r's final database, built by the Makefile's steps in a trial worktree. By sign-off's count it adds 1,493 cells (1,194 from ECO a and 299 from ECO b), removes 1,656, resizes 57, moves 30 (0.033% of 90,605) and reroutes 6,270 nets. The project's revision checks pass on it: final floorplan, four-state reset, scan shift through all 17 chains in 1,014 cycles, keep-out and TopMetal2, SRAM places and grid shapes. A whole sign-off with `--record` gave `SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 27 passed; open: slack, goals`: setup -0.135 ns at slow (two endpoints, ECO a's `ev_placed`), hold -0.262 ns at slow and -0.157 ns at fast (paths from ECO a's new flops), and cells_added 1,493 against 300, each on a row of signoff/pending. Bench (16 of 16, 0 stall cycles, 14 cycles), coverage (99.77% of lines, 99.13% of branches), mutants (27 of 30, 19 of 20 in control), equiv, gatesim, frozen, electrical, clocks, IR (0.142%), DRC, LVS and rtl pass. The hold misses come from ECO a's clock leaves: its new flops take core_clk's spread at slow from 0.371 to 0.797 ns, where ECO b picks leaves within 0.1 ns of a reference register.
-- `make signoff` runs the base's sign-off beside the build and sign-off of the revisions. No clean `make signoff` has yet built them: by the stage times of r22, e08 and e09 it takes about 7 h, longer than a working session.
+- **ECO a** (runs/e10_eco_a_leaves.rst) builds the third form, whose count pick is registered in cycle 7. Its cell reuse and clocking are set for timing:
+  - stand-ins within 20 um
+  - no new cell in the channel between the task SRAMs
+  - clock leaves within 0.1 ns of each new flop's reference register
+  - a post-route round that may buffer the nets that the ECO changed, repairs hold on the extraction, and puts a buffer on the long wire of a driver that has no larger size
+
+  Run e10 on t13's database adds 1,211 cells by sign-off's count (1,221 by the script's). It removes 1,656 cells, resizes 56, moves 33 (0.036%) and reroutes 5,446 nets. A whole sign-off of it (run e10s) gave `SIGNOFF OPEN lemongrass_ddp_eco_a (not signed off): 28 passed; open: goals`. Setup is +0.044 ns at slow, and hold is +0.032 ns at slow and +0.016 ns at fast. IR is 0.142% at 80.4 mW, and DRC, LVS, equiv, gatesim, clocks, electrical and rtl pass. Run e08.3r, without the leaf window, the hold repair and the wire buffers, missed setup by 0.136 ns and hold by 0.248 ns (runs/e08_eco_a_third_routed.rst).
+- ECO a's four forms and their cell counts: 2,191 (e03.1, first patch), 650 (e05.2, lean patch, 636 by sign-off's count), 625 to 1,161 (t04, third form by the placement estimate) and 1,194 to 1,211 (e08.3r and e10, third form routed for timing, by sign-off's count). Any form that counts at the header reads the task entry's count and desired length and the queue's values from new places, and repair then puts 160 to 180 buffers on those nets, which with about 107 new flops fills the budget before any new logic cell.
+- **Revision B** (runs/e11_revb_e10.rst, run e11) is ECO b on e10's final database, built by the Makefile's steps in a trial worktree. By sign-off's count it adds 1,510 cells (1,211 from ECO a and 299 from ECO b), removes 1,656, resizes 57, moves 33 (0.036% of 90,605) and reroutes 6,256 nets. The project's revision checks pass on it: final floorplan, four-state reset, scan shift through all 17 chains in 1,014 cycles, keep-out and TopMetal2, SRAM places and grid shapes, and the views check. A whole sign-off with `--record` gave `SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 28 passed; open: goals`, where cells_added is 1,510 against 300 on its row of signoff/pending. Setup is +0.035 ns at slow and hold +0.019 ns at fast and +0.037 ns at slow. Bench (16 of 16, 0 stall cycles, 14 cycles), coverage (99.77% of lines, 99.13% of branches), mutants (27 of 30, 19 of 20 in control), equiv, gatesim, frozen, electrical, clocks, IR (0.142% at 80.1 mW), DRC, LVS and rtl pass. core_clk's spread at slow is 0.383 ns (base 0.371). Revision B as released in 1.0 (run e09, runs/e09_revb_e08.rst) missed setup by 0.135 ns and hold by 0.262 ns, because its ECO a hung new flops on early clock leaves.
+- `make signoff` runs the base's sign-off beside the build and sign-off of the revisions. A clean `make signoff` takes about 7 h by the stage times of r22, e10 and e11, which is longer than a working session. Run c9 was started on an empty build folder and had not finished when this README was written. Its build folder is kept, so the same command resumes it.
 - Sign-off's frozen check counts added cells without antenna diodes, counts a renamed flop as added and removed, and counts as moved any base cell that an ECO resized and legalization shifted. The revision configurations share signoff/lemongrass_ddp.common.toml with the base and take their [frozen] table and goals from signoff/lemongrass_ddp.eco.toml (at most 300 cells added and 1% of the base's instances moved). Requirement 10 allows 300 added cells for each ECO. Revision B, which applies both, is held to 300 in all, as its goal states.
 - `make eco-synth` synthesizes each revision's patched RTL for equiv and keeps the base's synthesis of every module that no patch touches (scripts/eco_splice.py). scripts/eco_frozen.tcl compares SRAM places and grid shapes with the base, and `make eco-frozen-bad` shows it rejecting a moved SRAM.
 
@@ -105,7 +118,7 @@ Known weaknesses beyond the table:
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform and the kit's SRAM views, Yosys with read_slang, Verilator, Icarus Verilog and KLayout with its Python module.
 
 - Test command (CI): `make ci`, which runs `signoff run signoff/lemongrass_ddp.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check with its bad-input test.
-- `make signoff` rebuilds everything from a clean checkout to the GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode), runs the project's own checks (`make checks`: feed points, final floorplan check, four-state reset simulation, scan shift through every chain, keep-out and TopMetal2 on the GDS, ECO clock leaves, the comparison of SRAM places and grid shapes that the revisions use, each with the bad input it must reject) and then `signoff run` in full (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). It also builds ECO a, ECO b and revision B on the final database (`make revisions`: each revision's GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/eco/a, b and revb), runs the project's checks on each (`make revision-checks`) and signs off revision B in full and each ECO alone for its frozen table and budget (`make signoff-revisions`), beside the base's sign-off. Run r22 (base only, at 4ea5997) took 4 h 25 min on 8 threads on a machine shared with ECO runs: 1 h 28 min in the route, 1 h 20 min in the post-route rounds and 61 minutes in sign-off, most of it DRC.
+- `make signoff` rebuilds everything from a clean checkout to the GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode), runs the project's own checks (`make checks`: feed points, final floorplan check, four-state reset simulation, scan shift through every chain, keep-out and TopMetal2 on the GDS, ECO clock leaves, the comparison of SRAM places and grid shapes that the revisions use, and the Liberty views against each other, the LEF, the netlist and the base's (`make check-views`), each with the bad input it must reject) and then `signoff run` in full (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). It also builds ECO a, ECO b and revision B on the final database (`make revisions`: each revision's GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/eco/a, b and revb), runs the project's checks on each (`make revision-checks`) and signs off revision B in full and each ECO alone for its frozen table and budget (`make signoff-revisions`), beside the base's sign-off. Run r22 (base only, at 4ea5997) took 4 h 25 min on 8 threads on a machine shared with ECO runs: 1 h 28 min in the route, 1 h 20 min in the post-route rounds and 61 minutes in sign-off, most of it DRC.
 - Stages: `make synth floorplan scan pdn place resize stitch cts groute route postroute final gds views`. `make clock-figures` prints insertion and spread of both trees per mode and corner from the extracted parasitics, `make eco-cones` the worst setup slack through the revision B cones, `make picture` draws doc/img/routed.png, and `make eco-src` writes the patched sources of each ECO and of revision B to build/eco/. `make revision-check-revb` (or `-a`, `-b`) runs the project's revision checks on one revision folder that is already built, and `make picture-revb` draws revision B's GDS. Each reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
 
 The clock report (flow/clock_report.tcl, in the tree and final stages) prints insertion delay and spread of both trees with the SRAM clock pins; it has no bar of its own, since signoff's clocks check judges skew.
