@@ -25,6 +25,9 @@ PLACE_STAMP := $(call stamp,place,flow/place.tcl flow/pins.tcl flow/outline.tcl 
 
 synth: $(FLOW_BUILD)/1_synth.odb
 
+# The netlist comes with the database, and the revisions' synthesis names it as a prerequisite.
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.odb ;
+
 $(FLOW_BUILD)/1_synth.odb: $(SYNTH_STAMP)
 	mkdir -p $(FLOW_BUILD)/reports
 	rm -rf $(FLOW_BUILD)/orfs
@@ -157,7 +160,7 @@ check-floorplan-bad: $(FLOW_BUILD)/5_place.odb
 # ================================================================ SIGN-OFF
 # The full sign-off run on the final layout, and the project's own checks, each with the bad
 # input that it must reject.
-.PHONY: signoff checks feeds reset-x scan-shift check-keepout eco-leaves eco-frozen-bad check-final
+.PHONY: signoff checks feeds reset-x scan-shift check-keepout eco-leaves eco-frozen-bad check-final check-views check-views-bad
 
 CHECKS = $(FLOW_BUILD)/checks
 DIE_SIZE = $(shell tclsh <<< 'source flow/outline.tcl; puts "$$die_width $$die_height"')
@@ -203,7 +206,23 @@ eco-frozen-bad: $(FLOW_BUILD)/8_final.odb
 	  > $(CHECKS)/moved_sram.log; then echo "the frozen comparison passed a moved SRAM"; exit 1; fi
 	grep -q '^revision only: macro u_delineator/u_hdr/u_sram ' $(CHECKS)/moved_sram.log
 
-checks: feeds check-final reset-x scan-shift check-keepout eco-leaves eco-frozen-bad
+# The Liberty views against each other, the LEF and the netlist. A revision is held to the base's pins.
+check-views: $(CORNER_VIEWS) $(FLOW_BUILD)/8_final.odb
+	mkdir -p $(FLOW_BUILD)/reports
+	python3 scripts/check_views.py $(FLOW_BUILD) $(FLOW_BUILD) | tee $(FLOW_BUILD)/reports/check_views.txt
+
+# The check must reject a fast view with the slow tables, a view without a pin and a cut line.
+check-views-bad: $(CORNER_VIEWS) $(FLOW_BUILD)/8_final.odb
+	python3 tests/cases/bad_views.py $(FLOW_BUILD) $(CHECKS)/bad_views
+	for case in slow_tables dropped_pin cut_line; do \
+	  if python3 scripts/check_views.py $(FLOW_BUILD) $(CHECKS)/bad_views/$$case > $(CHECKS)/bad_views/$$case.log; then \
+	    echo "the view check passed $$case"; exit 1; fi; \
+	done
+	grep -q '^FAIL order: clock to output ' $(CHECKS)/bad_views/slow_tables.log
+	grep -q '^FAIL pins: cpl_ready in 8_final.lef, not in typ' $(CHECKS)/bad_views/dropped_pin.log
+	grep -q '^FAIL .*lemongrass_ddp_slow.lib:[0-9]*: unparsed line' $(CHECKS)/bad_views/cut_line.log
+
+checks: feeds check-final reset-x scan-shift check-keepout eco-leaves eco-frozen-bad check-views check-views-bad
 
 # Both revisions: the base's sign-off runs beside the build of revision B, and the target fails
 # when either sign-off fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
@@ -350,7 +369,7 @@ $(ECO_A)/7_route.odb: $(ECO_BASE) $(ECO_A)/taps.tcl $(ECO_A)/placer_update.v $(E
 	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) eco/a.tcl 2>&1 | tee $(ECO_A)/eco.log
 
 $(ECO_A)/7_postroute.odb: $(ECO_A)/7_route.odb eco/postroute.tcl eco/common.tcl flow/extract.tcl
-	ECO_NAME=a ECO_POSTROUTE_BUFFERING=1 ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) eco/postroute.tcl 2>&1 | tee $(ECO_A)/postroute.log
+	ECO_NAME=a ECO_POSTROUTE_BUFFERING=1 ECO_POSTROUTE_HOLD=1 ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) eco/postroute.tcl 2>&1 | tee $(ECO_A)/postroute.log
 
 $(ECO_A)/8_final.odb: $(ECO_A)/7_postroute.odb $(FINAL_SCRIPTS)
 	FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_A)/final.log
@@ -392,6 +411,7 @@ define revision_checks
 	scripts/scan_shift.sh $(1)/8_final.odb $(1)/8_final.v $(1)/checks/scan_shift
 	$(PYTHON_EXE) scripts/check_keepout.py $(1)/8_final.gds lemongrass_ddp $(DIE_SIZE)
 	BASE_ODB=$(FLOW_BUILD)/8_final.odb ODB=$(1)/8_final.odb $(OPENROAD) scripts/eco_frozen.tcl | tee $(1)/reports/eco_frozen.txt
+	python3 scripts/check_views.py $(FLOW_BUILD) $(1) | tee $(1)/reports/check_views.txt
 endef
 
 revisions: eco-a eco-b revb eco-synth $(foreach folder,a b revb,build/eco/$(folder)/lemongrass_ddp_func.sdc)
