@@ -37,9 +37,9 @@ After release 1.0, ECO a's scripts as of commit 53eeef7 close its timing (runs/e
 - ECO a alone (run e10s): `SIGNOFF OPEN lemongrass_ddp_eco_a (not signed off): 28 passed; open: goals`, with setup +0.044 ns at slow and hold +0.016 ns at fast, and 1,211 cells added.
 - Revision B (run e11): `SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 28 passed; open: goals`.
 
-The figures of the last column come from run e11.
+The figures of the last column come from run e11, whose files were built with the scripts of 53eeef7 and whose records are in c946e6b.
 
-Closed: the base at every target, and ECO b alone. ECO a and revision B pass every sign-off check except goals, including slack, electrical, DRC and LVS. Open: the 300-cell budget of ECO a (1,211 cells) and of revision B (1,510), in signoff/pending. Also open is a clean `make signoff` that builds and signs off both revisions in one run, which takes about 7 h. Run c9 was started from an empty build folder at 6c83402 and moved to 0fa37eb before its ECO stages, and it had not finished when this README was written.
+Closed: the base at every target, and ECO b alone. ECO a and revision B pass every sign-off check except goals, including slack, electrical, DRC and LVS. Open: the 300-cell budget of ECO a (1,211 cells) and of revision B (1,510), in signoff/pending. Also open is a clean `make signoff` that builds and signs off both revisions in one run, which takes about 7 h. Run c9 (runs/c9_clean_make_signoff.rst) was started on a fresh clone with an empty build folder at 6c83402, and moved to 0fa37eb before its ECO stages. Its base part signed off again: `SIGNOFF PASS lemongrass_ddp: 29 passed`, with lock passed and figures equal to r22's. Its revisions had not finished when this README was written.
 
 ## Status
 
