@@ -425,13 +425,15 @@ revision-checks: revisions
 revision-check-%:
 	$(call revision_checks,build/eco/$*)
 
-# Sign-off of revision B in full, and the frozen comparison and budget of each ECO alone.
+# Sign-off of revision B in full, and the frozen comparison and budget of each ECO alone. The
+# goals read the bench's workload figures and the placement check's die area and cell count, so
+# those two checks run with them.
 .PHONY: signoff-revisions
 
 signoff-revisions: revision-checks
 	status=0; \
 	for eco in a b; do \
-	  signoff run signoff/lemongrass_ddp_eco_$$eco.toml --only frozen,goals --out build/signoff/lemongrass_ddp_eco_$$eco || status=1; \
+	  signoff run signoff/lemongrass_ddp_eco_$$eco.toml --only frozen,goals,bench,placement --out build/signoff/lemongrass_ddp_eco_$$eco || status=1; \
 	done; \
 	signoff run signoff/lemongrass_ddp_revb.toml $(SIGNOFF_FLAGS) --out build/signoff/lemongrass_ddp_revb || status=1; \
 	exit $$status
