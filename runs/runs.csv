@@ -57,4 +57,7 @@ rel-revb,b398b49 (signoff run --release on e09's files),signoff run --release (w
 e10,4600675 route and 53eeef7 post-route (ECO a on t13),ECO a final (eco/timing.tcl),2520 x 1680,0.044,0.000,0.016,,0 router,,1221 cells added by the script (937 logic 274 buffers 10 diodes); 56 resized; 0 moved; 5279 nets; new flops on leaves within 0.1 ns of their reference; post-route hold repair and 3 wire buffers; core_clk spread 0.377 ns at slow
 e10s,53eeef7 files (whole sign-off of ECO a on e10),signoff run --record (whole),2520 x 1680,0.044,0.000,0.016,,0 (DRC pass),1.620 (sign-off cell area),SIGNOFF OPEN lemongrass_ddp_eco_a: 28 passed; open goals (cells_added 1211 of 300); 33 moved (0.036%); 5446 nets rerouted
 e11,53eeef7 files (ECO b on e10's 8_final.odb; revision B),signoff run --record (whole),2520 x 1680,0.035,0.000,0.019,,0 (DRC pass),1.625 (sign-off cell area),SIGNOFF OPEN lemongrass_ddp_revb: 28 passed; open goals (cells_added 1510 of 300); 33 moved (0.036%); 6256 nets rerouted; project revision checks pass; core_clk spread 0.383 ns at slow
-c9-base,6c83402 to 0fa37eb (clean make signoff; base part),signoff run --record (whole base),2520 x 1680,0.166,0.000,0.016,,0 (DRC pass),,SIGNOFF PASS lemongrass_ddp: 29 passed (lock passed); fresh clone and empty build folder under env -i; base in 3 h 14 min to its checks; runs/signoff.csv unchanged; revisions still running
+c9-base,6c83402 to 229bda0 (clean make signoff; base),signoff run --record (whole base),2520 x 1680,0.166,0.000,0.016,,0 (DRC pass),,SIGNOFF PASS lemongrass_ddp: 29 passed (lock passed) at 0fa37eb (twice) and 229bda0; fresh clone and empty build folder under env -i; base in 3 h 14 min to its checks; runs/signoff.csv unchanged
+c9-a,0fa37eb files (clean make signoff; ECO a alone),signoff run --only frozen goals bench placement,2520 x 1680,0.033,0.000,0.016,,0 router,,SIGNOFF PARTIAL lemongrass_ddp_eco_a: 3 passed; open goals (cells_added 1209 of 300); 1656 removed; 55 resized; 31 moved (0.034%); 5447 nets; slack from eco/timing.tcl
+c9-b,0fa37eb files (clean make signoff; ECO b alone),signoff run --only frozen goals bench placement,2520 x 1680,0.009,0.000,0.015,,0 router,,SIGNOFF PARTIAL lemongrass_ddp_eco_b: 4 passed; cells_added 298 of 300; 1 resized; 0 moved; 965 nets; slack from eco/timing.tcl
+c9-revb,0fa37eb files (clean make signoff; revision B),signoff run --record (whole),2520 x 1680,0.022,0.000,0.019,,0 (DRC pass),1.625 (sign-off cell area),SIGNOFF OPEN lemongrass_ddp_revb: 29 passed; open goals (cells_added 1508 of 300); lock passed; 1656 removed; 56 resized; 31 moved (0.034%); 6274 nets; project revision checks pass

@@ -4,7 +4,7 @@ lemongrass-ddp is the iSCSI receive data placement engine of a single-port 10GbE
 
 ![Routed layout of run r22: signal wires of Metal2 (blue), Metal3 (green), Metal4 (red) and Metal5 (orange), SRAM outlines in black; power straps are left out, and the PLL keep-out is the empty north-east corner](doc/img/routed.png)
 
-The picture is the routed GDS of run r22 (4ea5997), drawn by `make picture` (scripts/gds_picture.py); doc/img/revb_routed.png is revision B's (run e11, `make picture-revb`). doc/img/placement.png shows the placed units of run r14 in colour, on the same floorplan.
+The picture is the routed GDS of run r22 (4ea5997), drawn by `make picture` (scripts/gds_picture.py); doc/img/revb_routed.png is revision B's (run c9, `make picture-revb`). doc/img/placement.png shows the placed units of run r14 in colour, on the same floorplan.
 
 ## Release 1.0
 
@@ -14,32 +14,36 @@ Release 1.0 is commit 0763684: its files are the release, and this README sectio
 - Revision B: `signoff run signoff/lemongrass_ddp_revb.toml --release` on run e09's files, in a worktree of b398b49 beside the locked files, from 23:17 to 23:39 UTC: `SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 28 passed; failed: slack, goals, record` (lock passed). A release admits no open item; slack and goals are revision B's rows in signoff/pending, and record failed because that worktree's runs/signoff.csv did not yet hold the rows that the whole run with `--record` wrote (`SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 27 passed; open: slack, goals`), which the release commit holds.
 - ECO b alone: `SIGNOFF PASS lemongrass_ddp_eco_b: 30 passed` (run e06.2). ECO a alone: `SIGNOFF FAIL lemongrass_ddp_eco_a (not signed off): 26 passed; failed: electrical, record; open: slack, goals` (run e08s; its electrical row has since been removed, since the miss is gone).
 
-| target | limit | base (r22) | revision B (e09, release 1.0) | revision B (e11, after 1.0) |
+| target | limit | base (r22) | revision B (e09, release 1.0) | revision B (c9, after 1.0) |
 |---|---|---|---|---|
 | function | every bench run passes | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16 bench items, gatesim 24 of 24 |
 | throughput, latency | 0 stall cycles, at most 14 cycles | 0, 14 | 0, 14 | 0, 14 |
 | coverage | 90% of lines and branches | 99.6%, 98.9% | 99.77%, 99.13% | 99.77%, 99.13% |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| cells added by the ECOs | at most 300 | - | **1,493** (open) | **1,510** (open) |
-| cells moved by the ECOs | at most 1% of 90,605 | - | 30 (0.033%) | 33 (0.036%) |
-| setup, func, slow | 0 | +0.166 ns | **-0.135 ns** (open) | +0.035 ns |
-| hold, fast / slow | 0 | +0.016 / +0.032 ns | **-0.157 / -0.262 ns** (open) | +0.019 / +0.037 ns |
+| cells added by the ECOs | at most 300 | - | **1,493** (open) | **1,508** (open) |
+| cells moved by the ECOs | at most 1% of 90,605 | - | 30 (0.033%) | 31 (0.034%) |
+| setup, func, slow | 0 | +0.166 ns | **-0.135 ns** (open) | +0.022 ns |
+| hold, fast / slow | 0 | +0.016 / +0.032 ns | **-0.157 / -0.262 ns** (open) | +0.019 / +0.036 ns |
 | electrical | slew, capacitance, fanout | pass | pass | pass |
 | frozen (ports, pins, outline, clock tree, TopMetal1) | as the base | - | pass, SRAMs and grid as the base | pass, SRAMs and grid as the base |
 | equiv, rtl | pass | pass | pass | pass |
 | IR drop | 3% per rail | 0.142% | 0.142% | 0.142% |
 | DRC, LVS | no marker | pass, pass | pass, pass | pass, pass |
-| clock, core_clk mean insertion at slow / fast | for the chip's balancing | 3.015 / 1.322 ns | 3.032 / 1.330 ns | 3.029 / 1.329 ns |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 passed, release run) | SIGNOFF OPEN (not signed off) | SIGNOFF OPEN (goals only, not signed off) |
+| clock, core_clk mean insertion at slow / fast | for the chip's balancing | 3.015 / 1.322 ns | 3.032 / 1.330 ns | 3.032 / 1.330 ns |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 passed, release run) | SIGNOFF OPEN (not signed off) | SIGNOFF OPEN (29 passed, goals only, not signed off) |
 
-After release 1.0, ECO a's scripts as of commit 53eeef7 close its timing (runs/e10_eco_a_leaves.rst). Its new flops now take clock leaves within 0.1 ns of their reference register's latency, as ECO b's do, which brings core_clk's spread at slow back from 0.784 ns to 0.377 ns. Its post-route round also repairs hold on the extraction and buffers the long wires of drivers that have no larger size. ECO a alone and revision B each had a whole sign-off run on the files built with them, in a trial worktree on t13's database:
+After release 1.0, ECO a's scripts as of commit 53eeef7 close its timing (runs/e10_eco_a_leaves.rst). Its new flops now take clock leaves within 0.1 ns of their reference register's latency, as ECO b's do, which brings core_clk's spread at slow back from 0.784 ns to 0.377 ns. Its post-route round also repairs hold on the extraction and buffers the long wires of drivers that have no larger size. In trial runs on t13's database, ECO a alone (e10s) and revision B (e11) each gave `SIGNOFF OPEN (not signed off): 28 passed; open: goals` in a whole sign-off.
 
-- ECO a alone (run e10s): `SIGNOFF OPEN lemongrass_ddp_eco_a (not signed off): 28 passed; open: goals`, with setup +0.044 ns at slow and hold +0.016 ns at fast, and 1,211 cells added.
-- Revision B (run e11): `SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 28 passed; open: goals`.
+Run c9 (runs/c9_clean_make_signoff.rst) is `make signoff SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder, under `env -i` with an empty HOME. It built the base, ECO a, ECO b and revision B from committed files and signed them off, with lock passed:
 
-The figures of the last column come from run e11, whose files were built with the scripts of 53eeef7 and whose records are in c946e6b.
+- Base: `SIGNOFF PASS lemongrass_ddp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with runs/signoff.csv unchanged, so its figures equal r22's.
+- Revision B: `SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record`. Setup is +0.022 ns at slow and hold +0.019 ns at fast. It adds 1,508 cells against 300.
+- ECO a alone (`--only frozen,goals,bench,placement`): `SIGNOFF PARTIAL lemongrass_ddp_eco_a (not signed off): 3 passed; open: goals`, with 1,209 cells added.
+- ECO b alone, with the same selection: `SIGNOFF PARTIAL lemongrass_ddp_eco_b (not signed off): 4 passed`, with 298 cells added.
 
-Closed: the base at every target, and ECO b alone. ECO a and revision B pass every sign-off check except goals, including slack, electrical, DRC and LVS. Open: the 300-cell budget of ECO a (1,211 cells) and of revision B (1,510), in signoff/pending. Also open is a clean `make signoff` that builds and signs off both revisions in one run, which takes about 7 h. Run c9 (runs/c9_clean_make_signoff.rst) was started on a fresh clone with an empty build folder at 6c83402, and moved to 0fa37eb before its ECO stages. Its base part signed off again: `SIGNOFF PASS lemongrass_ddp: 29 passed`, with lock passed and figures equal to r22's. Its revisions had not finished when this README was written.
+c9 did not run in one go. It was started at 6c83402 and moved to 53eeef7 and 0fa37eb before its ECO stages; it was stopped during ECO a's placement and resumed, and restarted at 229bda0 for its sign-offs. Each time the same command ran in the same build folder, and the base's stages, stamped by content, were kept. The last invocation rebuilt nothing and ran the checks and sign-offs in 64 min. The whole build takes about 7 h 30 min with the Makefile's two job slots. The last column's figures come from c9's revision B sign-off at 229bda0 on files built with the scripts of 0fa37eb, which equal 229bda0's.
+
+Closed: the base at every target; ECO b alone within its budget; a clean `make signoff` that builds both revisions and runs every project check and both sign-offs (c9). ECO a and revision B pass every sign-off check except goals, including slack, electrical, DRC and LVS. Open: the 300-cell budget of ECO a (1,209 cells) and of revision B (1,508), in signoff/pending, so revision B is not signed off.
 
 ## Status
 
@@ -75,7 +79,7 @@ RTL freeze was declared at **bb38e30**. The RTL changed after it at dfaee55, for
 
 The outline is larger than the plan's 2000 x 1333 um because the measured cell area is about twice the planned one (review table, case P1). The die limit of 4,300,220 um2 is the 3:2 outline at 46% of r11's placed standard-cell area with the keep-out, and the block runs on 2520 x 1680 um inside it.
 
-Revision B is **not signed off**. ECO a has missed the 300-cell budget in four forms, and revision B carries it. Revision B is released from its best routed database, marked not signed off (Release 1.0, above). Its records are runs/t01 to t05 (trial syntheses and bench tests) and runs/e01 to e11 (ECO scripts and revision B).
+Revision B is **not signed off**. ECO a has missed the 300-cell budget in four forms, and revision B carries it. Revision B is released from its best routed database, marked not signed off (Release 1.0, above). Its records are runs/t01 to t05 (trial syntheses and bench tests) and runs/e01 to e11 (ECO scripts and revision B) and runs/c9_clean_make_signoff.rst (the clean build of both).
 
 - Both ECOs are specified (doc/specification.rst and doc/interface.rst, "Revision B"). Each is a set of patches in eco/ with its own bench runs, and 16 of 16 bench items pass on each ECO's sources and on revision B's. The end update queue test of t05, which fills the queue to all eight entries, is part of ECO a's bench.
 - Worst setup slack at slow through each ECO's cone on r22's final database (`scripts/eco_cones.tcl`): ECO a +0.479 ns (task entry to the accept decision), ECO b +0.253 ns (into the delineator's section registers).
@@ -89,7 +93,8 @@ Revision B is **not signed off**. ECO a has missed the 300-cell budget in four f
   Run e10 on t13's database adds 1,211 cells by sign-off's count (1,221 by the script's). It removes 1,656 cells, resizes 56, moves 33 (0.036%) and reroutes 5,446 nets. A whole sign-off of it (run e10s) gave `SIGNOFF OPEN lemongrass_ddp_eco_a (not signed off): 28 passed; open: goals`. Setup is +0.044 ns at slow, and hold is +0.032 ns at slow and +0.016 ns at fast. IR is 0.142% at 80.4 mW, and DRC, LVS, equiv, gatesim, clocks, electrical and rtl pass. Run e08.3r, without the leaf window, the hold repair and the wire buffers, missed setup by 0.136 ns and hold by 0.248 ns (runs/e08_eco_a_third_routed.rst).
 - ECO a's four forms and their cell counts: 2,191 (e03.1, first patch), 650 (e05.2, lean patch, 636 by sign-off's count), 625 to 1,161 (t04, third form by the placement estimate) and 1,194 to 1,211 (e08.3r and e10, third form routed for timing, by sign-off's count). Any form that counts at the header reads the task entry's count and desired length and the queue's values from new places, and repair then puts 160 to 180 buffers on those nets, which with about 107 new flops fills the budget before any new logic cell.
 - **Revision B** (runs/e11_revb_e10.rst, run e11) is ECO b on e10's final database, built by the Makefile's steps in a trial worktree. By sign-off's count it adds 1,510 cells (1,211 from ECO a and 299 from ECO b), removes 1,656, resizes 57, moves 33 (0.036% of 90,605) and reroutes 6,256 nets. The project's revision checks pass on it: final floorplan, four-state reset, scan shift through all 17 chains in 1,014 cycles, keep-out and TopMetal2, SRAM places and grid shapes, and the views check. A whole sign-off with `--record` gave `SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 28 passed; open: goals`, where cells_added is 1,510 against 300 on its row of signoff/pending. Setup is +0.035 ns at slow and hold +0.019 ns at fast and +0.037 ns at slow. Bench (16 of 16, 0 stall cycles, 14 cycles), coverage (99.77% of lines, 99.13% of branches), mutants (27 of 30, 19 of 20 in control), equiv, gatesim, frozen, electrical, clocks, IR (0.142% at 80.1 mW), DRC, LVS and rtl pass. core_clk's spread at slow is 0.383 ns (base 0.371). Revision B as released in 1.0 (run e09, runs/e09_revb_e08.rst) missed setup by 0.135 ns and hold by 0.262 ns, because its ECO a hung new flops on early clock leaves.
-- `make signoff` runs the base's sign-off beside the build and sign-off of the revisions. A clean `make signoff` takes about 7 h by the stage times of r22, e10 and e11, which is longer than a working session. Run c9 was started on an empty build folder and had not finished when this README was written. Its build folder is kept, so the same command resumes it.
+- **Run c9** built ECO a, ECO b and revision B again by `make signoff` from committed files, on the base that it had built itself (runs/c9_clean_make_signoff.rst). By sign-off's count ECO a alone adds 1,209 cells, removes 1,656, resizes 55, moves 31 and reroutes 5,447 nets; ECO b alone adds 298, resizes 1 and reroutes 965; revision B adds 1,508, removes 1,656, resizes 56, moves 31 (0.034%) and reroutes 6,274. The project's checks pass on all three. Revision B's whole sign-off gave `SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 29 passed; open: goals`, with lock passed, setup +0.022 ns at slow and hold +0.019 ns at fast and +0.036 ns at slow.
+- `make signoff` runs the base's sign-off beside the build and sign-off of the revisions. Run c9 (runs/c9_clean_make_signoff.rst) did so from an empty build folder, with the stops and restarts that its record lists; the whole build takes about 7 h 30 min on this machine.
 - Sign-off's frozen check counts added cells without antenna diodes, counts a renamed flop as added and removed, and counts as moved any base cell that an ECO resized and legalization shifted. The revision configurations share signoff/lemongrass_ddp.common.toml with the base and take their [frozen] table and goals from signoff/lemongrass_ddp.eco.toml (at most 300 cells added and 1% of the base's instances moved). Requirement 10 allows 300 added cells for each ECO. Revision B, which applies both, is held to 300 in all, as its goal states.
 - `make eco-synth` synthesizes each revision's patched RTL for equiv and keeps the base's synthesis of every module that no patch touches (scripts/eco_splice.py). scripts/eco_frozen.tcl compares SRAM places and grid shapes with the base, and `make eco-frozen-bad` shows it rejecting a moved SRAM.
 
