@@ -6,15 +6,14 @@ lemongrass-ddp is the iSCSI receive data placement engine of a single-port 10GbE
 
 The picture is the routed GDS of run r22 (4ea5997), drawn by `make picture` (scripts/gds_picture.py); doc/img/revb_routed.png is revision B's (run c9, `make picture-revb`). doc/img/placement.png shows the placed units of run r14 in colour, on the same floorplan.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 0763684: its files are the release, and this README section, added on top of it, declares it; the commits after it up to 22f60a3 change only the README and run records, and the later ones are summed up below the table. It holds the base, **signed off**, and revision B, released from its best routed database and **not signed off**, because ECO a's 300-cell budget has been missed in four forms (signoff/pending). No clean `make signoff` has built and signed off both revisions in one run: the base's was r22 (4ea5997, whose base inputs the release keeps unchanged), and revision B's steps ran in a trial worktree on t13's database, which equals r22's (runs e08 and e09).
+Release 1.1 is commit 408d98f: its files are the release, and this README section, added on top of it, declares it. It holds the base, **signed off**, and revision B built from committed files by a clean `make signoff` (run c9), with timing met and **not signed off**, because ECO a's 300-cell budget is still missed (signoff/pending). Its release runs ran on c9's files, in c9's clone at 229bda0 beside the locked files, with runs/signoff.csv as 408d98f holds it; 408d98f differs from 229bda0 only in run records, the README, revision B's picture and the reasons in signoff/pending. Both started at 09:49 UTC on 27 December:
 
-- Base: `signoff run signoff/lemongrass_ddp.toml --release` on r22's files, in a worktree of f7b0a05 beside the locked files, from 20:27 to 20:50 UTC on 26 December: `SIGNOFF PASS lemongrass_ddp: 30 passed; not applicable: frozen, rebuilt, levels, faults` (lock passed).
-- Revision B: `signoff run signoff/lemongrass_ddp_revb.toml --release` on run e09's files, in a worktree of b398b49 beside the locked files, from 23:17 to 23:39 UTC: `SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 28 passed; failed: slack, goals, record` (lock passed). A release admits no open item; slack and goals are revision B's rows in signoff/pending, and record failed because that worktree's runs/signoff.csv did not yet hold the rows that the whole run with `--record` wrote (`SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 27 passed; open: slack, goals`), which the release commit holds.
-- ECO b alone: `SIGNOFF PASS lemongrass_ddp_eco_b: 30 passed` (run e06.2). ECO a alone: `SIGNOFF FAIL lemongrass_ddp_eco_a (not signed off): 26 passed; failed: electrical, record; open: slack, goals` (run e08s; its electrical row has since been removed, since the miss is gone).
+- Base: `signoff run signoff/lemongrass_ddp.toml --release`: `SIGNOFF PASS lemongrass_ddp: 30 passed; not applicable: frozen, rebuilt, levels, faults` (lock and record passed, DRC 1,418 s).
+- Revision B: `signoff run signoff/lemongrass_ddp_revb.toml --release`: `SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults`. A release admits no open item, and cells_added (1,508 of 300) is revision B's row in signoff/pending. Every other check passed, lock and record too.
 
-| target | limit | base (r22) | revision B (e09, release 1.0) | revision B (c9, after 1.0) |
+| target | limit | base (r22) | revision B (e09, release 1.0) | revision B (c9, release 1.1) |
 |---|---|---|---|---|
 | function | every bench run passes | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16 bench items, gatesim 24 of 24 |
 | throughput, latency | 0 stall cycles, at most 14 cycles | 0, 14 | 0, 14 | 0, 14 |
@@ -32,7 +31,7 @@ Release 1.0 is commit 0763684: its files are the release, and this README sectio
 | clock, core_clk mean insertion at slow / fast | for the chip's balancing | 3.015 / 1.322 ns | 3.032 / 1.330 ns | 3.032 / 1.330 ns |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 passed, release run) | SIGNOFF OPEN (not signed off) | SIGNOFF OPEN (29 passed, goals only, not signed off) |
 
-After release 1.0, ECO a's scripts as of commit 53eeef7 close its timing (runs/e10_eco_a_leaves.rst). Its new flops now take clock leaves within 0.1 ns of their reference register's latency, as ECO b's do, which brings core_clk's spread at slow back from 0.784 ns to 0.377 ns. Its post-route round also repairs hold on the extraction and buffers the long wires of drivers that have no larger size. In trial runs on t13's database, ECO a alone (e10s) and revision B (e11) each gave `SIGNOFF OPEN (not signed off): 28 passed; open: goals` in a whole sign-off.
+Since release 1.0, ECO a's scripts as of commit 53eeef7 close its timing (runs/e10_eco_a_leaves.rst). Its new flops now take clock leaves within 0.1 ns of their reference register's latency, as ECO b's do, which brings core_clk's spread at slow back from 0.784 ns to 0.377 ns. Its post-route round also repairs hold on the extraction and buffers the long wires of drivers that have no larger size. In trial runs on t13's database, ECO a alone (e10s) and revision B (e11) each gave `SIGNOFF OPEN (not signed off): 28 passed; open: goals` in a whole sign-off.
 
 Run c9 (runs/c9_clean_make_signoff.rst) is `make signoff SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder, under `env -i` with an empty HOME. It built the base, ECO a, ECO b and revision B from committed files and signed them off, with lock passed:
 
@@ -45,9 +44,17 @@ c9 did not run in one go. It was started at 6c83402 and moved to 53eeef7 and 0fa
 
 Closed: the base at every target; ECO b alone within its budget; a clean `make signoff` that builds both revisions and runs every project check and both sign-offs (c9). ECO a and revision B pass every sign-off check except goals, including slack, electrical, DRC and LVS. Open: the 300-cell budget of ECO a (1,209 cells) and of revision B (1,508), in signoff/pending, so revision B is not signed off.
 
+## Release 1.0
+
+Release 1.0 is commit 0763684: its files are the release, and this README section, added on top of it, declares it; the commits after it up to 22f60a3 change only the README and run records, and the later ones up to 408d98f are summed up under Release 1.1, whose table also gives release 1.0's figures. It holds the base, **signed off**, and revision B, released from its best routed database and **not signed off**, because ECO a's 300-cell budget has been missed in four forms (signoff/pending). No clean `make signoff` has built and signed off both revisions in one run: the base's was r22 (4ea5997, whose base inputs the release keeps unchanged), and revision B's steps ran in a trial worktree on t13's database, which equals r22's (runs e08 and e09).
+
+- Base: `signoff run signoff/lemongrass_ddp.toml --release` on r22's files, in a worktree of f7b0a05 beside the locked files, from 20:27 to 20:50 UTC on 26 December: `SIGNOFF PASS lemongrass_ddp: 30 passed; not applicable: frozen, rebuilt, levels, faults` (lock passed).
+- Revision B: `signoff run signoff/lemongrass_ddp_revb.toml --release` on run e09's files, in a worktree of b398b49 beside the locked files, from 23:17 to 23:39 UTC: `SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 28 passed; failed: slack, goals, record` (lock passed). A release admits no open item; slack and goals are revision B's rows in signoff/pending, and record failed because that worktree's runs/signoff.csv did not yet hold the rows that the whole run with `--record` wrote (`SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 27 passed; open: slack, goals`), which the release commit holds.
+- ECO b alone: `SIGNOFF PASS lemongrass_ddp_eco_b: 30 passed` (run e06.2). ECO a alone: `SIGNOFF FAIL lemongrass_ddp_eco_a (not signed off): 26 passed; failed: electrical, record; open: slack, goals` (run e08s; its electrical row has since been removed, since the miss is gone).
+
 ## Status
 
-The base is **signed off** at commit 4ea5997 by run r22 (runs/r22_closing_run.rst), a `make signoff SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder: `SIGNOFF PASS lemongrass_ddp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. The table gives r22's figures unless a row names another run, and runs/signoff.csv holds them. A release run (`--release`) on r22's files passed too (Release 1.0, above). Revision B is **not signed off** (below).
+The base is **signed off** at commit 4ea5997 by run r22 (runs/r22_closing_run.rst), a `make signoff SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder: `SIGNOFF PASS lemongrass_ddp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. The table gives r22's figures unless a row names another run, and runs/signoff.csv holds them. Release runs (`--release`) on r22's files and on c9's passed too (Release 1.0 and 1.1, above). Revision B is **not signed off** (below).
 
 - r22 meets setup by +0.166 ns at slow in func (typ +2.969, fast +3.335) and hold by +0.016 ns at fast (typ +0.050, slow +0.032), with no slew, capacitance or fanout miss, DRC (main and extra rules) with no marker and LVS clean.
 - The post-route stage that closed it was reworked on r20's route in trials p4 to p13 (runs/p04_p13_postroute_estimate.rst). Its first round estimates the nets that it changes from their global routes, its later rounds from placement, and its third round sizes cells on the worst setup paths with `replace_cell` on the extraction. r20 had missed setup by 0.511 ns because its rounds estimated every changed net from placement.
