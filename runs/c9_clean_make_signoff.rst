@@ -175,3 +175,21 @@ What it shows, and what not
 - Every result of the base and both revisions comes from committed files, by ``make signoff`` from an empty build folder, and the figures of ECO a and revision B agree with trial runs e10 and e11 to within 0.013 ns of setup slack and 2 cells added.
 - It was not one uninterrupted invocation. The whole build takes about 7 h 30 min on this machine with two job slots (3 h 14 min to the base's checks, about 4 h 15 min for the revisions and the sign-offs beside them), so it was run in parts.
 - Revision B is not signed off: goals stays open on cells_added, as signoff/pending states.
+
+Release runs
+------------
+
+``signoff run NAME.toml --release`` on c9's files, in c9's clone at 229bda0 with runs/signoff.csv as c9's ``--record`` left it, both from 09:49 UTC:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1418 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lemongrass_ddp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 1468 s
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail cells_added: 1508 (at most 300) [open: ...]
+   SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+A release admits no open item, so revision B's open cell budget fails it there. These runs back release 1.1 in the README.

@@ -61,3 +61,5 @@ c9-base,6c83402 to 229bda0 (clean make signoff; base),signoff run --record (whol
 c9-a,0fa37eb files (clean make signoff; ECO a alone),signoff run --only frozen goals bench placement,2520 x 1680,0.033,0.000,0.016,,0 router,,SIGNOFF PARTIAL lemongrass_ddp_eco_a: 3 passed; open goals (cells_added 1209 of 300); 1656 removed; 55 resized; 31 moved (0.034%); 5447 nets; slack from eco/timing.tcl
 c9-b,0fa37eb files (clean make signoff; ECO b alone),signoff run --only frozen goals bench placement,2520 x 1680,0.009,0.000,0.015,,0 router,,SIGNOFF PARTIAL lemongrass_ddp_eco_b: 4 passed; cells_added 298 of 300; 1 resized; 0 moved; 965 nets; slack from eco/timing.tcl
 c9-revb,0fa37eb files (clean make signoff; revision B),signoff run --record (whole),2520 x 1680,0.022,0.000,0.019,,0 (DRC pass),1.625 (sign-off cell area),SIGNOFF OPEN lemongrass_ddp_revb: 29 passed; open goals (cells_added 1508 of 300); lock passed; 1656 removed; 56 resized; 31 moved (0.034%); 6274 nets; project revision checks pass
+rel11-base,229bda0 clone with 408d98f's runs/signoff.csv (signoff run --release on c9's files),signoff run --release (whole),2520 x 1680,0.166,0.000,0.016,,0 (DRC pass),,SIGNOFF PASS lemongrass_ddp: 30 passed; lock and record passed; release 1.1
+rel11-revb,229bda0 clone with 408d98f's runs/signoff.csv (signoff run --release on c9's files),signoff run --release (whole),2520 x 1680,0.022,0.000,0.019,,0 (DRC pass),,SIGNOFF FAIL lemongrass_ddp_revb: 30 passed; failed goals (cells_added 1508 of 300); lock and record passed; release 1.1
