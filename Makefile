@@ -242,6 +242,27 @@ clock-figures: $(FLOW_BUILD)/8_final.odb
 	  CORNER=$$corner $(OPENROAD) scripts/clock_figures.tcl | grep '^clock_figures'; \
 	done | tee $(FLOW_BUILD)/reports/clock_figures.txt
 
+# Power and area by cell group on the workload, from the per-instance table of the base's power
+# check, with the hold buffers in each stage's database. The script fails when the table and the
+# groups disagree on a cell, which a table without one register's row must show.
+.PHONY: power-groups
+
+POWER_TABLE = build/signoff/lemongrass_ddp/power/instances.tsv
+GROUP_STAGES = 6_cts 7_groute 7_postroute 8_final
+
+power-groups: $(FLOW_BUILD)/8_final.odb
+	mkdir -p $(CHECKS)
+	for stage in $(GROUP_STAGES); do \
+	  ODB=$(FLOW_BUILD)/$$stage.odb OUT=$(FLOW_BUILD)/reports/groups_$$stage.tsv $(OPENROAD) scripts/cell_groups.tcl \
+	    > $(FLOW_BUILD)/reports/groups_$$stage.log || { tail -3 $(FLOW_BUILD)/reports/groups_$$stage.log; exit 1; }; \
+	done
+	python3 scripts/power_groups.py $(POWER_TABLE) $(FLOW_BUILD)/reports/groups_8_final.tsv \
+	  --stage-holds $(foreach stage,$(GROUP_STAGES),$(stage)=$(FLOW_BUILD)/reports/groups_$(stage).tsv) \
+	  | tee $(FLOW_BUILD)/reports/power_groups.txt
+	awk -F'\t' '!(dropped == 0 && $$2 == "sg13g2_sdfrbpq_1" && dropped = 1)' $(POWER_TABLE) > $(CHECKS)/power_table_cut.tsv
+	if python3 scripts/power_groups.py $(CHECKS)/power_table_cut.tsv $(FLOW_BUILD)/reports/groups_8_final.tsv > /dev/null 2>&1; then \
+	  echo "the power grouping passed a table without one register"; exit 1; fi
+
 # Worst setup slack through the cones that the revision B ECOs change.
 .PHONY: eco-cones
 
