@@ -8,11 +8,21 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
 # CLOCK TREE
-# Leaves drive 6 sinks at most, inside the kit's fanout limit of 8 and small enough for the
-# registers that the revision B ECOs touch. Wires from the roots get a buffer every 200 um.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -repair_clock_nets \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+# Leaves drive up to 8 sinks, the kit's fanout limit; those of the revision B ECO targets are
+# brought down to 6 below (ECO TARGET LEAVES). Wires from the roots get a buffer every 400 um:
+# at 200 um, sg13g2_buf_8 branches put up to 24 buffers between the port and a register, and the
+# placement estimate gave a mean insertion of 3.64 ns at slow against 3.38 ns at 400 um, with the
+# same spread on the ungated registers (0.6 ns) and 373 fewer buffers (trials on r22's placement).
+# The builder picks its buffers from the list by derating their capacitance limits, and with
+# sg13g2_buf_16 on the list and as the root it put that size on every node of r22's tree, 3,188
+# buffers that took half of the block's power (runs/m01_power_by_group.rst). Here the branches take sg13g2_buf_8, the leaves
+# sg13g2_buf_4, and a buffer whose loads miss the slew target is sized up on the global routes
+# (CLOCK BUFFER SIZES). The builder's dummy loads (598 on r22, 1.3 mW) are left out: the gated
+# branches are balanced below on the global routes, where the clock wires are known.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 400 -repair_clock_nets \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
+  -dont_use_dummy_load
 
 # TREE HELPERS
 proc clock_driver {net} {
@@ -77,7 +87,8 @@ proc move_down {inst} {
   set net [$pin getNet]
   set name "skewbuf_$added_buffers"
   incr added_buffers
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  # One clock pin is a light load: the leaf size serves.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
   set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
   $pin disconnect
@@ -137,7 +148,8 @@ proc split_clock_net {net} {
   foreach group [split_groups $loads $groups] {
     set name "clkbuf_split_$split_buffers"
     incr split_buffers
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    # The branch size; a group whose loads miss the slew target is sized up on the global routes.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
     set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
     set sum_x 0
@@ -388,6 +400,280 @@ dict for {tree drivers} $trees {
 }
 puts "moved $reassigned loads between last branch buffers"
 
+# ECO TARGET LEAVES
+# Leaves that clock a register named as a revision B ECO target keep at most 6 clock sinks, so
+# that the ECOs' new flops can join them within the fanout limit of 8 (design review R7). The
+# other registers of such a leaf move, farthest from the leaf buffer first, to the nearest peer
+# leaf with room within 120 um. A peer hangs below the same clock gate (or none), and its
+# buffer's output lies within 0.1 ns of this one's at slow on the placement estimate, the window
+# in which the ECOs hang a new flop on a leaf. The builder hangs the SRAMs' tree and the
+# registers' tree on the same port, and a register moved onto an SRAM leaf by place alone came
+# 1.3 ns early (trial). Registers still over the limit get a leaf of their own, and last the
+# target registers themselves move. The same registers are padded in placement and listed by
+# scripts/eco_leaves.tcl.
+set eco_target_patterns {
+  u_placer/s8_offset* u_placer/s8_end_offset* u_placer/end_write_expected*
+  u_delineator/section_left* u_delineator/dl_section* u_ring/result*
+}
+set eco_leaf_sinks 6
+set eco_leaf_reach [ord::microns_to_dbu 120]
+set eco_parent_reach [ord::microns_to_dbu 300]
+set eco_latency_window 0.1
+
+proc clock_sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# The net at the top of a net's chain of buffers: the clock port's net or a clock gate's output.
+proc clock_root {net} {
+  while 1 {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      return [$net getName]
+    }
+    set net [[clock_input [$driver getInst]] getNet]
+  }
+}
+
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Latency in ns at the output of the buffer that drives a net, the latest over the corners (the
+# slow one).
+proc net_latency {net} {
+  set driver [clock_driver $net]
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc peers {net candidates} {
+  global eco_latency_window
+  set own [net_latency $net]
+  set found {}
+  foreach other $candidates {
+    if {$other eq $net} {
+      continue
+    }
+    set latency [net_latency $other]
+    if {[string is double -strict $own] && [string is double -strict $latency]
+        && abs($latency - $own) <= $eco_latency_window} {
+      lappend found $other
+    }
+  }
+  return $found
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set target_insts [dict create]
+foreach pattern $eco_target_patterns {
+  foreach cell [get_cells -quiet $pattern] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      dict set target_insts [$inst getName] $inst
+    }
+  }
+}
+if {[dict size $target_insts] == 0} {
+  error "ECO target leaves: no register matches $eco_target_patterns"
+}
+set target_leaves [dict create]
+dict for {name inst} $target_insts {
+  set net [[$inst findITerm CLK] getNet]
+  dict set target_leaves [$net getName] $net
+}
+
+# Leaves, nets driven by a buffer with a register clock pin on them, and their parents, by root.
+set leaves_of_root [dict create]
+set parents_of_root [dict create]
+foreach net [$block getNets] {
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![is_buffer [$driver getInst]] || ![llength [clock_sinks_of $net]]} {
+    continue
+  }
+  set root [clock_root $net]
+  dict lappend leaves_of_root $root $net
+  set parent [[clock_input [$driver getInst]] getNet]
+  if {[clock_driver $parent] ne "" && (![dict exists $parents_of_root $root]
+      || [lsearch -exact [dict get $parents_of_root $root] $parent] < 0)} {
+    dict lappend parents_of_root $root $parent
+  }
+}
+
+proc nearest_with_room {xy candidates limit reach} {
+  set best ""
+  set best_distance $reach
+  foreach other $candidates {
+    if {[fanout $other] >= 8 || [llength [clock_sinks_of $other]] >= [uplevel #0 [list $limit $other]]} {
+      continue
+    }
+    set d [distance $xy [center [[clock_driver $other] getInst]]]
+    if {$d < $best_distance} {
+      set best $other
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+proc sink_room {net} {
+  global target_leaves eco_leaf_sinks
+  return [expr {[dict exists $target_leaves [$net getName]] ? $eco_leaf_sinks : 8}]
+}
+
+proc target_room {net} {
+  global eco_leaf_sinks
+  return $eco_leaf_sinks
+}
+
+proc load_room {net} {
+  return 8
+}
+
+set eco_moves 0
+set eco_short 0
+set eco_new_leaves 0
+set eco_room_moves 0
+dict for {leaf_name net} $target_leaves {
+  set sinks [clock_sinks_of $net]
+  if {[llength $sinks] <= $eco_leaf_sinks} {
+    continue
+  }
+  set root [clock_root $net]
+  set leaf_xy [center [[clock_driver $net] getInst]]
+  set peer_leaves [peers $net [dict get $leaves_of_root $root]]
+  set movable {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {![dict exists $target_insts [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend movable [list [distance [center $inst] $leaf_xy] $iterm]
+    }
+  }
+  set excess [expr {[llength $sinks] - $eco_leaf_sinks}]
+  foreach entry [lsort -integer -decreasing -index 0 $movable] {
+    if {$excess == 0} {
+      break
+    }
+    set iterm [lindex $entry 1]
+    set best [nearest_with_room [center [$iterm getInst]] $peer_leaves sink_room $eco_leaf_reach]
+    if {$best eq ""} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr excess -1
+    incr eco_moves
+  }
+
+  # Registers still over the limit get a leaf of their own, on this leaf's parent net while it
+  # has room under the fanout limit, or else on the nearest peer parent with room within 300 um.
+  # With neither, a leaf without targets moves from this parent to a peer parent with room.
+  if {$excess > 0} {
+    set parent [[clock_input [[clock_driver $net] getInst]] getNet]
+    set peer_parents {}
+    if {[dict exists $parents_of_root $root]} {
+      set peer_parents [peers $parent [dict get $parents_of_root $root]]
+    }
+    if {[fanout $parent] >= 8} {
+      set other [nearest_with_room $leaf_xy $peer_parents load_room $eco_parent_reach]
+      if {$other ne ""} {
+        set parent $other
+      }
+    }
+    if {[fanout $parent] >= 8} {
+      foreach load [$parent getITerms] {
+        set load_inst [$load getInst]
+        if {![$load isInputSignal] || ![is_buffer $load_inst]
+            || [dict exists $target_leaves [[[$load_inst findITerm X] getNet] getName]]} {
+          continue
+        }
+        set other [nearest_with_room [center $load_inst] $peer_parents load_room $eco_parent_reach]
+        if {$other ne ""} {
+          $load disconnect
+          $load connect $other
+          incr eco_room_moves
+          break
+        }
+      }
+    }
+    set remaining {}
+    foreach iterm [clock_sinks_of $net] {
+      if {[[[$iterm getInst] getMaster] isSequential]} {
+        lappend remaining [list [distance [center [$iterm getInst]] $leaf_xy] $iterm]
+      }
+    }
+    set group {}
+    foreach entry [lsort -integer -decreasing -index 0 $remaining] {
+      if {[llength $group] < $excess} {
+        lappend group [lindex $entry 1]
+      }
+    }
+    if {[fanout $parent] < 8 && [llength $group] == $excess} {
+      set name "ecoleaf_$eco_new_leaves"
+      incr eco_new_leaves
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [center [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [expr {$sum_x / $excess}] [expr {$sum_y / $excess}]
+      $buffer setPlacementStatus PLACED
+      dict set target_leaves [$output getName] $output
+      incr eco_moves $excess
+      set excess 0
+    }
+  }
+  # Last, target registers themselves move to a peer leaf that keeps 6 sinks at most with them.
+  if {$excess > 0} {
+    set targets_here {}
+    foreach iterm [clock_sinks_of $net] {
+      if {[dict exists $target_insts [[$iterm getInst] getName]]} {
+        lappend targets_here [list [distance [center [$iterm getInst]] $leaf_xy] $iterm]
+      }
+    }
+    foreach entry [lsort -integer -decreasing -index 0 $targets_here] {
+      if {$excess == 0} {
+        break
+      }
+      set iterm [lindex $entry 1]
+      set best [nearest_with_room [center [$iterm getInst]] $peer_leaves target_room $eco_leaf_reach]
+      if {$best eq ""} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      dict set target_leaves [$best getName] $best
+      incr excess -1
+      incr eco_moves
+    }
+  }
+  if {$excess > 0} {
+    puts "ECO target leaf $leaf_name keeps [expr {$eco_leaf_sinks + $excess}] sinks: no peer leaf or parent with room"
+    incr eco_short
+  }
+}
+unset_propagated_clock [all_clocks]
+puts "ECO target leaves: [dict size $target_insts] registers on [dict size $target_leaves] leaves, $eco_moves registers moved, $eco_new_leaves new leaves, $eco_room_moves leaves moved to make room, $eco_short leaves left above $eco_leaf_sinks sinks"
+
 # BALANCE ON GLOBAL ROUTES
 # The tree builder balances the branches behind the clock gates on its own delay model, and the
 # placement estimate misses the detours of the clock wires. On r15's global routes the gated
@@ -448,6 +734,78 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# CLOCK BUFFER SIZES
+# Each buffer of the clock network is sized up one step, as far as sg13g2_buf_16, while the slow
+# slew at its loads misses a target on the global routes: 0.15 ns at clock pins, which keeps
+# sign-off's 150 ps at the typical corner with margin (the slow corner reads about 1.17 times
+# the typical slew here), and 0.25 ns at the inputs of other clock buffers.
+set clock_pin_slew 0.15e-9
+set clock_node_slew 0.25e-9
+
+proc clock_network_buffers {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set queue {}
+  foreach port {core_clk ring_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_buffer $inst]} {
+        lappend buffers $inst
+      } elseif {!([string match sg13g2_*lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
+proc size_clock_buffers {} {
+  global clock_pin_slew clock_node_slew
+  set next_size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set resized 0
+  foreach inst [clock_network_buffers] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $next_size $master]} {
+      continue
+    }
+    set miss 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set limit [expr {[is_buffer [$iterm getInst]] ? $clock_node_slew : $clock_pin_slew}]
+      if {[get_property $pin slew_max] * 1e-9 > $limit} {
+        set miss 1
+        break
+      }
+    }
+    if {$miss} {
+      replace_cell [get_cells [$inst getName]] [dict get $next_size $master]
+      incr resized
+    }
+  }
+  return $resized
+}
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.3
@@ -461,6 +819,16 @@ foreach net [$block getNets] {
 detailed_placement
 # Congestion is allowed here, since only the clock wires are read from this route.
 global_route -congestion_iterations 100 -allow_congestion
+
+estimate_parasitics -global_routing
+for {set pass 0} {$pass < 3} {incr pass} {
+  set resized [size_clock_buffers]
+  puts "clock buffer sizes, pass $pass: sized up $resized clock buffers"
+  if {$resized == 0} {
+    break
+  }
+  estimate_parasitics -global_routing
+}
 
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -global_routing
@@ -597,18 +965,42 @@ report_clock_arrivals $build_dir/reports/cts_clock_sram.txt
 
 # TIMING REPAIR
 # Scan enable is freed here so the shift paths between neighbouring flops get hold repair. Both
-# modes hold it constant, so its own fanout tree is not timed.
+# modes hold it constant, so its own fanout tree is not timed. Setup is repaired on the placement
+# estimate and the repairs are legalized.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 500
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+detailed_placement
+
+# HOLD ON GLOBAL ROUTES
+# Hold is repaired where the clock wires are known. The placement estimate spread r22's core_clk
+# over 0.62 ns at slow against 0.41 ns once extracted, and its hold repairs here, 2,141 buffers,
+# answered skews that routing did not show. The whole design is routed globally with the global
+# route stage's layers, and the parasitics of those routes are written out and read back over
+# the placement estimate. Repairing with the routes as the resizer's own source reroutes after
+# every buffer (trial: no endpoint done in 11 minutes); this way only the nets that a repair
+# makes are estimated from placement, short nets beside their loads. The margin covers the step
+# from these routes to the extraction; the post-route stage repairs what is left on the
+# extraction itself.
+set hold_margin 0.03
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -congestion_iterations 100 -allow_congestion
+estimate_parasitics -global_routing -spef_file $build_dir/6_cts_groute.spef
+puts "hold on the global routes:"
+report_wns -min
+report_tns -min
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_cts_groute_$corner.spef
+}
+puts "hold on the global routes, read back over the placement estimate:"
+report_wns -min
+report_tns -min
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+set_routing_layers -signal Metal1-Metal5
 
 # DETAILED PLACEMENT
-# Legalizing the hold buffers moves cells, so hold is repaired once more on the legal placement.
-detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 

@@ -147,13 +147,31 @@ proc signal_nets {} {
 }
 
 # CLOCK NET SPLIT
-# The clock nets over the limit are upper nets of the tree whose sinks lie several hundred um
-# from their sg13g2_buf_16 driver, so a larger driver cannot help. The slow sinks get a buffer
-# of their own at their centre, which leaves one load at the end of the long wire.
+# A clock net over the limit whose driver is a tree buffer below sg13g2_buf_16 gets the next
+# size. Where the driver is already an sg13g2_buf_16 (in r22 these were upper nets of the tree
+# whose sinks lay several hundred um away), a larger driver cannot help: the slow sinks get a
+# buffer of their own at their centre, which leaves one load at the end of the long wire.
 proc split_clock_nets {} {
   global clock_slew_limit
   set count 0
+  set resized 0
   foreach net [slow_clock_nets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne ""} {
+      set master [[$driver getMaster] getName]
+      set next [dict create sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+      if {[dict exists $next $master]} {
+        replace_cell [get_cells [$driver getName]] [dict get $next $master]
+        puts "[$net getName]: driver [$driver getName] sized up to [dict get $next $master]"
+        incr resized
+        continue
+      }
+    }
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
