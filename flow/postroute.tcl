@@ -147,30 +147,29 @@ proc signal_nets {} {
 }
 
 # CLOCK NET SPLIT
-# A clock net over the limit whose driver is a tree buffer below sg13g2_buf_16 gets the next
-# size. Where the driver is already an sg13g2_buf_16 (in r22 these were upper nets of the tree
-# whose sinks lay several hundred um away), a larger driver cannot help: the slow sinks get a
-# buffer of their own at their centre, which leaves one load at the end of the long wire.
-proc split_clock_nets {} {
-  global clock_slew_limit
-  set count 0
-  set resized 0
-  foreach net [slow_clock_nets] {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+# A clock net over the limit whose driver is a tree buffer below sg13g2_buf_16 is left to
+# size_up_clock_drivers. Where the driver is already an sg13g2_buf_16 (in r22 these were upper
+# nets of the tree whose sinks lay several hundred um away), a larger driver cannot help: the
+# slow sinks get a buffer of their own at their centre, which leaves one load at the end of the
+# long wire.
+set clock_driver_sizes [dict create sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
-    if {$driver ne ""} {
-      set master [[$driver getMaster] getName]
-      set next [dict create sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
-      if {[dict exists $next $master]} {
-        replace_cell [get_cells [$driver getName]] [dict get $next $master]
-        puts "[$net getName]: driver [$driver getName] sized up to [dict get $next $master]"
-        incr resized
-        continue
-      }
+  }
+  return ""
+}
+
+proc split_clock_nets {} {
+  global clock_slew_limit clock_driver_sizes
+  set count 0
+  foreach net [slow_clock_nets] {
+    set driver [net_driver $net]
+    if {$driver ne "" && [dict exists $clock_driver_sizes [[$driver getMaster] getName]]} {
+      continue
     }
     set loads {}
     foreach iterm [$net getITerms] {
@@ -207,6 +206,24 @@ proc split_clock_nets {} {
         -buffer_name ${::postroute_prefix}_clock_buffer_$count -net_name ${::postroute_prefix}_clock_net_$count
       puts "[$net getName]: [llength $pins] sinks to ${::postroute_prefix}_clock_buffer_$count at $x $y"
       incr count
+    }
+  }
+}
+
+# The next size for a clock driver below sg13g2_buf_16 whose net is over the limit. It runs
+# after the first electrical repair: sized at the start of a later round, the resizer stopped
+# with EST-0104 (run r23).
+proc size_up_clock_drivers {} {
+  global clock_driver_sizes
+  foreach net [slow_clock_nets] {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[dict exists $clock_driver_sizes $master]} {
+      replace_cell [get_cells [$driver getName]] [dict get $clock_driver_sizes $master]
+      puts "[$net getName]: driver [$driver getName] sized up to [dict get $clock_driver_sizes $master]"
     }
   }
 }
@@ -346,6 +363,7 @@ proc postroute_repairs {number} {
   set_max_fanout 16 [current_design]
   repair_design -slew_margin 10 -cap_margin 10
   size_up_drivers $::electrical_margin
+  size_up_clock_drivers
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
   read_sdc flow/sdc/func.sdc
   sram_diodes
