@@ -228,6 +228,74 @@ proc size_up_clock_drivers {} {
   }
 }
 
+# GATED GROUPS
+# The registers behind each clock gate are held within 0.2 ns of core_clk's mean at slow on the
+# extraction. An earlier group gets sg13g2_buf_4 in front of its gate, one at a time, while it
+# stays more than 0.1 ns early, at most eight. In run r23 the 133 registers behind
+# u_placer/u_align_gate came 0.57 ns early once routed, two of them port registers: the gate hangs
+# on a leaf of the SRAMs' tree, which lost its loads when the SRAM clock pins moved up after the
+# tree stage's balance.
+proc gate_of_pin {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  while 1 {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      return $driver
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return ""
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
+proc group_means {} {
+  set times [dict create]
+  set all {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set time [expr {[dict get $corners slow] * 1e9}]
+    lappend all $time
+    set gate [gate_of_pin $pin]
+    if {$gate ne ""} {
+      dict lappend times [$gate getName] $time
+    }
+  }
+  set means [dict create]
+  dict for {gate values} $times {
+    dict set means $gate [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $means]
+}
+
+proc balance_gated_groups {} {
+  set block [ord::get_db_block]
+  lassign [group_means] mean means
+  set added 0
+  dict for {gate group_mean} $means {
+    if {$mean - $group_mean <= 0.2} {
+      continue
+    }
+    set inst [$block findInst $gate]
+    set box [$inst getBBox]
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]]
+    set offset [expr {$mean - $group_mean}]
+    for {set step 0} {$step < 8 && $offset > 0.1} {incr step} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $gate/CLK] -location $location \
+        -buffer_name ${::postroute_prefix}_gate_delay_$added -net_name ${::postroute_prefix}_gate_delay_net_$added
+      incr added
+      set offset [expr {$mean - [dict get [lindex [group_means] 1] $gate]}]
+    }
+    puts [format "%s: registers %.3f ns early at slow, %d buffers in front, now %.3f ns" $gate \
+      [expr {$mean - $group_mean}] $step $offset]
+  }
+  puts "gated groups: $added buffers in front of clock gates"
+}
+
 # SRAM ANTENNA CELLS
 # The repairs can part an SRAM input from the diode that the global route stage placed beside
 # it, and r12 already had 16 SRAM inputs without one. Each SRAM input whose net has no diode
@@ -338,6 +406,7 @@ proc size_up_drivers {{margin 0.0}} {
 # Rounds 1 and 2 split slow clock nets, then repair electrical misses, setup and hold.
 proc postroute_repairs {number} {
   # clock nets
+  balance_gated_groups
   split_clock_nets
 
   # slew, capacitance and timing
