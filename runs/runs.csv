@@ -63,3 +63,5 @@ c9-b,0fa37eb files (clean make signoff; ECO b alone),signoff run --only frozen g
 c9-revb,0fa37eb files (clean make signoff; revision B),signoff run --record (whole),2520 x 1680,0.022,0.000,0.019,,0 (DRC pass),1.625 (sign-off cell area),SIGNOFF OPEN lemongrass_ddp_revb: 29 passed; open goals (cells_added 1508 of 300); lock passed; 1656 removed; 56 resized; 31 moved (0.034%); 6274 nets; project revision checks pass
 rel11-base,229bda0 clone with 408d98f's runs/signoff.csv (signoff run --release on c9's files),signoff run --release (whole),2520 x 1680,0.166,0.000,0.016,,0 (DRC pass),,SIGNOFF PASS lemongrass_ddp: 30 passed; lock and record passed; release 1.1
 rel11-revb,229bda0 clone with 408d98f's runs/signoff.csv (signoff run --release on c9's files),signoff run --release (whole),2520 x 1680,0.022,0.000,0.019,,0 (DRC pass),,SIGNOFF FAIL lemongrass_ddp_revb: 30 passed; failed goals (cells_added 1508 of 300); lock and record passed; release 1.1
+r23,8db490d (make postroute and make signoff-base from c9's 5_stitch.odb),signoff run (stopped after clocks failed),2520 x 1680,0.158 (post-route),0.000,0.017 (post-route),0,0 router,,clocks failed: port_skew core_clk at slow 0.567 of 0.5 ns (u_align_gate's 133 registers 0.5 ns early); power 55.41 mW (signoff run --only power clocks ir); 2772 clock buffers 57649 um2; 1589 hold buffers
+r24,2b9e5fc (make postroute from r23's route; make signoff-base SIGNOFF_FLAGS=--record in a clone),signoff run --record (whole),2520 x 1680,0.155,0.000,0.016,0,0 (DRC pass),1.510 (sign-off cell area),SIGNOFF PASS lemongrass_ddp: 29 passed; not applicable: frozen rebuilt levels faults record; power 55.43 mW (r22 79.71); clock buffers 2776 in 57685 um2 (r22 3188 in 144608) and no dummy loads; 1483 hold buffers (r22 2247); core_clk spread 0.387 ns at slow
