@@ -210,7 +210,7 @@ r22's figures are c9's, whose base equals r22's. Power is sign-off's on the work
      - 1,209 / 31, 298 / 0, 1,508 / 31 (c9)
      - not rebuilt
 
-The aims were 20% less power and half the clock buffer area: r24 gives 30.5% and 60%. The clock network's own power fell from 42.0 mW to 18.0 mW by sign-off's split. The registers' 27.3 mW is now half of the block's power, and the smallest scan flop already sets it.
+The aims were 20% less power and half the clock buffer area: r24 gives 30.5% and 60%. The clock network's own power fell from 42.0 mW to 18.1 mW by sign-off's split. The registers' 27.3 mW is now half of the block's power, and the smallest scan flop already sets it.
 
 Not done here
 -------------

@@ -42,7 +42,7 @@ Figures of r24 come from its sign-off (`make signoff-base SIGNOFF_FLAGS=--record
 Closed:
 
 - The base meets every target at main (run r24, SIGNOFF PASS lemongrass_ddp), with the reworked clock tree.
-- Power on the workload is 55.4 mW against release 1.1's 79.7 mW (-30.5%), and the clock buffers take 57,685 um2 against 144,608 um2 (-60%), beyond the aims of 20% and half. The clock network's power fell from 42.0 to 18.0 mW by sign-off's split. The tree has no dummy loads, and 1,483 hold buffers against 2,247.
+- Power on the workload is 55.4 mW against release 1.1's 79.7 mW (-30.5%), and the clock buffers take 57,685 um2 against 144,608 um2 (-60%), beyond the aims of 20% and half. The clock network's power fell from 42.0 to 18.1 mW by sign-off's split. The tree has no dummy loads, and 1,483 hold buffers against 2,247.
 - The leaves of the ECO target registers keep at most 6 sinks (review case R7), and the other leaves take up to 8.
 
 Open:
