@@ -285,7 +285,9 @@ picture-revb:
 # netlist, which is read from the same folder.
 ECO_BASE ?= $(FLOW_BUILD)/8_final.odb
 BASE_SYNTH ?= $(dir $(ECO_BASE))1_synth.v
-ECO_OPENROAD = openroad -exit -no_init -threads 4
+# Eight threads a step, as the base's: ECO a's and revision B's chains are the longest path of
+# make signoff, and with four threads a step they took about three of its seven and a half hours.
+ECO_OPENROAD = openroad -exit -no_init -threads 8
 
 # Revision sources: the frozen RTL, model and testbench with the ECO patches of eco/ applied to
 # a copy, one folder for each ECO alone and one for revision B with both in order.
