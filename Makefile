@@ -263,6 +263,32 @@ power-groups: $(FLOW_BUILD)/8_final.odb
 	if python3 scripts/power_groups.py $(CHECKS)/power_table_cut.tsv $(FLOW_BUILD)/reports/groups_8_final.tsv > /dev/null 2>&1; then \
 	  echo "the power grouping passed a table without one register"; exit 1; fi
 
+# Sizing-recovery trial on the base's final database and its sign-off extraction: cells off the
+# critical paths step down one drive size where setup slack allows, with the slack, electrical
+# misses, area and power (report_power on the workload's activity, same wires) before and after.
+# It changes no stage; the swapped cells are not routed again. A swap list naming no cell fails.
+.PHONY: sizing-trial
+
+SIZING = $(FLOW_BUILD)/sizing_trial
+SIGNOFF_BASE_DIR = build/signoff/lemongrass_ddp
+
+sizing-trial: $(FLOW_BUILD)/8_final.odb
+	mkdir -p $(SIZING)
+	ODB=$(FLOW_BUILD)/8_final.odb SPEF_DIR=$(SIGNOFF_BASE_DIR)/parasitics GUARD=0.5 KEEP=0.3 OUT=$(SIZING)/swapped.odb \
+	  $(OPENROAD) scripts/sizing_trial.tcl > $(SIZING)/trial.log 2>&1 || { tail -5 $(SIZING)/trial.log; exit 1; }
+	ODB=$(SIZING)/swapped.odb SWAPS=$(SIZING)/swapped.odb.swaps SPEF_DIR=$(SIGNOFF_BASE_DIR)/parasitics OUT=$(SIZING)/trial.odb \
+	  $(OPENROAD) scripts/sizing_revert.tcl > $(SIZING)/revert.log 2>&1 || { tail -5 $(SIZING)/revert.log; exit 1; }
+	for db in $(SIGNOFF_BASE_DIR)/layout/final.odb $(SIZING)/trial.odb; do \
+	  ODB=$$db SIGNOFF_DIR=$(SIGNOFF_BASE_DIR) $(OPENROAD) scripts/power_trial.tcl > $(SIZING)/power_$$(basename $$db .odb).log 2>&1 \
+	    || { tail -5 $(SIZING)/power_$$(basename $$db .odb).log; exit 1; }; \
+	done
+	grep -h '^sizing_\|^power_trial\|^worst' $(SIZING)/trial.log $(SIZING)/revert.log $(SIZING)/power_final.log $(SIZING)/power_trial.log \
+	  | tee $(FLOW_BUILD)/reports/sizing_trial.txt
+	: > $(SIZING)/empty.swaps
+	if ODB=$(SIZING)/swapped.odb SWAPS=$(SIZING)/empty.swaps SPEF_DIR=$(SIGNOFF_BASE_DIR)/parasitics OUT=$(SIZING)/bad.odb \
+	    $(OPENROAD) scripts/sizing_revert.tcl > $(SIZING)/bad.log 2>&1; then \
+	  echo "the sizing trial passed an empty swap list"; exit 1; fi
+
 # Worst setup slack through the cones that the revision B ECOs change.
 .PHONY: eco-cones
 
