@@ -1064,7 +1064,11 @@ stitch_scan $queue_chain core_clk
 # Base cells that keep their master are locked, so only new and resized cells move. The mapped
 # logic comes without buffers, so repair_design buffers the new and changed nets where their
 # fanout or wire needs it, while the other nets are held. Setup repair then only sizes cells
-# up, and hold repair buffers the new paths that need it.
+# up. Hold is repaired after routing, on the extraction and on the changed nets only
+# (eco/postroute.tcl with ECO_POSTROUTE_HOLD): on the placement estimate the clock tree of the
+# base at 736ccc9, built of sg13g2_buf_4 and sg13g2_buf_8 leaves 400 um apart, reads skews that
+# its extraction does not show, and a hold repair here found 952 endpoints, most of them on base
+# paths, and added 865 buffers (trial on run r24's base), against 11 on release 1.1's base.
 proc legalize_new {base_cells} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -1098,7 +1102,6 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 repair_timing -setup -setup_margin 0.3 -sequence sizeup -max_passes 50
-repair_timing -hold -hold_margin 0.03
 report_worst_slack -max
 report_worst_slack -min
 legalize_new $base_cells

@@ -178,9 +178,10 @@ if {[info exists ::env(ECO_POSTROUTE_BUFFERING)] && $::env(ECO_POSTROUTE_BUFFERI
   set_dont_use [concat $dont_use sg13g2_buf_1]
   repair_timing -setup -setup_margin 0.1 -sequence sizeup,buffer -max_passes 100 -skip_pin_swap -skip_buffer_removal
   # HOLD BUFFERING
-  # With ECO_POSTROUTE_HOLD set (ECO a), hold is repaired on the extraction too, on the same
-  # changed nets, with a margin of 0.05 ns at each corner: before routing it is repaired only
-  # on the placement estimate, and run e08 missed hold by -0.248 ns at slow after routing.
+  # With ECO_POSTROUTE_HOLD set (ECO a), hold is repaired on the extraction, on the same
+  # changed nets, with a margin of 0.05 ns at each corner. eco/a.tcl repairs no hold before
+  # routing, where the placement estimate misreads the clock; run e08 had missed hold by
+  # -0.248 ns at slow after routing.
   if {[info exists ::env(ECO_POSTROUTE_HOLD)] && $::env(ECO_POSTROUTE_HOLD)} {
     set before_hold_count [llength [$block getInsts]]
     repair_timing -hold -hold_margin 0.05 -skip_pin_swap
