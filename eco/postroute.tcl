@@ -56,14 +56,13 @@ set routed_cells [snapshot_cells]
 set routed_nets [snapshot_nets]
 global_route -start_incremental
 
-# Base cells that drive a net that the ECO changed may be sized, as in the repair before routing.
-set drivers [dict create]
-dict for {name net} [changed_nets $base_cells $base_nets] {
-  set driver [driver_of $net]
-  if {$driver ne "NULL" && [dict exists $base_cells [[$driver getInst] getName]]} {
-    dict set drivers [[$driver getInst] getName] 1
-  }
-}
+# Every cell on a path inside the sizing margin may be sized, base cells too. Only the drivers of
+# changed nets were sized before, and on run r24's base ECO b's worst path, from the base
+# register dl_count[4] through three sg13g2_buf_1 of the base into new cells that have no
+# larger size, stayed at -0.188 ns at slow with nothing sized (trial of ECO b on r24's final
+# database). The base's own paths lie outside the margin, so the paths sized here are the
+# ECO's. A base cell that had to move for its new size keeps its master and is left out.
+set pinned [dict create]
 
 proc larger_master {inst} {
   global dont_use
@@ -199,8 +198,8 @@ if {[info exists ::env(ECO_POSTROUTE_BUFFERING)] && $::env(ECO_POSTROUTE_BUFFERI
 }
 
 # SETUP SIZING
-# Repair sized the new cells on placement estimates. Here the new cells and the drivers of
-# changed nets on the worst paths are sized up on the extraction, where replace_cell keeps each
+# Repair sized the new cells on placement estimates. Here the cells of the worst paths, new or
+# of the base, are sized up on the extraction, where replace_cell keeps each
 # net's extracted parasitics. Each step keeps the swap that gains most on the worst path, and
 # only if it loses no total negative slack and makes no new hold miss. A base cell that cannot
 # grow where it stands keeps its master, and the sizing runs again without it.
@@ -232,7 +231,7 @@ for {set round 0} {$round < 3} {incr round} {
         set cell [get_cells -quiet -of_objects $pin]
         if {[llength $cell] == 1} {
           set name [[sta::sta_to_db_inst $cell] getName]
-          if {![dict exists $base_cells $name] || [dict exists $drivers $name]} {
+          if {![dict exists $pinned $name]} {
             lappend stages [list [expr {$arrival - $previous}] $cell]
           }
         }
@@ -283,7 +282,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   foreach name $restored {
-    dict unset drivers $name
+    dict set pinned $name 1
   }
 }
 # LONG WIRES OF WEAK DRIVERS
