@@ -182,6 +182,21 @@ if {[info exists ::env(ECO_POSTROUTE_BUFFERING)] && $::env(ECO_POSTROUTE_BUFFERI
   # routing, where the placement estimate misreads the clock; run e08 had missed hold by
   # -0.248 ns at slow after routing.
   if {[info exists ::env(ECO_POSTROUTE_HOLD)] && $::env(ECO_POSTROUTE_HOLD)} {
+    # An endpoint that misses hold also frees the net into it, base net or not: the freed base
+    # logic unloads base registers, and on r24's base the register u_intake/ring_data[18] then
+    # reached the stream context SRAM's A_DIN[18] 0.09 ns sooner, -0.055 ns at fast, on nets
+    # that were held (trial of ECO a on r24's final database). Base endpoints that stay inside
+    # the margin without missing keep their nets held, since the base's own hold at fast is
+    # +0.016 ns and every one of them would take a buffer.
+    set freed 0
+    foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_property $path endpoint]]]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr freed
+      }
+    }
+    puts "hold buffering: $freed held nets into endpoints that miss hold are freed"
     set before_hold_count [llength [$block getInsts]]
     repair_timing -hold -hold_margin 0.05 -skip_pin_swap
     puts [format "hold buffering: %d cells added, hold %.3f ns at slow, %.3f ns at fast, setup %.3f ns" \
