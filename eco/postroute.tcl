@@ -61,8 +61,7 @@ global_route -start_incremental
 # register dl_count[4] through three sg13g2_buf_1 of the base into new cells that have no
 # larger size, stayed at -0.188 ns at slow with nothing sized (trial of ECO b on r24's final
 # database). The base's own paths lie outside the margin, so the paths sized here are the
-# ECO's. A base cell that had to move for its new size keeps its master and is left out.
-set pinned [dict create]
+# ECO's.
 
 proc larger_master {inst} {
   global dont_use
@@ -216,90 +215,76 @@ if {[info exists ::env(ECO_POSTROUTE_BUFFERING)] && $::env(ECO_POSTROUTE_BUFFERI
 # Repair sized the new cells on placement estimates. Here the cells of the worst paths, new or
 # of the base, are sized up on the extraction, where replace_cell keeps each
 # net's extracted parasitics. Each step keeps the swap that gains most on the worst path, and
-# only if it loses no total negative slack and makes no new hold miss. A base cell that cannot
-# grow where it stands keeps its master, and the sizing runs again without it.
+# only if it loses no total negative slack and makes no new hold miss. A resized base cell that
+# legalization then shifts keeps its new size and counts as moved (1% of the base's instances
+# may move). For ECO b such a cell used to keep its master and place, and the sizing ran again
+# without it: on r24's base that undid four of its five swaps and left -0.064 ns where they had
+# reached +0.144 ns (trial of ECO b on r24's final database).
 set margin 0.15
 set swaps 0
-for {set round 0} {$round < 3} {incr round} {
-  set settled {}
-  for {set step 0} {$step < 60} {incr step} {
-    set path ""
-    foreach candidate [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
-      if {[get_full_name [get_property $candidate endpoint]] ni $settled} {
-        set path $candidate
-        break
-      }
-    }
-    if {$path eq ""} {
+set settled {}
+for {set step 0} {$step < 60} {incr step} {
+  set path ""
+  foreach candidate [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_full_name [get_property $candidate endpoint]] ni $settled} {
+      set path $candidate
       break
     }
+  }
+  if {$path eq ""} {
+    break
+  }
 
-    # A path object is stale after any timing update, so it is read out first.
-    set endpoint [get_property $path endpoint]
-    set slack [get_property $path slack]
-    set stages {}
-    set previous ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$previous ne "" && [get_property $pin direction] eq "output"} {
-        set cell [get_cells -quiet -of_objects $pin]
-        if {[llength $cell] == 1} {
-          set name [[sta::sta_to_db_inst $cell] getName]
-          if {![dict exists $pinned $name]} {
-            lappend stages [list [expr {$arrival - $previous}] $cell]
-          }
-        }
+  # A path object is stale after any timing update, so it is read out first.
+  set endpoint [get_property $path endpoint]
+  set slack [get_property $path slack]
+  set stages {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] == 1} {
+        lappend stages [list [expr {$arrival - $previous}] $cell]
       }
-      set previous $arrival
     }
-    set tns [sta::total_negative_slack_cmd max]
-    set hold_floor [expr {min([sta::worst_slack_cmd min], 5e-12)}]
+    set previous $arrival
+  }
+  set tns [sta::total_negative_slack_cmd max]
+  set hold_floor [expr {min([sta::worst_slack_cmd min], 5e-12)}]
 
-    set best ""
-    set best_slack [expr {$slack + 0.001}]
-    foreach stage [lrange [lsort -real -decreasing -index 0 $stages] 0 5] {
-      set cell [lindex $stage 1]
-      set inst [sta::sta_to_db_inst $cell]
-      set larger [larger_master $inst]
-      if {$larger eq ""} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      replace_cell $cell $larger
-      set new_slack [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
-      if {$new_slack > $best_slack && [sta::total_negative_slack_cmd max] >= $tns - 1e-13
-          && [sta::worst_slack_cmd min] >= $hold_floor} {
-        set best [list $cell $larger]
-        set best_slack $new_slack
-      }
-      replace_cell $cell $master
-    }
-    if {$best eq ""} {
-      lappend settled [get_full_name $endpoint]
+  set best ""
+  set best_slack [expr {$slack + 0.001}]
+  foreach stage [lrange [lsort -real -decreasing -index 0 $stages] 0 5] {
+    set cell [lindex $stage 1]
+    set inst [sta::sta_to_db_inst $cell]
+    set larger [larger_master $inst]
+    if {$larger eq ""} {
       continue
     }
-    replace_cell {*}$best
-    incr swaps
+    set master [[$inst getMaster] getName]
+    replace_cell $cell $larger
+    set new_slack [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
+    if {$new_slack > $best_slack && [sta::total_negative_slack_cmd max] >= $tns - 1e-13
+        && [sta::worst_slack_cmd min] >= $hold_floor} {
+      set best [list $cell $larger]
+      set best_slack $new_slack
+    }
+    replace_cell $cell $master
   }
-  puts [format "setup sizing: %d cells sized up, worst slack %.3f to %.3f ns, hold %.3f to %.3f ns" $swaps \
-    $before_setup [sta::worst_slack -scene slow -max] $before_hold [sta::worst_slack -scene fast -min]]
-
-  legalize_new $base_cells
-  # With ECO_POSTROUTE_BUFFERING set, a resized base cell that legalization shifts keeps its new
-  # size and counts as moved (1% of the base's instances may move). Otherwise it keeps its
-  # master and place, and the sizing runs again without it.
-  if {[info exists ::env(ECO_POSTROUTE_BUFFERING)] && $::env(ECO_POSTROUTE_BUFFERING)} {
-    break
+  if {$best eq ""} {
+    lappend settled [get_full_name $endpoint]
+    continue
   }
-  set restored [restore_moved_base $base_cells]
-  if {![llength $restored]} {
-    break
-  }
-  foreach name $restored {
-    dict set pinned $name 1
-  }
+  replace_cell {*}$best
+  incr swaps
 }
+puts [format "setup sizing: %d cells sized up, worst slack %.3f to %.3f ns, hold %.3f to %.3f ns" $swaps \
+  $before_setup [sta::worst_slack -scene slow -max] $before_hold [sta::worst_slack -scene fast -min]]
+
+legalize_new $base_cells
+
 # LONG WIRES OF WEAK DRIVERS
 # repair_timing does not buffer a net with a single load, so with ECO_POSTROUTE_BUFFERING set,
 # a failing path that still runs through a changed net whose driver has no larger size gets a
