@@ -61,7 +61,7 @@ global_route -start_incremental
 # register dl_count[4] through three sg13g2_buf_1 of the base into new cells that have no
 # larger size, stayed at -0.188 ns at slow with nothing sized (trial of ECO b on r24's final
 # database). The base's own paths lie outside the margin, so the paths sized here are the
-# ECO's.
+# ECO's. Base registers are left out (below).
 
 proc larger_master {inst} {
   global dont_use
@@ -245,7 +245,11 @@ for {set step 0} {$step < 60} {incr step} {
     set arrival [get_property $point arrival]
     if {$previous ne "" && [get_property $pin direction] eq "output"} {
       set cell [get_cells -quiet -of_objects $pin]
-      if {[llength $cell] == 1} {
+      # A base register keeps its master: resizing one reroutes its clock leaf, and in run c12
+      # the detailed router stopped with DRT-0218 on the tie net of u_placer/entry_lo[10], the
+      # only cell on that net that ECO a's round could resize.
+      if {[llength $cell] == 1 && !([dict exists $base_cells [[sta::sta_to_db_inst $cell] getName]]
+          && [[sta::sta_to_db_inst $cell] findITerm CLK] ne "NULL")} {
         lappend stages [list [expr {$arrival - $previous}] $cell]
       }
     }
