@@ -56,12 +56,23 @@ set routed_cells [snapshot_cells]
 set routed_nets [snapshot_nets]
 global_route -start_incremental
 
-# Every cell on a path inside the sizing margin may be sized, base cells too. Only the drivers of
-# changed nets were sized before, and on run r24's base ECO b's worst path, from the base
-# register dl_count[4] through three sg13g2_buf_1 of the base into new cells that have no
-# larger size, stayed at -0.188 ns at slow with nothing sized (trial of ECO b on r24's final
-# database). The base's own paths lie outside the margin, so the paths sized here are the
-# ECO's. Base registers are left out (below).
+# Without ECO_POSTROUTE_BUFFERING (ECO b, which may add no cell), every cell on a path inside
+# the sizing margin may be sized, base cells too. Only the drivers of changed nets were sized
+# before, and on run r24's base ECO b's worst path, from the base register dl_count[4] through
+# three sg13g2_buf_1 of the base into new cells that have no larger size, stayed at -0.188 ns
+# at slow with nothing sized (trial of ECO b on r24's final database). The base's own paths
+# lie outside the margin, so the paths sized here are the ECO's. With it (ECO a, which buffers
+# its changed nets here), only new cells and the base drivers of changed nets are sized, as
+# before: in run c12, with every cell a candidate, ECO a's round stopped in detailed routing
+# with DRT-0218 (guide not connected) on a base tie net, twice.
+set drivers [dict create]
+dict for {name net} [changed_nets $base_cells $base_nets] {
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [dict exists $base_cells [[$driver getInst] getName]]} {
+    dict set drivers [[$driver getInst] getName] 1
+  }
+}
+set size_base [expr {!([info exists ::env(ECO_POSTROUTE_BUFFERING)] && $::env(ECO_POSTROUTE_BUFFERING))}]
 
 proc larger_master {inst} {
   global dont_use
@@ -245,12 +256,11 @@ for {set step 0} {$step < 60} {incr step} {
     set arrival [get_property $point arrival]
     if {$previous ne "" && [get_property $pin direction] eq "output"} {
       set cell [get_cells -quiet -of_objects $pin]
-      # A base register keeps its master: resizing one reroutes its clock leaf, and in run c12
-      # the detailed router stopped with DRT-0218 on the tie net of u_placer/entry_lo[10], the
-      # only cell on that net that ECO a's round could resize.
-      if {[llength $cell] == 1 && !([dict exists $base_cells [[sta::sta_to_db_inst $cell] getName]]
-          && [[sta::sta_to_db_inst $cell] findITerm CLK] ne "NULL")} {
-        lappend stages [list [expr {$arrival - $previous}] $cell]
+      if {[llength $cell] == 1} {
+        set name [[sta::sta_to_db_inst $cell] getName]
+        if {$size_base || ![dict exists $base_cells $name] || [dict exists $drivers $name]} {
+          lappend stages [list [expr {$arrival - $previous}] $cell]
+        }
       }
     }
     set previous $arrival
@@ -401,7 +411,36 @@ puts "routing: [dict size $changed] nets on $sized drivers sized for their limit
 global_route -end_incremental
 filler_placement $fill_cells
 global_connect
-detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+# In run c12 the detailed router stopped twice on ECO a's database with DRT-0218 (guide not
+# connected to design) on net6632, a base tie net that also feeds a base cell which ECO a
+# reuses. A net named so loses its wires and global route and is routed again, up to twice.
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set names [lsort -unique [lmap {match name} [regexp -all -inline {Guide is not connected to design for net (\S+)} $log] {set name}]]
+  if {$attempt >= 2 || ![llength $names]} {
+    error $message
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "DRT-0218 names $name, which is not a net"
+    }
+    puts "routing: $name has a guide that misses its pins (DRT-0218), and is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+}
 for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
   remove_fillers
   repair_antennas sg13g2_antennanp
