@@ -24,6 +24,16 @@ foreach net [$base_block getNets] {
 odb::dbDatabase_destroy $base_db
 
 read_db $build_dir/7_route.odb
+# The ECO's own route stage writes guides of its own for the nets that it only grows (base guides
+# and a branch to each new load). They are kept here, so that a net whose new global route the
+# detailed router rejects can take them back (ROUTING below).
+set routed_guides [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+    dict set routed_guides [$net getName] $net
+  }
+}
+set routed_guides [snapshot_guides $routed_guides]
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 source flow/rc.tcl
@@ -411,9 +421,12 @@ puts "routing: [dict size $changed] nets on $sized drivers sized for their limit
 global_route -end_incremental
 filler_placement $fill_cells
 global_connect
-# In run c12 the detailed router stopped twice on ECO a's database with DRT-0218 (guide not
-# connected to design) on net6632, a base tie net that also feeds a base cell which ECO a
-# reuses. A net named so loses its wires and global route and is routed again, up to twice.
+# In run c12 the detailed router stopped on ECO a's database with DRT-0218 (guide not connected
+# to design) on net6632, a base tie net to which ECO a adds a load 55 um away, three times in
+# one session, also after its wires were destroyed and it was routed again globally. ECO a's
+# route stage had routed it in guides of its own (the base's guides and a branch). A net that
+# the router names so takes back the guides that it had before this round, when its pins are
+# those it had then, and the router runs again.
 for {set attempt 0} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]
@@ -425,21 +438,14 @@ for {set attempt 0} {1} {incr attempt} {
   if {$attempt >= 2 || ![llength $names]} {
     error $message
   }
-  remove_fillers
-  global_route -start_incremental
   foreach name $names {
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "DRT-0218 names $name, which is not a net"
+    if {$net eq "NULL" || ![dict exists $routed_guides $name] || [dict exists $changed $name]} {
+      error "DRT-0218 names $name, which has no guides from before this round to take back"
     }
-    puts "routing: $name has a guide that misses its pins (DRT-0218), and is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    puts "routing: $name has a guide that misses its pins (DRT-0218) and takes back its guides from the ECO's route stage"
+    create_guides $net [dict get $routed_guides $name]
   }
-  global_route -end_incremental
-  filler_placement $fill_cells
-  global_connect
 }
 for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
   remove_fillers

@@ -65,3 +65,10 @@ rel11-base,229bda0 clone with 408d98f's runs/signoff.csv (signoff run --release 
 rel11-revb,229bda0 clone with 408d98f's runs/signoff.csv (signoff run --release on c9's files),signoff run --release (whole),2520 x 1680,0.022,0.000,0.019,,0 (DRC pass),,SIGNOFF FAIL lemongrass_ddp_revb: 30 passed; failed goals (cells_added 1508 of 300); lock and record passed; release 1.1
 r23,8db490d (make postroute and make signoff-base from c9's 5_stitch.odb),signoff run (stopped after clocks failed),2520 x 1680,0.158 (post-route),0.000,0.017 (post-route),0,0 router,,clocks failed: port_skew core_clk at slow 0.567 of 0.5 ns (u_align_gate's 133 registers 0.5 ns early); power 55.41 mW (signoff run --only power clocks ir); 2772 clock buffers 57649 um2; 1589 hold buffers
 r24,2b9e5fc (make postroute from r23's route; make signoff-base SIGNOFF_FLAGS=--record in a clone),signoff run --record (whole),2520 x 1680,0.155,0.000,0.016,0,0 (DRC pass),1.510 (sign-off cell area),SIGNOFF PASS lemongrass_ddp: 29 passed; not applicable: frozen rebuilt levels faults record; power 55.43 mW (r22 79.71); clock buffers 2776 in 57685 um2 (r22 3188 in 144608) and no dummy loads; 1483 hold buffers (r22 2247); core_clk spread 0.387 ns at slow
+m02,3febf77 (make sizing-trial on r24's 8_final.odb and sign-off folder),trial (no stage changed),2520 x 1680,0.155,0.000,0.003 (trial session),,,1.399 (r24's 1.420 less 0.021),3837 cells one size down (1754 buf_2 to buf_1; 919 buf_8 to buf_4; 785 buf_4 to buf_2; 173 buf_16 to buf_8); 20924 um2; report_power 55.43 to 54.15 mW on r24's wires; not routed again so not judged by sign-off; not in the flow
+e12-a,5c8161a files (make eco-a at 4 threads on r24's 8_final.odb; trial),post-route round,2520 x 1680,0.049 (flow extraction),,-0.055 (fast),,,,ECO a 2080 cells by its own count before post-route (865 hold buffers on the placement estimate; 952 endpoints); post-route hold -0.055 at fast on base path u_intake/ring_data[18] to the stream context SRAM; retest at b741708 freed 1 net: hold +0.008
+e12-b,5c8161a files (make eco-b at 4 threads on r24's 8_final.odb; trial),final stage,2520 x 1680,-0.188 then 0.146 at 8212af7 (flow extraction),0.000,0.008,,,,ECO b 302 cells by its own count; worst path dl_count[4] through three base sg13g2_buf_1 into new cells without larger sizes; 8212af7 resizes 5 cells (base cells too) and keeps moved base cells
+c12-base,5c8161a (clean make signoff; base; later invocations at 1b25fe5 and 473f46b rebuilt no base stage),signoff run --record (whole base),2520 x 1680,0.155,0.000,0.016,0,0 (DRC pass),1.510 (sign-off cell area),SIGNOFF PASS lemongrass_ddp: 29 passed (lock passed); fresh clone and empty build folder under env -i; base in 2 h 9 min to its views; 8_final.odb byte for byte r24's; runs/signoff.csv unchanged
+rel12-base,8212af7 clone with c12's files (signoff run --release -j 3),signoff run --release (whole),2520 x 1680,0.155,0.000,0.016,0,0 (DRC pass),,SIGNOFF PASS lemongrass_ddp: 30 passed; lock and record passed; base of release 1.2 (not declared: revision B not rebuilt)
+c12-b,473f46b (clean make signoff; ECO b alone),signoff run --only frozen goals bench placement (by hand),2520 x 1680,0.146 (flow extraction),0.000,0.008 (flow extraction),,,,SIGNOFF PARTIAL lemongrass_ddp_eco_b: 4 passed; cells_added 299 of 300; 5 resized; 4 moved (0.0045%); 807 nets
+c12-a,473f46b (clean make signoff; ECO a),post-route round (failed),2520 x 1680,0.142 (flow extraction before routing),,0.003 (fast; flow extraction before routing),,,,ECO a 1180 cells by its own count before post-route; its round stops in detailed routing with DRT-0218 on base tie net net6632 (three invocations); revision B not built
