@@ -66,6 +66,8 @@ Fix (574396a, 8212af7): the sizing may take every cell on a path inside its 0.15
 
 After the final stage: ``slow setup WNS 0.146 ns``, ``fast hold WNS 0.008 ns`` (``eco/timing.tcl``).
 
+Since 473f46b only ECO b sizes base cells other than the drivers of changed nets. ECO a buffers its changed nets in the same round, and it sizes as before. Run c12 explains why (runs/c12_clean_make_signoff.rst).
+
 Not shown here
 --------------
 
