@@ -289,6 +289,32 @@ sizing-trial: $(FLOW_BUILD)/8_final.odb
 	    $(OPENROAD) scripts/sizing_revert.tcl > $(SIZING)/bad.log 2>&1; then \
 	  echo "the sizing trial passed an empty swap list"; exit 1; fi
 
+# Hold-slack correlation between the parasitics that each hold repair reads and those that judge
+# it: the tree stage's global routes against the flow's extraction after detailed routing (the
+# tree stage's margin), and the flow's extraction of the final database against sign-off's (the
+# post-route stage's margin). It changes no stage. A slack list with an unread line fails.
+.PHONY: hold-correlation
+
+HOLD_CORR = $(FLOW_BUILD)/hold_correlation
+
+hold-correlation: $(FLOW_BUILD)/8_final.odb
+	mkdir -p $(HOLD_CORR)
+	ODB=$(FLOW_BUILD)/7_groute.odb SOURCE=groute OUT=$(HOLD_CORR)/groute.txt $(OPENROAD) scripts/hold_slacks.tcl \
+	  > $(HOLD_CORR)/groute.log 2>&1 || { tail -5 $(HOLD_CORR)/groute.log; exit 1; }
+	ODB=$(FLOW_BUILD)/7_route.odb SOURCE=spef SPEF_PREFIX=$(FLOW_BUILD)/7_route OUT=$(HOLD_CORR)/route.txt \
+	  $(OPENROAD) scripts/hold_slacks.tcl > $(HOLD_CORR)/route.log 2>&1 || { tail -5 $(HOLD_CORR)/route.log; exit 1; }
+	ODB=$(FLOW_BUILD)/8_final.odb SOURCE=spef SPEF_PREFIX=$(FLOW_BUILD)/8_final OUT=$(HOLD_CORR)/final_flow.txt \
+	  $(OPENROAD) scripts/hold_slacks.tcl > $(HOLD_CORR)/final_flow.log 2>&1 || { tail -5 $(HOLD_CORR)/final_flow.log; exit 1; }
+	ODB=$(FLOW_BUILD)/8_final.odb SOURCE=spef SIGNOFF_DIR=$(SIGNOFF_BASE_DIR) OUT=$(HOLD_CORR)/final_signoff.txt \
+	  $(OPENROAD) scripts/hold_slacks.tcl > $(HOLD_CORR)/final_signoff.log 2>&1 || { tail -5 $(HOLD_CORR)/final_signoff.log; exit 1; }
+	{ python3 scripts/hold_correlation.py $(HOLD_CORR)/groute.txt $(HOLD_CORR)/route.txt \
+	    --label "tree stage's global routes (7_groute) against the flow's extraction (7_route)" && \
+	  python3 scripts/hold_correlation.py $(HOLD_CORR)/final_flow.txt $(HOLD_CORR)/final_signoff.txt \
+	    --label "flow's extraction (8_final) against sign-off's parasitics"; } | tee $(FLOW_BUILD)/reports/hold_correlation.txt
+	head -n -1 $(HOLD_CORR)/route.txt > $(HOLD_CORR)/bad.txt && echo "fast pin" >> $(HOLD_CORR)/bad.txt
+	if python3 scripts/hold_correlation.py $(HOLD_CORR)/groute.txt $(HOLD_CORR)/bad.txt > /dev/null; then \
+	  echo "the hold correlation passed a slack list with an unread line"; exit 1; fi
+
 # Worst setup slack through the cones that the revision B ECOs change.
 .PHONY: eco-cones
 
