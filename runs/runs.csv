@@ -72,3 +72,4 @@ c12-base,5c8161a (clean make signoff; base; later invocations at 1b25fe5 and 473
 rel12-base,8212af7 clone with c12's files (signoff run --release -j 3),signoff run --release (whole),2520 x 1680,0.155,0.000,0.016,0,0 (DRC pass),,SIGNOFF PASS lemongrass_ddp: 30 passed; lock and record passed; base of release 1.2 (not declared: revision B not rebuilt)
 c12-b,473f46b (clean make signoff; ECO b alone),signoff run --only frozen goals bench placement (by hand),2520 x 1680,0.146 (flow extraction),0.000,0.008 (flow extraction),,,,SIGNOFF PARTIAL lemongrass_ddp_eco_b: 4 passed; cells_added 299 of 300; 5 resized; 4 moved (0.0045%); 807 nets
 c12-a,473f46b (clean make signoff; ECO a),post-route round (failed),2520 x 1680,0.142 (flow extraction before routing),,0.003 (fast; flow extraction before routing),,,,ECO a 1180 cells by its own count before post-route; its round stops in detailed routing with DRT-0218 on base tie net net6632 (three invocations); revision B not built
+h13,2899690 (make hold-correlation on c12's base build),measurement (no stage changed),2520 x 1680,,,,,,,per-endpoint hold slack of 23744 endpoints: global routes to flow extraction median -0.005 (fast) -0.020 (slow) ns and 1% tail -0.186 (fast) -0.350 (slow) ns; margin 0 to 0.08 leaves 174 to 117 endpoints for post-route at fast; flow extraction equals sign-off parasitics at every endpoint; tree-stage margin 0.03 and post-route 0.02 kept
