@@ -1,5 +1,12 @@
 # Post-route round of an ECO (ECO_NAME a or b) on its routed database, 7_route.odb in FLOW_BUILD,
 # against the base's final database in ECO_BASE.
+#
+# ECO_POSTROUTE_ROUND=2 runs the round again on its own result, 7_postroute.odb, on a fresh
+# extraction of the routed result. The first round repairs with new and resized cells' nets
+# estimated from placement, and the router then builds them: in run c12, ECO a's round closed at
+# +0.142 ns on that reading, and the extraction of its routed result read -0.405 ns at slow, on
+# a path of ECO a's through u_placer/ev_placed. A second round whose extraction meets setup and
+# hold at both corners, with no slew or capacitance miss, changes nothing.
 source flow/setup.tcl
 source eco/common.tcl
 
@@ -23,7 +30,12 @@ foreach net [$base_block getNets] {
 }
 odb::dbDatabase_destroy $base_db
 
-read_db $build_dir/7_route.odb
+set round 1
+if {[info exists ::env(ECO_POSTROUTE_ROUND)]} {
+  set round $::env(ECO_POSTROUTE_ROUND)
+}
+set input [dict get {1 7_route 2 7_postroute} $round]
+read_db $build_dir/$input.odb
 # The ECO's own route stage writes guides of its own for the nets that it only grows (base guides
 # and a branch to each new load). They are kept here, so that a net whose new global route the
 # detailed router rejects can take them back (ROUTING below).
@@ -54,13 +66,24 @@ set_global_routing_layer_adjustment Metal5 0.1
 # stage, since it drops the router's patches.
 remove_fillers
 estimate_parasitics -placement
-set ::env(EXTRACT_ODB) $build_dir/7_route.odb
-set ::env(EXTRACT_PREFIX) $build_dir/7_route
+set ::env(EXTRACT_ODB) $build_dir/$input.odb
+set ::env(EXTRACT_PREFIX) $build_dir/$input
 exec openroad -exit -no_init -threads [ord::thread_count] flow/extract.tcl >@ stdout 2>@ stderr
-read_spef -corner slow $build_dir/7_route_slow.spef
-read_spef -corner fast $build_dir/7_route_fast.spef
+read_spef -corner slow $build_dir/${input}_slow.spef
+read_spef -corner fast $build_dir/${input}_fast.spef
 set before_setup [sta::worst_slack -scene slow -max]
 set before_hold [sta::worst_slack -scene fast -min]
+set before_hold_slow [sta::worst_slack -scene slow -min]
+report_check_types -scenes slow -max_slew -max_capacitance -violators > $build_dir/reports/eco_electrical_round$round.txt
+set source [open $build_dir/reports/eco_electrical_round$round.txt]
+set electrical_misses [regexp -all {VIOLATED} [read $source]]
+close $source
+puts [format "round %d: on the extraction of %s, setup %.3f ns at slow, hold %.3f ns at fast and %.3f ns at slow,\
+  %d slew or capacitance misses" $round $input $before_setup $before_hold $before_hold_slow $electrical_misses]
+if {$round > 1 && $before_setup >= 0 && $before_hold >= 0 && $before_hold_slow >= 0 && $electrical_misses == 0} {
+  puts "round $round: nothing to repair, $input.odb stays as it is"
+  exit
+}
 
 set routed_cells [snapshot_cells]
 set routed_nets [snapshot_nets]
@@ -191,8 +214,8 @@ if {[info exists ::env(ECO_POSTROUTE_BUFFERING)] && $::env(ECO_POSTROUTE_BUFFERI
   }
   puts "setup buffering: [llength $unrouted] nets whose global route misses a pin are held"
   estimate_parasitics -placement
-  read_spef -corner slow $build_dir/7_route_slow.spef
-  read_spef -corner fast $build_dir/7_route_fast.spef
+  read_spef -corner slow $build_dir/${input}_slow.spef
+  read_spef -corner fast $build_dir/${input}_fast.spef
   set before_count [llength [$block getInsts]]
   set_dont_use [concat $dont_use sg13g2_buf_1]
   repair_timing -setup -setup_margin 0.1 -sequence sizeup,buffer -max_passes 100 -skip_pin_swap -skip_buffer_removal
