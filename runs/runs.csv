@@ -73,3 +73,10 @@ rel12-base,8212af7 clone with c12's files (signoff run --release -j 3),signoff r
 c12-b,473f46b (clean make signoff; ECO b alone),signoff run --only frozen goals bench placement (by hand),2520 x 1680,0.146 (flow extraction),0.000,0.008 (flow extraction),,,,SIGNOFF PARTIAL lemongrass_ddp_eco_b: 4 passed; cells_added 299 of 300; 5 resized; 4 moved (0.0045%); 807 nets
 c12-a,473f46b (clean make signoff; ECO a),post-route round (failed),2520 x 1680,0.142 (flow extraction before routing),,0.003 (fast; flow extraction before routing),,,,ECO a 1180 cells by its own count before post-route; its round stops in detailed routing with DRT-0218 on base tie net net6632 (three invocations); revision B not built
 h13,2899690 (make hold-correlation on c12's base build),measurement (no stage changed),2520 x 1680,,,,,,,per-endpoint hold slack of 23744 endpoints: global routes to flow extraction median -0.005 (fast) -0.020 (slow) ns and 1% tail -0.186 (fast) -0.350 (slow) ns; margin 0 to 0.08 leaves 174 to 117 endpoints for post-route at fast; flow extraction equals sign-off parasitics at every endpoint; tree-stage margin 0.03 and post-route 0.02 kept
+c12-revb5,1527617 (clean make signoff; fifth invocation; revision B),signoff run --record (whole revision B),2520 x 1680,-0.433,-0.433,0.014,0,0 (DRC pass),1.519 (sign-off cell area),SIGNOFF FAIL lemongrass_ddp_revb: 28 passed; failed slack (setup at slow on ECO a's path s8_pending_count[21] to ev_placed; ECO a's round closed at +0.142 on its estimate and read -0.405 once routed); open goals (cells_added 1523)
+t13,d7e141a files (eco/postroute.tcl ECO_POSTROUTE_ROUND=2 on c12's fifth ECO a; trial),second post-route round,2520 x 1680,0.150 (flow extraction of the routed result),0.000,0.003 (fast),,,,2 setup buffers and 1 hold buffer added and 1 cell sized; 15 nets routed again; DRT-0218 on net6632 handled by its guides; a second pass on the result changed nothing (MD5 equal)
+c12-a,d7e141a (clean make signoff; sixth invocation; ECO a),signoff run --only frozen goals bench placement,2520 x 1680,0.150 (flow extraction),0.000,0.003 (fast; flow extraction),,,1.514 (sign-off cell area),SIGNOFF PARTIAL lemongrass_ddp_eco_a: 3 passed; open goals (cells_added 1227); removed 1652; resized 80; moved 41 (0.046%); nets 5434
+c12-b6,d7e141a (clean make signoff; sixth invocation; ECO b),signoff run --only frozen goals bench placement,2520 x 1680,0.146 (flow extraction),0.000,0.008 (fast; flow extraction),,,1.516 (sign-off cell area),SIGNOFF PARTIAL lemongrass_ddp_eco_b: 4 passed; cells_added 299 of 300; resized 5; moved 4 (0.0045%); nets 807; second round changed nothing
+c12-revb,d7e141a (clean make signoff; sixth invocation; revision B),signoff run --record (whole revision B),2520 x 1680,0.155,0.000,0.014,0,0 (DRC pass),1.519 (sign-off cell area),SIGNOFF OPEN lemongrass_ddp_revb: 29 passed; open goals only (cells_added 1526 of 300); moved 43 (0.048%); power 55.93 mW (c9 80.14); core_clk spread 0.394 ns at slow; shift recovery +0.078 ns at slow
+c12-base6,d7e141a (clean make signoff; sixth invocation; base),signoff run --record (whole base),2520 x 1680,0.155,0.000,0.016,0,0 (DRC pass),1.510 (sign-off cell area),SIGNOFF PASS lemongrass_ddp: 29 passed; runs/signoff.csv base rows unchanged
+rel12-base2,d7e141a clone with c12's files (signoff run --release -j 3),signoff run --release (whole),2520 x 1680,0.155,0.000,0.016,0,0 (DRC pass),,SIGNOFF PASS lemongrass_ddp: 30 passed; lock and record passed (06:46 to 07:20)

@@ -72,17 +72,17 @@ lemongrass_ddp_revb,bench_placement_latency_cycles,14
 lemongrass_ddp_revb,bench_rx_stall_cycles,0
 lemongrass_ddp_revb,bench_rx_words,15408
 lemongrass_ddp_revb,bench_short_pdu_stall_cycles,0
-lemongrass_ddp_revb,cell_area_um2,1.62532e+06
-lemongrass_ddp_revb,cells_moved_pct,0.0342156
+lemongrass_ddp_revb,cell_area_um2,1.51926e+06
+lemongrass_ddp_revb,cells_moved_pct,0.0484207
 lemongrass_ddp_revb,core_area_um2,4.05859e+06
 lemongrass_ddp_revb,die_area_um2,4.2336e+06
-lemongrass_ddp_revb,excepted_endpoints,2992
+lemongrass_ddp_revb,excepted_endpoints,2998
 lemongrass_ddp_revb,exceptions,10
-lemongrass_ddp_revb,hold_slack_ns,0.019257
+lemongrass_ddp_revb,hold_slack_ns,0.014205
 lemongrass_ddp_revb,max_delays_ns,8.51
 lemongrass_ddp_revb,period_ns,8.51
-lemongrass_ddp_revb,power_mw,80.1406
-lemongrass_ddp_revb,setup_slack_ns,0.021714
+lemongrass_ddp_revb,power_mw,55.9265
+lemongrass_ddp_revb,setup_slack_ns,0.077621
 lemongrass_ddp_revb,synth_cells,62598
-lemongrass_ddp_revb,timed_endpoints,48219
-lemongrass_ddp_revb,wire_length_um,6.90521e+06
+lemongrass_ddp_revb,timed_endpoints,48222
+lemongrass_ddp_revb,wire_length_um,6.84679e+06
