@@ -289,6 +289,22 @@ sizing-trial: $(FLOW_BUILD)/8_final.odb
 	    $(OPENROAD) scripts/sizing_revert.tcl > $(SIZING)/bad.log 2>&1; then \
 	  echo "the sizing trial passed an empty swap list"; exit 1; fi
 
+# The sizing-recovery trial routed: every net on a swapped cell is routed again and the base's
+# final stage writes the trial's database, netlist and SPEF in $(SIZING)/routed, for a sign-off
+# selection in a folder of its own (runs/m02_sizing_trial.rst). It changes no stage. An empty
+# swap list fails.
+.PHONY: sizing-trial-routed
+
+sizing-trial-routed: sizing-trial
+	mkdir -p $(SIZING)/routed/reports
+	ODB=$(SIZING)/trial.odb SWAPS=$(SIZING)/trial.odb.swaps OUT=$(SIZING)/routed/7_postroute.odb FLOW_BUILD=$(SIZING)/routed \
+	  $(OPENROAD) scripts/sizing_route.tcl > $(SIZING)/routed/route.log 2>&1 || { tail -5 $(SIZING)/routed/route.log; exit 1; }
+	FLOW_BUILD=$(SIZING)/routed $(OPENROAD) flow/finish.tcl > $(SIZING)/routed/final.log 2>&1 || { tail -5 $(SIZING)/routed/final.log; exit 1; }
+	grep -h '^sizing_route\|^wns\|^tns' $(SIZING)/routed/route.log $(SIZING)/routed/final.log | tee $(FLOW_BUILD)/reports/sizing_trial_routed.txt
+	if ODB=$(SIZING)/trial.odb SWAPS=$(SIZING)/empty.swaps OUT=$(SIZING)/routed/bad.odb FLOW_BUILD=$(SIZING)/routed \
+	    $(OPENROAD) scripts/sizing_route.tcl > $(SIZING)/routed/bad.log 2>&1; then \
+	  echo "the routed sizing trial passed an empty swap list"; exit 1; fi
+
 # Hold-slack correlation between the parasitics that each hold repair reads and those that judge
 # it: the tree stage's global routes against the flow's extraction after detailed routing (the
 # tree stage's margin), and the flow's extraction of the final database against sign-off's (the

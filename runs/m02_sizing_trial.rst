@@ -45,3 +45,30 @@ Decision
 --------
 
 The trial is not part of release 1.2's flow. Its gain is 2.3% of the power, against 30.5% from the clock tree (run r24). Taking it into the flow needs a post-route step that swaps the cells and routes their nets again (incremental global route, the touched nets' wires destroyed, detailed route). That step then has to sign off as a whole. Release 1.2's clean build (run c12) was already running on the flow without it. The item stays open in the README.
+
+Routed and judged by sign-off (trial sz13)
+------------------------------------------
+
+``scripts/sizing_route.tcl`` (``make sizing-trial-routed``) routes the trial: on m02's ``trial.odb`` it takes the fill out, destroys the wires of every signal net on the 3,837 swapped cells (7,181 nets), routes them again incrementally with the post-route stage's layers, places the fill again and runs the detailed router (0 violations in 15 minutes at 8 threads, 07:57 to 08:12 UTC on 28 December). It does not repair antennas: ``check_antennas`` found 31 nets and 33 pins over the ratio. The base's final stage (``flow/finish.tcl``) then wrote the trial's database, netlist and SPEF. It ran by hand in a folder of its own, at the script's commit; the make target, written after it, runs the same steps. With an empty swap list the script fails (``sizing_route: no swap listed``), which the target checks.
+
+In a clone whose ``build/flow`` holds those files (with c12's ``1_synth.v``, and c12's base GDS in place of a GDS of the trial, so no GDS check was run), ``signoff run signoff/lemongrass_ddp.toml --only parasitics,corners,slack,electrical,power -j 3`` gave:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 237 s
+   FAIL  electrical   13 of 19 items passed, 237 s
+           fail slew/func/slow_1p08V_125C: 9 pins over; worst u_placer/place44735/A 2.641 ns (at most 2.507), ...
+           fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_placer/place53804/X 356.2 fF (at most 300), ...
+   PASS  corners      12 of 12 items passed, 237 s
+   FAIL  slack        37 of 39 items passed, 238 s
+           fail setup/func/slow_1p08V_125C: -0.011734 ns (at least 0), u_digest_compactor/wb_conn[5]$_DFF_P_/Q to u_delineator/dl_restore_crc[14]$_DFF_P_/D; 1 of 22077 endpoints miss
+           fail recovery/shift/slow_1p08V_125C: -0.73062 ns (at least 0), core_rst_n to u_intake/live_conn[1]$_DFFE_PN0P_/RESET_B; 97 of 1303 endpoints miss, by 35.78 ns in all
+   PASS  power        4 of 4 items passed, 238 s
+   figures: power_mw=55.263 period_ns=8.51 setup_slack_ns=-0.73062 hold_slack_ns=0.003092
+   SIGNOFF FAIL lemongrass_ddp (not signed off): 3 passed; failed: slack, electrical; not run: ...
+
+- Sign-off reads 55.26 mW for the routed trial against the base's 55.43 mW: 0.17 mW (0.3%) where the estimate on the base's wires gave 1.27 mW (2.3%).
+- The trial breaks timing and the electrical limits. The selection of scripts/sizing_trial.tcl looked at setup in the func mode only, and scripts/sizing_revert.tcl at slew and capacitance on the base's wires. Sign-off finds the shift mode's recovery from ``core_rst_n`` 0.731 ns short at slow on 97 registers, whose reset tree the trial had downsized, slew and capacitance over their limits on 13 pins, and setup at slow 0.012 ns short.
+- Hold reads +0.003 ns, against the base's +0.016 ns.
+
+The sizing recovery is therefore not worth its cost on this base. Bringing back the 0.17 mW needs the trial to skip reset and scan-enable trees, to be judged in both modes, and to end in a repair round on the routed result, which could take back part of the gain. It stays out of the flow.

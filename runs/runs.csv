@@ -80,3 +80,4 @@ c12-b6,d7e141a (clean make signoff; sixth invocation; ECO b),signoff run --only 
 c12-revb,d7e141a (clean make signoff; sixth invocation; revision B),signoff run --record (whole revision B),2520 x 1680,0.155,0.000,0.014,0,0 (DRC pass),1.519 (sign-off cell area),SIGNOFF OPEN lemongrass_ddp_revb: 29 passed; open goals only (cells_added 1526 of 300); moved 43 (0.048%); power 55.93 mW (c9 80.14); core_clk spread 0.394 ns at slow; shift recovery +0.078 ns at slow
 c12-base6,d7e141a (clean make signoff; sixth invocation; base),signoff run --record (whole base),2520 x 1680,0.155,0.000,0.016,0,0 (DRC pass),1.510 (sign-off cell area),SIGNOFF PASS lemongrass_ddp: 29 passed; runs/signoff.csv base rows unchanged
 rel12-base2,d7e141a clone with c12's files (signoff run --release -j 3),signoff run --release (whole),2520 x 1680,0.155,0.000,0.016,0,0 (DRC pass),,SIGNOFF PASS lemongrass_ddp: 30 passed; lock and record passed (06:46 to 07:20)
+sz13,scripts/sizing_route.tcl as committed with this row (m02 trial routed; flow/finish.tcl; signoff --only by hand),trial (no stage changed),2520 x 1680,-0.012 (func); shift recovery -0.731,,0.003,,not run,,signoff run --only parasitics corners slack electrical power: SIGNOFF FAIL (slack and electrical); power 55.263 mW against the base 55.43 (-0.3%; the unrouted estimate said -2.3%); 7181 nets routed again; 31 antenna nets not repaired; sizing recovery kept out of the flow
