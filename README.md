@@ -2,77 +2,108 @@
 
 lemongrass-ddp is the iSCSI receive data placement engine of a single-port 10GbE storage target NIC, in IHP SG13G2 at 117.5 MHz. It takes in-order TCP payload of up to 64 offloaded connections, one 128-bit word per cycle, strips the fixed-interval markers, delineates iSCSI PDUs, checks the CRC32C header and data digests, and writes the data of accepted Data-Outs into host memory over an AXI4 write master. Headers and everything not placed go to a firmware queue, and completed tasks to a completion stream. The block is one flat level with nine SRAM macros, so sign-off's timing is the flat timing of the whole block.
 
-![Routed layout of the base, runs r24 and c12: signal wires of Metal2 (blue), Metal3 (green), Metal4 (red) and Metal5 (orange), SRAM outlines in black; power straps are left out, and the PLL keep-out is the empty north-east corner](doc/img/routed.png)
+![Routed layout of the base in release 1.2 (runs r24 and c12): signal wires of Metal2 (blue), Metal3 (green), Metal4 (red) and Metal5 (orange), SRAM outlines in black; power straps are left out, and the PLL keep-out is the empty north-east corner](doc/img/routed.png)
 
-The picture is the routed GDS of run r24, drawn by `make picture`; run c12's clean build gave the same final database byte for byte. doc/img/revb_routed.png is revision B's from run c9, on release 1.1's base.
+The picture is the base's routed GDS, drawn by `make picture` from run r24, whose final database run c12 built again byte for byte. doc/img/revb_routed.png is revision B's from run c12 (`make picture-revb`).
 
 ## Release
 
-The current release is **1.1, commit 408d98f**. It holds the base, signed off (runs r22 and c9), and revision B, built by a clean `make signoff` (run c9) with timing met and **not signed off**, because ECO a's 300-cell budget is missed (signoff/pending). Its history is in runs/history_to_release_1_1.md.
+The current release is **1.2, commit c6fcad1**. Its files are the release, and this section, added on top of it, declares it. It holds:
 
-Main has moved on since then, and release 1.2 is not declared yet:
+- **The base, signed off.** Run c12 is `make signoff SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder, under `env -i` with an empty HOME (runs/c12_clean_make_signoff.rst). Its base sign-off gave `SIGNOFF PASS lemongrass_ddp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. The release run, `signoff run signoff/lemongrass_ddp.toml --release` on c12's files, at d7e141a in c12's clone, gave `SIGNOFF PASS lemongrass_ddp: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with lock and record passed.
+- **Revision B, built by the same run, with timing met and not signed off**, because ECO a's 300-cell budget is missed, as in release 1.1 (signoff/pending). c12's revision B sign-off gave `SIGNOFF OPEN lemongrass_ddp_revb (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record`, where cells_added is 1,526 against 300. Its release run, `signoff run signoff/lemongrass_ddp_revb.toml --release` at c6fcad1 in c12's clone (07:42 to 08:16 UTC on 28 December), gave `SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults`. A release admits no open item, and cells_added is revision B's row in signoff/pending; every other check passed, lock and record too.
 
-- **Base.** The clock tree and the tree stage's hold repair were reworked to recover power and area (runs/m01_power_by_group.rst, runs/r23_r24_power_recovery.rst). Run c12, a clean `make signoff SIGNOFF_FLAGS=--record` from an empty build folder (runs/c12_clean_make_signoff.rst), built the base at 5c8161a and signed it off: `SIGNOFF PASS lemongrass_ddp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. Its final database is byte for byte run r24's. The release run on c12's files, `signoff run signoff/lemongrass_ddp.toml --release`, gave `SIGNOFF PASS lemongrass_ddp: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
-- **Revision B.** On the new base, the ECO scripts needed four changes (run e12 and run c12). With them, ECO b alone is built and meets timing. ECO a's post-route round stopped in detailed routing with DRT-0218 on one base tie net, in three invocations of c12; 8adb2cf is the fix under test. So revision B is **not rebuilt** on the new base yet. Until a run shows otherwise, main's `make signoff` is known to build and sign off the base, and not known to finish revision B. Release 1.2 waits for revision B's sign-off in a clean `make signoff`.
+c12 ran the same command six times in one clone and build folder (runs/c12_clean_make_signoff.rst). The base's stages are stamped by content and were built once, at 5c8161a; its final database is byte for byte run r24's. The ECO stages that the later commits changed were built again; the last invocation ran at d7e141a. The release commit differs from d7e141a only in run records (runs/signoff.csv with revision B's rows from c12 among them), revision B's picture and signoff/pending's reasons.
+
+Commits after c6fcad1 add only the routed sizing trial (e19fa2d: `make sizing-trial-routed`, a measurement that the build does not use, and its record) and this README. Release 1.1 (commit 408d98f) and its history are in runs/history_to_release_1_1.md.
 
 ## Targets
 
-| target | limit | base, main (c12 = r24) | ECO b alone, main (c12) | base, release 1.1 (r22) | revision B, release 1.1 (c9) |
+| target | limit | base, release 1.2 (c12) | revision B, release 1.2 (c12) | base, release 1.1 (r22) | revision B, release 1.1 (c9) |
 |---|---|---|---|---|---|
-| function | every bench run passes | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16 bench items | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16, gatesim 24 of 24 |
+| function | every bench run passes | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16, gatesim 24 of 24 | 16 of 16, gatesim 24 of 24 | 16 of 16, gatesim 24 of 24 |
 | throughput, latency | 0 stall cycles, at most 14 cycles | 0, 14 | 0, 14 | 0, 14 | 0, 14 |
-| coverage | 90% of lines and branches | 99.6%, 98.9% | - | 99.6%, 98.9% | 99.77%, 99.13% |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in control | - | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| coverage | 90% of lines and branches | 99.6%, 98.9% | 99.77%, 99.13% | 99.6%, 98.9% | 99.77%, 99.13% |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | outline | 3:2, die at most 4,300,220 um2 | 2520 x 1680 um | 2520 x 1680 um | 2520 x 1680 um | 2520 x 1680 um |
-| setup, func, slow / typ / fast | 0 | +0.155 / +2.626 / +3.118 ns | +0.146 ns at slow (flow's extraction) | +0.166 / +2.969 / +3.335 ns | +0.022 ns at slow |
-| hold, func, fast / typ / slow | 0 | +0.016 / +0.036 / +0.021 ns | +0.008 / - / +0.021 ns (flow's extraction) | +0.016 / +0.050 / +0.032 ns | +0.019 / - / +0.036 ns |
-| electrical | slew, capacitance, fanout | pass | - | pass | pass |
-| clock-pin slew at typ, port skew at slow | 150 ps, 0.5 ns | 120.1 ps, 0.165 ns | - | 121.2 ps, 0.123 ns | pass |
-| core_clk insertion mean, slow / fast; spread at slow | for the chip's balancing | 3.212 / 1.311 ns; 0.387 ns | - | 3.015 / 1.322 ns; 0.371 ns | 3.032 / 1.330 ns; 0.383 ns |
-| power on the workload (typ) | no limit | 55.4 mW (clock 18.1) | - | 79.7 mW (clock 42.0) | 80.1 mW |
+| setup, func, slow / typ / fast | 0 | +0.155 / +2.626 / +3.118 ns | +0.155 / +2.622 / +3.116 ns | +0.166 / +2.969 / +3.335 ns | +0.022 ns at slow |
+| hold, func, fast / typ / slow | 0 | +0.016 / +0.036 / +0.021 ns | +0.014 / +0.035 / +0.020 ns | +0.016 / +0.050 / +0.032 ns | +0.019 / - / +0.036 ns |
+| electrical | slew, capacitance, fanout | pass | pass | pass | pass |
+| clock-pin slew at typ, port skew at slow | 150 ps, 0.5 ns | 120.1 ps, 0.165 ns | 135.1 ps, 0.159 ns | 121.2 ps, 0.123 ns | pass |
+| core_clk insertion mean, slow / fast; spread at slow | for the chip's balancing | 3.212 / 1.311 ns; 0.387 ns | 3.225 / 1.315 ns; 0.394 ns | 3.015 / 1.322 ns; 0.371 ns | 3.032 / 1.330 ns; 0.383 ns |
+| power on the workload (typ) | no limit | 55.4 mW (clock 18.1) | 55.9 mW (clock 18.3) | 79.7 mW (clock 42.0) | 80.1 mW |
 | clock buffers and dummy loads | no limit | 2,776 (979 sg13g2_buf_4, 1,747 sg13g2_buf_8, 50 sg13g2_buf_16), 57,685 um2, and no dummy loads | as the base | 3,188 sg13g2_buf_16, 144,608 um2, and 598 dummy loads, 6,909 um2 | as the base |
-| hold buffers | no limit | 1,483 (1,364 at the tree stage) | - | 2,247 (2,141 at the tree stage) | as the base |
+| hold buffers | no limit | 1,483 (1,364 at the tree stage) | - | 2,247 (2,141 at the tree stage) | - |
 | ECO room (R7) | leaves of at most 6 sinks at the ECO targets | pass | - | pass | - |
-| IR drop | 3% per rail | 0.101% | - | 0.142% | 0.142% |
-| DRC, LVS | no marker | pass, pass | - | pass, pass | pass, pass |
-| cells added, moved by the ECOs | 300, 1% of the base | - | 299, 4 (0.0045%); frozen passed | - | **1,508** (open), 31 (0.034%) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS lemongrass_ddp: 29 passed (c12); release run 30 passed | SIGNOFF PARTIAL (frozen, placement, bench, goals passed) | SIGNOFF PASS (c9, 29 passed; release run 30 passed) | SIGNOFF OPEN (29 passed, goals only), not signed off |
+| IR drop | 3% per rail | 0.101% | 0.101% | 0.142% | 0.142% |
+| DRC, LVS | no marker | pass, pass | pass, pass | pass, pass | pass, pass |
+| cells added, moved by the ECOs | 300, 1% of the base | - | **1,526** (open), 43 (0.048%) | - | **1,508** (open), 31 (0.034%) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed); release run 30 passed | SIGNOFF OPEN (29 passed, goals only), not signed off | SIGNOFF PASS (c9, 29 passed; release run 30 passed) | SIGNOFF OPEN (29 passed, goals only), not signed off |
 
-The base's figures come from run c12's sign-off at 5c8161a, whose final database is byte for byte run r24's. Insertion and spread, the clock buffers and the hold buffers come from `make clock-figures` and `make power-groups` on r24 (runs/r23_r24_power_recovery.rst). ECO b's counts come from `signoff run signoff/lemongrass_ddp_eco_b.toml --only frozen,goals,bench,placement` on c12's ECO b, which is what `make signoff-revisions` runs for an ECO alone. Its slack comes from `eco/timing.tcl` on the flow's extraction, since sign-off times only revision B in full. The figures of r22 and c9 come from runs/r22_closing_run.rst, runs/c9_clean_make_signoff.rst and runs/m01_power_by_group.rst. The block has 62,708 cells after synthesis against a planned 30,000 (`WINDOW_BYTES` 24, review case P1), which sets the 2520 x 1680 um outline.
+Every figure of release 1.2 comes from run c12's sign-offs, except the clock buffers and the hold buffers of the base. Those come from `make power-groups` on run r24, whose `8_final.odb` c12 built again byte for byte (runs/r23_r24_power_recovery.rst). Sign-off's clock insertion and spread equal those of `make clock-figures` on r24 and of scripts/clock_figures.tcl on c12's revision B. The figures of release 1.1 come from runs/r22_closing_run.rst, runs/c9_clean_make_signoff.rst and runs/m01_power_by_group.rst. The block has 62,708 cells after synthesis against a planned 30,000 (`WINDOW_BYTES` 24, review case P1), which sets the 2520 x 1680 um outline.
+
+## Before and after: release 1.1 against release 1.2
+
+| figure | release 1.1 (r22, c9) | release 1.2 (c12, r24) |
+|---|---|---|
+| power on the workload (typ), base | 79.71 mW | 55.43 mW (-30.5%) |
+| of which clock buffers / dummy loads / clock gates | 40.51 / 1.33 / 0.19 mW | 17.88 / 0 / 0.17 mW |
+| of which registers / logic / SRAMs / hold buffers | 27.48 / 4.58 / 5.34 / 0.26 mW | 27.29 / 4.58 / 5.35 / 0.16 mW |
+| of which leakage | 0.026 mW | 0.022 mW |
+| power on the workload, revision B | 80.14 mW | 55.93 mW (-30.2%) |
+| standard-cell area of the base (no fill, taps, diodes) | 1,526,362 um2 | 1,419,659 um2 (-7.0%) |
+| clock buffers | 3,188 sg13g2_buf_16, 144,608 um2 | 2,776 (979 buf_4, 1,747 buf_8, 50 buf_16), 57,685 um2 (-60.1%) |
+| dummy loads | 598, 6,909 um2 | none |
+| hold buffers: tree stage / post-route / in all | 2,141 / 106 / 2,247 | 1,364 / 119 / 1,483 |
+| setup, func, slow / typ / fast | +0.166 / +2.969 / +3.335 ns | +0.155 / +2.626 / +3.118 ns |
+| worst max-delay check, shift, slow / typ / fast | +0.991 / +3.844 / +5.455 ns | +0.262 / +3.443 / +5.255 ns (recovery from core_rst_n) |
+| hold, func and shift, fast / typ / slow | +0.016 / +0.050 / +0.032 ns | +0.016 / +0.036 / +0.021 ns |
+| core_clk insertion mean, slow / typ / fast | 3.015 / 1.925 / 1.322 ns | 3.212 / 1.994 / 1.311 ns |
+| core_clk spread, slow / typ / fast | 0.371 / 0.291 / 0.221 ns | 0.387 / 0.254 / 0.187 ns |
+| IR drop | 0.142% | 0.101% |
+| ECO a: cells added / moved | 1,209 / 31 (c9) | 1,227 / 41 (0.046%) |
+| ECO b: cells added / moved | 298 / 0 (c9) | 299 / 4 (0.0045%) |
+| revision B: cells added / moved | 1,508 / 31 (c9) | 1,526 / 43 (0.048%) |
+| revision B: setup at slow, hold at fast | +0.022, +0.019 ns (c9) | +0.155, +0.014 ns |
+
+The base's power by group, clock buffers and hold buffers come from `make power-groups` and `make clock-figures` (runs/m01_power_by_group.rst for r22, runs/r23_r24_power_recovery.rst for r24); everything else from the sign-offs of r22, c9 and c12.
 
 ## Closed and open
 
 Closed:
 
-- The base meets every target at main, built by a clean `make signoff` (run c12, SIGNOFF PASS lemongrass_ddp, and the release run's 30 passed), with the reworked clock tree.
+- The base meets every target at release 1.2, built by a clean `make signoff` (run c12: SIGNOFF PASS lemongrass_ddp, 29 passed) and released by `signoff run --release` (30 passed).
 - Power on the workload is 55.4 mW against release 1.1's 79.7 mW (-30.5%), and the clock buffers take 57,685 um2 against 144,608 um2 (-60%), beyond the aims of 20% and half. The clock network's power fell from 42.0 to 18.1 mW by sign-off's split. The tree has no dummy loads, and 1,483 hold buffers against 2,247.
 - The leaves of the ECO target registers keep at most 6 sinks (review case R7), and the other leaves take up to 8.
-- ECO b alone is rebuilt on the new base with 299 cells of its 300, 4 cells moved, and timing met on the flow's extraction (run c12).
+- Revision B is rebuilt on the new base by the same run, with every check passed but the cell budget: setup +0.155 ns at slow, hold +0.014 ns at fast, 55.9 mW. On the new base the ECO scripts needed five changes, each recorded with the run that showed it (runs/e12_ecos_on_r24.rst, runs/c12_clean_make_signoff.rst), the last a second post-route round on the extraction of the first one's routed result.
+- The hold margins are measured (run h13, `make hold-correlation`): from the tree stage's global routes to the extraction the median endpoint loses 0.005 ns at fast and 0.020 ns at slow, which the tree stage's 0.03 ns covers; the flow's extraction equals sign-off's parasitics at every endpoint.
 
 Open:
 
-- **Revision B is not rebuilt on the new base.** ECO a's post-route round stopped in detailed routing with `[ERROR DRT-0218] Guide is not connected to design for net net6632`, a base tie net to which ECO a adds a load (run c12, three invocations). A retry that destroyed the net's wires and routed it again did not help. Since 8adb2cf the net takes back the guides that ECO a's route stage gave it. In a trial the router then went past the error, and c12's fourth invocation runs with that change. Until revision B is rebuilt and signed off, release 1.1's revision B stands, and release 1.2 is not declared.
-- ECO a's 300-cell budget, and revision B's with it, stays missed and listed in signoff/pending. c12's ECO a came to 1,180 cells by its own count before its post-route round, against 1,187 on release 1.1's base.
-- Sizing recovery of the logic (run m02) is a trial only. Downsizing 3,837 cells off the critical paths saves 20,924 um2 and an estimated 1.27 mW (2.3%), with setup at slow unchanged at +0.155 ns. It is not in the flow, because the swapped cells' nets must be routed again.
+- **ECO a's 300-cell budget**, and revision B's with it, stays missed and listed in signoff/pending: 1,227 and 1,526 cells by sign-off's count in c12, so revision B is not signed off, as in release 1.1.
+- **Sizing recovery of the logic is not in the flow.** Downsizing 3,837 cells off the critical paths saves 20,924 um2 and, on the base's wires, an estimated 1.27 mW (run m02). Routed again and judged by sign-off (trial sz13, `make sizing-trial-routed`), it gives 55.26 mW against 55.43 (-0.3%) and misses shift-mode recovery by 0.731 ns on 97 reset endpoints, setup by 0.012 ns and the slew or capacitance limit on 13 pins (runs/m02_sizing_trial.rst).
 - Setup at slow on the base is +0.155 ns, 0.011 ns below r22's +0.166 ns.
-- core_clk's mean insertion at slow is 3.212 ns, 0.197 ns above r22's, and its spread at slow 0.387 ns against 0.371. The tree stage still balances the gated groups before it moves the SRAM clock pins; a post-route step catches the result.
-- The tree stage's 0.03 ns hold margin on the global routes comes from experience, not from a correlation study.
+- core_clk's mean insertion at slow is 3.212 ns, 0.197 ns above r22's, and its spread at slow 0.387 ns against 0.371 ns (revision B: 0.394 ns). The tree stage still balances the gated groups before it moves the SRAM clock pins.
+- The h13 measurement shows a 1% tail of 0.19 ns (fast) and 0.35 ns (slow) per endpoint between global routes and extraction, which no margin covers; the post-route stage repairs it.
+- The resizer's messages give fewer hold buffers than the databases hold (88 against 1,364 at the tree stage in c12); the figures here are the databases'. The cause was not looked into.
+- The ECO scripts' own count of nets routed again counts the first post-route round twice when that stage runs again without its route stage (c12: 5,576 against sign-off's 5,434 for ECO a). Sign-off's counts are the ones given.
+- The locked tb/pending is not copied, since sign-off allows one list. `signoff run --only lock` passes.
 
 ## Tools and commands
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform and the kit's SRAM views, Yosys with read_slang, Verilator, Icarus Verilog and KLayout with its Python module.
 
 - `make ci` is the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check with its bad input.
-- `make signoff` rebuilds everything from a clean checkout. It builds the base to GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode), runs the project's own checks (`make checks`) and the base's sign-off, and builds, checks and signs off ECO a, ECO b and revision B (`make revisions`, `make revision-checks`, `make signoff-revisions`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. Run c9 took about 7 h 30 min with two job slots; in run c12 the base took 2 h 9 min to its views.
+- `make signoff` rebuilds everything from a clean checkout. It builds the base to GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode), runs the project's own checks (`make checks`) and the base's sign-off, and builds, checks and signs off ECO a, ECO b and revision B (`make revisions`, `make revision-checks`, `make signoff-revisions`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. In run c12 the base took 2 h 9 min to its views; its last invocation, which rebuilt both ECOs' post-route rounds and everything after them and signed off all four configurations, took 1 h 57 min with two job slots.
 - Stages: `make synth floorplan scan pdn place resize stitch cts groute route postroute final gds views`. Each reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
-- Reports: `make clock-figures` (insertion and spread per mode and corner), `make power-groups` (power and area by cell group from the base's power check, and the hold buffers of each stage), `make sizing-trial` (runs/m02_sizing_trial.rst), `make eco-cones`, `make eco-leaves`, `make picture` and `make picture-revb`.
+- Reports: `make clock-figures` (insertion and spread per mode and corner), `make power-groups` (power and area by cell group from the base's power check, and the hold buffers of each stage), `make hold-correlation` (hold slack per endpoint between the parasitics of each hold repair and those that judge it, runs/h13_hold_correlation.rst), `make sizing-trial` and `make sizing-trial-routed` (the sizing-recovery trial of runs/m02_sizing_trial.rst, on the base's wires and routed again), `make eco-cones`, `make eco-leaves`, `make picture` and `make picture-revb`.
 
 ## Repository
 
 - `rtl/`: SystemVerilog, one module per file, package `ddp_pkg` (`WINDOW_BYTES`).
 - `model/`, `tb/`: the reference model and the self-checking testbench, and the gate-level benches for the reset and scan checks.
 - `flow/`: constraints by mode (`flow/sdc/`), ORFS synthesis settings and the block's own Tcl stages.
-- `scripts/`: the project's own checks, reports and pictures.
+- `scripts/`: the project's own checks, reports, trials and pictures.
 - `signoff/`: the sign-off configurations of the base and of the revisions, the locked limits, the IR-drop feed points and the open items (`signoff/pending`).
 - `eco/`: revision B, as patches and ECO scripts on the base's final database.
 - `doc/`: specification, interface, integration notes and the design review table.
