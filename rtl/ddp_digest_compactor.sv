@@ -58,7 +58,7 @@ module ddp_digest_compactor
   output logic [127:0] pl_data,
   output logic [4:0]   pl_count,
   output logic         pl_piece_start,
-  output logic         pl_piece_end,
+  output logic         pl_run_end,
 
   // FIRMWARE QUEUE WORDS
   output logic         qw_valid,
@@ -1365,10 +1365,14 @@ module ddp_digest_compactor
 
   // CYCLE 9 PLACED BYTES
   logic piece_start9;
+  logic run_end9;
   logic piece_end9;
 
+  // A run that ends with its segment goes on where the connection's next segment follows at once
+  // with its data.
   assign piece_start9 = data_new9 | sop9 | change9 | paused_src9;
-  assign piece_end9 = ~data_tail9 | eop9 | ~next_data_now | data_end9;
+  assign run_end9 = ~data_tail9 | ~next_data_now | data_end9;
+  assign piece_end9 = run_end9 | eop9;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1383,7 +1387,7 @@ module ddp_digest_compactor
     pl_data <= packed9 >> {data_start9, 3'd0};
     pl_count <= data_count9;
     pl_piece_start <= piece_start9;
-    pl_piece_end <= piece_end9;
+    pl_run_end <= run_end9;
   end
 
   // CYCLE 9 QUEUE BYTES

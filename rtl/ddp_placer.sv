@@ -41,8 +41,8 @@ module ddp_placer
   input  logic         pl_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]   pl_conn,           // equal to the pipeline's own connection
-  input  logic         pl_piece_end,      // piece ends are found from the next word
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         pl_run_end,        // no byte of the run in the next word
   input  logic [127:0] pl_data,
   input  logic [4:0]   pl_count,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -136,10 +136,9 @@ module ddp_placer
   localparam int FWQ_CLOSERS = 1;         // zero-byte closing words in flight
   localparam int FWQ_WINDOW = 8;          // cycles from leaving the port register to the queue write, less one
   localparam int RB_WINDOW = 10;          // the same to the rotation buffer write
-  localparam int BURSTS = 16;
-  localparam int BURST_RESERVE = 7;
-  localparam int AWQ_DEPTH = 8;
-  localparam int AWQ_RESERVE = 4;
+  localparam int BURSTS = 32;
+  localparam int BURST_RESERVE = 12;      // bursts that words past admission can still close
+  localparam int BL_BITS = $clog2(BURSTS);
   localparam int ERRQ_DEPTH = 3;           // two responses and an error on offer
   localparam int CPLQ_DEPTH = 4;
   // Ends of one connection lie at least three words apart, and a connection stays at least four
@@ -149,6 +148,7 @@ module ddp_placer
   localparam int ENDQ_DEPTH = ENDS_IN_FLIGHT + 2;
 
   typedef struct packed {
+    logic [35:0]  line;
     logic [3:0]   lo;                     // first byte lane of the first beat
     logic [3:0]   len;
     logic [3:0]   hi;                     // last byte lane of the last beat
@@ -1022,11 +1022,12 @@ module ddp_placer
   assign stream_conn = s10_switch ? hist_conn[0] : live_conn;
 
   // WRITE ALIGNER, CYCLE 10
-  // A partial beat is held until the next word shows whether the same stream continues at
-  // the next address, so back-to-back segments of one Data-Out share beats. Complete beats
-  // go to port A through the write register. A held beat that does not continue moves to
-  // the flush register and is written through port B in the next cycle, ahead of the port A
-  // beat of that cycle, so no placed byte count reaches the macro pins.
+  // A partial beat is held while the run goes on in the next word, so back-to-back segments
+  // of one Data-Out share beats. Complete beats, and the last beat of a run, go to port A
+  // through the write register. The part of a run's last word above a complete beat is held
+  // and moves to the flush register in the next cycle, as does a held beat whose stream does
+  // not continue. The flush register writes through port B, ahead of the port A beat of that
+  // cycle, so no placed byte count reaches the macro pins.
   logic         st_valid;
   logic         hb_valid;
   logic         hb_first;
@@ -1045,8 +1046,9 @@ module ddp_placer
   logic [127:0] cur_data;
   logic [3:0]   cur_lo;
   logic         cur_first;
-  logic         cur_complete;
   logic         has_upper;
+  logic         cur_write;
+  logic         cur_last;
 
   assign base_line = live.addr[39:4];
 
@@ -1069,8 +1071,9 @@ module ddp_placer
   assign cur_data = (merge ? hb_data : 128'd0) | placed[127:0];
   assign cur_lo = merge ? hb_lo : lane;
   assign cur_first = (merge && hb_first) || fresh;
-  assign cur_complete = placing && end_lane[4];
   assign has_upper = end_lane[4] && (end_lane[3:0] != 4'd0);
+  assign cur_write = placing && (end_lane[4] || pl_run_end);
+  assign cur_last = placing && pl_run_end && !has_upper;
 
   // The first beat of a new cursor closes its burst at once, so its AW leaves early. Pieces
   // that continue the cursor of the word before add to the open burst.
@@ -1086,8 +1089,8 @@ module ddp_placer
         fresh <= 1'b0;
       end
       if (placing) begin
-        st_valid <= 1'b1;
-        hb_valid <= !cur_complete || has_upper;
+        st_valid <= !cur_last;
+        hb_valid <= !cur_write || has_upper;
       end else if (flush_old) begin
         st_valid <= 1'b0;
         hb_valid <= 1'b0;
@@ -1161,6 +1164,7 @@ module ddp_placer
   logic         wb_valid;
   logic         wb_close;
   logic [3:0]   wb_lo;
+  logic [3:0]   wb_hi;
   logic [35:0]  wb_line;
   logic         wb_page_end;              // last line of a 4 KB page
   logic [8:0]   wb_task;
@@ -1172,22 +1176,23 @@ module ddp_placer
       wb_valid <= 1'b0;
       rb_wr_en <= 1'b0;
     end else begin
-      wb_valid <= cur_complete;
-      rb_wr_en <= cur_complete;
+      wb_valid <= cur_write;
+      rb_wr_en <= cur_write;
     end
   end
 
   ddp_clock_gate u_write_gate (
     .clk     (clk),
-    .en      (cur_complete),
+    .en      (cur_write),
     .test_en (test_mode),
     .gclk    (wb_clk)
   );
 
   always_ff @(posedge wb_clk) begin
     rb_wr_data <= cur_data;
-    wb_close <= cur_first;
+    wb_close <= cur_first || cur_last;
     wb_lo <= cur_lo;
+    wb_hi <= end_lane[4] ? 4'd15 : end_lane[3:0] - 4'd1;
     wb_line <= base_line;
     wb_page_end <= (base_line[7:0] == 8'hFF);
     wb_task <= base.task_index;
@@ -1196,7 +1201,7 @@ module ddp_placer
 
   // BURST BUILDER
   // Each cycle first closes the burst of a stream that ended, with its flushed beat, then
-  // takes the complete beat of the write register, so two bursts can close at once. Every
+  // takes the beat of the write register, so two bursts can close at once. Every
   // beat carries its line, so a burst starts at the line of its first beat.
   // The open burst keeps its length and its beat count, so no adder sits before the list.
   logic         ob_valid;
@@ -1225,6 +1230,7 @@ module ddp_placer
     burst_first.task_index = fl_task;
     burst_first.conn = fl_conn;
     line_first = ob_valid ? ob_line : fl_line;
+    burst_first.line = line_first;
     addr_first = {line_first, burst_first.lo};
 
     open_between = ob_valid && !fl_end;
@@ -1232,10 +1238,11 @@ module ddp_placer
     push_second = wb_valid && close_second;
     burst_second.lo = open_between ? ob_lo : wb_lo;
     burst_second.len = open_between ? ob_beats : 4'd0;
-    burst_second.hi = 4'd15;
+    burst_second.hi = wb_hi;
     burst_second.task_index = wb_task;
     burst_second.conn = wb_conn;
     line_second = open_between ? ob_line : wb_line;
+    burst_second.line = line_second;
     addr_second = {line_second, burst_second.lo};
   end
 
@@ -1264,16 +1271,15 @@ module ddp_placer
   end
 
   // BURST LIST
-  // One list serves W and B with a pointer each. Addresses wait in a short queue for AW only.
+  // One list serves AW, W and B with a pointer each, so a burst keeps its line until B.
   burst_t       bursts [BURSTS];
-  logic [35:0]  aw_line [AWQ_DEPTH];
-  logic [4:0]   bl_wr;
-  logic [4:0]   bl_aw;                    // without a burst loaded at the last edge
-  logic [4:0]   bl_aw_now;
-  logic [4:0]   bl_w;
-  logic [4:0]   bl_b;
-  logic [4:0]   bl_used;
-  logic [4:0]   aw_pending;
+  logic [BL_BITS:0] bl_wr;
+  logic [BL_BITS:0] bl_aw;                // without a burst loaded at the last edge
+  logic [BL_BITS:0] bl_aw_now;
+  logic [BL_BITS:0] bl_w;
+  logic [BL_BITS:0] bl_b;
+  logic [BL_BITS:0] bl_used;
+  logic [BL_BITS:0] aw_pending;
   logic [1:0]   push_count;
   logic         b_done;
   logic         b_error;
@@ -1287,8 +1293,8 @@ module ddp_placer
     logic burst_clk;
     burst_t entry_q;
 
-    assign load_first = push_first && (bl_wr[3:0] == 4'(e));
-    assign load_second = push_second && (bl_wr[3:0] == (push_first ? 4'(e - 1) : 4'(e)));
+    assign load_first = push_first && (bl_wr[BL_BITS-1:0] == BL_BITS'(e));
+    assign load_second = push_second && (bl_wr[BL_BITS-1:0] == (push_first ? BL_BITS'(e - 1) : BL_BITS'(e)));
 
     ddp_clock_gate u_burst_gate (
       .clk     (clk),
@@ -1302,17 +1308,6 @@ module ddp_placer
     end
 
     assign bursts[e] = entry_q;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < AWQ_DEPTH; e++) begin
-      if (push_first && (bl_wr[2:0] == 3'(e))) begin
-        aw_line[e] <= addr_first[39:4];
-      end
-      if (push_second && (bl_wr[2:0] == (push_first ? 3'(e - 1) : 3'(e)))) begin
-        aw_line[e] <= addr_second[39:4];
-      end
-    end
   end
 
   // AW OUTPUT
@@ -1330,15 +1325,15 @@ module ddp_placer
   logic         aw_clk;
 
   assign aw_loaded = aw_offer_empty || (aw_offer_full && awready_q);
-  assign bl_aw_now = bl_aw + {4'd0, aw_loaded};
+  assign bl_aw_now = bl_aw + (BL_BITS + 1)'(aw_loaded);
   assign aw_pending = bl_wr - bl_aw_now;
 
   // The first burst of a piece goes to AW straight from the builder.
   always_comb begin
-    if (aw_pending != 5'd0) begin
+    if (aw_pending != '0) begin
       aw_offer = 1'b1;
-      aw_offer_addr = {aw_line[bl_aw_now[2:0]], bursts[bl_aw_now[3:0]].lo};
-      aw_offer_len = bursts[bl_aw_now[3:0]].len;
+      aw_offer_addr = {bursts[bl_aw_now[BL_BITS-1:0]].line, bursts[bl_aw_now[BL_BITS-1:0]].lo};
+      aw_offer_len = bursts[bl_aw_now[BL_BITS-1:0]].len;
     end else begin
       aw_offer = (push_count != 2'd0);
       aw_offer_addr = push_first ? addr_first : addr_second;
@@ -1355,13 +1350,13 @@ module ddp_placer
       aw_offer_empty <= 1'b0;
       aw_offer_full <= 1'b0;
     end else begin
-      bl_wr <= bl_wr + {3'd0, push_count};
+      bl_wr <= bl_wr + (BL_BITS + 1)'(push_count);
       bl_aw <= bl_aw_now;
       awready_q <= axi_awready;
       aw_offer_empty <= aw_offer && !axi_awvalid;
       aw_offer_full <= aw_offer && axi_awvalid;
       if (b_done) begin
-        bl_b <= bl_b + 5'd1;
+        bl_b <= bl_b + 1'b1;
       end
     end
   end
@@ -1408,7 +1403,7 @@ module ddp_placer
   logic         w_offer_empty;
   logic         w_offer_full;
   logic         w_loaded;
-  logic [3:0]   m_burst;
+  logic [BL_BITS-1:0] m_burst;
   logic         m_first;
   logic         m_last;
   logic [15:0]  read_strb;
@@ -1418,7 +1413,7 @@ module ddp_placer
   logic         w_clk;
 
   assign w_avail = (bl_w != bl_aw_now);
-  assign issue_last = (w_beat == bursts[bl_w[3:0]].len);
+  assign issue_last = (w_beat == bursts[bl_w[BL_BITS-1:0]].len);
   assign w_loaded = w_offer_empty || (w_offer_full && wready_q);
   assign slot_used_now = slot_used - {1'b0, w_loaded};
   assign slot_head_now = slot_head ^ w_loaded;
@@ -1443,7 +1438,7 @@ module ddp_placer
       w_offer_full <= 1'b0;
     end else begin
       if (w_issue) begin
-        bl_w <= bl_w + {4'd0, issue_last};
+        bl_w <= bl_w + (BL_BITS + 1)'(issue_last);
         w_beat <= issue_last ? 4'd0 : w_beat + 4'd1;
       end
       wready_q <= axi_wready;
@@ -1460,7 +1455,7 @@ module ddp_placer
   // Strobes follow their beat: issued, at the macro output, in the read register, in a slot.
   always_ff @(posedge clk) begin
     if (w_issue) begin
-      m_burst <= bl_w[3:0];
+      m_burst <= bl_w[BL_BITS-1:0];
       m_first <= (w_beat == 4'd0);
       m_last <= issue_last;
     end
@@ -1560,8 +1555,8 @@ module ddp_placer
   always_ff @(posedge clk) begin
     for (int i = 0; i < ERRQ_DEPTH; i++) begin
       if (err_push && (err_used_now == 2'(i))) begin
-        err_task[i] <= bursts[bl_b[3:0]].task_index;
-        err_conn[i] <= bursts[bl_b[3:0]].conn;
+        err_task[i] <= bursts[bl_b[BL_BITS-1:0]].task_index;
+        err_conn[i] <= bursts[bl_b[BL_BITS-1:0]].conn;
       end else if (err_pop && (i < ERRQ_DEPTH - 1)) begin
         err_task[i] <= err_task[(i + 1) % ERRQ_DEPTH];
         err_conn[i] <= err_conn[(i + 1) % ERRQ_DEPTH];
@@ -1577,9 +1572,9 @@ module ddp_placer
   logic [8:0]   cq_task [CPLQ_DEPTH];
   logic [5:0]   cq_conn [CPLQ_DEPTH];
   logic [31:0]  cq_length [CPLQ_DEPTH];
-  logic [4:0]   cq_wait [CPLQ_DEPTH];
+  logic [BL_BITS:0] cq_wait [CPLQ_DEPTH];
   logic         cq_pop;                   // the head was loaded at the last edge
-  logic [4:0]   bursts_before;
+  logic [BL_BITS:0] bursts_before;
   logic         cq_head_ready;
   logic [8:0]   cq_head_task;
   logic [5:0]   cq_head_conn;
@@ -1587,8 +1582,8 @@ module ddp_placer
 
   assign cq_used_now = cq_used - {2'd0, cq_pop};
   assign completion_room = (cq_used_now != 3'(CPLQ_DEPTH));
-  assign bursts_before = bl_used - {4'd0, b_done};
-  assign cq_head_ready = (cq_used_now != 3'd0) && ((cq_pop ? cq_wait[1] : cq_wait[0]) == 5'd0);
+  assign bursts_before = bl_used - (BL_BITS + 1)'(b_done);
+  assign cq_head_ready = (cq_used_now != 3'd0) && ((cq_pop ? cq_wait[1] : cq_wait[0]) == '0);
   assign cq_head_task = cq_pop ? cq_task[1] : cq_task[0];
   assign cq_head_conn = cq_pop ? cq_conn[1] : cq_conn[0];
   assign cq_head_length = cq_pop ? cq_length[1] : cq_length[0];
@@ -1636,14 +1631,14 @@ module ddp_placer
     logic [8:0]  task_n [CPLQ_DEPTH];
     logic [5:0]  conn_n [CPLQ_DEPTH];
     logic [31:0] length_n [CPLQ_DEPTH];
-    logic [4:0]  wait_n [CPLQ_DEPTH];
+    logic [BL_BITS:0] wait_n [CPLQ_DEPTH];
     for (int i = 0; i < CPLQ_DEPTH; i++) begin
       task_n[i] = cq_task[i];
       conn_n[i] = cq_conn[i];
       length_n[i] = cq_length[i];
       wait_n[i] = cq_wait[i];
-      if (b_done && (wait_n[i] != 5'd0)) begin
-        wait_n[i] = wait_n[i] - 5'd1;
+      if (b_done && (wait_n[i] != '0)) begin
+        wait_n[i] = wait_n[i] - 1'b1;
       end
     end
     if (cq_pop) begin
@@ -1873,8 +1868,7 @@ module ddp_placer
     end else begin
       admit_rest <= init_done
         && (rb_free_count >= {4'd0, rb_need})
-        && (bl_used <= 5'(BURSTS - BURST_RESERVE))
-        && (aw_pending <= 5'(AWQ_DEPTH - AWQ_RESERVE))
+        && (bl_used <= (BL_BITS + 1)'(BURSTS - BURST_RESERVE))
         && !eq_valid[ENDQ_DEPTH - ENDS_IN_FLIGHT];
       admit_fwq_held <= (fwq_need <= 5'(FWQ_DEPTH));
       admit_fwq_sent <= (fwq_need <= 5'(FWQ_DEPTH + 1));

@@ -186,7 +186,7 @@ module lemongrass_ddp
   logic [127:0] pl_data;
   logic [4:0]   pl_count;
   logic         pl_piece_start;
-  logic         pl_piece_end;
+  logic         pl_run_end;
   logic         qw_valid;
   logic [5:0]   qw_conn;
   logic [127:0] qw_data;
@@ -446,7 +446,7 @@ module lemongrass_ddp
     .pl_data              (pl_data),
     .pl_count             (pl_count),
     .pl_piece_start       (pl_piece_start),
-    .pl_piece_end         (pl_piece_end),
+    .pl_run_end           (pl_run_end),
     .qw_valid             (qw_valid),
     .qw_conn              (qw_conn),
     .qw_data              (qw_data),
@@ -492,7 +492,7 @@ module lemongrass_ddp
     .pdu_end_ddigest_ok (pdu_end_ddigest_ok),
     .pl_valid           (pl_valid),
     .pl_conn            (pl_conn),
-    .pl_piece_end       (pl_piece_end),
+    .pl_run_end         (pl_run_end),
     .pl_data            (pl_data),
     .pl_count           (pl_count),
     .pl_piece_start     (pl_piece_start),

@@ -74,8 +74,8 @@
  
    // TO INTAKE
    output logic         admit_ok,
-@@ -142,9 +142,11 @@
-   localparam int AWQ_RESERVE = 4;
+@@ -141,9 +141,11 @@
+   localparam int BL_BITS = $clog2(BURSTS);
    localparam int ERRQ_DEPTH = 3;           // two responses and an error on offer
    localparam int CPLQ_DEPTH = 4;
 -  // Ends of one connection lie at least three words apart, and a connection stays at least four
@@ -579,7 +579,7 @@
  
    // The stream in the aligner is the cursor of the word before. After a change it has just
    // gone to the history. An accepted header never finds a stream, because the header words
-@@ -1610,7 +1658,7 @@
+@@ -1605,7 +1653,7 @@
        head_new <= 1'b0;
      end else begin
        drained_q <= !head_beats;
@@ -588,7 +588,7 @@
      end
    end
  
-@@ -1840,7 +1888,7 @@
+@@ -1835,7 +1883,7 @@
    // most one queue word and two beats, and the word leaving now counts with c1_valid. Whether
    // a queue word leaves at this edge is known next cycle, so the queue test is registered
    // both ways and picked then. The end update queue fills from slot 0, so one empty slot
