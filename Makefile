@@ -21,7 +21,7 @@ PDN_STAMP := $(call stamp,pdn,flow/pdn.tcl)
 RESIZE_STAMP := $(call stamp,resize,flow/resize.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 PLACE_STAMP := $(call stamp,place,flow/place.tcl flow/pins.tcl flow/outline.tcl flow/dft.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 
-.PHONY: synth floorplan scan pdn place resize early check-floorplan check-floorplan-bad
+.PHONY: synth floorplan scan pdn place resize early check-floorplan check-floorplan-bad check-abstract-placed
 
 synth: $(FLOW_BUILD)/1_synth.odb
 
@@ -72,7 +72,7 @@ CTS_STAMP := $(call stamp,cts,flow/cts.tcl flow/clock_report.tcl flow/setup.tcl 
 GROUTE_STAMP := $(call stamp,groute,flow/groute.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 ROUTE_STAMP := $(call stamp,route,flow/route.tcl flow/setup.tcl)
 POSTROUTE_STAMP := $(call stamp,postroute,flow/postroute.tcl flow/extract.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
-FINAL_STAMP := $(call stamp,final,flow/finish.tcl flow/extract.tcl flow/clock_report.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
+FINAL_STAMP := $(call stamp,final,flow/finish.tcl flow/abstract.tcl flow/outline.tcl flow/extract.tcl flow/clock_report.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 VIEWS_STAMP := $(call stamp,views,flow/views.tcl $(SDC_FILES))
 SDC_VIEWS_STAMP := $(call stamp,sdc_views,flow/sdc_views.tcl flow/setup.tcl $(SDC_FILES))
 MODE_VIEWS = $(foreach mode,func shift,$(FLOW_BUILD)/lemongrass_ddp_$(mode).sdc)
@@ -157,10 +157,37 @@ check-floorplan-bad: $(FLOW_BUILD)/5_place.odb
 	grep -q '^FAIL macro u_hdr' $(FLOW_BUILD)/bad_macro.log
 	grep -q '^PASS macro u_ctx_pdu' $(FLOW_BUILD)/bad_macro.log
 
+# The abstract against the PLL keep-out, read back through OpenROAD. The check must reject the
+# abstract that write_abstract_lef -bloat_occupied_layers writes alone, a copy without
+# obstructions, a copy with a line cut short, and a keep-out off the outline (a die 3000 um high).
+# Arguments: database, abstract, report, folder of the bad cases.
+define abstract_checks
+	mkdir -p $(4) $(dir $(3))
+	LEF=$(2) $(OPENROAD) scripts/check_abstract.tcl | tee $(3)
+	ODB=$(1) BAD_LEF=$(4)/bloated.lef $(OPENROAD) tests/cases/bloated_abstract.tcl > $(4)/bloated_write.log
+	python3 tests/cases/bad_abstract.py $(2) $(4)
+	for case in bloated no_obstructions cut_line; do \
+	  if LEF=$(4)/$$case.lef $(OPENROAD) scripts/check_abstract.tcl > $(4)/$$case.log; then \
+	    echo "the abstract check passed $$case"; exit 1; fi; \
+	done
+	if DIE_HEIGHT=3000 LEF=$(2) $(OPENROAD) scripts/check_abstract.tcl > $(4)/keepout_off.log; then \
+	  echo "the abstract check passed a keep-out off the outline"; exit 1; fi
+	grep -q '^FAIL obstruction Metal1: ' $(4)/bloated.log
+	grep -q '^FAIL obstruction TopMetal1: ' $(4)/bloated.log
+	grep -q '^FAIL obstructions: none' $(4)/no_obstructions.log
+	grep -q '^FAIL parse: ' $(4)/cut_line.log
+	grep -q '^FAIL keep-out: .* off the ' $(4)/keepout_off.log
+endef
+
+# CI has no routed database, so the placed one gets its abstract written by the final stage's commands.
+check-abstract-placed: $(FLOW_BUILD)/5_place.odb
+	ODB=$(FLOW_BUILD)/5_place.odb LEF=$(FLOW_BUILD)/5_place.lef $(OPENROAD) scripts/write_abstract.tcl > $(FLOW_BUILD)/abstract.log
+	$(call abstract_checks,$(FLOW_BUILD)/5_place.odb,$(FLOW_BUILD)/5_place.lef,$(FLOW_BUILD)/reports/check_abstract_placed.txt,$(FLOW_BUILD)/abstract_bad)
+
 # ================================================================ SIGN-OFF
 # The full sign-off run on the final layout, and the project's own checks, each with the bad
 # input that it must reject.
-.PHONY: signoff checks feeds reset-x scan-shift check-keepout eco-leaves eco-frozen-bad check-final check-views check-views-bad
+.PHONY: signoff checks feeds reset-x scan-shift check-keepout eco-leaves eco-frozen-bad check-final check-views check-views-bad check-abstract
 
 CHECKS = $(FLOW_BUILD)/checks
 DIE_SIZE = $(shell tclsh <<< 'source flow/outline.tcl; puts "$$die_width $$die_height"')
@@ -211,6 +238,10 @@ check-views: $(CORNER_VIEWS) $(FLOW_BUILD)/8_final.odb
 	mkdir -p $(FLOW_BUILD)/reports
 	python3 scripts/check_views.py $(FLOW_BUILD) $(FLOW_BUILD) | tee $(FLOW_BUILD)/reports/check_views.txt
 
+# The final stage's abstract, with the same bad cases from the final database.
+check-abstract: $(FLOW_BUILD)/8_final.odb
+	$(call abstract_checks,$(FLOW_BUILD)/8_final.odb,$(FLOW_BUILD)/8_final.lef,$(FLOW_BUILD)/reports/check_abstract.txt,$(CHECKS)/bad_abstract)
+
 # The check must reject a fast view with the slow tables, a view without a pin and a cut line.
 check-views-bad: $(CORNER_VIEWS) $(FLOW_BUILD)/8_final.odb
 	python3 tests/cases/bad_views.py $(FLOW_BUILD) $(CHECKS)/bad_views
@@ -222,7 +253,7 @@ check-views-bad: $(CORNER_VIEWS) $(FLOW_BUILD)/8_final.odb
 	grep -q '^FAIL pins: cpl_ready in 8_final.lef, not in typ' $(CHECKS)/bad_views/dropped_pin.log
 	grep -q '^FAIL .*lemongrass_ddp_slow.lib:[0-9]*: unparsed line' $(CHECKS)/bad_views/cut_line.log
 
-checks: feeds check-final reset-x scan-shift check-keepout eco-leaves eco-frozen-bad check-views check-views-bad
+checks: feeds check-final reset-x scan-shift check-keepout eco-leaves eco-frozen-bad check-views check-views-bad check-abstract
 
 # Both revisions: the base's sign-off runs beside the build of revision B, and the target fails
 # when either sign-off fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
@@ -401,7 +432,7 @@ ECO_B_BASE ?= $(ECO_BASE)
 ECO_B_CHECK = eco/b/marker_check.sv eco/b/marker_place.sv eco/b/section_decode.sv eco/b/event.sv eco/b/greater.sv \
   eco/b/end_check.sv eco/b/end_bit.sv eco/b/live_check.sv eco/b/live_bit.sv eco/b/sum_bit.sv
 ECO_B_COUNTER = eco/b/mismatch_counter.sv eco/b/address_pair.sv
-FINAL_SCRIPTS = flow/finish.tcl flow/extract.tcl flow/clock_report.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
+FINAL_SCRIPTS = flow/finish.tcl flow/abstract.tcl flow/outline.tcl flow/extract.tcl flow/clock_report.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
 .PHONY: eco-b
 
 $(ECO_B)/taps.tcl: $(ECO_B_BASE) eco/b/taps.tcl eco/common.tcl
@@ -508,6 +539,7 @@ define revision_checks
 	$(PYTHON_EXE) scripts/check_keepout.py $(1)/8_final.gds lemongrass_ddp $(DIE_SIZE)
 	BASE_ODB=$(FLOW_BUILD)/8_final.odb ODB=$(1)/8_final.odb $(OPENROAD) scripts/eco_frozen.tcl | tee $(1)/reports/eco_frozen.txt
 	python3 scripts/check_views.py $(FLOW_BUILD) $(1) | tee $(1)/reports/check_views.txt
+	LEF=$(1)/8_final.lef $(OPENROAD) scripts/check_abstract.tcl | tee $(1)/reports/check_abstract.txt
 endef
 
 revisions: eco-a eco-b revb eco-synth $(foreach folder,a b revb,build/eco/$(folder)/lemongrass_ddp_func.sdc)
@@ -559,5 +591,6 @@ mutants:
 	signoff run signoff/lemongrass_ddp.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 # ====================================================================== CI
-# The test command: bench, coverage and mutants, the flow through placement, early sign-off and the floorplan check.
-ci: mutants place early check-floorplan check-floorplan-bad
+# The test command: bench, coverage and mutants, the flow through placement, early sign-off, and the
+# floorplan and abstract checks.
+ci: mutants place early check-floorplan check-floorplan-bad check-abstract-placed

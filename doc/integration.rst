@@ -16,7 +16,7 @@ Views
    * - ``8_final.gds``
      - layout with the standard cells and SRAMs merged
    * - ``8_final.lef``
-     - abstract: outline, pins, and obstructions on Metal1 to TopMetal1
+     - abstract: outline, pins, and obstructions on Metal1 to TopMetal1 over the block except the PLL keep-out
    * - ``lemongrass_ddp_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing models at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C, each written in a session of its own
    * - ``8_final.v``
@@ -25,6 +25,8 @@ Views
      - parasitics with maximum, nominal and minimum RC
    * - ``lemongrass_ddp_func.sdc``, ``lemongrass_ddp_shift.sdc``
      - constraints of each mode, as the block was timed
+
+``make check-abstract`` reads the abstract back through OpenROAD and fails if it holds no obstruction or if any of its obstructions or pins overlaps the keep-out.
 
 The timing models carry the clock tree's insertion delay in their arcs, and their clock has no source latency.
 

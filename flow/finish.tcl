@@ -15,15 +15,8 @@ write_def $build_dir/8_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/8_final.v
 write_sdc -no_timestamp $build_dir/8_final.sdc
 
-# The keep-out's TopMetal2 obstruction is left out of the abstract, since TopMetal2 belongs to
-# the chip over the whole block and the abstract obstructs every layer that holds a shape.
-set top_layer [[ord::get_db_tech] findLayer TopMetal2]
-foreach obstruction [[ord::get_db_block] getObstructions] {
-  if {[[$obstruction getBBox] getTechLayer] eq $top_layer} {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
-write_abstract_lef -bloat_occupied_layers $build_dir/8_final.lef
+set abstract_lef $build_dir/8_final.lef
+source flow/abstract.tcl
 
 # PARASITICS
 set spef_prefix $build_dir/8_final

@@ -93,7 +93,7 @@ Open:
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform and the kit's SRAM views, Yosys with read_slang, Verilator, Icarus Verilog and KLayout with its Python module.
 
-- `make ci` is the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check with its bad input.
+- `make ci` is the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad input, and the abstract check with its bad inputs on an abstract of the placed database.
 - `make signoff` rebuilds everything from a clean checkout. It builds the base to GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode), runs the project's own checks (`make checks`) and the base's sign-off, and builds, checks and signs off ECO a, ECO b and revision B (`make revisions`, `make revision-checks`, `make signoff-revisions`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. In run c12 the base took 2 h 9 min to its views; its last invocation, which rebuilt both ECOs' post-route rounds and everything after them and signed off all four configurations, took 1 h 57 min with two job slots.
 - Stages: `make synth floorplan scan pdn place resize stitch cts groute route postroute final gds views`. Each reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
 - Reports: `make clock-figures` (insertion and spread per mode and corner), `make power-groups` (power and area by cell group from the base's power check, and the hold buffers of each stage), `make hold-correlation` (hold slack per endpoint between the parasitics of each hold repair and those that judge it, runs/h13_hold_correlation.rst), `make sizing-trial` and `make sizing-trial-routed` (the sizing-recovery trial of runs/m02_sizing_trial.rst, on the base's wires and routed again), `make eco-cones`, `make eco-leaves`, `make picture` and `make picture-revb`.
