@@ -236,7 +236,7 @@ The block assumes a ``sg13g2_buf_4`` driving every input and 10 fF on every outp
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously, each held low for at least 160 ns with both clocks running. The block synchronizes their release. The AXI interconnect must be reset together with ``core_rst_n``, because a reset cuts bursts in flight. The engine is ready 512 ``core_clk`` cycles after ``core_rst_n`` is released (``STATUS`` bit 0).
+``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously, each held low for at least 160 ns with both clocks running. The block synchronizes their release. The AXI interconnect must be reset together with ``core_rst_n``, because a reset cuts bursts in flight. The engine is ready 512 ``core_clk`` cycles after ``core_rst_n`` is released (``STATUS`` bit 0). After ``ring_rst_n`` rises, the ring master must let three rising edges of ``ring_clk`` pass before the edge that takes the first bit of a frame (:doc:`interface`, "Resets").
 
 AXI fields that are not ports
 -----------------------------

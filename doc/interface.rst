@@ -151,7 +151,7 @@ Firmware queue
      - out
      - a record starts at this lane and stays open (always below ``fwq_count``)
 
-The queue carries one byte stream per connection, cut into records. A record is an iSCSI PDU with its markers, padding and digests removed, or only its header segments where it is a Data-Out, or the data of a Data-Out that failed its checks, or a run of bytes that could not be delineated. The bytes of a record are sent in order, in words of one connection. Words of different connections interleave freely.
+The queue carries one byte stream per connection, cut into records. A record is an iSCSI PDU with its markers, padding and digests removed, or only its header segments where it is a Data-Out, or the data of a Data-Out that failed its checks, or a run of bytes that could not be delineated (one record per segment). The bytes of a record are sent in order, in words of one connection. Words of different connections interleave freely.
 
 A word holds up to three parts, in lane order:
 
@@ -212,6 +212,10 @@ Status codes:
      - the data of a Data-Out whose header record failed a check, digest correct
 
 For a Data-Out, the checks are made in the order of the codes 2, 9, 4, 5, 6, 7, 8, and the first that fails gives the status. A Data-Out always has a record of its header segments alone, closed with the check's status. A Data-Out that fails goes whole: its data follows as a second record, closed with ``rejected_data``, or ``data_digest`` where its data digest is wrong. A Data-Out of zero data bytes has no data record.
+
+A segment with a sequence gap forms its own ``sequence_gap`` record. A record that it cuts closes with status ``undelineated``, and the next expected sequence number is the segment's sequence number plus its length.
+
+After a wrong header digest on a connection with markers on, a marker pointer in the word that holds the digest is not used, and those in the connection's next two words may or may not be used. From the connection's third word after the digest on, the first pointer restarts delineation.
 
 Completions
 ~~~~~~~~~~~
@@ -311,7 +315,7 @@ A frame is 56 bits, sent most significant bit first, one bit per rising edge of 
    * - 31:0
      - data
 
-The node receives a whole frame before it sends it on. A frame whose hop count is not 0 leaves with the hop count less one, unchanged otherwise, starting in the cycle after its last bit arrived. A frame with hop count 0 and done clear is carried out: a write updates the register, a read replaces the data field, and the frame leaves with done set as soon as the access has finished. A frame with done already set passes with its hop count unchanged. The ring master sends a frame only after the previous one has returned, so the node never receives while it sends. ``ring_out`` and ``ring_frame_out`` are 0 between frames.
+The node receives a whole frame before it sends it on. A frame with done already set passes unchanged, and a frame whose hop count is not 0 and whose done bit is clear leaves with the hop count less one. In both cases the next node samples its first bit at the rising edge after the one that took its last bit. A frame with hop count 0 and done clear is carried out: a write updates the register, a read replaces the data field, and the frame leaves with done set as soon as the access has finished. The ring master sends a frame only after the previous one has returned, so the node never receives while it sends. ``ring_out`` and ``ring_frame_out`` are 0 between frames.
 
 Register map
 ------------
@@ -334,11 +338,11 @@ Register map
    * - 0x0002
      - ``SCRATCH``
      - RW
-     - 32 bits, reset 0
+     - 32 bits, reset 0 by ``core_rst_n``, kept by ``ring_rst_n``
    * - 0x0010
      - ``PDU_COUNT``
      - RO, write clears
-     - PDUs delineated, counted once the header digest is checked (a start in a word discarded after a header digest error is not counted)
+     - PDUs delineated, counted at their first byte, a PDU with a wrong header digest included (a start in bytes discarded after a header digest error is not counted)
    * - 0x0011
      - ``PLACED_COUNT``
      - RO, write clears
@@ -380,7 +384,7 @@ Register map
      - RW
      - indirect access to the context and task memories
 
-Counters are 32 bits, wrap, and reset with ``core_rst_n``. Reads of unlisted addresses return 0 and writes to them are ignored. Every access to this node sets done.
+Counters are 32 bits, wrap, and reset with ``core_rst_n``. A counter counts its event at most 8 cycles after the word that causes it leaves the port, which is 9 cycles after the word's acceptance where admission holds no input. ``COMPLETIONS`` counts a completion two cycles after its record appears on ``cpl_data``, and ``WRITE_ERRORS`` counts an error response two cycles after its B transfer. A read returns a value that stood during the access. Reads of unlisted addresses return 0 and writes to them are ignored. Every access to this node sets done.
 
 Revision B
 ~~~~~~~~~~
@@ -460,7 +464,7 @@ Stored formats
    * - 63
      - the current PDU is a Data-Out that failed its checks, so its data forms a record of its own
 
-Firmware opens a connection by writing its ``u_ctx_stream`` entry and then its ``u_ctx_pdu`` entry with section 0, 48 bytes left, CRC 0xFFFFFFFF and the other fields 0. Writing section 7 closes it. After ``core_rst_n`` every connection is closed.
+Firmware opens a connection by writing its ``u_ctx_stream`` entry and then its ``u_ctx_pdu`` entry with section 0, 48 bytes left, CRC 0xFFFFFFFF and the other fields 0. Writing section 7 closes it. A record of the connection that is still open then closes with status ``undelineated`` at the connection's next word, provided that the write keeps bit 62 as it was read. Where the write clears bit 62, a record that is still open may get no end. After ``core_rst_n`` every connection is closed.
 
 ``u_hdr`` holds, for connection ``c``, entries ``8*c`` to ``8*c+7``. Entry ``8*c`` holds the header fields captured so far (bits 7:0 opcode byte, 15:8 flags byte, 23:16 TotalAHSLength, 47:24 DataSegmentLength), entry ``8*c+1`` the Target Transfer Tag (31:0) and Buffer Offset (63:32), and entry ``8*c+2`` the placement cursor (39:0 next host address, 48:40 task index). The other entries are unused. These are save areas, readable for debug.
 
@@ -469,10 +473,10 @@ Firmware opens a connection by writing its ``u_ctx_stream`` entry and then its `
 Where requests meet
 -------------------
 
-- Task install against traffic on the same task: installs take effect in the order accepted. A Data-Out's checks use the entry as it stood when its header was complete, including every install accepted and every expected-offset update requested before that cycle. If an install to the task is accepted while the Data-Out's data is still arriving, the Data-Out finishes with the old entry and its expected-offset update is dropped.
-- Expected-offset update against a lookup of the same task: the lookup sees the update (bypass), whatever the order of the two in the memory.
+- Task install against traffic on the same task: installs take effect in the order accepted. A Data-Out's checks use the entry as it stands in cycle 6 of the word that completes its header (the specification's numbering), with every install accepted up to five cycles after that word (later where the word waited at the port) and every expected-offset update requested before that cycle. An install accepted after that leaves the Data-Out with the old entry and drops its expected-offset update. For an install accepted after a completing Data-Out ends and before its completion record is sent, the completion may be sent or not, and the new entry stays installed in both cases.
+- Expected-offset update against a lookup of the same task: the lookup sees the update (bypass), whatever the order of the two in the memory. A Data-Out of another connection whose header is complete within two cycles after the task's completing Data-Out ends may get code 6 instead of 4.
 - Ring read of a task entry against an expected-offset update of the same task: the read returns a value that stood in the entry, and the update is made as without it.
-- Ring access against traffic on one connection: a ring write to a context entry of a connection that carries traffic has a free order with that traffic, and either value may stand. Firmware changes a connection's contexts only while it is closed or idle for at least 64 cycles. Ring reads of any memory are always safe and return a value that stood in the memory at some cycle during the access.
+- Ring access against traffic on one connection: a ring write to a context entry of a connection that carries traffic has a free order with that traffic, and either value may stand. Firmware changes a connection's contexts only while it is closed or idle for at least 64 cycles. Ring reads of any memory are always safe and return a value that stood in the memory at some cycle during the access. For the connection of the latest segment, ``u_ctx_stream`` and ``u_ctx_pdu`` hold its state from before that segment until a segment of another connection passes.
 - Context write-back against a read of the same connection: the read always returns the latest state of the connection (bypass), so the order in the memory is free.
 - Completions against B responses: a task's completion record follows the B responses of all its bursts. Write error records leave in B order.
 - Completions and queue records are independent streams with no order between them.
@@ -485,5 +489,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 ``core_rst_n`` alone resets every core register: the pipeline, the buffers, the counters and the core side of the ring handshake. Every in-flight segment, queue word, burst and completion is lost, and the AXI interconnect must be reset with it. After release the engine clears the valid bit of all 512 tasks and closes all 64 connections, which takes 512 cycles. Until that ends ``rx_ready``, ``ti_ready`` and ``axi_bready`` are low, the outputs' valid signals are low, and ring accesses to the core wait. A ring frame in progress during a core reset completes once the initialization has ended.
 
 ``ring_rst_n`` alone resets the ring node and the ring side of the handshake. A frame being received or sent is lost, and ``ring_out`` and ``ring_frame_out`` stay 0 until release. A core access that the ring had started completes in the core, but its result is dropped. Traffic is not affected.
+
+The node's reset synchronizer releases it at the second or third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. The ring master must therefore let three rising edges pass before the edge that takes the first bit of a frame. A frame that starts earlier can be lost without an answer, and the ring then stops, because the master waits for every frame to return.
 
 While ``test_mode`` is high the reset synchronizers pass their pins straight through, so the tester controls reset during scan.

@@ -8,7 +8,7 @@ Ports, records, registers and reset behaviour are in :doc:`interface`. This note
 Data flow
 ---------
 
-A word passes seven units in a fixed pipeline with no internal backpressure. Input is admitted only when every buffer behind the pipeline has room for every word that can be in flight, so a word once accepted never waits inside the pipeline.
+A word passes seven units in a fixed pipeline with no internal backpressure. Input is admitted only when every buffer behind the pipeline has room for every word that can be in flight, so a word never waits once it has left the port. An accepted word waits in one of two port slots while admission holds input.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ A word passes seven units in a fixed pipeline with no internal backpressure. Inp
      - on ``ring_clk``
      -
 
-Cycle numbering: a word accepted on ``rx_`` at the end of cycle 0 is in the port register during cycle 1. The logic of cycle ``k`` reads the register loaded at the end of cycle ``k-1`` and loads the next one.
+Cycle numbering: cycle 1 is the cycle in which a word leaves its port slot (the port register), and cycle 0 is the cycle before. Where admission holds no input, the word is accepted on ``rx_`` at the end of cycle 0. The logic of cycle ``k`` reads the register loaded at the end of cycle ``k-1`` and loads the next one.
 
 Latency
 ~~~~~~~
@@ -57,9 +57,9 @@ Latency
    * - cycle
      - work
    * - 0
-     - word accepted
+     - word accepted, where admission holds no input
    * - 1
-     - port register, ``u_ctx_stream`` read issued, connection compare
+     - word leaves the port register, ``u_ctx_stream`` read issued, connection compare
    * - 2
      - SRAM access, read data registered at the macro
    * - 3
@@ -83,7 +83,7 @@ Latency
    * - 12
      - ``axi_awvalid`` high with the address of the first payload byte
 
-The bound of 14 cycles runs from the acceptance of the word that holds a Data-Out's header digest (or its last header byte with header digests off) to the cycle in which ``axi_awvalid`` shows the address of its first payload byte. A burst covers whole 16-byte beats, so the first AW waits until the first beat is complete or the piece pauses. After a stripped marker the first beat can complete up to two words after the digest, which gives 14 cycles, so the bound holds with no margin in that case and with two cycles otherwise. Where the header digest ends a segment, no payload has arrived and a write cannot be requested without risking deadlock. The bound then counts from the word that brings the first payload byte.
+The bound of 14 cycles runs from the acceptance of the word that holds a Data-Out's header digest (or its last header byte with header digests off) to the cycle in which ``axi_awvalid`` shows the address of its first payload byte. A burst covers whole 16-byte beats, so the first AW waits until the first beat is complete or the piece pauses. After a stripped marker the first beat can complete up to two words after the digest, which gives 14 cycles, so the bound holds with no margin in that case and with two cycles otherwise. Where the header digest ends a segment, no payload has arrived and a write cannot be requested without risking deadlock. The bound then counts from the word that brings the first payload byte. It holds without backpressure. Where admission holds the header word, or the words after it, at the port, that wait adds to the count.
 
 Period budget
 ~~~~~~~~~~~~~
@@ -103,7 +103,7 @@ Each unit keeps the state of the connection it is working on in live registers, 
 
 The SRAM read is issued two cycles ahead of the consuming cycle, or earlier where the word is carried down the pipeline. A history entry is kept until every read issued before its write to the SRAM has been consumed. A history entry that is not yet written is never dropped. Writes wait in the history for a cycle in which the port is free, because reads have fixed slots.
 
-Input stalls for one rule that bounds this: a word of another connection than the word before it is admitted at least four cycles after the previous change of connection. Segments of 64 bytes or more (four words) therefore never stall on it, and one-word segments of one connection follow back to back because they never change connection.
+Input stalls for one rule that bounds this: a word of another connection than the word before it leaves the port at least four cycles after the previous change of connection, and waits in its port slot until then. ``rx_ready`` is registered, so the port can still take one word after the held one. Segments of 64 bytes or more (four words) therefore never stall on it, and one-word segments of one connection follow back to back because they never change connection.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,7 @@ Input stalls for one rule that bounds this: a word of another connection than th
      - 5, only where the restored section is the data, padding or data digest of an accepted Data-Out
      - 3
 
-The intake needs no history: it writes the leaving connection back in cycle 3 of the change word, a slot that the four-cycle rule keeps free of reads, and any later read of that connection comes after the write. The ``u_ctx_pdu`` word of a leaving connection is written once, at cycle 9 of its last word, from the fields of the three owners, so the header digest result and the accept flag are in the same write as the section (see the review table, case B4). A consumer at cycle ``c`` of a segment that starts at word ``s`` sees a state that became final at cycle ``f`` of the last word ``p`` of the same connection's previous segment when ``s + c >= p + f + 1``. With the four-cycle rule ``s >= p + 5``, so every row above with ``f <= c + 4`` is covered by the history alone.
+The intake needs no history: it writes the leaving connection back in cycle 3 of the change word, a slot that the four-cycle rule keeps free of reads, and any later read of that connection comes after the write. The ``u_ctx_pdu`` word of a leaving connection is written once, in cycle 10 of the next change word or the first free cycle after it, from the fields of the three owners, so the header digest result and the accept flag are in the same write as the section (see the review table, case B4). A consumer at cycle ``c`` of a segment that starts at word ``s`` sees a state that became final at cycle ``f`` of the last word ``p`` of the same connection's previous segment when ``s + c >= p + f + 1``. With the four-cycle rule ``s >= p + 5``, so every row above with ``f <= c + 4`` is covered by the history alone.
 
 A header digest error is known at the end of cycle 7. The digest compactor then sends the connection to the delineator, which sets its section to resynchronizing (markers on) or closed (markers off) in the live registers and in the history. Words of that connection that were tagged in the two cycles before are marked undelineated by the digest compactor. A marker pointer in those two words is not used, and the connection waits for the next marker.
 
@@ -255,7 +255,7 @@ Routing decisions
 - A beat is written when it is complete, or when its piece pauses (no byte of the piece in the next word of the pipeline) or ends. A beat flushed by a pause is continued by a new beat on the same 16-byte line, with the other strobes.
 - An AW request covers only beats already written, ends at the end of a piece, at a flushed partial beat, at 16 beats and at a 4 KB line, and the placement cursor carries the next address. The W side reads the beats in order and takes each beat's strobes and ``axi_wlast`` from a FIFO of the bursts' start addresses and byte counts.
 - A piece that starts and ends off a 16-byte line costs one beat more than its words. Sustained interleaved 64-byte misaligned pieces need five beats for four input words, which a 128-bit port at the input clock cannot carry. Each such piece also flushes its last partial beat through the rotation buffer's read port, so it takes six read-port cycles for four input words. The burst list admits nine bursts in flight (16 entries less the seven reserved for words in the pipeline), and a 64-byte piece makes two bursts, so the backlog stays near 22 beats and the rotation buffer never absorbs more. The bench run ``+test=misaligned`` measures 5,757 stall cycles in 10,406 input words (0.55 per word, input at 64% of the clock), with every stall from the burst list. Moving the flush write off the read port would bring this to about 0.32 per word, and a burst list of about 210 entries would let the buffer absorb 8 KB before the one-beat-per-piece limit sets in.
-- After a header digest error the PDU's length cannot be trusted. Its record closes with status ``header_digest`` right after the digest. With markers on, the connection's bytes then go to the queue as ``undelineated`` records until the byte that the next marker's pointer names, where delineation restarts with a basic header. With markers off the connection is closed, and firmware must reopen it.
+- After a header digest error the PDU's length cannot be trusted. Its record closes with status ``header_digest`` right after the digest. With markers on, the connection's bytes then go to the queue as ``undelineated`` records until the byte that a later marker's pointer names, where delineation restarts with a basic header (see "Per-connection state" for the markers that are skipped). With markers off the connection is closed, and firmware must reopen it.
 - A segment whose sequence number is not the expected one is forwarded as a ``sequence_gap`` record and the connection resynchronizes or closes as after a header digest error. Its marker bytes are stripped like any other, since markers stand at their sequence positions, but their pointers are not used, so resynchronization starts at the first marker after the segment. A gap that jumps past a marker position leaves the stored marker position behind, and markers are found again only when the 19-bit distance wraps, so firmware must rewrite the stream context after such a gap. Only the stored low 22 bits are compared, so a gap of a multiple of 4 MB passes.
 - A task's expected offset is written back when a placed Data-Out ends with a good data digest. A data digest failure on placed data cannot be recalled, so the offset is not advanced and the queue gets a ``placed_data_digest`` record of zero bytes.
 - A task completes when its expected offset reaches the desired length. The completion record leaves after the B responses of all the task's bursts, which the AW tracker knows because B returns in AW order with one ID.
