@@ -6,6 +6,8 @@ synth = "build/eco/synth_b/1_synth.v"
 odb = "build/eco/b/8_final.odb"
 gds = "build/eco/b/8_final.gds"
 
+# ECO b's new flops: the marker check's countdown, pointer, valid flag and event in the
+# delineator, and the mismatch counter and its flag in the ring.
 [frozen]
 except = ["u_delineator.marker_countdown*", "u_delineator.marker_pos*", "u_delineator.marker_valid*",
   "u_delineator.ev_marker_mismatch*", "u_ring.mismatch_count*", "u_ring.mismatch_flag*"]
