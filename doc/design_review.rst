@@ -30,8 +30,8 @@ First review
    * - R3
      - Interleaved 64-byte pieces starting 12 bytes into a line need five beats for four input words, so input stalls one cycle in five once the buffer is full.
      - moderate
-     - No fix. The alignment limit of a 128-bit port is stated in the specification and measured.
-     - ``+test=misaligned`` (figure ``misaligned_stall_cycles``, 5,757 in 10,406 words, every stall from the burst list; doc/specification.rst gives the cause)
+     - No fix. The alignment limit of a 128-bit port is stated in the specification and measured, and the miss of the one-word-per-cycle target is listed in signoff/pending.
+     - ``+test=misaligned`` (figure ``misaligned_stall_cycles``, 5,688 in 10,406 words; doc/specification.rst gives the cause)
    * - R4
      - A word holding a header end, a header digest, four data bytes, a data digest and the next header's first byte has three CRC spans.
      - moderate

@@ -276,7 +276,7 @@ Where requests meet, revision B replaces the rules for the expected offset:
 
 - Count update against a lookup of the same task: a Data-Out's checks see the count of every Data-Out of the task checked before it, whatever the order of the writes in the memory.
 - Install against the checks of a Data-Out of the same task: the checks take the count at the same time as the rest of the entry, so an install that the checks do not see leaves them with the count from before it, the counts of Data-Outs still waiting for the port included.
-- Install against a Data-Out of the same task: an install accepted after a Data-Out's header was checked sets the count to 0 whether or not the header's count was written first. A completing Data-Out whose task is installed again before it ends sends no completion. For an install accepted after it ends and before its completion record is sent, either outcome may stand, and the new entry stays installed in both.
+- Install against a Data-Out of the same task: an install accepted after a Data-Out's header was checked sets the count to 0 whether or not the header's count was written first. A completing Data-Out whose task is installed again before it ends sends no completion.
 
 Register ring
 ~~~~~~~~~~~~~
