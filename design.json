@@ -57,15 +57,15 @@
       "+test=workload",
       "+test=checks",
       "+test=short_pdus +end_burst",
-      "+test=interleave",
+      "+test=interleave +segment_latency",
       "+test=misaligned",
-      "+test=backpressure",
-      "+test=collide",
+      "+test=backpressure +aw_backpressure",
+      "+test=collide +aligned_interleave",
       "+test=resets",
       "+test=reset_sweep",
       "+test=digests",
       "+test=corners",
-      "+test=corners +short_outcomes"
+      "+test=corners +short_outcomes +short_dataouts"
     ]
   },
   "spec": "doc/specification.rst",
