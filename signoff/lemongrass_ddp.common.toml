@@ -51,6 +51,13 @@ modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# THROUGHPUT OF SHORT DATA-OUTS
+# The one-word-per-cycle target of the requirements also holds where placed Data-Outs of 4 to 16
+# data bytes follow each other in segments of 64 bytes or more (bench run +test=short_dataouts).
+[[goal]]
+figure = "bench_short_dataout_stall_cycles"
+max = 0
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
