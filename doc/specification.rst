@@ -273,7 +273,7 @@ Digests are CRC32C (polynomial 0x1EDC6F41, reflected, initial value 0xFFFFFFFF, 
 Throughput and stalls
 ---------------------
 
-The engine takes one word per cycle for any mix of markers, padding and digests in segments of 64 bytes or more, unless placed Data-Outs of under about five words follow each other (last reason below), and for one-word segments of one connection back to back. A 9,000-byte segment enters in 563 cycles. ``rx_ready`` falls only for these reasons:
+The engine takes one word per cycle for any mix of markers, padding and digests in segments of 64 bytes or more, and for one-word segments of one connection back to back, with two exceptions that miss that target. Interleaved pieces off a 16-byte line stall 0.55 cycles per word (``+test=misaligned``, input at 9.7 Gb/s against the 10 Gb/s line, see "Routing decisions"). Placed Data-Outs of under about five words that follow each other stall at the end update queue (last reason below), 0.24 cycles per word for 4 to 16 data bytes each in segments of 64 to 400 bytes on four connections (``+test=short_dataouts``, input at 12.1 Gb/s). Both stand as open items in signoff/pending. A 9,000-byte segment enters in 563 cycles. ``rx_ready`` falls only for these reasons:
 
 - reset, and the 512 cycles of initialization after it,
 - a change of connection less than four cycles after the previous one (segments under 64 bytes of changing connections),
