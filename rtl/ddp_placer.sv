@@ -139,6 +139,8 @@ module ddp_placer
   localparam int BURSTS = 32;
   localparam int BURST_RESERVE = 12;      // bursts that words past admission can still close
   localparam int BL_BITS = $clog2(BURSTS);
+  localparam int AW_LINES = 16;           // lines of bursts waiting for AW, with the same reserve
+  localparam int AW_BITS = $clog2(AW_LINES);
   localparam int ERRQ_DEPTH = 3;           // two responses and an error on offer
   localparam int CPLQ_DEPTH = 4;
   // Ends of one connection lie at least three words apart, and a connection stays at least four
@@ -148,7 +150,6 @@ module ddp_placer
   localparam int ENDQ_DEPTH = ENDS_IN_FLIGHT + 2;
 
   typedef struct packed {
-    logic [35:0]  line;
     logic [3:0]   lo;                     // first byte lane of the first beat
     logic [3:0]   len;
     logic [3:0]   hi;                     // last byte lane of the last beat
@@ -1230,7 +1231,6 @@ module ddp_placer
     burst_first.task_index = fl_task;
     burst_first.conn = fl_conn;
     line_first = ob_valid ? ob_line : fl_line;
-    burst_first.line = line_first;
     addr_first = {line_first, burst_first.lo};
 
     open_between = ob_valid && !fl_end;
@@ -1242,7 +1242,6 @@ module ddp_placer
     burst_second.task_index = wb_task;
     burst_second.conn = wb_conn;
     line_second = open_between ? ob_line : wb_line;
-    burst_second.line = line_second;
     addr_second = {line_second, burst_second.lo};
   end
 
@@ -1271,7 +1270,8 @@ module ddp_placer
   end
 
   // BURST LIST
-  // One list serves AW, W and B with a pointer each, so a burst keeps its line until B.
+  // One list serves AW, W and B with a pointer each. A burst's line waits for AW in a shorter
+  // queue indexed by the same pointer, which admission keeps from filling like the list.
   burst_t       bursts [BURSTS];
   logic [BL_BITS:0] bl_wr;
   logic [BL_BITS:0] bl_aw;                // without a burst loaded at the last edge
@@ -1310,6 +1310,31 @@ module ddp_placer
     assign bursts[e] = entry_q;
   end
 
+  logic [35:0]  aw_line [AW_LINES];
+
+  for (genvar e = 0; e < AW_LINES; e++) begin : g_aw_line
+    logic load_first;
+    logic load_second;
+    logic line_clk;
+    logic [35:0] line_q;
+
+    assign load_first = push_first && (bl_wr[AW_BITS-1:0] == AW_BITS'(e));
+    assign load_second = push_second && (bl_wr[AW_BITS-1:0] == (push_first ? AW_BITS'(e - 1) : AW_BITS'(e)));
+
+    ddp_clock_gate u_line_gate (
+      .clk     (clk),
+      .en      (load_first || load_second),
+      .test_en (test_mode),
+      .gclk    (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_q <= load_first ? line_first : line_second;
+    end
+
+    assign aw_line[e] = line_q;
+  end
+
   // AW OUTPUT
   // axi_awready only opens the clock gate of the output register and is registered, so the
   // list learns one cycle later whether the burst on offer was loaded and offers the next
@@ -1332,7 +1357,7 @@ module ddp_placer
   always_comb begin
     if (aw_pending != '0) begin
       aw_offer = 1'b1;
-      aw_offer_addr = {bursts[bl_aw_now[BL_BITS-1:0]].line, bursts[bl_aw_now[BL_BITS-1:0]].lo};
+      aw_offer_addr = {aw_line[bl_aw_now[AW_BITS-1:0]], bursts[bl_aw_now[BL_BITS-1:0]].lo};
       aw_offer_len = bursts[bl_aw_now[BL_BITS-1:0]].len;
     end else begin
       aw_offer = (push_count != 2'd0);
@@ -1869,6 +1894,7 @@ module ddp_placer
       admit_rest <= init_done
         && (rb_free_count >= {4'd0, rb_need})
         && (bl_used <= (BL_BITS + 1)'(BURSTS - BURST_RESERVE))
+        && (aw_pending <= (BL_BITS + 1)'(AW_LINES - BURST_RESERVE))
         && !eq_valid[ENDQ_DEPTH - ENDS_IN_FLIGHT];
       admit_fwq_held <= (fwq_need <= 5'(FWQ_DEPTH));
       admit_fwq_sent <= (fwq_need <= 5'(FWQ_DEPTH + 1));
