@@ -21,7 +21,7 @@ PDN_STAMP := $(call stamp,pdn,flow/pdn.tcl)
 RESIZE_STAMP := $(call stamp,resize,flow/resize.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 PLACE_STAMP := $(call stamp,place,flow/place.tcl flow/pins.tcl flow/outline.tcl flow/dft.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES))
 
-.PHONY: synth floorplan scan pdn place resize early check-floorplan check-floorplan-bad check-abstract-placed
+.PHONY: synth floorplan scan pdn place resize early check-floorplan check-floorplan-bad check-abstract-placed queue-probe
 
 synth: $(FLOW_BUILD)/1_synth.odb
 
@@ -590,7 +590,12 @@ bench:
 mutants:
 	signoff run signoff/lemongrass_ddp.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
+# Every bench run again with the placer's queues watched for overflow, and their peaks.
+queue-probe:
+	mkdir -p build
+	scripts/queue_probe.sh build/queue_probe | tee build/queue_probe.log
+
 # ====================================================================== CI
-# The test command: bench, coverage and mutants, the flow through placement, early sign-off, and the
-# floorplan and abstract checks.
-ci: mutants place early check-floorplan check-floorplan-bad check-abstract-placed
+# The test command: bench, coverage and mutants, the queue probe, the flow through placement, early
+# sign-off, and the floorplan and abstract checks.
+ci: mutants queue-probe place early check-floorplan check-floorplan-bad check-abstract-placed
