@@ -253,8 +253,8 @@ Routing decisions
 - The accept decision is made in cycle 8, before the first payload byte reaches the pack windows in cycle 9, so data never waits for its decision.
 - A placed piece is the run of one Data-Out's data bytes within one segment. The placer's write aligner rotates each piece to its host address as it is written, so the rotation buffer holds host-aligned 16-byte beats. Where the connection's next segment follows in the next cycle and starts with the rest of the same data, the two pieces form one run and share a beat. Runs never share a beat.
 - A beat is written when it is complete, and in the word where its run ends or pauses (no byte of the run in the next word of the pipeline, which the digest compactor sees one cycle ahead as ``pl_run_end``). Where that word also completes a beat, the bytes above it follow one cycle later through the flush register. A beat flushed by a pause is continued by a new beat on the same 16-byte line, with the other strobes.
-- An AW request covers only beats already written, ends at the end of a run, at a flushed partial beat, at 16 beats and at a 4 KB line, and the placement cursor carries the next address. The first beat of a new cursor, loaded by a header or by a change of connection, closes its burst at once, so that its AW leaves early. The burst list holds 32 bursts, each with its line, lanes, length, task and connection, from the builder until its B response, with one pointer each for AW, W and B. The W side reads the beats in order and takes each beat's strobes and ``axi_wlast`` from the list.
-- A piece that starts and ends off a 16-byte line costs one beat more than its words. Sustained interleaved 64-byte misaligned pieces need five beats for four input words, which a 128-bit port at the input clock cannot carry. Each such piece also flushes its last partial beat through the rotation buffer's read port, so it takes six read-port cycles for four input words. The burst list admits 20 bursts in flight (32 entries less the 12 reserved for words past admission), and a 64-byte piece makes two bursts, so the backlog stays bounded by the list and the rotation buffer never absorbs more. The bench run ``+test=misaligned`` measures 5,688 stall cycles in 10,406 input words (0.55 per word, input at 65% of the clock, 9.7 Gb/s against the 10 Gb/s line), which misses the one-word-per-cycle target. Moving the flush write off the read port would bring this to about 0.32 per word. Interleaved 64-byte pieces on a 16-byte line need four beats for four words and two bursts per piece, and 20 bursts in flight cover them (``+test=aligned_interleave``, no stall).
+- An AW request covers only beats already written, ends at the end of a run, at a flushed partial beat, at 16 beats and at a 4 KB line, and the placement cursor carries the next address. The first beat of a new cursor, loaded by a header or by a change of connection, closes its burst at once, so that its AW leaves early. The burst list holds 32 bursts, each with its lanes, length, task and connection, from the builder until its B response, with one pointer each for AW, W and B. A burst's line waits for AW in a queue of 16 lines indexed by the same pointer. Admission holds input while more than 20 bursts are in the list or more than four wait for AW, which leaves room for the 12 bursts that words past admission can still close. The W side reads the beats in order and takes each beat's strobes and ``axi_wlast`` from the list.
+- A piece that starts and ends off a 16-byte line costs one beat more than its words. Sustained interleaved 64-byte misaligned pieces need five beats for four input words, which a 128-bit port at the input clock cannot carry. Each such piece also flushes its last partial beat through the rotation buffer's read port, so it takes six read-port cycles for four input words. The burst list admits 20 bursts in flight, and a 64-byte piece makes two bursts, so the backlog stays bounded by the list and the rotation buffer never absorbs more. The bench run ``+test=misaligned`` measures 5,688 stall cycles in 10,406 input words (0.55 per word, input at 65% of the clock, 9.7 Gb/s against the 10 Gb/s line), which misses the one-word-per-cycle target. Moving the flush write off the read port would bring this to about 0.32 per word. Interleaved 64-byte pieces on a 16-byte line need four beats for four words and two bursts per piece, and 20 bursts in flight cover them (``+test=aligned_interleave``, no stall).
 - After a header digest error the PDU's length cannot be trusted. Its record closes with status ``header_digest`` right after the digest. With markers on, the connection's bytes then go to the queue as ``undelineated`` records until the byte that a later marker's pointer names, where delineation restarts with a basic header (see "Per-connection state" for the markers that are skipped). With markers off the connection is closed, and firmware must reopen it.
 - A segment whose sequence number is not the expected one is forwarded as a ``sequence_gap`` record and the connection resynchronizes or closes as after a header digest error. Its marker bytes are stripped like any other, since markers stand at their sequence positions, but their pointers are not used, so resynchronization starts at the first marker after the segment. A gap that jumps past a marker position leaves the stored marker position behind, and markers are found again only when the 19-bit distance wraps, so firmware must rewrite the stream context after such a gap. Only the stored low 22 bits are compared, so a gap of a multiple of 4 MB passes.
 - A task's expected offset is written back when a placed Data-Out ends with a good data digest. A data digest failure on placed data cannot be recalled, so the offset is not advanced and the queue gets a ``placed_data_digest`` record of zero bytes.
