@@ -74,8 +74,8 @@
  
    // TO INTAKE
    output logic         admit_ok,
-@@ -141,9 +141,11 @@
-   localparam int BL_BITS = $clog2(BURSTS);
+@@ -143,9 +143,11 @@
+   localparam int AW_BITS = $clog2(AW_LINES);
    localparam int ERRQ_DEPTH = 3;           // two responses and an error on offer
    localparam int CPLQ_DEPTH = 4;
 -  // Ends of one connection lie at least three words apart, and a connection stays at least four
@@ -89,7 +89,7 @@
    localparam int ENDS_IN_FLIGHT = END_WINDOW / 4 * 2 + ((END_WINDOW % 4 > 2) ? 2 : END_WINDOW % 4);
    localparam int ENDQ_DEPTH = ENDS_IN_FLIGHT + 2;
  
-@@ -157,6 +159,7 @@
+@@ -158,6 +160,7 @@
    } burst_t;
  
    typedef struct packed {
@@ -97,7 +97,7 @@
      logic         open;                   // inside the data of an accepted Data-Out
      logic         dropped;                // its task was installed again meanwhile
      logic [8:0]   task_index;
-@@ -176,13 +179,6 @@
+@@ -177,13 +180,6 @@
      logic [3:0]   inner_status;
    } queue_word_t;
  
@@ -111,7 +111,7 @@
    // INITIALIZATION
    logic        init_busy;
    logic [8:0]  init_index;
-@@ -260,6 +256,8 @@
+@@ -261,6 +257,8 @@
  
    // LOOKUP PIPELINE, CYCLES 7 TO 10
    logic [3:0]   accept_status_next;
@@ -120,7 +120,7 @@
    logic [32:0]  host_low;
    logic [7:0]   host_buffer_high;
    logic         lookup;
-@@ -286,6 +284,7 @@
+@@ -287,6 +285,7 @@
    logic         s8_ttt_reserved;
    logic [31:0]  s8_offset;
    logic [32:0]  s8_end_offset;
@@ -128,7 +128,7 @@
    logic         s8_seq_gap;
    logic         s8_inst_hit;
    logic         s8_dropped;
-@@ -301,6 +300,8 @@
+@@ -302,6 +301,8 @@
    logic [7:0]   s9_host_high;
    logic [39:0]  s9_host;
    logic [8:0]   s9_task;
@@ -137,7 +137,7 @@
    logic         s9_dropped;
    logic         s9_restore_valid;
  
-@@ -311,14 +312,17 @@
+@@ -312,14 +313,17 @@
    logic         s10_hdone;
    logic         s10_accept;
    logic         s10_end;
@@ -157,7 +157,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        s7_valid <= 1'b0;
-@@ -347,8 +351,7 @@
+@@ -348,8 +352,7 @@
        s8_lookup <= s7_lookup;
        s9_accept <= s8_valid && s8_lookup && (accept_status_next == ST_PLACED);
        s10_accept <= s9_accept;
@@ -167,7 +167,7 @@
      end
    end
  
-@@ -356,7 +359,6 @@
+@@ -357,7 +360,6 @@
    logic         install_hits_s7;
    logic         install_hits_s8;
    logic         install_hits_s9;
@@ -175,7 +175,7 @@
  
    assign install_hits_s7 = inst_fresh && s7_lookup && (s7_ttt[8:0] == inst_index);
    assign install_hits_s8 = inst_fresh && s8_lookup && (s8_ttt[8:0] == inst_index);
-@@ -378,6 +380,7 @@
+@@ -379,6 +381,7 @@
      s8_ttt_reserved <= s7_ttt_reserved;
      s8_offset <= s7_offset;
      s8_end_offset <= {1'b0, s7_offset} + {9'd0, s7_dsl};
@@ -183,7 +183,7 @@
      s8_seq_gap <= s7_seq_gap;
      s8_inst_hit <= s7_inst_hit;
      s8_dropped <= install_hits_s7;
-@@ -389,11 +392,12 @@
+@@ -390,11 +393,12 @@
      s9_host_carry <= host_low[32];
      s9_host_high <= host_buffer_high;
      s9_task <= s8_ttt[8:0];
@@ -197,7 +197,7 @@
    end
  
    logic restore_clk;
-@@ -563,13 +567,14 @@
+@@ -564,13 +568,14 @@
    end
  
    // END UPDATE QUEUE
@@ -219,7 +219,7 @@
    logic [ENDQ_DEPTH-1:0] eq_valid;
    logic [8:0]   eq_task [ENDQ_DEPTH];
    logic [5:0]   eq_conn [ENDQ_DEPTH];
-@@ -582,16 +587,15 @@
+@@ -583,16 +588,15 @@
    logic [ENDQ_DEPTH-1:0] eq_kept;
    logic [ENDQ_DEPTH-1:0] eq_push_at;
  
@@ -239,7 +239,7 @@
    logic         completion_push;
    logic         completion_room;
    logic         end_drained;
-@@ -605,12 +609,9 @@
+@@ -606,12 +610,9 @@
      end
    end
  
@@ -254,7 +254,7 @@
  
    assign end_read_request = eq_valid[0] && !eq_have[0] && !eq_read_sent[0];
    assign end_read_index = eq_task[0];
-@@ -627,7 +628,7 @@
+@@ -628,7 +629,7 @@
  
    always_comb begin
      for (int i = 0; i < ENDQ_DEPTH; i++) begin
@@ -263,7 +263,7 @@
      end
    end
  
-@@ -654,7 +655,7 @@
+@@ -655,7 +656,7 @@
        complete_n = eq_complete;
        if (head_served) begin
          have_n[0] = 1'b1;
@@ -272,7 +272,7 @@
          no_write_n[0] = no_write_n[0] || !snoop_entry_ok[0];
        end
        for (int i = 0; i < ENDQ_DEPTH; i++) begin
-@@ -679,19 +680,19 @@
+@@ -680,19 +681,19 @@
        for (int i = 0; i < ENDQ_DEPTH; i++) begin
          if (eq_push_at[i]) begin
            valid_n[i] = 1'b1;
@@ -296,7 +296,7 @@
        eq_valid <= valid_n;
        eq_have <= have_n;
        eq_read_sent <= sent_n;
-@@ -720,15 +721,15 @@
+@@ -721,15 +722,15 @@
  
      always_ff @(posedge slot_clk) begin
        if (eq_push_at[e]) begin
@@ -316,7 +316,7 @@
        end
      end
  
-@@ -738,65 +739,82 @@
+@@ -739,65 +740,82 @@
    end
  
    // TASK CHECKS, CYCLE 8
@@ -437,7 +437,7 @@
  
    // The entry and the install bypass are checked side by side and the results selected.
    always_comb begin
-@@ -804,13 +822,11 @@
+@@ -805,13 +823,11 @@
        entry_ok_valid = inst_lo[62];
        tag_ok = (inst_lo[55:40] == s8_ttt[24:9]);
        conn_ok = (inst_lo[61:56] == s8_conn);
@@ -452,7 +452,7 @@
        bounds_ok = (s8_end_offset <= {1'b0, entry_hi[31:0]});
      end
    end
-@@ -832,7 +848,7 @@
+@@ -833,7 +849,7 @@
        accept_status_next = ST_STALE_TAG;
      end else if (!conn_ok) begin
        accept_status_next = ST_WRONG_CONN;
@@ -461,7 +461,7 @@
        accept_status_next = ST_OFFSET;
      end else if (!bounds_ok) begin
        accept_status_next = ST_BOUNDS;
-@@ -874,6 +890,7 @@
+@@ -875,6 +891,7 @@
    logic         hist_hit;
    cursor_t      base;
    cursor_t      next;
@@ -469,7 +469,7 @@
    cursor_t      leaving;
    cursor_t      load_base;
    logic         reload;
-@@ -886,11 +903,29 @@
+@@ -887,11 +904,29 @@
    logic [3:0]   lane;
    logic [4:0]   end_lane;
  
@@ -500,7 +500,7 @@
          hist_hit = 1'b1;
          hist_pick = hist[i];
        end
-@@ -901,7 +936,7 @@
+@@ -902,7 +937,7 @@
      if (hist_hit) begin
        restore_pick = hist_pick;
      end else if (s9_restore_valid) begin
@@ -509,7 +509,7 @@
      end else begin
        restore_pick = '0;
      end
-@@ -918,7 +953,7 @@
+@@ -919,7 +954,7 @@
  
    always_comb begin
      if (s9_accept) begin
@@ -518,7 +518,7 @@
      end else begin
        load_base = restore_pick;
      end
-@@ -947,12 +982,28 @@
+@@ -948,12 +983,28 @@
      end
    end
  
@@ -552,7 +552,7 @@
  
    // The leaving connection goes to the history at cycle 9 of the change word, which is also
    // the cursor write-back, so the write-back fields are the newest history entry.
-@@ -977,16 +1028,13 @@
+@@ -978,16 +1029,13 @@
      end else begin
        s10_reload <= reload;
        s10_switch <= hist_push;
@@ -570,7 +570,7 @@
        end
        if (hist_push) begin
          hist_valid <= {hist_valid[1:0], 1'b1};
-@@ -1012,7 +1060,7 @@
+@@ -1013,7 +1061,7 @@
    end
  
    assign cursor_wb_conn = hist_conn[0];
@@ -579,7 +579,7 @@
  
    // The stream in the aligner is the cursor of the word before. After a change it has just
    // gone to the history. An accepted header never finds a stream, because the header words
-@@ -1605,7 +1653,7 @@
+@@ -1630,7 +1678,7 @@
        head_new <= 1'b0;
      end else begin
        drained_q <= !head_beats;
@@ -588,7 +588,7 @@
      end
    end
  
-@@ -1835,7 +1883,7 @@
+@@ -1860,7 +1908,7 @@
    // most one queue word and two beats, and the word leaving now counts with c1_valid. Whether
    // a queue word leaves at this edge is known next cycle, so the queue test is registered
    // both ways and picked then. The end update queue fills from slot 0, so one empty slot

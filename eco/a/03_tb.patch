@@ -1,6 +1,6 @@
 --- a/tb/lemongrass_ddp_tb.sv
 +++ b/tb/lemongrass_ddp_tb.sv
-@@ -541,7 +541,7 @@
+@@ -649,7 +649,7 @@
          if (!model.host.exists(address)) begin
            if (!bad_beat) fail($sformatf("write to %010h, which holds no placed byte", address));
            bad_beat = 1;
@@ -9,7 +9,7 @@
            ddp_install entry = model.installs[model.host_owner[address]];
            if (!bad_beat)
              fail($sformatf("write of %02h to %010h (connection %0d, task %0d, offset %0d), expected %02h", beat.data[8 * lane +: 8],
-@@ -1127,6 +1127,7 @@
+@@ -1239,6 +1239,7 @@
        window_read(MEM_HDR, 8 * conn + 2, cursor);
        expect_field(conn, "cursor", cursor[39:0], state.cursor);
        expect_field(conn, "cursor task", cursor[48:40], state.task_index);
@@ -17,8 +17,8 @@
      end
    endtask
  
-@@ -2222,6 +2223,288 @@
-     check_all(0);
+@@ -2694,6 +2695,288 @@
+     if ($test$plusargs("aligned_interleave")) run_aligned_interleave();
    endtask
  
 +  // OUT-OF-ORDER PLACEMENT
@@ -306,7 +306,7 @@
    // RESETS
    task automatic run_resets();
      ddp_conn_params list[$];
-@@ -2966,6 +3249,10 @@
+@@ -3443,6 +3726,10 @@
        "digests": run_digests();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

@@ -7,5 +7,5 @@
 -      "+test=checks",
 +      "+test=checks +out_of_order",
        "+test=short_pdus +end_burst",
-       "+test=interleave",
+       "+test=interleave +segment_latency",
        "+test=misaligned",

@@ -1,6 +1,6 @@
 --- a/tb/lemongrass_ddp_tb.sv
 +++ b/tb/lemongrass_ddp_tb.sv
-@@ -1018,6 +1018,7 @@
+@@ -1130,6 +1130,7 @@
      logic [31:0] value;
      int pdu_low = model.pdu_good;
      int pdu_high = model.pdu_good + model.pdu_header_errors;
@@ -8,7 +8,7 @@
      ring_read(REG_PDU_COUNT, value);
      if (int'(value) < pdu_low || int'(value) > pdu_high)
        fail($sformatf("PDU_COUNT %0d, expected %0d to %0d", value, pdu_low, pdu_high));
-@@ -2409,6 +2410,172 @@
+@@ -2881,6 +2882,172 @@
      ring_expect(REG_ID, ID_VALUE, "ID after the reset sweep");
    endtask
  
@@ -181,7 +181,7 @@
    // CORNER CASES
    // Moves a task to another 4 GB region by flipping its top address byte
    function automatic ddp_install high_task(int conn, int desired, logic [7:0] top, int alignment = -1);
-@@ -2952,6 +3119,12 @@
+@@ -3425,6 +3592,12 @@
      ring_expect(REG_STATUS, 1, "STATUS");
      ring_expect(REG_SCRATCH, 0, "SCRATCH");
  
