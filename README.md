@@ -6,6 +6,29 @@ lemongrass-ddp is the iSCSI receive data placement engine of a single-port 10GbE
 
 The picture is the base's routed GDS, drawn by `make picture` from run r24, whose final database run c12 built again byte for byte. doc/img/revb_routed.png is revision B's from run c12 (`make picture-revb`).
 
+## State of the main line
+
+Release 1.2 (below) has four faults, mended on the main line after it:
+
+- Under AWREADY backpressure, bursts went out at another burst's line, because the AW line queue had 8 entries while 16 bursts could wait for AW. Each waiting burst now keeps its line in a queue of 16 indexed like the burst list, and admission holds input once more than four bursts wait for AW.
+- A first beat finished in the word after a segment end, with the connection's next segment following at once, was written one word late, so the first AW came 15 cycles after the header word. A run's last beat is now written in its own word (`pl_run_end` from the digest compactor).
+- Interleaved 64-byte pieces on a 16-byte line stalled input (455 stall cycles in 10,014 words), because the burst list's nine free entries did not cover the bursts in flight. The list now has 32 entries and a reserve of 12.
+- The hand-off abstract obstructed the PLL keep-out on every layer. The final stage now cuts the keep-out out of every obstruction, and `make check-abstract` rejects an abstract that obstructs it.
+
+Requirement 5 (one word per cycle in segments of 64 bytes or more) is missed in two cases, listed in signoff/pending with their figures (bench at b5f6783):
+
+| case | stall cycles per input word | input rate against the 10 Gb/s line |
+|---|---|---|
+| interleaved 64-byte pieces 12 bytes into a line (`+test=misaligned`), all configurations | 5,688 in 10,406 words, 0.55 | 65% of the clock, 9.7 Gb/s |
+| placed Data-Outs of 4 to 16 bytes in segments of 64 to 400 bytes (`+test=short_dataouts`), base and ECO b | 682 in 2,827 words, 0.24 | 81% of the clock, 12.1 Gb/s |
+| the same, ECO a and revision B | 0 | 100% |
+
+The frozen check of ECO a and revision B now names only the flops that the ECOs add or rename.
+
+The bench passes every run on the base and on revision B at b5f6783 (`signoff run --only lock,design,bench`): workload 0 stall cycles and 14 cycles of latency, latency at segment ends 14 cycles (`+test=segment_latency`), aligned interleave 0 stall cycles (`+test=aligned_interleave`), and AWREADY holds with every byte at its address (`+test=aw_backpressure`). Coverage is 99.7% of lines and 99.0% of branches, and 90% of the mutants and 95% of the control mutants are killed (`make ci` at b5f6783). Synthesis gives 65,840 cells against 62,708 at release 1.2.
+
+**Not yet done:** the new layout of the base and revision B's ECOs on it. Run r27 builds them by `make signoff SIGNOFF_FLAGS=--record` and had reached detailed routing of the base when this README was written (runs/r27_mended_placer.rst). Until its sign-offs land, no figure of the layout tables below holds for the main line, and no release is declared on it: the base can be signed off only as SIGNOFF OPEN, with the two throughput misses above.
+
 ## Release
 
 The current release is **1.2, commit c6fcad1**. Its files are the release, and this section, added on top of it, declares it. It holds:
@@ -18,6 +41,8 @@ c12 ran the same command six times in one clone and build folder (runs/c12_clean
 Commits after c6fcad1 add only the routed sizing trial (e19fa2d: `make sizing-trial-routed`, a measurement that the build does not use, and its record) and this README. Release 1.1 (commit 408d98f) and its history are in runs/history_to_release_1_1.md.
 
 ## Targets
+
+The figures below are those of the releases. The main line's layout is being rebuilt (above).
 
 | target | limit | base, release 1.2 (c12) | revision B, release 1.2 (c12) | base, release 1.1 (r22) | revision B, release 1.1 (c9) |
 |---|---|---|---|---|---|
@@ -72,6 +97,7 @@ The base's power by group, clock buffers and hold buffers come from `make power-
 
 Closed:
 
+- The four faults of release 1.2 listed above are mended in the RTL and the flow, each with a bench run or check that fails on release 1.2's files: `+test=aw_backpressure` (57 failures), `+test=segment_latency` (15 cycles), `+test=aligned_interleave` (421 stall cycles), and `make check-abstract` on the abstract that release 1.2's command writes.
 - The base meets every target at release 1.2, built by a clean `make signoff` (run c12: SIGNOFF PASS lemongrass_ddp, 29 passed) and released by `signoff run --release` (30 passed).
 - Power on the workload is 55.4 mW against release 1.1's 79.7 mW (-30.5%), and the clock buffers take 57,685 um2 against 144,608 um2 (-60%), beyond the aims of 20% and half. The clock network's power fell from 42.0 to 18.1 mW by sign-off's split. The tree has no dummy loads, and 1,483 hold buffers against 2,247.
 - The leaves of the ECO target registers keep at most 6 sinks (review case R7), and the other leaves take up to 8.
@@ -80,6 +106,10 @@ Closed:
 
 Open:
 
+- **The main line's layout.** The RTL mends after release 1.2 need a new layout of the base, revision B's ECOs on it and a sign-off of every configuration (run r27, in progress). `make check-abstract` has run only on an abstract of the placed database, and the frozen check's new name lists have not yet run on a revision.
+- **Requirement 5 is missed** for interleaved pieces off a 16-byte line (0.55 stall cycles per word, 9.7 Gb/s) and, in the base, for sustained placed Data-Outs of 4 to 16 bytes (0.24 per word, 12.1 Gb/s), as listed in signoff/pending. Revision B meets the second case.
+- The burst list's reserve of 12 rests on the bench: words past admission closed at most 6 bursts in any run (`make queue-probe` at b5f6783: peak 26 of 32 in `+test=misaligned`, against an admission limit of 20). It is not proven, and the queue probe does not yet watch the AW line queue.
+- The burst list of 32 entries and the AW line queue add 3,132 cells at synthesis (65,840 against 62,708). A first form that kept each line in its list entry gave 68,347 cells and overflow in the tree stage's global route, and was dropped (runs/r27_mended_placer.rst).
 - **ECO a's 300-cell budget**, and revision B's with it, stays missed and listed in signoff/pending: 1,227 and 1,526 cells by sign-off's count in c12, so revision B is not signed off, as in release 1.1.
 - **Sizing recovery of the logic is not in the flow.** Downsizing 3,837 cells off the critical paths saves 20,924 um2 and, on the base's wires, an estimated 1.27 mW (run m02). Routed again and judged by sign-off (trial sz13, `make sizing-trial-routed`), it gives 55.26 mW against 55.43 (-0.3%) and misses shift-mode recovery by 0.731 ns on 97 reset endpoints, setup by 0.012 ns and the slew or capacitance limit on 13 pins (runs/m02_sizing_trial.rst).
 - Setup at slow on the base is +0.155 ns, 0.011 ns below r22's +0.166 ns.
@@ -93,7 +123,7 @@ Open:
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform and the kit's SRAM views, Yosys with read_slang, Verilator, Icarus Verilog and KLayout with its Python module.
 
-- `make ci` is the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad input, and the abstract check with its bad inputs on an abstract of the placed database.
+- `make ci` is the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the queue probe (`make queue-probe`: every bench run again with the placer's six queues watched for overflow, and their peaks), the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad input, and the abstract check with its bad inputs on an abstract of the placed database.
 - `make signoff` rebuilds everything from a clean checkout. It builds the base to GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode), runs the project's own checks (`make checks`) and the base's sign-off, and builds, checks and signs off ECO a, ECO b and revision B (`make revisions`, `make revision-checks`, `make signoff-revisions`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. In run c12 the base took 2 h 9 min to its views; its last invocation, which rebuilt both ECOs' post-route rounds and everything after them and signed off all four configurations, took 1 h 57 min with two job slots.
 - Stages: `make synth floorplan scan pdn place resize stitch cts groute route postroute final gds views`. Each reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
 - Reports: `make clock-figures` (insertion and spread per mode and corner), `make power-groups` (power and area by cell group from the base's power check, and the hold buffers of each stage), `make hold-correlation` (hold slack per endpoint between the parasitics of each hold repair and those that judge it, runs/h13_hold_correlation.rst), `make sizing-trial` and `make sizing-trial-routed` (the sizing-recovery trial of runs/m02_sizing_trial.rst, on the base's wires and routed again), `make eco-cones`, `make eco-leaves`, `make picture` and `make picture-revb`.
