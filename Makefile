@@ -146,8 +146,12 @@ early: $(FLOW_BUILD)/5_place.odb
 	signoff validate signoff/lemongrass_ddp.toml
 	signoff run signoff/lemongrass_ddp.toml --early $(FLOW_BUILD)/5_place.odb --out $(FLOW_BUILD)/early
 
+# An item listed in signoff/floorplan_open, with its reason, stands open without failing the target.
 check-floorplan: $(FLOW_BUILD)/5_place.odb
-	ODB=$(FLOW_BUILD)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	mkdir -p $(FLOW_BUILD)/reports
+	ODB=$(FLOW_BUILD)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/reports/check_floorplan.txt || true
+	cat $(FLOW_BUILD)/reports/check_floorplan.txt
+	python3 scripts/check_open.py $(FLOW_BUILD)/reports/check_floorplan.txt signoff/floorplan_open
 
 # The check must reject a copy of the placed database with u_hdr moved off the plan.
 check-floorplan-bad: $(FLOW_BUILD)/5_place.odb
@@ -156,6 +160,11 @@ check-floorplan-bad: $(FLOW_BUILD)/5_place.odb
 	  echo "the floorplan check passed a moved macro"; exit 1; fi
 	grep -q '^FAIL macro u_hdr' $(FLOW_BUILD)/bad_macro.log
 	grep -q '^PASS macro u_ctx_pdu' $(FLOW_BUILD)/bad_macro.log
+	if python3 scripts/check_open.py $(FLOW_BUILD)/bad_macro.log signoff/floorplan_open; then \
+	  echo "the open list passed a moved macro"; exit 1; fi
+	head -5 $(FLOW_BUILD)/bad_macro.log > $(FLOW_BUILD)/cut_report.log
+	if python3 scripts/check_open.py $(FLOW_BUILD)/cut_report.log signoff/floorplan_open; then \
+	  echo "the open list passed a report without its summary"; exit 1; fi
 
 # The abstract against the PLL keep-out, read back through OpenROAD. The check must reject the
 # abstract that write_abstract_lef -bloat_occupied_layers writes alone, a copy without

@@ -108,7 +108,8 @@ Open:
 
 - **The main line's layout.** The RTL mends after release 1.2 need a new layout of the base, revision B's ECOs on it and a sign-off of every configuration (run r27, in progress). `make check-abstract` has run only on an abstract of the placed database, and the frozen check's new name lists have not yet run on a revision.
 - **Requirement 5 is missed** for interleaved pieces off a 16-byte line (0.55 stall cycles per word, 9.7 Gb/s) and, in the base, for sustained placed Data-Outs of 4 to 16 bytes (0.24 per word, 12.1 Gb/s), as listed in signoff/pending. Revision B meets the second case.
-- The burst list's reserve of 12 rests on the bench: words past admission closed at most 6 bursts in any run (`make queue-probe` at b5f6783: peak 26 of 32 in `+test=misaligned`, against an admission limit of 20). It is not proven, and the queue probe does not yet watch the AW line queue.
+- The burst list's reserve of 12 rests on the bench: words past admission closed at most 6 bursts in any run (`make queue-probe` at b5f6783: peak 26 of 32 in `+test=misaligned`, against an admission limit of 20). It is not proven. The AW line queue peaks at 9 of 16, under AWREADY holds.
+- **Placed utilization is 51.8%** of the free area against the floorplan check's band of 41% to 51% (`make check-floorplan` in CI at b5f6783), after the burst list's growth. The item stands open in signoff/floorplan_open, which `make check-floorplan` reads, and the outline may grow to the locked 2540 x 1693 um in the next layout.
 - The burst list of 32 entries and the AW line queue add 3,132 cells at synthesis (65,840 against 62,708). A first form that kept each line in its list entry gave 68,347 cells and overflow in the tree stage's global route, and was dropped (runs/r27_mended_placer.rst).
 - **ECO a's 300-cell budget**, and revision B's with it, stays missed and listed in signoff/pending: 1,227 and 1,526 cells by sign-off's count in c12, so revision B is not signed off, as in release 1.1.
 - **Sizing recovery of the logic is not in the flow.** Downsizing 3,837 cells off the critical paths saves 20,924 um2 and, on the base's wires, an estimated 1.27 mW (run m02). Routed again and judged by sign-off (trial sz13, `make sizing-trial-routed`), it gives 55.26 mW against 55.43 (-0.3%) and misses shift-mode recovery by 0.731 ns on 97 reset endpoints, setup by 0.012 ns and the slew or capacitance limit on 13 pins (runs/m02_sizing_trial.rst).
