@@ -74,7 +74,13 @@ Layout
      - 65,840 (11,309 flops)
      - tree stage in 22 min, global route without overflow after its extra iterations: 8,763,998 um of wire (r24: 8,277,400), ``wns max -0.12``, ``wns min -0.18`` on the global routes (r24: -0.15 and -0.19)
 
-Attempt 2 started at 23:09 UTC on 28 December and was in detailed routing when this record was written (00:58 UTC). Its clone took the later commits, which change only the bench, the documents, the sign-off lists and the ECO patches' context, before its sign-off steps, and ``make eco-src`` was run again by hand so that the revisions' sources hold the final bench. The shell that started the command was stopped by mistake at 00:03, with the make process and its log left running, so the log has no closing return code.
+Attempt 2 started at 23:09 UTC on 28 December. Detailed routing ended at 02:22 with 0 violations (38,790 after the first iteration) and 7,015,107 um of wire. The post-route stage's first round then stopped at 02:33, and the command with it (``make: *** [Makefile:263: signoff] Error 2``). Its setup repair took the worst slack at slow on its estimate from -0.081 to -0.023 ns with 33 buffers and 61 cells resized (``RSZ-0062 Unable to repair all setup violations``), and the repair that followed stopped on a net that one of those buffers drives::
+
+  [WARNING GRT-0304] Fail to restore routing segments from guides for net u_digest_compactor/net51355. The following pins are not covered: u_digest_compactor/_17501_/C .
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_digest_compactor/place51356/X' and net 'u_digest_compactor/net51355' ...
+  Error: postroute.tcl, 727 RSZ-0074
+
+The cause is not yet known. Release 1.2's base passed the same stage, and c12's ECO a met a bad guide of the same kind (DRT-0218), which its post-route round now answers by giving the net its guides back. Its clone took the later commits, which change only the bench, the documents, the sign-off lists and the ECO patches' context, before its sign-off steps, and ``make eco-src`` was run again by hand so that the revisions' sources hold the final bench. The shell that started the command was stopped by mistake at 00:03, with the make process and its log left running, so the log has no closing return code.
 
 CI at b5f6783 failed in ``make check-floorplan``: ``FAIL utilization: 51.8% (1480481 um2 of 2856976 um2), band 41% to 51%``, on the placed database of the final form. The burst list's growth moved the placed cells above the band that set the outline. The item stands open in signoff/floorplan_open, which ``make check-floorplan`` now reads (scripts/check_open.py), and it fails on any FAIL that is not listed and on a report without its summary line.
 

@@ -82,4 +82,4 @@ c12-base6,d7e141a (clean make signoff; sixth invocation; base),signoff run --rec
 rel12-base2,d7e141a clone with c12's files (signoff run --release -j 3),signoff run --release (whole),2520 x 1680,0.155,0.000,0.016,0,0 (DRC pass),,SIGNOFF PASS lemongrass_ddp: 30 passed; lock and record passed (06:46 to 07:20)
 sz13,scripts/sizing_route.tcl as committed with this row (m02 trial routed; flow/finish.tcl; signoff --only by hand),trial (no stage changed),2520 x 1680,-0.012 (func); shift recovery -0.731,,0.003,,not run,,signoff run --only parasitics corners slack electrical power: SIGNOFF FAIL (slack and electrical); power 55.263 mW against the base 55.43 (-0.3%; the unrouted estimate said -2.3%); 7181 nets routed again; 31 antenna nets not repaired; sizing recovery kept out of the flow
 r27a,c1d2bee (make signoff; 32 list entries holding their lines),tree stage (stopped),2520 x 1680,-0.19 (stitch),-0.24 (stitch),,overflow at the tree stage's global route (task SRAM channel),,1.203 (synthesis),68347 cells at synthesis; the tree stage's balancing rounds spent 1 h 50 min in incremental global routing; stopped at 00:03 UTC
-r27b,1bced6c (make signoff; AW line queue of 16),global route (detailed routing running),2520 x 1680,-0.12 (global routes),-0.54,-0.18 (global routes),0,,1.154 (synthesis),65840 cells at synthesis; 8763998 um of global wire; runs/r27_mended_placer.rst
+r27b,1bced6c (make signoff; AW line queue of 16),detailed route; post-route round 1 stopped (RSZ-0074),2520 x 1680,-0.023 (post-route estimate after setup repair),,-0.18 (global routes),0,0 router violations,1.154 (synthesis),65840 cells at synthesis; 8763998 um of global wire and 7015107 um routed; runs/r27_mended_placer.rst

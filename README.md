@@ -27,7 +27,7 @@ The frozen check of ECO a and revision B now names only the flops that the ECOs 
 
 The bench passes every run on the base and on revision B at b5f6783 (`signoff run --only lock,design,bench`): workload 0 stall cycles and 14 cycles of latency, latency at segment ends 14 cycles (`+test=segment_latency`), aligned interleave 0 stall cycles (`+test=aligned_interleave`), and AWREADY holds with every byte at its address (`+test=aw_backpressure`). Coverage is 99.7% of lines and 99.0% of branches, and 90% of the mutants and 95% of the control mutants are killed (`make ci` at b5f6783). Synthesis gives 65,840 cells against 62,708 at release 1.2.
 
-**Not yet done:** the new layout of the base and revision B's ECOs on it. Run r27 builds them by `make signoff SIGNOFF_FLAGS=--record` and had reached detailed routing of the base when this README was written (runs/r27_mended_placer.rst). Until its sign-offs land, no figure of the layout tables below holds for the main line, and no release is declared on it: the base can be signed off only as SIGNOFF OPEN, with the two throughput misses above.
+**Not yet done:** the new layout of the base and revision B's ECOs on it. Run r27 builds them by `make signoff SIGNOFF_FLAGS=--record` Its base routed with 0 violations, and its post-route stage then stopped with `RSZ-0074` on a net whose global route misses a pin after a repair buffer (runs/r27_mended_placer.rst). That stage needs a fix before the base can be finished. Until its sign-offs land, no figure of the layout tables below holds for the main line, and no release is declared on it: the base can be signed off only as SIGNOFF OPEN, with the two throughput misses above.
 
 ## Release
 
@@ -106,7 +106,7 @@ Closed:
 
 Open:
 
-- **The main line's layout.** The RTL mends after release 1.2 need a new layout of the base, revision B's ECOs on it and a sign-off of every configuration (run r27, in progress). `make check-abstract` has run only on an abstract of the placed database, and the frozen check's new name lists have not yet run on a revision.
+- **The main line's layout.** The RTL mends after release 1.2 need a new layout of the base, revision B's ECOs on it and a sign-off of every configuration (run r27, stopped in the base's post-route stage by `RSZ-0074`). `make check-abstract` has run only on an abstract of the placed database, and the frozen check's new name lists have not yet run on a revision.
 - **Requirement 5 is missed** for interleaved pieces off a 16-byte line (0.55 stall cycles per word, 9.7 Gb/s) and, in the base, for sustained placed Data-Outs of 4 to 16 bytes (0.24 per word, 12.1 Gb/s), as listed in signoff/pending. Revision B meets the second case.
 - The burst list's reserve of 12 rests on the bench: words past admission closed at most 6 bursts in any run (`make queue-probe` at b5f6783: peak 26 of 32 in `+test=misaligned`, against an admission limit of 20). It is not proven. The AW line queue peaks at 9 of 16, under AWREADY holds.
 - **Placed utilization is 51.8%** of the free area against the floorplan check's band of 41% to 51% (`make check-floorplan` in CI at b5f6783), after the burst list's growth. The item stands open in signoff/floorplan_open, which `make check-floorplan` reads, and the outline may grow to the locked 2540 x 1693 um in the next layout.
