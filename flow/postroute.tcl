@@ -403,6 +403,26 @@ proc size_up_drivers {{margin 0.0}} {
 }
 
 # REPAIRS
+# A net that setup repair buffers can be left with a global route that misses a pin, and
+# repair_design then stops on it (RSZ-0074, run r27). Such a net is kept as it is and the repair
+# runs again.
+proc guarded_repair_design {} {
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {repair_design -slew_margin 10 -cap_margin 10} result]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} "$messages $result" -> name]} {
+      error $result
+    }
+    puts "repair_design: the global route of $name misses a pin (RSZ-0074), so the net is kept as it is"
+    set_dont_touch [get_nets $name]
+  }
+  error "repair_design: RSZ-0074 on more than eight nets"
+}
+
 # Rounds 1 and 2 split slow clock nets, then repair electrical misses, setup and hold.
 proc postroute_repairs {number} {
   # clock nets
@@ -430,7 +450,7 @@ proc postroute_repairs {number} {
   }
   repair_timing -setup -setup_margin $::postroute_setup_margin -repair_tns 100 -max_passes 500 -skip_pin_swap -skip_buffer_removal {*}$sizing
   set_max_fanout 16 [current_design]
-  repair_design -slew_margin 10 -cap_margin 10
+  guarded_repair_design
   size_up_drivers $::electrical_margin
   size_up_clock_drivers
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2

@@ -80,7 +80,7 @@ Attempt 2 started at 23:09 UTC on 28 December. Detailed routing ended at 02:22 w
   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_digest_compactor/place51356/X' and net 'u_digest_compactor/net51355' ...
   Error: postroute.tcl, 727 RSZ-0074
 
-The cause is not yet known. Release 1.2's base passed the same stage, and c12's ECO a met a bad guide of the same kind (DRT-0218), which its post-route round now answers by giving the net its guides back. Its clone took the later commits, which change only the bench, the documents, the sign-off lists and the ECO patches' context, before its sign-off steps, and ``make eco-src`` was run again by hand so that the revisions' sources hold the final bench. The shell that started the command was stopped by mistake at 00:03, with the make process and its log left running, so the log has no closing return code.
+The cause is not yet known. The post-route stage now keeps such a net as it is and runs the repair again (``guarded_repair_design``). A trial of that stage on attempt 2's routed database passed the net at 03:11 (``repair_design: the global route of u_digest_compactor/net51355 misses a pin (RSZ-0074), so the net is kept as it is``) and had not finished when this record was written. Release 1.2's base passed the same stage, and c12's ECO a met a bad guide of the same kind (DRT-0218), which its post-route round now answers by giving the net its guides back. Its clone took the later commits, which change only the bench, the documents, the sign-off lists and the ECO patches' context, before its sign-off steps, and ``make eco-src`` was run again by hand so that the revisions' sources hold the final bench. The shell that started the command was stopped by mistake at 00:03, with the make process and its log left running, so the log has no closing return code.
 
 CI at b5f6783 failed in ``make check-floorplan``: ``FAIL utilization: 51.8% (1480481 um2 of 2856976 um2), band 41% to 51%``, on the placed database of the final form. The burst list's growth moved the placed cells above the band that set the outline. The item stands open in signoff/floorplan_open, which ``make check-floorplan`` now reads (scripts/check_open.py), and it fails on any FAIL that is not listed and on a report without its summary line.
 
