@@ -27,7 +27,7 @@ The frozen check of ECO a and revision B now names only the flops that the ECOs 
 
 The bench passes every run on the base and on revision B at b5f6783 (`signoff run --only lock,design,bench`): workload 0 stall cycles and 14 cycles of latency, latency at segment ends 14 cycles (`+test=segment_latency`), aligned interleave 0 stall cycles (`+test=aligned_interleave`), and AWREADY holds with every byte at its address (`+test=aw_backpressure`). Coverage is 99.7% of lines and 99.0% of branches, and 90% of the mutants and 95% of the control mutants are killed (`make ci` at b5f6783, which then failed on the floorplan check's utilization, now listed as open). Synthesis gives 65,840 cells against 62,708 at release 1.2. `.ci/run` on a clean clone at caf7d1c passed in 33 min 27 s.
 
-**Not yet done:** the new layout of the base and revision B's ECOs on it. Run r27 builds them by `make signoff SIGNOFF_FLAGS=--record` Its base routed with 0 violations, and its post-route stage then stopped with `RSZ-0074` on a net whose global route misses a pin after a repair buffer (runs/r27_mended_placer.rst). That stage needs a fix before the base can be finished. Until its sign-offs land, no figure of the layout tables below holds for the main line, and no release is declared on it: the base can be signed off only as SIGNOFF OPEN, with the two throughput misses above.
+**Not yet done:** the new layout of the base and revision B's ECOs on it. Run r27 builds them by `make signoff SIGNOFF_FLAGS=--record` Its base routed with 0 violations, and its post-route stage then stopped with `RSZ-0074` on a net whose global route misses a pin after a repair buffer (runs/r27_mended_placer.rst). The stage now keeps such a net as it is and repairs again (5298c41); a trial of it on r27's routed base passed that net and had not finished when this README was written. Until its sign-offs land, no figure of the layout tables below holds for the main line, and no release is declared on it: the base can be signed off only as SIGNOFF OPEN, with the two throughput misses above.
 
 ## Release
 
