@@ -655,6 +655,12 @@ proc postroute_round {number odb title} {
   # setup worse in r18 and stopped with RSZ-0074 in trial p2.
   if {$number >= 3} {
     size_up_paths $::postroute_setup_margin
+    # The swaps leave nets for the estimator to update, and a buffer that size_up_drivers then
+    # inserts stopped the round (EST-0104, run r30). The estimate is made again and the round's
+    # extraction read over it, as at the start of the round.
+    estimate_parasitics -placement
+    read_spef -corner slow [file rootname $odb]_slow.spef
+    read_spef -corner fast [file rootname $odb]_fast.spef
     size_up_drivers $::electrical_margin
   } else {
     postroute_repairs $number
