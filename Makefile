@@ -107,6 +107,7 @@ $(FLOW_BUILD)/7_postroute.odb: $(FLOW_BUILD)/7_route.odb $(POSTROUTE_STAMP)
 	$(OPENROAD) flow/postroute.tcl 2>&1 | tee $(FLOW_BUILD)/postroute.log
 	POSTROUTE_ROUND=2 $(OPENROAD) flow/postroute.tcl 2>&1 | tee -a $(FLOW_BUILD)/postroute.log
 	POSTROUTE_ROUND=3 $(OPENROAD) flow/postroute.tcl 2>&1 | tee -a $(FLOW_BUILD)/postroute.log
+	POSTROUTE_ROUND=4 $(OPENROAD) flow/postroute.tcl 2>&1 | tee -a $(FLOW_BUILD)/postroute.log
 
 final: $(FLOW_BUILD)/8_final.odb
 

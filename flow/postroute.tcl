@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 # ROUND
-# The Makefile runs two rounds, each in a session of its own (POSTROUTE_ROUND): the second
+# The Makefile runs four rounds, each in a session of its own (POSTROUTE_ROUND): the second
 # round repairs on the extracted parasitics of the nets that the first changed. Run in
 # one session, the second round's global_route -end_incremental stopped with a segmentation
 # fault.
@@ -653,8 +653,11 @@ proc postroute_round {number odb title} {
   # or near their limits, and buffers only a driver with no larger size, so that it cannot
   # start another round of misses. A third round of full repairs made
   # setup worse in r18 and stopped with RSZ-0074 in trial p2.
+  # A fourth round mends only what the third leaves: paths that miss setup, pins over their
+  # limits, and hold misses. In run r30 the third round left one hold miss of 1 ps on a scan
+  # path and an SRAM output 10 fF over its limit.
   if {$number >= 3} {
-    size_up_paths $::postroute_setup_margin
+    size_up_paths [expr {$number == 3 ? $::postroute_setup_margin : 0.0}]
     # The swaps leave nets for the estimator to update, and a buffer that size_up_drivers then
     # inserts stopped the round (EST-0104, run r30). The estimate is made again and the round's
     # extraction read over it, as at the start of the round.
@@ -662,6 +665,15 @@ proc postroute_round {number odb title} {
     read_spef -corner slow [file rootname $odb]_slow.spef
     read_spef -corner fast [file rootname $odb]_fast.spef
     size_up_drivers $::electrical_margin
+    if {$number > 3} {
+      estimate_parasitics -placement
+      read_spef -corner slow [file rootname $odb]_slow.spef
+      read_spef -corner fast [file rootname $odb]_fast.spef
+      unset_case_analysis [get_ports scan_en]
+      set_false_path -from [get_ports scan_en]
+      repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
+      read_sdc flow/sdc/func.sdc
+    }
   } else {
     postroute_repairs $number
   }
