@@ -83,7 +83,7 @@ Latency
    * - 12
      - ``axi_awvalid`` high with the address of the first payload byte
 
-The bound of 14 cycles runs from the acceptance of the word that holds a Data-Out's header digest (or its last header byte with header digests off) to the cycle in which ``axi_awvalid`` shows the address of its first payload byte. A burst covers whole 16-byte beats, so the first AW waits until the first beat is complete or its run pauses or ends. After a stripped marker the first beat can complete up to two words after the digest, which gives 14 cycles, so the bound holds with no margin in that case and with two cycles otherwise. Where the header digest ends a segment, no payload has arrived and a write cannot be requested without risking deadlock. The bound then counts from the word that brings the first payload byte. It holds without backpressure. Where admission holds the header word, or the words after it, at the port, that wait adds to the count.
+The bound of 14 cycles runs from the acceptance of the word that holds a Data-Out's header digest (or its last header byte with header digests off) to the cycle in which ``axi_awvalid`` shows the address of its first payload byte. A burst covers whole 16-byte beats, so the first AW waits until the first beat is complete, its run pauses or ends, or the next word of its run arrives. After a stripped marker the first beat can complete up to two words after the digest, which gives 14 cycles, so the bound holds with no margin in that case and with two cycles otherwise. Where the header digest ends a segment, no payload has arrived and a write cannot be requested without risking deadlock. The bound then counts from the word that brings the first payload byte. It holds without backpressure. Where admission holds the header word, or the words after it, at the port, that wait adds to the count.
 
 Period budget
 ~~~~~~~~~~~~~
@@ -252,7 +252,7 @@ Routing decisions
 - The queue words are packed per connection within a segment, so one word can hold the end of one record, a whole short record and the start of the next. The short record is the data of a rejected Data-Out, an undelineated run or the zero-byte ``placed_data_digest`` record, which the word carries as its inner record. A partial queue word is sent when its segment ends. The queue never gets more words than came in for that segment, except for a zero-byte word that closes a record whose header digest arrived in a later segment.
 - The accept decision is made in cycle 8, before the first payload byte reaches the pack windows in cycle 9, so data never waits for its decision.
 - A placed piece is the run of one Data-Out's data bytes within one segment. The placer's write aligner rotates each piece to its host address as it is written, so the rotation buffer holds host-aligned 16-byte beats. Where the connection's next segment follows in the next cycle and starts with the rest of the same data, the two pieces form one run and share a beat. Runs never share a beat.
-- A beat is written when it is complete, and in the word where its run ends or pauses (no byte of the run in the next word of the pipeline, which the digest compactor sees one cycle ahead as ``pl_run_end``). Where that word also completes a beat, the bytes above it follow one cycle later through the flush register. A beat flushed by a pause is continued by a new beat on the same 16-byte line, with the other strobes.
+- A beat is written when it is complete, and in the word where its run ends or pauses (no byte of the run in the next word of the pipeline, which the digest compactor sees one cycle ahead as ``pl_run_end``). Where that word also completes a beat, the bytes above it follow one cycle later through the flush register. The first beat of a new cursor is also written in the cursor's second word, complete or not, so that tiny back-to-back segments cannot hold it. A beat flushed by a pause, or a first beat written before it is complete, is continued by a new beat on the same 16-byte line, with the other strobes.
 - An AW request covers only beats already written, ends at the end of a run, at a flushed partial beat, at 16 beats and at a 4 KB line, and the placement cursor carries the next address. The first beat of a new cursor, loaded by a header or by a change of connection, closes its burst at once, so that its AW leaves early. The burst list holds 32 bursts, each with its lanes, length, task and connection, from the builder until its B response, with one pointer each for AW, W and B. A burst's line waits for AW in a queue of 16 lines indexed by the same pointer. Admission holds input while more than 20 bursts are in the list or more than four wait for AW, which leaves room for the 12 bursts that words past admission can still close. The W side reads the beats in order and takes each beat's strobes and ``axi_wlast`` from the list.
 - A piece that starts and ends off a 16-byte line costs one beat more than its words. Sustained interleaved 64-byte misaligned pieces need five beats for four input words, which a 128-bit port at the input clock cannot carry. Each such piece also flushes its last partial beat through the rotation buffer's read port, so it takes six read-port cycles for four input words. The burst list admits 20 bursts in flight, and a 64-byte piece makes two bursts, so the backlog stays bounded by the list and the rotation buffer never absorbs more. The bench run ``+test=misaligned`` measures 5,688 stall cycles in 10,406 input words (0.55 per word, input at 65% of the clock, 9.7 Gb/s against the 10 Gb/s line), which misses the one-word-per-cycle target. Moving the flush write off the read port would bring this to about 0.32 per word. Interleaved 64-byte pieces on a 16-byte line need four beats for four words and two bursts per piece, and 20 bursts in flight cover them (``+test=aligned_interleave``, no stall).
 - After a header digest error the PDU's length cannot be trusted. Its record closes with status ``header_digest`` right after the digest. With markers on, the connection's bytes then go to the queue as ``undelineated`` records until the byte that a later marker's pointer names, where delineation restarts with a basic header (see "Per-connection state" for the markers that are skipped). With markers off the connection is closed, and firmware must reopen it.

@@ -1024,11 +1024,12 @@ module ddp_placer
 
   // WRITE ALIGNER, CYCLE 10
   // A partial beat is held while the run goes on in the next word, so back-to-back segments
-  // of one Data-Out share beats. Complete beats, and the last beat of a run, go to port A
-  // through the write register. The part of a run's last word above a complete beat is held
-  // and moves to the flush register in the next cycle, as does a held beat whose stream does
-  // not continue. The flush register writes through port B, ahead of the port A beat of that
-  // cycle, so no placed byte count reaches the macro pins.
+  // of one Data-Out share beats. Complete beats, the last beat of a run and the first beat of
+  // a new cursor in its second word go to port A through the write register. The part of a
+  // run's last word above a complete beat is held and moves to the flush register in the next
+  // cycle, as does a held beat whose stream does not continue. The flush register writes
+  // through port B, ahead of the port A beat of that cycle, so no placed byte count reaches
+  // the macro pins.
   logic         st_valid;
   logic         hb_valid;
   logic         hb_first;
@@ -1073,10 +1074,12 @@ module ddp_placer
   assign cur_lo = merge ? hb_lo : lane;
   assign cur_first = (merge && hb_first) || fresh;
   assign has_upper = end_lane[4] && (end_lane[3:0] != 4'd0);
-  assign cur_write = placing && (end_lane[4] || pl_run_end);
+  assign cur_write = placing && (end_lane[4] || pl_run_end || (merge && hb_first));
   assign cur_last = placing && pl_run_end && !has_upper;
 
-  // The first beat of a new cursor closes its burst at once, so its AW leaves early. Pieces
+  // The first beat of a new cursor closes its burst at once, so its AW leaves early. It waits
+  // for one more word at most, complete or not, to keep the latency bound where tiny segments
+  // follow each other, and the rest of its line then follows as a beat of its own. Pieces
   // that continue the cursor of the word before add to the open burst.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
