@@ -100,7 +100,8 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_groute.odb $(ROUTE_STAMP)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/route.log
 
 # Repair on extracted parasitics, with the changed nets routed again, in two rounds of full
-# repairs and a third that only sizes up drivers near their slew or capacitance limits.
+# repairs and three that size up cells on setup paths and drivers near their limits, and
+# split slow clock nets and repair hold.
 postroute: $(FLOW_BUILD)/7_postroute.odb
 
 $(FLOW_BUILD)/7_postroute.odb: $(FLOW_BUILD)/7_route.odb $(POSTROUTE_STAMP)
@@ -108,6 +109,7 @@ $(FLOW_BUILD)/7_postroute.odb: $(FLOW_BUILD)/7_route.odb $(POSTROUTE_STAMP)
 	POSTROUTE_ROUND=2 $(OPENROAD) flow/postroute.tcl 2>&1 | tee -a $(FLOW_BUILD)/postroute.log
 	POSTROUTE_ROUND=3 $(OPENROAD) flow/postroute.tcl 2>&1 | tee -a $(FLOW_BUILD)/postroute.log
 	POSTROUTE_ROUND=4 $(OPENROAD) flow/postroute.tcl 2>&1 | tee -a $(FLOW_BUILD)/postroute.log
+	POSTROUTE_ROUND=5 $(OPENROAD) flow/postroute.tcl 2>&1 | tee -a $(FLOW_BUILD)/postroute.log
 
 final: $(FLOW_BUILD)/8_final.odb
 

@@ -107,14 +107,23 @@ proc report_misses {title} {
       [sta::worst_slack -scene $scene -$min_max] [sta::total_negative_slack -scene $scene -$min_max] \
       [llength $endpoints]]
   }
+  set setup_miss [expr {[sta::worst_slack -max] < 0}]
+  set hold_miss [expr {[sta::worst_slack -min] < 0}]
+
+  # shift mode
+  # The reset port's max-delay paths change in shift, where the synchronizers are bypassed.
+  read_sdc flow/sdc/shift.sdc
+  set shift_slack [sta::worst_slack -scene slow -max]
+  read_sdc flow/sdc/func.sdc
+  puts $out [format "  shift slow  WNS %7.3f ns" $shift_slack]
   puts $out [format "  pins over at slow: slew %d, capacitance %d, fanout %d (antenna diodes count)" \
     {*}[dict values $counts]]
   puts $out "  clock nets with a register pin over $::clock_slew_limit ns at slow: $clock_nets"
   close $out
 
-  set setup_miss [expr {[sta::worst_slack -max] < 0}]
-  set hold_miss [expr {[sta::worst_slack -min] < 0}]
-  return [expr {$setup_miss + $hold_miss + [dict get $counts slew] + [dict get $counts capacitance] + $clock_nets}]
+  set shift_miss [expr {$shift_slack < 0}]
+  return [expr {$setup_miss + $hold_miss + $shift_miss + [dict get $counts slew] + [dict get $counts capacitance]
+    + $clock_nets}]
 }
 
 # CHANGES
@@ -653,9 +662,12 @@ proc postroute_round {number odb title} {
   # or near their limits, and buffers only a driver with no larger size, so that it cannot
   # start another round of misses. A third round of full repairs made
   # setup worse in r18 and stopped with RSZ-0074 in trial p2.
-  # A fourth round mends only what the third leaves: paths that miss setup, pins over their
-  # limits, and hold misses. In run r30 the third round left one hold miss of 1 ps on a scan
-  # path and an SRAM output 10 fF over its limit.
+  # Later rounds mend only what the third leaves: paths that miss setup in either mode, pins
+  # over their limits, slow clock pins and hold misses. In run r30 the third round left one
+  # hold miss of 1 ps on a scan path and an SRAM output 10 fF over its limit. The fifth round
+  # repairs hold on the extraction of the fourth's clock changes, since the fourth repairs it
+  # on stale parasitics of the split clock nets and left 12 misses of up to 0.107 ns at fast
+  # in r30.
   if {$number >= 3} {
     size_up_paths [expr {$number == 3 ? $::postroute_setup_margin : 0.0}]
     # The swaps leave nets for the estimator to update, and a buffer that size_up_drivers then
@@ -666,6 +678,18 @@ proc postroute_round {number odb title} {
     read_spef -corner fast [file rootname $odb]_fast.spef
     size_up_drivers $::electrical_margin
     if {$number > 3} {
+      # Clock pins over the limit, and the max-delay paths from the reset port in shift mode,
+      # which no earlier round judges: in r30 two register clock pins read 153.6 ps at typical
+      # against sign-off's 150, and 24 reset pins missed their 8.51 ns from core_rst_n in shift
+      # by up to 0.179 ns.
+      estimate_parasitics -placement
+      read_spef -corner slow [file rootname $odb]_slow.spef
+      read_spef -corner fast [file rootname $odb]_fast.spef
+      split_clock_nets
+      size_up_clock_drivers
+      read_sdc flow/sdc/shift.sdc
+      size_up_paths 0.0
+      read_sdc flow/sdc/func.sdc
       estimate_parasitics -placement
       read_spef -corner slow [file rootname $odb]_slow.spef
       read_spef -corner fast [file rootname $odb]_fast.spef
