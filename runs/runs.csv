@@ -83,3 +83,6 @@ rel12-base2,d7e141a clone with c12's files (signoff run --release -j 3),signoff 
 sz13,scripts/sizing_route.tcl as committed with this row (m02 trial routed; flow/finish.tcl; signoff --only by hand),trial (no stage changed),2520 x 1680,-0.012 (func); shift recovery -0.731,,0.003,,not run,,signoff run --only parasitics corners slack electrical power: SIGNOFF FAIL (slack and electrical); power 55.263 mW against the base 55.43 (-0.3%; the unrouted estimate said -2.3%); 7181 nets routed again; 31 antenna nets not repaired; sizing recovery kept out of the flow
 r27a,c1d2bee (make signoff; 32 list entries holding their lines),tree stage (stopped),2520 x 1680,-0.19 (stitch),-0.24 (stitch),,overflow at the tree stage's global route (task SRAM channel),,1.203 (synthesis),68347 cells at synthesis; the tree stage's balancing rounds spent 1 h 50 min in incremental global routing; stopped at 00:03 UTC
 r27b,1bced6c (make signoff; AW line queue of 16),detailed route; post-route round 1 stopped (RSZ-0074),2520 x 1680,-0.023 (post-route estimate after setup repair),,-0.18 (global routes),0,0 router violations,1.154 (synthesis),65840 cells at synthesis; 8763998 um of global wire and 7015107 um routed; runs/r27_mended_placer.rst
+r30a,22f1682 (make signoff; post-route rounds 3 and 4 by hand with the rule's commands; base only),signoff run --record (base),2520 x 1680,0.036,0.000,0.008,0,0 (DRC pass),1.614 (sign-off cell area),SIGNOFF FAIL lemongrass_ddp: 26 passed; failed: slack (shift recovery -0.179 ns from core_rst_n on 24 endpoints) and clocks (153.58 ps at typ on 2 pins); open: goals; runs/r30_r32_new_layout.rst
+r30t,ba91507's post-route script on r30's third-round database (rounds 4 and 5 by hand; make signoff-base without --record),signoff run (base),2520 x 1680,0.036,0.000,0.021,0,0 (DRC pass),1.615 (sign-off cell area),SIGNOFF FAIL lemongrass_ddp: 28 passed; failed: record (not renewed); open: goals; slack and clocks passed; 55.06 mW
+r32,ba91507 (make signoff SIGNOFF_FLAGS=--record; first-beat mend),post-route round 5 (base sign-off and ECOs running),2520 x 1680,0.088,0.000,0.001,0,0 router violations,1.152 (synthesis),65710 cells at synthesis; 8741390 um of global wire and 6982338 um routed; shift +0.391 ns; runs/r30_r32_new_layout.rst

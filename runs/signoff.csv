@@ -1,23 +1,28 @@
 name,figure,value
+lemongrass_ddp,bench_aligned_rx_words,10014
+lemongrass_ddp,bench_aligned_stall_cycles,0
 lemongrass_ddp,bench_misaligned_rx_words,10406
-lemongrass_ddp,bench_misaligned_stall_cycles,5757
+lemongrass_ddp,bench_misaligned_stall_cycles,5688
 lemongrass_ddp,bench_placement_latency_cycles,14
 lemongrass_ddp,bench_rx_stall_cycles,0
 lemongrass_ddp,bench_rx_words,15408
+lemongrass_ddp,bench_segment_latency_cycles,14
+lemongrass_ddp,bench_short_dataout_rx_words,2827
+lemongrass_ddp,bench_short_dataout_stall_cycles,682
 lemongrass_ddp,bench_short_pdu_stall_cycles,0
-lemongrass_ddp,cell_area_um2,1.51027e+06
+lemongrass_ddp,cell_area_um2,1.6142e+06
 lemongrass_ddp,core_area_um2,4.05859e+06
 lemongrass_ddp,die_area_um2,4.2336e+06
-lemongrass_ddp,excepted_endpoints,2960
+lemongrass_ddp,excepted_endpoints,2976
 lemongrass_ddp,exceptions,10
-lemongrass_ddp,hold_slack_ns,0.015664
+lemongrass_ddp,hold_slack_ns,0.000867
 lemongrass_ddp,max_delays_ns,8.51
 lemongrass_ddp,period_ns,8.51
-lemongrass_ddp,power_mw,55.4273
-lemongrass_ddp,setup_slack_ns,0.154802
-lemongrass_ddp,synth_cells,62708
-lemongrass_ddp,timed_endpoints,47600
-lemongrass_ddp,wire_length_um,6.64942e+06
+lemongrass_ddp,power_mw,54.5541
+lemongrass_ddp,setup_slack_ns,0.087526
+lemongrass_ddp,synth_cells,65710
+lemongrass_ddp,timed_endpoints,50608
+lemongrass_ddp,wire_length_um,7.00264e+06
 lemongrass_ddp_eco_a,bench_misaligned_rx_words,10406
 lemongrass_ddp_eco_a,bench_misaligned_stall_cycles,5757
 lemongrass_ddp_eco_a,bench_placement_latency_cycles,14

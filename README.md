@@ -2,20 +2,21 @@
 
 lemongrass-ddp is the iSCSI receive data placement engine of a single-port 10GbE storage target NIC, in IHP SG13G2 at 117.5 MHz. It takes in-order TCP payload of up to 64 offloaded connections, one 128-bit word per cycle, strips the fixed-interval markers, delineates iSCSI PDUs, checks the CRC32C header and data digests, and writes the data of accepted Data-Outs into host memory over an AXI4 write master. Headers and everything not placed go to a firmware queue, and completed tasks to a completion stream. The block is one flat level with nine SRAM macros, so sign-off's timing is the flat timing of the whole block.
 
-![Routed layout of the base in release 1.2 (runs r24 and c12): signal wires of Metal2 (blue), Metal3 (green), Metal4 (red) and Metal5 (orange), SRAM outlines in black; power straps are left out, and the PLL keep-out is the empty north-east corner](doc/img/routed.png)
+![Routed layout of the base on the main line (run r32): signal wires of Metal2 (blue), Metal3 (green), Metal4 (red) and Metal5 (orange), SRAM outlines in black; power straps are left out, and the PLL keep-out is the empty north-east corner](doc/img/routed.png)
 
-The picture is the base's routed GDS, drawn by `make picture` from run r24, whose final database run c12 built again byte for byte. doc/img/revb_routed.png is revision B's from run c12 (`make picture-revb`).
+The picture is the base's routed GDS from run r32 at ba91507, drawn by `make picture`. doc/img/revb_routed.png is revision B's from release 1.2 (run c12, `make picture-revb`), since revision B has not yet been built on r32's base.
 
 ## State of the main line
 
-Release 1.2 (below) has four faults, mended on the main line after it:
+Release 1.2 (below) has five faults, mended on the main line after it:
 
 - Under AWREADY backpressure, bursts went out at another burst's line, because the AW line queue had 8 entries while 16 bursts could wait for AW. Each waiting burst now keeps its line in a queue of 16 indexed like the burst list, and admission holds input once more than four bursts wait for AW.
 - A first beat finished in the word after a segment end, with the connection's next segment following at once, was written one word late, so the first AW came 15 cycles after the header word. A run's last beat is now written in its own word (`pl_run_end` from the digest compactor).
+- Tiny back-to-back segments of one connection kept a partial first beat from being written, so the first AW came 12 cycles after the word that completed it (28 cycles after the header word with one-byte segments). The first beat of a new cursor is now written in the cursor's second word at the latest (35f9122).
 - Interleaved 64-byte pieces on a 16-byte line stalled input (455 stall cycles in 10,014 words), because the burst list's nine free entries did not cover the bursts in flight. The list now has 32 entries and a reserve of 12.
 - The hand-off abstract obstructed the PLL keep-out on every layer. The final stage now cuts the keep-out out of every obstruction, and `make check-abstract` rejects an abstract that obstructs it.
 
-Requirement 5 (one word per cycle in segments of 64 bytes or more) is missed in two cases, listed in signoff/pending with their figures (bench at b5f6783):
+Requirement 5 (one word per cycle in segments of 64 bytes or more) is missed in two cases, listed in signoff/pending with their figures (bench at ba91507, the same as at b5f6783):
 
 | case | stall cycles per input word | input rate against the 10 Gb/s line |
 |---|---|---|
@@ -25,9 +26,13 @@ Requirement 5 (one word per cycle in segments of 64 bytes or more) is missed in 
 
 The frozen check of ECO a and revision B now names only the flops that the ECOs add or rename.
 
-The bench passes every run on the base and on revision B at b5f6783 (`signoff run --only lock,design,bench`): workload 0 stall cycles and 14 cycles of latency, latency at segment ends 14 cycles (`+test=segment_latency`), aligned interleave 0 stall cycles (`+test=aligned_interleave`), and AWREADY holds with every byte at its address (`+test=aw_backpressure`). Coverage is 99.7% of lines and 99.0% of branches, and 90% of the mutants and 95% of the control mutants are killed (`make ci` at b5f6783, which then failed on the floorplan check's utilization, now listed as open). Synthesis gives 65,840 cells against 62,708 at release 1.2. `.ci/run` on a clean clone at caf7d1c passed in 33 min 27 s.
+The bench passes every run on the base at ba91507 (`make ci` in a clean clone, `.ci/run` passed in 21 min on 29 December): workload 0 stall cycles and 14 cycles of latency, latency at segment ends and in tiny back-to-back segments 14 cycles (`+test=segment_latency`), aligned interleave 0 stall cycles (`+test=aligned_interleave`), and AWREADY holds with every byte at its address (`+test=aw_backpressure`). Coverage is 99.7% of lines and 99.0% of branches, and 90% of the mutants and 95% of the control mutants are killed. The queue probe's peaks are 26 of 32 bursts and 9 of 16 AW lines. Synthesis gives 65,710 cells (run r32) against 62,708 at release 1.2.
 
-**Not yet done:** the new layout of the base and revision B's ECOs on it. Run r27 builds them by `make signoff SIGNOFF_FLAGS=--record` Its base routed with 0 violations, and its post-route stage then stopped with `RSZ-0074` on a net whose global route misses a pin after a repair buffer (runs/r27_mended_placer.rst). The stage now keeps such a net as it is and repairs again (5298c41); a trial of it on r27's routed base passed that net and had not finished when this README was written. Until its sign-offs land, no figure of the layout tables below holds for the main line, and no release is declared on it: the base can be signed off only as SIGNOFF OPEN, with the two throughput misses above.
+**Layout.** Run r32 (runs/r30_r32_new_layout.rst) is the new layout of the base at ba91507, built by `make signoff SIGNOFF_FLAGS=--record` in a clean clone: 0 router violations, 6,982,338 um of wire, and after the post-route stage's five rounds setup +0.088 ns at slow, hold +0.001 ns at fast and +0.030 ns at slow, shift mode +0.391 ns, no pin over its limits. Its base sign-off gave `SIGNOFF OPEN lemongrass_ddp (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`, open only on the two listed throughput misses: setup +0.088 / +2.805 / +3.305 ns at slow / typ / fast, hold +0.030 / +0.017 / +0.001 ns at slow / typ / fast, 54.55 mW on the workload (clock 18.08), clock-pin slew 121.5 ps at typ, port skew 0.152 ns at slow, IR drop 0.110%, DRC and LVS clean, 7,002,643 um of wire. runs/signoff.csv holds its figures. The run went on to ECO a, ECO b and revision B on this base, which had not finished when this README was written, so revision B is not yet rebuilt or signed off on the main line.
+
+Run r30, the layout of the base before the first-beat mend (22f1682), routed cleanly and failed its sign-off on shift-mode recovery from `core_rst_n` (-0.179 ns on 24 endpoints) and on two clock pins at 153.6 ps against 150, which no post-route round judged. The post-route stage now judges shift mode in every round, splits slow clock nets and sizes up shift paths in its fourth round, and repairs hold in a fifth on the fourth's extraction (ba91507). On r30's database the mend gave `SIGNOFF FAIL lemongrass_ddp (not signed off): 28 passed; failed: record; open: goals`, with slack and clocks passed and the record failed only because that trial did not renew runs/signoff.csv.
+
+Every ECO script and patch is still used by the build on the new base; none was left out of it.
 
 ## Release
 
@@ -42,7 +47,7 @@ Commits after c6fcad1 add only the routed sizing trial (e19fa2d: `make sizing-tr
 
 ## Targets
 
-The figures below are those of the releases. The main line's layout is being rebuilt (above).
+The figures below are those of the releases. The main line's base figures from run r32 are given above.
 
 | target | limit | base, release 1.2 (c12) | revision B, release 1.2 (c12) | base, release 1.1 (r22) | revision B, release 1.1 (c9) |
 |---|---|---|---|---|---|
@@ -97,7 +102,7 @@ The base's power by group, clock buffers and hold buffers come from `make power-
 
 Closed:
 
-- The four faults of release 1.2 listed above are mended in the RTL and the flow, each with a bench run or check that fails on release 1.2's files: `+test=aw_backpressure` (57 failures), `+test=segment_latency` (15 cycles), `+test=aligned_interleave` (421 stall cycles), and `make check-abstract` on the abstract that release 1.2's command writes.
+- The five faults of release 1.2 listed above are mended in the RTL and the flow, each with a bench run or check that fails before its mend: `+test=aw_backpressure` (57 failures on release 1.2's files), `+test=segment_latency` (15 cycles on release 1.2's files, and 28 in tiny back-to-back segments on the RTL before 35f9122), `+test=aligned_interleave` (421 stall cycles on release 1.2's files), and `make check-abstract` on the abstract that release 1.2's command writes.
 - The base meets every target at release 1.2, built by a clean `make signoff` (run c12: SIGNOFF PASS lemongrass_ddp, 29 passed) and released by `signoff run --release` (30 passed).
 - Power on the workload is 55.4 mW against release 1.1's 79.7 mW (-30.5%), and the clock buffers take 57,685 um2 against 144,608 um2 (-60%), beyond the aims of 20% and half. The clock network's power fell from 42.0 to 18.1 mW by sign-off's split. The tree has no dummy loads, and 1,483 hold buffers against 2,247.
 - The leaves of the ECO target registers keep at most 6 sinks (review case R7), and the other leaves take up to 8.
@@ -106,7 +111,7 @@ Closed:
 
 Open:
 
-- **The main line's layout.** The RTL mends after release 1.2 need a new layout of the base, revision B's ECOs on it and a sign-off of every configuration (run r27, stopped in the base's post-route stage by `RSZ-0074`). `make check-abstract` has run only on an abstract of the placed database, and the frozen check's new name lists have not yet run on a revision.
+- **Revision B on the new base.** ECO a, ECO b and revision B are being rebuilt on run r32's base and have not yet been signed off; the frozen check's new name lists have not yet run on a revision. Until they land, the revision B column of the targets table is release 1.2's.
 - **Requirement 5 is missed** for interleaved pieces off a 16-byte line (0.55 stall cycles per word, 9.7 Gb/s) and, in the base, for sustained placed Data-Outs of 4 to 16 bytes (0.24 per word, 12.1 Gb/s), as listed in signoff/pending. Revision B meets the second case.
 - The burst list's reserve of 12 rests on the bench: words past admission closed at most 6 bursts in any run (`make queue-probe` at b5f6783: peak 26 of 32 in `+test=misaligned`, against an admission limit of 20). It is not proven. The AW line queue peaks at 9 of 16, under AWREADY holds.
 - **Placed utilization is 51.8%** of the free area against the floorplan check's band of 41% to 51% (`make check-floorplan` in CI at b5f6783), after the burst list's growth. The item stands open in signoff/floorplan_open, which `make check-floorplan` reads, and the outline may grow to the locked 2540 x 1693 um in the next layout.
