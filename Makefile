@@ -436,9 +436,10 @@ build/eco/synth_%/1_synth.v: build/eco/src_%/design.json flow/config.mk flow/syn
 
 # ECO b on the base's final database. The tap search finds the base nets that the added logic
 # reuses, Yosys maps the added logic with those taps, and eco/b.tcl places and routes it on the
-# base. eco/postroute.tcl then sizes up cells on the extraction in a session of its own, and
-# again on the extraction of that round's routed result, and the base's final stage and views run
-# in the revision's folder.
+# base. eco/postroute.tcl then sizes up cells and buffers the changed nets on the extraction in a
+# session of its own, and again in two more rounds, each on the extraction of the last round's
+# routed result (a round whose extraction already meets every limit changes nothing), and the
+# base's final stage and views run in the revision's folder.
 ECO_B = build/eco/b
 ECO_B_BASE ?= $(ECO_BASE)
 ECO_B_CHECK = eco/b/marker_check.sv eco/b/marker_place.sv eco/b/section_decode.sv eco/b/event.sv eco/b/greater.sv \
@@ -464,9 +465,12 @@ $(ECO_B)/7_route.odb: $(ECO_B_BASE) $(ECO_B)/taps.tcl $(ECO_B)/marker_check.v $(
 	ECO_BASE=$(ECO_B_BASE) FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/b.tcl 2>&1 | tee $(ECO_B)/eco.log
 
 $(ECO_B)/7_postroute.odb: $(ECO_B)/7_route.odb eco/postroute.tcl eco/common.tcl flow/extract.tcl
-	ECO_NAME=b ECO_BASE=$(ECO_B_BASE) FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/postroute.tcl 2>&1 | tee $(ECO_B)/postroute.log
-	ECO_POSTROUTE_ROUND=2 ECO_NAME=b ECO_BASE=$(ECO_B_BASE) FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/postroute.tcl 2>&1 \
-	  | tee -a $(ECO_B)/postroute.log
+	ECO_NAME=b ECO_POSTROUTE_BUFFERING=1 ECO_POSTROUTE_HOLD=1 ECO_BASE=$(ECO_B_BASE) FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/postroute.tcl 2>&1 \
+	  | tee $(ECO_B)/postroute.log
+	for round in 2 3; do \
+	  ECO_POSTROUTE_ROUND=$$round ECO_NAME=b ECO_POSTROUTE_BUFFERING=1 ECO_POSTROUTE_HOLD=1 ECO_BASE=$(ECO_B_BASE) FLOW_BUILD=$(ECO_B) \
+	    $(ECO_OPENROAD) eco/postroute.tcl 2>&1 | tee -a $(ECO_B)/postroute.log; \
+	done
 
 $(ECO_B)/8_final.odb: $(ECO_B)/7_postroute.odb $(FINAL_SCRIPTS)
 	FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_B)/final.log
@@ -482,7 +486,7 @@ $(ECO_B)/lemongrass_ddp_%.lib: $(ECO_B)/8_final.odb flow/views.tcl $(SDC_FILES)
 
 eco-b: $(ECO_B)/reports/eco_timing.txt $(ECO_B)/8_final.gds $(foreach corner,slow typ fast,$(ECO_B)/lemongrass_ddp_$(corner).lib)
 
-# ECO a on the base's final database, in the same steps as ECO b, with the same post-route round.
+# ECO a on the base's final database, in the same steps as ECO b, with the same post-route rounds.
 # eco/a.tcl also frees the base logic that the change leaves without loads and hands it to new
 # cells of the same master.
 ECO_A = build/eco/a
@@ -507,8 +511,10 @@ $(ECO_A)/7_route.odb: $(ECO_BASE) $(ECO_A)/taps.tcl $(ECO_A)/placer_update.v $(E
 
 $(ECO_A)/7_postroute.odb: $(ECO_A)/7_route.odb eco/postroute.tcl eco/common.tcl flow/extract.tcl
 	ECO_NAME=a ECO_POSTROUTE_BUFFERING=1 ECO_POSTROUTE_HOLD=1 ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) eco/postroute.tcl 2>&1 | tee $(ECO_A)/postroute.log
-	ECO_POSTROUTE_ROUND=2 ECO_NAME=a ECO_POSTROUTE_BUFFERING=1 ECO_POSTROUTE_HOLD=1 ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) \
-	  $(ECO_OPENROAD) eco/postroute.tcl 2>&1 | tee -a $(ECO_A)/postroute.log
+	for round in 2 3; do \
+	  ECO_POSTROUTE_ROUND=$$round ECO_NAME=a ECO_POSTROUTE_BUFFERING=1 ECO_POSTROUTE_HOLD=1 ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) \
+	    $(ECO_OPENROAD) eco/postroute.tcl 2>&1 | tee -a $(ECO_A)/postroute.log; \
+	done
 
 $(ECO_A)/8_final.odb: $(ECO_A)/7_postroute.odb $(FINAL_SCRIPTS)
 	FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_A)/final.log

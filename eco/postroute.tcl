@@ -1,12 +1,14 @@
 # Post-route round of an ECO (ECO_NAME a or b) on its routed database, 7_route.odb in FLOW_BUILD,
 # against the base's final database in ECO_BASE.
 #
-# ECO_POSTROUTE_ROUND=2 runs the round again on its own result, 7_postroute.odb, on a fresh
-# extraction of the routed result. The first round repairs with new and resized cells' nets
+# ECO_POSTROUTE_ROUND=2 (and 3) runs the round again on its own result, 7_postroute.odb, on a
+# fresh extraction of the routed result. The first round repairs with new and resized cells' nets
 # estimated from placement, and the router then builds them: in run c12, ECO a's round closed at
 # +0.142 ns on that reading, and the extraction of its routed result read -0.405 ns at slow, on
-# a path of ECO a's through u_placer/ev_placed. A second round whose extraction meets setup and
-# hold at both corners, with no slew or capacitance miss, changes nothing.
+# a path of ECO a's through u_placer/ev_placed. A later round whose extraction meets setup and
+# hold at both corners, with no slew or capacitance miss, changes nothing. On run r32's base the
+# second round closed ECO a at +0.120 ns on that reading, and the extraction of its result read
+# -0.021 ns at slow on the same endpoint, so a third round follows.
 source flow/setup.tcl
 source eco/common.tcl
 
@@ -34,7 +36,7 @@ set round 1
 if {[info exists ::env(ECO_POSTROUTE_ROUND)]} {
   set round $::env(ECO_POSTROUTE_ROUND)
 }
-set input [dict get {1 7_route 2 7_postroute} $round]
+set input [dict get {1 7_route 2 7_postroute 3 7_postroute} $round]
 read_db $build_dir/$input.odb
 # The ECO's own route stage writes guides of its own for the nets that it only grows (base guides
 # and a branch to each new load). They are kept here, so that a net whose new global route the
@@ -89,14 +91,14 @@ set routed_cells [snapshot_cells]
 set routed_nets [snapshot_nets]
 global_route -start_incremental
 
-# Without ECO_POSTROUTE_BUFFERING (ECO b, which may add no cell), every cell on a path inside
+# Without ECO_POSTROUTE_BUFFERING, every cell on a path inside
 # the sizing margin may be sized, base cells too. Only the drivers of changed nets were sized
 # before, and on run r24's base ECO b's worst path, from the base register dl_count[4] through
 # three sg13g2_buf_1 of the base into new cells that have no larger size, stayed at -0.188 ns
 # at slow with nothing sized (trial of ECO b on r24's final database). The base's own paths
-# lie outside the margin, so the paths sized here are the ECO's. With it (ECO a, which buffers
-# its changed nets here), only new cells and the base drivers of changed nets are sized, as
-# before: in run c12, with every cell a candidate, ECO a's round stopped in detailed routing
+# lie outside the margin, so the paths sized here are the ECO's. With it (both ECOs, which
+# buffer their changed nets here), only new cells and the base drivers of changed nets are
+# sized, as before: in run c12, with every cell a candidate, ECO a's round stopped in detailed routing
 # with DRT-0218 (guide not connected) on a base tie net, twice.
 set drivers [dict create]
 dict for {name net} [changed_nets $base_cells $base_nets] {
@@ -164,8 +166,12 @@ dict for {name inst} $near {
 }
 
 # SETUP BUFFERING
-# With ECO_POSTROUTE_BUFFERING set (ECO a, whose cell budget no form meets), setup repair may
-# also buffer, on the extraction, the nets that the ECO changed. Every other net is held. A
+# With ECO_POSTROUTE_BUFFERING set (both ECOs), setup repair may also buffer, on the
+# extraction, the nets that the ECO changed. On run r32's base, ECO b's logic stands up to 525 um
+# from its taps, and its routed result read -1.267 ns at slow: sizing alone left -0.494 ns after
+# two rounds, since base drivers such as u_delineator/place57595 (sg13g2_buf_1, eight loads)
+# could not grow in place. With buffering, a trial of its first round on the same database
+# closed at +0.106 ns on the placement estimate with 8 buffers. Every other net is held. A
 # new buffer's net is estimated from placement until it is routed, so the sizing below reads
 # it that way too. As before routing, no sg13g2_buf_1 goes on a net whose route is not known.
 set buffered 0
@@ -220,7 +226,7 @@ if {[info exists ::env(ECO_POSTROUTE_BUFFERING)] && $::env(ECO_POSTROUTE_BUFFERI
   set_dont_use [concat $dont_use sg13g2_buf_1]
   repair_timing -setup -setup_margin 0.1 -sequence sizeup,buffer -max_passes 100 -skip_pin_swap -skip_buffer_removal
   # HOLD BUFFERING
-  # With ECO_POSTROUTE_HOLD set (ECO a), hold is repaired on the extraction, on the same
+  # With ECO_POSTROUTE_HOLD set (both ECOs), hold is repaired on the extraction, on the same
   # changed nets, with a margin of 0.05 ns at each corner. eco/a.tcl repairs no hold before
   # routing, where the placement estimate misreads the clock; run e08 had missed hold by
   # -0.248 ns at slow after routing.
