@@ -88,7 +88,7 @@ The bound of 14 cycles runs from the acceptance of the word that holds a Data-Ou
 Period budget
 ~~~~~~~~~~~~~
 
-The period is 8.51 ns. At the slow corner (1.08 V, 125 C) we subtract 0.26 ns of setup uncertainty and 5% of late derate on the data path, which leaves about 7.8 ns of logic and wire per cycle. The SRAM read paths are the tightest: the macros give data 5.2 ns (64x64), 6.4 ns (512x64) and 6.6 ns (two-port 512x32) after the clock, so the read data is registered right at the macro with 1.2 to 2.4 ns for the wire and setup. No logic sits between a macro output and its register. Macro addresses and write data come from registers, and the macros' address setup is below 0.1 ns at the slow corner.
+The period is 8.51 ns. At the slow corner (1.08 V, 125 C) the constraints subtract 0.26 ns of setup uncertainty and 5% of late derate on the data path, which leaves about 7.8 ns of logic and wire per cycle. The SRAM read paths are the tightest: the macros give data 5.2 ns (64x64), 6.4 ns (512x64) and 6.6 ns (two-port 512x32) after the clock, so the read data is registered right at the macro with 1.2 to 2.4 ns for the wire and setup. No logic sits between a macro output and its register. Macro addresses and write data come from registers, and the macros' address setup is below 0.1 ns at the slow corner.
 
 Port budgets count from the mean clock arrival at the registers. An input delay of 3.8 ns leaves 4.7 ns to the port register less uncertainty and derate, so every input goes straight to a register. An output delay of 4.25 ns (AXI) or 3.4 ns (queue, completions) leaves 4.2 to 5.1 ns from the output register. Every ``ready`` output is a register, and no input reaches an output in the same cycle.
 
@@ -307,8 +307,8 @@ Revision B
 
 Both ECOs must fit 300 added cells and 1% of moved instances on the routed base.
 
-- ECO a places any in-bounds offset. It turns the placer's offset compare (``offset_ok`` into the accept decision) into a count test and the end update queue's entries into counts written at the header, with one end entry for the Data-Out that completes its task. We estimated 30 cells on the assumption that the end update still knows the placed byte count. It does not, and the design below counts at the header, with the figures of run t04.
-- ECO b compares each stripped marker's pointer with the delineator's next-PDU position. The marker compactor already delivers ``mc_ptr_valid``, ``mc_ptr`` and ``mc_ptr_pos`` to the delineator. The ECO adds the distance to the next PDU at the marker's position (from the live section, bytes left and captured lengths), a 32-bit compare, an 8-bit saturating counter, a sticky flag and their read-back at ring addresses 0x0020 and 0x0021, which the base reserves. We estimated 120 cells where the marker falls after DataSegmentLength is known, and a further 40 flops to hold the pointer of a marker inside the first eight bytes of a basic header (see the review table, case B5). The design below settles B5 and replaces both figures with those of the trial synthesis.
+- ECO a places any in-bounds offset. It turns the placer's offset compare (``offset_ok`` into the accept decision) into a count test and the end update queue's entries into counts written at the header, with one end entry for the Data-Out that completes its task. The first estimate was 30 cells, on the assumption that the end update still knows the placed byte count. It does not, and the design below counts at the header, with the figures of run t04.
+- ECO b compares each stripped marker's pointer with the delineator's next-PDU position. The marker compactor already delivers ``mc_ptr_valid``, ``mc_ptr`` and ``mc_ptr_pos`` to the delineator. The ECO adds the distance to the next PDU at the marker's position (from the live section, bytes left and captured lengths), a 32-bit compare, an 8-bit saturating counter, a sticky flag and their read-back at ring addresses 0x0020 and 0x0021, which the base reserves. The first estimate was 120 cells where the marker falls after DataSegmentLength is known, and a further 40 flops to hold the pointer of a marker inside the first eight bytes of a basic header (see the review table, case B5). The design below settles B5 and replaces both figures with those of the trial synthesis.
 - The base layout must leave room for both. The placement stage pads the registers that the ECOs change (the placer's ``s8_offset``, ``s8_end_offset`` and ``end_write_expected``, the delineator's ``section_left`` and ``dl_section``, and the ring's ``result``) by 12 sites on each side. Within one 20 um bin of those registers the free area must hold twice the ECO's estimated cells at the design's mean cell area (30 cells at the placer, 160 at the delineator with the held pointer, 20 at the ring). An earlier form of this rule asked for 40% local density, which the padding did not reach (about 70% in the densest window of r09) and which the ECOs do not need. The clock leaves that drive those registers have at most six sinks. The ring reserves addresses 0x0020 and 0x0021, and the ECOs need no spare cells at these estimates.
 
 ECO a: out-of-order Data-Outs
@@ -406,7 +406,7 @@ Revision B changes the placer, the cursor width between placer and delineator (`
 Size and timing
 ^^^^^^^^^^^^^^^
 
-We estimated 30 cells on the assumption that the end update still knew the placed byte count. It does not, and the function needs a count test, a completion test and a new count in cycle 8, a pick of the waiting count in cycle 7 and one more cursor bit. The bounds test is the base's. The trial synthesis and the placement estimate of run t04, on trial t13's final database, give these figures:
+The first estimate was 30 cells, on the assumption that the end update still knew the placed byte count. It does not, and the function needs a count test, a completion test and a new count in cycle 8, a pick of the waiting count in cycle 7 and one more cursor bit. The bounds test is the base's. The trial synthesis and the placement estimate of run t04, on trial t13's final database, give these figures:
 
 .. list-table::
    :header-rows: 1

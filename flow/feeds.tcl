@@ -1,8 +1,8 @@
 # SUPPLY FEED POINTS
 # The chip's TopMetal2 straps run east to west in VDD and VSS pairs every 200 um and reach the
-# block only through vias onto its upright TopMetal1 straps and ring. We take the pairs centred at
-# y = 100 + 200k um, with VDD 10 um below the centre and VSS 10 um above, and print each crossing
-# as a feed point for the drop analysis.
+# block only through vias onto its upright TopMetal1 straps and ring. The pairs are centred at
+# y = 100 + 200k um, with VDD 10 um below the centre and VSS 10 um above, and each crossing is
+# printed as a feed point for the drop analysis.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]

@@ -1,7 +1,7 @@
 r30 and r32: the new layout of the base
 =======================================
 
-Run r30 is the first complete layout of the base with the placer mends of runs/r27_mended_placer.rst. It routed cleanly and met setup and hold in the flow's own report, and the base's sign-off then failed on two items that no post-route round judged. We mended the post-route stage and tried the mend on r30's database. A further fault of the placer's first beat (tiny back-to-back segments) then needed another RTL change, so the layout that carries the main line is run r32. Both runs are ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder, under ``env -i`` with an empty HOME, at eight threads a step.
+Run r30 is the first complete layout of the base with the placer mends of runs/r27_mended_placer.rst. It routed cleanly and met setup and hold in the flow's own report, and the base's sign-off then failed on two items that no post-route round judged. The post-route stage was mended and the mend tried on r30's database. A further fault of the placer's first beat (tiny back-to-back segments) then needed another RTL change, so the layout that carries the main line is run r32. Both runs are ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder, under ``env -i`` with an empty HOME, at eight threads a step.
 
 Run r30
 -------
