@@ -91,6 +91,24 @@ for {set v 0} {$v < 172} {incr v} {
   }
   lappend vectors $vector
 }
+# Every count in a saturated vector of each kind, from the upper byte and from the last 32
+# values below 2^24, without further random numbers, so that the decodes' vectors below stay as
+# they were. With a count of 31 the saturated countdown's bit 5 is 0, and no random vector had
+# it: on r32's base the search took u_delineator/_05805_ for bit 5, and sign-off's equiv and
+# rtl then found marker_countdown[5] and ev_marker_mismatch differing in revision B.
+for {set count 0} {$count < 32} {incr count} {
+  foreach pointer [list [expr {(($count + 1) << 24) | (($count * 0x9E3779) & 0xFFFFFF)}] \
+      [expr {0xFFFFE0 + ($count * 7) % 32}]] position [list [expr {$count % 16}] [expr {($count * 5) % 16}]] {
+    set vector [dict create]
+    foreach {name value width} [list u_marker_compactor/mc_ptr $pointer 32 u_marker_compactor/mc_ptr_pos $position 4 \
+        u_marker_compactor/mc_count $count 5] {
+      for {set i 0} {$i < $width} {incr i} {
+        dict set vector "$name\[$i\]" [expr {($value >> $i) & 1}]
+      }
+    }
+    lappend vectors $vector
+  }
+}
 
 set found [search_taps $pointer_bits pointer_values $vectors 40]
 
