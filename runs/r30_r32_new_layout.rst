@@ -188,4 +188,61 @@ Final, views and checks passed at 20:03 onward (the routed abstract leaves the k
      - 7,037,400 um
      - 7,002,643 um
 
-Goals stay open on ``bench_misaligned_stall_cycles`` (5,688) and ``bench_short_dataout_stall_cycles`` (682), the listed misses. Not yet run when this record was written: ECO a, ECO b and revision B on r32's base, their sign-offs and the frozen check's new name lists, which the same command was still building.
+Goals stay open on ``bench_misaligned_stall_cycles`` (5,688) and ``bench_short_dataout_stall_cycles`` (682), the listed misses. ECO a, ECO b and revision B on this base follow as run r32e.
+
+ECO a, ECO b and revision B on r32's base (run r32e)
+----------------------------------------------------
+
+The first invocation went on to the ECOs from 20:27 and was stopped at 21:29 on 29 December, with ECO a in detailed routing and ECO b in its second post-route round. In the same clone, pulled to 3f29426 (run records only after ba91507), ``make -j2 signoff-revisions SIGNOFF_FLAGS=--record`` under ``env -i`` with an empty HOME started at 21:52. ECO a's route stage ran again from its start, since its database had not been written, and ECO b's post-route rounds ran again.
+
+- ECO a's route stage added 1,129 cells (917 logic, 207 repair buffers, 5 antenna diodes), removed 1,818 freed base cells, moved none and left 0 violations. Its first round read -1.922 ns at slow on the extraction of the routed result and closed at -0.086 ns on its estimate; the second read -0.419 ns and closed at +0.120 ns. The final stage's extraction then read -0.021 ns at slow, from ``u_placer/s8_entry_count`` through 21 stages of ECO a's logic into ``u_placer/ev_placed``.
+- ECO b's route stage added 330 cells (285 logic, 38 repair buffers, 7 antenna diodes). On this base its logic stands up to 525 um from its taps, which took 26 branch buffers, against 12 repair buffers in all in c12. Its first round read -1.267 ns at slow: ``u_delineator/section[1]`` through the base's ``place57595`` (``sg13g2_buf_1``, eight loads, 0.146 pF, 0.77 ns) and ECO b's ``eco_b_131`` (``sg13g2_nand4_1``, 0.089 pF, 1.40 ns) into ``u_delineator/ev_marker_mismatch``, and ``section_left[12]`` through the base's ``_07035_`` (``sg13g2_nor4_1``, 0.101 pF, 2.63 ns of slew) into ``pad_pending``. The route stage had kept both base drivers at their size, since a larger one had to move. Sizing alone, the only repair that ECO b's rounds then had, took it to -0.568 ns on the estimate, and the second round read -0.494 ns and found nothing to size. Revision B's ECO b on ECO a's result read -1.039 ns and -0.374 ns in the same two rounds.
+
+The command was stopped at 00:02 on 30 December, before revision B's final stage.
+
+A trial of ECO b's first round with the buffering and hold repair of ECO a's rounds, on a copy of ECO b's routed database (4 threads, 22:08 to 22:35), added 8 buffers and sized 3 cells, and closed at +0.106 ns on the estimate. Its second round (6 threads, from 00:05) read +0.105 ns at slow and +0.006 ns of hold at fast on the extraction, and found nothing to repair. Both ECOs' rounds now buffer their changed nets, and each runs a third round on the extraction of the second one's result (2570c0e). ECO b's cell budget on this base stands in signoff/pending (8ff78c9).
+
+Round 3 of ECO a ran by hand with the Makefile's command on the second round's database (00:04 to 00:16): it read -0.021 ns, added 5 buffers and closed at +0.157 ns on the estimate. The same make command then ran from 00:16 at 2570c0e, with signoff/pending from 8ff78c9 pulled in before the sign-offs. It rebuilt ECO a's final stage and views, ECO b's three rounds (folder ``b``) and everything after them, and revision B from its route stage:
+
+.. list-table:: The flow's report of each final database (eco/timing.tcl) and the ECO scripts' own counts
+   :header-rows: 1
+
+   * - configuration
+     - setup, slow
+     - hold, fast / slow
+     - cells added (script)
+     - post-route rounds
+   * - ECO a
+     - +0.082 ns
+     - +0.001 / +0.033 ns
+     - 1,158 (917 logic, 234 repair buffers, 7 diodes)
+     - -1.922, -0.419, -0.021 ns read on the extractions; 2, 2 and 0 cells sized, 5 buffers in round 3
+   * - ECO b
+     - +0.105 ns
+     - +0.006 / +0.026 ns
+     - 338 (285 logic, 46 repair buffers, 7 diodes)
+     - -1.267 ns, then +0.105 ns twice (nothing to repair); 8 buffers and 3 cells sized in round 1
+   * - revision B (ECO b on ECO a)
+     - +0.103 ns
+     - +0.004 / +0.031 ns
+     - 328 by ECO b on ECO a's 1,158
+     - -1.163 ns, then +0.103 ns twice; 1 buffer and 1 cell sized in round 1
+
+ECO b's route stage finished on ECO a's result at 01:00, its rounds at 01:14 and its final stage at 01:18. The revision checks passed on all three folders (floorplan, reset X, scan shift, keep-out, the SRAM and grid comparison of ``scripts/eco_frozen.tcl``, views and abstract). Sign-off of ECO a and ECO b, ``--only frozen,goals,bench,placement``::
+
+  SIGNOFF PARTIAL lemongrass_ddp_eco_a (not signed off): 3 passed; open: goals; not run: ...
+  SIGNOFF PARTIAL lemongrass_ddp_eco_b (not signed off): 3 passed; open: goals; not run: ...
+
+Frozen passed on both, with ``frozen.except allows 109 changes`` for ECO a: the narrowed name lists cover every flop that the ECO adds or renames. Goals stayed open on the listed rows only: cells_added 1,151 for ECO a and 331 for ECO b by sign-off's count (300 allowed), with 37 and 8 base cells moved (0.039% and 0.0085%), and the throughput misses. Revision B's full sign-off, with ``--record``:
+
+  SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 26 passed; failed: equiv, rtl, clocks; open: goals; not applicable: rebuilt, levels, faults, record
+
+It ran from 01:34 to 02:31; DRC took 56 min. Setup +0.103 / +2.805 / +3.302 ns at slow / typ / fast, hold +0.004 / +0.023 / +0.031 ns at fast / typ / slow, shift +0.246 ns, 55.05 mW (clock 18.33), port skew 0.171 ns at slow, IR drop 0.110%, 1,475 cells added and 42 moved (0.045%) by sign-off's count, frozen passed with 148 changes allowed by the name lists, 24 of 24 gate-level runs. runs/signoff.csv holds its figures with ``--record``. The failed items:
+
+- ``equiv`` and ``rtl``: ``2 of 11456 registers' next states differ from the synthesised netlist: u_delineator.ev_marker_mismatch, u_delineator.marker_countdown[5]`` (the same two against the RTL). ``signoff run --only equiv`` on ECO b's final database and on revision B's ``7_route.odb`` failed in the same way, so the fault comes from ECO b's route stage, not from the post-route rounds. ECO b's tap search had taken ``u_delineator/_05805_`` (inverted) for bit 5 of the pointer countdown. Under saturation with a count of 31 that bit is 0, and none of the search's 172 random vectors had that case. With 64 more vectors that give every count under both kinds of saturation (d8b131b), the search on r32's base (02:02 to 02:19, 4 threads) finds bits 2 to 4 of the countdown only, takes the sum's bit 5 (``_05804_``), which the ECO's own saturation overrides, and leaves every other tap and the decodes as they were.
+- ``clocks``: ``slew/func/typ_1p20V_25C: 161.18 ps (at most 150), u_delineator/marker_countdown[16]$_DFF_P_/CLK; 8 of 11455 pins over``. ``clkbuf_leaf_49_u_delineator/word_clk`` (``sg13g2_buf_4`` at 1023, 521 um) drives its three base sinks within 33 um and five of ECO b's countdown flops 59 to 179 um away. ``attach_to_tree`` takes the nearest leaf with fewer than eight sinks, and the word-clock leaves beside the spread check are full. ECO b's scripts have no mend for this yet; c12's revision B reached 135.1 ps.
+
+Revision B is therefore built but not signed off on the main line. The picture ``doc/img/revb_routed.png`` is its GDS, drawn with the command of ``make picture-revb``.
+
+Reports of the base, by hand on r32's database in the same clone (the commands of ``make clock-figures`` and ``make power-groups``): core_clk insertion at slow 3.058 / 3.262 / 4.157 ns (min / mean / max), spread 1.099 ns, against 0.387 ns in c12; the latest sinks are the AW line queue's gated registers (``u_placer/g_aw_line[3].line_q[*]`` at 4.10 to 4.16 ns, 102 sinks over 3.6 ns). Clock buffers 2,990 (944 ``sg13g2_buf_4``, 1,867 ``sg13g2_buf_8``, 179 ``sg13g2_buf_16``), 65,859 um2, 17.85 mW; hold buffers 1,624, 1,372 of them from the tree stage and 252 from the post-route rounds.
+

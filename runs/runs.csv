@@ -85,4 +85,7 @@ r27a,c1d2bee (make signoff; 32 list entries holding their lines),tree stage (sto
 r27b,1bced6c (make signoff; AW line queue of 16),detailed route; post-route round 1 stopped (RSZ-0074),2520 x 1680,-0.023 (post-route estimate after setup repair),,-0.18 (global routes),0,0 router violations,1.154 (synthesis),65840 cells at synthesis; 8763998 um of global wire and 7015107 um routed; runs/r27_mended_placer.rst
 r30a,22f1682 (make signoff; post-route rounds 3 and 4 by hand with the rule's commands; base only),signoff run --record (base),2520 x 1680,0.036,0.000,0.008,0,0 (DRC pass),1.614 (sign-off cell area),SIGNOFF FAIL lemongrass_ddp: 26 passed; failed: slack (shift recovery -0.179 ns from core_rst_n on 24 endpoints) and clocks (153.58 ps at typ on 2 pins); open: goals; runs/r30_r32_new_layout.rst
 r30t,ba91507's post-route script on r30's third-round database (rounds 4 and 5 by hand; make signoff-base without --record),signoff run (base),2520 x 1680,0.036,0.000,0.021,0,0 (DRC pass),1.615 (sign-off cell area),SIGNOFF FAIL lemongrass_ddp: 28 passed; failed: record (not renewed); open: goals; slack and clocks passed; 55.06 mW
-r32,ba91507 (make signoff SIGNOFF_FLAGS=--record; first-beat mend),post-route round 5 (base sign-off and ECOs running),2520 x 1680,0.088,0.000,0.001,0,0 router violations,1.152 (synthesis),65710 cells at synthesis; 8741390 um of global wire and 6982338 um routed; shift +0.391 ns; runs/r30_r32_new_layout.rst
+r32,ba91507 (make signoff SIGNOFF_FLAGS=--record; first-beat mend),signoff run --record (base),2520 x 1680,0.088,0.000,0.001,0,0 (DRC pass),1.614 (sign-off cell area),SIGNOFF OPEN lemongrass_ddp: 28 passed; open: goals (the two listed throughput misses); 65710 cells at synthesis; 8741390 um of global wire and 6982338 um routed; shift +0.392 ns; 54.55 mW; runs/r30_r32_new_layout.rst
+r32e-a,2570c0e (make -j2 signoff-revisions SIGNOFF_FLAGS=--record in r32's clone; post-route round 3 by hand),signoff run --only frozen goals bench placement (ECO a),2520 x 1680,0.082 (flow report),0.000,0.001,-,0 router violations,-,SIGNOFF PARTIAL: 3 passed; open: goals (cells_added 1151; listed); moved 37; runs/r30_r32_new_layout.rst
+r32e-b,2570c0e (same command),signoff run --only frozen goals bench placement (ECO b),2520 x 1680,0.105 (flow report),0.000,0.006,-,0 router violations,-,SIGNOFF PARTIAL: 3 passed; open: goals (cells_added 331; listed); equiv fails when run alone (wrong countdown tap)
+r32e-revb,2570c0e (same command),signoff run --record (revision B),2520 x 1680,0.103,0.000,0.004,-,0 (DRC pass),1.621 (sign-off cell area),SIGNOFF FAIL lemongrass_ddp_revb: 26 passed; failed: equiv and rtl (marker_countdown[5] and ev_marker_mismatch: wrong countdown tap of ECO b; search mended in d8b131b and not yet built) and clocks (161.18 ps at typ on 8 pins of ECO b's flops); open: goals (cells_added 1475); 55.05 mW

@@ -67,27 +67,32 @@ lemongrass_ddp_eco_b,setup_slack_ns,0.009083
 lemongrass_ddp_eco_b,synth_cells,63137
 lemongrass_ddp_eco_b,timed_endpoints,47775
 lemongrass_ddp_eco_b,wire_length_um,6.77783e+06
+lemongrass_ddp_revb,bench_aligned_rx_words,10014
+lemongrass_ddp_revb,bench_aligned_stall_cycles,0
 lemongrass_ddp_revb,bench_marker_compares_before_pdu,170
 lemongrass_ddp_revb,bench_marker_compares_data,372
 lemongrass_ddp_revb,bench_marker_compares_digest,35
 lemongrass_ddp_revb,bench_marker_mismatches,178
 lemongrass_ddp_revb,bench_misaligned_rx_words,10406
-lemongrass_ddp_revb,bench_misaligned_stall_cycles,5757
+lemongrass_ddp_revb,bench_misaligned_stall_cycles,5688
 lemongrass_ddp_revb,bench_placement_latency_cycles,14
 lemongrass_ddp_revb,bench_rx_stall_cycles,0
 lemongrass_ddp_revb,bench_rx_words,15408
+lemongrass_ddp_revb,bench_segment_latency_cycles,14
+lemongrass_ddp_revb,bench_short_dataout_rx_words,2827
+lemongrass_ddp_revb,bench_short_dataout_stall_cycles,0
 lemongrass_ddp_revb,bench_short_pdu_stall_cycles,0
-lemongrass_ddp_revb,cell_area_um2,1.51926e+06
-lemongrass_ddp_revb,cells_moved_pct,0.0484207
+lemongrass_ddp_revb,cell_area_um2,1.62073e+06
+lemongrass_ddp_revb,cells_moved_pct,0.0447771
 lemongrass_ddp_revb,core_area_um2,4.05859e+06
 lemongrass_ddp_revb,die_area_um2,4.2336e+06
-lemongrass_ddp_revb,excepted_endpoints,2998
+lemongrass_ddp_revb,excepted_endpoints,3014
 lemongrass_ddp_revb,exceptions,10
-lemongrass_ddp_revb,hold_slack_ns,0.014205
+lemongrass_ddp_revb,hold_slack_ns,0.003562
 lemongrass_ddp_revb,max_delays_ns,8.51
 lemongrass_ddp_revb,period_ns,8.51
-lemongrass_ddp_revb,power_mw,55.9265
-lemongrass_ddp_revb,setup_slack_ns,0.077621
-lemongrass_ddp_revb,synth_cells,62598
-lemongrass_ddp_revb,timed_endpoints,48222
-lemongrass_ddp_revb,wire_length_um,6.84679e+06
+lemongrass_ddp_revb,power_mw,55.0503
+lemongrass_ddp_revb,setup_slack_ns,0.103375
+lemongrass_ddp_revb,synth_cells,65301
+lemongrass_ddp_revb,timed_endpoints,51230
+lemongrass_ddp_revb,wire_length_um,7.18972e+06
