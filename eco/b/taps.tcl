@@ -160,6 +160,32 @@ for {set v 0} {$v < 96} {incr v} {
   }
   lappend vectors $vector
 }
+# Each bit of the count and of section_left above bit 5 set alone, and each end lane, without
+# further random numbers. A net of part of a decode's tree (a zero test of some of the bits)
+# matches random vectors where the other bits are rarely set alone: on r32's base, after the
+# countdown's vectors above, sign-off's equiv still found ev_marker_mismatch differing in ECO b's
+# routed database, and with these vectors the search takes u_delineator/_00706_ for
+# section_left below 64 in place of _00705_.
+set zero [dict create]
+foreach bit $decode_bits {
+  dict set zero $bit 0
+}
+foreach name {u_delineator/dl_count u_delineator/section_left} width {5 24} first {0 6} {
+  for {set i $first} {$i < $width} {incr i} {
+    set vector $zero
+    dict set vector "$name\[$i\]" 1
+    lappend vectors $vector
+  }
+}
+for {set lane 0} {$lane < 16} {incr lane} {
+  set vector $zero
+  for {set i 0} {$i < 4} {incr i} {
+    dict set vector "u_delineator/dl_end_lane\[$i\]" [expr {($lane >> $i) & 1}]
+  }
+  dict set vector "u_delineator/section_left\[4\]" 1
+  dict set vector "u_delineator/section_left\[5\]" 1
+  lappend vectors $vector
+}
 
 set decodes [search_taps $decode_bits decode_values $vectors 12]
 
