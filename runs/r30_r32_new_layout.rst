@@ -239,7 +239,7 @@ Frozen passed on both, with ``frozen.except allows 109 changes`` for ECO a: the 
 
 It ran from 01:34 to 02:31; DRC took 56 min. Setup +0.103 / +2.805 / +3.302 ns at slow / typ / fast, hold +0.004 / +0.023 / +0.031 ns at fast / typ / slow, shift +0.246 ns, 55.05 mW (clock 18.33), port skew 0.171 ns at slow, IR drop 0.110%, 1,475 cells added and 42 moved (0.045%) by sign-off's count, frozen passed with 148 changes allowed by the name lists, 24 of 24 gate-level runs. runs/signoff.csv holds its figures with ``--record``. The failed items:
 
-- ``equiv`` and ``rtl``: ``2 of 11456 registers' next states differ from the synthesised netlist: u_delineator.ev_marker_mismatch, u_delineator.marker_countdown[5]`` (the same two against the RTL). ``signoff run --only equiv`` on ECO b's final database and on revision B's ``7_route.odb`` failed in the same way, so the fault comes from ECO b's route stage, not from the post-route rounds. ECO b's tap search had taken ``u_delineator/_05805_`` (inverted) for bit 5 of the pointer countdown. Under saturation with a count of 31 that bit is 0, and none of the search's 172 random vectors had that case. With 64 more vectors that give every count under both kinds of saturation (d8b131b), the search on r32's base (02:02 to 02:19, 4 threads) finds bits 2 to 4 of the countdown only, takes the sum's bit 5 (``_05804_``), which the ECO's own saturation overrides, and leaves every other tap and the decodes as they were.
+- ``equiv`` and ``rtl``: ``2 of 11456 registers' next states differ from the synthesised netlist: u_delineator.ev_marker_mismatch, u_delineator.marker_countdown[5]`` (the same two against the RTL). ``signoff run --only equiv`` on ECO b's final database and on revision B's ``7_route.odb`` failed in the same way, so the fault comes from ECO b's route stage, not from the post-route rounds. ECO b's tap search had taken ``u_delineator/_05805_`` (inverted) for bit 5 of the pointer countdown. Under saturation with a count of 31 that bit is 0, and none of the search's 172 random vectors had that case. With 64 more vectors that give every count under both kinds of saturation (d8b131b), the search on r32's base (02:02 to 02:19, 4 threads) finds bits 2 to 4 of the countdown only, takes the sum's bit 5 (``_05804_``), which the ECO's own saturation overrides, and leaves every other tap and the decodes as they were. A trial of ECO b's route stage with those taps on r32's base (02:23 to 02:46, 8 threads; 333 cells by its own count) then proved ``marker_countdown[5]``, and ``signoff run --only equiv`` on its routed database still found ``1 of 11349 registers' next states differ ...: u_delineator.ev_marker_mismatch``. With 37 more vectors for the decodes, each count bit and each ``section_left`` bit above bit 5 set alone and every end lane (eb35726), the search (02:48 to 03:13, 4 threads, beside a CI rehearsal) takes ``u_delineator/_00706_`` for ``section_left`` below 64 in place of ``_00705_``, a zero test of only part of the bits; every other tap is unchanged. A trial of ECO b's route stage with these taps on r32's base (03:14 to 03:34, 8 threads; 334 cells by its own count, 0 violations) then passed ``signoff run --only equiv`` on its routed database: ``PASS equiv 6 of 6 items passed``. ECO b's post-route rounds, revision B and their sign-offs have not been run with the mended search; the clock-pin slew below has no mend yet.
 - ``clocks``: ``slew/func/typ_1p20V_25C: 161.18 ps (at most 150), u_delineator/marker_countdown[16]$_DFF_P_/CLK; 8 of 11455 pins over``. ``clkbuf_leaf_49_u_delineator/word_clk`` (``sg13g2_buf_4`` at 1023, 521 um) drives its three base sinks within 33 um and five of ECO b's countdown flops 59 to 179 um away. ``attach_to_tree`` takes the nearest leaf with fewer than eight sinks, and the word-clock leaves beside the spread check are full. ECO b's scripts have no mend for this yet; c12's revision B reached 135.1 ps.
 
 Revision B is therefore built but not signed off on the main line. The picture ``doc/img/revb_routed.png`` is its GDS, drawn with the command of ``make picture-revb``.

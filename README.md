@@ -8,7 +8,7 @@ The picture is the base's routed GDS from run r32 at ba91507, drawn by `make pic
 
 ## State of the main line
 
-The figures in this section come from run r32 (the base, at ba91507) and run r32e (ECO a, ECO b and revision B on it, built with the ECO scripts of 2570c0e), in one clean clone (runs/r30_r32_new_layout.rst). Later commits change only documents, signoff/pending and ECO b's tap search (d8b131b), which has not yet been run through a layout. Release 1.2 (below) has five faults, mended on the main line after it:
+The figures in this section come from run r32 (the base, at ba91507) and run r32e (ECO a, ECO b and revision B on it, built with the ECO scripts of 2570c0e), in one clean clone (runs/r30_r32_new_layout.rst). Later commits change only documents, signoff/pending and ECO b's tap search (d8b131b, eb35726), which has been tried on r32's base up to ECO b's route stage but not yet run through a full build or sign-off. Release 1.2 (below) has five faults, mended on the main line after it:
 
 - Under AWREADY backpressure, bursts went out at another burst's line, because the AW line queue had 8 entries while 16 bursts could wait for AW. Each waiting burst now keeps its line in a queue of 16 indexed like the burst list, and admission holds input once more than four bursts wait for AW.
 - A first beat finished in the word after a segment end, with the connection's next segment following at once, was written one word late, so the first AW came 15 cycles after the header word. A run's last beat is now written in its own word (`pl_run_end` from the digest compactor).
@@ -32,7 +32,7 @@ The bench passes every run on the base at ba91507 (`make ci` in a clean clone, `
 
 - ECO a and ECO b (`--only frozen,goals,bench,placement`): `SIGNOFF PARTIAL ... 3 passed; open: goals` for each, open on the listed rows only: cells added 1,151 and 331 against 300, and the throughput misses. Frozen passed on both.
 - Revision B: `SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 26 passed; failed: equiv, rtl, clocks; open: goals; not applicable: rebuilt, levels, faults, record`. Revision B is therefore not signed off on the main line; release 1.2's revision B (below) stays the delivered one.
-  - equiv and rtl: the next states of `u_delineator.marker_countdown[5]` and `u_delineator.ev_marker_mismatch` differ. ECO b's tap search had taken a base net for bit 5 of the pointer countdown that matched its 172 random vectors but not a count of 31 under saturation. ECO b alone and revision B's routed database before its post-route rounds fail the same way (`signoff run --only equiv` on each). The search now runs every count under saturation (d8b131b), and on r32's base it then takes the sum's bit 5 instead, with every other tap unchanged; ECO b and revision B have not yet been built again with it.
+  - equiv and rtl: the next states of `u_delineator.marker_countdown[5]` and `u_delineator.ev_marker_mismatch` differ. ECO b's tap search had taken a base net for bit 5 of the pointer countdown that matched its 172 random vectors but not a count of 31 under saturation. ECO b alone and revision B's routed database before its post-route rounds fail the same way (`signoff run --only equiv` on each). The search now runs every count under saturation (d8b131b), and on r32's base it then takes the sum's bit 5 instead; a trial of ECO b's route stage with it proved `marker_countdown[5]` but still not `ev_marker_mismatch`. A second wrong tap, a partial zero test taken for `section_left` below 64, was behind that one: with each bit set alone in the decodes' vectors (eb35726) the search takes another net for it. A trial of ECO b's route stage on r32's base with both mends (334 cells by its own count) then passed `signoff run --only equiv` (6 of 6 items). ECO b and revision B have not yet been built in full or signed off with the mended search.
   - clocks: 8 clock pins of ECO b's marker countdown flops reach 161.2 ps at typ against 150. Each new flop joins the nearest leaf of the delineator's word clock with room, and near the spread check those leaves are full, so one `sg13g2_buf_4` leaf (`clkbuf_leaf_49_u_delineator/word_clk`) drives five new flops up to 179 um away besides its three base sinks. ECO b's scripts have no mend for this yet.
   - Every other check passed: setup +0.103 / +2.805 / +3.302 ns at slow / typ / fast, hold +0.004 ns at fast, 55.05 mW, DRC and LVS clean, frozen (148 changes allowed by the name lists), 24 of 24 gate-level runs.
 
@@ -120,7 +120,7 @@ Closed:
 
 Open:
 
-- **Revision B on the new base fails its sign-off** (run r32e): equiv and rtl, on `u_delineator.marker_countdown[5]` and `ev_marker_mismatch`, from a wrong tap of ECO b's search (mended in the search at d8b131b, not yet built), and the clock-pin slew, 161.2 ps at typ on 8 pins of ECO b's flops on a word-clock leaf that reaches 179 um (no mend yet). Revision B has to be built again on r32's base and signed off; release 1.2's revision B stays the delivered one.
+- **Revision B on the new base fails its sign-off** (run r32e): equiv and rtl, on `u_delineator.marker_countdown[5]` and `ev_marker_mismatch`, from two wrong taps of ECO b's search (mended in the search at d8b131b and eb35726, tried up to ECO b's route stage, not yet built in full), and the clock-pin slew, 161.2 ps at typ on 8 pins of ECO b's flops on a word-clock leaf that reaches 179 um (no mend yet). Revision B has to be built again on r32's base and signed off; release 1.2's revision B stays the delivered one.
 - **ECO b's 300-cell budget is missed on the new base**: 331 cells by sign-off's count (338 by its own, 285 of them logic) against 299 at release 1.2, since its logic stands up to 525 um from its taps and takes branch and post-route buffers (signoff/pending).
 - **Requirement 5 is missed** for interleaved pieces off a 16-byte line (0.55 stall cycles per word, 9.7 Gb/s) and, in the base, for sustained placed Data-Outs of 4 to 16 bytes (0.24 per word, 12.1 Gb/s), as listed in signoff/pending. Revision B meets the second case.
 - The burst list's reserve of 12 rests on the bench: words past admission closed at most 6 bursts in any run (`make queue-probe` at b5f6783: peak 26 of 32 in `+test=misaligned`, against an admission limit of 20). It is not proven. The AW line queue peaks at 9 of 16, under AWREADY holds.
