@@ -137,10 +137,75 @@ spread_new_cells [concat $check_cells $counter_cells] 1.5 [lmap name $event_flop
 # 1.4 ns earlier than the leaves. On r20 the mismatch flag's valid bit took one of them and
 # missed hold by 0.3 ns, so the new flops only take leaves within 0.1 ns of the reference
 # register's latency.
-attach_to_tree [dict get $check_open word_clk] [register_net u_delineator/dl_count\[0\] CLK] CLK 0.1
-attach_to_tree [dict get $check_open clk] [register_net u_delineator/dl_valid CLK] CLK 0.1
+#
+# Each new clock pin takes, among those leaves, the one whose driver lies nearest to its flop,
+# and a leaf takes new pins only while their summed distance from its driver stays within
+# 150 um; the pins farthest from any leaf choose first. The spread leaves the countdown's flops
+# 60 to 140 um from the nearest word-clock leaves. Taking the leaf with the nearest centre of
+# loads instead gave one buf_4 leaf five new flops 59 to 179 um from it in run r32e, and their
+# clock pins read 161 ps at typ against the 150 ps limit, while leaves with one to three new
+# pins, one of them 231 um away, stayed within it.
+proc attach_clock_pins {iterms reference window {limit 8} {budget 150}} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set tree [buffer_tree $reference]
+  set parity [lindex [dict get $tree [$reference getName]] 1]
+  set target [pin_arrival $reference CLK]
+  set leaves {}
+  dict for {name entry} $tree {
+    lassign $entry net net_parity
+    if {$net_parity == $parity && abs([pin_arrival $net CLK] - $target) <= $window
+        && [driver_of $net] ne "NULL"} {
+      dict set leaves $name [list $net [inst_center [[driver_of $net] getInst]] 0]
+    }
+  }
+  set nearest {}
+  foreach iterm $iterms {
+    lassign [nearest_leaf $leaves [inst_center [$iterm getInst]] $limit $budget $units] name d
+    if {$name eq ""} {
+      error "no leaf of the tree of [$reference getName] can take [[$iterm getInst] getName]"
+    }
+    lappend nearest [list $d [[$iterm getInst] getName] $iterm]
+  }
+  foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $nearest]] {
+    set iterm [lindex $entry 2]
+    lassign [nearest_leaf $leaves [inst_center [$iterm getInst]] $limit $budget $units] name d
+    if {$name eq ""} {
+      error "no leaf of the tree of [$reference getName] has room for [[$iterm getInst] getName]"
+    }
+    lassign [dict get $leaves $name] net center used
+    dict set leaves $name [list $net $center [expr {$used + $d}]]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+    puts [format "ECO b clock pin %s on %s, %.1f um from its driver" \
+      [[$iterm getInst] getName] $name [expr {double($d) / $units}]]
+  }
+}
+
+# The leaf with room under the fanout limit and the distance budget whose driver lies nearest to
+# a point, and that distance, or an empty name.
+proc nearest_leaf {leaves point limit budget units} {
+  set best ""
+  set best_distance 0
+  dict for {name entry} $leaves {
+    lassign $entry net center used
+    set d [distance $center $point]
+    if {[load_count $net] >= $limit || $used + $d > $budget * $units} {
+      continue
+    }
+    if {$best eq "" || $d < $best_distance} {
+      set best $name
+      set best_distance $d
+    }
+  }
+  return [list $best $best_distance]
+}
+
+attach_clock_pins [dict get $check_open word_clk] [register_net u_delineator/dl_count\[0\] CLK] 0.1
+attach_clock_pins [dict get $check_open clk] [register_net u_delineator/dl_valid CLK] 0.1
 attach_to_tree [dict get $check_open rst_n] [register_net u_delineator/dl_valid RESET_B] RESET_B
-attach_to_tree [dict get $counter_open clk] [register_net u_ring/memory_wait CLK] CLK 0.1
+attach_clock_pins [dict get $counter_open clk] [register_net u_ring/memory_wait CLK] 0.1
 attach_to_tree [dict get $counter_open rst_n] [register_net u_ring/memory_wait RESET_B] RESET_B
 attach_to_ties [concat $check_ties $counter_ties]
 
