@@ -138,14 +138,14 @@ spread_new_cells [concat $check_cells $counter_cells] 1.5 [lmap name $event_flop
 # missed hold by 0.3 ns, so the new flops only take leaves within 0.1 ns of the reference
 # register's latency.
 #
-# Each new clock pin takes, among those leaves, the one whose driver lies nearest to its flop,
-# and a leaf takes new pins only while their summed distance from its driver stays within
-# 150 um; the pins farthest from any leaf choose first. The spread leaves the countdown's flops
-# 60 to 140 um from the nearest word-clock leaves. Taking the leaf with the nearest centre of
-# loads instead gave one buf_4 leaf five new flops 59 to 179 um from it in run r32e, and their
-# clock pins read 161 ps at typ against the 150 ps limit, while leaves with one to three new
-# pins, one of them 231 um away, stayed within it.
-proc attach_clock_pins {iterms reference window {limit 8} {budget 150}} {
+# Each new clock pin takes, among those leaves with room under the fanout limit, the one with the
+# least summed distance of its new pins from its driver once the pin is added, so that new pins
+# go to the nearest leaves without gathering on one; the pins farthest from any leaf choose
+# first. Taking the leaf with the nearest centre of loads instead gave one buf_4 leaf five new
+# flops 59 to 179 um from it in run r32e, and their clock pins read 161 ps at typ against the
+# 150 ps limit, while leaves with one to three new pins, one of them 231 um away, stayed within
+# it.
+proc attach_clock_pins {iterms reference window {limit 8}} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set tree [buffer_tree $reference]
   set parity [lindex [dict get $tree [$reference getName]] 1]
@@ -158,48 +158,50 @@ proc attach_clock_pins {iterms reference window {limit 8} {budget 150}} {
       dict set leaves $name [list $net [inst_center [[driver_of $net] getInst]] 0]
     }
   }
+  puts "ECO b clock pins: [llength $iterms] pins, [dict size $leaves] leaves of [$reference getName]'s tree within the window"
   set nearest {}
   foreach iterm $iterms {
-    lassign [nearest_leaf $leaves [inst_center [$iterm getInst]] $limit $budget $units] name d
-    if {$name eq ""} {
-      error "no leaf of the tree of [$reference getName] can take [[$iterm getInst] getName]"
-    }
+    lassign [least_leaf $leaves [inst_center [$iterm getInst]] $limit] name d cost
     lappend nearest [list $d [[$iterm getInst] getName] $iterm]
   }
   foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $nearest]] {
     set iterm [lindex $entry 2]
-    lassign [nearest_leaf $leaves [inst_center [$iterm getInst]] $limit $budget $units] name d
+    lassign [least_leaf $leaves [inst_center [$iterm getInst]] $limit] name d cost
     if {$name eq ""} {
       error "no leaf of the tree of [$reference getName] has room for [[$iterm getInst] getName]"
     }
     lassign [dict get $leaves $name] net center used
-    dict set leaves $name [list $net $center [expr {$used + $d}]]
+    dict set leaves $name [list $net $center $cost]
     if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
     }
     $iterm connect $net
-    puts [format "ECO b clock pin %s on %s, %.1f um from its driver" \
-      [[$iterm getInst] getName] $name [expr {double($d) / $units}]]
+    puts [format "ECO b clock pin %s on %s, %.1f um from its driver, %.1f um for the leaf's new pins" \
+      [[$iterm getInst] getName] $name [expr {double($d) / $units}] [expr {double($cost) / $units}]]
   }
 }
 
-# The leaf with room under the fanout limit and the distance budget whose driver lies nearest to
-# a point, and that distance, or an empty name.
-proc nearest_leaf {leaves point limit budget units} {
+# The leaf with room under the fanout limit that has the least summed distance of new pins from
+# its driver once a pin at a point is added, with that pin's distance and the sum; the nearer
+# driver wins a tie. The name is empty where no leaf has room.
+proc least_leaf {leaves point limit} {
   set best ""
   set best_distance 0
+  set best_cost 0
   dict for {name entry} $leaves {
     lassign $entry net center used
-    set d [distance $center $point]
-    if {[load_count $net] >= $limit || $used + $d > $budget * $units} {
+    if {[load_count $net] >= $limit} {
       continue
     }
-    if {$best eq "" || $d < $best_distance} {
+    set d [distance $center $point]
+    set cost [expr {$used + $d}]
+    if {$best eq "" || $cost < $best_cost || ($cost == $best_cost && $d < $best_distance)} {
       set best $name
       set best_distance $d
+      set best_cost $cost
     }
   }
-  return [list $best $best_distance]
+  return [list $best $best_distance $best_cost]
 }
 
 attach_clock_pins [dict get $check_open word_clk] [register_net u_delineator/dl_count\[0\] CLK] 0.1
