@@ -138,14 +138,15 @@ spread_new_cells [concat $check_cells $counter_cells] 1.5 [lmap name $event_flop
 # missed hold by 0.3 ns, so the new flops only take leaves within 0.1 ns of the reference
 # register's latency.
 #
-# Each new clock pin takes, among those leaves with room under the fanout limit, the one with the
-# least summed distance of its new pins from its driver once the pin is added, so that new pins
-# go to the nearest leaves without gathering on one; the pins farthest from any leaf choose
-# first. Taking the leaf with the nearest centre of loads instead gave one buf_4 leaf five new
-# flops 59 to 179 um from it in run r32e, and their clock pins read 161 ps at typ against the
-# 150 ps limit, while leaves with one to three new pins, one of them 231 um away, stayed within
-# it.
-proc attach_clock_pins {iterms reference window {limit 8}} {
+# Each new clock pin takes, among those leaves with room under the fanout limit and no other new
+# pin, the one whose driver lies nearest to its flop; the pins farthest from any leaf choose
+# first. The least-sum rule below allows more new pins per leaf where that is wanted. Taking the
+# leaf with the nearest centre of loads gave one buf_4 leaf of the word clock, clknet_leaf_49,
+# five new flops 59 to 179 um from it in run r32e, and its clock pins read 161 ps at typ against
+# the 150 ps limit. With up to eight new pins per leaf and the least summed distance, the same
+# leaf took four new flops 17 to 79 um from it on r32's base and read 148.5 ps at typ on ECO b's
+# routed database, while leaves with one new pin up to 180 um away read under 124 ps.
+proc attach_clock_pins {iterms reference window {limit 8} {new_limit 1}} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set tree [buffer_tree $reference]
   set parity [lindex [dict get $tree [$reference getName]] 1]
@@ -155,23 +156,23 @@ proc attach_clock_pins {iterms reference window {limit 8}} {
     lassign $entry net net_parity
     if {$net_parity == $parity && abs([pin_arrival $net CLK] - $target) <= $window
         && [driver_of $net] ne "NULL"} {
-      dict set leaves $name [list $net [inst_center [[driver_of $net] getInst]] 0]
+      dict set leaves $name [list $net [inst_center [[driver_of $net] getInst]] 0 0]
     }
   }
   puts "ECO b clock pins: [llength $iterms] pins, [dict size $leaves] leaves of [$reference getName]'s tree within the window"
   set nearest {}
   foreach iterm $iterms {
-    lassign [least_leaf $leaves [inst_center [$iterm getInst]] $limit] name d cost
+    lassign [least_leaf $leaves [inst_center [$iterm getInst]] $limit $new_limit] name d cost
     lappend nearest [list $d [[$iterm getInst] getName] $iterm]
   }
   foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $nearest]] {
     set iterm [lindex $entry 2]
-    lassign [least_leaf $leaves [inst_center [$iterm getInst]] $limit] name d cost
+    lassign [least_leaf $leaves [inst_center [$iterm getInst]] $limit $new_limit] name d cost
     if {$name eq ""} {
       error "no leaf of the tree of [$reference getName] has room for [[$iterm getInst] getName]"
     }
-    lassign [dict get $leaves $name] net center used
-    dict set leaves $name [list $net $center $cost]
+    lassign [dict get $leaves $name] net center used added
+    dict set leaves $name [list $net $center $cost [expr {$added + 1}]]
     if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
     }
@@ -181,16 +182,16 @@ proc attach_clock_pins {iterms reference window {limit 8}} {
   }
 }
 
-# The leaf with room under the fanout limit that has the least summed distance of new pins from
-# its driver once a pin at a point is added, with that pin's distance and the sum; the nearer
-# driver wins a tie. The name is empty where no leaf has room.
-proc least_leaf {leaves point limit} {
+# The leaf with room under the fanout limit and the limit of new pins that has the least summed
+# distance of new pins from its driver once a pin at a point is added, with that pin's distance
+# and the sum; the nearer driver wins a tie. The name is empty where no leaf has room.
+proc least_leaf {leaves point limit new_limit} {
   set best ""
   set best_distance 0
   set best_cost 0
   dict for {name entry} $leaves {
-    lassign $entry net center used
-    if {[load_count $net] >= $limit} {
+    lassign $entry net center used added
+    if {[load_count $net] >= $limit || $added >= $new_limit} {
       continue
     }
     set d [distance $center $point]
