@@ -77,7 +77,7 @@ VIEWS_STAMP := $(call stamp,views,flow/views.tcl $(SDC_FILES))
 SDC_VIEWS_STAMP := $(call stamp,sdc_views,flow/sdc_views.tcl flow/setup.tcl $(SDC_FILES))
 MODE_VIEWS = $(foreach mode,func shift,$(FLOW_BUILD)/lemongrass_ddp_$(mode).sdc)
 
-.PHONY: stitch cts groute route postroute final gds views picture-revb
+.PHONY: stitch cts groute route postroute final gds views picture-revb picture-ecob
 
 stitch: $(FLOW_BUILD)/5_stitch.odb
 
@@ -390,6 +390,10 @@ picture: $(FLOW_BUILD)/8_final.gds
 # The same picture of revision B's GDS.
 picture-revb:
 	$(PYTHON_EXE) scripts/gds_picture.py build/eco/revb/8_final.gds doc/img/revb_routed.png 900
+
+# And of ECO b's GDS.
+picture-ecob:
+	$(PYTHON_EXE) scripts/gds_picture.py build/eco/b/8_final.gds doc/img/ecob_routed.png 900
 
 # ===================================================================== ECO
 # ECO_BASE is the routed database that the ECOs start from, and BASE_SYNTH its synthesized

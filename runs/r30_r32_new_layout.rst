@@ -239,10 +239,44 @@ Frozen passed on both, with ``frozen.except allows 109 changes`` for ECO a: the 
 
 It ran from 01:34 to 02:31; DRC took 56 min. Setup +0.103 / +2.805 / +3.302 ns at slow / typ / fast, hold +0.004 / +0.023 / +0.031 ns at fast / typ / slow, shift +0.246 ns, 55.05 mW (clock 18.33), port skew 0.171 ns at slow, IR drop 0.110%, 1,475 cells added and 42 moved (0.045%) by sign-off's count, frozen passed with 148 changes allowed by the name lists, 24 of 24 gate-level runs. runs/signoff.csv holds its figures with ``--record``. The failed items:
 
-- ``equiv`` and ``rtl``: ``2 of 11456 registers' next states differ from the synthesised netlist: u_delineator.ev_marker_mismatch, u_delineator.marker_countdown[5]`` (the same two against the RTL). ``signoff run --only equiv`` on ECO b's final database and on revision B's ``7_route.odb`` failed in the same way, so the fault comes from ECO b's route stage, not from the post-route rounds. ECO b's tap search had taken ``u_delineator/_05805_`` (inverted) for bit 5 of the pointer countdown. Under saturation with a count of 31 that bit is 0, and none of the search's 172 random vectors had that case. With 64 more vectors that give every count under both kinds of saturation (d8b131b), the search on r32's base (02:02 to 02:19, 4 threads) finds bits 2 to 4 of the countdown only, takes the sum's bit 5 (``_05804_``), which the ECO's own saturation overrides, and leaves every other tap and the decodes as they were. A trial of ECO b's route stage with those taps on r32's base (02:23 to 02:46, 8 threads; 333 cells by its own count) then proved ``marker_countdown[5]``, and ``signoff run --only equiv`` on its routed database still found ``1 of 11349 registers' next states differ ...: u_delineator.ev_marker_mismatch``. With 37 more vectors for the decodes, each count bit and each ``section_left`` bit above bit 5 set alone and every end lane (eb35726), the search (02:48 to 03:13, 4 threads, beside a CI rehearsal) takes ``u_delineator/_00706_`` for ``section_left`` below 64 in place of ``_00705_``, a zero test of only part of the bits; every other tap is unchanged. A trial of ECO b's route stage with these taps on r32's base (03:14 to 03:34, 8 threads; 334 cells by its own count, 0 violations) then passed ``signoff run --only equiv`` on its routed database: ``PASS equiv 6 of 6 items passed``. ECO b's post-route rounds, revision B and their sign-offs have not been run with the mended search; the clock-pin slew below has no mend yet.
-- ``clocks``: ``slew/func/typ_1p20V_25C: 161.18 ps (at most 150), u_delineator/marker_countdown[16]$_DFF_P_/CLK; 8 of 11455 pins over``. ``clkbuf_leaf_49_u_delineator/word_clk`` (``sg13g2_buf_4`` at 1023, 521 um) drives its three base sinks within 33 um and five of ECO b's countdown flops 59 to 179 um away. ``attach_to_tree`` takes the nearest leaf with fewer than eight sinks, and the word-clock leaves beside the spread check are full. ECO b's scripts have no mend for this yet; c12's revision B reached 135.1 ps.
+- ``equiv`` and ``rtl``: ``2 of 11456 registers' next states differ from the synthesised netlist: u_delineator.ev_marker_mismatch, u_delineator.marker_countdown[5]`` (the same two against the RTL). ``signoff run --only equiv`` on ECO b's final database and on revision B's ``7_route.odb`` failed in the same way, so the fault comes from ECO b's route stage, not from the post-route rounds. ECO b's tap search had taken ``u_delineator/_05805_`` (inverted) for bit 5 of the pointer countdown. Under saturation with a count of 31 that bit is 0, and none of the search's 172 random vectors had that case. With 64 more vectors that give every count under both kinds of saturation (d8b131b), the search on r32's base (02:02 to 02:19, 4 threads) finds bits 2 to 4 of the countdown only, takes the sum's bit 5 (``_05804_``), which the ECO's own saturation overrides, and leaves every other tap and the decodes as they were. A trial of ECO b's route stage with those taps on r32's base (02:23 to 02:46, 8 threads; 333 cells by its own count) then proved ``marker_countdown[5]``, and ``signoff run --only equiv`` on its routed database still found ``1 of 11349 registers' next states differ ...: u_delineator.ev_marker_mismatch``. With 37 more vectors for the decodes, each count bit and each ``section_left`` bit above bit 5 set alone and every end lane (eb35726), the search (02:48 to 03:13, 4 threads, beside a CI rehearsal) takes ``u_delineator/_00706_`` for ``section_left`` below 64 in place of ``_00705_``, a zero test of only part of the bits; every other tap is unchanged. A trial of ECO b's route stage with these taps on r32's base (03:14 to 03:34, 8 threads; 334 cells by its own count, 0 violations) then passed ``signoff run --only equiv`` on its routed database: ``PASS equiv 6 of 6 items passed``. ECO b's post-route rounds, revision B and their sign-offs with the mended search follow in run r32e2 below.
+- ``clocks``: ``slew/func/typ_1p20V_25C: 161.18 ps (at most 150), u_delineator/marker_countdown[16]$_DFF_P_/CLK; 8 of 11455 pins over``. ``clkbuf_leaf_49_u_delineator/word_clk`` (``sg13g2_buf_4`` at 1023, 521 um) drives its three base sinks within 33 um and five of ECO b's countdown flops 59 to 179 um away. ``attach_to_tree`` takes the nearest leaf with fewer than eight sinks, and the word-clock leaves beside the spread check are full. c12's revision B reached 135.1 ps. ECO b's choice of leaves is mended in run r32e2 below.
 
 Revision B is therefore built but not signed off on the main line. The picture ``doc/img/revb_routed.png`` is its GDS, drawn with the command of ``make picture-revb``.
+
+ECO b and revision B again on r32's base (run r32e2)
+---------------------------------------------------
+
+In r32's clone, pulled to the mended tap search (d8b131b, eb35726) and a new choice of clock leaves for ECO b's flops, ``make -j2 signoff-revisions SIGNOFF_FLAGS=--record`` under ``env -i`` with an empty HOME, 8 threads a step. ECO a's folder was up to date and was not built again; ECO b (folder ``b``) and revision B were built again from their tap searches (04:08 to 04:27 UTC on 30 December).
+
+Clock leaves. ``attach_to_tree`` gives each new flop the leaf with the nearest centre of loads, which in r32e put five countdown flops on one word-clock ``sg13g2_buf_4``. ECO b's clock pins now go through ``attach_clock_pins`` in ``eco/b.tcl`` (ECO a keeps ``attach_to_tree``, so that its folder stays as built). Three forms were tried, each with ECO b's route stage on r32's base:
+
+- 9fbc36a, the nearest driver with at most 150 um of new pins per leaf: the route stage stopped with ``no leaf ... has room for u_delineator/marker_countdown[10]``, since that flop lay more than 150 um from every leaf within 0.1 ns of the reference latency (80 word-clock leaves).
+- c953cb1, up to eight new pins per leaf, the least summed distance of new pins from the driver: ``clknet_leaf_49`` took four countdown flops 17 to 79 um away. ``signoff run --only clocks,equiv`` on a probe configuration with that routed database gave ``PASS equiv 6 of 6`` and ``PASS clocks 16 of 16``, but 148.5 ps at typ on ``marker_countdown[0]``, against 150, while leaves with one new pin up to 180 um away read under 124 ps.
+- 11124e6, one new pin per leaf, the nearest driver, the pins farthest from any leaf first: 28 word-clock pins on 28 leaves, 9 to 358 um from their drivers. The same probe on ECO b's routed database: ``PASS equiv 6 of 6``, ``PASS clocks 16 of 16``, worst clock pin 139.6 ps at typ (``marker_countdown[19]``, 237 um from ``clknet_leaf_74``; the pins 344 and 358 um away read 87 and 89 ps). On revision B's routed database: ``PASS equiv 6 of 6``, ``PASS clocks 16 of 16``, worst 127.7 ps.
+
+ECO b (folder ``b``), at 11124e6: route stage 05:21 to 05:42 (335 cells by its own count: logic 288, repair buffers 41, antenna diodes 6; 0 violations), post-route rounds to 05:57 (round 1 read -0.971 ns at slow and added 4 buffers; rounds 2 and 3 read +0.096 ns and found nothing to repair), final stage, GDS and views to 06:10. ``build/eco/b/reports/eco_timing.txt``::
+
+  slow setup  WNS   0.096 ns  TNS    0.000 ns     0 endpoints
+  slow hold   WNS   0.015 ns  TNS    0.000 ns     0 endpoints
+  fast setup  WNS   3.319 ns  TNS    0.000 ns     0 endpoints
+  fast hold   WNS   0.001 ns  TNS    0.000 ns     0 endpoints
+
+Sign-off of ECO b's final database, ``signoff run signoff/lemongrass_ddp_eco_b.toml --only frozen,goals,bench,placement,equiv,rtl,clocks,slack`` with its own ``--out`` (08:15 to 08:27)::
+
+  PASS  placement    3 of 3 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  frozen       7 of 7 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  rtl          7 of 7 items passed
+  OPEN  goals        5 of 8 items passed
+  SIGNOFF PARTIAL lemongrass_ddp_eco_b (not signed off): 7 passed; open: goals; not run: ...
+
+Setup +0.096 / +2.805 / +3.304 ns at slow / typ / fast, shift +0.062 ns at slow, hold +0.001 / +0.017 / +0.015 ns at fast / typ / slow, clock-pin slew 139.7 ps at typ, port skew 0.160 ns, 329 cells added and 7 moved (0.0075%) by sign-off's count. Goals are open on the listed rows: cells_added 329 against 300, and the two throughput misses. The other checks of a full sign-off (DRC, LVS, power and the rest) were not run on ECO b, as in the Makefile's ``signoff-revisions``. ``doc/img/ecob_routed.png`` is ECO b's GDS, drawn with the command of ``make picture-ecob``.
+
+Revision B, at 11124e6: route stage to 05:46 (ECO b on ECO a's final database, 0 violations). Its first post-route round read setup -0.974 ns at slow and hold -0.121 ns at fast and -0.138 ns at slow on 341 endpoints, against +0.004 ns of hold at fast on r32e's route stage. The route-stage probe's fast corner has 114 hold misses, the worst at the data inputs of ``u_delineator/u_ctx_pdu/u_sram`` from ``g_history[0].crc[*]`` and of ``u_delineator/u_hdr/u_sram`` from ``g_cursor_queue[0].value[*]``. The nets from those registers are the same as in ECO a's final database, and no new clock pin shares a net with a clock delay buffer; the cause is not traced. Round 1 added 109 hold cells and 4 buffers (06:54). Round 2 then read 7 slew misses, at ``u_hdr`` data inputs driven by its ``sg13g2_dlygate4sd3_1`` hold cells (up to 0.82 ns against 0.60 ns at slow), and hold -0.030 ns at fast. It added 12 hold buffers, and its detailed route ended its 64 iterations with 3 Metal5 shorts among ``mem_rdata_intake[42]``, VSS and a new net near (580..610, 245..248) um. Its antenna passes routed again with 29 to 64 violations. The command was stopped at 08:30, with revision B in round 2. Revision B was not finished or signed off, and r32e's revision B (above) stays the last complete one on this base.
 
 Reports of the base, by hand on r32's database in the same clone (the commands of ``make clock-figures`` and ``make power-groups``): core_clk insertion at slow 3.058 / 3.262 / 4.157 ns (min / mean / max), spread 1.099 ns, against 0.387 ns in c12; the latest sinks are the AW line queue's gated registers (``u_placer/g_aw_line[3].line_q[*]`` at 4.10 to 4.16 ns, 102 sinks over 3.6 ns). Clock buffers 2,990 (944 ``sg13g2_buf_4``, 1,867 ``sg13g2_buf_8``, 179 ``sg13g2_buf_16``), 65,859 um2, 17.85 mW; hold buffers 1,624, 1,372 of them from the tree stage and 252 from the post-route rounds.
 

@@ -89,3 +89,5 @@ r32,ba91507 (make signoff SIGNOFF_FLAGS=--record; first-beat mend),signoff run -
 r32e-a,2570c0e (make -j2 signoff-revisions SIGNOFF_FLAGS=--record in r32's clone; post-route round 3 by hand),signoff run --only frozen goals bench placement (ECO a),2520 x 1680,0.082 (flow report),0.000,0.001,-,0 router violations,-,SIGNOFF PARTIAL: 3 passed; open: goals (cells_added 1151; listed); moved 37; runs/r30_r32_new_layout.rst
 r32e-b,2570c0e (same command),signoff run --only frozen goals bench placement (ECO b),2520 x 1680,0.105 (flow report),0.000,0.006,-,0 router violations,-,SIGNOFF PARTIAL: 3 passed; open: goals (cells_added 331; listed); equiv fails when run alone (wrong countdown tap)
 r32e-revb,2570c0e (same command),signoff run --record (revision B),2520 x 1680,0.103,0.000,0.004,-,0 (DRC pass),1.621 (sign-off cell area),SIGNOFF FAIL lemongrass_ddp_revb: 26 passed; failed: equiv and rtl (marker_countdown[5] and ev_marker_mismatch: wrong countdown tap of ECO b; search mended in d8b131b and not yet built) and clocks (161.18 ps at typ on 8 pins of ECO b's flops); open: goals (cells_added 1475); 55.05 mW
+r32e2-b,11124e6 (make -j2 signoff-revisions SIGNOFF_FLAGS=--record in r32's clone; mended tap search and one new clock pin per leaf),signoff run --only frozen goals bench placement equiv rtl clocks slack (ECO b),2520 x 1680,0.096,0.000,0.001,-,0 router violations,1.620 (sign-off cell area),SIGNOFF PARTIAL lemongrass_ddp_eco_b: 7 passed; open: goals (cells_added 329 and the throughput misses; listed); clock-pin slew 139.7 ps at typ; 335 cells by ECO b's own count
+r32e2-revb,11124e6 (same command; stopped at 08:30 in post-route round 2),post-route round 2 (revision B),2520 x 1680,-0.974 (round 1 on the route stage's extraction),-,-0.121 at fast (round 1); -0.030 (round 2),-,3 Metal5 shorts after 64 iterations of round 2,-,not finished or signed off: round 1 added 109 hold cells for 341 hold misses at SRAM data inputs (cause not traced); route-stage probes passed equiv (6 of 6) and clocks (worst 127.7 ps)
