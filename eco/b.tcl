@@ -133,6 +133,141 @@ for {set i 0} {$i < 8} {incr i} {
 set event_flops [lsearch -all -inline -glob [lmap inst $check_flops {$inst getName}] *ev_marker_mismatch*]
 spread_new_cells [concat $check_cells $counter_cells] 1.5 [lmap name $event_flops {$block findInst $name}]
 
+# On r32's base the spread left the loads of weak drivers 300 to 530 um from them: 19 bits of the
+# delineator's sum (xor2_1 and xnor2_1), three of the digest compactor's end-lane decodes and
+# three bits of the ring's next result (a22oi_1), which took 25 branch buffers in run r32e2. The
+# library has these cells in no larger size, so neither repair nor the post-route rounds can size
+# them. The spread weighs each base pin of a net without slack at 16, so a sum bit's OR gate
+# stood among the eight base loads of the saturation net that it also reads, far from its sum.
+# More rounds therefore weigh a net as a whole. A net from such a weak driver, of the base or of
+# the ECO, pulls a load towards its driver alone and its driver towards its loads, at 32. A base
+# net without slack pulls at 16 in all, shared among its base pins, and one with slack at 1 in
+# all; a new pin of either weighs 1, as does each pin of the other new nets. The long wires then
+# fall on drivers that repair can size.
+proc settle_weak_nets {created light_slack followers rounds} {
+  set new [dict create]
+  foreach inst $created {
+    dict set new [$inst getName] 1
+  }
+  set weak_masters [dict create]
+  set kinds [dict create]
+  set weak_count 0
+  foreach inst $created {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $kinds [$net getName]]} {
+        continue
+      }
+      set driver [driver_of $net]
+      set weak 0
+      if {$driver ne "NULL"} {
+        set master [[$driver getInst] getMaster]
+        if {![dict exists $weak_masters [$master getName]]} {
+          dict set weak_masters [$master getName] [expr {![string match sg13g2_tie* [$master getName]]
+            && ![has_larger_size $master]}]
+        }
+        set weak [dict get $weak_masters [$master getName]]
+      }
+      set base_count 0
+      foreach other [$net getITerms] {
+        if {![dict exists $new [[$other getInst] getName]]} {
+          incr base_count
+        }
+      }
+      if {$weak} {
+        set kind [list weak 32.0 $driver]
+        incr weak_count
+      } elseif {$base_count && [net_slack $net] >= $light_slack} {
+        set kind [list base [expr {1.0 / $base_count}] $driver]
+      } elseif {$base_count} {
+        set kind [list base [expr {16.0 / $base_count}] $driver]
+      } else {
+        set kind [list new 1.0 $driver]
+      }
+      dict set kinds [$net getName] $kind
+    }
+  }
+  set leads [dict create]
+  foreach inst $followers {
+    set driver [driver_of [[$inst findITerm D] getNet]]
+    if {$driver ne "NULL"} {
+      dict set leads [$inst getName] [$driver getInst]
+    }
+  }
+  set place [dict create]
+  foreach inst $created {
+    dict set place [$inst getName] [$inst getLocation]
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $created {
+      if {[dict exists $leads [$inst getName]]} {
+        set lead [dict get $leads [$inst getName]]
+        if {[dict exists $new [$lead getName]]} {
+          dict set place [$inst getName] [dict get $place [$lead getName]]
+        } else {
+          dict set place [$inst getName] [inst_center $lead]
+        }
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      set count 0.0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $kinds [$net getName]]} {
+          continue
+        }
+        lassign [dict get $kinds [$net getName]] kind weight driver
+        set others {}
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $inst} {
+            lappend others $other
+          }
+        }
+        if {![llength $others]} {
+          continue
+        }
+        if {$kind eq "weak"} {
+          if {$driver eq $iterm} {
+            set weight [expr {$weight / [llength $others]}]
+          } else {
+            set others [list $driver]
+          }
+        }
+        foreach other $others {
+          set other_inst [$other getInst]
+          if {[dict exists $new [$other_inst getName]]} {
+            lassign [dict get $place [$other_inst getName]] ox oy
+            set w [expr {$kind eq "weak" ? $weight : 1.0}]
+          } else {
+            lassign [inst_center $other_inst] ox oy
+            set w $weight
+          }
+          set x [expr {$x + $w * $ox}]
+          set y [expr {$y + $w * $oy}]
+          set count [expr {$count + $w}]
+        }
+      }
+      if {$count > 0} {
+        dict set place [$inst getName] [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
+      }
+    }
+  }
+  foreach inst $created {
+    $inst setLocation {*}[dict get $place [$inst getName]]
+    $inst setPlacementStatus PLACED
+  }
+  puts "spread: $weak_count nets of the new cells come from drivers without a larger size"
+}
+
+# In those rounds the pointer countdown's flops also stand at the gates that give their next
+# states, beside the sums, so that the long wire to the check leaves a flop at the start of a
+# cycle. Left among their loads, marker_countdown[22] read -0.334 ns at slow on the extraction of
+# a trial's routed result, through the 300 um wire from its OR gate at the sum.
+set countdown_flops [lsearch -all -inline -glob [lmap inst $check_flops {$inst getName}] *marker_countdown*]
+settle_weak_nets [concat $check_cells $counter_cells] 1.5 \
+  [lmap name [concat $event_flops $countdown_flops] {$block findInst $name}] 30
+
 # The core clock tree also has a few nets near its root that clock registers directly, up to
 # 1.4 ns earlier than the leaves. On r20 the mismatch flag's valid bit took one of them and
 # missed hold by 0.3 ns, so the new flops only take leaves within 0.1 ns of the reference
@@ -207,6 +342,32 @@ proc least_leaf {leaves point limit new_limit} {
 
 attach_clock_pins [dict get $check_open word_clk] [register_net u_delineator/dl_count\[0\] CLK] 0.1
 attach_clock_pins [dict get $check_open clk] [register_net u_delineator/dl_valid CLK] 0.1
+
+# The countdown's flops stand at their sums, where no leaf of the word clock has room. In a
+# trial on r32's base their clock pins lay 305 to 443 um from the leaf drivers that they took,
+# and the pin 443 um away read 163.4 ps at typ on the routed database (150 ps allowed), the one
+# 422 um away 144.0 ps and those under 400 um at most 125 ps. A flop whose pin lies more than
+# 330 um from its leaf's driver moves towards that driver until it lies 330 um away, and its
+# next state, from a gate that repair can size, takes the rest of the wire.
+proc near_leaf_driver {flops limit} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {$limit * $units}]
+  foreach inst $flops {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    lassign [inst_center [$driver getInst]] dx dy
+    lassign [inst_center $inst] fx fy
+    set d [distance [list $dx $dy] [list $fx $fy]]
+    if {$d <= $reach} {
+      continue
+    }
+    set ratio [expr {double($reach) / $d}]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {int($x + ($dx + ($fx - $dx) * $ratio - $fx))}] [expr {int($y + ($dy + ($fy - $dy) * $ratio - $fy))}]
+    puts [format "ECO b clock pin %s moves %.1f um towards its leaf's driver" [$inst getName] \
+      [expr {double($d - $reach) / $units}]]
+  }
+}
+near_leaf_driver [lmap name $countdown_flops {$block findInst $name}] 330
 attach_to_tree [dict get $check_open rst_n] [register_net u_delineator/dl_valid RESET_B] RESET_B
 attach_clock_pins [dict get $counter_open clk] [register_net u_ring/memory_wait CLK] 0.1
 attach_to_tree [dict get $counter_open rst_n] [register_net u_ring/memory_wait RESET_B] RESET_B
@@ -219,7 +380,18 @@ foreach inst [concat $check_flops $counter_flops] {
 attach_to_tree $scan_enable [register_net u_delineator/dl_valid SCE] SCE
 stitch_scan $check_flops core_clk
 stitch_scan $counter_flops core_clk
-split_fanout $base_nets [concat $check_cells $counter_cells] eco_
+# A fanout buffer stands beside the driver of its base net, so that the base driver, which may
+# have to keep its size where a larger one has no room, sees one short branch, and the buffer,
+# which repair can size, drives the ECO's loads. Placed at the centre of its loads, the buffer of
+# the saturation net (u_delineator/_11927_, an a21o_1 that kept its size) gave that net a branch
+# of about 250 um once the sum bits' gates stood at their sums, and section_left[6] read -0.15 ns
+# at slow on the placement estimate.
+foreach buffer [split_fanout $base_nets [concat $check_cells $counter_cells] eco_] {
+  set driver [driver_of [[$buffer findITerm A] getNet]]
+  if {$driver ne "NULL"} {
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+  }
+}
 
 # The spread lets base nets with slack carry the long wires, but the sum taps and the digest
 # compactor's decodes come from gates without a larger size. On r20 their branches reached up
@@ -268,7 +440,11 @@ foreach inst $held {
 }
 legalize_new $base_cells
 
-restore_moved_base $base_cells
+# A resized base driver keeps the place that legalization gives it and counts among the moved
+# instances, of which 1% may move. Sent back to its master, u_delineator/_11927_ (the saturation
+# net's a21o_1, whose a21o_2 stood one site west) left section_left[6] at -0.14 ns at slow on the
+# placement estimate once the sum bits' gates stood at their sums; with the two resized drivers
+# moved by a site each, the estimate was the base's own -0.023 ns.
 check_placement -verbose
 
 # ROUTING
@@ -291,7 +467,21 @@ dict for {name net} $changed {
   }
   incr rerouted
 }
-global_route -end_incremental
+
+# Base clock nets keep their wires. With congestion refused, the incremental global route rips up
+# every net that crosses an overflowed gcell and routes it again without its wires: in revision
+# B of run r32e2 it gave the clock tree's delaynet_93_core_clk (one load, 321 um) a detour of
+# nearly five times its wire, which made u_ctx_pdu's and u_hdr's SRAM clocks 0.155 ns later and
+# missed hold at their data inputs by 0.121 ns at fast. With congestion allowed only the changed
+# nets are routed, and the detailed router, whose violations are counted below, settles the
+# crowding.
+set base_clock_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [dict exists $base_nets [$net getName]] && [$net getWire] ne "NULL"} {
+    dict set base_clock_wires [$net getName] [[$net getWire] length]
+  }
+}
+global_route -end_incremental -allow_congestion
 set grid_x [[$block getGCellGrid] getGridX]
 set pitch [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 set joined 0
@@ -347,7 +537,7 @@ if {[catch {detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/ec
 check_antennas -report_violating_nets -report_file $build_dir/reports/eco_antenna_routed.txt
 for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
   remove_fillers
-  repair_antennas sg13g2_antennanp
+  repair_antennas sg13g2_antennanp -allow_congestion
   filler_placement $fill_cells
   global_connect
   detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
@@ -361,6 +551,16 @@ dict for {name net} $grown {
 }
 puts "guides: wire of the nets that only gain loads $base_length um in the base,\
  $grown_length um now"
+
+set rerouted_clocks {}
+dict for {name length} $base_clock_wires {
+  set net [$block findNet $name]
+  if {[net_pins $net] eq [dict get $base_nets $name] && ([$net getWire] eq "NULL" || [[$net getWire] length] != $length)} {
+    lappend rerouted_clocks $name
+  }
+}
+puts "clock routes: [llength $rerouted_clocks] of [dict size $base_clock_wires] base clock nets whose pins are\
+ unchanged were routed again: $rerouted_clocks"
 
 # RESULT
 write_db $build_dir/7_route.odb
