@@ -276,7 +276,43 @@ Sign-off of ECO b's final database, ``signoff run signoff/lemongrass_ddp_eco_b.t
 
 Setup +0.096 / +2.805 / +3.304 ns at slow / typ / fast, shift +0.062 ns at slow, hold +0.001 / +0.017 / +0.015 ns at fast / typ / slow, clock-pin slew 139.7 ps at typ, port skew 0.160 ns, 329 cells added and 7 moved (0.0075%) by sign-off's count. Goals are open on the listed rows: cells_added 329 against 300, and the two throughput misses. The other checks of a full sign-off (DRC, LVS, power and the rest) were not run on ECO b, as in the Makefile's ``signoff-revisions``. ``doc/img/ecob_routed.png`` is ECO b's GDS, drawn with the command of ``make picture-ecob``.
 
-Revision B, at 11124e6: route stage to 05:46 (ECO b on ECO a's final database, 0 violations). Its first post-route round read setup -0.974 ns at slow and hold -0.121 ns at fast and -0.138 ns at slow on 341 endpoints, against +0.004 ns of hold at fast on r32e's route stage. The route-stage probe's fast corner has 114 hold misses, the worst at the data inputs of ``u_delineator/u_ctx_pdu/u_sram`` from ``g_history[0].crc[*]`` and of ``u_delineator/u_hdr/u_sram`` from ``g_cursor_queue[0].value[*]``. The nets from those registers are the same as in ECO a's final database, and no new clock pin shares a net with a clock delay buffer; the cause is not traced. Round 1 added 109 hold cells and 4 buffers (06:54). Round 2 then read 7 slew misses, at ``u_hdr`` data inputs driven by its ``sg13g2_dlygate4sd3_1`` hold cells (up to 0.82 ns against 0.60 ns at slow), and hold -0.030 ns at fast. It added 12 hold buffers, and its detailed route ended its 64 iterations with 3 Metal5 shorts among ``mem_rdata_intake[42]``, VSS and a new net near (580..610, 245..248) um. Its antenna passes routed again with 29 to 64 violations. The command was stopped at 08:30, with revision B in round 2. Revision B was not finished or signed off, and r32e's revision B (above) stays the last complete one on this base.
+Revision B, at 11124e6: route stage to 05:46 (ECO b on ECO a's final database, 0 violations). Its first post-route round read setup -0.974 ns at slow and hold -0.121 ns at fast and -0.138 ns at slow on 341 endpoints, against +0.004 ns of hold at fast on r32e's route stage. The route-stage probe's fast corner has 114 hold misses, the worst at the data inputs of ``u_delineator/u_ctx_pdu/u_sram`` from ``g_history[0].crc[*]`` and of ``u_delineator/u_hdr/u_sram`` from ``g_cursor_queue[0].value[*]``. The nets from those registers are the same as in ECO a's final database, and no new clock pin shares a net with a clock delay buffer; the cause was traced afterwards (run r32e3 below). Round 1 added 109 hold cells and 4 buffers (06:54). Round 2 then read 7 slew misses, at ``u_hdr`` data inputs driven by its ``sg13g2_dlygate4sd3_1`` hold cells (up to 0.82 ns against 0.60 ns at slow), and hold -0.030 ns at fast. It added 12 hold buffers, and its detailed route ended its 64 iterations with 3 Metal5 shorts among ``mem_rdata_intake[42]``, VSS and a new net near (580..610, 245..248) um. Its antenna passes routed again with 29 to 64 violations. The command was stopped at 08:30, with revision B in round 2. Revision B was not finished or signed off, and r32e's revision B (above) stays the last complete one on this base.
+
+ECO b's cell budget, and ECO b and revision B again on r32's base (run r32e3)
+--------------------------------------------------------------------------------
+
+ECO b on r32's base took 329 cells by sign-off's count in r32e2: 288 logic cells, 8 tap buffers on registers whose every copy is at the fanout limit, 4 fanout buffers, 25 branch buffers and 4 post-route buffers. The branch buffers stood on base nets from drivers that the library has in no larger size, 300 to 530 um from their new loads: 19 bits of the delineator's sum (``xor2_1``, ``xnor2_1``), three of the digest compactor's end-lane decodes and three bits of the ring's next result (``a22oi_1``). The tap and fanout buffers are set by the base's nets and take 12 cells, so the budget leaves no cell for branches or post-route repair.
+
+Trials, each on r32's final database with ECO b's taps and netlists of r32e2 (8 threads for the placement part, 6 for routing; folders under the cache, not committed):
+
+- More rounds of the spread that weigh the pins of a weak driver's net at 32 each: 19 branch buffers remained. A sum bit's OR gate also reads the saturation net, a base net without slack, and the spread weighs each of its eight base pins at 16.
+- Weighing each net as a whole (a weak driver's net pulls a load to its driver at 32, a base net without slack pulls at 16 in all, one with slack at 1): no branch buffer, 300 cells by sign-off's count before routing. On the placement estimate ``section_left[6]`` read -0.152 ns at slow, through ``u_delineator/_11927_`` (the saturation net's ``a21o_1``), whose larger size had to move and so was sent back. With the fanout buffers beside their base drivers -0.140 ns; with resized base drivers left where legalization put them (two cells, one site each), the base's own -0.023 ns.
+- Routed, with resized base drivers sent back: 304 cells by ECO b's own count (288 logic, 12 repair buffers, 4 diodes), 0 violations; the first post-route round read -0.334 ns at slow on ``marker_countdown[22]`` (the 300 um wire from its OR gate at the sum) and added 2 buffers and 1 hold cell.
+- Routed, with resized base drivers kept in place: 306 by its own count (288 logic, 12 repair buffers, 6 diodes); the first round read -0.360 ns at slow on ``section_left[6]``, through ``mc_count[0]`` (0.154 pF on an ``sg13g2_sdfrbpq_1``) and the sum bit ``_12705_`` (an ``xor2_1``, 0.061 pF), and added 2 buffers.
+- Routed, with the countdown's flops at their OR gates as well: 304 by its own count (288 logic, 12 repair buffers, 4 diodes). The first round read -0.210 ns at slow and closed by sizing 16 cells, with no cell added; the second read +0.014 ns at slow and +0.002 ns of hold at fast and changed nothing. A probe (``signoff run --only clocks,equiv`` on a copy of the configuration naming the routed database): ``PASS equiv 6 of 6``, ``FAIL clocks``: 163.44 ps at typ on ``marker_countdown[19]``, whose pin lay 443 um from its leaf's driver (the pin 422 um away read 144.0 ps, those under 400 um at most 125 ps). A choice of leaf that adds the leaf's own sink distances gave higher slews on the placement estimate (0.215 against 0.201 ns at slow) and was not taken.
+
+The script at da1431a has these steps: the whole-net rounds, the countdown's flops at their next-state gates, a flop whose clock pin lies over 330 um from its leaf's driver moved towards it until it lies 330 um away, fanout buffers at their base drivers, and resized base drivers kept where legalization puts them.
+
+Revision B's hold misses of r32e2 were traced on its route-stage database against ECO a's final one (``report_checks`` at fast, one corner loaded): ``delaynet_93_core_clk``, the clock tree's net between two delay buffers 321 um apart, had 0.126 pF on ECO a's database and 0.242 pF on revision B's, with no pin changed. Its wire had been built again about five times as long, which delayed the delay buffer after it from 0.112 to 0.259 ns and the clocks of ``u_ctx_pdu``'s and ``u_hdr``'s SRAMs from 1.396 to 1.551 ns, and missed hold at their data inputs by 0.121 ns. With congestion refused, the incremental global route rips up every net across an overflowed gcell and routes it again. ECO b's incremental global route and antenna repair now allow congestion (da1431a). The detailed router still builds again some base clock nets beside the new wires: ECO b's route stage now counts them (23 to 30 of 3,060 in the trials and in this run), and in the trial those wires changed by up to twice their length (``clknet_leaf_393_core_clk_regs``), against five times on ``delaynet_93_core_clk`` in r32e2.
+
+Run r32e3: in r32's clone at da1431a, ``make -j2 signoff-revisions SIGNOFF_FLAGS=--record`` under ``env -i`` with an empty HOME, from 19:29 UTC on 30 December. ECO a's folder was up to date. ECO b and revision B were built again from their route stages, each with 0 router violations.
+
+- ECO b: route stage 304 cells by its own count (288 logic, 12 repair buffers, 4 antenna diodes). The first post-route round read -0.393 ns at slow, closed by sizing, and its hold repair added one ``sg13g2_dlygate4sd3_1`` (``hold62553``) on a path into ``u_rotation_buffer/u_rot0/u_sram/A_DIN[4]``, which met hold by 0.002 ns at fast but lay inside the round's margin of 0.05 ns. Rounds 2 and 3 read +0.012 ns at slow and found nothing to repair. ``eco/timing.tcl``: setup +0.012 ns at slow, hold +0.002 ns at fast and +0.013 ns at slow.
+- Revision B: route stage 306 cells of ECO b by its own count on ECO a's 1,158. The first round read -0.357 ns at slow and hold +0.002 ns at fast (against -0.121 ns in r32e2), and added 2 hold cells; rounds 2 and 3 read +0.071 ns and changed nothing. ``eco/timing.tcl``: setup +0.071 ns at slow, hold +0.001 ns at fast and +0.029 ns at slow.
+- The revision checks of ``make revision-checks`` passed on all three folders.
+
+Sign-off of ECO a and ECO b, ``--only frozen,goals,bench,placement``: ``SIGNOFF PARTIAL`` for each, 3 passed, goals open. ECO b's cells_added is 301 against 300 (329 in r32e2), 14 base cells moved (0.015%), 24 resized. ECO b alone, ``signoff run signoff/lemongrass_ddp_eco_b.toml --only equiv,clocks,slack`` with its own ``--out``: ``PASS equiv 6 of 6``, ``PASS slack 39 of 39``, ``PASS clocks 16 of 16`` (worst clock pin 129.9 ps at typ); setup +0.012 / +2.803 / +3.303 ns at slow / typ / fast, shift +0.297 ns, hold +0.002 / +0.018 / +0.013 ns at fast / typ / slow, port skew 0.158 ns. The other checks of a full sign-off were not run on ECO b.
+
+Revision B's full sign-off, with ``--record`` (it renewed revision B's rows of runs/signoff.csv)::
+
+  FAIL  clocks       14 of 16 items passed
+          fail slew/func/typ_1p20V_25C: 153.65 ps (at most 150), u_delineator/marker_countdown[20]$_DFF_P_/CLK; 1 of 11455 pins over
+          fail slew/shift/typ_1p20V_25C: 153.65 ps (at most 150), u_delineator/marker_countdown[20]$_DFF_P_/CLK; 1 of 11455 pins over
+  SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 28 passed; failed: clocks; open: goals; not applicable: rebuilt, levels, faults, record
+
+equiv, rtl, slack, corners, electrical, DRC, LVS, frozen, gatesim (24 of 24) and the other items passed. Setup +0.071 / +2.810 / +3.305 ns at slow / typ / fast, shift +0.240 ns at slow, hold +0.001 / +0.018 / +0.029 ns at fast / typ / slow, port skew 0.157 ns, core_clk insertion 3.280 / 1.336 ns at slow / fast, 55.10 mW (clock 18.39 mW), IR drop 0.110%, 1,453 cells added and 43 moved (0.046%). Goals are open on the listed rows (cells_added and the misaligned throughput). The failing pin's flop stands at its sum and was moved 56 um towards its leaf's driver, to 330 um from it. ``doc/img/ecob_routed.png`` and ``doc/img/revb_routed.png`` are the GDS of ECO b and revision B of this run (``make picture-ecob``, ``make picture-revb`` in the clone).
+
+The ECO scripts that these runs use are all in the build; none was left out.
 
 Reports of the base, by hand on r32's database in the same clone (the commands of ``make clock-figures`` and ``make power-groups``): core_clk insertion at slow 3.058 / 3.262 / 4.157 ns (min / mean / max), spread 1.099 ns, against 0.387 ns in c12; the latest sinks are the AW line queue's gated registers (``u_placer/g_aw_line[3].line_q[*]`` at 4.10 to 4.16 ns, 102 sinks over 3.6 ns). Clock buffers 2,990 (944 ``sg13g2_buf_4``, 1,867 ``sg13g2_buf_8``, 179 ``sg13g2_buf_16``), 65,859 um2, 17.85 mW; hold buffers 1,624, 1,372 of them from the tree stage and 252 from the post-route rounds.
 

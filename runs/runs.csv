@@ -91,3 +91,5 @@ r32e-b,2570c0e (same command),signoff run --only frozen goals bench placement (E
 r32e-revb,2570c0e (same command),signoff run --record (revision B),2520 x 1680,0.103,0.000,0.004,-,0 (DRC pass),1.621 (sign-off cell area),SIGNOFF FAIL lemongrass_ddp_revb: 26 passed; failed: equiv and rtl (marker_countdown[5] and ev_marker_mismatch: wrong countdown tap of ECO b; search mended in d8b131b and not yet built) and clocks (161.18 ps at typ on 8 pins of ECO b's flops); open: goals (cells_added 1475); 55.05 mW
 r32e2-b,11124e6 (make -j2 signoff-revisions SIGNOFF_FLAGS=--record in r32's clone; mended tap search and one new clock pin per leaf),signoff run --only frozen goals bench placement equiv rtl clocks slack (ECO b),2520 x 1680,0.096,0.000,0.001,-,0 router violations,1.620 (sign-off cell area),SIGNOFF PARTIAL lemongrass_ddp_eco_b: 7 passed; open: goals (cells_added 329 and the throughput misses; listed); clock-pin slew 139.7 ps at typ; 335 cells by ECO b's own count
 r32e2-revb,11124e6 (same command; stopped at 08:30 in post-route round 2),post-route round 2 (revision B),2520 x 1680,-0.974 (round 1 on the route stage's extraction),-,-0.121 at fast (round 1); -0.030 (round 2),-,3 Metal5 shorts after 64 iterations of round 2,-,not finished or signed off: round 1 added 109 hold cells for 341 hold misses at SRAM data inputs (cause not traced); route-stage probes passed equiv (6 of 6) and clocks (worst 127.7 ps)
+r32e3-b,da1431a (make -j2 signoff-revisions SIGNOFF_FLAGS=--record in r32's clone; ECO b's loads beside weak drivers and congestion allowed in its incremental global route),signoff run --only frozen goals bench placement then equiv clocks slack (ECO b),2520 x 1680,0.012,0.000,0.002,-,0 router violations,-,SIGNOFF PARTIAL lemongrass_ddp_eco_b: 3 passed; open: goals (cells_added 301 against 300 and the throughput misses; listed); 305 cells by ECO b's own count (289 logic with one hold cell; 12 repair buffers; 4 diodes)
+r32e3-revb,da1431a (same command),signoff run --record (revision B),2520 x 1680,0.071,0.000,0.001,-,0 (DRC pass),1.621 (sign-off cell area),SIGNOFF FAIL lemongrass_ddp_revb: 28 passed; failed: clocks (153.65 ps at typ on marker_countdown[20]; 1 pin over); open: goals (cells_added 1453; listed); 55.10 mW; hold at the SRAM data inputs met (delay net detour of r32e2 mended)

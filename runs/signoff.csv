@@ -82,17 +82,17 @@ lemongrass_ddp_revb,bench_segment_latency_cycles,14
 lemongrass_ddp_revb,bench_short_dataout_rx_words,2827
 lemongrass_ddp_revb,bench_short_dataout_stall_cycles,0
 lemongrass_ddp_revb,bench_short_pdu_stall_cycles,0
-lemongrass_ddp_revb,cell_area_um2,1.62073e+06
-lemongrass_ddp_revb,cells_moved_pct,0.0447771
+lemongrass_ddp_revb,cell_area_um2,1.62059e+06
+lemongrass_ddp_revb,cells_moved_pct,0.0458432
 lemongrass_ddp_revb,core_area_um2,4.05859e+06
 lemongrass_ddp_revb,die_area_um2,4.2336e+06
 lemongrass_ddp_revb,excepted_endpoints,3014
 lemongrass_ddp_revb,exceptions,10
-lemongrass_ddp_revb,hold_slack_ns,0.003562
+lemongrass_ddp_revb,hold_slack_ns,0.001264
 lemongrass_ddp_revb,max_delays_ns,8.51
 lemongrass_ddp_revb,period_ns,8.51
-lemongrass_ddp_revb,power_mw,55.0503
-lemongrass_ddp_revb,setup_slack_ns,0.103375
+lemongrass_ddp_revb,power_mw,55.1025
+lemongrass_ddp_revb,setup_slack_ns,0.070788
 lemongrass_ddp_revb,synth_cells,65301
 lemongrass_ddp_revb,timed_endpoints,51230
-lemongrass_ddp_revb,wire_length_um,7.18972e+06
+lemongrass_ddp_revb,wire_length_um,7.19139e+06

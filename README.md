@@ -4,11 +4,11 @@ lemongrass-ddp is the iSCSI receive data placement engine of a single-port 10GbE
 
 ![Routed layout of the base on the main line (run r32): signal wires of Metal2 (blue), Metal3 (green), Metal4 (red) and Metal5 (orange), SRAM outlines in black; power straps are left out, and the PLL keep-out is the empty north-east corner](doc/img/routed.png)
 
-The picture is the base's routed GDS from run r32 at ba91507, drawn by `make picture`. doc/img/revb_routed.png is revision B's from run r32e on that base (`make picture-revb`), which failed its sign-off (below).
+The picture is the base's routed GDS from run r32 at ba91507, drawn by `make picture`. doc/img/ecob_routed.png and doc/img/revb_routed.png are ECO b's and revision B's from run r32e3 on that base, at da1431a (`make picture-ecob`, `make picture-revb`); neither is signed off (below).
 
 ## State of the main line
 
-The figures in this section come from run r32 (the base, at ba91507) and run r32e (ECO a, ECO b and revision B on it, built with the ECO scripts of 2570c0e), in one clean clone (runs/r30_r32_new_layout.rst). Later commits change only documents, signoff/pending and ECO b's tap search (d8b131b, eb35726), which has been tried on r32's base up to ECO b's route stage but not yet run through a full build or sign-off. Release 1.2 (below) has five faults, mended on the main line after it:
+The figures in this section come from run r32 (the base, at ba91507) and run r32e3 (ECO b and revision B on it, built with the ECO scripts of da1431a, on ECO a's folder of run r32e, built at 2570c0e), in one clean clone (runs/r30_r32_new_layout.rst). Later commits change only documents and run records. Release 1.2 (below) has five faults, mended on the main line after it:
 
 - Under AWREADY backpressure, bursts went out at another burst's line, because the AW line queue had 8 entries while 16 bursts could wait for AW. Each waiting burst now keeps its line in a queue of 16 indexed like the burst list, and admission holds input once more than four bursts wait for AW.
 - A first beat finished in the word after a segment end, with the connection's next segment following at once, was written one word late, so the first AW came 15 cycles after the header word. A run's last beat is now written in its own word (`pl_run_end` from the digest compactor).
@@ -28,15 +28,12 @@ The bench passes every run on the base at ba91507 (`make ci` in a clean clone, `
 
 **The base (run r32).** `make signoff SIGNOFF_FLAGS=--record` in a clean clone at ba91507: 0 router violations, 6,982,338 um of wire, and after the post-route stage's five rounds setup +0.088 ns at slow, hold +0.001 ns at fast, shift mode +0.391 ns, no pin over its limits. Its sign-off gave `SIGNOFF OPEN lemongrass_ddp (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`, open only on the two listed throughput misses. The layout before the first-beat mend (run r30, 22f1682) failed its sign-off on shift-mode recovery from `core_rst_n` (-0.179 ns) and on two clock pins at 153.6 ps against 150, which no post-route round judged; the post-route stage now judges shift mode in every round, splits slow clock nets and sizes up shift paths in a fourth round, and repairs hold in a fifth (ba91507).
 
-**Revision B on the new base (run r32e): built, timing met, sign-off failed.** The same clone built ECO a, ECO b and revision B on r32's final database with `make -j2 signoff-revisions SIGNOFF_FLAGS=--record`. On this base ECO b's logic stands up to 525 um from its taps, and its routed result read -1.267 ns at slow, which sizing alone left at -0.494 ns; ECO a's second post-route round left -0.021 ns. Both ECOs' post-route rounds now buffer the nets that the ECO changed, and a third round runs on the extraction of the second one's result (2570c0e). The final databases then met setup and hold: ECO a +0.082 ns at slow and +0.001 ns at fast, ECO b +0.105 and +0.006 ns, revision B +0.103 and +0.004 ns by sign-off. Every revision check passed on all three (`make revision-checks`). Sign-off:
+**ECO b and revision B on the new base (run r32e3): built, timing met, not signed off.** In r32's clone at da1431a, `make -j2 signoff-revisions SIGNOFF_FLAGS=--record` under `env -i` with an empty HOME built ECO b and revision B again from their route stages on r32's final database and on ECO a's (ECO a's folder, from run r32e, was up to date). Both route stages left 0 router violations, and every revision check passed on all three folders (`make revision-checks`).
 
-- ECO a and ECO b (`--only frozen,goals,bench,placement`): `SIGNOFF PARTIAL ... 3 passed; open: goals` for each, open on the listed rows only: cells added 1,151 and 331 against 300, and the throughput misses. Frozen passed on both.
-- Revision B: `SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 26 passed; failed: equiv, rtl, clocks; open: goals; not applicable: rebuilt, levels, faults, record`. Revision B is therefore not signed off on the main line; release 1.2's revision B (below) stays the delivered one.
-  - equiv and rtl: the next states of `u_delineator.marker_countdown[5]` and `u_delineator.ev_marker_mismatch` differ. ECO b's tap search had taken a base net for bit 5 of the pointer countdown that matched its 172 random vectors but not a count of 31 under saturation. ECO b alone and revision B's routed database before its post-route rounds fail the same way (`signoff run --only equiv` on each). The search now runs every count under saturation (d8b131b), and on r32's base it then takes the sum's bit 5 instead; a trial of ECO b's route stage with it proved `marker_countdown[5]` but still not `ev_marker_mismatch`. A second wrong tap, a partial zero test taken for `section_left` below 64, was behind that one: with each bit set alone in the decodes' vectors (eb35726) the search takes another net for it. A trial of ECO b's route stage on r32's base with both mends (334 cells by its own count) then passed `signoff run --only equiv` (6 of 6 items). ECO b and revision B have not yet been built in full or signed off with the mended search.
-  - clocks: 8 clock pins of ECO b's marker countdown flops reach 161.2 ps at typ against 150. Each new flop joins the nearest leaf of the delineator's word clock with room, and near the spread check those leaves are full, so one `sg13g2_buf_4` leaf (`clkbuf_leaf_49_u_delineator/word_clk`) drives five new flops up to 179 um away besides its three base sinks. ECO b's scripts have no mend for this yet.
-  - Every other check passed: setup +0.103 / +2.805 / +3.302 ns at slow / typ / fast, hold +0.004 ns at fast, 55.05 mW, DRC and LVS clean, frozen (148 changes allowed by the name lists), 24 of 24 gate-level runs.
+- ECO b: 301 cells added by sign-off's count against 300 (329 in run r32e2, 331 in r32e), and 14 base cells moved (0.015%). On r32's base its logic had stood up to 525 um from its taps, which took 25 branch buffers and 4 post-route buffers. Its cells now stand beside the drivers that the library has in no larger size, its pointer countdown's flops at their sums, its fanout buffers at their base drivers, and resized base drivers keep the place that legalization gives them (da1431a). The route stage then adds 288 logic cells and the 12 tap and fanout buffers that the base's full nets need. The first post-route round closed by sizing, but its hold repair added one delay cell on a base path into `u_rotation_buffer/u_rot0/u_sram/A_DIN[4]`, which met hold by 0.002 ns but lay inside the round's margin of 0.05 ns: that is the 301st cell. Setup +0.012 ns at slow and hold +0.002 ns at fast (`eco/timing.tcl`). Sign-off `--only frozen,goals,bench,placement`: `SIGNOFF PARTIAL lemongrass_ddp_eco_b (not signed off): 3 passed; open: goals`, on cells_added and the listed throughput misses; `--only equiv,clocks,slack` with its own `--out`: `PASS equiv 6 of 6`, `PASS clocks 16 of 16` (worst clock pin 129.9 ps at typ) and `PASS slack 39 of 39` (setup +0.012 / +2.803 / +3.303 ns at slow / typ / fast, hold +0.002 ns at fast). The other checks of a full sign-off were not run on ECO b, as in the Makefile's `signoff-revisions`.
+- Revision B: `SIGNOFF FAIL lemongrass_ddp_revb (not signed off): 28 passed; failed: clocks; open: goals; not applicable: rebuilt, levels, faults, record`. One clock pin, of ECO b's `marker_countdown[20]` flop, reads 153.65 ps at typ against 150 ps; its leaf's driver is 330 um away. Every other check passed: equiv and rtl, setup +0.071 / +2.810 / +3.305 ns at slow / typ / fast, hold +0.001 ns at fast, DRC and LVS clean, 55.10 mW. The hold misses of run r32e2 at two SRAMs' data inputs (-0.121 ns) came from a clock delay net that ECO b's incremental global route had ripped up and built again five times as long; congestion is now allowed there, so that only the nets that the ECO changes are routed again. Revision B is therefore not signed off on the main line; release 1.2's revision B (below) stays the delivered one.
 
-The frozen check of ECO a and revision B names only the flops that the ECOs add or rename, each group with its reason in the configuration. It passed on ECO a, ECO b and revision B in r32e.
+The frozen check of ECO a and revision B names only the flops that the ECOs add or rename, each group with its reason in the configuration. It passed on ECO a, ECO b and revision B in r32e3.
 
 Every ECO script and patch is still used by the build on the new base; none was left out of it.
 
@@ -53,30 +50,30 @@ Commits after c6fcad1 add only the routed sizing trial (e19fa2d: `make sizing-tr
 
 ## Targets
 
-Main-line figures come from the sign-offs of runs r32 and r32e, and release 1.2's from run c12. Release 1.1's figures are in runs/history_to_release_1_1.md and in the table after this one.
+Main-line figures come from the sign-offs of runs r32 and r32e3, and release 1.2's from run c12. Release 1.1's figures are in runs/history_to_release_1_1.md and in the table after this one.
 
-| target | limit | base, main line (r32) | revision B, main line (r32e) | base, release 1.2 (c12) | revision B, release 1.2 (c12) |
+| target | limit | base, main line (r32) | revision B, main line (r32e3) | base, release 1.2 (c12) | revision B, release 1.2 (c12) |
 |---|---|---|---|---|---|
-| function | every bench run passes | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16, gatesim 24 of 24; **equiv and rtl fail** on 2 registers | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16, gatesim 24 of 24 |
+| function | every bench run passes | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16, gatesim 24 of 24, equiv and rtl pass | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16, gatesim 24 of 24 |
 | workload throughput, latency | 0 stall cycles, at most 14 cycles | 0, 14 | 0, 14 | 0, 14 | 0, 14 |
 | requirement 5 in the two listed cases | 0 stall cycles | **5,688 in 10,406 words; 682 in 2,827 words** (listed) | **5,688 in 10,406 words** (listed); 0 | not measured | not measured |
 | coverage | 90% of lines and branches | 99.68%, 99.00% | 99.76%, 99.13% | 99.6%, 98.9% | 99.77%, 99.13% |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | outline | 3:2, die at most 4,300,220 um2 | 2520 x 1680 um | 2520 x 1680 um | 2520 x 1680 um | 2520 x 1680 um |
-| setup, func, slow / typ / fast | 0 | +0.088 / +2.805 / +3.305 ns | +0.103 / +2.805 / +3.302 ns | +0.155 / +2.626 / +3.118 ns | +0.155 / +2.622 / +3.116 ns |
-| hold, func, fast / typ / slow | 0 | +0.001 / +0.017 / +0.030 ns | +0.004 / +0.023 / +0.031 ns | +0.016 / +0.036 / +0.021 ns | +0.014 / +0.035 / +0.020 ns |
-| setup, shift, slow | 0 | +0.392 ns | +0.246 ns | +0.262 ns | - |
+| setup, func, slow / typ / fast | 0 | +0.088 / +2.805 / +3.305 ns | +0.071 / +2.810 / +3.305 ns | +0.155 / +2.626 / +3.118 ns | +0.155 / +2.622 / +3.116 ns |
+| hold, func, fast / typ / slow | 0 | +0.001 / +0.017 / +0.030 ns | +0.001 / +0.018 / +0.029 ns | +0.016 / +0.036 / +0.021 ns | +0.014 / +0.035 / +0.020 ns |
+| setup, shift, slow | 0 | +0.392 ns | +0.240 ns | +0.262 ns | - |
 | electrical | slew, capacitance, fanout | pass | pass | pass | pass |
-| clock-pin slew at typ, port skew at slow | 150 ps, 0.5 ns | 121.5 ps, 0.152 ns | **161.2 ps** (8 pins over), 0.171 ns | 120.1 ps, 0.165 ns | 135.1 ps, 0.159 ns |
-| core_clk insertion mean, slow / fast; spread at slow | for the chip's balancing | 3.262 / 1.326 ns; 1.099 ns | 3.281 / 1.335 ns; not measured | 3.212 / 1.311 ns; 0.387 ns | 3.225 / 1.315 ns; 0.394 ns |
-| power on the workload (typ) | no limit | 54.55 mW (clock 18.08) | 55.05 mW (clock 18.33) | 55.4 mW (clock 18.1) | 55.9 mW (clock 18.3) |
+| clock-pin slew at typ, port skew at slow | 150 ps, 0.5 ns | 121.5 ps, 0.152 ns | **153.65 ps** (1 pin over), 0.157 ns | 120.1 ps, 0.165 ns | 135.1 ps, 0.159 ns |
+| core_clk insertion mean, slow / fast; spread at slow | for the chip's balancing | 3.262 / 1.326 ns; 1.099 ns | 3.280 / 1.336 ns; not measured | 3.212 / 1.311 ns; 0.387 ns | 3.225 / 1.315 ns; 0.394 ns |
+| power on the workload (typ) | no limit | 54.55 mW (clock 18.08) | 55.10 mW (clock 18.39) | 55.4 mW (clock 18.1) | 55.9 mW (clock 18.3) |
 | clock buffers and dummy loads | no limit | 2,990 (944 sg13g2_buf_4, 1,867 sg13g2_buf_8, 179 sg13g2_buf_16), 65,859 um2, and no dummy loads | as the base | 2,776 (979 sg13g2_buf_4, 1,747 sg13g2_buf_8, 50 sg13g2_buf_16), 57,685 um2, and no dummy loads | as the base |
 | hold buffers | no limit | 1,624 (1,372 at the tree stage) | - | 1,483 (1,364 at the tree stage) | - |
 | ECO room (R7) | leaves of at most 6 sinks at the ECO targets | pass | - | pass | - |
 | IR drop | 3% per rail | 0.110% | 0.110% | 0.101% | 0.101% |
 | DRC, LVS | no marker | pass, pass | pass, pass | pass, pass | pass, pass |
-| cells added, moved by the ECOs | 300, 1% of the base | - | **1,475** (open), 42 (0.045%) | - | **1,526** (open), 43 (0.048%) |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed, goals only) | **SIGNOFF FAIL** (26 passed; failed: equiv, rtl, clocks; goals open) | SIGNOFF PASS (29 passed); release run 30 passed | SIGNOFF OPEN (29 passed, goals only), not signed off |
+| cells added, moved by the ECOs | 300, 1% of the base | - | **1,453** (open), 43 (0.046%) | - | **1,526** (open), 43 (0.048%) |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed, goals only) | **SIGNOFF FAIL** (28 passed; failed: clocks; goals open) | SIGNOFF PASS (29 passed); release run 30 passed | SIGNOFF OPEN (29 passed, goals only), not signed off |
 
 The base's clock buffers, hold buffers and core_clk spread on the main line come from `make power-groups` and `make clock-figures`'s commands on r32's database, run by hand in r32's clone; the late end of the spread is the AW line queue's gated registers (`u_placer/g_aw_line[3]` at 4.157 ns at slow, 102 sinks over 3.6 ns). Every figure of release 1.2 comes from run c12's sign-offs, except the clock buffers and the hold buffers of the base. Those come from `make power-groups` on run r24, whose `8_final.odb` c12 built again byte for byte (runs/r23_r24_power_recovery.rst). Sign-off's clock insertion and spread equal those of `make clock-figures` on r24 and of scripts/clock_figures.tcl on c12's revision B. The figures of release 1.1 come from runs/r22_closing_run.rst, runs/c9_clean_make_signoff.rst and runs/m01_power_by_group.rst. The block has 62,708 cells after synthesis against a planned 30,000 (`WINDOW_BYTES` 24, review case P1), which sets the 2520 x 1680 um outline.
 
@@ -115,20 +112,23 @@ Closed:
 - Power on the workload is 55.4 mW against release 1.1's 79.7 mW (-30.5%), and the clock buffers take 57,685 um2 against 144,608 um2 (-60%), beyond the aims of 20% and half. The clock network's power fell from 42.0 to 18.1 mW by sign-off's split. The tree has no dummy loads, and 1,483 hold buffers against 2,247.
 - The leaves of the ECO target registers keep at most 6 sinks (review case R7), and the other leaves take up to 8.
 - At release 1.2, revision B was rebuilt on that base by the same run, with every check passed but the cell budget: setup +0.155 ns at slow, hold +0.014 ns at fast, 55.9 mW (runs/e12_ecos_on_r24.rst, runs/c12_clean_make_signoff.rst).
-- The frozen check of ECO a and revision B names only the flops that the ECOs add or rename, with the reason for each group, and passed on ECO a, ECO b and revision B in run r32e.
+- The frozen check of ECO a and revision B names only the flops that the ECOs add or rename, with the reason for each group, and passed on ECO a, ECO b and revision B in run r32e3.
+- Revision B on r32's base meets hold at every corner (+0.001 ns at fast in r32e3): the SRAM data inputs that missed by 0.121 ns in r32e2, behind a clock delay net that ECO b's incremental global route had ripped up, now meet it, and equiv and rtl pass on revision B.
 - The hold margins are measured (run h13, `make hold-correlation`): from the tree stage's global routes to the extraction the median endpoint loses 0.005 ns at fast and 0.020 ns at slow, which the tree stage's 0.03 ns covers; the flow's extraction equals sign-off's parasitics at every endpoint.
 
 Open:
 
-- **Revision B on the new base fails its sign-off** (run r32e): equiv and rtl, on `u_delineator.marker_countdown[5]` and `ev_marker_mismatch`, from two wrong taps of ECO b's search (mended in the search at d8b131b and eb35726, tried up to ECO b's route stage, not yet built in full), and the clock-pin slew, 161.2 ps at typ on 8 pins of ECO b's flops on a word-clock leaf that reaches 179 um (no mend yet). Revision B has to be built again on r32's base and signed off; release 1.2's revision B stays the delivered one.
-- **ECO b's 300-cell budget is missed on the new base**: 331 cells by sign-off's count (338 by its own, 285 of them logic) against 299 at release 1.2, since its logic stands up to 525 um from its taps and takes branch and post-route buffers (signoff/pending).
+- **Revision B on the new base fails its sign-off** (run r32e3) on one clock pin: `marker_countdown[20]`, a flop of ECO b's that stands at its sum, reads 153.65 ps at typ against 150 ps on a word-clock leaf whose driver is 330 um away (ECO b moves such flops to 330 um; at 443 um a trial read 163.4 ps). Its leaves near the sums are full or outside the 0.1 ns window, and no mend is in yet. Revision B has to be built again on r32's base and signed off; release 1.2's revision B stays the delivered one.
+- **ECO b's 300-cell budget is missed on the new base by one cell**: 301 by sign-off's count in r32e3 (329 in r32e2), 288 logic cells, 12 tap and fanout buffers that the base's full nets need, and one hold cell that the first post-route round puts on a base path that meets hold by 0.002 ns but lies inside its margin of 0.05 ns (signoff/pending).
+- ECO b's detailed routing still builds again 23 to 30 of the base's 3,060 clock nets beside its new wires (ECO b's route stage counts them; in a trial they changed by up to twice their wire). No check judges it beyond the clocks and slack items.
+- `eco/timing.tcl` counts 5 and 6 pins over their slew, capacitance or fanout limits on ECO b's and revision B's final databases in r32e3, where sign-off's electrical item passed revision B. The difference was not looked into.
 - **Requirement 5 is missed** for interleaved pieces off a 16-byte line (0.55 stall cycles per word, 9.7 Gb/s) and, in the base, for sustained placed Data-Outs of 4 to 16 bytes (0.24 per word, 12.1 Gb/s), as listed in signoff/pending. Revision B meets the second case.
 - The burst list's reserve of 12 rests on the bench: words past admission closed at most 6 bursts in any run (`make queue-probe` at b5f6783: peak 26 of 32 in `+test=misaligned`, against an admission limit of 20). It is not proven. The AW line queue peaks at 9 of 16, under AWREADY holds.
 - **Placed utilization is 51.8%** of the free area against the floorplan check's band of 41% to 51% (`make check-floorplan` in CI at b5f6783), after the burst list's growth. The item stands open in signoff/floorplan_open, which `make check-floorplan` reads, and the outline may grow to the locked 2540 x 1693 um in the next layout.
 - The burst list of 32 entries and the AW line queue add 3,132 cells at synthesis (65,840 against 62,708). A first form that kept each line in its list entry gave 68,347 cells and overflow in the tree stage's global route, and was dropped (runs/r27_mended_placer.rst).
-- **ECO a's 300-cell budget**, and revision B's with it, stays missed and listed in signoff/pending: 1,151 and 1,475 cells by sign-off's count in r32e (1,227 and 1,526 in c12), as in releases 1.1 and 1.2.
+- **ECO a's 300-cell budget**, and revision B's with it, stays missed and listed in signoff/pending: 1,151 cells by sign-off's count in r32e and revision B's 1,453 in r32e3 (1,227 and 1,526 in c12), as in releases 1.1 and 1.2.
 - **Sizing recovery of the logic is not in the flow.** Downsizing 3,837 cells off the critical paths saves 20,924 um2 and, on the base's wires, an estimated 1.27 mW (run m02). Routed again and judged by sign-off (trial sz13, `make sizing-trial-routed`), it gives 55.26 mW against 55.43 (-0.3%) and misses shift-mode recovery by 0.731 ns on 97 reset endpoints, setup by 0.012 ns and the slew or capacitance limit on 13 pins (runs/m02_sizing_trial.rst).
-- Setup at slow on the base is +0.088 ns (r32), and hold at fast +0.001 ns: the margins are thin, though met.
+- Setup at slow on the base is +0.088 ns (r32), and hold at fast +0.001 ns; ECO b reads +0.012 ns at slow and revision B +0.071 ns (r32e3): the margins are thin, though met.
 - core_clk's spread at slow is 1.099 ns on r32's base (0.387 ns at release 1.2), with a mean insertion of 3.262 ns. The late end is the AW line queue's gated registers behind the clock nets that the post-route rounds split (`u_placer/g_aw_line[3]` at 4.157 ns, 102 sinks over 3.6 ns). Timing is met at every corner with it, but the tree stage does not balance these groups.
 - The h13 measurement shows a 1% tail of 0.19 ns (fast) and 0.35 ns (slow) per endpoint between global routes and extraction, which no margin covers; the post-route stage repairs it.
 - The resizer's messages give fewer hold buffers than the databases hold (88 against 1,364 at the tree stage in c12); the figures here are the databases'. The cause was not looked into.
@@ -142,7 +142,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 - `make ci` is the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the queue probe (`make queue-probe`: every bench run again with the placer's six queues watched for overflow, and their peaks), the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad input, and the abstract check with its bad inputs on an abstract of the placed database.
 - `make signoff` rebuilds everything from a clean checkout. It builds the base to GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode), runs the project's own checks (`make checks`) and the base's sign-off, and builds, checks and signs off ECO a, ECO b and revision B (`make revisions`, `make revision-checks`, `make signoff-revisions`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. In run c12 the base took 2 h 9 min to its views; its last invocation, which rebuilt both ECOs' post-route rounds and everything after them and signed off all four configurations, took 1 h 57 min with two job slots.
 - Stages: `make synth floorplan scan pdn place resize stitch cts groute route postroute final gds views`. Each reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
-- Reports: `make clock-figures` (insertion and spread per mode and corner), `make power-groups` (power and area by cell group from the base's power check, and the hold buffers of each stage), `make hold-correlation` (hold slack per endpoint between the parasitics of each hold repair and those that judge it, runs/h13_hold_correlation.rst), `make sizing-trial` and `make sizing-trial-routed` (the sizing-recovery trial of runs/m02_sizing_trial.rst, on the base's wires and routed again), `make eco-cones`, `make eco-leaves`, `make picture` and `make picture-revb`.
+- Reports: `make clock-figures` (insertion and spread per mode and corner), `make power-groups` (power and area by cell group from the base's power check, and the hold buffers of each stage), `make hold-correlation` (hold slack per endpoint between the parasitics of each hold repair and those that judge it, runs/h13_hold_correlation.rst), `make sizing-trial` and `make sizing-trial-routed` (the sizing-recovery trial of runs/m02_sizing_trial.rst, on the base's wires and routed again), `make eco-cones`, `make eco-leaves`, `make picture`, `make picture-ecob` and `make picture-revb`.
 
 ## Repository
 
