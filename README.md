@@ -24,7 +24,7 @@ Requirement 5 (one word per cycle in segments of 64 bytes or more) is missed in 
 | placed Data-Outs of 4 to 16 bytes in segments of 64 to 400 bytes (`+test=short_dataouts`), base and ECO b | 682 in 2,827 words, 0.24 | 81% of the clock, 12.1 Gb/s |
 | the same, ECO a and revision B | 0 | 100% |
 
-The bench passes every run on the base at ba91507 (`make ci` in a clean clone, `.ci/run` passed in 21 min on 29 December): workload 0 stall cycles and 14 cycles of latency, latency at segment ends and in tiny back-to-back segments 14 cycles (`+test=segment_latency`), aligned interleave 0 stall cycles (`+test=aligned_interleave`), and AWREADY holds with every byte at its address (`+test=aw_backpressure`). Coverage is 99.7% of lines and 99.0% of branches, and 90% of the mutants and 95% of the control mutants are killed. The queue probe's peaks are 26 of 32 bursts and 9 of 16 AW lines. Synthesis gives 65,710 cells (run r32) against 62,708 at release 1.2.
+The bench passes every run on the base at ba91507 (`make ci` in a clean clone, `.ci/run` passed in 21 min on 29 December, and at da1431a in a clean clone with an empty HOME in 18 min on 30 December): workload 0 stall cycles and 14 cycles of latency, latency at segment ends and in tiny back-to-back segments 14 cycles (`+test=segment_latency`), aligned interleave 0 stall cycles (`+test=aligned_interleave`), and AWREADY holds with every byte at its address (`+test=aw_backpressure`). Coverage is 99.7% of lines and 99.0% of branches, and 90% of the mutants and 95% of the control mutants are killed. The queue probe's peaks are 26 of 32 bursts and 9 of 16 AW lines. Synthesis gives 65,710 cells (run r32) against 62,708 at release 1.2.
 
 **The base (run r32).** `make signoff SIGNOFF_FLAGS=--record` in a clean clone at ba91507: 0 router violations, 6,982,338 um of wire, and after the post-route stage's five rounds setup +0.088 ns at slow, hold +0.001 ns at fast, shift mode +0.391 ns, no pin over its limits. Its sign-off gave `SIGNOFF OPEN lemongrass_ddp (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`, open only on the two listed throughput misses. The layout before the first-beat mend (run r30, 22f1682) failed its sign-off on shift-mode recovery from `core_rst_n` (-0.179 ns) and on two clock pins at 153.6 ps against 150, which no post-route round judged; the post-route stage now judges shift mode in every round, splits slow clock nets and sizes up shift paths in a fourth round, and repairs hold in a fifth (ba91507).
 
