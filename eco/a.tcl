@@ -1088,6 +1088,16 @@ proc legalize_new {base_cells} {
 legalize_new $base_cells
 split_fanout $base_nets $created eco_a_
 legalize_new $base_cells
+# Each leaf that takes a new clock pin is judged by the slew at its pins on this database
+# (eco/common.tcl, settle_clock_slews); ECO a's leaves may take several new pins.
+settle_clock_slews "ECO a" [dict get $open clk] [register_net u_placer/s8_offset\[0\] CLK] 0.1 \
+  $::eco_clock_slew_limit $::eco_clock_slew_reach
+settle_clock_slews "ECO a" [dict get $open restore_clk] [register_net u_placer/restore_cursor\[0\] CLK] 0.1 \
+  $::eco_clock_slew_limit $::eco_clock_slew_reach
+for {set e 0} {$e < 2} {incr e} {
+  settle_clock_slews "ECO a" [dict get $open queue_clk_$e] [register_net "u_delineator/g_cursor_queue\[$e\].value\[0\]" CLK] 0.1 \
+    $::eco_clock_slew_limit $::eco_clock_slew_reach
+}
 estimate_parasitics -placement
 set touched [changed_nets $base_cells $base_nets]
 set held {}

@@ -406,6 +406,15 @@ buffer_far_branches $base_cells $base_nets 250 eco_
 # sized 38 cells of the base's own failing paths in the digest compactor and the placer, and
 # legalization moved 25 of them.
 legalize_new $base_cells
+# Each leaf that takes a new clock pin is judged by the slew at its pins on this database
+# (eco/common.tcl, settle_clock_slews), with one new pin per leaf as above.
+set clock_slews [list \
+  [settle_clock_slews "ECO b" [dict get $check_open word_clk] [register_net u_delineator/dl_count\[0\] CLK] 0.1 \
+    $::eco_clock_slew_limit $::eco_clock_slew_reach 1] \
+  [settle_clock_slews "ECO b" [dict get $check_open clk] [register_net u_delineator/dl_valid CLK] 0.1 \
+    $::eco_clock_slew_limit $::eco_clock_slew_reach 1] \
+  [settle_clock_slews "ECO b" [dict get $counter_open clk] [register_net u_ring/memory_wait CLK] 0.1 \
+    $::eco_clock_slew_limit $::eco_clock_slew_reach 1]]
 estimate_parasitics -placement
 set touched [changed_nets $base_cells $base_nets]
 set held {}

@@ -226,31 +226,53 @@ if {[info exists ::env(ECO_POSTROUTE_BUFFERING)] && $::env(ECO_POSTROUTE_BUFFERI
   set_dont_use [concat $dont_use sg13g2_buf_1]
   repair_timing -setup -setup_margin 0.1 -sequence sizeup,buffer -max_passes 100 -skip_pin_swap -skip_buffer_removal
   # HOLD BUFFERING
-  # With ECO_POSTROUTE_HOLD set (both ECOs), hold is repaired on the extraction, on the same
-  # changed nets, with a margin of 0.05 ns at each corner. eco/a.tcl repairs no hold before
-  # routing, where the placement estimate misreads the clock; run e08 had missed hold by
-  # -0.248 ns at slow after routing.
+  # With ECO_POSTROUTE_HOLD set (both ECOs), hold is repaired on the extraction, where it misses
+  # at either corner, with a margin of 0.05 ns. eco/a.tcl repairs no hold before routing, where
+  # the placement estimate misreads the clock; run e08 had missed hold by -0.248 ns at slow after
+  # routing. A round whose extraction meets hold at every endpoint repairs none, and the nets
+  # into endpoints that meet hold stay held, changed or not: in run r32e3 ECO b's first round met
+  # hold everywhere, and the margin alone put a sg13g2_dlygate4sd3_1 on a changed net into
+  # u_rotation_buffer/u_rot0/u_sram/A_DIN[4], which met hold by 0.002 ns at fast, the 301st cell
+  # of ECO b's budget of 300.
   if {[info exists ::env(ECO_POSTROUTE_HOLD)] && $::env(ECO_POSTROUTE_HOLD)} {
     # An endpoint that misses hold also frees the net into it, base net or not: the freed base
     # logic unloads base registers, and on r24's base the register u_intake/ring_data[18] then
     # reached the stream context SRAM's A_DIN[18] 0.09 ns sooner, -0.055 ns at fast, on nets
-    # that were held (trial of ECO a on r24's final database). Base endpoints that stay inside
-    # the margin without missing keep their nets held, since the base's own hold at fast is
-    # +0.016 ns and every one of them would take a buffer.
-    set freed 0
-    foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
-      set net [sta::sta_to_db_net [get_nets -of_objects [get_property $path endpoint]]]
-      if {$net ne "NULL" && [$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        incr freed
+    # that were held (trial of ECO a on r24's final database). Endpoints that stay inside the
+    # margin without missing keep their nets held, since the base's own hold at fast is
+    # +0.001 ns and every one of them would take a buffer.
+    set missing [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $missing] == 0} {
+      puts [format "hold buffering: every endpoint meets hold (%.3f ns at slow, %.3f ns at fast), nothing repaired" \
+        [sta::worst_slack -scene slow -min] [sta::worst_slack -scene fast -min]]
+    } else {
+      set kept 0
+      foreach path [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 10000 -endpoint_path_count 1] {
+        if {[get_property $path slack] < 0.0} {
+          continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_property $path endpoint]]]
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+          $net setDoNotTouch 1
+          lappend held $net
+          incr kept
+        }
       }
+      set freed 0
+      foreach path $missing {
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_property $path endpoint]]]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+          $net setDoNotTouch 0
+          incr freed
+        }
+      }
+      puts "hold buffering: [llength $missing] endpoints miss hold; $freed held nets into them are freed, $kept changed nets into endpoints that meet hold are held"
+      set before_hold_count [llength [$block getInsts]]
+      repair_timing -hold -hold_margin 0.05 -skip_pin_swap
+      puts [format "hold buffering: %d cells added, hold %.3f ns at slow, %.3f ns at fast, setup %.3f ns" \
+        [expr {[llength [$block getInsts]] - $before_hold_count}] [sta::worst_slack -scene slow -min] \
+        [sta::worst_slack -scene fast -min] [sta::worst_slack -scene slow -max]]
     }
-    puts "hold buffering: $freed held nets into endpoints that miss hold are freed"
-    set before_hold_count [llength [$block getInsts]]
-    repair_timing -hold -hold_margin 0.05 -skip_pin_swap
-    puts [format "hold buffering: %d cells added, hold %.3f ns at slow, %.3f ns at fast, setup %.3f ns" \
-      [expr {[llength [$block getInsts]] - $before_hold_count}] [sta::worst_slack -scene slow -min] \
-      [sta::worst_slack -scene fast -min] [sta::worst_slack -scene slow -max]]
   }
   foreach net $held {
     $net setDoNotTouch 0
