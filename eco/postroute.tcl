@@ -228,19 +228,13 @@ if {[info exists ::env(ECO_POSTROUTE_BUFFERING)] && $::env(ECO_POSTROUTE_BUFFERI
   # HOLD BUFFERING
   # With ECO_POSTROUTE_HOLD set (both ECOs), hold is repaired on the extraction, where it misses
   # at either corner, with a margin of 0.05 ns. eco/a.tcl repairs no hold before routing, where
-  # the placement estimate misreads the clock; run e08 had missed hold by -0.248 ns at slow after
-  # routing. A round whose extraction meets hold at every endpoint repairs none, and the nets
-  # into endpoints that meet hold stay held, changed or not: in run r32e3 ECO b's first round met
-  # hold everywhere, and the margin alone put a sg13g2_dlygate4sd3_1 on a changed net into
-  # u_rotation_buffer/u_rot0/u_sram/A_DIN[4], which met hold by 0.002 ns at fast, the 301st cell
-  # of ECO b's budget of 300.
+  # the placement estimate misreads the clock. A round whose extraction meets hold at every
+  # endpoint repairs none, and the nets into endpoints that meet hold stay held, changed or not.
   if {[info exists ::env(ECO_POSTROUTE_HOLD)] && $::env(ECO_POSTROUTE_HOLD)} {
-    # An endpoint that misses hold also frees the net into it, base net or not: the freed base
-    # logic unloads base registers, and on r24's base the register u_intake/ring_data[18] then
-    # reached the stream context SRAM's A_DIN[18] 0.09 ns sooner, -0.055 ns at fast, on nets
-    # that were held (trial of ECO a on r24's final database). Endpoints that stay inside the
-    # margin without missing keep their nets held, since the base's own hold at fast is
-    # +0.001 ns and every one of them would take a buffer.
+    # An endpoint that misses hold also frees the net into it, base net or not, since freed base
+    # logic unloads base registers and can bring their data sooner to held nets. Endpoints that
+    # stay inside the margin without missing keep their nets held, since the base itself meets
+    # hold at fast by little and every one of them would take a buffer.
     set missing [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]
     if {[llength $missing] == 0} {
       puts [format "hold buffering: every endpoint meets hold (%.3f ns at slow, %.3f ns at fast), nothing repaired" \
