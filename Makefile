@@ -535,11 +535,12 @@ $(ECO_A)/lemongrass_ddp_%.lib: $(ECO_A)/8_final.odb flow/views.tcl $(SDC_FILES)
 eco-a: $(ECO_A)/reports/eco_timing.txt $(ECO_A)/8_final.gds $(foreach corner,slow typ fast,$(ECO_A)/lemongrass_ddp_$(corner).lib)
 
 # Revision B: ECO b on ECO a's final database, in a folder of its own. ECO b's base is a variable of
-# its own, so that ECO a's rules keep the base's database in the sub-make.
+# its own, so that ECO a's rules keep the base's database in the sub-make. It waits for ECO a's final
+# database only, so that ECO a's views and timing report run beside it.
 REVB = build/eco/revb
 .PHONY: revb revisions revision-checks
 
-revb: eco-a
+revb: $(ECO_A)/8_final.odb
 	$(MAKE) eco-b ECO_B_BASE=$(ECO_A)/8_final.odb ECO_B=$(REVB)
 
 # Revision B's database comes from the sub-make, so the rules below that read it wait for revb.
@@ -564,7 +565,8 @@ define revision_checks
 	LEF=$(1)/8_final.lef $(OPENROAD) scripts/check_abstract.tcl | tee $(1)/reports/check_abstract.txt
 endef
 
-revisions: eco-a eco-b revb eco-synth $(foreach folder,a b revb,build/eco/$(folder)/lemongrass_ddp_func.sdc)
+# Revision B first: under make -j it starts as soon as ECO a's final database is written.
+revisions: revb eco-a eco-b eco-synth $(foreach folder,a b revb,build/eco/$(folder)/lemongrass_ddp_func.sdc)
 
 revision-checks: revisions
 	$(call revision_checks,$(ECO_A))
