@@ -8,7 +8,7 @@ The picture is the base's routed GDS from run r32 at ba91507, drawn by `make pic
 
 ## State of the main line
 
-The figures in this section come from run r32 (the base, at ba91507) and run r32e3 (ECO b and revision B on it, built with the ECO scripts of da1431a, on ECO a's folder of run r32e, built at 2570c0e), in one clean clone (runs/r30_r32_new_layout.rst). Later commits change only documents and run records. Release 1.2 (below) has five faults, mended on the main line after it:
+The figures in this section come from run r32 (the base, at ba91507) and run r32e3 (ECO b and revision B on it, built with the ECO scripts of da1431a, on ECO a's folder of run r32e, built at 2570c0e), in one clean clone (runs/r30_r32_new_layout.rst). r32e3 is the last layout of ECO b and of revision B that finished, and r32e the last of ECO a. The ECO scripts have changed since, and no layout of ECO a, ECO b or revision B has been built with them yet: at b1aaf7b each leaf that takes a new clock pin is judged by its worst clock-pin slew on the placement estimate, and the post-route rounds repair hold only where an endpoint misses it (the two open items on revision B and ECO b below); at 1c3e312 revision B waits for ECO a's final database only. Run r45 (runs/r45_base_again.rst) lays the base out again from a clean clone, with the same inputs as r32, as the first step of building the ECOs with these scripts. Its synthesis, layout to detailed routing and first three post-route rounds gave r32's figures (65,710 cells; 8,741,390 um of global wire without overflow; 6,982,338 um routed with 0 violations and 0 antenna violations; setup +0.089 ns at slow after round 3) on a host that takes about twice r32's time a stage. The run was stopped early in its fourth post-route round, so r45 has no final database and no sign-off yet, and no ECO was built in it. Release 1.2 (below) has five faults, mended on the main line after it:
 
 - Under AWREADY backpressure, bursts went out at another burst's line, because the AW line queue had 8 entries while 16 bursts could wait for AW. Each waiting burst now keeps its line in a queue of 16 indexed like the burst list, and admission holds input once more than four bursts wait for AW.
 - A first beat finished in the word after a segment end, with the connection's next segment following at once, was written one word late, so the first AW came 15 cycles after the header word. A run's last beat is now written in its own word (`pl_run_end` from the digest compactor).
@@ -24,7 +24,7 @@ Requirement 5 (one word per cycle in segments of 64 bytes or more) is missed in 
 | placed Data-Outs of 4 to 16 bytes in segments of 64 to 400 bytes (`+test=short_dataouts`), base and ECO b | 682 in 2,827 words, 0.24 | 81% of the clock, 12.1 Gb/s |
 | the same, ECO a and revision B | 0 | 100% |
 
-The bench passes every run on the base at ba91507 (`make ci` in a clean clone, `.ci/run` passed in 21 min on 29 December, and at da1431a in a clean clone with an empty HOME in 18 min on 30 December): workload 0 stall cycles and 14 cycles of latency, latency at segment ends and in tiny back-to-back segments 14 cycles (`+test=segment_latency`), aligned interleave 0 stall cycles (`+test=aligned_interleave`), and AWREADY holds with every byte at its address (`+test=aw_backpressure`). Coverage is 99.7% of lines and 99.0% of branches, and 90% of the mutants and 95% of the control mutants are killed. The queue probe's peaks are 26 of 32 bursts and 9 of 16 AW lines. Synthesis gives 65,710 cells (run r32) against 62,708 at release 1.2.
+The bench passes every run on the base at ba91507 (`make ci` in a clean clone, `.ci/run` passed in 21 min on 29 December, at da1431a in a clean clone with an empty HOME in 18 min on 30 December, and at 1c3e312 in 33 min on 31 December, beside run r45's post-route rounds): workload 0 stall cycles and 14 cycles of latency, latency at segment ends and in tiny back-to-back segments 14 cycles (`+test=segment_latency`), aligned interleave 0 stall cycles (`+test=aligned_interleave`), and AWREADY holds with every byte at its address (`+test=aw_backpressure`). Coverage is 99.7% of lines and 99.0% of branches, and 90% of the mutants and 95% of the control mutants are killed. The queue probe's peaks are 26 of 32 bursts and 9 of 16 AW lines. Synthesis gives 65,710 cells (run r32) against 62,708 at release 1.2.
 
 **The base (run r32).** `make signoff SIGNOFF_FLAGS=--record` in a clean clone at ba91507: 0 router violations, 6,982,338 um of wire, and after the post-route stage's five rounds setup +0.088 ns at slow, hold +0.001 ns at fast, shift mode +0.391 ns, no pin over its limits. Its sign-off gave `SIGNOFF OPEN lemongrass_ddp (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`, open only on the two listed throughput misses. The layout before the first-beat mend (run r30, 22f1682) failed its sign-off on shift-mode recovery from `core_rst_n` (-0.179 ns) and on two clock pins at 153.6 ps against 150, which no post-route round judged; the post-route stage now judges shift mode in every round, splits slow clock nets and sizes up shift paths in a fourth round, and repairs hold in a fifth (ba91507).
 
@@ -118,14 +118,15 @@ Closed:
 
 Open:
 
-- **Revision B on the new base fails its sign-off** (run r32e3) on one clock pin: `marker_countdown[20]`, a flop of ECO b's that stands at its sum, reads 153.65 ps at typ against 150 ps on a word-clock leaf whose driver is 330 um away (ECO b moves such flops to 330 um; at 443 um a trial read 163.4 ps). Its leaves near the sums are full or outside the 0.1 ns window, and no mend is in yet. Revision B has to be built again on r32's base and signed off; release 1.2's revision B stays the delivered one.
-- **ECO b's 300-cell budget is missed on the new base by one cell**: 301 by sign-off's count in r32e3 (329 in r32e2), 288 logic cells, 12 tap and fanout buffers that the base's full nets need, and one hold cell that the first post-route round puts on a base path that meets hold by 0.002 ns but lies inside its margin of 0.05 ns (signoff/pending).
+- **Revision B on the new base fails its sign-off** (run r32e3) on one clock pin: `marker_countdown[20]`, a flop of ECO b's that stands at its sum, reads 153.65 ps at typ against 150 ps on a word-clock leaf whose driver is 330 um away (ECO b moves such flops to 330 um; at 443 um a trial read 163.4 ps). Its leaves near the sums are full or outside the 0.1 ns window. The mend is in the ECO scripts at b1aaf7b: each leaf that takes a new clock pin is judged by the worst slew at its clock pins, read at slow on the placement estimate of the database at hand against 0.150 ns, and a new pin on a leaf over it moves to the nearest leaf of the same tree and latency window that has room and is within it; the flop does not move. Whether the estimate at slow judges the routed slew at typ that sign-off reads is shown only by a layout, and none has been built with it yet. Revision B has to be built again and signed off; release 1.2's revision B stays the delivered one.
+- **ECO b's 300-cell budget is missed on the new base by one cell**: 301 by sign-off's count in r32e3 (329 in r32e2), 288 logic cells, 12 tap and fanout buffers that the base's full nets need, and one hold cell that the first post-route round put on a base path that met hold by 0.002 ns but lay inside its margin of 0.05 ns (signoff/pending). The mend is in the post-route rounds at b1aaf7b: they repair hold only where an endpoint misses it, and keep the nets into endpoints that meet it held. It has not been built yet.
 - ECO b's detailed routing still builds again 23 to 30 of the base's 3,060 clock nets beside its new wires (ECO b's route stage counts them; in a trial they changed by up to twice their wire). No check judges it beyond the clocks and slack items.
 - `eco/timing.tcl` counts 5 and 6 pins over their slew, capacitance or fanout limits on ECO b's and revision B's final databases in r32e3, where sign-off's electrical item passed revision B. The difference was not looked into.
 - **Requirement 5 is missed** for interleaved pieces off a 16-byte line (0.55 stall cycles per word, 9.7 Gb/s) and, in the base, for sustained placed Data-Outs of 4 to 16 bytes (0.24 per word, 12.1 Gb/s), as listed in signoff/pending. Revision B meets the second case.
 - The burst list's reserve of 12 rests on the bench: words past admission closed at most 6 bursts in any run (`make queue-probe` at b5f6783: peak 26 of 32 in `+test=misaligned`, against an admission limit of 20). It is not proven. The AW line queue peaks at 9 of 16, under AWREADY holds.
 - **Placed utilization is 51.8%** of the free area against the floorplan check's band of 41% to 51% (`make check-floorplan` in CI at b5f6783), after the burst list's growth. The item stands open in signoff/floorplan_open, which `make check-floorplan` reads, and the outline may grow to the locked 2540 x 1693 um in the next layout.
 - The burst list of 32 entries and the AW line queue add 3,132 cells at synthesis (65,840 against 62,708). A first form that kept each line in its list entry gave 68,347 cells and overflow in the tree stage's global route, and was dropped (runs/r27_mended_placer.rst).
+- A clean `make signoff` is slow on the host of run r45: scaled from the stages that ran there, the base takes about seven hours to its final database and the whole command about thirteen, since ECO a, revision B on it and revision B's sign-off follow in a chain (an estimate, not a measured run). The stages are stamped by content, so a build folder that is kept goes on from the last stage that finished; the five post-route rounds are one stage, and each round writes `7_postroute.odb`, from which a later round can be run by hand with the Makefile's command.
 - **ECO a's 300-cell budget**, and revision B's with it, stays missed and listed in signoff/pending: 1,151 cells by sign-off's count in r32e and revision B's 1,453 in r32e3 (1,227 and 1,526 in c12), as in releases 1.1 and 1.2.
 - **Sizing recovery of the logic is not in the flow.** Downsizing 3,837 cells off the critical paths saves 20,924 um2 and, on the base's wires, an estimated 1.27 mW (run m02). Routed again and judged by sign-off (trial sz13, `make sizing-trial-routed`), it gives 55.26 mW against 55.43 (-0.3%) and misses shift-mode recovery by 0.731 ns on 97 reset endpoints, setup by 0.012 ns and the slew or capacitance limit on 13 pins (runs/m02_sizing_trial.rst).
 - Setup at slow on the base is +0.088 ns (r32), and hold at fast +0.001 ns; ECO b reads +0.012 ns at slow and revision B +0.071 ns (r32e3): the margins are thin, though met.
@@ -140,7 +141,7 @@ Open:
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform and the kit's SRAM views, Yosys with read_slang, Verilator, Icarus Verilog and KLayout with its Python module.
 
 - `make ci` is the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the queue probe (`make queue-probe`: every bench run again with the placer's six queues watched for overflow, and their peaks), the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad input, and the abstract check with its bad inputs on an abstract of the placed database.
-- `make signoff` rebuilds everything from a clean checkout. It builds the base to GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode), runs the project's own checks (`make checks`) and the base's sign-off, and builds, checks and signs off ECO a, ECO b and revision B (`make revisions`, `make revision-checks`, `make signoff-revisions`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. In run c12 the base took 2 h 9 min to its views; its last invocation, which rebuilt both ECOs' post-route rounds and everything after them and signed off all four configurations, took 1 h 57 min with two job slots.
+- `make signoff` rebuilds everything from a clean checkout. It builds the base to GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode), runs the project's own checks (`make checks`) and the base's sign-off, and builds, checks and signs off ECO a, ECO b and revision B (`make revisions`, `make revision-checks`, `make signoff-revisions`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. In run c12 the base took 2 h 9 min to its views; its last invocation, which rebuilt both ECOs' post-route rounds and everything after them and signed off all four configurations, took 1 h 57 min with two job slots. On the host of run r45 the base took 2 h 46 min to its detailed route and 81 minutes for the first of its five post-route rounds, against 1 h 44 min and 45 minutes in run r32, at the same eight threads a step.
 - Stages: `make synth floorplan scan pdn place resize stitch cts groute route postroute final gds views`. Each reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
 - Reports: `make clock-figures` (insertion and spread per mode and corner), `make power-groups` (power and area by cell group from the base's power check, and the hold buffers of each stage), `make hold-correlation` (hold slack per endpoint between the parasitics of each hold repair and those that judge it, runs/h13_hold_correlation.rst), `make sizing-trial` and `make sizing-trial-routed` (the sizing-recovery trial of runs/m02_sizing_trial.rst, on the base's wires and routed again), `make eco-cones`, `make eco-leaves`, `make picture`, `make picture-ecob` and `make picture-revb`.
 
