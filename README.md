@@ -8,7 +8,7 @@ The picture is the base's routed GDS from run r32 at ba91507, drawn by `make pic
 
 ## State of the main line
 
-The figures in this section come from run r32 (the base, at ba91507) and run r32e3 (ECO b and revision B on it, built with the ECO scripts of da1431a, on ECO a's folder of run r32e, built at 2570c0e), in one clean clone (runs/r30_r32_new_layout.rst). r32e3 is the last layout of ECO b and of revision B that finished, and r32e the last of ECO a. The ECO scripts have changed since, and no layout of ECO a, ECO b or revision B has been built with them yet: at b1aaf7b each leaf that takes a new clock pin is judged by its worst clock-pin slew on the placement estimate, and the post-route rounds repair hold only where an endpoint misses it (the two open items on revision B and ECO b below); at 1c3e312 revision B waits for ECO a's final database only. Run r45 (runs/r45_base_again.rst) lays the base out again from a clean clone, with the same inputs as r32, as the first step of building the ECOs with these scripts. Its synthesis, layout to detailed routing and first three post-route rounds gave r32's figures (65,710 cells; 8,741,390 um of global wire without overflow; 6,982,338 um routed with 0 violations and 0 antenna violations; setup +0.089 ns at slow after round 3) on a host that takes about twice r32's time a stage. The run was stopped early in its fourth post-route round, so r45 has no final database and no sign-off yet, and no ECO was built in it. Release 1.2 (below) has five faults, mended on the main line after it:
+The figures in this section come from run r32 (the base, at ba91507) and run r32e3 (ECO b and revision B on it, built with the ECO scripts of da1431a, on ECO a's folder of run r32e, built at 2570c0e), in one clean clone (runs/r30_r32_new_layout.rst), where no other run is named. r32e3 is the last layout of ECO b and of revision B in this repository's run records, and r32e the last of ECO a. The ECO scripts changed at b1aaf7b: each leaf that takes a new clock pin is judged by its worst clock-pin slew on the placement estimate, and the post-route rounds repair hold only where an endpoint misses it; at 1c3e312 revision B waits for ECO a's final database only. No input of any layout has changed after 1c3e312. A clean `make signoff` at caf0597, with these scripts, on two hosts, whose logs are not in this repository, ended with three failures of revision B's sign-off that no pending row covered: the clock pin of ECO b's `u_delineator/marker_countdown[20]` at 154.64 ps at typ against 150 ps, in func and in shift mode, and the record's `cells_moved_pct` at 0.043711% against the 0.045843% that r32e3 recorded, 2% being allowed. The mend of b1aaf7b therefore did not clear the clock pin. The three items are now rows of signoff/pending with those figures; revision B's sign-off was not run again at this commit. Run r45 (runs/r45_base_again.rst) laid the base out again from a clean clone, with the same inputs as r32, and gave r32's figures to its third post-route round (65,710 cells; 8,741,390 um of global wire without overflow; 6,982,338 um routed with 0 violations and 0 antenna violations; setup +0.089 ns at slow after round 3) on a host that takes about twice r32's time a stage; it was stopped in its fourth post-route round, with no final database and no sign-off. Release 1.2 (below) has five faults, mended on the main line after it:
 
 - Under AWREADY backpressure, bursts went out at another burst's line, because the AW line queue had 8 entries while 16 bursts could wait for AW. Each waiting burst now keeps its line in a queue of 16 indexed like the burst list, and admission holds input once more than four bursts wait for AW.
 - A first beat finished in the word after a segment end, with the connection's next segment following at once, was written one word late, so the first AW came 15 cycles after the header word. A run's last beat is now written in its own word (`pl_run_end` from the digest compactor).
@@ -52,7 +52,7 @@ Commits after c6fcad1 add only the routed sizing trial (e19fa2d: `make sizing-tr
 
 Main-line figures come from the sign-offs of runs r32 and r32e3, and release 1.2's from run c12. Release 1.1's figures are in runs/history_to_release_1_1.md and in the table after this one.
 
-| target | limit | base, main line (r32) | revision B, main line (r32e3) | base, release 1.2 (c12) | revision B, release 1.2 (c12) |
+| target | limit | base, main line (r32) | revision B, r32e3 (ECO scripts of da1431a) | base, release 1.2 (c12) | revision B, release 1.2 (c12) |
 |---|---|---|---|---|---|
 | function | every bench run passes | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16, gatesim 24 of 24, equiv and rtl pass | 16 of 16 bench items, gatesim 24 of 24 | 16 of 16, gatesim 24 of 24 |
 | workload throughput, latency | 0 stall cycles, at most 14 cycles | 0, 14 | 0, 14 | 0, 14 | 0, 14 |
@@ -64,7 +64,7 @@ Main-line figures come from the sign-offs of runs r32 and r32e3, and release 1.2
 | hold, func, fast / typ / slow | 0 | +0.001 / +0.017 / +0.030 ns | +0.001 / +0.018 / +0.029 ns | +0.016 / +0.036 / +0.021 ns | +0.014 / +0.035 / +0.020 ns |
 | setup, shift, slow | 0 | +0.392 ns | +0.240 ns | +0.262 ns | - |
 | electrical | slew, capacitance, fanout | pass | pass | pass | pass |
-| clock-pin slew at typ, port skew at slow | 150 ps, 0.5 ns | 121.5 ps, 0.152 ns | **153.65 ps** (1 pin over), 0.157 ns | 120.1 ps, 0.165 ns | 135.1 ps, 0.159 ns |
+| clock-pin slew at typ, port skew at slow | 150 ps, 0.5 ns | 121.5 ps, 0.152 ns | **153.65 ps** (1 pin over; 154.64 ps at caf0597, listed), 0.157 ns | 120.1 ps, 0.165 ns | 135.1 ps, 0.159 ns |
 | core_clk insertion mean, slow / fast; spread at slow | for the chip's balancing | 3.262 / 1.326 ns; 1.099 ns | 3.280 / 1.336 ns; not measured | 3.212 / 1.311 ns; 0.387 ns | 3.225 / 1.315 ns; 0.394 ns |
 | power on the workload (typ) | no limit | 54.55 mW (clock 18.08) | 55.10 mW (clock 18.39) | 55.4 mW (clock 18.1) | 55.9 mW (clock 18.3) |
 | clock buffers and dummy loads | no limit | 2,990 (944 sg13g2_buf_4, 1,867 sg13g2_buf_8, 179 sg13g2_buf_16), 65,859 um2, and no dummy loads | as the base | 2,776 (979 sg13g2_buf_4, 1,747 sg13g2_buf_8, 50 sg13g2_buf_16), 57,685 um2, and no dummy loads | as the base |
@@ -72,7 +72,7 @@ Main-line figures come from the sign-offs of runs r32 and r32e3, and release 1.2
 | ECO room (R7) | leaves of at most 6 sinks at the ECO targets | pass | - | pass | - |
 | IR drop | 3% per rail | 0.110% | 0.110% | 0.101% | 0.101% |
 | DRC, LVS | no marker | pass, pass | pass, pass | pass, pass | pass, pass |
-| cells added, moved by the ECOs | 300, 1% of the base | - | **1,453** (open), 43 (0.046%) | - | **1,526** (open), 43 (0.048%) |
+| cells added, moved by the ECOs | 300, 1% of the base | - | **1,453** (open), 43 (0.046%; 0.0437% at caf0597) | - | **1,526** (open), 43 (0.048%) |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed, goals only) | **SIGNOFF FAIL** (28 passed; failed: clocks; goals open) | SIGNOFF PASS (29 passed); release run 30 passed | SIGNOFF OPEN (29 passed, goals only), not signed off |
 
 The base's clock buffers, hold buffers and core_clk spread on the main line come from `make power-groups` and `make clock-figures`'s commands on r32's database, run by hand in r32's clone; the late end of the spread is the AW line queue's gated registers (`u_placer/g_aw_line[3]` at 4.157 ns at slow, 102 sinks over 3.6 ns). Every figure of release 1.2 comes from run c12's sign-offs, except the clock buffers and the hold buffers of the base. Those come from `make power-groups` on run r24, whose `8_final.odb` c12 built again byte for byte (runs/r23_r24_power_recovery.rst). Sign-off's clock insertion and spread equal those of `make clock-figures` on r24 and of scripts/clock_figures.tcl on c12's revision B. The figures of release 1.1 come from runs/r22_closing_run.rst, runs/c9_clean_make_signoff.rst and runs/m01_power_by_group.rst. The block has 62,708 cells after synthesis against a planned 30,000 (`WINDOW_BYTES` 24, review case P1), which sets the 2520 x 1680 um outline.
@@ -118,8 +118,9 @@ Closed:
 
 Open:
 
-- **Revision B on the new base fails its sign-off** (run r32e3) on one clock pin: `marker_countdown[20]`, a flop of ECO b's that stands at its sum, reads 153.65 ps at typ against 150 ps on a word-clock leaf whose driver is 330 um away (ECO b moves such flops to 330 um; at 443 um a trial read 163.4 ps). Its leaves near the sums are full or outside the 0.1 ns window. The mend is in the ECO scripts at b1aaf7b: each leaf that takes a new clock pin is judged by the worst slew at its clock pins, read at slow on the placement estimate of the database at hand against 0.150 ns, and a new pin on a leaf over it moves to the nearest leaf of the same tree and latency window that has room and is within it; the flop does not move. Whether the estimate at slow judges the routed slew at typ that sign-off reads is shown only by a layout, and none has been built with it yet. Revision B has to be built again and signed off; release 1.2's revision B stays the delivered one.
-- **ECO b's 300-cell budget is missed on the new base by one cell**: 301 by sign-off's count in r32e3 (329 in r32e2), 288 logic cells, 12 tap and fanout buffers that the base's full nets need, and one hold cell that the first post-route round put on a base path that met hold by 0.002 ns but lay inside its margin of 0.05 ns (signoff/pending). The mend is in the post-route rounds at b1aaf7b: they repair hold only where an endpoint misses it, and keep the nets into endpoints that meet it held. It has not been built yet.
+- **Revision B on the new base fails its sign-off on one clock pin**, listed in signoff/pending: `marker_countdown[20]`, a flop of ECO b's that stands at its sum, reads 154.64 ps at typ against 150 ps in the clean `make signoff` at caf0597 (153.65 ps in run r32e3), on a word-clock leaf whose driver is 330 um away (ECO b moves such flops to 330 um; at 443 um a trial read 163.4 ps). Its leaves near the sums are full or outside the 0.1 ns window. eco/b.tcl judges each leaf that takes a new clock pin by the worst slew at its clock pins, read at slow on the placement estimate against 0.150 ns (eco/common.tcl, settle_clock_slews), and that reading does not foresee this pin's routed slew; no post-route round of the ECOs judges clock-pin slew against sign-off's bar. Revision B has to be mended, built again and signed off; release 1.2's revision B stays the delivered one.
+- **Revision B's record is stale**, listed in signoff/pending: runs/signoff.csv holds revision B's figures of run r32e3, built with da1431a's ECO scripts, and the clean `make signoff` at caf0597 gave `cells_moved_pct` 0.043711% against the recorded 0.045843%. The rows are renewed only by a sign-off with `--record` of a revision B built with the current scripts, and none has run on this project's hosts.
+- **ECO b's 300-cell budget is missed on the new base**: 301 by sign-off's count in r32e3 (329 in r32e2), 288 logic cells, 12 tap and fanout buffers that the base's full nets need, and one hold cell that the first post-route round put on a base path that met hold by 0.002 ns but lay inside its margin of 0.05 ns (signoff/pending). Since b1aaf7b the post-route rounds repair hold only where an endpoint misses it, and keep the nets into endpoints that meet it held; ECO b's count with those rounds is not in this repository's run records.
 - ECO b's detailed routing still builds again 23 to 30 of the base's 3,060 clock nets beside its new wires (ECO b's route stage counts them; in a trial they changed by up to twice their wire). No check judges it beyond the clocks and slack items.
 - `eco/timing.tcl` counts 5 and 6 pins over their slew, capacitance or fanout limits on ECO b's and revision B's final databases in r32e3, where sign-off's electrical item passed revision B. The difference was not looked into.
 - **Requirement 5 is missed** for interleaved pieces off a 16-byte line (0.55 stall cycles per word, 9.7 Gb/s) and, in the base, for sustained placed Data-Outs of 4 to 16 bytes (0.24 per word, 12.1 Gb/s), as listed in signoff/pending. Revision B meets the second case.
