@@ -441,7 +441,7 @@ build/eco/synth_%/1_synth.v: build/eco/src_%/design.json flow/config.mk flow/syn
 # ECO b on the base's final database. The tap search finds the base nets that the added logic
 # reuses, Yosys maps the added logic with those taps, and eco/b.tcl places and routes it on the
 # base. eco/postroute.tcl then sizes up cells and buffers the changed nets on the extraction in a
-# session of its own, and again in two more rounds, each on the extraction of the last round's
+# session of its own, and again in three more rounds, each on the extraction of the last round's
 # routed result (a round whose extraction already meets every limit changes nothing), and the
 # base's final stage and views run in the revision's folder.
 ECO_B = build/eco/b
@@ -468,10 +468,10 @@ $(ECO_B)/7_route.odb: $(ECO_B_BASE) $(ECO_B)/taps.tcl $(ECO_B)/marker_check.v $(
     eco/b.tcl eco/common.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
 	ECO_BASE=$(ECO_B_BASE) FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/b.tcl 2>&1 | tee $(ECO_B)/eco.log
 
-$(ECO_B)/7_postroute.odb: $(ECO_B)/7_route.odb eco/postroute.tcl eco/common.tcl flow/extract.tcl
+$(ECO_B)/7_postroute.odb: $(ECO_B)/7_route.odb eco/postroute.tcl eco/common.tcl flow/extract.tcl eco/clock_slews.tcl
 	ECO_NAME=b ECO_POSTROUTE_BUFFERING=1 ECO_POSTROUTE_HOLD=1 ECO_BASE=$(ECO_B_BASE) FLOW_BUILD=$(ECO_B) $(ECO_OPENROAD) eco/postroute.tcl 2>&1 \
 	  | tee $(ECO_B)/postroute.log
-	for round in 2 3; do \
+	for round in 2 3 4; do \
 	  ECO_POSTROUTE_ROUND=$$round ECO_NAME=b ECO_POSTROUTE_BUFFERING=1 ECO_POSTROUTE_HOLD=1 ECO_BASE=$(ECO_B_BASE) FLOW_BUILD=$(ECO_B) \
 	    $(ECO_OPENROAD) eco/postroute.tcl 2>&1 | tee -a $(ECO_B)/postroute.log; \
 	done
@@ -513,9 +513,9 @@ $(ECO_A)/7_route.odb: $(ECO_BASE) $(ECO_A)/taps.tcl $(ECO_A)/placer_update.v $(E
     eco/a.tcl eco/common.tcl flow/setup.tcl flow/rc.tcl $(SDC_FILES)
 	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) eco/a.tcl 2>&1 | tee $(ECO_A)/eco.log
 
-$(ECO_A)/7_postroute.odb: $(ECO_A)/7_route.odb eco/postroute.tcl eco/common.tcl flow/extract.tcl
+$(ECO_A)/7_postroute.odb: $(ECO_A)/7_route.odb eco/postroute.tcl eco/common.tcl flow/extract.tcl eco/clock_slews.tcl
 	ECO_NAME=a ECO_POSTROUTE_BUFFERING=1 ECO_POSTROUTE_HOLD=1 ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) $(ECO_OPENROAD) eco/postroute.tcl 2>&1 | tee $(ECO_A)/postroute.log
-	for round in 2 3; do \
+	for round in 2 3 4; do \
 	  ECO_POSTROUTE_ROUND=$$round ECO_NAME=a ECO_POSTROUTE_BUFFERING=1 ECO_POSTROUTE_HOLD=1 ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_A) \
 	    $(ECO_OPENROAD) eco/postroute.tcl 2>&1 | tee -a $(ECO_A)/postroute.log; \
 	done
@@ -619,7 +619,14 @@ queue-probe:
 	mkdir -p build
 	scripts/queue_probe.sh build/queue_probe | tee build/queue_probe.log
 
+# The reading of eco/clock_slews.tcl's report by the ECO post-route rounds, on a good report and
+# on five that it must refuse (tests/cases/clock_slew_report.tcl).
+.PHONY: check-clock-slew-report
+check-clock-slew-report:
+	mkdir -p $(CHECKS)
+	CHECKS=$(CHECKS)/clock_slew_report $(OPENROAD) tests/cases/clock_slew_report.tcl | tee $(FLOW_BUILD)/clock_slew_report.log
+
 # ====================================================================== CI
 # The test command: bench, coverage and mutants, the queue probe, the flow through placement, early
-# sign-off, and the floorplan and abstract checks.
-ci: mutants queue-probe place early check-floorplan check-floorplan-bad check-abstract-placed
+# sign-off, the floorplan and abstract checks, and the reading of the ECOs' clock-slew report.
+ci: mutants queue-probe place early check-floorplan check-floorplan-bad check-abstract-placed check-clock-slew-report

@@ -1,14 +1,15 @@
 # Post-route round of an ECO (ECO_NAME a or b) on its routed database, 7_route.odb in FLOW_BUILD,
 # against the base's final database in ECO_BASE.
 #
-# ECO_POSTROUTE_ROUND=2 (and 3) runs the round again on its own result, 7_postroute.odb, on a
+# ECO_POSTROUTE_ROUND=2 (3 and 4) runs the round again on its own result, 7_postroute.odb, on a
 # fresh extraction of the routed result. The first round repairs with new and resized cells' nets
 # estimated from placement, and the router then builds them: in run c12, ECO a's round closed at
 # +0.142 ns on that reading, and the extraction of its routed result read -0.405 ns at slow, on
 # a path of ECO a's through u_placer/ev_placed. A later round whose extraction meets setup and
 # hold at both corners, with no slew or capacitance miss, changes nothing. On run r32's base the
 # second round closed ECO a at +0.120 ns on that reading, and the extraction of its result read
-# -0.021 ns at slow on the same endpoint, so a third round follows.
+# -0.021 ns at slow on the same endpoint, so a third round follows, and a fourth judges the
+# routed result of any flop that the third moves for its clock pin (CLOCK-PIN SLEW).
 source flow/setup.tcl
 source eco/common.tcl
 
@@ -36,7 +37,7 @@ set round 1
 if {[info exists ::env(ECO_POSTROUTE_ROUND)]} {
   set round $::env(ECO_POSTROUTE_ROUND)
 }
-set input [dict get {1 7_route 2 7_postroute 3 7_postroute} $round]
+set input [dict get {1 7_route 2 7_postroute 3 7_postroute 4 7_postroute} $round]
 read_db $build_dir/$input.odb
 # The ECO's own route stage writes guides of its own for the nets that it only grows (base guides
 # and a branch to each new load). They are kept here, so that a net whose new global route the
@@ -80,9 +81,45 @@ report_check_types -scenes slow -max_slew -max_capacitance -violators > $build_d
 set source [open $build_dir/reports/eco_electrical_round$round.txt]
 set electrical_misses [regexp -all {VIOLATED} [read $source]]
 close $source
+
+# CLOCK-PIN SLEW
+# Sign-off holds every register clock pin to 150 ps of slew at the typical corner. This session
+# loads the slow and fast corners only, so eco/clock_slews.tcl reads the extraction's typical file
+# in a session of its own and lists each register clock pin over 0.145 ns at typ, 3% under the
+# bar, since sign-off's extraction reads up to 1% above this one. read_clock_slews
+# (eco/common.tcl) stops the round on a report that it cannot read in full.
+set clock_slew_limit 0.145
+set ::env(CLOCK_SLEW_ODB) $build_dir/$input.odb
+set ::env(CLOCK_SLEW_SPEF) $build_dir/${input}_typ.spef
+set ::env(CLOCK_SLEW_LIMIT) $clock_slew_limit
+set ::env(CLOCK_SLEW_REPORT) $build_dir/reports/eco_clock_slews_round$round.txt
+file delete -force $::env(CLOCK_SLEW_REPORT)
+exec openroad -exit -no_init -threads [ord::thread_count] eco/clock_slews.tcl >@ stdout 2>@ stderr
+set clock_report [read_clock_slews $::env(CLOCK_SLEW_REPORT)]
+set clock_over [dict get $clock_report over]
+set clock_misses [dict get $clock_report misses]
+set clock_worst [dict get $clock_report worst]
+set clock_worst_pin [dict get $clock_report worst_pin]
+# Only a leaf that carries a new flop can be mended here (below).
+set clock_mendable 0
+dict for {name pins} $clock_over {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "clock slews: no net $name"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $base_cells [[$iterm getInst] getName]]} {
+      incr clock_mendable
+      break
+    }
+  }
+}
+
 puts [format "round %d: on the extraction of %s, setup %.3f ns at slow, hold %.3f ns at fast and %.3f ns at slow,\
-  %d slew or capacitance misses" $round $input $before_setup $before_hold $before_hold_slow $electrical_misses]
-if {$round > 1 && $before_setup >= 0 && $before_hold >= 0 && $before_hold_slow >= 0 && $electrical_misses == 0} {
+  %d slew or capacitance misses, %d register clock pins over %.3f ns at typ (worst %.4f ns at %s)" $round $input \
+  $before_setup $before_hold $before_hold_slow $electrical_misses $clock_misses $clock_slew_limit $clock_worst $clock_worst_pin]
+if {$round > 1 && $before_setup >= 0 && $before_hold >= 0 && $before_hold_slow >= 0 && $electrical_misses == 0
+    && $clock_mendable == 0} {
   puts "round $round: nothing to repair, $input.odb stays as it is"
   exit
 }
@@ -90,6 +127,93 @@ if {$round > 1 && $before_setup >= 0 && $before_hold >= 0 && $before_hold_slow >
 set routed_cells [snapshot_cells]
 set routed_nets [snapshot_nets]
 global_route -start_incremental
+
+# The clock tree is frozen: its cells keep their masters and places, and each new flop hangs on
+# an existing leaf. On a leaf with a pin over the limit, the new flop farthest from the leaf's
+# driver moves 20 um towards it at a time, and the leaf is read again on the placement estimate
+# at slow, until the pin's extracted slew, scaled by the estimate's ratio to its reading before
+# the moves, comes to 0.140 ns or less, or the flop stands within 20 um of the driver. Base
+# cells never move here. A leaf with no new flop is reported and left for sign-off, and so is a
+# leaf whose moves end above the target. The flops' nets are routed again below, and the next
+# round judges the routed result.
+set clock_slew_target 0.140
+set clock_moved [dict create]
+set clock_left {}
+if {[dict size $clock_over]} {
+  set units [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  dict for {name pins} $clock_over {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "clock slews: no net $name"
+    }
+    set worst 0.0
+    foreach pin $pins {
+      set worst [expr {max($worst, [lindex $pin 2])}]
+    }
+    set driver [driver_of $net]
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $base_cells [[$iterm getInst] getName]]} {
+        lappend flops [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![llength $flops]} {
+      puts [format "clock-pin slew: %s reads %.4f ns at typ and carries no new flop, left as it is" $name $worst]
+      lappend clock_left $name
+      continue
+    }
+    set origin [inst_center [$driver getInst]]
+    set estimate [leaf_worst_slew $net]
+    set predicted $worst
+    for {set step 0} {$step < 40 && $predicted > $clock_slew_target} {incr step} {
+      set far ""
+      set far_distance 0
+      foreach inst $flops {
+        set d [distance [inst_center $inst] $origin]
+        if {$d > $far_distance} {
+          set far $inst
+          set far_distance $d
+        }
+      }
+      if {$far_distance <= 20 * $units} {
+        break
+      }
+      lassign [inst_center $far] cx cy
+      lassign [$far getLocation] lx ly
+      set keep [expr {1.0 - 20.0 * $units / $far_distance}]
+      set nx [expr {round([lindex $origin 0] + ($cx - [lindex $origin 0]) * $keep)}]
+      set ny [expr {round([lindex $origin 1] + ($cy - [lindex $origin 1]) * $keep)}]
+      $far setLocation [expr {$lx + $nx - $cx}] [expr {$ly + $ny - $cy}]
+      dict set clock_moved [$far getName] $name
+      estimate_parasitics -placement
+      set predicted [expr {$worst * [leaf_worst_slew $net] / $estimate}]
+    }
+    set moved_here {}
+    foreach inst $flops {
+      if {[dict exists $clock_moved [$inst getName]]} {
+        lappend moved_here [format "%s %.1f um from the driver" [$inst getName] \
+          [expr {double([distance [inst_center $inst] $origin]) / $units}]]
+      }
+    }
+    puts [format "clock-pin slew: %s read %.4f ns at typ, %.4f ns at slow on the estimate before the moves and %.4f after, %.4f ns at typ foreseen; moved: %s" \
+      $name $worst $estimate [leaf_worst_slew $net] $predicted [join $moved_here {; }]]
+    if {$predicted > $clock_slew_target} {
+      lappend clock_left $name
+    }
+  }
+  legalize_new $base_cells
+  dict for {name leaf} $clock_moved {
+    set inst [$block findInst $name]
+    puts [format "clock-pin slew: %s legalized %.1f um from the driver of %s" $name \
+      [expr {double([distance [inst_center $inst] [inst_center [[driver_of [$block findNet $leaf]] getInst]]]) / $units}] $leaf]
+  }
+  estimate_parasitics -placement
+  read_spef -corner slow $build_dir/${input}_slow.spef
+  read_spef -corner fast $build_dir/${input}_fast.spef
+  puts [format "clock-pin slew: %d leaves over %.3f ns at typ, %d new flops moved, %d leaves left over the target" \
+    [dict size $clock_over] $clock_slew_limit [dict size $clock_moved] [llength $clock_left]]
+}
 
 # Without ECO_POSTROUTE_BUFFERING, every cell on a path inside
 # the sizing margin may be sized, base cells too. Only the drivers of changed nets were sized
@@ -462,7 +586,7 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "routing: [dict size $changed] nets on $sized drivers sized for their limits and $swaps cells sized for setup routed again"
+puts "routing: [dict size $changed] nets on $sized drivers sized for their limits, $swaps cells sized for setup and [dict size $clock_moved] flops moved for clock-pin slew routed again"
 global_route -end_incremental
 filler_placement $fill_cells
 global_connect
