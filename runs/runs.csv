@@ -94,3 +94,6 @@ r32e2-revb,11124e6 (same command; stopped at 08:30 in post-route round 2),post-r
 r32e3-b,da1431a (make -j2 signoff-revisions SIGNOFF_FLAGS=--record in r32's clone; ECO b's loads beside weak drivers and congestion allowed in its incremental global route),signoff run --only frozen goals bench placement then equiv clocks slack (ECO b),2520 x 1680,0.012,0.000,0.002,-,0 router violations,-,SIGNOFF PARTIAL lemongrass_ddp_eco_b: 3 passed; open: goals (cells_added 301 against 300 and the throughput misses; listed); 305 cells by ECO b's own count (289 logic with one hold cell; 12 repair buffers; 4 diodes)
 r32e3-revb,da1431a (same command),signoff run --record (revision B),2520 x 1680,0.071,0.000,0.001,-,0 (DRC pass),1.621 (sign-off cell area),SIGNOFF FAIL lemongrass_ddp_revb: 28 passed; failed: clocks (153.65 ps at typ on marker_countdown[20]; 1 pin over); open: goals (cells_added 1453; listed); 55.10 mW; hold at the SRAM data inputs met (delay net detour of r32e2 mended)
 r45,b1aaf7b (make -j2 signoff-base SIGNOFF_FLAGS=--record in a clean clone; base inputs as ba91507),post-route round 3 (stopped early in round 4),2520 x 1680,0.089 (post-route report),0.000,0.008,0,0 router violations,-,the figures that r32 also gives are the same to round 3 (65710 cells; 8741390 um global; 6982338 um routed; 0 antenna violations); shift -0.617 ns before round 4; no final database or sign-off yet; runs/r45_base_again.rst
+r48,fbedc23 (base of caf0597's inputs; post-route rounds 3 to 5 by hand then make -j2 revb eco-b and make signoff-base SIGNOFF_FLAGS=--record),signoff run --record (base),2520 x 1680,0.088,0.000,0.001,0,0 (DRC pass),1.614 (sign-off cell area),SIGNOFF OPEN lemongrass_ddp: 28 passed; open: goals (the two listed throughput misses); every figure equal to r32's; runs/r48_clock_pin_mend.rst
+r48-b,fbedc23 (same clone),signoff run --only frozen goals bench placement then equiv clocks slack (ECO b),2520 x 1680,0.011,0.000,0.002,-,0 router violations,1.620 (sign-off cell area),cells_added 300 (goals pass on it; pending row removed); equiv clocks slack frozen bench placement pass; open only on the throughput misses
+r48-revb,fbedc23 (same clone),signoff run --only clocks slack (revision B),2520 x 1680,0.006,0.000,0.001,-,0 router violations,-,clocks pass: worst 132.24 ps at typ on marker_countdown[20] (154.64 at caf0597); pending clock rows removed; full sign-off with --record not yet run

@@ -8,7 +8,7 @@ The picture is the base's routed GDS from run r32 at ba91507, drawn by `make pic
 
 ## State of the main line
 
-The figures in this section come from run r32 (the base, at ba91507) and run r32e3 (ECO b and revision B on it, built with the ECO scripts of da1431a, on ECO a's folder of run r32e, built at 2570c0e), in one clean clone (runs/r30_r32_new_layout.rst), where no other run is named. r32e3 is the last layout of ECO b and of revision B in this repository's run records, and r32e the last of ECO a. The ECO scripts changed at b1aaf7b: each leaf that takes a new clock pin is judged by its worst clock-pin slew on the placement estimate, and the post-route rounds repair hold only where an endpoint misses it; at 1c3e312 revision B waits for ECO a's final database only. No input of any layout has changed after 1c3e312. A clean `make signoff` at caf0597, with these scripts, on two hosts, whose logs are not in this repository, ended with three failures of revision B's sign-off that no pending row covered: the clock pin of ECO b's `u_delineator/marker_countdown[20]` at 154.64 ps at typ against 150 ps, in func and in shift mode, and the record's `cells_moved_pct` at 0.043711% against the 0.045843% that r32e3 recorded, 2% being allowed. The mend of b1aaf7b therefore did not clear the clock pin. The three items are now rows of signoff/pending with those figures; revision B's sign-off was not run again at this commit. Run r45 (runs/r45_base_again.rst) laid the base out again from a clean clone, with the same inputs as r32, and gave r32's figures to its third post-route round (65,710 cells; 8,741,390 um of global wire without overflow; 6,982,338 um routed with 0 violations and 0 antenna violations; setup +0.089 ns at slow after round 3) on a host that takes about twice r32's time a stage; it was stopped in its fourth post-route round, with no final database and no sign-off. Release 1.2 (below) has five faults, mended on the main line after it:
+The figures in this section come from run r32 (the base, at ba91507) and run r32e3 (ECO b and revision B on it, with the ECO scripts of da1431a, on ECO a's folder of run r32e), in one clean clone (runs/r30_r32_new_layout.rst), and from run r48 (runs/r48_clock_pin_mend.rst), where named. Run r48 laid the base out again from a clean clone with the same inputs and gave r32's figures at every stage and at sign-off (`SIGNOFF OPEN lemongrass_ddp`, 28 passed, goals open only on the two listed throughput misses; runs/signoff.csv unchanged by its `--record`). It then built ECO a, ECO b and revision B with the ECO scripts of fbedc23, whose post-route rounds read every register clock pin at typ on the extraction (eco/clock_slews.tcl) and move a new flop on a leaf over 0.145 ns towards the leaf's driver, with the clock tree frozen and no cell added. On revision B the first round moved ECO b's `u_delineator/marker_countdown[20]` (0.1544 ns at typ on the route stage's extraction) to 354 um from its leaf's driver; sign-off's clocks item on that revision B passed (below). ECO b alone needed no move and took 300 cells by sign-off's count, its goals item passing on cells_added. Revision B's full sign-off with `--record` has not yet run on r48's build, so its record in runs/signoff.csv is still r32e3's (listed). Release 1.2 (below) has five faults, mended on the main line after it:
 
 - Under AWREADY backpressure, bursts went out at another burst's line, because the AW line queue had 8 entries while 16 bursts could wait for AW. Each waiting burst now keeps its line in a queue of 16 indexed like the burst list, and admission holds input once more than four bursts wait for AW.
 - A first beat finished in the word after a segment end, with the connection's next segment following at once, was written one word late, so the first AW came 15 cycles after the header word. A run's last beat is now written in its own word (`pl_run_end` from the digest compactor).
@@ -64,7 +64,7 @@ Main-line figures come from the sign-offs of runs r32 and r32e3, and release 1.2
 | hold, func, fast / typ / slow | 0 | +0.001 / +0.017 / +0.030 ns | +0.001 / +0.018 / +0.029 ns | +0.016 / +0.036 / +0.021 ns | +0.014 / +0.035 / +0.020 ns |
 | setup, shift, slow | 0 | +0.392 ns | +0.240 ns | +0.262 ns | - |
 | electrical | slew, capacitance, fanout | pass | pass | pass | pass |
-| clock-pin slew at typ, port skew at slow | 150 ps, 0.5 ns | 121.5 ps, 0.152 ns | **153.65 ps** (1 pin over; 154.64 ps at caf0597, listed), 0.157 ns | 120.1 ps, 0.165 ns | 135.1 ps, 0.159 ns |
+| clock-pin slew at typ, port skew at slow | 150 ps, 0.5 ns | 121.5 ps, 0.152 ns | **153.65 ps** (1 pin over; 154.64 ps at caf0597; 132.24 ps on r48's revision B at fbedc23, `--only clocks`), 0.157 ns | 120.1 ps, 0.165 ns | 135.1 ps, 0.159 ns |
 | core_clk insertion mean, slow / fast; spread at slow | for the chip's balancing | 3.262 / 1.326 ns; 1.099 ns | 3.280 / 1.336 ns; not measured | 3.212 / 1.311 ns; 0.387 ns | 3.225 / 1.315 ns; 0.394 ns |
 | power on the workload (typ) | no limit | 54.55 mW (clock 18.08) | 55.10 mW (clock 18.39) | 55.4 mW (clock 18.1) | 55.9 mW (clock 18.3) |
 | clock buffers and dummy loads | no limit | 2,990 (944 sg13g2_buf_4, 1,867 sg13g2_buf_8, 179 sg13g2_buf_16), 65,859 um2, and no dummy loads | as the base | 2,776 (979 sg13g2_buf_4, 1,747 sg13g2_buf_8, 50 sg13g2_buf_16), 57,685 um2, and no dummy loads | as the base |
@@ -118,9 +118,9 @@ Closed:
 
 Open:
 
-- **Revision B on the new base fails its sign-off on one clock pin**, listed in signoff/pending: `marker_countdown[20]`, a flop of ECO b's that stands at its sum, reads 154.64 ps at typ against 150 ps in the clean `make signoff` at caf0597 (153.65 ps in run r32e3), on a word-clock leaf whose driver is 330 um away (ECO b moves such flops to 330 um; at 443 um a trial read 163.4 ps). Its leaves near the sums are full or outside the 0.1 ns window. eco/b.tcl judges each leaf that takes a new clock pin by the worst slew at its clock pins, read at slow on the placement estimate against 0.150 ns (eco/common.tcl, settle_clock_slews), and that reading does not foresee this pin's routed slew; no post-route round of the ECOs judges clock-pin slew against sign-off's bar. Revision B has to be mended, built again and signed off; release 1.2's revision B stays the delivered one.
-- **Revision B's record is stale**, listed in signoff/pending: runs/signoff.csv holds revision B's figures of run r32e3, built with da1431a's ECO scripts, and the clean `make signoff` at caf0597 gave `cells_moved_pct` 0.043711% against the recorded 0.045843%. The rows are renewed only by a sign-off with `--record` of a revision B built with the current scripts, and none has run on this project's hosts.
-- **ECO b's 300-cell budget is missed on the new base**: 301 by sign-off's count in r32e3 (329 in r32e2), 288 logic cells, 12 tap and fanout buffers that the base's full nets need, and one hold cell that the first post-route round put on a base path that met hold by 0.002 ns but lay inside its margin of 0.05 ns (signoff/pending). Since b1aaf7b the post-route rounds repair hold only where an endpoint misses it, and keep the nets into endpoints that meet it held; ECO b's count with those rounds is not in this repository's run records.
+- Closed in run r48: revision B's clock pins. ECO b's `u_delineator/marker_countdown[20]`, which stands at its sum and read 154.64 ps at typ in the clean `make signoff` at caf0597, was moved by the first post-route round (eco/postroute.tcl, CLOCK-PIN SLEW) and reads 132.24 ps at typ, the worst of 11,455 register clock pins, in `signoff run signoff/lemongrass_ddp_revb.toml --only clocks,slack` on r48's revision B (clocks 16 of 16 items in func and shift mode, slack 39 of 39; setup +0.006 ns at slow, hold +0.001 ns at fast); its two pending rows are removed. Revision B's full sign-off has not run on this build: the other checks (equiv, rtl, DRC, LVS, frozen, power and the rest) are not yet judged on it, and release 1.2's revision B stays the delivered one.
+- **Revision B's record is stale**, listed in signoff/pending: runs/signoff.csv holds revision B's figures of run r32e3 (da1431a's ECO scripts; `cells_moved_pct` 0.045843%, against 0.043711% in the clean `make signoff` at caf0597). Run r48 built revision B with the scripts of fbedc23, but its full sign-off with `--record` has not run yet, so the rows are not renewed.
+- Closed in run r48: ECO b takes 300 cells by sign-off's count on the new base (288 logic cells and 12 tap and fanout buffers; its post-route rounds added none, since they repair hold only where an endpoint misses it), 0.0139% of the base's cells moved; `signoff run --only frozen,goals,bench,placement` passed placement, frozen and bench, and goals on cells_added and cells_moved_pct, and its pending row is removed. `--only equiv,clocks,slack`: PASS on all three (setup +0.011 ns at slow, hold +0.002 ns at fast).
 - ECO b's detailed routing still builds again 23 to 30 of the base's 3,060 clock nets beside its new wires (ECO b's route stage counts them; in a trial they changed by up to twice their wire). No check judges it beyond the clocks and slack items.
 - `eco/timing.tcl` counts 5 and 6 pins over their slew, capacitance or fanout limits on ECO b's and revision B's final databases in r32e3, where sign-off's electrical item passed revision B. The difference was not looked into.
 - **Requirement 5 is missed** for interleaved pieces off a 16-byte line (0.55 stall cycles per word, 9.7 Gb/s) and, in the base, for sustained placed Data-Outs of 4 to 16 bytes (0.24 per word, 12.1 Gb/s), as listed in signoff/pending. Revision B meets the second case.
@@ -141,7 +141,7 @@ Open:
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform and the kit's SRAM views, Yosys with read_slang, Verilator, Icarus Verilog and KLayout with its Python module.
 
-- `make ci` is the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the queue probe (`make queue-probe`: every bench run again with the placer's six queues watched for overflow, and their peaks), the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad input, and the abstract check with its bad inputs on an abstract of the placed database.
+- `make ci` is the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the queue probe (`make queue-probe`: every bench run again with the placer's six queues watched for overflow, and their peaks), the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad input, the abstract check with its bad inputs on an abstract of the placed database, and the ECO rounds' reading of the clock-slew report on one good and five bad reports (`make check-clock-slew-report`).
 - `make signoff` rebuilds everything from a clean checkout. It builds the base to GDS and the hand-off views (`make views`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode), runs the project's own checks (`make checks`) and the base's sign-off, and builds, checks and signs off ECO a, ECO b and revision B (`make revisions`, `make revision-checks`, `make signoff-revisions`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. In run c12 the base took 2 h 9 min to its views; its last invocation, which rebuilt both ECOs' post-route rounds and everything after them and signed off all four configurations, took 1 h 57 min with two job slots. On the host of run r45 the base took 2 h 46 min to its detailed route and 81 minutes for the first of its five post-route rounds, against 1 h 44 min and 45 minutes in run r32, at the same eight threads a step.
 - Stages: `make synth floorplan scan pdn place resize stitch cts groute route postroute final gds views`. Each reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
 - Reports: `make clock-figures` (insertion and spread per mode and corner), `make power-groups` (power and area by cell group from the base's power check, and the hold buffers of each stage), `make hold-correlation` (hold slack per endpoint between the parasitics of each hold repair and those that judge it, runs/h13_hold_correlation.rst), `make sizing-trial` and `make sizing-trial-routed` (the sizing-recovery trial of runs/m02_sizing_trial.rst, on the base's wires and routed again), `make eco-cones`, `make eco-leaves`, `make picture`, `make picture-ecob` and `make picture-revb`.
