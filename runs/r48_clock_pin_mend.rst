@@ -117,9 +117,16 @@ u_delineator/marker_countdown[20]$_DFF_P_/CLK; 0 of 11455 pins over`` (the same 
 and failed only on the two pending rows of the clock pin, with ``nothing fails under the pending
 row ...: remove the row``. Both rows are removed at this commit.
 
+``signoff run signoff/lemongrass_ddp_revb.toml --only frozen,goals,bench,placement`` with its own
+``--out`` (10:00 to 10:03): placement 3 of 3, frozen 7 of 7 and bench 16 of 16 passed; goals open
+on the listed rows only: cells_added 1,441 (1,453 in r32e3) and the misaligned throughput miss;
+cells_moved_pct 0.044773%, which differs from r32e3's recorded 0.045843% by more than the record's
+2%, so the record row stays listed.
+
 Not run: revision B's full sign-off with ``--record`` (its record row stays listed), the
-revision checks (``make revision-checks``), ECO a's and revision B's ``--only
-frozen,goals,bench,placement``, and ECO a's and revision B's views. The build folder is kept in
+revision checks (``make revision-checks``), ECO a's ``--only frozen,goals,bench,placement``,
+and ECO a's and revision B's views. No layout picture of r48 is committed; doc/img holds r32's
+and r32e3's. The build folder is kept in
 the cache, so ``make -j2 signoff-revisions SIGNOFF_FLAGS=--record`` goes on from revision B's
 final database.
 

@@ -118,7 +118,7 @@ Closed:
 
 Open:
 
-- Closed in run r48: revision B's clock pins. ECO b's `u_delineator/marker_countdown[20]`, which stands at its sum and read 154.64 ps at typ in the clean `make signoff` at caf0597, was moved by the first post-route round (eco/postroute.tcl, CLOCK-PIN SLEW) and reads 132.24 ps at typ, the worst of 11,455 register clock pins, in `signoff run signoff/lemongrass_ddp_revb.toml --only clocks,slack` on r48's revision B (clocks 16 of 16 items in func and shift mode, slack 39 of 39; setup +0.006 ns at slow, hold +0.001 ns at fast); its two pending rows are removed. Revision B's full sign-off has not run on this build: the other checks (equiv, rtl, DRC, LVS, frozen, power and the rest) are not yet judged on it, and release 1.2's revision B stays the delivered one.
+- Closed in run r48: revision B's clock pins. ECO b's `u_delineator/marker_countdown[20]`, which stands at its sum and read 154.64 ps at typ in the clean `make signoff` at caf0597, was moved by the first post-route round (eco/postroute.tcl, CLOCK-PIN SLEW) and reads 132.24 ps at typ, the worst of 11,455 register clock pins, in `signoff run signoff/lemongrass_ddp_revb.toml --only clocks,slack` on r48's revision B (clocks 16 of 16 items in func and shift mode, slack 39 of 39; setup +0.006 ns at slow, hold +0.001 ns at fast); its two pending rows are removed. `--only frozen,goals,bench,placement` on it passed placement, frozen and bench, with goals open on the listed rows only (cells_added 1,441; 0.044773% of the base's cells moved). Revision B's full sign-off has not run on this build: the other checks (equiv, rtl, DRC, LVS, power and the rest) are not yet judged on it, and release 1.2's revision B stays the delivered one.
 - **Revision B's record is stale**, listed in signoff/pending: runs/signoff.csv holds revision B's figures of run r32e3 (da1431a's ECO scripts; `cells_moved_pct` 0.045843%, against 0.043711% in the clean `make signoff` at caf0597). Run r48 built revision B with the scripts of fbedc23, but its full sign-off with `--record` has not run yet, so the rows are not renewed.
 - Closed in run r48: ECO b takes 300 cells by sign-off's count on the new base (288 logic cells and 12 tap and fanout buffers; its post-route rounds added none, since they repair hold only where an endpoint misses it), 0.0139% of the base's cells moved; `signoff run --only frozen,goals,bench,placement` passed placement, frozen and bench, and goals on cells_added and cells_moved_pct, and its pending row is removed. `--only equiv,clocks,slack`: PASS on all three (setup +0.011 ns at slow, hold +0.002 ns at fast).
 - ECO b's detailed routing still builds again 23 to 30 of the base's 3,060 clock nets beside its new wires (ECO b's route stage counts them; in a trial they changed by up to twice their wire). No check judges it beyond the clocks and slack items.
